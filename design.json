@@ -1,0 +1,26 @@
+{
+  "top": "eq_top",
+  "files": ["rtl/eq_pkg.sv", "rtl/sram_512x64.sv", "rtl/sram_256x64.sv", "rtl/sram_256x32.sv", "rtl/clock_gate.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk_h", "period_ns": 8.0129, "target_ns": 8.0129},
+    {"port": "core_clk_n", "period_ns": 9.6154, "target_ns": 9.6154},
+    {"port": "smp_clk_h", "period_ns": 10.6838, "target_ns": 10.6838},
+    {"port": "smp_clk_n", "period_ns": 12.8206, "target_ns": 12.8206},
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "smp_rst_n", "active": "low", "sync": false},
+    {"port": "cfg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {"top": "eq_tb", "files": ["tb/eq_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/plan.rst",
+  "model": "model/system.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/eq_top/config.mk", "sdc": ["constraints/eq_top.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
