@@ -1,0 +1,273 @@
+Sequence estimator
+==================
+
+``seq_est`` turns the front end's matched-filter stream into soft values. For each burst it runs a forward pass over the trellis and stores one decision word per step in the engine's survivor SRAM. A traceback from the end state then gives the decided symbols, and a second forward pass over the same stream takes, at each decided state, the metric difference to the best competing path. The soft values of the data symbols are packed into the survivor SRAM and drained as a header word and soft words once the whole burst is stored. GMSK bursts (normal and access) use a 16-state trellis at one step per cycle. 8PSK bursts use an 8-state trellis with per-survivor feedback, at eight cycles per step.
+
+You start a burst with a pulse on start and hold the st_* inputs until done. The Python model ``model/engine_back.py`` (``back(params, z_stream)``) computes exactly what this page specifies, and the RTL matches it bit for bit, so you can check any output word against it.
+
+Ports
+-----
+
+The ports are those of the section "Front end to sequence estimator" of :doc:`internal`, plus ``clk`` and ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 68
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - start
+     - in
+     - 1
+     - one-cycle pulse in the idle state; the st_* inputs hold until done
+   * - st_class, st_mode, st_steps
+     - in
+     - 3, 1, 8
+     - class, mode and number of trellis steps L (148 normal N, 172 normal H, 88 access)
+   * - st_header
+     - in
+     - 64
+     - header word; bits 39:32 are replaced by the word count
+   * - st_rho_re, st_rho_im
+     - in
+     - 64
+     - rho_l for l = 1 to 4 in bits 16l-1 : 16(l-1)
+   * - z_valid, z_ready, z_re, z_im
+     - in, out, in, in
+     - 1, 1, 16, 16
+     - z_k, k = 0 to L-1, taken on a rising edge with z_valid and z_ready high
+   * - z_restart
+     - out
+     - 1
+     - one-cycle pulse after the forward pass has taken z_L-1
+   * - out_valid, out_ready, out_data, out_last
+     - out, in, out, out
+     - 1, 1, 64, 1
+     - header, then the soft words; out_data holds while out_valid is high and out_ready low
+   * - done
+     - out
+     - 1
+     - out_valid, out_ready and out_last high together (not from a register)
+
+Classes other than GMSK normal (1), 8PSK normal (2) and access (3), and any burst with st_steps = 0, give the header alone with a word count of 0. For them no z value is taken and z_restart stays low. For the GMSK classes z_im is ignored.
+
+The arithmetic below is exact for any 16-bit z and rho. The comparison of path metrics, however, relies on the front end's limit of plus or minus 8,191 on every z and rho part (see "Path metric width").
+
+Operation
+---------
+
+A burst passes through these phases:
+
+#. Setup (4 cycles): the GMSK pair sums and the 8PSK rotated rho values are loaded, and every path metric is cleared.
+#. Forward pass: z_0 to z_L-1 are taken, and the decision word of step k is written to survivor word k.
+#. End (2 cycles): z_restart is pulsed and the end state is chosen.
+#. Traceback: the decision words are read from L-1 down to 1 and the decided symbols are written, eight steps to a word, from word 192 up.
+#. Soft-output pass: the metrics are cleared, z_0 to z_L-1 are taken again, and the soft values are packed four to a word from word 0 up.
+#. Flush: zero values are added up to a multiple of eight values.
+#. Output: the header and then W = values / 8 soft words, two survivor words for each.
+
+out_valid rises only in the output phase, so the whole burst is stored before it is offered.
+
+Burst formats
+-------------
+
+Step k of the trellis decides symbol k of the burst. Some symbols are known, and the trellis is forced through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 24 22 22
+
+   * - Format
+     - L
+     - Known at the start
+     - Known at the end
+     - Data symbols
+   * - normal, mode N
+     - 148
+     - 0 to 2
+     - L-3 to L-1
+     - 3 to 60, 87 to 144
+   * - normal, mode H
+     - 172
+     - 0 to 3
+     - L-4 to L-1
+     - 4 to 72, 99 to 167
+   * - access
+     - 88
+     - 0 to 7
+     - L-3 to L-1
+     - 49 to 84
+
+st_steps must equal L of the burst's format, because the known end symbols are counted back from st_steps while the data symbols are fixed. A known GMSK symbol is +1 (bit 0), except the first eight symbols of an access burst, whose bits are 0, 0, 1, 1, 1, 0, 1, 0 (the extended tail of 3GPP TS 45.002) with symbol = 1 - 2 bit. A known 8PSK symbol has index 0 (bits 111). The symbols before the burst are taken as +1 (index 0), and the path starts in the state made of them.
+
+Notation
+--------
+
+Every value is a two's complement integer. ``x >> n`` is the arithmetic shift, which rounds towards minus infinity. A path metric is an integer modulo 2^20. ``a >= b`` between path metrics means that (a - b) mod 2^20 is below 2^19. z' is the corrected input: z'_k = z_k, except z'_3 = z_3 + rho_4 (both parts). Because the path starts from +1 symbols, rho_4 times the symbol before the burst appears in the metric of step 3, and the correction cancels it. The steps before the first data symbol carry the same assumed symbols on every path that remains valid, so no other step needs a correction.
+
+GMSK trellis
+------------
+
+A state holds the four latest symbols. Bit i of state n is 1 when s_k-i = -1 (i = 0 to 3). New state n has the predecessors u = n >> 1 and u + 8, which differ in s_k-4. The branch value of predecessor x is
+
+    G(x) = Re z'_k - sum over l = 1 to 4 of sgn(x, l-1) Re rho_l,
+
+with sgn(x, i) = -1 when bit i of x is 1, else +1. G is exact in 19 bits. The candidates of new state n are
+
+    c_u = PM(u) + s G(u),   c_l = PM(u + 8) + s G(u + 8)   (mod 2^20),
+
+with s = -1 when bit 0 of n is 1, else +1. Every state carries a valid flag. At the start only state 0 is valid, with every metric 0. At a step whose symbol is known, a new state whose bit 0 differs from the known bit is not allowed. With a_u = valid(u) and allowed, and a_l = valid(u + 8) and allowed, the upper candidate is taken when a_u and a_l are both false, or when a_u is true and (a_l is false or c_u >= c_l). The new metric is the taken candidate and the new valid flag is that candidate's a. Bit n of the decision word is 1 when the lower candidate is taken, so a tie goes to s_k-4 = +1.
+
+The end state is 8 when state 8 is valid and state 0 is not valid or PM(0) - PM(8) is negative in 20 bits, else 0. States 0 and 8 are the only valid ones once the last three symbols are forced. In mode H only state 0 is valid.
+
+8PSK trellis
+------------
+
+A state is the index of s_k-1 (symbol exp(j m pi/4)). Each state keeps the three older symbols of its survivor, all 0 at the start. Rotation by an eighth of a turn is
+
+    r(a + jb) = ((181(a - b) + 128) >> 8) + j ((181(a + b) + 128) >> 8),
+
+which takes 0.7071 as 181/256 and rounds half up. At setup q_l = r(rho_l) (17 bits). The term of tap l for symbol m is T_l(m) = j^(m >> 1) times (q_l when m is odd, else rho_l), where j(a + jb) = -b + ja. For predecessor p with older symbols h1, h2, h3:
+
+    e_p = z'_k - T_1(p) - T_2(h1) - T_3(h2) - T_4(h3)   (19 bits),   R_p = r(e_p)   (20 bits).
+
+The branch value Re(conj(s_n) e_p) into new state n is taken from this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - branch value
+     - Re e
+     - Im R
+     - Im e
+     - -Re R
+     - -Re e
+     - -Im R
+     - -Im e
+     - Re R
+
+Each new state n visits the predecessors in the order 0, 2, 4, 6, 1, 3, 5, 7, with c = PM(p) + branch (mod 2^20) and a = valid(p) and allowed(n). The candidate of p = 0 is always taken. A later candidate is taken when a is true and (the kept one is not valid or c >= the kept one), so a tie goes to the predecessor visited last. The taken candidate gives the new metric, the valid flag a, and the history (p, h1, h2). At a step whose symbol is known only n = 0 is allowed. Bits 3n+2 : 3n of the decision word hold the taken p. The end state is 0.
+
+The even states use e_p in the cycle in which predecessor p is read, and the odd states use R_p two cycles later. Visiting the even predecessors first lets the next step follow the last predecessor without a gap, because the odd states have settled by the time the next step reads them.
+
+Traceback
+---------
+
+The traceback starts at the end state of step L-1. Reading the decision word of step k gives the state of step k-1: for GMSK {bit n of the word, n >> 1}, for 8PSK bits 3n+2 : 3n. The decided symbol of step k is bit 0 of the GMSK state (1 for -1) or the 8PSK state.
+
+Soft values
+-----------
+
+The soft-output pass repeats the forward pass exactly and reads the decided symbols alongside.
+
+For GMSK, step k gives the value of symbol k-4. At the decided state n of step k, with u = n >> 1 and the metrics before the step,
+
+    D = PM(u) - PM(u + 8) - 2 s Re rho_4   (mod 2^20),
+
+which equals c_u - c_l. The margin is D when the decided s_k-4 is +1 and -D otherwise. After step L-1, symbol L-4 takes the margin from D = PM(0) - PM(8) in the same way.
+
+For 8PSK, step k gives the three values of symbol k-1. With n the decided s_k and d the decided s_k-1, the margin of bit b is c(d) - max c(p) over the valid p whose bit b differs from that of d, where c(p) is the candidate of p into n and the maximum uses the modulo compare. The bits (b0, b1, b2) of symbol index 0 to 7 are 111, 011, 010, 000, 001, 101, 100, 110 (3GPP TS 45.004), and the values leave in the order b0, b1, b2. With no valid rival the magnitude is 127.
+
+A margin is read as a signed 20-bit value. The magnitude is 0 for a negative margin, else min(127, margin >> 5) for GMSK and min(127, margin >> 4) for 8PSK. The value is +magnitude for bit 0 and -magnitude for bit 1. Only data symbols give values.
+
+The shifts follow the front end's scaling, which puts rho_0 between 1,024 and 2,048. A single GMSK symbol error costs about 2 rho_0, so a clean GMSK bit lands near 100, and a typical 8PSK bit, whose nearest rival is much closer, near 40.
+
+Packing and output
+------------------
+
+Value j goes to byte j mod 4 of survivor word j / 4, and the values are padded with zeros to a multiple of eight. Soft word i is {survivor word 2i+1, survivor word 2i}, so value j lands in bits 8(j mod 8)+7 : 8(j mod 8) of soft word j / 8. The header is st_header with bits 39:32 set to W.
+
+.. list-table:: Survivor SRAM
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Words
+     - Written in
+     - Contents
+   * - 0 to L-1
+     - forward pass
+     - 16 decision bits in 15:0 (GMSK) or 24 in 23:0 (8PSK)
+   * - 192 to 192 + (L-1) / 8
+     - traceback
+     - decided symbols of steps 8w to 8w+7, step 8w+i in bits 3i+2 : 3i
+   * - 0 to 2W-1
+     - soft-output pass
+     - four soft values per word
+
+The decided symbols lie above the longest burst (172 steps), so the traceback never writes a word that it has still to read. The soft values overwrite decision words that the traceback has finished with. The largest burst (8PSK, mode H) takes 104 soft words.
+
+Path metric width
+-----------------
+
+The front end keeps every part of z and rho within plus or minus 8,191. On a valid GMSK path a branch value is then at most 5 x 8,191 = 40,955 in size. Every valid state of a step is reached in four steps from the state through which the best path passed four steps earlier, so two valid metrics differ by at most 4 x 2 x 40,955 = 327,640, and two candidates of one compare by at most 327,640 + 2 x 40,955 = 409,550. An 8PSK branch value is at most the size of e, 5 x 8,191 x 1.415 = 57,950. Every state is reached from every state in one step, so two candidates differ by at most 4 x 57,950 = 231,800. Both stay below 2^19 = 524,288, so the 20-bit modulo compare gives the true order and no normalization is needed.
+
+Cycles
+------
+
+You can expect the counts below. They were measured in the unit testbench with z offered in every cycle and out_ready held high. The forward phase runs from start to z_restart, the traceback phase from z_restart to the first z of the second pass, the soft phase from there to out_valid, and the output phase to done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, mode
+     - Forward
+     - Traceback
+     - Soft-output pass
+     - Output
+     - Total
+   * - GMSK, N
+     - 155
+     - 177
+     - 160
+     - 40
+     - 532
+   * - GMSK, H
+     - 179
+     - 204
+     - 186
+     - 47
+     - 616
+   * - 8PSK, N
+     - 1,193
+     - 173
+     - 1,201
+     - 112
+     - 2,679
+   * - 8PSK, H
+     - 1,385
+     - 200
+     - 1,391
+     - 132
+     - 3,108
+   * - access
+     - 95
+     - 109
+     - 100
+     - 15
+     - 319
+   * - none, dummy
+     - 
+     - 
+     - 
+     - 
+     - 2
+
+A GMSK pass takes one cycle per step and an 8PSK pass eight, and the forward phase adds about eight cycles of setup and pipeline. The traceback reads one word per cycle and stops one cycle for each word of decided symbols that it writes. The output takes about 2.5 cycles per soft word, because four halves are in flight at most against a read latency of two cycles. A gap in the z stream adds one cycle per missing value in a GMSK pass, and output backpressure adds one for one.
+
+Verification
+------------
+
+``model/seq_est_cases.py`` makes bursts of every class and mode from random symbols, known symbols at the tails, a random 5-tap complex channel on two antennas and noise at 30, 12 and 6 dB. It forms z and rho from the true taps with the front end's scaling and writes the model's words to ``tests/cases/seq_est``. ``tests/seq_est/run.sh`` builds ``tests/seq_est/seq_est_tb.sv`` in Verilator and runs every case twice: once at full rate, and once with 30% gaps in z and 40% stalls at the output. The bench compares every word, checks that a word holds until it is taken, that done comes with the last word and that z_restart comes once, and prints the phases above.
+
+Over these cases the GMSK and access bursts decide every bit correctly. The 8PSK bursts show a floor of about 2% bit errors at 30 dB with the channel's tap profile (1, 0.6, 0.35, 0.2, 0.1), which comes from the one-symbol state of the reduced trellis. With one or two taps the floor disappears.

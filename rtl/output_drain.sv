@@ -1,0 +1,95 @@
+// Burst output: header, then soft words
+
+module output_drain (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        go,
+  input  logic [63:0] header,
+  input  logic [7:0]  word_count,
+
+  output logic        read_request,
+  output logic [7:0]  read_address,
+  input  logic        read_grant,
+  input  logic        data_valid,
+  input  logic [31:0] data,
+
+  output logic        out_valid,
+  output logic [63:0] out_data,
+  output logic        out_last,
+  input  logic        out_ready,
+  output logic        done
+);
+
+  logic [7:0]  remaining_q;
+  logic [8:0]  reads_left_q;
+  logic [2:0]  reserved_q;
+  logic [31:0] half_q [4];
+  logic [1:0]  head_q;
+  logic [1:0]  tail_q;
+  logic [2:0]  filled_q;
+
+  logic take;
+  logic issue;
+  logic move;
+
+  assign take = out_valid & out_ready;
+  assign done = take & out_last;
+
+  // four halves are reserved from the read until they leave for the output
+  assign read_request = (reads_left_q != 9'd0) & (reserved_q < 3'd4);
+  assign issue = read_request & read_grant;
+
+  // two halves make an output word once the output is free
+  assign move = (filled_q >= 3'd2) & (~out_valid | out_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+      out_last <= 1'b0;
+      remaining_q <= '0;
+      reads_left_q <= '0;
+      reserved_q <= '0;
+      read_address <= '0;
+      head_q <= '0;
+      tail_q <= '0;
+      filled_q <= '0;
+      for (int h = 0; h < 4; h++) begin
+        half_q[h] <= '0;
+      end
+    end else if (go) begin
+      out_valid <= 1'b1;
+      out_data <= header;
+      out_last <= (word_count == 8'd0);
+      remaining_q <= word_count;
+      reads_left_q <= {word_count, 1'b0};
+      reserved_q <= '0;
+      read_address <= '0;
+      head_q <= '0;
+      tail_q <= '0;
+      filled_q <= '0;
+    end else begin
+      reserved_q <= reserved_q + {2'd0, issue} - (move ? 3'd2 : 3'd0);
+      filled_q <= filled_q + {2'd0, data_valid} - (move ? 3'd2 : 3'd0);
+      if (issue) begin
+        reads_left_q <= reads_left_q - 9'd1;
+        read_address <= read_address + 8'd1;
+      end
+      if (data_valid) begin
+        half_q[tail_q] <= data;
+        tail_q <= tail_q + 2'd1;
+      end
+
+      if (move) begin
+        out_valid <= 1'b1;
+        out_data <= {half_q[head_q + 2'd1], half_q[head_q]};
+        out_last <= (remaining_q == 8'd1);
+        remaining_q <= remaining_q - 8'd1;
+        head_q <= head_q + 2'd2;
+      end else if (take) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule

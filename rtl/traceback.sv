@@ -1,0 +1,116 @@
+// Traceback and decided-symbol store
+
+module traceback (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        psk,
+  input  logic        begin_trace,
+  input  logic [3:0]  end_state,
+  input  logic [7:0]  last_step,
+
+  output logic        read_request,
+  output logic [7:0]  read_address,
+  input  logic        read_grant,
+  input  logic        data_valid,
+  input  logic [23:0] data,
+
+  output logic        write_request,
+  output logic [7:0]  write_address,
+  output logic [23:0] write_data,
+  output logic        finished
+);
+
+  logic        running_q;
+  logic [7:0]  read_step_q;
+  logic        read_left_q;
+  logic [3:0]  state_q;
+  logic [7:0]  emit_step_q;
+  logic [20:0] pack_q;
+  logic        final_q;
+
+  // state one step earlier, from the decisions of the step read
+  logic [3:0]  previous_state;
+  logic [2:0]  previous_psk;
+  logic [15:0] gmsk_word;
+
+  assign gmsk_word = data[15:0];
+
+  always_comb begin
+    previous_psk = data[3 * state_q[2:0] +: 3];
+    if (psk) begin
+      previous_state = {1'b0, previous_psk};
+    end else begin
+      previous_state = {gmsk_word[state_q], state_q[3:1]};
+    end
+  end
+
+  // emit the decided symbol of each step, latest first
+  logic       emit;
+  logic [2:0] emit_symbol;
+  logic [7:0] emit_step;
+
+  assign emit = begin_trace | (running_q & data_valid);
+  assign emit_step = begin_trace ? last_step : emit_step_q - 8'd1;
+
+  always_comb begin
+    if (begin_trace) begin
+      emit_symbol = psk ? end_state[2:0] : {2'b00, end_state[0]};
+    end else begin
+      emit_symbol = psk ? previous_psk : {2'b00, state_q[1]};
+    end
+  end
+
+  // read the decision words from the end down to step 1
+  assign read_request = running_q & read_left_q;
+  assign read_address = read_step_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+      read_step_q <= '0;
+      read_left_q <= 1'b0;
+      state_q <= '0;
+      emit_step_q <= '0;
+      pack_q <= '0;
+      write_request <= 1'b0;
+      write_address <= '0;
+      write_data <= '0;
+      final_q <= 1'b0;
+    end else begin
+      write_request <= 1'b0;
+      if (begin_trace) begin
+        running_q <= 1'b1;
+        read_step_q <= last_step;
+        read_left_q <= (last_step != 8'd0);
+        state_q <= end_state;
+        final_q <= 1'b0;
+      end else begin
+        if (read_request && read_grant) begin
+          read_step_q <= read_step_q - 8'd1;
+          read_left_q <= (read_step_q != 8'd1);
+        end
+        if (running_q && data_valid) begin
+          state_q <= previous_state;
+        end
+      end
+
+      // pack eight symbols a word, the lowest step in bits 2:0
+      if (emit) begin
+        emit_step_q <= emit_step;
+        pack_q <= begin_trace ? {18'd0, emit_symbol} : {pack_q[17:0], emit_symbol};
+        if (emit_step[2:0] == 3'd0) begin
+          write_request <= 1'b1;
+          write_address <= 8'd192 + {3'd0, emit_step[7:3]};
+          write_data <= begin_trace ? {21'd0, emit_symbol} : {pack_q, emit_symbol};
+          if (emit_step == 8'd0) begin
+            final_q <= 1'b1;
+            running_q <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign finished = final_q & ~write_request;
+
+endmodule
