@@ -4,7 +4,7 @@ package eq_pkg;
 
   // sizing
   localparam int PARTITIONS = 4;
-  localparam int ENGINES = 2;
+  localparam int ENGINES = 1;
   localparam int CARRIERS = 32;
   localparam int LOCAL_CARRIERS = 8;
   localparam int SCAN_CHAINS = 8;
