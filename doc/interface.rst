@@ -314,7 +314,7 @@ Addresses are byte addresses of 32-bit registers. Writes to a read-only address 
      - BURST_CYCLES e
      - RO
      - 0
-     - 15:0 largest cycle count of any burst of engine e (0 to 7, partition e/2) since the last read, cleared on read
+     - 15:0 largest cycle count of any burst of engine e mod 2 of partition e/2 since the last read, cleared on read (0 for an engine that the build does not have)
    * - 0x080
      - CTX_ADDR
      - RW

@@ -1,0 +1,295 @@
+Top units
+=========
+
+The top level ``eq_top`` holds the clock and reset control, the sample FIFO, the sample steering, the slot timer and mode control, the slot scheduler with the context and log SRAMs, the output arbiter and the register file with its AXI4-Lite front end. The four partitions are placed as ``u_part0`` to ``u_part3``. This section gives the behaviour that :doc:`interface` leaves to the implementation, so that you can predict every port and register cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Function
+   * - u_clk_ctrl
+     - clk_ctrl, clock_mux
+     - own
+     - clock muxes, cfg_clk divider, reset synchronizers
+   * - u_smp_fifo
+     - smp_fifo
+     - smp_clk, core_clk
+     - 16 x 28 asynchronous FIFO with Gray pointers
+   * - u_smp_steer
+     - smp_steer
+     - core_clk
+     - symbol numbering, slot pairing, sample writes to the partitions
+   * - u_mode_ctrl
+     - mode_ctrl
+     - core_clk
+     - slot and frame timer, MODE and FRAME registers, switch sequence
+   * - u_slot_sched
+     - slot_sched
+     - core_clk
+     - burst queue, context fetch, dispatch, result log, BURST_CYCLES and LATE_COUNT
+   * - u_ctx_ram, u_log_ram
+     - sram_256x64, sram_256x32
+     - core_clk
+     - context and log SRAMs, address {timeslot[2:0], carrier[4:0]}
+   * - u_out_arb
+     - out_arb
+     - core_clk
+     - round-robin merge of the partitions onto the east port
+   * - u_axi_regs, u_axi_regs.u_front
+     - axi_regs, axi_front
+     - core_clk, cfg_clk
+     - register file, and the AXI4-Lite front end on cfg_clk
+
+Every signal into a partition is launched from a top register, and every partition output goes into a top register before any logic uses it.
+
+Clocks
+------
+
+Each clock mux has two branches. A branch asks to run when the select names it and the other branch's enable is off. The request passes through a two-flop synchronizer on the branch's own source, and the synchronized enable drives a latch clock gate, so an enable change takes effect only while that source is low. The two gated clocks are merged by an OR cell, and a mux cell passes scan_clk in its place when test_mode is high. The old branch therefore stops after a complete pulse, two of its own cycles after the select changes, and the new branch starts two of its own cycles after that. No pulse is shorter than the high or low phase of either source.
+
+cfg_clk comes from the divider flop ``u_clk_ctrl.divide_q``, which toggles on core_clk, through the mux cell ``u_cfg_mux``. Define the generated clock on the output of that cell. The divider is held low only while core_rst_n and cfg_rst_n are both asserted, through a synchronizer on core_clk, so either reset alone leaves cfg_clk_o running, and the hold never shortens a pulse.
+
+The select registers ``core_select_h`` and ``smp_select_h`` are core_clk registers in mode_ctrl. A core reset clears them, and the muxes then go back to mode N through the same handover as a mode switch. The enable flops have no reset of their own.
+
+.. list-table:: Clock cells
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Function
+   * - u_clk_ctrl.u_core_mux.u_gate_n, u_gate_h
+     - sg13g2_lgcp_1
+     - gates core_clk_n and core_clk_h
+   * - u_clk_ctrl.u_core_mux.u_merge
+     - sg13g2_or2_2
+     - merges the two gated core clocks
+   * - u_clk_ctrl.u_core_mux.u_test_mux
+     - sg13g2_mux2_2
+     - core_clk (X), scan_clk in test mode
+   * - u_clk_ctrl.u_smp_mux.u_gate_n, u_gate_h
+     - sg13g2_lgcp_1
+     - gates smp_clk_n and smp_clk_h
+   * - u_clk_ctrl.u_smp_mux.u_merge
+     - sg13g2_or2_2
+     - merges the two gated sample clocks
+   * - u_clk_ctrl.u_smp_mux.u_test_mux
+     - sg13g2_mux2_2
+     - smp_clk (X), scan_clk in test mode
+   * - u_clk_ctrl.u_cfg_mux
+     - sg13g2_mux2_2
+     - cfg_clk (X) from divide_q, scan_clk in test mode
+
+Keep these flops out of the scan chains, because test_mode bypasses them: the enable synchronizers ``u_enable_n`` and ``u_enable_h`` of both muxes, the reset synchronizers ``u_clk_ctrl.u_core_reset``, ``u_smp_reset``, ``u_cfg_reset``, ``u_smp_fifo.u_core_reset_smp`` and ``u_smp_fifo.u_smp_reset_core``, and the reset stages ``u_clk_ctrl.u_divide_release`` and ``u_axi_regs.u_front.u_front_hold``. Every instance of ``sync_2ff`` and ``reset_sync`` has a first stage on which no chain may end.
+
+Resets
+------
+
+Each reset port passes through a ``reset_sync`` on its own clock, which asserts at once and releases two edges after the port. The FIFO carries the core and sample resets into each other's domain through two more ``reset_sync`` instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - At assertion
+     - At release
+   * - core_rst_n
+     - Every core_clk register is cleared at once. Both selects return to N and the muxes hand over. The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready flops are cleared, and the front end ends a request in flight with SLVERR once it sees the core down, within two cfg_clk cycles.
+     - The core comes up two core_clk edges after the port. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
+   * - smp_rst_n
+     - The FIFO write side is cleared at once, and the read side is cleared at once through the bridge. The input register and the drop counter keep running, so samples that arrive while the write side is held are counted in DROP_COUNT.
+     - The write side takes samples from the third smp_clk edge after the port. The read side comes up two core_clk edges after the synchronized sample reset.
+   * - cfg_rst_n
+     - The AXI ready and response flops are cleared at once, so a transaction in flight gets no response. A synchronizer on core_clk stops the core from starting a request within two core_clk edges. The rest of the front end is cleared two cfg_clk edges after the port, so a request cut by the clear is never executed. Core registers keep their values.
+     - The front end is released two cfg_clk edges after its synchronizer, and the ready signals rise about seven cfg_clk cycles after the port.
+
+A core register write is applied in a single core_clk cycle, so it is applied whole or not at all.
+
+Sample path
+-----------
+
+The FIFO captures smp_valid and smp_data in a register at the west port, and writes the sample when the write side is open, out of reset and not full. A sample that arrives while the write side is open but held in reset or full is dropped and counted. While the write side is closed, samples are ignored and not counted. mode_ctrl opens and closes the write side through ``write_open``, which reaches smp_clk through a synchronizer.
+
+The steering takes one sample per core_clk cycle and keeps a symbol counter and a slot parity for each of the 64 streams (stream 2 x carrier + antenna). A slot start sets the symbol to 0, or to 2 within 1,536 cycles after a switching boundary, and sets the stream's parity to that of the nearest timer boundary. Later samples take the next symbol. A symbol of 192 or more is dropped and counted. A stream that has not seen a slot start since reset is dropped without being counted. A stored sample goes to a central register and then to the sw_* register set of the owning partition (carrier[4:3]), which carries the local carrier carrier[2:0]. The first sample after a switching boundary also carries sw_clear.
+
+A burst of a carrier is queued when both of its streams have marked a slot start since the previous burst of that carrier, and each stream had already seen one slot start since the timer was loaded. The frame start that loads the timer counts as the reference stream's first slot start, and all other marks are cleared at that moment. The burst takes the numbers of the nearest timer boundary less one slot, which is the current slot when the timer is in the second half of its slot and the previous slot otherwise. It takes that slot's mode, and the parity of that slot's samples.
+
+A slot start counts as a slip when the timer is loaded and its position lies more than 384 cycles from the boundary. Within 1,536 cycles after a switching boundary the window is 384 to 1,152 cycles after the boundary, because the first sample there is symbol 2.
+
+.. list-table:: Latency, mode N, no competing request
+   :header-rows: 1
+
+   * - From
+     - To
+     - core_clk cycles
+   * - slot start captured at the west port
+     - job_valid at the partition, with an idle engine
+     - 11
+   * - last word taken at the east port
+     - log SRAM written
+     - 3
+   * - CTX_CMD write executed
+     - CTX_CMD busy clear, for a write and for a read with its data in CTX_RDATA
+     - 3 and 5
+
+Slot timer and mode control
+---------------------------
+
+The timer holds a position in the slot, the timeslot, the frame number and a slot parity. It is loaded at the first frame start of REF_STREAM after a reset or a REF_STREAM write. The load sets the position and the timeslot to 0, and the frame to a pending FRAME write or else leaves it unchanged. The timer's boundary therefore lies about 8 core_clk cycles after the reference sample enters the west port. At each boundary the position restarts, the timeslot advances and wraps at FRAME_SLOTS, and the frame counts up at the wrap. The slot length is SLOT_CYCLES_N or SLOT_CYCLES_H of the current mode.
+
+Every later frame start of REF_STREAM moves the position, so that the timer follows the reference through the clock pauses of mode switches. A frame start in the second half of the slot ends the slot at once, and one in the first half restarts the count at 0, or at 768 in the slot after a switching boundary. Only the position moves, and the numbers change only by counting and by FRAME writes.
+
+A FRAME write waits for the next reference frame start, where the slot that starts becomes slot 0 of frame F.
+
+A MODE write is accepted in these cases, and otherwise rejected with MODE bit 10:
+
+* it is the first write after a core reset, which switches both clocks at once;
+* no switch is pending and the target is the current mode, which changes nothing;
+* no switch is pending, the timer is loaded, and F's boundary lies at least 768 cycles ahead. A frame number more than 32,767 ahead of the current frame counts as passed.
+
+.. list-table:: Switch sequence, position p in the last slot before frame F, slot length L
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - end of p = L - 768
+     - write_open falls, and the write side closes two or three smp_clk cycles later
+   * - end of p = L - 384
+     - smp_select_h takes the target
+   * - about 6 cycles later
+     - the old sample branch stops, the new one starts, both enables reach core_clk, and write_open rises
+   * - end of p = L - 1
+     - core_select_h, the current mode and the frame change, and the position restarts with the new slot length
+   * - next 2 to 4 cycles
+     - core_clk gives two more pulses of the old source, pauses, and starts on the new source
+   * - p = 0 to 1,535 of the new slot
+     - slot starts are stored as symbol 2 with sw_clear and checked against the window 384 to 1,152
+
+SLOT_CYCLES_N and SLOT_CYCLES_H must be larger than 2,304, so that the closing point L - 768 lies beyond the 1,536 cycles after a switching boundary.
+
+Scheduling
+----------
+
+The scheduler keeps one queued burst per carrier with its timeslot, frame, parity, mode and deadline. A new burst of the same carrier replaces one that has not been dispatched. While RUN is 0, queued bursts are discarded and no job is fetched.
+
+Each partition has one job register. When it is empty, the partition's lowest queued carrier is fetched: the context is read from ``u_ctx_ram`` at {timeslot, carrier}, and two cycles later it is captured with the job fields. A context whose enable bit is 0 drops the burst. The context SRAM takes one read per cycle, in turn from the partition after the last one served. An AXI command goes first once it has waited eight cycles, so it completes within 16 cycles even while all eight engines take jobs.
+
+job_valid is offered for one cycle at a time, and only when job_ready was high in the previous cycle. The top learns from its register of job_ready one cycle later whether the job was taken, and offers again no earlier than three cycles after the last offer. This also meets a partition whose job_ready alternates.
+
+Each res_valid updates the BURST_CYCLES register of engine 2p + res_engine with the larger of its value and res_cycles. A read returns the value and clears it in the same cycle, and a result in that cycle is kept.
+
+When a burst's last word leaves the east port, the header fields go to the log. The burst is late when more than SLOT_CYCLES - 384 cycles of the current mode have passed since it was queued. The log word is written at {timeslot, carrier} of the header, and LATE_COUNT counts late bursts. Log writes go first on the log SRAM, and a LOG_CMD read waits for a free cycle. Note that a burst which is still in flight when the next burst of its carrier is queued is judged against the new deadline.
+
+Output arbiter
+--------------
+
+The arbiter grants the partitions in turn, starting after the last one granted, and holds the grant until it has taken the word with sb_last. While a partition is granted, its sb_ready stays high as long as the three-word output buffer has room for every word in flight, and it falls in the cycle after the last word is captured. A partition that registers sb_ready never offers a word in the cycle after one was taken, so no word of its next burst is taken under the old grant. The arbiter writes the partition number into header bits 23:22. sb_valid and sb_data come from the first buffer word, which moves on when sb_ready is high.
+
+Registers and AXI
+-----------------
+
+The front end on cfg_clk takes AW, W and AR independently, with one write and one read held at a time. It passes one request at a time to the register file, writes before reads. The register file executes a request in one core_clk cycle, at the first core_clk edge after the cfg_clk edge that raised the request, and its acknowledge is sampled by the next cfg_clk edge. Both paths are timed as ordinary core_clk paths. A write reads the register, replaces the bytes named by s_axi_wstrb and writes the result. An AXI write takes three cfg_clk cycles from the AW handshake to BVALID, and a read three from AR to RVALID.
+
+.. list-table:: Register behaviour left open by the interface
+   :header-rows: 1
+
+   * - Register
+     - Behaviour
+   * - every address
+     - s_axi_awaddr[1:0] and s_axi_araddr[1:0] are ignored
+   * - FRAME_SLOTS
+     - a write of 0 stores 1, and a write above 8 stores 8
+   * - REF_STREAM
+     - a write unloads the timer (STATUS bit 0), which reloads at the next frame start of the new stream
+   * - MODE
+     - with the timer unloaded, a write that changes the mode is rejected, except the first after a core reset
+   * - CTX_CMD, LOG_CMD
+     - bit 31 busy, bits 1:0 the last command written. A command written while busy is stored but not executed. CTX_ADDR, CTX_WDATA and LOG_ADDR are captured when a command starts.
+   * - DROP_COUNT, SLIP_COUNT, LATE_COUNT
+     - saturate at 65,535
+
+Clock-domain crossings
+----------------------
+
+core_clk and cfg_clk are timed synchronously, so the request and acknowledge between the front end and the register file are not crossings. The table lists every crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - FIFO write pointer (5 bits)
+     - smp_clk
+     - core_clk
+     - Gray code, ``sync_2ff`` per bit (g_write_sync)
+   * - FIFO read pointer (5 bits)
+     - core_clk
+     - smp_clk
+     - Gray code, ``sync_2ff`` per bit (g_read_sync)
+   * - FIFO entries (16 x 28)
+     - smp_clk
+     - core_clk
+     - read only after the write pointer shows them, at least two core_clk edges after they were written
+   * - FIFO drop count (4 bits)
+     - smp_clk
+     - core_clk
+     - Gray code, ``sync_2ff`` per bit (g_drop_sync), one pulse per step
+   * - write_open
+     - core_clk
+     - smp_clk
+     - ``sync_2ff`` (u_open)
+   * - core reset
+     - core_clk
+     - smp_clk
+     - ``reset_sync`` (u_core_reset_smp)
+   * - sample reset
+     - smp_clk
+     - core_clk
+     - ``reset_sync`` (u_smp_reset_core)
+   * - core_select_h, smp_select_h
+     - core_clk
+     - each mux source
+     - ``sync_2ff`` in each branch (u_enable_n, u_enable_h)
+   * - branch enables
+     - each mux source
+     - the other source
+     - same synchronizers, through the other branch's request
+   * - sample branch enables
+     - smp_clk_n, smp_clk_h
+     - core_clk
+     - ``sync_2ff`` (u_smp_on_n, u_smp_on_h)
+   * - cfg reset
+     - cfg_clk
+     - core_clk
+     - ``sync_2ff`` (u_axi_regs.u_cfg_quiet)
+   * - core_up
+     - core_clk
+     - cfg_clk
+     - ``sync_2ff`` (u_axi_regs.u_front.u_front_up)
+   * - core_rst_n and cfg_rst_n
+     - ports
+     - core_clk
+     - ``sync_2ff`` (u_clk_ctrl.u_divide_release)
+   * - core, sample and cfg reset ports
+     - ports
+     - own clock
+     - ``reset_sync``
+
+Unit testbenches
+----------------
+
+Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilator. It prints each step and ends with a count of passed and failed benches. Behavioral models of the three kit cells are in ``tests/top_units/cells.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Checks
+   * - clk_ctrl_tb
+     - every pulse at core_clk, smp_clk and cfg_clk is at least 4.006 ns, through N-H-N switches and with each reset asserted at 50 random phases in each mode. After each step the three periods must match the modes, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset.
+   * - smp_fifo_tb
+     - each of the core and sample resets alone, with traffic running, at fill levels 0, 9 and 16 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. After a core reset the write side takes nothing until it is opened, and then loses nothing.

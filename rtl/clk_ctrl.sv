@@ -1,0 +1,124 @@
+// Clock and reset control
+
+module clk_ctrl (
+  input  logic core_clk_n,
+  input  logic core_clk_h,
+  input  logic smp_clk_n,
+  input  logic smp_clk_h,
+  input  logic scan_clk,
+  input  logic test_mode,
+
+  input  logic core_rst_n,
+  input  logic smp_rst_n,
+  input  logic cfg_rst_n,
+
+  input  logic core_select_h,
+  input  logic smp_select_h,
+
+  output logic core_clk,
+  output logic smp_clk,
+  output logic cfg_clk,
+
+  output logic core_rst_sync_n,
+  output logic smp_rst_sync_n,
+  output logic cfg_rst_sync_n,
+
+  output logic smp_on_n,
+  output logic smp_on_h
+);
+
+  logic core_enable_n;
+  logic core_enable_h;
+  logic smp_enable_n;
+  logic smp_enable_h;
+  logic either_reset_off;
+  logic divide_q;
+  logic unused_core_enables;
+
+  // Core clock mux
+  clock_mux u_core_mux (
+    .source_n  (core_clk_n),
+    .source_h  (core_clk_h),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .select_h  (core_select_h),
+    .clk_out   (core_clk),
+    .enable_n  (core_enable_n),
+    .enable_h  (core_enable_h)
+  );
+
+  assign unused_core_enables = core_enable_n ^ core_enable_h;
+
+  // Sample clock mux
+  clock_mux u_smp_mux (
+    .source_n  (smp_clk_n),
+    .source_h  (smp_clk_h),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .select_h  (smp_select_h),
+    .clk_out   (smp_clk),
+    .enable_n  (smp_enable_n),
+    .enable_h  (smp_enable_h)
+  );
+
+  // Hold the divider only while core and cfg resets are both asserted
+  // The hold is synchronous, so cfg_clk never gets a short pulse, and it
+  // gives the divider a known phase at power-up. Either reset alone leaves
+  // cfg_clk_o running.
+  sync_2ff u_divide_release (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n | cfg_rst_n),
+    .q     (either_reset_off)
+  );
+
+  always_ff @(posedge core_clk) begin
+    divide_q <= either_reset_off && !divide_q;
+  end
+
+  // Define cfg_clk on this cell, not on the divider flop
+  sg13g2_mux2_2 u_cfg_mux (
+    .A0 (divide_q),
+    .A1 (scan_clk),
+    .S  (test_mode),
+    .X  (cfg_clk)
+  );
+
+  // Reset synchronizers
+  reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_sync_n)
+  );
+
+  reset_sync u_smp_reset (
+    .clk       (smp_clk),
+    .rst_in_n  (smp_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (smp_rst_sync_n)
+  );
+
+  reset_sync u_cfg_reset (
+    .clk       (cfg_clk),
+    .rst_in_n  (cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (cfg_rst_sync_n)
+  );
+
+  // Report the sample mux branches to mode_ctrl
+  sync_2ff u_smp_on_n (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (smp_enable_n),
+    .q     (smp_on_n)
+  );
+
+  sync_2ff u_smp_on_h (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (smp_enable_h),
+    .q     (smp_on_h)
+  );
+
+endmodule

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Top-level unit testbenches
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/tests/top_units}
+seed=${SEED:-1}
+rtl=$root/rtl
+here=$root/tests/top_units
+
+passed=0
+failed=0
+
+# Build one bench, run it and require its pass line
+run_bench() {
+  local name=$1
+  shift
+  local work=$build/$name
+  mkdir -p "$work"
+
+  echo "building $name"
+  if ! verilator --binary --timing --timescale 1ns/1ps --assert -j 2 --threads 1 \
+      -Wno-fatal -Wno-lint -Wno-style \
+      --top-module "${name}_tb" -Mdir "$work" -o "${name}_tb" \
+      "$@" > "$work/build.log" 2>&1; then
+    tail -20 "$work/build.log"
+    echo "$name: build failed"
+    failed=$((failed + 1))
+    return
+  fi
+
+  echo "running $name, seed $seed"
+  "$work/${name}_tb" +seed="$seed" | tee "$work/run.log"
+  local status=${PIPESTATUS[0]}
+  if [ "$status" -eq 0 ] && grep -q "^PASS $name bench" "$work/run.log"; then
+    passed=$((passed + 1))
+  else
+    echo "$name: failed with exit status $status"
+    failed=$((failed + 1))
+  fi
+}
+
+run_bench clk_ctrl \
+  "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/clock_mux.sv" "$rtl/clk_ctrl.sv" \
+  "$here/cells.sv" "$here/clk_ctrl_tb.sv"
+
+run_bench smp_fifo \
+  "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/smp_fifo.sv" \
+  "$here/smp_fifo_tb.sv"
+
+echo "top units: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
