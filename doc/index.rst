@@ -1,0 +1,18 @@
+Tugtupite-EQ
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   internal
+   top_units
+   partition
+   engine_front
+   engine_back
+   floorplan
+   constraints
+   model
+   testplan
+   design_review
