@@ -1,0 +1,260 @@
+#!/usr/bin/env python3
+# Top-level case generator
+
+import argparse
+import os
+import sys
+
+os.environ.setdefault('OMP_NUM_THREADS', '1')
+os.environ.setdefault('OPENBLAS_NUM_THREADS', '1')
+
+import numpy as np
+
+import system
+from system import MODE_N, MODE_H, Burst, Slot, Scenario, context_word
+
+RECORD_LINES = 512
+SOFT_LINES = 60
+SAMPLE_BASE = (64, 256)
+
+THRESHOLD = 72
+MIXED_CONTEXT = context_word(1, -5, 11, THRESHOLD)
+WIDE_CONTEXT = context_word(1, -8, 16, THRESHOLD)
+
+MIXED_CARRIERS = (0, 5, 10, 15, 16, 21, 26, 31)
+SWITCH_CARRIERS = (0, 1, 8, 9, 16, 17, 24, 25)
+
+SNR_RANGE = {'gmsk': (3.0, 30.0), '8psk': (3.0, 30.0), 'access': (8.0, 30.0),
+             'dummy': (8.0, 30.0), 'none': (0.0, 0.0)}
+LOAD_SNR_RANGE = (12.0, 30.0)
+SWITCH_SNR_RANGE = (10.0, 30.0)
+DRAWS = 16
+
+
+def window(context):
+    start = (context >> 1) & 0x3F
+    start -= (start & 0x20) << 1
+    return start, start + ((context >> 7) & 0xF)
+
+
+def spread(rng, low, high, count):
+    values = np.linspace(low, high, count)
+    rng.shuffle(values)
+    return [float(round(v, 1)) for v in values]
+
+
+def spread_delays(rng, context, count):
+    first, last = window(context)
+    delays = [first + k % (last - first + 1) for k in range(count)]
+    rng.shuffle(delays)
+    return [int(d) for d in delays]
+
+
+def classed_as_sent(burst, mode):
+    header = system.run(Scenario([Slot(mode, {0: burst})])).outputs[0].header
+    burst_class = (header >> 24) & 7
+    tsc = (header >> 27) & 7
+    return system.CLASS_NAMES[burst_class] == burst.kind and tsc == burst.tsc
+
+
+def draw(rng, mode, make):
+    for _ in range(DRAWS):
+        burst = make(int(rng.integers(0, 2**31)))
+        if classed_as_sent(burst, mode):
+            return burst
+    raise RuntimeError(f'no {burst.kind} burst found that the model classes as sent')
+
+
+def mixed_bursts(rng, mode, count_per_class, context, covered=(), first_tsc=0,
+                 snr_range=None):
+    kinds = []
+    snrs = []
+    for kind, count in count_per_class:
+        kinds += [kind] * count
+        snrs += spread(rng, *(snr_range or SNR_RANGE[kind]), count)
+    count = len(kinds)
+    delays = spread_delays(rng, context, count)
+    order = rng.permutation(count)
+    sent = {'gmsk': 0, '8psk': 0}
+    bursts = [None] * count
+    for position, k in enumerate(order):
+        kind = kinds[k]
+        tsc = (first_tsc + sent[kind]) % 8 if kind in sent else 0
+        sent[kind] = sent.get(kind, 0) + 1
+
+        def make(seed):
+            return Burst(kind, context, tsc, delays[k], snrs[k], seed)
+
+        # Draw the first burst of each training sequence again until the model
+        # decodes it as sent, so that the set covers every sequence.
+        if kind in covered and sent[kind] <= 8:
+            bursts[position] = draw(rng, mode, make)
+        else:
+            bursts[position] = make(int(rng.integers(0, 2**31)))
+    return bursts
+
+
+def mixed_plan(rng, mode, context):
+    return mixed_bursts(rng, mode, (('gmsk', 12), ('8psk', 8), ('access', 4),
+                                    ('dummy', 4), ('none', 4)), context, ('gmsk', '8psk'))
+
+
+def load_plan(rng, mode, context):
+    count = 32
+    snrs = spread(rng, *LOAD_SNR_RANGE, count)
+    delays = spread_delays(rng, context, count)
+    bursts = []
+    for k in range(count):
+
+        def make(seed):
+            return Burst('8psk', context, k % 8, delays[k], snrs[k], seed)
+
+        # Draw a burst again when the model does not decode it as sent,
+        # because a shorter burst would lighten the throughput workload.
+        bursts.append(draw(rng, mode, make))
+    return bursts
+
+
+def scenario(modes, bursts, carriers, frame_slots=8):
+    slots = []
+    per_slot = len(carriers)
+    for index, mode in enumerate(modes):
+        chosen = bursts[index * per_slot:(index + 1) * per_slot]
+        slots.append(Slot(mode, dict(zip(carriers, chosen))))
+    return Scenario(slots, frame_slots=frame_slots)
+
+
+def make_mixed(rng, mode):
+    return scenario([mode] * 4, mixed_plan(rng, mode, MIXED_CONTEXT), MIXED_CARRIERS)
+
+
+def make_load(rng, mode):
+    return scenario([mode] * 4, load_plan(rng, mode, WIDE_CONTEXT), MIXED_CARRIERS)
+
+
+def make_switch(rng):
+    slot_mix = (('gmsk', 3), ('8psk', 3), ('access', 1), ('dummy', 1))
+    modes = (MODE_N, MODE_H, MODE_H, MODE_N)
+    bursts = []
+    for index, mode in enumerate(modes):
+        bursts += mixed_bursts(rng, mode, slot_mix, MIXED_CONTEXT, first_tsc=3 * index,
+                               snr_range=SWITCH_SNR_RANGE)
+    return scenario(modes, bursts, SWITCH_CARRIERS, frame_slots=1)
+
+
+CASE_SETS = {
+    'n_mixed': (lambda rng: make_mixed(rng, MODE_N),
+                'mode N, every burst class, SNR and delay spread across the window'),
+    'h_mixed': (lambda rng: make_mixed(rng, MODE_H),
+                'mode H, every burst class, SNR and delay spread across the window'),
+    'n_load': (lambda rng: make_load(rng, MODE_N),
+               'mode N, 8PSK bursts at the widest window, for the throughput run'),
+    'h_load': (lambda rng: make_load(rng, MODE_H),
+               'mode H, 8PSK bursts at the widest window, for the throughput run'),
+    'switch': (make_switch,
+               'four one-slot frames N, H, H, N for the mode-switch run, with the'
+               ' switching boundary at records 8 and 24'),
+}
+
+
+def record_lines(output):
+    lines = [0] * RECORD_LINES
+    soft = output.soft_words
+    if len(soft) > SOFT_LINES:
+        raise ValueError('too many soft words for one record')
+    lines[0] = output.context
+    lines[1] = output.mode | int(output.switching) << 1
+    lines[2] = output.header & ~0xFFFFFF
+    lines[3] = len(soft)
+    lines[4:4 + len(soft)] = soft
+    for antenna, base in enumerate(SAMPLE_BASE):
+        lines[base:base + system.STORED_SYMBOLS] = output.sent[antenna]
+    return lines
+
+
+def render(outputs):
+    size = f'{len(outputs):x}\n'
+    bursts = []
+    for output in outputs:
+        bursts += [f'{word:016x}\n' for word in record_lines(output)]
+    return size, ''.join(bursts)
+
+
+def readme(name, purpose, seed):
+    return (f'Case set {name}: {purpose}. The files size.hex and bursts.hex are'
+            f' generated from seed {seed} by running "python3 model/gen_cases.py'
+            f' --seed {seed}" in the repository, and their expected outputs come'
+            f' from the reference model. Regenerate them instead of editing them.\n')
+
+
+def summary(outputs):
+    counts = {}
+    others = 0
+    for output in outputs:
+        name = system.CLASS_NAMES[output.burst_class]
+        bursts, words = counts.get(name, (0, 0))
+        counts[name] = (bursts + 1, words + len(output.soft_words))
+        sent = (output.info['kind'], output.info['tsc'] if name in ('gmsk', '8psk') else 0)
+        others += (name, (output.header >> 27) & 7) != sent
+    mix = ', '.join(f'{name} {bursts} ({words} words)'
+                    for name, (bursts, words) in sorted(counts.items()))
+    return f'{mix}, {others} decoded other than sent'
+
+
+def check_coverage(name, outputs):
+    classes = {output.burst_class for output in outputs}
+    sequences = {(output.header >> 27) & 7 for output in outputs if output.burst_class == 1}
+    if name.endswith('_mixed') and (len(classes) < 5 or len(sequences) < 8):
+        raise RuntimeError(f'{name} misses a burst class or a GMSK training sequence')
+    if name.endswith('_load') and classes != {2}:
+        raise RuntimeError(f'{name} holds a burst that is not 8PSK')
+
+
+def build(name, seed):
+    make, purpose = CASE_SETS[name]
+    index = list(CASE_SETS).index(name)
+    rng = np.random.default_rng([seed, index])
+    outputs = system.run(make(rng)).outputs
+    check_coverage(name, outputs)
+    return outputs, purpose
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the top-level case sets.')
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--out', default=os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases'))
+    parser.add_argument('--check', action='store_true',
+                        help='compare the files on disk instead of writing them')
+    parser.add_argument('sets', nargs='*', default=list(CASE_SETS))
+    args = parser.parse_args()
+
+    stale = []
+    for name in args.sets:
+        print(f'{name}: generating', flush=True)
+        outputs, purpose = build(name, args.seed)
+        files = dict(zip(('size.hex', 'bursts.hex'), render(outputs)))
+        files['README'] = readme(name, purpose, args.seed)
+        folder = os.path.join(args.out, name)
+
+        if args.check:
+            for file_name, text in files.items():
+                path = os.path.join(folder, file_name)
+                if not os.path.exists(path) or open(path).read() != text:
+                    stale.append(path)
+                    print(f'{name}: {file_name} differs from the model', flush=True)
+        else:
+            os.makedirs(folder, exist_ok=True)
+            for file_name, text in files.items():
+                with open(os.path.join(folder, file_name), 'w') as handle:
+                    handle.write(text)
+        print(f'{name}: {len(outputs)} bursts, {summary(outputs)}', flush=True)
+
+    if stale:
+        print(f'{len(stale)} files are stale', flush=True)
+        return 1
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
