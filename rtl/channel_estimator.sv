@@ -76,21 +76,23 @@ module channel_estimator (
   logic [3:0][12:0]      residual_next;
   logic                  squares_valid;
   logic [3:0][9:0]       squares;
-  logic [2:0]            square_tag;
+  logic [1:0]            square_tag;
+  logic                  solve_end;
 
   logic signed [9:0]     gram_entry;
   logic [3:0][23:0]      solve_sum;
   logic [3:0][23:0]      solve_next;
   logic [3:0][9:0]       solved;
 
-  logic [2:0]            product_valid;
-  logic [2:0][2:0]       product_phase;
-  logic [2:0]            product_first;
-  logic [2:0]            product_last;
-  logic [2:0]            product_final;
+  logic [1:0]            product_valid;
+  logic [1:0][2:0]       product_phase;
+  logic [1:0]            product_first;
+  logic [1:0]            product_last;
+  logic [1:0]            product_final;
   logic                  solved_valid;
   logic                  solved_first;
   logic                  solved_last;
+  logic                  solve_ready;
   logic                  arrived;
   logic                  arrived_first;
   logic                  arrived_last;
@@ -100,6 +102,8 @@ module channel_estimator (
 
   logic [23:0]           table_real;
   logic [23:0]           table_imag;
+  logic [24:0]           noise_next;
+  logic [22:0]           energy_next;
   logic [23:0]           table_real_next;
   logic [23:0]           table_imag_next;
   logic [1:0]            table_lag;
@@ -139,6 +143,19 @@ module channel_estimator (
   end
 
   // Rotate the tap sums and the taps so that entry 0 is the one in use
+  // The tap sums are dead after the solve, so the ring then holds the noise
+  // and energy sums in entry 4 and the tables in entries 0 and 1.
+  assign solve_end = phase == SOLVE && solve_ready && group == 3'd5;
+  assign noise_sum = {sums[1][4][8:0], sums[0][4]};
+  assign energy_sum = {sums[3][4][6:0], sums[2][4]};
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      rho_real[l] = sums[l][0][13:0];
+      rho_imag[l] = sums[l][1][13:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sums <= '0;
@@ -152,13 +169,23 @@ module channel_estimator (
       for (int s = 0; s < 4; s++) begin
         sums[s] <= {sums[s][0], sums[s][4:1]};
       end
+    end else if (solve_end) begin
+      sums <= '0;
+      sums[0][4] <= 16'd44;
+    end else if (square_tag[1]) begin
+      {sums[1][4][8:0], sums[0][4]} <= noise_next;
+    end else if (arrived && arrived_phase == ENERGY) begin
+      {sums[3][4][6:0], sums[2][4]} <= energy_next;
+    end else if (store_rho) begin
+      sums[store_lag][0][13:0] <= table_real_scaled;
+      sums[store_lag][1][13:0] <= table_imag_scaled;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taps <= '0;
-    end else if (phase == SOLVE && solved_valid && solved_last) begin
+    end else if (phase == SOLVE && solve_ready) begin
       for (int s = 0; s < 4; s++) begin
         taps[s] <= {solved[s], taps[s][4:1]};
       end
@@ -170,28 +197,25 @@ module channel_estimator (
     end
   end
 
-  // Clip each residual and square it after the observation
+  // Clip each residual for its square, which issues while the next observation starts
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      residual[s] = solve_sum[s][12:0];
+      if (signed'(residual[s]) > 13'sd511) begin
+        squares[s] = 10'sd511;
+      end else if (signed'(residual[s]) < -13'sd511) begin
+        squares[s] = -10'sd511;
+      end else begin
+        squares[s] = residual[s][9:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      residual <= '0;
       squares_valid <= 1'b0;
-      squares <= '0;
     end else begin
       squares_valid <= phase == RESIDUAL && observing && tap == 3'd4;
-      if (phase == RESIDUAL && observing) begin
-        residual <= residual_next;
-        if (tap == 3'd4) begin
-          for (int s = 0; s < 4; s++) begin
-            if (signed'(residual_next[s]) > 13'sd511) begin
-              squares[s] <= 10'sd511;
-            end else if (signed'(residual_next[s]) < -13'sd511) begin
-              squares[s] <= -10'sd511;
-            end else begin
-              squares[s] <= residual_next[s][9:0];
-            end
-          end
-        end
-      end
     end
   end
 
@@ -237,7 +261,7 @@ module channel_estimator (
               end
             end
           end
-          if (phase == SOLVE ? solved_valid && solved_last && group == 3'd5 : arrived && arrived_final) begin
+          if (phase == SOLVE ? solve_end : arrived && arrived_final) begin
             phase <= phase == SOLVE ? RESIDUAL : IDLE;
             tap <= '0;
           end
@@ -323,7 +347,7 @@ module channel_estimator (
     end
   end
 
-  // Track the products two cycles and their sums three cycles behind the operands
+  // Track the products one cycle and their sums two cycles behind the operands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= '0;
@@ -332,30 +356,32 @@ module channel_estimator (
       product_last <= '0;
       product_final <= '0;
       square_tag <= '0;
+      solve_ready <= 1'b0;
     end else begin
-      product_valid <= {product_valid[1:0], issuing};
-      product_phase <= {product_phase[1:0], phase};
-      product_first <= {product_first[1:0], issue_first};
-      product_last <= {product_last[1:0], issue_last};
-      product_final <= {product_final[1:0], issue_final};
-      square_tag <= {square_tag[1:0], squares_valid};
+      product_valid <= {product_valid[0], issuing};
+      product_phase <= {product_phase[0], phase};
+      product_first <= {product_first[0], issue_first};
+      product_last <= {product_last[0], issue_last};
+      product_final <= {product_final[0], issue_final};
+      square_tag <= {square_tag[0], squares_valid};
+      solve_ready <= solved_valid && solved_last;
     end
   end
 
-  assign solved_valid = product_valid[1] && phase_t'(product_phase[1]) == SOLVE;
-  assign solved_first = product_first[1];
-  assign solved_last = product_last[1];
-  assign arrived = product_valid[2];
-  assign arrived_phase = phase_t'(product_phase[2]);
-  assign arrived_first = product_first[2];
-  assign arrived_last = product_last[2];
-  assign arrived_final = product_final[2];
+  assign solved_valid = product_valid[0] && phase_t'(product_phase[0]) == SOLVE;
+  assign solved_first = product_first[0];
+  assign solved_last = product_last[0];
+  assign arrived = product_valid[1];
+  assign arrived_phase = phase_t'(product_phase[1]);
+  assign arrived_first = product_first[1];
+  assign arrived_last = product_last[1];
+  assign arrived_final = product_final[1];
 
-  // Accumulate the solve products of each part and round to 10-bit taps
+  // Accumulate the solve products of each part, then round the finished sum to a 10-bit tap
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       solve_next[s] = (solved_first ? 24'd0 : solve_sum[s]) + 24'(signed'(mul_product[s]));
-      rounded[s] = solve_next[s][23:SOLVE_SHIFT] + 14'(solve_next[s][SOLVE_SHIFT - 1]);
+      rounded[s] = solve_sum[s][23:SOLVE_SHIFT] + 14'(solve_sum[s][SOLVE_SHIFT - 1]);
       if (signed'(rounded[s]) > 14'sd511) begin
         solved[s] = 10'sd511;
       end else if (signed'(rounded[s]) < -14'sd511) begin
@@ -366,28 +392,28 @@ module channel_estimator (
     end
   end
 
+  // Share the solve sums with the residuals and the table sums
+  assign table_real = solve_sum[0];
+  assign table_imag = solve_sum[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       solve_sum <= '0;
     end else if (solved_valid) begin
       solve_sum <= solve_next;
+    end else if (phase == RESIDUAL && observing) begin
+      for (int s = 0; s < 4; s++) begin
+        solve_sum[s][12:0] <= residual_next[s];
+      end
+    end else if (arrived && arrived_phase == TABLES) begin
+      solve_sum[0] <= table_real_next;
+      solve_sum[1] <= table_imag_next;
     end
   end
 
   // Sum the residual powers and the tap energy
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      noise_sum <= '0;
-      energy_sum <= '0;
-    end else if (start) begin
-      noise_sum <= 25'd44;
-      energy_sum <= '0;
-    end else if (square_tag[2]) begin
-      noise_sum <= noise_sum + 25'(mul_sum_first);
-    end else if (arrived && arrived_phase == ENERGY) begin
-      energy_sum <= energy_sum + 23'(mul_sum_first);
-    end
-  end
+  assign noise_next = noise_sum + 25'(mul_sum_first);
+  assign energy_next = energy_sum + 23'(mul_sum_first);
 
   // Form the Ungerboeck coefficients
   assign table_real_next = (arrived_first ? 24'd0 : table_real) + mul_sum_first;
@@ -397,17 +423,11 @@ module channel_estimator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_real <= '0;
-      table_imag <= '0;
       table_lag <= '0;
     end else if (table_start) begin
       table_lag <= '0;
-    end else if (arrived && arrived_phase == TABLES) begin
-      table_real <= table_real_next;
-      table_imag <= table_imag_next;
-      if (arrived_last) begin
-        table_lag <= table_lag + 2'd1;
-      end
+    end else if (arrived && arrived_phase == TABLES && arrived_last) begin
+      table_lag <= table_lag + 2'd1;
     end
   end
 
@@ -421,19 +441,6 @@ module channel_estimator (
       store_rho <= arrived && arrived_phase == TABLES && arrived_last;
       store_final <= arrived && arrived_phase == TABLES && arrived_final;
       store_lag <= table_lag;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rho_real <= '0;
-      rho_imag <= '0;
-    end else if (start) begin
-      rho_real <= '0;
-      rho_imag <= '0;
-    end else if (store_rho) begin
-      rho_real[store_lag] <= table_real_scaled;
-      rho_imag[store_lag] <= table_imag_scaled;
     end
   end
 

@@ -101,24 +101,15 @@ module correlator (
   logic [3:0][12:0]  group_sum;
 
   logic              hold_valid;
-  logic [3:0][9:0]   hold;
   logic [4:0]        hold_index;
   logic [4:0]        hold_hypothesis;
   logic              hold_first;
   logic              hold_descend;
 
-  logic [2:0]        square_valid;
-  logic [2:0][4:0]   square_index;
-  logic [2:0][4:0]   square_hypothesis;
-  logic [2:0]        square_first;
-  logic [2:0]        square_descend;
+  logic [1:0]        square_valid;
 
   logic              power_valid;
   logic [18:0]       power;
-  logic [4:0]        power_index;
-  logic [4:0]        power_hypothesis;
-  logic              power_first;
-  logic              power_descend;
 
   logic [4:0][18:0]  history;
   logic [2:0]        filled;
@@ -127,11 +118,10 @@ module correlator (
   logic [2:0]        filled_next;
 
   logic              energy_valid;
-  logic [21:0]       energy;
   logic [3:0]        energy_index;
-  logic [4:0]        energy_hypothesis;
 
   logic              best_valid;
+  logic [21:0]       best_energy;
   logic [30:0]       best_key;
   logic [30:0]       candidate_key;
   logic [3:0]        drain;
@@ -261,11 +251,13 @@ module correlator (
     end
   end
 
-  // Hold the scaled correlation of each finished offset
+  // Tag each finished offset
+  // The accumulator keeps the finished sum for one cycle, in which its square
+  // issues. The tags hold until the power returns, because offsets end at
+  // least four cycles apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold <= '0;
       hold_index <= '0;
       hold_hypothesis <= '0;
       hold_first <= 1'b0;
@@ -273,9 +265,6 @@ module correlator (
     end else begin
       hold_valid <= tau_done;
       if (tau_done) begin
-        for (int s = 0; s < 4; s++) begin
-          hold[s] <= accumulator_next[s][14:5];
-        end
         hold_index <= index;
         hold_hypothesis <= entry_hypothesis;
         hold_first <= first_tau;
@@ -284,7 +273,7 @@ module correlator (
     end
   end
 
-  // Square the four parts on the shared multipliers
+  // Square the four parts of C >> 5 on the shared multipliers
   assign mul_claim = hold_valid;
   assign mul_add_all = hold_valid;
 
@@ -293,8 +282,8 @@ module correlator (
     mul_b = '0;
     if (hold_valid) begin
       for (int s = 0; s < 4; s++) begin
-        mul_a[s] = 12'(signed'(hold[s]));
-        mul_b[s] = hold[s];
+        mul_a[s] = 12'(signed'(accumulator[s][14:5]));
+        mul_b[s] = accumulator[s][14:5];
       end
     end
   end
@@ -302,30 +291,18 @@ module correlator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= '0;
-      square_index <= '0;
-      square_hypothesis <= '0;
-      square_first <= '0;
-      square_descend <= '0;
     end else begin
-      square_valid <= {square_valid[1:0], hold_valid};
-      square_index <= {square_index[1:0], hold_index};
-      square_hypothesis <= {square_hypothesis[1:0], hold_hypothesis};
-      square_first <= {square_first[1:0], hold_first};
-      square_descend <= {square_descend[1:0], hold_descend};
+      square_valid <= {square_valid[0], hold_valid};
     end
   end
 
   // Take the power of both antennas, summed by the multiplier bank
-  assign power_valid = square_valid[2];
+  assign power_valid = square_valid[1];
   assign power = mul_sum;
-  assign power_index = square_index[2];
-  assign power_hypothesis = square_hypothesis[2];
-  assign power_first = square_first[2];
-  assign power_descend = square_descend[2];
 
   // Slide the five-offset energy window
   always_comb begin
-    if (power_first) begin
+    if (hold_first) begin
       energy_next = 22'(power);
       filled_next = 3'd1;
     end else begin
@@ -339,38 +316,31 @@ module correlator (
       history <= '0;
       filled <= '0;
       energy_run <= '0;
-      energy_valid <= 1'b0;
-      energy <= '0;
-      energy_index <= '0;
-      energy_hypothesis <= '0;
-    end else begin
-      energy_valid <= power_valid && filled_next == 3'd5;
-      if (power_valid) begin
-        history <= power_first ? {76'd0, power} : {history[3:0], power};
-        filled <= filled_next;
-        energy_run <= energy_next;
-        energy <= energy_next;
-        energy_index <= 4'(power_descend ? power_index : power_index - 5'd4);
-        energy_hypothesis <= power_hypothesis;
-      end
+    end else if (power_valid) begin
+      history <= hold_first ? {76'd0, power} : {history[3:0], power};
+      filled <= filled_next;
+      energy_run <= energy_next;
     end
   end
 
   // Keep the largest energy, then the lowest hypothesis, then the lowest offset
-  assign candidate_key = {energy, ~energy_hypothesis, ~energy_index};
+  assign energy_valid = power_valid && filled_next == 3'd5;
+  assign energy_index = 4'(hold_descend ? hold_index : hold_index - 5'd4);
+  assign candidate_key = {energy_next, ~hold_hypothesis, ~energy_index};
+  assign best_key = {best_energy, ~best_hypothesis, ~best_index};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
-      best_key <= '0;
+      best_energy <= '0;
       best_hypothesis <= '0;
       best_index <= '0;
     end else if (start) begin
       best_valid <= 1'b0;
     end else if (energy_valid && (!best_valid || candidate_key > best_key)) begin
       best_valid <= 1'b1;
-      best_key <= candidate_key;
-      best_hypothesis <= energy_hypothesis;
+      best_energy <= energy_next;
+      best_hypothesis <= hold_hypothesis;
       best_index <= energy_index;
     end
   end

@@ -31,7 +31,7 @@ module derotator (
   logic [43:0]      push_data;
   logic             pop;
 
-  logic [2:0][1:0] issued;
+  logic [1:0][1:0] issued;
   logic [21:0]      partial;
 
   logic [3:0]       table_index;
@@ -100,7 +100,7 @@ module derotator (
       if (issue) begin
         half <= !half;
       end
-      issued <= {issued[1:0], {issue && half, issue && !half}};
+      issued <= {issued[0], {issue && half, issue && !half}};
     end
   end
 
@@ -111,7 +111,7 @@ module derotator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial <= '0;
-    end else if (issued[2][0]) begin
+    end else if (issued[1][0]) begin
       partial <= finished;
     end
   end
@@ -121,7 +121,7 @@ module derotator (
     push = 1'b0;
     push_data = rotated;
     if (modulation) begin
-      push = issued[2][1];
+      push = issued[1][1];
       push_data = {finished, partial};
     end else begin
       push = symbol_valid && symbol_take;

@@ -53,9 +53,9 @@ module matched_filter (
   logic [2:0]        lag;
   logic [43:0]       sample_now;
 
-  logic [2:0]        product_valid;
-  logic [2:0]        product_first;
-  logic [2:0]        product_last;
+  logic [1:0]        product_valid;
+  logic [1:0]        product_first;
+  logic [1:0]        product_last;
   logic [24:0]       sum_re;
   logic [24:0]       sum_im;
   logic [24:0]       sum_re_next;
@@ -167,14 +167,14 @@ module matched_filter (
       product_first <= '0;
       product_last <= '0;
     end else begin
-      product_valid <= {product_valid[1:0], issuing};
-      product_first <= {product_first[1:0], issuing && cycle == first_mac};
-      product_last <= {product_last[1:0], step_end};
+      product_valid <= {product_valid[0], issuing};
+      product_first <= {product_first[0], issuing && cycle == first_mac};
+      product_last <= {product_last[0], step_end};
     end
   end
 
-  assign sum_re_next = (product_first[2] ? 25'd0 : sum_re) + 25'(signed'(mul_sum_first));
-  assign sum_im_next = (product_first[2] ? 25'd0 : sum_im) + 25'(signed'(mul_sum_second));
+  assign sum_re_next = (product_first[1] ? 25'd0 : sum_re) + 25'(signed'(mul_sum_first));
+  assign sum_im_next = (product_first[1] ? 25'd0 : sum_im) + 25'(signed'(mul_sum_second));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,11 +182,11 @@ module matched_filter (
       sum_im <= '0;
       inflight <= '0;
     end else begin
-      if (product_valid[2]) begin
+      if (product_valid[1]) begin
         sum_re <= sum_re_next;
         sum_im <= psk ? sum_im_next : 25'd0;
       end
-      inflight <= inflight + 2'(step_start) - 2'(product_valid[2] && product_last[2]);
+      inflight <= inflight + 2'(step_start) - 2'(product_valid[1] && product_last[1]);
     end
   end
 
@@ -198,7 +198,7 @@ module matched_filter (
       result_valid <= 1'b0;
       result_re <= '0;
       result_im <= '0;
-    end else if (product_valid[2] && product_last[2]) begin
+    end else if (product_valid[1] && product_last[1]) begin
       result_valid <= 1'b1;
       result_re <= sum_re_next;
       result_im <= psk ? sum_im_next : 25'd0;
