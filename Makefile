@@ -1,0 +1,204 @@
+# Tugtupite-EQ build
+
+BUILD ?= build
+THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+
+ROOT := $(abspath .)
+RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODES = func_h func_n shift
+
+.PHONY: all part top check pictures clean FORCE \
+        part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
+        top-synth top-floorplan top-place top-timing top-congestion top-check
+all: part top pictures
+part: part-place part-timing part-congestion part-abstract part-check
+top: top-place top-timing top-congestion top-check
+check: part-check top-check
+
+# Stage keys
+# A key holds the hash of a stage's inputs and of the key before it. Its file
+# is rewritten only when the hash changes, so a stage reruns on a change of
+# content, never of a date, and every later stage follows.
+define stage_key
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+
+# Steps of the layout flow for one level: $(call orfs,level,targets)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
+  PART_VIEWS=$(abspath $(BUILD)/eq_part/views) \
+  NUM_CORES=$(THREADS) $(ORFS_TOOLS) $(2)
+
+# One script of our own in the flow's setting: $(call orfs_script,level,script,log,variables)
+orfs_script = $(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4)) > $(BUILD)/$(1)/$(3).log 2>&1 \
+  || (tail -20 $(BUILD)/$(1)/$(3).log; false)
+
+results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+
+FLOOR_SCRIPTS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/routing_layers.tcl \
+  flow/scripts/rows.tcl flow/scripts/scan_swap.tcl
+PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/write_def.tcl
+
+# Synthesis of one level: $(call synth_stage,level,black_boxes,macro_libs)
+define synth_stage
+	@mkdir -p $(BUILD)/$(1)/synth
+	@echo "synthesis: $(1)"
+	$(call synthesize,$(1),$(ROOT)/constraints/$(1).sdc,$(BUILD)/$(1)/synth,$(RTL),$(2),$(3)) \
+	  || (tail -20 $(BUILD)/$(1)/synth/synth.log; false)
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log
+	@touch $(BUILD)/$(1)/synth.done
+endef
+
+# Floorplan, macros, pins, scan flops and power grid: $(call floorplan_stage,level)
+define floorplan_stage
+	@echo "floorplan: $(1)"
+	rm -rf $(BUILD)/$(1)/orfs
+	$(call orfs,$(1),do-yosys do-1_synth do-floorplan) > $(BUILD)/$(1)/floorplan.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/floorplan.log; false)
+	@grep -h "scan_swap.tcl:\|macros.tcl:" $(BUILD)/$(1)/floorplan.log
+	@touch $(BUILD)/$(1)/floorplan.done
+endef
+
+# Global placement, scan stitching, repair and detailed placement: $(call place_stage,level)
+define place_stage
+	@echo "placement: $(1)"
+	$(call orfs,$(1),do-place) > $(BUILD)/$(1)/place.log 2>&1 || (tail -20 $(BUILD)/$(1)/place.log; false)
+	@grep -h "scan_stitch.tcl:" $(BUILD)/$(1)/place.log
+	LAYOUT_ODB=$(call results,$(1))/3_place.odb LAYOUT_DEF=$(abspath $(BUILD)/$(1))/placed.def \
+	  $(call pnr_script,$(ROOT)/flow/scripts/write_def.tcl,$(BUILD)/$(1)/write_def.log)
+	@echo "placed layout: $(BUILD)/$(1)/placed.def"
+	@touch $(BUILD)/$(1)/place.done
+endef
+
+# Setup at placement, slow corner, each mode: $(call timing_stage,level)
+define timing_stage
+	@echo "timing at placement: $(1)"
+	@for mode in $(MODES); do \
+	  $(call orfs_script,$(1),report_place.tcl,timing_$$mode,CORNERS=slow SIGNOFF_MODE=$$mode REPORT_DIR=$(abspath $(BUILD)/$(1))/timing) \
+	  || exit 1; \
+	  paste -s -d ' ' $(BUILD)/$(1)/timing/$$mode.txt; \
+	done
+	@touch $(BUILD)/$(1)/timing.done
+endef
+
+# Congestion by a global route of the placed design: $(call congestion_stage,level)
+define congestion_stage
+	@echo "congestion at placement: $(1)"
+	$(call orfs_script,$(1),report_congestion.tcl,congestion,REPORT_DIR=$(abspath $(BUILD)/$(1))/congestion)
+	@grep "GRT-9038" $(BUILD)/$(1)/congestion.log | tail -1
+	@touch $(BUILD)/$(1)/congestion.done
+endef
+
+# Floorplan and scan targets, at the floorplan and after placement: $(call check_stage,level)
+define check_stage
+	@echo "floorplan check: $(1)"
+	$(call orfs_script,$(1),check_stage.tcl,check_floorplan,CHECK_STAGE=floorplan CHECK_ODB=2_floorplan.odb)
+	@tail -1 $(BUILD)/$(1)/check_floorplan.log
+	$(call orfs_script,$(1),check_stage.tcl,check_place,CHECK_STAGE=place CHECK_ODB=3_place.odb)
+	@tail -1 $(BUILD)/$(1)/check_place.log
+endef
+
+# Partition
+$(BUILD)/eq_part/synth.key: FORCE
+	$(call stage_key,$@,$(RTL) constraints/eq_part.sdc tools/synth.tcl tools/tools.mk)
+$(BUILD)/eq_part/synth.done: $(BUILD)/eq_part/synth.key
+	$(call synth_stage,eq_part)
+
+$(BUILD)/eq_part/floorplan.key: $(BUILD)/eq_part/synth.key FORCE
+	$(call stage_key,$@,$< $(FLOOR_SCRIPTS) flow/eq_part/config.mk flow/eq_part/macros.tcl flow/eq_part/pins.tcl flow/eq_part/pdn.tcl flow/eq_part/read_registers.tcl)
+$(BUILD)/eq_part/floorplan.done: $(BUILD)/eq_part/floorplan.key $(BUILD)/eq_part/synth.done
+	$(call floorplan_stage,eq_part)
+
+$(BUILD)/eq_part/place.key: $(BUILD)/eq_part/floorplan.key FORCE
+	$(call stage_key,$@,$< $(PLACE_SCRIPTS))
+$(BUILD)/eq_part/place.done: $(BUILD)/eq_part/place.key $(BUILD)/eq_part/floorplan.done
+	$(call place_stage,eq_part)
+
+$(BUILD)/eq_part/timing.key: $(BUILD)/eq_part/place.key FORCE
+	$(call stage_key,$@,$< flow/scripts/report_place.tcl)
+$(BUILD)/eq_part/timing.done: $(BUILD)/eq_part/timing.key $(BUILD)/eq_part/place.done
+	$(call timing_stage,eq_part)
+
+$(BUILD)/eq_part/abstract.key: $(BUILD)/eq_part/place.key FORCE
+	$(call stage_key,$@,$< flow/scripts/abstract.tcl)
+$(BUILD)/eq_part/abstract.done: $(BUILD)/eq_part/abstract.key $(BUILD)/eq_part/place.done
+	@echo "views: eq_part"
+	rm -rf $(BUILD)/eq_part/views
+	@for mode in $(MODES); do for corner in slow typ fast; do \
+	  $(call orfs_script,eq_part,abstract.tcl,view_$${mode}_$$corner,VIEW_SOURCE=3_place VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode VIEW_DIR=$(abspath $(BUILD)/eq_part/views)) \
+	  || exit 1; \
+	done; done
+	@ls $(BUILD)/eq_part/views
+	@touch $@
+
+$(BUILD)/eq_part/congestion.key: $(BUILD)/eq_part/place.key FORCE
+	$(call stage_key,$@,$< flow/scripts/report_congestion.tcl)
+$(BUILD)/eq_part/congestion.done: $(BUILD)/eq_part/congestion.key $(BUILD)/eq_part/place.done
+	$(call congestion_stage,eq_part)
+
+part-synth: $(BUILD)/eq_part/synth.done
+part-floorplan: $(BUILD)/eq_part/floorplan.done
+part-place: $(BUILD)/eq_part/place.done
+part-timing: $(BUILD)/eq_part/timing.done
+part-abstract: $(BUILD)/eq_part/abstract.done
+part-congestion: $(BUILD)/eq_part/congestion.done
+part-check: $(BUILD)/eq_part/place.done
+	$(call check_stage,eq_part)
+
+# Top
+$(BUILD)/eq_top/synth.key: FORCE
+	$(call stage_key,$@,$(RTL) constraints/eq_top.sdc tools/synth.tcl tools/tools.mk)
+$(BUILD)/eq_top/synth.done: $(BUILD)/eq_top/synth.key
+	$(call synth_stage,eq_top,eq_part)
+
+$(BUILD)/eq_top/floorplan.key: $(BUILD)/eq_top/synth.key $(BUILD)/eq_part/abstract.key FORCE
+	$(call stage_key,$@,$(BUILD)/eq_top/synth.key $(BUILD)/eq_part/abstract.key $(FLOOR_SCRIPTS) flow/eq_top/config.mk flow/eq_top/macros.tcl flow/eq_top/regions.tcl flow/eq_top/pins.tcl flow/eq_top/pdn.tcl)
+$(BUILD)/eq_top/floorplan.done: $(BUILD)/eq_top/floorplan.key $(BUILD)/eq_top/synth.done $(BUILD)/eq_part/abstract.done
+	$(call floorplan_stage,eq_top)
+
+$(BUILD)/eq_top/place.key: $(BUILD)/eq_top/floorplan.key FORCE
+	$(call stage_key,$@,$< $(PLACE_SCRIPTS))
+$(BUILD)/eq_top/place.done: $(BUILD)/eq_top/place.key $(BUILD)/eq_top/floorplan.done
+	$(call place_stage,eq_top)
+
+$(BUILD)/eq_top/timing.key: $(BUILD)/eq_top/place.key FORCE
+	$(call stage_key,$@,$< flow/scripts/report_place.tcl)
+$(BUILD)/eq_top/timing.done: $(BUILD)/eq_top/timing.key $(BUILD)/eq_top/place.done
+	$(call timing_stage,eq_top)
+
+$(BUILD)/eq_top/congestion.key: $(BUILD)/eq_top/place.key FORCE
+	$(call stage_key,$@,$< flow/scripts/report_congestion.tcl)
+$(BUILD)/eq_top/congestion.done: $(BUILD)/eq_top/congestion.key $(BUILD)/eq_top/place.done
+	$(call congestion_stage,eq_top)
+
+top-synth: $(BUILD)/eq_top/synth.done
+top-floorplan: $(BUILD)/eq_top/floorplan.done
+top-place: $(BUILD)/eq_top/place.done
+top-timing: $(BUILD)/eq_top/timing.done
+top-congestion: $(BUILD)/eq_top/congestion.done
+top-check: $(BUILD)/eq_top/place.done
+	$(call check_stage,eq_top)
+
+# Layout pictures, drawn from the placed DEF
+pictures: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done
+	@for level in eq_part eq_top; do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$$level/config.mk \
+	    WORK_HOME=$(abspath $(BUILD))/$$level/orfs PART_VIEWS=$(abspath $(BUILD)/eq_part/views) \
+	    PICTURE_DEF=$(abspath $(BUILD))/$$level/placed.def PICTURE_PNG=$(abspath $(BUILD))/$$level/placed.png \
+	    QT_QPA_PLATFORM=offscreen run RUN_SCRIPT=$(ROOT)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
+	    > $(BUILD)/$$level/picture.log 2>&1 || (tail $(BUILD)/$$level/picture.log; exit 1); \
+	  echo "picture: $(BUILD)/$$level/placed.png"; \
+	done
+
+clean:
+	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top
+
+FORCE:

@@ -1,0 +1,178 @@
+# eq_top constraints
+
+# Select the mode
+# Sign-off names the mode. The layout flow and synthesis run "flow", which is
+# func_h with scan_en left free, so that shift paths get hold repair. test_mode
+# stays low there: in shift it only hands the clock roots to scan_clk and
+# bypasses the reset synchronizers, which moves no shift path to another tree.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func_h func_n shift flow}} {
+  error "eq_top.sdc: unknown mode $mode"
+}
+source /opt/signoff/sdc.tcl
+
+set core_mux u_clk_ctrl.u_core_mux
+set smp_mux u_clk_ctrl.u_smp_mux
+set cfg_mux u_clk_ctrl.u_cfg_mux
+
+# Generator clocks, which run in every mode
+create_clock -name core_clk_h -period 8.0129 [get_ports core_clk_h]
+create_clock -name core_clk_n -period 9.6154 [get_ports core_clk_n]
+create_clock -name smp_clk_h -period 10.6838 [get_ports smp_clk_h]
+create_clock -name smp_clk_n -period 12.8206 [get_ports smp_clk_n]
+
+# Functional clocks behind the muxes
+# Each mux gates both generators and merges them in an OR gate. The branch of
+# the other mode is cut at its merge input, because the mux holds it low in
+# this mode. The mux output is a combinational clock, so that its latency is
+# traced through the gates and not through the enable flops, and the divided
+# cfg_clk takes it as master at the mux after the divider.
+if {$mode eq "func_n"} {
+  set branch n
+  set idle_input B
+} else {
+  set branch h
+  set idle_input A
+}
+if {$mode ne "shift"} {
+  # Cut the idle branch at each merge gate, because its enable is low in this mode.
+  set_case_analysis 0 [get_pins $core_mux.u_merge/$idle_input]
+  set_case_analysis 0 [get_pins $smp_mux.u_merge/$idle_input]
+  # The mux outputs carry the selected generator.
+  create_generated_clock -name core_clk -combinational -source [get_ports core_clk_$branch] \
+    -master_clock core_clk_$branch [get_pins $core_mux.u_test_mux/X]
+  create_generated_clock -name smp_clk -combinational -source [get_ports smp_clk_$branch] \
+    -master_clock smp_clk_$branch [get_pins $smp_mux.u_test_mux/X]
+  # The divider's following mux carries cfg_clk.
+  create_generated_clock -name cfg_clk -divide_by 2 -source [get_pins $core_mux.u_test_mux/X] \
+    -master_clock core_clk [get_pins $cfg_mux/X]
+  set cfg_source cfg_clk
+  set core_period [expr {$branch eq "h" ? 8.0129 : 9.6154}]
+} else {
+  create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+  set cfg_source scan_clk
+  set core_period 40.0
+}
+
+# Forwarded AXI clock
+# cfg_clk leaves on cfg_clk_o, and the AXI master runs on it.
+create_generated_clock -name cfg_clk_o -divide_by 1 -source [get_pins $cfg_mux/X] \
+  -master_clock $cfg_source [get_ports cfg_clk_o]
+
+# Uncertainty and propagation
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Derate cells and nets by 5% both ways
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive and load every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Clocks that keep no phase to each other
+# Paths between them cross through synchronizers or Gray-coded pointers. Each
+# keeps a bound of the shorter period, measured without clock latency, and no
+# hold check.
+if {$mode eq "shift"} {
+  set groups {{scan_clk cfg_clk_o} core_clk_h core_clk_n smp_clk_h smp_clk_n}
+} elseif {$branch eq "h"} {
+  set groups {{core_clk_h core_clk cfg_clk cfg_clk_o} core_clk_n {smp_clk_h smp_clk} smp_clk_n}
+} else {
+  set groups {{core_clk_n core_clk cfg_clk cfg_clk_o} core_clk_h {smp_clk_n smp_clk} smp_clk_h}
+}
+set period [dict create core_clk_h 8.0129 core_clk_n 9.6154 smp_clk_h 10.6838 smp_clk_n 12.8206 scan_clk 40.0]
+if {$mode ne "shift"} {
+  dict set period core_clk [dict get $period core_clk_$branch]
+  dict set period smp_clk [dict get $period smp_clk_$branch]
+  dict set period cfg_clk [expr {2 * [dict get $period core_clk]}]
+}
+dict set period cfg_clk_o [expr {$mode eq "shift" ? 40.0 : [dict get $period cfg_clk]}]
+foreach from_group $groups {
+  foreach to_group $groups {
+    if {$from_group eq $to_group} continue
+    set bound [lindex [lsort -real [lmap clock [concat $from_group $to_group] { dict get $period $clock }]] 0]
+    # Bound each crossing by the shorter period and take it out of hold.
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks $from_group] -to [get_clocks $to_group]
+    set_false_path -hold -from [get_clocks $from_group] -to [get_clocks $to_group]
+  }
+}
+
+# Port groups
+set west_inputs [get_ports {smp_data* smp_valid}]
+set east_outputs [get_ports {sb_data* sb_valid}]
+set east_inputs [get_ports sb_ready]
+set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set resets [get_ports {core_rst_n smp_rst_n cfg_rst_n}]
+set test_inputs [get_ports {scan_en test_mode}]
+
+if {$mode eq "shift"} {
+  # Shift: every port against scan_clk
+  set outside [at_mean_arrival scan_clk]
+  foreach ports [list $west_inputs $east_inputs $axi_inputs $resets $test_inputs [get_ports scan_in*]] {
+    set_input_delay {*}$outside -max 10.0 $ports
+    set_input_delay {*}$outside -min 0.0 $ports
+  }
+  foreach ports [list $east_outputs $axi_outputs [get_ports scan_out*]] {
+    set_output_delay {*}$outside -max 10.0 $ports
+    set_output_delay {*}$outside -min 0.0 $ports
+  }
+  # Hold test_mode high for the whole test, because it is static there.
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # West: channelizer samples on smp_clk
+  set outside [at_mean_arrival smp_clk]
+  set_input_delay {*}$outside -max 4.8 $west_inputs
+  set_input_delay {*}$outside -min 0.6 $west_inputs
+
+  # East: soft bits on core_clk
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -max 4.4 $east_inputs
+  set_input_delay {*}$outside -min 0.0 $east_inputs
+  set_output_delay {*}$outside -max 4.4 $east_outputs
+  set_output_delay {*}$outside -min 0.0 $east_outputs
+
+  # North: AXI4-Lite against cfg_clk
+  set outside [at_mean_arrival cfg_clk]
+  set_input_delay {*}$outside -max 8.0 $axi_inputs
+  set_input_delay {*}$outside -min 0.0 $axi_inputs
+  set_output_delay {*}$outside -max 8.0 $axi_outputs
+  set_output_delay {*}$outside -min 0.0 $axi_outputs
+
+  # Resets are asserted at any time and released through synchronizers.
+  # Bound them by one core period without latency and take them out of hold.
+  set_max_delay $core_period -ignore_clock_latency -from $resets
+  set_false_path -hold -from $resets
+
+  # Test controls and chains
+  # Each chain starts in the smp_clk flops and ends in the last partition, so
+  # scan_in counts against smp_clk and scan_out against core_clk.
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -max [expr {0.25 * $core_period}] $test_inputs
+  set_input_delay {*}$outside -min 0.0 $test_inputs
+  set_output_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+  set outside [at_mean_arrival smp_clk]
+  set_input_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+  # Hold test_mode low, because functional operation keeps it low.
+  set_case_analysis 0 [get_ports test_mode]
+  if {$mode ne "flow"} {
+    # Hold scan_en low, because functional operation keeps it low.
+    set_case_analysis 0 [get_ports scan_en]
+    # The chains carry no functional data, and scan_en is low, so nothing that
+    # enters on scan_in or leaves on scan_out is timed in these modes.
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+  }
+}

@@ -1,0 +1,275 @@
+Constraints
+===========
+
+Each level has one SDC file, ``constraints/eq_top.sdc`` and
+``constraints/eq_part.sdc``. The file reads the mode from the environment
+variable ``SIGNOFF_MODE`` and sets up that mode alone. Sign-off names the mode
+for each of its runs. Synthesis and the layout flow give no mode, and then the
+file sets up ``flow``.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Use
+     - Clocks
+     - Test controls
+   * - func_h
+     - sign-off, mode H
+     - core_clk at 124.8 MHz
+     - scan_en and test_mode held low
+   * - func_n
+     - sign-off, mode N
+     - core_clk at 104 MHz
+     - scan_en and test_mode held low
+   * - shift
+     - sign-off, scan shift
+     - scan_clk at 25 MHz through every tree
+     - test_mode held high, scan_en timed as data
+   * - flow
+     - synthesis and layout
+     - as func_h
+     - scan_en free, so that shift paths get hold repair
+
+In ``flow`` the top still holds test_mode low. In shift, test_mode only hands
+the three clock roots to scan_clk and bypasses the reset synchronizers, which
+moves no shift path onto another tree.
+
+After the clock tree is built, the flow sources the file again with
+``clock_tree_built`` set. The clocks are then propagated, and every port budget
+counts from the mean clock arrival at the registers through the sign-off
+helper's ``at_mean_arrival``.
+
+Every mode sets a setup uncertainty of 0.25 ns, a hold uncertainty of 50 ps and
+derates of 5% early and late on cells and nets. Every input is driven by
+``sg13g2_buf_4`` and every output is loaded with 20 fF.
+
+Top clocks
+----------
+
+The generator clocks keep their port names and run in every mode. The
+functional clocks are generated at the cells that the clock control
+instantiates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Defined at
+     - func_h
+     - func_n
+     - shift
+   * - core_clk_h, core_clk_n
+     - ports
+     - 8.0129 ns, 9.6154 ns
+     - 8.0129 ns, 9.6154 ns
+     - 8.0129 ns, 9.6154 ns
+   * - smp_clk_h, smp_clk_n
+     - ports
+     - 10.6838 ns, 12.8206 ns
+     - 10.6838 ns, 12.8206 ns
+     - 10.6838 ns, 12.8206 ns
+   * - core_clk
+     - ``u_clk_ctrl.u_core_mux.u_test_mux/X``
+     - from core_clk_h
+     - from core_clk_n
+     - none
+   * - smp_clk
+     - ``u_clk_ctrl.u_smp_mux.u_test_mux/X``
+     - from smp_clk_h
+     - from smp_clk_n
+     - none
+   * - cfg_clk
+     - ``u_clk_ctrl.u_cfg_mux/X``
+     - core_clk divided by 2
+     - core_clk divided by 2
+     - none
+   * - cfg_clk_o
+     - port
+     - cfg_clk forwarded
+     - cfg_clk forwarded
+     - scan_clk forwarded
+   * - scan_clk
+     - port
+     - none
+     - none
+     - 40 ns
+
+core_clk and smp_clk are combinational generated clocks. Each glitch-free mux
+gates both generators and merges them in an OR gate, and the ICG enables come
+from flip-flops. A combinational clock keeps the timer from tracing the
+latency through those flip-flops. cfg_clk takes core_clk as its master and is
+defined on the mux after the divider flop, never on the flop itself.
+
+Only one clock is defined on each mux output in any mode, so the tree builder
+sees one clock per root.
+
+Partition clocks
+----------------
+
+``clk`` carries core_clk (8.0129 ns in func_h and flow, 9.6154 ns in func_n)
+or scan_clk (40 ns in shift).
+
+Top port budgets
+----------------
+
+These are the specification's budgets. They count from the mean clock arrival
+at the registers of the named clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max / min (ns)
+     - Output max / min (ns)
+   * - smp_data, smp_valid
+     - smp_clk
+     - 4.8 / 0.6
+     -
+   * - sb_ready
+     - core_clk
+     - 4.4 / 0.0
+     -
+   * - sb_data, sb_valid
+     - core_clk
+     -
+     - 4.4 / 0.0
+   * - s_axi_*
+     - cfg_clk
+     - 8.0 / 0.0
+     - 8.0 / 0.0
+   * - every data port in shift
+     - scan_clk
+     - 10.0 / 0.0
+     - 10.0 / 0.0
+
+scan_en and test_mode get a quarter of the core period in the functional modes
+and the flow. scan_in counts against smp_clk and scan_out against core_clk,
+also a quarter of the core period, because each chain starts in the smp_clk
+flops and ends in the last partition.
+
+Partition port budgets
+----------------------
+
+The partition's limits give no port budgets, so they follow from the top's
+floorplan. Every partition input is launched by a top register beside the pin
+and registered inside near the pin. Both registers are balanced to the same
+mean arrival, so a path across the boundary has one period less the setup
+uncertainty, shared between the top (outside) and the partition (inside). The
+budgets are shares of the period, so they follow the clock from mode H to
+mode N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside share
+     - Outside at 8.013 ns
+     - Inside at 8.013 ns
+   * - sw_*, job_* inputs, sb_ready, scan_in
+     - 60% of the period
+     - 4.81 ns
+     - 2.96 ns
+   * - job_ready, sb_*, res_* outputs, scan_out
+     - 70%
+     - 5.61 ns
+     - 2.15 ns
+   * - rst_n, scan_en, test_mode
+     - 30%
+     - 2.40 ns
+     - 5.36 ns
+   * - every port in shift
+     - 10 ns of 40 ns
+     - 10.0 ns
+     - 29.75 ns
+
+The inside columns leave the 0.25 ns setup uncertainty out. The shares come
+from what each side must carry:
+
+- Inputs: inside, a pin buffer and less than 100 um of wire to the register,
+  about 0.8 ns. Outside, the launching register in the top's logic at the
+  crossing lies up to 1.1 mm from the partition pins, about 1.5 ns with
+  buffers. The top gets the larger share because its wires are longer.
+- Outputs: inside, clock to output of the register and the pin buffer, about
+  0.8 ns. Outside, the soft-bit words of the western partitions run to the
+  output arbiter, up to 2.5 mm, about 2.5 ns.
+- rst_n reaches every register of the partition. At placement its tree takes
+  about 4 ns across the partition, while the top's reset synchronizer at the
+  north end of the vertical arm is 1.2 mm from the pin. scan_en and test_mode
+  fan out alike.
+
+The minimum delays are 0 on every port, which leaves the whole hold margin
+inside the partition. The partition's sign-off configuration holds the same
+shares as its port limits (``input_pct`` of 60 and 30, ``output_pct`` of 70).
+
+The partition's timing views are written with the port drivers left out
+(``NO_PORT_DRIVERS``), because a driver's delay would otherwise be counted
+into every arc of the view.
+
+Exceptions
+----------
+
+Each exception has its reason in a comment right above it in the SDC.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_case_analysis 0`` on scan_en and test_mode
+     - func_h, func_n
+     - functional operation keeps them low
+   * - ``set_false_path -from scan_in*``, ``-to scan_out*``
+     - func_h, func_n
+     - the chains carry no functional data, and scan_en is low
+   * - ``set_case_analysis 1`` on test_mode
+     - shift
+     - test_mode is static through a test
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_case_analysis 0`` on the idle input of each merge OR gate
+       (``u_merge/A`` in mode H, ``u_merge/B`` in mode N)
+     - func_h, func_n, flow
+     - the mux holds the other branch's enable low in this mode
+   * - generated clocks on ``u_test_mux/X`` and ``u_cfg_mux/X``
+     - func_h, func_n, flow
+     - see Top clocks
+   * - ``set_case_analysis 0`` on test_mode
+     - func_h, func_n, flow
+     - functional operation keeps it low
+   * - ``set_case_analysis 0`` on scan_en, ``set_false_path -from scan_in*``,
+       ``-to scan_out*``
+     - func_h, func_n
+     - as in the partition
+   * - ``set_case_analysis 1`` on test_mode
+     - shift
+     - test_mode is static through a test
+   * - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``
+       between clock groups that keep no phase
+     - every mode
+     - the paths cross through synchronizers or Gray-coded pointers; each is
+       bounded by the shorter period of the two groups
+   * - ``set_max_delay -ignore_clock_latency`` of one core period and
+       ``set_false_path -hold`` from core_rst_n, smp_rst_n and cfg_rst_n
+     - func_h, func_n, flow
+     - resets are asserted at any time and released through synchronizers
+
+The clock groups that keep no phase to each other are, in mode H: core_clk_h
+with core_clk, cfg_clk and cfg_clk_o; core_clk_n; smp_clk_h with smp_clk; and
+smp_clk_n. Mode N swaps the generators. In shift they are scan_clk with
+cfg_clk_o, and each generator alone.
+
+Scan
+----
+
+The scan ports stand in the RTL of both levels, and the layout stitches the
+chains, so the SDC names the same ports at every stage. Lockup latches only
+feed scan data pins. In the functional modes they sit between clocks that the
+crossing bounds above already cover, so they need no exception of their own.

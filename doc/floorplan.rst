@@ -1,0 +1,246 @@
+Floorplan
+=========
+
+The block is laid out at two levels. The partition ``eq_part`` is hardened
+once, drawn as the north-west copy, and the top ``eq_top`` places four copies
+in its corners around a cross that holds its own logic. The layout scripts in
+``flow/`` find every macro, pin and register by name or by query, so they
+follow the RTL as it changes. The outlines below are derived from one
+synthesis and must be derived again from the synthesized areas when the RTL
+is frozen. ``make part-check`` and ``make top-check`` hold each layout to the
+targets of this page.
+
+Partition
+---------
+
+The partition holds four 512x64 buffer SRAMs (784.48 x 191.34 um), one
+engine with its 256x32 survivor SRAM (416.64 x 118.78 um), and about 38,000
+cells.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - From
+   * - Cells at the floorplan, scan flops included
+     - 0.60 mm2
+     - synthesis, 4,625 flops swapped to scan flops
+   * - Own area at 62%
+     - 0.98 mm2
+     - 0.60 / 0.62
+   * - Macros with their halos
+     - 0.71 mm2
+     - 4 x 800.48 x 203.34 + 432.64 x 130.78 um
+   * - Core
+     - 1.69 mm2
+     - own area and macros
+   * - Width to height
+     - W = 1.4 H + 70 um
+     - the top's 1.4:1 with arms of 140 and 200 um (see Top)
+   * - Outline
+     - 1572.96 x 1073.52 um
+     - 3,277 sites by 284 rows
+
+The die and the core are the same rectangle, since the partition has no ring
+and its grid pins lie on TopMetal1.
+
+The buffer SRAMs stand in a column on the west edge. Each parity's pair
+faces its pin edges into one channel, which holds the pair's read registers,
+the writer and the arbiter: ``u_buf_p0_a0`` (R0) above ``u_buf_p0_a1`` (MX),
+and ``u_buf_p1_a0`` (R0) above ``u_buf_p1_a1`` (MX). The two pairs meet back to
+back. Each channel is (1073.52 - 4 x 191.34) / 2 = 154.1 um high. The engine
+takes the 780 um east of the column, with its survivor SRAM in the north-east
+corner (R0) and its pins facing down into the traceback logic. With one
+engine, the engine side at 62% holds about 0.48 mm2, so some 0.08 mm2 of the
+engine spills into the column channels, which then stand at about 60%.
+
+Every register that takes a buffer SRAM's data out is fixed next to its pin
+before the first placement, in the two rows below (or above) the pin edge.
+The SRAM's clock to data out is 6.5 ns at the slow corner, which leaves under
+a nanosecond for the wire.
+
+Rows stop 8 um beside and 6 um above and below every macro. The
+back-to-back pairs leave no gap, and the engine side is no plain channel, so
+no plain channel is wider than 60 um.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer, pitch
+     - Order
+     - Position
+   * - south
+     - Metal4, 2.4 um
+     - sw_valid, sw_carrier, sw_antenna, sw_parity, sw_symbol, sw_clear,
+       sw_iq
+     - from x = 880 um
+   * - south
+     - Metal4, 2.4 um
+     - test_mode, scan_en, scan_in
+     - after a gap of 4 pitches
+   * - south
+     - Metal4, 2.4 um
+     - job_valid, job_ready, job_carrier, job_parity, job_mode, job_slot,
+       job_frame, job_context
+     - after a gap of 4 pitches, to x = 1221 um
+   * - south
+     - Metal4, 2.4 um
+     - rst_n, clk
+     - the inner corner, 12 um from the east edge
+   * - east
+     - Metal3, 2.1 um
+     - sb_ready, sb_valid, sb_last, sb_data, res_valid, res_engine,
+       res_cycles, scan_out
+     - from y = 12 um, to y = 203 um
+
+Buses run lowest bit first. No signal pin lies on the north or west edge, so
+every copy's pins face the cross. The south row starts at x = 880 um to stay
+clear of the top's context SRAM and its halo under the buffer column.
+
+The partition's grid has Metal1 rails and TopMetal1 straps 2.2 um wide at a
+37.8 um pitch, which are also its supply pins. TopMetal1 runs parallel to the
+SRAMs' upright Metal4 supply pins, so each SRAM gets Metal5 straps 2.0 um wide
+at a 15 um pitch, joined to Metal4 below and to TopMetal1 above. Signals route
+on Metal1 to Metal5.
+
+Top
+---
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - From
+   * - Vertical arm
+     - 140.16 um
+     - 116 north pins at 0.96 um, with the clock trunk
+   * - Horizontal arm
+     - 200.34 um
+     - 20 um halo, 118.78 um context SRAM, 61.6 um pin channel
+   * - Width
+     - 3286.08 um
+     - 2 x 1572.96 + 140.16, 6,846 sites
+   * - Height
+     - 2347.38 um
+     - 2 x 1073.52 + 200.34, 621 rows
+   * - Width to height
+     - 1.3999
+     - target 1.4
+   * - Own area
+     - 0.67 mm2
+     - the core less the partitions and SRAMs with their halos
+   * - Utilization at the floorplan
+     - 65%
+     - 0.44 mm2 of cells, scan flops included; target 64%
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Place
+   * - u_part0
+     - R0
+     - north-west corner
+   * - u_part1
+     - MY
+     - north-east corner
+   * - u_part2
+     - MX
+     - south-west corner
+   * - u_part3
+     - R180
+     - south-east corner
+   * - u_ctx_ram (256x64)
+     - R0
+     - west end of the horizontal arm, 60 um from the edge
+   * - u_log_ram (256x32)
+     - R0
+     - east end of the horizontal arm, 60 um from the edge
+
+The mirrored copies put every partition's pins on the edges that face the
+cross. Each top SRAM sits 20 um below the arm's upper partition edge, pins
+down into its own channel, with a 20 um placement blockage all round. The
+SRAMs sit at the arm's ends rather than at the crossing: the partitions'
+south pins fill the arm between x = 880 um and the crossing on both sides,
+and an SRAM there would stand in the way of about 270 nets on each side.
+
+The placement keeps the clock control and the AXI front end in the top 200 um
+of the vertical arm, right behind their ports, so that both modes share the
+whole core tree after its mux. Below that the vertical arm keeps a soft
+blockage and holds only wires, repeaters and the clock trunk. Logic placed
+there raised the global route's overflow by a factor of ten or more.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer, pitch
+     - Order, centred on the arm
+   * - north
+     - Metal4, 0.96 um
+     - s_axi write channels, core_rst_n, core_clk_n, core_clk_h, scan_clk,
+       smp_clk_h, smp_clk_n, smp_rst_n, cfg_clk_o, cfg_rst_n, s_axi read
+       channels
+   * - west
+     - Metal3, 2.1 um
+     - smp_valid, smp_data
+   * - east
+     - Metal3, 2.1 um
+     - sb_ready, sb_valid, sb_data
+   * - south
+     - Metal4, 2.4 um
+     - scan_en, test_mode, scan_in, scan_out
+
+The top's grid has Metal1 rails, TopMetal1 straps 2.2 um wide at 37.8 um in
+the cross, and TopMetal2 straps 4.0 um wide at 40 um over everything.
+TopMetal2 reaches each partition's TopMetal1 pins through a macro grid of
+vias alone. The two top SRAMs get Metal5 straps of their own, joined to
+TopMetal1, which is the top's only Metal5 power. Signals route on Metal1 to
+Metal5.
+
+Scan
+----
+
+Flops are swapped for their scan twins right after the floorplan, before the
+power grid. The chains are stitched by place after a first global placement:
+each clock's flops are cut into eight bands across the die, and each chain
+runs up one band and back down. A synchronizer's first stage is always
+followed by its second, so no chain ends on a first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain i
+   * - eq_part
+     - scan_in[i], about 580 flops of core_clk, scan_out[i]
+   * - eq_top
+     - scan_in[i], smp_clk flops, lockup latch, cfg_clk flops, lockup latch,
+       core_clk flops, u_part0 to u_part3 chain i in turn, scan_out[i]
+
+A lockup latch is an ``sg13g2_dllrq_1`` clocked by the tree that the chain
+leaves, with its reset tied high. The clock muxes' own flops, the divider and
+the reset synchronizers stay plain, since test_mode bypasses them (23 flops at
+the top). scan_en reaches the scan flops through a buffer tree from its port.
+
+Checks
+------
+
+``flow/check_floorplan.tcl`` holds each level to these targets, at the
+floorplan and after placement, and fails on any miss:
+
+- utilization in the level's own area: the partition within 57% to 63.5% of
+  its core less macros and halos, the top at most 65.5%, at the floorplan
+- every macro in the core, fixed, in its orientation, with no row inside its
+  halo and no sliver or empty wide gap to the next macro
+- every signal pin on its edge and on Metal1 to Metal5, and the partition's
+  clock pin within 40 um of the inner corner
+- signals up to Metal5, and the grid only on its layers: Metal1, Metal5 and
+  TopMetal1 in the partition, with TopMetal2 too at the top
+- after placement, eight complete chains from scan_in to scan_out that hold
+  every scan flop, none ending on a synchronizer's first stage, and scan_en
+  driving at most 16 pins from its port

@@ -1,0 +1,25 @@
+# Partition power grid
+
+# Connect cell and SRAM supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails and TopMetal1 straps, which are the partition's supply pins
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 9.45
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+# Metal5 straps across the SRAMs' upright Metal4 supply pins
+# TopMetal1 runs parallel to those pins and cannot reach them.
+define_pdn_grid -macro -name sram_grid -voltage_domains CORE \
+  -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
+  -halo {2 2 2 2} -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 15.0 -offset 5.0
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}

@@ -1,0 +1,41 @@
+# eq_top layout settings
+
+export DESIGN_NAME = eq_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_DIR = $(FLOW_ROOT)/flow/eq_top
+
+export SDC_FILE = $(FLOW_ROOT)/constraints/eq_top.sdc
+SRAMS = 256x64 256x32
+
+# Partition views, in func_h
+MACRO_LEFS = $(PART_VIEWS)/eq_part.lef
+MACRO_SLOW_LIBS = $(PART_VIEWS)/eq_part_func_h_slow.lib
+MACRO_FAST_LIBS = $(PART_VIEWS)/eq_part_func_h_fast.lib
+MACRO_TYP_LIBS = $(PART_VIEWS)/eq_part_func_h_typ.lib
+
+# Outline, 1.4 to 1
+# 6,846 sites by 621 rows.
+export DIE_AREA = 0 0 3286.08 2347.38
+export CORE_AREA = 0 0 3286.08 2347.38
+
+# Macros, pins and power
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export POST_TAPCELL_TCL = $(LEVEL_DIR)/regions.tcl
+export MACRO_ROW_HALO_X = 8
+export MACRO_ROW_HALO_Y = 6
+export MACRO_PLACE_HALO = 8 6
+export SRAM_HALO = 20
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_CLOCKS = smp_clk cfg_clk core_clk
+export SCAN_PARTITIONS = u_part0 u_part1 u_part2 u_part3
+export SCAN_SYNC_FIRST = *.meta*
+export SCAN_EXCLUDE = u_clk_ctrl.u_core_mux.* u_clk_ctrl.u_smp_mux.* u_clk_ctrl.divide_q* \
+  u_clk_ctrl.u_divide_release.* u_clk_ctrl.u_core_reset.* u_clk_ctrl.u_smp_reset.* u_clk_ctrl.u_cfg_reset.* \
+  u_smp_fifo.u_core_reset_smp.* u_smp_fifo.u_smp_reset_core.* u_axi_regs.u_front.u_front_hold.*
+
+# Placement
+export PLACE_DENSITY = 0.70

@@ -1,0 +1,64 @@
+# Top macro placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set left [ord::dbu_to_microns [$core xMin]]
+set bottom [ord::dbu_to_microns [$core yMin]]
+set right [ord::dbu_to_microns [$core xMax]]
+set top [ord::dbu_to_microns [$core yMax]]
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# Put the partitions in the corners, mirrored so that every copy's pins face the cross
+set corners {
+  u_part0 R0 west north
+  u_part1 MY east north
+  u_part2 MX west south
+  u_part3 R180 east south
+}
+foreach {name orient side end} $corners {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "macros.tcl: no partition $name"
+  }
+  lassign [macro_size $inst] width height
+  set x [expr {$side eq "west" ? $left : $right - $width}]
+  set y [expr {$end eq "south" ? $bottom : $top - $height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  set part_height $height
+}
+
+# Put the context SRAM at the west end of the horizontal arm and the log SRAM at
+# its east end, each below the arm's upper partition edge by a halo, pins down
+# into a channel of their own.
+set halo $::env(SRAM_HALO)
+set port_room 60.0
+set arm_top [expr {$top - $part_height}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match RM_IHPSG13_* $master]} continue
+  lassign [macro_size $inst] width height
+  set y [expr {$arm_top - $halo - $height}]
+  if {[string match *256x64* $master]} {
+    set x [expr {$left + $port_room}]
+  } else {
+    set x [expr {$right - $port_room - $width}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+
+  # Keep cells a full halo away from the SRAM
+  set dbu_halo [ord::microns_to_dbu $halo]
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $dbu_halo}] [expr {[$box yMin] - $dbu_halo}] \
+    [expr {[$box xMax] + $dbu_halo}] [expr {[$box yMax] + $dbu_halo}]
+}
+
+# Fix every macro
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}

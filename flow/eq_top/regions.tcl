@@ -1,0 +1,51 @@
+# Top placement regions
+
+# Draw the units that the cross must hold in given places to their regions.
+# Each region holds its unit's registers; the logic between follows them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set width [ord::dbu_to_microns [$core xMax]]
+set height [ord::dbu_to_microns [$core yMax]]
+set part [[$block findInst u_part0] getMaster]
+set arm_west [ord::dbu_to_microns [$part getWidth]]
+set arm_east [expr {$width - $arm_west}]
+set arm_south [ord::dbu_to_microns [$part getHeight]]
+set arm_north [expr {$height - $arm_south}]
+
+# Open the north end of the vertical arm for the clock control
+# The macro placer soft-blocks the vertical arm whole as a channel between
+# macros. That keeps it for wires, which it needs, except at its north end.
+set control_bottom [expr {$height - 204.0}]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  if {[ord::dbu_to_microns [$box yMax]] <= $control_bottom || [ord::dbu_to_microns [$box xMin]] < $arm_west - 10.0} continue
+  lassign [list [$box xMin] [$box yMin] [$box xMax]] x0 y0 x1
+  odb::dbBlockage_destroy $blockage
+  set kept [odb::dbBlockage_create $block $x0 $y0 $x1 [ord::microns_to_dbu $control_bottom]]
+  $kept setSoft
+}
+
+# Make an inclusive region from a box in microns and the instances of some units
+proc unit_region {name box units} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach unit $units {
+      if {[string match $unit.* [$inst getName]]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  puts "regions.tcl: $name holds $count instances"
+}
+
+# Clock control and the AXI front end at the north end of the vertical arm,
+# right behind their ports, so that both modes share the whole core tree
+# after its mux
+unit_region north_control [list $arm_west $control_bottom $arm_east [expr {$height - 4.0}]] {u_clk_ctrl u_axi_regs.u_front}

@@ -1,0 +1,58 @@
+include = "signoff/eq_part.limits.toml"
+design = "designs/eq_part.json"
+patience = 2
+
+[files]
+synth = "build/eq_part/synth/eq_part.v"
+def = "build/eq_part/placed.def"
+
+[[mode]]
+name = "func_h"
+sdc = ["constraints/eq_part.sdc"]
+
+[[mode]]
+name = "func_n"
+sdc = ["constraints/eq_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eq_part.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout; the RTL declares the ports and ties scan_out low"
+
+# Partition port budgets: shares of the period, derived in the floorplan plan
+[[timing.port]]
+name = ["sw_*", "job_valid", "job_carrier*", "job_parity", "job_mode", "job_slot*", "job_frame*", "job_context*", "sb_ready", "scan_in*"]
+modes = ["func_h", "func_n"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "test_mode"]
+modes = ["func_h", "func_n"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = ["job_ready", "sb_valid", "sb_data*", "sb_last", "res_*", "scan_out*"]
+modes = ["func_h", "func_n"]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
