@@ -11,7 +11,7 @@ ROOT := $(abspath .)
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODES = func_h func_n shift
 
-.PHONY: all part top check pictures clean FORCE \
+.PHONY: all part top check pictures clean FORCE ci test-units signoff-function signoff-early doc-pictures \
         part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
         top-synth top-floorplan top-place top-timing top-congestion top-check
 all: part top pictures
@@ -197,6 +197,46 @@ pictures: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done
 	    > $(BUILD)/$$level/picture.log 2>&1 || (tail $(BUILD)/$$level/picture.log; exit 1); \
 	  echo "picture: $(BUILD)/$$level/placed.png"; \
 	done
+
+# Unit benches and the model's self-test
+UNIT_BENCHES = engine seq_est partition top_units
+test-units:
+	@for bench in $(UNIT_BENCHES); do \
+	  echo "unit bench: $$bench"; \
+	  BUILD_DIR=$(abspath $(BUILD))/tests/$$bench bash tests/$$bench/run.sh > $(BUILD)/tests/$$bench.log 2>&1 \
+	    || (tail -20 $(BUILD)/tests/$$bench.log; exit 1) || exit 1; \
+	  tail -1 $(BUILD)/tests/$$bench.log; \
+	done
+	python3 tests/model/check_model.py
+
+# Sign-off's function checks at both levels (partition first)
+SIGNOFF_FUNCTION ?= lock,design,bench
+signoff-function:
+	@for level in eq_part eq_top; do \
+	  signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$$level.function || exit 1; \
+	done
+
+# Sign-off's early checks on each placed level
+signoff-early: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done
+	@for level in eq_part eq_top; do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def --out $(BUILD)/signoff/$$level.early || exit 1; \
+	done
+
+# Small layout pictures for the documents
+doc-pictures: pictures
+	@for level in eq_part eq_top; do \
+	  convert $(BUILD)/$$level/placed.png -resize 800x800 doc/images/$${level}_placed.png; \
+	  echo "doc/images/$${level}_placed.png"; \
+	done
+
+# Everything that continuous integration runs
+ci:
+	@mkdir -p $(BUILD)/tests
+	$(MAKE) --no-print-directory test-units
+	$(MAKE) --no-print-directory signoff-function
+	$(MAKE) --no-print-directory all
+	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory signoff-early
 
 clean:
 	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top
