@@ -225,7 +225,7 @@ signoff-early: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done
 # Small layout pictures for the documents
 doc-pictures: pictures
 	@for level in eq_part eq_top; do \
-	  convert $(BUILD)/$$level/placed.png -resize 800x800 doc/images/$${level}_placed.png; \
+	  convert $(BUILD)/$$level/placed.png -resize 720x720 -colors 64 +dither -strip doc/images/$${level}_placed.png; \
 	  echo "doc/images/$${level}_placed.png"; \
 	done
 

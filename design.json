@@ -95,6 +95,11 @@
   "bench": {
     "top": "eq_tb",
     "files": [
+      "tb/eq_tb_pkg.sv",
+      "tb/clock_monitor.sv",
+      "tb/east_checker.sv",
+      "tb/axi_master.sv",
+      "tb/channelizer.sv",
       "tb/eq_tb.sv"
     ],
     "inc": [],
@@ -103,12 +108,23 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=load_n",
+      "+test=n_mixed",
+      "+test=h_mixed",
+      "+test=switch",
+      "+test=reset_core",
+      "+test=reset_smp",
+      "+test=reset_cfg",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/system.py",
   "macros": [
+    "eq_part",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"

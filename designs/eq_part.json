@@ -63,6 +63,11 @@
       "rtl/smp_steer.sv",
       "rtl/sram_256x64.sv",
       "rtl/sync_2ff.sv",
+      "tb/eq_tb_pkg.sv",
+      "tb/clock_monitor.sv",
+      "tb/east_checker.sv",
+      "tb/axi_master.sv",
+      "tb/channelizer.sv",
       "tb/eq_tb.sv"
     ],
     "inc": [],
@@ -71,7 +76,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=load_n",
+      "+test=n_mixed",
+      "+test=h_mixed",
+      "+test=switch",
+      "+test=reset_core",
+      "+test=reset_smp",
+      "+test=reset_cfg",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=scan"
     ],
     "instance": "dut.u_part0"
   },

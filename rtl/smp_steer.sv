@@ -56,6 +56,7 @@ module smp_steer (
   logic        parity;
   logic        starts_slot;
   logic        loading;
+  logic        load_follow;
   logic        completes;
 
   // Central write register
@@ -118,7 +119,17 @@ module smp_steer (
   // Pair the slot starts of each carrier
   // The frame start that loads the timer counts as its own stream's first slot
   // start, and every other stream starts again from nothing.
-  assign starts_slot = in_valid && slot_start && timer_loaded;
+  // The timer reports itself loaded two cycles after the reference frame start,
+  // so slot starts in the cycle between are paired as if it were already.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_follow <= 1'b0;
+    end else begin
+      load_follow <= loading && !timer_loaded;
+    end
+  end
+
+  assign starts_slot = in_valid && slot_start && (timer_loaded || load_follow);
   assign completes = starts_slot && seen[stream] && marked[partner];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,0 +1,167 @@
+Top-level testbench
+===================
+
+The testbench ``eq_tb`` drives ``eq_top`` (instance ``dut``) through its ports alone. It checks what leaves the block against the reference model's expected bursts and against the rules of the Tugtupite-EQ interface specification. It never reads or forces a signal inside the design, so you can run it unchanged on the RTL and on a netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``eq_tb``
+     - clocks, resets, the run's slot plan, register set-up, and the steps and checks of each run
+   * - ``channelizer``
+     - the sample streams with their slot and frame marks, per-stream slot start offsets, the quiet window around a switching boundary, and a launch-clock mux of its own
+   * - ``east_checker``
+     - drives sb_ready, rebuilds each burst from its header and compares it with the model
+   * - ``axi_master``
+     - AXI4-Lite transfers on cfg_clk_o, and the slave's handshake rules
+   * - ``clock_monitor``
+     - counts core_clk cycles on cfg_clk_o and checks its pulse widths
+   * - ``eq_tb_pkg``
+     - register map, case records, slot plan and the table of expected bursts
+
+Running the testbench
+---------------------
+
+Each run is one entry of the bench's plusargs in ``design.json``. The sign-off command builds the bench with Verilator and runs every entry::
+
+   signoff run signoff/eq_top.toml --only design,bench
+
+A run prints a line at every slot start and for every burst it has checked. It ends with ``BENCH PASS``. At its first failed check it prints an ``ERROR`` line with the time, the core_clk cycle and what was expected, then ``BENCH FAIL``, and stops. A watchdog stops a run after 3 ms of simulated time. You can choose a run with ``+test=NAME``, and ``+seed=N`` changes the random choices (clock phases, stream order, sb_ready, AXI delays, launch-clock handover and reset phases). Every run must pass for any seed.
+
+How a run is built
+------------------
+
+A run loads one case set from ``tests/cases`` (the reference model's document describes the sets). Each record is one burst: its context word, the samples of both antennas, and the expected header and soft words. The run places records into a slot plan, which gives each slot its mode, length, timeslot and frame, and gives each carrier a record, noise under a disabled context, a slot start alone, or nothing. From the plan the bench writes the contexts it needs, and it expects one burst for every record whose carrier marks the next slot start. The frame, timeslot and carrier of that burst are filled into the model's header.
+
+The channelizer spreads each stream's samples evenly over its slot and sends at most one sample per cycle of its launch clock. It drives random data on smp_data while smp_valid is low. In the first slot the reference stream marks its frame start ahead of every other stream, so no stream marks a slot start before the timer is loaded. In ``workload``, ``n_mixed`` and ``h_mixed`` the next stream follows in the next cycle of the launch clock. The other runs leave 300 ns after the reference's slot start in every slot, so that this case, and the timer reload after a core reset, stay with those three runs. A carrier never resumes after its last slot start, because the block would then queue a burst of the gap. In the runs that send one group per slot, carrier 31 stays out of the groups and streams noise in every slot as the reference.
+
+The plans follow the number of engines per partition, which the bench takes from ``eq_pkg::ENGINES`` (1 or 2). A group is one carrier per engine, spread evenly over the partitions, so a slot of one group gives every engine exactly one burst.
+
+The block's core_clk is not a port. Because cfg_clk_o toggles on every rising edge of core_clk, the bench counts those toggles as core_clk cycles, takes the east port's values from just before each of them, and changes sb_ready 1 ns after. The deadline of a burst is counted from the cycle in which the later of its carrier's two slot-start samples was sent. This is slightly stricter than the interface rule, because the sample FIFO's latency counts against the block.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Set
+     - Stimulus
+     - Checked beyond the common checks
+     - Review findings
+   * - ``workload``
+     - h_load
+     - Mode H, all 32 carriers in two loaded slots, so that each partition clears eight 8PSK bursts of the widest window per slot (64 bursts in all). sb_ready stays high. This run gives the activity for power.
+     - every engine reports a nonzero BURST_CYCLES
+     - OP-2
+   * - ``load_n``
+     - n_load
+     - Mode N, all 32 carriers in one loaded slot
+     - as ``workload``
+     - OP-2
+   * - ``n_mixed``
+     - n_mixed
+     - Every burst class in one loaded slot of all 32 carriers. The first frame starts 30,000 cycles after time 0, the reference is stream 37, and in the next slot five streams mark their slot start 200 to 300 cycles ahead of or behind the reference. sb_ready is high 70% of the time.
+     - the timeslot of streams that start ahead of the reference, SLIP_COUNT 0
+     - OP-1, OP-3
+   * - ``h_mixed``
+     - h_mixed
+     - As ``n_mixed`` in mode H, with the first frame start after 40,000 cycles
+     - as ``n_mixed``
+     - OP-1, OP-3
+   * - ``switch``
+     - switch
+     - Frames of one 8,000-cycle slot (FRAME_SLOTS 1) in modes N, H, H and N, with one group, so one burst per engine per slot. The frame number wraps from 0xFFFF to 0 between the two switches. MODE writes name the switching frames. The channelizer switches its launch clock at a random point of each quiet window, stopped for 0 to 3 cycles.
+     - one result per engine in each slot, the MODE fields after each write (same mode, switch pending, write rejected while pending, write too late for its frame), the core_clk source after each switch
+     - OP-5, LM-2, LM-3, LM-4
+   * - ``reset_core``
+     - h_mixed
+     - Six rounds of resets at random phases (core reset in each mode, cfg reset, smp reset), each followed by an access in the first cycle after it. Then four groups in 9,000-cycle slots, each group sending one slot of data and the next slot start. In slot 2 the bursts of slot 1 are held on the east port and core_rst_n is asserted.
+     - sb_valid and the AXI readies low during the reset, register reset values, MODE bit 11, context and log SRAM contents kept, the first MODE write switching both clocks at once, exact bursts again from the next frame start
+     - LM-1, LM-4, LM-5
+   * - ``reset_smp``
+     - n_mixed
+     - As ``reset_core`` in mode N with two rounds of random resets, and smp_rst_n asserted in the middle of slot 2 and a sample in the first smp_clk cycle after its release
+     - bursts of slot 1 and slot 3 exact, bursts of slot 2 framed and on time, DROP_COUNT above 0
+     - LM-1
+   * - ``reset_cfg``
+     - h_mixed
+     - As ``reset_core`` with two rounds of random resets, and cfg resets that cut a register write at four points of its handshake and cut a read, and one more in slot 2. sb_ready is high 85% of the time.
+     - no response to a cut transfer, a cut write applied whole or not at all, a write in the first cycle after the release, core registers unchanged, no burst lost
+     - LM-5
+   * - ``backpressure``
+     - n_mixed
+     - One burst per engine, held on the east port for 7,000 cycles and then released together. The next group is held past its deadline. The two groups cover every class.
+     - partitions granted in round-robin order one whole burst at a time, the late bit in the log, LATE_COUNT reads taken while the late bursts leave adding up to their number
+     - OP-3
+   * - ``registers``
+     - n_mixed
+     - Reset values, unmapped addresses, writes to read-only registers, read-back and byte strobes with random AXI channel order. Then RUN low for slot 0, a FRAME write, 44 extra samples on one stream (8 beyond symbol 191), one carrier marking its slot start 600 cycles late, and context and log commands around three slot starts.
+     - SLVERR with read data 0, command busy cleared within 16 cycles, no burst while RUN is low, STATUS and FRAME, DROP_COUNT reads adding up to 8, SLIP_COUNT 2, contexts written during traffic read back
+     - OP-1
+   * - ``scan``
+     - n_mixed
+     - test_mode and scan_en high, then one round of resets at random phases and one group
+     - cfg_clk_o follows scan_clk in shift mode
+     - none
+
+Common checks
+-------------
+
+Every run checks the following from the first reset release to its end.
+
+- Each header matches the model's header with frame, timeslot and carrier filled in, and bit 31 is 0. Its word count fits its class and the mode of its slot. Each soft word matches the model.
+- Every expected burst arrives exactly once, none arrives before its carrier has marked the next slot start, and no other header appears. Bursts are never interleaved.
+- sb_data and sb_valid hold until sb_ready takes the word, and sb_valid is low while core_rst_n is asserted.
+- The last word of each burst leaves within the slot length less 384 cycles of its slot start.
+- The AXI readies are low while cfg_rst_n or core_rst_n is asserted, bvalid and rvalid come only for a transfer that waits for them and hold until taken, and every response to a mapped address is OKAY.
+- Every edge of cfg_clk_o falls on a rising edge of core_clk_n or core_clk_h. No pulse of cfg_clk_o is shorter than 8.012 ns, which is one core_clk period made of two mux output pulses of at least 4.006 ns.
+- At the end, DROP_COUNT, SLIP_COUNT and LATE_COUNT hold their expected values and read 0 straight after. No engine's BURST_CYCLES exceeds the longest time from a slot start to a burst's last word, and the BURST_CYCLES registers of engines that the block does not have read 0.
+- The log word of the newest burst of each timeslot and carrier matches the header.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Value
+     - Limit
+   * - ``burst_cycles_h``
+     - ``workload``
+     - largest BURST_CYCLES of all engines
+     - 7,800
+   * - ``burst_cycles_n``
+     - ``load_n``
+     - largest BURST_CYCLES of all engines
+     - 6,500
+
+A loaded slot must hold eight bursts per partition at the limit, shared by the partition's engines, and the 384 cycles of the deadline rule. The bench adds 800 cycles in mode H and 1,000 in mode N to the bursts' share.
+
+.. list-table:: Loaded slot length in core_clk cycles
+   :header-rows: 1
+
+   * - Engines per partition
+     - Mode H
+     - Mode N
+   * - 1
+     - 63,200
+     - 53,000
+   * - 2
+     - 32,000
+     - 27,000
+
+What the testbench does not show
+--------------------------------
+
+- The smp_clk mux output is not at a port, so its pulse widths are not measured. A bad handover shows only through wrong or missing samples.
+- The sample FIFO's fill level and pointer lap at a reset cannot be set from the ports, so the resets fall at whatever level the traffic leaves.
+- A switching slot start comes 768 cycles after the boundary, outside the 384-cycle window. The specification does not say whether it counts as a slip, so the ``switch`` run prints SLIP_COUNT without judging it.
+- The specification gives no bound on dispatch time. The deadline check stands in for it.
+- The bench cannot override ``ENGINES``, so a run covers only the engine count that the RTL package sets.
+- The scan chains are stitched in the layout and are not exercised here.
