@@ -18,126 +18,126 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The timer and timeslot number are loaded from a reference stream's frame start, and a slot start outside 384 cycles of the timer is counted. Each job carries its parity, a burst is dispatched only after its own streams' next slot start, and its deadline is the slot length less 384 cycles.
      - Steady traffic with the first frame start at offsets of 0, 30,000 and 40,000 cycles, in both modes, with ENGINES 2 and 1. Every burst matches the model and leaves within its deadline.
-     - test planned
+     - passes in n_mixed, h_mixed and registers with one engine per partition; two engines not run
    * - OP-2
      - The 256x32 survivor word is filled by the decisions (16 bits for GMSK, 24 for 8PSK), and GMSK writes one every cycle, so no metric differences can be kept for the soft output.
      - serious
      - The soft values come from a second forward pass after the traceback, taken at the decided states. The 8PSK cycle budget includes that pass.
      - Soft values bit-exact with the model for GMSK and 8PSK at low SNR, and burst_cycles_n and burst_cycles_h on 8PSK bursts at the widest window.
-     - test planned
+     - passes in workload and load_n (7,177 and 6,443 cycles)
    * - OP-3
      - A round-robin grant per word interleaves the partitions on the east port, and the word count depends on the class, so the decoder cannot split the bursts.
      - serious
      - part_out and out_arb hold a grant for a whole burst, and a header word with frame, timeslot, carrier, class, training sequence, word count and quality leads each burst.
      - All eight engines finish in one cycle with mixed classes and random sb_ready. A checker rebuilds each burst from its header and compares it with the model.
-     - test planned
+     - passes in backpressure and n_mixed
    * - OP-4
      - Branch metrics taken as squared distances need about 128 squarers per engine, about 19,000 cells, against 23,000 cells for the whole partition.
      - serious
      - The expanded (Ungerboeck) metric forms five conjugate-tap products per antenna and step, shared by all branches. That is about 20 multipliers and 10,000 cells per engine.
      - Trial synthesis of burst_engine alone, against about 10,000 cells.
-     - fix in the specification
+     - missed: the engine synthesizes to about 34,000 cells, so a partition holds one engine
    * - OP-5
      - A mode switch that stops dispatch and restarts the timer loses the bursts of the last slot, eight per switch in the mode-switch test.
      - serious
      - The muxes switch at the boundary without draining the engines, and each job carries the mode of its slot, so the old slot is equalized after the switch.
      - The mode-switch run counts eight results per slot across both switches.
-     - test planned
+     - passes in switch
    * - LM-1
      - A reset of one side of the sample FIFO leaves the pointers out of step. With both pointers at 9, a core reset lets the read side see 9 stale entries, and at a write pointer of 20 it reads four entries twice.
      - serious
      - A reset on either side empties both. Each reset is carried into the other domain, which holds its pointer and its copy of the other pointer at zero until both sides are released. Samples dropped meanwhile are counted.
      - Each reset alone in mid-traffic at fill levels 0, 9 and 16, on pointer laps 0 and 1. A scoreboard flags any output that was not written after the reset, and a sample is sent in the first cycle after release.
-     - test planned
+     - passes in reset_smp, reset_core and the FIFO unit testbench
    * - LM-2
      - Stopping, draining and restarting the timer at a switch moves the block's slots away from the stream. After N-H-N the lag is 83.7 us in the shortened test, more than a 76.9 us slot, and 750 us with full frames.
      - serious
      - As for OP-1 and OP-5. The engines are not drained, the timer follows the stream's frame start, and each job carries its mode.
      - The N-H-N mode-switch run with a channelizer model that keeps its own slot timing. Dispatch time and deadline are checked for every burst.
-     - test planned
+     - passes in switch
    * - LM-3
      - The smp_clk mux and the channelizer's launch clock switch at different times. About 2 captures in 6 take a changing word, and one sample in five is captured twice.
      - serious
      - A quiet window of two symbol periods on each side of the switching boundary, in which the channelizer and the block change their clocks. The FIFO ignores smp_valid until its handover is complete.
      - The mode-switch run with a channelizer model that has its own mux and a random handover of 0 to 3 cycles, and a sample checker per stream.
-     - test planned
+     - passes in switch
    * - LM-4
      - A reset that clears a mux enable asynchronously cuts a clock pulse short. core_rst_n asserted 1.0 ns into a 4.006 ns high phase gives a 1.45 ns pulse, and a reset of the divider cuts cfg_clk likewise.
      - serious
      - The mux enables and the divider take synchronous resets, and a core reset returns the muxes to mode N through the normal handover.
      - Each reset asserted at 50 random phases in both modes, with a pulse-width monitor (at least 4.006 ns) on both mux outputs and on cfg_clk_o.
-     - test planned
+     - passes in the clock-control unit testbench and the cfg_clk_o monitor of every run
    * - LM-5
      - Registers that control the core sat in the cfg reset domain. A cfg reset alone returns the mode and the slot length to their defaults in mid-burst, and after a core reset an AXI write in the first cfg_clk cycle is accepted and lost.
      - serious
      - Only the AXI front end is on cfg_clk. The registers that control the core are core_clk registers on core_rst_n, and the ready signals stay low while the core is in reset.
      - Each reset alone in mid-traffic, then the mode and context registers read back, and an AXI access in the first cycle after each reset.
-     - test planned
+     - passes in reset_cfg and reset_core
    * - BU-1
      - With its mux at the north ports and its sinks at the west end, the smp_clk tree needs about 2.5 mm and 3.2 ns at the slow corner, against 2.8 ns.
      - serious
      - The smp_clk domain is placed near the crossing, about 1.1 mm from the ports, and the samples travel from the west edge as data. About 2.0 ns is planned.
      - The top after clock tree synthesis, with the smp_clk insertion delay at the slow corner in func_h and func_n.
-     - fix in the specification
+     - open: the smp_clk domain is placed at the west end of the horizontal arm; no clock tree yet
    * - BU-2
      - Arms sized from area alone cannot hold the top SRAMs. A 152 um arm leaves 33 um beside the 119 um context SRAM, less than its pin channel, with about 230 nets to pass it.
      - serious
      - The arms are sized from what they hold, the horizontal one at about 200 um or more. The top's utilization is measured in its own area, and a miss of 64% is reported with its cause.
      - The top's floorplan with macro legality and halos, global-route overflow per arm, and the floorplan check of utilization.
-     - fix in the specification
+     - open: macros legal at the floorplan, trial global route overflows by 4,276 tracks
    * - BU-3
      - The top's grid on TopMetal1 and TopMetal2 cannot reach the top SRAMs, whose supply pins are vertical Metal4, parallel to TopMetal1.
      - serious
      - Metal5 straps over the two top SRAMs only, joined to TopMetal1. Their tracks come out of the arm's routing budget.
      - The power grid check on VDD and VSS after the top's grid is built, and the grid and macro checks of sign-off.
-     - fix in the specification
+     - open: not run before the clock tree
    * - BU-4
      - A column of SRAMs in the partition leaves the engine side at about 72% utilization at the start and about 84% after the clock tree and repair.
      - serious
      - Each region of the partition is sized for 62% by itself, or the correlator banks are fenced into the column's channels.
      - Area per module from synthesis, placement density per region, and global-route overflow.
-     - fix in the specification
+     - open: trial global route overflows by 4,483 tracks at the SRAM column channels
    * - BU-5
      - In shift mode scan_clk reaches the core sinks about 1.7 ns after the smp_clk sinks, which breaks the skew limit and gives hold misses where a chain steps between trees.
      - serious
      - A delay ahead of the smp_clk test mux balances the trees in shift mode. Each chain keeps its smp_clk and cfg_clk flops at one end, behind a lockup latch.
      - Shift-mode timing at the slow and fast corners (scan_clk skew and hold), and the scan shift simulation through every chain.
-     - test planned
+     - open: not run before the clock tree
    * - SR-1
      - With whole-burst grants and no store for the soft values, an engine holds the output through its soft pass. The eighth engine to finish then ends at 3,800 + 8 x 1,350 = 14,600 cycles, against 6,500.
      - serious
      - The soft values are stored in the survivor SRAM, four per word in place of consumed survivors, and an engine asks for the output only when its burst is stored. A grant then lasts only for the burst's 16 to 53 words.
      - All eight engines finishing together, with BURST_CYCLES read afterwards, and the burst_cycles figures of the load runs.
-     - test planned
+     - passes in workload, backpressure and switch
    * - SR-2
      - The quiet window of a mode switch removes the samples that carry slot start and frame start, so the first slot after the switch has no marks.
      - serious
      - Each stream's first sample after the window is symbol 2 and carries both marks. Symbols 0 and 1 are stored as zero.
      - The mode-switch run, with the bursts of the first slot after each switch matched against the model.
-     - test planned
+     - passes in switch
    * - SR-3
      - A stream that starts its slot slightly before the reference stream is given the context of another timeslot.
      - serious
      - At each carrier's slot start, the timeslot and frame numbers of the nearest timer boundary, less one slot, are taken and carried in the job.
      - Traffic with one stream's slot start ahead of the reference, with the timeslot and frame of each header checked.
-     - test planned
+     - passes in n_mixed and h_mixed
    * - SR-4
      - After a core reset in mode H the muxes return to mode N, and the block samples the channelizer with the wrong clock.
      - serious
      - After a core reset the FIFO write side stays closed until software writes MODE. The first write switches both clocks at once.
      - A core reset alone in mode H in mid-traffic, then MODE bit 11 read, the first MODE write, and the following bursts matched.
-     - test planned
+     - passes in reset_core
    * - SR-5
      - cfg_rst_n asserted asynchronously during a register write can leave a core configuration register corrupted.
      - serious
      - A synchronized reset request blocks the core-side write enables before the front end is cleared.
      - cfg_rst_n asserted during AXI writes, with each register read back either whole or unchanged.
-     - test planned
+     - passes in reset_cfg; metastability itself is not simulated
    * - SR-6
      - The block and the channelizer can switch at different frame boundaries, depending on when the MODE write arrives.
      - serious
      - The MODE write names the switching frame. A write that arrives later than 768 cycles before that boundary, or while a switch is pending, is rejected.
      - The mode-switch run with MODE writes naming the frame, plus a late write and a write while a switch is pending, both seen rejected in MODE bit 10.
-     - test planned
+     - passes in switch
 
 The same review checked these figures and found them within budget: the 512x64 SRAM read (about 0.5 ns of slack in mode H), the 256-word SRAMs (over 2 ns), the add-compare-select loop (about 4 ns of logic in 7.76 ns), the pin counts on each edge, the port budgets (at least 3.3 ns left inside the block), the core_clk insertion delay (about 4.6 ns), the IR drop (about 0.75% at the top) and the sign-off capacity of each level. The SRAM and insertion figures are derived in :doc:`plan`, the loop in :doc:`engine_back` and the port budgets in :doc:`constraints`.
