@@ -24,6 +24,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The top's context SRAM, which the bench's top-level RTL holds
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
