@@ -210,10 +210,11 @@ test-units:
 	python3 tests/model/check_model.py
 
 # Sign-off's function checks at both levels (partition first)
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 12
 signoff-function:
 	@for level in eq_part eq_top; do \
-	  signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level.function || exit 1; \
 	done
 
 # Sign-off's early checks on each placed level
