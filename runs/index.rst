@@ -44,3 +44,5 @@ Runs
      - not run
      - 476,000 (own cells and top SRAMs)
      - 70.9%
+
+Function runs are recorded in :doc:`bench-1`.
