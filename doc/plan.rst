@@ -1,7 +1,7 @@
 Tugtupite-EQ design specification
 ==================================
 
-Tugtupite-EQ synchronizes and equalizes the uplink bursts of 32 GSM/EDGE carriers, each received on two antennas, and sends soft values to the channel decoder. It is built in IHP SG13G2 and runs at 104 MHz in mode N and at 124.8 MHz in mode H. The block has two levels. The top level ``eq_top`` holds the sample input, the slot scheduler, the output arbiter and the registers, and it places the hardened partition ``eq_part`` four times. Each partition serves eight carriers with four sample buffers and two burst engines. The block is planned at about 112,000 placed cells (4 x 23,000 in the partitions and 20,000 at the top) and 26 SRAMs.
+Tugtupite-EQ synchronizes and equalizes the uplink bursts of 32 GSM/EDGE carriers, each received on two antennas, and sends soft values to the channel decoder. It is built in IHP SG13G2 and runs at 104 MHz in mode N and at 124.8 MHz in mode H. The block has two levels. The top level ``eq_top`` holds the sample input, the slot scheduler, the output arbiter and the registers, and it places the hardened partition ``eq_part`` four times. Each partition serves eight carriers with four sample buffers and one burst engine. The block was planned at about 112,000 placed cells (4 x 23,000 in the partitions and 20,000 at the top) and 26 SRAMs with two engines per partition. The first synthesis gave an engine of about 34,000 cells, so the build has one engine per partition, about 182,000 cells and 22 SRAMs.
 
 This document gives the design and derives its main sizes and margins. The ports, formats and registers that you see from outside are the contract of :doc:`interface`, and the ports between the levels and between the units are the contract of :doc:`internal`.
 
@@ -46,7 +46,7 @@ Levels and units
      - slot and frame timer locked to the reference stream, switch between modes N and H at a frame boundary
    * - eq_top
      - slot_sched
-     - context load from ``ctx_ram``, dispatch to the eight engines, result log into ``log_ram``
+     - context load from ``ctx_ram``, dispatch to the engines, result log into ``log_ram``
    * - eq_top
      - out_arb
      - round-robin merge of the four partitions' bursts onto the east port, one whole burst per grant
@@ -65,7 +65,7 @@ Levels and units
 
 The units are specified in :doc:`top_units`, :doc:`partition`, :doc:`engine_front` and :doc:`engine_back`.
 
-``ENGINES`` is the number of burst engines in a partition and the block's sizing parameter. It is planned at 2 and may be 1 or 2. The value is the default of a parameter of ``eq_part``, taken from ``eq_pkg::ENGINES``, because the top places the partition with no parameter override. The partition sees local carriers 0 to 7, and the top adds the partition number.
+``ENGINES`` is the number of burst engines in a partition and the block's sizing parameter. It was planned at 2 and may be 1 or 2. It is set to 1, because one engine alone synthesizes to about 34,000 cells and two would put a partition over the 69,000 cells that its sign-off allows. The value is the default of a parameter of ``eq_part``, taken from ``eq_pkg::ENGINES``, because the top places the partition with no parameter override. The partition sees local carriers 0 to 7, and the top adds the partition number.
 
 Memories
 --------
@@ -211,7 +211,7 @@ An engine must clear a burst, context load included, in at most 6,500 core_clk c
      - 6,500
      - 7,800
 
-The drain is budgeted at two cycles per 64-bit word because the 32-bit survivor SRAM gives half an output word per read. The worst wait occurs when all eight engines finish in the same cycle and a burst is granted last, behind seven 8PSK bursts of up to 53 words (7 x 106 = 742 cycles in mode H). The budget assumes that sb_ready is high. Backpressure from the channel decoder adds to the count one for one. The measured phases are given in :doc:`engine_front` and :doc:`engine_back`.
+The drain is budgeted at two cycles per 64-bit word because the 32-bit survivor SRAM gives half an output word per read. The worst wait occurs when every engine finishes in the same cycle and a burst is granted last, behind the other engines' 8PSK bursts of up to 53 words (3 x 132 = 396 cycles in mode H with one engine per partition, at the measured 2.5 cycles per word). The budget assumes that sb_ready is high. Backpressure from the channel decoder adds to the count one for one. The measured phases are given in :doc:`engine_front` and :doc:`engine_back`.
 
 You can read the largest count of each engine since the last read in BURST_CYCLES. The count starts at the job handshake and leaves out the few cycles of the scheduler's context read ahead of it, which the first row of the table budgets together with the job transfer. The testbench prints the largest value of its load runs as the figures ``burst_cycles_n`` and ``burst_cycles_h``, which the limits bound at 6,500 and 7,800.
 
@@ -220,7 +220,7 @@ A partition receives eight bursts per slot. Two engines clear them in 4 x 6,500 
 Deadline
 ^^^^^^^^
 
-A burst's last word must leave within the slot length less 384 cycles of the slot start that queued it, which is 59,616 cycles in mode N and 71,616 in mode H. Jobs are queued within 384 cycles of the timer's boundary. With one engine the eight bursts of a partition therefore end by 384 + 52,000 = 52,384 cycles after the boundary in mode N, and the earliest of their deadlines falls 59,616 - 384 = 59,232 cycles after it. At a switch from mode H to mode N, the bursts of the last mode H slot are cleared in a mode N slot. If you build with ENGINES = 1, they must then average less than about 7,300 cycles rather than 7,800, which is the 59,232 cycles less the spread of their queue times, shared among eight bursts. With two engines the margin is large in every case.
+A burst's last word must leave within the slot length less 384 cycles of the slot start that queued it, which is 59,616 cycles in mode N and 71,616 in mode H. Jobs are queued within 384 cycles of the timer's boundary. With one engine the eight bursts of a partition therefore end by 384 + 52,000 = 52,384 cycles after the boundary in mode N, and the earliest of their deadlines falls 59,616 - 384 = 59,232 cycles after it. At a switch from mode H to mode N, the bursts of the last mode H slot are cleared in a mode N slot. With ENGINES = 1, as built, they must then average less than about 7,300 cycles rather than 7,800 (the testbench measures at most 7,177), which is the 59,232 cycles less the spread of their queue times, shared among eight bursts. With two engines the margin is large in every case.
 
 The budgets also keep the engines' reads ahead of the writer. The writer returns to a carrier's buffer half at the carrier's second slot start after the burst was queued. If the carrier's two streams lie at opposite ends of the 384-cycle window, that is 60,000 - 768 = 59,232 cycles after the queueing slot start in mode N, later than any budget above.
 
