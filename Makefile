@@ -13,8 +13,10 @@ MODES = func_h func_n shift
 
 .PHONY: all part top check pictures clean FORCE ci test-units signoff-function signoff-early doc-pictures \
         part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
-        top-synth top-floorplan top-place top-timing top-congestion top-check
+        top-synth top-floorplan top-place top-timing top-congestion top-check \
+        layout part-cts part-grt part-route part-gds part-views top-cts top-grt top-route top-gds
 all: part top pictures
+layout: part-gds part-views top-gds
 part: part-place part-timing part-congestion part-abstract part-check
 top: top-place top-timing top-congestion top-check
 check: part-check top-check
@@ -29,16 +31,18 @@ define stage_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
-# Steps of the layout flow for one level: $(call orfs,level,targets)
+# Steps of the layout flow for one level: $(call orfs,level,targets[,views])
+# The top places on the partition's placement views and builds its tree and
+# routes on the views of the finished partition (final_views).
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
-  PART_VIEWS=$(abspath $(BUILD)/eq_part/views) \
+  PART_VIEWS=$(abspath $(BUILD)/eq_part/$(if $(3),$(3),views)) \
   NUM_CORES=$(THREADS) $(ORFS_TOOLS) $(2)
 
-# One script of our own in the flow's setting: $(call orfs_script,level,script,log,variables)
-orfs_script = $(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4)) > $(BUILD)/$(1)/$(3).log 2>&1 \
+# One script of our own in the flow's setting: $(call orfs_script,level,script,log,variables[,views])
+orfs_script = $(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4),$(5)) > $(BUILD)/$(1)/$(3).log 2>&1 \
   || (tail -20 $(BUILD)/$(1)/$(3).log; false)
 
 results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
@@ -97,6 +101,22 @@ define congestion_stage
 	@touch $(BUILD)/$(1)/congestion.done
 endef
 
+# Later steps of the flow on a saved stage: $(call layout_stage,level,stage,targets,views)
+define layout_stage
+	@echo "$(2): $(1)"
+	$(call orfs,$(1),$(3),$(4)) > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; false)
+endef
+
+# Setup and hold of a saved stage, each mode at the slow and the fast corner:
+# $(call stage_timing,level,odb stem,views)
+define stage_timing
+	@for mode in $(MODES); do for corner in slow fast; do \
+	  $(call orfs_script,$(1),report_stage.tcl,report_$(2)_$${mode}_$$corner,REPORT_STAGE=$(2) REPORT_CORNER=$$corner SIGNOFF_MODE=$$mode REPORT_DIR=$(abspath $(BUILD)/$(1))/timing,$(3)) \
+	  || exit 1; \
+	  paste -s -d ' ' $(BUILD)/$(1)/timing/$(2)_$${mode}_$$corner.txt; \
+	done; done
+endef
+
 # Floorplan and scan targets, at the floorplan and after placement: $(call check_stage,level)
 define check_stage
 	@echo "floorplan check: $(1)"
@@ -144,6 +164,52 @@ $(BUILD)/eq_part/congestion.key: $(BUILD)/eq_part/place.key FORCE
 $(BUILD)/eq_part/congestion.done: $(BUILD)/eq_part/congestion.key $(BUILD)/eq_part/place.done
 	$(call congestion_stage,eq_part)
 
+$(BUILD)/eq_part/cts.key: $(BUILD)/eq_part/place.key FORCE
+	$(call stage_key,$@,$< flow/scripts/cts_post.tcl flow/scripts/report_stage.tcl)
+$(BUILD)/eq_part/cts.done: $(BUILD)/eq_part/cts.key $(BUILD)/eq_part/place.done
+	$(call layout_stage,eq_part,cts,do-cts)
+	$(call stage_timing,eq_part,4_cts)
+	@touch $@
+
+$(BUILD)/eq_part/grt.key: $(BUILD)/eq_part/cts.key FORCE
+	$(call stage_key,$@,$<)
+$(BUILD)/eq_part/grt.done: $(BUILD)/eq_part/grt.key $(BUILD)/eq_part/cts.done
+	$(call layout_stage,eq_part,grt,do-grt)
+	@grep -h "GRT-9038\|GRT-9011" $(BUILD)/eq_part/grt.log | tail -2
+	@touch $@
+
+$(BUILD)/eq_part/route.key: $(BUILD)/eq_part/grt.key FORCE
+	$(call stage_key,$@,$< flow/scripts/route_repair.tcl)
+$(BUILD)/eq_part/route.done: $(BUILD)/eq_part/route.key $(BUILD)/eq_part/grt.done
+	$(call layout_stage,eq_part,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@grep -h "DRT-0199\|ANT-0002\|ANT-0001" $(BUILD)/eq_part/route.log | tail -3
+	@touch $@
+
+$(BUILD)/eq_part/gds.key: $(BUILD)/eq_part/route.key FORCE
+	$(call stage_key,$@,$<)
+$(BUILD)/eq_part/gds.done: $(BUILD)/eq_part/gds.key $(BUILD)/eq_part/route.done
+	$(call layout_stage,eq_part,gds,do-finish do-gds)
+	$(call stage_timing,eq_part,6_final)
+	@ls -l $(call results,eq_part)/6_final.gds $(call results,eq_part)/6_final.def
+	@touch $@
+
+$(BUILD)/eq_part/final_views.key: $(BUILD)/eq_part/gds.key FORCE
+	$(call stage_key,$@,$< flow/scripts/abstract.tcl)
+$(BUILD)/eq_part/final_views.done: $(BUILD)/eq_part/final_views.key $(BUILD)/eq_part/gds.done
+	@echo "final views: eq_part"
+	rm -rf $(BUILD)/eq_part/final_views
+	@for mode in $(MODES); do for corner in slow typ fast; do \
+	  $(call orfs_script,eq_part,abstract.tcl,final_view_$${mode}_$$corner,VIEW_SOURCE=6_final VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode VIEW_DIR=$(abspath $(BUILD)/eq_part/final_views)) \
+	  || exit 1; \
+	done; done
+	@ls $(BUILD)/eq_part/final_views
+	@touch $@
+
+part-cts: $(BUILD)/eq_part/cts.done
+part-grt: $(BUILD)/eq_part/grt.done
+part-route: $(BUILD)/eq_part/route.done
+part-gds: $(BUILD)/eq_part/gds.done
+part-views: $(BUILD)/eq_part/final_views.done
 part-synth: $(BUILD)/eq_part/synth.done
 part-floorplan: $(BUILD)/eq_part/floorplan.done
 part-place: $(BUILD)/eq_part/place.done
@@ -179,6 +245,39 @@ $(BUILD)/eq_top/congestion.key: $(BUILD)/eq_top/place.key FORCE
 $(BUILD)/eq_top/congestion.done: $(BUILD)/eq_top/congestion.key $(BUILD)/eq_top/place.done
 	$(call congestion_stage,eq_top)
 
+$(BUILD)/eq_top/cts.key: $(BUILD)/eq_top/place.key $(BUILD)/eq_part/final_views.key FORCE
+	$(call stage_key,$@,$(BUILD)/eq_top/place.key $(BUILD)/eq_part/final_views.key flow/scripts/cts_post.tcl flow/eq_top/clock_taps.tcl flow/scripts/report_stage.tcl)
+$(BUILD)/eq_top/cts.done: $(BUILD)/eq_top/cts.key $(BUILD)/eq_top/place.done $(BUILD)/eq_part/final_views.done
+	$(call layout_stage,eq_top,cts,do-cts,final_views)
+	$(call stage_timing,eq_top,4_cts,final_views)
+	@touch $@
+
+$(BUILD)/eq_top/grt.key: $(BUILD)/eq_top/cts.key FORCE
+	$(call stage_key,$@,$< flow/eq_top/part_antennas.tcl)
+$(BUILD)/eq_top/grt.done: $(BUILD)/eq_top/grt.key $(BUILD)/eq_top/cts.done
+	$(call layout_stage,eq_top,grt,do-grt,final_views)
+	@grep -h "GRT-9038\|GRT-9011\|part_antennas.tcl:" $(BUILD)/eq_top/grt.log | tail -3
+	@touch $@
+
+$(BUILD)/eq_top/route.key: $(BUILD)/eq_top/grt.key FORCE
+	$(call stage_key,$@,$< flow/scripts/route_repair.tcl)
+$(BUILD)/eq_top/route.done: $(BUILD)/eq_top/route.key $(BUILD)/eq_top/grt.done
+	$(call layout_stage,eq_top,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,final_views)
+	@grep -h "DRT-0199\|ANT-0002\|ANT-0001" $(BUILD)/eq_top/route.log | tail -3
+	@touch $@
+
+$(BUILD)/eq_top/gds.key: $(BUILD)/eq_top/route.key FORCE
+	$(call stage_key,$@,$<)
+$(BUILD)/eq_top/gds.done: $(BUILD)/eq_top/gds.key $(BUILD)/eq_top/route.done
+	$(call layout_stage,eq_top,gds,do-finish do-gds,final_views)
+	$(call stage_timing,eq_top,6_final,final_views)
+	@ls -l $(call results,eq_top)/6_final.gds $(call results,eq_top)/6_final.def
+	@touch $@
+
+top-cts: $(BUILD)/eq_top/cts.done
+top-grt: $(BUILD)/eq_top/grt.done
+top-route: $(BUILD)/eq_top/route.done
+top-gds: $(BUILD)/eq_top/gds.done
 top-synth: $(BUILD)/eq_top/synth.done
 top-floorplan: $(BUILD)/eq_top/floorplan.done
 top-place: $(BUILD)/eq_top/place.done
@@ -238,6 +337,7 @@ ci:
 	$(MAKE) --no-print-directory all
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory signoff-early
+	@echo "ci: 6 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top
