@@ -32,4 +32,12 @@ The first partition placement left the buffer SRAMs' read registers wherever the
 
 The overflow sits at the mouths of the channels between the buffer SRAMs in the partition, and along the vertical arm at the top. It must reach zero before detailed routing.
 
+.. figure:: ../doc/images/eq_part_placed.png
+
+   eq_part placed: the buffer SRAM column on the west, the engine to the east, the survivor SRAM at the north-east corner, pins on the east and south edges
+
+.. figure:: ../doc/images/eq_top_placed.png
+
+   eq_top placed: the four partition copies, the context and log SRAMs at the ends of the horizontal arm
+
 What was not run: clock-tree synthesis, hold analysis, routing, IR drop. The smp_clk domain sits at the west end of the horizontal arm and not at the crossing, since fences at the crossing raised the overflow tenfold or more, so its insertion delay against the 2.8 ns limit is still at risk.
