@@ -1,7 +1,7 @@
 Sequence estimator
 ==================
 
-``seq_est`` turns the front end's matched-filter stream into soft values. For each burst it runs a forward pass over the trellis and stores one decision word per step in the engine's survivor SRAM. A traceback from the end state then gives the decided symbols, and a second forward pass over the same stream takes, at each decided state, the metric difference to the best competing path. The soft values of the data symbols are packed into the survivor SRAM and drained as a header word and soft words once the whole burst is stored. GMSK bursts (normal and access) use a 16-state trellis at one step per cycle. 8PSK bursts use an 8-state trellis with per-survivor feedback, at eight cycles per step.
+``seq_est`` turns the front end's stream into soft values. For each burst it runs a forward pass over the trellis and stores one decision word per step in the engine's survivor SRAM. A traceback from the end state then gives the decided symbols, and a second forward pass over the same stream takes, at each decided state, the metric difference to the best competing path. The soft values of the data symbols are packed into the survivor SRAM and drained as a header word and soft words once the whole burst is stored. GMSK bursts (normal and access) use a 16-state trellis with the Ungerboeck metric at one step per cycle. 8PSK bursts use an 8-state trellis with per-survivor feedback and the Forney metric, at nine cycles per step.
 
 You start a burst with a pulse on start and hold the st_* inputs until done. The Python model ``model/engine_back.py`` (``back(params, z_stream)``) computes exactly what this page specifies, and the RTL matches it bit for bit, so you can check any output word against it.
 
@@ -33,11 +33,15 @@ The ports are those of the section "Front end to sequence estimator" of :doc:`in
    * - st_rho_re, st_rho_im
      - in
      - 64
-     - rho_l for l = 1 to 4 in bits 16l-1 : 16(l-1)
+     - rho_l (GMSK) or R_0l (8PSK) for l = 1 to 4 in bits 16l-1 : 16(l-1)
+   * - st_cross_re, st_cross_im
+     - in
+     - 72
+     - 8PSK cross terms C_0 to C_5 (R_12, R_23, R_34, R_13, R_24, R_14), C_i in bits 12i+11 : 12i
    * - z_valid, z_ready, z_re, z_im
      - in, out, in, in
-     - 1, 1, 16, 16
-     - z_k, k = 0 to L-1, taken on a rising edge with z_valid and z_ready high
+     - 1, 1, 144, 144
+     - step k = 0 to L-1 in nine 16-bit lanes, lane i in bits 16i+15 : 16i, taken on a rising edge with z_valid and z_ready high
    * - z_restart
      - out
      - 1
@@ -51,16 +55,16 @@ The ports are those of the section "Front end to sequence estimator" of :doc:`in
      - 1
      - out_valid, out_ready and out_last high together (not from a register)
 
-Classes other than GMSK normal (1), 8PSK normal (2) and access (3), and any burst with st_steps = 0, give the header alone with a word count of 0. For them no z value is taken and z_restart stays low. For the GMSK classes z_im is ignored.
+Classes other than GMSK normal (1), 8PSK normal (2) and access (3), and any burst with st_steps = 0, give the header alone with a word count of 0. For them no z value is taken and z_restart stays low. For the GMSK classes lane 0 of z_re holds z_k, and z_im and the other lanes are ignored. For 8PSK lanes 0 to 4 hold w_0 to w_4 of the step and lanes 5 to 8 hold t_1 to t_4 (see "8PSK trellis").
 
-The arithmetic below is exact for any 16-bit z and rho. The comparison of path metrics, however, relies on the front end's limit of plus or minus 8,191 on every z and rho part (see "Path metric width").
+The arithmetic below is exact for any value of the ports. The comparison of path metrics, however, relies on the front end's limits (see "Path metric width").
 
 Operation
 ---------
 
 A burst passes through these phases:
 
-#. Setup (4 cycles): the GMSK pair sums and the 8PSK rotated rho values are loaded, and every path metric is cleared.
+#. Setup (4 cycles, 10 for 8PSK): the GMSK pair sums or the 8PSK rotated tap correlations are loaded, and every path metric is cleared.
 #. Forward pass: z_0 to z_L-1 are taken, and the decision word of step k is written to survivor word k.
 #. End (2 cycles): z_restart is pulsed and the end state is chosen.
 #. Traceback: the decision words are read from L-1 down to 1 and the decided symbols are written, eight steps to a word, from word 192 up.
@@ -105,7 +109,7 @@ st_steps must equal L of the burst's format, because the known end symbols are c
 Notation
 --------
 
-Every value is a two's complement integer. ``x >> n`` is the arithmetic shift, which rounds towards minus infinity. A path metric is an integer modulo 2^20. ``a >= b`` between path metrics means that (a - b) mod 2^20 is below 2^19. z' is the corrected input: z'_k = z_k, except z'_3 = z_3 + rho_4 (both parts). Because the path starts from +1 symbols, rho_4 times the symbol before the burst appears in the metric of step 3, and the correction cancels it. The steps before the first data symbol carry the same assumed symbols on every path that remains valid, so no other step needs a correction.
+Every value is a two's complement integer. ``x >> n`` is the arithmetic shift, which rounds towards minus infinity. A path metric is an integer modulo 2^20. ``a >= b`` between path metrics means that (a - b) mod 2^20 is below 2^19. z' is the corrected GMSK input: z'_k = z_k, except z'_3 = z_3 + rho_4. Because the path starts from +1 symbols, rho_4 times the symbol before the burst appears in the metric of step 3, and the correction cancels it. The steps before the first data symbol carry the same assumed symbols on every path that remains valid, so no other step needs a correction.
 
 GMSK trellis
 ------------
@@ -125,15 +129,25 @@ The end state is 8 when state 8 is valid and state 0 is not valid or PM(0) - PM(
 8PSK trellis
 ------------
 
-A state is the index of s_k-1 (symbol exp(j m pi/4)). Each state keeps the three older symbols of its survivor, all 0 at the start. Rotation by an eighth of a turn is
+A state is the index of s_k-1 (symbol exp(j m pi/4)). Each state keeps the three older symbols of its survivor, all 0 at the start. The branch value is the Forney metric of the newest sample: minus half of the sum over both antennas of |x'_a[k + tau] - sum over l of h_a,l s_k-l|^2, leaving out the terms that are the same on every branch of the step. It is formed from the front end's tables and tap outputs, so that every product with a symbol is a turn by a multiple of pi/4:
+
+* R_lm = sum over a of conj(h_a,l) h_a,m for 0 <= l < m <= 4, the tap correlations (R_0l on st_rho, the cross terms C_i on st_cross)
+* w_l = sum over a of conj(h_a,l) x'_a[k + tau] for l = 0 to 4, the tap outputs of step k
+
+Rotation by an eighth of a turn is
 
     r(a + jb) = ((181(a - b) + 128) >> 8) + j ((181(a + b) + 128) >> 8),
 
-which takes 0.7071 as 181/256 and rounds half up. At setup q_l = r(rho_l) (17 bits). The term of tap l for symbol m is T_l(m) = j^(m >> 1) times (q_l when m is odd, else rho_l), where j(a + jb) = -b + ja. For predecessor p with older symbols h1, h2, h3:
+which takes 0.7071 as 181/256 and rounds half up. At setup q_l = r(R_0l) (17 bits) and c_i = r(C_i) (13 bits). The front end sends t_l = r(w_l) with each step. The term of tap l for symbol m is T_l(m) = j^(m >> 1) times (q_l when m is odd, else R_0l), where j(a + jb) = -b + ja. A turned real part P(v, d) = Re(exp(-j pi d / 4) v), for d = 0 to 7, is picked from v and its rotation r(v) as Re v, Im r(v), Im v, -Re r(v), -Re v, -Im r(v), -Im v, Re r(v).
 
-    e_p = z'_k - T_1(p) - T_2(h1) - T_3(h2) - T_4(h3)   (19 bits),   R_p = r(e_p)   (20 bits).
+For predecessor p with older symbols h1, h2, h3, write u_1 = p, u_2 = h1, u_3 = h2 and u_4 = h3 for the survivor's s_k-1 to s_k-4. A term that holds u_l is left out while l > k, because no symbol is sent before the burst. Then
 
-The branch value Re(conj(s_n) e_p) into new state n is taken from this table.
+    e_p = w_0 - sum over l = 1 to 4 of T_l(u_l)   (19 bits),   R_p = r(e_p)   (20 bits),
+
+    A_p = sum over l = 1 to 4 of P(w_l, u_l) - sum over the cross terms C_lm of P(C_lm, u_l - u_m)   (mod 2^20),
+
+with r(w_l) = t_l, r(C_i) = c_i and the symbol difference taken modulo 8. A_p holds the products of the sample with the older symbols and of the older symbols with each other, which are the same for every new state. The part that depends on s_k, Re(conj(s_n) e_p) for new state n, is taken from this table.
+
 
 .. list-table::
    :header-rows: 1
@@ -157,9 +171,9 @@ The branch value Re(conj(s_n) e_p) into new state n is taken from this table.
      - -Im e
      - Re R
 
-Each new state n visits the predecessors in the order 0, 2, 4, 6, 1, 3, 5, 7, with c = PM(p) + branch (mod 2^20) and a = valid(p) and allowed(n). The candidate of p = 0 is always taken. A later candidate is taken when a is true and (the kept one is not valid or c >= the kept one), so a tie goes to the predecessor visited last. The taken candidate gives the new metric, the valid flag a, and the history (p, h1, h2). At a step whose symbol is known only n = 0 is allowed. Bits 3n+2 : 3n of the decision word hold the taken p. The end state is 0.
+Each new state n visits the predecessors in the order 0, 2, 4, 6, 1, 3, 5, 7, with c = PM(p) + A_p + branch (mod 2^20) and a = valid(p) and allowed(n). The candidate of p = 0 is always taken. A later candidate is taken when a is true and (the kept one is not valid or c >= the kept one), so a tie goes to the predecessor visited last. The taken candidate gives the new metric, the valid flag a, and the history (p, h1, h2). At a step whose symbol is known only n = 0 is allowed. Bits 3n+2 : 3n of the decision word hold the taken p. The end state is 0.
 
-The even states use e_p in the cycle in which predecessor p is read, and the odd states use R_p two cycles later. Visiting the even predecessors first lets the next step follow the last predecessor without a gap, because the odd states have settled by the time the next step reads them.
+PM(p) + A_p and e_p are registered in the cycle in which predecessor p is read. The even states use them one cycle later, and the odd states use R_p two cycles later. The next step reads state 0 only after the last even state has settled, so a step takes nine cycles, and the odd states have settled by the time the next step reads them. The lanes of the step are read in all eight predecessor cycles, so z_ready rises with the last of them.
 
 Traceback
 ---------
@@ -210,7 +224,7 @@ The decided symbols lie above the longest burst (172 steps), so the traceback ne
 Path metric width
 -----------------
 
-The front end keeps every part of z and rho within plus or minus 8,191. On a valid GMSK path a branch value is then at most 5 x 8,191 = 40,955 in size. Every valid state of a step is reached in four steps from the state through which the best path passed four steps earlier, so two valid metrics differ by at most 4 x 2 x 40,955 = 327,640, and two candidates of one compare by at most 327,640 + 2 x 40,955 = 409,550. An 8PSK branch value is at most the size of e, 5 x 8,191 x 1.415 = 57,950. Every state is reached from every state in one step, so two candidates differ by at most 4 x 57,950 = 231,800. Both stay below 2^19 = 524,288, so the 20-bit modulo compare gives the true order and no normalization is needed.
+The front end keeps every part of z and rho within plus or minus 8,191. On a valid GMSK path a branch value is then at most 5 x 8,191 = 40,955 in size. Every valid state of a step is reached in four steps from the state through which the best path passed four steps earlier, so two valid metrics differ by at most 4 x 2 x 40,955 = 327,640, and two candidates of one compare by at most 327,640 + 2 x 40,955 = 409,550. For 8PSK the front end also keeps every part of a tap correlation within plus or minus 1,024, because |R_lm| is at most half the tap energy and the table shift brings that below 1,024. A turned tap output is then at most 11,583 in each part and a turned tap correlation at most 1,448, so |A_p| <= 4 x 11,583 + 6 x 1,448 = 55,020. A part of e is at most 8,191 + 4 x 1,448 = 13,983 and a part of R at most 19,773, so an 8PSK branch value is at most 74,793 in size. Every state is reached from every state in one step, so two candidates differ by at most 4 x 74,793 = 299,172. Both stay below 2^19 = 524,288, so the 20-bit modulo compare gives the true order and no normalization is needed.
 
 Cycles
 ------
@@ -239,17 +253,17 @@ You can expect the counts below. They were measured in the unit testbench with z
      - 47
      - 616
    * - 8PSK, N
-     - 1,193
-     - 173
-     - 1,201
+     - 1,345
+     - 185
+     - 1,336
      - 112
-     - 2,679
+     - 2,978
    * - 8PSK, H
-     - 1,385
-     - 200
-     - 1,391
+     - 1,561
+     - 212
+     - 1,550
      - 132
-     - 3,108
+     - 3,455
    * - access
      - 95
      - 109
@@ -263,11 +277,11 @@ You can expect the counts below. They were measured in the unit testbench with z
      - 
      - 2
 
-A GMSK pass takes one cycle per step and an 8PSK pass eight, and the forward phase adds about eight cycles of setup and pipeline. The traceback reads one word per cycle and stops one cycle for each word of decided symbols that it writes. The output takes about 2.5 cycles per soft word, because four halves are in flight at most against a read latency of two cycles. A gap in the z stream adds one cycle per missing value in a GMSK pass, and output backpressure adds one for one.
+A GMSK pass takes one cycle per step and an 8PSK pass nine, and the forward phase adds about eight cycles of setup and pipeline (13 for 8PSK). The traceback reads one word per cycle and stops one cycle for each word of decided symbols that it writes. The output takes about 2.5 cycles per soft word, because four halves are in flight at most against a read latency of two cycles. A gap in the z stream adds one cycle per missing value in a GMSK pass, and output backpressure adds one for one. In the engine the front end sends an 8PSK step every 12 cycles, which sets the pace of both 8PSK passes.
 
 Verification
 ------------
 
-``model/seq_est_cases.py`` makes bursts of every class and mode from random symbols, known symbols at the tails, a random 5-tap complex channel on two antennas and noise at 30, 12 and 6 dB. It forms z and rho from the true taps with the front end's scaling and writes the model's words to ``tests/cases/seq_est``. ``tests/seq_est/run.sh`` builds ``tests/seq_est/seq_est_tb.sv`` in Verilator and runs every case twice: once at full rate, and once with 30% gaps in z and 40% stalls at the output. The bench compares every word, checks that a word holds until it is taken, that done comes with the last word and that z_restart comes once, and prints the phases above.
+``model/seq_est_cases.py`` makes bursts of every class and mode from random symbols, known symbols at the tails, a random 5-tap complex channel on two antennas and noise at 30, 12, 6 and 0 dB. It forms the stream and the tables from the true taps with the front end's scaling and writes the model's words to ``tests/cases/seq_est``. Seven more cases fill the stream and the tables with random values, within the front end's limits, at the limits or anywhere in the port widths, to exercise the arithmetic. ``tests/seq_est/run.sh`` builds ``tests/seq_est/seq_est_tb.sv`` in Verilator and runs every case twice: once at full rate, and once with 30% gaps in z and 40% stalls at the output. The bench compares every word, checks that a word holds until it is taken, that done comes with the last word and that z_restart comes once, and prints the phases above.
 
-Over these cases the GMSK and access bursts decide every bit correctly. The 8PSK bursts show a floor of about 2% bit errors at 30 dB with the channel's tap profile (1, 0.6, 0.35, 0.2, 0.1), which comes from the one-symbol state of the reduced trellis. With one or two taps the floor disappears.
+At 30, 12 and 6 dB the GMSK and access bursts decide every bit correctly. With the channel's tap profile (1, 0.6, 0.35, 0.2, 0.1) the 8PSK bursts decide every bit correctly at 30 dB and make one error in about 400 bits at 12 dB. The 8PSK trellis uses the Forney metric because, in a trellis reduced to one symbol of state, the Ungerboeck metric decides merges on partial sums that lack the terms of the symbols still to come. On the same channels it leaves a floor of about 2% bit errors at 30 dB.

@@ -209,7 +209,7 @@ An SRAM read is ``enable`` with ``write`` low, and its data is on ``rdata`` afte
 Front end to sequence estimator
 -------------------------------
 
-Inside ``burst_engine`` the front end (sample reader, correlator bank, channel and noise estimator, classifier, table build and matched filter) hands each burst to ``seq_est``, which runs the trellis, the traceback and the soft-output pass, stores the soft values in the survivor SRAM and drains the burst.
+Inside ``burst_engine`` the front end (sample reader, correlator bank, channel and noise estimator, classifier, table build and matched filter) hands each burst to ``seq_est``, which runs the trellis, the traceback and the soft-output pass, stores the soft values in the survivor SRAM and drains the burst. For the GMSK classes the front end sends the Ungerboeck coefficients and the matched-filter output z. For 8PSK it sends the tap correlations of the Forney metric and, per step, the outputs of every tap for the newest sample.
 
 .. list-table::
    :header-rows: 1
@@ -241,15 +241,19 @@ Inside ``burst_engine`` the front end (sample reader, correlator bank, channel a
    * - st_rho_re, st_rho_im
      - in
      - 4 x 16
-     - Ungerboeck coefficients rho_1 to rho_4 (channel autocorrelation summed over both antennas)
+     - GMSK classes: Ungerboeck coefficients rho_1 to rho_4 (channel autocorrelation summed over both antennas). 8PSK: the tap correlations R_01 to R_04.
+   * - st_cross_re, st_cross_im
+     - in
+     - 6 x 12
+     - 8PSK: the tap correlations R_12, R_23, R_34, R_13, R_24 and R_14, in this order from bit 0. Zero for the other classes.
    * - z_valid, z_ready
      - in, out
      - 1
-     - matched-filter stream handshake
+     - stream handshake, one step per transfer
    * - z_re, z_im
      - in
-     - 16
-     - matched-filter output z_k for k = 0 to L-1 in order, summed over both antennas
+     - 9 x 16
+     - GMSK classes: z_k in lane 0, lanes 1 to 8 zero. 8PSK: w_0 to w_4 of step k in lanes 0 to 4, and w_1 to w_4 turned by an eighth in lanes 5 to 8. Steps k = 0 to L-1 in order.
    * - z_restart
      - out
      - 1
@@ -259,4 +263,6 @@ Inside ``burst_engine`` the front end (sample reader, correlator bank, channel a
      - 
      - as the engine's ports
 
-The front end keeps every z and rho value within plus or minus 8,192, so that a branch metric fits in 17 bits.
+Lane i of z_re is bits 16i+15 : 16i, and cross term i of st_cross_re is bits 12i+11 : 12i. The sequence estimator page gives the exact definitions of R_lm, w_l and the turn. The front end keeps every part of z, w and rho within plus or minus 8,191, and every part of a tap correlation R_lm within plus or minus 1,024, so that a branch metric fits in 19 bits and the path metrics in 20.
+
+For 8PSK ``seq_est`` reads the lanes of a step throughout its eight predecessor reads and raises z_ready only after the last one. The front end must therefore hold the lanes while z_valid is high, as the handshake requires, and it starts the products of a step only while its output register is empty.

@@ -9,8 +9,11 @@
 #
 # engine_back.back(params, z_stream) takes params with 'class', 'mode',
 # 'steps', 'header' (bits 39:32 zero), 'rho_re' and 'rho_im' (four integers
-# each, rho_1 to rho_4) and z_stream, a list of steps (re, im) pairs, each
-# part within +-8191. For the GMSK classes every im part is 0.
+# each, rho_1 to rho_4), 'cross_re' and 'cross_im' (six integers each, the
+# cross tap correlations of 8PSK) and z_stream, a list of steps entries, each
+# part within +-8191. A GMSK entry is one (re, im) pair with im 0, an 8PSK
+# entry a list of nine pairs, w_0 to w_4 and w_1 to w_4 turned by an eighth.
+# For 8PSK rho_m holds R_0m.
 
 import engine_back
 import engine_front
@@ -24,6 +27,8 @@ def back_params(front):
         'header': front['header'],
         'rho_re': list(front['rho_re']),
         'rho_im': list(front['rho_im']),
+        'cross_re': list(front['cross_re']),
+        'cross_im': list(front['cross_im']),
     }
 
 

@@ -112,10 +112,15 @@ def gmsk_step(metrics, valid, z_real, rho_re, known):
     return new_metrics, new_valid, decisions
 
 
-# 8PSK: state n is the symbol index of s_k; each state keeps the three
+# 8PSK: state n is the symbol index of s_k-1; each state keeps the three
 # older symbols of its survivor. Predecessors are visited even ones first.
+# The branch value is the Forney metric, expanded so that it needs no
+# multiplier: the tap outputs w_l and the tap correlations R_lm only turn by
+# multiples of pi/4, picked from each value and the value turned by an eighth.
 
 PSK_ORDER = (0, 2, 4, 6, 1, 3, 5, 7)
+CROSS_PAIRS = ((1, 2), (2, 3), (3, 4), (1, 3), (2, 4), (1, 4))
+
 
 def rotated_rho(rho_re, rho_im):
     return [rotate_eighth(rho_re[l], rho_im[l]) for l in range(4)]
@@ -128,19 +133,44 @@ def rho_times_symbol(rho, rho_rotated, l, symbol):
     return real, imag
 
 
-def psk_branches(z_prime, rho, rho_rotated, previous, history):
+def eighth_term(value, rotated, turn):
+    """Re(exp(-j pi turn / 4) v), with rotated = v exp(j pi / 4) as rotate_eighth gives it."""
+    real, imag = value
+    rotated_real, rotated_imag = rotated
+    return (real, rotated_imag, imag, -rotated_real,
+            -real, -rotated_imag, -imag, rotated_real)[turn & 7]
+
+
+def survivor_term(w_group, cross, cross_rotated, symbols, k):
+    """Part of the branch value that does not depend on s_k."""
+    total = 0
+    for l in range(1, 5):
+        if l <= k:
+            total += eighth_term(w_group[l], w_group[l + 4], symbols[l - 1])
+    for (l, m), value, rotated in zip(CROSS_PAIRS, cross, cross_rotated):
+        if m <= k:
+            total -= eighth_term(value, rotated, symbols[l - 1] - symbols[m - 1])
+    return total
+
+
+def psk_branches(w_group, rho, rho_rotated, cross, cross_rotated, previous, history, k):
     symbols = (previous, history[0], history[1], history[2])
-    e_real, e_imag = z_prime
+    e_real, e_imag = w_group[0]
     for l in range(4):
-        real, imag = rho_times_symbol(rho, rho_rotated, l, symbols[l])
-        e_real -= real
-        e_imag -= imag
+        if l < k:
+            real, imag = rho_times_symbol(rho, rho_rotated, l, symbols[l])
+            e_real -= real
+            e_imag -= imag
     r_real, r_imag = rotate_eighth(e_real, e_imag)
-    return (e_real, r_imag, e_imag, -r_real, -e_real, -r_imag, -e_imag, r_real)
+    a = survivor_term(w_group, cross, cross_rotated, symbols, k)
+    return (a + e_real, a + r_imag, a + e_imag, a - r_real,
+            a - e_real, a - r_imag, a - e_imag, a + r_real)
 
 
-def psk_step(metrics, valid, histories, z_prime, rho, rho_rotated, known):
-    branch = [psk_branches(z_prime, rho, rho_rotated, p, histories[p]) for p in range(8)]
+def psk_step(metrics, valid, histories, w_group, rho, rho_rotated, cross, cross_rotated,
+             known, k):
+    branch = [psk_branches(w_group, rho, rho_rotated, cross, cross_rotated, p, histories[p], k)
+              for p in range(8)]
     new_metrics = [0] * 8
     new_valid = [False] * 8
     new_histories = [None] * 8
@@ -186,15 +216,17 @@ def run_pass(params, z_stream, decided=None):
     if burst_class == CLASS_8PSK:
         rho = list(zip(rho_re, rho_im))
         rho_rotated = rotated_rho(rho_re, rho_im)
+        cross = list(zip(params['cross_re'], params['cross_im']))
+        cross_rotated = [rotate_eighth(real, imag) for real, imag in cross]
         metrics = [0] * 8
         valid = [True] + [False] * 7
         histories = [(0, 0, 0)] * 8
         for k in range(steps):
-            z_prime = corrected_input(z_stream, rho_re, rho_im, k)
             known = known_bit(burst_class, fmt, steps, k)
             old_valid = valid
             metrics, valid, histories, decisions, candidates = psk_step(
-                metrics, valid, histories, z_prime, rho, rho_rotated, known)
+                metrics, valid, histories, z_stream[k], rho, rho_rotated, cross, cross_rotated,
+                known, k)
             words.append(decisions)
             if decided is not None and k >= 1 and is_data(fmt, k - 1):
                 values += psk_soft(candidates[decided[k]], old_valid, decided[k - 1])
@@ -284,7 +316,10 @@ def back(params, z_stream):
     then the soft words.
 
     params holds 'class', 'mode', 'steps', 'header', 'rho_re' and 'rho_im'
-    (rho_1 to rho_4), and z_stream holds 'steps' (re, im) pairs.
+    (rho_1 to rho_4, or R_01 to R_04 for 8PSK) and 'cross_re' and 'cross_im'
+    (R_lm of CROSS_PAIRS, 8PSK only). z_stream holds 'steps' entries: a
+    (re, im) pair for GMSK, and for 8PSK nine pairs, w_0 to w_4 and then
+    w_1 to w_4 turned by an eighth (rotate_eighth).
     """
     _, values = estimate(params, z_stream)
     soft_words = pack(values)

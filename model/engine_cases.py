@@ -15,10 +15,11 @@ import engine
 import engine_front
 import tables
 
-RECORD_LINES = 1024
+RECORD_LINES = 2048
 WORDS_BASE = 16
 STREAM_BASE = 80
 SAMPLE_BASE = (256, 448)
+TAP_OUTPUT_BASE = 640
 STORED_SYMBOLS = 192
 
 # (kind, mode, window start, window length, delay, SNR in dB)
@@ -99,9 +100,17 @@ def record(index, burst, rng):
         lines[4 + l] = front['rho_re'][l] & 0xFFFF
         lines[8 + l] = front['rho_im'][l] & 0xFFFF
     lines[12] = len(words)
+    cross = [(r & 0xFFFF) << 16 | (i & 0xFFFF) for r, i in zip(front['cross_re'], front['cross_im'])]
+    lines[13] = cross[1] << 32 | cross[0]
+    lines[14] = cross[3] << 32 | cross[2]
+    lines[15] = cross[5] << 32 | cross[4]
     lines[WORDS_BASE:WORDS_BASE + len(words)] = words
-    for k, (real, imag) in enumerate(front['z']):
-        lines[STREAM_BASE + k] = (real & 0xFFFF) << 16 | (imag & 0xFFFF)
+    for k, entry in enumerate(front['z']):
+        group = entry if front['class'] == engine_front.CLASS_8PSK else [entry]
+        packed = [(real & 0xFFFF) << 16 | (imag & 0xFFFF) for real, imag in group]
+        lines[STREAM_BASE + k] = packed[0]
+        for j in range(1, len(packed), 2):
+            lines[TAP_OUTPUT_BASE + 4 * k + j // 2] = packed[j + 1] << 32 | packed[j]
     for antenna, base in enumerate(SAMPLE_BASE):
         lines[base:base + STORED_SYMBOLS] = stored[antenna]
     summary = (f'{kind} mode {"NH"[mode]} window {window_start:+d}/{window_length}'
@@ -125,7 +134,10 @@ def render(seed):
                    f' "python3 model/engine_cases.py --seed {seed}" in the repository.'
                    f' Each record of {RECORD_LINES} lines holds the job, the expected'
                    f' front-end outputs and output words of the reference model, and the'
-                   f' stored samples. Regenerate the files instead of editing them.\n'),
+                   f' stored samples. Lines 13 to 15 hold the 8PSK cross terms, two to a'
+                   f' line, and from line {TAP_OUTPUT_BASE} on four lines per 8PSK step'
+                   f' hold w_1 to w_4 and the same turned by an eighth, two to a line.'
+                   f' Regenerate the files instead of editing them.\n'),
     }
     return files, summaries
 

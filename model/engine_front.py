@@ -195,6 +195,50 @@ def ungerboeck(taps, shift):
     return rho_re, rho_im
 
 
+CROSS_PAIRS = ((1, 2), (2, 3), (3, 4), (1, 3), (2, 4), (1, 4))
+
+
+def tap_correlation(taps, first, second, shift):
+    real = imag = 0
+    for antenna in (0, 1):
+        ar, ai = taps[antenna][first]
+        br, bi = taps[antenna][second]
+        real += ar * br + ai * bi
+        imag += ar * bi - ai * br
+    return scale(real, shift), scale(imag, shift)
+
+
+def forney_tables(taps, shift):
+    """R_0m for m = 1 to 4, and R_lm of the cross pairs."""
+    head = [tap_correlation(taps, 0, m, shift) for m in range(1, 5)]
+    cross = [tap_correlation(taps, l, m, shift) for l, m in CROSS_PAIRS]
+    return ([v[0] for v in head], [v[1] for v in head],
+            [v[0] for v in cross], [v[1] for v in cross])
+
+
+def rotate_eighth(real, imag):
+    return ((181 * (real - imag) + 128) >> 8, (181 * (real + imag) + 128) >> 8)
+
+
+def tap_outputs(samples, taps, delay, steps, shift):
+    """w_l[k] = sum over antennas of conj(h_l) x'[k + delay] for l = 0 to 4,
+    then w_1 to w_4 turned by an eighth."""
+    stream = []
+    for k in range(steps):
+        group = []
+        for l in range(5):
+            real = imag = 0
+            for antenna in (0, 1):
+                hr, hi = taps[antenna][l]
+                xr, xi = samples.derotated(antenna, k + delay, 1)
+                real += hr * xr + hi * xi
+                imag += hr * xi - hi * xr
+            group.append((scale(real, shift), scale(imag, shift)))
+        group += [rotate_eighth(*value) for value in group[1:]]
+        stream.append(group)
+    return stream
+
+
 def matched_filter(samples, taps, delay, steps, modulation, shift):
     stream = []
     for k in range(steps):
@@ -225,7 +269,10 @@ def header_word(job, burst_class, tsc, quality, timing, noise_level):
 
 
 def front(job, read_sample):
-    """Run the front end on one burst; returns its header, tables and z stream."""
+    """Run the front end on one burst; returns its header, tables and stream.
+
+    The stream holds one z value per step for the GMSK classes, and for 8PSK
+    the tap outputs w_0 to w_4 and w_1 to w_4 turned by an eighth."""
     mode = job['mode']
     window_start, window_length, threshold = context_fields(job['context'])
     samples = Samples(read_sample, mode)
@@ -243,10 +290,13 @@ def front(job, read_sample):
     burst_class, tsc = classify(hypothesis, quality, threshold)
     steps = burst_steps(burst_class, mode)
     shift = table_shift(energy_sum)
-    if steps:
+    cross_re, cross_im = [0] * 6, [0] * 6
+    if steps and burst_class == CLASS_8PSK:
+        rho_re, rho_im, cross_re, cross_im = forney_tables(taps, shift)
+        stream = tap_outputs(samples, taps, timing, steps, shift)
+    elif steps:
         rho_re, rho_im = ungerboeck(taps, shift)
-        stream_modulation = 1 if burst_class == CLASS_8PSK else 0
-        stream = matched_filter(samples, taps, timing, steps, stream_modulation, shift)
+        stream = matched_filter(samples, taps, timing, steps, 0, shift)
     else:
         rho_re, rho_im, stream = [0] * 4, [0] * 4, []
 
@@ -261,6 +311,8 @@ def front(job, read_sample):
         'noise': noise_level,
         'rho_re': rho_re,
         'rho_im': rho_im,
+        'cross_re': cross_re,
+        'cross_im': cross_im,
         'z': stream,
         'hypothesis': hypothesis,
         'peak': peak,

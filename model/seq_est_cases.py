@@ -18,9 +18,11 @@ FORMAT_STEPS = {(CLASS_GMSK, 0): 148, (CLASS_GMSK, 1): 172,
 ACTIVE_CLASSES = (CLASS_GMSK, CLASS_8PSK, CLASS_ACCESS)
 CLASS_NAMES = {0: 'none', CLASS_GMSK: 'gmsk', CLASS_8PSK: '8psk', CLASS_ACCESS: 'access', 4: 'dummy'}
 
-Z_LINES = 256
+Z_LANES = 9
+CROSS_LIMIT = 2047
+Z_LINES = 256 * Z_LANES
 EXPECT_LINES = 64
-PARAM_LINES = 8
+PARAM_LINES = 10
 
 
 def symbols_of(burst_class, mode, rng):
@@ -48,10 +50,13 @@ def complex_symbols(burst_class, indices):
 
 
 def channel_output(symbols, snr_db, rng):
-    """z and rho (floats) from the true taps of two antennas, rho_0 = 1."""
+    """Stream and tables (floats) from the true taps of two antennas, rho_0 = 1:
+    z and rho_1 to rho_4, and for 8PSK the tap outputs w_0 to w_4 per step,
+    R_01 to R_04 and the cross terms R_lm."""
     steps = len(symbols)
     taps = []
     z = np.zeros(steps, dtype=complex)
+    outputs = np.zeros((steps, 5), dtype=complex)
     for _ in range(2):
         h = (rng.normal(size=5) + 1j * rng.normal(size=5)) * np.sqrt(TAP_POWER / 2)
         taps.append(h)
@@ -65,8 +70,12 @@ def channel_output(symbols, snr_db, rng):
                                                 + 1j * rng.normal(size=steps + 4))
         for k in range(steps):
             z[k] += np.sum(np.conj(h) * received[k:k + 5])
+            outputs[k] += np.conj(h) * received[k]
     rho = [sum(np.sum(np.conj(h[:5 - l]) * h[l:]) for h in taps) for l in range(1, 5)]
-    return z / energy, np.array(rho) / energy
+    head = [sum(np.conj(h[0]) * h[m] for h in taps) for m in range(1, 5)]
+    cross = [sum(np.conj(h[l]) * h[m] for h in taps) for l, m in engine_back.CROSS_PAIRS]
+    return {'z': z / energy, 'rho': np.array(rho) / energy, 'outputs': outputs / energy,
+            'head': np.array(head) / energy, 'cross': np.array(cross) / energy}
 
 
 def quantize(value, scale):
@@ -81,36 +90,51 @@ def stress_values(rng, count, limit, extreme):
 
 def make_case(burst_class, mode, snr_db, seed, stress=None):
     """One case: known symbols of the burst format through a random 5-tap
-    complex channel on two antennas, with noise. z and rho come from the true
-    taps, scaled as the front end scales them (rho_0 between 1024 and 2048).
-    stress 'uniform', 'extreme' or 'wide' replaces z and rho by random values
-    within 8191, at +-8191, or anywhere in 16 bits."""
+    complex channel on two antennas, with noise. The stream and the tables
+    come from the true taps, scaled as the front end scales them (rho_0
+    between 1024 and 2048). stress 'uniform', 'extreme' or 'wide' replaces
+    them by random values within 8191, at +-8191, or anywhere in 16 bits."""
     rng = np.random.default_rng(seed)
     header = int(rng.integers(0, 1 << 64, dtype=np.uint64)) & ~(0xFF << 32)
     header = (header & ~(7 << 24)) | (burst_class << 24)
     if burst_class not in ACTIVE_CLASSES:
         params = {'class': burst_class, 'mode': mode, 'steps': 0, 'header': header,
-                  'rho_re': [0] * 4, 'rho_im': [0] * 4}
+                  'rho_re': [0] * 4, 'rho_im': [0] * 4, 'cross_re': [0] * 6, 'cross_im': [0] * 6}
         return params, [], {'indices': [], 'bits': []}
     indices, bits = symbols_of(burst_class, mode, rng)
+    psk = burst_class == CLASS_8PSK
+    steps = len(indices)
     if stress is not None:
         limit = 32767 if stress == 'wide' else STREAM_LIMIT
         extreme = stress == 'extreme'
-        steps = len(indices)
-        psk = burst_class == CLASS_8PSK
-        z_real = stress_values(rng, steps, limit, extreme)
-        z_imag = stress_values(rng, steps, limit, extreme) if psk else [0] * steps
+        if psk:
+            lanes = [list(zip(stress_values(rng, steps, limit, extreme),
+                              stress_values(rng, steps, limit, extreme))) for _ in range(9)]
+            z_stream = [[lane[k] for lane in lanes] for k in range(steps)]
+        else:
+            z_stream = [(v, 0) for v in stress_values(rng, steps, limit, extreme)]
         params = {'class': burst_class, 'mode': mode, 'steps': steps, 'header': header,
                   'rho_re': stress_values(rng, 4, limit, extreme),
-                  'rho_im': stress_values(rng, 4, limit, extreme) if psk else [0] * 4}
-        return params, list(zip(z_real, z_imag)), {'indices': indices, 'bits': bits}
-    z, rho = channel_output(complex_symbols(burst_class, indices), snr_db, rng)
+                  'rho_im': stress_values(rng, 4, limit, extreme) if psk else [0] * 4,
+                  'cross_re': stress_values(rng, 6, CROSS_LIMIT, extreme) if psk else [0] * 6,
+                  'cross_im': stress_values(rng, 6, CROSS_LIMIT, extreme) if psk else [0] * 6}
+        return params, z_stream, {'indices': indices, 'bits': bits}
+    ideal = channel_output(complex_symbols(burst_class, indices), snr_db, rng)
     scale = float(rng.uniform(1024, 2048))
-    psk = burst_class == CLASS_8PSK
-    z_stream = [(quantize(v.real, scale), quantize(v.imag, scale) if psk else 0) for v in z]
-    params = {'class': burst_class, 'mode': mode, 'steps': len(indices), 'header': header,
+    if psk:
+        z_stream = []
+        for row in ideal['outputs']:
+            group = [(quantize(v.real, scale), quantize(v.imag, scale)) for v in row]
+            z_stream.append(group + [engine_back.rotate_eighth(*value) for value in group[1:]])
+        rho, cross = ideal['head'], ideal['cross']
+    else:
+        z_stream = [(quantize(v.real, scale), 0) for v in ideal['z']]
+        rho, cross = ideal['rho'], np.zeros(6)
+    params = {'class': burst_class, 'mode': mode, 'steps': steps, 'header': header,
               'rho_re': [quantize(v.real, scale) for v in rho],
-              'rho_im': [quantize(v.imag, scale) if psk else 0 for v in rho]}
+              'rho_im': [quantize(v.imag, scale) if psk else 0 for v in rho],
+              'cross_re': [quantize(v.real, scale) for v in cross],
+              'cross_im': [quantize(v.imag, scale) for v in cross]}
     return params, z_stream, {'indices': indices, 'bits': bits}
 
 
@@ -157,10 +181,17 @@ def write_set(folder, seed):
               f'{errors} of {len(truth["bits"])} bits wrong')
         rho_re = sum((v & 0xFFFF) << (16 * l) for l, v in enumerate(params['rho_re']))
         rho_im = sum((v & 0xFFFF) << (16 * l) for l, v in enumerate(params['rho_im']))
+        cross_re = sum((v & 0xFFF) << (12 * i) for i, v in enumerate(params['cross_re']))
+        cross_im = sum((v & 0xFFF) << (12 * i) for i, v in enumerate(params['cross_im']))
+        mask = (1 << 64) - 1
         record = [params['class'], params['mode'], params['steps'], params['header'],
-                  rho_re, rho_im, 0, 0]
+                  rho_re, rho_im, cross_re & mask, cross_re >> 64, cross_im & mask, cross_im >> 64]
         params_lines += [hex_word(v, 16) for v in record]
-        z_record = [((im & 0xFFFF) << 16) | (re & 0xFFFF) for re, im in z_stream]
+        z_record = []
+        for entry in z_stream:
+            group = entry if burst_class == CLASS_8PSK else [entry]
+            group = list(group) + [(0, 0)] * (Z_LANES - len(group))
+            z_record += [((im & 0xFFFF) << 16) | (re & 0xFFFF) for re, im in group]
         z_lines += [hex_word(v, 8) for v in z_record + [0] * (Z_LINES - len(z_record))]
         expect_record = [len(words)] + words
         expect_lines += [hex_word(v, 16)
@@ -176,8 +207,10 @@ def write_set(folder, seed):
         f.write('Generated by model/seq_est_cases.py --out tests/cases/seq_est '
                 f'--seed {seed}; do not edit. Each case has {PARAM_LINES} lines in '
                 'params.hex (class, mode, steps, header, rho_re, rho_im packed with '
-                f'rho_1 in bits 15:0, two zero lines), {Z_LINES} lines in z.hex '
-                f'({{im, re}} per step) and {EXPECT_LINES} lines in expect.hex (the '
+                'rho_1 in bits 15:0, then cross_re and cross_im in 12-bit lanes, each '
+                f'as bits 63:0 and 71:64), {Z_LINES} lines in z.hex ({Z_LANES} lanes of '
+                '{im, re} per step, z or w_0 first) and '
+                f'{EXPECT_LINES} lines in expect.hex (the '
                 'number of words, then the header and the soft words).\n')
 
 

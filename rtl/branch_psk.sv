@@ -6,19 +6,23 @@ module branch_psk #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                setup,
-  input  logic [1:0]          setup_index,
+  input  logic [3:0]          setup_index,
   input  logic [63:0]         rho_re,
   input  logic [63:0]         rho_im,
+  input  logic [71:0]         cross_re,
+  input  logic [71:0]         cross_im,
 
-  input  logic                load,
-  input  logic [16:0]         sample_re,
-  input  logic [16:0]         sample_im,
+  input  logic [15:0]         sample_re,
+  input  logic [15:0]         sample_im,
+  input  logic [127:0]        outputs_re,
+  input  logic [127:0]        outputs_im,
 
   input  logic                active,
   input  logic [2:0]          index,
   input  logic                first,
   input  logic                last,
   input  logic                forced,
+  input  logic [3:0]          reach,
   input  logic [TAG_BITS-1:0] tag,
   input  logic [19:0]         metric,
   input  logic                valid,
@@ -29,6 +33,7 @@ module branch_psk #(
   output logic                even_last,
   output logic                even_forced,
   output logic                even_valid,
+  output logic [1:0]          even_pair,
   output logic [19:0]         even_metric,
   output logic [8:0]          even_history,
   output logic [18:0]         e_re,
@@ -47,22 +52,64 @@ module branch_psk #(
   output logic [19:0]         r_im
 );
 
-  logic signed [16:0] sample_re_q;
-  logic signed [16:0] sample_im_q;
+  // cross pairs (l, m) in the order of the cross ports
+  localparam int PAIR_FIRST [6] = '{1, 2, 3, 1, 2, 1};
+  localparam int PAIR_SECOND [6] = '{2, 3, 4, 3, 4, 4};
+
+  // Re(exp(-j pi turn / 4) v) from v and v turned by an eighth, as inverted value plus carry
+  function automatic logic [20:0] turn_term(input logic [19:0] value_re, input logic [19:0] value_im,
+                                            input logic [19:0] turned_re, input logic [19:0] turned_im,
+                                            input logic [2:0] turn, input logic enable,
+                                            input logic negate);
+    logic [19:0] base_re;
+    logic [19:0] base_im;
+    logic [19:0] picked;
+    logic        minus;
+
+    base_re = turn[0] ? turned_re : value_re;
+    base_im = turn[0] ? turned_im : value_im;
+    picked = (turn[0] ^ turn[1]) ? base_im : base_re;
+    minus = turn[2] ^ (turn[1] & turn[0]) ^ negate;
+    if (!enable) begin
+      return '0;
+    end
+    return minus ? {1'b1, ~picked} : {1'b0, picked};
+  endfunction
+
   logic signed [16:0] rotated_re_q [4];
   logic signed [16:0] rotated_im_q [4];
+  logic [5:0][12:0]   cross_turned_re_q;
+  logic [5:0][12:0]   cross_turned_im_q;
+
+  logic                read_active_q;
+  logic                read_first_q;
+  logic                read_last_q;
+  logic                read_forced_q;
+  logic                read_valid_q;
+  logic [2:0]          read_index_q;
+  logic [TAG_BITS-1:0] read_tag_q;
+  logic [19:0]         read_metric_q;
+  logic [8:0]          read_history_q;
+  logic [18:0]         read_re_q;
+  logic [18:0]         read_im_q;
 
   logic [18:0] rotate_in_re;
   logic [18:0] rotate_in_im;
   logic [19:0] rotate_out_re;
   logic [19:0] rotate_out_im;
 
-  logic [18:0] middle_re_q;
-  logic [18:0] middle_im_q;
-
-  // rho_l times exp(j pi/4) during setup, e times exp(j pi/4) afterwards
-  assign rotate_in_re = setup ? 19'(signed'(rho_re[16 * setup_index +: 16])) : middle_re_q;
-  assign rotate_in_im = setup ? 19'(signed'(rho_im[16 * setup_index +: 16])) : middle_im_q;
+  // R_0l and the cross terms times exp(j pi/4) during setup, e times exp(j pi/4) afterwards
+  always_comb begin
+    rotate_in_re = read_re_q;
+    rotate_in_im = read_im_q;
+    if (setup && setup_index < 4'd4) begin
+      rotate_in_re = 19'(signed'(rho_re[16 * setup_index[1:0] +: 16]));
+      rotate_in_im = 19'(signed'(rho_im[16 * setup_index[1:0] +: 16]));
+    end else if (setup) begin
+      rotate_in_re = 19'(signed'(cross_re[12 * (setup_index - 4'd4) +: 12]));
+      rotate_in_im = 19'(signed'(cross_im[12 * (setup_index - 4'd4) +: 12]));
+    end
+  end
 
   rotate_eighth u_rotate (
     .in_re  (rotate_in_re),
@@ -77,24 +124,18 @@ module branch_psk #(
         rotated_re_q[l] <= '0;
         rotated_im_q[l] <= '0;
       end
+      cross_turned_re_q <= '0;
+      cross_turned_im_q <= '0;
+    end else if (setup && setup_index < 4'd4) begin
+      rotated_re_q[setup_index[1:0]] <= rotate_out_re[16:0];
+      rotated_im_q[setup_index[1:0]] <= rotate_out_im[16:0];
     end else if (setup) begin
-      rotated_re_q[setup_index] <= rotate_out_re[16:0];
-      rotated_im_q[setup_index] <= rotate_out_im[16:0];
+      cross_turned_re_q[3'(setup_index - 4'd4)] <= rotate_out_re[12:0];
+      cross_turned_im_q[3'(setup_index - 4'd4)] <= rotate_out_im[12:0];
     end
   end
 
-  // hold z for the step
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_re_q <= '0;
-      sample_im_q <= '0;
-    end else if (load) begin
-      sample_re_q <= sample_re;
-      sample_im_q <= sample_im;
-    end
-  end
-
-  // rho_l times the survivor's symbol s_k-l, negated, as inverted value plus carry
+  // R_0l times the survivor's symbol s_k-l, negated, as inverted value plus carry
   logic [2:0]  symbol [4];
   logic [18:0] term_re [4];
   logic [18:0] term_im [4];
@@ -125,70 +166,95 @@ module branch_psk #(
       term_im[l] = add_im ? 19'(pick_im) : ~19'(pick_im);
       carry_re[l] = ~add_re;
       carry_im[l] = ~add_im;
-    end
-  end
-
-  // e = z - sum of rho_l s_k-l
-  logic [18:0] sum_re;
-  logic [18:0] sum_im;
-
-  assign sum_re = 19'(sample_re_q) + term_re[0] + term_re[1] + term_re[2] + term_re[3]
-                + 19'(carry_re[0]) + 19'(carry_re[1]) + 19'(carry_re[2]) + 19'(carry_re[3]);
-  assign sum_im = 19'(sample_im_q) + term_im[0] + term_im[1] + term_im[2] + term_im[3]
-                + 19'(carry_im[0]) + 19'(carry_im[1]) + 19'(carry_im[2]) + 19'(carry_im[3]);
-
-  // the even states use e in the cycle of the predecessor read
-  assign even_active = active;
-  assign even_first = first;
-  assign even_last = last;
-  assign even_forced = forced;
-  assign even_valid = valid;
-  assign even_metric = metric;
-  assign even_history = {history[5:0], index};
-  assign e_re = sum_re;
-  assign e_im = sum_im;
-
-  // hold e for the rotation, then the odd states use e turned by an eighth
-  logic                middle_active_q;
-  logic                middle_first_q;
-  logic                middle_last_q;
-  logic                middle_forced_q;
-  logic                middle_valid_q;
-  logic [2:0]          middle_index_q;
-  logic [TAG_BITS-1:0] middle_tag_q;
-  logic [19:0]         middle_metric_q;
-  logic [8:0]          middle_history_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      middle_active_q <= 1'b0;
-      middle_first_q <= 1'b0;
-      middle_last_q <= 1'b0;
-      middle_forced_q <= 1'b0;
-      middle_valid_q <= 1'b0;
-      middle_index_q <= '0;
-      middle_tag_q <= '0;
-      middle_metric_q <= '0;
-      middle_history_q <= '0;
-      middle_re_q <= '0;
-      middle_im_q <= '0;
-    end else begin
-      middle_active_q <= active;
-      if (active) begin
-        middle_first_q <= first;
-        middle_last_q <= last;
-        middle_forced_q <= forced;
-        middle_valid_q <= valid;
-        middle_index_q <= index;
-        middle_tag_q <= tag;
-        middle_metric_q <= metric;
-        middle_history_q <= {history[5:0], index};
-        middle_re_q <= sum_re;
-        middle_im_q <= sum_im;
+      if (!reach[l]) begin
+        term_re[l] = '0;
+        term_im[l] = '0;
+        carry_re[l] = 1'b0;
+        carry_im[l] = 1'b0;
       end
     end
   end
 
+  // e = w_0 - sum of R_0l s_k-l
+  logic [18:0] sum_re;
+  logic [18:0] sum_im;
+
+  assign sum_re = 19'(signed'(sample_re)) + term_re[0] + term_re[1] + term_re[2] + term_re[3]
+                + 19'(carry_re[0]) + 19'(carry_re[1]) + 19'(carry_re[2]) + 19'(carry_re[3]);
+  assign sum_im = 19'(signed'(sample_im)) + term_im[0] + term_im[1] + term_im[2] + term_im[3]
+                + 19'(carry_im[0]) + 19'(carry_im[1]) + 19'(carry_im[2]) + 19'(carry_im[3]);
+
+  // add the survivor's own terms to its metric: w_l against s_k-l, R_lm against both symbols
+  logic [20:0] survivor_terms [10];
+  logic [19:0] survivor_metric;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      survivor_terms[l] = turn_term(20'(signed'(outputs_re[16 * l +: 16])),
+                                    20'(signed'(outputs_im[16 * l +: 16])),
+                                    20'(signed'(outputs_re[16 * (l + 4) +: 16])),
+                                    20'(signed'(outputs_im[16 * (l + 4) +: 16])),
+                                    symbol[l], reach[l], 1'b0);
+    end
+    for (int i = 0; i < 6; i++) begin
+      survivor_terms[4 + i] = turn_term(20'(signed'(cross_re[12 * i +: 12])),
+                                        20'(signed'(cross_im[12 * i +: 12])),
+                                        20'(signed'(cross_turned_re_q[i])),
+                                        20'(signed'(cross_turned_im_q[i])),
+                                        symbol[PAIR_FIRST[i] - 1] - symbol[PAIR_SECOND[i] - 1],
+                                        reach[PAIR_SECOND[i] - 1], 1'b1);
+    end
+    survivor_metric = metric;
+    for (int t = 0; t < 10; t++) begin
+      survivor_metric = survivor_metric + survivor_terms[t][19:0] + 20'(survivor_terms[t][20]);
+    end
+  end
+
+  // register the read with its metric and e
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_active_q <= 1'b0;
+      read_first_q <= 1'b0;
+      read_last_q <= 1'b0;
+      read_forced_q <= 1'b0;
+      read_valid_q <= 1'b0;
+      read_index_q <= '0;
+      read_tag_q <= '0;
+      read_metric_q <= '0;
+      read_history_q <= '0;
+      read_re_q <= '0;
+      read_im_q <= '0;
+    end else begin
+      read_active_q <= active;
+      if (active) begin
+        read_first_q <= first;
+        read_last_q <= last;
+        read_forced_q <= forced;
+        read_valid_q <= valid;
+        read_index_q <= index;
+        read_tag_q <= tag;
+        read_metric_q <= survivor_metric;
+        read_history_q <= {history[5:0], index};
+        read_re_q <= sum_re;
+        read_im_q <= sum_im;
+      end
+    end
+  end
+
+  // the even states use e a cycle after the predecessor read
+  assign even_active = read_active_q;
+  assign even_first = read_first_q;
+  assign even_last = read_last_q;
+  assign even_forced = read_forced_q;
+  assign even_valid = read_valid_q;
+  assign even_pair = read_tag_q[2:1];
+  assign even_metric = read_metric_q;
+  assign even_history = read_history_q;
+  assign e_re = read_re_q;
+  assign e_im = read_im_q;
+
+  // the odd states use e turned by an eighth a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       odd_active <= 1'b0;
@@ -203,16 +269,16 @@ module branch_psk #(
       r_re <= '0;
       r_im <= '0;
     end else begin
-      odd_active <= middle_active_q;
-      if (middle_active_q) begin
-        odd_first <= middle_first_q;
-        odd_last <= middle_last_q;
-        odd_forced <= middle_forced_q;
-        odd_valid <= middle_valid_q;
-        odd_index <= middle_index_q;
-        odd_tag <= middle_tag_q;
-        odd_metric <= middle_metric_q;
-        odd_history <= middle_history_q;
+      odd_active <= read_active_q;
+      if (read_active_q) begin
+        odd_first <= read_first_q;
+        odd_last <= read_last_q;
+        odd_forced <= read_forced_q;
+        odd_valid <= read_valid_q;
+        odd_index <= read_index_q;
+        odd_tag <= read_tag_q;
+        odd_metric <= read_metric_q;
+        odd_history <= read_history_q;
         r_re <= rotate_out_re;
         r_im <= rotate_out_im;
       end

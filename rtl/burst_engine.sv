@@ -41,10 +41,12 @@ module burst_engine (
   logic [63:0]       st_header;
   logic [3:0][15:0]  st_rho_re;
   logic [3:0][15:0]  st_rho_im;
+  logic [5:0][11:0]  st_cross_re;
+  logic [5:0][11:0]  st_cross_im;
   logic              z_valid;
   logic              z_ready;
-  logic [15:0]       z_re;
-  logic [15:0]       z_im;
+  logic [8:0][15:0]  z_re;
+  logic [8:0][15:0]  z_im;
   logic              z_restart;
 
   // Accept a job while idle and stay busy until its last word is taken
@@ -101,6 +103,8 @@ module burst_engine (
     .st_header    (st_header),
     .st_rho_re    (st_rho_re),
     .st_rho_im    (st_rho_im),
+    .st_cross_re  (st_cross_re),
+    .st_cross_im  (st_cross_im),
     .z_valid      (z_valid),
     .z_ready      (z_ready),
     .z_re         (z_re),
@@ -109,25 +113,27 @@ module burst_engine (
   );
 
   seq_est u_seq_est (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (start),
-    .st_class  (st_class),
-    .st_mode   (st_mode),
-    .st_steps  (st_steps),
-    .st_header (st_header),
-    .st_rho_re (st_rho_re),
-    .st_rho_im (st_rho_im),
-    .z_valid   (z_valid),
-    .z_ready   (z_ready),
-    .z_re      (z_re),
-    .z_im      (z_im),
-    .z_restart (z_restart),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  (out_data),
-    .out_last  (out_last),
-    .done      (done)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (start),
+    .st_class    (st_class),
+    .st_mode     (st_mode),
+    .st_steps    (st_steps),
+    .st_header   (st_header),
+    .st_rho_re   (st_rho_re),
+    .st_rho_im   (st_rho_im),
+    .st_cross_re (st_cross_re),
+    .st_cross_im (st_cross_im),
+    .z_valid     (z_valid),
+    .z_ready     (z_ready),
+    .z_re        (z_re),
+    .z_im        (z_im),
+    .z_restart   (z_restart),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .out_last    (out_last),
+    .done        (done)
   );
 
 endmodule

@@ -12,6 +12,7 @@ module channel_estimator (
   output logic [22:0]       energy_sum,
 
   input  logic              table_start,
+  input  logic              table_psk,
   output logic              table_done,
   output logic [24:0]       table_real_raw,
   output logic [24:0]       table_imag_raw,
@@ -19,6 +20,8 @@ module channel_estimator (
   input  logic [13:0]       table_imag_scaled,
   output logic [3:0][13:0]  rho_real,
   output logic [3:0][13:0]  rho_imag,
+  output logic [5:0][11:0]  cross_real,
+  output logic [5:0][11:0]  cross_imag,
 
   output logic [3:0][4:0][9:0] taps,
   input  logic              taps_rotate,
@@ -106,10 +109,14 @@ module channel_estimator (
   logic [22:0]           energy_next;
   logic [23:0]           table_real_next;
   logic [23:0]           table_imag_next;
-  logic [1:0]            table_lag;
+  logic                  psk;
+  logic [1:0][11:0]      cross_rest_real;
+  logic [1:0][11:0]      cross_rest_imag;
+  logic [3:0]            table_slot;
+  logic [1:0][3:0]       product_slot;
   logic                  store_rho;
   logic                  store_final;
-  logic [1:0]            store_lag;
+  logic [3:0]            store_slot;
 
   // Read the 22 training observations in order
   assign reader_first = first;
@@ -144,7 +151,8 @@ module channel_estimator (
 
   // Rotate the tap sums and the taps so that entry 0 is the one in use
   // The tap sums are dead after the solve, so the ring then holds the noise
-  // and energy sums in entry 4 and the tables in entries 0 and 1.
+  // and energy sums in entry 4, the tables in entries 0 and 1, and the
+  // first four 8PSK cross terms in entries 2 and 3.
   assign solve_end = phase == SOLVE && solve_ready && group == 3'd5;
   assign noise_sum = {sums[1][4][8:0], sums[0][4]};
   assign energy_sum = {sums[3][4][6:0], sums[2][4]};
@@ -153,7 +161,11 @@ module channel_estimator (
     for (int l = 0; l < 4; l++) begin
       rho_real[l] = sums[l][0][13:0];
       rho_imag[l] = sums[l][1][13:0];
+      cross_real[l] = sums[l][2][11:0];
+      cross_imag[l] = sums[l][3][11:0];
     end
+    cross_real[5:4] = cross_rest_real;
+    cross_imag[5:4] = cross_rest_imag;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,9 +188,25 @@ module channel_estimator (
       {sums[1][4][8:0], sums[0][4]} <= noise_next;
     end else if (arrived && arrived_phase == ENERGY) begin
       {sums[3][4][6:0], sums[2][4]} <= energy_next;
-    end else if (store_rho) begin
-      sums[store_lag][0][13:0] <= table_real_scaled;
-      sums[store_lag][1][13:0] <= table_imag_scaled;
+    end else if (store_rho && store_slot < 4'd4) begin
+      sums[store_slot[1:0]][0][13:0] <= table_real_scaled;
+      sums[store_slot[1:0]][1][13:0] <= table_imag_scaled;
+    end else if (store_rho && store_slot < 4'd8) begin
+      sums[store_slot[1:0]][2][11:0] <= table_real_scaled[11:0];
+      sums[store_slot[1:0]][3][11:0] <= table_imag_scaled[11:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_rest_real <= '0;
+      cross_rest_imag <= '0;
+    end else if (start) begin
+      cross_rest_real <= '0;
+      cross_rest_imag <= '0;
+    end else if (store_rho && store_slot >= 4'd8) begin
+      cross_rest_real[store_slot[0]] <= table_real_scaled[11:0];
+      cross_rest_imag[store_slot[0]] <= table_imag_scaled[11:0];
     end
   end
 
@@ -189,8 +217,8 @@ module channel_estimator (
       for (int s = 0; s < 4; s++) begin
         taps[s] <= {solved[s], taps[s][4:1]};
       end
-    end else if ((phase == RESIDUAL && observing) || ((phase == ENERGY || phase == TABLES) && issuing)
-                 || taps_rotate) begin
+    end else if ((phase == RESIDUAL && observing) || (phase == ENERGY && issuing)
+                 || (phase == TABLES && issuing && (!psk || antenna)) || taps_rotate) begin
       for (int s = 0; s < 4; s++) begin
         taps[s] <= {taps[s][0], taps[s][4:1]};
       end
@@ -236,6 +264,20 @@ module channel_estimator (
       tap <= '0;
       group <= 3'd1;
       antenna <= 1'b0;
+    end else if (phase == TABLES && psk) begin
+      if (issuing) begin
+        antenna <= !antenna;
+        if (antenna) begin
+          tap <= tap == 3'd4 ? 3'd0 : tap + 3'd1;
+          if (tap == 3'd4) begin
+            group <= group + 3'd1;
+          end
+        end
+      end
+      if (arrived && arrived_final) begin
+        phase <= IDLE;
+        tap <= '0;
+      end
     end else begin
       case (phase)
         CORRELATE, RESIDUAL: begin
@@ -289,9 +331,15 @@ module channel_estimator (
       end
       TABLES: begin
         issuing = group <= 3'd4;
-        issue_first = tap == 3'd0 && !antenna;
-        issue_last = tap == 3'd4 && antenna;
-        issue_final = issue_last && group == 3'd4;
+        if (psk) begin
+          issue_first = !antenna;
+          issue_last = antenna && tap <= 3'd4 - group;
+          issue_final = antenna && tap == 3'd4 && group == 3'd4;
+        end else begin
+          issue_first = tap == 3'd0 && !antenna;
+          issue_last = tap == 3'd4 && antenna;
+          issue_final = issue_last && group == 3'd4;
+        end
       end
       default: begin
       end
@@ -299,6 +347,20 @@ module channel_estimator (
   end
 
   assign gram_index = 5'(6'(group) * 6'd5 + 6'(tap));
+
+  // Number the table entries: rho_l or R_0l in slots 0 to 3, the 8PSK cross terms from slot 4
+  // on in the order (1, 2), (2, 3), (3, 4), (1, 3), (2, 4), (1, 4).
+  // A cross term is at most half the tap energy, below 1,024 after scaling, so 12 bits hold it.
+  always_comb begin
+    table_slot = 4'(group - 3'd1);
+    if (psk && tap != 3'd0) begin
+      case (group)
+        3'd1: table_slot = 4'(tap) + 4'd3;
+        3'd2: table_slot = 4'(tap) + 4'd6;
+        default: table_slot = 4'(tap) + 4'd8;
+      endcase
+    end
+  end
   assign gram_entry = eq_rom_pkg::INVERSE_GRAM[pattern][gram_index];
 
   // Pick tap m + l of each ring for the table phase
@@ -355,6 +417,7 @@ module channel_estimator (
       product_first <= '0;
       product_last <= '0;
       product_final <= '0;
+      product_slot <= '0;
       square_tag <= '0;
       solve_ready <= 1'b0;
     end else begin
@@ -363,6 +426,7 @@ module channel_estimator (
       product_first <= {product_first[0], issue_first};
       product_last <= {product_last[0], issue_last};
       product_final <= {product_final[0], issue_final};
+      product_slot <= {product_slot[0], table_slot};
       square_tag <= {square_tag[0], squares_valid};
       solve_ready <= solved_valid && solved_last;
     end
@@ -423,11 +487,9 @@ module channel_estimator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_lag <= '0;
+      psk <= 1'b0;
     end else if (table_start) begin
-      table_lag <= '0;
-    end else if (arrived && arrived_phase == TABLES && arrived_last) begin
-      table_lag <= table_lag + 2'd1;
+      psk <= table_psk;
     end
   end
 
@@ -436,11 +498,11 @@ module channel_estimator (
     if (!rst_n) begin
       store_rho <= 1'b0;
       store_final <= 1'b0;
-      store_lag <= '0;
+      store_slot <= '0;
     end else begin
       store_rho <= arrived && arrived_phase == TABLES && arrived_last;
       store_final <= arrived && arrived_phase == TABLES && arrived_final;
-      store_lag <= table_lag;
+      store_slot <= product_slot[1];
     end
   end
 

@@ -27,10 +27,12 @@ module engine_front (
   output logic [63:0]       st_header,
   output logic [3:0][15:0]  st_rho_re,
   output logic [3:0][15:0]  st_rho_im,
+  output logic [5:0][11:0]  st_cross_re,
+  output logic [5:0][11:0]  st_cross_im,
   output logic              z_valid,
   input  logic              z_ready,
-  output logic [15:0]       z_re,
-  output logic [15:0]       z_im,
+  output logic [8:0][15:0]  z_re,
+  output logic [8:0][15:0]  z_im,
   input  logic              z_restart
 );
 
@@ -359,6 +361,7 @@ module engine_front (
     .noise_sum    (noise_sum),
     .energy_sum   (energy_sum),
     .table_start  (table_start),
+    .table_psk    (burst_class == eq_pkg::CLASS_8PSK),
     .table_done   (table_done),
     .table_real_raw    (table_real_raw),
     .table_imag_raw    (table_imag_raw),
@@ -366,6 +369,8 @@ module engine_front (
     .table_imag_scaled (scaled_imag),
     .rho_real     (rho_real),
     .rho_imag     (rho_imag),
+    .cross_real   (st_cross_re),
+    .cross_imag   (st_cross_im),
     .taps         (taps),
     .taps_rotate  (taps_rotate),
     .reader_start (estimator_reader_start),

@@ -34,8 +34,8 @@ module matched_filter (
 
   output logic              z_valid,
   input  logic              z_ready,
-  output logic [15:0]       z_re,
-  output logic [15:0]       z_im
+  output logic [8:0][15:0]  z_re,
+  output logic [8:0][15:0]  z_im
 );
 
   logic              streaming;
@@ -53,9 +53,28 @@ module matched_filter (
   logic [2:0]        lag;
   logic [43:0]       sample_now;
 
+  logic [2:0]        tap;
+
   logic [1:0]        product_valid;
   logic [1:0]        product_first;
   logic [1:0]        product_last;
+  logic [1:0][2:0]   product_tap;
+  logic [2:0]        result_tap;
+  logic              result_group;
+  logic [3:0][13:0]  collect_re;
+  logic [3:0][13:0]  collect_im;
+  logic [3:1][14:0]  collect_turned_re;
+  logic [3:1][14:0]  collect_turned_im;
+  logic signed [14:0] turn_difference;
+  logic signed [14:0] turn_sum;
+  logic signed [22:0] turned_difference;
+  logic signed [22:0] turned_sum;
+  logic [14:0]        turned_re;
+  logic [14:0]        turned_im;
+  logic [4:0][13:0]   stream_re;
+  logic [4:0][13:0]   stream_im;
+  logic [3:0][14:0]   stream_turned_re;
+  logic [3:0][14:0]   stream_turned_im;
   logic [24:0]       sum_re;
   logic [24:0]       sum_im;
   logic [24:0]       sum_re_next;
@@ -69,10 +88,12 @@ module matched_filter (
   assign reader_count = steps + 8'd4;
 
   // Leave two idle cycles per 8PSK step for the derotator
+  // An 8PSK step needs an empty output register, so that its five results never stall.
   assign first_mac = psk ? 4'd2 : 4'd0;
   assign last_cycle = psk ? 4'd11 : 4'd4;
   assign step_start = streaming && !busy_step && owed == '0 && step != steps
-                      && !result_valid && (inflight == '0 || !z_valid);
+                      && (psk ? !z_valid && !(result_valid && result_group)
+                              : !result_valid && (inflight == '0 || !z_valid));
   assign issuing = busy_step && cycle >= first_mac;
   assign step_end = busy_step && cycle == last_cycle;
   assign window_shift = sample_valid
@@ -114,13 +135,16 @@ module matched_filter (
   end
 
   // Pick the tap: both antennas per cycle for GMSK, one for 8PSK
-  // The taps rotate once per product cycle, so entry 0 of each ring is tap l.
+  // The taps rotate after each tap's products, so entry 0 of each ring is tap l.
+  // 8PSK multiplies the newest sample by every tap, antenna 0 then antenna 1.
   always_comb begin
     antenna = 1'b0;
     lag = 3'(cycle - first_mac);
-    if (psk && cycle >= 4'd7) begin
-      antenna = 1'b1;
-      lag = 3'(cycle - 4'd7);
+    tap = lag;
+    if (psk) begin
+      antenna = cycle[0];
+      lag = 3'd0;
+      tap = 3'((cycle - first_mac) >> 1);
     end
   end
 
@@ -133,7 +157,7 @@ module matched_filter (
       default: sample_now = window[4];
     endcase
   end
-  assign taps_rotate = issuing;
+  assign taps_rotate = issuing && (!psk || antenna);
   assign mul_claim = issuing;
   assign mul_add_all = issuing && !psk;
 
@@ -160,16 +184,18 @@ module matched_filter (
     end
   end
 
-  // Accumulate the product sums over the step
+  // Accumulate the product sums over the step, or over each tap for 8PSK
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= '0;
       product_first <= '0;
       product_last <= '0;
+      product_tap <= '0;
     end else begin
       product_valid <= {product_valid[0], issuing};
-      product_first <= {product_first[0], issuing && cycle == first_mac};
-      product_last <= {product_last[0], step_end};
+      product_first <= {product_first[0], issuing && (psk ? !antenna : cycle == first_mac)};
+      product_last <= {product_last[0], psk ? issuing && antenna : step_end};
+      product_tap <= {product_tap[0], psk ? tap : 3'd4};
     end
   end
 
@@ -186,38 +212,91 @@ module matched_filter (
         sum_re <= sum_re_next;
         sum_im <= psk ? sum_im_next : 25'd0;
       end
-      inflight <= inflight + 2'(step_start) - 2'(product_valid[1] && product_last[1]);
+      inflight <= inflight + 2'(step_start)
+                  - 2'(product_valid[1] && product_last[1] && product_tap[1] == 3'd4);
     end
   end
 
   // Hold each finished sum until the output register is free
-  assign load = result_valid && (!z_valid || z_ready);
+  // The first four tap outputs of an 8PSK step wait in the collect registers.
+  assign result_group = result_tap == 3'd4;
+  assign load = result_valid && result_group && (!z_valid || z_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
+      result_tap <= '0;
       result_re <= '0;
       result_im <= '0;
     end else if (product_valid[1] && product_last[1]) begin
       result_valid <= 1'b1;
+      result_tap <= product_tap[1];
       result_re <= sum_re_next;
       result_im <= psk ? sum_im_next : 25'd0;
-    end else if (load) begin
+    end else if (load || !result_group) begin
       result_valid <= 1'b0;
     end
   end
 
+  // Turn each 8PSK tap output by an eighth for the sequence estimator
+  // This is rotate_eighth at the width of the stream, whose parts lie within 8,191.
+  assign turn_difference = 15'(signed'(scaled_re)) - 15'(signed'(scaled_im));
+  assign turn_sum = 15'(signed'(scaled_re)) + 15'(signed'(scaled_im));
+  assign turned_difference = 23'(turn_difference) * 23'sd181 + 23'sd128;
+  assign turned_sum = 23'(turn_sum) * 23'sd181 + 23'sd128;
+  assign turned_re = 15'(turned_difference >>> 8);
+  assign turned_im = 15'(turned_sum >>> 8);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collect_re <= '0;
+      collect_im <= '0;
+      collect_turned_re <= '0;
+      collect_turned_im <= '0;
+    end else if (result_valid && !result_group) begin
+      collect_re[result_tap[1:0]] <= scaled_re;
+      collect_im[result_tap[1:0]] <= scaled_im;
+      if (result_tap != 3'd0) begin
+        collect_turned_re[result_tap[1:0]] <= turned_re;
+        collect_turned_im[result_tap[1:0]] <= turned_im;
+      end
+    end
+  end
+
+  // Hold the stream at its own width: 14 bits per part, 15 for the turned outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_valid <= 1'b0;
-      z_re <= '0;
-      z_im <= '0;
+      stream_re <= '0;
+      stream_im <= '0;
+      stream_turned_re <= '0;
+      stream_turned_im <= '0;
     end else if (load) begin
       z_valid <= 1'b1;
-      z_re <= 16'(signed'(scaled_re));
-      z_im <= 16'(signed'(scaled_im));
+      if (psk) begin
+        stream_re <= {scaled_re, collect_re};
+        stream_im <= {scaled_im, collect_im};
+        stream_turned_re <= {turned_re, collect_turned_re};
+        stream_turned_im <= {turned_im, collect_turned_im};
+      end else begin
+        stream_re <= {56'd0, scaled_re};
+        stream_im <= {56'd0, scaled_im};
+        stream_turned_re <= '0;
+        stream_turned_im <= '0;
+      end
     end else if (z_ready) begin
       z_valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 5; l++) begin
+      z_re[l] = 16'(signed'(stream_re[l]));
+      z_im[l] = 16'(signed'(stream_im[l]));
+    end
+    for (int l = 0; l < 4; l++) begin
+      z_re[5 + l] = 16'(signed'(stream_turned_re[l]));
+      z_im[5 + l] = 16'(signed'(stream_turned_im[l]));
     end
   end
 

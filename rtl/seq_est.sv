@@ -1,25 +1,27 @@
 // Sequence estimator with soft output
 
 module seq_est (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        start,
-  input  logic [2:0]  st_class,
-  input  logic        st_mode,
-  input  logic [7:0]  st_steps,
-  input  logic [63:0] st_header,
-  input  logic [63:0] st_rho_re,
-  input  logic [63:0] st_rho_im,
-  input  logic        z_valid,
-  output logic        z_ready,
-  input  logic [15:0] z_re,
-  input  logic [15:0] z_im,
-  output logic        z_restart,
-  output logic        out_valid,
-  input  logic        out_ready,
-  output logic [63:0] out_data,
-  output logic        out_last,
-  output logic        done
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic [2:0]   st_class,
+  input  logic         st_mode,
+  input  logic [7:0]   st_steps,
+  input  logic [63:0]  st_header,
+  input  logic [63:0]  st_rho_re,
+  input  logic [63:0]  st_rho_im,
+  input  logic [71:0]  st_cross_re,
+  input  logic [71:0]  st_cross_im,
+  input  logic         z_valid,
+  output logic         z_ready,
+  input  logic [143:0] z_re,
+  input  logic [143:0] z_im,
+  output logic         z_restart,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [63:0]  out_data,
+  output logic         out_last,
+  output logic         done
 );
 
   import eq_pkg::*;
@@ -63,10 +65,13 @@ module seq_est (
   logic [3:0] head_q;
   logic [7:0] end_first_q;
   logic [1:0] count_q;
+  logic [3:0] setup_q;
 
   logic run;
   logic gmsk_run;
   logic psk_run;
+  logic [3:0] phase_q;
+  logic stage_active;
 
   assign run = (state_q == S_RUN);
   assign gmsk_run = run & ~psk_q;
@@ -82,10 +87,10 @@ module seq_est (
   assign head_count = (st_class == CLASS_ACCESS) ? 4'd8 : (st_mode ? 4'd4 : 4'd3);
   assign end_count = (st_mode && st_class != CLASS_ACCESS) ? 8'd4 : 8'd3;
 
-  // z input, one value held
+  // z input, one GMSK value held
+  // An 8PSK group stays on the port through the predecessor reads of its step and is taken after them.
   logic        zin_valid_q;
   logic [15:0] zin_re_q;
-  logic [15:0] zin_im_q;
   logic [7:0]  zin_step_q;
   logic [7:0]  taken_q;
   logic        z_take;
@@ -97,7 +102,7 @@ module seq_est (
     z_ready = 1'b0;
     if (run && taken_q != steps_q) begin
       if (psk_q) begin
-        z_ready = ~zin_valid_q | step_start;
+        z_ready = stage_active & (phase_q == 4'd7);
       end else begin
         z_ready = ~pass_q | feed_plenty;
       end
@@ -108,10 +113,8 @@ module seq_est (
 
   // z_3 + rho_4 cancels the +1 assumed before the burst
   logic [16:0] sample_re;
-  logic [16:0] sample_im;
 
   assign sample_re = 17'(signed'(zin_re_q)) + ((zin_step_q == 8'd3) ? 17'(signed'(st_rho_re[63:48])) : 17'd0);
-  assign sample_im = 17'(signed'(zin_im_q)) + ((zin_step_q == 8'd3) ? 17'(signed'(st_rho_im[63:48])) : 17'd0);
 
   // GMSK branch values and step
   logic         gmsk_step;
@@ -140,26 +143,35 @@ module seq_est (
   assign gmsk_allowed = !gmsk_forced ? 16'hFFFF : (gmsk_known ? 16'hAAAA : 16'h5555);
 
   // 8PSK step sequence: eight predecessors, the even ones first
-  logic [3:0]          phase_q;
+  // A step takes nine cycles, because the next one reads state 0 only after
+  // the even states of this one have passed the summing register.
   logic [7:0]          step_k_q;
   logic [TAG_BITS-1:0] step_tag_q;
   logic                psk_forced;
+  logic [3:0]          psk_reach;
   logic [2:0]          feed_symbol;
   logic [2:0]          previous_symbol_q;
 
-  logic       stage_active;
   logic [2:0] predecessor;
 
-  assign step_start = psk_run & (phase_q >= 4'd7) & zin_valid_q & (~pass_q | feed_ready);
+  assign step_start = psk_run & (phase_q >= 4'd8) & z_valid & (taken_q != steps_q) & (~pass_q | feed_ready);
   assign stage_active = psk_run & (phase_q < 4'd8);
   assign predecessor = {phase_q[1:0], phase_q[2]};
   assign psk_forced = (step_k_q < {4'd0, head_q}) || (step_k_q >= end_first_q);
+
+  // drop the taps that reach back before the burst
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      psk_reach[l] = step_k_q > 8'(l);
+    end
+  end
 
   logic                even_active;
   logic                even_first;
   logic                even_last;
   logic                even_forced;
   logic                even_valid;
+  logic [1:0]          even_pair;
   logic [19:0]         even_metric;
   logic [8:0]          even_history;
   logic [18:0]         e_re;
@@ -189,17 +201,21 @@ module seq_est (
     .clk          (clk),
     .rst_n        (rst_n),
     .setup        (state_q == S_SETUP),
-    .setup_index  (count_q),
+    .setup_index  (setup_q),
     .rho_re       (st_rho_re),
     .rho_im       (st_rho_im),
-    .load         (step_start),
-    .sample_re    (sample_re),
-    .sample_im    (sample_im),
+    .cross_re     (st_cross_re),
+    .cross_im     (st_cross_im),
+    .sample_re    (z_re[15:0]),
+    .sample_im    (z_im[15:0]),
+    .outputs_re   (z_re[143:16]),
+    .outputs_im   (z_im[143:16]),
     .active       (stage_active),
     .index        (predecessor),
     .first        (phase_q == 4'd0),
     .last         (phase_q == 4'd7),
     .forced       (psk_forced),
+    .reach        (psk_reach),
     .tag          (step_tag_q),
     .metric       (tap_upper_metric),
     .valid        (tap_upper_valid),
@@ -209,6 +225,7 @@ module seq_est (
     .even_last    (even_last),
     .even_forced  (even_forced),
     .even_valid   (even_valid),
+    .even_pair    (even_pair),
     .even_metric  (even_metric),
     .even_history (even_history),
     .e_re         (e_re),
@@ -226,31 +243,25 @@ module seq_est (
     .r_im         (r_im)
   );
 
-  // step index and even-state candidate two cycles on, in step with the odd states
-  logic [7:0]  middle_step_q;
+  // step index and even-state candidate a cycle on, in step with the odd states
+  logic [7:0]  read_step_q;
   logic [7:0]  odd_step_q;
-  logic        middle_active_q;
   logic [19:0] even_candidate;
-  logic [19:0] middle_candidate_q;
   logic [19:0] later_candidate_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      middle_step_q <= '0;
+      read_step_q <= '0;
       odd_step_q <= '0;
-      middle_active_q <= 1'b0;
-      middle_candidate_q <= '0;
       later_candidate_q <= '0;
     end else begin
-      middle_active_q <= stage_active;
       if (stage_active) begin
-        middle_step_q <= step_k_q;
+        read_step_q <= step_k_q;
       end
-      if (middle_active_q) begin
-        odd_step_q <= middle_step_q;
+      if (even_active) begin
+        odd_step_q <= read_step_q;
       end
-      middle_candidate_q <= even_candidate;
-      later_candidate_q <= middle_candidate_q;
+      later_candidate_q <= even_candidate;
     end
   end
 
@@ -303,7 +314,7 @@ module seq_est (
     .r_re             (r_re),
     .r_im             (r_im),
     .psk_decision     (psk_decision),
-    .even_pair        (step_tag_q[2:1]),
+    .even_pair        (even_pair),
     .even_candidate   (even_candidate),
     .odd_pair         (odd_tag[2:1]),
     .odd_candidate    (odd_candidate)
@@ -582,12 +593,12 @@ module seq_est (
       head_q <= '0;
       end_first_q <= '0;
       count_q <= '0;
+      setup_q <= '0;
       zin_valid_q <= 1'b0;
       zin_re_q <= '0;
-      zin_im_q <= '0;
       zin_step_q <= '0;
       taken_q <= '0;
-      phase_q <= 4'd8;
+      phase_q <= 4'd9;
       step_k_q <= '0;
       step_tag_q <= '0;
       previous_symbol_q <= '0;
@@ -602,21 +613,20 @@ module seq_est (
 
       // z input
       if (z_take) begin
-        zin_re_q <= z_re;
-        zin_im_q <= z_im;
+        zin_re_q <= z_re[15:0];
         zin_step_q <= taken_q;
         taken_q <= taken_q + 8'd1;
       end
-      zin_valid_q <= z_take | (zin_valid_q & psk_q & ~step_start);
+      zin_valid_q <= z_take & ~psk_q;
 
       // 8PSK steps
       if (step_start) begin
         phase_q <= 4'd0;
-        step_k_q <= zin_step_q;
-        step_tag_q <= {pass_q & (zin_step_q >= 8'd1) & is_data(zin_step_q - 8'd1, access_q, mode_q),
+        step_k_q <= taken_q;
+        step_tag_q <= {pass_q & (taken_q >= 8'd1) & is_data(taken_q - 8'd1, access_q, mode_q),
                        previous_symbol_q, feed_symbol};
         previous_symbol_q <= feed_symbol;
-      end else if (phase_q < 4'd8) begin
+      end else if (phase_q < 4'd9) begin
         phase_q <= phase_q + 4'd1;
       end
 
@@ -629,6 +639,7 @@ module seq_est (
       case (state_q)
         S_IDLE: begin
           count_q <= '0;
+          setup_q <= '0;
           if (start) begin
             psk_q <= (st_class == CLASS_8PSK);
             access_q <= (st_class == CLASS_ACCESS);
@@ -642,10 +653,11 @@ module seq_est (
           end
         end
         S_SETUP: begin
-          if (count_q == 2'd3) begin
+          setup_q <= setup_q + 4'd1;
+          if (setup_q == (psk_q ? 4'd9 : 4'd3)) begin
             state_q <= S_RUN;
             taken_q <= '0;
-            phase_q <= 4'd8;
+            phase_q <= 4'd9;
           end
         end
         S_RUN: begin
@@ -669,7 +681,7 @@ module seq_est (
           state_q <= S_RUN;
           pass_q <= 1'b1;
           taken_q <= '0;
-          phase_q <= 4'd8;
+          phase_q <= 4'd9;
           previous_symbol_q <= '0;
           history_q <= '0;
         end

@@ -4,11 +4,12 @@
 
 module engine_front_tb;
 
-  localparam int RECORD_LINES = 1024;
+  localparam int RECORD_LINES = 2048;
   localparam int MAX_BURSTS = 64;
   localparam int STREAM_BASE = 80;
   localparam int SAMPLE_BASE0 = 256;
   localparam int SAMPLE_BASE1 = 448;
+  localparam int TAP_OUTPUT_BASE = 640;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -36,10 +37,12 @@ module engine_front_tb;
   logic [63:0]      st_header;
   logic [3:0][15:0] st_rho_re;
   logic [3:0][15:0] st_rho_im;
+  logic [5:0][11:0] st_cross_re;
+  logic [5:0][11:0] st_cross_im;
   logic             z_valid;
   logic             z_ready = 1'b0;
-  logic [15:0]      z_re;
-  logic [15:0]      z_im;
+  logic [8:0][15:0] z_re;
+  logic [8:0][15:0] z_im;
   logic             z_restart = 1'b0;
 
   logic [63:0] cases [MAX_BURSTS * RECORD_LINES];
@@ -113,8 +116,12 @@ module engine_front_tb;
       ready = ($urandom % 4) != 0;
       z_ready <= ready;
       if (z_valid && ready) begin
-        check($sformatf("pass %0d z %0d", pass, k), {32'd0, z_re, z_im},
+        check($sformatf("pass %0d z %0d", pass, k), {32'd0, z_re[0], z_im[0]},
               {32'd0, record[STREAM_BASE + k][31:0]});
+        for (int l = 1; l < 9; l++) begin
+          check($sformatf("pass %0d lane %0d of step %0d", pass, l, k), {32'd0, z_re[l], z_im[l]},
+                {32'd0, record[TAP_OUTPUT_BASE + 4 * k + (l - 1) / 2][32 * ((l - 1) % 2) +: 32]});
+        end
         k++;
       end
     end
@@ -185,6 +192,11 @@ module engine_front_tb;
       for (int l = 0; l < 4; l++) begin
         check($sformatf("rho_re %0d", l + 1), 64'(st_rho_re[l]), 64'(record[4 + l][15:0]));
         check($sformatf("rho_im %0d", l + 1), 64'(st_rho_im[l]), 64'(record[8 + l][15:0]));
+      end
+      for (int i = 0; i < 6; i++) begin
+        check($sformatf("cross %0d", i),
+              {32'd0, 16'(signed'(st_cross_re[i])), 16'(signed'(st_cross_im[i]))},
+              {32'd0, record[13 + i / 2][32 * (i % 2) +: 32]});
       end
       $display("burst %0d: class %0d header %h, tables after %0d cycles",
                b, st_class, st_header, cycle - started);

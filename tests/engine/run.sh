@@ -21,6 +21,7 @@ front=(
   "$root/rtl/correlator.sv"
   "$root/rtl/channel_estimator.sv"
   "$root/rtl/classifier.sv"
+  "$root/rtl/rotate_eighth.sv"
   "$root/rtl/matched_filter.sv"
   "$root/rtl/engine_front.sv"
 )
@@ -29,7 +30,6 @@ back=(
   "$root/rtl/acs_unit.sv"
   "$root/rtl/trellis.sv"
   "$root/rtl/branch_gmsk.sv"
-  "$root/rtl/rotate_eighth.sv"
   "$root/rtl/branch_psk.sv"
   "$root/rtl/soft_value.sv"
   "$root/rtl/traceback.sv"

@@ -2,8 +2,9 @@
 
 module seq_est_tb;
 
-  localparam int PARAM_LINES = 8;
-  localparam int Z_LINES = 256;
+  localparam int PARAM_LINES = 10;
+  localparam int Z_LANES = 9;
+  localparam int Z_LINES = 256 * Z_LANES;
   localparam int EXPECT_LINES = 64;
   localparam int MAX_CASES = 64;
   localparam int TIMEOUT = 20000;
@@ -21,10 +22,12 @@ module seq_est_tb;
   logic [63:0] st_header;
   logic [63:0] st_rho_re;
   logic [63:0] st_rho_im;
-  logic        z_valid;
-  logic        z_ready;
-  logic [15:0] z_re;
-  logic [15:0] z_im;
+  logic [71:0]  st_cross_re;
+  logic [71:0]  st_cross_im;
+  logic         z_valid;
+  logic         z_ready;
+  logic [143:0] z_re;
+  logic [143:0] z_im;
   logic        z_restart;
   logic        out_valid;
   logic        out_ready;
@@ -33,25 +36,27 @@ module seq_est_tb;
   logic        done;
 
   seq_est dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (start),
-    .st_class  (st_class),
-    .st_mode   (st_mode),
-    .st_steps  (st_steps),
-    .st_header (st_header),
-    .st_rho_re (st_rho_re),
-    .st_rho_im (st_rho_im),
-    .z_valid   (z_valid),
-    .z_ready   (z_ready),
-    .z_re      (z_re),
-    .z_im      (z_im),
-    .z_restart (z_restart),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  (out_data),
-    .out_last  (out_last),
-    .done      (done)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (start),
+    .st_class    (st_class),
+    .st_mode     (st_mode),
+    .st_steps    (st_steps),
+    .st_header   (st_header),
+    .st_rho_re   (st_rho_re),
+    .st_rho_im   (st_rho_im),
+    .st_cross_re (st_cross_re),
+    .st_cross_im (st_cross_im),
+    .z_valid     (z_valid),
+    .z_ready     (z_ready),
+    .z_re        (z_re),
+    .z_im        (z_im),
+    .z_restart   (z_restart),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .out_last    (out_last),
+    .done        (done)
   );
 
   // case files written by model/seq_est_cases.py
@@ -76,6 +81,7 @@ module seq_est_tb;
   always_ff @(posedge clk) begin
     logic [31:0] value;
     logic        offer;
+    int          line;
     int          next_index;
 
     next_index = z_index;
@@ -94,11 +100,14 @@ module seq_est_tb;
       next_index = 0;
       z_passes <= 0;
     end
-    value = z_mem[Z_LINES * current + next_index];
     z_index <= next_index;
     z_valid <= offer;
-    z_re <= value[15:0];
-    z_im <= value[31:16];
+    for (int l = 0; l < Z_LANES; l++) begin
+      line = Z_LINES * current + Z_LANES * next_index + l;
+      value = line < Z_LINES * MAX_CASES ? z_mem[line] : 32'd0;
+      z_re[16 * l +: 16] <= value[15:0];
+      z_im[16 * l +: 16] <= value[31:16];
+    end
   end
 
   // take output words with random stalls, and check that they hold
@@ -176,6 +185,8 @@ module seq_est_tb;
     st_header = param_mem[PARAM_LINES * index + 3];
     st_rho_re = param_mem[PARAM_LINES * index + 4];
     st_rho_im = param_mem[PARAM_LINES * index + 5];
+    st_cross_re = {param_mem[PARAM_LINES * index + 7][7:0], param_mem[PARAM_LINES * index + 6]};
+    st_cross_im = {param_mem[PARAM_LINES * index + 9][7:0], param_mem[PARAM_LINES * index + 8]};
     expected_count = expect_mem[EXPECT_LINES * index];
     z_steps = int'(st_steps);
 

@@ -47,7 +47,6 @@ It runs the unit testbenches and the model's self-test, sign-off's lock, design 
 
 ## Known weaknesses
 
-- The burst engine is about 3.4 times its planned size, so each partition holds one engine and the block about 180,000 cells.
-- The reduced-state 8PSK estimator uses the Ungerboeck metric, which makes bit errors on dispersive channels even without noise (about 2% at 30 dB). A Forney-form metric or a prefilter is needed.
+- The burst engine is about four times its planned size (40,000 cells), so each partition holds one engine and the block about 200,000 cells.
 - The correlator bank picks a wrong training sequence or timing on about one burst in ten at 15 dB and on a few noise-free bursts. Choosing among the best candidates by their least-squares residual would fix it.
 - The smp_clk domain sits at the west end of the horizontal arm, not at the crossing, which puts its 2.8 ns insertion limit at risk.
