@@ -170,19 +170,19 @@ Both words have the enable bit set and the reserved bits clear. Each record also
      - Dummy
      - Other than sent
    * - n_mixed
-     - 7
-     - 11 (165)
+     - 4
+     - 12 (180)
      - 8 (352)
      - 4 (20)
-     - 2
-     - 3
+     - 4
+     - 0
    * - h_mixed
-     - 5
-     - 11 (198)
+     - 4
+     - 12 (216)
      - 8 (416)
      - 4 (20)
      - 4
-     - 1
+     - 0
    * - n_load
      - 0
      - 0
@@ -198,12 +198,12 @@ Both words have the enable bit set and the reserved bits clear. Each record also
      - 0
      - 0
    * - switch
-     - 2
+     - 1
      - 12 (198)
      - 11 (532)
      - 4 (20)
-     - 3
-     - 3
+     - 4
+     - 2
 
 Record format
 -------------

@@ -92,9 +92,18 @@ def training_position(hypothesis, mode):
     return tables.ACCESS_TRAINING if access else tables.NORMAL_TRAINING[mode]
 
 
+CANDIDATES = 3
+
+
+def is_psk(hypothesis):
+    return tables.HYPOTHESES[hypothesis][1] == 1
+
+
 def correlate(samples, mode, window_start, window_length):
-    """Best (energy, hypothesis, index) over every hypothesis and window index."""
+    """Best (energy, hypothesis, index) over every hypothesis and window index,
+    and the CANDIDATES best of the hypotheses other than 8PSK, best first."""
     best = None
+    others = []
     for hypothesis, (pattern, modulation, _) in enumerate(tables.HYPOTHESES):
         s = tables.PATTERN_SYMBOLS[pattern]
         first = training_position(hypothesis, mode) + window_start
@@ -115,8 +124,10 @@ def correlate(samples, mode, window_start, window_length):
             key = (energy, -hypothesis, -index)
             if best is None or key > best:
                 best = key
+            if not is_psk(hypothesis):
+                others = sorted(others + [key], reverse=True)[:CANDIDATES]
     energy, hypothesis, index = best
-    return energy, -hypothesis, -index
+    return (energy, -hypothesis, -index), [(e, -h, -i) for e, h, i in others]
 
 
 def estimate(samples, hypothesis, first, modulation):
@@ -277,14 +288,22 @@ def front(job, read_sample):
     window_start, window_length, threshold = context_fields(job['context'])
     samples = Samples(read_sample, mode)
 
-    peak, hypothesis, index = correlate(samples, mode, window_start, window_length)
-    timing = window_start + index
-    modulation = tables.HYPOTHESES[hypothesis][1]
-    first = training_position(hypothesis, mode) + timing
-
-    taps, noise_sum = estimate(samples, hypothesis, first, modulation)
-    energy_sum = sum(r * r + i * i for antenna in taps for r, i in antenna)
-    quality = clamp(log_scale(energy_sum) - log_scale(noise_sum) + QUALITY_OFFSET, 0, 255)
+    # Check the best GMSK, access and dummy candidates by their fit: the
+    # first one of the highest quality wins. An 8PSK winner is taken as it is.
+    best, others = correlate(samples, mode, window_start, window_length)
+    candidates = [best] if is_psk(best[1]) else others
+    chosen = None
+    for peak, hypothesis, index in candidates:
+        timing = window_start + index
+        modulation = tables.HYPOTHESES[hypothesis][1]
+        first = training_position(hypothesis, mode) + timing
+        taps, noise_sum = estimate(samples, hypothesis, first, modulation)
+        energy_sum = sum(r * r + i * i for antenna in taps for r, i in antenna)
+        quality = clamp(log_scale(energy_sum) - log_scale(noise_sum) + QUALITY_OFFSET, 0, 255)
+        if chosen is None or quality > chosen[0]:
+            chosen = (quality, peak, hypothesis, index, timing, modulation, taps, noise_sum,
+                      energy_sum)
+    quality, peak, hypothesis, index, timing, modulation, taps, noise_sum, energy_sum = chosen
     noise_level = clamp(log_scale(noise_sum) - NOISE_OFFSET, 0, 255)
 
     burst_class, tsc = classify(hypothesis, quality, threshold)
@@ -315,6 +334,7 @@ def front(job, read_sample):
         'cross_im': cross_im,
         'z': stream,
         'hypothesis': hypothesis,
+        'trials': len(candidates) + (chosen[2:4] != candidates[-1][1:]),
         'peak': peak,
         'taps': taps,
         'noise_sum': noise_sum,

@@ -11,6 +11,8 @@ module correlator (
   output logic              done,
   output logic [4:0]        best_hypothesis,
   output logic [3:0]        best_index,
+  output logic [2:0][4:0]   rank_hypothesis,
+  output logic [2:0][3:0]   rank_index,
 
   output logic              reader_start,
   output logic signed [8:0] reader_first,
@@ -342,6 +344,52 @@ module correlator (
       best_energy <= energy_next;
       best_hypothesis <= hold_hypothesis;
       best_index <= energy_index;
+    end
+  end
+
+  // Rank the three best hypotheses other than 8PSK in the same order
+  logic [2:0]       rank_valid;
+  logic [2:0][21:0] rank_energy;
+  logic [2:0]       rank_above;
+  logic             rank_offer;
+
+  assign rank_offer = energy_valid && !(hold_hypothesis >= 5'd8 && hold_hypothesis < 5'd16);
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      rank_above[r] = !rank_valid[r]
+                      || candidate_key > {rank_energy[r], ~rank_hypothesis[r], ~rank_index[r]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rank_valid <= '0;
+      rank_energy <= '0;
+      rank_hypothesis <= '0;
+      rank_index <= '0;
+    end else if (start) begin
+      rank_valid <= '0;
+    end else if (rank_offer && rank_above[2]) begin
+      for (int r = 2; r > 0; r--) begin
+        if (rank_above[r - 1]) begin
+          rank_valid[r] <= rank_valid[r - 1];
+          rank_energy[r] <= rank_energy[r - 1];
+          rank_hypothesis[r] <= rank_hypothesis[r - 1];
+          rank_index[r] <= rank_index[r - 1];
+        end else if (rank_above[r]) begin
+          rank_valid[r] <= 1'b1;
+          rank_energy[r] <= energy_next;
+          rank_hypothesis[r] <= hold_hypothesis;
+          rank_index[r] <= energy_index;
+        end
+      end
+      if (rank_above[0]) begin
+        rank_valid[0] <= 1'b1;
+        rank_energy[0] <= energy_next;
+        rank_hypothesis[0] <= hold_hypothesis;
+        rank_index[0] <= energy_index;
+      end
     end
   end
 

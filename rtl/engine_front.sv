@@ -83,6 +83,17 @@ module engine_front (
   logic              correlator_done;
   logic [4:0]        best_hypothesis;
   logic [3:0]        best_index;
+  logic [2:0][4:0]   rank_hypothesis;
+  logic [2:0][3:0]   rank_index;
+  logic              checking;
+  logic [1:0]        trial;
+  logic              rerun;
+  logic [1:0]        chosen;
+  logic [7:0]        chosen_quality;
+  logic [1:0]        chosen_next;
+  logic              more;
+  logic [4:0]        trial_hypothesis;
+  logic [3:0]        trial_index;
   logic              correlator_reader_start;
   logic signed [8:0] correlator_reader_first;
   logic [7:0]        correlator_reader_count;
@@ -97,8 +108,8 @@ module engine_front (
 
   logic              estimator_start;
   logic              estimator_done;
-  logic [3:0]        best_pattern;
-  logic              best_psk;
+  logic [3:0]        trial_pattern;
+  logic              trial_psk;
   logic signed [8:0] training_first;
   logic [24:0]       noise_sum;
   logic [22:0]       energy_sum;
@@ -173,10 +184,39 @@ module engine_front (
 
   // Run the phases of one burst
   assign correlator_start = phase == IDLE && job_start_q;
-  assign estimator_start = phase == CORRELATE && correlator_done;
-  assign table_start = phase == CLASSIFY && classifier_done && steps != '0;
-  assign start = (phase == CLASSIFY && classifier_done && steps == '0)
+  assign estimator_start = (phase == CORRELATE && correlator_done)
+                           || (phase == CLASSIFY && classifier_done && more);
+  assign table_start = phase == CLASSIFY && classifier_done && !more && steps != '0;
+  assign start = (phase == CLASSIFY && classifier_done && !more && steps == '0)
                  || (phase == TABLES && table_done);
+
+  // Fit the best three candidates other than 8PSK, keep the first of highest quality
+  // The winner is fitted once more unless it was the last, so that the taps and the header are its own.
+  assign checking = !(best_hypothesis >= 5'd8 && best_hypothesis < 5'd16);
+  assign chosen_next = (trial == 2'd0 || quality > chosen_quality) ? trial : chosen;
+  assign more = checking && !rerun && (trial != 2'd2 || chosen_next != 2'd2);
+  assign trial_hypothesis = checking ? rank_hypothesis[trial] : best_hypothesis;
+  assign trial_index = checking ? rank_index[trial] : best_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trial <= '0;
+      rerun <= 1'b0;
+      chosen <= '0;
+      chosen_quality <= '0;
+    end else if (correlator_start) begin
+      trial <= '0;
+      rerun <= 1'b0;
+    end else if (phase == CLASSIFY && classifier_done && !rerun) begin
+      chosen <= chosen_next;
+      chosen_quality <= (trial == 2'd0 || quality > chosen_quality) ? quality : chosen_quality;
+      if (more) begin
+        trial <= trial == 2'd2 ? chosen_next : trial + 2'd1;
+        rerun <= trial == 2'd2;
+      end
+    end
+  end
+
   assign filter_start = start && steps != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -209,7 +249,7 @@ module engine_front (
         end
         CLASSIFY: begin
           if (classifier_done) begin
-            phase <= steps != '0 ? TABLES : IDLE;
+            phase <= more ? ESTIMATE : (steps != '0 ? TABLES : IDLE);
           end
         end
         default: begin
@@ -239,7 +279,7 @@ module engine_front (
         reader_first = estimator_reader_first;
         reader_count = estimator_reader_count;
         reader_descend = 1'b0;
-        modulation = best_psk;
+        modulation = trial_psk;
         sample_take = estimator_take;
         window_shift = 1'b0;
         window_descend = 1'b0;
@@ -320,6 +360,8 @@ module engine_front (
     .done            (correlator_done),
     .best_hypothesis (best_hypothesis),
     .best_index      (best_index),
+    .rank_hypothesis (rank_hypothesis),
+    .rank_index      (rank_index),
     .reader_start    (correlator_reader_start),
     .reader_first    (correlator_reader_first),
     .reader_count    (correlator_reader_count),
@@ -338,15 +380,15 @@ module engine_front (
     .mul_sum         (mul_sum_first[18:0])
   );
 
-  // Locate the training sequence of the best hypothesis
+  // Locate the training sequence of the hypothesis on trial
   always_comb begin
-    best_psk = best_hypothesis >= 5'd8 && best_hypothesis < 5'd16;
-    if (best_hypothesis == 5'd16) begin
-      best_pattern = 4'(eq_rom_pkg::PATTERN_ACCESS);
+    trial_psk = trial_hypothesis >= 5'd8 && trial_hypothesis < 5'd16;
+    if (trial_hypothesis == 5'd16) begin
+      trial_pattern = 4'(eq_rom_pkg::PATTERN_ACCESS);
       training_first = 9'sd20;
     end else begin
-      best_pattern = best_hypothesis == 5'd17 ? 4'(eq_rom_pkg::PATTERN_DUMMY)
-                                              : {1'b0, best_hypothesis[2:0]};
+      trial_pattern = trial_hypothesis == 5'd17 ? 4'(eq_rom_pkg::PATTERN_DUMMY)
+                                               : {1'b0, trial_hypothesis[2:0]};
       training_first = mode ? 9'sd73 : 9'sd61;
     end
   end
@@ -355,8 +397,8 @@ module engine_front (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (estimator_start),
-    .pattern      (best_pattern),
-    .first        (training_first + 9'(window_start) + 9'(best_index) + 9'sd4),
+    .pattern      (trial_pattern),
+    .first        (training_first + 9'(window_start) + 9'(trial_index) + 9'sd4),
     .done         (estimator_done),
     .noise_sum    (noise_sum),
     .energy_sum   (energy_sum),
@@ -395,8 +437,8 @@ module engine_front (
     .start        (estimator_done),
     .energy_sum   (energy_sum),
     .noise_sum    (noise_sum),
-    .hypothesis   (best_hypothesis),
-    .index        (best_index),
+    .hypothesis   (trial_hypothesis),
+    .index        (trial_index),
     .window_start (window_start),
     .threshold    (threshold),
     .mode         (mode),

@@ -47,6 +47,6 @@ It runs the unit testbenches and the model's self-test, sign-off's lock, design 
 
 ## Known weaknesses
 
-- The burst engine is about four times its planned size (40,000 cells), so each partition holds one engine and the block about 200,000 cells.
-- The correlator bank picks a wrong training sequence or timing on about one burst in ten at 15 dB and on a few noise-free bursts. Choosing among the best candidates by their least-squares residual would fix it.
+- The burst engine is about four times its planned size (41,000 cells), so each partition holds one engine and the block about 200,000 cells.
+- The least-squares check of the best candidates covers only the GMSK, access and dummy hypotheses, because a second fit would take an 8PSK burst past its cycle limit in mode N. An 8PSK burst whose best correlation is of another hypothesis, or the reverse, keeps the wrong class (about one burst in 20 at 15 to 30 dB in the model).
 - The smp_clk domain sits at the west end of the horizontal arm, not at the crossing, which puts its 2.8 ns insertion limit at risk.
