@@ -129,7 +129,7 @@ The end state is 8 when state 8 is valid and state 0 is not valid or PM(0) - PM(
 8PSK trellis
 ------------
 
-A state is the index of s_k-1 (symbol exp(j m pi/4)). Each state keeps the three older symbols of its survivor, all 0 at the start. The branch value is the Forney metric of the newest sample: minus half of the sum over both antennas of |x'_a[k + tau] - sum over l of h_a,l s_k-l|^2, leaving out the terms that are the same on every branch of the step. It is formed from the front end's tables and tap outputs, so that every product with a symbol is a turn by a multiple of pi/4:
+A state is the index of s_k-1 (symbol exp(j m pi/4)). Each state keeps the three older symbols of its survivor, all 0 at the start. The branch value is the Forney metric of the newest sample: minus half of the sum over both antennas of ``|x'_a[k + tau] - sum over l of h_a,l s_k-l|^2``, leaving out the terms that are the same on every branch of the step. It is formed from the front end's tables and tap outputs, so that every product with a symbol is a turn by a multiple of pi/4:
 
 * R_lm = sum over a of conj(h_a,l) h_a,m for 0 <= l < m <= 4, the tap correlations (R_0l on st_rho, the cross terms C_i on st_cross)
 * w_l = sum over a of conj(h_a,l) x'_a[k + tau] for l = 0 to 4, the tap outputs of step k
@@ -140,14 +140,13 @@ Rotation by an eighth of a turn is
 
 which takes 0.7071 as 181/256 and rounds half up. At setup q_l = r(R_0l) (17 bits) and c_i = r(C_i) (13 bits). The front end sends t_l = r(w_l) with each step. The term of tap l for symbol m is T_l(m) = j^(m >> 1) times (q_l when m is odd, else R_0l), where j(a + jb) = -b + ja. A turned real part P(v, d) = Re(exp(-j pi d / 4) v), for d = 0 to 7, is picked from v and its rotation r(v) as Re v, Im r(v), Im v, -Re r(v), -Re v, -Im r(v), -Im v, Re r(v).
 
-For predecessor p with older symbols h1, h2, h3, write u_1 = p, u_2 = h1, u_3 = h2 and u_4 = h3 for the survivor's s_k-1 to s_k-4. A term that holds u_l is left out while l > k, because no symbol is sent before the burst. Then
+For predecessor p with older symbols h1, h2, h3, write u_1 = p, u_2 = h1, u_3 = h2 and u_4 = h3 for the survivor's s_k-1 to s_k-4. Every term that holds a u_l with l > k is left out, because no symbol is sent before the burst. Then
 
     e_p = w_0 - sum over l = 1 to 4 of T_l(u_l)   (19 bits),   R_p = r(e_p)   (20 bits),
 
-    A_p = sum over l = 1 to 4 of P(w_l, u_l) - sum over the cross terms C_lm of P(C_lm, u_l - u_m)   (mod 2^20),
+    A_p = sum over l = 1 to 4 of P(w_l, u_l) - sum over the six cross terms R_lm of P(R_lm, u_l - u_m)   (mod 2^20),
 
-with r(w_l) = t_l, r(C_i) = c_i and the symbol difference taken modulo 8. A_p holds the products of the sample with the older symbols and of the older symbols with each other, which are the same for every new state. The part that depends on s_k, Re(conj(s_n) e_p) for new state n, is taken from this table.
-
+with r(w_l) = t_l, r(R_lm) = c_i for the cross term C_i = R_lm, and the symbol difference taken modulo 8. A_p holds the products of the sample with the older symbols and of the older symbols with each other, which are the same for every new state. The part that depends on s_k, Re(conj(s_n) e_p) for new state n, is taken from this table.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +223,7 @@ The decided symbols lie above the longest burst (172 steps), so the traceback ne
 Path metric width
 -----------------
 
-The front end keeps every part of z and rho within plus or minus 8,191. On a valid GMSK path a branch value is then at most 5 x 8,191 = 40,955 in size. Every valid state of a step is reached in four steps from the state through which the best path passed four steps earlier, so two valid metrics differ by at most 4 x 2 x 40,955 = 327,640, and two candidates of one compare by at most 327,640 + 2 x 40,955 = 409,550. For 8PSK the front end also keeps every part of a tap correlation within plus or minus 1,024, because |R_lm| is at most half the tap energy and the table shift brings that below 1,024. A turned tap output is then at most 11,583 in each part and a turned tap correlation at most 1,448, so |A_p| <= 4 x 11,583 + 6 x 1,448 = 55,020. A part of e is at most 8,191 + 4 x 1,448 = 13,983 and a part of R at most 19,773, so an 8PSK branch value is at most 74,793 in size. Every state is reached from every state in one step, so two candidates differ by at most 4 x 74,793 = 299,172. Both stay below 2^19 = 524,288, so the 20-bit modulo compare gives the true order and no normalization is needed.
+The front end keeps every part of z and rho within plus or minus 8,191. On a valid GMSK path a branch value is then at most 5 x 8,191 = 40,955 in size. Every valid state of a step is reached in four steps from the state through which the best path passed four steps earlier, so two valid metrics differ by at most 4 x 2 x 40,955 = 327,640, and two candidates of one compare by at most 327,640 + 2 x 40,955 = 409,550. For 8PSK the front end also keeps every part of a tap correlation within plus or minus 1,024, because the magnitude of R_lm is at most half the tap energy and the table shift brings that below 1,024. A turned tap output is then at most 11,583 in each part and a turned tap correlation at most 1,448, so A_p is at most 4 x 11,583 + 6 x 1,448 = 55,020 in size. A part of e is at most 8,191 + 4 x 1,448 = 13,983 and a part of R at most 19,773, so an 8PSK branch value is at most 74,793 in size. Every state is reached from every state in one step, so two candidates differ by at most 4 x 74,793 = 299,172. Both stay below 2^19 = 524,288, so the 20-bit modulo compare gives the true order and no normalization is needed.
 
 Cycles
 ------
