@@ -15,7 +15,7 @@ import engine
 import engine_front
 import tables
 
-RECORD_LINES = 2048
+RECORD_LINES = 1536
 WORDS_BASE = 16
 STREAM_BASE = 80
 SAMPLE_BASE = (256, 448)

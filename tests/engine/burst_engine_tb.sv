@@ -4,7 +4,7 @@
 
 module burst_engine_tb;
 
-  localparam int RECORD_LINES = 2048;
+  localparam int RECORD_LINES = 1536;
   localparam int MAX_BURSTS = 64;
   localparam int WORDS_BASE = 16;
   localparam int SAMPLE_BASE0 = 256;

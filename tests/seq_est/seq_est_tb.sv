@@ -4,7 +4,7 @@ module seq_est_tb;
 
   localparam int PARAM_LINES = 10;
   localparam int Z_LANES = 9;
-  localparam int Z_LINES = 256 * Z_LANES;
+  localparam int Z_LINES = 176 * Z_LANES;
   localparam int EXPECT_LINES = 64;
   localparam int MAX_CASES = 64;
   localparam int TIMEOUT = 20000;
