@@ -92,9 +92,18 @@ def training_position(hypothesis, mode):
     return tables.ACCESS_TRAINING if access else tables.NORMAL_TRAINING[mode]
 
 
+CANDIDATES = 3
+
+
+def is_psk(hypothesis):
+    return tables.HYPOTHESES[hypothesis][1] == 1
+
+
 def correlate(samples, mode, window_start, window_length):
-    """Best (energy, hypothesis, index) over every hypothesis and window index."""
+    """Best (energy, hypothesis, index) over every hypothesis and window index,
+    and the CANDIDATES best of the hypotheses other than 8PSK, best first."""
     best = None
+    others = []
     for hypothesis, (pattern, modulation, _) in enumerate(tables.HYPOTHESES):
         s = tables.PATTERN_SYMBOLS[pattern]
         first = training_position(hypothesis, mode) + window_start
@@ -115,8 +124,10 @@ def correlate(samples, mode, window_start, window_length):
             key = (energy, -hypothesis, -index)
             if best is None or key > best:
                 best = key
+            if not is_psk(hypothesis):
+                others = sorted(others + [key], reverse=True)[:CANDIDATES]
     energy, hypothesis, index = best
-    return energy, -hypothesis, -index
+    return (energy, -hypothesis, -index), [(e, -h, -i) for e, h, i in others]
 
 
 def estimate(samples, hypothesis, first, modulation):
@@ -195,6 +206,50 @@ def ungerboeck(taps, shift):
     return rho_re, rho_im
 
 
+CROSS_PAIRS = ((1, 2), (2, 3), (3, 4), (1, 3), (2, 4), (1, 4))
+
+
+def tap_correlation(taps, first, second, shift):
+    real = imag = 0
+    for antenna in (0, 1):
+        ar, ai = taps[antenna][first]
+        br, bi = taps[antenna][second]
+        real += ar * br + ai * bi
+        imag += ar * bi - ai * br
+    return scale(real, shift), scale(imag, shift)
+
+
+def forney_tables(taps, shift):
+    """R_0m for m = 1 to 4, and R_lm of the cross pairs."""
+    head = [tap_correlation(taps, 0, m, shift) for m in range(1, 5)]
+    cross = [tap_correlation(taps, l, m, shift) for l, m in CROSS_PAIRS]
+    return ([v[0] for v in head], [v[1] for v in head],
+            [v[0] for v in cross], [v[1] for v in cross])
+
+
+def rotate_eighth(real, imag):
+    return ((181 * (real - imag) + 128) >> 8, (181 * (real + imag) + 128) >> 8)
+
+
+def tap_outputs(samples, taps, delay, steps, shift):
+    """w_l[k] = sum over antennas of conj(h_l) x'[k + delay] for l = 0 to 4,
+    then w_1 to w_4 turned by an eighth."""
+    stream = []
+    for k in range(steps):
+        group = []
+        for l in range(5):
+            real = imag = 0
+            for antenna in (0, 1):
+                hr, hi = taps[antenna][l]
+                xr, xi = samples.derotated(antenna, k + delay, 1)
+                real += hr * xr + hi * xi
+                imag += hr * xi - hi * xr
+            group.append((scale(real, shift), scale(imag, shift)))
+        group += [rotate_eighth(*value) for value in group[1:]]
+        stream.append(group)
+    return stream
+
+
 def matched_filter(samples, taps, delay, steps, modulation, shift):
     stream = []
     for k in range(steps):
@@ -225,28 +280,42 @@ def header_word(job, burst_class, tsc, quality, timing, noise_level):
 
 
 def front(job, read_sample):
-    """Run the front end on one burst; returns its header, tables and z stream."""
+    """Run the front end on one burst; returns its header, tables and stream.
+
+    The stream holds one z value per step for the GMSK classes, and for 8PSK
+    the tap outputs w_0 to w_4 and w_1 to w_4 turned by an eighth."""
     mode = job['mode']
     window_start, window_length, threshold = context_fields(job['context'])
     samples = Samples(read_sample, mode)
 
-    peak, hypothesis, index = correlate(samples, mode, window_start, window_length)
-    timing = window_start + index
-    modulation = tables.HYPOTHESES[hypothesis][1]
-    first = training_position(hypothesis, mode) + timing
-
-    taps, noise_sum = estimate(samples, hypothesis, first, modulation)
-    energy_sum = sum(r * r + i * i for antenna in taps for r, i in antenna)
-    quality = clamp(log_scale(energy_sum) - log_scale(noise_sum) + QUALITY_OFFSET, 0, 255)
+    # Check the best GMSK, access and dummy candidates by their fit: the
+    # first one of the highest quality wins. An 8PSK winner is taken as it is.
+    best, others = correlate(samples, mode, window_start, window_length)
+    candidates = [best] if is_psk(best[1]) else others
+    chosen = None
+    for peak, hypothesis, index in candidates:
+        timing = window_start + index
+        modulation = tables.HYPOTHESES[hypothesis][1]
+        first = training_position(hypothesis, mode) + timing
+        taps, noise_sum = estimate(samples, hypothesis, first, modulation)
+        energy_sum = sum(r * r + i * i for antenna in taps for r, i in antenna)
+        quality = clamp(log_scale(energy_sum) - log_scale(noise_sum) + QUALITY_OFFSET, 0, 255)
+        if chosen is None or quality > chosen[0]:
+            chosen = (quality, peak, hypothesis, index, timing, modulation, taps, noise_sum,
+                      energy_sum)
+    quality, peak, hypothesis, index, timing, modulation, taps, noise_sum, energy_sum = chosen
     noise_level = clamp(log_scale(noise_sum) - NOISE_OFFSET, 0, 255)
 
     burst_class, tsc = classify(hypothesis, quality, threshold)
     steps = burst_steps(burst_class, mode)
     shift = table_shift(energy_sum)
-    if steps:
+    cross_re, cross_im = [0] * 6, [0] * 6
+    if steps and burst_class == CLASS_8PSK:
+        rho_re, rho_im, cross_re, cross_im = forney_tables(taps, shift)
+        stream = tap_outputs(samples, taps, timing, steps, shift)
+    elif steps:
         rho_re, rho_im = ungerboeck(taps, shift)
-        stream_modulation = 1 if burst_class == CLASS_8PSK else 0
-        stream = matched_filter(samples, taps, timing, steps, stream_modulation, shift)
+        stream = matched_filter(samples, taps, timing, steps, 0, shift)
     else:
         rho_re, rho_im, stream = [0] * 4, [0] * 4, []
 
@@ -261,8 +330,11 @@ def front(job, read_sample):
         'noise': noise_level,
         'rho_re': rho_re,
         'rho_im': rho_im,
+        'cross_re': cross_re,
+        'cross_im': cross_im,
         'z': stream,
         'hypothesis': hypothesis,
+        'trials': len(candidates) + (chosen[2:4] != candidates[-1][1:]),
         'peak': peak,
         'taps': taps,
         'noise_sum': noise_sum,
