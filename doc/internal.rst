@@ -81,8 +81,8 @@ Partition ports
      - frame number
    * - job_context
      - in
-     - 64
-     - context word
+     - 18
+     - bits 18:1 of the context word (window start, window length, threshold), the only bits an engine reads
    * - sb_valid, sb_ready
      - out, in
      - 1
@@ -129,7 +129,7 @@ Engine ports
    * - job_valid, job_ready, job_carrier, job_parity, job_mode, job_slot, job_frame, job_context
      - 
      - 
-     - as at the partition; job_ready is ``!busy``
+     - as at the partition, except that job_context is the whole 64-bit context word (the partition passes bits 18:1 and zeros); job_ready is ``!busy``
    * - busy
      - out
      - 1

@@ -25,7 +25,7 @@ module eq_part #(
   input  logic        job_mode,
   input  logic [2:0]  job_slot,
   input  logic [15:0] job_frame,
-  input  logic [63:0] job_context,
+  input  logic [18:1] job_context,
 
   output logic        sb_valid,
   input  logic        sb_ready,
@@ -44,7 +44,8 @@ module eq_part #(
   logic        job_mode_q;
   logic [2:0]  job_slot_q;
   logic [15:0] job_frame_q;
-  logic [63:0] job_context_q;
+  logic [18:1] job_context_q;
+  logic [63:0] engine_context;
   logic        job_pending;
   logic        job_hold;
   logic [1:0]  idle_count;
@@ -119,6 +120,9 @@ module eq_part #(
     end
   end
 
+  // Rebuild the context word; the engines read only bits 18:1
+  assign engine_context = {45'd0, job_context_q, 1'b0};
+
   // Offer the pending job to the lowest idle engine
   assign job_pending = job_valid_q && job_ready_seen_q;
   assign job_hold = job_pending && busy == '1;
@@ -171,7 +175,7 @@ module eq_part #(
     .job_mode    (job_mode_q),
     .job_slot    (job_slot_q),
     .job_frame   (job_frame_q),
-    .job_context (job_context_q),
+    .job_context (engine_context),
     .busy        (busy[0]),
     .rd_req      (rd_req[0]),
     .rd_parity   (rd_parity[0]),
@@ -208,7 +212,7 @@ module eq_part #(
       .job_mode    (job_mode_q),
       .job_slot    (job_slot_q),
       .job_frame   (job_frame_q),
-      .job_context (job_context_q),
+      .job_context (engine_context),
       .busy        (busy[1]),
       .rd_req      (rd_req[1]),
       .rd_parity   (rd_parity[1]),

@@ -141,7 +141,7 @@ module eq_top (
   logic [3:0]       job_mode;
   logic [3:0][2:0]  job_slot;
   logic [3:0][15:0] job_frame;
-  logic [3:0][63:0] job_context;
+  logic [3:0][18:1] job_context;
   logic [3:0]       part_sb_valid;
   logic [3:0]       part_sb_ready;
   logic [3:0][63:0] part_sb_data;

@@ -20,7 +20,7 @@ module slot_sched (
   output logic [3:0]       job_mode,
   output logic [3:0][2:0]  job_slot,
   output logic [3:0][15:0] job_frame,
-  output logic [3:0][63:0] job_context,
+  output logic [3:0][18:1] job_context,
 
   input  logic [3:0]       res_valid,
   input  logic [3:0]       res_engine,
@@ -283,7 +283,7 @@ module slot_sched (
         end
 
         if (fetch_back[p]) begin
-          job_context[p] <= ctx_rdata;
+          job_context[p] <= ctx_rdata[18:1];
           job_full[p] <= run && ctx_rdata[0];
         end else if (taken[p] || (!run && !job_valid[p] && !offered[p])) begin
           job_full[p] <= 1'b0;
