@@ -43,6 +43,10 @@ module sample_reader (
   logic              waiting;
 
   logic              in_range;
+  logic              outside;
+  logic              active;
+  logic              step;
+  logic signed [8:0] step_index;
   logic              buffered;
   logic [7:0]        last_symbol;
 
@@ -52,11 +56,14 @@ module sample_reader (
   assign first_lane = 2'(first[7:0] - 8'(first_word) * 8'd3);
 
   assign last_symbol = mode ? 8'd186 : 8'd155;
-  assign in_range = !index[8] && index[7:0] <= last_symbol;
   assign buffered = buffer_valid && buffer_word == word;
 
   // Present the current symbol, zero outside the stored range
-  assign idle = remaining == '0;
+  // The range check and the idle state come from registers set with index and
+  // remaining, to keep their compares off the path through the derotator into
+  // the multiplier operands.
+  assign in_range = !outside;
+  assign idle = !active;
   assign symbol_valid = !idle && (!in_range || buffered);
   assign symbol_phase = index[3:0];
   always_comb begin
@@ -71,23 +78,32 @@ module sample_reader (
   end
 
   // Step through the stream
+  assign step = symbol_valid && symbol_take;
+  assign step_index = direction ? index - 9'sd1 : index + 9'sd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index <= '0;
       remaining <= '0;
+      active <= 1'b0;
+      outside <= 1'b0;
       direction <= 1'b0;
       word <= '0;
       lane <= '0;
     end else if (start) begin
       index <= first;
       remaining <= count;
+      active <= count != '0;
+      outside <= first[8] || first[7:0] > last_symbol;
       direction <= descend;
       word <= first[8] ? 6'd0 : first_word;
       lane <= first[8] ? 2'd0 : first_lane;
-    end else if (symbol_valid && symbol_take) begin
+    end else if (step) begin
+      index <= step_index;
       remaining <= remaining - 8'd1;
+      active <= remaining != 8'd1;
+      outside <= step_index[8] || step_index[7:0] > last_symbol;
       if (direction) begin
-        index <= index - 9'sd1;
         if (lane == 2'd0) begin
           lane <= 2'd2;
           word <= word - 6'd1;
@@ -95,7 +111,6 @@ module sample_reader (
           lane <= lane - 2'd1;
         end
       end else begin
-        index <= index + 9'sd1;
         if (!index[8]) begin
           if (lane == 2'd2) begin
             lane <= 2'd0;
@@ -107,6 +122,11 @@ module sample_reader (
       end
     end
   end
+
+  // Check the registered flags against index and remaining
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   idle == (remaining == '0)
+                   && (idle || in_range == (!index[8] && index[7:0] <= last_symbol)));
 
   // Fetch the word of the current symbol
   assign rd_parity = parity;
