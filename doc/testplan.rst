@@ -94,8 +94,8 @@ Runs
      - LM-5
    * - ``backpressure``
      - n_mixed
-     - One burst per engine, held on the east port for 7,000 cycles and then released together. The next group is held past its deadline. The two groups cover every class.
-     - partitions granted in round-robin order one whole burst at a time, the late bit in the log, LATE_COUNT reads taken while the late bursts leave adding up to their number
+     - One burst per engine, held on the east port for 7,000 cycles and then released together. The first group covers every class. The next group, of classes with soft words, is held until 66,500 cycles after its slot start, past its deadline and past the point where every engine's cycle count saturates.
+     - partitions granted in round-robin order one whole burst at a time, the late bit in the log, LATE_COUNT reads taken while the late bursts leave adding up to their number, BURST_CYCLES 65,535 on every engine
      - OP-3
    * - ``registers``
      - n_mixed
@@ -103,8 +103,8 @@ Runs
      - SLVERR with read data 0, command busy cleared within 16 cycles, no burst while RUN is low, STATUS and FRAME, DROP_COUNT reads adding up to 8, SLIP_COUNT 2, contexts written during traffic read back
      - OP-1
    * - ``scan``
-     - n_mixed
-     - test_mode and scan_en high, then one round of resets at random phases and one group
+     - n_clean
+     - test_mode and scan_en high, then one round of resets at random phases and one group from each quarter of the n_clean set, so that the noise sums reach bits 5 to 8 and 20 to 23
      - cfg_clk_o follows scan_clk in shift mode
      - none
 
@@ -156,6 +156,18 @@ A loaded slot must hold eight bursts per partition at the limit, shared by the p
      - 32,000
      - 27,000
 
+Partition testbench
+-------------------
+
+The top's scheduler offers a job no earlier than three cycles after its last offer, so no job ever waits in a partition's job registers while the partition runs inside ``eq_top``. The testbench ``eq_part_tb`` drives ``eq_part`` (instance ``dut``) at its own ports to cover that case. It is listed as an extra bench of the partition's sign-off configuration, so it counts for the partition's coverage and mutants checks. It runs with ``+seed=1`` and ``+seed=2``, which change the sb_ready pattern.
+
+The bench writes the samples of records from the n_clean set into the sample buffers and offers one job per engine and one more on consecutive cycles. The last job waits in the job registers until an engine is idle. Two rounds are run, in buffer parities 0 and 1, and the waiting jobs carry local carriers 3 and 4. The bench checks the following.
+
+- job_ready is low in the cycle after the waiting job was taken.
+- Each header equals the record's header with the job's frame, timeslot and local carrier filled in, and each soft word equals the record's.
+- sb_last is high exactly with the last word of each burst.
+- res_valid comes once per burst, with a nonzero res_cycles.
+
 What the testbench does not show
 --------------------------------
 
@@ -165,3 +177,43 @@ What the testbench does not show
 - The specification gives no bound on dispatch time. The deadline check stands in for it.
 - The bench cannot override ``ENGINES``, so a run covers only the engine count that the RTL package sets.
 - The scan chains are stitched in the layout and are not exercised here.
+- BURST_CYCLES is checked against its upper bound in every run and against saturation in ``backpressure``. No run checks an exact cycle count below 65,535, because the specification gives none.
+
+Mutants left alive
+------------------
+
+The sign-off mutants check has left the mutants below alive. Each one changes no value at a port of the block or of the partition, for the reason given, so the RTL and the benches are left as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Place
+     - Change
+     - Reason
+   * - traceback, read_left_q
+     - stuck at 1
+     - The traceback then reads steps 0, 255 and 254 after step 1. Those reads take only cycles that no write wants, their data comes back after running_q has fallen and is dropped, and finished does not depend on them.
+   * - channel_estimator, done
+     - arrived stuck at 1 in the ENERGY term
+     - The ENERGY phase issues its final product at tap 4 only when it issues at all, because tap advances only on an issue and squares_valid can stall only tap 0. A final tag without a valid product never reaches the second stage in that phase.
+   * - branch_psk, cross_turned_re_q
+     - the condition of the rho branch stuck at 0
+     - Setup steps 0 and 1 then write entries 4 and 5, and steps 2 and 3 write outside the array. An 8PSK setup always rewrites entries 4 and 5 in steps 8 and 9 before they are used, and GMSK never uses them.
+   * - matched_filter, owed
+     - bit 1 stuck at 0 at the end of a step
+     - A step starts only with owed at 0, and owed cannot rise during a step, so the value loaded at a step end is 0 or 1.
+   * - trellis, force_upper of unit 8
+     - ~gmsk_lower_valid stuck at 1
+     - It differs only when state 12 is valid and state 4 is not. With the start symbols and known symbols of every burst format, state 4 is valid whenever state 12 is.
+   * - seq_est, is_data at the end capture
+     - ``symbol >= 8'd4`` stuck at 0
+     - The end capture asks about symbol L - 4, which is 168 in mode H and lies outside the first data range whatever the term gives.
+   * - acs_unit, upper_behind
+     - bit 3 of the difference stuck at 1
+     - Only the sign bit of the difference decides a compare with 0.
+
+The noise level's logarithm also keeps a mutant of its exponent for a leading one at bit 24 of the noise sum. That needs a residual of about 437 in every part of every observation. Clipped full-scale noise, the loudest input of the n_clean set, reaches bit 23 only, because the least-squares fit takes out part of it, and no run reaches bit 24.
+
+A few more mutants change only the cycle in which an engine finishes, by one cycle or a few. Examples are finished of the traceback raised one cycle early, and soft_pack writing every partial word, whose extra writes delay reads of the survivor SRAM. BURST_CYCLES shows such a change, but the specification gives no exact cycle count to check it against, so no run catches them.
+

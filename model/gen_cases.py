@@ -10,6 +10,7 @@ os.environ.setdefault('OPENBLAS_NUM_THREADS', '1')
 
 import numpy as np
 
+import channel
 import system
 from system import MODE_N, MODE_H, Burst, Slot, Scenario, context_word
 
@@ -29,6 +30,31 @@ SNR_RANGE = {'gmsk': (3.0, 30.0), '8psk': (3.0, 30.0), 'access': (8.0, 30.0),
 LOAD_SNR_RANGE = (12.0, 30.0)
 SWITCH_SNR_RANGE = (10.0, 30.0)
 DRAWS = 16
+
+# Noise levels that put the leading one of the noise sum at a given bit, and
+# an SNR that lands near the middle of each band. Bits 20 to 23 come from
+# noise alone sent louder and clipped, and bit 5 from silence.
+CLEAN_BANDS = {5: (0, 0, -100.0), 6: (4, 11, 46.0), 7: (12, 19, 38.0), 8: (20, 27, 34.0),
+               20: (116, 123, 6.0), 21: (124, 131, 9.0), 22: (132, 139, 13.0), 23: (140, 147, 30.0)}
+CLEAN_EXPONENTS = (8, 8, 8, 8, 8, 8, 8, 8, 7, 6, 7, 6, 7, 6, 7, 6,
+                   23, 22, 21, 20, 23, 22, 21, 20, 5, 23, 5, 22, 5, 21, 5, 20)
+CLEAN_KINDS = ('gmsk', '8psk', 'access', 'dummy')
+
+
+class LevelChannel:
+    """The model's channel, with noise alone scaled by snr_db and clipped."""
+
+    @staticmethod
+    def make_burst(kind, tsc, mode, delay, snr_db, seed):
+        samples_a0, samples_a1, info = channel.make_burst(kind, tsc, mode, delay, snr_db, seed)
+        if kind != 'none' or snr_db == 0.0:
+            return samples_a0, samples_a1, info
+        gain = 10.0 ** (snr_db / 20.0)
+
+        def scaled(samples):
+            return [tuple(int(np.clip(round(part * gain), -512, 511)) for part in pair) for pair in samples]
+
+        return scaled(samples_a0), scaled(samples_a1), info
 
 
 def window(context):
@@ -115,6 +141,30 @@ def load_plan(rng, mode, context):
     return bursts
 
 
+def clean_plan(rng, mode, context):
+    exponents = CLEAN_EXPONENTS
+    delays = spread_delays(rng, context, len(exponents))
+    bursts = []
+    for k, exponent in enumerate(exponents):
+        kind = CLEAN_KINDS[k % len(CLEAN_KINDS)] if 6 <= exponent <= 8 else 'none'
+        tsc = (k // len(CLEAN_KINDS)) % 8 if kind in ('gmsk', '8psk') else 0
+        low, high, snr = CLEAN_BANDS[exponent]
+
+        # Draw again until the model decodes the burst as sent with a noise
+        # level in the band of its exponent.
+        for _ in range(DRAWS):
+            burst = Burst(kind, context, tsc, delays[k], float(round(snr + rng.uniform(-1.0, 1.0), 1)),
+                          int(rng.integers(0, 2**31)))
+            header = system.run(Scenario([Slot(mode, {0: burst})]), channel=LevelChannel).outputs[0].header
+            sent = system.CLASS_NAMES[header >> 24 & 7] == kind and header >> 27 & 7 == tsc
+            if sent and low <= header >> 56 <= high:
+                break
+        else:
+            raise RuntimeError(f'no {kind} burst found with a noise level of {low} to {high}')
+        bursts.append(burst)
+    return bursts
+
+
 def scenario(modes, bursts, carriers, frame_slots=8):
     slots = []
     per_slot = len(carriers)
@@ -130,6 +180,10 @@ def make_mixed(rng, mode):
 
 def make_load(rng, mode):
     return scenario([mode] * 4, load_plan(rng, mode, WIDE_CONTEXT), MIXED_CARRIERS)
+
+
+def make_clean(rng, mode):
+    return scenario([mode] * 4, clean_plan(rng, mode, MIXED_CONTEXT), MIXED_CARRIERS)
 
 
 def make_switch(rng):
@@ -154,6 +208,13 @@ CASE_SETS = {
     'switch': (make_switch,
                'four one-slot frames N, H, H, N for the mode-switch run, with the'
                ' switching boundary at records 8 and 24'),
+    'n_clean': (lambda rng: make_clean(rng, MODE_N),
+                'mode N, bursts whose noise levels put the leading one of the noise sum at'
+                ' bits 5 to 8 and 20 to 23, which the other sets do not reach. Records 0'
+                ' to 15 are GMSK normal, 8PSK normal, access and dummy bursts at 33 to 47 dB'
+                ' (bit 8 in records 0 to 7, then bits 7 and 6 in turn). Records 16 to 31 are'
+                ' noise alone, sent 5 to 31 dB louder than the other sets and clipped'
+                ' (bits 20 to 23), or as zero samples (bit 5)'),
 }
 
 
@@ -214,7 +275,7 @@ def build(name, seed):
     make, purpose = CASE_SETS[name]
     index = list(CASE_SETS).index(name)
     rng = np.random.default_rng([seed, index])
-    outputs = system.run(make(rng)).outputs
+    outputs = system.run(make(rng), channel=LevelChannel).outputs
     check_coverage(name, outputs)
     return outputs, purpose
 

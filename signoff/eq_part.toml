@@ -2,9 +2,14 @@ include = "signoff/eq_part.limits.toml"
 design = "designs/eq_part.json"
 patience = 2
 
+# The build folder is build/ unless "-D build=FOLDER" names another.
+[vars]
+build = "build"
+
 [files]
-synth = "build/eq_part/synth/eq_part.v"
-def = "build/eq_part/placed.def"
+synth = "$build/eq_part/synth/eq_part.v"
+def = "$build/eq_part/orfs/results/ihp-sg13g2/eq_part/base/6_final.def"
+gds = "$build/eq_part/orfs/results/ihp-sg13g2/eq_part/base/6_final.gds"
 
 [[mode]]
 name = "func_h"
@@ -27,6 +32,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # The top's context SRAM, which the bench's top-level RTL holds
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Inputs that the partition never reads
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode has no use inside the partition, whose clock and resets the top has already switched for test"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -60,3 +71,10 @@ output_ns = [0.0, 10.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Jobs on consecutive cycles, which the top's scheduler never offers, so that
+# a job waits in the partition's job registers
+[[extra_bench]]
+top = "eq_part_tb"
+files = ["tb/eq_tb_pkg.sv", "tb/eq_part_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -393,10 +393,18 @@ module eq_tb;
   int expect_drops = 0;
   int expect_slips = 0;
   int expect_lates = 0;
+  bit expect_saturated = 1'b0;
   string figure = "";
 
   localparam int FIRST_FRAME = 16'h0100;
   localparam int BACKPRESSURE_CLASSES [8] = '{2, 1, 3, 4, 2, 0, 1, 2};
+
+  // A burst of header alone leaves its engine while the east port is held,
+  // so the held group takes only classes with soft words.
+  localparam int HELD_CLASSES [8] = '{2, 1, 3, 2, 1, 3, 2, 1};
+
+  // Long enough past the slot start for every engine's cycle count to saturate
+  localparam int SATURATING_HOLD = 66500;
 
   // A loaded slot holds eight bursts per partition at the limit and the 384
   // cycles of the deadline rule, with some margin.
@@ -501,13 +509,14 @@ module eq_tb;
         for (int i = 0; i < GROUP_SIZE; i++) begin
           slot_content[0][group_carrier(0, i)] = record_of_class(BACKPRESSURE_CLASSES[i], 3 * i);
           slot_content[1][group_carrier(0, i)] = START_ONLY;
-          slot_content[1][group_carrier(1, i)] = record_of_class(BACKPRESSURE_CLASSES[7 - i], 5 * i + 1);
+          slot_content[1][group_carrier(1, i)] = record_of_class(HELD_CLASSES[i], 5 * i + 1);
           slot_content[2][group_carrier(1, i)] = START_ONLY;
         end
         plan_reference(3);
         frames = 1;
         cycles_n = 12000;
         ready_percent = 70;
+        expect_saturated = 1'b1;
       end
 
       // registers and counters
@@ -525,15 +534,15 @@ module eq_tb;
         expect_slips = 2;
       end
 
-      // test mode, then one slot
+      // test mode, then four groups of the noise-level set
       "scan": begin
-        load_set("n_mixed");
-        for (int k = 0; k < 2; k++) void'(add_slot(1'b0, 9000, 0, FIRST_FRAME + k));
+        load_set("n_clean");
+        for (int k = 0; k < 5; k++) void'(add_slot(1'b0, 9000, 0, FIRST_FRAME + k));
         for (int i = 0; i < GROUP_SIZE; i++) begin
-          slot_content[0][group_carrier(2, i)] = 8 + i;
-          slot_content[1][group_carrier(2, i)] = START_ONLY;
+          for (int k = 0; k < 4; k++) slot_content[k][group_carrier(2, i)] = 8 * k + i;
+          slot_content[4][group_carrier(2, i)] = START_ONLY;
         end
-        plan_reference(2);
+        plan_reference(5);
         frames = 1;
         cycles_n = 9000;
         random_reset_rounds = 1;
@@ -910,10 +919,10 @@ module eq_tb;
             fail($sformatf("partitions were not granted in round-robin order (order%s)", grant_order));
         end
 
-        // hold slot 1 past its deadline
+        // hold slot 1 until the cycle counts saturate
         wait_slot(2, 0);
         u_east.ready_hold = 1'b1;
-        wait_slot(2, cycles_n);
+        wait_slot(2, SATURATING_HOLD);
         u_east.ready_hold = 1'b0;
         u_east.ready_percent = 60;
         while (received_count < 2 * ENGINES) begin
@@ -1028,6 +1037,8 @@ module eq_tb;
       if (!present && data[15:0] != 0) fail($sformatf("BURST_CYCLES %0d of an engine that the block does not have reads %0d", e, data[15:0]));
       if (present && figure != "" && data[15:0] == 0)
         fail($sformatf("engine %0d reports no burst in BURST_CYCLES (engines:%s)", e, engine_cycles));
+      if (present && expect_saturated && data[15:0] != 16'hFFFF)
+        fail($sformatf("engine %0d reports %0d in BURST_CYCLES after a burst held past 65,535 cycles", e, data[15:0]));
       if (int'(data[15:0]) > largest) largest = int'(data[15:0]);
       check_reg(REG_BURST_CYCLES + 12'(4 * e), 32'hFFFF, '0, "BURST_CYCLES straight after a read");
     end
