@@ -133,6 +133,11 @@ Each set is a folder in tests/cases with the files size.hex, bursts.hex and READ
      - mixed
      - per slot 3 GMSK normal, 3 8PSK normal, 1 access and 1 dummy at 10 to 30 dB
      - mode-switch run
+   * - n_clean
+     - N
+     - mixed
+     - 16 clean GMSK, 8PSK, access and dummy bursts at 33 to 47 dB, then 16 noise-alone records, loud and clipped or all zero
+     - noise sums up to their upper bits, and the partition testbench
 
 The delays of each set step through every timing hypothesis of its window. The GMSK and 8PSK bursts of the mixed sets take the training sequences in turn. The first burst of each sequence is drawn again until the model decodes it with the class and sequence that were sent, so each mixed set covers all 16 sequences. Every load burst is drawn in the same way, so that each one is a full 8PSK burst. The other bursts keep their first draw, and a few of them come out with another class or sequence than the one sent. Their expected output is still the model's, and the table below counts them.
 
