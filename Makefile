@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
+include tests/checks.mk
 
 ROOT := $(abspath .)
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -31,18 +32,17 @@ define stage_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
-# Steps of the layout flow for one level: $(call orfs,level,targets[,views])
-# The top places on the partition's placement views and builds its tree and
-# routes on the views of the finished partition (final_views).
+# Steps of the layout flow for one level: $(call orfs,level,targets)
+# The top is laid out on the views of the finished partition.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
-  PART_VIEWS=$(abspath $(BUILD)/eq_part/$(if $(3),$(3),views)) \
+  PART_VIEWS=$(abspath $(BUILD)/eq_part/final_views) \
   NUM_CORES=$(THREADS) $(ORFS_TOOLS) $(2)
 
-# One script of our own in the flow's setting: $(call orfs_script,level,script,log,variables[,views])
-orfs_script = $(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4),$(5)) > $(BUILD)/$(1)/$(3).log 2>&1 \
+# One script of our own in the flow's setting: $(call orfs_script,level,script,log,variables)
+orfs_script = $(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3) $(4)) > $(BUILD)/$(1)/$(3).log 2>&1 \
   || (tail -20 $(BUILD)/$(1)/$(3).log; false)
 
 results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
@@ -101,17 +101,17 @@ define congestion_stage
 	@touch $(BUILD)/$(1)/congestion.done
 endef
 
-# Later steps of the flow on a saved stage: $(call layout_stage,level,stage,targets,views)
+# Later steps of the flow on a saved stage: $(call layout_stage,level,stage,targets)
 define layout_stage
 	@echo "$(2): $(1)"
-	$(call orfs,$(1),$(3),$(4)) > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; false)
+	$(call orfs,$(1),$(3)) > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; false)
 endef
 
 # Setup and hold of a saved stage, each mode at the slow and the fast corner:
-# $(call stage_timing,level,odb stem,views)
+# $(call stage_timing,level,odb stem)
 define stage_timing
 	@for mode in $(MODES); do for corner in slow fast; do \
-	  $(call orfs_script,$(1),report_stage.tcl,report_$(2)_$${mode}_$$corner,REPORT_STAGE=$(2) REPORT_CORNER=$$corner SIGNOFF_MODE=$$mode REPORT_DIR=$(abspath $(BUILD)/$(1))/timing,$(3)) \
+	  $(call orfs_script,$(1),report_stage.tcl,report_$(2)_$${mode}_$$corner,REPORT_STAGE=$(2) REPORT_CORNER=$$corner SIGNOFF_MODE=$$mode REPORT_DIR=$(abspath $(BUILD)/$(1))/timing) \
 	  || exit 1; \
 	  paste -s -d ' ' $(BUILD)/$(1)/timing/$(2)_$${mode}_$$corner.txt; \
 	done; done
@@ -179,7 +179,7 @@ $(BUILD)/eq_part/grt.done: $(BUILD)/eq_part/grt.key $(BUILD)/eq_part/cts.done
 	@touch $@
 
 $(BUILD)/eq_part/route.key: $(BUILD)/eq_part/grt.key FORCE
-	$(call stage_key,$@,$< flow/scripts/route_repair.tcl)
+	$(call stage_key,$@,$< tools/route_repair.tcl)
 $(BUILD)/eq_part/route.done: $(BUILD)/eq_part/route.key $(BUILD)/eq_part/grt.done
 	$(call layout_stage,eq_part,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -h "DRT-0199\|ANT-0002\|ANT-0001" $(BUILD)/eq_part/route.log | tail -3
@@ -194,7 +194,7 @@ $(BUILD)/eq_part/gds.done: $(BUILD)/eq_part/gds.key $(BUILD)/eq_part/route.done
 	@touch $@
 
 $(BUILD)/eq_part/final_views.key: $(BUILD)/eq_part/gds.key FORCE
-	$(call stage_key,$@,$< flow/scripts/abstract.tcl)
+	$(call stage_key,$@,$< flow/scripts/abstract.tcl tools/abstract_lef.tcl)
 $(BUILD)/eq_part/final_views.done: $(BUILD)/eq_part/final_views.key $(BUILD)/eq_part/gds.done
 	@echo "final views: eq_part"
 	rm -rf $(BUILD)/eq_part/final_views
@@ -202,6 +202,7 @@ $(BUILD)/eq_part/final_views.done: $(BUILD)/eq_part/final_views.key $(BUILD)/eq_
 	  $(call orfs_script,eq_part,abstract.tcl,final_view_$${mode}_$$corner,VIEW_SOURCE=6_final VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode VIEW_DIR=$(abspath $(BUILD)/eq_part/final_views)) \
 	  || exit 1; \
 	done; done
+	cp $(call results,eq_part)/6_final.gds $(BUILD)/eq_part/final_views/eq_part.gds
 	@ls $(BUILD)/eq_part/final_views
 	@touch $@
 
@@ -225,9 +226,9 @@ $(BUILD)/eq_top/synth.key: FORCE
 $(BUILD)/eq_top/synth.done: $(BUILD)/eq_top/synth.key
 	$(call synth_stage,eq_top,eq_part)
 
-$(BUILD)/eq_top/floorplan.key: $(BUILD)/eq_top/synth.key $(BUILD)/eq_part/abstract.key FORCE
-	$(call stage_key,$@,$(BUILD)/eq_top/synth.key $(BUILD)/eq_part/abstract.key $(FLOOR_SCRIPTS) flow/eq_top/config.mk flow/eq_top/macros.tcl flow/eq_top/regions.tcl flow/eq_top/pins.tcl flow/eq_top/pdn.tcl)
-$(BUILD)/eq_top/floorplan.done: $(BUILD)/eq_top/floorplan.key $(BUILD)/eq_top/synth.done $(BUILD)/eq_part/abstract.done
+$(BUILD)/eq_top/floorplan.key: $(BUILD)/eq_top/synth.key $(BUILD)/eq_part/final_views.key FORCE
+	$(call stage_key,$@,$(BUILD)/eq_top/synth.key $(BUILD)/eq_part/final_views.key $(FLOOR_SCRIPTS) flow/eq_top/config.mk flow/eq_top/macros.tcl flow/eq_top/regions.tcl flow/eq_top/pins.tcl flow/eq_top/pdn.tcl)
+$(BUILD)/eq_top/floorplan.done: $(BUILD)/eq_top/floorplan.key $(BUILD)/eq_top/synth.done $(BUILD)/eq_part/final_views.done
 	$(call floorplan_stage,eq_top)
 
 $(BUILD)/eq_top/place.key: $(BUILD)/eq_top/floorplan.key FORCE
@@ -245,32 +246,32 @@ $(BUILD)/eq_top/congestion.key: $(BUILD)/eq_top/place.key FORCE
 $(BUILD)/eq_top/congestion.done: $(BUILD)/eq_top/congestion.key $(BUILD)/eq_top/place.done
 	$(call congestion_stage,eq_top)
 
-$(BUILD)/eq_top/cts.key: $(BUILD)/eq_top/place.key $(BUILD)/eq_part/final_views.key FORCE
-	$(call stage_key,$@,$(BUILD)/eq_top/place.key $(BUILD)/eq_part/final_views.key flow/scripts/cts_post.tcl flow/eq_top/clock_taps.tcl flow/scripts/report_stage.tcl)
-$(BUILD)/eq_top/cts.done: $(BUILD)/eq_top/cts.key $(BUILD)/eq_top/place.done $(BUILD)/eq_part/final_views.done
-	$(call layout_stage,eq_top,cts,do-cts,final_views)
-	$(call stage_timing,eq_top,4_cts,final_views)
+$(BUILD)/eq_top/cts.key: $(BUILD)/eq_top/place.key FORCE
+	$(call stage_key,$@,$< flow/scripts/cts_post.tcl flow/eq_top/cts_post.tcl flow/eq_top/clock_taps.tcl flow/scripts/report_stage.tcl)
+$(BUILD)/eq_top/cts.done: $(BUILD)/eq_top/cts.key $(BUILD)/eq_top/place.done
+	$(call layout_stage,eq_top,cts,do-cts)
+	$(call stage_timing,eq_top,4_cts)
 	@touch $@
 
 $(BUILD)/eq_top/grt.key: $(BUILD)/eq_top/cts.key FORCE
 	$(call stage_key,$@,$< flow/eq_top/part_antennas.tcl)
 $(BUILD)/eq_top/grt.done: $(BUILD)/eq_top/grt.key $(BUILD)/eq_top/cts.done
-	$(call layout_stage,eq_top,grt,do-grt,final_views)
+	$(call layout_stage,eq_top,grt,do-grt)
 	@grep -h "GRT-9038\|GRT-9011\|part_antennas.tcl:" $(BUILD)/eq_top/grt.log | tail -3
 	@touch $@
 
 $(BUILD)/eq_top/route.key: $(BUILD)/eq_top/grt.key FORCE
-	$(call stage_key,$@,$< flow/scripts/route_repair.tcl)
+	$(call stage_key,$@,$< tools/route_repair.tcl)
 $(BUILD)/eq_top/route.done: $(BUILD)/eq_top/route.key $(BUILD)/eq_top/grt.done
-	$(call layout_stage,eq_top,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,final_views)
+	$(call layout_stage,eq_top,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -h "DRT-0199\|ANT-0002\|ANT-0001" $(BUILD)/eq_top/route.log | tail -3
 	@touch $@
 
 $(BUILD)/eq_top/gds.key: $(BUILD)/eq_top/route.key FORCE
 	$(call stage_key,$@,$<)
 $(BUILD)/eq_top/gds.done: $(BUILD)/eq_top/gds.key $(BUILD)/eq_top/route.done
-	$(call layout_stage,eq_top,gds,do-finish do-gds,final_views)
-	$(call stage_timing,eq_top,6_final,final_views)
+	$(call layout_stage,eq_top,gds,do-finish do-gds)
+	$(call stage_timing,eq_top,6_final)
 	@ls -l $(call results,eq_top)/6_final.gds $(call results,eq_top)/6_final.def
 	@touch $@
 
@@ -290,7 +291,7 @@ top-check: $(BUILD)/eq_top/place.done
 pictures: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done
 	@for level in eq_part eq_top; do \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$$level/config.mk \
-	    WORK_HOME=$(abspath $(BUILD))/$$level/orfs PART_VIEWS=$(abspath $(BUILD)/eq_part/views) \
+	    WORK_HOME=$(abspath $(BUILD))/$$level/orfs PART_VIEWS=$(abspath $(BUILD)/eq_part/final_views) \
 	    PICTURE_DEF=$(abspath $(BUILD))/$$level/placed.def PICTURE_PNG=$(abspath $(BUILD))/$$level/placed.png \
 	    QT_QPA_PLATFORM=offscreen run RUN_SCRIPT=$(ROOT)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
 	    > $(BUILD)/$$level/picture.log 2>&1 || (tail $(BUILD)/$$level/picture.log; exit 1); \

@@ -131,9 +131,13 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # West: channelizer samples on smp_clk
+  # In flow the minimum is -0.25 ns, so that hold repair pads these inputs for
+  # shift as well. There they count from the mean of all registers, which the
+  # sample registers follow by up to 0.2 ns at the fast corner.
   set outside [at_mean_arrival smp_clk]
+  set west_min [expr {$mode eq "flow" ? -0.25 : 0.6}]
   set_input_delay {*}$outside -max 4.8 $west_inputs
-  set_input_delay {*}$outside -min 0.6 $west_inputs
+  set_input_delay {*}$outside -min $west_min $west_inputs
 
   # East: soft bits on core_clk
   set outside [at_mean_arrival core_clk]
@@ -152,7 +156,14 @@ if {$mode eq "shift"} {
   # Resets are asserted at any time and released through synchronizers.
   # Bound them by one core period without latency and take them out of hold.
   set_max_delay $core_period -ignore_clock_latency -from $resets
-  set_false_path -hold -from $resets
+  if {$mode eq "flow"} {
+    # Keep the hold check that shift makes on each reset, against the clock of
+    # its synchronizer, so that hold repair pads the resets for shift too.
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {core_rst_n cfg_rst_n}]
+    set_input_delay {*}[at_mean_arrival smp_clk] -min 0.0 [get_ports smp_rst_n]
+  } else {
+    set_false_path -hold -from $resets
+  }
 
   # Test controls and chains
   # Each chain starts in the smp_clk flops and ends in the last partition, so

@@ -33,7 +33,12 @@ file sets up ``flow``.
 
 In ``flow`` the top still holds test_mode low. In shift, test_mode only hands
 the three clock roots to scan_clk and bypasses the reset synchronizers, which
-moves no shift path onto another tree.
+moves no shift path onto another tree. Two hold checks of shift are carried
+into ``flow`` at the top, so that the layout's hold repair covers them: the
+west inputs take a minimum delay of -0.25 ns rather than 0.6 ns, because in
+shift they count from the mean of all registers, which the sample registers
+follow by up to 0.2 ns at the fast corner, and the three resets keep a hold
+check against the clock of their synchronizer, with a minimum delay of 0.
 
 After the clock tree is built, the flow sources the file again with
 ``clock_tree_built`` set. The clocks are then propagated, and every port budget

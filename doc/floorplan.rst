@@ -14,7 +14,7 @@ Partition
 ---------
 
 The partition holds four 512x64 buffer SRAMs (784.48 x 191.34 um), one
-engine with its 256x32 survivor SRAM (416.64 x 118.78 um), and about 38,000
+engine with its 256x32 survivor SRAM (416.64 x 118.78 um), and about 46,000
 cells.
 
 .. list-table:: Outline
@@ -24,45 +24,53 @@ cells.
      - Value
      - From
    * - Cells at the floorplan, scan flops included
-     - 0.60 mm2
-     - synthesis, 4,625 flops swapped to scan flops
+     - 0.706 mm2
+     - synthesis, 45,819 cells and 5,296 flops swapped to scan flops
    * - Own area at 62%
-     - 0.98 mm2
-     - 0.60 / 0.62
+     - 1.14 mm2
+     - 0.706 / 0.62
    * - Macros with their halos
      - 0.71 mm2
      - 4 x 800.48 x 203.34 + 432.64 x 130.78 um
    * - Core
-     - 1.69 mm2
+     - 1.84 mm2
      - own area and macros
    * - Width to height
      - W = 1.4 H + 70 um
      - the top's 1.4:1 with arms of 140 and 200 um (see Top)
    * - Outline
-     - 1572.96 x 1073.52 um
-     - 3,277 sites by 284 rows
+     - 1641.6 x 1122.66 um
+     - 3,420 sites by 297 rows
 
 The die and the core are the same rectangle, since the partition has no ring
 and its grid pins lie on TopMetal1.
 
-The buffer SRAMs stand in a column on the west edge. Each parity's pair
+The buffer SRAMs stand in a column on the west edge. Each antenna's pair
 faces its pin edges into one channel, which holds the pair's read registers,
-the writer and the arbiter: ``u_buf_p0_a0`` (R0) above ``u_buf_p0_a1`` (MX),
-and ``u_buf_p1_a0`` (R0) above ``u_buf_p1_a1`` (MX). The two pairs meet back to
-back. Each channel is (1073.52 - 4 x 191.34) / 2 = 154.1 um high. The engine
-takes the 780 um east of the column, with its survivor SRAM in the north-east
-corner (R0) and its pins facing down into the traceback logic. With one
-engine, the engine side at 62% holds about 0.48 mm2, so some 0.08 mm2 of the
-engine spills into the column channels, which then stand at about 60%.
+the parity mux behind them and part of the writer: ``u_buf_p0_a0`` (R0) above
+``u_buf_p1_a0`` (MX), and ``u_buf_p0_a1`` (R0) above ``u_buf_p1_a1`` (MX). The
+two pairs stand back to back, 12 um apart, since abutted SRAMs break the
+kit's Metal2 and N-well spacing rules at the seam (M2.b and NW.b1). Each
+channel is (1122.66 - 4 x 191.34 - 12) / 2 = 172.65 um high. The engine takes
+the 849 um east of the column, with its survivor SRAM in the north-east
+corner (R0) and its pins facing down into the traceback logic. The engine
+fills the channels too, at the density of the rest.
+
+The pairs go by antenna because an engine reads both antennas of one parity
+in a cycle. Paired by parity, each channel sent all 128 of its read bits out
+through its mouth to a parity mux beside the column, and the upper channel
+overflowed there. Paired by antenna, the parity mux sits in the channel and
+64 read bits leave it. The wires out of a channel can only leave through its
+mouth on Metal3 and Metal5, since the router takes no path over the SRAMs.
 
 Every register that takes a buffer SRAM's data out is fixed next to its pin
 before the first placement, in the two rows below (or above) the pin edge.
 The SRAM's clock to data out is 6.5 ns at the slow corner, which leaves under
 a nanosecond for the wire.
 
-Rows stop 8 um beside and 6 um above and below every macro. The
-back-to-back pairs leave no gap, and the engine side is no plain channel, so
-no plain channel is wider than 60 um.
+Rows stop 8 um beside and 6 um above and below every macro. The gap between
+the pairs is a plain channel of two halos (12 um) without rows, and the
+engine side is no plain channel, so no plain channel is wider than 60 um.
 
 .. list-table:: Partition pins
    :header-rows: 1
@@ -75,7 +83,7 @@ no plain channel is wider than 60 um.
      - Metal4, 2.4 um
      - sw_valid, sw_carrier, sw_antenna, sw_parity, sw_symbol, sw_clear,
        sw_iq
-     - from x = 880 um
+     - from x = 880.32 um
    * - south
      - Metal4, 2.4 um
      - test_mode, scan_en, scan_in
@@ -84,20 +92,25 @@ no plain channel is wider than 60 um.
      - Metal4, 2.4 um
      - job_valid, job_ready, job_carrier, job_parity, job_mode, job_slot,
        job_frame, job_context
-     - after a gap of 4 pitches, to x = 1221 um
+     - after a gap of 4 pitches
+   * - south
+     - Metal4, 2.4 um
+     - sb_ready, sb_valid, sb_last, sb_data, res_valid, res_engine,
+       res_cycles, scan_out
+     - after a gap of 4 pitches, to x = 1343.52 um
    * - south
      - Metal4, 2.4 um
      - rst_n, clk
-     - the inner corner, 12 um from the east edge
-   * - east
-     - Metal3, 2.1 um
-     - sb_ready, sb_valid, sb_last, sb_data, res_valid, res_engine,
-       res_cycles, scan_out
-     - from y = 12 um, to y = 203 um
+     - the inner corner, from x = 1560.96 um
 
-Buses run lowest bit first. No signal pin lies on the north or west edge, so
-every copy's pins face the cross. The south row starts at x = 880 um to stay
-clear of the top's context SRAM and its halo under the buffer column.
+Buses run lowest bit first. Every signal pin lies on the south edge, so every
+copy's pins face the horizontal arm of the top. The outputs first stood on
+the east edge, and their wires then ran down the top's vertical arm, which
+overflowed beside them. The south row starts at x = 880 um to stay clear of
+the top's context SRAM and its halo under the buffer column. Every pin centre
+lies on a Metal4 track (a multiple of 0.48 um), so that the mirrored copies
+keep their pins on the top's tracks too. Off the tracks, the top's router
+left spacing faults at two pins of the mirrored copies.
 
 The partition's grid has Metal1 rails and TopMetal1 straps 2.2 um wide at a
 37.8 um pitch, which are also its supply pins. TopMetal1 runs parallel to the
@@ -121,20 +134,24 @@ Top
      - 200.34 um
      - 20 um halo, 118.78 um context SRAM, 61.6 um pin channel
    * - Width
-     - 3286.08 um
-     - 2 x 1572.96 + 140.16, 6,846 sites
+     - 3423.36 um
+     - 2 x 1641.6 + 140.16, 7,132 sites
    * - Height
-     - 2347.38 um
-     - 2 x 1073.52 + 200.34, 621 rows
+     - 2445.66 um
+     - 2 x 1122.66 + 200.34, 647 rows
    * - Width to height
-     - 1.3999
+     - 1.3998
      - target 1.4
    * - Own area
-     - 0.67 mm2
+     - 0.71 mm2
      - the core less the partitions and SRAMs with their halos
    * - Utilization at the floorplan
-     - 65%
-     - 0.44 mm2 of cells, scan flops included; target 64%
+     - 59.7%
+     - 0.42 mm2 of cells, scan flops included; target 64%
+
+The top stands below its 64% target because the arms keep the widths that
+their wires need while the partitions grew with the RTL, which lengthened
+both arms.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -170,9 +187,11 @@ and an SRAM there would stand in the way of about 270 nets on each side.
 
 The placement keeps the clock control and the AXI front end in the top 200 um
 of the vertical arm, right behind their ports, so that both modes share the
-whole core tree after its mux. Below that the vertical arm keeps a soft
-blockage and holds only wires, repeaters and the clock trunk. Logic placed
-there raised the global route's overflow by a factor of ten or more.
+whole core tree after its mux. Below that the vertical arm holds the top's
+logic like the rest of the cross, because the cross needs all of its own area
+for its cells. North of the crossing the arm is the top's most crowded place
+for wires: the register file and the scheduler talk to both the AXI front end
+at the north end and the partitions at the crossing.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -201,6 +220,78 @@ TopMetal2 reaches each partition's TopMetal1 pins through a macro grid of
 vias alone. The two top SRAMs get Metal5 straps of their own, joined to
 TopMetal1, which is the top's only Metal5 power. Signals route on Metal1 to
 Metal5.
+
+Clock trees
+-----------
+
+Each level builds its trees after placement with leaves of at most eight
+sinks, the kit's fanout limit. The tree may spend skew on timing within a
+bound: 0.4 ns in the partition, whose limit is 0.5 ns, and 0.5 ns at the top.
+The partition's tree takes the buffer SRAMs' clocks from early taps by
+itself, which helps both their read paths and the hold of their inputs.
+After the tree the flow reads the SDC again, so that every port budget counts
+from the mean clock arrival, and repairs setup and hold.
+
+At the top three delays are added by ``flow/eq_top/clock_taps.tcl`` right
+after the tree is built:
+
+- The cfg_clk divider is clocked from the root of the core tree. Behind a
+  leaf it put cfg_clk 1.3 ns after the core registers. cfg_clk then gets
+  delay cells behind its mux until its registers meet the core registers.
+- In shift, scan_clk enters each tree at its test mux. The sample and cfg
+  trees are shorter than the core tree, so each gets delay cells and buffers
+  ahead of its mux input until it reaches its registers with the core tree.
+  Their crossings are timed for hold in shift, where all three trees carry
+  the same clock.
+
+.. list-table:: Clock arrival at the registers, slow corner, after routing
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Arrival (ns)
+     - Spread (ns)
+   * - eq_part
+     - core_clk from the partition's pin
+     - 1.00 to 1.49
+     - 0.48
+   * - eq_top
+     - core_clk, the top's registers
+     - 2.49 to 2.83, the divider at 0.54
+     - 0.34
+   * - eq_top
+     - cfg_clk
+     - 2.99 to 3.33
+     - 0.34
+   * - eq_top
+     - smp_clk
+     - 1.61 to 1.86
+     - 0.26
+
+Routing
+-------
+
+Both levels route Metal2 to Metal5 on the cells' own track grid. The global
+router keeps back 60% of Metal2, 30% of Metal3, 10% of Metal4 and 5% of
+Metal5 for pin access. Metal3 and Metal5 keep more than the usual share
+because every wire out of a partition channel leaves through the channel's
+mouth on those two layers, and the router takes no way over the SRAMs. Global
+placement pads no cell, because one site each side raised the partition's
+placed density from 0.65 to 0.82 and tripled the overflow in its channels.
+
+Before global routing at the top, ``flow/eq_top/part_antennas.tcl`` puts an
+antenna diode (``sg13g2_antennanp``) beside every partition input and beside
+every gate that a partition output drives, since the partition's view tells
+only its own side of each pin. After detailed routing the flow repairs timing
+again on extracted wires and keeps 0.45 ns of setup in hand, because sign-off
+times the slow corner with 1.12 times the nominal wire capacitance. Fill is
+filler cells alone, since decap cells break rule M1.b.
+
+The partition's views are written from the routed partition, one corner to a
+session, from the SDC without port drivers. The LEF keeps the real shapes
+within 2 um of the edge and closes the rest of each layer, and its Metal4
+blockages along the edge are widened by 0.6 um at each end. Blocked whole, a
+layer also covered the pins, which stand half outside the outline.
 
 Scan
 ----
@@ -237,8 +328,9 @@ floorplan and after placement, and fails on any miss:
   its core less macros and halos, the top at most 65.5%, at the floorplan
 - every macro in the core, fixed, in its orientation, with no row inside its
   halo and no sliver or empty wide gap to the next macro
-- every signal pin on its edge and on Metal1 to Metal5, and the partition's
-  clock pin within 40 um of the inner corner
+- every signal pin on its edge and on Metal1 to Metal5 (the partition's on
+  the south edge alone), and the partition's clock pin within 40 um of the
+  inner corner
 - signals up to Metal5, and the grid only on its layers: Metal1, Metal5 and
   TopMetal1 in the partition, with TopMetal2 too at the top
 - after placement, eight complete chains from scan_in to scan_out that hold

@@ -19,7 +19,7 @@ proc microns {dbu} {
 }
 
 # Targets of each level
-# Partition pins face the cross on the south and east edges of the north-west
+# Partition pins face the horizontal arm on the south edge of the north-west
 # copy. Top ports follow the edges of the interface specification.
 if {$level eq "eq_part"} {
   set target_utilization 0.62
@@ -27,12 +27,11 @@ if {$level eq "eq_part"} {
   set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
   set supply_layers {Metal1 Metal5 TopMetal1}
   set orientation {
-    u_buf_p0_a0* R0 u_buf_p0_a1* MX u_buf_p1_a0* R0 u_buf_p1_a1* MX
+    u_buf_p0_a0* R0 u_buf_p1_a0* MX u_buf_p0_a1* R0 u_buf_p1_a1* MX
     *u_engine* R0
   }
   set edges {
-    south {sw_* job_* test_mode scan_en scan_in* rst_n clk}
-    east {sb_* res_* scan_out*}
+    south {sw_* job_* test_mode scan_en scan_in* sb_* res_* scan_out* rst_n clk}
   }
   set corner_pin {clk 40.0}
 } else {

@@ -43,11 +43,16 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+# Pad no cell in global placement. One site each side raised the partition's
+# placed density from 0.65 to 0.82 and tripled the congestion in its channels.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Clock tree and repair
+# The tree builder spends skew on timing unless a limit bounds it. Leaves hold
+# eight sinks at most, as the kit's fanout limit binds clocks too.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) -useful_skew $(CTS_USEFUL_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export LEVEL_SDC = $(SDC_FILE)
@@ -55,3 +60,13 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export CTS_CLUSTER_SIZE = 8
 export SKIP_REPORT_METRICS = 1
+
+# Routing
+# The repair after detailed routing keeps 0.45 ns of setup in hand on nominal
+# extraction. Sign-off times the slow corner with 1.12 times the wire
+# capacitance, which took 0.44 ns off the partition's worst path.
+export ROUTED_SETUP_MARGIN = 0.45
+export ROUTED_HOLD_MARGIN = 0.05
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

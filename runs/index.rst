@@ -44,5 +44,75 @@ Runs
      - not run
      - 476,000 (own cells and top SRAMs)
      - 70.9%
+   * - :doc:`part_channels`, antenna pairs
+     - eq_part
+     - GDS
+     - +0.542
+     - 0
+     - +0.093
+     - 56
+     - 0 (router)
+     - 664,000 (own cells)
+     - 67.4%
+   * - :doc:`part_signoff_1`
+     - eq_part
+     - sign-off, stopped in DRC
+     - -0.270 (sign-off)
+     - -0.483
+     - +0.093
+     - 56
+     - 2,834 (M2.b, NW.b1)
+     - 664,000 (own cells)
+     - 67.4%
+   * - :doc:`top_arm`, outputs on the south edge
+     - eq_top
+     - placement
+     - +0.760
+     - 0
+     - not run
+     - 1,395
+     - not run
+     - 476,000 (own cells and top SRAMs)
+     - 70.9%
+   * - :doc:`top_route`
+     - eq_top
+     - global route, pin access
+     - +0.588
+     - 0
+     - +0.100
+     - not reached
+     - no route
+     - not measured
+     - not measured
+   * - :doc:`top_shift_hold`
+     - eq_top
+     - GDS
+     - +0.700
+     - 0
+     - +0.044 (shift)
+     - 2,293
+     - 0 (router)
+     - 457,000 (own cells)
+     - 64.7%
+   * - :doc:`part_signoff`
+     - eq_part
+     - sign-off, failed on record alone
+     - +0.119 (sign-off)
+     - 0
+     - +0.084
+     - 15
+     - 0
+     - 775,366 (cells)
+     - 77.3% (cells and SRAMs)
+   * - :doc:`top_signoff`
+     - eq_top
+     - sign-off
+     - +1.023 (sign-off)
+     - 0
+     - +0.050
+     - 2,399
+     - 0
+     - 457,000 (own cells)
+     - 64.7%
 
 Function runs are recorded in :doc:`bench-1`.

@@ -2,9 +2,22 @@ include = "signoff/eq_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder is build/ unless "-D build=FOLDER" names another, and the
+# partition's sign-off report lies in its default folder unless
+# "-D part_report=FOLDER" names another.
+[vars]
+build = "build"
+part_report = "build/signoff/eq_part"
+
 [files]
-synth = "build/eq_top/synth/eq_top.v"
-def = "build/eq_top/placed.def"
+synth = "$build/eq_top/synth/eq_top.v"
+def = "$build/eq_top/orfs/results/ihp-sg13g2/eq_top/base/6_final.def"
+gds = "$build/eq_top/orfs/results/ihp-sg13g2/eq_top/base/6_final.gds"
+
+# The kit's extra rules run on one core and take over half an hour on the
+# partition alone; the top runs the main deck, as a release would.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func_h"
@@ -29,9 +42,52 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "eq_part"
-lef = "build/eq_part/views/eq_part.lef"
-lib = { slow = "build/eq_part/views/eq_part_func_h_slow.lib", typical = "build/eq_part/views/eq_part_func_h_typ.lib", fast = "build/eq_part/views/eq_part_func_h_fast.lib" }
-report = "build/signoff/eq_part/report.json"
+lef = "$build/eq_part/final_views/eq_part.lef"
+gds = "$build/eq_part/final_views/eq_part.gds"
+lib = { slow = "$build/eq_part/final_views/eq_part_func_h_slow.lib", typical = "$build/eq_part/final_views/eq_part_func_h_typ.lib", fast = "$build/eq_part/final_views/eq_part_func_h_fast.lib" }
+report = "$part_report/report.json"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_fifo.write_gray", "u_smp_fifo.read_gray", "u_smp_fifo.drop_gray", "u_mode_ctrl.write_open", "u_clk_ctrl.u_core_mux.u_enable_n.q", "u_clk_ctrl.u_core_mux.u_enable_h.q", "u_clk_ctrl.u_smp_mux.u_enable_n.q", "u_clk_ctrl.u_smp_mux.u_enable_h.q"]
+gated_by = ["u_mode_ctrl.core_select_h", "u_mode_ctrl.smp_select_h"]
+reason = "the sample FIFO's Gray-coded pointers and drop count, the mode window flag and the clock muxes' branch enables each pass two flops of the receiving clock; a mux's select gates its branch requests and stays static through a switch"
+
+[[crossing]]
+scheme = "static"
+from = ["u_mode_ctrl.core_select_h", "u_mode_ctrl.smp_select_h"]
+reason = "a clock mux's select changes once for a mode switch and then holds while the branch enables hand over through their own synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_fifo.store"]
+to = ["u_smp_fifo.out_data"]
+reason = "a FIFO word is read only after its write pointer has passed the synchroniser, so it is held while it crosses"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "smp_rst_n", "cfg_rst_n", "u_clk_ctrl.u_core_reset.held", "u_clk_ctrl.u_smp_reset.held"]
+modes = ["func_h", "func_n"]
+reason = "each reset is asserted at once and released through a two-flop synchronizer of the clock it resets, the FIFO's cross resets too"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "smp_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset static through a shift"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain passes a lockup latch where it leaves the smp_clk or cfg_clk tree, so that shift does not race between trees"
+
+# Inputs that the top never reads
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the addresses are byte addresses of 32-bit registers, so their two lowest bits select no register; the bytes of a write are chosen by s_axi_wstrb"
 
 [[inserted]]
 hold = { scan_en = 0 }

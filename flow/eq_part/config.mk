@@ -8,14 +8,15 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/eq_part.sdc
 SRAMS = 512x64 256x32
 
 # Outline, drawn as the north-west copy
-# 3,277 sites by 284 rows.
-export DIE_AREA = 0 0 1572.96 1073.52
-export CORE_AREA = 0 0 1572.96 1073.52
+# 3,420 sites by 297 rows.
+export DIE_AREA = 0 0 1641.6 1122.66
+export CORE_AREA = 0 0 1641.6 1122.66
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_ROW_HALO_X = 8
 export MACRO_ROW_HALO_Y = 6
+export PAIR_GAP = 12
 export MACRO_PLACE_HALO = 8 6
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
@@ -30,3 +31,9 @@ export SCAN_SYNC_FIRST = *.meta*
 
 # Placement
 export PLACE_DENSITY = 0.68
+
+# Clock tree
+# Inside the partition the skew limit is 0.5 ns. The tree may spend part of it
+# on timing, which puts the buffer SRAMs' clock ahead of their registers.
+export CTS_MAX_SKEW = 0.4
+export CTS_USEFUL_SKEW = 0.3

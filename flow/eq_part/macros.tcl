@@ -28,13 +28,16 @@ if {[array size buffer] != 4} {
 }
 
 # Stack the buffer SRAMs on the west edge
-# Each parity's pair faces its pin edges into one channel, which holds the
-# read registers and the writer. The pairs meet back to back.
+# Pair them by antenna, each pair facing its pins into one channel, so that the
+# parity mux behind the read registers stays in the channel and only 64 read
+# bits leave it. The pairs stand back to back, a plain gap apart, because
+# abutted SRAMs break the kit's Metal2 and N-well spacing rules at the seam.
 set height [macro_height $buffer(0,0)]
-set channel [expr {($top - $bottom - 4 * $height) / 2.0}]
+set gap $::env(PAIR_GAP)
+set channel [expr {($top - $bottom - 4 * $height - $gap) / 2.0}]
 place_macro -macro_name [$buffer(1,1) getName] -location [list $left $bottom] -orientation MX
-place_macro -macro_name [$buffer(1,0) getName] -location [list $left [expr {$bottom + $height + $channel}]] -orientation R0
-place_macro -macro_name [$buffer(0,1) getName] -location [list $left [expr {$bottom + 2 * $height + $channel}]] -orientation MX
+place_macro -macro_name [$buffer(0,1) getName] -location [list $left [expr {$bottom + $height + $channel}]] -orientation R0
+place_macro -macro_name [$buffer(1,0) getName] -location [list $left [expr {$bottom + 2 * $height + $channel + $gap}]] -orientation MX
 place_macro -macro_name [$buffer(0,0) getName] -location [list $left [expr {$top - $height}]] -orientation R0
 puts "macros.tcl: buffer channels [format %.1f $channel] um high"
 

@@ -7,16 +7,17 @@ LEVEL_DIR = $(FLOW_ROOT)/flow/eq_top
 export SDC_FILE = $(FLOW_ROOT)/constraints/eq_top.sdc
 SRAMS = 256x64 256x32
 
-# Partition views, in func_h
+# Partition views, in func_h, and its layout
 MACRO_LEFS = $(PART_VIEWS)/eq_part.lef
+MACRO_GDS = $(PART_VIEWS)/eq_part.gds
 MACRO_SLOW_LIBS = $(PART_VIEWS)/eq_part_func_h_slow.lib
 MACRO_FAST_LIBS = $(PART_VIEWS)/eq_part_func_h_fast.lib
 MACRO_TYP_LIBS = $(PART_VIEWS)/eq_part_func_h_typ.lib
 
 # Outline, 1.4 to 1
-# 6,846 sites by 621 rows.
-export DIE_AREA = 0 0 3286.08 2347.38
-export CORE_AREA = 0 0 3286.08 2347.38
+# 7,132 sites by 647 rows.
+export DIE_AREA = 0 0 3423.36 2445.66
+export CORE_AREA = 0 0 3423.36 2445.66
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -39,3 +40,15 @@ export SCAN_EXCLUDE = u_clk_ctrl.u_core_mux.* u_clk_ctrl.u_smp_mux.* u_clk_ctrl.
 
 # Placement
 export PLACE_DENSITY = 0.70
+
+# Clock tree
+# The tree's nets keep the normal spacing. With the wider rule, two clock nets
+# left Metal4 spacing faults at the clock pins of the mirrored partitions.
+export CTS_MAX_SKEW = 0.5
+export CTS_USEFUL_SKEW = 0.2
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) -useful_skew $(CTS_USEFUL_SKEW) -apply_ndr none
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
+export LEVEL_DIR
+
+# Antenna cells beside the partitions, before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/part_antennas.tcl

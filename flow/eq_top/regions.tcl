@@ -12,19 +12,7 @@ set arm_east [expr {$width - $arm_west}]
 set arm_south [ord::dbu_to_microns [$part getHeight]]
 set arm_north [expr {$height - $arm_south}]
 
-# Open the north end of the vertical arm for the clock control
-# The macro placer soft-blocks the vertical arm whole as a channel between
-# macros. That keeps it for wires, which it needs, except at its north end.
 set control_bottom [expr {$height - 204.0}]
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} continue
-  set box [$blockage getBBox]
-  if {[ord::dbu_to_microns [$box yMax]] <= $control_bottom || [ord::dbu_to_microns [$box xMin]] < $arm_west - 10.0} continue
-  lassign [list [$box xMin] [$box yMin] [$box xMax]] x0 y0 x1
-  odb::dbBlockage_destroy $blockage
-  set kept [odb::dbBlockage_create $block $x0 $y0 $x1 [ord::microns_to_dbu $control_bottom]]
-  $kept setSoft
-}
 
 # Make an inclusive region from a box in microns and the instances of some units
 proc unit_region {name box units} {

@@ -1,0 +1,109 @@
+# Clock taps and delays of the top
+
+# Mean late arrival at a clock's own registers, the partitions left out
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+    if {[string match u_part* [get_full_name $pin]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+proc arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+# Add cells of one kind before some load pins, or after a net's driver, one
+# at a time while the measured value stays under its target, and count them
+proc add_delays {cell_kind where measure target name} {
+  set added 0
+  set value [uplevel #0 $measure]
+  while {$value < $target && $added < 10} {
+    if {[lindex $where 0] eq "-load_pins"} {
+      set cell [insert_buffer -buffer_cell $cell_kind -load_pins [get_pins [lindex $where 1]] \
+        -buffer_name $name -net_name $name]
+    } else {
+      set cell [insert_buffer -buffer_cell $cell_kind -net [get_nets -of_objects [get_pins [lindex $where 1]]] \
+        -buffer_name $name -net_name $name]
+    }
+    set_dont_touch $cell
+    estimate_parasitics -placement
+    set before $value
+    set value [uplevel #0 $measure]
+    incr added
+    if {$value > $target && $value - $target > $target - $before} {
+      remove_buffers [list [get_full_name $cell]]
+      estimate_parasitics -placement
+      incr added -1
+      break
+    }
+  }
+  return $added
+}
+
+# Delay cells for the bulk, then buffers to come within a few tens of ps
+proc balance {where measure target name} {
+  set coarse [add_delays sg13g2_dlygate4sd3_1 $where $measure $target $name]
+  set fine [add_delays sg13g2_buf_1 $where $measure $target ${name}_fine]
+  list $coarse $fine
+}
+
+# Buffer every generator port whose few sinks got no tree
+# The tree builder leaves a clock of three sinks without a buffer, and a port
+# must drive a buffer before it meets logic.
+foreach port {core_clk_n core_clk_h smp_clk_n smp_clk_h} {
+  set net [get_nets -of_objects [get_ports $port]]
+  set buffered 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[regexp {^sg13g2_(buf|inv)} [get_property [get_property $pin instance] ref_name]]} { set buffered 1 }
+  }
+  if {!$buffered} {
+    set cell [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ${port}_root -net_name ${port}_root]
+    set_dont_touch $cell
+    puts "clock_taps.tcl: buffered $port"
+  }
+}
+estimate_parasitics -placement
+
+set core_mux u_clk_ctrl.u_core_mux.u_test_mux
+set smp_mux u_clk_ctrl.u_smp_mux.u_test_mux
+set cfg_mux u_clk_ctrl.u_cfg_mux
+
+# Clock the divider from the root of the core tree
+# Behind a leaf of the tree the divider put cfg_clk 1.3 ns after the core
+# registers. From the root cfg_clk starts early and is delayed to match.
+set divider [[ord::get_db_block] findInst u_clk_ctrl.divide_q\$_DFF_P_]
+if {$divider eq "NULL"} {
+  error "clock_taps.tcl: no divider flop u_clk_ctrl.divide_q"
+}
+set root [[[ord::get_db_block] findInst $core_mux] findITerm X]
+set clock_pin [$divider findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect [$root getNet]
+estimate_parasitics -placement
+
+# Delay cfg_clk behind its mux until its registers meet the core registers
+set core_mean [mean_arrival core_clk]
+set cfg_added [balance [list -net $cfg_mux/X] {mean_arrival cfg_clk} $core_mean cfg_delay]
+puts "clock_taps.tcl: [join $cfg_added +] delay cells and buffers behind $cfg_mux, cfg_clk registers\
+ [format %.3f [expr {[mean_arrival cfg_clk] - $core_mean}]] ns from the core registers"
+
+# Delay scan_clk into the sample and cfg muxes
+# In shift scan_clk drives all three trees through their test inputs. Each
+# short tree gets a delay ahead of its mux until it reaches its registers
+# with the core tree, because the crossings between them are timed for hold
+# in shift.
+set core_tree [expr {$core_mean - [arrival $core_mux/X]}]
+set smp_tree [expr {[mean_arrival smp_clk] - [arrival $smp_mux/X]}]
+set cfg_tree [expr {[mean_arrival cfg_clk] - [arrival $cfg_mux/X]}]
+create_clock -name shift_probe -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks shift_probe]
+set shift_core [expr {[arrival $core_mux/A1] + $core_tree}]
+foreach {mux tree name} [list $smp_mux $smp_tree smp_shift_delay $cfg_mux $cfg_tree cfg_shift_delay] {
+  set added [balance [list -load_pins $mux/A1] [list arrival $mux/A1] [expr {$shift_core - $tree}] $name]
+  puts "clock_taps.tcl: [join $added +] delay cells and buffers ahead of $mux/A1, [format %.3f [expr {[arrival $mux/A1] + $tree - $shift_core}]] ns from the core tree in shift"
+}
+delete_clock [get_clocks shift_probe]
