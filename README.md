@@ -2,25 +2,26 @@
 
 Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-station baseband chip. It takes symbol-spaced samples of 32 carriers with two receive antennas each, finds and classifies every burst, estimates its channel, equalizes it (16-state GMSK, reduced-state 8PSK with per-survivor feedback, both antennas combined) and sends soft values to the channel decoder. It is built in IHP SG13G2 at 124.8 MHz (mode H) and 104 MHz (mode N), as a top level `eq_top` that places one hardened partition `eq_part` four times, with 26 SRAMs planned and 22 built (one engine per partition).
 
-![eq_top after placement: four partition copies around the cross, the context and log SRAMs in the horizontal arm](doc/images/eq_top_placed.png)
+![eq_top after placement: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm](doc/images/eq_top_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock trees, routing, GDS and the sign-off run are the next step.
+The design is **not signed off**. Both levels are routed to GDS at full size and have had a whole sign-off run, on the RTL before the last sample-reader change. The partition passed every design check and failed only the record of its figures, which needs one more whole run. The top failed gate-level simulation (RTL assertions that fire from random start states), equivalence at the partitions' scan inputs, and the checks that follow from the partition's verdict.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, mode H | 8.013 ns, slow corner, 5% OCV, 0.25 ns uncertainty | WNS +0.596 ns (eq_part), +0.825 ns (eq_top), at placement, ideal clocks | First placement of both levels |
-| Clock, mode N | 9.615 ns | WNS +1.813 ns (eq_part), +2.427 ns (eq_top), at placement | First placement of both levels |
-| Burst cycles, mode N | at most 6,500 | 6,443 | top-level testbench, workload and traffic runs |
-| Burst cycles, mode H | at most 7,800 | 7,177 | the same |
-| Cells | about 112,000 (23,000 per partition) | 182,120 after synthesis (40,305 per partition, 20,900 at the top) | Trial synthesis and the engine count |
+| Setup, every mode and corner | no negative slack, 5% OCV, 0.25 ns uncertainty | worst +0.119 ns (eq_part), +1.023 ns (eq_top), func_h at the slow corner | Partition and Top: sign-off of the routed layout |
+| Hold, every mode and corner | no negative slack, 50 ps uncertainty | worst +0.084 ns (eq_part), +0.050 ns (eq_top), fast corner | Partition and Top: sign-off of the routed layout |
+| Burst cycles, mode N | at most 6,500 | 6,462 | top-level testbench, load_n run |
+| Burst cycles, mode H | at most 7,800 | 7,196 | top-level testbench, workload run |
+| core_clk insertion | at most 5.1 ns, modes N and H within 0.2 ns | 2.28 to 2.83 ns, N and H 0.03 ns apart | Partition and Top: sign-off of the routed layout |
+| cfg_clk insertion | at most 5.1 ns | 2.99 to 3.33 ns | Partition and Top: sign-off of the routed layout |
+| smp_clk insertion | at most 2.8 ns | 1.61 to 1.86 ns | Partition and Top: sign-off of the routed layout |
+| Skew | core_clk 0.8 ns across the block, 0.5 ns in a partition; others 0.5 ns | core_clk about 0.55 ns across the block, 0.48 ns in the partition; smp_clk 0.26 ns; scan_clk in shift 0.588 ns (missed) | Partition and Top: sign-off of the routed layout; the project's clock report |
+| Static IR drop | 1.5% per level | 0.05% (eq_part), 0.28% (eq_top), with the grid fed over all its top straps | Partition and Top: sign-off of the routed layout |
+| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | Partition and Top: sign-off of the routed layout |
+| Cells | about 112,000 (23,000 per partition) | 4 x 45,819 + 20,900 = 204,176 after synthesis | Trial synthesis and the engine count; Partition: congestion in the buffer channels |
 | Engines per partition | 1 to 2 | 1 | Trial synthesis and the engine count |
-| Area | 6.7 mm2 (1.45 mm2 per partition) | 7.71 mm2 (3,286 x 2,347 um), partition 1.69 mm2 | First placement of both levels |
-| Starting utilization | 62% partition, 64% top | 61.4% and 65.0% at floorplan | First placement of both levels |
-| Top aspect ratio | 1.4:1 | 1.40:1 | First placement of both levels |
-| Insertion delay and skew | core_clk 5.1 ns, cfg_clk 5.1 ns, smp_clk 2.8 ns; skew 0.8 / 0.5 ns | not measured yet (no clock tree) | |
-| Setup and hold, every mode and corner | no negative slack | not run (needs routing) | |
-| Static IR drop | 1.5% per level | not run | |
-| DRC and LVS | clean | not run | |
+| Starting utilization | 62% partition, 64% top | 62.0% and 59.7% at floorplan | Partition and Top: sign-off of the routed layout |
+| Top aspect ratio | 1.4:1 | 1.40:1, partition 1,641.6 x 1,122.66 um | Partition and Top: sign-off of the routed layout |
 
 ## Using the repository
 
@@ -30,7 +31,7 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the unit testbenches and the model's self-test, sign-off's lock, design and bench checks at both levels, the layout flow at full size to placement, the floorplan and scan checks, and sign-off's early checks on both placed levels. `make all` builds both levels to placement into `build/`, and `make pictures` draws them.
+It runs the unit testbenches and the model's self-test, sign-off's lock, design, bench and mutant checks at both levels, the layout flow at full size (the partition through routing, since the top floorplans on its finished views, and the top to placement), the floorplan and scan checks, and sign-off's early checks on both placed levels. `make all` builds that into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization), and `make pictures` draws the layouts.
 
 | Folder | Contents |
 | --- | --- |
@@ -45,8 +46,18 @@ It runs the unit testbenches and the model's self-test, sign-off's lock, design 
 | doc/ | the specification, starting at its index, and the review table |
 | runs/ | the run table and run records |
 
-## Known weaknesses
+## Known weaknesses and open items
 
-- The burst engine is about four times its planned size (41,000 cells), so each partition holds one engine and the block about 200,000 cells.
+- The burst engine is about four times its planned size (41,000 cells), so each partition holds one engine, the block has 22 SRAMs instead of 26, and about 204,000 cells against 112,000.
 - The least-squares check of the best candidates covers only the GMSK, access and dummy hypotheses, because a second fit would take an 8PSK burst past its cycle limit in mode N. An 8PSK burst whose best correlation is of another hypothesis, or the reverse, keeps the wrong class (about one burst in 20 at 15 to 30 dB in the model).
-- The smp_clk domain sits at the west end of the horizontal arm, not at the crossing, which puts its 2.8 ns insertion limit at risk.
+- Mode N has 38 cycles to spare against its 6,500-cycle burst limit.
+- Gate-level simulation at the top fails: the partition's RTL assertions fire from random start states before reset has acted, and need to be disabled during reset.
+- Sign-off's equivalence at the top finds the partitions' scan inputs rewired by the top's chains, which its scan entry cannot yet describe.
+- Neither level has a recorded figure set (runs/signoff.csv), so sign-off's record check fails at both, and the top's levels check follows the partition's verdict.
+- The top's global route still overflows by 2,399 tracks in the vertical arm north of the crossing; detailed routing closes it without violation.
+- In shift mode the top's scan_clk skew is 0.588 ns against 0.5 ns, and cfg_clk arrives up to 0.57 ns after core_clk at the top's registers against the planned 0.3 ns.
+- The IR drop is computed with the grid fed over all its top straps, not from the real feed points.
+- The project's own equivalence check proves the top but gives no answer on the partition's netlist of the current RTL.
+- A second mutant draw at the top catches 23 of 30, below the bar of 26; the survivors sit deep in the sequence estimator.
+- The smp_clk domain sits at the west end of the horizontal arm, not at the crossing; its insertion still meets 2.8 ns.
+- The partition's test_mode input is not read inside the partition and is listed as allowed.
