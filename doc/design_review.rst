@@ -78,31 +78,31 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The smp_clk domain is placed near the crossing, about 1.1 mm from the ports, and the samples travel from the west edge as data. About 2.0 ns is planned.
      - The top after clock tree synthesis, with the smp_clk insertion delay at the slow corner in func_h and func_n.
-     - open: the smp_clk domain is placed at the west end of the horizontal arm; no clock tree yet
+     - passes: smp_clk insertion 1.61 to 1.86 ns at the slow corner, with the smp_clk domain at the west end of the horizontal arm
    * - BU-2
      - Arms sized from area alone cannot hold the top SRAMs. A 152 um arm leaves 33 um beside the 119 um context SRAM, less than its pin channel, with about 230 nets to pass it.
      - serious
      - The arms are sized from what they hold, the horizontal one at about 200 um or more. The top's utilization is measured in its own area, and a miss of 64% is reported with its cause.
      - The top's floorplan with macro legality and halos, global-route overflow per arm, and the floorplan check of utilization.
-     - open: macros legal at the floorplan, trial global route overflows by 4,276 tracks
+     - passes routing with no violation; global route still overflows by 2,399 tracks in the vertical arm
    * - BU-3
      - The top's grid on TopMetal1 and TopMetal2 cannot reach the top SRAMs, whose supply pins are vertical Metal4, parallel to TopMetal1.
      - serious
      - Metal5 straps over the two top SRAMs only, joined to TopMetal1. Their tracks come out of the arm's routing budget.
      - The power grid check on VDD and VSS after the top's grid is built, and the grid and macro checks of sign-off.
-     - open: not run before the clock tree
+     - passes the top sign-off grid and IR drop checks
    * - BU-4
      - A column of SRAMs in the partition leaves the engine side at about 72% utilization at the start and about 84% after the clock tree and repair.
      - serious
      - Each region of the partition is sized for 62% by itself, or the correlator banks are fenced into the column's channels.
      - Area per module from synthesis, placement density per region, and global-route overflow.
-     - open: trial global route overflows by 4,483 tracks at the SRAM column channels
+     - passes: 15 tracks of global-route overflow, detailed route clean
    * - BU-5
      - In shift mode scan_clk reaches the core sinks about 1.7 ns after the smp_clk sinks, which breaks the skew limit and gives hold misses where a chain steps between trees.
      - serious
      - A delay ahead of the smp_clk test mux balances the trees in shift mode. Each chain keeps its smp_clk and cfg_clk flops at one end, behind a lockup latch.
      - Shift-mode timing at the slow and fast corners (scan_clk skew and hold), and the scan shift simulation through every chain.
-     - open: not run before the clock tree
+     - shift hold passes at both levels and the scan shift simulation passes on every chain; scan_clk skew at the top is 0.588 ns, open
    * - SR-1
      - With whole-burst grants and no store for the soft values, an engine holds the output through its soft pass. The eighth engine to finish then ends at 3,800 + 8 x 1,350 = 14,600 cycles, against 6,500.
      - serious
