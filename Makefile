@@ -301,6 +301,7 @@ pictures: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done
 # Unit benches and the model's self-test
 UNIT_BENCHES = engine seq_est partition top_units
 test-units:
+	@mkdir -p $(BUILD)/tests
 	@for bench in $(UNIT_BENCHES); do \
 	  echo "unit bench: $$bench"; \
 	  BUILD_DIR=$(abspath $(BUILD))/tests/$$bench bash tests/$$bench/run.sh > $(BUILD)/tests/$$bench.log 2>&1 \

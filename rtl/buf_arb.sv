@@ -75,7 +75,7 @@ module buf_arb #(
     // Grant one read per pair per cycle
     // The check fires only on a definite failure, so that unknown values
     // before the first reset do not trip it.
-    assert property (@(posedge clk) (rd_gnt[0] && rd_gnt[1] && rd_parity[0] == rd_parity[1]) !== 1'b1);
+    assert property (@(posedge clk) disable iff (!rst_n) (rd_gnt[0] && rd_gnt[1] && rd_parity[0] == rd_parity[1]) !== 1'b1);
 
   end
 

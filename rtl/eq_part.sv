@@ -337,9 +337,9 @@ module eq_part #(
   );
 
   // Check that jobs go only to idle engines and are never overwritten
-  // These fire only on a definite failure, so that unknown values before
-  // the first reset do not trip them.
-  assert property (@(posedge clk) ((offer & ~engine_ready) != '0) !== 1'b1);
-  assert property (@(posedge clk) (job_hold && job_ready) !== 1'b1);
+  // These fire only on a definite failure and never during reset, so that
+  // the state before the first reset does not trip them.
+  assert property (@(posedge clk) disable iff (!rst_n) ((offer & ~engine_ready) != '0) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (job_hold && job_ready) !== 1'b1);
 
 endmodule

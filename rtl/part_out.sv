@@ -162,7 +162,7 @@ module part_out #(
   // The check fires only on a definite failure, so that unknown values
   // before the first reset do not trip it.
   for (genvar e = 0; e < ENGINES; e++) begin : g_done_check
-    assert property (@(posedge clk) (done[e] != (out_valid[e] && out_ready[e] && out_last[e])) !== 1'b1);
+    assert property (@(posedge clk) disable iff (!rst_n) (done[e] != (out_valid[e] && out_ready[e] && out_last[e])) !== 1'b1);
   end
 
 endmodule

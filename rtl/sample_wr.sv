@@ -104,8 +104,8 @@ module sample_wr (
   end
 
   // Symbols above 191 must be dropped before the partition
-  // Each check fires only on a definite failure, so that unknown values
-  // before the first reset do not trip it.
-  assert property (@(posedge clk) (pin_valid && pin_symbol > 8'd191) !== 1'b1);
+  // Each check fires only on a definite failure and never during reset, so
+  // that the state before the first reset does not trip it.
+  assert property (@(posedge clk) disable iff (!rst_n) (pin_valid && pin_symbol > 8'd191) !== 1'b1);
 
 endmodule
