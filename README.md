@@ -4,7 +4,7 @@ Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-s
 
 ![eq_top after placement: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm](doc/images/eq_top_placed.png)
 
-The design is **not signed off**. Both levels are routed to GDS at full size and have had a whole sign-off run, on the RTL before the last sample-reader change. The partition passed every design check and failed only the record of its figures, which needs one more whole run. The top failed gate-level simulation (RTL assertions that fire from random start states), equivalence at the partitions' scan inputs, and the checks that follow from the partition's verdict.
+The design is **not signed off**. Both levels are routed to GDS at full size and have had a whole sign-off run, on the RTL before its last three changes (the sample reader's registered flags, the reset synchronizers' output and the reset-gated assertions). The partition passed every design check and failed only the record of its figures, which needs one more whole run. The top failed gate-level simulation (RTL assertions that fire from random start states), equivalence at the partitions' scan inputs, and the checks that follow from the partition's verdict.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -51,7 +51,7 @@ It runs the unit testbenches and the model's self-test, sign-off's lock, design,
 - The burst engine is about four times its planned size (41,000 cells), so each partition holds one engine, the block has 22 SRAMs instead of 26, and about 204,000 cells against 112,000.
 - The least-squares check of the best candidates covers only the GMSK, access and dummy hypotheses, because a second fit would take an 8PSK burst past its cycle limit in mode N. An 8PSK burst whose best correlation is of another hypothesis, or the reverse, keeps the wrong class (about one burst in 20 at 15 to 30 dB in the model).
 - Mode N has 38 cycles to spare against its 6,500-cycle burst limit.
-- Gate-level simulation at the top fails: the partition's RTL assertions fire from random start states before reset has acted, and need to be disabled during reset.
+- Gate-level simulation at the top fails. The partition's assertions now hold off during reset, but a trial on the current top netlist still fails: the scan run trips the sample reader's assertion in test mode, and from one start state an empty header leaves the east port 17 cycles after time 0.
 - Sign-off's equivalence at the top finds the partitions' scan inputs rewired by the top's chains, which its scan entry cannot yet describe.
 - Neither level has a recorded figure set (runs/signoff.csv), so sign-off's record check fails at both, and the top's levels check follows the partition's verdict.
 - The top's global route still overflows by 2,399 tracks in the vertical arm north of the crossing; detailed routing closes it without violation.
