@@ -5,6 +5,7 @@ module buf_arb #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   input  logic                      wr_valid,
   input  logic                      wr_parity,
@@ -73,9 +74,10 @@ module buf_arb #(
     end
 
     // Grant one read per pair per cycle
-    // The check fires only on a definite failure, so that unknown values
-    // before the first reset do not trip it.
-    assert property (@(posedge clk) disable iff (!rst_n) (rd_gnt[0] && rd_gnt[1] && rd_parity[0] == rd_parity[1]) !== 1'b1);
+    // The check fires only on a definite failure and never during reset or in
+    // test mode, so that neither unknown values before the first reset nor a
+    // state that the scan chains load trips it.
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) (rd_gnt[0] && rd_gnt[1] && rd_parity[0] == rd_parity[1]) !== 1'b1);
 
   end
 

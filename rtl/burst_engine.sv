@@ -3,6 +3,7 @@
 module burst_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        job_valid,
   output logic        job_ready,
@@ -82,6 +83,7 @@ module burst_engine (
   engine_front u_front (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .job_start    (job_start),
     .job_carrier  (job_carrier),
     .job_parity   (job_parity),
@@ -115,6 +117,7 @@ module burst_engine (
   seq_est u_seq_est (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .start       (start),
     .st_class    (st_class),
     .st_mode     (st_mode),

@@ -3,6 +3,7 @@
 module engine_front (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              job_start,
   input  logic [2:0]        job_carrier,
@@ -300,6 +301,7 @@ module engine_front (
   sample_reader u_reader (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .clear        (job_start),
     .mode         (mode),
     .parity       (parity),

@@ -85,14 +85,13 @@ module eq_part #(
   logic [3:0][63:0] sram_rdata;
 
   logic [7:0] unused_scan_in;
-  logic       unused_test_mode;
 
   // Leave the chains to the layout
-  // The scan flops and their chains are inserted after placement, and
-  // test_mode has no use inside the partition.
+  // The scan flops and their chains are inserted after placement. test_mode
+  // reaches only the assertions, which hold in functional mode alone: in test
+  // mode the chains load any state.
   assign scan_out = '0;
   assign unused_scan_in = scan_in;
-  assign unused_test_mode = test_mode;
 
   // Register the job pins
   // Hold a job here while every engine is busy. job_valid is seen a cycle
@@ -138,7 +137,11 @@ module eq_part #(
   end
 
   assign offer = job_pending ? engine_select : '0;
-  assign clock_enable = busy | offer;
+  // Each engine is also clocked while the partition is held in reset, so that
+  // its registers take the reset at a clock edge as well: from power-up the
+  // reset may never change level, and an edge-driven model of an
+  // asynchronous reset then keeps the start state.
+  assign clock_enable = busy | offer | {ENGINES{~rst_n}};
 
   // Raise job_ready while an engine stays idle after the pending job
   always_comb begin
@@ -168,6 +171,7 @@ module eq_part #(
   burst_engine u_engine0 (
     .clk         (engine_clk[0]),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .job_valid   (offer[0]),
     .job_ready   (engine_ready[0]),
     .job_carrier (job_carrier_q),
@@ -205,6 +209,7 @@ module eq_part #(
     burst_engine u_engine1 (
       .clk         (engine_clk[1]),
       .rst_n       (rst_n),
+      .test_mode   (test_mode),
       .job_valid   (offer[1]),
       .job_ready   (engine_ready[1]),
       .job_carrier (job_carrier_q),
@@ -235,6 +240,7 @@ module eq_part #(
   sample_wr u_sample_wr (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .sw_valid   (sw_valid),
     .sw_carrier (sw_carrier),
     .sw_antenna (sw_antenna),
@@ -256,6 +262,7 @@ module eq_part #(
   ) u_buf_arb (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .wr_valid    (wr_valid),
     .wr_parity   (wr_parity),
     .wr_antenna  (wr_antenna),
@@ -321,6 +328,7 @@ module eq_part #(
   ) u_part_out (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_data    (out_data),
@@ -337,9 +345,10 @@ module eq_part #(
   );
 
   // Check that jobs go only to idle engines and are never overwritten
-  // These fire only on a definite failure and never during reset, so that
-  // the state before the first reset does not trip them.
-  assert property (@(posedge clk) disable iff (!rst_n) ((offer & ~engine_ready) != '0) !== 1'b1);
-  assert property (@(posedge clk) disable iff (!rst_n) (job_hold && job_ready) !== 1'b1);
+  // These fire only on a definite failure and never during reset or in test
+  // mode, so that neither the state before the first reset nor a state that
+  // the scan chains load trips them.
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) ((offer & ~engine_ready) != '0) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) (job_hold && job_ready) !== 1'b1);
 
 endmodule

@@ -5,6 +5,7 @@ module part_out #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   input  logic [ENGINES-1:0]        out_valid,
   output logic [ENGINES-1:0]        out_ready,
@@ -159,10 +160,11 @@ module part_out #(
   end
 
   // Check that done marks the handshake of the last word
-  // The check fires only on a definite failure, so that unknown values
-  // before the first reset do not trip it.
+  // The check fires only on a definite failure and never during reset or in
+  // test mode, so that neither unknown values before the first reset nor a
+  // state that the scan chains load trips it.
   for (genvar e = 0; e < ENGINES; e++) begin : g_done_check
-    assert property (@(posedge clk) disable iff (!rst_n) (done[e] != (out_valid[e] && out_ready[e] && out_last[e])) !== 1'b1);
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) (done[e] != (out_valid[e] && out_ready[e] && out_last[e])) !== 1'b1);
   end
 
 endmodule

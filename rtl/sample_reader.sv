@@ -3,6 +3,7 @@
 module sample_reader (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              clear,
   input  logic              mode,
@@ -124,7 +125,9 @@ module sample_reader (
   end
 
   // Check the registered flags against index and remaining
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // The check holds in functional mode after reset: in test mode the chains
+  // load any state.
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
                    idle == (remaining == '0)
                    && (idle || in_range == (!index[8] && index[7:0] <= last_symbol)));
 

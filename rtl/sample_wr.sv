@@ -3,6 +3,7 @@
 module sample_wr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        sw_valid,
   input  logic [2:0]  sw_carrier,
@@ -104,8 +105,9 @@ module sample_wr (
   end
 
   // Symbols above 191 must be dropped before the partition
-  // Each check fires only on a definite failure and never during reset, so
-  // that the state before the first reset does not trip it.
-  assert property (@(posedge clk) disable iff (!rst_n) (pin_valid && pin_symbol > 8'd191) !== 1'b1);
+  // Each check fires only on a definite failure and never during reset or in
+  // test mode, so that neither the state before the first reset nor a state
+  // that the scan chains load trips it.
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) (pin_valid && pin_symbol > 8'd191) !== 1'b1);
 
 endmodule

@@ -3,6 +3,7 @@
 module seq_est (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         start,
   input  logic [2:0]   st_class,
   input  logic         st_mode,
@@ -574,8 +575,10 @@ module seq_est (
   assign drain_go = (state_q == S_OUTPUT) && (count_q == 2'd0);
 
   // the word count goes into header bits 39:32, which must arrive as zero
+  // The check holds in functional mode after reset: in test mode the chains
+  // load any state, and the engine is clocked during reset.
   always_ff @(posedge clk) begin
-    if (start && state_q == S_IDLE) begin
+    if (rst_n && !test_mode && start && state_q == S_IDLE) begin
       assert (st_header[39:32] == 8'd0);
     end
   end

@@ -14,6 +14,7 @@ module burst_engine_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   logic        job_valid = 1'b0;
   logic        job_ready;

@@ -13,6 +13,7 @@ module engine_front_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   logic        job_start = 1'b0;
   logic [2:0]  job_carrier = '0;

@@ -74,6 +74,7 @@ module partition_tb;
   sample_wr u_sample_wr (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (1'b0),
     .sw_valid   (sw_valid),
     .sw_carrier (sw_carrier),
     .sw_antenna (sw_antenna),
@@ -94,6 +95,7 @@ module partition_tb;
   ) u_buf_arb (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (1'b0),
     .wr_valid    (wr_valid),
     .wr_parity   (wr_parity),
     .wr_antenna  (wr_antenna),
@@ -128,6 +130,7 @@ module partition_tb;
   ) u_part_out (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (1'b0),
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_data    (out_data),

@@ -38,6 +38,7 @@ module seq_est_tb;
   seq_est dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (1'b0),
     .start       (start),
     .st_class    (st_class),
     .st_mode     (st_mode),
