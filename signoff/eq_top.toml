@@ -90,7 +90,7 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "the addresses are byte addresses of 32-bit registers, so their two lowest bits select no register; the bytes of a write are chosen by s_axi_wstrb"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout; the RTL declares the ports and ties scan_out low"
+reason = "scan chains are stitched in the layout; the RTL declares the ports and ties scan_out low, and each chain reaches u_part0 from the top's last flop of that chain, so the partitions' scan inputs are compared at 0, as they are read only in shift"
