@@ -36,6 +36,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Keep edges sharp in the flow
+# Sign-off's slow corner takes 1.12 times the wire capacitance. A path whose
+# nets ran at slews of 0.9 to 1.3 ns lost 0.5 ns to that, against the 0.45 ns
+# that the routed repair keeps in hand, so the flow buffers such nets first.
+if {$mode eq "flow"} {
+  set_max_transition 0.6 [current_design]
+}
+
 # Drive and load every port
 # Timing views are written without drivers, because the driver's delay would
 # otherwise be counted into every arc of the view.
@@ -88,8 +96,8 @@ if {$mode in {func_h func_n}} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   # The chains carry no functional data, and scan_en is low, so nothing that
-  # enters on scan_in or leaves on scan_out is timed in these modes.
-  set_false_path -from [get_ports scan_in*]
+  # leaves on scan_out is timed in these modes. scan_in keeps its budget, so
+  # that the first scan input of each chain stays a constrained endpoint.
   set_false_path -to [get_ports scan_out*]
 } elseif {$mode eq "shift"} {
   # Hold test_mode high for the whole test, because it is static there.

@@ -147,11 +147,15 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0 $east_outputs
 
   # North: AXI4-Lite against cfg_clk
+  # In flow the outputs' minimum is -0.1 ns, so that hold repair pads them for
+  # shift as well. There they count from the mean of all registers, which the
+  # AXI registers lead at the fast corner (s_axi_rdata[25] missed by 0.016 ns).
   set outside [at_mean_arrival cfg_clk]
+  set axi_output_min [expr {$mode eq "flow" ? -0.1 : 0.0}]
   set_input_delay {*}$outside -max 8.0 $axi_inputs
   set_input_delay {*}$outside -min 0.0 $axi_inputs
   set_output_delay {*}$outside -max 8.0 $axi_outputs
-  set_output_delay {*}$outside -min 0.0 $axi_outputs
+  set_output_delay {*}$outside -min $axi_output_min $axi_outputs
 
   # Resets are asserted at any time and released through synchronizers.
   # Bound them by one core period without latency and take them out of hold.
@@ -182,8 +186,8 @@ if {$mode eq "shift"} {
     # Hold scan_en low, because functional operation keeps it low.
     set_case_analysis 0 [get_ports scan_en]
     # The chains carry no functional data, and scan_en is low, so nothing that
-    # enters on scan_in or leaves on scan_out is timed in these modes.
-    set_false_path -from [get_ports scan_in*]
+    # leaves on scan_out is timed in these modes. scan_in keeps its budget, so
+    # that the first scan input of each chain stays a constrained endpoint.
     set_false_path -to [get_ports scan_out*]
   }
 }

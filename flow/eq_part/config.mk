@@ -32,6 +32,13 @@ export SCAN_SYNC_FIRST = *.meta*
 # Placement
 export PLACE_DENSITY = 0.68
 
+# Global routing
+# Every wire out of a buffer channel leaves through its mouth beside the SRAM
+# column. At shares of 0.6 and 0.3 on Metal2 and Metal3 the mouths overflowed
+# by 44 tracks; at 0.3 and 0.1, with Metal5 free, by one.
+export METAL2_ADJUSTMENT = 0.3
+export METAL3_ADJUSTMENT = 0.1
+
 # Clock tree
 # Inside the partition the skew limit is 0.5 ns. The tree may spend part of it
 # on timing, which puts the buffer SRAMs' clock ahead of their registers.

@@ -17,38 +17,70 @@ proc arrival {pin} {
 }
 
 # Add cells of one kind before some load pins, or after a net's driver, one
-# at a time while the measured value stays under its target, and count them
-proc add_delays {cell_kind where measure target name} {
-  set added 0
+# at a time while the measured value stays under its target, and list them
+# A cell that passes the target is taken out again, unless it is of the last
+# kind and leaves the value nearer the target than before.
+proc add_delays {cell_kind where measure target name last} {
+  set kept {}
   set value [uplevel #0 $measure]
-  while {$value < $target && $added < 10} {
+  while {$value < $target && [llength $kept] < 10} {
+    set cell_name ${name}_[llength $kept]
     if {[lindex $where 0] eq "-load_pins"} {
       set cell [insert_buffer -buffer_cell $cell_kind -load_pins [get_pins [lindex $where 1]] \
-        -buffer_name $name -net_name $name]
+        -buffer_name $cell_name -net_name $cell_name]
     } else {
       set cell [insert_buffer -buffer_cell $cell_kind -net [get_nets -of_objects [get_pins [lindex $where 1]]] \
-        -buffer_name $name -net_name $name]
+        -buffer_name $cell_name -net_name $cell_name]
     }
-    set_dont_touch $cell
     estimate_parasitics -placement
     set before $value
     set value [uplevel #0 $measure]
-    incr added
-    if {$value > $target && $value - $target > $target - $before} {
-      remove_buffers [list [get_full_name $cell]]
+    if {$value > $target && (!$last || $value - $target > $target - $before)} {
+      take_out [get_full_name $cell]
       estimate_parasitics -placement
-      incr added -1
       break
     }
+    lappend kept [get_full_name $cell]
   }
-  return $added
+  return $kept
 }
 
-# Delay cells for the bulk, then buffers to come within a few tens of ps
+# Take an inserted cell out again and join its output net to its input net
+# remove_buffers refuses the delay cells (RSZ-0097), which left cfg_clk 0.35 ns
+# late.
+proc take_out {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# Long delay cells for the bulk, then shorter ones, then buffers
+# The cells are kept from repair only once all are in, since a kept cell on the
+# net stops the next insertion.
 proc balance {where measure target name} {
-  set coarse [add_delays sg13g2_dlygate4sd3_1 $where $measure $target $name]
-  set fine [add_delays sg13g2_buf_1 $where $measure $target ${name}_fine]
-  list $coarse $fine
+  set counts {}
+  set cells {}
+  set kinds {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+  foreach kind $kinds step {coarse medium fine} {
+    set kept [add_delays $kind $where $measure $target ${name}_$step [expr {$kind eq [lindex $kinds end]}]]
+    lappend counts [llength $kept]
+    lappend cells {*}$kept
+  }
+  foreach cell $cells {
+    set_dont_touch [get_cells $cell]
+  }
+  return $counts
 }
 
 # Buffer every generator port whose few sinks got no tree

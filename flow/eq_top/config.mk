@@ -7,12 +7,16 @@ LEVEL_DIR = $(FLOW_ROOT)/flow/eq_top
 export SDC_FILE = $(FLOW_ROOT)/constraints/eq_top.sdc
 SRAMS = 256x64 256x32
 
-# Partition views, in func_h, and its layout
+# Partition views and its layout
+# The layout uses the func_h views. A report of one sign-off mode takes that
+# mode's views, since the shift views time the scan paths through the
+# partition.
+PART_VIEW_MODE = $(if $(filter func_n shift,$(SIGNOFF_MODE)),$(SIGNOFF_MODE),func_h)
 MACRO_LEFS = $(PART_VIEWS)/eq_part.lef
 MACRO_GDS = $(PART_VIEWS)/eq_part.gds
-MACRO_SLOW_LIBS = $(PART_VIEWS)/eq_part_func_h_slow.lib
-MACRO_FAST_LIBS = $(PART_VIEWS)/eq_part_func_h_fast.lib
-MACRO_TYP_LIBS = $(PART_VIEWS)/eq_part_func_h_typ.lib
+MACRO_SLOW_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_slow.lib
+MACRO_FAST_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_fast.lib
+MACRO_TYP_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_typ.lib
 
 # Outline, 1.4 to 1
 # 7,132 sites by 647 rows.
@@ -40,11 +44,24 @@ export SCAN_EXCLUDE = u_clk_ctrl.u_core_mux.* u_clk_ctrl.u_smp_mux.* u_clk_ctrl.
 
 # Placement
 export PLACE_DENSITY = 0.70
+# Swell cells until routing demand is 0.7 of capacity, so that the arms' logic
+# spreads before global routing.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7 -routability_inflation_ratio_coef 3
+
+# Global routing
+# The scheduler and the register file crowd the vertical arm north of the
+# crossing. At shares of 0.6 and 0.3 on Metal2 and Metal3 the arm overflowed by
+# 2,252 tracks; at 0.2 and 0.15, with the placer's routing target above, by one.
+export METAL2_ADJUSTMENT = 0.2
+export METAL3_ADJUSTMENT = 0.15
 
 # Clock tree
 # The tree's nets keep the normal spacing. With the wider rule, two clock nets
 # left Metal4 spacing faults at the clock pins of the mirrored partitions.
-export CTS_MAX_SKEW = 0.5
+# The partitions' own trees spread 0.4 ns, and in shift scan_clk runs through
+# every tree within 0.5 ns, so the top holds its sinks and the four clock pins
+# to 0.25 ns. At 0.5 the block's spread was 0.508 ns.
+export CTS_MAX_SKEW = 0.25
 export CTS_USEFUL_SKEW = 0.2
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) -useful_skew $(CTS_USEFUL_SKEW) -apply_ndr none
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
