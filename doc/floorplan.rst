@@ -5,10 +5,10 @@ The block is laid out at two levels. The partition ``eq_part`` is hardened
 once, drawn as the north-west copy, and the top ``eq_top`` places four copies
 in its corners around a cross that holds its own logic. The layout scripts in
 ``flow/`` find every macro, pin and register by name or by query, so they
-follow the RTL as it changes. The outlines below are derived from one
-synthesis and must be derived again from the synthesized areas when the RTL
-is frozen. ``make part-check`` and ``make top-check`` hold each layout to the
-targets of this page.
+follow the RTL as it changes. The outlines below are derived from the
+synthesis of the frozen RTL (see :doc:`plan`, Outline at RTL freeze), and
+``make part-check`` and ``make top-check`` hold each layout to them and to the
+other targets of this page.
 
 Partition
 ---------
@@ -24,11 +24,11 @@ cells.
      - Value
      - From
    * - Cells at the floorplan, scan flops included
-     - 0.706 mm2
-     - synthesis, 45,819 cells and 5,296 flops swapped to scan flops
+     - 0.709 mm2
+     - synthesis, 46,044 cells and 5,298 flops swapped to scan flops
    * - Own area at 62%
      - 1.14 mm2
-     - 0.706 / 0.62
+     - 0.709 / 0.62
    * - Macros with their halos
      - 0.71 mm2
      - 4 x 800.48 x 203.34 + 432.64 x 130.78 um
@@ -324,8 +324,12 @@ Checks
 ``flow/check_floorplan.tcl`` holds each level to these targets, at the
 floorplan and after placement, and fails on any miss:
 
+- the outline fixed at RTL freeze, 1641.6 x 1122.66 um for the partition and
+  3423.36 x 2445.66 um for the top, whose width to height must be 1.4 within
+  0.005
 - utilization in the level's own area: the partition within 57% to 63.5% of
-  its core less macros and halos, the top at most 65.5%, at the floorplan
+  its core less macros and halos, the top within 59% to 65.5%, at the
+  floorplan
 - every macro in the core, fixed, in its orientation, with no row inside its
   halo and no sliver or empty wide gap to the next macro
 - every signal pin on its edge and on Metal1 to Metal5 (the partition's on

@@ -34,9 +34,10 @@ if {$level eq "eq_part"} {
     south {sw_* job_* test_mode scan_en scan_in* sb_* res_* scan_out* rst_n clk}
   }
   set corner_pin {clk 40.0}
+  set outline {1641.6 1122.66}
 } else {
   set target_utilization 0.64
-  set utilization_band {1.0 0.015}
+  set utilization_band {0.05 0.015}
   set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
   set supply_layers {Metal1 Metal5 TopMetal1 TopMetal2}
   set orientation {
@@ -50,9 +51,21 @@ if {$level eq "eq_part"} {
     south {scan_en test_mode scan_in* scan_out*}
   }
   set corner_pin {}
+  set outline {3423.36 2445.66}
 }
 set halo [expr {min($::env(MACRO_ROW_HALO_X), $::env(MACRO_ROW_HALO_Y))}]
 set widest_plain_channel 60.0
+
+# Hold the outline fixed at RTL freeze
+set die [$block getDieArea]
+lassign $outline outline_width outline_height
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+check {abs($die_width - $outline_width) < 0.001 && abs($die_height - $outline_height) < 0.001} \
+  "outline [format %.2f $die_width] x [format %.2f $die_height] um, frozen at $outline_width x $outline_height um"
+if {$level eq "eq_top"} {
+  check {abs($die_width / $die_height - 1.4) < 0.005} "aspect ratio [format %.4f [expr {$die_width / $die_height}]], target 1.4"
+}
 
 # Gather macros and cells
 set core [$block getCoreArea]

@@ -1,7 +1,7 @@
 # Checks beyond sign-off
 
 CHECK_THREADS ?= 4
-CHECK_TARGETS = scan-sim reset-sim equiv clock-report flat-timing utilization
+CHECK_TARGETS = scan-sim reset-sim equiv clock-report flat-timing utilization route-check
 
 .PHONY: checks $(CHECK_TARGETS)
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks beyond sign-off
-# usage: checks.sh scan-sim|reset-sim|equiv|clock-report|flat-timing|utilization
+# usage: checks.sh scan-sim|reset-sim|equiv|clock-report|flat-timing|utilization|route-check
 
 set -u
 check=$1
@@ -291,7 +291,7 @@ utilization() {
       band="0.05 0.015"
     else
       target=0.64
-      band="1.0 0.015"
+      band="0.05 0.015"
     fi
     for stage in 2_floorplan:floorplan 3_place:place 4_cts:cts 5_route:route 6_final:final; do
       odb=$(results_dir "$level")/${stage%%:*}.odb
@@ -313,6 +313,59 @@ utilization() {
   done
 }
 
+route_check() {
+  local work=$checks/route
+  local level odb spef mode corner libraries output status line
+  local reports=()
+  rm -rf "$work"
+  mkdir -p "$work"
+  for level in "${levels[@]}"; do
+    odb=$(results_dir "$level")/6_final.odb
+    spef=$(results_dir "$level")/6_final.spef
+    reports+=("$level=$build/$level/orfs/reports/ihp-sg13g2/$level/base/5_route_drc.rpt")
+    if [ ! -f "$odb" ] || [ ! -f "$spef" ]; then
+      echo "route-check $level: no routed database or SPEF in $(results_dir "$level")"
+      continue
+    fi
+
+    # Check macros, supplies and wires of the routed database
+    echo "route-check: $level layout"
+    CHECK_ODB=$odb "$root/tools/router.sh" "$root/tests/route/layout.tcl" "$work/${level}_layout.log"
+
+    # Time each mode at both corners, the top with the partition's view of that mode
+    for mode in "${modes[@]}"; do
+      for corner in "${corners[@]}"; do
+        if [ "$level" = eq_top ]; then
+          libraries="$(libs eq_top_own "$corner") $build/eq_part/final_views/eq_part_${mode}_$corner.lib"
+        else
+          libraries=$(libs "$level" "$corner")
+        fi
+        echo "route-check: $level $mode $corner"
+        CHECK_LIBS=$libraries CHECK_ODB=$odb CHECK_SPEF=$spef CHECK_SDC=$root/constraints/$level.sdc \
+          CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_PATHS=$work/${level}_${mode}_${corner}_paths.txt \
+          "$root/tools/router.sh" "$root/tests/route/timing.tcl" "$work/${level}_${mode}_$corner.log"
+      done
+    done
+  done
+
+  # Judge every item, and keep the pending ones out of the count
+  output=$(python3 "$root/tests/route/judge.py" --work "$work" --levels "${levels[@]}" --modes "${modes[@]}" \
+    --corners "${corners[@]}" --drc "${reports[@]}" --pending "$root/signoff/pending" 2>&1)
+  status=$?
+  while IFS= read -r line; do
+    case $line in
+      *"(pending: "*)
+        echo "$line"
+        echo "OPEN $line" >> "$results"
+        ;;
+      *) note "$line" ;;
+    esac
+  done <<< "$output"
+  if [ "$status" -ne 0 ] && ! grep -q "^FAIL " "$results"; then
+    note "FAIL route-check: the judge exited with $status"
+  fi
+}
+
 case $check in
   scan-sim) scan_sim ;;
   reset-sim) reset_sim ;;
@@ -320,6 +373,7 @@ case $check in
   clock-report) clock_report ;;
   flat-timing) flat_timing ;;
   utilization) utilization ;;
+  route-check) route_check ;;
   *) note "FAIL $check: unknown check" ;;
 esac
 finish
