@@ -14,6 +14,7 @@ header = re.search(r"^module\s+(\S+)\s*\((.*?)\);", text, re.S | re.M)
 if not header:
     sys.exit(f"remove_ports: no module in {source}")
 names = [name.strip() for name in header.group(2).split(",")]
+body = text[header.end():]
 
 for port in ports:
     if port not in names:
@@ -21,17 +22,22 @@ for port in ports:
     names.remove(port)
 
     # Drop the declaration and the assigns that drive the port
-    text, declared = re.subn(r"^\s*output\s+(\[[^\]]*\]\s*)?%s\s*;\n" % re.escape(port), "", text, flags=re.M)
-    text, assigned = re.subn(r"^\s*assign\s+%s(\[\d+\])?\s*=.*;\n" % re.escape(port), "", text, flags=re.M)
-    if not declared:
+    declaration = re.search(r"^\s*output\s+(\[[^\]]*\]\s*)?%s\s*;\n" % re.escape(port), body, re.M)
+    if not declaration:
         sys.exit(f"remove_ports: {port} is not an output of {source}")
-    print(f"remove_ports: {port} removed with {assigned} assigns")
+    width = declaration.group(1) or ""
+    body = body[:declaration.start()] + body[declaration.end():]
+    body, assigned = re.subn(r"^\s*assign\s+%s(\[\d+\])?\s*=.*;\n" % re.escape(port), "", body, flags=re.M)
 
-# Write the header back and check that nothing else names the ports
-body = text[header.end():]
-for port in ports:
+    # Keep a port that cells still drive as an unread wire
+    # Synthesis ties an unused output with tie cells, which stay in the copy.
     if re.search(r"[\s({,]%s\b" % re.escape(port), body):
-        sys.exit(f"remove_ports: {port} is still used in {source}")
+        body = f"\n  wire {width}{port};" + body
+        print(f"remove_ports: {port} removed with {assigned} assigns, its cell drivers left on a wire")
+    else:
+        print(f"remove_ports: {port} removed with {assigned} assigns")
+
+# Write the header back
 ports_text = ",\n    ".join(names)
 text = text[:header.start()] + f"module {header.group(1)} ({ports_text});" + body
 open(target, "w").write(text)
