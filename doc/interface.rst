@@ -98,7 +98,7 @@ Every input is driven by ``sg13g2_buf_4`` and every output is loaded with 20 fF.
 
 The AXI4-Lite ports are s_axi_awaddr[11:0], s_axi_awvalid, s_axi_awready, s_axi_wdata[31:0], s_axi_wstrb[3:0], s_axi_wvalid, s_axi_wready, s_axi_bresp[1:0], s_axi_bvalid, s_axi_bready, s_axi_araddr[11:0], s_axi_arvalid, s_axi_arready, s_axi_rdata[31:0], s_axi_rresp[1:0], s_axi_rvalid and s_axi_rready. They follow the AXI4-Lite protocol, and the AXI master must be clocked by cfg_clk_o.
 
-In functional operation test_mode and scan_en are held low, and scan_clk may be stopped.
+In functional operation test_mode and scan_en are held low, and scan_clk may be stopped. To leave test mode, assert every reset first and then lower test_mode, because the state that the scan chains leave behind is not a functional one.
 
 Clocks and modes
 ----------------

@@ -21,8 +21,6 @@ module reset_sync (
   end
 
   // Bypass in test mode so that scan controls every reset
-  // The input also gates the output, so that the reset reaches every register
-  // at once, even before the first clock edge after power-up.
-  assign rst_out_n = test_mode ? rst_in_n : held & rst_in_n;
+  assign rst_out_n = test_mode ? rst_in_n : held;
 
 endmodule

@@ -37,7 +37,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "test_mode has no use inside the partition, whose clock and resets the top has already switched for test"
+reason = "test_mode reaches only the partition's assertions, which synthesis drops, because the top has already switched the partition's clock and resets for test"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -89,6 +89,18 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the addresses are byte addresses of 32-bit registers, so their two lowest bits select no register; the bytes of a write are chosen by s_axi_wstrb"
 
+# Scan inputs in the functional modes, against smp_clk: a quarter of the core
+# period, as the SDC gives them, so that each chain's first flop stays timed
+[[timing.port]]
+name = "scan_in*"
+modes = ["func_h"]
+input_ns = [0.0, 2.003]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func_n"]
+input_ns = [0.0, 2.404]
+
 [[inserted]]
 hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -12,9 +12,9 @@ module eq_tb;
   logic smp_clk_n = 1'b0;
   logic smp_clk_h = 1'b0;
   logic scan_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic smp_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic smp_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
   wire  cfg_clk_o;
 
   // test controls
@@ -723,12 +723,15 @@ module eq_tb;
       if (width < 19.9 || width > 20.1) fail($sformatf("cfg_clk_o pulse of %0.3f ns in shift mode, expected scan_clk's 20 ns", width));
     end
     note("cfg_clk_o follows scan_clk in shift mode");
+
+    // Leave test mode as a tester does, with every reset asserted first
     scan_en = 1'b0;
-    test_mode = 1'b0;
     scan_in = '0;
     core_rst_n = 1'b0;
     smp_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
     u_clocks.restart();
   endtask
 
@@ -1083,6 +1086,13 @@ module eq_tb;
   initial begin
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
+
+    // Assert every reset as power comes up, before the first clock edge
+    #0.5;
+    core_rst_n = 1'b0;
+    smp_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #0.5;
     start_clocks();
     note($sformatf("test %s, core_clk_n %0.3f ns, core_clk_h %0.3f ns", test_name, core_period_ns[0], core_period_ns[1]));
     plan_test();
