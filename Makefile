@@ -311,7 +311,7 @@ test-units:
 	python3 tests/model/check_model.py
 
 # Sign-off's function checks at both levels (partition first)
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 12
 signoff-function:
 	@for level in eq_part eq_top; do \
@@ -339,7 +339,10 @@ ci:
 	$(MAKE) --no-print-directory all
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory signoff-early
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory route-check
+	$(MAKE) --no-print-directory equiv
+	@echo "ci: 9 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top
