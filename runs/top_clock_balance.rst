@@ -28,6 +28,8 @@ Fix
 - Each delay kind in turn (``dlygate4sd3``, then ``dlygate4sd1``, then a
   buffer) is added while cfg_clk is early, and a cell that passes the target
   is taken out again, except for the last kind, where the nearer value is kept.
+  remove_buffers refuses the delay cells (RSZ-0097), which left one trial
+  0.35 ns late, so the script takes a cell out by joining its nets itself.
 - The top's tree is held to a skew of 0.25 ns (CTS_MAX_SKEW, 0.5 before).
 
 .. list-table:: Top, slow corner
@@ -49,6 +51,10 @@ Fix
      - 0.032 ns
      - 0.441 ns
      - 0.441 ns
+   * - the same, delay cells taken out by hand, layouts of the sign-off runs
+     - -0.039 ns
+     - 0.374 ns
+     - 0.374 ns
 
 The cfg_clk figures are the tree step's own, with wires estimated from
 placement. The skews are from the project's clock report on the routed
