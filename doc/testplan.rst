@@ -85,7 +85,7 @@ Runs
    * - ``reset_smp``
      - n_mixed
      - As ``reset_core`` in mode N with two rounds of random resets, and smp_rst_n asserted in the middle of slot 2 and a sample in the first smp_clk cycle after its release
-     - bursts of slot 1 and slot 3 exact, bursts of slot 2 framed and on time, DROP_COUNT above 0
+     - bursts of slot 1 and slot 3 exact, bursts of slot 2 framed and on time, and DROP_COUNT above 0 and within the samples sent around the smp reset (see below)
      - LM-1
    * - ``reset_cfg``
      - h_mixed
@@ -107,6 +107,8 @@ Runs
      - test_mode and scan_en high, then one round of resets at random phases and one group from each quarter of the n_clean set, so that the noise sums reach bits 5 to 8 and 20 to 23
      - cfg_clk_o follows scan_clk in shift mode
      - none
+
+The samples of an smp reset are counted at the launch clock. Every sample sent while smp_rst_n is low must be dropped, so that number is the least that DROP_COUNT may read. The sample sent just before smp_rst_n falls, and those of the first four launch-clock cycles after its release, may be dropped as well, because both sides must be out of reset before a sample is kept. Adding them gives the most that DROP_COUNT may read.
 
 Common checks
 -------------

@@ -753,6 +753,34 @@ module eq_tb;
     note($sformatf("block out of reset in mode %s", start_h ? "H" : "N"));
   endtask
 
+  // Count the samples that an smp reset drops. Every sample taken while
+  // smp_rst_n is low is lost. The one taken just before it falls, and those
+  // of the first cycles after the release while the core side is still held,
+  // may be lost too, so they widen the upper bound alone.
+  localparam int RELEASE_CYCLES = 4;
+  int reset_drops_least = 0;
+  int reset_drops_most = 0;
+  int since_release = RELEASE_CYCLES;
+  bit reset_seen = 1'b0;
+  bit last_sample = 1'b0;
+
+  always @(posedge u_chan.launch_clk) begin
+    if (!smp_rst_n) begin
+      if (!reset_seen && last_sample) reset_drops_most++;
+      if (smp_valid) begin
+        reset_drops_least++;
+        reset_drops_most++;
+      end
+      reset_seen = 1'b1;
+      since_release = 0;
+    end else begin
+      if (since_release < RELEASE_CYCLES && smp_valid) reset_drops_most++;
+      if (since_release < RELEASE_CYCLES) since_release++;
+      reset_seen = 1'b0;
+    end
+    last_sample = smp_valid;
+  end
+
   // steps during the plan
 
   int late_sum = 0;
@@ -1003,7 +1031,11 @@ module eq_tb;
       "reset_smp": begin
         read_reg(REG_DROP_COUNT, data);
         if (data[15:0] == 0) fail("DROP_COUNT is 0 after samples arrived during an smp reset");
-        note($sformatf("DROP_COUNT %0d after the smp reset", data[15:0]));
+        if (int'(data[15:0]) < reset_drops_least || int'(data[15:0]) > reset_drops_most)
+          fail($sformatf("DROP_COUNT %0d after the smp reset, expected %0d to %0d from the samples sent around it",
+                         data[15:0], reset_drops_least, reset_drops_most));
+        note($sformatf("DROP_COUNT %0d after the smp reset, %0d to %0d samples sent around it", data[15:0],
+                       reset_drops_least, reset_drops_most));
       end
 
       "backpressure": begin
