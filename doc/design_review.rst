@@ -24,7 +24,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The soft values come from a second forward pass after the traceback, taken at the decided states. The 8PSK cycle budget includes that pass.
      - Soft values bit-exact with the model for GMSK and 8PSK at low SNR, and burst_cycles_n and burst_cycles_h on 8PSK bursts at the widest window.
-     - passes in workload and load_n (7,177 and 6,443 cycles)
+     - passes in workload and load_n (7,177 and 6,467 cycles)
    * - OP-3
      - A round-robin grant per word interleaves the partitions on the east port, and the word count depends on the class, so the decoder cannot split the bursts.
      - serious
@@ -102,7 +102,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - A delay ahead of the smp_clk test mux balances the trees in shift mode. Each chain keeps its smp_clk and cfg_clk flops at one end, behind a lockup latch.
      - Shift-mode timing at the slow and fast corners (scan_clk skew and hold), and the scan shift simulation through every chain.
-     - shift hold passes at both levels and the scan shift simulation passes on every chain; scan_clk skew at the top is 0.588 ns, open
+     - shift hold passes at both levels and the scan shift simulation passes on every chain; scan_clk skew at the top is 0.374 ns in shift at the slow corner (project's clock report on the layouts of the whole sign-off runs)
    * - SR-1
      - With whole-burst grants and no store for the soft values, an engine holds the output through its soft pass. The eighth engine to finish then ends at 3,800 + 8 x 1,350 = 14,600 cycles, against 6,500.
      - serious

@@ -414,7 +414,43 @@ The slow corner, not the fast one, sets the SRAMs' hold needs. A register of the
 Outline
 -------
 
-The outline is fixed at RTL freeze from the synthesized area of each region. Until then you should treat the figures below as estimates, made from the requirement's figures of 23,000 cells and 1.45 mm2 for a partition, 20,000 cells and 0.9 mm2 for the top, and 6.7 mm2 in all. The layout itself, with the figures from synthesis, is given in :doc:`floorplan`.
+The outline was first sized from the requirement's estimates of 23,000 cells and 1.45 mm2 for a partition, 20,000 cells and 0.9 mm2 for the top, and 6.7 mm2 in all (see Partition and Top below). It is now fixed from the frozen netlists (see Outline at RTL freeze), and the layout itself is given in :doc:`floorplan`.
+
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+The figures below come from the synthesis of the frozen RTL with scan flops swapped in at the floorplan. Utilization is the cell area over the level's own area, which is the core less every macro with a 6 um halo (the top's partitions included).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - cells after synthesis
+     - 46,044
+     - 20,229
+   * - cell area at the floorplan
+     - 0.709 mm2
+     - 0.422 mm2
+   * - own area at the target
+     - 0.709 / 0.62 = 1.14 mm2
+     - 0.422 / 0.64 = 0.66 mm2
+   * - outline
+     - 1641.6 x 1122.66 um
+     - 3423.36 x 2445.66 um, 1.3998:1
+   * - own area of the outline
+     - 1.139 mm2
+     - 0.707 mm2
+   * - utilization at the floorplan
+     - 62.3%
+     - 59.7%
+
+The partition's area follows from its own area and its five macros, and its shape from the top. The top is 2 x partition width + vertical arm wide and 2 x partition height + horizontal arm high, and it must be 1.4 times as wide as high. The horizontal arm cannot be lower than 200.34 um, because it holds the context SRAM with its pin channel and halos. With the partition's area fixed, these leave one free figure, the vertical arm.
+
+A 64% top at 1.4:1 needs 0.66 mm2 of own area, which gives a vertical arm of 120 um and a partition of 1646.9 x 1119.1 um. The arm is kept at 140.16 um instead, and the top starts at 59.7%, 4.3 points under its target. At 140 um the arm's global route overflowed north of the crossing until the router's Metal2 share and the placer's routing target were raised (see the run "Routing without overflow"), so a narrower arm has no room to give. A trial with a 119.52 um arm (a 3413.28 x 2438.10 um top) stopped in the top's power grid, which could not repair its channels in the narrower arm (PDN-0179), and was not pursued. The shortfall is listed with the open items.
+
 
 Partition
 ^^^^^^^^^

@@ -114,5 +114,46 @@ Runs
      - 0
      - 457,000 (own cells)
      - 64.7%
+   * - :doc:`top_clock_balance`, trial
+     - eq_top
+     - GDS
+     - +0.767
+     - 0
+     - -0.016 (shift, flow's report)
+     - 2,332
+     - 0 (router)
+     - not measured
+     - not measured
+   * - :doc:`route_overflow`
+     - both
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 44 to 1 (eq_part), 2,252 to 1 (eq_top)
+     - not run
+     - not measured
+     - not measured
+   * - :doc:`signoff_frozen`
+     - eq_part
+     - sign-off, PASS
+     - +0.348 (sign-off)
+     - 0
+     - +0.087
+     - 2
+     - 0
+     - 788,834 (cells)
+     - 69.2%
+   * - :doc:`signoff_frozen`
+     - eq_top
+     - sign-off, PASS
+     - +0.513 (sign-off)
+     - 0
+     - +0.065
+     - 34
+     - 0
+     - 479,420 (cells)
+     - 69.0%
 
-Function runs are recorded in :doc:`bench-1`.
+Function runs are recorded in :doc:`bench-1`, and the gate-level fixes in
+:doc:`top_gatesim`.

@@ -4,24 +4,30 @@ Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-s
 
 ![eq_top after placement: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm](doc/images/eq_top_placed.png)
 
-The design is **not signed off**. Both levels are routed to GDS at full size and have had a whole sign-off run, on the RTL before its last three changes (the sample reader's registered flags, the reset synchronizers' output and the reset-gated assertions). The partition passed every design check and failed only the record of its figures, which needs one more whole run. The top failed gate-level simulation (RTL assertions that fire from random start states), equivalence at the partitions' scan inputs, and the checks that follow from the partition's verdict.
+Both levels are **signed off**. `signoff run` passes on the partition (28 checks) and on the top (30 checks, the partition's verdict among them) in every mode (func_h, func_n, shift) at the slow and fast corners, on the routed layouts of the frozen RTL, and the figures of both runs are recorded in `runs/signoff.csv`. The items below that sign-off does not judge were measured by the project's own checks, and the open items at the end remain.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, every mode and corner | no negative slack, 5% OCV, 0.25 ns uncertainty | worst +0.119 ns (eq_part), +1.023 ns (eq_top), func_h at the slow corner | Partition and Top: sign-off of the routed layout |
-| Hold, every mode and corner | no negative slack, 50 ps uncertainty | worst +0.084 ns (eq_part), +0.050 ns (eq_top), fast corner | Partition and Top: sign-off of the routed layout |
-| Burst cycles, mode N | at most 6,500 | 6,462 | top-level testbench, load_n run |
-| Burst cycles, mode H | at most 7,800 | 7,196 | top-level testbench, workload run |
-| core_clk insertion | at most 5.1 ns, modes N and H within 0.2 ns | 2.28 to 2.83 ns, N and H 0.03 ns apart | Partition and Top: sign-off of the routed layout |
-| cfg_clk insertion | at most 5.1 ns | 2.99 to 3.33 ns | Partition and Top: sign-off of the routed layout |
-| smp_clk insertion | at most 2.8 ns | 1.61 to 1.86 ns | Partition and Top: sign-off of the routed layout |
-| Skew | core_clk 0.8 ns across the block, 0.5 ns in a partition; others 0.5 ns | core_clk about 0.55 ns across the block, 0.48 ns in the partition; smp_clk 0.26 ns; scan_clk in shift 0.588 ns (missed) | Partition and Top: sign-off of the routed layout; the project's clock report |
-| Static IR drop | 1.5% per level | 0.05% (eq_part), 0.28% (eq_top), with the grid fed over all its top straps | Partition and Top: sign-off of the routed layout |
-| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | Partition and Top: sign-off of the routed layout |
-| Cells | about 112,000 (23,000 per partition) | 4 x 45,819 + 20,900 = 204,176 after synthesis | Trial synthesis and the engine count; Partition: congestion in the buffer channels |
+| Setup, every mode and corner | no negative slack, 5% OCV, 0.25 ns uncertainty | worst +0.348 ns (eq_part), +0.513 ns (eq_top) | Sign-off of the frozen design |
+| Hold, every mode and corner | no negative slack, 50 ps uncertainty | worst +0.087 ns (eq_part), +0.065 ns (eq_top) | Sign-off of the frozen design |
+| Flat timing across the hierarchy | no negative slack | setup +0.472 ns (func_h, slow corner), hold +0.074 ns (shift, fast corner) | Sign-off of the frozen design (project's flat timing) |
+| Burst cycles, mode N | at most 6,500 | 6,467 | Sign-off of the frozen design (testbench, load_n run) |
+| Burst cycles, mode H | at most 7,800 | 7,177 | Sign-off of the frozen design (testbench, workload run) |
+| core_clk insertion | at most 5.1 ns, modes N and H within 0.2 ns | 2.20 to 2.72 ns at the slow corner, N and H 0.15 ns apart | Sign-off of the frozen design (project's clock report) |
+| cfg_clk insertion | at most 5.1 ns | 2.42 to 2.61 ns at the slow corner, 0.04 ns from the top's core registers at the tree step | Sign-off of the frozen design (project's clock report) |
+| smp_clk insertion | at most 2.8 ns | 1.48 to 1.70 ns at the slow corner | Sign-off of the frozen design (project's clock report) |
+| Skew | core_clk 0.8 ns across the block, 0.5 ns in a partition; others 0.5 ns | core_clk 0.374 ns across the block, 0.372 ns in each partition; cfg_clk 0.042 ns; smp_clk 0.093 ns; scan_clk in shift 0.374 ns | Sign-off of the frozen design (project's clock report) |
+| Static IR drop | 1.5% per level | 0.035% (eq_part), 0.42% (eq_top), with the grid fed over all its top straps | Sign-off of the frozen design |
+| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | Sign-off of the frozen design |
+| Global-route overflow | none before detailed routing | 2 tracks (eq_part), 34 tracks (eq_top); detailed routing clean | Routing without overflow |
+| Cells | about 112,000 (23,000 per partition) | 4 x 46,044 + 20,229 = 204,405 after synthesis | Trial synthesis and the engine count; Outline at RTL freeze (specification) |
 | Engines per partition | 1 to 2 | 1 | Trial synthesis and the engine count |
-| Starting utilization | 62% partition, 64% top | 62.0% and 59.7% at floorplan | Partition and Top: sign-off of the routed layout |
-| Top aspect ratio | 1.4:1 | 1.40:1, partition 1,641.6 x 1,122.66 um | Partition and Top: sign-off of the routed layout |
+| Starting utilization | 62% partition, 64% top | 62.3% and 59.7% at the floorplan | Outline at RTL freeze (specification) |
+| Top aspect ratio | 1.4:1 | 1.3998:1, top 3423.36 x 2445.66 um, partition 1641.6 x 1122.66 um | Outline at RTL freeze (specification) |
+
+## RTL freeze
+
+The RTL is frozen at commit da9e8c4, and the outline with it: a partition of 1641.6 x 1122.66 um and a top of 3423.36 x 2445.66 um (1.4:1), derived from the frozen netlists' areas in the design specification (Outline at RTL freeze). The partition starts at 62.3% and the top at 59.7% of its own area; the top's 64% would need a 120 um vertical arm, which the arm's routing does not leave room for. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the floorplan check holds the outline.
 
 ## Using the repository
 
@@ -31,7 +37,9 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the unit testbenches and the model's self-test, sign-off's lock, design, bench and mutant checks at both levels, the layout flow at full size (the partition through routing, since the top floorplans on its finished views, and the top to placement), the floorplan and scan checks, and sign-off's early checks on both placed levels. `make all` builds that into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization), and `make pictures` draws the layouts.
+It runs the unit testbenches and the model's self-test, sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels through detailed routing to GDS, the top on the partition's finished views), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode, each unless `signoff/pending` lists it) and the equivalence proof of both levels' routed netlists against the RTL. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), and `make pictures` draws the layouts.
+
+Sign-off itself is `signoff run signoff/eq_part.toml --record`, then `signoff run signoff/eq_top.toml --record`, on a build of `make layout`; each takes about 20 to 50 minutes on 10 cores. `signoff/pending` lists what is known to fail, with its reason.
 
 | Folder | Contents |
 | --- | --- |
@@ -49,15 +57,16 @@ It runs the unit testbenches and the model's self-test, sign-off's lock, design,
 ## Known weaknesses and open items
 
 - The burst engine is about four times its planned size (41,000 cells), so each partition holds one engine, the block has 22 SRAMs instead of 26, and about 204,000 cells against 112,000.
+- The top starts at 59.7% utilization against its 64% target (see RTL freeze).
 - The least-squares check of the best candidates covers only the GMSK, access and dummy hypotheses, because a second fit would take an 8PSK burst past its cycle limit in mode N. An 8PSK burst whose best correlation is of another hypothesis, or the reverse, keeps the wrong class (about one burst in 20 at 15 to 30 dB in the model).
-- Mode N has 38 cycles to spare against its 6,500-cycle burst limit.
-- Gate-level simulation at the top fails. The partition's assertions now hold off during reset, but a trial on the current top netlist still fails: the scan run trips the sample reader's assertion in test mode, and from one start state an empty header leaves the east port 17 cycles after time 0.
-- Sign-off's equivalence at the top finds the partitions' scan inputs rewired by the top's chains, which its scan entry cannot yet describe.
-- Neither level has a recorded figure set (runs/signoff.csv), so sign-off's record check fails at both, and the top's levels check follows the partition's verdict.
-- The top's global route still overflows by 2,399 tracks in the vertical arm north of the crossing; detailed routing closes it without violation.
-- In shift mode the top's scan_clk skew is 0.588 ns against 0.5 ns, and cfg_clk arrives up to 0.57 ns after core_clk at the top's registers against the planned 0.3 ns.
+- Mode N has 33 cycles to spare against its 6,500-cycle burst limit.
+- Global routing leaves 2 tracks over capacity in the partition and 34 at the top, one or two at each of a few dozen gcell edges along the north control region and north of the crossing; the detailed router completes both levels without a violation.
+- The top's DRC runs the kit's main deck only; the extra rules, which run on one core, were run on the partition alone.
+- Sign-off times the top with the partition's func_h views in every mode, so the shift paths through the partitions' scan pins are timed only by the project's flat timing and route check, which read the shift views (both pass).
 - The IR drop is computed with the grid fed over all its top straps, not from the real feed points.
-- The project's own equivalence check proves the top but gives no answer on the partition's netlist of the current RTL.
-- A second mutant draw at the top catches 23 of 30, below the bar of 26; the survivors sit deep in the sequence estimator.
+- The partition's RTL reads past the end of an array in seven places (engine_front.sv, branch_psk.sv, soft_value.sv). The equivalence proof lets those unknowns take any value, and it does not check glitches on clocks and resets.
+- The route check lists six endpoints of the top as unconstrained in the functional modes (the forwarded cfg_clk_o, four unread byte-address bits, and the divider's reset synchronizer); they are held in `signoff/pending`.
+- A second mutant draw (--seed 2) at the top catches 26 of 30, exactly at the bar of 26. Two of its four survivors are equivalent, and two only move the cycle in which an engine finishes, for which the specification gives no exact count.
 - The smp_clk domain sits at the west end of the horizontal arm, not at the crossing; its insertion still meets 2.8 ns.
-- The partition's test_mode input is not read inside the partition and is listed as allowed.
+- The partition's test_mode input reaches only the partition's assertions, which synthesis drops, so it is listed as an unread input.
+- The engine clocks run during reset so that a simulation from a random start state takes the reset at a clock edge; this costs clock power while a reset is held.
