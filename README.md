@@ -39,7 +39,7 @@ The test command, which continuous integration runs, is:
 
 It runs the unit testbenches and the model's self-test, sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels through detailed routing to GDS, the top on the partition's finished views), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode, each unless `signoff/pending` lists it) and the equivalence proof of both levels' routed netlists against the RTL. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), and `make pictures` draws the layouts.
 
-Sign-off itself is `signoff run signoff/eq_part.toml --record`, then `signoff run signoff/eq_top.toml --record`, on a build of `make layout`; each takes about 20 to 50 minutes on 10 cores. `signoff/pending` lists what is known to fail, with its reason.
+Sign-off itself is `signoff run signoff/eq_part.toml --record`, then `signoff run signoff/eq_top.toml --record`, on a build of `make layout`; on 12 cores the partition's run took 40 minutes and the top's 19. `signoff/pending` lists what is known to fail, with its reason.
 
 | Folder | Contents |
 | --- | --- |
@@ -62,7 +62,7 @@ Sign-off itself is `signoff run signoff/eq_part.toml --record`, then `signoff ru
 - Mode N has 33 cycles to spare against its 6,500-cycle burst limit.
 - Global routing leaves 2 tracks over capacity in the partition and 34 at the top, one or two at each of a few dozen gcell edges along the north control region and north of the crossing; the detailed router completes both levels without a violation.
 - The top's DRC runs the kit's main deck only; the extra rules, which run on one core, were run on the partition alone.
-- Sign-off times the top with the partition's func_h views in every mode, so the shift paths through the partitions' scan pins are timed only by the project's flat timing and route check, which read the shift views (both pass).
+- Sign-off times the top with the partition's func_h views in every mode, so the shift paths through the partitions' scan pins are timed only by the project's flat timing, which reads the partition's netlist flat, and its route check, which reads the shift views (both pass).
 - The IR drop is computed with the grid fed over all its top straps, not from the real feed points.
 - The partition's RTL reads past the end of an array in seven places (engine_front.sv, branch_psk.sv, soft_value.sv). The equivalence proof lets those unknowns take any value, and it does not check glitches on clocks and resets.
 - The route check lists six endpoints of the top as unconstrained in the functional modes (the forwarded cfg_clk_o, four unread byte-address bits, and the divider's reset synchronizer); they are held in `signoff/pending`.
