@@ -32,3 +32,9 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 62% of the frozen netlist's cell area, plus the
+# five SRAMs with their halos
+[[goal]]
+figure = "die_area_um2"
+max = 1.849e6

@@ -115,3 +115,9 @@ max = 6500
 [[goal]]
 figure = "bench_burst_cycles_h"
 max = 7800
+
+# Outline at RTL freeze: partitions at 62% and the top's own area at 64% of
+# the frozen netlists' cell area, in a 1.4:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 8.35e6
