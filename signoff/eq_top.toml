@@ -14,10 +14,8 @@ synth = "$build/eq_top/synth/eq_top.v"
 def = "$build/eq_top/orfs/results/ihp-sg13g2/eq_top/base/6_final.def"
 gds = "$build/eq_top/orfs/results/ihp-sg13g2/eq_top/base/6_final.gds"
 
-# The kit's extra rules run on one core and take over half an hour on the
-# partition alone; the top runs the main deck, as a release would.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func_h"
