@@ -58,8 +58,11 @@ if {$mode ne "shift"} {
 }
 
 # Forwarded AXI clock
-# cfg_clk leaves on cfg_clk_o, and the AXI master runs on it.
-create_generated_clock -name cfg_clk_o -divide_by 1 -source [get_pins $cfg_mux/X] \
+# cfg_clk leaves on cfg_clk_o, and the AXI master runs on it. The port is a
+# clock source and takes no output delay. The clock is combinational, so that
+# its latency is traced through the output buffers and never through the
+# divider flop, which scan_clk also reaches in shift.
+create_generated_clock -name cfg_clk_o -combinational -source [get_pins $cfg_mux/X] \
   -master_clock $cfg_source [get_ports cfg_clk_o]
 
 # Uncertainty and propagation
@@ -159,6 +162,8 @@ if {$mode eq "shift"} {
 
   # Resets are asserted at any time and released through synchronizers.
   # Bound them by one core period without latency and take them out of hold.
+  # The bound also times the first stage of the divider's release
+  # synchronizer (u_divide_release), whose data is core_rst_n OR cfg_rst_n.
   set_max_delay $core_period -ignore_clock_latency -from $resets
   if {$mode eq "flow"} {
     # Keep the hold check that shift makes on each reset, against the clock of

@@ -109,6 +109,14 @@ defined on the mux after the divider flop, never on the flop itself.
 Only one clock is defined on each mux output in any mode, so the tree builder
 sees one clock per root.
 
+cfg_clk_o is the forwarded AXI clock. It is a combinational generated clock on
+the output port, defined in every mode, with cfg_clk as its master in the
+functional modes and in ``flow``, and scan_clk in shift. Because it is
+combinational, its latency is traced from ``u_cfg_mux/X`` through the output
+buffers and never through the divider flop, which scan_clk also reaches in
+shift. The port is a clock source and carries no data, so it takes no output
+delay.
+
 Partition clocks
 ----------------
 
@@ -153,6 +161,76 @@ scan_en and test_mode get a quarter of the core period in the functional modes
 and the flow. scan_in counts against smp_clk and scan_out against core_clk,
 also a quarter of the core period, because each chain starts in the smp_clk
 flops and ends in the last partition.
+
+AXI clock at the port
+---------------------
+
+The AXI master runs on cfg_clk_o, while the ``s_axi_*`` budgets count from the
+mean arrival at the cfg_clk registers. The master must therefore allow for the
+time by which cfg_clk_o leaves the port after that reference. The table gives
+the rising edge at cfg_clk_o and the mean register arrival, both counted from
+the generator's edge at its input port and taken midway between the early and
+the late arrival. The early and late arrivals lie about 5% either side because
+of the derates. In shift the reference is the mean scan_clk arrival.
+
+The figures come from the sign-off timing run
+(``signoff run signoff/eq_top.toml --only timing``) on the routed top of the
+frozen design, with sign-off's own extraction. Take them again from each new
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - cfg_clk_o at the port (ns)
+     - Register mean (ns)
+     - Port after registers (ns)
+   * - func_h
+     - slow
+     - 2.76
+     - 2.38
+     - 0.38
+   * - func_h
+     - typical
+     - 1.71
+     - 1.48
+     - 0.23
+   * - func_h
+     - fast
+     - 1.10
+     - 0.96
+     - 0.14
+   * - func_n
+     - slow
+     - 2.91
+     - 2.53
+     - 0.38
+   * - func_n
+     - typical
+     - 1.79
+     - 1.57
+     - 0.23
+   * - func_n
+     - fast
+     - 1.16
+     - 1.02
+     - 0.14
+   * - shift
+     - slow
+     - 2.87
+     - 2.65
+     - 0.22
+   * - shift
+     - typical
+     - 1.75
+     - 1.64
+     - 0.12
+   * - shift
+     - fast
+     - 1.14
+     - 1.07
+     - 0.07
 
 Partition port budgets
 ----------------------
@@ -270,6 +348,15 @@ The clock groups that keep no phase to each other are, in mode H: core_clk_h
 with core_clk, cfg_clk and cfg_clk_o; core_clk_n; smp_clk_h with smp_clk; and
 smp_clk_n. Mode N swaps the generators. In shift they are scan_clk with
 cfg_clk_o, and each generator alone.
+
+The reset bound also times the first stage of the divider's release
+synchronizer, ``u_clk_ctrl.u_divide_release``, whose data is core_rst_n OR
+cfg_rst_n. In func_h and func_n the resets have no input delay, so no clocked
+arrival reaches that D pin, and ``check_setup`` lists it as unconstrained even
+though the bound times it (slack 6.22 ns in func_h at the slow corner in the
+route check). Sign-off counts the pin as timed, and its reset crossing covers
+the synchronizer. In shift the resets count against scan_clk, and the pin is
+timed as data.
 
 Scan
 ----

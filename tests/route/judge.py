@@ -9,6 +9,13 @@ from pathlib import Path
 ITEMS = ["unconstrained", "sdc", "macros", "supply", "unrouted", "drc", "slack"]
 LAYOUT_ITEMS = ["macros", "supply", "unrouted"]
 
+# Endpoints that check_setup lists and the timing script accepts, by the start of its reason
+ACCEPTED = {
+    "clock output": "forwarded clock",
+    "unread input": "no load",
+    "bounded by set_max_delay": "bounded by set_max_delay",
+}
+
 
 def shorten(entries, count=3):
     text = ", ".join(entries[:count])
@@ -46,6 +53,7 @@ def timing_verdicts(level, work, modes, corners):
     figures = {}
     missing = []
     unconstrained = {mode: [] for mode in modes}
+    accepted = {}
     counts = {mode: 0 for mode in modes}
     misses = {mode: [] for mode in modes}
     for mode in modes:
@@ -63,6 +71,17 @@ def timing_verdicts(level, work, modes, corners):
             for pin in re.findall(rf"^route-check unconstrained: {mode} (.*)$", text, re.M):
                 if pin not in unconstrained[mode]:
                     unconstrained[mode].append(pin)
+            for pin, reason in re.findall(rf"^route-check accepted: {mode} (\S+) (.*)$", text, re.M):
+                kind = next((kind for kind in ACCEPTED if reason.startswith(kind)), None)
+                if kind is None:
+                    # Count a reason that this judge does not know as unconstrained.
+                    if pin not in unconstrained[mode]:
+                        unconstrained[mode].append(pin)
+                        counts[mode] += 1
+                    continue
+                accepted.setdefault(kind, [])
+                if pin not in accepted[kind]:
+                    accepted[kind].append(pin)
             for miss in re.findall(rf"^route-check sdc: {mode} (.*)$", text, re.M):
                 miss = re.sub(r"^\[WARNING ([A-Z]+-\d+)\] ", r"\1 ", miss)
                 if miss not in misses[mode]:
@@ -73,9 +92,13 @@ def timing_verdicts(level, work, modes, corners):
             verdicts[item] = (False, f"no timing report from {shorten(missing)} (logs in {work})")
         return verdicts
 
-    # Unconstrained endpoints per mode
+    # Unconstrained endpoints per mode, and those accepted for what they are
     bad = [f"{mode} {counts[mode]} ({shorten(unconstrained[mode])})" for mode in modes if counts[mode]]
-    verdicts["unconstrained"] = (not bad, ", ".join(bad) if bad else "no unconstrained endpoint in " + " ".join(modes))
+    figure = ", ".join(bad) if bad else "no unconstrained endpoint in " + " ".join(modes)
+    if accepted:
+        figure += "; accepted " + ", ".join(f"{' '.join(accepted[kind])} ({ACCEPTED[kind]})"
+                                            for kind in ACCEPTED if kind in accepted)
+    verdicts["unconstrained"] = (not bad, figure)
     named[level] = sorted({pin for mode in modes for pin in unconstrained[mode]})
 
     # Constraints that match nothing, per mode

@@ -65,7 +65,6 @@ Sign-off itself is `signoff run signoff/eq_part.toml --record`, then `signoff ru
 - Sign-off times the top with the partition's func_h views in every mode, so the shift paths through the partitions' scan pins are timed only by the project's flat timing, which reads the partition's netlist flat, and its route check, which reads the shift views (both pass).
 - The IR drop is computed with the grid fed over all its top straps, not from the real feed points.
 - The partition's RTL reads past the end of an array in seven places (engine_front.sv, branch_psk.sv, soft_value.sv). The equivalence proof lets those unknowns take any value, and it does not check glitches on clocks and resets.
-- The route check lists six endpoints of the top as unconstrained in the functional modes (the forwarded cfg_clk_o, four unread byte-address bits, and the divider's reset synchronizer); they are held in `signoff/pending`.
 - A second mutant draw (--seed 2) at the top catches 26 of 30, exactly at the bar of 26. Two of its four survivors are equivalent, and two only move the cycle in which an engine finishes, for which the specification gives no exact count.
 - The smp_clk domain sits at the west end of the horizontal arm, not at the crossing; its insertion still meets 2.8 ns.
 - The partition's test_mode input reaches only the partition's assertions, which synthesis drops, so it is listed as an unread input.
