@@ -13,6 +13,7 @@ Tugtupite-EQ
    engine_back
    floorplan
    constraints
+   integration
    model
    testplan
    design_review

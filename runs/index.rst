@@ -156,4 +156,6 @@ Runs
      - 69.0%
 
 Function runs are recorded in :doc:`bench-1`, and the gate-level fixes in
-:doc:`top_gatesim`.
+:doc:`top_gatesim`. The clock insertion of the sign-off layouts per mode is
+tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
+:doc:`ir_feed`.

@@ -270,8 +270,10 @@ timing_runs() {
 clock_report() {
   mkdir -p "$checks/timing"
   timing_runs clock_report.tcl "$checks/timing/clock.txt"
-  local output
-  output=$(python3 "$root/tests/clock/judge.py" "$checks/timing/clock.txt" --kind clock --levels "${levels[@]}" 2>&1)
+  local output source
+  source="the databases $(basename "$(last_odb eq_part)" .odb) of eq_part and $(basename "$(last_odb eq_top)" .odb) of eq_top"
+  output=$(python3 "$root/tests/clock/judge.py" "$checks/timing/clock.txt" --kind clock --levels "${levels[@]}" \
+    --table "$checks/clock-table.rst" --source "$source" 2>&1)
   verdicts "clock report" $? "$(echo "$output" | grep -v " passed, ")"
 }
 

@@ -26,14 +26,14 @@ proc clock_arrival {pin clock} {
 }
 
 # Write one line of figures for a set of clock pins
-proc report_sinks {out head clock scope pins} {
+proc report_sinks {out head clock scope pins {quiet 0}} {
   set arrivals {}
   foreach pin $pins {
     set arrival [clock_arrival $pin $clock]
     if {$arrival ne ""} { lappend arrivals $arrival }
   }
   if {![llength $arrivals]} {
-    puts "clock_report.tcl: no timed sinks in $head $scope"
+    if {!$quiet} { puts "clock_report.tcl: no timed sinks in $head $scope" }
     return
   }
   set sorted [lsort -real $arrivals]
@@ -69,12 +69,78 @@ foreach clock {core_clk cfg_clk smp_clk scan_clk} {
   report_sinks $out $head $clock block $pins
 
   # Report each partition instance on its own at the top
-  foreach part [get_cells -quiet -filter "ref_name == eq_part"] {
+  set names [lmap pin $pins { get_full_name $pin }]
+  set parts [get_cells -quiet -filter "ref_name == eq_part"]
+  foreach part $parts {
     set name [get_full_name $part]
-    set inside [lsearch -all -inline -glob [lmap pin $pins { get_full_name $pin }] "$name/*"]
+    set inside [lsearch -all -inline -glob $names "$name/*"]
     if {[llength $inside]} {
       report_sinks $out $head $clock $name [get_pins $inside]
     }
+  }
+
+  # Split the sinks into flops and SRAM clock pins
+  set flops {}
+  set srams {}
+  foreach pin $pins name $names {
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend srams $name
+    } else {
+      lappend flops $name
+    }
+  }
+  foreach kind {flops srams} {
+    set members [set $kind]
+    set group "group $level $mode $corner $clock"
+    if {[llength $members]} {
+      report_sinks $out $group $clock "block $kind" [get_pins $members] 1
+    }
+    foreach part $parts {
+      set name [get_full_name $part]
+      set inside [lsearch -all -inline -glob $members "$name/*"]
+      if {[llength $inside]} {
+        report_sinks $out $group $clock "$name $kind" [get_pins $inside] 1
+      }
+    }
+  }
+
+  # Arrival at each partition's clock pin, taken at the first cells inside it
+  # The pin is hierarchical in the flat netlist and has no timing vertex.
+  foreach part $parts {
+    set name [get_full_name $part]
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name/clk]] {
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+        lappend loads $pin
+      }
+    }
+    report_sinks $out "pin $level $mode $corner $clock" $clock "$name clk" $loads
+  }
+}
+
+# Latency of the forwarded clock at its output port
+# Whichever clock the constraints put on the port is reported by its own name.
+set port [get_ports -quiet cfg_clk_o]
+if {[llength $port]} {
+  set latest ""
+  foreach vertex [[sta::get_port_pin $port] vertices] {
+    set iterator [$vertex path_iterator rise max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[regexp {\^max (\S+) \^ \(clock} [$path tag] -> clock]} {
+        set time [expr {[$path arrival] * 1e9}]
+        if {$latest eq "" || $time > [lindex $latest 1]} { set latest [list $clock $time] }
+      }
+    }
+    $iterator finish
+  }
+  if {$latest eq ""} {
+    puts "clock_report.tcl: no clock reaches cfg_clk_o in $level $mode $corner"
+  } else {
+    set line [format "port %s %s %s %s cfg_clk_o port arrival %.3f %s" $level $mode $corner [lindex $latest 0] \
+      [lindex $latest 1] $::clock_state]
+    puts $out $line
+    puts "clock_report.tcl: $line"
   }
 }
 close $out
