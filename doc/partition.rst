@@ -174,6 +174,14 @@ The RTL holds these checks. Each fires only on a definite failure, so unknown va
      - done high exactly with the handshake of the last word
    * - eq_part
      - a job is offered only to an idle engine, and job_ready is low while a job is held
+   * - engine_front
+     - trial never reaches 3, so the candidate ranking is read within its three entries
+   * - branch_psk
+     - no setup step above 9, so the cross terms are read within their six entries
+   * - soft_value
+     - the snapshot of an 8PSK symbol is never read at bit index 3
+
+The reads that the last three checks guard use arrays padded to every code of their index. A read of an unused code is then defined in the RTL as in the netlist, which lets the equivalence proof keep every unknown strict, and the check shows that the padding is never read.
 
 Unit testbench
 --------------

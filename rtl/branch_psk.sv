@@ -5,6 +5,7 @@ module branch_psk #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                setup,
   input  logic [3:0]          setup_index,
   input  logic [63:0]         rho_re,
@@ -98,6 +99,19 @@ module branch_psk #(
   logic [19:0] rotate_out_re;
   logic [19:0] rotate_out_im;
 
+  logic [2:0]  cross_pair;
+  logic [95:0] cross_padded_re;
+  logic [95:0] cross_padded_im;
+
+  // pad the cross terms to the eight codes of cross_pair
+  // Setup steps 4 to 9 read pairs 0 to 5. The two codes above them read zero
+  // rather than past the end of the ports, and the check holds the step range.
+  assign cross_pair = 3'(setup_index - 4'd4);
+  assign cross_padded_re = {24'd0, cross_re};
+  assign cross_padded_im = {24'd0, cross_im};
+
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) (setup && setup_index > 4'd9) !== 1'b1);
+
   // R_0l and the cross terms times exp(j pi/4) during setup, e times exp(j pi/4) afterwards
   always_comb begin
     rotate_in_re = read_re_q;
@@ -106,8 +120,8 @@ module branch_psk #(
       rotate_in_re = 19'(signed'(rho_re[16 * setup_index[1:0] +: 16]));
       rotate_in_im = 19'(signed'(rho_im[16 * setup_index[1:0] +: 16]));
     end else if (setup) begin
-      rotate_in_re = 19'(signed'(cross_re[12 * (setup_index - 4'd4) +: 12]));
-      rotate_in_im = 19'(signed'(cross_im[12 * (setup_index - 4'd4) +: 12]));
+      rotate_in_re = 19'(signed'(cross_padded_re[12 * cross_pair +: 12]));
+      rotate_in_im = 19'(signed'(cross_padded_im[12 * cross_pair +: 12]));
     end
   end
 

@@ -86,6 +86,8 @@ module engine_front (
   logic [3:0]        best_index;
   logic [2:0][4:0]   rank_hypothesis;
   logic [2:0][3:0]   rank_index;
+  logic [3:0][4:0]   ranked_hypothesis;
+  logic [3:0][3:0]   ranked_index;
   logic              checking;
   logic [1:0]        trial;
   logic              rerun;
@@ -191,13 +193,21 @@ module engine_front (
   assign start = (phase == CLASSIFY && classifier_done && !more && steps == '0)
                  || (phase == TABLES && table_done);
 
+  // Repeat the last rank for trial code 3
+  // trial stays below 3, but a read past the end of the ranking would be
+  // unknown, so the ranking covers every code of trial and the check holds the range.
+  assign ranked_hypothesis = {rank_hypothesis[2], rank_hypothesis};
+  assign ranked_index = {rank_index[2], rank_index};
+
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) (trial == 2'd3) !== 1'b1);
+
   // Fit the best three candidates other than 8PSK, keep the first of highest quality
   // The winner is fitted once more unless it was the last, so that the taps and the header are its own.
   assign checking = !(best_hypothesis >= 5'd8 && best_hypothesis < 5'd16);
   assign chosen_next = (trial == 2'd0 || quality > chosen_quality) ? trial : chosen;
   assign more = checking && !rerun && (trial != 2'd2 || chosen_next != 2'd2);
-  assign trial_hypothesis = checking ? rank_hypothesis[trial] : best_hypothesis;
-  assign trial_index = checking ? rank_index[trial] : best_index;
+  assign trial_hypothesis = checking ? ranked_hypothesis[trial] : best_hypothesis;
+  assign trial_index = checking ? ranked_index[trial] : best_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

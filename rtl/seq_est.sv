@@ -201,6 +201,7 @@ module seq_est (
   ) u_branch_psk (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .setup        (state_q == S_SETUP),
     .setup_index  (setup_q),
     .rho_re       (st_rho_re),
@@ -353,6 +354,7 @@ module seq_est (
   soft_value u_soft_value (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .psk                 (psk_q),
     .rho4_re             (st_rho_re[63:48]),
     .capture             (capture),

@@ -3,6 +3,7 @@
 module soft_value (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        psk,
   input  logic [15:0] rho4_re,
 
@@ -84,6 +85,19 @@ module soft_value (
 
   assign bit_index = 2'd3 - pending_q;
 
+  // pad the snapshot to the four codes of bit_index
+  // Code 3 comes only while nothing is pending, when the snapshot is not read.
+  // The padding keeps that read defined, and the check holds it unused.
+  logic [19:0] snap_rival_padded [4];
+  logic [3:0]  snap_valid_padded;
+  logic [3:0]  snap_bits_padded;
+
+  assign snap_rival_padded = '{snap_rival_q[0], snap_rival_q[1], snap_rival_q[2], 20'd0};
+  assign snap_valid_padded = {1'b0, snap_valid_q};
+  assign snap_bits_padded = {1'b0, snap_bits_q};
+
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) (pending_q != 2'd0 && bit_index == 2'd3) !== 1'b1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_chosen_q <= '0;
@@ -134,11 +148,11 @@ module soft_value (
       emit_q <= emit;
     end else if (pending_q != 2'd0) begin
       upper_q <= snap_chosen_q;
-      lower_q <= snap_rival_q[bit_index];
+      lower_q <= snap_rival_padded[bit_index];
       with_rho_q <= 1'b0;
       newest_q <= 1'b0;
-      decided_q <= snap_bits_q[2'd2 - bit_index];
-      saturate_q <= ~snap_valid_q[bit_index];
+      decided_q <= snap_bits_padded[2'd2 - bit_index];
+      saturate_q <= ~snap_valid_padded[bit_index];
       emit_q <= 1'b1;
     end else begin
       emit_q <= 1'b0;

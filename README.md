@@ -29,6 +29,8 @@ Both levels are **signed off**. `signoff run` passes on the partition (28 checks
 
 The RTL is frozen at commit da9e8c4, and the outline with it: a partition of 1641.6 x 1122.66 um and a top of 3423.36 x 2445.66 um (1.4:1), derived from the frozen netlists' areas in the design specification (Outline at RTL freeze). The partition starts at 62.3% and the top at 59.7% of its own area; the top's 64% would need a 120 um vertical arm, which the arm's routing does not leave room for. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the floorplan check holds the outline.
 
+One RTL change followed the freeze. Seven reads in engine_front.sv, branch_psk.sv and soft_value.sv could pass the end of their arrays, which left the equivalence proof of the partition to accept any value there. Those arrays are now padded to every code of their index, an assertion holds each index within the used entries, and the proof keeps every unknown strict at both levels. In-range behaviour is unchanged. The layouts and the figures above are those of the frozen RTL until both levels are rebuilt and signed off again.
+
 ## Using the repository
 
 You need the tools of the chip machine: the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Python 3 with NumPy, ImageMagick, and the sign-off command `signoff`, which is the project's sign-off and is required. The synthesis, place-and-route, simulation and equivalence tools that the flow calls are described in the tool notes under tools/.
@@ -64,7 +66,7 @@ Sign-off itself is `signoff run signoff/eq_part.toml --record`, then `signoff ru
 - The top's DRC runs the kit's main deck only; the extra rules, which run on one core, were run on the partition alone.
 - Sign-off times the top with the partition's func_h views in every mode, so the shift paths through the partitions' scan pins are timed only by the project's flat timing, which reads the partition's netlist flat, and its route check, which reads the shift views (both pass).
 - The IR drop is computed with the grid fed over all its top straps, not from the real feed points.
-- The partition's RTL reads past the end of an array in seven places (engine_front.sv, branch_psk.sv, soft_value.sv). The equivalence proof lets those unknowns take any value, and it does not check glitches on clocks and resets.
+- The equivalence proof does not check glitches on clocks and resets.
 - A second mutant draw (--seed 2) at the top catches 26 of 30, exactly at the bar of 26. Two of its four survivors are equivalent, and two only move the cycle in which an engine finishes, for which the specification gives no exact count.
 - The smp_clk domain sits at the west end of the horizontal arm, not at the crossing; its insertion still meets 2.8 ns.
 - The partition's test_mode input reaches only the partition's assertions, which synthesis drops, so it is listed as an unread input.
