@@ -65,17 +65,14 @@ else
   cp ref.v ref.v.boxes net.v in/
 fi
 
-# Allow any value for x
-# A read past the end of an array is x in the reference, where synthesis picks
-# a value. Under a free x the search has to show every such read unreachable,
-# and on the partition it does not. The x constants of the top alone leave its
-# proof strict.
-golden_x=free
+# Stop on values that the RTL leaves open
+# The proof keeps every unknown of the reference free, so an open value (a read
+# past the end of an array, an undriven net) would have to match the netlist
+# for each value it can take. It fails here with the places named.
 open_values=$(grep -E '^(x Index|undriven|full_case|parallel_case) ' findings.txt | sort -u | tr '\n' ';')
 if [ -n "$open_values" ]; then
-  golden_x=dont_care
-  echo "equivalence $level: the RTL leaves values open (${open_values%;}), so they may take any value"
   grep "SV-276" ref.log | sed -e "s/^.*rtl\//equivalence $level:   rtl\//" -e "s/: simulation gives.*//"
+  fail "the RTL leaves values open (${open_values%;})"
 fi
 
 # Write the job
@@ -95,7 +92,7 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${liberty%, }]
 mode: settled
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: [$clocks]
 control_rule: off
