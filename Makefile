@@ -12,7 +12,8 @@ ROOT := $(abspath .)
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODES = func_h func_n shift
 
-.PHONY: all part top check pictures clean FORCE ci test-units signoff-function signoff-early doc-pictures \
+.PHONY: all part top check pictures clean FORCE ci test-units signoff-function signoff-early doc-pictures signoff \
+        switch-sim switch-sim-gates \
         part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
         top-synth top-floorplan top-place top-timing top-congestion top-check \
         layout part-cts part-grt part-route part-gds part-views top-cts top-grt top-route top-gds
@@ -310,6 +311,17 @@ test-units:
 	done
 	python3 tests/model/check_model.py
 
+# Mode switch run with clock mux pulse checks
+# switch-sim runs the RTL and the unguarded mux that the check must catch.
+# switch-sim-gates runs the routed netlists of both levels at the slow and fast
+# corners, with the parasitics of the last sign-off under LAYOUT_BUILD.
+LAYOUT_BUILD ?= $(BUILD)
+switch-sim:
+	@BUILD=$(BUILD) RTL="$(RTL)" bash tests/switch/run.sh rtl unguarded
+
+switch-sim-gates:
+	@BUILD=$(BUILD) LAYOUT_BUILD=$(LAYOUT_BUILD) bash tests/switch/run.sh slow fast
+
 # Sign-off's function checks at both levels (partition first)
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 12
@@ -324,6 +336,17 @@ signoff-early: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def --out $(BUILD)/signoff/$$level.early || exit 1; \
 	done
 
+# Sign-off of both levels on their layouts, recorded, then the project's own checks
+# The top reads the partition's report, so the partition goes first. Both run
+# even when the first fails, and the target fails when either does.
+signoff: layout
+	@status=0; \
+	for level in eq_part eq_top; do \
+	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 # Small layout pictures for the documents
 doc-pictures: pictures
 	@for level in eq_part eq_top; do \
@@ -335,6 +358,7 @@ doc-pictures: pictures
 ci:
 	@mkdir -p $(BUILD)/tests
 	$(MAKE) --no-print-directory test-units
+	$(MAKE) --no-print-directory switch-sim
 	$(MAKE) --no-print-directory signoff-function
 	$(MAKE) --no-print-directory all
 	$(MAKE) --no-print-directory check
@@ -342,7 +366,7 @@ ci:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory route-check
 	$(MAKE) --no-print-directory equiv
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top

@@ -120,7 +120,7 @@ Every run checks the following from the first reset release to its end.
 - sb_data and sb_valid hold until sb_ready takes the word, and sb_valid is low while core_rst_n is asserted.
 - The last word of each burst leaves within the slot length less 384 cycles of its slot start.
 - The AXI readies are low while cfg_rst_n or core_rst_n is asserted, bvalid and rvalid come only for a transfer that waits for them and hold until taken, and every response to a mapped address is OKAY.
-- Every edge of cfg_clk_o falls on a rising edge of core_clk_n or core_clk_h. No pulse of cfg_clk_o is shorter than 8.012 ns, which is one core_clk period made of two mux output pulses of at least 4.006 ns.
+- Every edge of cfg_clk_o falls on a rising edge of core_clk_n or core_clk_h (in a timed run, within the delay that ``+clock_lag_ns`` allows). No pulse of cfg_clk_o is shorter than 8.012 ns, which is one core_clk period made of two mux output pulses of at least 4.006 ns.
 - At the end, DROP_COUNT, SLIP_COUNT and LATE_COUNT hold their expected values and read 0 straight after. No engine's BURST_CYCLES exceeds the longest time from a slot start to a burst's last word, and the BURST_CYCLES registers of engines that the block does not have read 0.
 - The log word of the newest burst of each timeslot and carrier matches the header.
 
@@ -170,10 +170,32 @@ The bench writes the samples of records from the n_clean set into the sample buf
 - sb_last is high exactly with the last word of each burst.
 - res_valid comes once per burst, with a nonzero res_cycles.
 
+Mode switch harness
+-------------------
+
+The harness ``switch_tb`` in tests/switch runs the ``switch`` run of ``eq_tb`` and also watches the two clock mux outputs inside the block, which the testbench itself never reads. The watched pin is the X output of each mux's last cell, ``u_clk_ctrl.u_core_mux.u_test_mux`` and ``u_clk_ctrl.u_smp_mux.u_test_mux``. A monitor on each pin measures every high and every low pulse from the first edge after the power-on reset to the end of the run. It fails on a pulse shorter than 4.006 ns, on an unknown level after the first edge, and on fewer than 1,000 pulses of either level. A pin that the simulator cannot find stops the build, so the run fails. At gate level the run script first looks for each mux cell by its name in the routed top netlist and fails if it is absent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Time
+   * - ``make switch-sim``
+     - the RTL, and a copy of the mux in the build folder whose branch requests no longer wait for the other branch's enable, which the pulse check must fail
+     - about 10 s, run in CI
+   * - ``make switch-sim-gates``
+     - the routed netlists of both levels (every ``eq_part`` instance as the partition's netlist) at the slow and the fast corner, with delays written from the last sign-off's parasitics
+     - about 5 minutes a corner
+
+You can point the gate runs at another build with ``LAYOUT_BUILD=DIR``. They fail when sign-off's parasitics are older than the routed netlists, so run sign-off on a new layout first. The shortest high and low pulse of each mux output and of cfg_clk_o are written to ``build/switch/figures.txt``.
+
+In a timed run each edge of cfg_clk_o trails the source edge that caused it by the clock path, and the run script passes ``+clock_lag_ns=6``. The clock monitor then takes the source whose rising edge lies within that time before the cfg_clk_o edge, and where both do, the one whose delay is nearer the delay last seen from it. The east checker takes the same source. Short cfg_clk_o pulses of a timed run are counted and judged at the end, so that the run goes on through both switches. Untimed runs, sign-off's among them, pass no lag and behave as before.
+
 What the testbench does not show
 --------------------------------
 
-- The smp_clk mux output is not at a port, so its pulse widths are not measured. A bad handover shows only through wrong or missing samples.
+- The smp_clk mux output is not at a port, so the testbench does not measure its pulse widths. The mode switch harness measures both mux outputs in the ``switch`` run alone.
 - The sample FIFO's fill level and pointer lap at a reset cannot be set from the ports, so the resets fall at whatever level the traffic leaves.
 - A switching slot start comes 768 cycles after the boundary, outside the 384-cycle window. The specification does not say whether it counts as a slip, so the ``switch`` run prints SLIP_COUNT without judging it.
 - The specification gives no bound on dispatch time. The deadline check stands in for it.

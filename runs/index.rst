@@ -155,7 +155,7 @@ Runs
      - 479,420 (cells)
      - 69.0%
 
-Function runs are recorded in :doc:`bench-1`, and the gate-level fixes in
-:doc:`top_gatesim`. The clock insertion of the sign-off layouts per mode is
+Function runs are recorded in :doc:`bench-1`, the gate-level fixes in
+:doc:`top_gatesim`, and the timed mode switch runs in :doc:`switch_sim`. The clock insertion of the sign-off layouts per mode is
 tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 :doc:`ir_feed`.

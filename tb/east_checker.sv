@@ -8,6 +8,7 @@ module east_checker
   input  logic        core_clk_n,
   input  logic        core_clk_h,
   input  logic        core_tick,
+  input  logic        core_mode_h,
   input  logic        core_rst_n,
   input  logic        armed,
   input  logic [63:0] sb_data,
@@ -25,6 +26,7 @@ module east_checker
   logic valid_n = 1'b0;
   logic valid_h = 1'b0;
   realtime time_h = -1.0;
+  real lag_limit = 0.0;
 
   // burst in progress
   int current = -1;
@@ -40,7 +42,10 @@ module east_checker
   int partition_order [MAX_BURSTS];
   int words_taken = 0;
 
-  initial sb_ready = 1'b0;
+  initial begin
+    sb_ready = 1'b0;
+    void'($value$plusargs("clock_lag_ns=%f", lag_limit));
+  end
 
   always @(posedge core_clk_n) begin
     data_n = sb_data;
@@ -57,7 +62,8 @@ module east_checker
     logic [63:0] data;
     logic valid;
 
-    if (time_h == $realtime) begin
+    // With cfg_clk_o behind its source, take the source that the clock monitor found
+    if (lag_limit > 0.0 ? core_mode_h : time_h == $realtime) begin
       data = data_h;
       valid = valid_h;
     end else begin

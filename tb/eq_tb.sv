@@ -101,14 +101,15 @@ module eq_tb;
   );
 
   east_checker u_east (
-    .core_clk_n (core_clk_n),
-    .core_clk_h (core_clk_h),
-    .core_tick  (core_tick),
-    .core_rst_n (core_rst_n),
-    .armed      (armed),
-    .sb_data    (sb_data),
-    .sb_valid   (sb_valid),
-    .sb_ready   (sb_ready)
+    .core_clk_n  (core_clk_n),
+    .core_clk_h  (core_clk_h),
+    .core_tick   (core_tick),
+    .core_mode_h (core_mode_h),
+    .core_rst_n  (core_rst_n),
+    .armed       (armed),
+    .sb_data     (sb_data),
+    .sb_valid    (sb_valid),
+    .sb_ready    (sb_ready)
   );
 
   axi_master u_axi (
@@ -1024,8 +1025,11 @@ module eq_tb;
           for (int b = 0; b < burst_count; b++) if (burst_slot[b] == k && burst_state[b] == DONE) count++;
           if (count != ENGINES) fail($sformatf("slot %0d gave %0d results, expected %0d", k, count, ENGINES));
         end
-        note($sformatf("%0d results in each slot, shortest cfg_clk_o pulse %0.3f ns over %0d pulses", ENGINES,
-                       u_clocks.shortest, u_clocks.edges_checked));
+        note($sformatf("%0d results in each slot, shortest cfg_clk_o pulse %0.3f ns at %0.3f ns over %0d pulses", ENGINES,
+                       u_clocks.shortest, u_clocks.shortest_at, u_clocks.edges_checked));
+        if (u_clocks.lag_limit > 0.0)
+          note($sformatf("cfg_clk_o follows core_clk_n by %0.3f to %0.3f ns and core_clk_h by %0.3f to %0.3f ns",
+                         u_clocks.lag_least[0], u_clocks.lag_most[0], u_clocks.lag_least[1], u_clocks.lag_most[1]));
       end
 
       "reset_smp": begin
@@ -1156,6 +1160,7 @@ module eq_tb;
 
     note($sformatf("test %s done: %0d bursts checked, %0d AXI transfers, %0d samples sent", test_name, received_count,
                    u_axi.transfers, u_chan.samples_sent));
+    u_clocks.judge();
     $display("BENCH PASS");
     $finish;
   end

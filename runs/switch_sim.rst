@@ -1,0 +1,155 @@
+Mode switch simulation at RTL and gate level
+============================================
+
+The ``switch`` run of the top-level testbench takes the block from mode N to
+mode H and back, in frames shortened to one 8,000-cycle slot (FRAME_SLOTS 1),
+with one burst per engine in every slot. All 16 bursts are compared with the
+reference model, and the MODE fields and the core_clk source are checked after
+each write and each switch. The mode switch harness adds a pulse monitor on
+the output pin of each clock mux (``u_clk_ctrl.u_core_mux.u_test_mux`` and
+``u_clk_ctrl.u_smp_mux.u_test_mux``, pin X), which fails on any high or low
+pulse shorter than 4.006 ns from the first edge after the power-on reset to
+the end of the run. The bench's own cfg_clk_o monitor stays in place.
+
+The gate-level runs simulate the routed netlists of both levels, with the
+partition's netlist in all four ``eq_part`` instances, timed from one SDF per
+corner. The SDF was written from sign-off's extracted parasitics of the
+frozen layouts, with the top's and the partition's SPEF read into every
+instance, and every cell, path and wire of it was annotated. Seed 1, from an
+unknown start state.
+
+::
+
+   make switch-sim
+   make switch-sim-gates LAYOUT_BUILD=/var/cache/tugtupite/build
+
+Results
+-------
+
+.. list-table:: Shortest pulses in ns, and verdicts
+   :header-rows: 1
+
+   * - Design
+     - Corner
+     - core_clk high
+     - core_clk low
+     - smp_clk high
+     - smp_clk low
+     - cfg_clk_o
+     - Bursts exact
+     - Verdict
+   * - RTL
+     - none
+     - 4.006
+     - 4.007
+     - 5.342
+     - 5.342
+     - 8.013
+     - 16 of 16
+     - pass
+   * - routed eq_top with routed eq_part
+     - slow
+     - 4.077
+     - 3.936
+     - 5.399
+     - 5.274
+     - 7.926
+     - 16 of 16
+     - fail (core_clk low, cfg_clk_o)
+   * - routed eq_top with routed eq_part
+     - fast
+     - 4.033
+     - 3.980
+     - 5.364
+     - 5.318
+     - 8.006
+     - 16 of 16
+     - fail (core_clk low, cfg_clk_o)
+   * - RTL with the unguarded mux
+     - none
+     - 4.006
+     - 4.007
+     - 5.342
+     - 2.004
+     - 8.013
+     - 16 of 16
+     - fails, as it must
+
+The RTL runs take 3 s each, compile included, so ``make switch-sim`` takes
+about 10 s and is run in CI. A gate-level corner takes 6 s for the SDF and
+about 4 minutes for the simulation on four threads.
+
+Cause of the gate-level failures
+--------------------------------
+
+No pulse is cut at either switch. At both corners every mode H pulse of the
+core_clk mux output is the generator's pulse moved by the same amount, and the
+shortest pulse of the run is one of them::
+
+   pulse core_clk: 39016 high, 39016 low, shortest high 4.077 ns at 82652.176 ns,
+     shortest low 3.936 ns at 82760.422 ns, 15996 faults
+   pulse smp_clk: 29268 high, 29268 low, shortest high 5.399 ns at 140946.053 ns,
+     shortest low 5.274 ns at 136026.135 ns, 0 faults
+
+The testbench drives core_clk_h with a high phase of 4.006 ns and a low phase
+of 4.007 ns. The mux path (clock gate, OR gate, test mux) rises more quickly
+than it falls, so each high pulse at the mux output grows and each low pulse
+shrinks by 0.071 ns at the slow corner and by 0.027 ns at the fast one. The
+test mux alone contributes 0.049 ns at the slow corner (A0 to X rises in
+0.232 ns and falls in 0.282 ns). The 4.006 ns bound is exactly half the mode H
+period, so it leaves no room for any duty-cycle distortion, and every mode H
+low pulse fails it. The mode N pulses (4.807 ns) and the smp_clk pulses pass.
+
+cfg_clk_o fails the testbench's 8.012 ns bound for the same reason: its high
+and low pulses alternate between 8.011 and 8.015 ns at the slow corner (8.006
+and 8.020 ns at the fast one), because the divider flop's output rises and
+falls with different delays. The one pulse of 7.926 ns at 106,364.930 ns is
+an artifact of the simulation. Its falling edge came 0.085 ns early, which is
+the difference between the cfg_clk mux's A0 to X and A1 to X fall delays
+(0.278 ns and 0.193 ns). A1 carries scan_clk, and the simulator gives an
+output edge the delay of the input that changed last. In silicon A1 does not
+time the output while S is low.
+
+The RTL was not changed for this. The bound that the interface specification
+gives (Clocks and modes) needs an allowance for the duty-cycle distortion of
+the clock paths, or a duty-cycle tolerance of the generators, before the
+gate-level runs can pass. Until then the two gate-level runs stay failed.
+
+The unguarded mux
+-----------------
+
+A copy of ``clock_mux.sv`` in the build folder drops the break-before-make
+guard, so each branch is requested from select_h alone and does not wait for
+the other branch's enable. In that run the smp_clk mux merged both generators
+at the H to N switch::
+
+   ERROR pulse smp_clk: low pulse of 2.004 ns from 207768.642 ns, shorter than 4.006 ns
+
+The core_clk mux happened not to overlap its branches with seed 1, and the
+bursts still matched, so only the pulse monitor showed the fault.
+
+Other checks of the check
+-------------------------
+
+- A monitor pointed at a pin that does not exist (``u_test_cell``) stops the
+  build with ``u_test_cell is not declared in the scope that the path
+  reaches``, and the run fails.
+- A top netlist with the smp mux cell renamed fails before simulation with
+  ``no mux cell u_clk_ctrl.u_smp_mux.u_test_mux``.
+- A monitor that sees fewer than 1,000 pulses of either level fails, as a run
+  that stopped after 42 core_clk pulses did.
+- The gate-level runs fail when sign-off's layout of either level differs from
+  the routed DEF (comments and region groups aside), because the parasitics
+  would then belong to another layout.
+
+Not checked
+-----------
+
+- Timing checks are off in the timed runs. Every synchronizer would flag by
+  design, and setup and hold are signed off by timing analysis.
+- ``6_final.v`` holds no antenna diodes, so their pins (1.1 fF each, 732 at
+  the top and 8 in the partition) are left out of the delays. None sits on a
+  clock mux net.
+- One seed from an unknown start state. The muxes' enable flops have no reset,
+  so the pulses before they settle after power-up are not judged.
+- Only the ``switch`` run is timed. The testbench's other runs are untimed.

@@ -39,7 +39,7 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the unit testbenches and the model's self-test, sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels through detailed routing to GDS, the top on the partition's finished views), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode, each unless `signoff/pending` lists it) and the equivalence proof of both levels' routed netlists against the RTL. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), and `make pictures` draws the layouts.
+It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check (`make switch-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels through detailed routing to GDS, the top on the partition's finished views), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode, each unless `signoff/pending` lists it) and the equivalence proof of both levels' routed netlists against the RTL. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics (see the top-level testbench's document).
 
 Sign-off itself is `signoff run signoff/eq_part.toml --record`, then `signoff run signoff/eq_top.toml --record`, on a build of `make layout`; on 12 cores the partition's run took 40 minutes and the top's 19. `signoff/pending` lists what is known to fail, with its reason.
 
@@ -70,4 +70,5 @@ Sign-off itself is `signoff run signoff/eq_part.toml --record`, then `signoff ru
 - A second mutant draw (--seed 2) at the top catches 26 of 30, exactly at the bar of 26. Two of its four survivors are equivalent, and two only move the cycle in which an engine finishes, for which the specification gives no exact count.
 - The smp_clk domain sits at the west end of the horizontal arm, not at the crossing; its insertion still meets 2.8 ns.
 - The partition's test_mode input reaches only the partition's assertions, which synthesis drops, so it is listed as an unread input.
+- The timed mode switch runs on the routed netlists fail the 4.006 ns pulse bound at both corners. Every mode H low pulse at the core_clk mux output is 3.936 ns (slow) or 3.980 ns (fast), because the mux path rises faster than it falls, and cfg_clk_o pulses of 8.011 ns fall below 8.012 ns. No pulse is cut at a switch, and all bursts are exact (see the mode switch run record). The bound leaves no room for duty-cycle distortion, and the specification has not been changed.
 - The engine clocks run during reset so that a simulation from a random start state takes the reset at a clock edge; this costs clock power while a reset is held.
