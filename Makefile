@@ -12,7 +12,7 @@ ROOT := $(abspath .)
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODES = func_h func_n shift
 
-.PHONY: all part top check pictures clean FORCE ci test-units signoff-function signoff-early doc-pictures signoff \
+.PHONY: all part top check pictures clean FORCE ci test-units signoff-function signoff-early doc-pictures signoff overflow-maps \
         switch-sim switch-sim-gates \
         part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
         top-synth top-floorplan top-place top-timing top-congestion top-check \
@@ -346,6 +346,19 @@ signoff: layout
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# Global-route overflow maps for the documents, drawn from each level's report
+SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+overflow-maps: $(BUILD)/eq_part/grt.done $(BUILD)/eq_top/grt.done
+	python3 flow/scripts/congestion_map.py --def $(BUILD)/eq_part/placed.def \
+	  --lef $(SRAM_LEFS)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(SRAM_LEFS)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	  --report $(BUILD)/eq_part/orfs/reports/ihp-sg13g2/eq_part/base/congestion.rpt \
+	  --png doc/images/eq_part_overflow_$(MAP).png --width 900 --mark 5
+	python3 flow/scripts/congestion_map.py --def $(BUILD)/eq_top/placed.def \
+	  --lef $(BUILD)/eq_part/final_views/eq_part.lef \
+	  --lef $(SRAM_LEFS)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef $(SRAM_LEFS)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	  --report $(BUILD)/eq_top/orfs/reports/ihp-sg13g2/eq_top/base/congestion.rpt \
+	  --png doc/images/eq_top_overflow_$(MAP).png --width 900 --mark 5
 
 # Small layout pictures for the documents
 doc-pictures: pictures

@@ -34,7 +34,7 @@ if {$level eq "eq_part"} {
     south {sw_* job_* test_mode scan_en scan_in* sb_* res_* scan_out* rst_n clk}
   }
   set corner_pin {clk 40.0}
-  set outline {1641.6 1122.66}
+  set outline {1636.32 1126.44}
 } else {
   set target_utilization 0.64
   set utilization_band {0.05 0.015}
@@ -51,7 +51,7 @@ if {$level eq "eq_part"} {
     south {scan_en test_mode scan_in* scan_out*}
   }
   set corner_pin {}
-  set outline {3423.36 2445.66}
+  set outline {3412.8 2438.1}
 }
 set halo [expr {min($::env(MACRO_ROW_HALO_X), $::env(MACRO_ROW_HALO_Y))}]
 set widest_plain_channel 60.0
@@ -132,6 +132,22 @@ check {$crowded == 0} "no row within $halo um of a macro ($crowded found)"
 
 # Channels between facing macros
 # A gap is closed, or a plain channel of two halos to 60 um, or has rows for logic.
+# A gap of one halo is a keep-out rather than a channel, and passes only when no
+# signal pin of either macro faces it.
+proc facing_pins {insts x0 y0 x1 y1} {
+  set reach [ord::microns_to_dbu 1.0]
+  set count 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+      set box [$iterm getBBox]
+      if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
 proc gap_rows {x0 y0 x1 y1} {
   set count 0
   foreach row [[ord::get_db_block] getRows] {
@@ -171,7 +187,10 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
     if {$between} continue
     set label "gap of [format %.1f $gap] um between [[lindex $macros $i] getName] and [[lindex $macros $j] getName]"
-    if {$gap <= $widest_plain_channel} {
+    if {$gap < 2 * $halo} {
+      set facing [facing_pins [list [lindex $macros $i] [lindex $macros $j]] {*}$region]
+      check {$gap >= $halo && $facing == 0} "$label is a keep-out that faces no pin ($facing found)"
+    } elseif {$gap <= $widest_plain_channel} {
       check {$gap >= 2 * $halo} "$label is no sliver"
     } else {
       check {[gap_rows {*}$region] > 0} "$label holds rows for logic"
@@ -232,6 +251,9 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
+
+      # Fill patches belong to the via stacks, not to the straps
+      if {[$box getWireShapeType] eq "DRCFILL"} continue
       set layer [[$box getTechLayer] getName]
       if {$layer ni $grid_layers} { lappend grid_layers $layer }
     }

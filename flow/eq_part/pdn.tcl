@@ -13,7 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 9.45
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Join the rails to TopMetal1 by stacks two cuts wide
+# A stack as wide as the strap blocked five or six Metal2 and Metal4 tracks
+# beside every strap, the whole height of the core.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 
 # Metal5 straps across the SRAMs' upright Metal4 supply pins
 # TopMetal1 runs parallel to those pins and cannot reach them.

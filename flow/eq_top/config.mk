@@ -19,9 +19,9 @@ MACRO_FAST_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_fast.lib
 MACRO_TYP_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_typ.lib
 
 # Outline, 1.4 to 1
-# 7,132 sites by 647 rows.
-export DIE_AREA = 0 0 3423.36 2445.66
-export CORE_AREA = 0 0 3423.36 2445.66
+# 7,110 sites by 645 rows.
+export DIE_AREA = 0 0 3412.8 2438.1
+export CORE_AREA = 0 0 3412.8 2438.1
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -29,7 +29,7 @@ export POST_TAPCELL_TCL = $(LEVEL_DIR)/regions.tcl
 export MACRO_ROW_HALO_X = 8
 export MACRO_ROW_HALO_Y = 6
 export MACRO_PLACE_HALO = 8 6
-export SRAM_HALO = 20
+export SRAM_PIN_HALO = 20
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 

@@ -32,16 +32,20 @@ foreach {name orient side end} $corners {
 }
 
 # Put the context SRAM at the west end of the horizontal arm and the log SRAM at
-# its east end, each below the arm's upper partition edge by a halo, pins down
-# into a channel of their own.
-set halo $::env(SRAM_HALO)
+# its east end, pins down into a channel of their own
+# The edges without pins keep the row halos from the partition above and the
+# rows beside them. The pin edge keeps a wider blockage, so that the pins are
+# reached through free tracks rather than between cells.
+set north_halo $::env(MACRO_ROW_HALO_Y)
+set side_halo $::env(MACRO_ROW_HALO_X)
+set pin_halo $::env(SRAM_PIN_HALO)
 set port_room 60.0
 set arm_top [expr {$top - $part_height}]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match RM_IHPSG13_* $master]} continue
   lassign [macro_size $inst] width height
-  set y [expr {$arm_top - $halo - $height}]
+  set y [expr {$arm_top - $north_halo - $height}]
   if {[string match *256x64* $master]} {
     set x [expr {$left + $port_room}]
   } else {
@@ -49,11 +53,11 @@ foreach inst [$block getInsts] {
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 
-  # Keep cells a full halo away from the SRAM
-  set dbu_halo [ord::microns_to_dbu $halo]
+  # Keep cells off the halos
   set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $dbu_halo}] [expr {[$box yMin] - $dbu_halo}] \
-    [expr {[$box xMax] + $dbu_halo}] [expr {[$box yMax] + $dbu_halo}]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - [ord::microns_to_dbu $side_halo]}] [expr {[$box yMin] - [ord::microns_to_dbu $pin_halo]}] \
+    [expr {[$box xMax] + [ord::microns_to_dbu $side_halo]}] [expr {[$box yMax] + [ord::microns_to_dbu $north_halo]}]
 }
 
 # Fix every macro

@@ -15,7 +15,10 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 9.45
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -pitch 40.0 -offset 10.0
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Join the rails to TopMetal1 by stacks two cuts wide
+# A stack as wide as the strap blocked five or six Metal2 and Metal4 tracks
+# beside every strap, the whole height of the core.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # Partitions: TopMetal2 down onto their TopMetal1 pins

@@ -12,8 +12,6 @@ set arm_east [expr {$width - $arm_west}]
 set arm_south [ord::dbu_to_microns [$part getHeight]]
 set arm_north [expr {$height - $arm_south}]
 
-set control_bottom [expr {$height - 204.0}]
-
 # Make an inclusive region from a box in microns and the instances of some units
 proc unit_region {name box units} {
   set block [ord::get_db_block]
@@ -33,7 +31,8 @@ proc unit_region {name box units} {
   puts "regions.tcl: $name holds $count instances"
 }
 
-# Clock control and the AXI front end at the north end of the vertical arm,
-# right behind their ports, so that both modes share the whole core tree
-# after its mux
-unit_region north_control [list $arm_west $control_bottom $arm_east [expr {$height - 4.0}]] {u_clk_ctrl u_axi_regs.u_front}
+# Clock control at the north end of the vertical arm, right behind its ports,
+# so that both modes share the whole core tree after its mux
+# The placer keeps every other cell out of a region, so the region is only as
+# large as the clock control needs.
+unit_region north_control [list $arm_west [expr {$height - 40.0}] $arm_east [expr {$height - 4.0}]] {u_clk_ctrl}
