@@ -48,6 +48,14 @@ orfs_script = $(call orfs,$(1),run RUN_SCRIPT=$(ROOT)/flow/scripts/$(2) RUN_LOG_
 
 results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
+# Extracted capacitance per corner, spread as sign-off spreads it for the kit
+# The partition's views read the final extraction with this factor in its
+# unit line, so that the top sees the same wire delays as the partition's own
+# sign-off.
+capacitance_slow = 1.12
+capacitance_typ = 1
+capacitance_fast = 0.88
+
 FLOOR_SCRIPTS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/routing_layers.tcl \
   flow/scripts/rows.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/write_def.tcl
@@ -198,9 +206,12 @@ $(BUILD)/eq_part/final_views.key: $(BUILD)/eq_part/gds.key FORCE
 	$(call stage_key,$@,$< flow/scripts/abstract.tcl tools/abstract_lef.tcl)
 $(BUILD)/eq_part/final_views.done: $(BUILD)/eq_part/final_views.key $(BUILD)/eq_part/gds.done
 	@echo "final views: eq_part"
-	rm -rf $(BUILD)/eq_part/final_views
+	rm -rf $(BUILD)/eq_part/final_views $(BUILD)/eq_part/corner_spef
+	@mkdir -p $(BUILD)/eq_part/corner_spef
+	$(foreach corner,slow typ fast,sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $(capacitance_$(corner)) PF/' \
+	  $(call results,eq_part)/6_final.spef > $(BUILD)/eq_part/corner_spef/$(corner).spef &&) true
 	@for mode in $(MODES); do for corner in slow typ fast; do \
-	  $(call orfs_script,eq_part,abstract.tcl,final_view_$${mode}_$$corner,VIEW_SOURCE=6_final VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode VIEW_DIR=$(abspath $(BUILD)/eq_part/final_views)) \
+	  $(call orfs_script,eq_part,abstract.tcl,final_view_$${mode}_$$corner,VIEW_SOURCE=6_final VIEW_CORNER=$$corner SIGNOFF_MODE=$$mode VIEW_DIR=$(abspath $(BUILD)/eq_part/final_views) VIEW_SPEF=$(abspath $(BUILD)/eq_part/corner_spef)/$$corner.spef) \
 	  || exit 1; \
 	done; done
 	cp $(call results,eq_part)/6_final.gds $(BUILD)/eq_part/final_views/eq_part.gds

@@ -23,8 +23,9 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Take wires from the final extraction once routed, else from placement
+# A routed view reads the extraction spread to its corner (VIEW_SPEF).
 if {$routed} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }
