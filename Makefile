@@ -396,3 +396,5 @@ clean:
 	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top
 
 FORCE:
+
+include flow/handoff.mk

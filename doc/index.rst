@@ -14,6 +14,7 @@ Tugtupite-EQ
    floorplan
    constraints
    integration
+   handoff
    model
    testplan
    design_review

@@ -1,0 +1,61 @@
+# Port paths of a routed level
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design $::env(CHECK_LEVEL)
+read_spef $::env(CHECK_SPEF)
+read_sdc $::env(CHECK_SDC)
+puts "port_timing.tcl: $::env(CHECK_LEVEL) loaded"
+
+# Leave out the clock sources
+# The comparison reads clock paths from an edge at time 0, so refuse any
+# clock whose first edge lies elsewhere.
+set sources {}
+foreach clock [all_clocks] {
+  foreach pin [get_property $clock sources] {
+    lappend sources [get_full_name $pin]
+  }
+  set edges [$clock waveform]
+  if {[llength $edges] && abs([lindex $edges 0]) > 1e-15} {
+    error "port_timing.tcl: [get_name $clock] has its first edge at [lindex $edges 0] s"
+  }
+}
+
+# Write the worst paths from each input and to each output, by edge
+set out $::env(CHECK_PATHS)
+file delete $out
+set count 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $sources} continue
+  foreach edge {rise fall} {
+    foreach delay {max min} {
+      set file [open $out a]
+      puts $file "#from $name $edge $delay"
+      close $file
+      report_checks -${edge}_from $port -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
+        -format json >> $out
+    }
+  }
+  incr count
+}
+# Drop the exceptions to outputs
+# A clock-to-output arc does not depend on them, and the view keeps the arcs
+# of outputs that a mode sets false (scan_out in the functional modes).
+unset_path_exceptions -to [all_outputs]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach delay {max min} {
+      set file [open $out a]
+      puts $file "#to $name $edge $delay"
+      close $file
+      report_checks -${edge}_to $port -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
+        -format json >> $out
+    }
+  }
+  incr count
+}
+puts "port_timing.tcl: paths of $count ports in $out"
