@@ -62,10 +62,11 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_REPORT_METRICS = 1
 
 # Routing
-# The repair after detailed routing keeps 0.45 ns of setup in hand on nominal
+# The repair after detailed routing keeps 0.6 ns of setup in hand on nominal
 # extraction. Sign-off times the slow corner with 1.12 times the wire
-# capacitance, which took 0.44 ns off the partition's worst path.
-export ROUTED_SETUP_MARGIN = 0.45
+# capacitance, which took 0.44 ns off the partition's worst path on the frozen
+# outline and 0.465 ns on the 64% outline, where 0.45 ns left it 3 ps short.
+export ROUTED_SETUP_MARGIN = 0.6
 export ROUTED_HOLD_MARGIN = 0.05
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
