@@ -24,11 +24,11 @@ cells.
      - Value
      - From
    * - Cells at the floorplan, scan flops included
-     - 0.709 mm2
-     - synthesis, 46,044 cells and 5,298 flops swapped to scan flops
+     - 0.706 mm2
+     - synthesis, 45,858 cells and 5,298 flops swapped to scan flops
    * - Own area at 62%
      - 1.14 mm2
-     - 0.709 / 0.62
+     - 0.706 / 0.62
    * - Macros with their halos
      - 0.71 mm2
      - 4 x 800.48 x 203.34 + 432.64 x 130.78 um
@@ -36,11 +36,11 @@ cells.
      - 1.84 mm2
      - own area and macros
    * - Width to height
-     - W = 1.4 H + 70 um
-     - the top's 1.4:1 with arms of 140 and 200 um (see Top)
+     - W = 1.4 H + 59.6 um
+     - the top's 1.4:1 with arms of 140.16 and 185.22 um (see Top)
    * - Outline
-     - 1641.6 x 1122.66 um
-     - 3,420 sites by 297 rows
+     - 1636.32 x 1126.44 um
+     - 3,409 sites by 298 rows
 
 The die and the core are the same rectangle, since the partition has no ring
 and its grid pins lie on TopMetal1.
@@ -51,8 +51,8 @@ the parity mux behind them and part of the writer: ``u_buf_p0_a0`` (R0) above
 ``u_buf_p1_a0`` (MX), and ``u_buf_p0_a1`` (R0) above ``u_buf_p1_a1`` (MX). The
 two pairs stand back to back, 12 um apart, since abutted SRAMs break the
 kit's Metal2 and N-well spacing rules at the seam (M2.b and NW.b1). Each
-channel is (1122.66 - 4 x 191.34 - 12) / 2 = 172.65 um high. The engine takes
-the 849 um east of the column, with its survivor SRAM in the north-east
+channel is (1126.44 - 4 x 191.34 - 12) / 2 = 174.54 um high. The engine takes
+the 844 um east of the column, with its survivor SRAM in the north-east
 corner (R0) and its pins facing down into the traceback logic. The engine
 fills the channels too, at the density of the rest.
 
@@ -115,7 +115,10 @@ left spacing faults at two pins of the mirrored copies.
 The partition's grid has Metal1 rails and TopMetal1 straps 2.2 um wide at a
 37.8 um pitch, which are also its supply pins. TopMetal1 runs parallel to the
 SRAMs' upright Metal4 supply pins, so each SRAM gets Metal5 straps 2.0 um wide
-at a 15 um pitch, joined to Metal4 below and to TopMetal1 above. Signals route
+at a 15 um pitch, joined to Metal4 below and to TopMetal1 above. The rails
+join TopMetal1 through via stacks two cuts wide, not as wide as the strap, so
+that a stack blocks one or two Metal2 and Metal4 tracks instead of five or
+six. The grid adds small Metal3 fill patches to these stacks. Signals route
 on Metal1 to Metal5.
 
 Top
@@ -131,27 +134,32 @@ Top
      - 140.16 um
      - 116 north pins at 0.96 um, with the clock trunk
    * - Horizontal arm
-     - 200.34 um
-     - 20 um halo, 118.78 um context SRAM, 61.6 um pin channel
+     - 185.22 um
+     - 6 um row halo, 118.78 um context SRAM, 60.44 um pin channel
    * - Width
-     - 3423.36 um
-     - 2 x 1641.6 + 140.16, 7,132 sites
+     - 3412.80 um
+     - 2 x 1636.32 + 140.16, 7,110 sites
    * - Height
-     - 2445.66 um
-     - 2 x 1122.66 + 200.34, 647 rows
+     - 2438.10 um
+     - 2 x 1126.44 + 185.22, 645 rows
    * - Width to height
      - 1.3998
      - target 1.4
+   * - Die area
+     - 8.321e6 um2
+     - goal at most 8.35e6 um2
    * - Own area
-     - 0.71 mm2
+     - 0.654 mm2
      - the core less the partitions and SRAMs with their halos
    * - Utilization at the floorplan
-     - 59.7%
+     - 64.4%
      - 0.42 mm2 of cells, scan flops included; target 64%
 
-The top stands below its 64% target because the arms keep the widths that
-their wires need while the partitions grew with the RTL, which lengthened
-both arms.
+The SRAMs' north edges carry no pins and face the partition above, so they
+keep only the row halo there. The horizontal arm is therefore the SRAM, its
+pin channel and one row halo high, and the partition is as tall as the 1.4:1
+rectangle then allows (see the run "Outline at 64% and routing capacity of
+the cross").
 
 .. list-table:: Macros
    :header-rows: 1
@@ -179,19 +187,24 @@ both arms.
      - east end of the horizontal arm, 60 um from the edge
 
 The mirrored copies put every partition's pins on the edges that face the
-cross. Each top SRAM sits 20 um below the arm's upper partition edge, pins
-down into its own channel, with a 20 um placement blockage all round. The
+cross. Each top SRAM sits 6 um below the arm's upper partition edge, pins
+down into its own channel. Its placement blockage reaches 6 um past the north
+edge, 8 um past the sides and 20 um past the pin edge, where the pins must be
+reached through free tracks. The floorplan check accepts the 6 um gap to the
+partition because no pin faces it. The
 SRAMs sit at the arm's ends rather than at the crossing: the partitions'
 south pins fill the arm between x = 880 um and the crossing on both sides,
 and an SRAM there would stand in the way of about 270 nets on each side.
 
-The placement keeps the clock control and the AXI front end in the top 200 um
-of the vertical arm, right behind their ports, so that both modes share the
-whole core tree after its mux. Below that the vertical arm holds the top's
-logic like the rest of the cross, because the cross needs all of its own area
-for its cells. North of the crossing the arm is the top's most crowded place
-for wires: the register file and the scheduler talk to both the AXI front end
-at the north end and the partitions at the crossing.
+The placement keeps the clock control in the top 36 um of the vertical arm,
+right behind its ports, so that both modes share the whole core tree after
+its mux. The region holds nothing else, because the placer keeps every other
+cell out of a region: when it also held the AXI front end, 200 um of the arm
+stood at 30% density and the band below it at 90%. The rest of the vertical
+arm holds the top's logic like the rest of the cross, because the cross needs
+all of its own area for its cells. Just north of the crossing the arm is the
+top's most crowded place for wires: the register file's interface to the
+scheduler (about 325 bits) passes there.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -218,7 +231,8 @@ The top's grid has Metal1 rails, TopMetal1 straps 2.2 um wide at 37.8 um in
 the cross, and TopMetal2 straps 4.0 um wide at 40 um over everything.
 TopMetal2 reaches each partition's TopMetal1 pins through a macro grid of
 vias alone. The two top SRAMs get Metal5 straps of their own, joined to
-TopMetal1, which is the top's only Metal5 power. Signals route on Metal1 to
+TopMetal1, which is the top's only Metal5 power. As in the partition, the
+rails join TopMetal1 through stacks two cuts wide. Signals route on Metal1 to
 Metal5.
 
 Clock trees
@@ -324,14 +338,14 @@ Checks
 ``flow/check_floorplan.tcl`` holds each level to these targets, at the
 floorplan and after placement, and fails on any miss:
 
-- the outline fixed at RTL freeze, 1641.6 x 1122.66 um for the partition and
-  3423.36 x 2445.66 um for the top, whose width to height must be 1.4 within
-  0.005
+- the outline, 1636.32 x 1126.44 um for the partition and 3412.80 x
+  2438.10 um for the top, whose width to height must be 1.4 within 0.005
 - utilization in the level's own area: the partition within 57% to 63.5% of
   its core less macros and halos, the top within 59% to 65.5%, at the
   floorplan
 - every macro in the core, fixed, in its orientation, with no row inside its
-  halo and no sliver or empty wide gap to the next macro
+  halo and no sliver or empty wide gap to the next macro (a gap of one halo
+  only where no signal pin faces it)
 - every signal pin on its edge and on Metal1 to Metal5 (the partition's on
   the south edge alone), and the partition's clock pin within 40 um of the
   inner corner

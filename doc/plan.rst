@@ -419,7 +419,7 @@ The outline was first sized from the requirement's estimates of 23,000 cells and
 Outline at RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^
 
-The figures below come from the synthesis of the frozen RTL with scan flops swapped in at the floorplan. Utilization is the cell area over the level's own area, which is the core less every macro with a 6 um halo (the top's partitions included).
+The figures below come from the synthesis of the frozen RTL, with the array-read fix that followed the freeze, and with scan flops swapped in at the floorplan. Utilization is the cell area over the level's own area, which is the core less every macro with a 6 um halo (the top's partitions included).
 
 .. list-table::
    :header-rows: 1
@@ -429,28 +429,30 @@ The figures below come from the synthesis of the frozen RTL with scan flops swap
      - Partition
      - Top
    * - cells after synthesis
-     - 46,044
+     - 45,858
      - 20,229
    * - cell area at the floorplan
-     - 0.709 mm2
+     - 0.706 mm2
      - 0.422 mm2
    * - own area at the target
-     - 0.709 / 0.62 = 1.14 mm2
+     - 0.706 / 0.62 = 1.14 mm2
      - 0.422 / 0.64 = 0.66 mm2
    * - outline
-     - 1641.6 x 1122.66 um
-     - 3423.36 x 2445.66 um, 1.3998:1
+     - 1636.32 x 1126.44 um
+     - 3412.80 x 2438.10 um, 1.3998:1
+   * - die area
+     - 1.843e6 um2 (goal 1.849e6)
+     - 8.321e6 um2 (goal 8.35e6)
    * - own area of the outline
      - 1.139 mm2
-     - 0.707 mm2
+     - 0.654 mm2
    * - utilization at the floorplan
-     - 62.3%
-     - 59.7%
+     - 62.0%
+     - 64.4%
 
-The partition's area follows from its own area and its five macros, and its shape from the top. The top is 2 x partition width + vertical arm wide and 2 x partition height + horizontal arm high, and it must be 1.4 times as wide as high. The horizontal arm cannot be lower than 200.34 um, because it holds the context SRAM with its pin channel and halos. With the partition's area fixed, these leave one free figure, the vertical arm.
+The partition's area follows from its own area and its five macros, and its shape from the top. The top is 2 x partition width + vertical arm wide and 2 x partition height + horizontal arm high, and it must be 1.4 times as wide as high. The vertical arm keeps 140.16 um, which its wires need north of the crossing. The horizontal arm holds the context SRAM (118.78 um), its pin channel (60.44 um) and one row halo of 6 um on the SRAM's north edge, which has no pins, so it is 185.22 um high. With the partition's area and both arms fixed, the partition's shape follows from 1.4:1: 1636.32 x 1126.44 um, 5.28 um narrower and 3.78 um taller than before.
 
-A 64% top at 1.4:1 needs 0.66 mm2 of own area, which gives a vertical arm of 120 um and a partition of 1646.9 x 1119.1 um. The arm is kept at 140.16 um instead, and the top starts at 59.7%, 4.3 points under its target. At 140 um the arm's global route overflowed north of the crossing until the router's Metal2 share and the placer's routing target were raised (see the run "Routing without overflow"), so a narrower arm has no room to give. A trial with a 119.52 um arm (a 3413.28 x 2438.10 um top) stopped in the top's power grid, which could not repair its channels in the narrower arm (PDN-0179), and was not pursued. The shortfall is listed with the open items.
-
+Two earlier outlines missed the target. The first kept a 200.34 um horizontal arm with 20 um halos all round the SRAM, which left the top at 59.7%, and a trial that narrowed the vertical arm to 119.52 um instead stopped in the top's power grid (PDN-0179). The run "Outline at 64% and routing capacity of the cross" records the outline above and the routing changes that it needed.
 
 Partition
 ^^^^^^^^^
