@@ -40,6 +40,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
   PART_VIEWS=$(abspath $(BUILD)/eq_part/final_views) \
+  RCX_SLOW_RULES=$(abspath $(BUILD)/rcx/slow.rules) RCX_FAST_RULES=$(abspath $(BUILD)/rcx/fast.rules) \
   NUM_CORES=$(THREADS) $(ORFS_TOOLS) $(2)
 
 # One script of our own in the flow's setting: $(call orfs_script,level,script,log,variables)
@@ -51,13 +52,19 @@ results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 # Extracted capacitance per corner, spread as sign-off spreads it for the kit
 # The partition's views read the final extraction with this factor in its
 # unit line, so that the top sees the same wire delays as the partition's own
-# sign-off.
+# sign-off, and the repair after routing extracts with rules scaled by it.
 capacitance_slow = 1.12
 capacitance_typ = 1
 capacitance_fast = 0.88
 
+# Extraction rules of the slow and fast corners for the repair after routing
+RCX_RULES = $(BUILD)/rcx/slow.rules $(BUILD)/rcx/fast.rules
+$(BUILD)/rcx/%.rules: flow/scripts/scale_rcx.py
+	@mkdir -p $(dir $@)
+	python3 flow/scripts/scale_rcx.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(capacitance_$*) $@
+
 FLOOR_SCRIPTS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/routing_layers.tcl \
-  flow/scripts/rows.tcl flow/scripts/scan_swap.tcl
+  flow/scripts/rows.tcl flow/scripts/scan_swap.tcl flow/scripts/via_rc.tcl
 PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/write_def.tcl
 
 # Synthesis of one level: $(call synth_stage,level,black_boxes,macro_libs)
@@ -187,8 +194,8 @@ $(BUILD)/eq_part/grt.done: $(BUILD)/eq_part/grt.key $(BUILD)/eq_part/cts.done
 	@grep -h "GRT-9038\|GRT-9011" $(BUILD)/eq_part/grt.log | tail -2
 	@touch $@
 
-$(BUILD)/eq_part/route.key: $(BUILD)/eq_part/grt.key FORCE
-	$(call stage_key,$@,$< tools/route_repair.tcl)
+$(BUILD)/eq_part/route.key: $(BUILD)/eq_part/grt.key $(RCX_RULES) FORCE
+	$(call stage_key,$@,$< tools/route_repair.tcl $(RCX_RULES))
 $(BUILD)/eq_part/route.done: $(BUILD)/eq_part/route.key $(BUILD)/eq_part/grt.done
 	$(call layout_stage,eq_part,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -h "DRT-0199\|ANT-0002\|ANT-0001" $(BUILD)/eq_part/route.log | tail -3
@@ -272,8 +279,8 @@ $(BUILD)/eq_top/grt.done: $(BUILD)/eq_top/grt.key $(BUILD)/eq_top/cts.done
 	@grep -h "GRT-9038\|GRT-9011\|part_antennas.tcl:" $(BUILD)/eq_top/grt.log | tail -3
 	@touch $@
 
-$(BUILD)/eq_top/route.key: $(BUILD)/eq_top/grt.key FORCE
-	$(call stage_key,$@,$< tools/route_repair.tcl)
+$(BUILD)/eq_top/route.key: $(BUILD)/eq_top/grt.key $(RCX_RULES) FORCE
+	$(call stage_key,$@,$< tools/route_repair.tcl $(RCX_RULES))
 $(BUILD)/eq_top/route.done: $(BUILD)/eq_top/route.key $(BUILD)/eq_top/grt.done
 	$(call layout_stage,eq_top,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -h "DRT-0199\|ANT-0002\|ANT-0001" $(BUILD)/eq_top/route.log | tail -3

@@ -55,6 +55,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) -useful_skew $(CTS_USEFUL_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/via_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/via_rc.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
@@ -62,11 +64,10 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_REPORT_METRICS = 1
 
 # Routing
-# The repair after detailed routing keeps 0.6 ns of setup in hand on nominal
-# extraction. Sign-off times the slow corner with 1.12 times the wire
-# capacitance, which took 0.44 ns off the partition's worst path on the frozen
-# outline and 0.465 ns on the 64% outline, where 0.45 ns left it 3 ps short.
-export ROUTED_SETUP_MARGIN = 0.6
+# The repair after detailed routing extracts the wires as sign-off's corners
+# see them (see the Makefile's capacitance factors) and keeps a small setup
+# margin for fill and the tools' differences.
+export ROUTED_SETUP_MARGIN = 0.1
 export ROUTED_HOLD_MARGIN = 0.05
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

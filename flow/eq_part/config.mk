@@ -19,6 +19,7 @@ export MACRO_ROW_HALO_Y = 6
 export PAIR_GAP = 12
 export MACRO_PLACE_HALO = 8 6
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export PORT_BUFFER_SKIP = scan_en test_mode scan_in*
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # Read registers at the SRAM pins, before the first placement

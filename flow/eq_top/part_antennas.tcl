@@ -1,5 +1,7 @@
 # Antenna cells beside the partitions
 
+source $::env(FLOW_SCRIPTS)/via_rc.tcl
+
 # The partition's view gives only its own side of each pin, so wires that meet
 # it can break the antenna rule in the GDS unseen. Put a diode beside every
 # partition input and beside every gate that a partition output drives.

@@ -14,6 +14,7 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/via_rc.tcl
 
 # Take wires from the final extraction once routed, else from placement
 if {[string match 6_* $stage]} {
