@@ -1,7 +1,12 @@
 # Timing repair on extracted wires after detailed routing
 
-# Repair again on the router's own extraction, because the last repair saw
-# only global routes. The routed partition met hold by 24 ps there and missed
-# setup at sign-off's slow corner by up to 0.44 ns.
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+source $::env(FLOW_SCRIPTS)/via_rc.tcl
+
+# Repair setup on wires extracted as sign-off's slow corner sees them, then
+# hold as its fast corner sees them. Sign-off scales the kit's nominal
+# capacitance by 1.12 and 0.88; on nominal wires the partition's worst path
+# read up to 0.63 ns better than at sign-off's slow corner.
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_hold \
+  -extract_args "-ext_model_file $::env(RCX_SLOW_RULES)"
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args "-ext_model_file $::env(RCX_FAST_RULES)"
