@@ -12,7 +12,7 @@ ROOT := $(abspath .)
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODES = func_h func_n shift
 
-.PHONY: all part top check pictures clean FORCE ci test-units signoff-function signoff-early doc-pictures signoff overflow-maps \
+.PHONY: all part top check pictures clean FORCE ci test-units signoff-function signoff-early doc-pictures signoff overflow-maps routed-picture \
         switch-sim switch-sim-gates \
         part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
         top-synth top-floorplan top-place top-timing top-congestion top-check \
@@ -377,6 +377,16 @@ overflow-maps: $(BUILD)/eq_part/grt.done $(BUILD)/eq_top/grt.done
 	  --lef $(SRAM_LEFS)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef $(SRAM_LEFS)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	  --report $(BUILD)/eq_top/orfs/reports/ihp-sg13g2/eq_top/base/congestion.rpt \
 	  --png doc/images/eq_top_overflow_$(MAP).png --width 900 --mark 5
+
+# Picture of the routed top for the README
+routed-picture: $(BUILD)/eq_top/gds.done
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/eq_top/config.mk \
+	  WORK_HOME=$(abspath $(BUILD))/eq_top/orfs PART_VIEWS=$(abspath $(BUILD)/eq_part/final_views) \
+	  PICTURE_DEF=$(abspath $(call results,eq_top))/6_final.def PICTURE_PNG=$(abspath $(BUILD))/eq_top/routed.png \
+	  PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen run RUN_SCRIPT=$(ROOT)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_routed \
+	  > $(BUILD)/eq_top/picture_routed.log 2>&1 || (tail $(BUILD)/eq_top/picture_routed.log; exit 1)
+	convert $(BUILD)/eq_top/routed.png -resize 720x720 -colors 64 +dither -strip doc/images/eq_top_routed.png
+	@echo "doc/images/eq_top_routed.png"
 
 # Small layout pictures for the documents
 doc-pictures: pictures
