@@ -101,7 +101,7 @@ engine side is no plain channel, so no plain channel is wider than 60 um.
    * - south
      - Metal4, 2.4 um
      - rst_n, clk
-     - the inner corner, from x = 1560.96 um
+     - the inner corner, from x = 1624.32 um
 
 Buses run lowest bit first. Every signal pin lies on the south edge, so every
 copy's pins face the horizontal arm of the top. The outputs first stood on

@@ -24,18 +24,18 @@ Outline and orientation
      - Placement
      - Run
    * - eq_top
-     - 3423.36 x 2445.66, 1.4:1
+     - 3412.80 x 2438.10, 1.4:1
      - in the chip as drawn (R0)
      - Sign-off of the frozen design
    * - eq_part
-     - 1641.6 x 1122.66, no ring
+     - 1636.32 x 1126.44, no ring
      - inside eq_top only: ``u_part0`` R0 in the north-west corner,
        ``u_part1`` MY north-east, ``u_part2`` MX south-west, ``u_part3``
        R180 south-east
      - Sign-off of the frozen design
 
 The partitions surround a cross of the top's own logic, a vertical arm
-140.16 um wide and a horizontal arm 200.34 um high. The context and log SRAMs
+140.16 um wide and a horizontal arm 185.22 um high. The context and log SRAMs
 sit at the west and east ends of the horizontal arm. How the outline was
 derived is given in :doc:`floorplan`.
 
@@ -83,10 +83,18 @@ lowest bit first. The north pins are centred on the vertical arm.
 
 The partition's pins face the top's horizontal arm and are reached only by
 the top. They stand on its south edge in Metal4 at a 2.4 um pitch, from
-x = 880.32 um, with rst_n and clk in the inner corner from x = 1560.96 um.
+x = 880.32 um, with rst_n and clk in the inner corner from x = 1624.32 um.
 
-.. The per-pin table of both levels (name, edge, layer and centre of each
-   pin) is generated from the routed DEFs and belongs here as a csv-table.
+The tables below give every pin of both levels, generated from the routed
+layouts by ``make handoff``, which also writes them as CSV
+(``build/handoff/LEVEL/LEVEL_pins.csv``, one line a pin with its centre).
+Buses are joined into one row from the lowest bit to the highest. The
+partition's coordinates are those of its own outline, drawn as the north-west
+copy.
+
+.. include:: eq_top_pins.rst
+
+.. include:: eq_part_pins.rst
 
 Layers
 ------

@@ -115,6 +115,10 @@ soft-bit outputs and the rest jobs, results and scan.
      - O1, X1 and X5 with the RTL of the array-read fix
      - 9 (partition 2)
      - yes
+   * - Release 1.0
+     - M2 with the timing changes of the run "Flow timing against sign-off"
+     - 32 (partition 2)
+     - yes
 
 The clock control region had held the AXI front end as well, 200 um of the arm
 at 30% density, because the placer keeps every other cell out of a region. The
@@ -129,13 +133,18 @@ grid then adds small Metal3 fill patches to the stacks, which the floorplan
 check counts as part of the stacks rather than as straps.
 
 The runs with small changes spread from 5 to 65 tracks, so the placement
-decides the residue more than any one of these settings. M2, the layout that
-is kept, overflows by 9 tracks on 8 gcell edges at the top, on the west side
-of the crossing and at the east end of the context SRAM, and by 2 in the
-partition at the mouths of the buffer channels beside the SRAM column. In the
+decides the residue more than any one of these settings. M2 overflowed by 9
+tracks on 8 gcell edges at the top, on the west side of the crossing and at
+the east end of the context SRAM, and by 2 in the partition at the mouths of
+the buffer channels beside the SRAM column. The released layout, which adds
+the via resistance and corner repair of the run "Flow timing against
+sign-off", places differently and overflows by 32 tracks on 28 gcell edges at
+the top, nearly all of them horizontal on the west side of the crossing and
+a few at the east end of the context SRAM, and by 2 in the partition. In the
 partition a strip of 24 um kept free of cells beside the middle SRAM pair left
 1 track (not kept, since it moved the tightest spot rather than removing it).
-Detailed routing of M2 closed every level without a violation.
+Detailed routing of M2 and of the release closed every level without a
+violation.
 
 .. figure:: ../doc/images/eq_top_overflow_before.png
 
@@ -144,7 +153,7 @@ Detailed routing of M2 closed every level without a violation.
 
 .. figure:: ../doc/images/eq_top_overflow_after.png
 
-   The same for M2.
+   The same for the release.
 
 .. figure:: ../doc/images/eq_part_overflow_before.png
 
@@ -152,7 +161,7 @@ Detailed routing of M2 closed every level without a violation.
 
 .. figure:: ../doc/images/eq_part_overflow_after.png
 
-   The partition, M2.
+   The partition, the release.
 
 Not met: global routing still overflows at both levels. The cause is the
 capacity of the cross against the interfaces that must pass it: the register

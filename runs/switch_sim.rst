@@ -14,7 +14,8 @@ the end of the run. The bench's own cfg_clk_o monitor stays in place.
 The gate-level runs simulate the routed netlists of both levels, with the
 partition's netlist in all four ``eq_part`` instances, timed from one SDF per
 corner. The SDF was written from sign-off's extracted parasitics of the
-frozen layouts, with the top's and the partition's SPEF read into every
+layouts (first the frozen ones, then those of release 1.0 with
+``LAYOUT_BUILD`` naming its clean checkout's build), with the top's and the partition's SPEF read into every
 instance, and every cell, path and wire of it was annotated. Seed 1, from an
 unknown start state.
 
@@ -47,7 +48,7 @@ Results
      - 8.013
      - 16 of 16
      - pass
-   * - routed eq_top with routed eq_part
+   * - frozen layouts
      - slow
      - 4.077
      - 3.936
@@ -56,13 +57,31 @@ Results
      - 7.926
      - 16 of 16
      - fail (core_clk low, cfg_clk_o)
-   * - routed eq_top with routed eq_part
+   * - frozen layouts
      - fast
      - 4.033
      - 3.980
      - 5.364
      - 5.318
      - 8.006
+     - 16 of 16
+     - fail (core_clk low, cfg_clk_o)
+   * - release 1.0 layouts
+     - slow
+     - 4.071
+     - 3.942
+     - 5.407
+     - 5.277
+     - 7.911
+     - 16 of 16
+     - fail (core_clk low, cfg_clk_o)
+   * - release 1.0 layouts
+     - fast
+     - 4.029
+     - 3.984
+     - 5.364
+     - 5.318
+     - 7.992
      - 16 of 16
      - fail (core_clk low, cfg_clk_o)
    * - RTL with the unguarded mux
