@@ -55,6 +55,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) -useful_skew $(CTS_USEFUL_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/via_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/via_rc.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/via_rc.tcl
 export LEVEL_SDC = $(SDC_FILE)

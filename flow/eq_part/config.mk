@@ -41,7 +41,9 @@ export METAL2_ADJUSTMENT = 0.3
 export METAL3_ADJUSTMENT = 0.1
 
 # Clock tree
-# Inside the partition the skew limit is 0.5 ns. The tree may spend part of it
-# on timing, which puts the buffer SRAMs' clock ahead of their registers.
-export CTS_MAX_SKEW = 0.4
-export CTS_USEFUL_SKEW = 0.3
+# Inside the partition the skew limit is 0.5 ns, but in shift scan_clk reaches
+# every sink of the block, where its limit is 0.5 ns too. The tree may spend a
+# little skew on timing, which puts the buffer SRAMs' clock ahead of their
+# registers; at 0.4 and 0.3 ns the block's scan_clk spread reached 0.56 ns.
+export CTS_MAX_SKEW = 0.3
+export CTS_USEFUL_SKEW = 0.15
