@@ -169,14 +169,14 @@ The AXI master runs on cfg_clk_o, while the ``s_axi_*`` budgets count from the
 mean arrival at the cfg_clk registers. The master must therefore allow for the
 time by which cfg_clk_o leaves the port after that reference. The table gives
 the rising edge at cfg_clk_o and the mean register arrival, both counted from
-the generator's edge at its input port and taken midway between the early and
-the late arrival. The early and late arrivals lie about 5% either side because
-of the derates. In shift the reference is the mean scan_clk arrival.
+the generator's edge at its input port. In shift the reference is the mean
+scan_clk arrival.
 
-The figures come from the sign-off timing run
-(``signoff run signoff/eq_top.toml --only timing``) on the routed top of the
-frozen design, with sign-off's own extraction. Take them again from each new
-layout.
+The figures come from the project's clock report on the layouts of release
+1.0 (late arrivals, counted from the generator's edge at its input port; the
+register column is the middle of the registers' range). The typical corner is
+not reported there. Take them again from each new layout, from the
+forwarded-clock table of ``runs/clock_insertion.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -188,49 +188,34 @@ layout.
      - Port after registers (ns)
    * - func_h
      - slow
-     - 2.76
-     - 2.38
-     - 0.38
-   * - func_h
-     - typical
-     - 1.71
-     - 1.48
-     - 0.23
-   * - func_h
-     - fast
-     - 1.10
-     - 0.96
-     - 0.14
-   * - func_n
-     - slow
-     - 2.91
-     - 2.53
-     - 0.38
-   * - func_n
-     - typical
-     - 1.79
-     - 1.57
-     - 0.23
-   * - func_n
-     - fast
-     - 1.16
-     - 1.02
-     - 0.14
-   * - shift
-     - slow
-     - 2.87
-     - 2.65
+     - 3.30
+     - 3.07
      - 0.22
+   * - func_h
+     - fast
+     - 1.39
+     - 1.30
+     - 0.09
+   * - func_n
+     - slow
+     - 3.45
+     - 3.22
+     - 0.22
+   * - func_n
+     - fast
+     - 1.45
+     - 1.36
+     - 0.09
    * - shift
-     - typical
-     - 1.75
-     - 1.64
-     - 0.12
+     - slow
+     - 3.16
+     - 2.78
+     - 0.38
    * - shift
      - fast
-     - 1.14
-     - 1.07
-     - 0.07
+     - 1.32
+     - 1.25
+     - 0.08
 
 Partition port budgets
 ----------------------

@@ -84,7 +84,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The arms are sized from what they hold, the horizontal one at about 200 um or more. The top's utilization is measured in its own area, and a miss of 64% is reported with its cause.
      - The top's floorplan with macro legality and halos, global-route overflow per arm, and the floorplan check of utilization.
-     - passes routing with no violation at 64.4% in a 3412.80 x 2438.10 um top, whose horizontal arm is 185.22 um; global route still overflows by 32 tracks at the crossing (run "Outline at 64% and routing capacity of the cross")
+     - passes routing with no violation at 64.4% in a 3412.80 x 2438.10 um top, whose horizontal arm is 185.22 um; global route still overflows by 23 tracks north of and beside the crossing (run "Outline at 64% and routing capacity of the cross")
    * - BU-3
      - The top's grid on TopMetal1 and TopMetal2 cannot reach the top SRAMs, whose supply pins are vertical Metal4, parallel to TopMetal1.
      - serious
@@ -96,7 +96,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Each region of the partition is sized for 62% by itself, or the correlator banks are fenced into the column's channels.
      - Area per module from synthesis, placement density per region, and global-route overflow.
-     - passes: 2 tracks of global-route overflow at the buffer channels' mouths, detailed route clean (release 1.0)
+     - passes: 1 track of global-route overflow at a buffer channel's mouth, detailed route clean (release 1.0)
    * - BU-5
      - In shift mode scan_clk reaches the core sinks about 1.7 ns after the smp_clk sinks, which breaks the skew limit and gives hold misses where a chain steps between trees.
      - serious

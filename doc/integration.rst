@@ -9,9 +9,8 @@ channel decoder on the east and the AXI4-Lite master on the north. This page
 gives what you need for that. The ports and registers themselves are
 described in :doc:`interface`.
 
-Each figure names the run that made it. Figures marked "Sign-off of the
-frozen design" were measured on the layouts of that sign-off and will be
-refreshed with the layouts.
+Each figure names the run that made it. "Release 1.0" is the sign-off of
+the released layouts by ``make signoff`` from a clean checkout.
 
 Outline and orientation
 -----------------------
@@ -26,13 +25,13 @@ Outline and orientation
    * - eq_top
      - 3412.80 x 2438.10, 1.4:1
      - in the chip as drawn (R0)
-     - Sign-off of the frozen design
+     - Release 1.0
    * - eq_part
      - 1636.32 x 1126.44, no ring
      - inside eq_top only: ``u_part0`` R0 in the north-west corner,
        ``u_part1`` MY north-east, ``u_part2`` MX south-west, ``u_part3``
        R180 south-east
-     - Sign-off of the frozen design
+     - Release 1.0
 
 The partitions surround a cross of the top's own logic, a vertical arm
 140.16 um wide and a horizontal arm 185.22 um high. The context and log SRAMs
@@ -147,19 +146,19 @@ than that, run the check again with your feed points.
      - Run
    * - eq_top
      - bumps at 200 um
-     - 0.324%
-     - 0.120%
-     - IR drop with a chip feed
+     - 1.012%
+     - 0.199%
+     - IR drop with a chip feed (release 1.0)
    * - eq_part
      - the top's TopVia2 landings
-     - 0.035%
-     - 0.036%
-     - IR drop with a chip feed
+     - 0.106%
+     - 0.095%
+     - IR drop with a chip feed (release 1.0)
    * - eq_top
      - both ends of every TopMetal2 strap
-     - 0.417%
-     - 0.280%
-     - Sign-off of the frozen design
+     - 0.638%
+     - 0.350%
+     - Release 1.0
 
 Power is measured at the typical corner on the routed netlists, with the
 activity of a whole testbench run. Mode H uses the ``workload`` run (two
@@ -175,23 +174,23 @@ loaded timeslot), so the mode N figure averages over more idle time.
      - One partition
      - Run
    * - H (func_h, ``workload``)
-     - 137.35 mW
-     - 105.20 mW
-     - 26.30 mW
-     - Sign-off of the frozen design
+     - 147.64 mW
+     - 108.57 mW
+     - 27.14 mW
+     - Release 1.0
    * - N (func_n, ``load_n``)
      - 100.28 mW
      - 73.12 mW
      - 18.28 mW
-     - IR drop with a chip feed (power in mode N)
+     - IR drop with a chip feed (power in mode N, frozen layouts)
    * - shift
      - not measured
      - not measured
      - not measured
      -
 
-The top's own logic takes 32.1 mW in mode H and 27.2 mW in mode N, of which
-9.5 mW and 7.9 mW are in its clock trees. Glitch power is not counted. The
+The top's own logic takes 39.1 mW in mode H (release 1.0) and 27.2 mW in
+mode N (frozen layouts). Glitch power is not counted. The
 engine clocks run while a reset is held, so the block draws clock power in
 reset too.
 
@@ -249,44 +248,44 @@ port. Each mode takes its own generator port, so mode N's core tree arrives
      - Run
    * - core_clk
      - H
-     - 2.466 (2.199 to 2.574)
-     - 1.092 (0.962 to 1.164)
-     - Sign-off of the frozen design (project's clock report)
+     - 2.817 (2.559 to 3.047)
+     - 1.275 (1.151 to 1.371)
+     - Release 1.0 (project's clock report)
    * - core_clk
      - N
-     - 2.615 (2.348 to 2.723)
-     - 1.154 (1.024 to 1.227)
-     - Sign-off of the frozen design (project's clock report)
+     - 2.967 (2.708 to 3.197)
+     - 1.337 (1.213 to 1.433)
+     - Release 1.0 (project's clock report)
    * - smp_clk
      - H
-     - 1.537 (1.481 to 1.574)
-     - 0.689 (0.654 to 0.699)
-     - Sign-off of the frozen design (project's clock report)
+     - 1.915 (1.867 to 1.952)
+     - 0.876 (0.845 to 0.923)
+     - Release 1.0 (project's clock report)
    * - smp_clk
      - N
-     - 1.663 (1.607 to 1.700)
-     - 0.742 (0.707 to 0.752)
-     - Sign-off of the frozen design (project's clock report)
+     - 2.048 (2.001 to 2.085)
+     - 0.932 (0.902 to 0.980)
+     - Release 1.0 (project's clock report)
    * - cfg_clk
      - H
-     - 2.439 (2.415 to 2.457)
-     - 1.016 (1.005 to 1.023)
-     - Sign-off of the frozen design (project's clock report)
+     - 3.074 (3.066 to 3.083)
+     - 1.293 (1.289 to 1.304)
+     - Release 1.0 (project's clock report)
    * - cfg_clk
      - N
-     - 2.588 (2.564 to 2.606)
-     - 1.078 (1.067 to 1.085)
-     - Sign-off of the frozen design (project's clock report)
+     - 3.223 (3.215 to 3.232)
+     - 1.355 (1.351 to 1.366)
+     - Release 1.0 (project's clock report)
    * - scan_clk
      - shift
-     - 2.704 (2.441 to 2.815)
-     - 1.179 (1.051 to 1.253)
-     - Sign-off of the frozen design (project's clock report)
+     - 2.539 to 3.028
+     - 1.138 to 1.357
+     - Release 1.0 (project's clock report)
 
 The partitions are balanced inside the block. The top drives each copy's clk
-pin about 0.92 ns (mode H) or 1.07 ns (mode N) after the core_clk port at
-the slow corner, and the partition adds 1.29 to 1.67 ns of its own to its
-flops and SRAMs. These and the split between flops and SRAM clock pins are
+pin 1.105 ns (mode H) or 1.254 ns (mode N) after the core_clk port at
+the slow corner, and the partition adds its own insertion to its flops and
+SRAMs (the partition's section of the clock table). These and the split between flops and SRAM clock pins are
 in ``runs/clock_insertion.rst``, which the clock report generates.
 
 cfg_clk_o is a forwarded clock. It leaves the block later than cfg_clk
@@ -301,17 +300,17 @@ your wire to the AXI master into the master's timing.
      - Fast corner
      - Run
    * - H
-     - 2.816
-     - 1.168
-     - Sign-off of the frozen design (project's clock report)
+     - 3.297
+     - 1.386
+     - Release 1.0 (project's clock report)
    * - N
-     - 2.965
-     - 1.230
-     - Sign-off of the frozen design (project's clock report)
+     - 3.446
+     - 1.448
+     - Release 1.0 (project's clock report)
    * - shift (scan_clk forwarded)
-     - 2.925
-     - 1.216
-     - Sign-off of the frozen design (project's clock report)
+     - 3.162
+     - 1.324
+     - Release 1.0 (project's clock report)
 
 Take these latencies from the forwarded-clock table of
 ``runs/clock_insertion.rst`` whenever the constraints of cfg_clk_o change.
@@ -426,13 +425,13 @@ chain i of ``u_part0`` to ``u_part3`` in turn.
      - eq_top, partitions included
      - Of which in each partition
    * - 0
-     - 3,239
+     - 3,235
      - 662
    * - 1
-     - 3,231
+     - 3,232
      - 662
    * - 2
-     - 3,234
+     - 3,237
      - 662
    * - 3
      - 3,236
@@ -450,8 +449,8 @@ chain i of ``u_part0`` to ``u_part3`` in turn.
      - 3,243
      - 663
 
-The lengths are from the project's scan shift check on the layouts of the
-Sign-off of the frozen design. The clock muxes' flops, the divider and the
+The lengths are from the project's scan shift check on the layouts of
+Release 1.0. The clock muxes' flops, the divider and the
 reset synchronizers are not on any chain (23 flops at the top). To leave test
 mode, assert every reset first and then lower test_mode, because the chains
 leave no functional state behind.
@@ -459,17 +458,19 @@ leave no functional state behind.
 Known limits
 ------------
 
-- No abstract of eq_top (LEF and timing views) is written yet. The partition
-  has its own, which the top uses.
-- The top's DRC in the Sign-off of the frozen design ran the kit's main deck
-  only. The extra rules ran on the partition.
-- The forwarded cfg_clk_o and four unread byte-address bits are listed as
-  unconstrained endpoints of the functional modes.
+- The hand-off views of both levels, eq_top's LEF and Liberty among them,
+  are built by ``make handoff`` (see :doc:`handoff`); they are not committed.
+- Global routing leaves a few tracks of overflow at single gcell edges of
+  both levels before detailed routing, which completes without a violation.
+- The timed mode switch runs on the routed netlists keep every burst exact
+  but show mode H low pulses at the core_clk mux output about 65 ps (slow)
+  and 20 ps (fast) under 4.006 ns, because the clock path rises faster than
+  it falls. Your generators' duty cycle adds to this.
 - Power and IR drop are static averages of one testbench run. Dynamic drop,
   current density and power in shift were not analysed.
 - The IR drop assumes ideal supplies at the bumps. Your package and grid
   resistance come on top of it within the 3%.
 - Mode N has 33 cycles to spare against its 6,500-cycle limit per burst
-  (Sign-off of the frozen design, testbench ``load_n`` run).
+  (Release 1.0, testbench ``load_n`` run).
 - About one 8PSK burst in 20 at 15 to 30 dB keeps the wrong class when its
   best correlation is of another hypothesis (reference model).

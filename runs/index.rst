@@ -154,8 +154,63 @@ Runs
      - 0
      - 479,420 (cells)
      - 69.0%
+   * - :doc:`outline_64`, M2
+     - eq_part
+     - GDS
+     - +0.462 (flow), -0.003 (sign-off)
+     - 0
+     - +0.241 (flow)
+     - 2
+     - 0 (router)
+     - 706,000 (cells at the floorplan)
+     - 62.0%
+   * - :doc:`outline_64`, M2
+     - eq_top
+     - GDS
+     - +0.689 (flow)
+     - 0
+     - +0.040 (flow)
+     - 9
+     - 0 (router)
+     - 422,000 (cells at the floorplan)
+     - 64.4%
+   * - :doc:`timing_correlation`, V7
+     - both
+     - sign-off slack check
+     - +0.210 (eq_part), +0.053 (eq_top)
+     - 0
+     - +0.108, +0.033
+     - 1, 23
+     - 0 (router)
+     - as the release
+     - 62.0%, 64.4%
+   * - :doc:`release_1_0`
+     - eq_part
+     - sign-off, PASS
+     - +0.210 (sign-off)
+     - 0
+     - +0.108
+     - 1
+     - 0 (main and extra rules)
+     - 706,000 (cells at the floorplan)
+     - 62.0%
+   * - :doc:`release_1_0`
+     - eq_top
+     - sign-off, PASS
+     - +0.053 (sign-off)
+     - 0
+     - +0.033
+     - 23
+     - 0 (main and extra rules)
+     - 422,000 (cells at the floorplan)
+     - 64.4%
 
 Function runs are recorded in :doc:`bench-1`, the gate-level fixes in
 :doc:`top_gatesim`, and the timed mode switch runs in :doc:`switch_sim`. The clock insertion of the sign-off layouts per mode is
 tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 :doc:`ir_feed`.
+
+The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
+timing against sign-off in :doc:`timing_correlation`, the array-read fix in
+:doc:`array_reads`, the top's endpoints in :doc:`top_endpoints`, and the
+release in :doc:`release_1_0`.

@@ -98,6 +98,50 @@ Verdict
 Both levels meet 1.5% on both rails with the chip feed. Added up, a cell in
 the partition sees at most 0.32% + 0.04% = 0.36% on VDD, well inside 3%.
 
+Release 1.0
+-----------
+
+The same runs on the layouts of release 1.0, after ``feed_points.py`` had
+written the two configurations again from its routed DEFs. The rails now
+join TopMetal1 through stacks two cuts wide (see the run "Outline at 64% and
+routing capacity of the cross"), which raises the drop, and the worst VDD
+cell of the top moved to the east end of the horizontal arm, beside the log
+SRAM and 43 um from the die edge, outside the last column of bumps.
+
+.. list-table:: Worst static drop, share of 1.2 V, release 1.0
+   :header-rows: 1
+
+   * - Level
+     - Feed
+     - VDD
+     - VSS
+     - Limit
+   * - eq_top
+     - pins at both ends of every TopMetal2 strap (sign-off)
+     - 0.638% (7.65 mV)
+     - 0.350% (4.20 mV)
+     - 1.5%
+   * - eq_top
+     - 102 bumps per rail at 200 um
+     - 1.012% (12.1 mV)
+     - 0.199% (2.39 mV)
+     - 1.5%
+   * - eq_part
+     - TopMetal1 pins along their length (sign-off)
+     - 0.106% (1.27 mV)
+     - 0.095% (1.14 mV)
+     - 1.5%
+   * - eq_part
+     - TopVia2 landings of the top's straps
+     - 0.106% (1.27 mV)
+     - 0.095% (1.14 mV)
+     - 1.5%
+
+Both levels meet 1.5% on both rails with the chip feed. Added up, a cell in a
+partition sees at most 1.01% + 0.11% = 1.12% on VDD, inside 3%. Power was
+147.64 mW at the top and 27.14 mW in each partition (func_h workload,
+typical corner).
+
 Power in mode N
 ---------------
 

@@ -116,8 +116,9 @@ soft-bit outputs and the rest jobs, results and scan.
      - 9 (partition 2)
      - yes
    * - Release 1.0
-     - M2 with the timing changes of the run "Flow timing against sign-off"
-     - 32 (partition 2)
+     - M2 with the timing and clock tree changes of the run "Flow timing
+       against sign-off"
+     - 23 (partition 1)
      - yes
 
 The clock control region had held the AXI front end as well, 200 um of the arm
@@ -137,10 +138,11 @@ decides the residue more than any one of these settings. M2 overflowed by 9
 tracks on 8 gcell edges at the top, on the west side of the crossing and at
 the east end of the context SRAM, and by 2 in the partition at the mouths of
 the buffer channels beside the SRAM column. The released layout, which adds
-the via resistance and corner repair of the run "Flow timing against
-sign-off", places differently and overflows by 32 tracks on 28 gcell edges at
-the top, nearly all of them horizontal on the west side of the crossing and
-a few at the east end of the context SRAM, and by 2 in the partition. In the
+the via resistance, corner repair and tree settings of the run "Flow timing
+against sign-off", places differently and overflows by 23 tracks on 18 gcell
+edges at the top, most of them vertical in the arm about 240 um north of the
+crossing and a few horizontal on the west side of the crossing and at the
+east end of the context SRAM, and by 1 in the partition. In the
 partition a strip of 24 um kept free of cells beside the middle SRAM pair left
 1 track (not kept, since it moved the tightest spot rather than removing it).
 Detailed routing of M2 and of the release closed every level without a

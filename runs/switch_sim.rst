@@ -70,18 +70,18 @@ Results
      - slow
      - 4.071
      - 3.942
-     - 5.407
-     - 5.277
-     - 7.911
+     - 5.408
+     - 5.276
+     - 7.952
      - 16 of 16
      - fail (core_clk low, cfg_clk_o)
    * - release 1.0 layouts
      - fast
-     - 4.029
-     - 3.984
-     - 5.364
-     - 5.318
-     - 7.992
+     - 4.031
+     - 3.982
+     - 5.367
+     - 5.317
+     - 7.982
      - 16 of 16
      - fail (core_clk low, cfg_clk_o)
    * - RTL with the unguarded mux

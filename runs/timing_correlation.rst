@@ -69,8 +69,46 @@ Fix
    * - V5
      - as M4, vias at the LEF's resistance
      - +0.109 (at 1.12)
-     - see below
+     - +0.173
+   * - Release 1.0
+     - as V5, trees built with the LEF's via resistance, partition skew
+       bound 0.3 ns
+     - +0.045 (at 1.12)
+     - +0.210
 
 With the LEF's via resistance the repair after routing first read the worst
 path at -0.256 ns, where it had read it above zero before, and mended it to
-+0.109 ns.
++0.109 ns. Sign-off then read the partition 64 ps better than the repair,
+where it had read it up to 0.6 ns worse before.
+
+Clock trees
+-----------
+
+The same via resistance changed the clock report. On V5 scan_clk in shift
+spread over 0.659 ns across the block at the slow corner, against its 0.5 ns
+limit, because the trees had been balanced with the platform's via
+resistance. With the LEF's values set before the tree as well, the spread was
+0.560 ns. The partition's tree then spent less of its skew on timing:
+
+.. list-table:: scan_clk in shift, slow corner
+   :header-rows: 1
+
+   * - Partition tree
+     - Partition skew (ns)
+     - Block skew (ns)
+     - Top setup and hold at sign-off (ns)
+   * - 0.4 ns bound, 0.3 ns useful
+     - 0.403
+     - 0.560
+     - not run
+   * - 0.3 ns bound, 0.15 ns useful (kept)
+     - 0.418
+     - 0.488
+     - +0.053, +0.033
+   * - 0.25 ns bound, 0.1 ns useful
+     - 0.328
+     - 0.511
+     - not run
+
+The top's hold margin of 33 ps and the block's 12 ps under the scan_clk limit
+are thin, and are listed in the README.
