@@ -43,7 +43,7 @@ The test command, which continuous integration runs, is:
 
 It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check (`make switch-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels through detailed routing to GDS, the top on the partition's finished views), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode, each unless `signoff/pending` lists it) and the equivalence proof of both levels' routed netlists against the RTL. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics (see the top-level testbench's document).
 
-Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and then `signoff run signoff/eq_top.toml --record`, and ends with `make checks`. For release 1.0 it took 58.5 minutes with `THREADS=7 SIGNOFF_CORES=12`: 4 minutes of layout, 26 minutes for the partition's sign-off and 24 minutes for the top's, most of it in the kit's extra DRC rules, which run on one core. `make handoff` then writes the hand-off views of both levels into `build/handoff/` and checks their timing arcs (see the specification, Hand-off views), and `doc/integration.rst` is the chip team's guide to the block. `signoff/pending` lists what is known to fail, with its reason; it is empty.
+Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and then `signoff run signoff/eq_top.toml --record`, and ends with `make checks`. For release 1.0 it took 58.5 minutes with `THREADS=7 SIGNOFF_CORES=12`: 4 minutes of layout, 26 minutes for the partition's sign-off and 24 minutes for the top's, most of it in the kit's extra DRC rules, which run on one core. `make handoff` then writes the hand-off views of both levels into `build/handoff/` and checks their timing arcs (see the specification, Hand-off views), and the specification's Integration chapter is the chip team's guide to the block. `signoff/pending` lists what is known to fail, with its reason; it is empty.
 
 | Folder | Contents |
 | --- | --- |
