@@ -212,6 +212,6 @@ tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 
 The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
 timing against sign-off in :doc:`timing_correlation`, the array-read fix in
-:doc:`array_reads`, the top's endpoints in :doc:`top_endpoints`, and the
+:doc:`array_reads`, the top's endpoints in :doc:`top_endpoints`, the
 release in :doc:`release_1_0`, and the top's DRC with the extra rules in
 :doc:`top_drc_extra`.
