@@ -22,7 +22,7 @@ unknown start state.
 ::
 
    make switch-sim
-   make switch-sim-gates LAYOUT_BUILD=/var/cache/tugtupite/build
+   make switch-sim-gates LAYOUT_BUILD=build
 
 Results
 -------
