@@ -16,7 +16,7 @@ MODES = func_h func_n shift
         switch-sim switch-sim-gates \
         part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
         top-synth top-floorplan top-place top-timing top-congestion top-check \
-        layout part-cts part-grt part-route part-gds part-views top-cts top-grt top-route top-gds
+        layout part-cts part-grt part-route part-gds part-views top-cts top-grt top-route top-gds top-eco
 all: part top pictures
 layout: part-gds part-views top-gds
 part: part-place part-timing part-congestion part-abstract part-check
@@ -305,6 +305,27 @@ top-timing: $(BUILD)/eq_top/timing.done
 top-congestion: $(BUILD)/eq_top/congestion.done
 top-check: $(BUILD)/eq_top/place.done
 	$(call check_stage,eq_top)
+
+# Clock-select ECO on release 1.0's routed top
+# The ECO is a variant of the top's flow: its script edits the routed top, and
+# the flow's final report and GDS merge then run on the result.
+ECO_SDC ?= constraints/eq_top_eco.sdc
+eco_results = $(BUILD)/eq_top/orfs/results/ihp-sg13g2/eq_top/eco
+$(BUILD)/eq_top/eco.key: $(BUILD)/eq_top/gds.key eco/clock_select.patch flow/eco/clock_select.tcl $(ECO_SDC) FORCE
+	$(call stage_key,$@,$(filter-out FORCE,$^))
+$(BUILD)/eq_top/eco.done: $(BUILD)/eq_top/eco.key $(BUILD)/eq_top/gds.done
+	@echo "eco: eq_top"
+	@rm -rf $(eco_results)
+	$(call orfs,eq_top,run FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco/clock_select.tcl RUN_LOG_NAME_STEM=eco_clock_select \
+	  ECO_START_ODB=$(abspath $(call results,eq_top))/6_final.odb ECO_SDC=$(abspath $(ECO_SDC))) \
+	  > $(BUILD)/eq_top/eco.log 2>&1 || (tail -20 $(BUILD)/eq_top/eco.log; false)
+	@grep "^clock_select.tcl: " $(BUILD)/eq_top/eco.log | grep -v " at " 
+	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_final.sdc
+	$(call orfs,eq_top,FLOW_VARIANT=eco SDC_FILE=$(abspath $(ECO_SDC)) do-6_report do-gds) \
+	  > $(BUILD)/eq_top/eco_final.log 2>&1 || (tail -20 $(BUILD)/eq_top/eco_final.log; false)
+	@ls -l $(eco_results)/6_final.gds $(eco_results)/6_final.def
+	@touch $@
+top-eco: $(BUILD)/eq_top/eco.done
 
 # Layout pictures, drawn from the placed DEF
 pictures: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done

@@ -1,16 +1,18 @@
 --- rtl/clk_ctrl.sv
 +++ rtl/clk_ctrl.sv
-@@ -33,6 +33,9 @@
+@@ -33,6 +33,11 @@
    logic smp_enable_h;
    logic either_reset_off;
    logic divide_q;
 +  logic cfg_test_off;
 +  logic cfg_scan_inverted;
 +  logic divided_inverted;
++  logic divided_delayed;
++  logic divided_delayed_inverted;
    logic unused_core_enables;
  
    // Core clock mux
-@@ -76,12 +79,31 @@
+@@ -76,12 +81,41 @@
      divide_q <= either_reset_off && !divide_q;
    end
  
@@ -21,9 +23,9 @@
 -    .S  (test_mode),
 -    .X  (cfg_clk)
 +  // Select scan_clk in test mode
-+  // Two inverting stages carry the divider to cfg_clk, so that the rise and
-+  // fall delays of cfg_clk_o cancel. cfg_clk is defined on the second one,
-+  // not on the divider flop.
++  // Four inverting stages carry the divider to cfg_clk, in pairs whose rise
++  // and fall delays cancel, so that cfg_clk_o keeps half its period high.
++  // cfg_clk is defined on the last one, not on the divider flop.
 +  sg13g2_inv_1 u_cfg_test_off (
 +    .A (test_mode),
 +    .Y (cfg_test_off)
@@ -41,8 +43,18 @@
 +    .Y (divided_inverted)
 +  );
 +
-+  sg13g2_nand2_2 u_cfg_select (
++  sg13g2_inv_8 u_cfg_delay_1 (
 +    .A (divided_inverted),
++    .Y (divided_delayed)
++  );
++
++  sg13g2_inv_4 u_cfg_delay_2 (
++    .A (divided_delayed),
++    .Y (divided_delayed_inverted)
++  );
++
++  sg13g2_nand2_1 u_cfg_select (
++    .A (divided_delayed_inverted),
 +    .B (cfg_scan_inverted),
 +    .Y (cfg_clk)
    );
@@ -63,13 +75,13 @@
 +  logic gated_n_inverted;
 +  logic gated_h_inverted;
    logic merged;
-+  logic delayed_1;
-+  logic delayed_2;
-+  logic delayed_3;
++  logic merged_inverted;
++  logic selected;
++  logic drive_inverted;
  
    // Start a branch only once the other one is off
    assign request_n = !select_h && !enable_h;
-@@ -39,32 +46,78 @@
+@@ -39,32 +46,81 @@
      .q     (enable_h)
    );
  
@@ -78,7 +90,7 @@
 -    .CLK  (source_n),
 -    .GATE (enable_n),
 -    .GCLK (gated_n)
-+  // Select scan_clk in test mode
++  // Decode test mode
 +  sg13g2_inv_1 u_test_off (
 +    .A (test_mode),
 +    .Y (test_off)
@@ -91,10 +103,12 @@
 +  );
 +
 +  // Hold each enable while its source is high
-+  // The guard latches replace the integrated clock gates, so that every
-+  // stage from a source to the tree's root is an inverting gate whose rise
-+  // and fall delays cancel in pairs. test_mode clears both latches at once,
-+  // whatever the sources do, and so blocks both branches.
++  // The guard latches take the place of integrated clock gates, so that every
++  // stage from a source to the tree's root is an inverting gate. The stages
++  // come in pairs, each NAND whose output falls with a rising source followed
++  // by one whose output falls with a falling source, so that the rise and fall
++  // delays of the path cancel and each pulse keeps its width. test_mode clears
++  // both latches at once, whatever the sources do.
 +  sg13g2_dllrq_1 u_guard_n (
 +    .D       (enable_n),
 +    .GATE_N  (source_n),
@@ -110,7 +124,7 @@
 +  );
 +
 +  // Gate each source
-+  sg13g2_nand2_2 u_gate_n (
++  sg13g2_nand2_1 u_gate_n (
 +    .A (source_n),
 +    .B (guard_n),
 +    .Y (gated_n_inverted)
@@ -138,20 +152,23 @@
 -    .A (gated_n),
 -    .B (gated_h),
 -    .X (merged)
-+  // Match the released insertion delay
-+  sg13g2_inv_2 u_delay_1 (
-+    .A (merged),
-+    .Y (delayed_1)
++  // Block the merged clock in test mode and take scan_clk
++  sg13g2_nand2_1 u_test_gate (
++    .A (test_off),
++    .B (merged),
++    .Y (merged_inverted)
 +  );
 +
-+  sg13g2_inv_2 u_delay_2 (
-+    .A (delayed_1),
-+    .Y (delayed_2)
++  sg13g2_nand2_1 u_test_select (
++    .A (merged_inverted),
++    .B (scan_inverted),
++    .Y (selected)
 +  );
 +
-+  sg13g2_inv_2 u_delay_3 (
-+    .A (delayed_2),
-+    .Y (delayed_3)
++  // Drive the tree's root
++  sg13g2_inv_2 u_root_drive_1 (
++    .A (selected),
++    .Y (drive_inverted)
    );
  
 -  // Take scan_clk in test mode
@@ -160,10 +177,8 @@
 -    .A1 (scan_clk),
 -    .S  (test_mode),
 -    .X  (clk_out)
-+  // Drive the tree's root with the merged source or scan_clk
-+  sg13g2_nand2_2 u_test_select (
-+    .A (delayed_3),
-+    .B (scan_inverted),
++  sg13g2_inv_4 u_root_drive_2 (
++    .A (drive_inverted),
 +    .Y (clk_out)
    );
  
