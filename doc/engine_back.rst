@@ -283,4 +283,21 @@ Verification
 
 ``model/seq_est_cases.py`` makes bursts of every class and mode from random symbols, known symbols at the tails, a random 5-tap complex channel on two antennas and noise at 30, 12, 6 and 0 dB. It forms the stream and the tables from the true taps with the front end's scaling and writes the model's words to ``tests/cases/seq_est``. Seven more cases fill the stream and the tables with random values, within the front end's limits, at the limits or anywhere in the port widths, to exercise the arithmetic. ``tests/seq_est/run.sh`` builds ``tests/seq_est/seq_est_tb.sv`` in Verilator and runs every case twice: once at full rate, and once with 30% gaps in z and 40% stalls at the output. The bench compares every word, checks that a word holds until it is taken, that done comes with the last word and that z_restart comes once, and prints the phases above.
 
+The same script then runs three unit testbenches, which drive a unit at its own ports with inputs that the estimator's sequencing never gives it, and check it against the rules of this page. ``RTL_DIR`` runs all four benches on another copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bench
+     - Stimulus and checks
+   * - ``trellis_tb``
+     - 428 GMSK paths of 24 steps from state 0, with known symbols at the start, within the path and at random places, every four-symbol pattern among them. After each step it compares the decision word and the metric and valid flag of all 16 states.
+   * - ``traceback_tb``
+     - GMSK and 8PSK traces of 1 to 172 steps from random decision words, with the reads served as the estimator serves them (writes first, data three cycles after the grant) and 0% or 30% of the grants refused. It checks that words L-1 down to 1 are read once each and in that order, that no read is requested after word 1, and every decided symbol written.
+   * - ``branch_psk_tb``
+     - 400 random predecessor reads after each of four setups: steps 0 to 9, steps 0 to 3 alone as a GMSK burst's setup, steps 0 to 9 in random order, and steps 9 down to 0. Each setup step must load its own entry only, so the four-step setup keeps the cross terms. It compares e and PM(p) + A_p on the even outputs and R on the odd outputs.
+
+With the known symbols of the burst formats, state 12 is never valid while state 4 is not, and every 8PSK burst loads all ten setup entries before its first step. These cases, and the traceback's read protocol, are therefore checked in the unit benches alone.
+
 At 30, 12 and 6 dB the GMSK and access bursts decide every bit correctly. With the channel's tap profile (1, 0.6, 0.35, 0.2, 0.1) the 8PSK bursts decide every bit correctly at 30 dB and make one error in about 400 bits at 12 dB. The 8PSK trellis uses the Forney metric because, in a trellis reduced to one symbol of state, the Ungerboeck metric decides merges on partial sums that lack the terms of the symbols still to come. On the same channels it leaves a floor of about 2% bit errors at 30 dB.

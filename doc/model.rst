@@ -136,10 +136,12 @@ Each set is a folder in tests/cases with the files size.hex, bursts.hex and READ
    * - n_clean
      - N
      - mixed
-     - 16 clean GMSK, 8PSK, access and dummy bursts at 33 to 47 dB, then 16 noise-alone records, loud and clipped or all zero
+     - 16 clean GMSK, 8PSK, access and dummy bursts at 33 to 47 dB, then 16 records without a burst: noise, loud and clipped, zero samples, and one unfit record
      - noise sums up to their upper bits, and the partition testbench
 
 The delays of each set step through every timing hypothesis of its window. The GMSK and 8PSK bursts of the mixed sets take the training sequences in turn. The first burst of each sequence is drawn again until the model decodes it with the class and sequence that were sent, so each mixed set covers all 16 sequences. Every load burst is drawn in the same way, so that each one is a full 8PSK burst. The other bursts keep their first draw, and a few of them come out with another class or sequence than the one sent. Their expected output is still the model's, and the table below counts them.
+
+Record 24 of n_clean is the unfit record. Clipped noise leaves the leading one of the noise sum at bit 23 at most, because the channel fit always removes part of it. The unfit record holds samples of full scale (plus or minus 511 in each part) on the symbols that the access hypothesis reads in the mixed window, and zero elsewhere, so that an access timing is always chosen. The generator searches their signs so that the access pattern correlates weakly with them at every timing, which puts the noise sum above 2^24 (noise level 148).
 
 The switch set consists of four one-slot frames (FRAME_SLOTS = 1) in modes N, H, H and N, with 8 records per slot. Records 8 to 15 and 24 to 31 begin at a switching boundary. The set was drawn for two carriers in each partition, so that each engine takes one burst per slot. The expected output does not depend on the carrier, so you can choose any carriers with that property.
 

@@ -104,7 +104,7 @@ Runs
      - OP-1
    * - ``scan``
      - n_clean
-     - test_mode and scan_en high, then one round of resets at random phases and one group from each quarter of the n_clean set, so that the noise sums reach bits 5 to 8 and 20 to 23
+     - test_mode and scan_en high, then one round of resets at random phases and one group from each quarter of the n_clean set, so that the noise sums reach bits 5 to 8 and 20 to 24
      - cfg_clk_o follows scan_clk in shift mode
      - none
 
@@ -206,7 +206,36 @@ What the testbench does not show
 Mutants left alive
 ------------------
 
-The sign-off mutants check has left the mutants below alive. Each one changes no value at a port of the block or of the partition, for the reason given, so the RTL and the benches are left as they are.
+The sign-off mutant check draws the same mutants on every run of a configuration. In the release configuration four of them survived the top-level and partition testbenches of release 1.0. Each one now has a test that kills it. The log_scale mutant falls to the ``scan`` run itself. The other three change nothing at the partition's ports for any input that the burst formats allow, so only a unit testbench of ``tests/seq_est`` shows them (see :doc:`engine_back`, section "Verification"), and the sign-off check, which runs the benches of its own level, still counts them as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 20 48
+
+   * - Level
+     - Place
+     - Change
+     - Outcome
+   * - eq_part
+     - trellis, force_upper of unit 8
+     - ~gmsk_lower_valid stuck at 1
+     - Killed by ``trellis_tb``. The mutant differs only when state 12 is valid, state 4 is not, and state 8 is allowed. That needs a known symbol of bit 1 four steps back, then bits 1, 0 and 0 possible. The normal formats know only bit 0, and the extended tail of an access burst (0, 0, 1, 1, 1, 0, 1, 0) never has that order, so the partition's ports cannot show it.
+   * - eq_top
+     - log_scale, exponent of the noise logarithm
+     - bit 2 of the constant for bit 24 inverted (24 read as 28)
+     - Killed by the ``scan`` run. Record 24 of n_clean puts the noise sum above 2^24, and the mutant gives a noise level of 180 for 148. ``classifier_tb`` also kills it.
+   * - eq_top
+     - traceback, read_left_q
+     - stuck at 1
+     - Killed by ``traceback_tb``, which sees a read of word 0 requested after word 1. In the estimator the extra reads of words 0, 255 and 254 take cycles that no write wants, and their data come back after running_q has fallen and are dropped. Only the survivor SRAM's pins show them.
+   * - eq_top
+     - branch_psk, write condition of cross_turned_re_q
+     - setup && setup_index < 4 stuck at 0
+     - Killed by ``branch_psk_tb`` after a setup of steps 0 to 3 alone and after a setup from step 9 down to 0. Setup steps 0 and 1 then also write the turned R_01 and R_02 into cross entries 4 and 5, and steps 2 and 3 write outside the array. A GMSK burst never reads the cross entries, and an 8PSK burst rewrites entries 4 and 5 in steps 8 and 9 before its first step.
+
+The claims above about the partition's ports are arguments and have not been proved. A proof would need an invariant on the trellis' valid flags, or on the order of setups and bursts, and because each mutant is killed at its unit no proof was run.
+
+Earlier draws also left the mutants below alive. The release draw holds the first two, and the check proves both equivalent there. The other two are not drawn in it.
 
 .. list-table::
    :header-rows: 1
@@ -215,29 +244,18 @@ The sign-off mutants check has left the mutants below alive. Each one changes no
    * - Place
      - Change
      - Reason
-   * - traceback, read_left_q
-     - stuck at 1
-     - The traceback then reads steps 0, 255 and 254 after step 1. Those reads take only cycles that no write wants, their data comes back after running_q has fallen and is dropped, and finished does not depend on them.
    * - channel_estimator, done
      - arrived stuck at 1 in the ENERGY term
      - The ENERGY phase issues its final product at tap 4 only when it issues at all, because tap advances only on an issue and squares_valid can stall only tap 0. A final tag without a valid product never reaches the second stage in that phase.
-   * - branch_psk, cross_turned_re_q
-     - the condition of the rho branch stuck at 0
-     - Setup steps 0 and 1 then write entries 4 and 5, and steps 2 and 3 write outside the array. An 8PSK setup always rewrites entries 4 and 5 in steps 8 and 9 before they are used, and GMSK never uses them.
    * - matched_filter, owed
      - bit 1 stuck at 0 at the end of a step
      - A step starts only with owed at 0, and owed cannot rise during a step, so the value loaded at a step end is 0 or 1.
-   * - trellis, force_upper of unit 8
-     - ~gmsk_lower_valid stuck at 1
-     - It differs only when state 12 is valid and state 4 is not. With the start symbols and known symbols of every burst format, state 4 is valid whenever state 12 is.
    * - seq_est, is_data at the end capture
      - ``symbol >= 8'd4`` stuck at 0
      - The end capture asks about symbol L - 4, which is 168 in mode H and lies outside the first data range whatever the term gives.
    * - acs_unit, upper_behind
      - bit 3 of the difference stuck at 1
      - Only the sign bit of the difference decides a compare with 0.
-
-The noise level's logarithm also keeps a mutant of its exponent for a leading one at bit 24 of the noise sum. That needs a residual of about 437 in every part of every observation. Clipped full-scale noise, the loudest input of the n_clean set, reaches bit 23 only, because the least-squares fit takes out part of it, and no run reaches bit 24.
 
 A few more mutants change only the cycle in which an engine finishes, by one cycle or a few. Examples are finished of the traceback raised one cycle early, and soft_pack writing every partial word, whose extra writes delay reads of the survivor SRAM. BURST_CYCLES shows such a change, but the specification gives no exact cycle count to check it against, so no run catches them.
 

@@ -12,6 +12,7 @@ import numpy as np
 
 import channel
 import system
+import tables
 from system import MODE_N, MODE_H, Burst, Slot, Scenario, context_word
 
 RECORD_LINES = 512
@@ -33,19 +34,90 @@ DRAWS = 16
 
 # Noise levels that put the leading one of the noise sum at a given bit, and
 # an SNR that lands near the middle of each band. Bits 20 to 23 come from
-# noise alone sent louder and clipped, and bit 5 from silence.
+# noise alone sent louder and clipped, bit 5 from silence, and bit 24 from
+# full-scale samples that the channel estimate cannot fit.
 CLEAN_BANDS = {5: (0, 0, -100.0), 6: (4, 11, 46.0), 7: (12, 19, 38.0), 8: (20, 27, 34.0),
-               20: (116, 123, 6.0), 21: (124, 131, 9.0), 22: (132, 139, 13.0), 23: (140, 147, 30.0)}
+               20: (116, 123, 6.0), 21: (124, 131, 9.0), 22: (132, 139, 13.0), 23: (140, 147, 30.0),
+               24: (148, 155, 0.0)}
 CLEAN_EXPONENTS = (8, 8, 8, 8, 8, 8, 8, 8, 7, 6, 7, 6, 7, 6, 7, 6,
-                   23, 22, 21, 20, 23, 22, 21, 20, 5, 23, 5, 22, 5, 21, 5, 20)
+                   23, 22, 21, 20, 23, 22, 21, 20, 24, 23, 5, 22, 5, 21, 5, 20)
 CLEAN_KINDS = ('gmsk', '8psk', 'access', 'dummy')
+
+# Bit 24 needs a residual of about 437 in every part of every observation,
+# which clipped noise never leaves, because the fit always takes out part of
+# it. The unfit record therefore holds full-scale samples on the span that
+# the access hypotheses read at the mixed window, and zero elsewhere, with
+# signs searched so that the access pattern correlates weakly with them at
+# every timing.
+UNFIT_RESTARTS = 8
+
+
+def unfit_signs(rng, pattern, first, timings, span):
+    """Signs on span whose largest sum of squared tap correlations with the
+    pattern, over the timings, is the least that a few local searches find."""
+
+    def cost(signs):
+        worst = 0
+        for timing in timings:
+            total = 0
+            for tap in range(5):
+                value = sum(pattern[n - tap] * signs[first + timing + n - span[0]] for n in range(4, 26))
+                total += value * value
+            worst = max(worst, total)
+        return worst
+
+    best = None
+    for _ in range(UNFIT_RESTARTS):
+        signs = [int(v) for v in rng.choice((-1, 1), len(span))]
+        lowest = cost(signs)
+        improved = True
+        while improved:
+            improved = False
+            for k in rng.permutation(len(span)):
+                signs[k] = -signs[k]
+                trial = cost(signs)
+                if trial < lowest:
+                    lowest = trial
+                    improved = True
+                else:
+                    signs[k] = -signs[k]
+        if best is None or lowest < best[0]:
+            best = (lowest, signs)
+    return best[1]
+
+
+def unfit_burst(seed):
+    """Samples that leave a residual near full scale for every access timing
+    of the mixed window. Other hypotheses read only zeros, so an access
+    timing is always chosen."""
+    rng = np.random.default_rng(seed)
+    start, last = window(MIXED_CONTEXT)
+    pattern = tables.PATTERN_SYMBOLS[tables.PATTERN_ACCESS]
+    first = tables.ACCESS_TRAINING
+    span = range(first + start + 4, first + last + 26)
+    parts = [unfit_signs(rng, pattern, first, range(start, last + 1), span) for _ in range(4)]
+    antennas = []
+    for antenna in range(2):
+        samples = [(0, 0)] * channel.STORED_SYMBOLS
+        for k in span:
+            real = 511 * parts[2 * antenna][k - span[0]]
+            imag = 511 * parts[2 * antenna + 1][k - span[0]]
+            # undo the GMSK derotation by j^k
+            samples[k] = ((real, imag), (-imag, real), (-real, -imag), (imag, -real))[k & 3]
+        antennas.append(samples)
+    return antennas
 
 
 class LevelChannel:
-    """The model's channel, with noise alone scaled by snr_db and clipped."""
+    """The model's channel, with noise alone scaled by snr_db and clipped, and
+    the unfit record."""
 
     @staticmethod
     def make_burst(kind, tsc, mode, delay, snr_db, seed):
+        if kind == 'unfit':
+            samples_a0, samples_a1 = unfit_burst(seed)
+            return samples_a0, samples_a1, {'kind': 'none', 'tsc': 0, 'mode': mode, 'delay': delay,
+                                            'snr_db': snr_db, 'seed': seed, 'data_bits': [], 'taps': []}
         samples_a0, samples_a1, info = channel.make_burst(kind, tsc, mode, delay, snr_db, seed)
         if kind != 'none' or snr_db == 0.0:
             return samples_a0, samples_a1, info
@@ -147,8 +219,11 @@ def clean_plan(rng, mode, context):
     bursts = []
     for k, exponent in enumerate(exponents):
         kind = CLEAN_KINDS[k % len(CLEAN_KINDS)] if 6 <= exponent <= 8 else 'none'
+        if exponent == 24:
+            kind = 'unfit'
         tsc = (k // len(CLEAN_KINDS)) % 8 if kind in ('gmsk', '8psk') else 0
         low, high, snr = CLEAN_BANDS[exponent]
+        classed = 'none' if kind == 'unfit' else kind
 
         # Draw again until the model decodes the burst as sent with a noise
         # level in the band of its exponent.
@@ -156,7 +231,7 @@ def clean_plan(rng, mode, context):
             burst = Burst(kind, context, tsc, delays[k], float(round(snr + rng.uniform(-1.0, 1.0), 1)),
                           int(rng.integers(0, 2**31)))
             header = system.run(Scenario([Slot(mode, {0: burst})]), channel=LevelChannel).outputs[0].header
-            sent = system.CLASS_NAMES[header >> 24 & 7] == kind and header >> 27 & 7 == tsc
+            sent = system.CLASS_NAMES[header >> 24 & 7] == classed and header >> 27 & 7 == tsc
             if sent and low <= header >> 56 <= high:
                 break
         else:
@@ -210,11 +285,13 @@ CASE_SETS = {
                ' switching boundary at records 8 and 24'),
     'n_clean': (lambda rng: make_clean(rng, MODE_N),
                 'mode N, bursts whose noise levels put the leading one of the noise sum at'
-                ' bits 5 to 8 and 20 to 23, which the other sets do not reach. Records 0'
+                ' bits 5 to 8 and 20 to 24, which the other sets do not reach. Records 0'
                 ' to 15 are GMSK normal, 8PSK normal, access and dummy bursts at 33 to 47 dB'
                 ' (bit 8 in records 0 to 7, then bits 7 and 6 in turn). Records 16 to 31 are'
                 ' noise alone, sent 5 to 31 dB louder than the other sets and clipped'
-                ' (bits 20 to 23), or as zero samples (bit 5)'),
+                ' (bits 20 to 23), or as zero samples (bit 5), except record 24, whose'
+                ' full-scale samples on the access training span fit no access timing'
+                ' (bit 24)'),
 }
 
 

@@ -204,8 +204,19 @@ Runs
      - 0 (main and extra rules)
      - 422,000 (cells at the floorplan)
      - 64.4%
+   * - :doc:`mutant_tests`
+     - both
+     - RTL, sign-off function checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
-Function runs are recorded in :doc:`bench-1`, the gate-level fixes in
+Function runs are recorded in :doc:`bench-1` and the tests for the mutants
+that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
 :doc:`top_gatesim`, and the timed mode switch runs in :doc:`switch_sim`. The clock insertion of the sign-off layouts per mode is
 tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 :doc:`ir_feed`.

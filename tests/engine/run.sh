@@ -5,42 +5,43 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/tests/engine}
+rtl=${RTL_DIR:-$root/rtl}
 cases=${CASES:-$root/tests/cases/engine}
 grant=${GRANT:-0}
 sram_models=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 front=(
-  "$root/rtl/eq_pkg.sv"
-  "$root/rtl/eq_rom_pkg.sv"
-  "$root/rtl/multiplier_bank.sv"
-  "$root/rtl/sample_window.sv"
-  "$root/rtl/log_scale.sv"
-  "$root/rtl/stream_scale.sv"
-  "$root/rtl/sample_reader.sv"
-  "$root/rtl/derotator.sv"
-  "$root/rtl/correlator.sv"
-  "$root/rtl/channel_estimator.sv"
-  "$root/rtl/classifier.sv"
-  "$root/rtl/rotate_eighth.sv"
-  "$root/rtl/matched_filter.sv"
-  "$root/rtl/engine_front.sv"
+  "$rtl/eq_pkg.sv"
+  "$rtl/eq_rom_pkg.sv"
+  "$rtl/multiplier_bank.sv"
+  "$rtl/sample_window.sv"
+  "$rtl/log_scale.sv"
+  "$rtl/stream_scale.sv"
+  "$rtl/sample_reader.sv"
+  "$rtl/derotator.sv"
+  "$rtl/correlator.sv"
+  "$rtl/channel_estimator.sv"
+  "$rtl/classifier.sv"
+  "$rtl/rotate_eighth.sv"
+  "$rtl/matched_filter.sv"
+  "$rtl/engine_front.sv"
 )
 
 back=(
-  "$root/rtl/acs_unit.sv"
-  "$root/rtl/trellis.sv"
-  "$root/rtl/branch_gmsk.sv"
-  "$root/rtl/branch_psk.sv"
-  "$root/rtl/soft_value.sv"
-  "$root/rtl/traceback.sv"
-  "$root/rtl/symbol_feed.sv"
-  "$root/rtl/soft_pack.sv"
-  "$root/rtl/output_drain.sv"
-  "$root/rtl/sram_256x32.sv"
-  "$root/rtl/seq_est.sv"
+  "$rtl/acs_unit.sv"
+  "$rtl/trellis.sv"
+  "$rtl/branch_gmsk.sv"
+  "$rtl/branch_psk.sv"
+  "$rtl/soft_value.sv"
+  "$rtl/traceback.sv"
+  "$rtl/symbol_feed.sv"
+  "$rtl/soft_pack.sv"
+  "$rtl/output_drain.sv"
+  "$rtl/sram_256x32.sv"
+  "$rtl/seq_est.sv"
   "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-  "$root/rtl/burst_engine.sv"
+  "$rtl/burst_engine.sv"
 )
 
 status=0
@@ -77,6 +78,7 @@ if ! python3 "$root/model/engine_cases.py" --check --out "$cases" > "$build/case
   status=1
 fi
 
+run_bench classifier_tb "$rtl/eq_pkg.sv" "$rtl/log_scale.sv" "$rtl/classifier.sv" "$root/tests/engine/classifier_tb.sv"
 run_bench engine_front_tb "${front[@]}" "$root/tests/engine/engine_front_tb.sv"
 run_bench burst_engine_tb "${front[@]}" "${back[@]}" "$root/tests/engine/burst_engine_tb.sv"
 
