@@ -141,7 +141,7 @@
 -    .GATE (enable_h),
 -    .GCLK (gated_h)
 +  // Merge the branches
-+  sg13g2_nand2_2 u_branch_merge (
++  sg13g2_nand2_1 u_branch_merge (
 +    .A (gated_n_inverted),
 +    .B (gated_h_inverted),
 +    .Y (merged)
@@ -159,7 +159,7 @@
 +    .Y (merged_inverted)
 +  );
 +
-+  sg13g2_nand2_1 u_test_select (
++  sg13g2_nand2_2 u_test_select (
 +    .A (merged_inverted),
 +    .B (scan_inverted),
 +    .Y (selected)

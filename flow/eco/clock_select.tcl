@@ -147,8 +147,8 @@ set structure [dict create \
   cfg_out {cfg_out_drive_1 cfg_out_drive_2} \
   gate_pins AB merge_pins BA test_gate_pins BA select_pins AB cfg_gate_pins AB cfg_select_pins AB]
 set sizes [dict create \
-  gate_n sg13g2_nand2_1 gate_h sg13g2_nand2_2 branch_merge sg13g2_nand2_2 \
-  test_gate sg13g2_nand2_1 test_select sg13g2_nand2_1 root_drive_1 sg13g2_inv_2 root_drive_2 sg13g2_inv_4 \
+  gate_n sg13g2_nand2_1 gate_h sg13g2_nand2_2 branch_merge sg13g2_nand2_1 \
+  test_gate sg13g2_nand2_1 test_select sg13g2_nand2_2 root_drive_1 sg13g2_inv_2 root_drive_2 sg13g2_inv_4 \
   cfg_gate sg13g2_nand2_2 cfg_delay_1 sg13g2_inv_8 cfg_delay_2 sg13g2_inv_4 cfg_select sg13g2_nand2_1 \
   cfg_out_drive_1 sg13g2_inv_2 cfg_out_drive_2 sg13g2_inv_2]
 
@@ -214,21 +214,37 @@ foreach mux {core smp} {
     set anchor_gate($branch) [location $prefix.u_gate_$branch]
   }
 
-  # Clock each enable flop from its gate's own net
-  # The tree builder put the H enable flops behind a chain of buffers, which
-  # a mode switch would then have to wait for. The flops take the gate's net
-  # instead, and the chain that fed only them is removed.
+  # Clock each branch's guard latch and enable flops from one net
+  # The tree builder put the H enable flops at the end of a chain of buffers,
+  # about 3 ns behind the port. They now take the output of the chain's first
+  # buffer, with the guard latch, and the rest of the chain, which fed only
+  # them, goes. The NAND gate keeps the port's net, as the integrated clock
+  # gate did, so that the H insertion stays as released. The latch then
+  # closes a buffer delay after the gate's source rises, and the flops change
+  # the enable a clock-to-output later still, so the enable never moves while
+  # the gate passes the source.
   foreach branch {n h} {
-    foreach stage {meta q} {
-      set clock_pin [[find_inst $prefix.u_enable_$branch.$stage\$_DFF_P_] findITerm CLK]
-      set old_net [$clock_pin getNet]
-      if {$old_net ne $source($branch)} {
-        $clock_pin disconnect
-        $clock_pin connect $source($branch)
-        lappend touched $source($branch)
-        remove_unloaded_buffers $old_net
+    set guard_clock($branch) $source($branch)
+    set flop_net [[[find_inst $prefix.u_enable_$branch.q\$_DFF_P_] findITerm CLK] getNet]
+    if {$flop_net eq $source($branch)} continue
+    set port_buffer {}
+    foreach iterm [$source($branch) getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        lappend port_buffer $inst
       }
     }
+    if {[llength $port_buffer] != 1} {
+      error "clock_select.tcl: [llength $port_buffer] buffers on [$source($branch) getName], one expected"
+    }
+    set guard_clock($branch) [[$port_buffer findITerm X] getNet]
+    foreach stage {meta q} {
+      set clock_pin [[find_inst $prefix.u_enable_$branch.$stage\$_DFF_P_] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $guard_clock($branch)
+    }
+    lappend touched $guard_clock($branch)
+    remove_unloaded_buffers $flop_net
   }
 
   # Remove the integrated clock gates, the OR merge and the test mux
@@ -247,7 +263,7 @@ foreach mux {core smp} {
     set guard [new_net $prefix.guard_$branch]
     set gated($branch) [new_net $prefix.gated_${branch}_inverted]
     add_cell $prefix.u_guard_$branch sg13g2_dllrq_1 $anchor_gate($branch) \
-      [list D $enable($branch) GATE_N $source($branch) RESET_B $test_off Q $guard]
+      [list D $enable($branch) GATE_N $guard_clock($branch) RESET_B $test_off Q $guard]
     add_cell $prefix.u_gate_$branch [size_of $mux gate_$branch] $anchor_gate($branch) \
       [pin_order [dict get $structure gate_pins] $source($branch) $guard $gated($branch)]
   }
@@ -351,6 +367,10 @@ foreach inst $eco_cells {
 }
 check_placement -verbose
 check_antennas
+
+# Fill the rows again
+# The edit session took every filler out, so they all go back.
+filler_placement $::env(FILL_CELLS)
 
 # Save the design and its constraints
 global_connect
