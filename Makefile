@@ -13,12 +13,12 @@ RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 MODES = func_h func_n shift
 
 .PHONY: all part top check pictures clean FORCE ci test-units signoff-function signoff-early doc-pictures signoff overflow-maps routed-picture \
-        switch-sim switch-sim-gates \
+        switch-sim switch-sim-gates eco-rtl eco-synth eco-sdc-check top-eco \
         part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
         top-synth top-floorplan top-place top-timing top-congestion top-check \
         layout part-cts part-grt part-route part-gds part-views top-cts top-grt top-route top-gds top-eco
 all: part top pictures
-layout: part-gds part-views top-gds
+layout: part-gds part-views top-gds top-eco
 part: part-place part-timing part-congestion part-abstract part-check
 top: top-place top-timing top-congestion top-check
 check: part-check top-check
@@ -306,26 +306,84 @@ top-congestion: $(BUILD)/eq_top/congestion.done
 top-check: $(BUILD)/eq_top/place.done
 	$(call check_stage,eq_top)
 
-# Clock-select ECO on release 1.0's routed top
-# The ECO is a variant of the top's flow: its script edits the routed top, and
-# the flow's final report and GDS merge then run on the result.
+# Clock-select ECO
+# The RTL change is a patch that is applied to a copy of rtl/, which is
+# synthesized as the top is, for the ECO's equivalence proof and sign-off.
+# rtl/ and release 1.0's stages stay as they are.
+ECO = $(BUILD)/eco
+ECO_PATCH = eco/clock_select.patch
+ECO_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
+
+$(ECO)/rtl.key: FORCE
+	$(call stage_key,$@,$(RTL) $(ECO_PATCH))
+$(ECO)/rtl.done: $(ECO)/rtl.key
+	@echo "patched copy: $(ECO)/rtl"
+	rm -rf $(ECO)/rtl $(ECO)/patch.log
+	cp -r rtl $(ECO)/rtl
+	cd $(ECO) && patch -p0 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ROOT)/$(ECO_PATCH) > patch.log 2>&1 \
+	  || (cat patch.log; false)
+	@cat $(ECO)/patch.log
+	@if grep -qi "fuzz\|reject\|fail" $(ECO)/patch.log; then echo "$(ECO_PATCH) did not apply cleanly"; false; fi
+	@touch $@
+
+# Design file of the patched copy, for the ECO's sign-off
+$(ECO)/design.json: $(ECO)/rtl.done design.json eco/design.py
+	python3 eco/design.py design.json $(ECO)/rtl constraints/eq_top_eco.sdc > $@.new
+	mv $@.new $@
+
+$(ECO)/synth.key: $(ECO)/rtl.key FORCE
+	$(call stage_key,$@,$< constraints/eq_top_eco.sdc tools/synth.tcl tools/tools.mk)
+$(ECO)/synth.done: $(ECO)/synth.key $(ECO)/rtl.done
+	@mkdir -p $(ECO)/synth
+	@echo "synthesis: eq_top, patched"
+	$(call synthesize,eq_top,$(ROOT)/constraints/eq_top_eco.sdc,$(ECO)/synth,$(ECO_RTL),eq_part) \
+	  || (tail -20 $(ECO)/synth/synth.log; false)
+	@grep -h "FLOW-040" $(ECO)/synth/synth.log
+	@touch $@
+
+eco-rtl: $(ECO)/rtl.done $(ECO)/design.json
+eco-synth: $(ECO)/synth.done
+
+# Clock roots of the ECO's constraints in every mode, on the patched netlist
+# ECO_NETLIST may name another netlist of the top, such as the ECO's final one.
+ECO_NETLIST ?= $(ECO)/synth/eq_top.v
+ECO_CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,256x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_slow_1p08V_125C.lib) \
+  $(BUILD)/eq_part/final_views/eq_part_func_h_slow.lib
+eco-sdc-check: $(ECO)/synth.done $(BUILD)/eq_part/final_views.done
+	@for mode in $(MODES) flow; do \
+	  SIGNOFF_MODE=$$mode CHECK_NETLIST=$(ECO_NETLIST) CHECK_SDC=$(ROOT)/constraints/eq_top_eco.sdc CHECK_LIBS="$(ECO_CHECK_LIBS)" \
+	    $(call pnr_script,$(ROOT)/eco/sdc_check.tcl,$(ECO)/sdc_check_$$mode.log) \
+	    || { grep -h "FAIL\|rror" $(ECO)/sdc_check_$$mode.log; exit 1; }; \
+	  grep -h "^PASS\|held at" $(ECO)/sdc_check_$$mode.log; \
+	done
+
+# ECO stage on release 1.0's routed top
+# The stage writes 6_final.odb, .def, .v, .gds, .sdc and .spef into
+# ECO_RESULTS, the "eco" variant of the top's layout flow. Its rule below
+# makes ECO_KEY, the hash of its inputs with the key of release 1.0's GDS,
+# and ECO_DONE. Sign-off and hand-off of the ECO follow these two files.
+ECO_RESULTS = $(BUILD)/eq_top/orfs/results/ihp-sg13g2/eq_top/eco
+ECO_KEY = $(BUILD)/eq_top/eco.key
+ECO_DONE = $(BUILD)/eq_top/eco.done
+
 ECO_SDC ?= constraints/eq_top_eco.sdc
-eco_results = $(BUILD)/eq_top/orfs/results/ihp-sg13g2/eq_top/eco
-$(BUILD)/eq_top/eco.key: $(BUILD)/eq_top/gds.key eco/clock_select.patch flow/eco/clock_select.tcl $(ECO_SDC) FORCE
+$(ECO_KEY): $(BUILD)/eq_top/gds.key eco/clock_select.patch flow/eco/clock_select.tcl $(ECO_SDC) FORCE
 	$(call stage_key,$@,$(filter-out FORCE,$^))
-$(BUILD)/eq_top/eco.done: $(BUILD)/eq_top/eco.key $(BUILD)/eq_top/gds.done
+$(ECO_DONE): $(ECO_KEY) $(BUILD)/eq_top/gds.done
 	@echo "eco: eq_top"
-	@rm -rf $(eco_results)
+	@rm -rf $(ECO_RESULTS)
 	$(call orfs,eq_top,run FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco/clock_select.tcl RUN_LOG_NAME_STEM=eco_clock_select \
 	  ECO_START_ODB=$(abspath $(call results,eq_top))/6_final.odb ECO_SDC=$(abspath $(ECO_SDC))) \
 	  > $(BUILD)/eq_top/eco.log 2>&1 || (tail -20 $(BUILD)/eq_top/eco.log; false)
 	@grep "^clock_select.tcl: " $(BUILD)/eq_top/eco.log | grep -v " at " 
-	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_final.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call orfs,eq_top,FLOW_VARIANT=eco SDC_FILE=$(abspath $(ECO_SDC)) do-6_report do-gds) \
 	  > $(BUILD)/eq_top/eco_final.log 2>&1 || (tail -20 $(BUILD)/eq_top/eco_final.log; false)
-	@ls -l $(eco_results)/6_final.gds $(eco_results)/6_final.def
+	@ls -l $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
 	@touch $@
-top-eco: $(BUILD)/eq_top/eco.done
+
+top-eco: $(ECO_DONE)
 
 # Layout pictures, drawn from the placed DEF
 pictures: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done
@@ -375,15 +433,16 @@ signoff-early: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def --out $(BUILD)/signoff/$$level.early || exit 1; \
 	done
 
-# Sign-off of both levels on their layouts, recorded, then the project's own checks
-# The top reads the partition's report, so the partition goes first. Both run
-# even when the first fails, and the target fails when either does.
-signoff: layout
+# Sign-off of both levels and of the ECO on their layouts, recorded, then the project's own checks
+# The top and the ECO read the partition's report, so the partition goes
+# first. All three run even when one fails, and the target fails when any does.
+signoff: layout top-eco eco-rtl eco-synth
 	@status=0; \
-	for level in eq_part eq_top; do \
+	for level in eq_part eq_top eq_top_eco; do \
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Global-route overflow maps for the documents, drawn from each level's report
@@ -421,6 +480,7 @@ ci:
 	@mkdir -p $(BUILD)/tests
 	$(MAKE) --no-print-directory test-units
 	$(MAKE) --no-print-directory switch-sim
+	$(MAKE) --no-print-directory eco-rtl-checks
 	$(MAKE) --no-print-directory signoff-function
 	$(MAKE) --no-print-directory all
 	$(MAKE) --no-print-directory check
@@ -428,10 +488,10 @@ ci:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory route-check
 	$(MAKE) --no-print-directory equiv
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 clean:
-	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top
+	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top $(BUILD)/eco
 
 FORCE:
 

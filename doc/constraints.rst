@@ -350,3 +350,73 @@ The scan ports stand in the RTL of both levels, and the layout stitches the
 chains, so the SDC names the same ports at every stage. Lockup latches only
 feed scan data pins. In the functional modes they sit between clocks that the
 crossing bounds above already cover, so they need no exception of their own.
+
+Clock-select ECO
+----------------
+
+The top after the clock-select ECO is timed with its own file,
+``constraints/eq_top_eco.sdc``. ``constraints/eq_top.sdc`` stays as it is, so
+that release 1.0 can still be built. The new file keeps the modes, clocks, port
+budgets, crossing bounds and exceptions above. What differs are the pins that
+the clocks start at and the case values at the muxes, which the file finds in
+the netlist rather than by cell name, because the ECO may resize or rebuild the
+clock-select cells.
+
+.. list-table:: Queries of the ECO's SDC
+   :header-rows: 1
+
+   * - Object
+     - Query
+     - Found in the ECO's netlist
+   * - core_clk and smp_clk
+     - the output pin in the mux that both generators and scan_clk reach
+     - ``u_test_select/Y`` of each mux
+   * - cfg_clk
+     - the output pin in ``u_clk_ctrl`` that the divider flop and scan_clk
+       reach
+     - ``u_clk_ctrl.u_cfg_select/Y``
+   * - idle merge input (func_h, func_n, flow)
+     - the input of the one cell in the mux that only the idle generator
+       reaches, beside an input that only the active generator reaches
+     - ``u_branch_merge/A`` in mode H, ``u_branch_merge/B`` in mode N
+   * - merged input of each mux root (shift)
+     - the input of the root cell that both generators reach
+     - ``u_test_select/A``
+
+Each case value is read from the Liberty function of the cell. It is the value
+of the held input under which the cell's other input passes, so a NAND or AND
+merge gets 1 and an OR or NOR merge gets 0. The ECO merges in a NAND, so the
+idle input is held at 1. On release 1.0's netlist the same queries find
+``u_merge/A`` at 0 and ``u_test_mux/X``, as its own file names them.
+
+In shift, test_mode clears the guard latches of both branches, so the merged
+input of each mux root rests at the value that lets scan_clk through. The timer
+carries no constant through a latch's clear, and without this case value both
+generators reach every core and sample register in shift.
+
+The file also disables the arcs of every input on the clock paths in
+``u_clk_ctrl`` that case analysis holds in the mode: the idle merge inputs, the
+scan inputs of the root cells and the test input of ``u_cfg_gate`` in the
+functional modes, and the merged inputs of the roots and the test inputs of
+the scan gates in shift. Their values are constant, but OpenSTA still takes
+their slews into the slew of the cell's output. With the arcs left in place,
+the clock latency behind the roots was up to 20 ps longer than the router's,
+and the hand-off views of the top were up to 0.021 ns optimistic against
+OpenSTA (see the hand-off document).
+
+A query that finds no pin or more than one stops the file with a Tcl error
+that names what it found. So does a merge whose function passes the other
+input at both values (an XOR), and a root cell that has other than two inputs.
+Synthesis reads no cell functions, so there the case values and the disabled
+arcs are left out with a warning and the idle branch is timed as well. This
+changes no logic.
+
+``make eco-sdc-check`` reads the file in every mode on the patched netlist,
+a second time with ``clock_tree_built`` set as the layout flow does, and
+fails unless each root carries its mode's own clock alone. ``ECO_NETLIST``
+names another netlist of the top. It passes on the patched synthesis and on
+the ECO's final netlist, and it failed, as it must, on a netlist whose
+``u_test_select`` was moved out of the mux (no root found), on one with an XOR
+merge, on release 1.0's netlist in shift (a root cell of three inputs) and on
+the file without the case values of shift (both generators and scan_clk at
+each mux root).

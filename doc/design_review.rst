@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each reviewer worked concrete cases through the whole design, for ordinary operation (OP), for limits and mode changes (LM) and for the budgets (BU), and reported only faults shown by a failing case. A second set of cases (SR) came from a later reading of the plan. Every fix below is now part of the specification, and no requirement was eased. The runs in the column Test or run are described in :doc:`testplan`.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each reviewer worked concrete cases through the whole design, for ordinary operation (OP), for limits and mode changes (LM) and for the budgets (BU), and reported only faults shown by a failing case. A second set of cases (SR) came from a later reading of the plan, and the EC cases from a review of the plan of the clock-select ECO of release 1.1. Every fix below is now part of the specification, and no requirement was eased. The runs in the column Test or run are described in :doc:`testplan`.
 
 .. list-table::
    :header-rows: 1
@@ -139,5 +139,35 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The MODE write names the switching frame. A write that arrives later than 768 cycles before that boundary, or while a switch is pending, is rejected.
      - The mode-switch run with MODE writes naming the frame, plus a late write and a write while a switch is pending, both seen rejected in MODE bit 10.
      - passes in switch
+   * - EC-1
+     - The pulse bound leaves 0 to 1 ps of duty-cycle distortion at the testbench's whole-picosecond phases, and a matched pair of inverting gates still leaves about 24 ps (slow) and 8 ps (fast) because their fall slew is about 1.5 times their rise slew.
+     - serious
+     - The bound stands. Every stage from a generator to a tree's root is an inverting gate, the NANDs come in pairs whose slow falls land on opposite edges, and the sizes were chosen on the routed design from both corners' rise and fall delays. Each timed run also reports the shortest pulse at a switch against the steady pulses of the same path.
+     - Timed switch runs at slow and fast on the ECO netlist, and the per-stage rise and fall delays from the SDF file (run record "Clock-select ECO")
+     - see the run record
+   * - EC-2
+     - The divider flop's clock-to-output rise and fall differ, and the cfg_clk_o monitor fails pulses under 8.0115 ns outside the mux.
+     - serious
+     - The cfg_clk select is two NANDs that pair, and cfg_clk_o is driven by a pair of inverters sized to take out what the frozen cfg tree leaves. The monitor is unchanged.
+     - Timed switch runs: shortest cfg_clk_o pulse per corner (run record "Clock-select ECO")
+     - see the run record
+   * - EC-3
+     - The top's constraints, the clock taps and the switch harness name the merge gate, the test mux and its pin X, which the ECO removes.
+     - serious
+     - The ECO has its own constraints, which find each tree's root and the merge's idle input by query and take the idle input's value from the merge cell's Liberty function. Release 1.0's constraints stay as they are. The harness finds the root pin by query and fails when it finds none or several.
+     - The ECO's sign-off (sdc, constrained, clocks, exceptions), make eco-sdc-check, and the harness on a netlist without the root pin (run record "Checks on the clock-select ECO")
+     - passes
+   * - EC-4
+     - The chip balances to release 1.0's published insertion and cfg_clk_o latency, and a path of other stages moves every port budget's reference.
+     - serious
+     - The stage sizes keep the mode H and N insertion and the cfg_clk_o latency within 50 ps of release 1.0's figures, and [frozen] keeps the clock trees behind the roots and every other wire.
+     - The project's clock report on the ECO database against release 1.0's figures, and the frozen check of the ECO's sign-off
+     - see the run record
+   * - EC-5
+     - Test selection ahead of the merge passes scan_clk only while that branch's enable is 1, and a stage ahead of a gate's clock but not its enable flop's clock cuts the hold margin at the gate.
+     - serious
+     - test_mode clears both guard latches and holds the test gate, so scan_clk alone reaches each root whatever the enables and generators do. The guard latch and its enable flops share one clock net. The H NAND gate keeps the port's net, so the latch closes a buffer delay after the gate's source rises and the enable moves a clock-to-output later still, which adds to the margin at the gate rather than cutting it.
+     - Scan shift through every chain and the four-state reset simulation on the ECO netlist, and the latch and gating checks of the ECO's sign-off
+     - see the run record
 
 The same review checked these figures and found them within budget: the 512x64 SRAM read (about 0.5 ns of slack in mode H), the 256-word SRAMs (over 2 ns), the add-compare-select loop (about 4 ns of logic in 7.76 ns), the pin counts on each edge, the port budgets (at least 3.3 ns left inside the block), the core_clk insertion delay (about 4.6 ns), the IR drop (about 0.75% at the top) and the sign-off capacity of each level. The SRAM and insertion figures are derived in :doc:`plan`, the loop in :doc:`engine_back` and the port budgets in :doc:`constraints`.

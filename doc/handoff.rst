@@ -1,21 +1,26 @@
 Hand-off views
 ==============
 
-Both levels leave the project as a set of views written from the routed
+Both levels leave the project as a set of views written from their final
 layouts: the GDS, a LEF abstract, a timing view of every mode and corner,
 two netlists, parasitics of each corner, flat constraints of each mode and the
-pin order. You build them with::
+pin order. The partition's views come from its routed layout, which release
+1.1 does not change. The top's views come from its database after the
+clock-select ECO, the ``eco`` variant of the top's layout flow, and from the
+ECO's constraints. You build them with::
 
     make layout
+    make top-eco
     make handoff
 
 and find them in ``build/handoff/``, one folder for each level, with
-``manifest.csv`` beside them. The rules stand in ``flow/handoff.mk``. Each step
+``manifest.csv`` beside them. ``make handoff`` also runs the first two steps
+when they are out of date. The rules stand in ``flow/handoff.mk``. Each step
 is keyed on the content of its inputs like the layout stages, so a second
 ``make handoff`` without a change does nothing. From an empty
-``build/handoff/`` on the signed-off layouts, the partition's views took
-1 minute, the top's 1 minute and the arc check about 4 minutes with four
-sessions at a time. Two such builds gave the same checksum for every file.
+``build/handoff/``, the partition's views took about 1 minute, the top's
+1 minute and the arc check about 3 minutes with four sessions at a time.
+Release 1.0's views are built the same way from its tag, ``release-1.0``.
 
 Files
 -----
@@ -99,16 +104,19 @@ Constraints
 -----------
 
 Each ``LEVEL_MODE.sdc`` is the level's own SDC of that mode, read behind the
-built tree with all three corners loaded and written out again. The port
+built tree with all three corners loaded and written out again. For the top
+that is ``constraints/eq_top_eco.sdc``, so the written file names the pins
+that its queries found (``u_test_select/Y`` and ``u_cfg_select/Y`` as clock
+roots, for example) and no query is left in it. The port
 budgets of the project's SDC count from the mean clock arrival, which a helper
 computes from the layout. In the written file each budget is a plain figure
 with the register that the helper chose as ``-reference_pin``, so the file
 needs no helper and no ``source``. The build fails if the file still calls it.
 The clocks are propagated, and the port drivers name their cell
 (``sg13g2_buf_4``) without a library, so that the file reads at every corner.
-Read back on the routed layouts in ``func_h`` and ``shift`` at the slow and
-fast corners, the flat files gave the worst setup and hold slack of the
-project's SDC within 0.0011 ns at both levels.
+Read back on release 1.0's routed layouts in ``func_h`` and ``shift`` at the
+slow and fast corners, the flat files gave the worst setup and hold slack of
+the project's SDC within 0.0011 ns at both levels.
 
 Timing views
 ------------
@@ -185,7 +193,8 @@ from that edge.
 Results
 -------
 
-On the signed-off layouts every view passed:
+With the partition's routed layout and the top after the clock-select ECO,
+every view passed (``make handoff``, 18 views):
 
 .. list-table::
    :header-rows: 1
@@ -196,18 +205,29 @@ On the signed-off layouts every view passed:
      - Most pessimistic
    * - ``eq_part``
      - 724 (728 in ``shift``)
-     - 0.005 ns (setup, ``shift``)
-     - 0.008 ns (``job_frame[4]`` hold, slow corner)
+     - 0.0056 ns (``sw_parity`` setup, ``shift``, slow corner)
+     - 0.0052 ns (``job_frame[1]`` setup, ``shift``, typical corner)
    * - ``eq_top``
      - 857 (866 in ``shift``)
-     - 0.009 ns (``s_axi_wvalid`` setup, slow corner)
-     - 0.040 ns (``s_axi_awvalid`` hold, ``func_n``, slow corner)
+     - 0.0086 ns (``scan_out[6]`` earliest output, ``func_h``, slow corner)
+     - 0.0403 ns (``s_axi_awvalid`` hold, ``func_n``, slow corner)
 
-The top's largest differences lie on the paths from ``s_axi_awvalid``,
+The top's largest pessimism lies on the paths from ``s_axi_awvalid``,
 ``s_axi_arvalid``, ``s_axi_wvalid``, ``s_axi_wdata`` and ``sb_ready``, which
 pass through ``sg13g2_a22oi_1``. The router's timer takes 0.104 ns for its B2
-to Y arc on the shortest path of ``s_axi_awvalid`` at the slow corner, and
-OpenSTA 0.137 ns. Only 1 ps of optimism is left below the bound there.
+to Y arc on the shortest path of ``s_axi_awvalid`` at the slow corner of
+release 1.0, and OpenSTA 0.137 ns.
+
+The ECO's views first failed in ``func_h``, ``func_n`` and ``shift`` at the
+slow and typical corners, with hold arcs up to 0.021 ns optimistic
+(``scan_in[7]``, ``shift``). The clock paths of the ECO pass gates whose
+other input case analysis holds, such as the scan input of each root NAND.
+OpenSTA still takes the slew of that input into the slew of the gate's
+output, and the router's timer does not, so OpenSTA's clock latency behind
+the roots was up to 20 ps longer. The ECO's SDC now disables the arcs of such
+held inputs (see the constraints document), and both timers agree again. The
+partition's views are the same files as release 1.0's hand-off from the same
+layout, checksum for checksum.
 
 To see the check fail, point it at another view or at constraints with
 drivers::
@@ -239,11 +259,12 @@ GDS
 ---
 
 The layout flow streams the partition's GDS into the top's, so the top's
-``6_final.gds`` is delivered as it is. The build checks that its ``eq_part``
-cell holds exactly the shapes and instances of the partition's own GDS, and
-stops if not. Cells that the top shares with the partition (standard cells and
+``6_final.gds`` of the ECO variant is delivered as it is. The build checks
+that its ``eq_part`` cell holds exactly the shapes and instances of the
+partition's own GDS, and stops if not. Cells that the top shares with the partition (standard cells and
 SRAM parts, 207 in all) carry the shapes of both files, which overlap exactly.
-Sign-off's DRC and LVS of the top passed on this file.
+Release 1.0's sign-off passed DRC and LVS on its file, and the ECO's sign-off
+judges the ECO's file.
 
 Limits
 ------

@@ -1,18 +1,16 @@
 --- rtl/clk_ctrl.sv
 +++ rtl/clk_ctrl.sv
-@@ -33,6 +33,11 @@
+@@ -33,6 +33,9 @@
    logic smp_enable_h;
    logic either_reset_off;
    logic divide_q;
 +  logic cfg_test_off;
 +  logic cfg_scan_inverted;
 +  logic divided_inverted;
-+  logic divided_delayed;
-+  logic divided_delayed_inverted;
    logic unused_core_enables;
  
    // Core clock mux
-@@ -76,12 +81,41 @@
+@@ -76,12 +79,31 @@
      divide_q <= either_reset_off && !divide_q;
    end
  
@@ -23,9 +21,9 @@
 -    .S  (test_mode),
 -    .X  (cfg_clk)
 +  // Select scan_clk in test mode
-+  // Four inverting stages carry the divider to cfg_clk, in pairs whose rise
-+  // and fall delays cancel, so that cfg_clk_o keeps half its period high.
-+  // cfg_clk is defined on the last one, not on the divider flop.
++  // Two NAND stages carry the divider to cfg_clk, and cfg_clk is defined on
++  // the second one, not on the divider flop. Each NAND's slow fall comes on
++  // another edge of the divider, so that they cancel.
 +  sg13g2_inv_1 u_cfg_test_off (
 +    .A (test_mode),
 +    .Y (cfg_test_off)
@@ -37,24 +35,14 @@
 +    .Y (cfg_scan_inverted)
 +  );
 +
-+  sg13g2_nand2_2 u_cfg_gate (
++  sg13g2_nand2_1 u_cfg_gate (
 +    .A (divide_q),
 +    .B (cfg_test_off),
 +    .Y (divided_inverted)
 +  );
 +
-+  sg13g2_inv_8 u_cfg_delay_1 (
++  sg13g2_nand2_2 u_cfg_select (
 +    .A (divided_inverted),
-+    .Y (divided_delayed)
-+  );
-+
-+  sg13g2_inv_4 u_cfg_delay_2 (
-+    .A (divided_delayed),
-+    .Y (divided_delayed_inverted)
-+  );
-+
-+  sg13g2_nand2_1 u_cfg_select (
-+    .A (divided_delayed_inverted),
 +    .B (cfg_scan_inverted),
 +    .Y (cfg_clk)
    );

@@ -1,4 +1,4 @@
-# Hand-off views of both levels
+# Hand-off views of the partition and of the top after the clock-select ECO
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
@@ -10,29 +10,31 @@ ARC_CHECK = tests/handoff/arc_check.sh tests/handoff/port_timing.tcl tests/hando
 
 .PHONY: handoff handoff-check
 
-# Views of one level: $(call handoff_level,level,variables)
+# Views of one level: $(call handoff_level,level,results,variables)
 # Every SPEF carries its corner's capacitance factor (capacitance_CORNER in the
 # Makefile) in its unit line. Every view is written from the flat SDC of its mode without the
-# set_driving_cell lines, in a session with its own corner alone.
+# set_driving_cell lines, in a session with its own corner alone. The variables
+# go to every step of the layout flow, and name the database and constraints
+# of a flow variant.
 define handoff_level
-	@echo "hand-off views: $(1)"
+	@echo "hand-off views: $(1) from $(2)"
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
 	$(foreach corner,$(HANDOFF_CORNERS),sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $(capacitance_$(corner)) PF/' \
-	  $(call results,$(1))/6_final.spef > $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
-	$(call orfs_script,$(1),handoff_layout.tcl,handoff_layout,HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) $(2))
+	  $(2)/6_final.spef > $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	$(call orfs_script,$(1),handoff_layout.tcl,handoff_layout,HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) $(3))
 	@tail -1 $(BUILD)/$(1)/handoff_layout.log
-	$(call orfs_script,$(1),pin_order.tcl,handoff_pins,PIN_CSV=$(abspath $(HANDOFF)/$(1))/$(1)_pins.csv)
+	$(call orfs_script,$(1),pin_order.tcl,handoff_pins,PIN_CSV=$(abspath $(HANDOFF)/$(1))/$(1)_pins.csv $(3))
 	python3 flow/scripts/pin_table.py $(HANDOFF)/$(1)/$(1)_pins.csv $(HANDOFF)/$(1)/$(1)_pins.rst "Pins of $(1)"
 	@for mode in $(MODES); do \
-	  $(call orfs_script,$(1),handoff_sdc.tcl,handoff_sdc_$$mode,SIGNOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) $(2)) \
+	  $(call orfs_script,$(1),handoff_sdc.tcl,handoff_sdc_$$mode,SIGNOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) $(3)) \
 	  || exit 1; \
 	  grep -v "^set_driving_cell" $(HANDOFF)/$(1)/$(1)_$$mode.sdc > $(HANDOFF)/work/$(1)/$(1)_$${mode}_views.sdc; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    $(call orfs_script,$(1),handoff_view.tcl,handoff_view_$${mode}_$$corner,SIGNOFF_MODE=$$mode VIEW_CORNER=$$corner \
 	      HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) VIEW_SDC=$(abspath $(HANDOFF)/work/$(1))/$(1)_$${mode}_views.sdc \
-	      VIEW_LIB=$(abspath $(HANDOFF)/$(1))/$(1)_$${mode}_$$corner.lib $(2)) || exit 1; \
-	    $(call orfs,$(1),print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES SIGNOFF_MODE=$$mode $(2)) | sed -n 's/^[A-Z]*_LIB_FILES: //p' \
+	      VIEW_LIB=$(abspath $(HANDOFF)/$(1))/$(1)_$${mode}_$$corner.lib $(3)) || exit 1; \
+	    $(call orfs,$(1),print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES SIGNOFF_MODE=$$mode $(3)) | sed -n 's/^[A-Z]*_LIB_FILES: //p' \
 	      > $(HANDOFF)/work/$(1)/libs_$${mode}_$$corner.txt; \
 	    echo "view: $(HANDOFF)/$(1)/$(1)_$${mode}_$$corner.lib"; \
 	  done; \
@@ -43,19 +45,22 @@ endef
 $(HANDOFF)/eq_part.key: $(BUILD)/eq_part/gds.key FORCE
 	$(call stage_key,$@,$< $(HANDOFF_SCRIPTS))
 $(HANDOFF)/eq_part.done: $(HANDOFF)/eq_part.key $(BUILD)/eq_part/gds.done
-	$(call handoff_level,eq_part)
+	$(call handoff_level,eq_part,$(call results,eq_part))
 	cp $(call results,eq_part)/6_final.gds $(HANDOFF)/eq_part/eq_part.gds
 	@touch $@
 
-# Top, timed on the partition's hand-off views
-# The layout flow streams the partition's GDS into the top's, so the top's
-# file is taken as it is once it is seen to hold the partition unchanged.
-$(HANDOFF)/eq_top.key: $(BUILD)/eq_top/gds.key $(HANDOFF)/eq_part.key FORCE
-	$(call stage_key,$@,$(BUILD)/eq_top/gds.key $(HANDOFF)/eq_part.key $(HANDOFF_SCRIPTS))
-$(HANDOFF)/eq_top.done: $(HANDOFF)/eq_top.key $(BUILD)/eq_top/gds.done $(HANDOFF)/eq_part.done
-	$(call handoff_level,eq_top,PART_VIEWS=$(abspath $(HANDOFF)/eq_part))
-	python3 flow/scripts/gds_holds_part.py $(call results,eq_top)/6_final.gds $(HANDOFF)/eq_part/eq_part.gds eq_part
-	cp $(call results,eq_top)/6_final.gds $(HANDOFF)/eq_top/eq_top.gds
+# Top after the ECO, timed on the partition's hand-off views
+# The views come from the ECO's database, in the flow variant that the ECO
+# stage writes, and from the ECO's constraints. The layout flow streams the
+# partition's GDS into the top's, so the top's file is taken as it is once it
+# is seen to hold the partition unchanged.
+HANDOFF_TOP = FLOW_VARIANT=eco SDC_FILE=$(ROOT)/constraints/eq_top_eco.sdc PART_VIEWS=$(abspath $(HANDOFF)/eq_part)
+$(HANDOFF)/eq_top.key: $(ECO_KEY) $(HANDOFF)/eq_part.key FORCE
+	$(call stage_key,$@,$(ECO_KEY) $(HANDOFF)/eq_part.key $(HANDOFF_SCRIPTS) constraints/eq_top_eco.sdc)
+$(HANDOFF)/eq_top.done: $(HANDOFF)/eq_top.key $(ECO_DONE) $(HANDOFF)/eq_part.done
+	$(call handoff_level,eq_top,$(ECO_RESULTS),$(HANDOFF_TOP))
+	python3 flow/scripts/gds_holds_part.py $(ECO_RESULTS)/6_final.gds $(HANDOFF)/eq_part/eq_part.gds eq_part
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/eq_top/eq_top.gds
 	@touch $@
 
 # Arc check, then the manifest

@@ -172,3 +172,171 @@ Not checked
 - One seed from an unknown start state. The muxes' enable flops have no reset,
   so the pulses before they settle after power-up are not judged.
 - Only the ``switch`` run is timed. The testbench's other runs are untimed.
+
+The clock-select ECO
+--------------------
+
+The ECO replaces the clock gates, the OR merge and the test mux of each clock
+mux, so release 1.0's probe (``u_test_mux``, pin X) no longer exists in its
+RTL copy or netlist. The ECO's runs therefore find the monitored pin by query.
+In the patched ``clock_mux.sv`` it is the one cell output on the module's
+``clk_out`` port. In a netlist it is the one output pin inside
+``u_clk_ctrl.u_core_mux`` (or ``u_smp_mux``) whose net reaches a clock pin
+outside the mux through buffers and inverters, whatever cell drives it. A run
+fails before simulation when the query finds no such pin or more than one.
+Release 1.0's runs keep their pins and names, and their netlist runs also
+check that the query lands on each ``u_test_mux`` X.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Target
+   * - ``eco-rtl``
+     - the patched RTL copy in ``build/eco/rtl``
+     - ``make eco-switch-sim``
+   * - ``eco-unguarded``
+     - the same copy with the break-before-make guard taken out of its
+       ``clock_mux.sv``, which the pulse check must fail
+     - ``make eco-switch-sim``
+   * - ``eco-slow``, ``eco-fast``
+     - the ECO's routed top (``eq_top/.../eco/6_final.v``) with the
+       partition's release netlist in every instance, timed from sign-off's
+       parasitics of both levels
+     - ``make eco-switch-sim-gates``
+
+The timed ECO runs compare ``signoff/eq_top_eco/layout/final.def`` with the
+ECO's ``6_final.def`` and ``signoff/eq_part/layout/final.def`` with the
+partition's, and fail when either sign-off ran on another layout.
+
+Pulses at each switch
+~~~~~~~~~~~~~~~~~~~~~
+
+Every run also reports, as figures only, the pulses at each change of a
+mux's select against the steady pulses of the same mux. A pulse counts at a
+switch when it ends within eight periods of the slower generator after the
+select changes (77 ns for core_clk, 103 ns for smp_clk). The longest pulse of
+that window is the hand-over gap, which shows that the window holds the
+hand-over. The select is tapped at the mux's ``select_h`` input in the RTL and
+at the output of the one register outside the mux whose output reaches the
+data inputs of the mux's flops in a netlist (``u_mode_ctrl.core_select_h`` and
+``u_mode_ctrl.smp_select_h``), and a netlist run fails when it finds none or
+several. The lines stand in ``build/switch/switch_figures.txt``.
+
+.. list-table:: Shortest pulses at the two switches against the steady pulses, core_clk, in ns
+   :header-rows: 1
+
+   * - Run
+     - At the switches, high / low
+     - Steady mode N, high / low
+     - Steady mode H, high / low
+   * - ``rtl``, ``eco-rtl``
+     - 4.006 / 4.007
+     - 4.807 / 4.808
+     - 4.006 / 4.007
+   * - ``slow`` (release 1.0)
+     - 4.071 / 3.942
+     - 4.849 / 4.766
+     - 4.071 / 3.942
+   * - ``fast`` (release 1.0)
+     - 4.031 / 3.982
+     - 4.823 / 4.792
+     - 4.031 / 3.982
+
+At both switches of every run the shortest pulse equals the steady mode H
+pulse of the same path, so no pulse is cut at a switch. The smp_clk mux
+behaves alike (5.342 ns in the RTL, 5.408 / 5.276 ns slow and
+5.367 / 5.317 ns fast in release 1.0's layouts).
+
+Results
+~~~~~~~
+
+The RTL runs were made with ``make eco-switch-sim`` on the copy patched from
+``eco/clock_select.patch``. Release 1.0's timed runs were made again with
+``make switch-sim-gates LAYOUT_BUILD=...`` on a rebuild of release 1.0 by
+``make layout`` and its sign-off, and gave the shortest pulses recorded for
+release 1.0's layouts at the top of this record to the picosecond.
+
+.. list-table:: Shortest pulses in ns, and verdicts
+   :header-rows: 1
+
+   * - Run
+     - core_clk high
+     - core_clk low
+     - smp_clk high
+     - smp_clk low
+     - cfg_clk_o
+     - Bursts exact
+     - Verdict
+   * - ``eco-rtl``
+     - 4.006
+     - 4.007
+     - 5.342
+     - 5.342
+     - 8.013
+     - 16 of 16
+     - pass
+   * - ``eco-unguarded``
+     - 4.006
+     - 4.007
+     - 5.342
+     - 2.004
+     - 8.013
+     - 16 of 16
+     - fails, as it must
+
+In the unguarded copy the smp_clk mux merged both generators at the H to N
+switch, as release 1.0's unguarded mux did::
+
+   ERROR pulse smp_clk: low pulse of 2.004 ns from 207768.642 ns, shorter than 4.006 ns
+
+No ECO sign-off had run when this was written, so the timed ECO runs have no
+verdict yet. As a rehearsal, they were run on the first ECO database with the
+ECO stage's own extraction (``6_final.spef``) in place of sign-off's, its
+capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off's files are. All
+245,083 cells, 926,424 paths and 604,160 wires of the SDF were annotated.
+
+.. list-table:: Rehearsal on the first ECO database, shortest pulses in ns
+   :header-rows: 1
+
+   * - Corner
+     - core_clk high
+     - core_clk low
+     - smp_clk high
+     - smp_clk low
+     - cfg_clk_o
+     - Bursts exact
+     - Verdict
+   * - slow
+     - 4.045
+     - 3.968
+     - 5.372
+     - 5.312
+     - 8.001
+     - 16 of 16
+     - fail (core_clk low, cfg_clk_o)
+   * - fast
+     - 4.023
+     - 3.990
+     - 5.358
+     - 5.326
+     - 8.003
+     - 16 of 16
+     - fail (core_clk low, cfg_clk_o)
+
+The mode H distortion at the core_clk root shrank from 0.129 to 0.077 ns
+(slow) and from 0.049 to 0.033 ns (fast), and again every short pulse is a
+steady one, not one at a switch. You must repeat these runs with
+``make eco-switch-sim-gates`` once sign-off has run on the ECO's layout.
+
+The query was seen to fail on two netlist copies, and the layout check on a
+sign-off folder of another layout::
+
+   FAIL switch eco-slow: mux pins u_clk_ctrl.u_core_mux: 0 output pins of its 8 cells reach a clock pin outside it (none), expected exactly one
+   FAIL switch eco-slow: mux pins u_clk_ctrl.u_core_mux: 2 output pins of its 15 cells reach a clock pin outside it (u_clk_ctrl.u_core_mux.u_test_select/Y, u_clk_ctrl.u_core_mux.u_delay_3/Y), expected exactly one
+   FAIL switch eco-slow: the last sign-off in .../signoff/eq_top_eco ran on another layout than .../eq_top/orfs/results/ihp-sg13g2/eq_top/eco/6_final.def, so run it on this one first
+
+The first copy is release 1.0's top with the X pin of the core mux's
+``u_test_mux`` renamed, and the second the synthesized patched top with the
+divider flop clocked from ``u_delay_3``.

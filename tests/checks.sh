@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Checks beyond sign-off
-# usage: checks.sh scan-sim|reset-sim|equiv|clock-report|flat-timing|utilization|route-check
+# usage: checks.sh [eco-]scan-sim|reset-sim|equiv|clock-report|flat-timing|utilization|route-check
+#        checks.sh [eco-]reset-phases
 
 set -u
 check=$1
@@ -10,7 +11,19 @@ checks=$build/checks
 export CHECK_THREADS=${CHECK_THREADS:-4}
 export PLATFORM_DIR=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2
 sram_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram
-levels=(eq_part eq_top)
+
+# Release 1.0's checks take both levels, and an eco- check takes the ECO's top
+# in its place, with the partition's release layout in every instance.
+if [ "${check#eco-}" != "$check" ]; then
+  levels=(eq_top_eco)
+  top_level=eq_top_eco
+  area=eco-
+else
+  levels=(eq_part eq_top)
+  top_level=eq_top
+  area=""
+fi
+eco_rtl=$(realpath -m "${ECO_RTL:-$build/eco/rtl}")
 modes=(func_h func_n shift)
 corners=(slow fast)
 results=$checks/$check.results
@@ -48,8 +61,51 @@ finish() {
   exit
 }
 
+# ECO_RESULTS may name another folder of the ECO's top, and ECO_NETLIST a netlist
+# to check in place of the one written from its database.
 results_dir() {
-  echo "$build/$1/orfs/results/ihp-sg13g2/$1/base"
+  case $1 in
+    eq_top_eco) echo "${ECO_RESULTS:-$build/eq_top/orfs/results/ihp-sg13g2/eq_top/eco}" ;;
+    *) echo "$build/$1/orfs/results/ihp-sg13g2/$1/base" ;;
+  esac
+}
+
+reports_dir() {
+  case $1 in
+    eq_top_eco) echo "$build/eq_top/orfs/reports/ihp-sg13g2/eq_top/eco" ;;
+    *) echo "$build/$1/orfs/reports/ihp-sg13g2/$1/base" ;;
+  esac
+}
+
+# Module of a level
+module_of() {
+  echo "${1%_eco}"
+}
+
+# Constraints of a level
+# The ECO's file finds the mux cells by query, and ECO_SDC may name a draft.
+sdc_of() {
+  case $1 in
+    eq_top_eco) echo "${ECO_SDC:-$root/constraints/eq_top_eco.sdc}" ;;
+    *) echo "$root/constraints/$1.sdc" ;;
+  esac
+}
+
+# RTL of a level: the project's, or the ECO's patched copy
+rtl_of() {
+  local file
+  if [ "$1" = eq_top_eco ]; then
+    [ -s "$eco_rtl/clock_mux.sv" ] || return 1
+    ls "$eco_rtl"/*_pkg.sv
+    ls "$eco_rtl"/*.sv | grep -v "_pkg.sv$"
+    return
+  fi
+  for file in ${RTL:-}; do
+    case $file in
+      /*) echo "$file" ;;
+      *) echo "$root/$file" ;;
+    esac
+  done
 }
 
 # Latest database of the layout flow
@@ -74,7 +130,7 @@ libs() {
   esac
   case $level in
     eq_part) srams="512x64 256x32" ;;
-    eq_top) srams="512x64 256x64 256x32" ;;
+    eq_top | eq_top_eco) srams="512x64 256x64 256x32" ;;
     eq_top_own | eq_top_views) srams="256x64 256x32" ;;
   esac
   echo -n "$PLATFORM_DIR/lib/sg13g2_stdcell_$cells.lib"
@@ -93,14 +149,30 @@ libs() {
 netlist() {
   local level=$1
   local odb
+  if [ "$level" = eq_top_eco ] && [ -n "${ECO_NETLIST:-}" ]; then
+    [ -s "$ECO_NETLIST" ] || return 1
+    realpath "$ECO_NETLIST"
+    return
+  fi
   odb=$(last_odb "$level")
   [ -n "$odb" ] || return 1
   mkdir -p "$checks/$level"
-  if [ ! -s "$checks/$level/netlist.v" ] || [ "$odb" -nt "$checks/$level/netlist.v" ]; then
+  if [ ! -s "$checks/$level/netlist.v" ] || [ "$odb" -nt "$checks/$level/netlist.v" ] \
+      || [ "$(cat "$checks/$level/netlist.source" 2>/dev/null)" != "$odb" ]; then
     CHECK_ODB=$odb CHECK_NETLIST=$checks/$level/netlist.v \
       "$root/tools/router.sh" "$root/tests/write_netlist.tcl" "$checks/$level/netlist.log" || return 1
+    echo "$odb" > "$checks/$level/netlist.source"
   fi
   echo "$checks/$level/netlist.v"
+}
+
+# Where a level's netlist comes from, for the progress lines
+netlist_source() {
+  if [ "$1" = eq_top_eco ] && [ -n "${ECO_NETLIST:-}" ]; then
+    echo "$ECO_NETLIST"
+  else
+    basename "$(last_odb "$1")"
+  fi
 }
 
 # Parasitics of a level: extracted after routing, else estimated from the latest database
@@ -114,9 +186,9 @@ parasitics() {
     return
   fi
   view=$level
-  [ "$level" = eq_top ] && view=eq_top_views
+  [ "$level" != eq_part ] && view=eq_top_views
   if [ ! -s "$checks/$level/estimated.spef" ] || [ "$odb" -nt "$checks/$level/estimated.spef" ]; then
-    CHECK_LIBS=$(libs "$view" slow) CHECK_ODB=$odb CHECK_SDC=$root/constraints/$level.sdc \
+    CHECK_LIBS=$(libs "$view" slow) CHECK_ODB=$odb CHECK_SDC=$(sdc_of "$level") \
       CHECK_PROPAGATED=$(propagated "$level") CHECK_SPEF=$checks/$level/estimated.spef \
       "$root/tools/router.sh" "$root/tests/clock/write_spef.tcl" "$checks/$level/estimated.log" || return 1
   fi
@@ -143,8 +215,9 @@ cell_models() {
 }
 
 # Expected chain lengths come from the stitching report of the placement log
+# The ECO leaves the chains as release 1.0's top stitched them.
 scan_sim() {
-  local work=$checks/scan
+  local work=$checks/${area}scan
   mkdir -p "$work"
 
   cell_models "$work" || return
@@ -152,11 +225,11 @@ scan_sim() {
 
   local part_netlist top_netlist output
   part_netlist=$(netlist eq_part) || { note "FAIL scan eq_part: no netlist"; part_netlist=""; }
-  top_netlist=$(netlist eq_top) || { note "FAIL scan eq_top: no netlist"; top_netlist=""; }
-  echo "scan: netlists from $(basename "$(last_odb eq_part)") and $(basename "$(last_odb eq_top)")"
+  top_netlist=$(netlist "$top_level") || { note "FAIL scan $top_level: no netlist"; top_netlist=""; }
+  echo "scan: netlists from $(netlist_source eq_part) of eq_part and $(netlist_source "$top_level") of $top_level"
 
   # Trace and shift the partition alone
-  if [ -s "$part_netlist" ]; then
+  if [ "$top_level" = eq_top ] && [ -s "$part_netlist" ]; then
     output=$(python3 "$root/tests/scan/trace_chains.py" "$part_netlist" --top eq_part \
       --log "$build/eq_part/place.log" --plusargs "$work/eq_part.args" 2>&1)
     verdicts "scan trace eq_part" $? "$output"
@@ -170,28 +243,24 @@ scan_sim() {
 
   # Trace and shift the top with the partition's netlist in every instance
   if [ -s "$part_netlist" ] && [ -s "$top_netlist" ]; then
+    rm -f "$work/$top_level.args"
     output=$(python3 "$root/tests/scan/trace_chains.py" "$top_netlist" --top eq_top \
       --log "$build/eq_top/place.log" --part-log "$build/eq_part/place.log" \
-      --part-netlist "$part_netlist" --plusargs "$work/eq_top.args" 2>&1)
-    verdicts "scan trace eq_top" $? "$output"
-    if [ -s "$work/eq_top.args" ]; then
-      echo "scan: shifting eq_top, flat"
-      output=$("$root/tools/scan_sim.sh" "$work/eq_top" "$work/eq_top.args" eq_top \
+      --part-netlist "$part_netlist" --plusargs "$work/$top_level.args" 2>&1)
+    verdicts "scan trace $top_level" $? "$output"
+    if [ -s "$work/$top_level.args" ]; then
+      echo "scan: shifting $top_level, flat"
+      output=$("$root/tools/scan_sim.sh" "$work/$top_level" "$work/$top_level.args" eq_top \
         "${models[@]}" "$part_netlist" "$top_netlist" "$root/tests/scan/scan_tb.sv" 2>&1)
-      verdicts "scan simulation eq_top" $? "$output"
+      verdicts "scan simulation $top_level" $? "$output"
     fi
   fi
 }
 
 reset_sim() {
-  local sources=() file output
-  for file in ${RTL:-}; do
-    case $file in
-      /*) sources+=("$file") ;;
-      *) sources+=("$root/$file") ;;
-    esac
-  done
-  [ ${#sources[@]} -gt 0 ] || { note "FAIL reset: no RTL"; return; }
+  local sources=() output
+  mapfile -t sources < <(rtl_of "$top_level")
+  [ ${#sources[@]} -gt 0 ] || { note "FAIL reset: no RTL of $top_level"; return; }
   local srams=(
     "$sram_dir/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$sram_dir/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
@@ -201,39 +270,81 @@ reset_sim() {
 
   # Simulate the RTL with the kit's models of the cells that it instantiates
   local cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-  echo "reset: eq_top RTL"
-  output=$("$root/tools/reset_sim.sh" "$checks/reset/rtl" rtl "${sources[@]}" "${srams[@]}" \
+  echo "reset: $top_level RTL from $(dirname "${sources[0]}")"
+  output=$("$root/tools/reset_sim.sh" "$checks/${area}reset/rtl" rtl "${sources[@]}" "${srams[@]}" \
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$root/tests/reset/reset_tb.sv" 2>&1)
   verdicts "reset simulation of the RTL" $? "$(echo "$output" | sed 's/^\(PASS\|FAIL\) reset /\1 reset RTL: /')"
 
   # Simulate the netlists with cell models from Liberty
   local part_netlist top_netlist
-  if ! part_netlist=$(netlist eq_part) || ! top_netlist=$(netlist eq_top); then
+  if ! part_netlist=$(netlist eq_part) || ! top_netlist=$(netlist "$top_level"); then
     note "FAIL reset netlist: no netlist"
     return
   fi
-  cell_models "$checks/reset" || return
-  echo "reset: eq_top netlist from $(basename "$(last_odb eq_top)")"
-  output=$("$root/tools/reset_sim.sh" "$checks/reset/netlist" netlist "$checks/reset/cells.v" \
+  cell_models "$checks/${area}reset" || return
+  echo "reset: $top_level netlist from $(netlist_source "$top_level")"
+  output=$("$root/tools/reset_sim.sh" "$checks/${area}reset/netlist" netlist "$checks/${area}reset/cells.v" \
     "$root/tests/scan/clock_gates.v" "${srams[@]}" "$part_netlist" "$top_netlist" \
     "$root/tests/reset/reset_tb.sv" 2>&1)
   verdicts "reset simulation of the netlist" $? "$(echo "$output" | sed 's/^\(PASS\|FAIL\) reset /\1 reset netlist: /')"
 }
 
+# The bench's reset runs at random phases, each with several seeds
+reset_phases() {
+  local sources=() bench=() test seed output status folder
+  mapfile -t sources < <(rtl_of "$top_level")
+  [ ${#sources[@]} -gt 0 ] || { note "FAIL reset phases: no RTL of $top_level"; return; }
+  local kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+  local models=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    "$sram_dir/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+  local size
+  for size in 512x64 256x64 256x32; do
+    models+=("$sram_dir/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
+  done
+  for test in eq_tb_pkg clock_monitor east_checker axi_master channelizer eq_tb; do
+    bench+=("$root/tb/$test.sv")
+  done
+  echo "reset phases: $top_level RTL from $(dirname "${sources[0]}"), seeds ${RESET_SEEDS:-1 2 3 4 5}"
+
+  # The bench reads its cases from the project's root.
+  for test in reset_core reset_smp reset_cfg; do
+    for seed in ${RESET_SEEDS:-1 2 3 4 5}; do
+      folder=$checks/${area}reset-phases/${test}_$seed
+      output=$(cd "$root" && SEED=$seed SIM_TOP=eq_tb "$root/tools/switch_sim.sh" "$folder" none - \
+        "${sources[@]}" "${models[@]}" "${bench[@]}" "+test=$test" "+seed=$seed" 2>&1)
+      status=$?
+      if [ $status -eq 0 ] && grep -q "^BENCH PASS" "$folder/sim.log"; then
+        note "PASS reset phases $test seed $seed: $(sed -n "s/.*test $test done: //p" "$folder/sim.log" | head -1)"
+      else
+        echo "$output"
+        grep -m3 "^ERROR\|^BENCH" "$folder/sim.log"
+        note "FAIL reset phases $test seed $seed: exit $status, see $folder/sim.log"
+      fi
+    done
+  done
+}
+
 equiv() {
-  local level net output libraries
+  local level net output libraries sources=() synthesized
   for level in "${levels[@]}"; do
     if ! net=$(netlist "$level"); then
       note "FAIL equivalence $level: no netlist"
       continue
     fi
-    echo "equivalence: $level netlist from $(basename "$(last_odb "$level")")"
+    mapfile -t sources < <(rtl_of "$level")
+    if [ ${#sources[@]} -eq 0 ]; then
+      note "FAIL equivalence $level: no RTL"
+      continue
+    fi
+    echo "equivalence: $level netlist from $(netlist_source "$level"), RTL from $(dirname "${sources[0]}")"
     libraries=$(libs "$level" slow)
-    [ "$level" = eq_top ] && libraries=$(libs eq_top_own slow)
+    [ "$level" != eq_part ] && libraries=$(libs eq_top_own slow)
+    synthesized=$build/$level/synth/$level.v
+    [ "$level" = eq_top_eco ] && synthesized=$build/eco/synth/eq_top.v
     # shellcheck disable=SC2086
-    output=$(FLOW_SYNTH_NETLIST=$build/$level/synth/$level.v \
-      "$root/tools/equiv.sh" "$level" "$net" "$checks/equiv/$level" $libraries -- ${RTL:-} 2>&1)
-    verdicts "equivalence $level" $? "$output"
+    output=$(FLOW_SYNTH_NETLIST=$synthesized \
+      "$root/tools/equiv.sh" "$(module_of "$level")" "$net" "$checks/equiv/$level" $libraries -- "${sources[@]}" 2>&1)
+    verdicts "equivalence $level" $? "$(echo "$output" | sed "s/^\(PASS\|FAIL\) equivalence $(module_of "$level")\b/\1 equivalence $level/")"
   done
 }
 
@@ -244,7 +355,7 @@ timing_runs() {
   local part_netlist part_spef top_netlist top_spef netlists spefs level mode corner
   : > "$figures"
   part_netlist=$(netlist eq_part) && part_spef=$(parasitics eq_part) || { note "FAIL $check eq_part: no netlist or parasitics"; return; }
-  top_netlist=$(netlist eq_top) && top_spef=$(parasitics eq_top) || { note "FAIL $check eq_top: no netlist or parasitics"; return; }
+  top_netlist=$(netlist "$top_level") && top_spef=$(parasitics "$top_level") || { note "FAIL $check $top_level: no netlist or parasitics"; return; }
   for level in "${levels[@]}"; do
     if [ "$level" = eq_part ]; then
       netlists=$part_netlist
@@ -256,8 +367,8 @@ timing_runs() {
     for mode in "${modes[@]}"; do
       for corner in "${corners[@]}"; do
         echo "$check: $level $mode $corner"
-        CHECK_LEVEL=$level CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_LIBS=$(libs "$level" "$corner") \
-          CHECK_NETLISTS=$netlists CHECK_SPEFS=$spefs CHECK_SDC=$root/constraints/$level.sdc \
+        CHECK_LEVEL=$level CHECK_TOP=$(module_of "$level") CHECK_MODE=$mode CHECK_CORNER=$corner \
+          CHECK_LIBS=$(libs "$level" "$corner") CHECK_NETLISTS=$netlists CHECK_SPEFS=$spefs CHECK_SDC=$(sdc_of "$level") \
           CHECK_PROPAGATED=$(propagated "$level") CHECK_OUT=$figures CHECK_GENERATORS="u_clk_ctrl.divide_q*" \
           CHECK_PATHS=$checks/timing/${level}_${mode}_$corner.txt \
           "$root/tools/router.sh" "$root/tests/clock/$script" "$checks/timing/${level}_${mode}_${corner}_${script%.tcl}.log" \
@@ -267,26 +378,36 @@ timing_runs() {
   done
 }
 
+# The ECO's top must also keep release 1.0's insertion and cfg_clk_o latency.
 clock_report() {
   mkdir -p "$checks/timing"
-  timing_runs clock_report.tcl "$checks/timing/clock.txt"
+  local figures=$checks/timing/clock.txt table=$checks/clock-table.rst reference=()
+  if [ "$top_level" = eq_top_eco ]; then
+    figures=$checks/timing/eco-clock.txt
+    table=$checks/eco-clock-table.rst
+    reference=(--reference "$root/tests/clock/release_1_0.txt")
+  fi
+  timing_runs clock_report.tcl "$figures"
   local output source
-  source="the databases $(basename "$(last_odb eq_part)" .odb) of eq_part and $(basename "$(last_odb eq_top)" .odb) of eq_top"
-  output=$(python3 "$root/tests/clock/judge.py" "$checks/timing/clock.txt" --kind clock --levels "${levels[@]}" \
-    --table "$checks/clock-table.rst" --source "$source" 2>&1)
+  source="the databases $(basename "$(last_odb eq_part)" .odb) of eq_part and $(basename "$(last_odb "$top_level")" .odb) of $top_level"
+  output=$(python3 "$root/tests/clock/judge.py" "$figures" --kind clock --levels "${levels[@]}" \
+    --table "$table" --source "$source" "${reference[@]}" 2>&1)
   verdicts "clock report" $? "$(echo "$output" | grep -v " passed, ")"
 }
 
 flat_timing() {
   mkdir -p "$checks/timing"
-  timing_runs flat_timing.tcl "$checks/timing/timing.txt"
+  local figures=$checks/timing/timing.txt
+  [ "$top_level" = eq_top_eco ] && figures=$checks/timing/eco-timing.txt
+  timing_runs flat_timing.tcl "$figures"
   local output
-  output=$(python3 "$root/tests/clock/judge.py" "$checks/timing/timing.txt" --kind timing --levels "${levels[@]}" 2>&1)
+  output=$(python3 "$root/tests/clock/judge.py" "$figures" --kind timing --levels "${levels[@]}" 2>&1)
   verdicts "flat timing" $? "$(echo "$output" | grep -v " passed, ")"
 }
 
+# The ECO's database is the final stage alone.
 utilization() {
-  local level stage name odb target band output
+  local level stage stages name odb target band output
   for level in "${levels[@]}"; do
     if [ "$level" = eq_part ]; then
       target=0.62
@@ -295,12 +416,14 @@ utilization() {
       target=0.64
       band="0.05 0.015"
     fi
-    for stage in 2_floorplan:floorplan 3_place:place 4_cts:cts 5_route:route 6_final:final; do
+    stages="2_floorplan:floorplan 3_place:place 4_cts:cts 5_route:route 6_final:final"
+    [ "$level" = eq_top_eco ] && stages=6_final:final
+    for stage in $stages; do
       odb=$(results_dir "$level")/${stage%%:*}.odb
       name=${stage##*:}
       if [ ! -f "$odb" ]; then
-        case $name in
-          floorplan | place) note "FAIL utilization $level $name: no database $odb" ;;
+        case $level:$name in
+          *:floorplan | *:place | eq_top_eco:final) note "FAIL utilization $level $name: no database $odb" ;;
           *) echo "utilization $level $name: no database yet" ;;
         esac
         continue
@@ -308,23 +431,30 @@ utilization() {
       mkdir -p "$checks/utilization"
       CHECK_ODB=$odb CHECK_STAGE=$name CHECK_HALO=6 CHECK_TARGET=$target CHECK_BAND=$band CHECK_CEILING=0.15 \
         "$root/tools/router.sh" "$root/tests/utilization/utilization.tcl" "$checks/utilization/${level}_$name.log"
-      output=$(grep -E "^(PASS|FAIL|utilization) " "$checks/utilization/${level}_$name.log")
+      output=$(grep -E "^(PASS|FAIL|utilization) " "$checks/utilization/${level}_$name.log" \
+        | sed -E "s/^((PASS |FAIL )?utilization )$(module_of "$level") /\1$level /")
       [ -n "$output" ] || output="FAIL utilization $level $name: no report, see $checks/utilization/${level}_$name.log"
       verdicts "utilization $level $name" 0 "$output"
     done
   done
 }
 
+# The scripts name a level by its block, so the ECO's logs are renamed to its
+# level before judging, and only the ECO's rows of the pending list count.
 route_check() {
-  local work=$checks/route
-  local level odb spef mode corner libraries output status line
+  local work=$checks/${area}route
+  local level odb spef mode corner libraries output status line pending=$root/signoff/pending
   local reports=()
   rm -rf "$work"
   mkdir -p "$work"
   for level in "${levels[@]}"; do
     odb=$(results_dir "$level")/6_final.odb
     spef=$(results_dir "$level")/6_final.spef
-    reports+=("$level=$build/$level/orfs/reports/ihp-sg13g2/$level/base/5_route_drc.rpt")
+    if [ "$level" = eq_top_eco ]; then
+      reports+=("$level=${ECO_DRC_REPORT:-$(reports_dir "$level")/5_route_drc.rpt}")
+    else
+      reports+=("$level=$(reports_dir "$level")/5_route_drc.rpt")
+    fi
     if [ ! -f "$odb" ] || [ ! -f "$spef" ]; then
       echo "route-check $level: no routed database or SPEF in $(results_dir "$level")"
       continue
@@ -337,22 +467,29 @@ route_check() {
     # Time each mode at both corners, the top with the partition's view of that mode
     for mode in "${modes[@]}"; do
       for corner in "${corners[@]}"; do
-        if [ "$level" = eq_top ]; then
+        if [ "$level" != eq_part ]; then
           libraries="$(libs eq_top_own "$corner") $build/eq_part/final_views/eq_part_${mode}_$corner.lib"
         else
           libraries=$(libs "$level" "$corner")
         fi
         echo "route-check: $level $mode $corner"
-        CHECK_LIBS=$libraries CHECK_ODB=$odb CHECK_SPEF=$spef CHECK_SDC=$root/constraints/$level.sdc \
+        CHECK_LIBS=$libraries CHECK_ODB=$odb CHECK_SPEF=$spef CHECK_SDC=$(sdc_of "$level") \
           CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_PATHS=$work/${level}_${mode}_${corner}_paths.txt \
           "$root/tools/router.sh" "$root/tests/route/timing.tcl" "$work/${level}_${mode}_$corner.log"
       done
     done
+    if [ "$level" = eq_top_eco ]; then
+      sed -i -E "s/^((PASS|FAIL) )?route-check (timing )?eq_top /\1route-check \3eq_top_eco /" "$work/${level}"_*.log
+    fi
   done
+  if [ "$top_level" = eq_top_eco ]; then
+    pending=$work/pending
+    grep "^route-check:eq_top_eco:" "$root/signoff/pending" > "$pending"
+  fi
 
   # Judge every item, and keep the pending ones out of the count
   output=$(python3 "$root/tests/route/judge.py" --work "$work" --levels "${levels[@]}" --modes "${modes[@]}" \
-    --corners "${corners[@]}" --drc "${reports[@]}" --pending "$root/signoff/pending" 2>&1)
+    --corners "${corners[@]}" --drc "${reports[@]}" --pending "$pending" 2>&1)
   status=$?
   while IFS= read -r line; do
     case $line in
@@ -368,9 +505,10 @@ route_check() {
   fi
 }
 
-case $check in
+case ${check#eco-} in
   scan-sim) scan_sim ;;
   reset-sim) reset_sim ;;
+  reset-phases) reset_phases ;;
   equiv) equiv ;;
   clock-report) clock_report ;;
   flat-timing) flat_timing ;;

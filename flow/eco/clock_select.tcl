@@ -143,14 +143,13 @@ proc location {name} {
 # released insertion kept to within 50 ps (run record "Clock-select ECO").
 set structure [dict create \
   after_merge {test_gate test_select root_drive_1 root_drive_2} \
-  cfg_chain {cfg_gate cfg_delay_1 cfg_delay_2 cfg_select} \
+  cfg_chain {cfg_gate cfg_select} \
   cfg_out {cfg_out_drive_1 cfg_out_drive_2} \
   gate_pins AB merge_pins BA test_gate_pins BA select_pins AB cfg_gate_pins AB cfg_select_pins AB]
 set sizes [dict create \
   gate_n sg13g2_nand2_1 gate_h sg13g2_nand2_2 branch_merge sg13g2_nand2_1 \
   test_gate sg13g2_nand2_1 test_select sg13g2_nand2_2 root_drive_1 sg13g2_inv_2 root_drive_2 sg13g2_inv_4 \
-  cfg_gate sg13g2_nand2_2 cfg_delay_1 sg13g2_inv_8 cfg_delay_2 sg13g2_inv_4 cfg_select sg13g2_nand2_1 \
-  cfg_out_drive_1 sg13g2_inv_2 cfg_out_drive_2 sg13g2_inv_2]
+  cfg_gate sg13g2_nand2_1 cfg_select sg13g2_nand2_2 cfg_out_drive_1 sg13g2_inv_8 cfg_out_drive_2 sg13g2_inv_1]
 
 # Places of the new cells, x and y in microns
 # A size change then moves no cell, so that the wires stay as they were when
@@ -181,8 +180,6 @@ set slots [dict create \
   u_clk_ctrl.u_cfg_test_off {1728.96 2411.64 R0} \
   u_clk_ctrl.u_cfg_scan_gate {1727.04 2415.42 MX} \
   u_clk_ctrl.u_cfg_gate {1730.40 2411.64 R0} \
-  u_clk_ctrl.u_cfg_delay_1 {1728.96 2415.42 MX} \
-  u_clk_ctrl.u_cfg_delay_2 {1727.52 2407.86 MX} \
   u_clk_ctrl.u_cfg_select {1725.60 2411.64 R0} \
   cfg_out_drive_1 {1675.68 2392.74 MX} \
   cfg_out_drive_2 {1685.28 2392.74 MX} \

@@ -25,7 +25,9 @@ parser.add_argument("--kind", choices=("clock", "timing"), required=True)
 parser.add_argument("--levels", nargs="+", required=True)
 parser.add_argument("--table", help="write the insertion table as reStructuredText to this file")
 parser.add_argument("--source", default="the latest databases", help="the layouts that the figures come from, for the table")
+parser.add_argument("--reference", help="figures of an earlier release that the top's figures must keep")
 args = parser.parse_args()
+top = next((level for level in args.levels if level != "eq_part"), None)
 
 rows = {}
 groups = {}
@@ -102,7 +104,7 @@ for level in args.levels:
                             f"limit {INSERTION[clock]}, {block['clocks']} clocks")
                 limit = PARTITION_SKEW if level == "eq_part" and clock == "core_clk" else SKEW[clock]
                 verdict(skew <= limit, f"{name}: skew {skew:.3f} ns over {block['sinks']} sinks, limit {limit}")
-                if level == "eq_top" and clock == "core_clk":
+                if level == top and clock == "core_clk":
                     scopes = [key for key in rows if key[:4] == (level, mode, corner, clock) and key[4] != "block"]
                     verdict(len(scopes) == 4, f"{name}: {len(scopes)} partitions reported")
                     for key in sorted(scopes):
@@ -116,6 +118,37 @@ for level in args.levels:
                 verdict(spread <= MODE_SPREAD,
                         f"clock {level} {corner} core_clk: modes H and N {spread:.3f} ns apart in mean insertion, limit {MODE_SPREAD}")
 
+
+
+# Figures of an earlier release, each kept within REFERENCE_MARGIN
+# A reference row names a level, mode, corner, clock, the sinks (block flops,
+# or cfg_clk_o for the forwarded clock's arrival at its port) and a figure.
+REFERENCE_MARGIN = 0.050
+if args.reference and args.kind == "clock":
+    try:
+        references = [line.split() for line in open(args.reference) if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        references = []
+        verdict(False, f"clock reference: cannot read {args.reference} ({error.strerror})")
+    for fields in references:
+        if len(fields) != 7:
+            verdict(False, f"clock reference: cannot read the row '{' '.join(fields)}'")
+            continue
+        _, mode, corner, clock, sinks, figure, value = fields
+        if sinks == "cfg_clk_o":
+            found = [figures for key, figures in ports.items() if key[:3] == (top, mode, corner) and key[4] == "cfg_clk_o"]
+            measured = found[0].get(figure) if found else None
+            name = f"clock {top} {mode} {corner} {clock} at cfg_clk_o"
+        else:
+            measured = groups.get((top, mode, corner, clock, "block", sinks), {}).get(figure)
+            name = f"clock {top} {mode} {corner} {clock} {sinks}"
+        if measured is None:
+            verdict(False, f"{name}: no {figure} to hold against the reference's {value} ns")
+            continue
+        change = float(measured) - float(value)
+        verdict(abs(change) <= REFERENCE_MARGIN,
+                f"{name}: {figure} {float(measured):.3f} ns against {float(value):.3f} ns before, {change:+.3f} ns, "
+                f"limit {REFERENCE_MARGIN:.3f}")
 
 
 def span(figures):
@@ -183,13 +216,16 @@ def pin_rows():
             cells = []
             for mode in MODES:
                 clock = "scan_clk" if mode == "shift" else "core_clk"
-                figures = pins.get(("eq_top", mode, corner, clock, part, "clk"))
+                figures = pins.get((top, mode, corner, clock, part, "clk"))
                 if figures is None:
-                    missing.append(f"eq_top {mode} {corner} {part}/clk")
+                    missing.append(f"{top} {mode} {corner} {part}/clk")
                     cells.append("not reported")
                 else:
                     cells.append(f"{float(figures['max']):.3f}")
             body.append([f"{part}/clk", corner] + cells)
+        # The ECO's report times the top alone, with the partition's release layout inside.
+        if "eq_part" not in args.levels:
+            continue
         cells = []
         for mode in MODES:
             clock = "scan_clk" if mode == "shift" else "core_clk"
@@ -206,11 +242,11 @@ def forwarded_rows():
     body, missing = [], []
     for mode in MODES:
         for corner in CORNERS:
-            found = [(key[3], figures) for key, figures in ports.items() if key[:3] == ("eq_top", mode, corner) and key[4] == "cfg_clk_o"]
+            found = [(key[3], figures) for key, figures in ports.items() if key[:3] == (top, mode, corner) and key[4] == "cfg_clk_o"]
             inside = "scan_clk" if mode == "shift" else "cfg_clk"
-            registers = rows.get(("eq_top", mode, corner, inside, "block"))
+            registers = rows.get((top, mode, corner, inside, "block"))
             if not found or registers is None:
-                missing.append(f"eq_top {mode} {corner} cfg_clk_o")
+                missing.append(f"{top} {mode} {corner} cfg_clk_o")
                 continue
             clock, figures = found[0]
             body.append([mode, corner, clock, f"{float(figures['arrival']):.3f}", f"{inside}, {span(registers)}"])
@@ -218,7 +254,7 @@ def forwarded_rows():
 
 
 def write_table(path):
-    text = [f".. Generated by tests/clock/judge.py --table from the clock report (make clock-report). Do not edit.",
+    text = [f".. Generated by tests/clock/judge.py --table from the clock report (make {'eco-' if top == 'eq_top_eco' else ''}clock-report). Do not edit.",
             "", "Clock insertion per mode", "========================", "",
             f"These figures are the clock report's, from {args.source}.",
             "Each level is timed flat with extracted parasitics and propagated clocks, and the top reads",
@@ -245,7 +281,7 @@ def write_table(path):
         text += list_table([8, 10, 20, 10, 10, 10, 10, 10],
                            ["Corner", "Clock", "Sinks", "Mean H", "Mean N", "N - H, mean", "N - H, earliest",
                             "N - H, latest"], body)
-    if "eq_top" in args.levels:
+    if top:
         body, lost = pin_rows()
         missing += lost
         text += ["Partition clock pin", "-------------------", "",

@@ -7,7 +7,12 @@ foreach lib $::env(CHECK_LIBS) {
 foreach netlist $::env(CHECK_NETLISTS) {
   read_verilog $netlist
 }
-link_design $::env(CHECK_LEVEL)
+# A level may be a variant of a module, as the ECO's top is of eq_top.
+set design_top $::env(CHECK_LEVEL)
+if {[info exists ::env(CHECK_TOP)]} {
+  set design_top $::env(CHECK_TOP)
+}
+link_design $design_top
 
 # Read the mode's constraints, with propagated clocks once the tree is built
 set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Mode switch run with clock mux pulse checks
-# usage: run.sh rtl|unguarded|slow|fast ...
+# usage: run.sh rtl|unguarded|slow|fast|eco-rtl|eco-unguarded|eco-slow|eco-fast ...
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,8 +14,9 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 results=$work/results.txt
 figures=$work/figures.txt
+switches=$work/switch_figures.txt
 : > "$results"
-touch "$figures"
+touch "$figures" "$switches"
 started=$SECONDS
 
 note() {
@@ -33,7 +34,13 @@ for file in ${RTL:-$(ls "$root"/rtl/*_pkg.sv) $(ls "$root"/rtl/*.sv | grep -v "_
     *) rtl+=("$root/$file") ;;
   esac
 done
+eco_rtl=$(realpath -m "${ECO_RTL:-$build/eco/rtl}")
+eco_rtl_files() {
+  ls "$eco_rtl"/*_pkg.sv
+  ls "$eco_rtl"/*.sv | grep -v "_pkg.sv$"
+}
 cells=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
+typical_lib=$PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 srams=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 for size in 512x64 256x64 256x32; do
   srams+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
@@ -45,13 +52,37 @@ done
 bench+=("$root/tests/switch/pulse_monitor.sv" "$root/tests/switch/switch_tb.sv")
 plusargs=(+test=switch "+seed=$seed" +period_ns=8.0129)
 
-# Name the monitored pins of one run
+# Name the monitored pins of one run, with each mux's select
 write_pins() {
   local folder=$1
   local core=$2
   local smp=$3
   mkdir -p "$folder"
   printf '`define CORE_MUX_PIN %s\n`define SMP_MUX_PIN %s\n' "$core" "$smp" > "$folder/mux_pins.svh"
+  printf '`define CORE_MUX_SELECT %s\n`define SMP_MUX_SELECT %s\n' bench.dut.u_clk_ctrl.u_core_mux.select_h \
+    bench.dut.u_clk_ctrl.u_smp_mux.select_h >> "$folder/mux_pins.svh"
+}
+
+# Find the pin that drives each tree's root, and each mux's select, by query
+# A netlist is searched for the one output pin of each mux whose net reaches a
+# clock pin outside the mux, and an RTL copy for the one cell output on the
+# mux module's clock output. None or several fail the run.
+query_pins() {
+  local name=$1
+  local folder=$2
+  shift 2
+  local output status
+  mkdir -p "$folder"
+  output=$(python3 "$root/tests/switch/mux_pins.py" --liberty "$typical_lib" --mux core=u_clk_ctrl.u_core_mux \
+    --mux smp=u_clk_ctrl.u_smp_mux --out "$folder/mux_pins.svh" "$@" 2>&1)
+  status=$?
+  echo "$output" | grep -v "^FAIL "
+  if [ $status -ne 0 ]; then
+    echo "$output" | grep "^FAIL " | sed "s/^FAIL /FAIL switch $name: /" | while IFS= read -r line; do note "$line"; done
+    echo "$output" | grep -q "^FAIL " || note "FAIL switch $name: the pin query ended with exit $status"
+    return 1
+  fi
+  grep -E "_MUX_(PIN|SELECT) " "$folder/mux_pins.svh" | sed "s/^\`define /switch: $name: /"
 }
 
 # Field of a pulse summary line
@@ -91,6 +122,11 @@ simulate() {
   sed -i "/^$name /d" "$figures"
   echo "$line" >> "$figures"
   echo "figures: $line"
+
+  # Keep the pulses at each switch and the steady pulses beside them
+  sed -i "/^$name: /d" "$switches"
+  grep -E "^(switch|steady) (core_clk|smp_clk)" "$log" | sed "s/^/$name: /" >> "$switches"
+  grep "^$name: " "$switches" || echo "switch: $name: no pulse figures at the switches"
   return $status
 }
 
@@ -121,27 +157,52 @@ run_rtl() {
   judge rtl $?
 }
 
-# The pulse check must fail on a mux whose branches may overlap
-run_unguarded() {
-  local folder=$work/unguarded
-  local sources=() file
-  mkdir -p "$folder"
-  sed -e 's/assign request_n = !select_h && !enable_h;/assign request_n = !select_h;/' \
-      -e 's/assign request_h = select_h && !enable_n;/assign request_h = select_h;/' \
-      "$root/rtl/clock_mux.sv" > "$folder/clock_mux.sv"
-  if [ "$(diff "$root/rtl/clock_mux.sv" "$folder/clock_mux.sv" | grep -c '^>')" -ne 2 ]; then
-    note "FAIL switch unguarded: the guard of rtl/clock_mux.sv was not found"
+# The ECO's patched RTL copy
+run_eco_rtl() {
+  local sources=()
+  if [ ! -s "$eco_rtl/clock_mux.sv" ]; then
+    note "FAIL switch eco-rtl: no patched RTL in $eco_rtl"
     return
   fi
-  for file in "${rtl[@]}"; do
+  mapfile -t sources < <(eco_rtl_files)
+  query_pins eco-rtl "$work/eco-rtl" --source "$eco_rtl/clock_mux.sv" || return
+  simulate eco-rtl none - "${sources[@]}" "${srams[@]}" "${cells[@]}" "${bench[@]}"
+  judge eco-rtl $?
+}
+
+# The pulse check must fail on a mux whose branches may overlap
+# name, the mux source to strip of its guard, the other RTL sources
+run_unguarded() {
+  local name=$1
+  local original=$2
+  shift 2
+  local folder=$work/$name
+  local sources=() file
+  mkdir -p "$folder"
+  if [ ! -s "$original" ]; then
+    note "FAIL switch $name: no $original"
+    return
+  fi
+  sed -e 's/assign request_n = !select_h && !enable_h;/assign request_n = !select_h;/' \
+      -e 's/assign request_h = select_h && !enable_n;/assign request_h = select_h;/' \
+      "$original" > "$folder/clock_mux.sv"
+  if [ "$(diff "$original" "$folder/clock_mux.sv" | grep -c '^>')" -ne 2 ]; then
+    note "FAIL switch $name: the guard of $original was not found"
+    return
+  fi
+  for file in "$@"; do
     [ "$(basename "$file")" = clock_mux.sv ] || sources+=("$file")
   done
-  rtl_pins "$folder"
-  simulate unguarded none - "${sources[@]}" "$folder/clock_mux.sv" "${srams[@]}" "${cells[@]}" "${bench[@]}"
-  if grep -q "^ERROR.*pulse of .* shorter than 4.006 ns" "$folder/sim.log"; then
-    note "PASS switch unguarded: the pulse check fails on the unguarded mux"
+  if [ "$name" = unguarded ]; then
+    rtl_pins "$folder"
   else
-    note "FAIL switch unguarded: the pulse check passed a mux without its guard, see $folder/sim.log"
+    query_pins "$name" "$folder" --source "$folder/clock_mux.sv" || return
+  fi
+  simulate "$name" none - "${sources[@]}" "$folder/clock_mux.sv" "${srams[@]}" "${cells[@]}" "${bench[@]}"
+  if grep -q "^ERROR.*pulse of .* shorter than 4.006 ns" "$folder/sim.log"; then
+    note "PASS switch $name: the pulse check fails on the unguarded mux"
+  else
+    note "FAIL switch $name: the pulse check passed a mux without its guard, see $folder/sim.log"
   fi
 }
 
@@ -150,50 +211,75 @@ layout_body() {
 }
 
 # Routed netlists of both levels, timed at a corner
+# Release 1.0's runs take the top's base layout; the ECO's take its eco
+# layout, with the partition's release layout in every instance.
 run_corner() {
-  local corner=$1
-  local folder=$work/$corner
-  local part_netlist=$layout/eq_part/orfs/results/ihp-sg13g2/eq_part/base/6_final.v
-  local top_netlist=$layout/eq_top/orfs/results/ihp-sg13g2/eq_top/base/6_final.v
-  local cell_lib sram_lib extraction level file
+  local name=$1
+  local corner=$2
+  local folder=$work/$name
+  local part_results=$layout/eq_part/orfs/results/ihp-sg13g2/eq_part/base
+  local top_results top_netlist top_signoff
+  if [ "$name" = "$corner" ]; then
+    top_results=$layout/eq_top/orfs/results/ihp-sg13g2/eq_top/base
+    top_netlist=$top_results/6_final.v
+    top_signoff=$layout/signoff/eq_top
+  else
+    top_results=$layout/eq_top/orfs/results/ihp-sg13g2/eq_top/eco
+    top_netlist=${ECO_NETLIST:-$top_results/6_final.v}
+    top_signoff=$layout/signoff/eq_top_eco
+  fi
+  local part_netlist=$part_results/6_final.v
+  local cell_lib sram_lib extraction file
   case $corner in
     slow) cell_lib=slow_1p08V_125C; sram_lib=slow_1p08V_125C; extraction=slow_1p08V_125C ;;
     fast) cell_lib=fast_1p32V_m40C; sram_lib=fast_1p32V_m55C; extraction=fast_1p32V_m40C ;;
   esac
   local part_spef=$layout/signoff/eq_part/parasitics/$extraction.spef
-  local top_spef=$layout/signoff/eq_top/parasitics/$extraction.spef
+  local top_spef=$top_signoff/parasitics/$extraction.spef
   mkdir -p "$folder"
 
-  # Check the layouts and their parasitics
-  for file in "$part_netlist" "$top_netlist" "$part_spef" "$top_spef"; do
+  # Find the monitored pins in the routed top
+  for file in "$part_netlist" "$top_netlist"; do
     if [ ! -s "$file" ]; then
-      note "FAIL switch $corner: no $file"
+      note "FAIL switch $name: no $file"
+      return
+    fi
+  done
+  if [ "$name" = "$corner" ]; then
+    local mux
+    for mux in core smp; do
+      if ! grep -qE "^ *sg13g2_mux2_[0-9]+ \\\\u_clk_ctrl\.u_${mux}_mux\.u_test_mux " "$top_netlist"; then
+        note "FAIL switch $name: no mux cell u_clk_ctrl.u_${mux}_mux.u_test_mux in $top_netlist"
+        return
+      fi
+    done
+  fi
+  query_pins "$name" "$folder" --netlist "$top_netlist" || return
+  if [ "$name" = "$corner" ] && [ "$(grep -c "u_test_mux \.X$" "$folder/mux_pins.svh")" -ne 2 ]; then
+    note "FAIL switch $name: the query found other pins than each u_test_mux's X"
+    return
+  fi
+
+  # Check the layouts and their parasitics
+  for file in "$part_spef" "$top_spef"; do
+    if [ ! -s "$file" ]; then
+      note "FAIL switch $name: no $file"
       return
     fi
   done
   # Sign-off writes the layout again with comments dropped and its region
   # groups in another order, so compare everything else.
-  for level in eq_part eq_top; do
-    if ! cmp -s <(layout_body "$layout/$level/orfs/results/ihp-sg13g2/$level/base/6_final.def") \
-        <(layout_body "$layout/signoff/$level/layout/final.def"); then
-      note "FAIL switch $corner: the last sign-off of $level ran on another layout, so run it on this one first"
+  local pair
+  for pair in "$part_results/6_final.def=$layout/signoff/eq_part/layout/final.def" \
+      "$top_results/6_final.def=$top_signoff/layout/final.def"; do
+    if ! cmp -s <(layout_body "${pair%%=*}") <(layout_body "${pair#*=}"); then
+      note "FAIL switch $name: the last sign-off in $(dirname "$(dirname "${pair#*=}")") ran on another layout than ${pair%%=*}, so run it on this one first"
       return
     fi
   done
-
-  # Find each mux output cell in the routed top
-  local mux pins=()
-  for mux in core smp; do
-    if ! grep -qE "^ *sg13g2_mux2_[0-9]+ \\\\u_clk_ctrl\.u_${mux}_mux\.u_test_mux " "$top_netlist"; then
-      note "FAIL switch $corner: no mux cell u_clk_ctrl.u_${mux}_mux.u_test_mux in $top_netlist"
-      return
-    fi
-    pins+=("bench.dut.\\u_clk_ctrl.u_${mux}_mux.u_test_mux .X")
-  done
-  write_pins "$folder" "${pins[0]}" "${pins[1]}"
 
   # Write the delays of both levels at the corner
-  echo "switch: $corner delays"
+  echo "switch: $name delays"
   SDF_LIBS="$PLATFORM_DIR/lib/sg13g2_stdcell_$cell_lib.lib $(for size in 512x64 256x64 256x32; do
       echo -n " $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_lib.lib"; done)" \
     SDF_NETLISTS="$part_netlist $top_netlist" \
@@ -201,7 +287,7 @@ run_corner() {
     SDF_OUT=$folder/eq_top.sdf \
     "$root/tools/write_sdf.sh" "$root/tests/switch/write_sdf.tcl" "$folder/write_sdf.log"
   if ! grep -q "^write_sdf.tcl: " "$folder/write_sdf.log" || [ ! -s "$folder/eq_top.sdf" ]; then
-    note "FAIL switch $corner: no delays, see $folder/write_sdf.log"
+    note "FAIL switch $name: no delays, see $folder/write_sdf.log"
     return
   fi
   grep "^write_sdf.tcl: " "$folder/write_sdf.log"
@@ -209,22 +295,32 @@ run_corner() {
   # Each edge of cfg_clk_o trails its source edge by the clock path, about 3 ns
   # at the slow corner. The bench takes a source edge up to 6 ns back, which
   # stays below the shortest core period.
-  simulate "$corner" "$corner" "$folder/eq_top.sdf" "${cells[@]}" "${srams[@]}" "$part_netlist" "$top_netlist" \
+  simulate "$name" "$corner" "$folder/eq_top.sdf" "${cells[@]}" "${srams[@]}" "$part_netlist" "$top_netlist" \
     "$root/rtl/eq_pkg.sv" "${bench[@]}" +clock_lag_ns=6
-  judge "$corner" $?
+  judge "$name" $?
 }
 
 for run in "$@"; do
   case $run in
     rtl) run_rtl ;;
-    unguarded) run_unguarded ;;
-    slow | fast) run_corner "$run" ;;
+    unguarded) run_unguarded unguarded "$root/rtl/clock_mux.sv" "${rtl[@]}" ;;
+    slow | fast) run_corner "$run" "$run" ;;
+    eco-rtl) run_eco_rtl ;;
+    eco-unguarded)
+      if [ -s "$eco_rtl/clock_mux.sv" ]; then
+        mapfile -t eco_sources < <(eco_rtl_files)
+        run_unguarded eco-unguarded "$eco_rtl/clock_mux.sv" "${eco_sources[@]}"
+      else
+        note "FAIL switch eco-unguarded: no patched RTL in $eco_rtl"
+      fi
+      ;;
+    eco-slow | eco-fast) run_corner "$run" "${run#eco-}" ;;
     *) note "FAIL switch $run: unknown run" ;;
   esac
 done
 
 passed=$(grep -c "^PASS " "$results")
 failed=$(grep -c "^FAIL " "$results")
-echo "switch runs took $((SECONDS - started)) s, verdicts in $results, figures in $figures"
+echo "switch runs took $((SECONDS - started)) s, verdicts in $results, figures in $figures and $switches"
 echo "$passed passed, $failed failed"
 [ "$passed" -gt 0 ] && [ "$failed" -eq 0 ]

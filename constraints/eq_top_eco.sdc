@@ -1,0 +1,390 @@
+# eq_top constraints after the clock-select ECO
+
+# Select the mode
+# Sign-off names the mode. The layout flow and synthesis run "flow", which is
+# func_h with scan_en left free, so that shift paths get hold repair. test_mode
+# stays low there: in shift it only hands the clock roots to scan_clk and
+# bypasses the reset synchronizers, which moves no shift path to another tree.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func_h func_n shift flow}} {
+  error "eq_top_eco.sdc: unknown mode $mode"
+}
+source /opt/signoff/sdc.tcl
+
+# Queries of the clock paths
+# The ECO may resize, replace or rename the cells of the clock muxes, so no
+# cell of theirs is named here. Each query fails unless it finds exactly one
+# pin. Arcs are traced whatever the case analysis, so that the file can be
+# read again on top of itself.
+proc reached {source} {
+  set names [dict create]
+  foreach pin [get_fanout -from $source -flat -trace_arcs all] {
+    dict set names [get_full_name $pin] $pin
+  }
+  return $names
+}
+
+proc only_pin {what pins} {
+  if {[llength $pins] != 1} {
+    set names [lmap pin $pins {get_full_name $pin}]
+    error "eq_top_eco.sdc: [llength $pins] pins found for $what, one expected: $names"
+  }
+  return [lindex $pins 0]
+}
+
+proc cell_of {pin} {
+  set name [get_full_name $pin]
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
+# Output pin in scope that every source reaches: the root of a tree
+proc tree_root {what scope sources} {
+  set reaches [lmap source $sources {reached $source}]
+  set found {}
+  dict for {name pin} [lindex $reaches 0] {
+    if {![string match $scope.* $name] || [get_property $pin direction] ne "output"} continue
+    set everywhere 1
+    foreach reach [lrange $reaches 1 end] {
+      if {![dict exists $reach $name]} { set everywhere 0 }
+    }
+    if {!$everywhere} continue
+    # keep the pin whose net leaves the scope
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      if {![string match $scope.* [get_full_name $load]]} {
+        lappend found $pin
+        break
+      }
+    }
+  }
+  return [only_pin "the $what root" $found]
+}
+
+# Input of the merge cell that the idle source alone reaches
+# The merge is the one cell in scope with an input that only the idle source
+# reaches and another that only the active source reaches.
+proc merge_input {what scope idle active} {
+  set idle_reach [reached $idle]
+  set active_reach [reached $active]
+  set idle_inputs [dict create]
+  dict for {name pin} $idle_reach {
+    if {[string match $scope.* $name] && [get_property $pin direction] eq "input" \
+        && ![dict exists $active_reach $name]} {
+      dict lappend idle_inputs [cell_of $pin] $pin
+    }
+  }
+  set found {}
+  dict for {name pin} $active_reach {
+    set cell [cell_of $pin]
+    if {[dict exists $idle_inputs $cell] && [get_property $pin direction] eq "input" \
+        && ![dict exists $idle_reach $name]} {
+      lappend found {*}[dict get $idle_inputs $cell]
+    }
+  }
+  return [only_pin "the idle input of the $what merge" [lsort -unique $found]]
+}
+
+# Inputs of the clock paths in scope that the mode holds
+# These are the inputs of gates that a live clock passes, which no live clock
+# reaches and whose value the case analysis fixes. Registers are left out.
+proc held_inputs {scope sources} {
+  set reach [dict create]
+  foreach source $sources {
+    set reach [dict merge $reach [reached $source]]
+  }
+  set cells [dict create]
+  dict for {name pin} $reach {
+    if {[string match $scope.* $name] && [get_property $pin direction] eq "output"} {
+      dict set cells [cell_of $pin] 1
+    }
+  }
+  set found {}
+  foreach cell [dict keys $cells] {
+    set inputs [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+    set register 0
+    foreach pin $inputs {
+      if {[get_property $pin is_register_clock]} { set register 1 }
+    }
+    if {$register} continue
+    foreach pin $inputs {
+      if {![dict exists $reach [get_full_name $pin]] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+# Value of an input under which the cell's other input passes
+# It is read from the cell's Liberty function, so a NAND or AND merge gets 1
+# and an OR or NOR merge gets 0.
+proc passing_value {pin} {
+  set cell [get_cells [cell_of $pin]]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set output [only_pin "the output of [get_full_name $cell]" \
+    [get_pins -of_objects $cell -filter "direction == output"]]
+  if {[llength $inputs] != 2} {
+    error "eq_top_eco.sdc: [get_full_name $cell] has [llength $inputs] inputs, two expected"
+  }
+  set function [[$output liberty_port] function]
+  set own [lindex [split [get_full_name $pin] /] end]
+  set other [lindex [lmap input $inputs {lindex [split [get_full_name $input] /] end}] \
+    [expr {[get_full_name [lindex $inputs 0]] eq [get_full_name $pin]}]]
+
+  # Translate the function into an expression of 0 and 1
+  set values {}
+  foreach value {0 1} {
+    set text ""
+    set last ""
+    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[01!*&+|^()]|\S} $function] {
+      if {[regexp {^[A-Za-z_(!01]} $token] && [regexp {^[A-Za-z_)01]} $last]} {
+        append text " && "
+      }
+      switch -regexp -- $token {
+        {^[*&]$} { append text " && " }
+        {^[+|]$} { append text " || " }
+        {^[!^()01]$} { append text " $token " }
+        {^[A-Za-z_]} {
+          if {$token eq $own} {
+            append text " $value "
+          } elseif {$token eq $other} {
+            append text " \$other_value "
+          } else {
+            error "eq_top_eco.sdc: $function of [get_full_name $cell] names $token"
+          }
+        }
+        default { error "eq_top_eco.sdc: cannot read $function of [get_full_name $cell]" }
+      }
+      set last $token
+    }
+    set results [lmap other_value {0 1} {expr $text}]
+    if {[lindex $results 0] != [lindex $results 1]} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] != 1} {
+    error "eq_top_eco.sdc: [get_full_name $pin] passes the other input at '$values' in $function"
+  }
+  return [lindex $values 0]
+}
+
+# Clock roots
+# Each mux root is the output pin in the mux that both generators and scan_clk
+# reach. cfg_clk starts at the output pin in the clock control that both the
+# divider flop and scan_clk reach.
+set core_mux u_clk_ctrl.u_core_mux
+set smp_mux u_clk_ctrl.u_smp_mux
+set divider [only_pin "the divider's output" [get_pins -of_objects [get_cells u_clk_ctrl.divide_q*] -filter "direction == output"]]
+set core_root [tree_root core_clk $core_mux [list [get_ports core_clk_n] [get_ports core_clk_h] [get_ports scan_clk]]]
+set smp_root [tree_root smp_clk $smp_mux [list [get_ports smp_clk_n] [get_ports smp_clk_h] [get_ports scan_clk]]]
+set cfg_root [tree_root cfg_clk u_clk_ctrl [list $divider [get_ports scan_clk]]]
+
+# Generator clocks, which run in every mode
+create_clock -name core_clk_h -period 8.0129 [get_ports core_clk_h]
+create_clock -name core_clk_n -period 9.6154 [get_ports core_clk_n]
+create_clock -name smp_clk_h -period 10.6838 [get_ports smp_clk_h]
+create_clock -name smp_clk_n -period 12.8206 [get_ports smp_clk_n]
+
+# Functional clocks behind the muxes
+# Each mux gates both generators and merges them. The branch of the other mode
+# is cut at its merge input, held at the value that the gate of a stopped
+# branch gives it. The mux output is a combinational clock, so that its latency
+# is traced through the gates and not through the enable flops or the guard
+# latches, and the divided cfg_clk takes it as master after the divider.
+if {$mode eq "func_n"} {
+  set branch n
+  set idle h
+} else {
+  set branch h
+  set idle n
+}
+# The idle inputs and their values are found in a block of their own, so that
+# a reader that cannot read cell functions still gets the clocks below.
+if {$mode ne "shift"} {
+  set core_idle [merge_input core_clk $core_mux [get_ports core_clk_$idle] [get_ports core_clk_$branch]]
+  set smp_idle [merge_input smp_clk $smp_mux [get_ports smp_clk_$idle] [get_ports smp_clk_$branch]]
+  set core_idle_value [passing_value $core_idle]
+  set smp_idle_value [passing_value $smp_idle]
+}
+if {$mode ne "shift"} {
+  # Cut the idle branch at each merge cell, because its enable is low in this mode.
+  set_case_analysis $core_idle_value $core_idle
+  set_case_analysis $smp_idle_value $smp_idle
+}
+if {$mode ne "shift"} {
+  # The mux outputs carry the selected generator.
+  create_generated_clock -name core_clk -combinational -source [get_ports core_clk_$branch] \
+    -master_clock core_clk_$branch $core_root
+  create_generated_clock -name smp_clk -combinational -source [get_ports smp_clk_$branch] \
+    -master_clock smp_clk_$branch $smp_root
+  # The divider's following gate carries cfg_clk.
+  create_generated_clock -name cfg_clk -divide_by 2 -source $core_root \
+    -master_clock core_clk $cfg_root
+  set cfg_source cfg_clk
+  set core_period [expr {$branch eq "h" ? 8.0129 : 9.6154}]
+} else {
+  create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+  set cfg_source scan_clk
+  set core_period 40.0
+}
+
+# Forwarded AXI clock
+# cfg_clk leaves on cfg_clk_o, and the AXI master runs on it. The port is a
+# clock source and takes no output delay. The clock is combinational, so that
+# its latency is traced through the output buffers and never through the
+# divider flop, which scan_clk also reaches in shift.
+create_generated_clock -name cfg_clk_o -combinational -source $cfg_root \
+  -master_clock $cfg_source [get_ports cfg_clk_o]
+
+# Uncertainty and propagation
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Derate cells and nets by 5% both ways
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive and load every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Clocks that keep no phase to each other
+# Paths between them cross through synchronizers or Gray-coded pointers. Each
+# keeps a bound of the shorter period, measured without clock latency, and no
+# hold check.
+if {$mode eq "shift"} {
+  set groups {{scan_clk cfg_clk_o} core_clk_h core_clk_n smp_clk_h smp_clk_n}
+} elseif {$branch eq "h"} {
+  set groups {{core_clk_h core_clk cfg_clk cfg_clk_o} core_clk_n {smp_clk_h smp_clk} smp_clk_n}
+} else {
+  set groups {{core_clk_n core_clk cfg_clk cfg_clk_o} core_clk_h {smp_clk_n smp_clk} smp_clk_h}
+}
+set period [dict create core_clk_h 8.0129 core_clk_n 9.6154 smp_clk_h 10.6838 smp_clk_n 12.8206 scan_clk 40.0]
+if {$mode ne "shift"} {
+  dict set period core_clk [dict get $period core_clk_$branch]
+  dict set period smp_clk [dict get $period smp_clk_$branch]
+  dict set period cfg_clk [expr {2 * [dict get $period core_clk]}]
+}
+dict set period cfg_clk_o [expr {$mode eq "shift" ? 40.0 : [dict get $period cfg_clk]}]
+foreach from_group $groups {
+  foreach to_group $groups {
+    if {$from_group eq $to_group} continue
+    set bound [lindex [lsort -real [lmap clock [concat $from_group $to_group] { dict get $period $clock }]] 0]
+    # Bound each crossing by the shorter period and take it out of hold.
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks $from_group] -to [get_clocks $to_group]
+    set_false_path -hold -from [get_clocks $from_group] -to [get_clocks $to_group]
+  }
+}
+
+# Port groups
+set west_inputs [get_ports {smp_data* smp_valid}]
+set east_outputs [get_ports {sb_data* sb_valid}]
+set east_inputs [get_ports sb_ready]
+set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set resets [get_ports {core_rst_n smp_rst_n cfg_rst_n}]
+set test_inputs [get_ports {scan_en test_mode}]
+
+if {$mode eq "shift"} {
+  # Shift: every port against scan_clk
+  set outside [at_mean_arrival scan_clk]
+  foreach ports [list $west_inputs $east_inputs $axi_inputs $resets $test_inputs [get_ports scan_in*]] {
+    set_input_delay {*}$outside -max 10.0 $ports
+    set_input_delay {*}$outside -min 0.0 $ports
+  }
+  foreach ports [list $east_outputs $axi_outputs [get_ports scan_out*]] {
+    set_output_delay {*}$outside -max 10.0 $ports
+    set_output_delay {*}$outside -min 0.0 $ports
+  }
+  # Hold test_mode high for the whole test, because it is static there.
+  set_case_analysis 1 [get_ports test_mode]
+
+  # test_mode blocks the merged generators at each mux's test gate, whose
+  # other input it holds, so scan_clk alone reaches the roots.
+} else {
+  # West: channelizer samples on smp_clk
+  # In flow the minimum is -0.25 ns, so that hold repair pads these inputs for
+  # shift as well. There they count from the mean of all registers, which the
+  # sample registers follow by up to 0.2 ns at the fast corner.
+  set outside [at_mean_arrival smp_clk]
+  set west_min [expr {$mode eq "flow" ? -0.25 : 0.6}]
+  set_input_delay {*}$outside -max 4.8 $west_inputs
+  set_input_delay {*}$outside -min $west_min $west_inputs
+
+  # East: soft bits on core_clk
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -max 4.4 $east_inputs
+  set_input_delay {*}$outside -min 0.0 $east_inputs
+  set_output_delay {*}$outside -max 4.4 $east_outputs
+  set_output_delay {*}$outside -min 0.0 $east_outputs
+
+  # North: AXI4-Lite against cfg_clk
+  # In flow the outputs' minimum is -0.1 ns, so that hold repair pads them for
+  # shift as well. There they count from the mean of all registers, which the
+  # AXI registers lead at the fast corner (s_axi_rdata[25] missed by 0.016 ns).
+  set outside [at_mean_arrival cfg_clk]
+  set axi_output_min [expr {$mode eq "flow" ? -0.1 : 0.0}]
+  set_input_delay {*}$outside -max 8.0 $axi_inputs
+  set_input_delay {*}$outside -min 0.0 $axi_inputs
+  set_output_delay {*}$outside -max 8.0 $axi_outputs
+  set_output_delay {*}$outside -min $axi_output_min $axi_outputs
+
+  # Resets are asserted at any time and released through synchronizers.
+  # Bound them by one core period without latency and take them out of hold.
+  # The bound also times the first stage of the divider's release
+  # synchronizer (u_divide_release), whose data is core_rst_n OR cfg_rst_n.
+  set_max_delay $core_period -ignore_clock_latency -from $resets
+  if {$mode eq "flow"} {
+    # Keep the hold check that shift makes on each reset, against the clock of
+    # its synchronizer, so that hold repair pads the resets for shift too.
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {core_rst_n cfg_rst_n}]
+    set_input_delay {*}[at_mean_arrival smp_clk] -min 0.0 [get_ports smp_rst_n]
+  } else {
+    set_false_path -hold -from $resets
+  }
+
+  # Test controls and chains
+  # Each chain starts in the smp_clk flops and ends in the last partition, so
+  # scan_in counts against smp_clk and scan_out against core_clk.
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -max [expr {0.25 * $core_period}] $test_inputs
+  set_input_delay {*}$outside -min 0.0 $test_inputs
+  set_output_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+  set outside [at_mean_arrival smp_clk]
+  set_input_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+  # Hold test_mode low, because functional operation keeps it low.
+  set_case_analysis 0 [get_ports test_mode]
+  if {$mode ne "flow"} {
+    # Hold scan_en low, because functional operation keeps it low.
+    set_case_analysis 0 [get_ports scan_en]
+    # The chains carry no functional data, and scan_en is low, so nothing that
+    # leaves on scan_out is timed in these modes. scan_in keeps its budget, so
+    # that the first scan input of each chain stays a constrained endpoint.
+    set_false_path -to [get_ports scan_out*]
+  }
+}
+
+# Cut the held inputs of the clock paths
+# Their values are constant in this mode, but the timer still takes their
+# slews into the slews of the clock path, which delays every clock behind it
+# by up to 20 ps at the slow corner and parts the timer from the hand-off
+# views.
+if {$mode eq "shift"} {
+  set live_sources [list [get_ports scan_clk]]
+} else {
+  set live_sources [list [get_ports core_clk_$branch] [get_ports smp_clk_$branch] $divider]
+}
+set held [held_inputs u_clk_ctrl $live_sources]
+foreach pin $held {
+  # Disable the arcs of a held input, because no edge of the clock passes it.
+  set_disable_timing $pin
+}
