@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Mode switch simulation
+# Mode switch simulation, or another run of the top-level testbench (SIM_TOP)
 # usage: switch_sim.sh WORK_DIR none|slow|fast SDF|- FILE... [+PLUSARG...]
 
 set -u
@@ -8,6 +8,7 @@ corner=$2
 sdf=$3
 shift 3
 threads=${CHECK_THREADS:-4}
+top=${SIM_TOP:-switch_tb}
 mkdir -p "$work"
 
 # Choose untimed or timed at the corner
@@ -25,8 +26,8 @@ case $corner in
 esac
 
 # Compile and run in four states
-echo "switch: simulating in $work"
-timeout "${SIM_TIMEOUT_S:-3600}" poppy sim "$@" "${timing[@]}" --top switch_tb --seed "${SEED:-1}" \
+echo "switch: simulating $top in $work"
+timeout "${SIM_TIMEOUT_S:-3600}" poppy sim "$@" "${timing[@]}" --top "$top" --seed "${SEED:-1}" \
   --threads "$threads" --build-threads "$threads" > "$work/sim.log" 2>&1
 status=$?
 
