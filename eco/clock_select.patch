@@ -50,7 +50,7 @@
    // Reset synchronizers
 --- rtl/clock_mux.sv
 +++ rtl/clock_mux.sv
-@@ -13,9 +13,16 @@
+@@ -13,9 +13,18 @@
  
    logic request_n;
    logic request_h;
@@ -63,13 +63,15 @@
 +  logic gated_n_inverted;
 +  logic gated_h_inverted;
    logic merged;
++  logic merged_delayed_inverted;
++  logic merged_delayed;
 +  logic merged_inverted;
 +  logic selected;
 +  logic drive_inverted;
  
    // Start a branch only once the other one is off
    assign request_n = !select_h && !enable_h;
-@@ -39,32 +46,81 @@
+@@ -39,32 +48,92 @@
      .q     (enable_h)
    );
  
@@ -129,7 +131,7 @@
 -    .GATE (enable_h),
 -    .GCLK (gated_h)
 +  // Merge the branches
-+  sg13g2_nand2_1 u_branch_merge (
++  sg13g2_nand2_2 u_branch_merge (
 +    .A (gated_n_inverted),
 +    .B (gated_h_inverted),
 +    .Y (merged)
@@ -140,10 +142,21 @@
 -    .A (gated_n),
 -    .B (gated_h),
 -    .X (merged)
++  // Delay to the released insertion
++  sg13g2_inv_1 u_delay_1 (
++    .A (merged),
++    .Y (merged_delayed_inverted)
++  );
++
++  sg13g2_inv_2 u_delay_2 (
++    .A (merged_delayed_inverted),
++    .Y (merged_delayed)
++  );
++
 +  // Block the merged clock in test mode and take scan_clk
-+  sg13g2_nand2_1 u_test_gate (
++  sg13g2_nand2_2 u_test_gate (
 +    .A (test_off),
-+    .B (merged),
++    .B (merged_delayed),
 +    .Y (merged_inverted)
 +  );
 +
@@ -154,7 +167,7 @@
 +  );
 +
 +  // Drive the tree's root
-+  sg13g2_inv_2 u_root_drive_1 (
++  sg13g2_inv_4 u_root_drive_1 (
 +    .A (selected),
 +    .Y (drive_inverted)
    );

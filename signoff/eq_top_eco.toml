@@ -137,7 +137,7 @@ except = [
   "clkbuf_*_core_clk_h", "clkbuf_*_smp_clk_h",
   "u_clk_ctrl.u_cfg_scan_gate", "u_clk_ctrl.u_cfg_select",
   "u_clk_ctrl.u_*_mux.u_scan_gate", "u_clk_ctrl.u_*_mux.u_guard_*",
-  "u_clk_ctrl.u_*_mux.u_branch_merge", "u_clk_ctrl.u_*_mux.u_test_gate", "u_clk_ctrl.u_*_mux.u_root_drive_*", "u_clk_ctrl.u_*_mux.u_test_select",
+  "u_clk_ctrl.u_*_mux.u_branch_merge", "u_clk_ctrl.u_*_mux.u_delay_*", "u_clk_ctrl.u_*_mux.u_test_gate", "u_clk_ctrl.u_*_mux.u_root_drive_*", "u_clk_ctrl.u_*_mux.u_test_select",
   "clkbuf_0__01031_", "clkbuf_0__01032_", "cfg_delay_fine_18069", "u_clk_ctrl.divide_q$_DFF_P_",
   "u_clk_ctrl.u_*_mux.u_enable_h.*",
   "output449",

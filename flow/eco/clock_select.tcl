@@ -135,20 +135,21 @@ proc location {name} {
 
 # Stages, pins and cell sizes
 # Every clock path from a generator to its tree's root is a chain of inverting
-# NAND stages in pairs, then two inverters that drive the root. after_merge
+# NAND stages in pairs, with an inverter pair that brings the insertion back
+# to the released one, then two inverters that drive the root. after_merge
 # lists the stages behind the branch merge, and each *_pins entry says on
 # which input (A or B) the clock path enters. The sizes were chosen on this
 # routed design from both corners' rise and fall delays, so that the rise and
 # fall delays of the mode H path differ by less than a picosecond, with the
 # released insertion kept to within 50 ps (run record "Clock-select ECO").
 set structure [dict create \
-  after_merge {test_gate test_select root_drive_1 root_drive_2} \
+  after_merge {delay_1 delay_2 test_gate test_select root_drive_1 root_drive_2} \
   cfg_chain {cfg_gate cfg_select} \
   cfg_out {cfg_out_drive_1 cfg_out_drive_2} \
   gate_pins AB merge_pins BA test_gate_pins BA select_pins AB cfg_gate_pins AB cfg_select_pins AB]
 set sizes [dict create \
-  gate_n sg13g2_nand2_1 gate_h sg13g2_nand2_2 branch_merge sg13g2_nand2_1 \
-  test_gate sg13g2_nand2_1 test_select sg13g2_nand2_2 root_drive_1 sg13g2_inv_2 root_drive_2 sg13g2_inv_4 \
+  gate_n sg13g2_nand2_1 gate_h sg13g2_nand2_2 branch_merge sg13g2_nand2_2 delay_1 sg13g2_inv_1 delay_2 sg13g2_inv_2 \
+  test_gate sg13g2_nand2_2 test_select sg13g2_nand2_2 root_drive_1 sg13g2_inv_4 root_drive_2 sg13g2_inv_4 \
   cfg_gate sg13g2_nand2_1 cfg_select sg13g2_nand2_2 cfg_out_drive_1 sg13g2_inv_8 cfg_out_drive_2 sg13g2_inv_1]
 
 # Places of the new cells, x and y in microns
@@ -162,6 +163,8 @@ set slots [dict create \
   u_clk_ctrl.u_core_mux.u_guard_h {1712.16 2419.20 R0} \
   u_clk_ctrl.u_core_mux.u_gate_h {1714.56 2426.76 R0} \
   u_clk_ctrl.u_core_mux.u_branch_merge {1717.44 2426.76 R0} \
+  u_clk_ctrl.u_core_mux.u_delay_1 {1710.72 2419.20 R0} \
+  u_clk_ctrl.u_core_mux.u_delay_2 {1720.32 2422.98 MX} \
   u_clk_ctrl.u_core_mux.u_test_gate {1710.72 2411.64 R0} \
   u_clk_ctrl.u_core_mux.u_test_select {1715.52 2415.42 MX} \
   u_clk_ctrl.u_core_mux.u_root_drive_1 {1723.68 2419.20 R0} \
@@ -173,6 +176,8 @@ set slots [dict create \
   u_clk_ctrl.u_smp_mux.u_guard_h {1688.64 2422.98 MX} \
   u_clk_ctrl.u_smp_mux.u_gate_h {1682.88 2426.76 R0} \
   u_clk_ctrl.u_smp_mux.u_branch_merge {1689.60 2419.20 R0} \
+  u_clk_ctrl.u_smp_mux.u_delay_1 {1688.16 2419.20 R0} \
+  u_clk_ctrl.u_smp_mux.u_delay_2 {1695.36 2419.20 R0} \
   u_clk_ctrl.u_smp_mux.u_test_gate {1698.24 2422.98 MX} \
   u_clk_ctrl.u_smp_mux.u_test_select {1685.76 2426.76 R0} \
   u_clk_ctrl.u_smp_mux.u_root_drive_1 {1692.48 2419.20 R0} \
