@@ -173,7 +173,7 @@ The bench writes the samples of records from the n_clean set into the sample buf
 Mode switch harness
 -------------------
 
-The harness ``switch_tb`` in tests/switch runs the ``switch`` run of ``eq_tb`` and also watches the two clock mux outputs inside the block, which the testbench itself never reads. The watched pin is the X output of each mux's last cell, ``u_clk_ctrl.u_core_mux.u_test_mux`` and ``u_clk_ctrl.u_smp_mux.u_test_mux``. A monitor on each pin measures every high and every low pulse from the first edge after the power-on reset to the end of the run. It fails on a pulse shorter than 4.006 ns, on an unknown level after the first edge, and on fewer than 1,000 pulses of either level. A pin that the simulator cannot find stops the build, so the run fails. At gate level the run script first looks for each mux cell by its name in the routed top netlist and fails if it is absent.
+The harness ``switch_tb`` in tests/switch runs the ``switch`` run of ``eq_tb`` and also watches the two clock mux outputs inside the block, which the testbench itself never reads. The watched pin of each mux is the one that drives its tree's root, whatever cell drives it. ``tests/switch/mux_pins.py`` finds it by query: in a netlist, the output pin inside ``u_clk_ctrl.u_core_mux`` or ``u_clk_ctrl.u_smp_mux`` whose net leaves the mux and reaches clock pins of registers; in the RTL, the driver of the mux's clk_out. It fails when it finds no such pin or more than one. A monitor on each pin measures every high and every low pulse from the first edge after the power-on reset to the end of the run. It fails on a pulse shorter than 4.006 ns, on an unknown level after the first edge, and on fewer than 1,000 pulses of either level. Beside the bound, it reports the shortest pulse within a few periods of each change of the mux's select against the shortest and longest steady pulses of the same path, as figures only.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,13 @@ The harness ``switch_tb`` in tests/switch runs the ``switch`` run of ``eq_tb`` a
      - the RTL, and a copy of the mux in the build folder whose branch requests no longer wait for the other branch's enable, which the pulse check must fail
      - about 10 s, run in CI
    * - ``make switch-sim-gates``
-     - the routed netlists of both levels (every ``eq_part`` instance as the partition's netlist) at the slow and the fast corner, with delays written from the last sign-off's parasitics
+     - release 1.0's routed netlists of both levels (every ``eq_part`` instance as the partition's netlist) at the slow and the fast corner, with delays written from the last sign-off's parasitics
+     - about 5 minutes a corner
+   * - ``make eco-switch-sim``
+     - the RTL with the clock-select ECO's patch applied, and the same copy with the ECO mux's break-before-make guard removed, which the pulse check must fail
+     - about 10 s, run in CI with the resets at random phases (``make eco-rtl-checks``)
+   * - ``make eco-switch-sim-gates``
+     - the ECO's routed top with the partition's release netlist, at the slow and the fast corner, from the ECO sign-off's parasitics
      - about 5 minutes a corner
 
 You can point the gate runs at another build with ``LAYOUT_BUILD=DIR``. They fail when sign-off's parasitics are older than the routed netlists, so run sign-off on a new layout first. The shortest high and low pulse of each mux output and of cfg_clk_o are written to ``build/switch/figures.txt``.
