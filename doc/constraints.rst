@@ -369,19 +369,17 @@ clock-select cells.
      - Query
      - Found in the ECO's netlist
    * - core_clk and smp_clk
-     - the output pin in the mux that both generators and scan_clk reach
-     - ``u_test_select/Y`` of each mux
+     - the output pin in the mux that both generators and scan_clk reach and
+       whose net leaves the mux
+     - ``u_root_drive_2/Y`` of each mux
    * - cfg_clk
      - the output pin in ``u_clk_ctrl`` that the divider flop and scan_clk
-       reach
+       reach and whose net leaves ``u_clk_ctrl``
      - ``u_clk_ctrl.u_cfg_select/Y``
    * - idle merge input (func_h, func_n, flow)
      - the input of the one cell in the mux that only the idle generator
        reaches, beside an input that only the active generator reaches
      - ``u_branch_merge/A`` in mode H, ``u_branch_merge/B`` in mode N
-   * - merged input of each mux root (shift)
-     - the input of the root cell that both generators reach
-     - ``u_test_select/A``
 
 Each case value is read from the Liberty function of the cell. It is the value
 of the held input under which the cell's other input passes, so a NAND or AND
@@ -389,10 +387,10 @@ merge gets 1 and an OR or NOR merge gets 0. The ECO merges in a NAND, so the
 idle input is held at 1. On release 1.0's netlist the same queries find
 ``u_merge/A`` at 0 and ``u_test_mux/X``, as its own file names them.
 
-In shift, test_mode clears the guard latches of both branches, so the merged
-input of each mux root rests at the value that lets scan_clk through. The timer
-carries no constant through a latch's clear, and without this case value both
-generators reach every core and sample register in shift.
+In shift, test_mode clears the guard latches of both branches and holds the
+other input of each mux's test gate at 0, so the test gate's output is
+constant and scan_clk alone reaches each root. The case analysis of test_mode
+carries that constant, so the file sets no case value at the root in shift.
 
 The file also disables the arcs of every input on the clock paths in
 ``u_clk_ctrl`` that case analysis holds in the mode: the idle merge inputs, the
@@ -406,7 +404,7 @@ OpenSTA (see the hand-off document).
 
 A query that finds no pin or more than one stops the file with a Tcl error
 that names what it found. So does a merge whose function passes the other
-input at both values (an XOR), and a root cell that has other than two inputs.
+input at both values (an XOR).
 Synthesis reads no cell functions, so there the case values and the disabled
 arcs are left out with a warning and the idle branch is timed as well. This
 changes no logic.
@@ -415,8 +413,6 @@ changes no logic.
 a second time with ``clock_tree_built`` set as the layout flow does, and
 fails unless each root carries its mode's own clock alone. ``ECO_NETLIST``
 names another netlist of the top. It passes on the patched synthesis and on
-the ECO's final netlist, and it failed, as it must, on a netlist whose
-``u_test_select`` was moved out of the mux (no root found), on one with an XOR
-merge, on release 1.0's netlist in shift (a root cell of three inputs) and on
-the file without the case values of shift (both generators and scan_clk at
-each mux root).
+the ECO's final netlist, and it failed, as it must, on a copy of the final
+netlist whose core merge was made an XOR (its idle input passes the other at
+both values).
