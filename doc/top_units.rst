@@ -82,6 +82,38 @@ The select registers ``core_select_h`` and ``smp_select_h`` are core_clk registe
      - sg13g2_mux2_2
      - cfg_clk (X) from divide_q, scan_clk in test mode
 
+Release 1.1 rebuilds these cells by the clock-select ECO (``eco/clock_select.patch``, and ``flow/eco/clock_select.tcl`` on the routed top), so that the path from each generator to its tree's root keeps each pulse's width at gate level. Every stage of that path is an inverting gate. A guard latch, transparent while its source is low and cleared by test_mode, holds each branch's enable in place of the integrated clock gate, and a NAND gates the source. A NAND merges the two gated branches, an inverter pair follows, a NAND test gate blocks the merged clock in test mode and a NAND test select takes scan_clk, and two inverters drive the root. The NANDs come in pairs whose slow falls land on opposite edges of the source. The handover between the branches is as above. In mode H the NAND gate takes the generator port's net, and the guard latch and the enable flops take the output of the port's buffer, so that the enable moves only after the latch has closed.
+
+.. list-table:: Clock cells after the ECO (each mux)
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Function
+   * - u_guard_n, u_guard_h
+     - sg13g2_dllrq_1
+     - holds the branch enable while the source is high; cleared by test_mode
+   * - u_gate_n, u_gate_h
+     - sg13g2_nand2_*
+     - gates the source with the held enable
+   * - u_branch_merge
+     - sg13g2_nand2_*
+     - merges the two gated sources (the idle one rests at 1)
+   * - u_delay_1, u_delay_2
+     - sg13g2_inv_*
+     - keep the released insertion
+   * - u_test_gate, u_test_select
+     - sg13g2_nand2_*
+     - block the merged clock and take scan_clk in test mode
+   * - u_root_drive_1, u_root_drive_2
+     - sg13g2_inv_*
+     - drive the tree's root (u_root_drive_2/Y)
+   * - u_test_off, u_scan_gate
+     - sg13g2_inv_1, sg13g2_nand2_1
+     - decode test_mode and gate scan_clk
+
+cfg_clk then comes from ``divide_q`` through the NAND gate ``u_cfg_gate`` and the NAND select ``u_cfg_select``, whose output Y carries cfg_clk, and cfg_clk_o is driven by an inverter pair in place of its port buffer. The sizes of every ECO cell are set in the ECO script.
+
 Keep these flops out of the scan chains, because test_mode bypasses them: the enable synchronizers ``u_enable_n`` and ``u_enable_h`` of both muxes, the reset synchronizers ``u_clk_ctrl.u_core_reset``, ``u_smp_reset``, ``u_cfg_reset``, ``u_smp_fifo.u_core_reset_smp`` and ``u_smp_fifo.u_smp_reset_core``, and the reset stages ``u_clk_ctrl.u_divide_release`` and ``u_axi_regs.u_front.u_front_hold``. Every instance of ``sync_2ff`` and ``reset_sync`` has a first stage on which no chain may end.
 
 Resets
