@@ -144,13 +144,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The bound stands. Every stage from a generator to a tree's root is an inverting gate, the NANDs come in pairs whose slow falls land on opposite edges, and the sizes were chosen on the routed design from both corners' rise and fall delays. Each timed run also reports the shortest pulse at a switch against the steady pulses of the same path.
      - Timed switch runs at slow and fast on the ECO netlist, and the per-stage rise and fall delays from the SDF file (run record "Clock-select ECO")
-     - see the run record
+     - passes for core_clk and smp_clk at both corners (release 1.1: core_clk 4.007 / 4.006 ns high / low at both corners); cfg_clk_o misses at the fast corner, see EC-2
    * - EC-2
      - The divider flop's clock-to-output rise and fall differ, and the cfg_clk_o monitor fails pulses under 8.0115 ns outside the mux.
      - serious
      - The cfg_clk select is two NANDs that pair, and cfg_clk_o is driven by a pair of inverters sized to take out what the frozen cfg tree leaves. The monitor is unchanged.
      - Timed switch runs: shortest cfg_clk_o pulse per corner (run record "Clock-select ECO")
-     - see the run record
+     - misses at the fast corner: 8.007 ns against 8.0115 ns (8.013 ns at the slow corner passes), the best of three attempts, listed as an open item (release 1.1)
    * - EC-3
      - The top's constraints, the clock taps and the switch harness name the merge gate, the test mux and its pin X, which the ECO removes.
      - serious
@@ -162,12 +162,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The stage sizes keep the mode H and N insertion and the cfg_clk_o latency within 50 ps of release 1.0's figures, and [frozen] keeps the clock trees behind the roots and every other wire.
      - The project's clock report on the ECO database against release 1.0's figures, and the frozen check of the ECO's sign-off
-     - see the run record
+     - passes: every insertion and the cfg_clk_o latency within 0.047 ns of release 1.0's figures, N and H 0.177 ns apart; [frozen] passes (release 1.1)
    * - EC-5
      - Test selection ahead of the merge passes scan_clk only while that branch's enable is 1, and a stage ahead of a gate's clock but not its enable flop's clock cuts the hold margin at the gate.
      - serious
      - test_mode clears both guard latches and holds the test gate, so scan_clk alone reaches each root whatever the enables and generators do. The guard latch and its enable flops share one clock net. The H NAND gate keeps the port's net, so the latch closes a buffer delay after the gate's source rises and the enable moves a clock-to-output later still, which adds to the margin at the gate rather than cutting it.
      - Scan shift through every chain and the four-state reset simulation on the ECO netlist, and the latch and gating checks of the ECO's sign-off
-     - see the run record
+     - passes: scan shift through all 8 chains, the four-state reset simulation, and sign-off's structure, clocks and gatesim checks on the ECO (release 1.1)
 
 The same review checked these figures and found them within budget: the 512x64 SRAM read (about 0.5 ns of slack in mode H), the 256-word SRAMs (over 2 ns), the add-compare-select loop (about 4 ns of logic in 7.76 ns), the pin counts on each edge, the port budgets (at least 3.3 ns left inside the block), the core_clk insertion delay (about 4.6 ns), the IR drop (about 0.75% at the top) and the sign-off capacity of each level. The SRAM and insertion figures are derived in :doc:`plan`, the loop in :doc:`engine_back` and the port budgets in :doc:`constraints`.

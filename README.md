@@ -4,28 +4,42 @@ Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-s
 
 ![The routed top: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm, the top's own wiring in the cross](doc/images/eq_top_routed.png)
 
-Release 1.0 is commit e9f0243. A clean checkout of it ran `make signoff` (58.5 minutes on 7 layout threads and 12 sign-off cores), which built both levels from the RTL to GDS and gave **SIGNOFF PASS** on the partition (29 checks) and on the top (30 checks, the partition's verdict among them) in every mode (func_h, func_n, shift) at the slow and fast corners, and the project's own checks passed. The verdicts and figures are in the run "Release 1.0" and in `runs/signoff.csv`.
+Release 1.1 is commit 71493a9. A clean checkout of it ran `make signoff` (194 minutes on 7 layout threads and 12 sign-off cores), which built both levels of release 1.0 from the RTL to GDS, applied the clock-select ECO to the routed top, and gave **SIGNOFF PASS** on the partition (29 checks), on release 1.0's top (30 checks) and on the ECO's top `eq_top_eco` (31 checks, the [frozen] comparison with release 1.0's routed top among them), in every mode (func_h, func_n, shift) at the slow and fast corners. The project's own checks passed on both tops. The verdicts and figures are in the run "Release 1.1" and in `runs/signoff.csv`. The delivered top is `eq_top_eco`; `make handoff` writes its views, and its arc check passed.
+
+Release 1.1 meets every target below but the mode switch pulse bound: with sign-off's parasitics the timed mode switch runs on the ECO's routed netlist keep every burst exact but miss the 4.006 ns bound at the core_clk mux output by 1 ps (slow) and 2 ps (fast), and the cfg_clk_o bound at the fast corner (8.008 ns against 8.0115 ns). The ECO was sized on the project's own extraction, on which it passed by 1 ps. This is the best of three attempts and is listed as a miss (see Known weaknesses and open items). The lock check of the three sign-off runs was not applicable, because the clean checkout stood where no lock folder is seen; `signoff lock` in the working tree then gave LOCK PASS (48 files).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, every mode and corner | no negative slack, 5% OCV, 0.25 ns uncertainty | worst +0.210 ns (eq_part), +0.053 ns (eq_top) | Release 1.0 |
-| Hold, every mode and corner | no negative slack, 50 ps uncertainty | worst +0.108 ns (eq_part), +0.033 ns (eq_top) | Release 1.0 |
-| Flat timing across the hierarchy | no negative slack | setup +0.321 ns (func_h, slow corner), hold +0.028 ns (shift, slow corner) | Release 1.0 (project's flat timing) |
-| Burst cycles, mode N | at most 6,500 | 6,467 | Release 1.0 (testbench, load_n run) |
-| Burst cycles, mode H | at most 7,800 | 7,177 | Release 1.0 (testbench, workload run) |
-| core_clk insertion | at most 5.1 ns, modes N and H within 0.2 ns | 2.559 to 3.047 ns at the slow corner (func_h), N and H 0.150 ns apart | Release 1.0 (project's clock report) |
-| cfg_clk insertion | at most 5.1 ns | 3.066 to 3.083 ns at the slow corner | Release 1.0 (project's clock report) |
-| smp_clk insertion | at most 2.8 ns | 1.867 to 1.952 ns at the slow corner | Release 1.0 (project's clock report) |
-| Skew | core_clk 0.8 ns across the block, 0.5 ns in a partition; others 0.5 ns | core_clk 0.488 ns across the block, 0.418 ns in each partition; cfg_clk 0.017 ns; smp_clk 0.084 ns; scan_clk in shift 0.488 ns (slow corner) | Release 1.0 (project's clock report) |
-| Static IR drop | 1.5% per level | 0.106% (eq_part), 0.638% (eq_top) with sign-off's feed over all supply pins; 1.012% at the top fed from a 200 um bump array | Release 1.0; IR drop with a chip feed |
-| DRC and LVS | clean, no waiver | clean at both levels with the kit's main and extra rules | Release 1.0 |
+| Setup, every mode and corner | no negative slack, 5% OCV, 0.25 ns uncertainty | worst +0.210 ns (eq_part), +0.074 ns (eq_top_eco) | Release 1.1 |
+| Hold, every mode and corner | no negative slack, 50 ps uncertainty | worst +0.108 ns (eq_part), +0.046 ns (eq_top_eco) | Release 1.1 |
+| Flat timing across the hierarchy | no negative slack | setup +0.321 ns (func_h, slow corner), hold +0.044 ns (shift, fast corner) on the ECO's top | Release 1.1 (project's flat timing, ECO) |
+| Burst cycles, mode N | at most 6,500 | 6,467 | Release 1.1 (testbench, load_n run) |
+| Burst cycles, mode H | at most 7,800 | 7,177 | Release 1.1 (testbench, workload run) |
+| core_clk insertion | at most 5.1 ns, modes N and H within 0.2 ns; within 50 ps of release 1.0 | mean 2.837 ns (H) and 3.014 ns (N) at the slow corner, +0.020 and +0.047 ns against release 1.0; N and H 0.177 ns apart | Release 1.1 (project's clock report, ECO) |
+| cfg_clk insertion | at most 5.1 ns; within 50 ps of release 1.0 | mean 3.086 ns (H) and 3.263 ns (N) at the slow corner, +0.012 and +0.040 ns | Release 1.1 (project's clock report, ECO) |
+| smp_clk insertion | at most 2.8 ns; within 50 ps of release 1.0 | mean 1.944 ns (H) and 2.085 ns (N) at the slow corner, +0.029 and +0.037 ns | Release 1.1 (project's clock report, ECO) |
+| cfg_clk_o latency | within 50 ps of release 1.0 | 3.299 ns (H), 3.476 ns (N), 3.158 ns (shift) at the slow corner, +0.002, +0.030 and -0.004 ns | Release 1.1 (project's clock report, ECO) |
+| Skew | core_clk 0.8 ns across the block, 0.5 ns in a partition; others 0.5 ns | within the limits in every mode (71 of 71 clock report items pass; table in runs/clock_insertion_eco.rst) | Release 1.1 (project's clock report, ECO) |
+| Static IR drop | 1.5% per level | 0.106% (eq_part), 0.377% (eq_top_eco) with sign-off's feed over all supply pins; 1.012% at release 1.0's top fed from a 200 um bump array | Release 1.1; IR drop with a chip feed |
+| DRC and LVS | clean, no waiver | clean at all three levels with the kit's main and extra rules | Release 1.1 |
+| ECO's changes against release 1.0's routed top | ports, pins, outline, clock trees behind the mux outputs and placement frozen | 28 cells added, 43 removed, 4 resized, 3 moved, 96 nets rerouted; [frozen] passes | Release 1.1 ([frozen] figures) |
 | Global-route overflow | none before detailed routing | 1 track (eq_part) and 23 tracks (eq_top); detailed routing clean | Outline at 64% and routing capacity of the cross |
 | Cells | about 112,000 (23,000 per partition) | 4 x 45,858 + 20,229 = 203,661 after synthesis | Trial synthesis and the engine count; Outline at RTL freeze (specification) |
 | Engines per partition | 1 to 2 | 1 | Trial synthesis and the engine count |
 | Starting utilization | 62% partition, 64% top | 62.0% and 64.4% at the floorplan | Outline at RTL freeze (specification) |
-| Die area | at most 1.849e6 um2 (partition), 8.35e6 um2 (top) | 1.843e6 um2 (1636.32 x 1126.44 um), 8.321e6 um2 (3412.80 x 2438.10 um) | Release 1.0 |
+| Die area | at most 1.849e6 um2 (partition), 8.35e6 um2 (top) | 1.843e6 um2 (1636.32 x 1126.44 um), 8.321e6 um2 (3412.80 x 2438.10 um) | Release 1.1 |
 | Top aspect ratio | 1.4:1 | 1.3998:1 | Outline at RTL freeze (specification) |
-| Mode switch | every burst exact; no mux output pulse under 4.006 ns | RTL: pass, shortest pulses 4.006 and 4.007 ns; routed netlists: every burst exact, shortest core_clk low pulse 3.942 ns (slow) and 3.982 ns (fast), a miss | Mode switch runs |
+| Mode switch | every burst exact; no pulse at either mux output under 4.006 ns; cfg_clk_o monitor passing | RTL (patched copy): pass. ECO netlist, timed: 16 of 16 bursts exact at both corners; core_clk mode H pulses 4.008 / 4.005 ns high / low (slow) and 4.004 / 4.009 ns (fast), a miss by 1 and 2 ps; smp_clk pass (5.335 ns, 5.340 ns); cfg_clk_o 8.012 ns (slow, pass) and 8.008 ns (fast, a miss against 8.0115 ns) | Release 1.1 (timed mode switch runs, ECO) |
+
+## Changes from release 1.0
+
+Release 1.0 was commit e9f0243 (run "Release 1.0"). Release 1.1 is an ECO on release 1.0's routed top, as the run record "Clock-select ECO" describes; the partition, the RTL in rtl/, release 1.0's layout scripts and constraints are unchanged, and `make layout` still rebuilds release 1.0's database.
+
+- The RTL change is the patch `eco/clock_select.patch`, applied to a copy in `build/eco/rtl` and synthesized there for the equivalence proof. In each clock mux the integrated clock gates, the OR merge and the test mux are replaced by a guard latch (`sg13g2_dllrq_1`) and a NAND gate per branch, a NAND merge, an inverter pair, a NAND test gate and a NAND test select, and two inverters driving the tree's root. The cfg_clk select is two NAND gates, and cfg_clk_o is driven by a pair of inverters in place of its port buffer. test_mode clears both guard latches and holds the test gate, so scan_clk alone reaches each root.
+- The ECO is the scripted stage `flow/eco/clock_select.tcl` (`make top-eco`). It places the new cells in fixed slots, removes the buffer chains that fed only the mode H enable flops of both muxes (which now take their gate's own clock net), reroutes only the nets that the change needs, and keeps the clock trees behind the roots, every other cell's place and every other wire.
+- The ECO has its own constraints (`constraints/eq_top_eco.sdc`, which find each root and the merge's idle input by query), its own sign-off configuration with a [frozen] table against release 1.0's routed top (`signoff/eq_top_eco.toml`), its own project checks (`make eco-checks`) and its own timed switch runs (`make eco-switch-sim-gates`).
+- The gate-level distortion of the mode H pulse at the core_clk mux output fell from 129 ps (slow) and 49 ps (fast) to 3 ps (slow) and 5 ps (fast) with sign-off's parasitics (release 1.1 timed runs); mode N pulses stay near 4.8 ns.
+- New unit tests kill the four mutants that survived release 1.0's bench (run "Tests for the surviving mutants"); rtl/ did not change for them.
 
 ## RTL freeze
 
@@ -41,9 +55,9 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check (`make switch-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels through detailed routing to GDS, the top on the partition's finished views), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode, each unless `signoff/pending` lists it) and the equivalence proof of both levels' routed netlists against the RTL. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics (see the top-level testbench's document).
+It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check (`make switch-sim`), the ECO's RTL checks on the patched copy (`make eco-rtl-checks`: the mode switch run, the same run on a copy without the glitch guard, which must fail, and the reset runs at five random phases), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels through detailed routing to GDS, the top on the partition's finished views), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode, each unless `signoff/pending` lists it) and the equivalence proof of both levels' routed netlists against the RTL. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics (see the top-level testbench's document).
 
-Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and then `signoff run signoff/eq_top.toml --record`, and ends with `make checks`. For release 1.0 it took 58.5 minutes with `THREADS=7 SIGNOFF_CORES=12`: 4 minutes of layout, 26 minutes for the partition's sign-off and 24 minutes for the top's, most of it in the kit's extra DRC rules, which run on one core. `make handoff` then writes the hand-off views of both levels into `build/handoff/` and checks their timing arcs (see the specification, Hand-off views), and the specification's Integration chapter is the chip team's guide to the block. `signoff/pending` lists what is known to fail, with its reason; it is empty.
+Sign-off is `make signoff`: from a clean checkout it builds both levels of release 1.0 to GDS, applies the clock-select ECO to the routed top (`make top-eco`), patches and synthesizes the RTL copy for the ECO's equivalence proof (`make eco-rtl eco-synth`), runs `signoff run signoff/eq_part.toml --record`, `signoff run signoff/eq_top.toml --record` and `signoff run signoff/eq_top_eco.toml --record` in that order, and ends with the project's checks on release 1.0's top (`make checks`) and on the ECO's (`make eco-checks`). For release 1.1 it took 194 minutes with `THREADS=7 SIGNOFF_CORES=12`, most of it in the three sign-off runs and there in the kit's extra DRC rules, which run on one core. `make eco-switch-sim-gates` then runs the timed mode switch runs on the ECO's routed netlist from its sign-off parasitics, and `make handoff` writes the hand-off views, the top's from the ECO's database, into `build/handoff/` and checks their timing arcs (see the specification, Hand-off views). The specification's Integration chapter is the chip team's guide to the block. `signoff/pending` lists what is known to fail, with its reason: one row of the project's own, the cfg_clk_o pulse miss of the pulse misses of the timed mode switch runs, which sign-off does not run.
 
 | Folder | Contents |
 | --- | --- |
@@ -64,7 +78,10 @@ Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, 
 - The least-squares check of the best candidates covers only the GMSK, access and dummy hypotheses, because a second fit would take an 8PSK burst past its cycle limit in mode N. An 8PSK burst whose best correlation is of another hypothesis, or the reverse, keeps the wrong class (about one burst in 20 at 15 to 30 dB in the model).
 - Mode N has 33 cycles to spare against its 6,500-cycle burst limit.
 - Global routing still leaves 1 track (eq_part) and 23 tracks (eq_top) over capacity, one or two at each of a few gcell edges: at the top in the vertical arm about 240 um north of the crossing, which the register file's 325-bit interface to the scheduler passes, and at a few edges on the west side of the crossing and at the east end of the context SRAM; in the partition at the mouth of a buffer channel. Which of the top's cuts overflows changes with the placement. The detailed router completes both levels without a violation. Narrowing the register file's read-back path would take an RTL change (see the run "Outline at 64% and routing capacity of the cross").
-- The timed mode switch runs on the routed netlists miss the 4.006 ns pulse bound at both corners. Every mode H low pulse at the core_clk mux output is 3.942 ns (slow) or 3.982 ns (fast), because the clock path rises faster than it falls. No pulse is cut at a switch, and all bursts are exact (see the mode switch runs). The bound leaves no room for duty-cycle distortion, and the specification has not been changed.
+- The timed mode switch run on the ECO's routed netlist misses the cfg_clk_o bound at the fast corner: its shortest pulse is 8.008 ns against 8.0115 ns (8.012 ns at the slow corner passes). The cfg_clk tree, which the ECO keeps as released, holds balance delay cells whose fall is slower than their rise by 51 ps (slow) and 24 ps (fast), and no size set of the ECO's two NAND gates and two output inverters took the fast corner within the bound with the slow corner passing and cfg_clk's latency kept. An inverter pair that passed both corners made cfg_clk 0.1 ns later and broke setup from cfg_clk to core_clk by 0.056 ns. This is the best of three attempts, listed in `signoff/pending` and the specification's open items (run record "Clock-select ECO"); a rebuilt cfg_clk tree would be a change beyond this ECO.
+- With sign-off's parasitics the core_clk mux output misses the 4.006 ns bound in mode H: low pulses of 4.005 ns (slow) and high pulses of 4.004 ns (fast); every burst stays exact and no pulse is cut at a switch. The bound leaves 0 to 1 ps of distortion, less than the difference between the project's extraction, on which the ECO was sized and passed, and sign-off's. smp_clk passes at both corners.
+- In the ECO each mode H NAND gate keeps the generator port's net, while its guard latch and enable flops take the output of the first buffer behind the port, since sign-off wants a buffer between a port and the registers it clocks. The latch therefore closes a buffer delay after the gate's input rises, which adds to the margin at the gate; it is the one place where a gate and its enable flop are not on the same clock net.
+- The ECO's [frozen] check keeps the clock trees behind the roots, but cfg_clk's insertion rose by 0.012 ns (H) and 0.040 ns (N) and core_clk's by 0.020 and 0.047 ns at the slow corner, within the 50 ps that the chip was promised.
 - Sign-off times the top with the partition's func_h views in every mode, so the shift paths through the partitions' scan pins are timed only by the project's flat timing, which reads the partition's netlist flat, and its route check, which reads the shift views (both pass).
 - Sign-off's IR drop feeds each level over all its supply pins. The run "IR drop with a chip feed" feeds the top from a 200 um bump array instead and keeps both levels far below 1.5%; package resistance is not modelled.
 - The equivalence proof does not check glitches on clocks and resets.
@@ -73,4 +90,4 @@ Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, 
 - The partition's test_mode input reaches only the partition's assertions, which synthesis drops, so it is listed as an unread input.
 - The engine clocks run during reset so that a simulation from a random start state takes the reset at a clock edge; this costs clock power while a reset is held.
 - The hand-off arc check allows a view 10 ps of optimism; the top's worst arc used 8.8 ps of it.
-- Margins are thin in places: the top's hold slack at sign-off is 33 ps, flat hold in shift 28 ps, and scan_clk spreads over 0.488 ns across the block against 0.5 ns (see the run "Flow timing against sign-off").
+- Margins are thin in places: release 1.0's top holds by 33 ps at sign-off and the ECO's by 46 ps, flat hold in shift is 28 ps, and scan_clk spreads over 0.488 ns across the block against 0.5 ns (see the run "Flow timing against sign-off").
