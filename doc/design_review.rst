@@ -144,13 +144,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The bound stands. Every stage from a generator to a tree's root is an inverting gate, the NANDs come in pairs whose slow falls land on opposite edges, and the sizes were chosen on the routed design from both corners' rise and fall delays. Each timed run also reports the shortest pulse at a switch against the steady pulses of the same path.
      - Timed switch runs at slow and fast on the ECO netlist, and the per-stage rise and fall delays from the SDF file (run record "Clock-select ECO")
-     - passes for core_clk and smp_clk at both corners (release 1.1: core_clk 4.007 / 4.006 ns high / low at both corners); cfg_clk_o misses at the fast corner, see EC-2
+     - misses with sign-off's parasitics (release 1.1 timed runs): core_clk mode H low pulses 4.005 ns (slow) and high pulses 4.004 ns (fast) against 4.006 ns; smp_clk passes; passed by 1 ps on the project's own extraction; best of three attempts, listed as an open item
    * - EC-2
      - The divider flop's clock-to-output rise and fall differ, and the cfg_clk_o monitor fails pulses under 8.0115 ns outside the mux.
      - serious
      - The cfg_clk select is two NANDs that pair, and cfg_clk_o is driven by a pair of inverters sized to take out what the frozen cfg tree leaves. The monitor is unchanged.
      - Timed switch runs: shortest cfg_clk_o pulse per corner (run record "Clock-select ECO")
-     - misses at the fast corner: 8.007 ns against 8.0115 ns (8.013 ns at the slow corner passes), the best of three attempts, listed as an open item (release 1.1)
+     - misses at the fast corner: 8.008 ns against 8.0115 ns (8.012 ns at the slow corner passes), the best of three attempts, listed as an open item (release 1.1 timed runs)
    * - EC-3
      - The top's constraints, the clock taps and the switch harness name the merge gate, the test mux and its pin X, which the ECO removes.
      - serious
