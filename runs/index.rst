@@ -204,6 +204,16 @@ Runs
      - 0 (main and extra rules)
      - 422,000 (cells at the floorplan)
      - 64.4%
+   * - :doc:`release_1_1`
+     - eq_top_eco
+     - sign-off, PASS
+     - +0.074 (sign-off)
+     - 0
+     - +0.046
+     - not run (ECO)
+     - 0 (main and extra rules)
+     - 654,473 (own area, final)
+     - 77.5%
    * - :doc:`mutant_tests`
      - both
      - RTL, sign-off function checks
@@ -224,5 +234,5 @@ tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
 timing against sign-off in :doc:`timing_correlation`, the array-read fix in
 :doc:`array_reads`, the top's endpoints in :doc:`top_endpoints`, the
-release in :doc:`release_1_0`, and the top's DRC with the extra rules in
+releases in :doc:`release_1_0` and :doc:`release_1_1`, and the top's DRC with the extra rules in
 :doc:`top_drc_extra`.
