@@ -212,7 +212,7 @@ Runs
      - +0.046
      - not run (ECO)
      - 0 (main and extra rules)
-     - 654,473 (own area, final)
+     - 507,395 (own cells, final)
      - 77.5%
    * - :doc:`mutant_tests`
      - both
