@@ -13,7 +13,7 @@ RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 MODES = func_h func_n shift
 
 .PHONY: all part top check pictures clean FORCE ci test-units signoff-function signoff-early doc-pictures signoff overflow-maps routed-picture \
-        switch-sim switch-sim-gates eco-rtl eco-synth eco-sdc-check top-eco \
+        switch-sim switch-sim-gates eco-rtl eco-synth eco-sdc-check top-eco eco-size-search \
         part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
         top-synth top-floorplan top-place top-timing top-congestion top-check \
         layout part-cts part-grt part-route part-gds part-views top-cts top-grt top-route top-gds top-eco
@@ -384,6 +384,30 @@ $(ECO_DONE): $(ECO_KEY) $(BUILD)/eq_top/gds.done
 	@touch $@
 
 top-eco: $(ECO_DONE)
+
+# Sizing search of the ECO's stages on the last sign-off's parasitics
+# Each corner's session times every candidate's clock paths edge by edge, in
+# whole picoseconds as the timed switch run applies them.
+SIZE_DIR ?= $(BUILD)/eco/sizes
+SIZE_PART = $(BUILD)/eq_part/orfs/results/ihp-sg13g2/eq_part/base/6_final.v
+SIZE_SRAMS = 512x64 256x64 256x32
+SIZE_ECO ?= $(ECO_RESULTS)
+SIZE_SIGNOFF ?= $(BUILD)/signoff/eq_top_eco
+eco-size-search: $(ECO_DONE)
+	python3 flow/eco/size_search.py prepare $(SIZE_PREPARE) --netlist $(SIZE_ECO)/6_final.v --out $(SIZE_DIR)
+	@pids=; for corner in slow fast; do \
+	  case $$corner in \
+	    slow) cell=slow_1p08V_125C; sram=slow_1p08V_125C; spef=slow_1p08V_125C ;; \
+	    fast) cell=fast_1p32V_m40C; sram=fast_1p32V_m55C; spef=fast_1p32V_m40C ;; \
+	  esac; \
+	  SIZE_CORNER=$$corner SIZE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$cell.lib $(foreach sram,$(SIZE_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_$$sram.lib)" \
+	    SIZE_NETLISTS="$(SIZE_PART) $(SIZE_ECO)/6_final.v" \
+	    SIZE_SPEFS="- $(SIZE_SIGNOFF)/parasitics/$$spef.spef $(foreach part,0 1 2 3,u_part$(part) $(BUILD)/signoff/eq_part/parasitics/$$spef.spef)" \
+	    SIZE_PATHS=$(SIZE_DIR)/paths.txt SIZE_CANDIDATES=$(SIZE_DIR)/candidates.txt SIZE_OUT=$(SIZE_DIR)/timed_$$corner.txt \
+	    $(call pnr_script,$(ROOT)/flow/eco/size_search.tcl,$(SIZE_DIR)/timed_$$corner.log) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "candidates timed at" $(SIZE_DIR)/timed_*.log; exit $$status
+	python3 flow/eco/size_search.py judge --out $(SIZE_DIR) $(SIZE_JUDGE)
 
 # Layout pictures, drawn from the placed DEF
 pictures: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done

@@ -138,8 +138,8 @@ except = [
   "u_clk_ctrl.u_cfg_scan_gate", "u_clk_ctrl.u_cfg_select",
   "u_clk_ctrl.u_*_mux.u_scan_gate", "u_clk_ctrl.u_*_mux.u_guard_*",
   "u_clk_ctrl.u_*_mux.u_branch_merge", "u_clk_ctrl.u_*_mux.u_delay_*", "u_clk_ctrl.u_*_mux.u_test_gate", "u_clk_ctrl.u_*_mux.u_root_drive_*", "u_clk_ctrl.u_*_mux.u_test_select",
-  "clkbuf_0__01031_", "clkbuf_0__01032_", "cfg_delay_fine_18069", "u_clk_ctrl.divide_q$_DFF_P_",
+  "clkbuf_0__01031_", "clkbuf_0__01032_", "cfg_delay_*", "u_clk_ctrl.divide_q$_DFF_P_",
   "u_clk_ctrl.u_*_mux.u_enable_h.*",
   "output449",
 ]
-reason = "the clock-select ECO replaces the gating, merge and test selection of both clock muxes and the cfg_clk select with inverting gates and guard latches, removes the buffers that fed only the H enable flops, and drives cfg_clk_o from an inverter pair in place of its port buffer; the root buffers and the divider keep their places and get new drivers, and every other cell and the trees behind the roots stay"
+reason = "the clock-select ECO replaces the gating, merge and test selection of both clock muxes and the cfg_clk select with inverting gates and guard latches, removes the buffers that fed only the H enable flops, gives the five cfg_clk delay cells other masters in their own places to set the fall-rise difference of the cfg_clk path, and drives cfg_clk_o from an inverter pair in place of its port buffer; the root buffers and the divider keep their places and get new drivers, and every other cell and the trees behind the roots stay"

@@ -138,23 +138,27 @@ proc location {name} {
 # NAND stages in pairs, with an inverter pair that brings the insertion back
 # to the released one, then two inverters that drive the root. after_merge
 # lists the stages behind the branch merge, and each *_pins entry says on
-# which input (A or B) the clock path enters. The sizes were chosen on this
-# routed design from both corners' rise and fall delays, so that the rise and
-# fall delays of the mode H path differ by less than a picosecond, with the
+# which input (A or B) the clock path enters. The sizes, and the masters of
+# the cfg_clk delay cells, were chosen by the sizing search on sign-off's
+# parasitics of this routed design (make eco-size-search), so that in whole
+# picoseconds the mode H path's fall delay exceeds its rise delay by 0 or 1 ps
+# and the cfg_clk_o path's differ by at most 1 ps at both corners, with the
 # released insertion kept to within 50 ps (run record "Clock-select ECO").
 set structure [dict create \
   after_merge {delay_1 delay_2 test_gate test_select root_drive_1 root_drive_2} \
   cfg_chain {cfg_gate cfg_select} \
   cfg_out {cfg_out_drive_1 cfg_out_drive_2} \
+  cfg_delays {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1} \
   gate_pins AB merge_pins BA test_gate_pins BA select_pins AB cfg_gate_pins AB cfg_select_pins AB]
 set sizes [dict create \
   gate_n sg13g2_nand2_1 gate_h sg13g2_nand2_2 branch_merge sg13g2_nand2_2 delay_1 sg13g2_inv_1 delay_2 sg13g2_inv_2 \
   test_gate sg13g2_nand2_2 test_select sg13g2_nand2_2 root_drive_1 sg13g2_inv_4 root_drive_2 sg13g2_inv_4 \
-  cfg_gate sg13g2_nand2_1 cfg_select sg13g2_nand2_2 cfg_out_drive_1 sg13g2_inv_8 cfg_out_drive_2 sg13g2_inv_1]
+  core.gate_n sg13g2_nand2_2 core.delay_1 sg13g2_inv_2 \
+  cfg_gate sg13g2_nand2_2 cfg_select sg13g2_nand2_2 cfg_out_drive_1 sg13g2_inv_2 cfg_out_drive_2 sg13g2_inv_1]
 
 # Places of the new cells, x and y in microns
-# A size change then moves no cell, so that the wires stay as they were when
-# the sizes were chosen.
+# The edit session moves a cell that does not fit its slot to the nearest free
+# site, the same one on every run, so the routes repeat from run to run.
 set slots [dict create \
   u_clk_ctrl.u_core_mux.u_test_off {1710.24 2415.42 MX} \
   u_clk_ctrl.u_core_mux.u_scan_gate {1718.88 2415.42 MX} \
@@ -322,6 +326,48 @@ foreach stage $stages {
   }
   add_cell $prefix.u_$stage [dict get $sizes $stage] $anchor $pins
   set previous $output
+}
+
+# Collect the balance delay cells behind the cfg_clk select
+set delay_cells {}
+set net $root
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match cfg_delay_* [[[lindex $loads 0] getInst] getName]]} break
+  set inst [[lindex $loads 0] getInst]
+  lappend delay_cells $inst
+  set net [[$inst findITerm X] getNet]
+}
+
+# Give the delay cells the masters of the plan
+# A delay cell's fall is slower than its rise by an amount that depends on its
+# input slew, and the share differs between the corners. The order of the
+# delay cells, and the buffers between them, set the fall-rise difference of
+# the cfg_clk path at both corners, where the stage sizes alone could set only
+# one. Each cell in chain order keeps its master or takes the one named, in
+# its own place.
+set plan [dict get $structure cfg_delays]
+if {[llength $plan] > 0} {
+  if {[llength $plan] != [llength $delay_cells]} {
+    error "clock_select.tcl: [llength $delay_cells] delay cells behind the cfg_clk select, [llength $plan] in the plan"
+  }
+  foreach inst $delay_cells master $plan {
+    if {$master eq "keep" || $master eq [[$inst getMaster] getName]} continue
+    set lib_master [[ord::get_db] findMaster $master]
+    if {$lib_master eq "NULL"} {
+      error "clock_select.tcl: no master $master for [$inst getName]"
+    }
+    $inst setDoNotTouch 0
+    $inst swapMaster $lib_master
+    $inst setDoNotTouch 1
+    lappend touched [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+    puts "clock_select.tcl: [$inst getName] is now $master"
+  }
 }
 
 # Drive cfg_clk_o from a pair of inverters

@@ -10,6 +10,12 @@ NON_INVERTING = re.compile(r'^sg13g2_(buf|and|or|dlygate|mux2|lgcp|slgcp|xor)')
 SEQUENTIAL = re.compile(r'^sg13g2_(dfrbp|dfrbpq|sdfrbp|sdfrbpq|sdfbbp|dllrq|dlhq|dllr|dlhr|dlhrq)')
 
 
+def whole_ps(delay):
+    """A four-digit SDF delay in ns as the simulator applies it, in whole picoseconds, halves rounded up."""
+    tenths = int(round(delay * 10000))
+    return (tenths + 5) // 10
+
+
 def unescape(name):
     name = name.strip()
     if name.startswith('\\'):
@@ -113,8 +119,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--module', default='eq_top')
-    parser.add_argument('--sdf', required=True)
-    parser.add_argument('--corner', choices=['min', 'typ', 'max'], required=True)
+    parser.add_argument('--sdf')
+    parser.add_argument('--corner', choices=['min', 'typ', 'max'])
+    parser.add_argument('--pins', action='store_true', help='print the path\'s pins on one line and stop')
     parser.add_argument('--start', required=True, help='input port, or INSTANCE/PIN of a clock pin')
     parser.add_argument('--end', required=True, help='INSTANCE/PIN of the output pin, or an output port')
     parser.add_argument('--through', action='append', default=[])
@@ -138,6 +145,18 @@ def main():
     path = find_path(cells, drivers, args.start, end_inst, end_pin, args.through)
     if not path:
         sys.exit('stage_delays: no path from %s to %s' % (args.start, args.end))
+
+    # List the pins in order, for the sizing search
+    if args.pins:
+        pins = [] if '/' in args.start else [args.start]
+        for inst, in_pin, out_pin, cell_type in path:
+            pins += ['%s/%s' % (inst, in_pin), '%s/%s' % (inst, out_pin)]
+        if port_out:
+            pins.append(port_out)
+        print('%s %d %s' % (args.name or 'path', int('/' in args.start), ' '.join(pins)))
+        return
+    if not args.sdf or not args.corner:
+        sys.exit('stage_delays: --sdf and --corner are needed unless --pins is given')
     paths, wires, divider = read_sdf(args.sdf, ['min', 'typ', 'max'].index(args.corner), {stage[0] for stage in path})
 
     def sdf_pin(inst, pin):
@@ -161,7 +180,7 @@ def main():
             for start_edge in ('rise', 'fall'):
                 delay = wires[key][0 if edge[start_edge] == 'rise' else 1]
                 total[start_edge] += delay
-                whole[start_edge] += int(round(delay * 1000))
+                whole[start_edge] += whole_ps(delay)
                 row['wire_' + start_edge] = delay
         key = (inst, in_pin, out_pin)
         if key not in paths:
@@ -178,7 +197,7 @@ def main():
                 sys.exit('stage_delays: unknown sense of %s' % cell_type)
             delay = paths[key][0 if out_edge == 'rise' else 1]
             total[start_edge] += delay
-            whole[start_edge] += int(round(delay * 1000))
+            whole[start_edge] += whole_ps(delay)
             row['cell_' + start_edge] = delay
             row['out_' + start_edge] = out_edge
             edge[start_edge] = out_edge
@@ -190,7 +209,7 @@ def main():
             for start_edge in ('rise', 'fall'):
                 delay = wires[key][0 if edge[start_edge] == 'rise' else 1]
                 total[start_edge] += delay
-                whole[start_edge] += int(round(delay * 1000))
+                whole[start_edge] += whole_ps(delay)
 
     # Report each stage and the totals
     print('path %s: %s to %s, %s corner of %s' % (args.name, args.start, args.end, args.corner, args.sdf))

@@ -1,0 +1,407 @@
+#!/usr/bin/env python3
+"""Sizing search of the clock-select ECO: candidates, paths and their verdicts."""
+
+import argparse
+import itertools
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CORE = 'u_clk_ctrl.u_core_mux.'
+NAND = ['sg13g2_nand2_1', 'sg13g2_nand2_2']
+INV_SMALL = ['sg13g2_inv_1', 'sg13g2_inv_2', 'sg13g2_inv_4', 'sg13g2_inv_8']
+INV_LARGE = ['sg13g2_inv_2', 'sg13g2_inv_4', 'sg13g2_inv_8', 'sg13g2_inv_16']
+INV_ROOT = ['sg13g2_inv_2', 'sg13g2_inv_4', 'sg13g2_inv_8', 'sg13g2_inv_16']
+DELAY = ['sg13g2_buf_1', 'sg13g2_buf_2', 'sg13g2_buf_4', 'sg13g2_buf_8', 'sg13g2_buf_16',
+         'sg13g2_dlygate4sd1_1', 'sg13g2_dlygate4sd2_1', 'sg13g2_dlygate4sd3_1']
+DIVIDER = ['sg13g2_dfrbpq_1']
+INV_ANY = ['sg13g2_inv_1', 'sg13g2_inv_2', 'sg13g2_inv_4', 'sg13g2_inv_8', 'sg13g2_inv_16']
+
+# Sizes tried per stage; each group is searched with the other at its built sizes
+GROUPS = {
+    'core': [
+        (CORE + 'u_gate_h', NAND),
+        (CORE + 'u_gate_n', NAND),
+        (CORE + 'u_branch_merge', NAND),
+        (CORE + 'u_delay_1', INV_SMALL),
+        (CORE + 'u_delay_2', INV_SMALL),
+        (CORE + 'u_test_gate', NAND),
+        (CORE + 'u_test_select', NAND),
+        (CORE + 'u_root_drive_1', INV_LARGE),
+        (CORE + 'u_root_drive_2', INV_ROOT),
+    ],
+    'cfg': [
+        ('u_clk_ctrl.divide_q$_DFF_P_', DIVIDER),
+        ('u_clk_ctrl.u_cfg_gate', NAND),
+        ('u_clk_ctrl.u_cfg_select', NAND),
+        ('cfg_delay_fine_18069', DELAY),
+        ('cfg_delay_fine_08068', DELAY),
+        ('cfg_delay_medium_18066', DELAY),
+        ('cfg_delay_medium_08065', DELAY),
+        ('cfg_delay_coarse_08063', DELAY),
+        ('cfg_out_drive_1', INV_ANY),
+        ('cfg_out_drive_2', INV_ANY),
+    ],
+}
+
+# Paths: name, start, end
+PATHS = [
+    ('core_h', 'core_clk_h', CORE + 'u_root_drive_2/Y'),
+    ('core_n', 'core_clk_n', CORE + 'u_root_drive_2/Y'),
+    ('smp_h', 'smp_clk_h', 'u_clk_ctrl.u_smp_mux.u_root_drive_2/Y'),
+    ('smp_n', 'smp_clk_n', 'u_clk_ctrl.u_smp_mux.u_root_drive_2/Y'),
+    ('cfg_o', 'u_clk_ctrl.divide_q$_DFF_P_/CLK', 'cfg_clk_o'),
+    ('cfg_tree', 'u_clk_ctrl.divide_q$_DFF_P_/CLK', 'clkbuf_0_net441/X'),
+]
+
+
+def cells_of(netlist):
+    """Cell type of every instance of the top."""
+    cells = {}
+    for match in re.finditer(r'^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\(', open(netlist).read(), re.M):
+        cells[match.group(2)] = match.group(1)
+    return cells
+
+
+def read_candidates(folder):
+    candidates = {}
+    for line in open(os.path.join(folder, 'candidates.txt')):
+        fields = line.split()
+        candidates[fields[0]] = dict(zip(fields[1::2], fields[2::2]))
+    return candidates
+
+
+def modelled(args, built):
+    """Every size set of the cfg group, predicted from single changes as a sum, best first."""
+    figures = read_timed(args.model)
+    singles = read_candidates(args.model)
+    stages = [(inst, sizes) for inst, sizes in GROUPS['cfg'] if inst in built]
+    effect = {}
+    for name, sizes in singles.items():
+        changed = [(inst, size) for inst, size in sizes.items() if size != singles['built'][inst]]
+        if len(changed) == 1 and name in figures:
+            effect[changed[0]] = {key: (value[0] - figures['built'][key][0], value[1] - figures['built'][key][1],
+                                        value[2] - figures['built'][key][2], value[3] - figures['built'][key][3])
+                                  for key, value in figures[name].items()}
+    base = figures['built']
+    ranked = []
+    for choice in itertools.product(*[sizes for _, sizes in stages]):
+        change = [(inst, size) for (inst, _), size in zip(stages, choice) if size != built[inst]]
+        if any(item not in effect for item in change):
+            continue
+        score = 0
+        fits = True
+        for corner in ('slow', 'fast'):
+            rise = base[(corner, 'cfg_o')][2] + sum(effect[item][(corner, 'cfg_o')][2] for item in change)
+            fall = base[(corner, 'cfg_o')][3] + sum(effect[item][(corner, 'cfg_o')][3] for item in change)
+            score += abs(1000 * (fall - rise))
+            for path_name, key in (('cfg_tree', 'cfg_n'), ('cfg_o', 'cfg_o_n'), ('cfg_tree', 'cfg_h')):
+                shift = base[(corner, path_name)][0] - args.reference[(corner, path_name)][0] + sum(
+                    effect[item][(corner, path_name)][0] for item in change)
+                least, most = ROOM[corner][key]
+                fits = fits and least + args.margin <= shift <= most - args.margin
+        if fits:
+            ranked.append((score, choice))
+    ranked.sort()
+    print('size_search: %d modelled size sets within the room, best predicted fall-rise sum %.1f ps' % (
+        len(ranked), ranked[0][0] if ranked else float('nan')))
+    return [dict(zip([inst for inst, _ in stages], choice)) for _, choice in ranked[:args.keep]]
+
+
+def prepare(args):
+    os.makedirs(args.out, exist_ok=True)
+    cells = cells_of(args.netlist)
+
+    # Write each path's pins
+    with open(os.path.join(args.out, 'paths.txt'), 'w') as paths:
+        for name, start, end in PATHS:
+            pins = subprocess.run([sys.executable, os.path.join(ROOT, 'tests/switch/stage_delays.py'), '--netlist',
+                                   args.netlist, '--start', start, '--end', end, '--pins', '--name', name],
+                                  capture_output=True, text=True)
+            if pins.returncode != 0:
+                sys.exit('size_search: path %s: %s' % (name, pins.stderr.strip()))
+            paths.write(pins.stdout)
+            print('size_search: path %s has %d pins' % (name, len(pins.stdout.split()) - 2))
+
+    # Sizes as built
+    built = {}
+    for group in GROUPS.values():
+        for inst, _ in group:
+            if inst in cells:
+                built[inst] = cells[inst]
+    args.reference = read_timed(args.base)['built'] if args.base else None
+
+    # Candidates: a whole group, its single changes, the modelled best, or pairs of two searches' best
+    sets = []
+    if args.singles:
+        for inst, sizes in GROUPS[args.group]:
+            if inst in built:
+                sets += [('%s_single' % args.group, dict(built, **{inst: size})) for size in sizes]
+    elif args.model:
+        sets = [('cfg', dict(built, **sizes)) for sizes in modelled(args, built)]
+    elif args.pairs:
+        core_dir, cfg_dir = args.pairs
+        chosen = {}
+        for group, folder in (('core', core_dir), ('cfg', cfg_dir)):
+            candidates = read_candidates(folder)
+            names = [line.split()[1] for line in open(os.path.join(folder, 'best_%s.txt' % group))]
+            chosen[group] = [{inst: size for inst, size in candidates[name].items()
+                              if any(inst == stage for stage, _ in GROUPS[group])} for name in names]
+        sets = [('pair', dict(built, **core, **cfg)) for core in chosen['core'] for cfg in chosen['cfg']]
+    else:
+        stages = [(inst, sizes) for inst, sizes in GROUPS[args.group] if inst in built]
+        for choice in itertools.product(*[sizes for _, sizes in stages]):
+            sets.append((args.group, dict(built, **{inst: size for (inst, _), size in zip(stages, choice)})))
+    count = 0
+    with open(os.path.join(args.out, 'candidates.txt'), 'w') as out:
+        out.write('built %s\n' % ' '.join('%s %s' % item for item in sorted(built.items())))
+        for group, sizes in sets:
+            if sizes == built:
+                continue
+            count += 1
+            out.write('%s%d %s\n' % (group, count, ' '.join('%s %s' % item for item in sorted(sizes.items()))))
+    print('size_search: %d candidates besides the built sizes' % count)
+
+
+# Room in ps that release 1.1's clock figures leave against release 1.0's within
+# 50 ps, per corner: (least, most) shift of each arrival against the built sizes
+# of release 1.1 (clock report of release 1.1 and tests/clock/release_1_0.txt)
+ROOM = {
+    'slow': {'core_h': (-70, 30), 'core_n': (-97, 3), 'cfg_h': (-62, 38), 'cfg_n': (-90, 10),
+             'cfg_o_h': (-52, 48), 'cfg_o_n': (-80, 20), 'cfg_o_shift': (-46, 54)},
+    'fast': {'core_h': (-65, 35), 'core_n': (-74, 26), 'cfg_h': (-66, 34), 'cfg_n': (-76, 24),
+             'cfg_o_h': (-62, 38), 'cfg_o_n': (-72, 28), 'cfg_o_shift': (-53, 47)},
+}
+
+
+def read_timed(folder):
+    figures = {}
+    for corner in ('slow', 'fast'):
+        path = os.path.join(folder, 'timed_%s.txt' % corner)
+        if not os.path.exists(path):
+            sys.exit('size_search: no %s' % path)
+        for line in open(path):
+            name, path_name, rise, fall, exact_rise, exact_fall = line.split()
+            figures.setdefault(name, {})[(corner, path_name)] = (int(rise), int(fall), float(exact_rise),
+                                                                  float(exact_fall))
+    return figures
+
+
+def judge(args):
+    figures = read_timed(args.out)
+    candidates = read_candidates(args.out)
+    if 'built' not in figures:
+        sys.exit('size_search: the built sizes were not timed')
+    base = read_timed(args.base)['built'] if args.base else figures['built']
+    paths = [path[0] for path in PATHS]
+
+    # Pulse error, exact and in whole picoseconds, and arrival shift of each candidate
+    rows = {}
+    for name, timed in figures.items():
+        if len(timed) != 2 * len(paths):
+            sys.exit('size_search: %s was timed on %d paths, not %d' % (name, len(timed), 2 * len(paths)))
+        row = {}
+        for corner in ('slow', 'fast'):
+            for path_name in paths:
+                rise, fall, exact_rise, exact_fall = timed[(corner, path_name)]
+                row[corner, path_name, 'skew'] = fall - rise
+                row[corner, path_name, 'exact'] = 1000 * (exact_fall - exact_rise)
+                row[corner, path_name, 'shift'] = rise - base[(corner, path_name)][0]
+        rows[name] = row
+
+    # A core_clk pulse keeps the bound where fall - rise is 0 or 1 ps, a cfg_clk_o pulse where it is within 1 ps
+    def miss(row, path_name, field='skew'):
+        total = 0
+        for corner in ('slow', 'fast'):
+            skew = row[corner, path_name, field]
+            if path_name == 'cfg_o':
+                total += max(0, abs(skew) - 1)
+            else:
+                total += max(0, -skew, skew - 1)
+        return total
+
+    # Arrival shifts of the core and cfg choices together, against the room
+    def outside(core, cfg):
+        worst = 0
+        for corner in ('slow', 'fast'):
+            shift = {
+                'core_h': core[corner, 'core_h', 'shift'],
+                'core_n': core[corner, 'core_n', 'shift'],
+                'cfg_h': core[corner, 'core_h', 'shift'] + cfg[corner, 'cfg_tree', 'shift'],
+                'cfg_n': core[corner, 'core_n', 'shift'] + cfg[corner, 'cfg_tree', 'shift'],
+                'cfg_o_h': core[corner, 'core_h', 'shift'] + cfg[corner, 'cfg_o', 'shift'],
+                'cfg_o_n': core[corner, 'core_n', 'shift'] + cfg[corner, 'cfg_o', 'shift'],
+                'cfg_o_shift': cfg[corner, 'cfg_o', 'shift'],
+            }
+            if core is not cfg:
+                # a core size change moves the divider's clock slew, so count both groups' cfg shifts
+                for key, path_name in (('cfg_h', 'cfg_tree'), ('cfg_n', 'cfg_tree'), ('cfg_o_h', 'cfg_o'),
+                                       ('cfg_o_n', 'cfg_o'), ('cfg_o_shift', 'cfg_o')):
+                    shift[key] += core[corner, path_name, 'shift']
+            for key, (least, most) in ROOM[corner].items():
+                worst = max(worst, least - shift[key], shift[key] - most)
+        return worst
+
+    def describe(name, row):
+        text = ' '.join('%s %+d/%+d (%+.1f/%+.1f)' % (path_name, row['slow', path_name, 'skew'],
+                                                     row['fast', path_name, 'skew'], row['slow', path_name, 'exact'],
+                                                     row['fast', path_name, 'exact'])
+                        for path_name in ('core_h', 'core_n', 'smp_h', 'cfg_o'))
+        shifts = ' '.join('%s %+d/%+d' % (path_name, row['slow', path_name, 'shift'], row['fast', path_name, 'shift'])
+                          for path_name in ('core_h', 'core_n', 'cfg_tree', 'cfg_o'))
+        changed = {inst: size for inst, size in candidates[name].items() if size != candidates['built'][inst]}
+        sizes = ' '.join('%s=%s' % (inst.split('.')[-1], size.replace('sg13g2_', ''))
+                         for inst, size in sorted(changed.items())) or 'as built'
+        return '%s\n      fall-rise slow/fast: %s\n      shift slow/fast ps: %s\n      sizes: %s' % (
+            name, text, shifts, sizes)
+
+    # Best of each group: whole picoseconds first, then the exact sums
+    best = {}
+    for group, path_name in (('core', 'core_h'), ('cfg', 'cfg_o')):
+        names = [name for name in rows if name == 'built' or name.startswith(group)]
+        names.sort(key=lambda name: (miss(rows[name], path_name), miss(rows[name], path_name, 'exact')))
+        best[group] = [name for name in names if name != 'built'][:args.top]
+        print('size_search: %s group, %d candidates, %d with no miss in whole picoseconds' % (
+            group, len(names), sum(1 for name in names if miss(rows[name], path_name) == 0)))
+        with open(os.path.join(args.out, 'best_%s.txt' % group), 'w') as out:
+            for name in best[group]:
+                if name != 'built':
+                    out.write('%s %s %d %.1f\n' % (group, name, miss(rows[name], path_name),
+                                                   miss(rows[name], path_name, 'exact')))
+
+    # Candidates that carry both groups' changes are judged as they are
+    together = [name for name in rows if name.startswith('pair')]
+    if together:
+        together.sort(key=lambda name: (outside(rows[name], rows[name]) > 0,
+                                        miss(rows[name], 'core_h') + miss(rows[name], 'cfg_o'),
+                                        miss(rows[name], 'core_h', 'exact') + miss(rows[name], 'cfg_o', 'exact')))
+        for name in together[:args.pairs]:
+            row = rows[name]
+            print('size_search: %s, whole miss %d ps, exact miss %.1f ps, room %+d ps' % (
+                name, miss(row, 'core_h') + miss(row, 'cfg_o'), miss(row, 'core_h', 'exact') + miss(row, 'cfg_o', 'exact'),
+                -outside(row, row)))
+            print('  ' + describe(name, row))
+        return
+
+    # Pairs that keep the room, closest to the exact bound first
+    pairs = []
+    for core in best['core']:
+        for cfg in best['cfg']:
+            room = outside(rows[core], rows[cfg])
+            exact = miss(rows[core], 'core_h', 'exact') + miss(rows[cfg], 'cfg_o', 'exact')
+            whole = miss(rows[core], 'core_h') + miss(rows[cfg], 'cfg_o')
+            pairs.append((room > 0, whole, exact, room, core, cfg))
+    pairs.sort()
+    print('size_search: built sizes')
+    print('  ' + describe('built', rows['built']))
+    for outside_room, whole, exact, room, core, cfg in pairs[:args.pairs]:
+        print('size_search: pair, whole miss %d ps, exact miss %.1f ps, %s' % (
+            whole, exact, 'outside the room by %d ps' % room if outside_room else 'within the room'))
+        print('  core ' + describe(core, rows[core]))
+        print('  cfg ' + describe(cfg, rows[cfg]))
+
+
+CHAIN = ['cfg_delay_fine_18069', 'cfg_delay_fine_08068', 'cfg_delay_medium_18066', 'cfg_delay_medium_08065',
+         'cfg_delay_coarse_08063']
+
+
+def verdict(row_timed, base, margin):
+    """Whole-picosecond pulse errors, exact ones, and the room left, of one timed size set."""
+    whole = {}
+    exact = {}
+    for corner in ('slow', 'fast'):
+        for path_name in ('core_h', 'cfg_o'):
+            rise, fall, exact_rise, exact_fall = row_timed[(corner, path_name)]
+            whole[corner, path_name] = fall - rise
+            exact[corner, path_name] = 1000 * (exact_fall - exact_rise)
+    passes = all(0 <= whole[corner, 'core_h'] <= 1 and abs(whole[corner, 'cfg_o']) <= 1 for corner in ('slow', 'fast'))
+    room = None
+    for corner in ('slow', 'fast'):
+        shift = {path_name: row_timed[(corner, path_name)][0] - base[(corner, path_name)][0]
+                 for path_name in ('core_h', 'core_n', 'cfg_tree', 'cfg_o')}
+        arrival = {'core_h': shift['core_h'], 'core_n': shift['core_n'],
+                   'cfg_h': shift['core_h'] + shift['cfg_tree'], 'cfg_n': shift['core_n'] + shift['cfg_tree'],
+                   'cfg_o_h': shift['core_h'] + shift['cfg_o'], 'cfg_o_n': shift['core_n'] + shift['cfg_o'],
+                   'cfg_o_shift': shift['cfg_o']}
+        for key, (least, most) in ROOM[corner].items():
+            left = min(arrival[key] - least, most - arrival[key])
+            room = left if room is None else min(room, left)
+    # distance of the exact sums from the middle of what the bound allows
+    spread = sum(max(0, abs(exact[corner, 'core_h'] - 0.5) - 0.3) + max(0, abs(exact[corner, 'cfg_o']) - 0.3)
+                 for corner in ('slow', 'fast'))
+    return passes and room >= margin, whole, exact, room, spread
+
+
+def choose(args):
+    figures = read_timed(args.out)
+    candidates = read_candidates(args.out)
+    base = read_timed(args.base)['built']
+    built = candidates['built']
+    ranked = []
+    for name, timed in figures.items():
+        passes, whole, exact, room, spread = verdict(timed, base, args.margin)
+        changes = sum(1 for inst, size in candidates[name].items() if size != built[inst])
+        if passes:
+            ranked.append((spread + args.change_weight * changes, name, whole, exact, room, changes))
+    passes, whole, exact, room, spread = verdict(figures['built'], base, args.margin)
+    print('size_search: built sizes %s: whole %s, exact %s, room %d ps' % (
+        'pass' if passes else 'miss', ' '.join('%+d' % whole[key] for key in sorted(whole)),
+        ' '.join('%+.1f' % exact[key] for key in sorted(exact)), room))
+    if not ranked:
+        sys.exit('size_search: no size set passes')
+    ranked.sort()
+    score, name, whole, exact, room, changes = ranked[0]
+    print('size_search: chose %s of %d that pass, %d changes, room %d ps, exact %s' % (
+        name, len(ranked), changes, room, ' '.join('%s %+.1f' % ('/'.join(key), exact[key]) for key in sorted(exact))))
+
+    # Settings of the ECO for the chosen sizes
+    sizes = candidates[name]
+    settings = []
+    for inst, size in sorted(sizes.items()):
+        if inst.startswith(CORE):
+            settings.append('core.%s %s' % (inst[len(CORE):][2:], size))
+        elif inst.startswith('u_clk_ctrl.u_cfg_'):
+            settings.append('%s %s' % (inst[len('u_clk_ctrl.u_'):], size))
+        elif inst.startswith('cfg_out_drive'):
+            settings.append('%s %s' % (inst, size))
+    plan = [sizes[inst] if inst in sizes else 'keep' for inst in CHAIN]
+    print('ECO_SIZES=%s' % ' '.join(settings))
+    print('ECO_STRUCTURE=cfg_delays {%s}' % ' '.join(plan))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest='command', required=True)
+    step = sub.add_parser('prepare')
+    step.add_argument('--netlist', required=True)
+    step.add_argument('--out', required=True)
+    step.add_argument('--group', choices=sorted(GROUPS), default='core')
+    step.add_argument('--singles', action='store_true', help='each stage of the group changed alone')
+    step.add_argument('--model', help='folder of a singles search; writes the modelled best size sets of cfg')
+    step.add_argument('--pairs', nargs=2, help='folders of a core and a cfg search; writes their best together')
+    step.add_argument('--base', help='folder of the search of release 1.1, whose built sizes the room counts from')
+    step.add_argument('--margin', type=int, default=5, help='ps kept inside the room by the model')
+    step.add_argument('--keep', type=int, default=3000)
+    step = sub.add_parser('judge')
+    step.add_argument('--out', required=True)
+    step.add_argument('--top', type=int, default=300)
+    step.add_argument('--pairs', type=int, default=6)
+    step.add_argument('--base', help='folder of an earlier search whose built sizes the shifts count from')
+    step = sub.add_parser('choose')
+    step.add_argument('--out', required=True)
+    step.add_argument('--base', required=True)
+    step.add_argument('--margin', type=int, default=8)
+    step.add_argument('--change-weight', type=float, default=0.1)
+    args = parser.parse_args()
+    if args.command == 'prepare':
+        prepare(args)
+    elif args.command == 'choose':
+        choose(args)
+    else:
+        judge(args)
+
+
+if __name__ == '__main__':
+    main()
