@@ -488,7 +488,10 @@ ci:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory route-check
 	$(MAKE) --no-print-directory equiv
-	@echo "ci: 11 passed, 0 failed"
+	$(MAKE) --no-print-directory eco-rtl eco-synth
+	$(MAKE) --no-print-directory eco-route-check
+	$(MAKE) --no-print-directory eco-equiv
+	@echo "ci: 14 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top $(BUILD)/eco
