@@ -476,22 +476,81 @@ doc-pictures: pictures
 	done
 
 # Everything that continuous integration runs
+# Each step is a target ci-step-NAME, which runs the make targets of the step
+# into its own log in build/ci and prints the log and the step's time when it
+# ends. The verdicts go to build/ci/steps.txt, where ci counts them.
+CI_LOGS = $(BUILD)/ci
+CI_STEPS = test-units switch-sim eco-rtl-checks signoff-function all check signoff-early layout \
+  route-check equiv eco-synth eco-route-check eco-equiv
+
 ci:
-	@mkdir -p $(BUILD)/tests
-	$(MAKE) --no-print-directory test-units
-	$(MAKE) --no-print-directory switch-sim
-	$(MAKE) --no-print-directory eco-rtl-checks
-	$(MAKE) --no-print-directory signoff-function
-	$(MAKE) --no-print-directory all
-	$(MAKE) --no-print-directory check
-	$(MAKE) --no-print-directory signoff-early
-	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory route-check
-	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory eco-rtl eco-synth
-	$(MAKE) --no-print-directory eco-route-check
-	$(MAKE) --no-print-directory eco-equiv
-	@echo "ci: 14 passed, 0 failed"
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS) $(BUILD)/tests
+	@touch $(CI_LOGS)/steps.txt
+	@started=$$(date +%s); \
+	$(MAKE) --no-print-directory -k $(CI_STEPS:%=ci-step-%); \
+	echo "ci: seconds per step"; \
+	for step in $(CI_STEPS); do \
+	  line=$$(grep "^$$step " $(CI_LOGS)/steps.txt) || line="$$step not-run -"; \
+	  echo "$$line" | awk '{ sub("-", " ", $$2); printf "ci:   %-26s %6s  %s\n", $$1, $$3, $$2 }'; \
+	done; \
+	for step in $$(awk '$$2 == "failed" { print $$1 }' $(CI_LOGS)/steps.txt); do \
+	  echo "ci: last lines of $(CI_LOGS)/$$step.log"; \
+	  tail -30 $(CI_LOGS)/$$step.log; \
+	done; \
+	passed=$$(grep -c " passed " $(CI_LOGS)/steps.txt); \
+	failed=$$(grep -c " failed " $(CI_LOGS)/steps.txt); \
+	missing=$$(( $(words $(CI_STEPS)) - passed - failed )); \
+	echo "ci: whole run $$(( $$(date +%s) - started )) s"; \
+	if [ $$missing -eq 0 ]; then \
+	  echo "ci: $$passed passed, $$failed failed"; \
+	else \
+	  echo "ci: $$passed passed, $$failed failed, $$missing not run"; \
+	fi; \
+	[ $$passed -eq $(words $(CI_STEPS)) ]
+
+# Make targets and settings of each step, and the steps that it needs
+ci-step-test-units: CI_TARGETS = test-units
+ci-step-switch-sim: CI_TARGETS = switch-sim
+ci-step-eco-rtl-checks: CI_TARGETS = eco-rtl-checks
+ci-step-signoff-function: CI_TARGETS = signoff-function
+ci-step-all: CI_TARGETS = all
+ci-step-check: CI_TARGETS = check
+ci-step-check: CI_NEEDS = all
+ci-step-signoff-early: CI_TARGETS = signoff-early
+ci-step-signoff-early: CI_NEEDS = all
+ci-step-layout: CI_TARGETS = layout
+ci-step-layout: CI_NEEDS = all
+ci-step-route-check: CI_TARGETS = route-check
+ci-step-route-check: CI_NEEDS = layout
+ci-step-equiv: CI_TARGETS = equiv
+ci-step-equiv: CI_NEEDS = layout
+ci-step-eco-synth: CI_TARGETS = eco-rtl eco-synth
+ci-step-eco-route-check: CI_TARGETS = eco-route-check
+ci-step-eco-route-check: CI_NEEDS = layout
+ci-step-eco-equiv: CI_TARGETS = eco-equiv
+ci-step-eco-equiv: CI_NEEDS = layout eco-synth
+
+# One step, once every step in CI_NEEDS has passed
+# The recipe ends well for make whatever the step gives, so that the steps
+# after it still run. The step's make gets the flags of this one without -k.
+ci-step-%:
+	@for need in $(CI_NEEDS); do \
+	  grep -q "^$$need passed " $(CI_LOGS)/steps.txt && continue; \
+	  echo "$* not-run -" >> $(CI_LOGS)/steps.txt; \
+	  (flock 9; echo "ci: $* not run, because $$need did not pass") 9> $(CI_LOGS)/print.lock; \
+	  exit 0; \
+	done; \
+	(flock 9; echo "ci: $* started") 9> $(CI_LOGS)/print.lock; \
+	started=$$(date +%s); \
+	MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))' $(MAKE) -S $(CI_TARGETS) > $(CI_LOGS)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - started )); \
+	verdict=passed; \
+	[ $$status -eq 0 ] || verdict=failed; \
+	echo "$* $$verdict $$seconds" >> $(CI_LOGS)/steps.txt; \
+	(flock 9; echo "ci: ---- $* log"; cat $(CI_LOGS)/$*.log; echo "ci: $* $$verdict in $$seconds s") \
+	  9> $(CI_LOGS)/print.lock
 
 clean:
 	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top $(BUILD)/eco
