@@ -478,17 +478,34 @@ doc-pictures: pictures
 # Everything that continuous integration runs
 # Each step is a target ci-step-NAME, which runs the make targets of the step
 # into its own log in build/ci and prints the log and the step's time when it
-# ends. The verdicts go to build/ci/steps.txt, where ci counts them.
+# ends. The verdicts go to build/ci/steps.txt, where ci counts them. Steps
+# that need nothing of each other run side by side, in four lanes: the small
+# tests, the function checks of each level, and the layout, after which the
+# proofs and route checks of release 1.0 and of the ECO run together.
 CI_LOGS = $(BUILD)/ci
-CI_STEPS = test-units switch-sim eco-rtl-checks signoff-function all check signoff-early layout \
-  route-check equiv eco-synth eco-route-check eco-equiv
+CI_STEPS = test-units switch-sim eco-rtl-checks eco-synth signoff-function-eq_part signoff-function-eq_top \
+  all check signoff-early layout route-check equiv eco-route-check eco-equiv
+
+# Shares of the cores, which on the chip machine's 15 are 6 for the layout, 5
+# and 2 for the top's and the partition's function checks and 2 for the small
+# tests. The four checks after the layout take 2 each, because the proof
+# gives its checker one thread less than it has.
+CI_CORES ?= $(shell nproc)
+ci_share = $(shell cores=$$(( $(1) )); echo $$(( cores > 0 ? cores : 1 )))
+CI_LAYOUT_THREADS ?= $(call ci_share,$(CI_CORES) * 2 / 5)
+CI_TOP_SIGNOFF_CORES ?= $(call ci_share,$(CI_CORES) / 3)
+CI_TEST_THREADS ?= $(call ci_share,$(CI_CORES) / 7)
+CI_PART_SIGNOFF_CORES ?= $(call ci_share,$(CI_CORES) - $(CI_LAYOUT_THREADS) - $(CI_TOP_SIGNOFF_CORES) - $(CI_TEST_THREADS))
+CI_CHECK_THREADS ?= 2
 
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS) $(BUILD)/tests
 	@touch $(CI_LOGS)/steps.txt
 	@started=$$(date +%s); \
-	$(MAKE) --no-print-directory -k $(CI_STEPS:%=ci-step-%); \
+	echo "ci: $(CI_CORES) cores, layout $(CI_LAYOUT_THREADS), function checks $(CI_TOP_SIGNOFF_CORES) (eq_top)" \
+	  "and $(CI_PART_SIGNOFF_CORES) (eq_part), small tests $(CI_TEST_THREADS), final checks $(CI_CHECK_THREADS) each"; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(CI_STEPS:%=ci-step-%); \
 	echo "ci: seconds per step"; \
 	for step in $(CI_STEPS); do \
 	  line=$$(grep "^$$step " $(CI_LOGS)/steps.txt) || line="$$step not-run -"; \
@@ -509,27 +526,51 @@ ci:
 	fi; \
 	[ $$passed -eq $(words $(CI_STEPS)) ]
 
-# Make targets and settings of each step, and the steps that it needs
-ci-step-test-units: CI_TARGETS = test-units
-ci-step-switch-sim: CI_TARGETS = switch-sim
-ci-step-eco-rtl-checks: CI_TARGETS = eco-rtl-checks
-ci-step-signoff-function: CI_TARGETS = signoff-function
-ci-step-all: CI_TARGETS = all
-ci-step-check: CI_TARGETS = check
-ci-step-check: CI_NEEDS = all
-ci-step-signoff-early: CI_TARGETS = signoff-early
-ci-step-signoff-early: CI_NEEDS = all
-ci-step-layout: CI_TARGETS = layout
-ci-step-layout: CI_NEEDS = all
-ci-step-route-check: CI_TARGETS = route-check
-ci-step-route-check: CI_NEEDS = layout
-ci-step-equiv: CI_TARGETS = equiv
-ci-step-equiv: CI_NEEDS = layout
-ci-step-eco-synth: CI_TARGETS = eco-rtl eco-synth
-ci-step-eco-route-check: CI_TARGETS = eco-route-check
-ci-step-eco-route-check: CI_NEEDS = layout
-ci-step-eco-equiv: CI_TARGETS = eco-equiv
-ci-step-eco-equiv: CI_NEEDS = layout eco-synth
+# Small tests, one after another
+# The mode switch runs of rtl/ and of the patched copy share one results file,
+# and eco-rtl-checks and eco-synth both make the patched copy, so they must
+# never overlap.
+ci-step-test-units: private CI_TARGETS = test-units
+ci-step-switch-sim: private CI_TARGETS = switch-sim CHECK_THREADS=$(CI_TEST_THREADS)
+ci-step-switch-sim: | ci-step-test-units
+ci-step-eco-rtl-checks: private CI_TARGETS = eco-rtl-checks CHECK_THREADS=$(CI_TEST_THREADS)
+ci-step-eco-rtl-checks: | ci-step-switch-sim
+ci-step-eco-synth: private CI_TARGETS = eco-rtl eco-synth THREADS=$(CI_TEST_THREADS)
+ci-step-eco-synth: | ci-step-eco-rtl-checks
+
+# Function checks of each level, beside each other
+ci-step-signoff-function-eq_part: private CI_TARGETS = signoff-function-eq_part SIGNOFF_CORES=$(CI_PART_SIGNOFF_CORES)
+ci-step-signoff-function-eq_top: private CI_TARGETS = signoff-function-eq_top SIGNOFF_CORES=$(CI_TOP_SIGNOFF_CORES)
+
+# Layout, one step after another
+# Every step of this lane resolves the stage keys of both levels, and two
+# makes that rewrite one key at once can lose it, so they never overlap.
+ci-step-all: private CI_TARGETS = all THREADS=$(CI_LAYOUT_THREADS)
+ci-step-check: private CI_TARGETS = check THREADS=$(CI_LAYOUT_THREADS)
+ci-step-check: private CI_NEEDS = all
+ci-step-check: | ci-step-all
+ci-step-signoff-early: private CI_TARGETS = signoff-early THREADS=$(CI_LAYOUT_THREADS)
+ci-step-signoff-early: private CI_NEEDS = all
+ci-step-signoff-early: | ci-step-check
+ci-step-layout: private CI_TARGETS = layout THREADS=$(CI_LAYOUT_THREADS)
+ci-step-layout: private CI_NEEDS = all
+ci-step-layout: | ci-step-signoff-early
+
+# Proofs and route checks of both tops, side by side
+# The ECO's checks take the patched copy as eco-synth left it, because their
+# own make of it would collide with the other's.
+ci-step-route-check: private CI_TARGETS = route-check CHECK_THREADS=$(CI_CHECK_THREADS)
+ci-step-route-check: private CI_NEEDS = layout
+ci-step-route-check: | ci-step-layout
+ci-step-equiv: private CI_TARGETS = equiv CHECK_THREADS=$(CI_CHECK_THREADS)
+ci-step-equiv: private CI_NEEDS = layout
+ci-step-equiv: | ci-step-layout
+ci-step-eco-route-check: private CI_TARGETS = eco-route-check CHECK_THREADS=$(CI_CHECK_THREADS) ECO_COPY_TARGET=
+ci-step-eco-route-check: private CI_NEEDS = layout
+ci-step-eco-route-check: | ci-step-layout
+ci-step-eco-equiv: private CI_TARGETS = eco-equiv CHECK_THREADS=$(CI_CHECK_THREADS) ECO_COPY_TARGET=
+ci-step-eco-equiv: private CI_NEEDS = layout eco-synth
+ci-step-eco-equiv: | ci-step-layout ci-step-eco-synth
 
 # One step, once every step in CI_NEEDS has passed
 # The recipe ends well for make whatever the step gives, so that the steps
@@ -551,6 +592,10 @@ ci-step-%:
 	echo "$* $$verdict $$seconds" >> $(CI_LOGS)/steps.txt; \
 	(flock 9; echo "ci: ---- $* log"; cat $(CI_LOGS)/$*.log; echo "ci: $* $$verdict in $$seconds s") \
 	  9> $(CI_LOGS)/print.lock
+
+# Sign-off's function checks of one level, for CI to run the levels side by side
+signoff-function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.function
 
 clean:
 	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top $(BUILD)/eco
