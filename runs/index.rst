@@ -224,6 +224,16 @@ Runs
      - not run
      - not run
      - not run
+   * - :doc:`ci_steps`
+     - both, eq_top_eco
+     - GDS and ECO, CI checks
+     - +0.321, +0.348, +0.358 (route check)
+     - 0
+     - +0.107, +0.029, +0.019
+     - 1, 23
+     - 0 (router)
+     - as the release
+     - not run
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
