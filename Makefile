@@ -500,19 +500,126 @@ doc-pictures: pictures
 	done
 
 # Everything that continuous integration runs
+# Each step is a target ci-step-NAME, which runs the make targets of the step
+# into its own log in build/ci and prints the log and the step's time when it
+# ends. The verdicts go to build/ci/steps.txt, where ci counts them. Steps
+# that need nothing of each other run side by side, in four lanes: the small
+# tests, the function checks of each level, and the layout, after which the
+# proofs and route checks of release 1.0 and of the ECO run together.
+CI_LOGS = $(BUILD)/ci
+CI_STEPS = test-units switch-sim eco-rtl-checks eco-synth signoff-function-eq_part signoff-function-eq_top \
+  all check signoff-early layout route-check equiv eco-route-check eco-equiv
+
+# Shares of the cores, which on the chip machine's 15 are 6 for the layout, 5
+# and 2 for the top's and the partition's function checks and 2 for the small
+# tests. The four checks after the layout take 2 each, because the proof
+# gives its checker one thread less than it has.
+CI_CORES ?= $(shell nproc)
+ci_share = $(shell cores=$$(( $(1) )); echo $$(( cores > 0 ? cores : 1 )))
+CI_LAYOUT_THREADS ?= $(call ci_share,$(CI_CORES) * 2 / 5)
+CI_TOP_SIGNOFF_CORES ?= $(call ci_share,$(CI_CORES) / 3)
+CI_TEST_THREADS ?= $(call ci_share,$(CI_CORES) / 7)
+CI_PART_SIGNOFF_CORES ?= $(call ci_share,$(CI_CORES) - $(CI_LAYOUT_THREADS) - $(CI_TOP_SIGNOFF_CORES) - $(CI_TEST_THREADS))
+CI_CHECK_THREADS ?= 2
+
 ci:
-	@mkdir -p $(BUILD)/tests
-	$(MAKE) --no-print-directory test-units
-	$(MAKE) --no-print-directory switch-sim
-	$(MAKE) --no-print-directory eco-rtl-checks
-	$(MAKE) --no-print-directory signoff-function
-	$(MAKE) --no-print-directory all
-	$(MAKE) --no-print-directory check
-	$(MAKE) --no-print-directory signoff-early
-	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory route-check
-	$(MAKE) --no-print-directory equiv
-	@echo "ci: 11 passed, 0 failed"
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS) $(BUILD)/tests
+	@touch $(CI_LOGS)/steps.txt
+	@started=$$(date +%s); \
+	echo "ci: $(CI_CORES) cores, layout $(CI_LAYOUT_THREADS), function checks $(CI_TOP_SIGNOFF_CORES) (eq_top)" \
+	  "and $(CI_PART_SIGNOFF_CORES) (eq_part), small tests $(CI_TEST_THREADS), final checks $(CI_CHECK_THREADS) each"; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(CI_STEPS:%=ci-step-%); \
+	echo "ci: seconds per step"; \
+	for step in $(CI_STEPS); do \
+	  line=$$(grep "^$$step " $(CI_LOGS)/steps.txt) || line="$$step not-run -"; \
+	  echo "$$line" | awk '{ sub("-", " ", $$2); printf "ci:   %-26s %6s  %s\n", $$1, $$3, $$2 }'; \
+	done; \
+	for step in $$(awk '$$2 == "failed" { print $$1 }' $(CI_LOGS)/steps.txt); do \
+	  echo "ci: last lines of $(CI_LOGS)/$$step.log"; \
+	  tail -30 $(CI_LOGS)/$$step.log; \
+	done; \
+	passed=$$(grep -c " passed " $(CI_LOGS)/steps.txt); \
+	failed=$$(grep -c " failed " $(CI_LOGS)/steps.txt); \
+	missing=$$(( $(words $(CI_STEPS)) - passed - failed )); \
+	echo "ci: whole run $$(( $$(date +%s) - started )) s"; \
+	if [ $$missing -eq 0 ]; then \
+	  echo "ci: $$passed passed, $$failed failed"; \
+	else \
+	  echo "ci: $$passed passed, $$failed failed, $$missing not run"; \
+	fi; \
+	[ $$passed -eq $(words $(CI_STEPS)) ]
+
+# Small tests, one after another
+# The mode switch runs of rtl/ and of the patched copy share one results file,
+# and eco-rtl-checks and eco-synth both make the patched copy, so they must
+# never overlap.
+ci-step-test-units: private CI_TARGETS = test-units
+ci-step-switch-sim: private CI_TARGETS = switch-sim CHECK_THREADS=$(CI_TEST_THREADS)
+ci-step-switch-sim: | ci-step-test-units
+ci-step-eco-rtl-checks: private CI_TARGETS = eco-rtl-checks CHECK_THREADS=$(CI_TEST_THREADS)
+ci-step-eco-rtl-checks: | ci-step-switch-sim
+ci-step-eco-synth: private CI_TARGETS = eco-rtl eco-synth THREADS=$(CI_TEST_THREADS)
+ci-step-eco-synth: | ci-step-eco-rtl-checks
+
+# Function checks of each level, beside each other
+ci-step-signoff-function-eq_part: private CI_TARGETS = signoff-function-eq_part SIGNOFF_CORES=$(CI_PART_SIGNOFF_CORES)
+ci-step-signoff-function-eq_top: private CI_TARGETS = signoff-function-eq_top SIGNOFF_CORES=$(CI_TOP_SIGNOFF_CORES)
+
+# Layout, one step after another
+# Every step of this lane resolves the stage keys of both levels, and two
+# makes that rewrite one key at once can lose it, so they never overlap.
+ci-step-all: private CI_TARGETS = all THREADS=$(CI_LAYOUT_THREADS)
+ci-step-check: private CI_TARGETS = check THREADS=$(CI_LAYOUT_THREADS)
+ci-step-check: private CI_NEEDS = all
+ci-step-check: | ci-step-all
+ci-step-signoff-early: private CI_TARGETS = signoff-early THREADS=$(CI_LAYOUT_THREADS)
+ci-step-signoff-early: private CI_NEEDS = all
+ci-step-signoff-early: | ci-step-check
+ci-step-layout: private CI_TARGETS = layout THREADS=$(CI_LAYOUT_THREADS)
+ci-step-layout: private CI_NEEDS = all
+ci-step-layout: | ci-step-signoff-early
+
+# Proofs and route checks of both tops, side by side
+# The ECO's checks take the patched copy as eco-synth left it, because their
+# own make of it would collide with the other's.
+ci-step-route-check: private CI_TARGETS = route-check CHECK_THREADS=$(CI_CHECK_THREADS)
+ci-step-route-check: private CI_NEEDS = layout
+ci-step-route-check: | ci-step-layout
+ci-step-equiv: private CI_TARGETS = equiv CHECK_THREADS=$(CI_CHECK_THREADS)
+ci-step-equiv: private CI_NEEDS = layout
+ci-step-equiv: | ci-step-layout
+ci-step-eco-route-check: private CI_TARGETS = eco-route-check CHECK_THREADS=$(CI_CHECK_THREADS) ECO_COPY_TARGET=
+ci-step-eco-route-check: private CI_NEEDS = layout
+ci-step-eco-route-check: | ci-step-layout
+ci-step-eco-equiv: private CI_TARGETS = eco-equiv CHECK_THREADS=$(CI_CHECK_THREADS) ECO_COPY_TARGET=
+ci-step-eco-equiv: private CI_NEEDS = layout eco-synth
+ci-step-eco-equiv: | ci-step-layout ci-step-eco-synth
+
+# One step, once every step in CI_NEEDS has passed
+# The recipe ends well for make whatever the step gives, so that the steps
+# after it still run. The step's make gets the flags of this one without -k.
+ci-step-%:
+	@for need in $(CI_NEEDS); do \
+	  grep -q "^$$need passed " $(CI_LOGS)/steps.txt && continue; \
+	  echo "$* not-run -" >> $(CI_LOGS)/steps.txt; \
+	  (flock 9; echo "ci: $* not run, because $$need did not pass") 9> $(CI_LOGS)/print.lock; \
+	  exit 0; \
+	done; \
+	(flock 9; echo "ci: $* started") 9> $(CI_LOGS)/print.lock; \
+	started=$$(date +%s); \
+	MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))' $(MAKE) -S $(CI_TARGETS) > $(CI_LOGS)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - started )); \
+	verdict=passed; \
+	[ $$status -eq 0 ] || verdict=failed; \
+	echo "$* $$verdict $$seconds" >> $(CI_LOGS)/steps.txt; \
+	(flock 9; echo "ci: ---- $* log"; cat $(CI_LOGS)/$*.log; echo "ci: $* $$verdict in $$seconds s") \
+	  9> $(CI_LOGS)/print.lock
+
+# Sign-off's function checks of one level, for CI to run the levels side by side
+signoff-function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.function
 
 clean:
 	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top $(BUILD)/eco
