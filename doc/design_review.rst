@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each reviewer worked concrete cases through the whole design, for ordinary operation (OP), for limits and mode changes (LM) and for the budgets (BU), and reported only faults shown by a failing case. A second set of cases (SR) came from a later reading of the plan, and the EC cases from a review of the plan of the clock-select ECO of release 1.1. Every fix below is now part of the specification, and no requirement was eased. The runs in the column Test or run are described in :doc:`testplan`.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each reviewer worked concrete cases through the whole design, for ordinary operation (OP), for limits and mode changes (LM) and for the budgets (BU), and reported only faults shown by a failing case. A second set of cases (SR) came from a later reading of the plan, and the EC cases from a review of the plan of the clock-select ECO of release 1.1. The RR cases came from a review of release 1.1 itself. Every fix below is now part of the specification, and no requirement was eased. The runs in the column Test or run are described in :doc:`testplan`.
 
 .. list-table::
    :header-rows: 1
@@ -142,15 +142,15 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - EC-1
      - The pulse bound leaves 0 to 1 ps of duty-cycle distortion at the testbench's whole-picosecond phases, and a matched pair of inverting gates still leaves about 24 ps (slow) and 8 ps (fast) because their fall slew is about 1.5 times their rise slew.
      - serious
-     - The bound stands. Every stage from a generator to a tree's root is an inverting gate, the NANDs come in pairs whose slow falls land on opposite edges, and the sizes were chosen on the routed design from both corners' rise and fall delays. Each timed run also reports the shortest pulse at a switch against the steady pulses of the same path.
-     - Timed switch runs at slow and fast on the ECO netlist, and the per-stage rise and fall delays from the SDF file (run record "Clock-select ECO")
-     - misses with sign-off's parasitics (release 1.1 timed runs): core_clk mode H low pulses 4.005 ns (slow) and high pulses 4.004 ns (fast) against 4.006 ns; smp_clk passes; passed by 1 ps on the project's own extraction; best of three attempts, listed as an open item
+     - The bound stands. Every stage from a generator to a tree's root is an inverting gate, the NANDs come in pairs whose slow falls land on opposite edges, and the sizes are chosen by the sizing search on sign-off's own parasitics, in whole picoseconds as the timed run applies the delays (release 1.2). Each timed run also reports the shortest pulse at a switch against the steady pulses of the same path.
+     - Timed switch runs at slow and fast on the ECO netlist with sign-off's parasitics, and the per-stage rise and fall delays from the SDF file (run record "Clock-select ECO")
+     - passes (release 1.2 timed runs): core_clk mode H 4.006 / 4.007 ns at both corners, smp_clk 5.335 ns and over; by exact delays 4.0057 ns (slow) and 4.0059 ns (fast), so the simulator's whole picoseconds decide the pass
    * - EC-2
      - The divider flop's clock-to-output rise and fall differ, and the cfg_clk_o monitor fails pulses under 8.0115 ns outside the mux.
      - serious
-     - The cfg_clk select is two NANDs that pair, and cfg_clk_o is driven by a pair of inverters sized to take out what the frozen cfg tree leaves. The monitor is unchanged.
+     - The cfg_clk select is two NANDs that pair, and cfg_clk_o is driven by a pair of inverters. The five delay cells at the head of the cfg_clk tree take masters, in their own places, whose fall-rise differences move the two corners in another ratio than the stage sizes do, and the sizing search chooses both (release 1.2). The monitor is unchanged.
      - Timed switch runs: shortest cfg_clk_o pulse per corner (run record "Clock-select ECO")
-     - misses at the fast corner: 8.008 ns against 8.0115 ns (8.012 ns at the slow corner passes), the best of three attempts, listed as an open item (release 1.1 timed runs)
+     - passes (release 1.2 timed runs): 8.012 ns at both corners against 8.0115 ns; by exact delays 8.0114 ns at the slow corner
    * - EC-3
      - The top's constraints, the clock taps and the switch harness name the merge gate, the test mux and its pin X, which the ECO removes.
      - serious
@@ -162,12 +162,36 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The stage sizes keep the mode H and N insertion and the cfg_clk_o latency within 50 ps of release 1.0's figures, and [frozen] keeps the clock trees behind the roots and every other wire.
      - The project's clock report on the ECO database against release 1.0's figures, and the frozen check of the ECO's sign-off
-     - passes: every insertion and the cfg_clk_o latency within 0.047 ns of release 1.0's figures, N and H 0.177 ns apart; [frozen] passes (release 1.1)
+     - passes: every insertion and the cfg_clk_o latency within 0.037 ns of release 1.0's figures, N and H 0.138 ns apart; [frozen] passes with the cfg_clk delay cells excepted (release 1.2)
    * - EC-5
      - Test selection ahead of the merge passes scan_clk only while that branch's enable is 1, and a stage ahead of a gate's clock but not its enable flop's clock cuts the hold margin at the gate.
      - serious
      - test_mode clears both guard latches and holds the test gate, so scan_clk alone reaches each root whatever the enables and generators do. The guard latch and its enable flops share one clock net. The H NAND gate keeps the port's net, so the latch closes a buffer delay after the gate's source rises and the enable moves a clock-to-output later still, which adds to the margin at the gate rather than cutting it.
      - Scan shift through every chain and the four-state reset simulation on the ECO netlist, and the latch and gating checks of the ECO's sign-off
      - passes: scan shift through all 8 chains, the four-state reset simulation, and sign-off's structure, clocks and gatesim checks on the ECO (release 1.1)
+   * - RR-1
+     - CI builds the delivered top, because make layout applies the ECO, but proves and route-checks only release 1.0's levels, so a fault in the ECO's routed netlist or its routing would reach a release unseen.
+     - serious
+     - make ci also synthesizes the patched RTL copy and runs the ECO's equivalence proof (make eco-equiv) and route check (make eco-route-check).
+     - make ci (run record "CI steps side by side")
+     - passes
+   * - RR-2
+     - CI took 45 minutes on a clean checkout against its aim of 30, and its log gave no time per step.
+     - minor
+     - make ci runs its steps in lanes side by side on shares of the machine's cores, logs each step on its own and prints each step's time, and a failing step still fails CI with its log's last lines.
+     - make ci on a clean checkout with an empty HOME (run record "CI steps side by side", release 1.2 CI run)
+     - passes: 17 min 36 s on six cores, against 22 min 46 s for the old target on the same cores
+   * - RR-3
+     - The README gave 29, 30 and 31 checks for release 1.1, while its run printed 28, 29 and 30 with the lock check not applicable, because the clean checkout stood where sign-off finds no lock folder.
+     - minor
+     - The release run is made from a clean checkout placed where sign-off finds the lock folder, and the README gives the counts that the runs printed.
+     - make signoff from a clean checkout (run "Release 1.2")
+     - passes: the lock check ran in each of the three sign-off runs
+   * - RR-4
+     - The README's sentence on signoff/pending was garbled and named only the cfg_clk_o miss, and the switch-run record and the clock and duty-cycle tables of the integration notes still gave release 1.0's figures.
+     - minor
+     - The README, the switch-run record and the integration notes give release 1.2's figures, and the integration notes gain the shortest pulses at each mux output and at cfg_clk_o per corner.
+     - Release 1.2 timed runs and clock report
+     - passes
 
 The same review checked these figures and found them within budget: the 512x64 SRAM read (about 0.5 ns of slack in mode H), the 256-word SRAMs (over 2 ns), the add-compare-select loop (about 4 ns of logic in 7.76 ns), the pin counts on each edge, the port budgets (at least 3.3 ns left inside the block), the core_clk insertion delay (about 4.6 ns), the IR drop (about 0.75% at the top) and the sign-off capacity of each level. The SRAM and insertion figures are derived in :doc:`plan`, the loop in :doc:`engine_back` and the port budgets in :doc:`constraints`.

@@ -10,7 +10,11 @@ gives what you need for that. The ports and registers themselves are
 described in :doc:`interface`.
 
 Each figure names the run that made it. "Release 1.0" is the sign-off of
-the released layouts by ``make signoff`` from a clean checkout.
+the released layouts by ``make signoff`` from a clean checkout. The block
+you receive is release 1.2's ``eq_top_eco``, the clock-select ECO on release
+1.0's routed top, which keeps release 1.0's outline, pins, partitions and
+clock trees, but for the five delay cells at the head of cfg_clk's tree. Its
+clock figures below are "Release 1.2".
 
 Outline and orientation
 -----------------------
@@ -236,7 +240,7 @@ test_mode hands all three trees to scan_clk.
 Balance your clock tree to the mean insertion below, which is the arrival of
 the clock's rising edge at the block's registers counted from the block's
 port. Each mode takes its own generator port, so mode N's core tree arrives
-0.15 ns later than mode H's at the slow corner.
+0.14 ns later than mode H's at the slow corner.
 
 .. list-table:: Insertion from the port, mean and range (ns)
    :header-rows: 1
@@ -248,45 +252,45 @@ port. Each mode takes its own generator port, so mode N's core tree arrives
      - Run
    * - core_clk
      - H
-     - 2.817 (2.559 to 3.047)
-     - 1.275 (1.151 to 1.371)
-     - Release 1.0 (project's clock report)
+     - 2.822 (2.564 to 3.052)
+     - 1.285 (1.161 to 1.380)
+     - Release 1.2 (project's clock report)
    * - core_clk
      - N
-     - 2.967 (2.708 to 3.197)
-     - 1.337 (1.213 to 1.433)
-     - Release 1.0 (project's clock report)
+     - 2.960 (2.702 to 3.190)
+     - 1.343 (1.219 to 1.438)
+     - Release 1.2 (project's clock report)
    * - smp_clk
      - H
-     - 1.915 (1.867 to 1.952)
-     - 0.876 (0.845 to 0.923)
-     - Release 1.0 (project's clock report)
+     - 1.944 (1.896 to 1.981)
+     - 0.894 (0.864 to 0.942)
+     - Release 1.2 (project's clock report)
    * - smp_clk
      - N
-     - 2.048 (2.001 to 2.085)
-     - 0.932 (0.902 to 0.980)
-     - Release 1.0 (project's clock report)
+     - 2.085 (2.037 to 2.121)
+     - 0.954 (0.924 to 1.002)
+     - Release 1.2 (project's clock report)
    * - cfg_clk
      - H
-     - 3.074 (3.066 to 3.083)
-     - 1.293 (1.289 to 1.304)
-     - Release 1.0 (project's clock report)
+     - 3.060 (3.052 to 3.069)
+     - 1.299 (1.295 to 1.311)
+     - Release 1.2 (project's clock report)
    * - cfg_clk
      - N
-     - 3.223 (3.215 to 3.232)
-     - 1.355 (1.351 to 1.366)
-     - Release 1.0 (project's clock report)
+     - 3.198 (3.190 to 3.207)
+     - 1.357 (1.353 to 1.369)
+     - Release 1.2 (project's clock report)
    * - scan_clk
      - shift
-     - 2.539 to 3.028
-     - 1.138 to 1.357
-     - Release 1.0 (project's clock report)
+     - 2.572 to 3.061
+     - 1.155 to 1.375
+     - Release 1.2 (project's clock report)
 
 The partitions are balanced inside the block. The top drives each copy's clk
-pin 1.105 ns (mode H) or 1.254 ns (mode N) after the core_clk port at
+pin 1.110 ns (mode H) or 1.248 ns (mode N) after the core_clk port at
 the slow corner, and the partition adds its own insertion to its flops and
 SRAMs (the partition's section of the clock table). These and the split between flops and SRAM clock pins are
-in ``runs/clock_insertion.rst``, which the clock report generates.
+in ``runs/clock_insertion_eco.rst``, which the clock report generates.
 
 cfg_clk_o is a forwarded clock. It leaves the block later than cfg_clk
 reaches the block's own AXI registers, and you must count that offset and
@@ -300,20 +304,20 @@ your wire to the AXI master into the master's timing.
      - Fast corner
      - Run
    * - H
-     - 3.297
-     - 1.386
-     - Release 1.0 (project's clock report)
+     - 3.272
+     - 1.389
+     - Release 1.2 (project's clock report)
    * - N
-     - 3.446
-     - 1.448
-     - Release 1.0 (project's clock report)
+     - 3.411
+     - 1.447
+     - Release 1.2 (project's clock report)
    * - shift (scan_clk forwarded)
-     - 3.162
-     - 1.324
-     - Release 1.0 (project's clock report)
+     - 3.163
+     - 1.328
+     - Release 1.2 (project's clock report)
 
 Take these latencies from the forwarded-clock table of
-``runs/clock_insertion.rst`` whenever the constraints of cfg_clk_o change.
+``runs/clock_insertion_eco.rst`` whenever the constraints of cfg_clk_o change.
 
 Port budgets
 ------------
@@ -399,13 +403,55 @@ A mode switch is agreed between software, the block and the channelizer:
    smp_clk_n and smp_clk_h inside that window.
 #. The block moves smp_clk to the new generator 384 cycles before the
    boundary and core_clk at the boundary. cfg_clk_o follows core_clk, and no
-   pulse at either mux or on cfg_clk_o is shorter than 4.006 ns.
+   pulse at either mux is shorter than 4.006 ns.
 #. Each stream's first sample after the window is symbol 2 of its timeslot
    and carries both slot start and frame start.
 
 A write made later, or while another switch is pending, is rejected and
 sets MODE bit 10. The full rules are in the Mode switch section of
 :doc:`interface`.
+
+The muxes pass each generator's duty cycle on with a few picoseconds of
+distortion. The table gives the shortest pulses of the timed mode switch
+runs on the routed block, whose generators give 4.006 ns high and 4.007 ns
+low pulses at the core_clk mux and 5.342 ns pulses at the smp_clk mux in the
+RTL run. cfg_clk_o divides core_clk by two, so its pulses are two core_clk
+periods (8.013 ns in mode H), and the testbench's monitor takes any pulse from
+8.0115 ns. Your generators' own duty-cycle error adds to these figures.
+
+.. list-table:: Shortest pulses at each mux output and at cfg_clk_o, high / low (ns)
+   :header-rows: 1
+
+   * - Output
+     - Mode
+     - Slow corner
+     - Fast corner
+     - Run
+   * - core_clk mux
+     - H
+     - 4.006 / 4.007
+     - 4.006 / 4.007
+     - Release 1.2 (timed mode switch runs)
+   * - core_clk mux
+     - N
+     - 4.775 / 4.840
+     - 4.795 / 4.820
+     - Release 1.2 (timed mode switch runs)
+   * - smp_clk mux
+     - H
+     - 5.335 / 5.349
+     - 5.340 / 5.344
+     - Release 1.2 (timed mode switch runs)
+   * - cfg_clk_o
+     - H
+     - 8.012
+     - 8.012
+     - Release 1.2 (timed mode switch runs)
+
+The timed runs apply each delay in whole picoseconds. With exact delays the
+core_clk mux would give 4.0057 ns (slow) and 4.0059 ns (fast) and cfg_clk_o
+8.0114 ns (slow), a few tenths of a picosecond under the bounds (run record
+"Clock-select ECO").
 
 Scan
 ----
@@ -462,10 +508,10 @@ Known limits
   are built by ``make handoff`` (see :doc:`handoff`); they are not committed.
 - Global routing leaves a few tracks of overflow at single gcell edges of
   both levels before detailed routing, which completes without a violation.
-- The timed mode switch runs on the routed netlists keep every burst exact
-  but show mode H low pulses at the core_clk mux output about 65 ps (slow)
-  and 20 ps (fast) under 4.006 ns, because the clock path rises faster than
-  it falls. Your generators' duty cycle adds to this.
+- The mode switch pulse bounds are met in the timed runs, which apply each
+  delay in whole picoseconds. By exact delays the mode H pulses at the
+  core_clk mux fall 0.1 to 0.3 ps short of 4.006 ns, and cfg_clk_o 0.1 ps
+  short of 8.0115 ns at the slow corner (see Mode switch).
 - Power and IR drop are static averages of one testbench run. Dynamic drop,
   current density and power in shift were not analysed.
 - The IR drop assumes ideal supplies at the bumps. Your package and grid

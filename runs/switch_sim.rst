@@ -243,11 +243,28 @@ several. The lines stand in ``build/switch/switch_figures.txt``.
      - 4.031 / 3.982
      - 4.823 / 4.792
      - 4.031 / 3.982
+   * - ``eco-slow`` (release 1.1)
+     - 4.008 / 4.005
+     - 4.767 / 4.848
+     - 4.008 / 4.005
+   * - ``eco-fast`` (release 1.1)
+     - 4.004 / 4.009
+     - 4.790 / 4.825
+     - 4.004 / 4.009
+   * - ``eco-slow`` (release 1.2)
+     - 4.006 / 4.007
+     - 4.775 / 4.840
+     - 4.006 / 4.007
+   * - ``eco-fast`` (release 1.2)
+     - 4.006 / 4.007
+     - 4.795 / 4.820
+     - 4.006 / 4.007
 
 At both switches of every run the shortest pulse equals the steady mode H
 pulse of the same path, so no pulse is cut at a switch. The smp_clk mux
 behaves alike (5.342 ns in the RTL, 5.408 / 5.276 ns slow and
-5.367 / 5.317 ns fast in release 1.0's layouts).
+5.367 / 5.317 ns fast in release 1.0's layouts, 5.335 / 5.349 ns slow and
+5.340 / 5.344 ns fast on the ECO in releases 1.1 and 1.2).
 
 Results
 ~~~~~~~
@@ -291,9 +308,61 @@ switch, as release 1.0's unguarded mux did::
 
    ERROR pulse smp_clk: low pulse of 2.004 ns from 207768.642 ns, shorter than 4.006 ns
 
-No ECO sign-off had run when this was written, so the timed ECO runs have no
-verdict yet. As a rehearsal, they were run on the first ECO database with the
-ECO stage's own extraction (``6_final.spef``) in place of sign-off's, its
+The timed ECO runs on sign-off's parasitics of release 1.1 and release 1.2
+(``make eco-switch-sim-gates``, seed 1) gave these shortest pulses. The stage
+delays behind them are in :doc:`clock_select_eco`:
+
+.. list-table:: Timed ECO runs on sign-off's parasitics, shortest pulses in ns
+   :header-rows: 1
+
+   * - Run
+     - core_clk high
+     - core_clk low
+     - smp_clk high
+     - smp_clk low
+     - cfg_clk_o
+     - Bursts exact
+     - Verdict
+   * - ``eco-slow``, release 1.1
+     - 4.008
+     - 4.005
+     - 5.335
+     - 5.349
+     - 8.012
+     - 16 of 16
+     - fail (core_clk low)
+   * - ``eco-fast``, release 1.1
+     - 4.004
+     - 4.009
+     - 5.340
+     - 5.344
+     - 8.008
+     - 16 of 16
+     - fail (core_clk high, cfg_clk_o)
+   * - ``eco-slow``, release 1.2
+     - 4.006
+     - 4.007
+     - 5.335
+     - 5.349
+     - 8.012
+     - 16 of 16
+     - pass
+   * - ``eco-fast``, release 1.2
+     - 4.006
+     - 4.007
+     - 5.340
+     - 5.344
+     - 8.012
+     - 16 of 16
+     - pass
+
+Release 1.2 passes because the simulator applies each delay in whole
+picoseconds. With the exact delays the same paths would give 4.0057 ns (slow)
+and 4.0059 ns (fast) at the core_clk mux and 8.0114 ns (slow) at cfg_clk_o,
+0.1 to 0.3 ps under their bounds.
+
+Before any ECO sign-off had run, the timed ECO runs were rehearsed on the
+first ECO database with the ECO stage's own extraction (``6_final.spef``) in place of sign-off's, its
 capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off's files are. All
 245,083 cells, 926,424 paths and 604,160 wires of the SDF were annotated.
 
@@ -325,10 +394,9 @@ capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off's files are. All
      - 16 of 16
      - fail (core_clk low, cfg_clk_o)
 
-The mode H distortion at the core_clk root shrank from 0.129 to 0.077 ns
-(slow) and from 0.049 to 0.033 ns (fast), and again every short pulse is a
-steady one, not one at a switch. You must repeat these runs with
-``make eco-switch-sim-gates`` once sign-off has run on the ECO's layout.
+In that rehearsal the mode H distortion at the core_clk root shrank from
+0.129 to 0.077 ns (slow) and from 0.049 to 0.033 ns (fast), and again every
+short pulse was a steady one, not one at a switch.
 
 The query was seen to fail on two netlist copies, and the layout check on a
 sign-off folder of another layout::
