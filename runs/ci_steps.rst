@@ -71,67 +71,83 @@ simulation, with load averages of 5.6 to 9.4 on the 15 cores.
    * - Step
      - Lane
      - Before
-     - After
+     - After, six cores
+     - After, 15 cores
    * - test-units
      - small tests
      - 103
      - 91
+     - 120
    * - switch-sim
      - small tests
      - 3
      - 3
+     - 5
    * - eco-rtl-checks
      - small tests
      - 31
      - 28
+     - 39
    * - eco-synth
      - small tests
      - not run
      - 3
+     - 4
    * - signoff-function, eq_part
      - function checks
      - 248
      - 981
+     - 561
    * - signoff-function, eq_top
      - function checks
      - 512
      - 1,056
+     - 634
    * - all
      - layout
      - 200
      - 267
+     - 319
    * - check
      - layout
      - 3
      - 3
+     - 5
    * - signoff-early
      - layout
      - 64
      - 121
+     - 74
    * - layout
      - layout
      - 123
      - 141
+     - 96
    * - route-check
      - final checks
      - 20
      - 31
+     - 17
    * - equiv
      - final checks
      - 58
      - 72
+     - 57
    * - eco-route-check
      - final checks
      - not run
      - 22
+     - 14
    * - eco-equiv
      - final checks
      - not run
      - 11
+     - 6
    * - whole run (wall time)
      -
      - 1,367 (22 min 46 s)
      - 1,056 (17 min 36 s)
+     - 634 (10 min 34 s)
 
 The run passed all 14 steps::
 
@@ -149,11 +165,25 @@ alone (``signoff-early`` 121 s against 64 s), but the whole run, with three
 more steps, took 311 s less. The last known whole time of the old target on
 three layout threads was 45 minutes.
 
+Release 1.2
+-----------
+
+A clean clone of commit 58d2dbf, with an empty build folder, ran
+``time env HOME= bash .ci/run`` on all 15 cores, so the shares were layout 6,
+function checks 5 (eq_top) and 2 (eq_part), small tests 2 and final checks 2
+each. The release's sign-off of ``eq_top_eco`` ran beside it in another
+checkout. All 14 steps passed in 10 min 34 s (column "After, 15 cores"
+above)::
+
+   ci: whole run 634 s
+   ci: 14 passed, 0 failed
+
+The top's function checks set the whole time, with the layout lane and its
+final checks done after about 550 s by the sum of its steps.
+
 Not checked
 -----------
 
-- The shares for 15 cores were not measured, because other runs shared the
-  machine. With them the function checks should end near the layout lane.
 - Sign-off starts its bench, coverage and mutant checks together, so a
   function lane can use more cores than its ``-j`` for a while.
 - The ECO's proof prints that the synthesis for its stages gives another

@@ -214,6 +214,16 @@ Runs
      - 0 (main and extra rules)
      - 507,395 (own cells, final)
      - 77.5%
+   * - :doc:`release_1_2`
+     - eq_top_eco
+     - sign-off, PASS
+     - +0.083 (sign-off)
+     - 0
+     - +0.046
+     - not run (ECO)
+     - 0 (main and extra rules)
+     - 507,397 (own cells, final)
+     - 77.5%
    * - :doc:`mutant_tests`
      - both
      - RTL, sign-off function checks
@@ -244,5 +254,5 @@ tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
 timing against sign-off in :doc:`timing_correlation`, the array-read fix in
 :doc:`array_reads`, the top's endpoints in :doc:`top_endpoints`, the
-releases in :doc:`release_1_0` and :doc:`release_1_1`, and the top's DRC with the extra rules in
+releases in :doc:`release_1_0`, :doc:`release_1_1` and :doc:`release_1_2`, and the top's DRC with the extra rules in
 :doc:`top_drc_extra`.

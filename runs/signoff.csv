@@ -30,16 +30,16 @@ eq_top,timed_endpoints,48726
 eq_top,wire_length_um,2.46456e+06
 eq_top_eco,bench_burst_cycles_h,7177
 eq_top_eco,bench_burst_cycles_n,6467
-eq_top_eco,cell_area_um2,511385
+eq_top_eco,cell_area_um2,511387
 eq_top_eco,core_area_um2,8.32075e+06
 eq_top_eco,die_area_um2,8.32075e+06
 eq_top_eco,excepted_endpoints,340
 eq_top_eco,exceptions,11
-eq_top_eco,hold_slack_ns,0.045811
+eq_top_eco,hold_slack_ns,0.045614
 eq_top_eco,max_delays_ns,41.1327
 eq_top_eco,period_ns,8.0129
-eq_top_eco,power_mw,147.517
-eq_top_eco,setup_slack_ns,0.073687
+eq_top_eco,power_mw,147.518
+eq_top_eco,setup_slack_ns,0.082567
 eq_top_eco,synth_cells,20292
 eq_top_eco,timed_endpoints,48738
-eq_top_eco,wire_length_um,2.46407e+06
+eq_top_eco,wire_length_um,2.46409e+06
