@@ -508,7 +508,12 @@ The testbench's phases and the monitor's bounds are whole and half
 picoseconds, and the timed run is the check that the specification names, so
 the verdict is the timed run's. No size set that passed in whole picoseconds
 also kept every exact sum inside the bound after its rebuild, because a
-rebuild moves the exact sums by a few tenths of a picosecond.
+rebuild moves the exact sums by a few tenths of a picosecond. On the kept
+database, 36 of the 8,192 core_clk size sets pass in whole picoseconds and 5
+of them keep the exact sums within 0.1 to 0.9 ps at both corners, but none of
+those 5 keeps the insertion within release 1.0's figures less 8 ps (mode N
+core_clk comes out late), so no further round was made. Of the 1,500 modelled
+cfg_clk sets that were timed, 122 pass both ways and 46 of them keep the room.
 
 Results
 ~~~~~~~
