@@ -58,7 +58,7 @@ The test command, which continuous integration runs, is:
 
 It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check (`make switch-sim`), the ECO's RTL checks on the patched copy (`make eco-rtl-checks`: the mode switch run, the same run on a copy without the glitch guard, which must fail, and the reset runs at five random phases), the synthesis of the patched copy, sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels through detailed routing to GDS, the top on the partition's finished views, and the ECO on the routed top), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels and of the ECO's top (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode, each unless `signoff/pending` lists it) and the equivalence proof of both levels' routed netlists against the RTL and of the ECO's against the patched copy. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics (see the top-level testbench's document). `make eco-size-search` times the ECO's candidate stage sizes on the last sign-off's parasitics, and `flow/eco/size_round.sh` runs one sizing round from sign-off's extraction to the chosen settings (run record "Clock-select ECO").
 
-Sign-off is `make signoff`: from a clean checkout it builds both levels of release 1.0 to GDS, applies the clock-select ECO to the routed top (`make top-eco`), patches and synthesizes the RTL copy for the ECO's equivalence proof (`make eco-rtl eco-synth`), runs `signoff run signoff/eq_part.toml --record`, `signoff run signoff/eq_top.toml --record` and `signoff run signoff/eq_top_eco.toml --record` in that order, and ends with the project's checks on release 1.0's top (`make checks`) and on the ECO's (`make eco-checks`). For release 1.2 it took 87 minutes with `THREADS=8 SIGNOFF_CORES=12`, most of it in the three sign-off runs and there in the kit's extra DRC rules, which run on one core. `make eco-switch-sim-gates` then runs the timed mode switch runs on the ECO's routed netlist from its sign-off parasitics, and `make handoff` writes the hand-off views, the top's from the ECO's database, into `build/handoff/` and checks their timing arcs (see the specification, Hand-off views). The specification's Integration chapter is the chip team's guide to the block. `signoff/pending` lists what is known to fail, with its reason, and is empty in release 1.2.
+Sign-off is `make signoff`: from a clean checkout it builds both levels of release 1.0 to GDS, applies the clock-select ECO to the routed top (`make top-eco`), patches and synthesizes the RTL copy for the ECO's equivalence proof (`make eco-rtl eco-synth`), runs `signoff run signoff/eq_part.toml --record`, `signoff run signoff/eq_top.toml --record` and `signoff run signoff/eq_top_eco.toml --record` in that order, and ends with the project's checks on release 1.0's top (`make checks`) and on the ECO's (`make eco-checks`). For release 1.2 it took 87 minutes with `THREADS=8 SIGNOFF_CORES=12`, most of it in the three sign-off runs and there in the kit's extra DRC rules, which run on one core. `make eco-switch-sim-gates` then runs the timed mode switch runs on the ECO's routed netlist from its sign-off parasitics, and `make handoff` writes the hand-off views, the top's from the ECO's database, into `build/handoff/` and checks their timing arcs (see the specification, Hand-off views). The specification's Integration chapter is the chip team's guide to the block. `signoff/pending` lists what is known to fail, with its reason. It is empty now: its one row, the project's own row for release 1.1's pulse misses, was still in the release commit and was taken out once release 1.2's timed runs passed.
 
 | Folder | Contents |
 | --- | --- |
