@@ -17,3 +17,8 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) POST_DETAIL_ROUTE_TCL=$(TOOLS_DIR)/route_re
 
 # One script in the router: $(call pnr_script,script,log)
 pnr_script = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# Cells, area and flops by unit, with every module kept: $(call area_by_unit,top,sdc,out_dir,sources,black_boxes)
+area_by_unit = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOXES='$(5)' \
+  $(SYNTH_EXE) $(TOOLS_DIR)/area_by_unit.tcl $(1) $(2) $(3) $(4) > $(3)/synth.log 2>&1 \
+  && python3 $(TOOLS_DIR)/area_by_unit.py $(3)/cells_by_module.txt --depth 4 > $(3)/units.txt
