@@ -12,7 +12,7 @@ ROOT := $(abspath .)
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODES = func_h func_n shift
 
-.PHONY: all part top check pictures clean FORCE ci test-units signoff-function signoff-early doc-pictures signoff overflow-maps routed-picture \
+.PHONY: all part top check pictures clean FORCE ci area-by-unit test-units signoff-function signoff-early doc-pictures signoff overflow-maps routed-picture \
         switch-sim switch-sim-gates eco-rtl eco-synth eco-sdc-check top-eco eco-size-search \
         part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
         top-synth top-floorplan top-place top-timing top-congestion top-check \
@@ -431,6 +431,15 @@ test-units:
 	  tail -1 $(BUILD)/tests/$$bench.log; \
 	done
 	python3 tests/model/check_model.py
+
+# Cells, area and flops by unit at both levels (run record "Area by unit")
+area-by-unit:
+	@mkdir -p $(BUILD)/area/eq_part $(BUILD)/area/eq_top
+	$(call area_by_unit,eq_part,$(ROOT)/constraints/eq_part.sdc,$(BUILD)/area/eq_part,$(RTL),) \
+	  || (tail -20 $(BUILD)/area/eq_part/synth.log; false)
+	$(call area_by_unit,eq_top,$(ROOT)/constraints/eq_top.sdc,$(BUILD)/area/eq_top,$(RTL),eq_part) \
+	  || (tail -20 $(BUILD)/area/eq_top/synth.log; false)
+	@cat $(BUILD)/area/eq_part/units.txt $(BUILD)/area/eq_top/units.txt
 
 # Mode switch run with clock mux pulse checks
 # switch-sim runs the RTL and the unguarded mux that the check must catch.
