@@ -244,12 +244,25 @@ Runs
      - 0 (router)
      - as the release
      - not run
+   * - :doc:`area_by_unit`
+     - both
+     - synthesis, every module kept
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 651,091 (eq_part), 364,162 (eq_top), macros left out
+     - not run
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
 :doc:`top_gatesim`, and the timed mode switch runs in :doc:`switch_sim`. The clock insertion of the sign-off layouts per mode is
 tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 :doc:`ir_feed`.
+
+The cost of each unit before release 2.0's area recovery is in
+:doc:`area_by_unit`.
 
 The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
 timing against sign-off in :doc:`timing_correlation`, the array-read fix in
