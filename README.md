@@ -6,7 +6,7 @@ Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-s
 
 Release 1.2 is commit 32cfb38. A clean checkout of it, placed where sign-off finds the specification's lock folder, ran `make signoff THREADS=8 SIGNOFF_CORES=12` (87 minutes), which built both levels of release 1.0 from the RTL to GDS, applied the clock-select ECO to the routed top, and gave **SIGNOFF PASS** on the partition (29 checks passed), on release 1.0's top (30) and on the ECO's top `eq_top_eco` (31, the lock check and the [frozen] comparison with release 1.0's routed top among them), in every mode (func_h, func_n, shift) at the slow and fast corners. The project's own checks passed on both tops. The verdicts and figures are in the run "Release 1.2" and in `runs/signoff.csv`. The delivered top is `eq_top_eco`; `make handoff` writes its views, and its arc check passed.
 
-Release 1.2 meets every target below. The timed mode switch runs on the ECO's routed netlist, with sign-off's parasitics, keep every burst exact and give no pulse under 4.006 ns at either mux output and no cfg_clk_o pulse under 8.0115 ns at either corner. They pass because the simulator applies each delay in whole picoseconds: by exact delays the core_clk mux pulses would be 0.1 to 0.3 ps and cfg_clk_o's 0.1 ps (slow) under their bounds (see Known weaknesses and open items).
+Release 1.2 meets the targets below but three. Global routing left 1 track of overflow in the partition and 23 in the top against none (detailed routing was clean), the block holds about 204,000 cells against the estimate of 112,000, and its 8.321e6 um2 meets the outline's goal of 8.35e6 um2 but not the chip plan's 6.7 mm2, which release 2.0 takes back (see Release 2.0 below). The timed mode switch runs on the ECO's routed netlist, with sign-off's parasitics, keep every burst exact and give no pulse under 4.006 ns at either mux output and no cfg_clk_o pulse under 8.0115 ns at either corner. They pass because the simulator applies each delay in whole picoseconds: by exact delays the core_clk mux pulses would be 0.1 to 0.3 ps and cfg_clk_o's 0.1 ps (slow) under their bounds (see Known weaknesses and open items).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -23,11 +23,11 @@ Release 1.2 meets every target below. The timed mode switch runs on the ECO's ro
 | Static IR drop | 1.5% per level | 0.106% (eq_part), 0.377% (eq_top_eco) with sign-off's feed over all supply pins; 1.012% at release 1.0's top fed from a 200 um bump array | Release 1.2; IR drop with a chip feed |
 | DRC and LVS | clean, no waiver | clean at all three levels with the kit's main and extra rules | Release 1.2 |
 | ECO's changes against release 1.0's routed top | ports, pins, outline, clock trees behind the mux outputs and placement frozen | 28 cells added, 43 removed, 9 resized, 4 moved, 101 nets rerouted; [frozen] passes, with the five cfg_clk delay cells excepted | Release 1.2 ([frozen] figures) |
-| Global-route overflow | none before detailed routing | 1 track (eq_part) and 23 tracks (eq_top); detailed routing clean | Outline at 64% and routing capacity of the cross |
-| Cells | about 112,000 (23,000 per partition) | 4 x 45,858 + 20,229 = 203,661 after synthesis | Trial synthesis and the engine count; Outline at RTL freeze (specification) |
+| Global-route overflow | none before detailed routing | not met: 1 track (eq_part) and 23 tracks (eq_top); detailed routing clean | Outline at 64% and routing capacity of the cross |
+| Cells | about 112,000 (23,000 per partition) | not met: 4 x 45,858 + 20,229 = 203,661 after synthesis | Trial synthesis and the engine count; Outline at RTL freeze (specification) |
 | Engines per partition | 1 to 2 | 1 | Trial synthesis and the engine count |
 | Starting utilization | 62% partition, 64% top | 62.0% and 64.4% at the floorplan | Outline at RTL freeze (specification) |
-| Die area | at most 1.849e6 um2 (partition), 8.35e6 um2 (top) | 1.843e6 um2 (1636.32 x 1126.44 um), 8.321e6 um2 (3412.80 x 2438.10 um) | Release 1.2 |
+| Die area | at most 1.849e6 um2 (partition), 8.35e6 um2 (top); chip plan 1.45 mm2 and 6.7 mm2 | met against the outline's goals, not against the chip plan: 1.843e6 um2 (1636.32 x 1126.44 um), 8.321e6 um2 (3412.80 x 2438.10 um) | Release 1.2 |
 | Top aspect ratio | 1.4:1 | 1.3998:1 | Outline at RTL freeze (specification) |
 | Mode switch | every burst exact; no pulse at either mux output under 4.006 ns; cfg_clk_o monitor passing | RTL (patched copy): pass. ECO netlist, timed with sign-off's parasitics: pass at both corners; 16 of 16 bursts exact; core_clk mode H pulses 4.006 / 4.007 ns high / low at both corners; smp_clk 5.335 ns and over; cfg_clk_o 8.012 ns at both corners. By exact delays 4.0057 ns (slow), 4.0059 ns (fast) and 8.0114 ns (slow) | Release 1.2 (timed mode switch runs, ECO) |
 
