@@ -78,3 +78,8 @@ load_ff = 20
 top = "eq_part_tb"
 files = ["tb/eq_tb_pkg.sv", "tb/eq_part_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Release 2.0: the chip plan's partition of 1.45 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 1.45e6

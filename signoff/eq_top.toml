@@ -104,3 +104,8 @@ hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL declares the ports and ties scan_out low, and each chain reaches u_part0 from the top's last flop of that chain, so the partitions' scan inputs are compared at 0, as they are read only in shift"
+
+# Release 2.0: the chip plan's 6.7 mm2 for the block
+[[goal]]
+figure = "die_area_um2"
+max = 6.7e6
