@@ -5,6 +5,7 @@ Tugtupite-EQ
    :maxdepth: 2
 
    plan
+   area_recovery
    interface
    internal
    top_units

@@ -565,5 +565,7 @@ Parts of the specification
      - the reference model and the generated cases
    * - :doc:`testplan`
      - the testbench runs and what each covers
+   * - :doc:`area_recovery`
+     - release 2.0's area budget, the cost of each change and the outline that follows
    * - :doc:`design_review`
      - the findings of the plan's reviews and the test or run that covers each

@@ -1,0 +1,217 @@
+Release 2.0: area recovery
+==========================
+
+Release 1.2 signs off at 8.321e6 um2, against the chip plan's 6.7 mm2 for the
+block and 1.45 mm2 for a partition. Release 2.0 is a derivative that takes
+the area back at both levels. Every soft value, result word, port, register
+and mode stays as it is, the top-level cases and the model's results for them
+are unchanged, and release 1.2 stays the signed-off hand-off until release
+2.0 signs off.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - partition die
+     - at most 1.45e6 um2, a goal on die_area_um2 in the partition's sign-off configuration
+   * - top die
+     - at most 6.7e6 um2, a goal on die_area_um2 in the top's sign-off configuration
+   * - outline
+     - as at RTL freeze: 62% of the partition's own area, 64% of the top's, a 1.4:1 top, arms sized from the nets and macros that they hold, plain channels at most 60 um
+   * - burst cycles
+     - burst_cycles_n at most 6,500; burst_cycles_h at most the bound of the last mode H slot cleared in a mode N slot (see Engine cycle budget in :doc:`plan`), and 7,800
+   * - global route
+     - no overflow at either level before detailed routing
+   * - the rest
+     - as in release 1.2, at both levels, in every mode and at both corners
+
+Budget
+------
+
+The outline follows from the cell area at the floorplan, scan flops included,
+as at RTL freeze. ``flow/scripts/outline.py`` derives both outlines from the
+two cell areas, and it gives release 1.2's outlines back from release 1.2's
+0.706 and 0.422 mm2. The partition's five SRAMs with their 6 um halos take
+0.704 mm2, so a partition of 1.45e6 um2 leaves about 0.742 mm2 of its own,
+which holds 0.46 mm2 of cells at 62%. Its shape comes from the top's 1.4:1
+with the arms of release 1.2 (W = 1.4 H + 59.6 um).
+
+.. list-table:: Outline at the budget
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - cell area at the floorplan
+     - 0.460 mm2
+     - 0.361 mm2
+   * - outline
+     - 1451.04 x 994.14 um
+     - 3042.24 x 2173.50 um, 1.3997:1
+   * - die area
+     - 1.443e6 um2
+     - 6.612e6 um2
+   * - own area
+     - 0.739 mm2
+     - 0.564 mm2
+   * - utilization
+     - 62%
+     - 64%
+
+Against release 1.2 the partition's cells must lose 0.246 mm2 (35%), nearly
+all of it in the engine, which is 95% of the partition: about 37% of the
+engine. The top's cells must lose 0.061 mm2 (14.5%) at the floorplan, or the
+arms must widen and the partitions pay for them. The run "Area by unit" gives
+release 1.2's cost of every unit, and the cut that falls to each part.
+
+Where the area goes
+-------------------
+
+Flops carry 0.31 mm2 of the engine's 0.69 mm2 (with scan, from the run "Area
+by unit"), and a register with a load enable costs its flop and a
+multiplexer in front of it. The engine's cycles bind: the mode N 8PSK burst
+leaves 33 of its 6,500 cycles, set by the 12-cycle stream step, and mode H
+about 120 against its bound. A change that time-shares hardware therefore
+needs its cycles found first, and the GMSK recursion stays at one trellis step
+per cycle. The first attempt takes only changes that cost no cycles: registers
+that copy another, registers shared between phases that are never live at
+once, widths that the arithmetic provably never fills, and clock gates in
+place of enable multiplexers.
+
+.. list-table:: First attempt, costed before the change (area with scan, um2)
+   :header-rows: 1
+   :widths: 16 46 12 12 14
+
+   * - Unit
+     - Change
+     - Saved, estimate
+     - Cycles N / H
+     - Risk
+   * - partition, synthesis
+     - Clock gates (sg13g2_slgcp_1) for every register set of 16 bits or more that shares an enable, in place of its multiplexers. The scan swap joins each gate's test enable to scan_en.
+     - 50,000 (measured, flat)
+     - 0 / 0
+     - 589 gated branches in the partition's tree
+   * - matched_filter
+     - 8PSK tap outputs go straight into the output register, and the scalers read the sum register, which holds until the result is taken (252 flops)
+     - 20,000
+     - 0 / 0
+     - relies on the rule that lanes hold while z_valid is high
+   * - channel_estimator, sample_window
+     - The tap-sum ring, two spare cross terms and the taps live in the sample window's entries outside correlation, when only the matched filter's five entries are in use
+     - 27,000
+     - 0 / 0
+     - one more multiplexer input on 520 window bits
+   * - channel_estimator, matched_filter, stream_scale
+     - Widths to the proved ranges (tap sums 15 bits, filter sums 24)
+     - 4,000
+     - 0 / 0
+     - low
+   * - channel_estimator
+     - One adder for the noise, energy and table sums, formed in different phases
+     - 1,500
+     - 0 / 0
+     - low
+   * - trellis, acs_unit
+     - The GMSK compare is taken from the predecessor metrics alone (c_u - c_l = PM(u) - PM(u+8) - 2 s rho_4), so each unit adds one candidate instead of two: 16 adders in place of 48 in the metric loop
+     - 12,000
+     - 0 / 0
+     - the critical loop is rebuilt; exact by algebra and proved at the trellis ports
+   * - soft_value
+     - The difference is formed before the register, and the 8PSK snapshot holds the three finished values instead of two metrics
+     - 5,000
+     - 0 / 0
+     - low
+   * - seq_est, branch units
+     - GMSK pair sums and partial sums held in the 8PSK setup registers, which GMSK bursts never use
+     - 7,000
+     - 0 / 0
+     - both branch units' ports change
+   * - output_drain, seq_est, branch_gmsk
+     - Output word read from the half buffer and the header; survivor and sample copies taken out
+     - 6,800
+     - 0 / -2
+     - low
+   * - slot_sched, axi_regs
+     - The scheduler's registers are read through one 32-bit word in slot_sched, written over a 32-bit bus, and the command data goes straight into the context SRAM's input register
+     - 5,000
+     - 0 / 0
+     - the read-clear must act in the cycle that returns the value
+   * - slot_sched, smp_steer, out_arb, smp_fifo
+     - Clock gates per queue row, job register, stream row and FIFO row, through the clock-gate wrapper
+     - 34,000
+     - 0 / 0
+     - more gated branches in the top's core_clk and smp_clk trees
+   * - smp_fifo
+     - Depth 16 to 8, since core_clk is always faster than smp_clk and the write side is closed around a clock switch
+     - 17,000
+     - 0 / 0
+     - the crossing scheme is unchanged
+   * - slot_sched, out_arb
+     - Copies taken out, and four cycle-count comparators in place of eight
+     - 6,500
+     - 0 / 0
+     - low
+
+The estimates add up to about 133,000 um2 in the partition and 62,500 um2 at the
+top. That takes the partition to about 0.57 mm2 at the floorplan, against the
+0.46 mm2 of the budget, and the top to about 0.36 mm2, near its budget. The
+first attempt therefore cannot meet the partition's die goal by itself, and
+this is stated before it is made. The units' own documents give what each
+change does, and the run "Release 2.0, first attempt" gives what was measured.
+
+Examined and left out of the first attempt: a narrower sample window (the
+8PSK parts reach 724, and fewer entries cost cycles at 18 x (L + 4) offsets a
+burst), narrower path metrics (the 8PSK compare needs 20 bits: the
+interface's limits give a spread of about 271,000, over 2^18), narrowing the
+top's queues (their widths are visible at the ports), and one launch register
+shared by the four partitions' sample ports (each partition input must be
+launched beside its pin).
+
+Further attempts
+^^^^^^^^^^^^^^^^
+
+If the first attempt leaves the partition's die goal missed, two more
+attempts of another kind follow, each costed here before it is made. The
+second time-shares hardware, paid for by cycles freed elsewhere: the output
+wait counted in every burst (up to 630 cycles in mode N, see Engine cycle
+budget in :doc:`plan`), and the correlation phase's 1,655 cycles, which
+dominate the cycles that do not grow with the burst. The third moves register
+arrays that are read one entry at a time into the kit's SRAMs. If the goal is
+still missed after the third, it stands in ``signoff/pending`` with the best
+figure and its cause, and the smallest design that signs off everything else
+is released.
+
+Read-back path and arms
+-----------------------
+
+The arms are sized by the nets that cross them. In release 1.2, 473 nets
+crossed the vertical arm north of its crossing against about 500 tracks, most
+of them the register file's read-back interface to the scheduler (about 335
+nets), and the top overflowed there by 23 tracks. Release 2.0 reads the
+scheduler's registers through one 32-bit word, selected in slot_sched by the
+request's address, so that about 75 nets cross between axi_regs and
+slot_sched. The vertical arm keeps its 140.16 um, which the 116 north pins at
+0.96 um and the clock trunk need, and the margin of free tracks north of the
+crossing is measured on the placed top.
+
+Clock select
+------------
+
+Release 1.2's clock-select structure (a guard latch and a NAND gate per
+branch, a NAND merge, an inverter pair, a NAND test gate and test select, the
+cfg_clk select as two NAND gates and cfg_clk_o driven by an inverter pair)
+moves from the ECO into the RTL. Its cells are placed in fixed slots beside
+the generator ports from the start of the top's flow. Its sizing is the last
+stage of the top's flow, on the routed top once the partition is final: the
+clock-select cells, the cfg_clk delay chain and the head of each tree keep
+their places and routes, their sizes and delay-cell masters stand in a table
+of the flow, and each round is judged by the timed mode switch runs on
+sign-off's parasitics at both corners. The ECO level eq_top_eco belongs to
+release 1.2 and is built from its commit.
