@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each reviewer worked concrete cases through the whole design, for ordinary operation (OP), for limits and mode changes (LM) and for the budgets (BU), and reported only faults shown by a failing case. A second set of cases (SR) came from a later reading of the plan, and the EC cases from a review of the plan of the clock-select ECO of release 1.1. The RR cases came from a review of release 1.1 itself. Every fix below is now part of the specification, and no requirement was eased. The runs in the column Test or run are described in :doc:`testplan`.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each reviewer worked concrete cases through the whole design, for ordinary operation (OP), for limits and mode changes (LM) and for the budgets (BU), and reported only faults shown by a failing case. A second set of cases (SR) came from a later reading of the plan, and the EC cases from a review of the plan of the clock-select ECO of release 1.1. The RR cases came from a review of release 1.1 itself, the AR cases from the review of release 2.0's area plan, and the AP cases from a review of the costed plan in :doc:`area_recovery`. Every fix below is now part of the specification, and no requirement was eased. The runs in the column Test or run are described in :doc:`testplan`.
 
 .. list-table::
    :header-rows: 1
@@ -193,5 +193,29 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The README, the switch-run record and the integration notes give release 1.2's figures, and the integration notes gain the shortest pulses at each mux output and at cfg_clk_o per corner.
      - Release 1.2 timed runs and clock report
      - passes
+   * - AR-1
+     - The target of no global-route overflow cannot be met with the arms kept as they are: 473 nets cross the vertical arm north of the crossing against about 500 tracks, most of them the register file's read-back interface to the scheduler (about 325 bits), and 724 cross the west side of the crossing against about 700. Release 1.2 widened the arm by 5 um and still overflowed. The smaller top also puts its 0.42 mm2 of cells at about 76% of its own area.
+     - serious
+     - The top's RTL changes too: the scheduler's registers are read through one 32-bit word, and the arm widths are derived from the nets that remain, with a stated track margin. The top's own logic shrinks by about 16%, or the arms widen and the partitions pay for them (see :doc:`area_recovery`).
+     - Net count per arm cut from the placed top, global-route overflow at each level, and the floorplan check's utilization of the top's own area
+     - open
+   * - AR-2
+     - The clock-select sizing cannot carry over to a top that is laid out again: the timed runs leave 0 to 1 ps on the rise-fall difference, and a full rebuild re-chooses the cfg_clk delay cells (+60 ps slow, +20 ps fast of the difference in release 1.2) and the head buffers of each tree, so a sizing loop through the whole flow has no fixed point.
+     - serious
+     - The sizing is the last stage of the top's flow, on the routed top once the partition is final. The clock-select cells, the cfg_clk delay chain and the tree heads keep their places and routes, the sizes stand in a table of the flow, and a rebuild at the pinned thread count gives the same database.
+     - Timed mode switch runs at both corners on sign-off's parasitics, and a rebuild compared with the sized database
+     - open
+   * - AR-3
+     - Dropping eq_top_eco's limits from the lock would leave release 1.2's delivered top without the locked limits that its sign-off included, so release 1.2 would no longer reproduce as released.
+     - serious
+     - The lock keeps eq_top_eco's limits unchanged, and the testbench and cases that it adds are those of release 1.2.
+     - sign-off's lock check on release 1.2's commit with the lock of release 2.0
+     - passes: LOCK PASS on a checkout of 32cfb38, 28 locked files unchanged
+   * - AR-4
+     - A mode H target of 7,800 cycles is looser than the requirement with one engine: the last mode H slot's eight bursts are cleared in a mode N slot and must end within 59,616 cycles, so 7,500-cycle bursts miss, and neither the workload run (63,200-cycle slots) nor the switch run (one burst per engine) shows it.
+     - serious
+     - The mode H target is the specification's derived bound for that case (see Engine cycle budget in :doc:`plan`), and a run of that case is added.
+     - burst_cycles_h from the testbench, and a run of an H to N switch with full-length slots and eight 8PSK bursts per partition
+     - open
 
 The same review checked these figures and found them within budget: the 512x64 SRAM read (about 0.5 ns of slack in mode H), the 256-word SRAMs (over 2 ns), the add-compare-select loop (about 4 ns of logic in 7.76 ns), the pin counts on each edge, the port budgets (at least 3.3 ns left inside the block), the core_clk insertion delay (about 4.6 ns), the IR drop (about 0.75% at the top) and the sign-off capacity of each level. The SRAM and insertion figures are derived in :doc:`plan`, the loop in :doc:`engine_back` and the port budgets in :doc:`constraints`.
