@@ -139,7 +139,7 @@ A stream has 64 buffer words in a slot, and 64 x 3 = 192 symbol places cover the
 Engine cycle budget
 -------------------
 
-An engine must clear a burst, context load included, in at most 6,500 core_clk cycles in mode N and 7,800 in mode H. The planned phases are given below for the longest normal bursts (148 trellis steps in mode N and 172 in mode H). Correlation, estimation and classification do not depend on the burst length. The trellis passes take one cycle per step for GMSK and up to eight per step for 8PSK, and they grow with the number of steps.
+An engine must clear a burst, context load included, in at most 6,500 core_clk cycles in mode N and 7,800 in mode H. With one engine per partition a mode H burst must also keep within the bound of 7,445 cycles that the section Deadline below derives for the bursts cleared after a switch to mode N. The planned phases are given below for the longest normal bursts (148 trellis steps in mode N and 172 in mode H). Correlation, estimation and classification do not depend on the burst length. The trellis passes take one cycle per step for GMSK and up to eight per step for 8PSK, and they grow with the number of steps.
 
 .. list-table:: Planned cycles per burst
    :header-rows: 1
@@ -220,7 +220,36 @@ A partition receives eight bursts per slot. Two engines clear them in 4 x 6,500 
 Deadline
 ^^^^^^^^
 
-A burst's last word must leave within the slot length less 384 cycles of the slot start that queued it, which is 59,616 cycles in mode N and 71,616 in mode H. Jobs are queued within 384 cycles of the timer's boundary. With one engine the eight bursts of a partition therefore end by 384 + 52,000 = 52,384 cycles after the boundary in mode N, and the earliest of their deadlines falls 59,616 - 384 = 59,232 cycles after it. At a switch from mode H to mode N, the bursts of the last mode H slot are cleared in a mode N slot. With ENGINES = 1, as built, they must then average less than about 7,300 cycles rather than 7,800 (the testbench measures at most 7,177), which is the 59,232 cycles less the spread of their queue times, shared among eight bursts. With two engines the margin is large in every case.
+A burst's last word must leave within the slot length less 384 cycles of the slot start that queued it, which is 59,616 cycles in mode N and 71,616 in mode H. Jobs are queued within 384 cycles of the timer's boundary. With one engine the eight bursts of a partition therefore end by 384 + 52,000 = 52,384 cycles after the boundary in mode N, and the earliest of their deadlines falls 59,616 - 384 = 59,232 cycles after it. With two engines the margin is large in every case.
+
+At a switch from mode H to mode N, the bursts of the last mode H slot are queued by the streams' first slot starts in mode N and cleared in that slot. With ENGINES = 1, as built, the eighth mode H burst of a partition must therefore leave within 59,616 cycles of its carrier's slot start, and the bound on burst_cycles_h follows from the RTL as below.
+
+The engine is idle when the first of these bursts is queued. By the sum below, the bursts of the slot before end within 59,616 cycles of their own slot start, and the first mode N slot start comes at least 72,000 + 768 - 384 = 72,384 cycles after that slot start, because no stream marks a slot start within two symbol periods after a switching boundary. The engine therefore starts on the first carrier queued. The scheduler fetches the next job while a burst runs and dispatches the lowest-numbered carrier queued, so the bursts follow each other with only the job handshake between them. A burst dispatched later was queued no earlier than the first, so its deadline is no earlier either. The spread of the streams' slot starts (up to 384 cycles from the reference, and 768 to 1,152 cycles after the timer's boundary at a switch) therefore never shortens the time, and the worst case is a partition whose eighth burst belongs to a carrier that marked its slot start together with the first. The time from the first slot start to the eighth burst's last word on the east port is then made up as follows.
+
+.. list-table:: Mode H bursts cleared in a mode N slot, one engine
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Part
+     - Cycles
+     - Stages in the RTL
+   * - slot start sample to the first job handshake
+     - 13 to 14, at most 18
+     - sample FIFO (input register and write on smp_clk, two-flop synchronizer and read on core_clk), the queue register of smp_steer, the pending flag, context read and job register of slot_sched, job_valid, and the job register of eq_part. The four cycles above 14 cover context reads of other partitions and a register command that can take the context SRAM first.
+   * - eight bursts
+     - 8 x burst_cycles_h
+     - BURST_CYCLES, from the job handshake to the handshake of the last word with part_out. It includes the wait for the east port behind the other partitions' bursts and the drain.
+   * - between two bursts, seven times
+     - 5 each, 35
+     - busy of the engine, job_ready of eq_part, ready_seen and job_valid of slot_sched, the job register of eq_part
+   * - last handshake to the east port
+     - 3
+     - the output register of part_out, the input register and output slot of out_arb
+   * - total beside the bursts
+     - 56
+     -
+
+The eight bursts can therefore take 59,616 - 56 = 59,560 cycles, and burst_cycles_h must not exceed 59,560 / 8 = 7,445 cycles. That is 355 cycles below the budget of 7,800 and 268 cycles above the 7,177 of the workload run. Eight bursts at 7,800 would end 2,840 cycles late. The limit on burst_cycles_h stays at 7,800, so the H to N switch run with full-length slots (see :doc:`testplan`) checks this case with eight 8PSK bursts per partition. The measured figures in the table come from that run. The bound assumes that sb_ready stays high, and backpressure from the channel decoder adds to the time one for one.
 
 The budgets also keep the engines' reads ahead of the writer. The writer returns to a carrier's buffer half at the carrier's second slot start after the burst was queued. If the carrier's two streams lie at opposite ends of the 384-cycle window, that is 60,000 - 768 = 59,232 cycles after the queueing slot start in mode N, later than any budget above.
 
