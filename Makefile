@@ -452,6 +452,12 @@ switch-sim:
 switch-sim-gates:
 	@BUILD=$(BUILD) LAYOUT_BUILD=$(LAYOUT_BUILD) bash tests/switch/run.sh slow fast
 
+# Mode H to N switch with full-length slots and eight 8PSK bursts per partition
+# The short and held runs are bad inputs that the deadline check must fail.
+.PHONY: switch-long-sim
+switch-long-sim:
+	@BUILD=$(BUILD) RTL="$(RTL)" bash tests/switch_long/run.sh lockstep spread short held
+
 # Sign-off's function checks at both levels (partition first)
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 12
@@ -516,7 +522,7 @@ doc-pictures: pictures
 # tests, the function checks of each level, and the layout, after which the
 # proofs and route checks of release 1.0 and of the ECO run together.
 CI_LOGS = $(BUILD)/ci
-CI_STEPS = test-units switch-sim eco-rtl-checks eco-synth signoff-function-eq_part signoff-function-eq_top \
+CI_STEPS = test-units switch-sim eco-rtl-checks eco-synth switch-long-sim signoff-function-eq_part signoff-function-eq_top \
   all check signoff-early layout route-check equiv eco-route-check eco-equiv
 
 # Shares of the cores, which on the chip machine's 15 are 6 for the layout, 5
@@ -570,6 +576,8 @@ ci-step-eco-rtl-checks: private CI_TARGETS = eco-rtl-checks CHECK_THREADS=$(CI_T
 ci-step-eco-rtl-checks: | ci-step-switch-sim
 ci-step-eco-synth: private CI_TARGETS = eco-rtl eco-synth THREADS=$(CI_TEST_THREADS)
 ci-step-eco-synth: | ci-step-eco-rtl-checks
+ci-step-switch-long-sim: private CI_TARGETS = switch-long-sim CHECK_THREADS=$(CI_TEST_THREADS)
+ci-step-switch-long-sim: | ci-step-eco-synth
 
 # Function checks of each level, beside each other
 ci-step-signoff-function-eq_part: private CI_TARGETS = signoff-function-eq_part SIGNOFF_CORES=$(CI_PART_SIGNOFF_CORES)

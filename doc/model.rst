@@ -138,6 +138,11 @@ Each set is a folder in tests/cases with the files size.hex, bursts.hex and READ
      - mixed
      - 16 clean GMSK, 8PSK, access and dummy bursts at 33 to 47 dB, then 16 records without a burst: noise, loud and clipped, zero samples, and one unfit record
      - noise sums up to their upper bits, and the partition testbench
+   * - h_last_slot
+     - H
+     - wide
+     - as n_load, record c for carrier c
+     - the last mode H slot before a switch to mode N, eight bursts per partition
 
 The delays of each set step through every timing hypothesis of its window. The GMSK and 8PSK bursts of the mixed sets take the training sequences in turn. The first burst of each sequence is drawn again until the model decodes it with the class and sequence that were sent, so each mixed set covers all 16 sequences. Every load burst is drawn in the same way, so that each one is a full 8PSK burst. The other bursts keep their first draw, and a few of them come out with another class or sequence than the one sent. Their expected output is still the model's, and the table below counts them.
 
@@ -211,6 +216,13 @@ Both words have the enable bit set and the reserved bits clear. Each record also
      - 4 (20)
      - 4
      - 2
+   * - h_last_slot
+     - 0
+     - 0
+     - 32 (1,664)
+     - 0
+     - 0
+     - 0
 
 Record format
 -------------

@@ -198,6 +198,41 @@ You can point the gate runs at another build with ``LAYOUT_BUILD=DIR``. They fai
 
 In a timed run each edge of cfg_clk_o trails the source edge that caused it by the clock path, and the run script passes ``+clock_lag_ns=6``. The clock monitor then takes the source whose rising edge lies within that time before the cfg_clk_o edge, and where both do, the one whose delay is nearer the delay last seen from it. The east checker takes the same source. Short cfg_clk_o pulses of a timed run are counted and judged at the end, so that the run goes on through both switches. Untimed runs, sign-off's among them, pass no lag and behave as before.
 
+Mode H to N switch with full-length slots
+-----------------------------------------
+
+The bench ``switch_long_tb`` in tests/switch_long runs the case that bounds burst_cycles_h with one engine per partition (see :doc:`plan`, section Deadline). The runs of ``eq_tb`` are fixed by name, so this bench drives ``eq_top`` with the testbench's own modules (``channelizer``, ``east_checker``, ``axi_master``, ``clock_monitor`` and ``eq_tb_pkg``) and a slot plan of its own. Unlike ``eq_tb``, it also reads each engine's last-word handshake and burst count inside the block.
+
+The plan starts in mode H with a frame of two 72,000-cycle slots: noise on every carrier, then the h_last_slot set with record c on carrier c, so that each partition has eight 8PSK bursts of the widest window in the last mode H slot. MODE is written in the first slot to switch to mode N at the next frame, whose first slot of 60,000 cycles carries noise. The bursts of the last mode H slot are queued by these slot starts and must leave within 59,616 cycles of them. In each partition carrier 0 marks its slot start first, carrier 1 four cycles later, carrier 7 eight cycles later and the others twelve, so that carrier 7 is dispatched last with its slot start close to the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stream offsets and input
+     - Expected
+   * - ``lockstep``
+     - every partition at the offsets above, so that the four engines compete for the east port
+     - every deadline met
+   * - ``spread``
+     - the partitions 0, 110, 220 and 330 cycles behind the reference, plus the offsets above
+     - every deadline met
+   * - ``short``
+     - as lockstep, with the bench's deadline set to 54,000 cycles (``+deadline_cycles``)
+     - fails, with negative margins in every partition
+   * - ``held``
+     - as lockstep, with sb_ready held low for 6,000 cycles from 20,000 cycles into the mode N slot (``+hold_cycles``)
+     - fails in the east checker's deadline check
+
+The bench checks the following beyond the east checker's checks.
+
+- The last word of each partition's eighth burst leaves within the deadline of its own carrier's slot start and of the partition's first slot start.
+- The time from the partition's first slot start to that word is exactly the first job's lead, the eight burst counts, the seven gaps between them and the last word's way to the port.
+- The largest burst count of the run stays within the bound that these measured parts give, (deadline less the parts beside the bursts) / 8, so that eight of the longest bursts would still be in time.
+- BURST_CYCLES reads the largest count that the engines reported, DROP_COUNT and LATE_COUNT read 0, and every log word matches. SLIP_COUNT is printed without a judgement.
+
+Each run prints one line per partition that starts with ``DEADLINE``, with the cycle of the last word, its time after its own carrier's slot start and after the partition's first, the deadline and both margins. It also prints the figures ``switch_long_burst_cycles_h``, ``switch_long_bound`` and ``switch_long_margin``, which the script keeps in ``build/switch_long/figures.txt``. ``make switch-long-sim`` checks that the case set matches the model and runs all four in about 25 s. It fails unless the first two pass and the last two fail as expected, and CI runs it as a step of its own.
+
 What the testbench does not show
 --------------------------------
 

@@ -271,6 +271,10 @@ def make_switch(rng):
     return scenario(modes, bursts, SWITCH_CARRIERS, frame_slots=1)
 
 
+def make_last_slot(rng):
+    return scenario([MODE_H], load_plan(rng, MODE_H, WIDE_CONTEXT), tuple(range(32)))
+
+
 CASE_SETS = {
     'n_mixed': (lambda rng: make_mixed(rng, MODE_N),
                 'mode N, every burst class, SNR and delay spread across the window'),
@@ -292,6 +296,9 @@ CASE_SETS = {
                 ' (bits 20 to 23), or as zero samples (bit 5), except record 24, whose'
                 ' full-scale samples on the access training span fit no access timing'
                 ' (bit 24)'),
+    'h_last_slot': (make_last_slot,
+                    'mode H, one 8PSK burst at the widest window on each of the 32 carriers,'
+                    ' record c on carrier c, for the last mode H slot before a switch to mode N'),
 }
 
 
