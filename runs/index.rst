@@ -234,6 +234,16 @@ Runs
      - not run
      - not run
      - not run
+   * - :doc:`switch_long`
+     - eq_top
+     - RTL, mode H to N switch run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - :doc:`ci_steps`
      - both, eq_top_eco
      - GDS and ECO, CI checks
@@ -247,7 +257,7 @@ Runs
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
-:doc:`top_gatesim`, and the timed mode switch runs in :doc:`switch_sim`. The clock insertion of the sign-off layouts per mode is
+:doc:`top_gatesim`, the timed mode switch runs in :doc:`switch_sim`, and the mode H to N switch with full-length slots, which checks the mode H burst bound, in :doc:`switch_long`. The clock insertion of the sign-off layouts per mode is
 tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 :doc:`ir_feed`.
 
