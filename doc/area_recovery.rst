@@ -24,7 +24,7 @@ Targets
    * - outline
      - as at RTL freeze: 62% of the partition's own area, 64% of the top's, a 1.4:1 top, arms sized from the nets and macros that they hold, plain channels at most 60 um
    * - burst cycles
-     - burst_cycles_n at most 6,500; burst_cycles_h at most the bound of the last mode H slot cleared in a mode N slot (see Engine cycle budget in :doc:`plan`), and 7,800
+     - burst_cycles_n at most 6,500; burst_cycles_h at most 7,445, the bound of the last mode H slot cleared in a mode N slot (see Engine cycle budget in :doc:`plan`), a goal in the top's sign-off configuration
    * - global route
      - no overflow at either level before detailed routing
    * - the rest
@@ -77,7 +77,7 @@ Flops carry 0.31 mm2 of the engine's 0.69 mm2 (with scan, from the run "Area
 by unit"), and a register with a load enable costs its flop and a
 multiplexer in front of it. The engine's cycles bind: the mode N 8PSK burst
 leaves 33 of its 6,500 cycles, set by the 12-cycle stream step, and mode H
-about 120 against its bound. A change that time-shares hardware therefore
+268 against its derived bound of 7,445 (7,177 measured in the workload run). A change that time-shares hardware therefore
 needs its cycles found first, and the GMSK recursion stays at one trellis step
 per cycle. The first attempt takes only changes that cost no cycles: registers
 that copy another, registers shared between phases that are never live at

@@ -215,7 +215,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A mode H target of 7,800 cycles is looser than the requirement with one engine: the last mode H slot's eight bursts are cleared in a mode N slot and must end within 59,616 cycles, so 7,500-cycle bursts miss, and neither the workload run (63,200-cycle slots) nor the switch run (one burst per engine) shows it.
      - serious
      - The mode H target is the specification's derived bound for that case (see Engine cycle budget in :doc:`plan`), and a run of that case is added.
-     - burst_cycles_h from the testbench, and a run of an H to N switch with full-length slots and eight 8PSK bursts per partition
-     - open
+     - burst_cycles_h from the testbench, and a run of an H to N switch with full-length slots and eight 8PSK bursts per partition (make switch-long-sim)
+     - passes on release 1.2's RTL: bound 7,445 derived from the RTL's dispatch, longest burst 7,197, least margin 4,760 cycles against 59,616; the run fails with a deadline of 54,000 and with sb_ready held low for 6,000 cycles (run "Mode H to N switch with full-length slots"); the bound is a goal in the top's sign-off configuration
 
 The same review checked these figures and found them within budget: the 512x64 SRAM read (about 0.5 ns of slack in mode H), the 256-word SRAMs (over 2 ns), the add-compare-select loop (about 4 ns of logic in 7.76 ns), the pin counts on each edge, the port budgets (at least 3.3 ns left inside the block), the core_clk insertion delay (about 4.6 ns), the IR drop (about 0.75% at the top) and the sign-off capacity of each level. The SRAM and insertion figures are derived in :doc:`plan`, the loop in :doc:`engine_back` and the port budgets in :doc:`constraints`.

@@ -109,3 +109,9 @@ reason = "scan chains are stitched in the layout; the RTL declares the ports and
 [[goal]]
 figure = "die_area_um2"
 max = 6.7e6
+
+# Mode H bursts of the last mode H slot, cleared in a mode N slot by one engine
+# (the specification, Engine cycle budget, Deadline)
+[[goal]]
+figure = "bench_burst_cycles_h"
+max = 7445
