@@ -24,7 +24,7 @@ Targets
    * - outline
      - as at RTL freeze: 62% of the partition's own area, 64% of the top's, a 1.4:1 top, arms sized from the nets and macros that they hold, plain channels at most 60 um
    * - burst cycles
-     - burst_cycles_n at most 6,500; burst_cycles_h at most 7,445, the bound of the last mode H slot cleared in a mode N slot (see Engine cycle budget in :doc:`plan`), a goal in the top's sign-off configuration
+     - burst_cycles_n at most 6,500; burst_cycles_h at most 7,349, the bound of the last mode H slot cleared in a mode N slot (see Engine cycle budget in :doc:`plan`), a goal in the top's sign-off configuration
    * - global route
      - no overflow at either level before detailed routing
    * - the rest
@@ -37,8 +37,8 @@ The outline follows from the cell area at the floorplan, scan flops included,
 as at RTL freeze. ``flow/scripts/outline.py`` derives both outlines from the
 two cell areas, and it gives release 1.2's outlines back from release 1.2's
 0.706 and 0.422 mm2. The partition's five SRAMs with their 6 um halos take
-0.704 mm2, so a partition of 1.45e6 um2 leaves about 0.742 mm2 of its own,
-which holds 0.46 mm2 of cells at 62%. Its shape comes from the top's 1.4:1
+0.704 mm2, so a partition of 1.45e6 um2 leaves 0.746 mm2 of its own, which
+holds 0.46 mm2 of cells at 62%. Its shape comes from the top's 1.4:1
 with the arms of release 1.2 (W = 1.4 H + 59.6 um).
 
 .. list-table:: Outline at the budget
@@ -64,6 +64,12 @@ with the arms of release 1.2 (W = 1.4 H + 59.6 um).
      - 62%
      - 64%
 
+With both arms fixed and the top at 1.4:1, the top's outline follows from the
+partition alone. The top's die goal and its 64% therefore hold only when the
+partition meets its own goal. A larger partition makes a larger top whose own
+area grows too, and the top's utilization is then reported as it comes out,
+with the arms kept at what their contents need.
+
 Against release 1.2 the partition's cells must lose 0.246 mm2 (35%), nearly
 all of it in the engine, which is 95% of the partition: about 37% of the
 engine. The top's cells must lose 0.061 mm2 (14.5%) at the floorplan, or the
@@ -77,7 +83,7 @@ Flops carry 0.31 mm2 of the engine's 0.69 mm2 (with scan, from the run "Area
 by unit"), and a register with a load enable costs its flop and a
 multiplexer in front of it. The engine's cycles bind: the mode N 8PSK burst
 leaves 33 of its 6,500 cycles, set by the 12-cycle stream step, and mode H
-268 against its derived bound of 7,445 (7,177 measured in the workload run). A change that time-shares hardware therefore
+172 against its derived bound of 7,349 (7,177 measured in the workload run). A change that time-shares hardware therefore
 needs its cycles found first, and the GMSK recursion stays at one trellis step
 per cycle. The first attempt takes only changes that cost no cycles: registers
 that copy another, registers shared between phases that are never live at

@@ -216,6 +216,60 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The mode H target is the specification's derived bound for that case (see Engine cycle budget in :doc:`plan`), and a run of that case is added.
      - burst_cycles_h from the testbench, and a run of an H to N switch with full-length slots and eight 8PSK bursts per partition (make switch-long-sim)
-     - passes on release 1.2's RTL: bound 7,445 derived from the RTL's dispatch, longest burst 7,197, least margin 4,760 cycles against 59,616; the run fails with a deadline of 54,000 and with sb_ready held low for 6,000 cycles (run "Mode H to N switch with full-length slots"); the bound is a goal in the top's sign-off configuration
+     - passes on release 1.2's RTL: bound 7,349 derived from the RTL's dispatch and the switching slot's late mark (AP-3), longest burst 7,197, least margin 3,992 cycles against 58,848; the run fails with a deadline of 54,000 and with sb_ready held low for 6,000 cycles (run "Mode H to N switch with full-length slots"); the bound is a goal in the top's sign-off configuration
+   * - AP-1
+     - With both arms fixed and the top at 1.4:1, the top's outline follows from the partition alone. A partition of 0.573 mm2 of cells gives 1539.6 x 1057.2 um and a top of 3219.3 x 2299.5 um (7.40e6 um2), whose 0.607 mm2 of own area puts 0.36 mm2 of cells at 59%, so the top misses both its die goal and 64% while its own logic meets its budget.
+     - moderate
+     - The area plan states that the top's die goal and its 64% hold only when the partition meets its own goal, and that otherwise the top's utilization is reported as it comes out, with the arms kept at what their contents need.
+     - ``flow/scripts/outline.py`` on the measured areas of each attempt, and the floorplan check's utilization
+     - open
+   * - AP-2
+     - The plan's savings overlap: the clock gates' 50,000 um2 includes enable multiplexers of registers that other rows remove, the top's row gates include FIFO rows that the shallower FIFO removes, and the add-compare-select row counts 16 adders where 32 remain.
+     - moderate
+     - The first attempt is measured as a whole, by a flat synthesis of the merged RTL, and not as the sum of its rows. The gating threshold is a set of at least 16 bits sharing an enable, which synthesis splits into 589 gates for 4,433 bits in release 1.2's partition.
+     - Flat synthesis and make area-by-unit of the merged RTL (run "Release 2.0, first attempt")
+     - open
+   * - AP-3
+     - At an H to N switch the streams mark the slot start on symbol 2, 768 cycles after the slot begins, so a last word 59,616 cycles after the mark leaves 384 cycles after the slot has ended. The bound of 7,445 cycles per burst was derived from the mark.
+     - moderate
+     - The bound counts from the slot's real start: (59,616 - 768 - 56) / 8 = 7,349 cycles, a goal on burst_cycles_h in the top's sign-off configuration, and the long switch run's deadline is 58,848 cycles after the mark.
+     - make switch-long-sim (run "Mode H to N switch with full-length slots")
+     - passes on release 1.2's RTL with a least margin of 3,992 cycles. The design's LATE_COUNT and the testbench's east checker still count 59,616 cycles from the mark, which is listed as open.
+   * - AP-4
+     - burst_cycles is the largest count seen in the load runs, and it includes the wait for the east port. With one engine the wait can reach about 338 cycles in mode N, so a burst measured at 6,467 with a shorter wait can exceed 6,500 when it is granted last behind three 8PSK bursts.
+     - serious
+     - A directed case in which all four partitions finish together and the partition under test is granted last behind three of the longest 8PSK bursts, in both modes.
+     - Not yet written. Until then the margin against the worst wait is not shown.
+     - open
+   * - AP-5
+     - A sample FIFO of 8 entries drops samples if its reader can be held off by the buffer arbiter: with the writer granted only every second cycle within a slot start's 384 cycles, sixteen back-to-back samples reach 9 or 10 entries.
+     - moderate
+     - The FIFO keeps 16 entries unless it is shown that its reader never waits on the buffer arbiter.
+     - An assertion that the reader never stalls while the FIFO holds an entry, and a run with back-to-back samples inside the contention window with DROP_COUNT at 0
+     - open
+   * - AP-6
+     - A read request on cfg_clk spans two core_clk edges. A read-clear register that clears on the request level clears twice, and an update in the first of the two edges is neither returned nor kept. A command write can fire twice in the same way.
+     - moderate
+     - The narrowed read path takes one core_clk strobe per request, holds the word until the AXI side has taken it, and clears on that strobe only.
+     - The registers run with counters updating in either core cycle of a read, and the top's unit bench
+     - open
+   * - AP-7
+     - About 589 clock gates inferred by synthesis have no counterpart in the RTL, so an equivalence check that does not know clock gating fails on their registers, and a second gate level adds insertion delay that the partition's budget does not list.
+     - moderate
+     - The equivalence proofs of the project and of sign-off read the gated netlist, and the partition's insertion and skew are checked per mode.
+     - Sign-off's rtl, equiv, clocks and gatesim checks on a gated partition, and the project's equivalence proof and clock report
+     - open
+   * - AP-8
+     - The pulse monitor's bound of 4.006 ns lies 0.4 ps under half a 124.8 MHz period (4.00641 ns), and the sizing that follows the clock tree can move the N to H difference, the balance of cfg_clk against core_clk and hold paths between them.
+     - moderate
+     - The bound is the high phase of the locked testbench's own mode H generator, which drives 4.006 ns high and 4.007 ns low at its 1 ps resolution, so no mux output can be held to more than its source. That is stated where the bound is given. The sizing stage is followed by the whole sign-off and the project's clock report on the sized database, so every timing and balance check reads the final sizes.
+     - Timed mode switch runs, sign-off and the project's clock report on the sized top
+     - open
+   * - AP-9
+     - Arithmetic slips: the own area of a 1.45e6 um2 partition is 0.746 mm2, not 0.742; the partition rows of the run "Area by unit" leave out the engine's own 157 cells and 17 flops; the north pins are 115 in one place and 116 in another.
+     - minor
+     - The figures are corrected.
+     - this page and the run "Area by unit"
+     - fixed in both pages (0.746 mm2, and the engine's own row added)
 
 The same review checked these figures and found them within budget: the 512x64 SRAM read (about 0.5 ns of slack in mode H), the 256-word SRAMs (over 2 ns), the add-compare-select loop (about 4 ns of logic in 7.76 ns), the pin counts on each edge, the port budgets (at least 3.3 ns left inside the block), the core_clk insertion delay (about 4.6 ns), the IR drop (about 0.75% at the top) and the sign-off capacity of each level. The SRAM and insertion figures are derived in :doc:`plan`, the loop in :doc:`engine_back` and the port budgets in :doc:`constraints`.

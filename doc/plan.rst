@@ -139,7 +139,7 @@ A stream has 64 buffer words in a slot, and 64 x 3 = 192 symbol places cover the
 Engine cycle budget
 -------------------
 
-An engine must clear a burst, context load included, in at most 6,500 core_clk cycles in mode N and 7,800 in mode H. With one engine per partition a mode H burst must also keep within the bound of 7,445 cycles that the section Deadline below derives for the bursts cleared after a switch to mode N. The planned phases are given below for the longest normal bursts (148 trellis steps in mode N and 172 in mode H). Correlation, estimation and classification do not depend on the burst length. The trellis passes take one cycle per step for GMSK and up to eight per step for 8PSK, and they grow with the number of steps.
+An engine must clear a burst, context load included, in at most 6,500 core_clk cycles in mode N and 7,800 in mode H. With one engine per partition a mode H burst must also keep within the bound of 7,349 cycles that the section Deadline below derives for the bursts cleared after a switch to mode N. The planned phases are given below for the longest normal bursts (148 trellis steps in mode N and 172 in mode H). Correlation, estimation and classification do not depend on the burst length. The trellis passes take one cycle per step for GMSK and up to eight per step for 8PSK, and they grow with the number of steps.
 
 .. list-table:: Planned cycles per burst
    :header-rows: 1
@@ -222,7 +222,7 @@ Deadline
 
 A burst's last word must leave within the slot length less 384 cycles of the slot start that queued it, which is 59,616 cycles in mode N and 71,616 in mode H. Jobs are queued within 384 cycles of the timer's boundary. With one engine the eight bursts of a partition therefore end by 384 + 52,000 = 52,384 cycles after the boundary in mode N, and the earliest of their deadlines falls 59,616 - 384 = 59,232 cycles after it. With two engines the margin is large in every case.
 
-At a switch from mode H to mode N, the bursts of the last mode H slot are queued by the streams' first slot starts in mode N and cleared in that slot. With ENGINES = 1, as built, the eighth mode H burst of a partition must therefore leave within 59,616 cycles of its carrier's slot start, and the bound on burst_cycles_h follows from the RTL as below.
+At a switch from mode H to mode N, the bursts of the last mode H slot are queued by the streams' first slot starts in mode N and cleared in that slot. With ENGINES = 1, as built, the eighth mode H burst of a partition must therefore leave within 59,616 cycles of the mode N slot's start. The streams of that slot mark their start on symbol 2, two symbol periods (768 cycles) after the slot begins, so the bursts must leave within 59,616 - 768 = 58,848 cycles of the marked slot start, and the bound on burst_cycles_h follows from the RTL as below.
 
 The engine is idle when the first of these bursts is queued. By the sum below, the bursts of the slot before end within 59,616 cycles of their own slot start, and the first mode N slot start comes at least 72,000 + 768 - 384 = 72,384 cycles after that slot start, because no stream marks a slot start within two symbol periods after a switching boundary. The engine therefore starts on the first carrier queued. The scheduler fetches the next job while a burst runs and dispatches the lowest-numbered carrier queued, so the bursts follow each other with only the job handshake between them. A burst dispatched later was queued no earlier than the first, so its deadline is no earlier either. The spread of the streams' slot starts (up to 384 cycles from the reference, and 768 to 1,152 cycles after the timer's boundary at a switch) therefore never shortens the time, and the worst case is a partition whose eighth burst belongs to a carrier that marked its slot start together with the first. The time from the first slot start to the eighth burst's last word on the east port is then made up as follows.
 
@@ -249,7 +249,7 @@ The engine is idle when the first of these bursts is queued. By the sum below, t
      - 56
      -
 
-The eight bursts can therefore take 59,616 - 56 = 59,560 cycles, and burst_cycles_h must not exceed 59,560 / 8 = 7,445 cycles. That is 355 cycles below the budget of 7,800 and 268 cycles above the 7,177 of the workload run. Eight bursts at 7,800 would end 2,840 cycles late. The limit on burst_cycles_h stays at 7,800, so the H to N switch run with full-length slots (see :doc:`testplan`) checks this case with eight 8PSK bursts per partition. The measured figures in the table come from that run. The bound assumes that sb_ready stays high, and backpressure from the channel decoder adds to the time one for one.
+The eight bursts can therefore take 58,848 - 56 = 58,792 cycles, and burst_cycles_h must not exceed 58,792 / 8 = 7,349 cycles. That is 451 cycles below the budget of 7,800 and 172 cycles above the 7,177 of the workload run. Eight bursts at 7,800 would end 3,608 cycles late. The locked limit on burst_cycles_h stays at 7,800, the top's sign-off configuration adds 7,349 as a goal, and the H to N switch run with full-length slots (see :doc:`testplan`) checks this case with eight 8PSK bursts per partition. The measured figures in the table come from that run. The bound assumes that sb_ready stays high, and backpressure from the channel decoder adds to the time one for one.
 
 The budgets also keep the engines' reads ahead of the writer. The writer returns to a carrier's buffer half at the carrier's second slot start after the burst was queued. If the carrier's two streams lie at opposite ends of the 384-cycle window, that is 60,000 - 768 = 59,232 cycles after the queueing slot start in mode N, later than any budget above.
 

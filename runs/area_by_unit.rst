@@ -113,6 +113,12 @@ Partition
      - 35,374
      - 41,049
      - 5.6%
+   * - burst_engine's own
+     - 157
+     - 17
+     - 2,023
+     - 2,269
+     - 0.3%
    * - buf_arb, sample_wr, part_out, clock gate, SRAM wrappers, own
      - 1,492
      - 447
@@ -195,7 +201,7 @@ The top is 45% flops by area. The scheduler alone holds 2,105 of them.
 What the budget asks
 --------------------
 
-The architecture's budget for a 1.45 mm2 partition leaves 0.742 mm2 of its
+A 1.45 mm2 partition leaves 0.746 mm2 of its
 own beside the five SRAMs with their halos, which holds 0.46 mm2 of cells at
 62%. Against the flat 0.706 mm2 that is 0.246 mm2 less, all of it from the
 engine if the rest of the partition stays, so the engine goes from about

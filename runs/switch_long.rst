@@ -3,6 +3,17 @@ Mode H to N switch with full-length slots
 
 With one engine per partition, the eight bursts of the last mode H slot before a switch are cleared in the first mode N slot and must leave within 59,616 cycles of their slot starts. The specification, Deadline, now derives the bound on burst_cycles_h for that case from the RTL: 56 cycles beside the eight burst counts, which leaves 59,560 / 8 = 7,445 cycles per burst. Before, it gave about 7,300 from round numbers that counted the streams' spread against the engine, and no run covered the case. The workload run uses 63,200-cycle slots, and the ``switch`` run gives each engine one burst per slot.
 
+Review correction
+-----------------
+
+The review of the costed area plan (finding AP-3) showed that the switching slot's streams mark their start on symbol 2, two symbol periods (768 cycles) after the mode N slot begins. A last word 59,616 cycles after that mark leaves 384 cycles after the slot has ended, so the bursts must leave within 59,616 - 768 = 58,848 cycles of the marked start. The bench's deadline and the specification's bound now count from the slot's real start: (58,848 - 56) / 8 = 7,349 cycles per burst. The figures in the tables below were taken against 59,616 before the correction. Run again with the corrected deadline, the lockstep run left a least margin of 3,992 cycles and the spread run 4,328, and both failing runs still failed::
+
+   DEADLINE partition 0: last word at cycle 203699, 54,837 cycles after carrier 7's slot start and 54,856 after the partition's first, deadline 58,848, margins 4,011 and 3,992
+   FIGURE switch_long_bound 7349
+   FIGURE switch_long_margin 3992
+
+The design's own late check (LATE_COUNT) and the testbench's east checker still count 59,616 cycles from the marked slot start, which at a switch ends 384 cycles after the slot. That is listed as an open item: the specification's deadline rule names the slot start that queued the burst, and at a switch that mark lies 768 cycles into the slot.
+
 The run ``make switch-long-sim`` was made for it (see the top-level testbench, section "Mode H to N switch with full-length slots"). It ran on release 1.2's RTL, which this branch leaves unchanged (rtl/ as at commit e99b718), in the simulator through ``tools/switch_sim.sh``, with the CI share of two threads.
 
 Results
@@ -77,16 +88,16 @@ The margin of 4,760 cycles holds for this set, whose bursts average about 6,850 
      - After
    * - bound on burst_cycles_h at an H to N switch
      - about 7,300 (spread counted against the engine)
-     - 7,445 (derived from the RTL's stages)
+     - 7,445 (derived from the RTL's stages), 7,349 after the review correction
    * - cycles beside the eight bursts
      - not stated
      - 56 (52 measured)
    * - headroom of the longest measured burst (7,197)
      - about 100
-     - 248
+     - 248, 152 after the review correction
    * - run of the case
      - none
-     - ``make switch-long-sim``, least margin 4,760 cycles
+     - ``make switch-long-sim``, least margin 4,760 cycles (3,992 against the corrected deadline)
 
 Checks that must fail
 ---------------------

@@ -114,4 +114,4 @@ max = 6.7e6
 # (the specification, Engine cycle budget, Deadline)
 [[goal]]
 figure = "bench_burst_cycles_h"
-max = 7445
+max = 7349

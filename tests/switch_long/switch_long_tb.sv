@@ -265,7 +265,10 @@ module switch_long_tb;
   localparam int CARRIER_OFFSETS [8] = '{0, 4, 12, 12, 12, 12, 12, 8};
 
   string arrangement = "lockstep";
-  int deadline_cycles = CYCLES_N - SYMBOL_CYCLES;
+  // The switching slot's streams mark their start on symbol 2, two symbol
+  // periods after the slot begins, so the slot ends 768 cycles sooner after
+  // the mark than a normal one.
+  int deadline_cycles = CYCLES_N - SYMBOL_CYCLES - 2 * SYMBOL_CYCLES;
   int hold_cycles = 0;
   logic [63:0] context_table [256];
   bit context_used [256];
