@@ -24,7 +24,7 @@ foreach sram {512x64 256x64 256x32} {
 # Bar cells that synthesis must not choose
 # Scan flops and lockup latches are placed by the layout scripts, and delay cells by hold repair.
 set_dont_use {
-  sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold
   sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
   sg13g2_fill* sg13g2_decap*
 }
@@ -45,6 +45,12 @@ set rtl_options [list -top $top -unit_per_file]
 foreach box $boxes { lappend rtl_options -blackbox $box }
 read_rtl {*}$rtl_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
+
+# Gate the clock of every register set of 16 bits or more that shares an enable
+# The gate's test enable is tied low here, and the scan swap joins it to scan_en.
+if {$top eq "eq_part"} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 16
+}
 
 # Build and report
 file mkdir $out_dir
