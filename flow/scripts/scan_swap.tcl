@@ -48,3 +48,38 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan_swap.tcl: $swapped flops swapped to scan flops, $kept left plain"
+
+# Open every clock gate in shift
+# Synthesis ties the test enable of the gates that it infers low, so their
+# registers would not shift.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+set opened 0
+set tie_nets {}
+foreach inst $gates {
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+  if {$net ne "NULL" && [lsearch -exact $tie_nets $net] < 0} {
+    lappend tie_nets $net
+  }
+}
+
+# Remove tie cells that drive nothing now
+foreach net $tie_nets {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set tie [[lindex $iterms 0] getInst]
+  if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan_swap.tcl: $opened clock gates opened by scan_en"
