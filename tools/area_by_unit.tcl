@@ -16,7 +16,7 @@ foreach sram {512x64 256x64 256x32} {
   read_lef $sram_dir/lef/RM_IHPSG13_1P_${sram}_c2_bm_bist.lef
 }
 set_dont_use {
-  sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold
   sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
   sg13g2_fill* sg13g2_decap*
 }
@@ -33,6 +33,9 @@ foreach box $boxes { lappend rtl_options -blackbox $box }
 read_rtl {*}$rtl_options {*}$sources
 set_keep_hierarchy -all -min_size 0
 read_sdc -read_dir /opt/signoff $sdc
+if {$top eq "eq_part"} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 16
+}
 
 file mkdir $out_dir
 synthesize -effort medium
