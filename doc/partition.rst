@@ -125,6 +125,11 @@ Engine clock gating
 
 Each engine runs on the output of its own clock gate. The gate of engine e is enabled while busy[e] is high or while a job is offered to engine e, and scan_en forces it on. The gate is therefore open at the edge that transfers the job, stays open for the whole burst, and closes after the edge at which the engine's last word is taken and busy falls. The engine gets no clock edge after that one until its next job, so every register of the engine must already hold its idle value after that edge.
 
+Register clock gates
+^^^^^^^^^^^^^^^^^^^^
+
+Synthesis also gates the clock of every set of 16 or more register bits that share a load enable, in place of their hold multiplexers. In release 1.2's RTL that gives 589 gates (sg13g2_slgcp_1) for 4,433 of the partition's 5,298 flops and saves 50,000 um2 of the flat netlist, scan flops counted. Synthesis ties each gate's test enable low, and the scan swap of the floorplan joins it to scan_en, so that every gated register shifts and captures in test as the engine's own gate does. The gates sit behind the engine's gate where their registers do. The tree builder drives each gate's clock pin as a sink and builds a small tree behind it, and the project's clock report measures insertion and skew at the registers behind the gates.
+
 Output merge
 ------------
 
