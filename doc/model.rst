@@ -97,7 +97,7 @@ The model does not cover timing. The late bit of every log word is 0, and LATE_C
 Case sets
 ---------
 
-Each set is a folder in tests/cases with the files size.hex, bursts.hex and README, and holds 32 burst records.
+Each set is a folder in tests/cases with the files size.hex, bursts.hex and README, and holds 32 burst records, except port_wait, which holds 8.
 
 .. list-table::
    :header-rows: 1
@@ -143,10 +143,17 @@ Each set is a folder in tests/cases with the files size.hex, bursts.hex and READ
      - wide
      - as n_load, record c for carrier c
      - the last mode H slot before a switch to mode N, eight bursts per partition
+   * - port_wait
+     - N, H
+     - wide
+     - 8 records: four 8PSK normal bursts in mode N, then four in mode H, as n_load
+     - the east port wait run, one burst per partition with the same record in all four
 
 The delays of each set step through every timing hypothesis of its window. The GMSK and 8PSK bursts of the mixed sets take the training sequences in turn. The first burst of each sequence is drawn again until the model decodes it with the class and sequence that were sent, so each mixed set covers all 16 sequences. Every load burst is drawn in the same way, so that each one is a full 8PSK burst. The other bursts keep their first draw, and a few of them come out with another class or sequence than the one sent. Their expected output is still the model's, and the table below counts them.
 
 Record 24 of n_clean is the unfit record. Clipped noise leaves the leading one of the noise sum at bit 23 at most, because the channel fit always removes part of it. The unfit record holds samples of full scale (plus or minus 511 in each part) on the symbols that the access hypothesis reads in the mixed window, and zero elsewhere, so that an access timing is always chosen. The generator searches their signs so that the access pattern correlates weakly with them at every timing, which puts the noise sum above 2^24 (noise level 148).
+
+The port_wait set holds two slots of four records, drawn for one carrier in each partition. Neither slot is a switching slot, because a run takes the records of one mode only.
 
 The switch set consists of four one-slot frames (FRAME_SLOTS = 1) in modes N, H, H and N, with 8 records per slot. Records 8 to 15 and 24 to 31 begin at a switching boundary. The set was drawn for two carriers in each partition, so that each engine takes one burst per slot. The expected output does not depend on the carrier, so you can choose any carriers with that property.
 
@@ -220,6 +227,13 @@ Both words have the enable bit set and the reserved bits clear. Each record also
      - 0
      - 0
      - 32 (1,664)
+     - 0
+     - 0
+     - 0
+   * - port_wait
+     - 0
+     - 0
+     - 8 (384)
      - 0
      - 0
      - 0

@@ -25,6 +25,7 @@ WIDE_CONTEXT = context_word(1, -8, 16, THRESHOLD)
 
 MIXED_CARRIERS = (0, 5, 10, 15, 16, 21, 26, 31)
 SWITCH_CARRIERS = (0, 1, 8, 9, 16, 17, 24, 25)
+PORT_WAIT_CARRIERS = (0, 8, 16, 24)
 
 SNR_RANGE = {'gmsk': (3.0, 30.0), '8psk': (3.0, 30.0), 'access': (8.0, 30.0),
              'dummy': (8.0, 30.0), 'none': (0.0, 0.0)}
@@ -197,8 +198,7 @@ def mixed_plan(rng, mode, context):
                                     ('dummy', 4), ('none', 4)), context, ('gmsk', '8psk'))
 
 
-def load_plan(rng, mode, context):
-    count = 32
+def load_plan(rng, mode, context, count=32):
     snrs = spread(rng, *LOAD_SNR_RANGE, count)
     delays = spread_delays(rng, context, count)
     bursts = []
@@ -275,6 +275,16 @@ def make_last_slot(rng):
     return scenario([MODE_H], load_plan(rng, MODE_H, WIDE_CONTEXT), tuple(range(32)))
 
 
+# Both slots are normal ones, because the bench runs each mode on its own and
+# never switches between them.
+def make_port_wait(rng):
+    slots = []
+    for mode in (MODE_N, MODE_H):
+        bursts = load_plan(rng, mode, WIDE_CONTEXT, len(PORT_WAIT_CARRIERS))
+        slots.append(Slot(mode, dict(zip(PORT_WAIT_CARRIERS, bursts)), switching=False))
+    return Scenario(slots, frame_slots=8)
+
+
 CASE_SETS = {
     'n_mixed': (lambda rng: make_mixed(rng, MODE_N),
                 'mode N, every burst class, SNR and delay spread across the window'),
@@ -299,6 +309,10 @@ CASE_SETS = {
     'h_last_slot': (make_last_slot,
                     'mode H, one 8PSK burst at the widest window on each of the 32 carriers,'
                     ' record c on carrier c, for the last mode H slot before a switch to mode N'),
+    'port_wait': (make_port_wait,
+                  'four 8PSK bursts at the widest window in mode N (records 0 to 3), then four in'
+                  ' mode H (records 4 to 7), for the run in which every partition finishes a burst'
+                  ' at once and one waits for the east port behind the other three'),
 }
 
 
