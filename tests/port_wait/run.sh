@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # East port wait with every engine finishing at once
-# usage: run.sh n|h ...
+# usage: run.sh n|h|tight ...
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -16,6 +16,9 @@ figures=$work/figures.txt
 touch "$figures"
 started=$SECONDS
 cd "$root" || exit 2
+
+# The tight run's limit lies below every mode N count that the run reaches.
+TIGHT_LIMIT=${TIGHT_LIMIT:-6000}
 
 note() {
   echo "$1"
@@ -85,6 +88,20 @@ run_good() {
   fi
 }
 
+# A run that the limit check must fail: must_fail NAME PATTERN PLUSARG...
+must_fail() {
+  local name=$1
+  local pattern=$2
+  shift 2
+  local log=$work/$name/sim.log
+  simulate "$name" "$@"
+  if grep -q "^BENCH FAIL" "$log" 2>/dev/null && grep -q "^ERROR.*$pattern" "$log"; then
+    note "PASS port_wait $name: the limit check fails ($*)"
+  else
+    note "FAIL port_wait $name: the limit check did not fail ($*), see $log"
+  fi
+}
+
 # Check that the case set matches the model
 echo "port_wait: comparing tests/cases/port_wait with the model"
 if python3 model/gen_cases.py --check port_wait > "$work/cases.log" 2>&1; then
@@ -97,6 +114,7 @@ fi
 for run in "$@"; do
   case $run in
     n | h) run_good "$run" ;;
+    tight) must_fail tight "more than the limit of ${TIGHT_LIMIT::-3},${TIGHT_LIMIT: -3}" +mode=n "+limit=$TIGHT_LIMIT" ;;
     *) note "FAIL port_wait $run: unknown run" ;;
   esac
 done
