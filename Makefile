@@ -458,6 +458,12 @@ switch-sim-gates:
 switch-long-sim:
 	@BUILD=$(BUILD) RTL="$(RTL)" bash tests/switch_long/run.sh lockstep spread short held
 
+# East port wait with four 8PSK bursts finishing at once, in each mode
+# The tight run is a bad input that the limit check must fail.
+.PHONY: port-wait-sim
+port-wait-sim:
+	@BUILD=$(BUILD) RTL="$(RTL)" bash tests/port_wait/run.sh n h tight
+
 # Sign-off's function checks at both levels (partition first)
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 12
@@ -522,7 +528,7 @@ doc-pictures: pictures
 # tests, the function checks of each level, and the layout, after which the
 # proofs and route checks of release 1.0 and of the ECO run together.
 CI_LOGS = $(BUILD)/ci
-CI_STEPS = test-units switch-sim eco-rtl-checks eco-synth switch-long-sim signoff-function-eq_part signoff-function-eq_top \
+CI_STEPS = test-units switch-sim eco-rtl-checks eco-synth switch-long-sim port-wait-sim signoff-function-eq_part signoff-function-eq_top \
   all check signoff-early layout route-check equiv eco-route-check eco-equiv
 
 # Shares of the cores, which on the chip machine's 15 are 6 for the layout, 5
@@ -578,6 +584,8 @@ ci-step-eco-synth: private CI_TARGETS = eco-rtl eco-synth THREADS=$(CI_TEST_THRE
 ci-step-eco-synth: | ci-step-eco-rtl-checks
 ci-step-switch-long-sim: private CI_TARGETS = switch-long-sim CHECK_THREADS=$(CI_TEST_THREADS)
 ci-step-switch-long-sim: | ci-step-eco-synth
+ci-step-port-wait-sim: private CI_TARGETS = port-wait-sim CHECK_THREADS=$(CI_TEST_THREADS)
+ci-step-port-wait-sim: | ci-step-switch-long-sim
 
 # Function checks of each level, beside each other
 ci-step-signoff-function-eq_part: private CI_TARGETS = signoff-function-eq_part SIGNOFF_CORES=$(CI_PART_SIGNOFF_CORES)
