@@ -198,9 +198,10 @@ def mixed_plan(rng, mode, context):
                                     ('dummy', 4), ('none', 4)), context, ('gmsk', '8psk'))
 
 
-def load_plan(rng, mode, context, count=32):
+def load_plan(rng, mode, context, count=32, delays=None):
     snrs = spread(rng, *LOAD_SNR_RANGE, count)
-    delays = spread_delays(rng, context, count)
+    if delays is None:
+        delays = spread_delays(rng, context, count)
     bursts = []
     for k in range(count):
 
@@ -276,11 +277,16 @@ def make_last_slot(rng):
 
 
 # Both slots are normal ones, because the bench runs each mode on its own and
-# never switches between them.
+# never switches between them. The engine takes longest from the job to its
+# first output word at timing offsets 2 and 5 of the wide window, 11 cycles
+# longer than at -7 in both modes, so every record sits at one of these.
+PORT_WAIT_DELAYS = (2, 5, 2, 5)
+
+
 def make_port_wait(rng):
     slots = []
     for mode in (MODE_N, MODE_H):
-        bursts = load_plan(rng, mode, WIDE_CONTEXT, len(PORT_WAIT_CARRIERS))
+        bursts = load_plan(rng, mode, WIDE_CONTEXT, len(PORT_WAIT_CARRIERS), PORT_WAIT_DELAYS)
         slots.append(Slot(mode, dict(zip(PORT_WAIT_CARRIERS, bursts)), switching=False))
     return Scenario(slots, frame_slots=8)
 
@@ -310,9 +316,10 @@ CASE_SETS = {
                     'mode H, one 8PSK burst at the widest window on each of the 32 carriers,'
                     ' record c on carrier c, for the last mode H slot before a switch to mode N'),
     'port_wait': (make_port_wait,
-                  'four 8PSK bursts at the widest window in mode N (records 0 to 3), then four in'
-                  ' mode H (records 4 to 7), for the run in which every partition finishes a burst'
-                  ' at once and one waits for the east port behind the other three'),
+                  'four 8PSK bursts of the wide window at timing offsets 2 and 5 in mode N (records'
+                  ' 0 to 3), then four in mode H (records 4 to 7), for the run in which every'
+                  ' partition finishes a burst at once and one waits for the east port behind the'
+                  ' other three'),
 }
 
 

@@ -562,9 +562,9 @@ module port_wait_tb;
                    t, first_record + t % RECORDS, slot_offset[t + 1][1], slot_offset[t + 1][17], slot_offset[t + 1][33],
                    slot_offset[t + 1][49], jobs_seen.substr(1, jobs_seen.len() - 1), offers.substr(1, offers.len() - 1),
                    order, counts));
-    $display("TRIAL %0d partition %0d: granted %0d of 4, offer %0d cycles after the first offer and %0d after the first grant, waited %0d cycles, count %s%s",
-             t, tested, rank_of[tested][t] + 1, offer_at[tested][t] - first, offer_at[tested][t] - first_grant(t),
-             waited(t), grouped(count_of[tested][t]),
+    $display("TRIAL %0d partition %0d: first offer %s cycles after the job, %0d after the first offer of the trial and %0d after its first grant, granted %0d of 4, waited %0d cycles, count %s%s",
+             t, tested, grouped(offer_at[tested][t] - job_at[tested][t]), offer_at[tested][t] - first,
+             offer_at[tested][t] - first_grant(t), rank_of[tested][t] + 1, waited(t), grouped(count_of[tested][t]),
              trial_reached(t) ? ", case reached" : "");
   endfunction
 
