@@ -146,14 +146,14 @@ Each set is a folder in tests/cases with the files size.hex, bursts.hex and READ
    * - port_wait
      - N, H
      - wide
-     - 8 records: four 8PSK normal bursts in mode N, then four in mode H, as n_load
+     - 8 records: four 8PSK normal bursts in mode N, then four in mode H, at timing offsets 2 and 5
      - the east port wait run, one burst per partition with the same record in all four
 
 The delays of each set step through every timing hypothesis of its window. The GMSK and 8PSK bursts of the mixed sets take the training sequences in turn. The first burst of each sequence is drawn again until the model decodes it with the class and sequence that were sent, so each mixed set covers all 16 sequences. Every load burst is drawn in the same way, so that each one is a full 8PSK burst. The other bursts keep their first draw, and a few of them come out with another class or sequence than the one sent. Their expected output is still the model's, and the table below counts them.
 
 Record 24 of n_clean is the unfit record. Clipped noise leaves the leading one of the noise sum at bit 23 at most, because the channel fit always removes part of it. The unfit record holds samples of full scale (plus or minus 511 in each part) on the symbols that the access hypothesis reads in the mixed window, and zero elsewhere, so that an access timing is always chosen. The generator searches their signs so that the access pattern correlates weakly with them at every timing, which puts the noise sum above 2^24 (noise level 148).
 
-The port_wait set holds two slots of four records, drawn for one carrier in each partition. Neither slot is a switching slot, because a run takes the records of one mode only.
+The port_wait set holds two slots of four records, drawn for one carrier in each partition. Neither slot is a switching slot, because a run takes the records of one mode only. Its records sit at the two timing offsets of the wide window at which the engine takes longest from the job to its first output word. The time depends on the offset alone, from 6,012 cycles at -7 to 6,023 at 2 and 5 in mode N, and 649 cycles more at every offset in mode H.
 
 The switch set consists of four one-slot frames (FRAME_SLOTS = 1) in modes N, H, H and N, with 8 records per slot. Records 8 to 15 and 24 to 31 begin at a switching boundary. The set was drawn for two carriers in each partition, so that each engine takes one burst per slot. The expected output does not depend on the carrier, so you can choose any carriers with that property.
 

@@ -233,6 +233,74 @@ The bench checks the following beyond the east checker's checks.
 
 Each run prints one line per partition that starts with ``DEADLINE``, with the cycle of the last word, its time after its own carrier's slot start and after the partition's first, the deadline and both margins. It also prints the figures ``switch_long_burst_cycles_h``, ``switch_long_bound`` and ``switch_long_margin``, which the script keeps in ``build/switch_long/figures.txt``. ``make switch-long-sim`` checks that the case set matches the model and runs all four in about 25 s. It fails unless the first two pass and the last two fail as expected, and CI runs it as a step of its own.
 
+East port wait with every engine finishing at once
+--------------------------------------------------
+
+The bench ``port_wait_tb`` in tests/port_wait runs the case that sets the largest burst count with one engine per partition: every partition finishes an 8PSK burst at the same time, and the partition under test is granted the east port last, behind the three other 8PSK bursts (see :doc:`plan`, section Engine cycle budget). Like ``switch_long_tb``, it drives ``eq_top`` with the testbench's own modules and reads the engines' job and last-word handshakes, the partitions' offers to ``out_arb`` and the arbiter's grant inside the block. sb_ready stays high.
+
+The plan holds twelve slots of one mode (60,000 cycles in mode N, 72,000 in mode H, eight slots per frame). In every slot local carrier 0 of each partition carries the same record of the port_wait set, the four records of the mode in turn, and the other carriers carry noise with the enable bit of their contexts clear. The bursts of a slot are queued by the next slot's marks, so a run has eleven trials. In each trial the jobs are queued as follows.
+
+.. list-table:: Slot start marks of a trial (cycles after the reference stream's)
+   :header-rows: 1
+
+   * - Streams
+     - Offset
+   * - stream 0 (carrier 0, first antenna), the reference
+     - 0
+   * - first antennas of carriers 8, 16 and 24
+     - 1
+   * - second antennas of carriers 0, 8, 16 and 24, which queue the jobs
+     - from 8, aimed per partition
+   * - noise carriers
+     - 64 and up, 10 per local carrier and 4 for the second antenna
+
+The bench sets the lead of the burst carriers' marks to 0.5 ns, so that an offset moves a mark by whole cycles. Trial 0 only measures. After each trial the bench moves every partition's second mark by the distance of its first offer from its aim. The other partitions aim at the latest of their three offers, and the partition under test (partition 3, ``+tested``) at that offer plus a lag of 0, -1, -2, -3, 1, 2, 3, 0, -1 and -2 cycles in trials 1 to 10.
+
+A trial reaches the case when the partition under test is granted last and the first offers of all four partitions lie within 4 cycles (``+spread_limit``). The marks that queue the four jobs cross the west port one per smp_clk cycle, which is 4/3 of a core_clk cycle in both modes, so the four jobs never start closer than that.
+
+The bench checks the following beyond the east checker's checks.
+
+- Every engine's BURST_CYCLES equals the bench's own count from the job handshake to the last word's handshake.
+- BURST_CYCLES reads the largest count of each partition's engine at the end, DROP_COUNT and LATE_COUNT read 0, and every log word matches. SLIP_COUNT is printed without a judgement.
+- At least one trial reaches the case, and the largest count of the partition under test in such a trial is at most the limit, which is 6,500 in mode N and the bound of 7,349 in mode H (``+limit`` sets another).
+- No burst of the run exceeds the limit.
+
+Each trial prints a line that starts with ``TRIAL``, with the partition's time from its job to its first offer, its offer against the trial's first offer and first grant, its place in the grant order, its wait from the offer to the grant and its count. The run then prints the figures below, which the script keeps in ``build/port_wait/figures.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``port_wait_burst_cycles_n``, ``_h``
+     - largest count of the partition under test in a trial that reached the case
+   * - ``port_wait_wait_n``, ``_h``
+     - that burst's wait from its first offer to its grant
+   * - ``port_wait_spread_n``, ``_h``
+     - spread of the four first offers in that trial
+   * - ``port_wait_largest_n``, ``_h``
+     - largest count of any burst in the run
+   * - ``port_wait_limit_n``, ``_h`` and ``port_wait_margin_n``, ``_h``
+     - the limit, and the limit less the first figure
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Expected
+   * - ``n``
+     - mode N, records 0 to 3
+     - case reached, every count at most 6,500
+   * - ``h``
+     - mode H, records 4 to 7
+     - case reached, every count at most 7,349
+   * - ``tight``
+     - as ``n``, with ``+limit=6000``
+     - fails on the limit
+
+``make port-wait-sim`` checks that the case set matches the model and runs all three in about 50 s on two threads. It fails unless the first two pass and the third fails as expected, and CI runs it as a step of its own. With ``+noise_offset=300`` the noise carriers mark their slot starts at the end of the 384-cycle window, so that their last samples of the slot before are written while the engines start.
+
 What the testbench does not show
 --------------------------------
 
@@ -243,6 +311,7 @@ What the testbench does not show
 - The bench cannot override ``ENGINES``, so a run covers only the engine count that the RTL package sets.
 - The scan chains are stitched in the layout and are not exercised here.
 - BURST_CYCLES is checked against its upper bound in every run and against saturation in ``backpressure``. No run checks an exact cycle count below 65,535, because the specification gives none.
+- The first burst of a slot is queued by a mark on the west port, and no two partitions' marks arrive in the same smp_clk cycle. In the ``port_wait`` runs the partition under test therefore offers its first word one or two cycles after the first partition and waits that much less than it would with offers in the same cycle, which only back-to-back bursts can give.
 
 Mutants left alive
 ------------------

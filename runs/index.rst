@@ -244,6 +244,16 @@ Runs
      - not run
      - not run
      - not run
+   * - :doc:`port_wait`
+     - eq_top
+     - RTL, east port wait run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - :doc:`ci_steps`
      - both, eq_top_eco
      - GDS and ECO, CI checks
@@ -267,7 +277,7 @@ Runs
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
-:doc:`top_gatesim`, the timed mode switch runs in :doc:`switch_sim`, and the mode H to N switch with full-length slots, which checks the mode H burst bound, in :doc:`switch_long`. The clock insertion of the sign-off layouts per mode is
+:doc:`top_gatesim`, the timed mode switch runs in :doc:`switch_sim`, and the mode H to N switch with full-length slots, which checks the mode H burst bound, in :doc:`switch_long`. The run in which every engine finishes a burst at once and one partition waits for the east port behind the other three, which checks burst_cycles against its limits in that case, is in :doc:`port_wait`. The clock insertion of the sign-off layouts per mode is
 tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 :doc:`ir_feed`.
 
