@@ -29,7 +29,7 @@ The bench takes each count apart at the partition's first offer to ``out_arb`` a
      - 6,023
      - 6,672
 
-The first port_wait set took its offsets from the load plan, -8 to -5, and its worst count was 6,462 cycles in mode N and 7,190 in mode H, below the load runs' figures. The set now holds records at offsets 2 and 5 only. Each burst ahead of the partition on the east port adds about 112 cycles in mode N and 132 in mode H, as the counts by place in the grant order show (mode N, one trial each)::
+The first port_wait set took its offsets from the load plan, -8 to -5, and its worst count was 6,462 cycles in mode N and 7,190 in mode H, below the largest counts that the load runs have shown (6,467, and 7,197 in the long switch run). The set now holds records at offsets 2 and 5 only. Each burst ahead of the partition on the east port adds about 112 cycles in mode N and 132 in mode H, as the counts by place in the grant order show (mode N, one trial each)::
 
    TRIAL 2 partition 3: first offer 6,023 cycles after the job, 0 after the first offer of the trial and -2 after its first grant, granted 1 of 4, waited 2 cycles, count 6,134
    TRIAL 1 partition 3: first offer 6,023 cycles after the job, 1 after the first offer of the trial and -1 after its first grant, granted 2 of 4, waited 114 cycles, count 6,246
@@ -124,4 +124,4 @@ Not checked
 - The noise carriers' marks came 64 to 128 cycles after the reference. Moved to 300 to 364 cycles (``+noise_offset=300``), with the first port_wait set, the counts did not change. That was not repeated with the current set.
 - The job-to-offer times come from the two load sets, whose offsets cover the wide window. Other windows and the mixed context were not surveyed.
 - Two engines per partition were not run, because the bench takes ``ENGINES`` from the RTL package.
-- No netlist was simulated, and Verilator was not run on the bench.
+- The target runs the bench in one simulator only. Built by hand with Verilator 5.046, both modes also passed with the same worst counts (6,472 and 7,201 cycles, two trials each reaching the case), but no target runs it there. No netlist was simulated.
