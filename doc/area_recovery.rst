@@ -82,8 +82,10 @@ Where the area goes
 Flops carry 0.31 mm2 of the engine's 0.69 mm2 (with scan, from the run "Area
 by unit"), and a register with a load enable costs its flop and a
 multiplexer in front of it. The engine's cycles bind: the mode N 8PSK burst
-leaves 33 of its 6,500 cycles, set by the 12-cycle stream step, and mode H
-172 against its derived bound of 7,349 (7,177 measured in the workload run). A change that time-shares hardware therefore
+leaves 28 of its 6,500 cycles when it is granted the east port last behind three
+8PSK bursts (6,472 cycles in the east port wait run), set by the 12-cycle
+stream step, and mode H
+148 against its derived bound of 7,349 (7,201 in the east port wait run). A change that time-shares hardware therefore
 needs its cycles found first, and the GMSK recursion stays at one trellis step
 per cycle. The first attempt takes only changes that cost no cycles: registers
 that copy another, registers shared between phases that are never live at
