@@ -226,17 +226,20 @@ module matched_filter (
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_tap <= '0;
-      result_re <= '0;
-      result_im <= '0;
     end else if (product_valid[1] && product_last[1]) begin
       result_valid <= 1'b1;
       result_tap <= product_tap[1];
-      result_re <= sum_re_next;
-      result_im <= psk ? sum_im_next : 25'd0;
     end else if (load || !result_group) begin
       result_valid <= 1'b0;
     end
   end
+
+  // Scale the finished sum in place
+  // No product reaches the sum while its result waits: an 8PSK tap output is
+  // taken in the cycle in which the next tap's first product arrives, and a
+  // step result holds off the next step until it loads.
+  assign result_re = sum_re;
+  assign result_im = sum_im;
 
   // Turn each 8PSK tap output by an eighth for the sequence estimator
   // This is rotate_eighth at the width of the stream, whose parts lie within 8,191.
