@@ -26,6 +26,11 @@ module channel_estimator (
   output logic [3:0][4:0][9:0] taps,
   input  logic              taps_rotate,
 
+  input  logic [519:0]      held,
+  output logic [519:0]      held_next,
+  output logic              held_write,
+  output logic              held_write_last,
+
   output logic              reader_start,
   output logic signed [8:0] reader_first,
   output logic [7:0]        reader_count,
@@ -73,7 +78,15 @@ module channel_estimator (
   logic [3:0][9:0]   lagged;
   logic [4:0]        bit_index;
 
-  logic [3:0][4:0][15:0] sums;
+  logic [4:0][3:0][15:0] sums;
+  logic [4:0][3:0][15:0] sums_d;
+  logic [3:0][4:0][9:0]  taps_d;
+  logic [3:0][1:0][13:0] rho_table;
+  logic [3:0][1:0][13:0] rho_table_d;
+  logic [5:0][1:0][11:0] cross_table;
+  logic [5:0][1:0][11:0] cross_table_d;
+  logic                  sums_write;
+  logic                  taps_write;
   logic [3:0][15:0]      sums_next;
   logic [3:0][12:0]      residual;
   logic [3:0][12:0]      residual_next;
@@ -110,8 +123,6 @@ module channel_estimator (
   logic [23:0]           table_real_next;
   logic [23:0]           table_imag_next;
   logic                  psk;
-  logic [1:0][11:0]      cross_rest_real;
-  logic [1:0][11:0]      cross_rest_imag;
   logic [3:0]            table_slot;
   logic [1:0][3:0]       product_slot;
   logic                  store_rho;
@@ -143,85 +154,93 @@ module channel_estimator (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      sums_next[s] = sums[s][0] + 16'(signed'(sample[11 * s +: 11] ^ {11{sign}})) + 16'(sign);
+      sums_next[s] = sums[0][s] + 16'(signed'(sample[11 * s +: 11] ^ {11{sign}})) + 16'(sign);
       residual_next[s] = (tap == 3'd0 ? 13'(signed'(sample[11 * s +: 11])) : residual[s])
                          - 13'(signed'(taps[s][0] ^ {10{sign}})) - 13'(sign);
     end
   end
 
+  // Keep the tap sums, the tables and the taps in the sample window
+  // The window is idle from the end of correlation to the next burst, apart
+  // from its last five entries, which carry the stream. The tap sums of taps
+  // 0 to 3 and the taps sit in the entries that the stream leaves alone, so
+  // that the tables and the taps hold through both passes. The fifth tap sum,
+  // and later the noise and energy sums, sit in the stream's entries, which
+  // are dead by the time the stream starts.
+  assign {sums[4], taps, sums[3:0]} = held;
+  assign held_next = {sums_d[4], taps_d, sums_d[3:0]};
+  assign held_write = sums_write || taps_write;
+
   // Rotate the tap sums and the taps so that entry 0 is the one in use
-  // The tap sums are dead after the solve, so the ring then holds the noise
-  // and energy sums in entry 4, the tables in entries 0 and 1, and the
-  // first four 8PSK cross terms in entries 2 and 3.
+  // The tap sums are dead after the solve. Their first four entries then hold
+  // the tables, rho_l or R_0l in slots 0 to 3 and the cross terms after them,
+  // and the fifth holds the noise and energy sums.
   assign solve_end = phase == SOLVE && solve_ready && group == 3'd5;
-  assign noise_sum = {sums[1][4][8:0], sums[0][4]};
-  assign energy_sum = {sums[3][4][6:0], sums[2][4]};
+  assign {cross_table, rho_table} = sums[3:0];
+  assign noise_sum = {sums[4][1][8:0], sums[4][0]};
+  assign energy_sum = {sums[4][3][6:0], sums[4][2]};
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      rho_real[l] = sums[l][0][13:0];
-      rho_imag[l] = sums[l][1][13:0];
-      cross_real[l] = sums[l][2][11:0];
-      cross_imag[l] = sums[l][3][11:0];
+      rho_real[l] = rho_table[l][0];
+      rho_imag[l] = rho_table[l][1];
     end
-    cross_real[5:4] = cross_rest_real;
-    cross_imag[5:4] = cross_rest_imag;
+    for (int c = 0; c < 6; c++) begin
+      cross_real[c] = cross_table[c][0];
+      cross_imag[c] = cross_table[c][1];
+    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sums <= '0;
-    end else if (start) begin
-      sums <= '0;
+  always_comb begin
+    sums_d = sums;
+    sums_write = 1'b1;
+    held_write_last = 1'b1;
+    rho_table_d = rho_table;
+    cross_table_d = cross_table;
+    if (start) begin
+      sums_d = '0;
     end else if (phase == CORRELATE && observing) begin
-      for (int s = 0; s < 4; s++) begin
-        sums[s] <= {sums_next[s], sums[s][4:1]};
-      end
+      sums_d = {sums_next, sums[4:1]};
     end else if (phase == SOLVE && issuing) begin
-      for (int s = 0; s < 4; s++) begin
-        sums[s] <= {sums[s][0], sums[s][4:1]};
-      end
+      sums_d = {sums[0], sums[4:1]};
     end else if (solve_end) begin
-      sums <= '0;
-      sums[0][4] <= 16'd44;
+      sums_d = '0;
+      sums_d[4][0] = 16'd44;
     end else if (square_tag[1]) begin
-      {sums[1][4][8:0], sums[0][4]} <= noise_next;
+      {sums_d[4][1][8:0], sums_d[4][0]} = noise_next;
     end else if (arrived && arrived_phase == ENERGY) begin
-      {sums[3][4][6:0], sums[2][4]} <= energy_next;
-    end else if (store_rho && store_slot < 4'd4) begin
-      sums[store_slot[1:0]][0][13:0] <= table_real_scaled;
-      sums[store_slot[1:0]][1][13:0] <= table_imag_scaled;
-    end else if (store_rho && store_slot < 4'd8) begin
-      sums[store_slot[1:0]][2][11:0] <= table_real_scaled[11:0];
-      sums[store_slot[1:0]][3][11:0] <= table_imag_scaled[11:0];
+      {sums_d[4][3][6:0], sums_d[4][2]} = energy_next;
+    end else if (store_rho) begin
+      held_write_last = 1'b0;
+      if (store_slot < 4'd4) begin
+        rho_table_d[store_slot[1:0]] = {table_imag_scaled, table_real_scaled};
+      end
+      for (int c = 0; c < 6; c++) begin
+        if (store_slot == 4'(c + 4)) begin
+          cross_table_d[c] = {table_imag_scaled[11:0], table_real_scaled[11:0]};
+        end
+      end
+      sums_d[3:0] = {cross_table_d, rho_table_d};
+    end else begin
+      sums_write = 1'b0;
+      held_write_last = 1'b0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cross_rest_real <= '0;
-      cross_rest_imag <= '0;
-    end else if (start) begin
-      cross_rest_real <= '0;
-      cross_rest_imag <= '0;
-    end else if (store_rho && store_slot >= 4'd8) begin
-      cross_rest_real[store_slot[0]] <= table_real_scaled[11:0];
-      cross_rest_imag[store_slot[0]] <= table_imag_scaled[11:0];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      taps <= '0;
-    end else if (phase == SOLVE && solve_ready) begin
+  always_comb begin
+    taps_d = taps;
+    taps_write = 1'b1;
+    if (phase == SOLVE && solve_ready) begin
       for (int s = 0; s < 4; s++) begin
-        taps[s] <= {solved[s], taps[s][4:1]};
+        taps_d[s] = {solved[s], taps[s][4:1]};
       end
     end else if ((phase == RESIDUAL && observing) || (phase == ENERGY && issuing)
                  || (phase == TABLES && issuing && (!psk || antenna)) || taps_rotate) begin
       for (int s = 0; s < 4; s++) begin
-        taps[s] <= {taps[s][0], taps[s][4:1]};
+        taps_d[s] = {taps[s][0], taps[s][4:1]};
       end
+    end else begin
+      taps_write = 1'b0;
     end
   end
 
@@ -388,7 +407,7 @@ module channel_estimator (
       end
     end else if (phase == SOLVE && issuing) begin
       for (int s = 0; s < 4; s++) begin
-        mul_a[s] = 12'(signed'(sums[s][0][15:3]));
+        mul_a[s] = 12'(signed'(sums[0][s][15:3]));
         mul_b[s] = gram_entry;
       end
     end else if (phase == ENERGY && issuing) begin

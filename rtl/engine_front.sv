@@ -73,7 +73,10 @@ module engine_front (
   logic              derotator_busy;
   logic              window_shift;
   logic              window_descend;
+  logic              window_tail_shift;
   logic [15:0][43:0] window;
+  logic [571:0]      window_held;
+  logic [571:0]      window_store;
 
   logic              mul_claim;
   logic [3:0][21:0]  mul_product;
@@ -121,6 +124,10 @@ module engine_front (
   logic [3:0][13:0]  rho_real;
   logic [3:0][13:0]  rho_imag;
   logic [3:0][4:0][9:0] taps;
+  logic [519:0]      estimator_held;
+  logic [519:0]      estimator_held_next;
+  logic              estimator_held_write;
+  logic              estimator_held_write_last;
   logic              estimator_reader_start;
   logic signed [8:0] estimator_reader_first;
   logic [7:0]        estimator_reader_count;
@@ -284,6 +291,7 @@ module engine_front (
         sample_take = correlator_shift;
         window_shift = correlator_shift;
         window_descend = correlator_descend;
+        window_tail_shift = 1'b0;
       end
       ESTIMATE: begin
         reader_start = estimator_reader_start;
@@ -294,6 +302,7 @@ module engine_front (
         sample_take = estimator_take;
         window_shift = 1'b0;
         window_descend = 1'b0;
+        window_tail_shift = 1'b0;
       end
       default: begin
         reader_start = filter_reader_start;
@@ -302,8 +311,9 @@ module engine_front (
         reader_descend = 1'b0;
         modulation = burst_class == eq_pkg::CLASS_8PSK;
         sample_take = filter_shift;
-        window_shift = filter_shift;
+        window_shift = 1'b0;
         window_descend = 1'b0;
+        window_tail_shift = filter_shift;
       end
     endcase
   end
@@ -353,13 +363,25 @@ module engine_front (
     .busy         (derotator_busy)
   );
 
+  // Keep the estimator's tap sums, tables and taps in the window outside correlation
+  // The estimator's bits fill entries 0 to 10 up to bit 455 and entries 11
+  // and 12 from bit 484 to 547. The other bits of entries 0 to 12 hold.
+  assign window_held = window[12:0];
+  assign estimator_held = {window_held[547:484], window_held[455:0]};
+  assign window_store = {window_held[571:548], estimator_held_next[519:456],
+                         window_held[483:456], estimator_held_next[455:0]};
+
   sample_window u_window (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .shift   (window_shift),
-    .descend (window_descend),
-    .sample  (sample),
-    .window  (window)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .shift       (window_shift),
+    .descend     (window_descend),
+    .tail_shift  (window_tail_shift),
+    .sample      (sample),
+    .store_head  (estimator_held_write),
+    .store_tail  (estimator_held_write_last),
+    .store_value (window_store),
+    .window      (window)
   );
 
   correlator u_correlator (
@@ -427,6 +449,10 @@ module engine_front (
     .cross_imag   (st_cross_im),
     .taps         (taps),
     .taps_rotate  (taps_rotate),
+    .held         (estimator_held),
+    .held_next    (estimator_held_next),
+    .held_write   (estimator_held_write),
+    .held_write_last (estimator_held_write_last),
     .reader_start (estimator_reader_start),
     .reader_first (estimator_reader_first),
     .reader_count (estimator_reader_count),

@@ -107,6 +107,19 @@ module engine_front_tb;
     end
   endtask
 
+  // Compare the tables with the record
+  task automatic check_tables(input string when);
+    for (int l = 0; l < 4; l++) begin
+      check($sformatf("rho_re %0d %s", l + 1, when), 64'(st_rho_re[l]), 64'(record[4 + l][15:0]));
+      check($sformatf("rho_im %0d %s", l + 1, when), 64'(st_rho_im[l]), 64'(record[8 + l][15:0]));
+    end
+    for (int i = 0; i < 6; i++) begin
+      check($sformatf("cross %0d %s", i, when),
+            {32'd0, 16'(signed'(st_cross_re[i])), 16'(signed'(st_cross_im[i]))},
+            {32'd0, record[13 + i / 2][32 * (i % 2) +: 32]});
+    end
+  endtask
+
   // Take z values with a random ready; a value counts at the edge after ready is set
   task automatic take_stream(input int steps, input int pass);
     int   k;
@@ -190,15 +203,7 @@ module engine_front_tb;
       check("steps", 64'(st_steps), 64'(record[3][15:8]));
       check("mode", 64'(st_mode), 64'(record[1][0]));
       check("header", st_header, record[2]);
-      for (int l = 0; l < 4; l++) begin
-        check($sformatf("rho_re %0d", l + 1), 64'(st_rho_re[l]), 64'(record[4 + l][15:0]));
-        check($sformatf("rho_im %0d", l + 1), 64'(st_rho_im[l]), 64'(record[8 + l][15:0]));
-      end
-      for (int i = 0; i < 6; i++) begin
-        check($sformatf("cross %0d", i),
-              {32'd0, 16'(signed'(st_cross_re[i])), 16'(signed'(st_cross_im[i]))},
-              {32'd0, record[13 + i / 2][32 * (i % 2) +: 32]});
-      end
+      check_tables("at start");
       $display("burst %0d: class %0d header %h, tables after %0d cycles",
                b, st_class, st_header, cycle - started);
 
@@ -212,6 +217,9 @@ module engine_front_tb;
         take_stream(steps, 2);
         $display("burst %0d: %0d z values twice, %0d cycles", b, steps, cycle - started);
       end
+
+      // Check that the tables held through both passes
+      check_tables("after the stream");
       repeat (20) @(posedge clk);
       if (z_valid) begin
         $display("ERROR burst %0d: z stream longer than %0d", b, steps);
