@@ -31,7 +31,11 @@ module correlator (
   output logic              mul_add_all,
   output logic [3:0][11:0]  mul_a,
   output logic [3:0][9:0]   mul_b,
-  input  logic [18:0]       mul_sum
+  input  logic [18:0]       mul_sum,
+
+  input  logic [176:0]      held,
+  output logic [176:0]      held_next,
+  output logic              held_write
 );
 
   localparam int STEPS = 18;
@@ -118,6 +122,10 @@ module correlator (
   logic [21:0]       energy_run;
   logic [21:0]       energy_next;
   logic [2:0]        filled_next;
+
+  logic [3:0][14:0]  accumulator_d;
+  logic [4:0][18:0]  history_d;
+  logic [21:0]       energy_run_d;
 
   logic              energy_valid;
   logic [3:0]        energy_index;
@@ -245,13 +253,13 @@ module correlator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulator <= '0;
-    end else if (stepping) begin
-      accumulator <= accumulator_next;
-    end
-  end
+  // Keep the accumulators, the history and the running energy in the filter
+  // The matched filter's collect registers are idle until the stream starts,
+  // and these are dead once correlation ends.
+  assign {energy_run, history, accumulator} = held;
+  assign held_next = {energy_run_d, history_d, accumulator_d};
+  assign held_write = stepping || power_valid;
+  assign accumulator_d = stepping ? accumulator_next : accumulator;
 
   // Tag each finished offset
   // The accumulator keeps the finished sum for one cycle, in which its square
@@ -313,15 +321,14 @@ module correlator (
     end
   end
 
+  assign history_d = !power_valid ? history : hold_first ? {76'd0, power} : {history[3:0], power};
+  assign energy_run_d = power_valid ? energy_next : energy_run;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      history <= '0;
       filled <= '0;
-      energy_run <= '0;
     end else if (power_valid) begin
-      history <= hold_first ? {76'd0, power} : {history[3:0], power};
       filled <= filled_next;
-      energy_run <= energy_next;
     end
   end
 

@@ -111,6 +111,9 @@ module engine_front (
   logic              correlator_add_all;
   logic [3:0][11:0]  correlator_a;
   logic [3:0][9:0]   correlator_b;
+  logic [176:0]      correlator_held;
+  logic [176:0]      correlator_held_next;
+  logic              correlator_held_write;
 
   logic              estimator_start;
   logic              estimator_done;
@@ -411,7 +414,10 @@ module engine_front (
     .mul_add_all     (correlator_add_all),
     .mul_a           (correlator_a),
     .mul_b           (correlator_b),
-    .mul_sum         (mul_sum_first[18:0])
+    .mul_sum         (mul_sum_first[18:0]),
+    .held            (correlator_held),
+    .held_next       (correlator_held_next),
+    .held_write      (correlator_held_write)
   );
 
   // Locate the training sequence of the hypothesis on trial
@@ -519,7 +525,10 @@ module engine_front (
     .z_valid       (z_valid),
     .z_ready       (z_ready),
     .z_re          (z_re),
-    .z_im          (z_im)
+    .z_im          (z_im),
+    .lent          (correlator_held),
+    .lent_next     (correlator_held_next),
+    .lent_write    (correlator_held_write)
   );
 
   always_comb begin

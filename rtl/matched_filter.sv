@@ -35,7 +35,11 @@ module matched_filter (
   output logic              z_valid,
   input  logic              z_ready,
   output logic [8:0][15:0]  z_re,
-  output logic [8:0][15:0]  z_im
+  output logic [8:0][15:0]  z_im,
+
+  output logic [176:0]      lent,
+  input  logic [176:0]      lent_next,
+  input  logic              lent_write
 );
 
   logic              streaming;
@@ -65,6 +69,8 @@ module matched_filter (
   logic [3:0][13:0]  collect_im;
   logic [3:1][14:0]  collect_turned_re;
   logic [3:1][14:0]  collect_turned_im;
+  logic [201:0]      collect_bits;
+  logic [201:0]      collect_lent;
   logic signed [14:0] turn_difference;
   logic signed [14:0] turn_sum;
   logic signed [22:0] turned_difference;
@@ -250,6 +256,11 @@ module matched_filter (
   assign turned_re = 15'(turned_difference >>> 8);
   assign turned_im = 15'(turned_sum >>> 8);
 
+  // Lend the collect registers to the correlator until the stream starts
+  assign collect_bits = {collect_turned_im, collect_turned_re, collect_im, collect_re};
+  assign collect_lent = {collect_bits[201:177], lent_next};
+  assign lent = collect_bits[176:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       collect_re <= '0;
@@ -263,6 +274,8 @@ module matched_filter (
         collect_turned_re[result_tap[1:0]] <= turned_re;
         collect_turned_im[result_tap[1:0]] <= turned_im;
       end
+    end else if (lent_write) begin
+      {collect_turned_im, collect_turned_re, collect_im, collect_re} <= collect_lent;
     end
   end
 
