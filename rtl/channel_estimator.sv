@@ -16,6 +16,8 @@ module channel_estimator (
   output logic              table_done,
   output logic [24:0]       table_real_raw,
   output logic [24:0]       table_imag_raw,
+  input  logic              stream_add,
+  input  logic              stream_first,
   input  logic [13:0]       table_real_scaled,
   input  logic [13:0]       table_imag_scaled,
   output logic [3:0][13:0]  rho_real,
@@ -73,6 +75,7 @@ module channel_estimator (
   logic              issue_final;
   logic              observing;
   logic              sign;
+  logic [3:0]        fit_pattern;
   logic [31:0]       pattern_bits;
   logic [4:0]        gram_index;
   logic [3:0][9:0]   lagged;
@@ -122,6 +125,7 @@ module channel_estimator (
   logic [22:0]           energy_next;
   logic [23:0]           table_real_next;
   logic [23:0]           table_imag_next;
+  logic                  table_first;
   logic                  psk;
   logic [3:0]            table_slot;
   logic [1:0][3:0]       product_slot;
@@ -143,8 +147,21 @@ module channel_estimator (
     end
   end
 
+  // Hold the pattern of the fit
+  // The pattern comes from the candidate ranking, and registering it keeps
+  // the ranking's mux off the path through the tap sums into the window. It
+  // is taken a cycle after start, because the next candidate is chosen in
+  // the cycle of start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_pattern <= '0;
+    end else if (started) begin
+      fit_pattern <= pattern;
+    end
+  end
+
   // Take the sign of pattern symbol n - l, with n = observation + 4
-  assign pattern_bits = eq_rom_pkg::TRAINING[pattern];
+  assign pattern_bits = eq_rom_pkg::TRAINING[fit_pattern];
   assign bit_index = observation + 5'd4 - 5'(tap);
   assign sign = pattern_bits[bit_index];
 
@@ -380,7 +397,7 @@ module channel_estimator (
       endcase
     end
   end
-  assign gram_entry = eq_rom_pkg::INVERSE_GRAM[pattern][gram_index];
+  assign gram_entry = eq_rom_pkg::INVERSE_GRAM[fit_pattern][gram_index];
 
   // Pick tap m + l of each ring for the table phase
   always_comb begin
@@ -475,7 +492,10 @@ module channel_estimator (
     end
   end
 
-  // Share the solve sums with the residuals and the table sums
+  // Share the solve sums with the residuals, the table sums and the stream sums
+  // The matched filter's product sums accumulate here while the estimator is
+  // idle. Every sum fits 24 bits: a z value is at most 20 products of 511 by
+  // 512, and a tap output 4 of 511 by 725.
   assign table_real = solve_sum[0];
   assign table_imag = solve_sum[1];
 
@@ -488,9 +508,9 @@ module channel_estimator (
       for (int s = 0; s < 4; s++) begin
         solve_sum[s][12:0] <= residual_next[s];
       end
-    end else if (arrived && arrived_phase == TABLES) begin
+    end else if ((arrived && arrived_phase == TABLES) || stream_add) begin
       solve_sum[0] <= table_real_next;
-      solve_sum[1] <= table_imag_next;
+      solve_sum[1] <= stream_add && !psk ? 24'd0 : table_imag_next;
     end
   end
 
@@ -499,8 +519,9 @@ module channel_estimator (
   assign energy_next = energy_sum + 23'(mul_sum_first);
 
   // Form the Ungerboeck coefficients
-  assign table_real_next = (arrived_first ? 24'd0 : table_real) + mul_sum_first;
-  assign table_imag_next = (arrived_first ? 24'd0 : table_imag) + 24'(signed'(mul_sum_second));
+  assign table_first = stream_add ? stream_first : arrived_first;
+  assign table_real_next = (table_first ? 24'd0 : table_real) + mul_sum_first;
+  assign table_imag_next = (table_first ? 24'd0 : table_imag) + 24'(signed'(mul_sum_second));
   assign table_real_raw = 25'(signed'(table_real));
   assign table_imag_raw = 25'(signed'(table_imag));
 

@@ -159,10 +159,8 @@ module engine_front (
   logic              filter_claim;
   logic              filter_add_all;
   logic              taps_rotate;
-  logic [24:0]       result_re;
-  logic [24:0]       result_im;
-  logic [24:0]       scale_real_in;
-  logic [24:0]       scale_imag_in;
+  logic              filter_sum_add;
+  logic              filter_sum_first;
   logic [13:0]       scaled_real;
   logic [13:0]       scaled_imag;
   logic [3:0][9:0]   tap_heads;
@@ -447,6 +445,8 @@ module engine_front (
     .table_done   (table_done),
     .table_real_raw    (table_real_raw),
     .table_imag_raw    (table_imag_raw),
+    .stream_add   (filter_sum_add),
+    .stream_first (filter_sum_first),
     .table_real_scaled (scaled_real),
     .table_imag_scaled (scaled_imag),
     .rho_real     (rho_real),
@@ -516,10 +516,8 @@ module engine_front (
     .mul_add_all   (filter_add_all),
     .mul_a         (filter_a),
     .mul_b         (filter_b),
-    .mul_sum_first  (mul_sum_first),
-    .mul_sum_second (mul_sum_second),
-    .result_re     (result_re),
-    .result_im     (result_im),
+    .sum_add       (filter_sum_add),
+    .sum_first     (filter_sum_first),
     .scaled_re     (scaled_real),
     .scaled_im     (scaled_imag),
     .z_valid       (z_valid),
@@ -552,17 +550,14 @@ module engine_front (
   );
 
   // Scale the tables while they are built and the z stream after that
-  assign scale_real_in = phase == TABLES ? table_real_raw : result_re;
-  assign scale_imag_in = phase == TABLES ? table_imag_raw : result_im;
-
   stream_scale u_scale_real (
-    .value  (scale_real_in),
+    .value  (table_real_raw),
     .shift  (shift),
     .scaled (scaled_real)
   );
 
   stream_scale u_scale_imag (
-    .value  (scale_imag_in),
+    .value  (table_imag_raw),
     .shift  (shift),
     .scaled (scaled_imag)
   );

@@ -24,11 +24,8 @@ module matched_filter (
   output logic              mul_add_all,
   output logic [3:0][11:0]  mul_a,
   output logic [3:0][9:0]   mul_b,
-  input  logic [23:0]       mul_sum_first,
-  input  logic [22:0]       mul_sum_second,
-
-  output logic [24:0]       result_re,
-  output logic [24:0]       result_im,
+  output logic              sum_add,
+  output logic              sum_first,
   input  logic [13:0]       scaled_re,
   input  logic [13:0]       scaled_im,
 
@@ -81,10 +78,6 @@ module matched_filter (
   logic [4:0][13:0]   stream_im;
   logic [3:0][14:0]   stream_turned_re;
   logic [3:0][14:0]   stream_turned_im;
-  logic [24:0]       sum_re;
-  logic [24:0]       sum_im;
-  logic [24:0]       sum_re_next;
-  logic [24:0]       sum_im_next;
   logic              result_valid;
   logic              load;
 
@@ -205,19 +198,14 @@ module matched_filter (
     end
   end
 
-  assign sum_re_next = (product_first[1] ? 25'd0 : sum_re) + 25'(signed'(mul_sum_first));
-  assign sum_im_next = (product_first[1] ? 25'd0 : sum_im) + 25'(signed'(mul_sum_second));
+  // Add the products up in the channel estimator's table sums, idle during the stream
+  assign sum_add = product_valid[1];
+  assign sum_first = product_first[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_re <= '0;
-      sum_im <= '0;
       inflight <= '0;
     end else begin
-      if (product_valid[1]) begin
-        sum_re <= sum_re_next;
-        sum_im <= psk ? sum_im_next : 25'd0;
-      end
       inflight <= inflight + 2'(step_start)
                   - 2'(product_valid[1] && product_last[1] && product_tap[1] == 3'd4);
     end
@@ -243,9 +231,7 @@ module matched_filter (
   // Scale the finished sum in place
   // No product reaches the sum while its result waits: an 8PSK tap output is
   // taken in the cycle in which the next tap's first product arrives, and a
-  // step result holds off the next step until it loads.
-  assign result_re = sum_re;
-  assign result_im = sum_im;
+  // step result either loads at once or holds off the next step until it does.
 
   // Turn each 8PSK tap output by an eighth for the sequence estimator
   // This is rotate_eighth at the width of the stream, whose parts lie within 8,191.
