@@ -33,8 +33,8 @@ module correlator (
   output logic [3:0][9:0]   mul_b,
   input  logic [18:0]       mul_sum,
 
-  input  logic [176:0]      held,
-  output logic [176:0]      held_next,
+  input  logic [300:0]      held,
+  output logic [300:0]      held_next,
   output logic              held_write
 );
 
@@ -131,7 +131,19 @@ module correlator (
   logic [3:0]        energy_index;
 
   logic              best_valid;
+  logic              best_take;
   logic [21:0]       best_energy;
+  logic [21:0]       best_energy_d;
+  logic [4:0]        best_hypothesis_d;
+  logic [3:0]        best_index_d;
+  logic [2:0]        rank_valid;
+  logic [2:0]        rank_valid_d;
+  logic [2:0][21:0]  rank_energy;
+  logic [2:0][21:0]  rank_energy_d;
+  logic [2:0][4:0]   rank_hypothesis_d;
+  logic [2:0][3:0]   rank_index_d;
+  logic [2:0]        rank_above;
+  logic              rank_offer;
   logic [30:0]       best_key;
   logic [30:0]       candidate_key;
   logic [3:0]        drain;
@@ -253,11 +265,16 @@ module correlator (
     end
   end
 
-  // Keep the accumulators, the history and the running energy in the filter
-  // The matched filter's collect registers are idle until the stream starts,
-  // and these are dead once correlation ends.
-  assign {energy_run, history, accumulator} = held;
-  assign held_next = {energy_run_d, history_d, accumulator_d};
+  // Keep the accumulators, the history, the running energy and the candidates in the filter
+  // The matched filter's collect and output registers are idle until the
+  // stream starts. The accumulators, the history and the running energy are
+  // dead once correlation ends, and the candidates once the last fit is
+  // classified, which is before the stream starts.
+  assign {best_energy, best_hypothesis, best_index, rank_energy, rank_hypothesis, rank_index,
+          energy_run, history, accumulator} = held;
+  assign held_next = {best_energy_d, best_hypothesis_d, best_index_d,
+                      rank_energy_d, rank_hypothesis_d, rank_index_d,
+                      energy_run_d, history_d, accumulator_d};
   assign held_write = stepping || power_valid;
   assign accumulator_d = stepping ? accumulator_next : accumulator;
 
@@ -338,28 +355,22 @@ module correlator (
   assign candidate_key = {energy_next, ~hold_hypothesis, ~energy_index};
   assign best_key = {best_energy, ~best_hypothesis, ~best_index};
 
+  assign best_take = energy_valid && (!best_valid || candidate_key > best_key);
+  assign best_energy_d = best_take ? energy_next : best_energy;
+  assign best_hypothesis_d = best_take ? hold_hypothesis : best_hypothesis;
+  assign best_index_d = best_take ? energy_index : best_index;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
-      best_energy <= '0;
-      best_hypothesis <= '0;
-      best_index <= '0;
     end else if (start) begin
       best_valid <= 1'b0;
-    end else if (energy_valid && (!best_valid || candidate_key > best_key)) begin
+    end else if (best_take) begin
       best_valid <= 1'b1;
-      best_energy <= energy_next;
-      best_hypothesis <= hold_hypothesis;
-      best_index <= energy_index;
     end
   end
 
   // Rank the three best hypotheses other than 8PSK in the same order
-  logic [2:0]       rank_valid;
-  logic [2:0][21:0] rank_energy;
-  logic [2:0]       rank_above;
-  logic             rank_offer;
-
   assign rank_offer = energy_valid && !(hold_hypothesis >= 5'd8 && hold_hypothesis < 5'd16);
 
   always_comb begin
@@ -369,34 +380,41 @@ module correlator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rank_valid <= '0;
-      rank_energy <= '0;
-      rank_hypothesis <= '0;
-      rank_index <= '0;
-    end else if (start) begin
-      rank_valid <= '0;
-    end else if (rank_offer && rank_above[2]) begin
+  always_comb begin
+    rank_valid_d = rank_valid;
+    rank_energy_d = rank_energy;
+    rank_hypothesis_d = rank_hypothesis;
+    rank_index_d = rank_index;
+    if (rank_offer && rank_above[2]) begin
       for (int r = 2; r > 0; r--) begin
         if (rank_above[r - 1]) begin
-          rank_valid[r] <= rank_valid[r - 1];
-          rank_energy[r] <= rank_energy[r - 1];
-          rank_hypothesis[r] <= rank_hypothesis[r - 1];
-          rank_index[r] <= rank_index[r - 1];
+          rank_valid_d[r] = rank_valid[r - 1];
+          rank_energy_d[r] = rank_energy[r - 1];
+          rank_hypothesis_d[r] = rank_hypothesis[r - 1];
+          rank_index_d[r] = rank_index[r - 1];
         end else if (rank_above[r]) begin
-          rank_valid[r] <= 1'b1;
-          rank_energy[r] <= energy_next;
-          rank_hypothesis[r] <= hold_hypothesis;
-          rank_index[r] <= energy_index;
+          rank_valid_d[r] = 1'b1;
+          rank_energy_d[r] = energy_next;
+          rank_hypothesis_d[r] = hold_hypothesis;
+          rank_index_d[r] = energy_index;
         end
       end
       if (rank_above[0]) begin
-        rank_valid[0] <= 1'b1;
-        rank_energy[0] <= energy_next;
-        rank_hypothesis[0] <= hold_hypothesis;
-        rank_index[0] <= energy_index;
+        rank_valid_d[0] = 1'b1;
+        rank_energy_d[0] = energy_next;
+        rank_hypothesis_d[0] = hold_hypothesis;
+        rank_index_d[0] = energy_index;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rank_valid <= '0;
+    end else if (start) begin
+      rank_valid <= '0;
+    end else begin
+      rank_valid <= rank_valid_d;
     end
   end
 

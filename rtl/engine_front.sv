@@ -111,8 +111,8 @@ module engine_front (
   logic              correlator_add_all;
   logic [3:0][11:0]  correlator_a;
   logic [3:0][9:0]   correlator_b;
-  logic [176:0]      correlator_held;
-  logic [176:0]      correlator_held_next;
+  logic [300:0]      correlator_held;
+  logic [300:0]      correlator_held_next;
   logic              correlator_held_write;
 
   logic              estimator_start;

@@ -34,8 +34,8 @@ module matched_filter (
   output logic [8:0][15:0]  z_re,
   output logic [8:0][15:0]  z_im,
 
-  output logic [176:0]      lent,
-  input  logic [176:0]      lent_next,
+  output logic [300:0]      lent,
+  input  logic [300:0]      lent_next,
   input  logic              lent_write
 );
 
@@ -68,6 +68,8 @@ module matched_filter (
   logic [3:1][14:0]  collect_turned_im;
   logic [201:0]      collect_bits;
   logic [201:0]      collect_lent;
+  logic [259:0]      stream_bits;
+  logic [259:0]      stream_lent;
   logic signed [14:0] turn_difference;
   logic signed [14:0] turn_sum;
   logic signed [22:0] turned_difference;
@@ -242,10 +244,12 @@ module matched_filter (
   assign turned_re = 15'(turned_difference >>> 8);
   assign turned_im = 15'(turned_sum >>> 8);
 
-  // Lend the collect registers to the correlator until the stream starts
+  // Lend the collect and output registers to the correlator until the stream starts
   assign collect_bits = {collect_turned_im, collect_turned_re, collect_im, collect_re};
-  assign collect_lent = {collect_bits[201:177], lent_next};
-  assign lent = collect_bits[176:0];
+  assign stream_bits = {stream_turned_im, stream_turned_re, stream_im, stream_re};
+  assign collect_lent = {collect_bits[201:177], lent_next[176:0]};
+  assign stream_lent = {stream_bits[259:124], lent_next[300:177]};
+  assign lent = {stream_bits[123:0], collect_bits[176:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -286,8 +290,13 @@ module matched_filter (
         stream_turned_re <= '0;
         stream_turned_im <= '0;
       end
-    end else if (z_ready) begin
-      z_valid <= 1'b0;
+    end else begin
+      if (z_ready) begin
+        z_valid <= 1'b0;
+      end
+      if (lent_write) begin
+        {stream_turned_im, stream_turned_re, stream_im, stream_re} <= stream_lent;
+      end
     end
   end
 
