@@ -6,27 +6,24 @@ module stream_scale (
   output logic signed [13:0] scaled
 );
 
-  logic signed [25:0] rounded;
-  logic signed [25:0] shifted;
+  logic signed [24:0] shifted;
+  logic               round_up;
 
   // Round half up at the shift point
-  always_comb begin
-    rounded = 26'(value);
-    if (shift != '0) begin
-      rounded = rounded + (26'sd1 <<< (shift - 4'd1));
-    end
-  end
-
-  assign shifted = rounded >>> shift;
+  // Adding half an LSB before the shift carries into the result exactly when
+  // the bit below the shift point is set, so the increment is taken after the
+  // shift, where the value is narrow.
+  assign shifted = value >>> shift;
+  assign round_up = shift != '0 && value[shift - 4'd1];
 
   // Saturate to the stream range
   always_comb begin
-    if (shifted > 26'sd8191) begin
+    if (shifted >= 25'sd8191) begin
       scaled = 14'sd8191;
-    end else if (shifted < -26'sd8191) begin
+    end else if (shifted < -25'sd8191) begin
       scaled = -14'sd8191;
     end else begin
-      scaled = 14'(shifted);
+      scaled = shifted[13:0] + 14'(round_up);
     end
   end
 
