@@ -95,7 +95,6 @@ module classifier (
       quality <= '0;
       noise_level <= '0;
       timing <= '0;
-      steps <= '0;
       shift <= '0;
     end else begin
       done <= measured;
@@ -106,15 +105,19 @@ module classifier (
         quality <= quality_next;
         noise_level <= noise_wide < 10'sd0 ? 8'd0 : noise_wide[7:0];
         timing <= 8'(window_start) + 8'(index);
-        case (class_next)
-          eq_pkg::CLASS_GMSK, eq_pkg::CLASS_8PSK: steps <= mode ? 8'd172 : 8'd148;
-          eq_pkg::CLASS_ACCESS: steps <= 8'd88;
-          default: steps <= 8'd0;
-        endcase
         // Bring the tap energy below 2048 so that every table and stream value fits
         shift <= energy_log_q[7:3] > 5'd10 ? 4'(energy_log_q[7:3] - 5'd10) : 4'd0;
       end
     end
+  end
+
+  // Count the trellis steps of the class
+  always_comb begin
+    case (burst_class)
+      eq_pkg::CLASS_GMSK, eq_pkg::CLASS_8PSK: steps = mode ? 8'd172 : 8'd148;
+      eq_pkg::CLASS_ACCESS: steps = 8'd88;
+      default: steps = 8'd0;
+    endcase
   end
 
 endmodule
