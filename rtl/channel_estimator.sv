@@ -28,9 +28,10 @@ module channel_estimator (
   output logic [3:0][4:0][9:0] taps,
   input  logic              taps_rotate,
 
-  input  logic [519:0]      held,
-  output logic [519:0]      held_next,
-  output logic              held_write,
+  input  logic [527:0]      held,
+  output logic [527:0]      held_next,
+  output logic              held_write_sums,
+  output logic              held_write_taps,
   output logic              held_write_last,
 
   output logic              reader_start,
@@ -89,6 +90,7 @@ module channel_estimator (
   logic [5:0][1:0][11:0] cross_table;
   logic [5:0][1:0][11:0] cross_table_d;
   logic                  sums_write;
+  logic [7:0]            held_spare;
   logic                  taps_write;
   logic [3:0][15:0]      sums_next;
   logic [3:0][12:0]      residual;
@@ -184,9 +186,10 @@ module channel_estimator (
   // that the tables and the taps hold through both passes. The fifth tap sum,
   // and later the noise and energy sums, sit in the stream's entries, which
   // are dead by the time the stream starts.
-  assign {sums[4], taps, sums[3:0]} = held;
-  assign held_next = {sums_d[4], taps_d, sums_d[3:0]};
-  assign held_write = sums_write || taps_write;
+  assign {sums[4], taps, held_spare, sums[3:0]} = held;
+  assign held_next = {sums_d[4], taps_d, held_spare, sums_d[3:0]};
+  assign held_write_sums = sums_write;
+  assign held_write_taps = taps_write;
 
   // Rotate the tap sums and the taps so that entry 0 is the one in use
   // The tap sums are dead after the solve. Their first four entries then hold
@@ -224,8 +227,10 @@ module channel_estimator (
       sums_d = '0;
       sums_d[4][0] = 16'd44;
     end else if (square_tag[1]) begin
+      sums_write = 1'b0;
       {sums_d[4][1][8:0], sums_d[4][0]} = noise_next;
     end else if (arrived && arrived_phase == ENERGY) begin
+      sums_write = 1'b0;
       {sums_d[4][3][6:0], sums_d[4][2]} = energy_next;
     end else if (store_rho) begin
       held_write_last = 1'b0;
@@ -244,20 +249,14 @@ module channel_estimator (
     end
   end
 
+  // Shift the solved taps in, or rotate the ring
+  assign taps_write = (phase == SOLVE && solve_ready)
+                      || (phase == RESIDUAL && observing) || (phase == ENERGY && issuing)
+                      || (phase == TABLES && issuing && (!psk || antenna)) || taps_rotate;
+
   always_comb begin
-    taps_d = taps;
-    taps_write = 1'b1;
-    if (phase == SOLVE && solve_ready) begin
-      for (int s = 0; s < 4; s++) begin
-        taps_d[s] = {solved[s], taps[s][4:1]};
-      end
-    end else if ((phase == RESIDUAL && observing) || (phase == ENERGY && issuing)
-                 || (phase == TABLES && issuing && (!psk || antenna)) || taps_rotate) begin
-      for (int s = 0; s < 4; s++) begin
-        taps_d[s] = {taps[s][0], taps[s][4:1]};
-      end
-    end else begin
-      taps_write = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      taps_d[s] = {phase == SOLVE ? solved[s] : taps[s][0], taps[s][4:1]};
     end
   end
 

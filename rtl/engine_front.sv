@@ -127,9 +127,10 @@ module engine_front (
   logic [3:0][13:0]  rho_real;
   logic [3:0][13:0]  rho_imag;
   logic [3:0][4:0][9:0] taps;
-  logic [519:0]      estimator_held;
-  logic [519:0]      estimator_held_next;
-  logic              estimator_held_write;
+  logic [527:0]      estimator_held;
+  logic [527:0]      estimator_held_next;
+  logic              estimator_held_write_sums;
+  logic              estimator_held_write_taps;
   logic              estimator_held_write_last;
   logic              estimator_reader_start;
   logic signed [8:0] estimator_reader_first;
@@ -365,12 +366,13 @@ module engine_front (
   );
 
   // Keep the estimator's tap sums, tables and taps in the window outside correlation
-  // The estimator's bits fill entries 0 to 10 up to bit 455 and entries 11
-  // and 12 from bit 484 to 547. The other bits of entries 0 to 12 hold.
+  // The tap sums fill entries 0 to 5 up to bit 255, the taps entries 6 to 10
+  // up to bit 463, and the fifth tap sum entries 11 and 12 from bit 484 to
+  // 547. The other bits of entries 0 to 12 hold.
   assign window_held = window[12:0];
-  assign estimator_held = {window_held[547:484], window_held[455:0]};
-  assign window_store = {window_held[571:548], estimator_held_next[519:456],
-                         window_held[483:456], estimator_held_next[455:0]};
+  assign estimator_held = {window_held[547:484], window_held[463:0]};
+  assign window_store = {window_held[571:548], estimator_held_next[527:464],
+                         window_held[483:464], estimator_held_next[463:0]};
 
   sample_window u_window (
     .clk         (clk),
@@ -379,7 +381,8 @@ module engine_front (
     .descend     (window_descend),
     .tail_shift  (window_tail_shift),
     .sample      (sample),
-    .store_head  (estimator_held_write),
+    .store_sums  (estimator_held_write_sums),
+    .store_taps  (estimator_held_write_taps),
     .store_tail  (estimator_held_write_last),
     .store_value (window_store),
     .window      (window)
@@ -457,7 +460,8 @@ module engine_front (
     .taps_rotate  (taps_rotate),
     .held         (estimator_held),
     .held_next    (estimator_held_next),
-    .held_write   (estimator_held_write),
+    .held_write_sums (estimator_held_write_sums),
+    .held_write_taps (estimator_held_write_taps),
     .held_write_last (estimator_held_write_last),
     .reader_start (estimator_reader_start),
     .reader_first (estimator_reader_first),
