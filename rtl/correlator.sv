@@ -35,7 +35,7 @@ module correlator (
 
   input  logic [300:0]      held,
   output logic [300:0]      held_next,
-  output logic              held_write
+  output logic [3:0]        held_write
 );
 
   localparam int STEPS = 18;
@@ -275,8 +275,8 @@ module correlator (
   assign held_next = {best_energy_d, best_hypothesis_d, best_index_d,
                       rank_energy_d, rank_hypothesis_d, rank_index_d,
                       energy_run_d, history_d, accumulator_d};
-  assign held_write = stepping || power_valid;
-  assign accumulator_d = stepping ? accumulator_next : accumulator;
+  assign held_write = {best_take, rank_offer && rank_above[2], power_valid, stepping};
+  assign accumulator_d = accumulator_next;
 
   // Tag each finished offset
   // The accumulator keeps the finished sum for one cycle, in which its square
@@ -338,8 +338,8 @@ module correlator (
     end
   end
 
-  assign history_d = !power_valid ? history : hold_first ? {76'd0, power} : {history[3:0], power};
-  assign energy_run_d = power_valid ? energy_next : energy_run;
+  assign history_d = hold_first ? {76'd0, power} : {history[3:0], power};
+  assign energy_run_d = energy_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,9 +356,9 @@ module correlator (
   assign best_key = {best_energy, ~best_hypothesis, ~best_index};
 
   assign best_take = energy_valid && (!best_valid || candidate_key > best_key);
-  assign best_energy_d = best_take ? energy_next : best_energy;
-  assign best_hypothesis_d = best_take ? hold_hypothesis : best_hypothesis;
-  assign best_index_d = best_take ? energy_index : best_index;
+  assign best_energy_d = energy_next;
+  assign best_hypothesis_d = hold_hypothesis;
+  assign best_index_d = energy_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

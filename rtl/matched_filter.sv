@@ -36,7 +36,7 @@ module matched_filter (
 
   output logic [300:0]      lent,
   input  logic [300:0]      lent_next,
-  input  logic              lent_write
+  input  logic [3:0]        lent_write
 );
 
   logic              streaming;
@@ -66,16 +66,14 @@ module matched_filter (
   logic [3:0][13:0]  collect_im;
   logic [3:1][14:0]  collect_turned_re;
   logic [3:1][14:0]  collect_turned_im;
-  logic [201:0]      collect_bits;
-  logic [201:0]      collect_lent;
-  logic [259:0]      stream_bits;
-  logic [259:0]      stream_lent;
+  logic [201:0]      collect;
   logic signed [14:0] turn_difference;
   logic signed [14:0] turn_sum;
   logic signed [22:0] turned_difference;
   logic signed [22:0] turned_sum;
   logic [14:0]        turned_re;
   logic [14:0]        turned_im;
+  logic [259:0]       stream;
   logic [4:0][13:0]   stream_re;
   logic [4:0][13:0]   stream_im;
   logic [3:0][14:0]   stream_turned_re;
@@ -245,27 +243,36 @@ module matched_filter (
   assign turned_im = 15'(turned_sum >>> 8);
 
   // Lend the collect and output registers to the correlator until the stream starts
-  assign collect_bits = {collect_turned_im, collect_turned_re, collect_im, collect_re};
-  assign stream_bits = {stream_turned_im, stream_turned_re, stream_im, stream_re};
-  assign collect_lent = {collect_bits[201:177], lent_next[176:0]};
-  assign stream_lent = {stream_bits[259:124], lent_next[300:177]};
-  assign lent = {stream_bits[123:0], collect_bits[176:0]};
+  // Its accumulators, history and running energy take the collect registers'
+  // low 177 bits, and its best pair and candidates the output register's low
+  // 124 bits, each group with an enable of its own.
+  assign {collect_turned_im, collect_turned_re, collect_im, collect_re} = collect;
+  assign {stream_turned_im, stream_turned_re, stream_im, stream_re} = stream;
+  assign lent = {stream[123:0], collect[176:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      collect_re <= '0;
-      collect_im <= '0;
-      collect_turned_re <= '0;
-      collect_turned_im <= '0;
+      collect <= '0;
     end else if (result_valid && !result_group) begin
-      collect_re[result_tap[1:0]] <= scaled_re;
-      collect_im[result_tap[1:0]] <= scaled_im;
-      if (result_tap != 3'd0) begin
-        collect_turned_re[result_tap[1:0]] <= turned_re;
-        collect_turned_im[result_tap[1:0]] <= turned_im;
+      for (int t = 0; t < 4; t++) begin
+        if (result_tap[1:0] == 2'(t)) begin
+          collect[14 * t +: 14] <= scaled_re;
+          collect[56 + 14 * t +: 14] <= scaled_im;
+        end
       end
-    end else if (lent_write) begin
-      {collect_turned_im, collect_turned_re, collect_im, collect_re} <= collect_lent;
+      for (int t = 1; t < 4; t++) begin
+        if (result_tap[1:0] == 2'(t)) begin
+          collect[112 + 15 * (t - 1) +: 15] <= turned_re;
+          collect[157 + 15 * (t - 1) +: 15] <= turned_im;
+        end
+      end
+    end else begin
+      if (lent_write[0]) begin
+        collect[59:0] <= lent_next[59:0];
+      end
+      if (lent_write[1]) begin
+        collect[176:60] <= lent_next[176:60];
+      end
     end
   end
 
@@ -273,29 +280,24 @@ module matched_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_valid <= 1'b0;
-      stream_re <= '0;
-      stream_im <= '0;
-      stream_turned_re <= '0;
-      stream_turned_im <= '0;
+      stream <= '0;
     end else if (load) begin
       z_valid <= 1'b1;
       if (psk) begin
-        stream_re <= {scaled_re, collect_re};
-        stream_im <= {scaled_im, collect_im};
-        stream_turned_re <= {turned_re, collect_turned_re};
-        stream_turned_im <= {turned_im, collect_turned_im};
+        stream <= {turned_im, collect_turned_im, turned_re, collect_turned_re,
+                   scaled_im, collect_im, scaled_re, collect_re};
       end else begin
-        stream_re <= {56'd0, scaled_re};
-        stream_im <= {56'd0, scaled_im};
-        stream_turned_re <= '0;
-        stream_turned_im <= '0;
+        stream <= {120'd0, 56'd0, scaled_im, 56'd0, scaled_re};
       end
     end else begin
       if (z_ready) begin
         z_valid <= 1'b0;
       end
-      if (lent_write) begin
-        {stream_turned_im, stream_turned_re, stream_im, stream_re} <= stream_lent;
+      if (lent_write[2]) begin
+        stream[92:0] <= lent_next[269:177];
+      end
+      if (lent_write[3]) begin
+        stream[123:93] <= lent_next[300:270];
       end
     end
   end
