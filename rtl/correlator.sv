@@ -35,7 +35,7 @@ module correlator (
 
   input  logic [300:0]      held,
   output logic [300:0]      held_next,
-  output logic [3:0]        held_write
+  output logic [5:0]        held_write
 );
 
   localparam int STEPS = 18;
@@ -270,12 +270,17 @@ module correlator (
   // stream starts. The accumulators, the history and the running energy are
   // dead once correlation ends, and the candidates once the last fit is
   // classified, which is before the stream starts.
-  assign {best_energy, best_hypothesis, best_index, rank_energy, rank_hypothesis, rank_index,
+  assign {best_energy, best_hypothesis, best_index,
+          rank_energy[2], rank_hypothesis[2], rank_index[2],
+          rank_energy[1], rank_hypothesis[1], rank_index[1],
+          rank_energy[0], rank_hypothesis[0], rank_index[0],
           energy_run, history, accumulator} = held;
   assign held_next = {best_energy_d, best_hypothesis_d, best_index_d,
-                      rank_energy_d, rank_hypothesis_d, rank_index_d,
+                      rank_energy_d[2], rank_hypothesis_d[2], rank_index_d[2],
+                      rank_energy_d[1], rank_hypothesis_d[1], rank_index_d[1],
+                      rank_energy_d[0], rank_hypothesis_d[0], rank_index_d[0],
                       energy_run_d, history_d, accumulator_d};
-  assign held_write = {best_take, rank_offer && rank_above[2], power_valid, stepping};
+  assign held_write = {best_take, {3{rank_offer}} & rank_above, power_valid, stepping};
   assign accumulator_d = accumulator_next;
 
   // Tag each finished offset
@@ -380,30 +385,23 @@ module correlator (
     end
   end
 
+  // Move a candidate down a place, or take the offer in its place
+  // The offer is above a place exactly when it is above every place below,
+  // so place r changes when the offer is above it, and each place has its
+  // own enable in the filter's register.
   always_comb begin
-    rank_valid_d = rank_valid;
-    rank_energy_d = rank_energy;
-    rank_hypothesis_d = rank_hypothesis;
-    rank_index_d = rank_index;
-    if (rank_offer && rank_above[2]) begin
-      for (int r = 2; r > 0; r--) begin
-        if (rank_above[r - 1]) begin
-          rank_valid_d[r] = rank_valid[r - 1];
-          rank_energy_d[r] = rank_energy[r - 1];
-          rank_hypothesis_d[r] = rank_hypothesis[r - 1];
-          rank_index_d[r] = rank_index[r - 1];
-        end else if (rank_above[r]) begin
-          rank_valid_d[r] = 1'b1;
-          rank_energy_d[r] = energy_next;
-          rank_hypothesis_d[r] = hold_hypothesis;
-          rank_index_d[r] = energy_index;
-        end
-      end
-      if (rank_above[0]) begin
-        rank_valid_d[0] = 1'b1;
-        rank_energy_d[0] = energy_next;
-        rank_hypothesis_d[0] = hold_hypothesis;
-        rank_index_d[0] = energy_index;
+    for (int r = 0; r < 3; r++) begin
+      rank_valid_d[r] = 1'b1;
+      rank_energy_d[r] = energy_next;
+      rank_hypothesis_d[r] = hold_hypothesis;
+      rank_index_d[r] = energy_index;
+    end
+    for (int r = 1; r < 3; r++) begin
+      if (rank_above[r - 1]) begin
+        rank_valid_d[r] = rank_valid[r - 1];
+        rank_energy_d[r] = rank_energy[r - 1];
+        rank_hypothesis_d[r] = rank_hypothesis[r - 1];
+        rank_index_d[r] = rank_index[r - 1];
       end
     end
   end
@@ -414,7 +412,11 @@ module correlator (
     end else if (start) begin
       rank_valid <= '0;
     end else begin
-      rank_valid <= rank_valid_d;
+      for (int r = 0; r < 3; r++) begin
+        if (rank_offer && rank_above[r]) begin
+          rank_valid[r] <= rank_valid_d[r];
+        end
+      end
     end
   end
 

@@ -113,7 +113,7 @@ module engine_front (
   logic [3:0][9:0]   correlator_b;
   logic [300:0]      correlator_held;
   logic [300:0]      correlator_held_next;
-  logic [3:0]        correlator_held_write;
+  logic [5:0]        correlator_held_write;
 
   logic              estimator_start;
   logic              estimator_done;

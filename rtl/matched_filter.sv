@@ -36,7 +36,7 @@ module matched_filter (
 
   output logic [300:0]      lent,
   input  logic [300:0]      lent_next,
-  input  logic [3:0]        lent_write
+  input  logic [5:0]        lent_write
 );
 
   logic              streaming;
@@ -244,8 +244,8 @@ module matched_filter (
 
   // Lend the collect and output registers to the correlator until the stream starts
   // Its accumulators, history and running energy take the collect registers'
-  // low 177 bits, and its best pair and candidates the output register's low
-  // 124 bits, each group with an enable of its own.
+  // low 177 bits, and its three candidates and best pair the output
+  // register's low 124 bits, each group with an enable of its own.
   assign {collect_turned_im, collect_turned_re, collect_im, collect_re} = collect;
   assign {stream_turned_im, stream_turned_re, stream_im, stream_re} = stream;
   assign lent = {stream[123:0], collect[176:0]};
@@ -293,10 +293,12 @@ module matched_filter (
       if (z_ready) begin
         z_valid <= 1'b0;
       end
-      if (lent_write[2]) begin
-        stream[92:0] <= lent_next[269:177];
+      for (int g = 0; g < 3; g++) begin
+        if (lent_write[2 + g]) begin
+          stream[31 * g +: 31] <= lent_next[177 + 31 * g +: 31];
+        end
       end
-      if (lent_write[3]) begin
+      if (lent_write[5]) begin
         stream[123:93] <= lent_next[300:270];
       end
     end
