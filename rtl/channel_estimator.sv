@@ -18,6 +18,7 @@ module channel_estimator (
   output logic [24:0]       table_imag_raw,
   input  logic              stream_add,
   input  logic              stream_first,
+  input  logic [3:0]        table_shift,
   input  logic [13:0]       table_real_scaled,
   input  logic [13:0]       table_imag_scaled,
   output logic [3:0][13:0]  rho_real,
@@ -128,6 +129,7 @@ module channel_estimator (
   logic [23:0]           table_real_next;
   logic [23:0]           table_imag_next;
   logic                  table_first;
+  logic [23:0]           round_half;
   logic                  psk;
   logic [3:0]            table_slot;
   logic [1:0][3:0]       product_slot;
@@ -517,10 +519,14 @@ module channel_estimator (
   assign noise_next = noise_sum + 25'(mul_sum_first);
   assign energy_next = energy_sum + 23'(mul_sum_first);
 
-  // Form the Ungerboeck coefficients
+  // Form the Ungerboeck coefficients and the stream sums
+  // Each sum starts at half an LSB of its scaled value, so the scalers only
+  // shift and saturate, which keeps the rounding off the path through the
+  // scaler and the turn. A sum with the half added still fits 24 bits.
+  assign round_half = table_shift == '0 ? 24'd0 : 24'd1 << (table_shift - 4'd1);
   assign table_first = stream_add ? stream_first : arrived_first;
-  assign table_real_next = (table_first ? 24'd0 : table_real) + mul_sum_first;
-  assign table_imag_next = (table_first ? 24'd0 : table_imag) + 24'(signed'(mul_sum_second));
+  assign table_real_next = (table_first ? round_half : table_real) + mul_sum_first;
+  assign table_imag_next = (table_first ? round_half : table_imag) + 24'(signed'(mul_sum_second));
   assign table_real_raw = 25'(signed'(table_real));
   assign table_imag_raw = 25'(signed'(table_imag));
 

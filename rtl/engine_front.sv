@@ -450,6 +450,7 @@ module engine_front (
     .table_imag_raw    (table_imag_raw),
     .stream_add   (filter_sum_add),
     .stream_first (filter_sum_first),
+    .table_shift  (shift),
     .table_real_scaled (scaled_real),
     .table_imag_scaled (scaled_imag),
     .rho_real     (rho_real),

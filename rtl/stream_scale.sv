@@ -7,23 +7,18 @@ module stream_scale (
 );
 
   logic signed [24:0] shifted;
-  logic               round_up;
 
-  // Round half up at the shift point
-  // Adding half an LSB before the shift carries into the result exactly when
-  // the bit below the shift point is set, so the increment is taken after the
-  // shift, where the value is narrow.
+  // Shift the sum, which already holds half an LSB of the result for rounding
   assign shifted = value >>> shift;
-  assign round_up = shift != '0 && value[shift - 4'd1];
 
   // Saturate to the stream range
   always_comb begin
-    if (shifted >= 25'sd8191) begin
+    if (shifted > 25'sd8191) begin
       scaled = 14'sd8191;
     end else if (shifted < -25'sd8191) begin
       scaled = -14'sd8191;
     end else begin
-      scaled = shifted[13:0] + 14'(round_up);
+      scaled = 14'(shifted);
     end
   end
 
