@@ -31,7 +31,11 @@ module correlator (
   output logic              mul_add_all,
   output logic [3:0][11:0]  mul_a,
   output logic [3:0][9:0]   mul_b,
-  input  logic [18:0]       mul_sum
+  input  logic [18:0]       mul_sum,
+
+  input  logic [300:0]      held,
+  output logic [300:0]      held_next,
+  output logic [5:0]        held_write
 );
 
   localparam int STEPS = 18;
@@ -119,11 +123,27 @@ module correlator (
   logic [21:0]       energy_next;
   logic [2:0]        filled_next;
 
+  logic [3:0][14:0]  accumulator_d;
+  logic [4:0][18:0]  history_d;
+  logic [21:0]       energy_run_d;
+
   logic              energy_valid;
   logic [3:0]        energy_index;
 
   logic              best_valid;
+  logic              best_take;
   logic [21:0]       best_energy;
+  logic [21:0]       best_energy_d;
+  logic [4:0]        best_hypothesis_d;
+  logic [3:0]        best_index_d;
+  logic [2:0]        rank_valid;
+  logic [2:0]        rank_valid_d;
+  logic [2:0][21:0]  rank_energy;
+  logic [2:0][21:0]  rank_energy_d;
+  logic [2:0][4:0]   rank_hypothesis_d;
+  logic [2:0][3:0]   rank_index_d;
+  logic [2:0]        rank_above;
+  logic              rank_offer;
   logic [30:0]       best_key;
   logic [30:0]       candidate_key;
   logic [3:0]        drain;
@@ -245,13 +265,23 @@ module correlator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulator <= '0;
-    end else if (stepping) begin
-      accumulator <= accumulator_next;
-    end
-  end
+  // Keep the accumulators, the history, the running energy and the candidates in the filter
+  // The matched filter's collect and output registers are idle until the
+  // stream starts. The accumulators, the history and the running energy are
+  // dead once correlation ends, and the candidates once the last fit is
+  // classified, which is before the stream starts.
+  assign {best_energy, best_hypothesis, best_index,
+          rank_energy[2], rank_hypothesis[2], rank_index[2],
+          rank_energy[1], rank_hypothesis[1], rank_index[1],
+          rank_energy[0], rank_hypothesis[0], rank_index[0],
+          energy_run, history, accumulator} = held;
+  assign held_next = {best_energy_d, best_hypothesis_d, best_index_d,
+                      rank_energy_d[2], rank_hypothesis_d[2], rank_index_d[2],
+                      rank_energy_d[1], rank_hypothesis_d[1], rank_index_d[1],
+                      rank_energy_d[0], rank_hypothesis_d[0], rank_index_d[0],
+                      energy_run_d, history_d, accumulator_d};
+  assign held_write = {best_take, {3{rank_offer}} & rank_above, power_valid, stepping};
+  assign accumulator_d = accumulator_next;
 
   // Tag each finished offset
   // The accumulator keeps the finished sum for one cycle, in which its square
@@ -313,15 +343,14 @@ module correlator (
     end
   end
 
+  assign history_d = hold_first ? {76'd0, power} : {history[3:0], power};
+  assign energy_run_d = energy_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      history <= '0;
       filled <= '0;
-      energy_run <= '0;
     end else if (power_valid) begin
-      history <= hold_first ? {76'd0, power} : {history[3:0], power};
       filled <= filled_next;
-      energy_run <= energy_next;
     end
   end
 
@@ -331,28 +360,22 @@ module correlator (
   assign candidate_key = {energy_next, ~hold_hypothesis, ~energy_index};
   assign best_key = {best_energy, ~best_hypothesis, ~best_index};
 
+  assign best_take = energy_valid && (!best_valid || candidate_key > best_key);
+  assign best_energy_d = energy_next;
+  assign best_hypothesis_d = hold_hypothesis;
+  assign best_index_d = energy_index;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
-      best_energy <= '0;
-      best_hypothesis <= '0;
-      best_index <= '0;
     end else if (start) begin
       best_valid <= 1'b0;
-    end else if (energy_valid && (!best_valid || candidate_key > best_key)) begin
+    end else if (best_take) begin
       best_valid <= 1'b1;
-      best_energy <= energy_next;
-      best_hypothesis <= hold_hypothesis;
-      best_index <= energy_index;
     end
   end
 
   // Rank the three best hypotheses other than 8PSK in the same order
-  logic [2:0]       rank_valid;
-  logic [2:0][21:0] rank_energy;
-  logic [2:0]       rank_above;
-  logic             rank_offer;
-
   assign rank_offer = energy_valid && !(hold_hypothesis >= 5'd8 && hold_hypothesis < 5'd16);
 
   always_comb begin
@@ -362,33 +385,37 @@ module correlator (
     end
   end
 
+  // Move a candidate down a place, or take the offer in its place
+  // The offer is above a place exactly when it is above every place below,
+  // so place r changes when the offer is above it, and each place has its
+  // own enable in the filter's register.
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      rank_valid_d[r] = 1'b1;
+      rank_energy_d[r] = energy_next;
+      rank_hypothesis_d[r] = hold_hypothesis;
+      rank_index_d[r] = energy_index;
+    end
+    for (int r = 1; r < 3; r++) begin
+      if (rank_above[r - 1]) begin
+        rank_valid_d[r] = rank_valid[r - 1];
+        rank_energy_d[r] = rank_energy[r - 1];
+        rank_hypothesis_d[r] = rank_hypothesis[r - 1];
+        rank_index_d[r] = rank_index[r - 1];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rank_valid <= '0;
-      rank_energy <= '0;
-      rank_hypothesis <= '0;
-      rank_index <= '0;
     end else if (start) begin
       rank_valid <= '0;
-    end else if (rank_offer && rank_above[2]) begin
-      for (int r = 2; r > 0; r--) begin
-        if (rank_above[r - 1]) begin
-          rank_valid[r] <= rank_valid[r - 1];
-          rank_energy[r] <= rank_energy[r - 1];
-          rank_hypothesis[r] <= rank_hypothesis[r - 1];
-          rank_index[r] <= rank_index[r - 1];
-        end else if (rank_above[r]) begin
-          rank_valid[r] <= 1'b1;
-          rank_energy[r] <= energy_next;
-          rank_hypothesis[r] <= hold_hypothesis;
-          rank_index[r] <= energy_index;
+    end else begin
+      for (int r = 0; r < 3; r++) begin
+        if (rank_offer && rank_above[r]) begin
+          rank_valid[r] <= rank_valid_d[r];
         end
-      end
-      if (rank_above[0]) begin
-        rank_valid[0] <= 1'b1;
-        rank_energy[0] <= energy_next;
-        rank_hypothesis[0] <= hold_hypothesis;
-        rank_index[0] <= energy_index;
       end
     end
   end

@@ -73,7 +73,10 @@ module engine_front (
   logic              derotator_busy;
   logic              window_shift;
   logic              window_descend;
+  logic              window_tail_shift;
   logic [15:0][43:0] window;
+  logic [571:0]      window_held;
+  logic [571:0]      window_store;
 
   logic              mul_claim;
   logic [3:0][21:0]  mul_product;
@@ -108,6 +111,9 @@ module engine_front (
   logic              correlator_add_all;
   logic [3:0][11:0]  correlator_a;
   logic [3:0][9:0]   correlator_b;
+  logic [300:0]      correlator_held;
+  logic [300:0]      correlator_held_next;
+  logic [5:0]        correlator_held_write;
 
   logic              estimator_start;
   logic              estimator_done;
@@ -121,6 +127,11 @@ module engine_front (
   logic [3:0][13:0]  rho_real;
   logic [3:0][13:0]  rho_imag;
   logic [3:0][4:0][9:0] taps;
+  logic [527:0]      estimator_held;
+  logic [527:0]      estimator_held_next;
+  logic              estimator_held_write_sums;
+  logic              estimator_held_write_taps;
+  logic              estimator_held_write_last;
   logic              estimator_reader_start;
   logic signed [8:0] estimator_reader_first;
   logic [7:0]        estimator_reader_count;
@@ -149,10 +160,8 @@ module engine_front (
   logic              filter_claim;
   logic              filter_add_all;
   logic              taps_rotate;
-  logic [24:0]       result_re;
-  logic [24:0]       result_im;
-  logic [24:0]       scale_real_in;
-  logic [24:0]       scale_imag_in;
+  logic              filter_sum_add;
+  logic              filter_sum_first;
   logic [13:0]       scaled_real;
   logic [13:0]       scaled_imag;
   logic [3:0][9:0]   tap_heads;
@@ -284,6 +293,7 @@ module engine_front (
         sample_take = correlator_shift;
         window_shift = correlator_shift;
         window_descend = correlator_descend;
+        window_tail_shift = 1'b0;
       end
       ESTIMATE: begin
         reader_start = estimator_reader_start;
@@ -294,6 +304,7 @@ module engine_front (
         sample_take = estimator_take;
         window_shift = 1'b0;
         window_descend = 1'b0;
+        window_tail_shift = 1'b0;
       end
       default: begin
         reader_start = filter_reader_start;
@@ -302,8 +313,9 @@ module engine_front (
         reader_descend = 1'b0;
         modulation = burst_class == eq_pkg::CLASS_8PSK;
         sample_take = filter_shift;
-        window_shift = filter_shift;
+        window_shift = 1'b0;
         window_descend = 1'b0;
+        window_tail_shift = filter_shift;
       end
     endcase
   end
@@ -353,13 +365,27 @@ module engine_front (
     .busy         (derotator_busy)
   );
 
+  // Keep the estimator's tap sums, tables and taps in the window outside correlation
+  // The tap sums fill entries 0 to 5 up to bit 255, the taps entries 6 to 10
+  // up to bit 463, and the fifth tap sum entries 11 and 12 from bit 484 to
+  // 547. The other bits of entries 0 to 12 hold.
+  assign window_held = window[12:0];
+  assign estimator_held = {window_held[547:484], window_held[463:0]};
+  assign window_store = {window_held[571:548], estimator_held_next[527:464],
+                         window_held[483:464], estimator_held_next[463:0]};
+
   sample_window u_window (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .shift   (window_shift),
-    .descend (window_descend),
-    .sample  (sample),
-    .window  (window)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .shift       (window_shift),
+    .descend     (window_descend),
+    .tail_shift  (window_tail_shift),
+    .sample      (sample),
+    .store_sums  (estimator_held_write_sums),
+    .store_taps  (estimator_held_write_taps),
+    .store_tail  (estimator_held_write_last),
+    .store_value (window_store),
+    .window      (window)
   );
 
   correlator u_correlator (
@@ -389,7 +415,10 @@ module engine_front (
     .mul_add_all     (correlator_add_all),
     .mul_a           (correlator_a),
     .mul_b           (correlator_b),
-    .mul_sum         (mul_sum_first[18:0])
+    .mul_sum         (mul_sum_first[18:0]),
+    .held            (correlator_held),
+    .held_next       (correlator_held_next),
+    .held_write      (correlator_held_write)
   );
 
   // Locate the training sequence of the hypothesis on trial
@@ -419,6 +448,9 @@ module engine_front (
     .table_done   (table_done),
     .table_real_raw    (table_real_raw),
     .table_imag_raw    (table_imag_raw),
+    .stream_add   (filter_sum_add),
+    .stream_first (filter_sum_first),
+    .table_shift  (shift),
     .table_real_scaled (scaled_real),
     .table_imag_scaled (scaled_imag),
     .rho_real     (rho_real),
@@ -427,6 +459,11 @@ module engine_front (
     .cross_imag   (st_cross_im),
     .taps         (taps),
     .taps_rotate  (taps_rotate),
+    .held         (estimator_held),
+    .held_next    (estimator_held_next),
+    .held_write_sums (estimator_held_write_sums),
+    .held_write_taps (estimator_held_write_taps),
+    .held_write_last (estimator_held_write_last),
     .reader_start (estimator_reader_start),
     .reader_first (estimator_reader_first),
     .reader_count (estimator_reader_count),
@@ -484,16 +521,17 @@ module engine_front (
     .mul_add_all   (filter_add_all),
     .mul_a         (filter_a),
     .mul_b         (filter_b),
-    .mul_sum_first  (mul_sum_first),
-    .mul_sum_second (mul_sum_second),
-    .result_re     (result_re),
-    .result_im     (result_im),
+    .sum_add       (filter_sum_add),
+    .sum_first     (filter_sum_first),
     .scaled_re     (scaled_real),
     .scaled_im     (scaled_imag),
     .z_valid       (z_valid),
     .z_ready       (z_ready),
     .z_re          (z_re),
-    .z_im          (z_im)
+    .z_im          (z_im),
+    .lent          (correlator_held),
+    .lent_next     (correlator_held_next),
+    .lent_write    (correlator_held_write)
   );
 
   always_comb begin
@@ -517,17 +555,14 @@ module engine_front (
   );
 
   // Scale the tables while they are built and the z stream after that
-  assign scale_real_in = phase == TABLES ? table_real_raw : result_re;
-  assign scale_imag_in = phase == TABLES ? table_imag_raw : result_im;
-
   stream_scale u_scale_real (
-    .value  (scale_real_in),
+    .value  (table_real_raw),
     .shift  (shift),
     .scaled (scaled_real)
   );
 
   stream_scale u_scale_imag (
-    .value  (scale_imag_in),
+    .value  (table_imag_raw),
     .shift  (shift),
     .scaled (scaled_imag)
   );

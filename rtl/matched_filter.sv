@@ -24,18 +24,19 @@ module matched_filter (
   output logic              mul_add_all,
   output logic [3:0][11:0]  mul_a,
   output logic [3:0][9:0]   mul_b,
-  input  logic [23:0]       mul_sum_first,
-  input  logic [22:0]       mul_sum_second,
-
-  output logic [24:0]       result_re,
-  output logic [24:0]       result_im,
+  output logic              sum_add,
+  output logic              sum_first,
   input  logic [13:0]       scaled_re,
   input  logic [13:0]       scaled_im,
 
   output logic              z_valid,
   input  logic              z_ready,
   output logic [8:0][15:0]  z_re,
-  output logic [8:0][15:0]  z_im
+  output logic [8:0][15:0]  z_im,
+
+  output logic [300:0]      lent,
+  input  logic [300:0]      lent_next,
+  input  logic [5:0]        lent_write
 );
 
   logic              streaming;
@@ -65,20 +66,18 @@ module matched_filter (
   logic [3:0][13:0]  collect_im;
   logic [3:1][14:0]  collect_turned_re;
   logic [3:1][14:0]  collect_turned_im;
+  logic [201:0]      collect;
   logic signed [14:0] turn_difference;
   logic signed [14:0] turn_sum;
   logic signed [22:0] turned_difference;
   logic signed [22:0] turned_sum;
   logic [14:0]        turned_re;
   logic [14:0]        turned_im;
+  logic [259:0]       stream;
   logic [4:0][13:0]   stream_re;
   logic [4:0][13:0]   stream_im;
   logic [3:0][14:0]   stream_turned_re;
   logic [3:0][14:0]   stream_turned_im;
-  logic [24:0]       sum_re;
-  logic [24:0]       sum_im;
-  logic [24:0]       sum_re_next;
-  logic [24:0]       sum_im_next;
   logic              result_valid;
   logic              load;
 
@@ -199,19 +198,14 @@ module matched_filter (
     end
   end
 
-  assign sum_re_next = (product_first[1] ? 25'd0 : sum_re) + 25'(signed'(mul_sum_first));
-  assign sum_im_next = (product_first[1] ? 25'd0 : sum_im) + 25'(signed'(mul_sum_second));
+  // Add the products up in the channel estimator's table sums, idle during the stream
+  assign sum_add = product_valid[1];
+  assign sum_first = product_first[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_re <= '0;
-      sum_im <= '0;
       inflight <= '0;
     end else begin
-      if (product_valid[1]) begin
-        sum_re <= sum_re_next;
-        sum_im <= psk ? sum_im_next : 25'd0;
-      end
       inflight <= inflight + 2'(step_start)
                   - 2'(product_valid[1] && product_last[1] && product_tap[1] == 3'd4);
     end
@@ -226,17 +220,18 @@ module matched_filter (
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_tap <= '0;
-      result_re <= '0;
-      result_im <= '0;
     end else if (product_valid[1] && product_last[1]) begin
       result_valid <= 1'b1;
       result_tap <= product_tap[1];
-      result_re <= sum_re_next;
-      result_im <= psk ? sum_im_next : 25'd0;
     end else if (load || !result_group) begin
       result_valid <= 1'b0;
     end
   end
+
+  // Scale the finished sum in place
+  // No product reaches the sum while its result waits: an 8PSK tap output is
+  // taken in the cycle in which the next tap's first product arrives, and a
+  // step result either loads at once or holds off the next step until it does.
 
   // Turn each 8PSK tap output by an eighth for the sequence estimator
   // This is rotate_eighth at the width of the stream, whose parts lie within 8,191.
@@ -247,18 +242,36 @@ module matched_filter (
   assign turned_re = 15'(turned_difference >>> 8);
   assign turned_im = 15'(turned_sum >>> 8);
 
+  // Lend the collect and output registers to the correlator until the stream starts
+  // Its accumulators, history and running energy take the collect registers'
+  // low 177 bits, and its three candidates and best pair the output
+  // register's low 124 bits, each group with an enable of its own.
+  assign {collect_turned_im, collect_turned_re, collect_im, collect_re} = collect;
+  assign {stream_turned_im, stream_turned_re, stream_im, stream_re} = stream;
+  assign lent = {stream[123:0], collect[176:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      collect_re <= '0;
-      collect_im <= '0;
-      collect_turned_re <= '0;
-      collect_turned_im <= '0;
+      collect <= '0;
     end else if (result_valid && !result_group) begin
-      collect_re[result_tap[1:0]] <= scaled_re;
-      collect_im[result_tap[1:0]] <= scaled_im;
-      if (result_tap != 3'd0) begin
-        collect_turned_re[result_tap[1:0]] <= turned_re;
-        collect_turned_im[result_tap[1:0]] <= turned_im;
+      for (int t = 0; t < 4; t++) begin
+        if (result_tap[1:0] == 2'(t)) begin
+          collect[14 * t +: 14] <= scaled_re;
+          collect[56 + 14 * t +: 14] <= scaled_im;
+        end
+      end
+      for (int t = 1; t < 4; t++) begin
+        if (result_tap[1:0] == 2'(t)) begin
+          collect[112 + 15 * (t - 1) +: 15] <= turned_re;
+          collect[157 + 15 * (t - 1) +: 15] <= turned_im;
+        end
+      end
+    end else begin
+      if (lent_write[0]) begin
+        collect[59:0] <= lent_next[59:0];
+      end
+      if (lent_write[1]) begin
+        collect[176:60] <= lent_next[176:60];
       end
     end
   end
@@ -267,25 +280,27 @@ module matched_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_valid <= 1'b0;
-      stream_re <= '0;
-      stream_im <= '0;
-      stream_turned_re <= '0;
-      stream_turned_im <= '0;
+      stream <= '0;
     end else if (load) begin
       z_valid <= 1'b1;
       if (psk) begin
-        stream_re <= {scaled_re, collect_re};
-        stream_im <= {scaled_im, collect_im};
-        stream_turned_re <= {turned_re, collect_turned_re};
-        stream_turned_im <= {turned_im, collect_turned_im};
+        stream <= {turned_im, collect_turned_im, turned_re, collect_turned_re,
+                   scaled_im, collect_im, scaled_re, collect_re};
       end else begin
-        stream_re <= {56'd0, scaled_re};
-        stream_im <= {56'd0, scaled_im};
-        stream_turned_re <= '0;
-        stream_turned_im <= '0;
+        stream <= {120'd0, 56'd0, scaled_im, 56'd0, scaled_re};
       end
-    end else if (z_ready) begin
-      z_valid <= 1'b0;
+    end else begin
+      if (z_ready) begin
+        z_valid <= 1'b0;
+      end
+      for (int g = 0; g < 3; g++) begin
+        if (lent_write[2 + g]) begin
+          stream[31 * g +: 31] <= lent_next[177 + 31 * g +: 31];
+        end
+      end
+      if (lent_write[5]) begin
+        stream[123:93] <= lent_next[300:270];
+      end
     end
   end
 
