@@ -241,34 +241,34 @@ You can expect the counts below. They were measured in the unit testbench with z
      - Total
    * - GMSK, N
      - 155
-     - 177
+     - 175
      - 160
      - 40
-     - 532
+     - 530
    * - GMSK, H
      - 179
-     - 204
+     - 202
      - 186
      - 47
-     - 616
+     - 614
    * - 8PSK, N
      - 1,345
-     - 185
+     - 183
      - 1,336
      - 112
-     - 2,978
+     - 2,976
    * - 8PSK, H
      - 1,561
-     - 212
+     - 210
      - 1,550
      - 132
-     - 3,455
+     - 3,453
    * - access
      - 95
-     - 109
+     - 107
      - 100
      - 15
-     - 319
+     - 317
    * - none, dummy
      - 
      - 
@@ -294,7 +294,7 @@ The same script then runs three unit testbenches, which drive a unit at its own 
    * - ``trellis_tb``
      - 428 GMSK paths of 24 steps from state 0, with known symbols at the start, within the path and at random places, every four-symbol pattern among them. After each step it compares the decision word and the metric and valid flag of all 16 states.
    * - ``traceback_tb``
-     - GMSK and 8PSK traces of 1 to 172 steps from random decision words, with the reads served as the estimator serves them (writes first, data three cycles after the grant) and 0% or 30% of the grants refused. It checks that words L-1 down to 1 are read once each and in that order, that no read is requested after word 1, and every decided symbol written.
+     - GMSK and 8PSK traces of 1 to 172 steps from random decision words, with the reads served as the estimator serves them (writes first, data two cycles after the grant, and in a second round three) and 0% or 30% of the grants refused. It checks that words L-1 down to 1 are read once each and in that order, that no read is requested after word 1, and every decided symbol written.
    * - ``branch_psk_tb``
      - 400 random predecessor reads after each of four setups: steps 0 to 9, steps 0 to 3 alone as a GMSK burst's setup, steps 0 to 9 in random order, and steps 9 down to 0. Each setup step must load its own entry only, so the four-step setup keeps the cross terms. It compares e and PM(p) + A_p on the even outputs and R on the odd outputs.
 

@@ -408,8 +408,6 @@ module seq_est (
   logic        read_grant;
   logic [2:0]  read_tag1_q;
   logic [2:0]  read_tag2_q;
-  logic [2:0]  read_tag3_q;
-  logic [23:0] rdata_q;
 
   logic        ram_enable_q;
   logic        ram_write_q;
@@ -487,20 +485,14 @@ module seq_est (
     .rdata  (ram_rdata)
   );
 
-  // read data two cycles after the grant, tagged with its reader, and a copy one cycle later
+  // read data two cycles after the grant, tagged with its reader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tag1_q <= '0;
       read_tag2_q <= '0;
-      read_tag3_q <= '0;
-      rdata_q <= '0;
     end else begin
       read_tag1_q <= {read_grant, reader};
       read_tag2_q <= read_tag1_q;
-      read_tag3_q <= read_tag2_q;
-      if (read_tag2_q[2]) begin
-        rdata_q <= ram_rdata[23:0];
-      end
     end
   end
 
@@ -514,8 +506,8 @@ module seq_est (
     .read_request  (trace_read_request),
     .read_address  (trace_read_address),
     .read_grant    (read_grant & (reader == READER_TRACE)),
-    .data_valid    (read_tag3_q[2] & (read_tag3_q[1:0] == READER_TRACE)),
-    .data          (rdata_q),
+    .data_valid    (read_tag2_q[2] & (read_tag2_q[1:0] == READER_TRACE)),
+    .data          (ram_rdata[23:0]),
     .write_request (trace_write_request),
     .write_address (trace_write_address),
     .write_data    (trace_write_data),
@@ -529,8 +521,8 @@ module seq_est (
     .read_request (feed_read_request),
     .read_address (feed_read_address),
     .read_grant   (read_grant & (reader == READER_FEED)),
-    .data_valid   (read_tag3_q[2] & (read_tag3_q[1:0] == READER_FEED)),
-    .data         (rdata_q),
+    .data_valid   (read_tag2_q[2] & (read_tag2_q[1:0] == READER_FEED)),
+    .data         (ram_rdata[23:0]),
     .advance      (feed_advance),
     .symbol       (feed_symbol),
     .ready        (feed_ready),

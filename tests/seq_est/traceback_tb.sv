@@ -44,16 +44,18 @@ module traceback_tb;
     .finished      (finished)
   );
 
-  // survivor SRAM as the estimator serves it: writes first, data three cycles after the grant
+  // survivor SRAM as the estimator serves it: writes first, data two cycles after the grant
+  // The trace must not depend on the latency, so each round also runs with data a cycle later.
   logic [23:0] memory [256];
   logic        busy;
   int          busy_percent;
+  int          latency;
   logic [2:0]  pipe_valid;
   logic [7:0]  pipe_address [3];
 
   assign read_grant = read_request & ~write_request & ~busy;
-  assign data_valid = pipe_valid[2];
-  assign data = memory[pipe_address[2]];
+  assign data_valid = pipe_valid[latency - 1];
+  assign data = memory[pipe_address[latency - 1]];
 
   // reads and writes seen at the ports
   bit   tracing;
@@ -179,8 +181,8 @@ module traceback_tb;
         end
       end
     end
-    $display("%s length %3d, grants refused %2d%%: %3d cycles, %2d words written, %s",
-             is_psk ? "8PSK" : "GMSK", length, busy_percent, waited + 1, writes,
+    $display("%s length %3d, latency %0d, grants refused %2d%%: %3d cycles, %2d words written, %s",
+             is_psk ? "8PSK" : "GMSK", length, latency, busy_percent, waited + 1, writes,
              errors == errors_before ? "pass" : "FAIL");
   endtask
 
@@ -198,13 +200,15 @@ module traceback_tb;
     end_state = '0;
     last_step = '0;
     busy_percent = 0;
+    latency = 2;
     tracing = 1'b0;
     errors = 0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    for (int round = 0; round < 2; round++) begin
-      busy_percent = round == 0 ? 0 : 30;
+    for (int round = 0; round < 4; round++) begin
+      busy_percent = round[0] ? 30 : 0;
+      latency = round < 2 ? 2 : 3;
       for (int is_psk = 0; is_psk < 2; is_psk++) begin
         foreach (LENGTHS[i]) begin
           run_trace(LENGTHS[i], is_psk[0]);
