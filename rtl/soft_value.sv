@@ -75,106 +75,102 @@ module soft_value (
     end
   end
 
-  // keep the step's result while the next step is tracked
+  // keep what the third bit needs while the next step is tracked
+  // A step takes at least nine cycles, so the next step's first update lands
+  // after the first two bits have read the tracking registers, but before the third.
   logic [19:0] snap_chosen_q;
-  logic [19:0] snap_rival_q [3];
-  logic [2:0]  snap_valid_q;
+  logic [19:0] snap_rival_q;
+  logic        snap_valid_q;
   logic [2:0]  snap_bits_q;
   logic [1:0]  pending_q;
   logic [1:0]  bit_index;
 
   assign bit_index = 2'd3 - pending_q;
 
-  // pad the snapshot to the four codes of bit_index
-  // Code 3 comes only while nothing is pending, when the snapshot is not read.
-  // The padding keeps that read defined, and the check holds it unused.
-  logic [19:0] snap_rival_padded [4];
-  logic [3:0]  snap_valid_padded;
-  logic [3:0]  snap_bits_padded;
-
-  assign snap_rival_padded = '{snap_rival_q[0], snap_rival_q[1], snap_rival_q[2], 20'd0};
-  assign snap_valid_padded = {1'b0, snap_valid_q};
-  assign snap_bits_padded = {1'b0, snap_bits_q};
-
   assert property (@(posedge clk) disable iff (!rst_n || test_mode) (pending_q != 2'd0 && bit_index == 2'd3) !== 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_chosen_q <= '0;
-      snap_valid_q <= '0;
+      snap_rival_q <= '0;
+      snap_valid_q <= 1'b0;
       snap_bits_q <= '0;
       pending_q <= '0;
-      for (int b = 0; b < 3; b++) begin
-        snap_rival_q[b] <= '0;
-      end
     end else if (track && track_last) begin
       snap_chosen_q <= chosen_next;
-      snap_valid_q <= rival_valid_next;
+      snap_rival_q <= rival_next[2];
+      snap_valid_q <= rival_valid_next[2];
       snap_bits_q <= GRAY[decided_from];
       pending_q <= track_emit ? 2'd3 : 2'd0;
-      for (int b = 0; b < 3; b++) begin
-        snap_rival_q[b] <= rival_next[b];
-      end
     end else if (pending_q != 2'd0) begin
       pending_q <= pending_q - 2'd1;
     end
   end
 
-  // operands of the difference: a GMSK capture or one bit of an 8PSK symbol
-  logic [19:0] upper_q;
-  logic [19:0] lower_q;
-  logic        with_rho_q;
-  logic        newest_q;
+  // pick the operands: a GMSK capture or one bit of an 8PSK symbol
+  // The GMSK candidates differ by 2 rho_4 on top of their predecessors' metrics.
+  logic [19:0] twice_rho;
+  logic [19:0] offset;
+  logic [19:0] first_operand;
+  logic [19:0] second_operand;
+  logic        rival_valid;
+
+  assign twice_rho = {{3{rho4_re[15]}}, rho4_re, 1'b0};
+  assign offset = with_rho ? (newest ? -twice_rho : twice_rho) : 20'd0;
+
+  always_comb begin
+    first_operand = upper_metric;
+    second_operand = lower_metric + offset;
+    rival_valid = 1'b1;
+    if (!capture) begin
+      first_operand = (bit_index == 2'd2) ? snap_chosen_q : chosen_q;
+      case (bit_index)
+        2'd0: begin
+          second_operand = rival_q[0];
+          rival_valid = rival_valid_q[0];
+        end
+        2'd1: begin
+          second_operand = rival_q[1];
+          rival_valid = rival_valid_q[1];
+        end
+        default: begin
+          second_operand = snap_rival_q;
+          rival_valid = snap_valid_q;
+        end
+      endcase
+    end
+  end
+
+  // register the difference
+  logic [19:0] difference_q;
   logic        decided_q;
   logic        saturate_q;
   logic        emit_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      upper_q <= '0;
-      lower_q <= '0;
-      with_rho_q <= 1'b0;
-      newest_q <= 1'b0;
+      difference_q <= '0;
       decided_q <= 1'b0;
       saturate_q <= 1'b0;
       emit_q <= 1'b0;
-    end else if (capture) begin
-      upper_q <= upper_metric;
-      lower_q <= lower_metric;
-      with_rho_q <= with_rho;
-      newest_q <= newest;
-      decided_q <= decided;
-      saturate_q <= 1'b0;
-      emit_q <= emit;
-    end else if (pending_q != 2'd0) begin
-      upper_q <= snap_chosen_q;
-      lower_q <= snap_rival_padded[bit_index];
-      with_rho_q <= 1'b0;
-      newest_q <= 1'b0;
-      decided_q <= snap_bits_padded[2'd2 - bit_index];
-      saturate_q <= ~snap_valid_padded[bit_index];
-      emit_q <= 1'b1;
+    end else if (capture || pending_q != 2'd0) begin
+      difference_q <= first_operand - second_operand;
+      decided_q <= capture ? decided : snap_bits_q[2'd2 - bit_index];
+      saturate_q <= ~capture & ~rival_valid;
+      emit_q <= capture ? emit : 1'b1;
     end else begin
       emit_q <= 1'b0;
     end
   end
 
-  // the GMSK candidates differ by 2 rho_4 on top of their predecessors' metrics
-  logic [19:0] twice_rho;
-  logic [19:0] offset;
-  logic [19:0] difference;
+  // scale and saturate, positive for bit 0. Only a GMSK difference takes the sign of the decided bit.
   logic [19:0] margin;
   logic [19:0] shifted;
   logic [6:0]  magnitude;
   logic [7:0]  value;
 
-  assign twice_rho = {{3{rho4_re[15]}}, rho4_re, 1'b0};
-  assign offset = with_rho_q ? (newest_q ? -twice_rho : twice_rho) : 20'd0;
-  assign difference = upper_q - lower_q - offset;
-  assign difference_negative = difference[19];
-
-  // scale and saturate, positive for bit 0. Only a GMSK difference takes the sign of the decided bit.
-  assign margin = (decided_q & ~psk) ? -difference : difference;
+  assign difference_negative = difference_q[19];
+  assign margin = (decided_q & ~psk) ? -difference_q : difference_q;
   assign shifted = psk ? (margin >> 4) : (margin >> 5);
   assign magnitude = (shifted > 20'd127) ? 7'd127 : shifted[6:0];
   assign value = saturate_q ? 8'd127 : (margin[19] ? 8'd0 : {1'b0, magnitude});
