@@ -25,7 +25,7 @@ module traceback (
   logic        read_left_q;
   logic [3:0]  state_q;
   logic [7:0]  emit_step_q;
-  logic [20:0] pack_q;
+  logic [23:0] pack_q;
   logic        final_q;
 
   // state one step earlier, from the decisions of the step read
@@ -73,8 +73,6 @@ module traceback (
       emit_step_q <= '0;
       pack_q <= '0;
       write_request <= 1'b0;
-      write_address <= '0;
-      write_data <= '0;
       final_q <= 1'b0;
     end else begin
       write_request <= 1'b0;
@@ -95,13 +93,13 @@ module traceback (
       end
 
       // pack eight symbols a word, the lowest step in bits 2:0
+      // The word is written from the packing register in the cycle after its
+      // last symbol, before the next symbol can shift it.
       if (emit) begin
         emit_step_q <= emit_step;
-        pack_q <= begin_trace ? {18'd0, emit_symbol} : {pack_q[17:0], emit_symbol};
+        pack_q <= begin_trace ? {21'd0, emit_symbol} : {pack_q[20:0], emit_symbol};
         if (emit_step[2:0] == 3'd0) begin
           write_request <= 1'b1;
-          write_address <= 8'd192 + {3'd0, emit_step[7:3]};
-          write_data <= begin_trace ? {21'd0, emit_symbol} : {pack_q, emit_symbol};
           if (emit_step == 8'd0) begin
             final_q <= 1'b1;
             running_q <= 1'b0;
@@ -111,6 +109,8 @@ module traceback (
     end
   end
 
+  assign write_address = 8'd192 + {3'd0, emit_step_q[7:3]};
+  assign write_data = pack_q;
   assign finished = final_q & ~write_request;
 
 endmodule
