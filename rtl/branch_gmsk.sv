@@ -14,7 +14,7 @@ module branch_gmsk (
 );
 
   logic signed [15:0] rho [4];
-  logic signed [16:0] pair_first_q [2];
+  logic signed [16:0] pair_first [2];
   logic signed [16:0] pair_second_q [2];
   logic signed [18:0] partial_q [4];
 
@@ -22,16 +22,16 @@ module branch_gmsk (
     assign rho[l] = rho_re[16 * l +: 16];
   end
 
-  // hold r1 +- r2 and r3 +- r4 for the burst
+  // form r1 +- r2 from the held port, and hold r3 +- r4 for the branch values
+  // Only the partial sums read r1 +- r2, so it needs no register of its own.
+  assign pair_first[0] = 17'(rho[0]) + 17'(rho[1]);
+  assign pair_first[1] = 17'(rho[0]) - 17'(rho[1]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_first_q[0] <= '0;
-      pair_first_q[1] <= '0;
       pair_second_q[0] <= '0;
       pair_second_q[1] <= '0;
     end else if (load) begin
-      pair_first_q[0] <= 17'(rho[0]) + 17'(rho[1]);
-      pair_first_q[1] <= 17'(rho[0]) - 17'(rho[1]);
       pair_second_q[0] <= 17'(rho[2]) + 17'(rho[3]);
       pair_second_q[1] <= 17'(rho[2]) - 17'(rho[3]);
     end
@@ -49,10 +49,10 @@ module branch_gmsk (
       step <= sample_valid;
       if (sample_valid) begin
         step_index <= sample_index;
-        partial_q[0] <= 19'(signed'(sample)) - 19'(pair_first_q[0]);
-        partial_q[1] <= 19'(signed'(sample)) - 19'(pair_first_q[1]);
-        partial_q[2] <= 19'(signed'(sample)) + 19'(pair_first_q[0]);
-        partial_q[3] <= 19'(signed'(sample)) + 19'(pair_first_q[1]);
+        partial_q[0] <= 19'(signed'(sample)) - 19'(pair_first[0]);
+        partial_q[1] <= 19'(signed'(sample)) - 19'(pair_first[1]);
+        partial_q[2] <= 19'(signed'(sample)) + 19'(pair_first[0]);
+        partial_q[3] <= 19'(signed'(sample)) + 19'(pair_first[1]);
       end
     end
   end
