@@ -240,17 +240,17 @@ You can expect the counts below. They were measured in the unit testbench with z
      - Output
      - Total
    * - GMSK, N
-     - 155
+     - 154
      - 175
-     - 160
+     - 159
      - 40
-     - 530
+     - 528
    * - GMSK, H
-     - 179
+     - 178
      - 202
-     - 186
+     - 185
      - 47
-     - 614
+     - 612
    * - 8PSK, N
      - 1,345
      - 183
@@ -264,11 +264,11 @@ You can expect the counts below. They were measured in the unit testbench with z
      - 132
      - 3,453
    * - access
-     - 95
+     - 94
      - 107
-     - 100
+     - 99
      - 15
-     - 317
+     - 315
    * - none, dummy
      - 
      - 

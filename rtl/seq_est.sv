@@ -62,9 +62,8 @@ module seq_est (
   logic   access_q;
   logic   mode_q;
   logic [7:0] steps_q;
-  logic [7:0] last_q;
-  logic [3:0] head_q;
-  logic [7:0] end_first_q;
+  logic [7:0] last_step;
+  logic [7:0] end_first;
   logic [1:0] count_q;
   logic [3:0] setup_q;
 
@@ -85,14 +84,16 @@ module seq_est (
 
   assign active_class = ((st_class == CLASS_GMSK) || (st_class == CLASS_8PSK) || (st_class == CLASS_ACCESS))
                       && (st_steps != 8'd0);
-  assign head_count = (st_class == CLASS_ACCESS) ? 4'd8 : (st_mode ? 4'd4 : 4'd3);
-  assign end_count = (st_mode && st_class != CLASS_ACCESS) ? 8'd4 : 8'd3;
+  assign head_count = access_q ? 4'd8 : (mode_q ? 4'd4 : 4'd3);
+  assign end_count = (mode_q && !access_q) ? 8'd4 : 8'd3;
 
-  // z input, one GMSK value held
-  // An 8PSK group stays on the port through the predecessor reads of its step and is taken after them.
-  logic        zin_valid_q;
-  logic [15:0] zin_re_q;
-  logic [7:0]  zin_step_q;
+  // known steps of the burst held in steps_q
+  assign last_step = steps_q - 8'd1;
+  assign end_first = steps_q - end_count;
+
+  // z input
+  // A GMSK value goes straight into the partial sums. An 8PSK group stays on
+  // the port through the predecessor reads of its step and is taken after them.
   logic [7:0]  taken_q;
   logic        z_take;
   logic        step_start;
@@ -115,7 +116,7 @@ module seq_est (
   // z_3 + rho_4 cancels the +1 assumed before the burst
   logic [16:0] sample_re;
 
-  assign sample_re = 17'(signed'(zin_re_q)) + ((zin_step_q == 8'd3) ? 17'(signed'(st_rho_re[63:48])) : 17'd0);
+  assign sample_re = 17'(signed'(z_re[15:0])) + ((taken_q == 8'd3) ? 17'(signed'(st_rho_re[63:48])) : 17'd0);
 
   // GMSK branch values and step
   logic         gmsk_step;
@@ -131,15 +132,15 @@ module seq_est (
     .rst_n        (rst_n),
     .load         (state_q == S_SETUP),
     .rho_re       (st_rho_re),
-    .sample_valid (zin_valid_q & ~psk_q),
+    .sample_valid (z_take & ~psk_q),
     .sample       (sample_re),
-    .sample_index (zin_step_q),
+    .sample_index (taken_q),
     .step         (gmsk_step),
     .step_index   (gmsk_step_index),
     .branch       (gmsk_branch)
   );
 
-  assign gmsk_forced = (gmsk_step_index < {4'd0, head_q}) || (gmsk_step_index >= end_first_q);
+  assign gmsk_forced = (gmsk_step_index < {4'd0, head_count}) || (gmsk_step_index >= end_first);
   assign gmsk_known = access_q & (gmsk_step_index < 8'd8) & ACCESS_HEAD_BITS[gmsk_step_index[2:0]];
   assign gmsk_allowed = !gmsk_forced ? 16'hFFFF : (gmsk_known ? 16'hAAAA : 16'h5555);
 
@@ -158,7 +159,7 @@ module seq_est (
   assign step_start = psk_run & (phase_q >= 4'd8) & z_valid & (taken_q != steps_q) & (~pass_q | feed_ready);
   assign stage_active = psk_run & (phase_q < 4'd8);
   assign predecessor = {phase_q[1:0], phase_q[2]};
-  assign psk_forced = (step_k_q < {4'd0, head_q}) || (step_k_q >= end_first_q);
+  assign psk_forced = (step_k_q < {4'd0, head_count}) || (step_k_q >= end_first);
 
   // drop the taps that reach back before the burst
   always_comb begin
@@ -326,8 +327,8 @@ module seq_est (
   logic gmsk_pass_done;
   logic psk_pass_done;
 
-  assign gmsk_pass_done = gmsk_run & gmsk_step & (gmsk_step_index == last_q);
-  assign psk_pass_done = psk_run & odd_active & odd_last & (odd_step_q == last_q);
+  assign gmsk_pass_done = gmsk_run & gmsk_step & (gmsk_step_index == last_step);
+  assign psk_pass_done = psk_run & odd_active & odd_last & (odd_step_q == last_step);
 
   // soft values
   logic        capture;
@@ -502,7 +503,7 @@ module seq_est (
     .psk           (psk_q),
     .begin_trace   (trace_begin),
     .end_state     (end_state),
-    .last_step     (last_q),
+    .last_step     (last_step),
     .read_request  (trace_read_request),
     .read_address  (trace_read_address),
     .read_grant    (read_grant & (reader == READER_TRACE)),
@@ -586,14 +587,8 @@ module seq_est (
       access_q <= 1'b0;
       mode_q <= 1'b0;
       steps_q <= '0;
-      last_q <= '0;
-      head_q <= '0;
-      end_first_q <= '0;
       count_q <= '0;
       setup_q <= '0;
-      zin_valid_q <= 1'b0;
-      zin_re_q <= '0;
-      zin_step_q <= '0;
       taken_q <= '0;
       phase_q <= 4'd9;
       step_k_q <= '0;
@@ -610,11 +605,8 @@ module seq_est (
 
       // z input
       if (z_take) begin
-        zin_re_q <= z_re[15:0];
-        zin_step_q <= taken_q;
         taken_q <= taken_q + 8'd1;
       end
-      zin_valid_q <= z_take & ~psk_q;
 
       // 8PSK steps
       if (step_start) begin
@@ -642,9 +634,6 @@ module seq_est (
             access_q <= (st_class == CLASS_ACCESS);
             mode_q <= st_mode;
             steps_q <= st_steps;
-            last_q <= st_steps - 8'd1;
-            head_q <= head_count;
-            end_first_q <= st_steps - end_count;
             pass_q <= 1'b0;
             state_q <= active_class ? S_SETUP : S_OUTPUT;
           end
