@@ -1,7 +1,7 @@
 Sequence estimator
 ==================
 
-``seq_est`` turns the front end's stream into soft values. For each burst it runs a forward pass over the trellis and stores one decision word per step in the engine's survivor SRAM. A traceback from the end state then gives the decided symbols, and a second forward pass over the same stream takes, at each decided state, the metric difference to the best competing path. The soft values of the data symbols are packed into the survivor SRAM and drained as a header word and soft words once the whole burst is stored. GMSK bursts (normal and access) use a 16-state trellis with the Ungerboeck metric at one step per cycle. 8PSK bursts use an 8-state trellis with per-survivor feedback and the Forney metric, at nine cycles per step.
+``seq_est`` turns the front end's stream into soft values. For each burst it runs a forward pass over the trellis and stores one decision word per step in the engine's survivor SRAM. A traceback from the end state then gives the decided symbols, and a second forward pass over the same stream takes, at each decided state, the metric difference to the best competing path. The soft values of the data symbols are packed into the survivor SRAM and drained as a header word and soft words once the whole burst is stored. GMSK bursts (normal and access) use a 16-state trellis with the Ungerboeck metric at one step per cycle. 8PSK bursts use an 8-state trellis with per-survivor feedback and the Forney metric, at ten cycles per step.
 
 You start a burst with a pulse on start and hold the st_* inputs until done. The Python model ``model/engine_back.py`` (``back(params, z_stream)``) computes exactly what this page specifies, and the RTL matches it bit for bit, so you can check any output word against it.
 
@@ -172,7 +172,7 @@ with r(w_l) = t_l, r(R_lm) = c_i for the cross term C_i = R_lm, and the symbol d
 
 Each new state n visits the predecessors in the order 0, 2, 4, 6, 1, 3, 5, 7, with c = PM(p) + A_p + branch (mod 2^20) and a = valid(p) and allowed(n). The candidate of p = 0 is always taken. A later candidate is taken when a is true and (the kept one is not valid or c >= the kept one), so a tie goes to the predecessor visited last. The taken candidate gives the new metric, the valid flag a, and the history (p, h1, h2). At a step whose symbol is known only n = 0 is allowed. Bits 3n+2 : 3n of the decision word hold the taken p. The end state is 0.
 
-PM(p) + A_p and e_p are registered in the cycle in which predecessor p is read. The even states use them one cycle later, and the odd states use R_p two cycles later. The next step reads state 0 only after the last even state has settled, so a step takes nine cycles, and the odd states have settled by the time the next step reads them. The lanes of the step are read in all eight predecessor cycles, so z_ready rises with the last of them.
+PM(p) + A_p and e_p are registered in the cycle in which predecessor p is read. The even states use them one cycle later, and the odd states use R_p two cycles later. The next step could read state 0 once the last even state has settled, after nine cycles. A step takes ten, because the soft-output pass reads the rivals of the step's last symbol in the three cycles after the step and the next step must not overwrite them before. The odd states have settled by the time the next step reads them. The lanes of the step are read in all eight predecessor cycles, so z_ready rises with the last of them.
 
 Traceback
 ---------
@@ -252,17 +252,17 @@ You can expect the counts below. They were measured in the unit testbench with z
      - 47
      - 612
    * - 8PSK, N
-     - 1,345
+     - 1,492
      - 183
-     - 1,336
+     - 1,483
      - 112
-     - 2,976
+     - 3,270
    * - 8PSK, H
-     - 1,561
+     - 1,732
      - 210
-     - 1,550
+     - 1,721
      - 132
-     - 3,453
+     - 3,795
    * - access
      - 94
      - 107
@@ -276,7 +276,7 @@ You can expect the counts below. They were measured in the unit testbench with z
      - 
      - 2
 
-A GMSK pass takes one cycle per step and an 8PSK pass nine, and the forward phase adds about eight cycles of setup and pipeline (13 for 8PSK). The traceback reads one word per cycle and stops one cycle for each word of decided symbols that it writes. The output takes about 2.5 cycles per soft word, because four halves are in flight at most against a read latency of two cycles. A gap in the z stream adds one cycle per missing value in a GMSK pass, and output backpressure adds one for one. In the engine the front end sends an 8PSK step every 12 cycles, which sets the pace of both 8PSK passes.
+A GMSK pass takes one cycle per step and an 8PSK pass ten, and the forward phase adds about eight cycles of setup and pipeline (12 for 8PSK). The traceback reads one word per cycle and stops one cycle for each word of decided symbols that it writes. The output takes about 2.5 cycles per soft word, because four halves are in flight at most against a read latency of two cycles. A gap in the z stream adds one cycle per missing value in a GMSK pass, and output backpressure adds one for one. In the engine the front end sends an 8PSK step about every 13 cycles, which sets the pace of both 8PSK passes, so the tenth cycle of a step costs no cycle there.
 
 Verification
 ------------

@@ -145,8 +145,9 @@ module seq_est (
   assign gmsk_allowed = !gmsk_forced ? 16'hFFFF : (gmsk_known ? 16'hAAAA : 16'h5555);
 
   // 8PSK step sequence: eight predecessors, the even ones first
-  // A step takes nine cycles, because the next one reads state 0 only after
-  // the even states of this one have passed the summing register.
+  // A step takes ten cycles. The next one may read state 0 once the even states
+  // of this one have passed the summing register, which takes nine, and the
+  // tenth lets the soft values read the last symbol's rivals before they change.
   logic [7:0]          step_k_q;
   logic [TAG_BITS-1:0] step_tag_q;
   logic                psk_forced;
@@ -156,7 +157,7 @@ module seq_est (
 
   logic [2:0] predecessor;
 
-  assign step_start = psk_run & (phase_q >= 4'd8) & z_valid & (taken_q != steps_q) & (~pass_q | feed_ready);
+  assign step_start = psk_run & (phase_q >= 4'd9) & z_valid & (taken_q != steps_q) & (~pass_q | feed_ready);
   assign stage_active = psk_run & (phase_q < 4'd8);
   assign predecessor = {phase_q[1:0], phase_q[2]};
   assign psk_forced = (step_k_q < {4'd0, head_count}) || (step_k_q >= end_first);

@@ -75,15 +75,12 @@ module soft_value (
     end
   end
 
-  // keep what the third bit needs while the next step is tracked
-  // A step takes at least nine cycles, so the next step's first update lands
-  // after the first two bits have read the tracking registers, but before the third.
-  logic [19:0] snap_chosen_q;
-  logic [19:0] snap_rival_q;
-  logic        snap_valid_q;
-  logic [2:0]  snap_bits_q;
-  logic [1:0]  pending_q;
-  logic [1:0]  bit_index;
+  // read the three bits of a symbol from the tracking registers
+  // An 8PSK step takes ten cycles, so the next step's first update comes at
+  // the earliest in the cycle of the third read and lands after it.
+  logic [2:0] decided_bits_q;
+  logic [1:0] pending_q;
+  logic [1:0] bit_index;
 
   assign bit_index = 2'd3 - pending_q;
 
@@ -91,16 +88,10 @@ module soft_value (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_chosen_q <= '0;
-      snap_rival_q <= '0;
-      snap_valid_q <= 1'b0;
-      snap_bits_q <= '0;
+      decided_bits_q <= '0;
       pending_q <= '0;
     end else if (track && track_last) begin
-      snap_chosen_q <= chosen_next;
-      snap_rival_q <= rival_next[2];
-      snap_valid_q <= rival_valid_next[2];
-      snap_bits_q <= GRAY[decided_from];
+      decided_bits_q <= GRAY[decided_from];
       pending_q <= track_emit ? 2'd3 : 2'd0;
     end else if (pending_q != 2'd0) begin
       pending_q <= pending_q - 2'd1;
@@ -123,7 +114,7 @@ module soft_value (
     second_operand = lower_metric + offset;
     rival_valid = 1'b1;
     if (!capture) begin
-      first_operand = (bit_index == 2'd2) ? snap_chosen_q : chosen_q;
+      first_operand = chosen_q;
       case (bit_index)
         2'd0: begin
           second_operand = rival_q[0];
@@ -134,8 +125,8 @@ module soft_value (
           rival_valid = rival_valid_q[1];
         end
         default: begin
-          second_operand = snap_rival_q;
-          rival_valid = snap_valid_q;
+          second_operand = rival_q[2];
+          rival_valid = rival_valid_q[2];
         end
       endcase
     end
@@ -155,7 +146,7 @@ module soft_value (
       emit_q <= 1'b0;
     end else if (capture || pending_q != 2'd0) begin
       difference_q <= first_operand - second_operand;
-      decided_q <= capture ? decided : snap_bits_q[2'd2 - bit_index];
+      decided_q <= capture ? decided : decided_bits_q[2'd2 - bit_index];
       saturate_q <= ~capture & ~rival_valid;
       emit_q <= capture ? emit : 1'b1;
     end else begin
