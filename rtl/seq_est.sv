@@ -247,24 +247,16 @@ module seq_est (
     .r_im         (r_im)
   );
 
-  // step index and even-state candidate a cycle on, in step with the odd states
-  logic [7:0]  read_step_q;
-  logic [7:0]  odd_step_q;
+  // even-state candidate a cycle on, in step with the odd states
+  // The odd states of a step end in its tenth cycle, before the next step can
+  // start, so step_k_q still names their step there.
   logic [19:0] even_candidate;
   logic [19:0] later_candidate_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_step_q <= '0;
-      odd_step_q <= '0;
       later_candidate_q <= '0;
     end else begin
-      if (stage_active) begin
-        read_step_q <= step_k_q;
-      end
-      if (even_active) begin
-        odd_step_q <= read_step_q;
-      end
       later_candidate_q <= even_candidate;
     end
   end
@@ -329,7 +321,7 @@ module seq_est (
   logic psk_pass_done;
 
   assign gmsk_pass_done = gmsk_run & gmsk_step & (gmsk_step_index == last_step);
-  assign psk_pass_done = psk_run & odd_active & odd_last & (odd_step_q == last_step);
+  assign psk_pass_done = psk_run & odd_active & odd_last & (step_k_q == last_step);
 
   // soft values
   logic        capture;
@@ -601,7 +593,7 @@ module seq_est (
     end else begin
       word_due_q <= psk_run & ~pass_q & odd_active & odd_last;
       if (odd_active && odd_last) begin
-        word_due_step_q <= odd_step_q;
+        word_due_step_q <= step_k_q;
       end
 
       // z input
