@@ -13,6 +13,13 @@ module branch_psk #(
   input  logic [71:0]         cross_re,
   input  logic [71:0]         cross_im,
 
+  input  logic                gmsk,
+  input  logic                gmsk_sample,
+  input  logic [33:0]         pair_next,
+  input  logic [75:0]         partial_next,
+  output logic [33:0]         pair_held,
+  output logic [75:0]         partial_held,
+
   input  logic [15:0]         sample_re,
   input  logic [15:0]         sample_im,
   input  logic [127:0]        outputs_re,
@@ -140,6 +147,9 @@ module branch_psk #(
       end
       cross_turned_re_q <= '0;
       cross_turned_im_q <= '0;
+    end else if (setup && gmsk) begin
+      rotated_re_q[0] <= pair_next[16:0];
+      rotated_re_q[1] <= pair_next[33:17];
     end else if (setup && setup_index < 4'd4) begin
       rotated_re_q[setup_index[1:0]] <= rotate_out_re[16:0];
       rotated_im_q[setup_index[1:0]] <= rotate_out_im[16:0];
@@ -252,6 +262,9 @@ module branch_psk #(
         read_history_q <= {history[5:0], index};
         read_re_q <= sum_re;
         read_im_q <= sum_im;
+      end else if (gmsk_sample) begin
+        read_re_q <= partial_next[18:0];
+        read_im_q <= partial_next[37:19];
       end
     end
   end
@@ -295,8 +308,15 @@ module branch_psk #(
         odd_history <= read_history_q;
         r_re <= rotate_out_re;
         r_im <= rotate_out_im;
+      end else if (gmsk_sample) begin
+        r_re <= 20'(signed'(partial_next[56:38]));
+        r_im <= 20'(signed'(partial_next[75:57]));
       end
     end
   end
+
+  // a GMSK burst keeps its pair in the first two rotated taps and its partial sums in e and R
+  assign pair_held = {rotated_re_q[1], rotated_re_q[0]};
+  assign partial_held = {r_im[18:0], r_re[18:0], read_im_q, read_re_q};
 
 endmodule

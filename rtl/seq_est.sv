@@ -122,6 +122,10 @@ module seq_est (
   logic         gmsk_step;
   logic [7:0]   gmsk_step_index;
   logic [303:0] gmsk_branch;
+  logic [33:0]  gmsk_pair_next;
+  logic [75:0]  gmsk_partial_next;
+  logic [33:0]  gmsk_pair_held;
+  logic [75:0]  gmsk_partial_held;
   logic [15:0]  gmsk_allowed;
   logic [15:0]  gmsk_decision;
   logic         gmsk_forced;
@@ -130,14 +134,17 @@ module seq_est (
   branch_gmsk u_branch_gmsk (
     .clk          (clk),
     .rst_n        (rst_n),
-    .load         (state_q == S_SETUP),
     .rho_re       (st_rho_re),
     .sample_valid (z_take & ~psk_q),
     .sample       (sample_re),
     .sample_index (taken_q),
     .step         (gmsk_step),
     .step_index   (gmsk_step_index),
-    .branch       (gmsk_branch)
+    .branch       (gmsk_branch),
+    .pair_next    (gmsk_pair_next),
+    .partial_next (gmsk_partial_next),
+    .pair_held    (gmsk_pair_held),
+    .partial_held (gmsk_partial_held)
   );
 
   assign gmsk_forced = (gmsk_step_index < {4'd0, head_count}) || (gmsk_step_index >= end_first);
@@ -210,6 +217,12 @@ module seq_est (
     .rho_im       (st_rho_im),
     .cross_re     (st_cross_re),
     .cross_im     (st_cross_im),
+    .gmsk         (~psk_q),
+    .gmsk_sample  (z_take & ~psk_q),
+    .pair_next    (gmsk_pair_next),
+    .partial_next (gmsk_partial_next),
+    .pair_held    (gmsk_pair_held),
+    .partial_held (gmsk_partial_held),
     .sample_re    (z_re[15:0]),
     .sample_im    (z_im[15:0]),
     .outputs_re   (z_re[143:16]),

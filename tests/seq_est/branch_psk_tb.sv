@@ -17,6 +17,12 @@ module branch_psk_tb;
   logic [63:0]         rho_im;
   logic [71:0]         cross_re;
   logic [71:0]         cross_im;
+  logic                gmsk;
+  logic                gmsk_sample;
+  logic [33:0]         pair_next;
+  logic [75:0]         partial_next;
+  logic [33:0]         pair_held;
+  logic [75:0]         partial_held;
   logic [15:0]         sample_re;
   logic [15:0]         sample_im;
   logic [127:0]        outputs_re;
@@ -66,6 +72,12 @@ module branch_psk_tb;
     .rho_im       (rho_im),
     .cross_re     (cross_re),
     .cross_im     (cross_im),
+    .gmsk         (gmsk),
+    .gmsk_sample  (gmsk_sample),
+    .pair_next    (pair_next),
+    .partial_next (partial_next),
+    .pair_held    (pair_held),
+    .partial_held (partial_held),
     .sample_re    (sample_re),
     .sample_im    (sample_im),
     .outputs_re   (outputs_re),
@@ -344,6 +356,48 @@ module branch_psk_tb;
     end
   endtask
 
+  // a GMSK burst: the pair is loaded at setup and the partial sums at each sample
+  // Both must hold between their loads, and no 8PSK output may move.
+  task automatic run_gmsk(int samples);
+    logic [33:0] expected_pair;
+    logic [75:0] expected_partial;
+    int errors_before = errors;
+
+    gmsk = 1'b1;
+    expected_pair = {17'($urandom), 17'($urandom)};
+    for (int step = 0; step < 4; step++) begin
+      @(negedge clk);
+      setup = 1'b1;
+      setup_index = 4'(step);
+      pair_next = expected_pair;
+    end
+    @(negedge clk);
+    setup = 1'b0;
+    setup_index = '0;
+    pair_next = '1;
+    expected_partial = partial_held;
+    for (int sample = 0; sample < samples; sample++) begin
+      gmsk_sample = $urandom_range(99) < 60;
+      partial_next = {19'($urandom), 19'($urandom), 19'($urandom), 19'($urandom)};
+      @(negedge clk);
+      if (gmsk_sample) begin
+        expected_partial = partial_next;
+      end
+      if (pair_held !== expected_pair) begin
+        report("pair", 20'(pair_held), 20'(expected_pair), "GMSK burst", sample);
+      end
+      if (partial_held !== expected_partial) begin
+        report("partial sums", 20'(partial_held ^ expected_partial), 20'd0, "GMSK burst", sample);
+      end
+      if (even_active || odd_active) begin
+        report("8PSK stage active", 20'({even_active, odd_active}), 20'd0, "GMSK burst", sample);
+      end
+    end
+    gmsk_sample = 1'b0;
+    gmsk = 1'b0;
+    $display("GMSK burst: %0d samples, %0d errors", samples, errors - errors_before);
+  endtask
+
   int seed;
   int order [$];
 
@@ -361,6 +415,10 @@ module branch_psk_tb;
     cross_re = '0;
     cross_im = '0;
     active = 1'b0;
+    gmsk = 1'b0;
+    gmsk_sample = 1'b0;
+    pair_next = '0;
+    partial_next = '0;
     errors = 0;
     reads_checked = 0;
     repeat (3) @(negedge clk);
@@ -372,7 +430,10 @@ module branch_psk_tb;
     run_setup(order);
     run_reads("setup of steps 0 to 9");
 
-    // a GMSK burst's setup loads R_0l alone and keeps the cross terms
+    // a GMSK burst holds its pair and partial sums in the 8PSK registers
+    run_gmsk(400);
+
+    // a setup of R_0l alone keeps the cross terms
     draw_tables(1'b1);
     order = {0, 1, 2, 3};
     run_setup(order);
