@@ -74,6 +74,8 @@ A burst passes through these phases:
 
 out_valid rises only in the output phase, so the whole burst is stored before it is offered.
 
+The 8PSK tables of the setup (q_l and c_i) and the 8PSK read registers are in use only during an 8PSK burst's two passes. A GMSK burst keeps its pair sums r3 +- r4 and its partial sums in them, and the output phase keeps the drain's four halves and its output word there. Every burst therefore loads its own tables at setup, and out_data holds its word only while out_valid is high.
+
 Burst formats
 -------------
 
@@ -296,7 +298,7 @@ The same script then runs three unit testbenches, which drive a unit at its own 
    * - ``traceback_tb``
      - GMSK and 8PSK traces of 1 to 172 steps from random decision words, with the reads served as the estimator serves them (writes first, data two cycles after the grant, and in a second round three) and 0% or 30% of the grants refused. It checks that words L-1 down to 1 are read once each and in that order, that no read is requested after word 1, and every decided symbol written.
    * - ``branch_psk_tb``
-     - 400 random predecessor reads after each of four setups: steps 0 to 9, steps 0 to 3 alone as a GMSK burst's setup, steps 0 to 9 in random order, and steps 9 down to 0. Each setup step must load its own entry only, so the four-step setup keeps the cross terms. It compares e and PM(p) + A_p on the even outputs and R on the odd outputs.
+     - 400 random predecessor reads after each of five setups: steps 0 to 9, steps 0 to 9 again after an output phase, steps 0 to 3 alone, steps 0 to 9 in random order, and steps 9 down to 0. Each setup step must load its own entry only, so the four-step setup keeps the cross terms. It compares e and PM(p) + A_p on the even outputs and R on the odd outputs. A GMSK round and an output round write the GMSK pair and partial sums and the drain's halves and output word into the tables at random, and check that each holds until its next write and that no 8PSK output moves.
 
 With the known symbols of the burst formats, state 12 is never valid while state 4 is not, and every 8PSK burst loads all ten setup entries before its first step. These cases, and the traceback's read protocol, are therefore checked in the unit benches alone.
 

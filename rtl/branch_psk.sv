@@ -19,6 +19,13 @@ module branch_psk #(
   input  logic [75:0]         partial_next,
   output logic [33:0]         pair_held,
   output logic [75:0]         partial_held,
+  input  logic                drain_half_write,
+  input  logic [1:0]          drain_half_index,
+  input  logic [31:0]         drain_half_data,
+  input  logic                drain_word_write,
+  input  logic [63:0]         drain_word_data,
+  output logic [127:0]        drain_halves,
+  output logic [63:0]         drain_word,
 
   input  logic [15:0]         sample_re,
   input  logic [15:0]         sample_im,
@@ -139,6 +146,20 @@ module branch_psk #(
     .out_im (rotate_out_im)
   );
 
+  // the output drain keeps its four halves in the cross terms and its output word in the rotated taps
+  // The burst's tables are dead once the soft-output pass has ended, and the next burst loads them anew.
+  logic [155:0] cross_flat;
+  logic [155:0] cross_drained;
+
+  always_comb begin
+    cross_flat = {cross_turned_im_q, cross_turned_re_q};
+    cross_drained = cross_flat;
+    cross_drained[32 * drain_half_index +: 32] = drain_half_data;
+  end
+
+  assign drain_halves = cross_flat[127:0];
+  assign drain_word = {rotated_im_q[3][15:0], rotated_im_q[2][15:0], rotated_im_q[1][15:0], rotated_im_q[0][15:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < 4; l++) begin
@@ -156,6 +177,15 @@ module branch_psk #(
     end else if (setup) begin
       cross_turned_re_q[3'(setup_index - 4'd4)] <= rotate_out_re[12:0];
       cross_turned_im_q[3'(setup_index - 4'd4)] <= rotate_out_im[12:0];
+    end else begin
+      if (drain_word_write) begin
+        for (int l = 0; l < 4; l++) begin
+          rotated_im_q[l] <= 17'(drain_word_data[16 * l +: 16]);
+        end
+      end
+      if (drain_half_write) begin
+        {cross_turned_im_q, cross_turned_re_q} <= cross_drained;
+      end
     end
   end
 

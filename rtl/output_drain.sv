@@ -13,6 +13,14 @@ module output_drain (
   input  logic        data_valid,
   input  logic [31:0] data,
 
+  output logic        half_write,
+  output logic [1:0]  half_index,
+  output logic [31:0] half_data,
+  input  logic [127:0] halves,
+  output logic        word_write,
+  output logic [63:0] word_data,
+  input  logic [63:0] word_held,
+
   output logic        out_valid,
   output logic [63:0] out_data,
   output logic        out_last,
@@ -23,7 +31,6 @@ module output_drain (
   logic [7:0]  remaining_q;
   logic [8:0]  reads_left_q;
   logic [2:0]  reserved_q;
-  logic [31:0] half_q [4];
   logic [1:0]  head_q;
   logic [1:0]  tail_q;
   logic [2:0]  filled_q;
@@ -42,10 +49,22 @@ module output_drain (
   // two halves make an output word once the output is free
   assign move = (filled_q >= 3'd2) & (~out_valid | out_ready);
 
+  // halves and the output word are held in registers that the burst no longer uses
+  logic [31:0] half_first;
+  logic [31:0] half_second;
+
+  assign half_first = halves[32 * head_q +: 32];
+  assign half_second = halves[32 * (head_q + 2'd1) +: 32];
+  assign half_write = ~go & data_valid;
+  assign half_index = tail_q;
+  assign half_data = data;
+  assign word_write = go | move;
+  assign word_data = go ? header : {half_second, half_first};
+  assign out_data = word_held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= '0;
       out_last <= 1'b0;
       remaining_q <= '0;
       reads_left_q <= '0;
@@ -54,12 +73,8 @@ module output_drain (
       head_q <= '0;
       tail_q <= '0;
       filled_q <= '0;
-      for (int h = 0; h < 4; h++) begin
-        half_q[h] <= '0;
-      end
     end else if (go) begin
       out_valid <= 1'b1;
-      out_data <= header;
       out_last <= (word_count == 8'd0);
       remaining_q <= word_count;
       reads_left_q <= {word_count, 1'b0};
@@ -76,13 +91,11 @@ module output_drain (
         read_address <= read_address + 8'd1;
       end
       if (data_valid) begin
-        half_q[tail_q] <= data;
         tail_q <= tail_q + 2'd1;
       end
 
       if (move) begin
         out_valid <= 1'b1;
-        out_data <= {half_q[head_q + 2'd1], half_q[head_q]};
         out_last <= (remaining_q == 8'd1);
         remaining_q <= remaining_q - 8'd1;
         head_q <= head_q + 2'd2;

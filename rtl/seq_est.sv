@@ -126,6 +126,15 @@ module seq_est (
   logic [75:0]  gmsk_partial_next;
   logic [33:0]  gmsk_pair_held;
   logic [75:0]  gmsk_partial_held;
+
+  // output drain storage, held in the 8PSK tables after the soft-output pass
+  logic         drain_half_write;
+  logic [1:0]   drain_half_index;
+  logic [31:0]  drain_half_data;
+  logic [127:0] drain_halves;
+  logic         drain_word_write;
+  logic [63:0]  drain_word_data;
+  logic [63:0]  drain_word;
   logic [15:0]  gmsk_allowed;
   logic [15:0]  gmsk_decision;
   logic         gmsk_forced;
@@ -223,6 +232,13 @@ module seq_est (
     .partial_next (gmsk_partial_next),
     .pair_held    (gmsk_pair_held),
     .partial_held (gmsk_partial_held),
+    .drain_half_write (drain_half_write),
+    .drain_half_index (drain_half_index),
+    .drain_half_data  (drain_half_data),
+    .drain_word_write (drain_word_write),
+    .drain_word_data  (drain_word_data),
+    .drain_halves     (drain_halves),
+    .drain_word       (drain_word),
     .sample_re    (z_re[15:0]),
     .sample_im    (z_im[15:0]),
     .outputs_re   (z_re[143:16]),
@@ -563,6 +579,13 @@ module seq_est (
     .read_grant   (read_grant & (reader == READER_DRAIN)),
     .data_valid   (read_tag2_q[2] & (read_tag2_q[1:0] == READER_DRAIN)),
     .data         (ram_rdata),
+    .half_write   (drain_half_write),
+    .half_index   (drain_half_index),
+    .half_data    (drain_half_data),
+    .halves       (drain_halves),
+    .word_write   (drain_word_write),
+    .word_data    (drain_word_data),
+    .word_held    (drain_word),
     .out_valid    (out_valid),
     .out_data     (out_data),
     .out_last     (out_last),

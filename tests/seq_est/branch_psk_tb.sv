@@ -23,6 +23,13 @@ module branch_psk_tb;
   logic [75:0]         partial_next;
   logic [33:0]         pair_held;
   logic [75:0]         partial_held;
+  logic                drain_half_write;
+  logic [1:0]          drain_half_index;
+  logic [31:0]         drain_half_data;
+  logic                drain_word_write;
+  logic [63:0]         drain_word_data;
+  logic [127:0]        drain_halves;
+  logic [63:0]         drain_word;
   logic [15:0]         sample_re;
   logic [15:0]         sample_im;
   logic [127:0]        outputs_re;
@@ -78,6 +85,13 @@ module branch_psk_tb;
     .partial_next (partial_next),
     .pair_held    (pair_held),
     .partial_held (partial_held),
+    .drain_half_write (drain_half_write),
+    .drain_half_index (drain_half_index),
+    .drain_half_data  (drain_half_data),
+    .drain_word_write (drain_word_write),
+    .drain_word_data  (drain_word_data),
+    .drain_halves     (drain_halves),
+    .drain_word       (drain_word),
     .sample_re    (sample_re),
     .sample_im    (sample_im),
     .outputs_re   (outputs_re),
@@ -398,6 +412,53 @@ module branch_psk_tb;
     $display("GMSK burst: %0d samples, %0d errors", samples, errors - errors_before);
   endtask
 
+  // an output phase: halves and output words written at random, each held until the next write
+  task automatic run_drain(int cycles);
+    logic [127:0] expected_halves;
+    logic [63:0]  expected_word;
+    int errors_before = errors;
+
+    @(negedge clk);
+    for (int h = 0; h < 4; h++) begin
+      drain_half_write = 1'b1;
+      drain_half_index = 2'(h);
+      drain_half_data = $urandom;
+      expected_halves[32 * h +: 32] = drain_half_data;
+      @(negedge clk);
+    end
+    drain_half_write = 1'b0;
+    drain_word_write = 1'b1;
+    drain_word_data = {$urandom, $urandom};
+    expected_word = drain_word_data;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk);
+      if (drain_halves !== expected_halves) begin
+        report("drain halves", 20'(drain_halves ^ expected_halves), 20'd0, "output phase", cycle);
+      end
+      if (drain_word !== expected_word) begin
+        report("drain word", 20'(drain_word ^ expected_word), 20'd0, "output phase", cycle);
+      end
+      if (even_active || odd_active) begin
+        report("8PSK stage active", 20'({even_active, odd_active}), 20'd0, "output phase", cycle);
+      end
+      drain_half_write = $urandom_range(99) < 50;
+      drain_half_index = 2'($urandom);
+      drain_half_data = $urandom;
+      drain_word_write = $urandom_range(99) < 40;
+      drain_word_data = {$urandom, $urandom};
+      if (drain_half_write) begin
+        expected_halves[32 * drain_half_index +: 32] = drain_half_data;
+      end
+      if (drain_word_write) begin
+        expected_word = drain_word_data;
+      end
+    end
+    @(negedge clk);
+    drain_half_write = 1'b0;
+    drain_word_write = 1'b0;
+    $display("output phase: %0d cycles, %0d errors", cycles, errors - errors_before);
+  endtask
+
   int seed;
   int order [$];
 
@@ -419,6 +480,11 @@ module branch_psk_tb;
     gmsk_sample = 1'b0;
     pair_next = '0;
     partial_next = '0;
+    drain_half_write = 1'b0;
+    drain_half_index = '0;
+    drain_half_data = '0;
+    drain_word_write = 1'b0;
+    drain_word_data = '0;
     errors = 0;
     reads_checked = 0;
     repeat (3) @(negedge clk);
@@ -429,6 +495,13 @@ module branch_psk_tb;
     order = {0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
     run_setup(order);
     run_reads("setup of steps 0 to 9");
+
+    // the output drain reuses the tables, which the next 8PSK setup loads anew
+    run_drain(400);
+    draw_tables(1'b0);
+    order = {0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+    run_setup(order);
+    run_reads("setup of steps 0 to 9 after an output phase");
 
     // a GMSK burst holds its pair and partial sums in the 8PSK registers
     run_gmsk(400);
