@@ -1,8 +1,6 @@
 // 8PSK per-survivor branch values
 
-module branch_psk #(
-  parameter int TAG_BITS = 15
-) (
+module branch_psk (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                test_mode,
@@ -36,9 +34,7 @@ module branch_psk #(
   input  logic [2:0]          index,
   input  logic                first,
   input  logic                last,
-  input  logic                forced,
   input  logic [3:0]          reach,
-  input  logic [TAG_BITS-1:0] tag,
   input  logic [19:0]         metric,
   input  logic                valid,
   input  logic [8:0]          history,
@@ -46,9 +42,7 @@ module branch_psk #(
   output logic                even_active,
   output logic                even_first,
   output logic                even_last,
-  output logic                even_forced,
   output logic                even_valid,
-  output logic [1:0]          even_pair,
   output logic [19:0]         even_metric,
   output logic [8:0]          even_history,
   output logic [18:0]         e_re,
@@ -57,10 +51,8 @@ module branch_psk #(
   output logic                odd_active,
   output logic                odd_first,
   output logic                odd_last,
-  output logic                odd_forced,
   output logic                odd_valid,
   output logic [2:0]          odd_index,
-  output logic [TAG_BITS-1:0] odd_tag,
   output logic [19:0]         odd_metric,
   output logic [8:0]          odd_history,
   output logic [19:0]         r_re,
@@ -99,10 +91,8 @@ module branch_psk #(
   logic                read_active_q;
   logic                read_first_q;
   logic                read_last_q;
-  logic                read_forced_q;
   logic                read_valid_q;
   logic [2:0]          read_index_q;
-  logic [TAG_BITS-1:0] read_tag_q;
   logic [19:0]         read_metric_q;
   logic [8:0]          read_history_q;
   logic [18:0]         read_re_q;
@@ -271,10 +261,8 @@ module branch_psk #(
       read_active_q <= 1'b0;
       read_first_q <= 1'b0;
       read_last_q <= 1'b0;
-      read_forced_q <= 1'b0;
       read_valid_q <= 1'b0;
       read_index_q <= '0;
-      read_tag_q <= '0;
       read_metric_q <= '0;
       read_history_q <= '0;
       read_re_q <= '0;
@@ -284,10 +272,8 @@ module branch_psk #(
       if (active) begin
         read_first_q <= first;
         read_last_q <= last;
-        read_forced_q <= forced;
         read_valid_q <= valid;
         read_index_q <= index;
-        read_tag_q <= tag;
         read_metric_q <= survivor_metric;
         read_history_q <= {history[5:0], index};
         read_re_q <= sum_re;
@@ -303,9 +289,7 @@ module branch_psk #(
   assign even_active = read_active_q;
   assign even_first = read_first_q;
   assign even_last = read_last_q;
-  assign even_forced = read_forced_q;
   assign even_valid = read_valid_q;
-  assign even_pair = read_tag_q[2:1];
   assign even_metric = read_metric_q;
   assign even_history = read_history_q;
   assign e_re = read_re_q;
@@ -317,10 +301,8 @@ module branch_psk #(
       odd_active <= 1'b0;
       odd_first <= 1'b0;
       odd_last <= 1'b0;
-      odd_forced <= 1'b0;
       odd_valid <= 1'b0;
       odd_index <= '0;
-      odd_tag <= '0;
       odd_metric <= '0;
       odd_history <= '0;
       r_re <= '0;
@@ -330,10 +312,8 @@ module branch_psk #(
       if (read_active_q) begin
         odd_first <= read_first_q;
         odd_last <= read_last_q;
-        odd_forced <= read_forced_q;
         odd_valid <= read_valid_q;
         odd_index <= read_index_q;
-        odd_tag <= read_tag_q;
         odd_metric <= read_metric_q;
         odd_history <= read_history_q;
         r_re <= rotate_out_re;

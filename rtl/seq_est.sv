@@ -27,7 +27,6 @@ module seq_est (
 
   import eq_pkg::*;
 
-  localparam int TAG_BITS = 7;
   localparam logic [7:0] ACCESS_HEAD_BITS = 8'b0101_1100;
 
   typedef enum logic [3:0] {
@@ -165,7 +164,7 @@ module seq_est (
   // of this one have passed the summing register, which takes nine, and the
   // tenth lets the soft values read the last symbol's rivals before they change.
   logic [7:0]          step_k_q;
-  logic [TAG_BITS-1:0] step_tag_q;
+  logic [6:0]          step_tag_q;
   logic                psk_forced;
   logic [3:0]          psk_reach;
   logic [2:0]          feed_symbol;
@@ -188,9 +187,7 @@ module seq_est (
   logic                even_active;
   logic                even_first;
   logic                even_last;
-  logic                even_forced;
   logic                even_valid;
-  logic [1:0]          even_pair;
   logic [19:0]         even_metric;
   logic [8:0]          even_history;
   logic [18:0]         e_re;
@@ -198,10 +195,8 @@ module seq_est (
   logic                odd_active;
   logic                odd_first;
   logic                odd_last;
-  logic                odd_forced;
   logic                odd_valid;
   logic [2:0]          odd_index;
-  logic [TAG_BITS-1:0] odd_tag;
   logic [19:0]         odd_metric;
   logic [8:0]          odd_history;
   logic [19:0]         r_re;
@@ -214,9 +209,7 @@ module seq_est (
   logic        tap_lower_valid;
   logic [8:0]  tap_history;
 
-  branch_psk #(
-    .TAG_BITS (TAG_BITS)
-  ) u_branch_psk (
+  branch_psk u_branch_psk (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
@@ -247,18 +240,14 @@ module seq_est (
     .index        (predecessor),
     .first        (phase_q == 4'd0),
     .last         (phase_q == 4'd7),
-    .forced       (psk_forced),
     .reach        (psk_reach),
-    .tag          (step_tag_q),
     .metric       (tap_upper_metric),
     .valid        (tap_upper_valid),
     .history      (tap_history),
     .even_active  (even_active),
     .even_first   (even_first),
     .even_last    (even_last),
-    .even_forced  (even_forced),
     .even_valid   (even_valid),
-    .even_pair    (even_pair),
     .even_metric  (even_metric),
     .even_history (even_history),
     .e_re         (e_re),
@@ -266,10 +255,8 @@ module seq_est (
     .odd_active   (odd_active),
     .odd_first    (odd_first),
     .odd_last     (odd_last),
-    .odd_forced   (odd_forced),
     .odd_valid    (odd_valid),
     .odd_index    (odd_index),
-    .odd_tag      (odd_tag),
     .odd_metric   (odd_metric),
     .odd_history  (odd_history),
     .r_re         (r_re),
@@ -323,7 +310,7 @@ module seq_est (
     .even_active      (even_active),
     .even_first       (even_first),
     .even_last        (even_last),
-    .even_forced      (even_forced),
+    .even_forced      (psk_forced),
     .even_valid       (even_valid),
     .even_metric      (even_metric),
     .even_history     (even_history),
@@ -332,16 +319,16 @@ module seq_est (
     .odd_active       (odd_active),
     .odd_first        (odd_first),
     .odd_last         (odd_last),
-    .odd_forced       (odd_forced),
+    .odd_forced       (psk_forced),
     .odd_valid        (odd_valid),
     .odd_metric       (odd_metric),
     .odd_history      (odd_history),
     .r_re             (r_re),
     .r_im             (r_im),
     .psk_decision     (psk_decision),
-    .even_pair        (even_pair),
+    .even_pair        (step_tag_q[2:1]),
     .even_candidate   (even_candidate),
-    .odd_pair         (odd_tag[2:1]),
+    .odd_pair         (step_tag_q[2:1]),
     .odd_candidate    (odd_candidate)
   );
 
@@ -392,10 +379,10 @@ module seq_est (
     .track_first         (odd_first),
     .track_last          (odd_last),
     .track_valid         (odd_valid),
-    .track_emit          (odd_tag[6]),
+    .track_emit          (step_tag_q[6]),
     .track_index         (odd_index),
-    .decided_from        (odd_tag[5:3]),
-    .track_candidate     (odd_tag[0] ? odd_candidate : later_candidate_q),
+    .decided_from        (step_tag_q[5:3]),
+    .track_candidate     (step_tag_q[0] ? odd_candidate : later_candidate_q),
     .byte_valid          (byte_valid),
     .byte_value          (byte_value),
     .busy                (soft_busy)

@@ -2,7 +2,6 @@
 
 module branch_psk_tb;
 
-  localparam int TAG_BITS = 7;
   localparam int READS = 400;
 
   logic clk = 1'b0;
@@ -38,9 +37,7 @@ module branch_psk_tb;
   logic [2:0]          index;
   logic                first;
   logic                last;
-  logic                forced;
   logic [3:0]          reach;
-  logic [TAG_BITS-1:0] tag;
   logic [19:0]         metric;
   logic                valid;
   logic [8:0]          history;
@@ -48,9 +45,7 @@ module branch_psk_tb;
   logic                even_active;
   logic                even_first;
   logic                even_last;
-  logic                even_forced;
   logic                even_valid;
-  logic [1:0]          even_pair;
   logic [19:0]         even_metric;
   logic [8:0]          even_history;
   logic [18:0]         e_re;
@@ -58,18 +53,14 @@ module branch_psk_tb;
   logic                odd_active;
   logic                odd_first;
   logic                odd_last;
-  logic                odd_forced;
   logic                odd_valid;
   logic [2:0]          odd_index;
-  logic [TAG_BITS-1:0] odd_tag;
   logic [19:0]         odd_metric;
   logic [8:0]          odd_history;
   logic [19:0]         r_re;
   logic [19:0]         r_im;
 
-  branch_psk #(
-    .TAG_BITS (TAG_BITS)
-  ) dut (
+  branch_psk dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (1'b0),
@@ -100,18 +91,14 @@ module branch_psk_tb;
     .index        (index),
     .first        (first),
     .last         (last),
-    .forced       (forced),
     .reach        (reach),
-    .tag          (tag),
     .metric       (metric),
     .valid        (valid),
     .history      (history),
     .even_active  (even_active),
     .even_first   (even_first),
     .even_last    (even_last),
-    .even_forced  (even_forced),
     .even_valid   (even_valid),
-    .even_pair    (even_pair),
     .even_metric  (even_metric),
     .even_history (even_history),
     .e_re         (e_re),
@@ -119,10 +106,8 @@ module branch_psk_tb;
     .odd_active   (odd_active),
     .odd_first    (odd_first),
     .odd_last     (odd_last),
-    .odd_forced   (odd_forced),
     .odd_valid    (odd_valid),
     .odd_index    (odd_index),
-    .odd_tag      (odd_tag),
     .odd_metric   (odd_metric),
     .odd_history  (odd_history),
     .r_re         (r_re),
@@ -267,8 +252,7 @@ module branch_psk_tb;
     bit   was_active [2] = '{1'b0, 1'b0};
     int   expected_e [2][2];
     int   expected_metric [2];
-    logic [3:0] expected_flags [2];
-    logic [TAG_BITS-1:0] expected_tag [2];
+    logic [2:0] expected_flags [2];
     logic [2:0] expected_index [2];
     logic [8:0] expected_history [2];
     int   errors_before = errors;
@@ -286,9 +270,8 @@ module branch_psk_tb;
         if (even_metric !== 20'(expected_metric[0])) report("even_metric", even_metric, 20'(expected_metric[0]), round_name, read);
         if (e_re !== 19'(expected_e[0][0])) report("e_re", e_re, 19'(expected_e[0][0]), round_name, read);
         if (e_im !== 19'(expected_e[0][1])) report("e_im", e_im, 19'(expected_e[0][1]), round_name, read);
-        if ({even_first, even_last, even_forced, even_valid} !== expected_flags[0])
-          report("even flags", {even_first, even_last, even_forced, even_valid}, expected_flags[0], round_name, read);
-        if (even_pair !== expected_tag[0][2:1]) report("even_pair", even_pair, expected_tag[0][2:1], round_name, read);
+        if ({even_first, even_last, even_valid} !== expected_flags[0])
+          report("even flags", {even_first, even_last, even_valid}, expected_flags[0], round_name, read);
         if (even_history !== {expected_history[0][5:0], expected_index[0]})
           report("even_history", even_history, {expected_history[0][5:0], expected_index[0]}, round_name, read);
       end
@@ -298,10 +281,9 @@ module branch_psk_tb;
         if (odd_metric !== 20'(expected_metric[1])) report("odd_metric", odd_metric, 20'(expected_metric[1]), round_name, read);
         if (r_re !== 20'(turned[0])) report("r_re", r_re, 20'(turned[0]), round_name, read);
         if (r_im !== 20'(turned[1])) report("r_im", r_im, 20'(turned[1]), round_name, read);
-        if ({odd_first, odd_last, odd_forced, odd_valid} !== expected_flags[1])
-          report("odd flags", {odd_first, odd_last, odd_forced, odd_valid}, expected_flags[1], round_name, read);
+        if ({odd_first, odd_last, odd_valid} !== expected_flags[1])
+          report("odd flags", {odd_first, odd_last, odd_valid}, expected_flags[1], round_name, read);
         if (odd_index !== expected_index[1]) report("odd_index", odd_index, expected_index[1], round_name, read);
-        if (odd_tag !== expected_tag[1]) report("odd_tag", odd_tag, expected_tag[1], round_name, read);
         if (odd_history !== {expected_history[1][5:0], expected_index[1]})
           report("odd_history", odd_history, {expected_history[1][5:0], expected_index[1]}, round_name, read);
       end
@@ -314,7 +296,6 @@ module branch_psk_tb;
       expected_e[1] = expected_e[0];
       expected_metric[1] = expected_metric[0];
       expected_flags[1] = expected_flags[0];
-      expected_tag[1] = expected_tag[0];
       expected_index[1] = expected_index[0];
       expected_history[1] = expected_history[0];
 
@@ -323,10 +304,8 @@ module branch_psk_tb;
       index = 3'($urandom);
       first = 1'($urandom);
       last = 1'($urandom);
-      forced = 1'($urandom);
       valid = 1'($urandom);
       reach = 4'($urandom);
-      tag = TAG_BITS'($urandom);
       metric = 20'($urandom);
       history = 9'($urandom);
       sample_re = 16'($urandom);
@@ -346,8 +325,7 @@ module branch_psk_tb;
         reference_read(e, survivor_metric);
         expected_e[0] = e;
         expected_metric[0] = survivor_metric;
-        expected_flags[0] = {first, last, forced, valid};
-        expected_tag[0] = tag;
+        expected_flags[0] = {first, last, valid};
         expected_index[0] = index;
         expected_history[0] = history;
       end
