@@ -400,6 +400,9 @@ module seq_est (
   logic        feed_read_request;
   logic [7:0]  feed_read_address;
   logic        feed_advance;
+  logic        feed_store_write;
+  logic [23:0] feed_store_data;
+  logic [23:0] feed_stored;
   logic        pack_write_request;
   logic [7:0]  pack_write_address;
   logic [31:0] pack_write_data;
@@ -521,7 +524,10 @@ module seq_est (
     .write_request (trace_write_request),
     .write_address (trace_write_address),
     .write_data    (trace_write_data),
-    .finished      (trace_finished)
+    .finished      (trace_finished),
+    .store_write   (feed_store_write),
+    .store_data    (feed_store_data),
+    .stored        (feed_stored)
   );
 
   symbol_feed u_symbol_feed (
@@ -536,7 +542,10 @@ module seq_est (
     .advance      (feed_advance),
     .symbol       (feed_symbol),
     .ready        (feed_ready),
-    .plenty       (feed_plenty)
+    .plenty       (feed_plenty),
+    .store_write  (feed_store_write),
+    .store_data   (feed_store_data),
+    .stored       (feed_stored)
   );
 
   assign feed_advance = pass_q & ((gmsk_run & gmsk_step) | step_start);

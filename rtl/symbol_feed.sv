@@ -14,12 +14,15 @@ module symbol_feed (
   input  logic        advance,
   output logic [2:0]  symbol,
   output logic        ready,
-  output logic        plenty
+  output logic        plenty,
+
+  output logic        store_write,
+  output logic [23:0] store_data,
+  input  logic [23:0] stored
 );
 
   logic [23:0] current_q;
   logic [3:0]  count_q;
-  logic [23:0] next_q;
   logic        next_valid_q;
   logic [4:0]  fetch_q;
   logic [1:0]  outstanding_q;
@@ -48,7 +51,7 @@ module symbol_feed (
     next_valid_next = next_valid_q;
     store_next = 1'b0;
     if (count_next == 4'd0 && next_valid_next) begin
-      current_next = next_q;
+      current_next = stored;
       count_next = 4'd8;
       next_valid_next = 1'b0;
     end
@@ -63,11 +66,14 @@ module symbol_feed (
     end
   end
 
+  // the held word lives in the traceback's packing register, which is idle in the soft-output pass
+  assign store_write = store_next & ~load;
+  assign store_data = data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_q <= '0;
       count_q <= '0;
-      next_q <= '0;
       next_valid_q <= 1'b0;
       fetch_q <= '0;
       outstanding_q <= '0;
@@ -80,9 +86,6 @@ module symbol_feed (
       current_q <= current_next;
       count_q <= count_next;
       next_valid_q <= next_valid_next;
-      if (store_next) begin
-        next_q <= data;
-      end
       if (read_request && read_grant) begin
         fetch_q <= fetch_q + 5'd1;
       end

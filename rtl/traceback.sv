@@ -17,7 +17,11 @@ module traceback (
   output logic        write_request,
   output logic [7:0]  write_address,
   output logic [23:0] write_data,
-  output logic        finished
+  output logic        finished,
+
+  input  logic        store_write,
+  input  logic [23:0] store_data,
+  output logic [23:0] stored
 );
 
   logic        running_q;
@@ -105,9 +109,14 @@ module traceback (
             running_q <= 1'b0;
           end
         end
+      end else if (store_write) begin
+        pack_q <= store_data;
       end
     end
   end
+
+  // lend the packing register to the symbol feed, which runs after the traceback
+  assign stored = pack_q;
 
   assign write_address = 8'd192 + {3'd0, emit_step_q[7:3]};
   assign write_data = pack_q;

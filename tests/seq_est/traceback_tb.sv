@@ -25,6 +25,9 @@ module traceback_tb;
   logic [7:0]  write_address;
   logic [23:0] write_data;
   logic        finished;
+  logic        store_write;
+  logic [23:0] store_data;
+  logic [23:0] stored;
 
   traceback dut (
     .clk           (clk),
@@ -41,7 +44,10 @@ module traceback_tb;
     .write_request (write_request),
     .write_address (write_address),
     .write_data    (write_data),
-    .finished      (finished)
+    .finished      (finished),
+    .store_write   (store_write),
+    .store_data    (store_data),
+    .stored        (stored)
   );
 
   // survivor SRAM as the estimator serves it: writes first, data two cycles after the grant
@@ -186,6 +192,30 @@ module traceback_tb;
              errors == errors_before ? "pass" : "FAIL");
   endtask
 
+  // the symbol feed's word held in the packing register between traces
+  task automatic run_store(int cycles);
+    logic [23:0] expected = stored;
+    int errors_before = errors;
+
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk);
+      if (stored !== expected) begin
+        if (errors < 10) begin
+          $display("ERROR stored word %06h, expected %06h", stored, expected);
+        end
+        errors++;
+      end
+      store_write = $urandom_range(99) < 30;
+      store_data = 24'($urandom);
+      if (store_write) begin
+        expected = store_data;
+      end
+    end
+    @(negedge clk);
+    store_write = 1'b0;
+    $display("stored words: %0d cycles, %s", cycles, errors == errors_before ? "pass" : "FAIL");
+  endtask
+
   int seed;
 
   initial begin
@@ -202,6 +232,8 @@ module traceback_tb;
     busy_percent = 0;
     latency = 2;
     tracing = 1'b0;
+    store_write = 1'b0;
+    store_data = '0;
     errors = 0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -214,6 +246,7 @@ module traceback_tb;
           run_trace(LENGTHS[i], is_psk[0]);
         end
       end
+      run_store(100);
     end
 
     if (errors == 0) begin
