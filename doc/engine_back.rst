@@ -296,7 +296,7 @@ The same script then runs three unit testbenches, which drive a unit at its own 
    * - ``trellis_tb``
      - 428 GMSK paths of 24 steps from state 0, with known symbols at the start, within the path and at random places, every four-symbol pattern among them. After each step it compares the decision word and the metric and valid flag of all 16 states.
    * - ``traceback_tb``
-     - GMSK and 8PSK traces of 1 to 172 steps from random decision words, with the reads served as the estimator serves them (writes first, data two cycles after the grant, and in a second round three) and 0% or 30% of the grants refused. It checks that words L-1 down to 1 are read once each and in that order, that no read is requested after word 1, and every decided symbol written.
+     - GMSK and 8PSK traces of 1 to 172 steps from random decision words, with the reads served as the estimator serves them (writes first, data two cycles after the grant, and in a second round three) and 0% or 30% of the grants refused. It checks that words L-1 down to 1 are read once each and in that order, that no read is requested after word 1, and every decided symbol written. Between the rounds it writes the symbol feed's held word into the packing register, which the feed borrows in the soft-output pass, and checks that it holds.
    * - ``branch_psk_tb``
      - 400 random predecessor reads after each of five setups: steps 0 to 9, steps 0 to 9 again after an output phase, steps 0 to 3 alone, steps 0 to 9 in random order, and steps 9 down to 0. Each setup step must load its own entry only, so the four-step setup keeps the cross terms. It compares e and PM(p) + A_p on the even outputs and R on the odd outputs. A GMSK round and an output round write the GMSK pair and partial sums and the drain's halves and output word into the tables at random, and check that each holds until its next write and that no 8PSK output moves.
 
