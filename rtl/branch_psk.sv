@@ -144,7 +144,11 @@ module branch_psk (
   always_comb begin
     cross_flat = {cross_turned_im_q, cross_turned_re_q};
     cross_drained = cross_flat;
-    cross_drained[32 * drain_half_index +: 32] = drain_half_data;
+    for (int h = 0; h < 4; h++) begin
+      if (drain_half_index == 2'(h)) begin
+        cross_drained[32 * h +: 32] = drain_half_data;
+      end
+    end
   end
 
   assign drain_halves = cross_flat[127:0];
