@@ -31,7 +31,7 @@ module output_drain (
   logic [7:0]  remaining_q;
   logic [8:0]  reads_left_q;
   logic [2:0]  reserved_q;
-  logic [1:0]  head_q;
+  logic        head_q;
   logic [1:0]  tail_q;
   logic [2:0]  filled_q;
 
@@ -53,8 +53,9 @@ module output_drain (
   logic [31:0] half_first;
   logic [31:0] half_second;
 
-  assign half_first = halves[32 * head_q +: 32];
-  assign half_second = halves[32 * (head_q + 2'd1) +: 32];
+  // an output word is halves 0 and 1 or halves 2 and 3
+  assign half_first = head_q ? halves[95:64] : halves[31:0];
+  assign half_second = head_q ? halves[127:96] : halves[63:32];
   assign half_write = ~go & data_valid;
   assign half_index = tail_q;
   assign half_data = data;
@@ -70,7 +71,7 @@ module output_drain (
       reads_left_q <= '0;
       reserved_q <= '0;
       read_address <= '0;
-      head_q <= '0;
+      head_q <= 1'b0;
       tail_q <= '0;
       filled_q <= '0;
     end else if (go) begin
@@ -80,7 +81,7 @@ module output_drain (
       reads_left_q <= {word_count, 1'b0};
       reserved_q <= '0;
       read_address <= '0;
-      head_q <= '0;
+      head_q <= 1'b0;
       tail_q <= '0;
       filled_q <= '0;
     end else begin
@@ -98,7 +99,7 @@ module output_drain (
         out_valid <= 1'b1;
         out_last <= (remaining_q == 8'd1);
         remaining_q <= remaining_q - 8'd1;
-        head_q <= head_q + 2'd2;
+        head_q <= ~head_q;
       end else if (take) begin
         out_valid <= 1'b0;
       end
