@@ -1,8 +1,6 @@
 // 8PSK per-survivor branch values
 
-module branch_psk #(
-  parameter int TAG_BITS = 15
-) (
+module branch_psk (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                test_mode,
@@ -13,6 +11,20 @@ module branch_psk #(
   input  logic [71:0]         cross_re,
   input  logic [71:0]         cross_im,
 
+  input  logic                gmsk,
+  input  logic                gmsk_sample,
+  input  logic [33:0]         pair_next,
+  input  logic [75:0]         partial_next,
+  output logic [33:0]         pair_held,
+  output logic [75:0]         partial_held,
+  input  logic                drain_half_write,
+  input  logic [1:0]          drain_half_index,
+  input  logic [31:0]         drain_half_data,
+  input  logic                drain_word_write,
+  input  logic [63:0]         drain_word_data,
+  output logic [127:0]        drain_halves,
+  output logic [63:0]         drain_word,
+
   input  logic [15:0]         sample_re,
   input  logic [15:0]         sample_im,
   input  logic [127:0]        outputs_re,
@@ -22,9 +34,7 @@ module branch_psk #(
   input  logic [2:0]          index,
   input  logic                first,
   input  logic                last,
-  input  logic                forced,
   input  logic [3:0]          reach,
-  input  logic [TAG_BITS-1:0] tag,
   input  logic [19:0]         metric,
   input  logic                valid,
   input  logic [8:0]          history,
@@ -32,9 +42,7 @@ module branch_psk #(
   output logic                even_active,
   output logic                even_first,
   output logic                even_last,
-  output logic                even_forced,
   output logic                even_valid,
-  output logic [1:0]          even_pair,
   output logic [19:0]         even_metric,
   output logic [8:0]          even_history,
   output logic [18:0]         e_re,
@@ -43,10 +51,8 @@ module branch_psk #(
   output logic                odd_active,
   output logic                odd_first,
   output logic                odd_last,
-  output logic                odd_forced,
   output logic                odd_valid,
   output logic [2:0]          odd_index,
-  output logic [TAG_BITS-1:0] odd_tag,
   output logic [19:0]         odd_metric,
   output logic [8:0]          odd_history,
   output logic [19:0]         r_re,
@@ -85,10 +91,8 @@ module branch_psk #(
   logic                read_active_q;
   logic                read_first_q;
   logic                read_last_q;
-  logic                read_forced_q;
   logic                read_valid_q;
   logic [2:0]          read_index_q;
-  logic [TAG_BITS-1:0] read_tag_q;
   logic [19:0]         read_metric_q;
   logic [8:0]          read_history_q;
   logic [18:0]         read_re_q;
@@ -132,6 +136,24 @@ module branch_psk #(
     .out_im (rotate_out_im)
   );
 
+  // the output drain keeps its four halves in the cross terms and its output word in the rotated taps
+  // The burst's tables are dead once the soft-output pass has ended, and the next burst loads them anew.
+  logic [155:0] cross_flat;
+  logic [155:0] cross_drained;
+
+  always_comb begin
+    cross_flat = {cross_turned_im_q, cross_turned_re_q};
+    cross_drained = cross_flat;
+    for (int h = 0; h < 4; h++) begin
+      if (drain_half_index == 2'(h)) begin
+        cross_drained[32 * h +: 32] = drain_half_data;
+      end
+    end
+  end
+
+  assign drain_halves = cross_flat[127:0];
+  assign drain_word = {rotated_im_q[3][15:0], rotated_im_q[2][15:0], rotated_im_q[1][15:0], rotated_im_q[0][15:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < 4; l++) begin
@@ -140,12 +162,24 @@ module branch_psk #(
       end
       cross_turned_re_q <= '0;
       cross_turned_im_q <= '0;
+    end else if (setup && gmsk) begin
+      rotated_re_q[0] <= pair_next[16:0];
+      rotated_re_q[1] <= pair_next[33:17];
     end else if (setup && setup_index < 4'd4) begin
       rotated_re_q[setup_index[1:0]] <= rotate_out_re[16:0];
       rotated_im_q[setup_index[1:0]] <= rotate_out_im[16:0];
     end else if (setup) begin
       cross_turned_re_q[3'(setup_index - 4'd4)] <= rotate_out_re[12:0];
       cross_turned_im_q[3'(setup_index - 4'd4)] <= rotate_out_im[12:0];
+    end else begin
+      if (drain_word_write) begin
+        for (int l = 0; l < 4; l++) begin
+          rotated_im_q[l] <= 17'(drain_word_data[16 * l +: 16]);
+        end
+      end
+      if (drain_half_write) begin
+        {cross_turned_im_q, cross_turned_re_q} <= cross_drained;
+      end
     end
   end
 
@@ -231,10 +265,8 @@ module branch_psk #(
       read_active_q <= 1'b0;
       read_first_q <= 1'b0;
       read_last_q <= 1'b0;
-      read_forced_q <= 1'b0;
       read_valid_q <= 1'b0;
       read_index_q <= '0;
-      read_tag_q <= '0;
       read_metric_q <= '0;
       read_history_q <= '0;
       read_re_q <= '0;
@@ -244,14 +276,15 @@ module branch_psk #(
       if (active) begin
         read_first_q <= first;
         read_last_q <= last;
-        read_forced_q <= forced;
         read_valid_q <= valid;
         read_index_q <= index;
-        read_tag_q <= tag;
         read_metric_q <= survivor_metric;
         read_history_q <= {history[5:0], index};
         read_re_q <= sum_re;
         read_im_q <= sum_im;
+      end else if (gmsk_sample) begin
+        read_re_q <= partial_next[18:0];
+        read_im_q <= partial_next[37:19];
       end
     end
   end
@@ -260,9 +293,7 @@ module branch_psk #(
   assign even_active = read_active_q;
   assign even_first = read_first_q;
   assign even_last = read_last_q;
-  assign even_forced = read_forced_q;
   assign even_valid = read_valid_q;
-  assign even_pair = read_tag_q[2:1];
   assign even_metric = read_metric_q;
   assign even_history = read_history_q;
   assign e_re = read_re_q;
@@ -274,10 +305,8 @@ module branch_psk #(
       odd_active <= 1'b0;
       odd_first <= 1'b0;
       odd_last <= 1'b0;
-      odd_forced <= 1'b0;
       odd_valid <= 1'b0;
       odd_index <= '0;
-      odd_tag <= '0;
       odd_metric <= '0;
       odd_history <= '0;
       r_re <= '0;
@@ -287,16 +316,21 @@ module branch_psk #(
       if (read_active_q) begin
         odd_first <= read_first_q;
         odd_last <= read_last_q;
-        odd_forced <= read_forced_q;
         odd_valid <= read_valid_q;
         odd_index <= read_index_q;
-        odd_tag <= read_tag_q;
         odd_metric <= read_metric_q;
         odd_history <= read_history_q;
         r_re <= rotate_out_re;
         r_im <= rotate_out_im;
+      end else if (gmsk_sample) begin
+        r_re <= 20'(signed'(partial_next[56:38]));
+        r_im <= 20'(signed'(partial_next[75:57]));
       end
     end
   end
+
+  // a GMSK burst keeps its pair in the first two rotated taps and its partial sums in e and R
+  assign pair_held = {rotated_re_q[1], rotated_re_q[0]};
+  assign partial_held = {r_im[18:0], r_re[18:0], read_im_q, read_re_q};
 
 endmodule

@@ -27,7 +27,6 @@ module seq_est (
 
   import eq_pkg::*;
 
-  localparam int TAG_BITS = 7;
   localparam logic [7:0] ACCESS_HEAD_BITS = 8'b0101_1100;
 
   typedef enum logic [3:0] {
@@ -62,9 +61,8 @@ module seq_est (
   logic   access_q;
   logic   mode_q;
   logic [7:0] steps_q;
-  logic [7:0] last_q;
-  logic [3:0] head_q;
-  logic [7:0] end_first_q;
+  logic [7:0] last_step;
+  logic [7:0] end_first;
   logic [1:0] count_q;
   logic [3:0] setup_q;
 
@@ -85,14 +83,16 @@ module seq_est (
 
   assign active_class = ((st_class == CLASS_GMSK) || (st_class == CLASS_8PSK) || (st_class == CLASS_ACCESS))
                       && (st_steps != 8'd0);
-  assign head_count = (st_class == CLASS_ACCESS) ? 4'd8 : (st_mode ? 4'd4 : 4'd3);
-  assign end_count = (st_mode && st_class != CLASS_ACCESS) ? 8'd4 : 8'd3;
+  assign head_count = access_q ? 4'd8 : (mode_q ? 4'd4 : 4'd3);
+  assign end_count = (mode_q && !access_q) ? 8'd4 : 8'd3;
 
-  // z input, one GMSK value held
-  // An 8PSK group stays on the port through the predecessor reads of its step and is taken after them.
-  logic        zin_valid_q;
-  logic [15:0] zin_re_q;
-  logic [7:0]  zin_step_q;
+  // known steps of the burst held in steps_q
+  assign last_step = steps_q - 8'd1;
+  assign end_first = steps_q - end_count;
+
+  // z input
+  // A GMSK value goes straight into the partial sums. An 8PSK group stays on
+  // the port through the predecessor reads of its step and is taken after them.
   logic [7:0]  taken_q;
   logic        z_take;
   logic        step_start;
@@ -115,12 +115,25 @@ module seq_est (
   // z_3 + rho_4 cancels the +1 assumed before the burst
   logic [16:0] sample_re;
 
-  assign sample_re = 17'(signed'(zin_re_q)) + ((zin_step_q == 8'd3) ? 17'(signed'(st_rho_re[63:48])) : 17'd0);
+  assign sample_re = 17'(signed'(z_re[15:0])) + ((taken_q == 8'd3) ? 17'(signed'(st_rho_re[63:48])) : 17'd0);
 
   // GMSK branch values and step
   logic         gmsk_step;
   logic [7:0]   gmsk_step_index;
   logic [303:0] gmsk_branch;
+  logic [33:0]  gmsk_pair_next;
+  logic [75:0]  gmsk_partial_next;
+  logic [33:0]  gmsk_pair_held;
+  logic [75:0]  gmsk_partial_held;
+
+  // output drain storage, held in the 8PSK tables after the soft-output pass
+  logic         drain_half_write;
+  logic [1:0]   drain_half_index;
+  logic [31:0]  drain_half_data;
+  logic [127:0] drain_halves;
+  logic         drain_word_write;
+  logic [63:0]  drain_word_data;
+  logic [63:0]  drain_word;
   logic [15:0]  gmsk_allowed;
   logic [15:0]  gmsk_decision;
   logic         gmsk_forced;
@@ -129,25 +142,29 @@ module seq_est (
   branch_gmsk u_branch_gmsk (
     .clk          (clk),
     .rst_n        (rst_n),
-    .load         (state_q == S_SETUP),
     .rho_re       (st_rho_re),
-    .sample_valid (zin_valid_q & ~psk_q),
+    .sample_valid (z_take & ~psk_q),
     .sample       (sample_re),
-    .sample_index (zin_step_q),
+    .sample_index (taken_q),
     .step         (gmsk_step),
     .step_index   (gmsk_step_index),
-    .branch       (gmsk_branch)
+    .branch       (gmsk_branch),
+    .pair_next    (gmsk_pair_next),
+    .partial_next (gmsk_partial_next),
+    .pair_held    (gmsk_pair_held),
+    .partial_held (gmsk_partial_held)
   );
 
-  assign gmsk_forced = (gmsk_step_index < {4'd0, head_q}) || (gmsk_step_index >= end_first_q);
+  assign gmsk_forced = (gmsk_step_index < {4'd0, head_count}) || (gmsk_step_index >= end_first);
   assign gmsk_known = access_q & (gmsk_step_index < 8'd8) & ACCESS_HEAD_BITS[gmsk_step_index[2:0]];
   assign gmsk_allowed = !gmsk_forced ? 16'hFFFF : (gmsk_known ? 16'hAAAA : 16'h5555);
 
   // 8PSK step sequence: eight predecessors, the even ones first
-  // A step takes nine cycles, because the next one reads state 0 only after
-  // the even states of this one have passed the summing register.
+  // A step takes ten cycles. The next one may read state 0 once the even states
+  // of this one have passed the summing register, which takes nine, and the
+  // tenth lets the soft values read the last symbol's rivals before they change.
   logic [7:0]          step_k_q;
-  logic [TAG_BITS-1:0] step_tag_q;
+  logic [6:0]          step_tag_q;
   logic                psk_forced;
   logic [3:0]          psk_reach;
   logic [2:0]          feed_symbol;
@@ -155,10 +172,10 @@ module seq_est (
 
   logic [2:0] predecessor;
 
-  assign step_start = psk_run & (phase_q >= 4'd8) & z_valid & (taken_q != steps_q) & (~pass_q | feed_ready);
+  assign step_start = psk_run & (phase_q >= 4'd9) & z_valid & (taken_q != steps_q) & (~pass_q | feed_ready);
   assign stage_active = psk_run & (phase_q < 4'd8);
   assign predecessor = {phase_q[1:0], phase_q[2]};
-  assign psk_forced = (step_k_q < {4'd0, head_q}) || (step_k_q >= end_first_q);
+  assign psk_forced = (step_k_q < {4'd0, head_count}) || (step_k_q >= end_first);
 
   // drop the taps that reach back before the burst
   always_comb begin
@@ -170,9 +187,7 @@ module seq_est (
   logic                even_active;
   logic                even_first;
   logic                even_last;
-  logic                even_forced;
   logic                even_valid;
-  logic [1:0]          even_pair;
   logic [19:0]         even_metric;
   logic [8:0]          even_history;
   logic [18:0]         e_re;
@@ -180,10 +195,8 @@ module seq_est (
   logic                odd_active;
   logic                odd_first;
   logic                odd_last;
-  logic                odd_forced;
   logic                odd_valid;
   logic [2:0]          odd_index;
-  logic [TAG_BITS-1:0] odd_tag;
   logic [19:0]         odd_metric;
   logic [8:0]          odd_history;
   logic [19:0]         r_re;
@@ -196,9 +209,7 @@ module seq_est (
   logic        tap_lower_valid;
   logic [8:0]  tap_history;
 
-  branch_psk #(
-    .TAG_BITS (TAG_BITS)
-  ) u_branch_psk (
+  branch_psk u_branch_psk (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
@@ -208,6 +219,19 @@ module seq_est (
     .rho_im       (st_rho_im),
     .cross_re     (st_cross_re),
     .cross_im     (st_cross_im),
+    .gmsk         (~psk_q),
+    .gmsk_sample  (z_take & ~psk_q),
+    .pair_next    (gmsk_pair_next),
+    .partial_next (gmsk_partial_next),
+    .pair_held    (gmsk_pair_held),
+    .partial_held (gmsk_partial_held),
+    .drain_half_write (drain_half_write),
+    .drain_half_index (drain_half_index),
+    .drain_half_data  (drain_half_data),
+    .drain_word_write (drain_word_write),
+    .drain_word_data  (drain_word_data),
+    .drain_halves     (drain_halves),
+    .drain_word       (drain_word),
     .sample_re    (z_re[15:0]),
     .sample_im    (z_im[15:0]),
     .outputs_re   (z_re[143:16]),
@@ -216,18 +240,14 @@ module seq_est (
     .index        (predecessor),
     .first        (phase_q == 4'd0),
     .last         (phase_q == 4'd7),
-    .forced       (psk_forced),
     .reach        (psk_reach),
-    .tag          (step_tag_q),
     .metric       (tap_upper_metric),
     .valid        (tap_upper_valid),
     .history      (tap_history),
     .even_active  (even_active),
     .even_first   (even_first),
     .even_last    (even_last),
-    .even_forced  (even_forced),
     .even_valid   (even_valid),
-    .even_pair    (even_pair),
     .even_metric  (even_metric),
     .even_history (even_history),
     .e_re         (e_re),
@@ -235,34 +255,24 @@ module seq_est (
     .odd_active   (odd_active),
     .odd_first    (odd_first),
     .odd_last     (odd_last),
-    .odd_forced   (odd_forced),
     .odd_valid    (odd_valid),
     .odd_index    (odd_index),
-    .odd_tag      (odd_tag),
     .odd_metric   (odd_metric),
     .odd_history  (odd_history),
     .r_re         (r_re),
     .r_im         (r_im)
   );
 
-  // step index and even-state candidate a cycle on, in step with the odd states
-  logic [7:0]  read_step_q;
-  logic [7:0]  odd_step_q;
+  // even-state candidate a cycle on, in step with the odd states
+  // The odd states of a step end in its tenth cycle, before the next step can
+  // start, so step_k_q still names their step there.
   logic [19:0] even_candidate;
   logic [19:0] later_candidate_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_step_q <= '0;
-      odd_step_q <= '0;
       later_candidate_q <= '0;
     end else begin
-      if (stage_active) begin
-        read_step_q <= step_k_q;
-      end
-      if (even_active) begin
-        odd_step_q <= read_step_q;
-      end
       later_candidate_q <= even_candidate;
     end
   end
@@ -300,7 +310,7 @@ module seq_est (
     .even_active      (even_active),
     .even_first       (even_first),
     .even_last        (even_last),
-    .even_forced      (even_forced),
+    .even_forced      (psk_forced),
     .even_valid       (even_valid),
     .even_metric      (even_metric),
     .even_history     (even_history),
@@ -309,16 +319,16 @@ module seq_est (
     .odd_active       (odd_active),
     .odd_first        (odd_first),
     .odd_last         (odd_last),
-    .odd_forced       (odd_forced),
+    .odd_forced       (psk_forced),
     .odd_valid        (odd_valid),
     .odd_metric       (odd_metric),
     .odd_history      (odd_history),
     .r_re             (r_re),
     .r_im             (r_im),
     .psk_decision     (psk_decision),
-    .even_pair        (even_pair),
+    .even_pair        (step_tag_q[2:1]),
     .even_candidate   (even_candidate),
-    .odd_pair         (odd_tag[2:1]),
+    .odd_pair         (step_tag_q[2:1]),
     .odd_candidate    (odd_candidate)
   );
 
@@ -326,8 +336,8 @@ module seq_est (
   logic gmsk_pass_done;
   logic psk_pass_done;
 
-  assign gmsk_pass_done = gmsk_run & gmsk_step & (gmsk_step_index == last_q);
-  assign psk_pass_done = psk_run & odd_active & odd_last & (odd_step_q == last_q);
+  assign gmsk_pass_done = gmsk_run & gmsk_step & (gmsk_step_index == last_step);
+  assign psk_pass_done = psk_run & odd_active & odd_last & (step_k_q == last_step);
 
   // soft values
   logic        capture;
@@ -369,10 +379,10 @@ module seq_est (
     .track_first         (odd_first),
     .track_last          (odd_last),
     .track_valid         (odd_valid),
-    .track_emit          (odd_tag[6]),
+    .track_emit          (step_tag_q[6]),
     .track_index         (odd_index),
-    .decided_from        (odd_tag[5:3]),
-    .track_candidate     (odd_tag[0] ? odd_candidate : later_candidate_q),
+    .decided_from        (step_tag_q[5:3]),
+    .track_candidate     (step_tag_q[0] ? odd_candidate : later_candidate_q),
     .byte_valid          (byte_valid),
     .byte_value          (byte_value),
     .busy                (soft_busy)
@@ -390,6 +400,9 @@ module seq_est (
   logic        feed_read_request;
   logic [7:0]  feed_read_address;
   logic        feed_advance;
+  logic        feed_store_write;
+  logic [23:0] feed_store_data;
+  logic [23:0] feed_stored;
   logic        pack_write_request;
   logic [7:0]  pack_write_address;
   logic [31:0] pack_write_data;
@@ -408,8 +421,6 @@ module seq_est (
   logic        read_grant;
   logic [2:0]  read_tag1_q;
   logic [2:0]  read_tag2_q;
-  logic [2:0]  read_tag3_q;
-  logic [23:0] rdata_q;
 
   logic        ram_enable_q;
   logic        ram_write_q;
@@ -487,20 +498,14 @@ module seq_est (
     .rdata  (ram_rdata)
   );
 
-  // read data two cycles after the grant, tagged with its reader, and a copy one cycle later
+  // read data two cycles after the grant, tagged with its reader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tag1_q <= '0;
       read_tag2_q <= '0;
-      read_tag3_q <= '0;
-      rdata_q <= '0;
     end else begin
       read_tag1_q <= {read_grant, reader};
       read_tag2_q <= read_tag1_q;
-      read_tag3_q <= read_tag2_q;
-      if (read_tag2_q[2]) begin
-        rdata_q <= ram_rdata[23:0];
-      end
     end
   end
 
@@ -510,16 +515,19 @@ module seq_est (
     .psk           (psk_q),
     .begin_trace   (trace_begin),
     .end_state     (end_state),
-    .last_step     (last_q),
+    .last_step     (last_step),
     .read_request  (trace_read_request),
     .read_address  (trace_read_address),
     .read_grant    (read_grant & (reader == READER_TRACE)),
-    .data_valid    (read_tag3_q[2] & (read_tag3_q[1:0] == READER_TRACE)),
-    .data          (rdata_q),
+    .data_valid    (read_tag2_q[2] & (read_tag2_q[1:0] == READER_TRACE)),
+    .data          (ram_rdata[23:0]),
     .write_request (trace_write_request),
     .write_address (trace_write_address),
     .write_data    (trace_write_data),
-    .finished      (trace_finished)
+    .finished      (trace_finished),
+    .store_write   (feed_store_write),
+    .store_data    (feed_store_data),
+    .stored        (feed_stored)
   );
 
   symbol_feed u_symbol_feed (
@@ -529,12 +537,15 @@ module seq_est (
     .read_request (feed_read_request),
     .read_address (feed_read_address),
     .read_grant   (read_grant & (reader == READER_FEED)),
-    .data_valid   (read_tag3_q[2] & (read_tag3_q[1:0] == READER_FEED)),
-    .data         (rdata_q),
+    .data_valid   (read_tag2_q[2] & (read_tag2_q[1:0] == READER_FEED)),
+    .data         (ram_rdata[23:0]),
     .advance      (feed_advance),
     .symbol       (feed_symbol),
     .ready        (feed_ready),
-    .plenty       (feed_plenty)
+    .plenty       (feed_plenty),
+    .store_write  (feed_store_write),
+    .store_data   (feed_store_data),
+    .stored       (feed_stored)
   );
 
   assign feed_advance = pass_q & ((gmsk_run & gmsk_step) | step_start);
@@ -564,6 +575,13 @@ module seq_est (
     .read_grant   (read_grant & (reader == READER_DRAIN)),
     .data_valid   (read_tag2_q[2] & (read_tag2_q[1:0] == READER_DRAIN)),
     .data         (ram_rdata),
+    .half_write   (drain_half_write),
+    .half_index   (drain_half_index),
+    .half_data    (drain_half_data),
+    .halves       (drain_halves),
+    .word_write   (drain_word_write),
+    .word_data    (drain_word_data),
+    .word_held    (drain_word),
     .out_valid    (out_valid),
     .out_data     (out_data),
     .out_last     (out_last),
@@ -594,14 +612,8 @@ module seq_est (
       access_q <= 1'b0;
       mode_q <= 1'b0;
       steps_q <= '0;
-      last_q <= '0;
-      head_q <= '0;
-      end_first_q <= '0;
       count_q <= '0;
       setup_q <= '0;
-      zin_valid_q <= 1'b0;
-      zin_re_q <= '0;
-      zin_step_q <= '0;
       taken_q <= '0;
       phase_q <= 4'd9;
       step_k_q <= '0;
@@ -613,16 +625,13 @@ module seq_est (
     end else begin
       word_due_q <= psk_run & ~pass_q & odd_active & odd_last;
       if (odd_active && odd_last) begin
-        word_due_step_q <= odd_step_q;
+        word_due_step_q <= step_k_q;
       end
 
       // z input
       if (z_take) begin
-        zin_re_q <= z_re[15:0];
-        zin_step_q <= taken_q;
         taken_q <= taken_q + 8'd1;
       end
-      zin_valid_q <= z_take & ~psk_q;
 
       // 8PSK steps
       if (step_start) begin
@@ -650,9 +659,6 @@ module seq_est (
             access_q <= (st_class == CLASS_ACCESS);
             mode_q <= st_mode;
             steps_q <= st_steps;
-            last_q <= st_steps - 8'd1;
-            head_q <= head_count;
-            end_first_q <= st_steps - end_count;
             pass_q <= 1'b0;
             state_q <= active_class ? S_SETUP : S_OUTPUT;
           end

@@ -2,7 +2,6 @@
 
 module branch_psk_tb;
 
-  localparam int TAG_BITS = 7;
   localparam int READS = 400;
 
   logic clk = 1'b0;
@@ -17,6 +16,19 @@ module branch_psk_tb;
   logic [63:0]         rho_im;
   logic [71:0]         cross_re;
   logic [71:0]         cross_im;
+  logic                gmsk;
+  logic                gmsk_sample;
+  logic [33:0]         pair_next;
+  logic [75:0]         partial_next;
+  logic [33:0]         pair_held;
+  logic [75:0]         partial_held;
+  logic                drain_half_write;
+  logic [1:0]          drain_half_index;
+  logic [31:0]         drain_half_data;
+  logic                drain_word_write;
+  logic [63:0]         drain_word_data;
+  logic [127:0]        drain_halves;
+  logic [63:0]         drain_word;
   logic [15:0]         sample_re;
   logic [15:0]         sample_im;
   logic [127:0]        outputs_re;
@@ -25,9 +37,7 @@ module branch_psk_tb;
   logic [2:0]          index;
   logic                first;
   logic                last;
-  logic                forced;
   logic [3:0]          reach;
-  logic [TAG_BITS-1:0] tag;
   logic [19:0]         metric;
   logic                valid;
   logic [8:0]          history;
@@ -35,9 +45,7 @@ module branch_psk_tb;
   logic                even_active;
   logic                even_first;
   logic                even_last;
-  logic                even_forced;
   logic                even_valid;
-  logic [1:0]          even_pair;
   logic [19:0]         even_metric;
   logic [8:0]          even_history;
   logic [18:0]         e_re;
@@ -45,18 +53,14 @@ module branch_psk_tb;
   logic                odd_active;
   logic                odd_first;
   logic                odd_last;
-  logic                odd_forced;
   logic                odd_valid;
   logic [2:0]          odd_index;
-  logic [TAG_BITS-1:0] odd_tag;
   logic [19:0]         odd_metric;
   logic [8:0]          odd_history;
   logic [19:0]         r_re;
   logic [19:0]         r_im;
 
-  branch_psk #(
-    .TAG_BITS (TAG_BITS)
-  ) dut (
+  branch_psk dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (1'b0),
@@ -66,6 +70,19 @@ module branch_psk_tb;
     .rho_im       (rho_im),
     .cross_re     (cross_re),
     .cross_im     (cross_im),
+    .gmsk         (gmsk),
+    .gmsk_sample  (gmsk_sample),
+    .pair_next    (pair_next),
+    .partial_next (partial_next),
+    .pair_held    (pair_held),
+    .partial_held (partial_held),
+    .drain_half_write (drain_half_write),
+    .drain_half_index (drain_half_index),
+    .drain_half_data  (drain_half_data),
+    .drain_word_write (drain_word_write),
+    .drain_word_data  (drain_word_data),
+    .drain_halves     (drain_halves),
+    .drain_word       (drain_word),
     .sample_re    (sample_re),
     .sample_im    (sample_im),
     .outputs_re   (outputs_re),
@@ -74,18 +91,14 @@ module branch_psk_tb;
     .index        (index),
     .first        (first),
     .last         (last),
-    .forced       (forced),
     .reach        (reach),
-    .tag          (tag),
     .metric       (metric),
     .valid        (valid),
     .history      (history),
     .even_active  (even_active),
     .even_first   (even_first),
     .even_last    (even_last),
-    .even_forced  (even_forced),
     .even_valid   (even_valid),
-    .even_pair    (even_pair),
     .even_metric  (even_metric),
     .even_history (even_history),
     .e_re         (e_re),
@@ -93,10 +106,8 @@ module branch_psk_tb;
     .odd_active   (odd_active),
     .odd_first    (odd_first),
     .odd_last     (odd_last),
-    .odd_forced   (odd_forced),
     .odd_valid    (odd_valid),
     .odd_index    (odd_index),
-    .odd_tag      (odd_tag),
     .odd_metric   (odd_metric),
     .odd_history  (odd_history),
     .r_re         (r_re),
@@ -241,8 +252,7 @@ module branch_psk_tb;
     bit   was_active [2] = '{1'b0, 1'b0};
     int   expected_e [2][2];
     int   expected_metric [2];
-    logic [3:0] expected_flags [2];
-    logic [TAG_BITS-1:0] expected_tag [2];
+    logic [2:0] expected_flags [2];
     logic [2:0] expected_index [2];
     logic [8:0] expected_history [2];
     int   errors_before = errors;
@@ -260,9 +270,8 @@ module branch_psk_tb;
         if (even_metric !== 20'(expected_metric[0])) report("even_metric", even_metric, 20'(expected_metric[0]), round_name, read);
         if (e_re !== 19'(expected_e[0][0])) report("e_re", e_re, 19'(expected_e[0][0]), round_name, read);
         if (e_im !== 19'(expected_e[0][1])) report("e_im", e_im, 19'(expected_e[0][1]), round_name, read);
-        if ({even_first, even_last, even_forced, even_valid} !== expected_flags[0])
-          report("even flags", {even_first, even_last, even_forced, even_valid}, expected_flags[0], round_name, read);
-        if (even_pair !== expected_tag[0][2:1]) report("even_pair", even_pair, expected_tag[0][2:1], round_name, read);
+        if ({even_first, even_last, even_valid} !== expected_flags[0])
+          report("even flags", {even_first, even_last, even_valid}, expected_flags[0], round_name, read);
         if (even_history !== {expected_history[0][5:0], expected_index[0]})
           report("even_history", even_history, {expected_history[0][5:0], expected_index[0]}, round_name, read);
       end
@@ -272,10 +281,9 @@ module branch_psk_tb;
         if (odd_metric !== 20'(expected_metric[1])) report("odd_metric", odd_metric, 20'(expected_metric[1]), round_name, read);
         if (r_re !== 20'(turned[0])) report("r_re", r_re, 20'(turned[0]), round_name, read);
         if (r_im !== 20'(turned[1])) report("r_im", r_im, 20'(turned[1]), round_name, read);
-        if ({odd_first, odd_last, odd_forced, odd_valid} !== expected_flags[1])
-          report("odd flags", {odd_first, odd_last, odd_forced, odd_valid}, expected_flags[1], round_name, read);
+        if ({odd_first, odd_last, odd_valid} !== expected_flags[1])
+          report("odd flags", {odd_first, odd_last, odd_valid}, expected_flags[1], round_name, read);
         if (odd_index !== expected_index[1]) report("odd_index", odd_index, expected_index[1], round_name, read);
-        if (odd_tag !== expected_tag[1]) report("odd_tag", odd_tag, expected_tag[1], round_name, read);
         if (odd_history !== {expected_history[1][5:0], expected_index[1]})
           report("odd_history", odd_history, {expected_history[1][5:0], expected_index[1]}, round_name, read);
       end
@@ -288,7 +296,6 @@ module branch_psk_tb;
       expected_e[1] = expected_e[0];
       expected_metric[1] = expected_metric[0];
       expected_flags[1] = expected_flags[0];
-      expected_tag[1] = expected_tag[0];
       expected_index[1] = expected_index[0];
       expected_history[1] = expected_history[0];
 
@@ -297,10 +304,8 @@ module branch_psk_tb;
       index = 3'($urandom);
       first = 1'($urandom);
       last = 1'($urandom);
-      forced = 1'($urandom);
       valid = 1'($urandom);
       reach = 4'($urandom);
-      tag = TAG_BITS'($urandom);
       metric = 20'($urandom);
       history = 9'($urandom);
       sample_re = 16'($urandom);
@@ -320,8 +325,7 @@ module branch_psk_tb;
         reference_read(e, survivor_metric);
         expected_e[0] = e;
         expected_metric[0] = survivor_metric;
-        expected_flags[0] = {first, last, forced, valid};
-        expected_tag[0] = tag;
+        expected_flags[0] = {first, last, valid};
         expected_index[0] = index;
         expected_history[0] = history;
       end
@@ -344,6 +348,95 @@ module branch_psk_tb;
     end
   endtask
 
+  // a GMSK burst: the pair is loaded at setup and the partial sums at each sample
+  // Both must hold between their loads, and no 8PSK output may move.
+  task automatic run_gmsk(int samples);
+    logic [33:0] expected_pair;
+    logic [75:0] expected_partial;
+    int errors_before = errors;
+
+    gmsk = 1'b1;
+    expected_pair = {17'($urandom), 17'($urandom)};
+    for (int step = 0; step < 4; step++) begin
+      @(negedge clk);
+      setup = 1'b1;
+      setup_index = 4'(step);
+      pair_next = expected_pair;
+    end
+    @(negedge clk);
+    setup = 1'b0;
+    setup_index = '0;
+    pair_next = '1;
+    expected_partial = partial_held;
+    for (int sample = 0; sample < samples; sample++) begin
+      gmsk_sample = $urandom_range(99) < 60;
+      partial_next = {19'($urandom), 19'($urandom), 19'($urandom), 19'($urandom)};
+      @(negedge clk);
+      if (gmsk_sample) begin
+        expected_partial = partial_next;
+      end
+      if (pair_held !== expected_pair) begin
+        report("pair", 20'(pair_held), 20'(expected_pair), "GMSK burst", sample);
+      end
+      if (partial_held !== expected_partial) begin
+        report("partial sums", 20'(partial_held ^ expected_partial), 20'd0, "GMSK burst", sample);
+      end
+      if (even_active || odd_active) begin
+        report("8PSK stage active", 20'({even_active, odd_active}), 20'd0, "GMSK burst", sample);
+      end
+    end
+    gmsk_sample = 1'b0;
+    gmsk = 1'b0;
+    $display("GMSK burst: %0d samples, %0d errors", samples, errors - errors_before);
+  endtask
+
+  // an output phase: halves and output words written at random, each held until the next write
+  task automatic run_drain(int cycles);
+    logic [127:0] expected_halves;
+    logic [63:0]  expected_word;
+    int errors_before = errors;
+
+    @(negedge clk);
+    for (int h = 0; h < 4; h++) begin
+      drain_half_write = 1'b1;
+      drain_half_index = 2'(h);
+      drain_half_data = $urandom;
+      expected_halves[32 * h +: 32] = drain_half_data;
+      @(negedge clk);
+    end
+    drain_half_write = 1'b0;
+    drain_word_write = 1'b1;
+    drain_word_data = {$urandom, $urandom};
+    expected_word = drain_word_data;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk);
+      if (drain_halves !== expected_halves) begin
+        report("drain halves", 20'(drain_halves ^ expected_halves), 20'd0, "output phase", cycle);
+      end
+      if (drain_word !== expected_word) begin
+        report("drain word", 20'(drain_word ^ expected_word), 20'd0, "output phase", cycle);
+      end
+      if (even_active || odd_active) begin
+        report("8PSK stage active", 20'({even_active, odd_active}), 20'd0, "output phase", cycle);
+      end
+      drain_half_write = $urandom_range(99) < 50;
+      drain_half_index = 2'($urandom);
+      drain_half_data = $urandom;
+      drain_word_write = $urandom_range(99) < 40;
+      drain_word_data = {$urandom, $urandom};
+      if (drain_half_write) begin
+        expected_halves[32 * drain_half_index +: 32] = drain_half_data;
+      end
+      if (drain_word_write) begin
+        expected_word = drain_word_data;
+      end
+    end
+    @(negedge clk);
+    drain_half_write = 1'b0;
+    drain_word_write = 1'b0;
+    $display("output phase: %0d cycles, %0d errors", cycles, errors - errors_before);
+  endtask
+
   int seed;
   int order [$];
 
@@ -361,6 +454,15 @@ module branch_psk_tb;
     cross_re = '0;
     cross_im = '0;
     active = 1'b0;
+    gmsk = 1'b0;
+    gmsk_sample = 1'b0;
+    pair_next = '0;
+    partial_next = '0;
+    drain_half_write = 1'b0;
+    drain_half_index = '0;
+    drain_half_data = '0;
+    drain_word_write = 1'b0;
+    drain_word_data = '0;
     errors = 0;
     reads_checked = 0;
     repeat (3) @(negedge clk);
@@ -372,7 +474,17 @@ module branch_psk_tb;
     run_setup(order);
     run_reads("setup of steps 0 to 9");
 
-    // a GMSK burst's setup loads R_0l alone and keeps the cross terms
+    // the output drain reuses the tables, which the next 8PSK setup loads anew
+    run_drain(400);
+    draw_tables(1'b0);
+    order = {0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+    run_setup(order);
+    run_reads("setup of steps 0 to 9 after an output phase");
+
+    // a GMSK burst holds its pair and partial sums in the 8PSK registers
+    run_gmsk(400);
+
+    // a setup of R_0l alone keeps the cross terms
     draw_tables(1'b1);
     order = {0, 1, 2, 3};
     run_setup(order);
