@@ -269,7 +269,8 @@ def read_set(name):
 def check_case_format():
     for name in gen_cases.CASE_SETS:
         records = read_set(name)
-        expect(len(records) == 32, f'{name}: {len(records)} records')
+        size = 8 if name == 'port_wait' else 32
+        expect(len(records) == size, f'{name}: {len(records)} records')
         for number, record in enumerate(records):
             where = f'{name} record {number}'
             mode = record[1] & 1
@@ -293,6 +294,8 @@ def check_case_format():
             if name == 'switch':
                 expect(mode == (0, 1, 1, 0)[number // 8], f'{where}: wrong mode')
                 expect(switching == (number // 8 in (1, 3)), f'{where}: wrong switching flag')
+            elif name == 'port_wait':
+                expect(mode == number // 4 and not switching, f'{where}: wrong flags')
             else:
                 expect(mode == int(name[0] == 'h') and not switching, f'{where}: wrong flags')
 
