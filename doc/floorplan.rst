@@ -203,8 +203,8 @@ cell out of a region: when it also held the AXI front end, 200 um of the arm
 stood at 30% density and the band below it at 90%. The rest of the vertical
 arm holds the top's logic like the rest of the cross, because the cross needs
 all of its own area for its cells. Just north of the crossing the arm is the
-top's most crowded place for wires: the register file's interface to the
-scheduler (about 325 bits) passes there.
+top's most crowded place for wires. The register file reaches the scheduler
+there through a word-wide read and write port of 77 signals.
 
 .. list-table:: Top pins
    :header-rows: 1

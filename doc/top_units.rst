@@ -222,7 +222,11 @@ The arbiter grants the partitions in turn, starting after the last one granted, 
 Registers and AXI
 -----------------
 
-The front end on cfg_clk takes AW, W and AR independently, with one write and one read held at a time. It passes one request at a time to the register file, writes before reads. The register file executes a request in one core_clk cycle, at the first core_clk edge after the cfg_clk edge that raised the request, and its acknowledge is sampled by the next cfg_clk edge. Both paths are timed as ordinary core_clk paths. A write reads the register, replaces the bytes named by s_axi_wstrb and writes the result. An AXI write takes three cfg_clk cycles from the AW handshake to BVALID, and a read three from AR to RVALID.
+The front end on cfg_clk takes AW, W and AR independently, with one write and one read held at a time. It passes one request at a time to the register file, writes before reads. The register file executes a request in one core_clk cycle, at the first core_clk edge after the cfg_clk edge that raised the request, and its acknowledge is sampled by the next cfg_clk edge. Both paths are timed as ordinary core_clk paths. A write reads the register, replaces the bytes named by s_axi_wstrb and writes the result.
+
+The scheduler's registers (LATE_COUNT, BURST_CYCLES and the CTX and LOG registers) are kept in slot_sched. For these the register file passes a read or write strobe with address bits 5:0, the write data and the byte strobes, and slot_sched registers the selected word in the cycle that executes the request. The register file acknowledges in the same cycle, so these registers take no more cycles than the others, and a read-clear counter is cleared in the cycle that returns it. Only 77 signals pass between the two units.
+
+An AXI write takes three cfg_clk cycles from the AW handshake to BVALID, and a read three from AR to RVALID.
 
 .. list-table:: Register behaviour left open by the interface
    :header-rows: 1

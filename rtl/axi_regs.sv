@@ -46,21 +46,12 @@ module axi_regs (
   input  logic             steer_drop,
   input  logic             slip,
 
-  output logic             ctx_command,
-  output logic             ctx_command_write,
-  output logic [7:0]       ctx_command_addr,
-  output logic [63:0]      ctx_command_wdata,
-  input  logic             ctx_busy,
-  input  logic [63:0]      ctx_result,
-  output logic             log_command,
-  output logic [7:0]       log_command_addr,
-  input  logic             log_busy,
-  input  logic [31:0]      log_result,
-
-  output logic             late_clear,
-  input  logic [15:0]      late_count,
-  output logic [7:0]       burst_clear,
-  input  logic [7:0][15:0] burst_cycles
+  output logic             reg_read,
+  output logic             reg_write,
+  output logic [5:0]       reg_addr,
+  output logic [31:0]      reg_wdata,
+  output logic [3:0]       reg_strb,
+  input  logic [31:0]      reg_rdata
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5445_5131;
@@ -98,6 +89,8 @@ module axi_regs (
   logic        ack;
   logic        ack_error;
   logic [31:0] ack_rdata;
+  logic [31:0] ack_local;
+  logic        ack_scheduler;
   logic        core_up;
   logic        front_up;
   logic        cfg_quiet;
@@ -110,12 +103,10 @@ module axi_regs (
   logic [15:0] slip_count;
   logic [16:0] drop_sum;
   logic [16:0] slip_sum;
-  logic [1:0]  ctx_cmd;
-  logic [1:0]  log_cmd;
-  logic [7:0]  log_addr;
 
   logic [31:0] read_value;
   logic        mapped;
+  logic        scheduled;
   logic [31:0] byte_mask;
   logic [31:0] merged;
   logic [3:0]  slots_written;
@@ -183,20 +174,34 @@ module axi_regs (
     if (!rst_n) begin
       ack <= 1'b0;
       ack_error <= 1'b0;
-      ack_rdata <= '0;
+      ack_scheduler <= 1'b0;
+      ack_local <= '0;
     end else if (fire) begin
       ack <= 1'b1;
       ack_error <= !mapped;
-      ack_rdata <= req_write ? '0 : read_value;
+      ack_scheduler <= scheduled;
+      ack_local <= req_write ? '0 : read_value;
     end else if (!req) begin
       ack <= 1'b0;
     end
   end
 
-  // Read every register
+  assign ack_rdata = ack_scheduler ? reg_rdata : ack_local;
+
+  // Pass the scheduler's registers to slot_sched
+  // The request fields stay put until ack, so only the strobes are decoded
+  // here. slot_sched registers the word read in the same cycle.
+  assign reg_read = fire_read && scheduled;
+  assign reg_write = fire_write && scheduled;
+  assign reg_addr = req_addr[5:0];
+  assign reg_wdata = req_wdata;
+  assign reg_strb = req_strb;
+
+  // Read every register kept here, and note those kept in slot_sched
   always_comb begin
     read_value = '0;
     mapped = 1'b1;
+    scheduled = 1'b0;
     case (req_addr)
       ADDR_ID: read_value = BLOCK_ID;
       ADDR_CTRL: read_value = 32'(run);
@@ -209,34 +214,16 @@ module axi_regs (
       ADDR_FRAME: read_value = 32'(frame);
       ADDR_DROP_COUNT: read_value = 32'(drop_count);
       ADDR_SLIP_COUNT: read_value = 32'(slip_count);
-      ADDR_LATE_COUNT: read_value = 32'(late_count);
-      ADDR_CTX_ADDR: read_value = 32'(ctx_command_addr);
-      ADDR_CTX_WDATA_LO: read_value = ctx_command_wdata[31:0];
-      ADDR_CTX_WDATA_HI: read_value = ctx_command_wdata[63:32];
-      ADDR_CTX_CMD: read_value = {ctx_busy, 29'd0, ctx_cmd};
-      ADDR_CTX_RDATA_LO: read_value = ctx_result[31:0];
-      ADDR_CTX_RDATA_HI: read_value = ctx_result[63:32];
-      ADDR_LOG_ADDR: read_value = 32'(log_addr);
-      ADDR_LOG_CMD: read_value = {log_busy, 29'd0, log_cmd};
-      ADDR_LOG_RDATA: read_value = log_result;
+      ADDR_LATE_COUNT, ADDR_CTX_ADDR, ADDR_CTX_WDATA_LO, ADDR_CTX_WDATA_HI, ADDR_CTX_CMD,
+      ADDR_CTX_RDATA_LO, ADDR_CTX_RDATA_HI, ADDR_LOG_ADDR, ADDR_LOG_CMD, ADDR_LOG_RDATA: scheduled = 1'b1;
       default: begin
         if (req_addr[9:3] == ADDR_BURST_CYCLES[9:3]) begin
-          read_value = 32'(burst_cycles[req_addr[2:0]]);
+          scheduled = 1'b1;
         end else begin
           mapped = 1'b0;
         end
       end
     endcase
-  end
-
-  // Clear the read-clear counters in the cycle that returns them
-  assign late_clear = fire_read && req_addr == ADDR_LATE_COUNT;
-
-  always_comb begin
-    burst_clear = '0;
-    if (fire_read && req_addr[9:3] == ADDR_BURST_CYCLES[9:3]) begin
-      burst_clear[req_addr[2:0]] = 1'b1;
-    end
   end
 
   // Apply a write byte by byte over the value read
@@ -266,11 +253,6 @@ module axi_regs (
       slot_cycles_n <= 17'd60000;
       slot_cycles_h <= 17'd72000;
       frame_slots <= 4'd8;
-      ctx_command_addr <= '0;
-      ctx_command_wdata <= '0;
-      ctx_cmd <= '0;
-      log_addr <= '0;
-      log_cmd <= '0;
     end else if (fire_write) begin
       case (req_addr)
         ADDR_CTRL: run <= merged[0];
@@ -278,18 +260,10 @@ module axi_regs (
         ADDR_SLOT_CYCLES_N: slot_cycles_n <= merged[16:0];
         ADDR_SLOT_CYCLES_H: slot_cycles_h <= merged[16:0];
         ADDR_FRAME_SLOTS: frame_slots <= slots_written;
-        ADDR_CTX_ADDR: ctx_command_addr <= merged[7:0];
-        ADDR_CTX_WDATA_LO: ctx_command_wdata[31:0] <= merged;
-        ADDR_CTX_WDATA_HI: ctx_command_wdata[63:32] <= merged;
-        ADDR_CTX_CMD: ctx_cmd <= merged[1:0];
-        ADDR_LOG_ADDR: log_addr <= merged[7:0];
-        ADDR_LOG_CMD: log_cmd <= merged[1:0];
         default: ;
       endcase
     end
   end
-
-  assign log_command_addr = log_addr;
 
   // Pass writes with side effects to their units
   always_ff @(posedge clk or negedge rst_n) begin
@@ -300,25 +274,16 @@ module axi_regs (
       mode_frame <= '0;
       frame_write <= 1'b0;
       frame_value <= '0;
-      ctx_command <= 1'b0;
-      ctx_command_write <= 1'b0;
-      log_command <= 1'b0;
     end else begin
       ref_write <= fire_write && req_addr == ADDR_REF_STREAM;
       mode_write <= fire_write && req_addr == ADDR_MODE;
       frame_write <= fire_write && req_addr == ADDR_FRAME;
-      ctx_command <= fire_write && req_addr == ADDR_CTX_CMD && !ctx_busy
-                     && (merged[1:0] == 2'd1 || merged[1:0] == 2'd2);
-      log_command <= fire_write && req_addr == ADDR_LOG_CMD && !log_busy && merged[1:0] == 2'd2;
       if (fire_write && req_addr == ADDR_MODE) begin
         mode_target <= merged[0];
         mode_frame <= merged[31:16];
       end
       if (fire_write && req_addr == ADDR_FRAME) begin
         frame_value <= merged[15:0];
-      end
-      if (fire_write && req_addr == ADDR_CTX_CMD) begin
-        ctx_command_write <= merged[1:0] == 2'd1;
       end
     end
   end

@@ -99,20 +99,12 @@ module eq_top (
   logic [15:0] mode_frame;
   logic        frame_write;
   logic [15:0] frame_value;
-  logic        ctx_command;
-  logic        ctx_command_write;
-  logic [7:0]  ctx_command_addr;
-  logic [63:0] ctx_command_wdata;
-  logic        ctx_busy;
-  logic [63:0] ctx_result;
-  logic        log_command;
-  logic [7:0]  log_command_addr;
-  logic        log_busy;
-  logic [31:0] log_result;
-  logic        late_clear;
-  logic [15:0] late_count;
-  logic [7:0]  burst_clear;
-  logic [7:0][15:0] burst_cycles;
+  logic        reg_read;
+  logic        reg_write;
+  logic [5:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic [3:0]  reg_strb;
+  logic [31:0] reg_rdata;
 
   // Context and log SRAMs
   logic        ctx_enable;
@@ -301,20 +293,12 @@ module eq_top (
     .log_addr          (log_addr),
     .log_wdata         (log_wdata),
     .log_rdata         (log_rdata),
-    .ctx_command       (ctx_command),
-    .ctx_command_write (ctx_command_write),
-    .ctx_command_addr  (ctx_command_addr),
-    .ctx_command_wdata (ctx_command_wdata),
-    .ctx_busy          (ctx_busy),
-    .ctx_result        (ctx_result),
-    .log_command       (log_command),
-    .log_command_addr  (log_command_addr),
-    .log_busy          (log_busy),
-    .log_result        (log_result),
-    .late_clear        (late_clear),
-    .late_count        (late_count),
-    .burst_clear       (burst_clear),
-    .burst_cycles      (burst_cycles)
+    .reg_read          (reg_read),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_strb          (reg_strb),
+    .reg_rdata         (reg_rdata)
   );
 
   // Context SRAM
@@ -396,20 +380,12 @@ module eq_top (
     .fifo_drop         (fifo_drop),
     .steer_drop        (steer_drop),
     .slip              (slip),
-    .ctx_command       (ctx_command),
-    .ctx_command_write (ctx_command_write),
-    .ctx_command_addr  (ctx_command_addr),
-    .ctx_command_wdata (ctx_command_wdata),
-    .ctx_busy          (ctx_busy),
-    .ctx_result        (ctx_result),
-    .log_command       (log_command),
-    .log_command_addr  (log_command_addr),
-    .log_busy          (log_busy),
-    .log_result        (log_result),
-    .late_clear        (late_clear),
-    .late_count        (late_count),
-    .burst_clear       (burst_clear),
-    .burst_cycles      (burst_cycles)
+    .reg_read          (reg_read),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_strb          (reg_strb),
+    .reg_rdata         (reg_rdata)
   );
 
   // Partition 0, carriers 0 to 7

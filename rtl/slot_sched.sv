@@ -41,25 +41,49 @@ module slot_sched (
   output logic [31:0]      log_wdata,
   input  logic [31:0]      log_rdata,
 
-  input  logic             ctx_command,
-  input  logic             ctx_command_write,
-  input  logic [7:0]       ctx_command_addr,
-  input  logic [63:0]      ctx_command_wdata,
-  output logic             ctx_busy,
-  output logic [63:0]      ctx_result,
-
-  input  logic             log_command,
-  input  logic [7:0]       log_command_addr,
-  output logic             log_busy,
-  output logic [31:0]      log_result,
-
-  input  logic             late_clear,
-  output logic [15:0]      late_count,
-  input  logic [7:0]       burst_clear,
-  output logic [7:0][15:0] burst_cycles
+  input  logic             reg_read,
+  input  logic             reg_write,
+  input  logic [5:0]       reg_addr,
+  input  logic [31:0]      reg_wdata,
+  input  logic [3:0]       reg_strb,
+  output logic [31:0]      reg_rdata
 );
 
   localparam logic [16:0] SYMBOL = 17'(eq_pkg::SYMBOL_CYCLES);
+
+  // Word addresses of the registers kept here, bits 5:0
+  localparam logic [5:0] ADDR_LATE_COUNT = 6'h0E;
+  localparam logic [5:0] ADDR_BURST_CYCLES = 6'h10;
+  localparam logic [5:0] ADDR_CTX_ADDR = 6'h20;
+  localparam logic [5:0] ADDR_CTX_WDATA_LO = 6'h21;
+  localparam logic [5:0] ADDR_CTX_WDATA_HI = 6'h22;
+  localparam logic [5:0] ADDR_CTX_CMD = 6'h23;
+  localparam logic [5:0] ADDR_CTX_RDATA_LO = 6'h24;
+  localparam logic [5:0] ADDR_CTX_RDATA_HI = 6'h25;
+  localparam logic [5:0] ADDR_LOG_ADDR = 6'h28;
+  localparam logic [5:0] ADDR_LOG_CMD = 6'h29;
+  localparam logic [5:0] ADDR_LOG_RDATA = 6'h2A;
+
+  // Registers and commands
+  logic [31:0]       read_value;
+  logic [31:0]       byte_mask;
+  logic [31:0]       merged;
+  logic [7:0]        ctx_command_addr;
+  logic [63:0]       ctx_command_wdata;
+  logic [1:0]        ctx_cmd;
+  logic              ctx_command;
+  logic              ctx_command_write;
+  logic              ctx_busy;
+  logic [63:0]       ctx_result;
+  logic [7:0]        log_command_addr;
+  logic [1:0]        log_cmd;
+  logic              log_command;
+  logic              log_busy;
+  logic [31:0]       log_result;
+  logic              late_clear;
+  logic [15:0]       late_count;
+  logic [7:0]        burst_clear;
+  logic [7:0][15:0]  burst_cycles;
 
   // Time base and per-carrier bursts
   logic [17:0]       now;
@@ -90,7 +114,6 @@ module slot_sched (
   logic              ctx_pending;
   logic              ctx_pending_write;
   logic [7:0]        ctx_pending_addr;
-  logic [63:0]       ctx_pending_wdata;
   logic [3:0]        ctx_wait;
   logic              ctx_grant;
   logic              ctx_read_sent;
@@ -205,18 +228,21 @@ module slot_sched (
         ctx_addr <= {pending_slot[fetch_carrier], fetch_carrier};
       end else if (ctx_grant) begin
         ctx_addr <= ctx_pending_addr;
-        ctx_wdata <= ctx_pending_wdata;
+      end
+      if (ctx_command && !ctx_active) begin
+        ctx_wdata <= ctx_command_wdata;
       end
     end
   end
 
   // Take AXI commands on the context SRAM
+  // The write data goes straight into the SRAM's input register, which only a
+  // command loads, so it needs no copy of its own while the command waits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_pending <= 1'b0;
       ctx_pending_write <= 1'b0;
       ctx_pending_addr <= '0;
-      ctx_pending_wdata <= '0;
       ctx_wait <= '0;
       ctx_read_sent <= 1'b0;
       ctx_read_back <= 1'b0;
@@ -226,7 +252,6 @@ module slot_sched (
         ctx_pending <= 1'b1;
         ctx_pending_write <= ctx_command_write;
         ctx_pending_addr <= ctx_command_addr;
-        ctx_pending_wdata <= ctx_command_wdata;
       end else if (ctx_grant) begin
         ctx_pending <= 1'b0;
       end
@@ -406,6 +431,94 @@ module slot_sched (
         burst_cycles[e] <= result_cycles[e / 2];
       end else begin
         burst_cycles[e] <= base;
+      end
+    end
+  end
+
+  // Read the register named by the request
+  always_comb begin
+    read_value = '0;
+    case (reg_addr)
+      ADDR_LATE_COUNT: read_value = 32'(late_count);
+      ADDR_CTX_ADDR: read_value = 32'(ctx_command_addr);
+      ADDR_CTX_WDATA_LO: read_value = ctx_command_wdata[31:0];
+      ADDR_CTX_WDATA_HI: read_value = ctx_command_wdata[63:32];
+      ADDR_CTX_CMD: read_value = {ctx_busy, 29'd0, ctx_cmd};
+      ADDR_CTX_RDATA_LO: read_value = ctx_result[31:0];
+      ADDR_CTX_RDATA_HI: read_value = ctx_result[63:32];
+      ADDR_LOG_ADDR: read_value = 32'(log_command_addr);
+      ADDR_LOG_CMD: read_value = {log_busy, 29'd0, log_cmd};
+      ADDR_LOG_RDATA: read_value = log_result;
+      default: begin
+        if (reg_addr[5:3] == ADDR_BURST_CYCLES[5:3]) begin
+          read_value = 32'(burst_cycles[reg_addr[2:0]]);
+        end
+      end
+    endcase
+  end
+
+  // Return the word in the cycle that executes the read
+  // axi_regs holds the request until it has taken this word, so nothing else
+  // loads the register meanwhile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else if (reg_read) begin
+      reg_rdata <= read_value;
+    end
+  end
+
+  // Clear the read-clear counters in the same cycle
+  assign late_clear = reg_read && reg_addr == ADDR_LATE_COUNT;
+
+  always_comb begin
+    burst_clear = '0;
+    if (reg_read && reg_addr[5:3] == ADDR_BURST_CYCLES[5:3]) begin
+      burst_clear[reg_addr[2:0]] = 1'b1;
+    end
+  end
+
+  // Apply a write byte by byte over the value read
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      byte_mask[8 * b +: 8] = {8{reg_strb[b]}};
+    end
+  end
+
+  assign merged = (read_value & ~byte_mask) | (reg_wdata & byte_mask);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_command_addr <= '0;
+      ctx_command_wdata <= '0;
+      ctx_cmd <= '0;
+      log_command_addr <= '0;
+      log_cmd <= '0;
+    end else if (reg_write) begin
+      case (reg_addr)
+        ADDR_CTX_ADDR: ctx_command_addr <= merged[7:0];
+        ADDR_CTX_WDATA_LO: ctx_command_wdata[31:0] <= merged;
+        ADDR_CTX_WDATA_HI: ctx_command_wdata[63:32] <= merged;
+        ADDR_CTX_CMD: ctx_cmd <= merged[1:0];
+        ADDR_LOG_ADDR: log_command_addr <= merged[7:0];
+        ADDR_LOG_CMD: log_cmd <= merged[1:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Start a command written while the SRAM port is free
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_command <= 1'b0;
+      ctx_command_write <= 1'b0;
+      log_command <= 1'b0;
+    end else begin
+      ctx_command <= reg_write && reg_addr == ADDR_CTX_CMD && !ctx_busy
+                     && (merged[1:0] == 2'd1 || merged[1:0] == 2'd2);
+      log_command <= reg_write && reg_addr == ADDR_LOG_CMD && !log_busy && merged[1:0] == 2'd2;
+      if (reg_write && reg_addr == ADDR_CTX_CMD) begin
+        ctx_command_write <= merged[1:0] == 2'd1;
       end
     end
   end
