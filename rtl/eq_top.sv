@@ -262,6 +262,7 @@ module eq_top (
   slot_sched u_slot_sched (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .run               (run),
     .queue_valid       (queue_valid),
     .queue_carrier     (queue_carrier),

@@ -3,6 +3,7 @@
 module slot_sched (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             run,
 
   input  logic             queue_valid,
@@ -68,6 +69,7 @@ module slot_sched (
   logic [31:0]       read_value;
   logic [31:0]       byte_mask;
   logic [31:0]       merged;
+  logic              read_clk;
   logic [7:0]        ctx_command_addr;
   logic [63:0]       ctx_command_wdata;
   logic [1:0]        ctx_cmd;
@@ -94,6 +96,7 @@ module slot_sched (
   logic [31:0][2:0]  pending_slot;
   logic [31:0][15:0] pending_frame;
   logic [31:0][17:0] deadline;
+  logic [17:0]       deadline_next;
 
   // Dispatch
   logic [3:0]        want_fetch;
@@ -119,6 +122,9 @@ module slot_sched (
   logic              ctx_read_sent;
   logic              ctx_read_back;
   logic              ctx_active;
+  logic              ctx_start;
+  logic              wdata_clk;
+  logic              ctx_result_clk;
 
   // Log writes and AXI access to the log SRAM
   logic              entry_valid;
@@ -126,7 +132,6 @@ module slot_sched (
   logic [2:0]        entry_slot;
   logic [30:0]       entry_fields;
   logic [17:0]       entry_deadline;
-  logic [17:0]       entry_now;
   logic [17:0]       overdue;
   logic              late;
   logic              log_pending;
@@ -135,6 +140,9 @@ module slot_sched (
   logic              log_read_sent;
   logic              log_read_back;
   logic              log_active;
+  logic              entry_clk;
+  logic              log_wdata_clk;
+  logic              log_result_clk;
 
   // Results from the partitions
   logic [3:0]        result_valid;
@@ -156,11 +164,6 @@ module slot_sched (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
-      pending_parity <= '0;
-      pending_mode <= '0;
-      pending_slot <= '0;
-      pending_frame <= '0;
-      deadline <= '0;
     end else if (!run) begin
       pending <= '0;
     end else begin
@@ -169,13 +172,37 @@ module slot_sched (
       end
       if (queue_valid) begin
         pending[queue_carrier] <= 1'b1;
-        pending_parity[queue_carrier] <= queue_parity;
-        pending_mode[queue_carrier] <= queue_mode;
-        pending_slot[queue_carrier] <= queue_slot;
-        pending_frame[queue_carrier] <= queue_frame;
-        deadline[queue_carrier] <= now + deadline_offset;
       end
     end
+  end
+
+  // Store each carrier's burst fields behind a clock gate of its own
+  // The gate takes the place of an enable multiplexer on each of the 39 bits.
+  assign deadline_next = now + deadline_offset;
+
+  for (genvar c = 0; c < 32; c++) begin : g_carrier
+    logic        queue_here;
+    logic        carrier_clk;
+    logic [38:0] fields;
+
+    assign queue_here = run && queue_valid && queue_carrier == 5'(c);
+
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (queue_here),
+      .test_enable (scan_en),
+      .clk_out     (carrier_clk)
+    );
+
+    always_ff @(posedge carrier_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fields <= '0;
+      end else begin
+        fields <= {queue_parity, queue_mode, queue_slot, queue_frame, deadline_next};
+      end
+    end
+
+    assign {pending_parity[c], pending_mode[c], pending_slot[c], pending_frame[c], deadline[c]} = fields;
   end
 
   // Find each partition's lowest queued carrier
@@ -219,7 +246,6 @@ module slot_sched (
       ctx_enable <= 1'b0;
       ctx_write <= 1'b0;
       ctx_addr <= '0;
-      ctx_wdata <= '0;
     end else begin
       ctx_enable <= fetch_any || ctx_grant;
       ctx_write <= ctx_grant && ctx_pending_write;
@@ -229,15 +255,29 @@ module slot_sched (
       end else if (ctx_grant) begin
         ctx_addr <= ctx_pending_addr;
       end
-      if (ctx_command && !ctx_active) begin
-        ctx_wdata <= ctx_command_wdata;
-      end
     end
   end
 
   // Take AXI commands on the context SRAM
   // The write data goes straight into the SRAM's input register, which only a
   // command loads, so it needs no copy of its own while the command waits.
+  assign ctx_start = ctx_command && !ctx_active;
+
+  clock_gate u_wdata_gate (
+    .clk_in      (clk),
+    .enable      (ctx_start),
+    .test_enable (scan_en),
+    .clk_out     (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_wdata <= '0;
+    end else begin
+      ctx_wdata <= ctx_command_wdata;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_pending <= 1'b0;
@@ -246,9 +286,8 @@ module slot_sched (
       ctx_wait <= '0;
       ctx_read_sent <= 1'b0;
       ctx_read_back <= 1'b0;
-      ctx_result <= '0;
     end else begin
-      if (ctx_command && !ctx_active) begin
+      if (ctx_start) begin
         ctx_pending <= 1'b1;
         ctx_pending_write <= ctx_command_write;
         ctx_pending_addr <= ctx_command_addr;
@@ -262,9 +301,22 @@ module slot_sched (
       end
       ctx_read_sent <= ctx_grant && !ctx_pending_write;
       ctx_read_back <= ctx_read_sent;
-      if (ctx_read_back) begin
-        ctx_result <= ctx_rdata;
-      end
+    end
+  end
+
+  // Keep the word read for CTX_RDATA
+  clock_gate u_ctx_result_gate (
+    .clk_in      (clk),
+    .enable      (ctx_read_back),
+    .test_enable (scan_en),
+    .clk_out     (ctx_result_clk)
+  );
+
+  always_ff @(posedge ctx_result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_result <= '0;
+    end else begin
+      ctx_result <= ctx_rdata;
     end
   end
 
@@ -277,6 +329,11 @@ module slot_sched (
   // offered only after job_ready was seen high, which also meets a
   // partition whose job_ready alternates.
   for (genvar p = 0; p < 4; p++) begin : g_dispatch
+    logic        fields_clk;
+    logic        context_clk;
+    logic [23:0] fields;
+    logic [18:1] job_word;
+
     assign taken[p] = offered[p] && ready_seen[p];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -287,28 +344,13 @@ module slot_sched (
         job_valid[p] <= 1'b0;
         offered[p] <= 1'b0;
         ready_seen[p] <= 1'b0;
-        job_carrier[p] <= '0;
-        job_parity[p] <= 1'b0;
-        job_mode[p] <= 1'b0;
-        job_slot[p] <= '0;
-        job_frame[p] <= '0;
-        job_context[p] <= '0;
       end else begin
         fetch_sent[p] <= fetch_issue[p];
         fetch_back[p] <= fetch_sent[p];
         ready_seen[p] <= job_ready[p];
         offered[p] <= job_valid[p];
 
-        if (fetch_issue[p]) begin
-          job_carrier[p] <= first_pending[p];
-          job_parity[p] <= pending_parity[fetch_carrier];
-          job_mode[p] <= pending_mode[fetch_carrier];
-          job_slot[p] <= pending_slot[fetch_carrier];
-          job_frame[p] <= pending_frame[fetch_carrier];
-        end
-
         if (fetch_back[p]) begin
-          job_context[p] <= ctx_rdata[18:1];
           job_full[p] <= run && ctx_rdata[0];
         end else if (taken[p] || (!run && !job_valid[p] && !offered[p])) begin
           job_full[p] <= 1'b0;
@@ -317,30 +359,77 @@ module slot_sched (
         job_valid[p] <= run && job_full[p] && !taken[p] && !job_valid[p] && !offered[p] && ready_seen[p];
       end
     end
+
+    // Load the job fields at the fetch and the context two cycles later
+    clock_gate u_fields_gate (
+      .clk_in      (clk),
+      .enable      (fetch_issue[p]),
+      .test_enable (scan_en),
+      .clk_out     (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fields <= '0;
+      end else begin
+        fields <= {first_pending[p], pending_parity[fetch_carrier], pending_mode[fetch_carrier],
+                   pending_slot[fetch_carrier], pending_frame[fetch_carrier]};
+      end
+    end
+
+    assign {job_carrier[p], job_parity[p], job_mode[p], job_slot[p], job_frame[p]} = fields;
+
+    clock_gate u_context_gate (
+      .clk_in      (clk),
+      .enable      (fetch_back[p]),
+      .test_enable (scan_en),
+      .clk_out     (context_clk)
+    );
+
+    always_ff @(posedge context_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        job_word <= '0;
+      end else begin
+        job_word <= ctx_rdata[18:1];
+      end
+    end
+
+    assign job_context[p] = job_word;
   end
 
   // Look up the deadline of each burst that leaves
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= log_valid;
+    end
+  end
+
+  clock_gate u_entry_gate (
+    .clk_in      (clk),
+    .enable      (log_valid),
+    .test_enable (scan_en),
+    .clk_out     (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry_carrier <= '0;
       entry_slot <= '0;
       entry_fields <= '0;
       entry_deadline <= '0;
-      entry_now <= '0;
     end else begin
-      entry_valid <= log_valid;
-      if (log_valid) begin
-        entry_carrier <= log_entry[7:3];
-        entry_slot <= log_entry[2:0];
-        entry_fields <= log_entry[38:8];
-        entry_deadline <= deadline[log_entry[7:3]];
-        entry_now <= now;
-      end
+      entry_carrier <= log_entry[7:3];
+      entry_slot <= log_entry[2:0];
+      entry_fields <= log_entry[38:8];
+      entry_deadline <= deadline[log_entry[7:3]];
     end
   end
 
-  assign overdue = entry_now - entry_deadline;
+  // Judge the burst against the time at which its entry was taken
+  // That time is one cycle before the current one.
+  assign overdue = now - 18'd1 - entry_deadline;
   assign late = !overdue[17] && overdue != '0;
 
   // Share the log SRAM, log writes first
@@ -353,7 +442,6 @@ module slot_sched (
       log_enable <= 1'b0;
       log_write <= 1'b0;
       log_addr <= '0;
-      log_wdata <= '0;
     end else begin
       log_enable <= entry_valid || log_grant;
       log_write <= entry_valid;
@@ -361,8 +449,22 @@ module slot_sched (
         log_addr <= log_pending_addr;
       end else if (entry_valid) begin
         log_addr <= {entry_slot, entry_carrier};
-        log_wdata <= {entry_fields[30:7], late, entry_fields[6:0]};
       end
+    end
+  end
+
+  clock_gate u_log_wdata_gate (
+    .clk_in      (clk),
+    .enable      (entry_valid),
+    .test_enable (scan_en),
+    .clk_out     (log_wdata_clk)
+  );
+
+  always_ff @(posedge log_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_wdata <= '0;
+    end else begin
+      log_wdata <= {entry_fields[30:7], late, entry_fields[6:0]};
     end
   end
 
@@ -373,7 +475,6 @@ module slot_sched (
       log_pending_addr <= '0;
       log_read_sent <= 1'b0;
       log_read_back <= 1'b0;
-      log_result <= '0;
     end else begin
       if (log_command && !log_active) begin
         log_pending <= 1'b1;
@@ -383,9 +484,22 @@ module slot_sched (
       end
       log_read_sent <= log_grant;
       log_read_back <= log_read_sent;
-      if (log_read_back) begin
-        log_result <= log_rdata;
-      end
+    end
+  end
+
+  // Keep the word read for LOG_RDATA
+  clock_gate u_log_result_gate (
+    .clk_in      (clk),
+    .enable      (log_read_back),
+    .test_enable (scan_en),
+    .clk_out     (log_result_clk)
+  );
+
+  always_ff @(posedge log_result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_result <= '0;
+    end else begin
+      log_result <= log_rdata;
     end
   end
 
@@ -460,10 +574,17 @@ module slot_sched (
   // Return the word in the cycle that executes the read
   // axi_regs holds the request until it has taken this word, so nothing else
   // loads the register meanwhile.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk_in      (clk),
+    .enable      (reg_read),
+    .test_enable (scan_en),
+    .clk_out     (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else if (reg_read) begin
+    end else begin
       reg_rdata <= read_value;
     end
   end
@@ -490,21 +611,41 @@ module slot_sched (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_command_addr <= '0;
-      ctx_command_wdata <= '0;
       ctx_cmd <= '0;
       log_command_addr <= '0;
       log_cmd <= '0;
     end else if (reg_write) begin
       case (reg_addr)
         ADDR_CTX_ADDR: ctx_command_addr <= merged[7:0];
-        ADDR_CTX_WDATA_LO: ctx_command_wdata[31:0] <= merged;
-        ADDR_CTX_WDATA_HI: ctx_command_wdata[63:32] <= merged;
         ADDR_CTX_CMD: ctx_cmd <= merged[1:0];
         ADDR_LOG_ADDR: log_command_addr <= merged[7:0];
         ADDR_LOG_CMD: log_cmd <= merged[1:0];
         default: ;
       endcase
     end
+  end
+
+  // Write CTX_WDATA a half at a time through its own gates
+  for (genvar h = 0; h < 2; h++) begin : g_wdata_half
+    logic        half_clk;
+    logic [31:0] half;
+
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (reg_write && reg_addr == ADDR_CTX_WDATA_LO + 6'(h)),
+      .test_enable (scan_en),
+      .clk_out     (half_clk)
+    );
+
+    always_ff @(posedge half_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half <= '0;
+      end else begin
+        half <= merged;
+      end
+    end
+
+    assign ctx_command_wdata[32 * h +: 32] = half;
   end
 
   // Start a command written while the SRAM port is free
