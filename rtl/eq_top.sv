@@ -198,6 +198,7 @@ module eq_top (
   smp_steer u_smp_steer (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .in_valid        (fifo_valid),
     .in_data         (fifo_data),
     .ref_stream      (ref_stream),

@@ -3,6 +3,7 @@
 module smp_steer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   input  logic [27:0]      in_data,
@@ -53,6 +54,7 @@ module smp_steer (
   logic [7:0]  count;
   logic [7:0]  symbol;
   logic        stored;
+  logic [7:0]  count_next;
   logic        parity;
   logic        starts_slot;
   logic        loading;
@@ -68,6 +70,8 @@ module smp_steer (
   logic [7:0]  write_symbol;
   logic        write_clear;
   logic [19:0] write_iq;
+  logic        write_clk;
+  logic        queue_clk;
 
   assign stream = {in_data[24:20], in_data[25]};
   assign partner = stream ^ 6'd1;
@@ -82,16 +86,31 @@ module smp_steer (
   assign stored = symbol < STORED;
   assign parity = slot_start ? parity_near : stream_parity[stream];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      symbol_count <= {64{NOT_STARTED}};
-      stream_parity <= '0;
-    end else if (in_valid) begin
-      stream_parity[stream] <= parity;
-      if (stored) begin
-        symbol_count[stream] <= symbol + 8'd1;
+  // Keep each stream's count and parity behind a clock gate of its own
+  // A sample that is not stored is never a slot start, so its symbol is the
+  // stream's count and writing it back leaves the count as it was.
+  assign count_next = stored ? symbol + 8'd1 : symbol;
+
+  for (genvar s = 0; s < 64; s++) begin : g_stream
+    logic       stream_clk;
+    logic [8:0] state;
+
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (in_valid && stream == 6'(s)),
+      .test_enable (scan_en),
+      .clk_out     (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state <= {NOT_STARTED, 1'b0};
+      end else begin
+        state <= {count_next, parity};
       end
     end
+
+    assign {symbol_count[s], stream_parity[s]} = state;
   end
 
   // Count dropped samples and slipped slot starts
@@ -154,20 +173,31 @@ module smp_steer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= 1'b0;
+    end else begin
+      queue_valid <= completes;
+    end
+  end
+
+  clock_gate u_queue_gate (
+    .clk_in      (clk),
+    .enable      (completes),
+    .test_enable (scan_en),
+    .clk_out     (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_carrier <= '0;
       queue_parity <= 1'b0;
       queue_mode <= 1'b0;
       queue_slot <= '0;
       queue_frame <= '0;
     end else begin
-      queue_valid <= completes;
-      if (completes) begin
-        queue_carrier <= stream[5:1];
-        queue_parity <= !parity_near;
-        queue_mode <= near_mode;
-        queue_slot <= near_slot;
-        queue_frame <= near_frame;
-      end
+      queue_carrier <= stream[5:1];
+      queue_parity <= !parity_near;
+      queue_mode <= near_mode;
+      queue_slot <= near_slot;
+      queue_frame <= near_frame;
     end
   end
 
@@ -175,6 +205,20 @@ module smp_steer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+    end else begin
+      write_valid <= in_valid && stored;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk_in      (clk),
+    .enable      (in_valid && stored),
+    .test_enable (scan_en),
+    .clk_out     (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_partition <= '0;
       write_carrier <= '0;
       write_antenna <= 1'b0;
@@ -183,46 +227,48 @@ module smp_steer (
       write_clear <= 1'b0;
       write_iq <= '0;
     end else begin
-      write_valid <= in_valid && stored;
-      if (in_valid && stored) begin
-        write_partition <= stream[5:4];
-        write_carrier <= stream[3:1];
-        write_antenna <= stream[0];
-        write_parity <= parity;
-        write_symbol <= symbol;
-        write_clear <= slot_start && after_switch;
-        write_iq <= in_data[19:0];
-      end
+      write_partition <= stream[5:4];
+      write_carrier <= stream[3:1];
+      write_antenna <= stream[0];
+      write_parity <= parity;
+      write_symbol <= symbol;
+      write_clear <= slot_start && after_switch;
+      write_iq <= in_data[19:0];
     end
   end
 
   // Launch it from a register beside the owning partition
   for (genvar p = 0; p < 4; p++) begin : g_partition
-    logic selected;
+    logic        selected;
+    logic        launch_clk;
+    logic [33:0] launch;
 
     assign selected = write_valid && write_partition == 2'(p);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sw_valid[p] <= 1'b0;
-        sw_carrier[p] <= '0;
-        sw_antenna[p] <= 1'b0;
-        sw_parity[p] <= 1'b0;
-        sw_symbol[p] <= '0;
-        sw_clear[p] <= 1'b0;
-        sw_iq[p] <= '0;
       end else begin
         sw_valid[p] <= selected;
-        if (selected) begin
-          sw_carrier[p] <= write_carrier;
-          sw_antenna[p] <= write_antenna;
-          sw_parity[p] <= write_parity;
-          sw_symbol[p] <= write_symbol;
-          sw_clear[p] <= write_clear;
-          sw_iq[p] <= write_iq;
-        end
       end
     end
+
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (selected),
+      .test_enable (scan_en),
+      .clk_out     (launch_clk)
+    );
+
+    always_ff @(posedge launch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        launch <= '0;
+      end else begin
+        launch <= {write_carrier, write_antenna, write_parity, write_symbol, write_clear, write_iq};
+      end
+    end
+
+    assign {sw_carrier[p], sw_antenna[p], sw_parity[p], sw_symbol[p], sw_clear[p], sw_iq[p]} = launch;
   end
 
 endmodule
