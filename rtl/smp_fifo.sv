@@ -19,7 +19,12 @@ module smp_fifo (
   output logic        drop
 );
 
-  localparam int DEPTH = 16;
+  // Depth
+  // core_clk is faster than smp_clk in every mode and through a switch, so an
+  // entry waits only for the pointer synchronizer and the FIFO never holds
+  // more than four. The write side is closed while core_clk pauses at a switch.
+  localparam int DEPTH = 8;
+  localparam int POINTER = $clog2(DEPTH) + 1;
 
   // smp_clk side
   logic                core_rst_smp_n;
@@ -28,9 +33,9 @@ module smp_fifo (
   logic [27:0]         in_data;
   logic                open_smp;
   logic                write_live;
-  logic [4:0]          write_bin;
-  logic [4:0]          write_gray;
-  logic [4:0]          read_gray_smp;
+  logic [POINTER-1:0]  write_bin;
+  logic [POINTER-1:0]  write_gray;
+  logic [POINTER-1:0]  read_gray_smp;
   logic                full;
   logic                write;
   logic                lost;
@@ -42,9 +47,9 @@ module smp_fifo (
   // core_clk side
   logic                smp_rst_core_n;
   logic                read_rst_n;
-  logic [4:0]          read_bin;
-  logic [4:0]          read_gray;
-  logic [4:0]          write_gray_core;
+  logic [POINTER-1:0]  read_bin;
+  logic [POINTER-1:0]  read_gray;
+  logic [POINTER-1:0]  write_gray_core;
   logic                empty;
   logic                read;
   logic [3:0]          drop_gray_core;
@@ -102,7 +107,7 @@ module smp_fifo (
   end
 
   // Write or drop each sample
-  assign full = write_gray == {~read_gray_smp[4:3], read_gray_smp[2:0]};
+  assign full = write_gray == {~read_gray_smp[POINTER-1:POINTER-2], read_gray_smp[POINTER-3:0]};
   assign write = in_valid && open_smp && write_live && !full;
   assign lost = in_valid && open_smp && !(write_live && !full);
 
@@ -111,8 +116,8 @@ module smp_fifo (
       write_bin <= '0;
       write_gray <= '0;
     end else if (write) begin
-      write_bin <= write_bin + 5'd1;
-      write_gray <= (write_bin + 5'd1) ^ ((write_bin + 5'd1) >> 1);
+      write_bin <= write_bin + 1'b1;
+      write_gray <= (write_bin + 1'b1) ^ ((write_bin + 1'b1) >> 1);
     end
   end
 
@@ -120,7 +125,7 @@ module smp_fifo (
     if (!write_rst_n) begin
       store <= '0;
     end else if (write) begin
-      store[write_bin[3:0]] <= in_data;
+      store[write_bin[POINTER-2:0]] <= in_data;
     end
   end
 
@@ -143,7 +148,7 @@ module smp_fifo (
   end
 
   // Bring the read pointer to the write side
-  for (genvar b = 0; b < 5; b++) begin : g_read_sync
+  for (genvar b = 0; b < POINTER; b++) begin : g_read_sync
     sync_2ff u_sync (
       .clk   (smp_clk),
       .rst_n (write_rst_n),
@@ -153,7 +158,7 @@ module smp_fifo (
   end
 
   // Bring the write pointer to the read side
-  for (genvar b = 0; b < 5; b++) begin : g_write_sync
+  for (genvar b = 0; b < POINTER; b++) begin : g_write_sync
     sync_2ff u_sync (
       .clk   (core_clk),
       .rst_n (read_rst_n),
@@ -171,8 +176,8 @@ module smp_fifo (
       read_bin <= '0;
       read_gray <= '0;
     end else if (read) begin
-      read_bin <= read_bin + 5'd1;
-      read_gray <= (read_bin + 5'd1) ^ ((read_bin + 5'd1) >> 1);
+      read_bin <= read_bin + 1'b1;
+      read_gray <= (read_bin + 1'b1) ^ ((read_bin + 1'b1) >> 1);
     end
   end
 
@@ -182,7 +187,7 @@ module smp_fifo (
       out_data <= '0;
     end else if (read) begin
       out_valid <= 1'b1;
-      out_data <= store[read_bin[3:0]];
+      out_data <= store[read_bin[POINTER-2:0]];
     end else if (out_ready) begin
       out_valid <= 1'b0;
     end

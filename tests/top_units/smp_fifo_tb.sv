@@ -5,6 +5,8 @@
 module smp_fifo_tb;
 
   localparam int MAX_SEQ = 4096;
+  localparam int DEPTH = 8;
+  localparam int POINTER = $clog2(DEPTH) + 1;
 
   realtime smp_period;
   realtime core_period;
@@ -181,8 +183,8 @@ module smp_fifo_tb;
     // Move the pointers onto the second lap
     if (lap == 1) begin
       out_ready = 1'b1;
-      to_send = 20;
-      smp_cycles(24);
+      to_send = DEPTH + DEPTH / 4;
+      smp_cycles(DEPTH + DEPTH / 4 + 4);
       #200ns;
     end
 
@@ -194,7 +196,7 @@ module smp_fifo_tb;
 
     // Keep samples coming through the reset; a full FIFO gets them only after it
     expected_extra = 0;
-    if (fill < 16) begin
+    if (fill < DEPTH) begin
       streaming = 1'b1;
       smp_cycles(2);
       expected_extra = 1;
@@ -202,11 +204,12 @@ module smp_fifo_tb;
     #(($urandom() % 10000) * smp_period / 10000.0);
 
     // Check the fill level and the lap of the read pointer
-    if (5'(u_dut.write_bin - u_dut.read_bin) < 5'(fill) || 5'(u_dut.write_bin - u_dut.read_bin) > 5'(fill + 2)
-        || u_dut.read_bin[4] != 1'(lap)) begin
+    if (POINTER'(u_dut.write_bin - u_dut.read_bin) < POINTER'(fill)
+        || POINTER'(u_dut.write_bin - u_dut.read_bin) > POINTER'(fill + 2)
+        || u_dut.read_bin[POINTER-1] != 1'(lap)) begin
       errors++;
       $display("ERROR %s: FIFO holds %0d on lap %0d before the reset", name,
-               5'(u_dut.write_bin - u_dut.read_bin), u_dut.read_bin[4]);
+               POINTER'(u_dut.write_bin - u_dut.read_bin), u_dut.read_bin[POINTER-1]);
     end
     reset_time = $realtime;
     if (core_kind) begin
@@ -307,8 +310,52 @@ module smp_fifo_tb;
              first_after inside {outputs} ? "stored" : (core_kind ? "ignored" : "dropped"), errors);
   endtask
 
+  // Stream at full rate with reads always on, as at the top
+  // The depth rests on this: an entry waits only for the pointer
+  // synchronizer, so the FIFO never holds more than half its depth.
+  task automatic run_steady(input realtime smp_step, input realtime core_step, input string name);
+    int most;
+    int held;
+
+    smp_period = smp_step;
+    core_period = core_step;
+    start_case();
+    out_ready = 1'b1;
+    reset_time = 0;
+    drops_after = 0;
+    streaming = 1'b1;
+    most = 0;
+    repeat (400) begin
+      @(posedge core_clk);
+      held = int'(POINTER'(u_dut.write_bin - u_dut.read_bin)) + int'(out_valid);
+      if (held > most) begin
+        most = held;
+      end
+    end
+    streaming = 1'b0;
+    #400ns;
+
+    if (most > DEPTH / 2) begin
+      errors++;
+      $display("ERROR steady %s: FIFO held %0d", name, most);
+    end
+    if (drops_after != 0 || outputs.size() != next_seq - 1) begin
+      errors++;
+      $display("ERROR steady %s: %0d of %0d samples out, %0d drops", name, outputs.size(), next_seq - 1, drops_after);
+    end
+    for (int k = 0; k < outputs.size(); k++) begin
+      if (outputs[k] != k + 1) begin
+        errors++;
+        $display("ERROR steady %s: output %0d is sample %0d", name, k, outputs[k]);
+        break;
+      end
+    end
+    cases++;
+    $display("steady %s: %0d outputs, at most %0d held, %0d errors so far", name, outputs.size(), most, errors);
+  endtask
+
   initial begin
-    int fills[3] = '{0, 9, 16};
+    int fills[3] = '{0, DEPTH / 2 + 1, DEPTH};
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -329,7 +376,12 @@ module smp_fifo_tb;
       end
     end
 
-    if (errors == 0 && cases == 24) begin
+    // Sample clock of mode H against core_clk of mode N, as before a switch to H
+    run_steady(12.8206ns, 9.6154ns, "mode N");
+    run_steady(10.6838ns, 8.0128ns, "mode H");
+    run_steady(10.6838ns, 9.6154ns, "sample H, core N");
+
+    if (errors == 0 && cases == 27) begin
       $display("PASS smp_fifo bench: %0d cases", cases);
     end else begin
       $display("FAIL smp_fifo bench: %0d errors in %0d cases", errors, cases);
