@@ -329,6 +329,7 @@ module eq_top (
   out_arb u_out_arb (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .part_valid (part_sb_valid),
     .part_ready (part_sb_ready),
     .part_data  (part_sb_data),

@@ -3,6 +3,7 @@
 module out_arb (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [3:0]       part_valid,
   output logic [3:0]       part_ready,
@@ -54,6 +55,7 @@ module out_arb (
   logic                   room;
 
   logic [38:0]      burst_header;
+  logic             header_clk;
 
   // Register the partition outputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,38 +175,68 @@ module out_arb (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      slot_data <= '0;
-      slot_first <= '0;
-      slot_last <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         slot_valid[s] <= shifted_valid[s] || append[s];
-        slot_data[s] <= append[s] ? word_data : shifted_data[s];
-        slot_first[s] <= append[s] ? at_header : shifted_first[s];
-        slot_last[s] <= append[s] ? word_last : shifted_last[s];
       end
     end
+  end
+
+  // Load a slot's word only when it moves or a new word lands in it
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic        slot_clk;
+    logic [65:0] word;
+
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (append[s] || (pop && s + 1 < SLOTS)),
+      .test_enable (scan_en),
+      .clk_out     (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else if (append[s]) begin
+        word <= {word_data, at_header, word_last};
+      end else begin
+        word <= {shifted_data[s], shifted_first[s], shifted_last[s]};
+      end
+    end
+
+    assign {slot_data[s], slot_first[s], slot_last[s]} = word;
   end
 
   assign sb_valid = slot_valid[0];
   assign sb_data = slot_data[0];
 
   // Log each burst as its last word leaves
-  // Keep the header fields that the log word and its address need.
+  // Keep the header fields that the log word and its address need. A new
+  // header can replace them at the earliest on the edge that takes the entry,
+  // so the held header serves as the log entry while log_valid is high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      burst_header <= '0;
       log_valid <= 1'b0;
-      log_entry <= '0;
     end else begin
       log_valid <= pop && slot_last[0];
-      if (pop && slot_first[0]) begin
-        burst_header <= {slot_data[0][63:40], slot_data[0][30:16]};
-      end
-      if (pop && slot_last[0]) begin
-        log_entry <= slot_first[0] ? {slot_data[0][63:40], slot_data[0][30:16]} : burst_header;
-      end
     end
   end
+
+  clock_gate u_header_gate (
+    .clk_in      (clk),
+    .enable      (pop && slot_first[0]),
+    .test_enable (scan_en),
+    .clk_out     (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_header <= '0;
+    end else begin
+      burst_header <= {slot_data[0][63:40], slot_data[0][30:16]};
+    end
+  end
+
+  assign log_entry = burst_header;
 
 endmodule
