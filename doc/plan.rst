@@ -34,7 +34,7 @@ Levels and units
      - glitch-free muxes for core_clk and smp_clk, the cfg_clk divider, test clock muxes and reset synchronizers
    * - eq_top
      - smp_fifo
-     - asynchronous FIFO from smp_clk to core_clk, 16 entries of 28 bits with Gray pointers
+     - asynchronous FIFO from smp_clk to core_clk, 8 entries of 28 bits with Gray pointers
    * - eq_top
      - smp_steer
      - symbol counters and slot parity of the 64 streams, write requests to the owning partition, burst queueing
@@ -134,7 +134,7 @@ A symbol period is 384 core_clk cycles in both modes, and the two modes give a t
      - 157
      - 188
 
-A stream has 64 buffer words in a slot, and 64 x 3 = 192 symbol places cover the 188 samples of a mode H slot with four to spare. The FIFO is read at up to one sample per core_clk cycle, which is 1.33 times the fastest write rate (one per smp_clk cycle), so it fills only while a write pointer crosses into the core domain. Its 16 entries cover that delay many times over.
+A stream has 64 buffer words in a slot, and 64 x 3 = 192 symbol places cover the 188 samples of a mode H slot with four to spare. The FIFO is read at up to one sample per core_clk cycle, which is 1.33 times the fastest write rate (one per smp_clk cycle), so it fills only while a write pointer crosses into the core domain. It holds at most four samples then, including its output register, and its 8 entries leave the same again in hand. The write side is closed while core_clk pauses at a mode switch.
 
 Engine cycle budget
 -------------------

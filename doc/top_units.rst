@@ -17,7 +17,7 @@ The top level ``eq_top`` holds the clock and reset control, the sample FIFO, the
    * - u_smp_fifo
      - smp_fifo
      - smp_clk, core_clk
-     - 16 x 28 asynchronous FIFO with Gray pointers
+     - 8 x 28 asynchronous FIFO with Gray pointers
    * - u_smp_steer
      - smp_steer
      - core_clk
@@ -44,6 +44,8 @@ The top level ``eq_top`` holds the clock and reset control, the sample FIFO, the
      - register file, and the AXI4-Lite front end on cfg_clk
 
 Every signal into a partition is launched from a top register, and every partition output goes into a top register before any logic uses it.
+
+Registers that are always written whole under one enable load through a ``clock_gate`` of their own instead of an enable multiplexer on each bit: each carrier's queued burst, each partition's job fields and context, the command and result words of the context and log SRAMs, and the scheduler's read word in slot_sched, each stream's symbol count and parity and the sample and queue registers in smp_steer, and the output slots and burst header in out_arb. Each gate's test enable is scan_en, so that the chains shift through every gated register.
 
 Clocks
 ------
@@ -258,15 +260,15 @@ core_clk and cfg_clk are timed synchronously, so the request and acknowledge bet
      - From
      - To
      - Scheme
-   * - FIFO write pointer (5 bits)
+   * - FIFO write pointer (4 bits)
      - smp_clk
      - core_clk
      - Gray code, ``sync_2ff`` per bit (g_write_sync)
-   * - FIFO read pointer (5 bits)
+   * - FIFO read pointer (4 bits)
      - core_clk
      - smp_clk
      - Gray code, ``sync_2ff`` per bit (g_read_sync)
-   * - FIFO entries (16 x 28)
+   * - FIFO entries (8 x 28)
      - smp_clk
      - core_clk
      - read only after the write pointer shows them, at least two core_clk edges after they were written
@@ -328,4 +330,4 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
    * - clk_ctrl_tb
      - every pulse at core_clk, smp_clk and cfg_clk is at least 4.006 ns, through N-H-N switches and with each reset asserted at 50 random phases in each mode. After each step the three periods must match the modes, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset.
    * - smp_fifo_tb
-     - each of the core and sample resets alone, with traffic running, at fill levels 0, 9 and 16 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. After a core reset the write side takes nothing until it is opened, and then loses nothing.
+     - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.
