@@ -246,19 +246,19 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - moderate
      - The FIFO keeps 16 entries unless it is shown that its reader never waits on the buffer arbiter.
      - An assertion that the reader never stalls while the FIFO holds an entry, and a run with back-to-back samples inside the contention window with DROP_COUNT at 0
-     - open
+     - passes: the FIFO's reader never waits, because eq_top ties its out_ready high and the partitions' sample write ports have no ready. The unit bench checks at full rate, in mode N, mode H and with mode H's sample clock against mode N's core clock, that the FIFO and its output register never hold more than 4 samples, with no drop.
    * - AP-6
      - A read request on cfg_clk spans two core_clk edges. A read-clear register that clears on the request level clears twice, and an update in the first of the two edges is neither returned nor kept. A command write can fire twice in the same way.
      - moderate
      - The narrowed read path takes one core_clk strobe per request, holds the word until the AXI side has taken it, and clears on that strobe only.
      - The registers run with counters updating in either core cycle of a read, and the top's unit bench
-     - open
+     - passes: a request executes in exactly one core_clk cycle, the first after the cfg_clk edge that raised it, and slot_sched registers the selected word and clears a read-clear counter in that cycle, as before the change. The top's unit bench and the registers run pass, and a random co-simulation of the old and new register path (4 seeds of 200,000 cycles) found no difference. The equivalence checker gave no answer on the two units together, so no proof stands for them.
    * - AP-7
      - About 589 clock gates inferred by synthesis have no counterpart in the RTL, so an equivalence check that does not know clock gating fails on their registers, and a second gate level adds insertion delay that the partition's budget does not list.
      - moderate
      - The equivalence proofs of the project and of sign-off read the gated netlist, and the partition's insertion and skew are checked per mode.
      - Sign-off's rtl, equiv, clocks and gatesim checks on a gated partition, and the project's equivalence proof and clock report
-     - open
+     - passes on release 1.2's RTL with the gates: sign-off's rtl, equiv, structure, crossings, clocks, slack and electrical checks, the project's equivalence proof, scan shift through all chains and the clock report (partition skew 0.394 ns, insertion 1.50 to 1.89 ns at the slow corner). Sign-off's rtl check notes that 563 of 17,381 compare points rest on 20,000 random cycles, not on a proof.
    * - AP-8
      - The pulse monitor's bound of 4.006 ns lies 0.4 ps under half a 124.8 MHz period (4.00641 ns), and the sizing that follows the clock tree can move the N to H difference, the balance of cfg_clk against core_clk and hold paths between them.
      - moderate
