@@ -8,9 +8,9 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/eq_part.sdc
 SRAMS = 512x64 256x32
 
 # Outline, drawn as the north-west copy
-# 3,409 sites by 298 rows.
-export DIE_AREA = 0 0 1636.32 1126.44
-export CORE_AREA = 0 0 1636.32 1126.44
+# 3,167 sites by 276 rows.
+export DIE_AREA = 0 0 1520.16 1043.28
+export CORE_AREA = 0 0 1520.16 1043.28
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

@@ -19,9 +19,9 @@ MACRO_FAST_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_fast.lib
 MACRO_TYP_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_typ.lib
 
 # Outline, 1.4 to 1
-# 7,110 sites by 645 rows.
-export DIE_AREA = 0 0 3412.8 2438.1
-export CORE_AREA = 0 0 3412.8 2438.1
+# 6,626 sites by 601 rows.
+export DIE_AREA = 0 0 3180.48 2271.78
+export CORE_AREA = 0 0 3180.48 2271.78
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
