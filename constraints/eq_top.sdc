@@ -16,7 +16,9 @@ source /opt/signoff/sdc.tcl
 
 set core_mux u_clk_ctrl.u_core_mux
 set smp_mux u_clk_ctrl.u_smp_mux
-set cfg_mux u_clk_ctrl.u_cfg_mux
+set core_root [get_pins $core_mux.u_root_drive_2/Y]
+set smp_root [get_pins $smp_mux.u_root_drive_2/Y]
+set cfg_root [get_pins u_clk_ctrl.u_cfg_select/Y]
 
 # Generator clocks, which run in every mode
 create_clock -name core_clk_h -period 8.0129 [get_ports core_clk_h]
@@ -25,11 +27,12 @@ create_clock -name smp_clk_h -period 10.6838 [get_ports smp_clk_h]
 create_clock -name smp_clk_n -period 12.8206 [get_ports smp_clk_n]
 
 # Functional clocks behind the muxes
-# Each mux gates both generators and merges them in an OR gate. The branch of
-# the other mode is cut at its merge input, because the mux holds it low in
-# this mode. The mux output is a combinational clock, so that its latency is
-# traced through the gates and not through the enable flops, and the divided
-# cfg_clk takes it as master at the mux after the divider.
+# Each mux gates both generators in NAND gates behind guard latches and merges
+# them in a NAND gate. The gate of a stopped branch gives 1, so the branch of
+# the other mode is cut at its merge input with that value. The mux output is
+# a combinational clock, so that its latency is traced through the gates and
+# not through the enable flops or the guard latches, and the divided cfg_clk
+# takes it as master at the select gate after the divider.
 if {$mode eq "func_n"} {
   set branch n
   set idle_input B
@@ -38,17 +41,17 @@ if {$mode eq "func_n"} {
   set idle_input A
 }
 if {$mode ne "shift"} {
-  # Cut the idle branch at each merge gate, because its enable is low in this mode.
-  set_case_analysis 0 [get_pins $core_mux.u_merge/$idle_input]
-  set_case_analysis 0 [get_pins $smp_mux.u_merge/$idle_input]
+  # Cut the idle branch at each merge gate, because its guard is low in this mode.
+  set_case_analysis 1 [get_pins $core_mux.u_branch_merge/$idle_input]
+  set_case_analysis 1 [get_pins $smp_mux.u_branch_merge/$idle_input]
   # The mux outputs carry the selected generator.
   create_generated_clock -name core_clk -combinational -source [get_ports core_clk_$branch] \
-    -master_clock core_clk_$branch [get_pins $core_mux.u_test_mux/X]
+    -master_clock core_clk_$branch $core_root
   create_generated_clock -name smp_clk -combinational -source [get_ports smp_clk_$branch] \
-    -master_clock smp_clk_$branch [get_pins $smp_mux.u_test_mux/X]
-  # The divider's following mux carries cfg_clk.
-  create_generated_clock -name cfg_clk -divide_by 2 -source [get_pins $core_mux.u_test_mux/X] \
-    -master_clock core_clk [get_pins $cfg_mux/X]
+    -master_clock smp_clk_$branch $smp_root
+  # The divider's select gate carries cfg_clk.
+  create_generated_clock -name cfg_clk -divide_by 2 -source $core_root \
+    -master_clock core_clk $cfg_root
   set cfg_source cfg_clk
   set core_period [expr {$branch eq "h" ? 8.0129 : 9.6154}]
 } else {
@@ -60,9 +63,9 @@ if {$mode ne "shift"} {
 # Forwarded AXI clock
 # cfg_clk leaves on cfg_clk_o, and the AXI master runs on it. The port is a
 # clock source and takes no output delay. The clock is combinational, so that
-# its latency is traced through the output buffers and never through the
+# its latency is traced through the output drivers and never through the
 # divider flop, which scan_clk also reaches in shift.
-create_generated_clock -name cfg_clk_o -combinational -source [get_pins $cfg_mux/X] \
+create_generated_clock -name cfg_clk_o -combinational -source $cfg_root \
   -master_clock $cfg_source [get_ports cfg_clk_o]
 
 # Uncertainty and propagation
@@ -130,7 +133,9 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 10.0 $ports
     set_output_delay {*}$outside -min 0.0 $ports
   }
-  # Hold test_mode high for the whole test, because it is static there.
+  # Hold test_mode high for the whole test, because it is static there. It
+  # blocks the merged generators at each mux's test gate, so scan_clk alone
+  # reaches the roots.
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # West: channelizer samples on smp_clk
@@ -195,4 +200,25 @@ if {$mode eq "shift"} {
     # that the first scan input of each chain stays a constrained endpoint.
     set_false_path -to [get_ports scan_out*]
   }
+}
+
+# Cut the held inputs of the clock gates
+# Their values are constant in the mode, but the timer still takes their slews
+# into the slews of the clock path, which delays every clock behind it by up
+# to 20 ps at the slow corner and parts the timer from the hand-off views.
+if {$mode eq "shift"} {
+  set held {}
+  foreach mux [list $core_mux $smp_mux] {
+    lappend held $mux.u_scan_gate/B $mux.u_test_select/A
+  }
+  lappend held u_clk_ctrl.u_cfg_scan_gate/B u_clk_ctrl.u_cfg_select/A
+} else {
+  set held {}
+  foreach mux [list $core_mux $smp_mux] {
+    lappend held $mux.u_branch_merge/$idle_input $mux.u_test_gate/A $mux.u_test_select/B
+  }
+  lappend held u_clk_ctrl.u_cfg_gate/B u_clk_ctrl.u_cfg_select/B
+}
+foreach pin $held {
+  set_disable_timing [get_pins $pin]
 }

@@ -75,17 +75,17 @@ instantiates.
      - 10.6838 ns, 12.8206 ns
      - 10.6838 ns, 12.8206 ns
    * - core_clk
-     - ``u_clk_ctrl.u_core_mux.u_test_mux/X``
+     - ``u_clk_ctrl.u_core_mux.u_root_drive_2/Y``
      - from core_clk_h
      - from core_clk_n
      - none
    * - smp_clk
-     - ``u_clk_ctrl.u_smp_mux.u_test_mux/X``
+     - ``u_clk_ctrl.u_smp_mux.u_root_drive_2/Y``
      - from smp_clk_h
      - from smp_clk_n
      - none
    * - cfg_clk
-     - ``u_clk_ctrl.u_cfg_mux/X``
+     - ``u_clk_ctrl.u_cfg_select/Y``
      - core_clk divided by 2
      - core_clk divided by 2
      - none
@@ -101,10 +101,11 @@ instantiates.
      - 40 ns
 
 core_clk and smp_clk are combinational generated clocks. Each glitch-free mux
-gates both generators and merges them in an OR gate, and the ICG enables come
-from flip-flops. A combinational clock keeps the timer from tracing the
-latency through those flip-flops. cfg_clk takes core_clk as its master and is
-defined on the mux after the divider flop, never on the flop itself.
+gates both generators in NAND gates, whose enables come from flip-flops through
+guard latches, and merges them in a NAND gate. A combinational clock keeps the
+timer from tracing the latency through those flip-flops and latches. cfg_clk
+takes core_clk as its master and is defined on the select gate after the
+divider flop, never on the flop itself.
 
 Only one clock is defined on each mux output in any mode, so the tree builder
 sees one clock per root.
@@ -112,8 +113,8 @@ sees one clock per root.
 cfg_clk_o is the forwarded AXI clock. It is a combinational generated clock on
 the output port, defined in every mode, with cfg_clk as its master in the
 functional modes and in ``flow``, and scan_clk in shift. Because it is
-combinational, its latency is traced from ``u_cfg_mux/X`` through the output
-buffers and never through the divider flop, which scan_clk also reaches in
+combinational, its latency is traced from ``u_cfg_select/Y`` through the
+output drivers and never through the divider flop, which scan_clk also reaches in
 shift. The port is a clock source and carries no data, so it takes no output
 delay.
 
@@ -302,11 +303,12 @@ Each exception has its reason in a comment right above it in the SDC.
    * - Exception
      - Modes
      - Reason
-   * - ``set_case_analysis 0`` on the idle input of each merge OR gate
-       (``u_merge/A`` in mode H, ``u_merge/B`` in mode N)
+   * - ``set_case_analysis 1`` on the idle input of each merge NAND gate
+       (``u_branch_merge/A`` in mode H, ``u_branch_merge/B`` in mode N)
      - func_h, func_n, flow
-     - the mux holds the other branch's enable low in this mode
-   * - generated clocks on ``u_test_mux/X`` and ``u_cfg_mux/X``
+     - the mux holds the other branch's guard low in this mode, so its NAND
+       gate rests at 1
+   * - generated clocks on ``u_root_drive_2/Y`` and ``u_cfg_select/Y``
      - func_h, func_n, flow
      - see Top clocks
    * - ``set_case_analysis 0`` on test_mode
@@ -319,6 +321,9 @@ Each exception has its reason in a comment right above it in the SDC.
    * - ``set_case_analysis 1`` on test_mode
      - shift
      - test_mode is static through a test
+   * - ``set_disable_timing`` on the held inputs of the clock gates
+     - every mode
+     - see Held inputs of the clock gates
    * - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``
        between clock groups that keep no phase
      - every mode
@@ -351,68 +356,37 @@ chains, so the SDC names the same ports at every stage. Lockup latches only
 feed scan data pins. In the functional modes they sit between clocks that the
 crossing bounds above already cover, so they need no exception of their own.
 
-Clock-select ECO
-----------------
-
-The top after the clock-select ECO is timed with its own file,
-``constraints/eq_top_eco.sdc``. ``constraints/eq_top.sdc`` stays as it is, so
-that release 1.0 can still be built. The new file keeps the modes, clocks, port
-budgets, crossing bounds and exceptions above. What differs are the pins that
-the clocks start at and the case values at the muxes, which the file finds in
-the netlist rather than by cell name, because the ECO may resize or rebuild the
-clock-select cells.
-
-.. list-table:: Queries of the ECO's SDC
-   :header-rows: 1
-
-   * - Object
-     - Query
-     - Found in the ECO's netlist
-   * - core_clk and smp_clk
-     - the output pin in the mux that both generators and scan_clk reach and
-       whose net leaves the mux
-     - ``u_root_drive_2/Y`` of each mux
-   * - cfg_clk
-     - the output pin in ``u_clk_ctrl`` that the divider flop and scan_clk
-       reach and whose net leaves ``u_clk_ctrl``
-     - ``u_clk_ctrl.u_cfg_select/Y``
-   * - idle merge input (func_h, func_n, flow)
-     - the input of the one cell in the mux that only the idle generator
-       reaches, beside an input that only the active generator reaches
-     - ``u_branch_merge/A`` in mode H, ``u_branch_merge/B`` in mode N
-
-Each case value is read from the Liberty function of the cell. It is the value
-of the held input under which the cell's other input passes, so a NAND or AND
-merge gets 1 and an OR or NOR merge gets 0. The ECO merges in a NAND, so the
-idle input is held at 1. On release 1.0's netlist the same queries find
-``u_merge/A`` at 0 and ``u_test_mux/X``, as its own file names them.
+Held inputs of the clock gates
+------------------------------
 
 In shift, test_mode clears the guard latches of both branches and holds the
 other input of each mux's test gate at 0, so the test gate's output is
 constant and scan_clk alone reaches each root. The case analysis of test_mode
-carries that constant, so the file sets no case value at the root in shift.
+carries that constant, so the file sets no case value at the roots in shift.
 
-The file also disables the arcs of every input on the clock paths in
-``u_clk_ctrl`` that case analysis holds in the mode: the idle merge inputs, the
-scan inputs of the root cells and the test input of ``u_cfg_gate`` in the
-functional modes, and the merged inputs of the roots and the test inputs of
-the scan gates in shift. Their values are constant, but OpenSTA still takes
-their slews into the slew of the cell's output. With the arcs left in place,
-the clock latency behind the roots was up to 20 ps longer than the router's,
-and the hand-off views of the top were up to 0.021 ns optimistic against
-OpenSTA (see the hand-off document).
+The file disables the arcs of every input on the clock paths in
+``u_clk_ctrl`` that case analysis holds in the mode. Their values are
+constant, but the timer still takes their slews into the slew of the cell's
+output. With the arcs left in place, the clock latency behind the roots was up
+to 20 ps longer than the router's, and the hand-off views of the top were up
+to 0.021 ns optimistic against OpenSTA (see the hand-off document).
 
-A query that finds no pin or more than one stops the file with a Tcl error
-that names what it found. So does a merge whose function passes the other
-input at both values (an XOR).
-Synthesis reads no cell functions, so there the case values and the disabled
-arcs are left out with a warning and the idle branch is timed as well. This
-changes no logic.
+.. list-table:: Disabled inputs
+   :header-rows: 1
 
-``make eco-sdc-check`` reads the file in every mode on the patched netlist,
-a second time with ``clock_tree_built`` set as the layout flow does, and
-fails unless each root carries its mode's own clock alone. ``ECO_NETLIST``
-names another netlist of the top. It passes on the patched synthesis and on
-the ECO's final netlist, and it failed, as it must, on a copy of the final
-netlist whose core merge was made an XOR (its idle input passes the other at
-both values).
+   * - Modes
+     - Each mux
+     - cfg_clk (``u_clk_ctrl``)
+   * - func_h, flow
+     - ``u_branch_merge/A``, ``u_test_gate/A``, ``u_test_select/B``
+     - ``u_cfg_gate/B``, ``u_cfg_select/B``
+   * - func_n
+     - ``u_branch_merge/B``, ``u_test_gate/A``, ``u_test_select/B``
+     - ``u_cfg_gate/B``, ``u_cfg_select/B``
+   * - shift
+     - ``u_scan_gate/B``, ``u_test_select/A``
+     - ``u_cfg_scan_gate/B``, ``u_cfg_select/A``
+
+The file names each pin, so the instance names of the clock-select cells must
+not change in synthesis or layout. The layout only swaps their masters for
+other sizes of the same function, whose pins keep their names.

@@ -48,71 +48,59 @@ Every signal into a partition is launched from a top register, and every partiti
 Clocks
 ------
 
-Each clock mux has two branches. A branch asks to run when the select names it and the other branch's enable is off. The request passes through a two-flop synchronizer on the branch's own source, and the synchronized enable drives a latch clock gate, so an enable change takes effect only while that source is low. The two gated clocks are merged by an OR cell, and a mux cell passes scan_clk in its place when test_mode is high. The old branch therefore stops after a complete pulse, two of its own cycles after the select changes, and the new branch starts two of its own cycles after that. No pulse is shorter than the high or low phase of either source.
+Each clock mux has two branches. A branch asks to run when the select names it and the other branch's enable is off. The request passes through a two-flop synchronizer on the branch's own source, and the synchronized enable goes through a guard latch (``sg13g2_dllrq_1``), which is transparent while that source is low and holds the enable while it is high. A NAND gate then gates the source with the held enable, so an enable change takes effect only while that source is low. The old branch therefore stops after a complete pulse, two of its own cycles after the select changes, and the new branch starts two of its own cycles after that. No pulse is shorter than the high or low phase of either source.
 
-cfg_clk comes from the divider flop ``u_clk_ctrl.divide_q``, which toggles on core_clk, through the mux cell ``u_cfg_mux``. Define the generated clock on the output of that cell. The divider is held low only while core_rst_n and cfg_rst_n are both asserted, through a synchronizer on core_clk, so either reset alone leaves cfg_clk_o running, and the hold never shortens a pulse.
+Every stage from a generator port to its tree's root is an inverting gate. A NAND gate merges the two gated branches, and the gate of a stopped branch rests at 1. An inverter pair follows, then a NAND test gate, which blocks the merged clock while test_mode is high, and a NAND test select, which takes scan_clk in its place. Two inverters drive the root. The NAND gates come in pairs, each one whose output falls with a rising source followed by one whose output falls with a falling source, so that their slow falls land on opposite edges and each pulse keeps its width at gate level. test_mode also clears both guard latches, whatever the sources do.
+
+cfg_clk comes from the divider flop ``u_clk_ctrl.divide_q``, which toggles on core_clk, through the NAND gate ``u_cfg_gate`` and the NAND select ``u_cfg_select``, which takes scan_clk in test mode. Define the generated clock on ``u_cfg_select/Y``. The divider is held low only while core_rst_n and cfg_rst_n are both asserted, through a synchronizer on core_clk, so either reset alone leaves cfg_clk_o running, and the hold never shortens a pulse. cfg_clk_o is driven by an inverter pair, which the top's floorplan inserts at the port (see the floorplan's Clock select).
 
 The select registers ``core_select_h`` and ``smp_select_h`` are core_clk registers in mode_ctrl. A core reset clears them, and the muxes then go back to mode N through the same handover as a mode switch. The enable flops have no reset of their own.
 
-.. list-table:: Clock cells
+.. list-table:: Clock cells of each mux (``u_clk_ctrl.u_core_mux``, ``u_clk_ctrl.u_smp_mux``)
    :header-rows: 1
 
    * - Instance
-     - Cell
-     - Function
-   * - u_clk_ctrl.u_core_mux.u_gate_n, u_gate_h
-     - sg13g2_lgcp_1
-     - gates core_clk_n and core_clk_h
-   * - u_clk_ctrl.u_core_mux.u_merge
-     - sg13g2_or2_2
-     - merges the two gated core clocks
-   * - u_clk_ctrl.u_core_mux.u_test_mux
-     - sg13g2_mux2_2
-     - core_clk (X), scan_clk in test mode
-   * - u_clk_ctrl.u_smp_mux.u_gate_n, u_gate_h
-     - sg13g2_lgcp_1
-     - gates smp_clk_n and smp_clk_h
-   * - u_clk_ctrl.u_smp_mux.u_merge
-     - sg13g2_or2_2
-     - merges the two gated sample clocks
-   * - u_clk_ctrl.u_smp_mux.u_test_mux
-     - sg13g2_mux2_2
-     - smp_clk (X), scan_clk in test mode
-   * - u_clk_ctrl.u_cfg_mux
-     - sg13g2_mux2_2
-     - cfg_clk (X) from divide_q, scan_clk in test mode
-
-Release 1.1 rebuilds these cells by the clock-select ECO (``eco/clock_select.patch``, and ``flow/eco/clock_select.tcl`` on the routed top), so that the path from each generator to its tree's root keeps each pulse's width at gate level. Every stage of that path is an inverting gate. A guard latch, transparent while its source is low and cleared by test_mode, holds each branch's enable in place of the integrated clock gate, and a NAND gates the source. A NAND merges the two gated branches, an inverter pair follows, a NAND test gate blocks the merged clock in test mode and a NAND test select takes scan_clk, and two inverters drive the root. The NANDs come in pairs whose slow falls land on opposite edges of the source. The handover between the branches is as above. In mode H the NAND gate takes the generator port's net, and the guard latch and the enable flops take the output of the port's buffer, so that the enable moves only after the latch has closed.
-
-.. list-table:: Clock cells after the ECO (each mux)
-   :header-rows: 1
-
-   * - Instance
-     - Cell
+     - Cell in the RTL
      - Function
    * - u_guard_n, u_guard_h
      - sg13g2_dllrq_1
      - holds the branch enable while the source is high; cleared by test_mode
    * - u_gate_n, u_gate_h
-     - sg13g2_nand2_*
+     - sg13g2_nand2_1, sg13g2_nand2_2
      - gates the source with the held enable
    * - u_branch_merge
-     - sg13g2_nand2_*
+     - sg13g2_nand2_2
      - merges the two gated sources (the idle one rests at 1)
    * - u_delay_1, u_delay_2
-     - sg13g2_inv_*
-     - keep the released insertion
+     - sg13g2_inv_1, sg13g2_inv_2
+     - set the insertion ahead of the test gate
    * - u_test_gate, u_test_select
-     - sg13g2_nand2_*
+     - sg13g2_nand2_2
      - block the merged clock and take scan_clk in test mode
    * - u_root_drive_1, u_root_drive_2
-     - sg13g2_inv_*
-     - drive the tree's root (u_root_drive_2/Y)
+     - sg13g2_inv_4
+     - drive the tree's root (u_root_drive_2/Y carries core_clk or smp_clk)
    * - u_test_off, u_scan_gate
      - sg13g2_inv_1, sg13g2_nand2_1
      - decode test_mode and gate scan_clk
 
-cfg_clk then comes from ``divide_q`` through the NAND gate ``u_cfg_gate`` and the NAND select ``u_cfg_select``, whose output Y carries cfg_clk, and cfg_clk_o is driven by an inverter pair in place of its port buffer. The sizes of every ECO cell are set in the ECO script.
+.. list-table:: Clock cells of cfg_clk (``u_clk_ctrl``)
+   :header-rows: 1
+
+   * - Instance
+     - Cell in the RTL
+     - Function
+   * - u_cfg_gate
+     - sg13g2_nand2_1
+     - passes divide_q while test_mode is low
+   * - u_cfg_select
+     - sg13g2_nand2_2
+     - cfg_clk (Y), scan_clk in test mode
+   * - u_cfg_test_off, u_cfg_scan_gate
+     - sg13g2_inv_1, sg13g2_nand2_1
+     - decode test_mode and gate scan_clk
+
+The sizes in the RTL are starting points. The layout gives these cells their final sizes, because the pulse widths depend on the routed loads.
 
 Keep these flops out of the scan chains, because test_mode bypasses them: the enable synchronizers ``u_enable_n`` and ``u_enable_h`` of both muxes, the reset synchronizers ``u_clk_ctrl.u_core_reset``, ``u_smp_reset``, ``u_cfg_reset``, ``u_smp_fifo.u_core_reset_smp`` and ``u_smp_fifo.u_smp_reset_core``, and the reset stages ``u_clk_ctrl.u_divide_release`` and ``u_axi_regs.u_front.u_front_hold``. Every instance of ``sync_2ff`` and ``reset_sync`` has a first stage on which no chain may end.
 

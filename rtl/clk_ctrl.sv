@@ -33,6 +33,9 @@ module clk_ctrl (
   logic smp_enable_h;
   logic either_reset_off;
   logic divide_q;
+  logic cfg_test_off;
+  logic cfg_scan_inverted;
+  logic divided_inverted;
   logic unused_core_enables;
 
   // Core clock mux
@@ -76,12 +79,31 @@ module clk_ctrl (
     divide_q <= either_reset_off && !divide_q;
   end
 
-  // Define cfg_clk on this cell, not on the divider flop
-  sg13g2_mux2_2 u_cfg_mux (
-    .A0 (divide_q),
-    .A1 (scan_clk),
-    .S  (test_mode),
-    .X  (cfg_clk)
+  // Select scan_clk in test mode
+  // Two NAND stages carry the divider to cfg_clk, and cfg_clk is defined on
+  // the second one, not on the divider flop. Each NAND's slow fall comes on
+  // another edge of the divider, so that they cancel.
+  sg13g2_inv_1 u_cfg_test_off (
+    .A (test_mode),
+    .Y (cfg_test_off)
+  );
+
+  sg13g2_nand2_1 u_cfg_scan_gate (
+    .A (scan_clk),
+    .B (test_mode),
+    .Y (cfg_scan_inverted)
+  );
+
+  sg13g2_nand2_1 u_cfg_gate (
+    .A (divide_q),
+    .B (cfg_test_off),
+    .Y (divided_inverted)
+  );
+
+  sg13g2_nand2_2 u_cfg_select (
+    .A (divided_inverted),
+    .B (cfg_scan_inverted),
+    .Y (cfg_clk)
   );
 
   // Reset synchronizers

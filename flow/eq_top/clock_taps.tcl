@@ -100,9 +100,9 @@ foreach port {core_clk_n core_clk_h smp_clk_n smp_clk_h} {
 }
 estimate_parasitics -placement
 
-set core_mux u_clk_ctrl.u_core_mux.u_test_mux
-set smp_mux u_clk_ctrl.u_smp_mux.u_test_mux
-set cfg_mux u_clk_ctrl.u_cfg_mux
+set core_root u_clk_ctrl.u_core_mux.u_root_drive_2/Y
+set smp_root u_clk_ctrl.u_smp_mux.u_root_drive_2/Y
+set cfg_root u_clk_ctrl.u_cfg_select/Y
 
 # Clock the divider from the root of the core tree
 # Behind a leaf of the tree the divider put cfg_clk 1.3 ns after the core
@@ -111,31 +111,38 @@ set divider [[ord::get_db_block] findInst u_clk_ctrl.divide_q\$_DFF_P_]
 if {$divider eq "NULL"} {
   error "clock_taps.tcl: no divider flop u_clk_ctrl.divide_q"
 }
-set root [[[ord::get_db_block] findInst $core_mux] findITerm X]
+set root [[ord::get_db_block] findInst [file dirname $core_root]]
 set clock_pin [$divider findITerm CLK]
 $clock_pin disconnect
-$clock_pin connect [$root getNet]
+$clock_pin connect [[$root findITerm Y] getNet]
 estimate_parasitics -placement
 
-# Delay cfg_clk behind its mux until its registers meet the core registers
+# Delay cfg_clk behind its select gate until its registers meet the core registers
 set core_mean [mean_arrival core_clk]
-set cfg_added [balance [list -net $cfg_mux/X] {mean_arrival cfg_clk} $core_mean cfg_delay]
-puts "clock_taps.tcl: [join $cfg_added +] delay cells and buffers behind $cfg_mux, cfg_clk registers\
+set cfg_added [balance [list -net $cfg_root] {mean_arrival cfg_clk} $core_mean cfg_delay]
+puts "clock_taps.tcl: [join $cfg_added +] delay cells and buffers behind $cfg_root, cfg_clk registers\
  [format %.3f [expr {[mean_arrival cfg_clk] - $core_mean}]] ns from the core registers"
 
-# Delay scan_clk into the sample and cfg muxes
-# In shift scan_clk drives all three trees through their test inputs. Each
-# short tree gets a delay ahead of its mux until it reaches its registers
-# with the core tree, because the crossings between them are timed for hold
-# in shift.
-set core_tree [expr {$core_mean - [arrival $core_mux/X]}]
-set smp_tree [expr {[mean_arrival smp_clk] - [arrival $smp_mux/X]}]
-set cfg_tree [expr {[mean_arrival cfg_clk] - [arrival $cfg_mux/X]}]
+# Delay scan_clk into the sample mux and the cfg_clk select
+# In shift scan_clk drives all three trees through their scan gates. Each
+# short tree gets a delay ahead of its scan gate until it reaches its
+# registers with the core tree, because the crossings between them are timed
+# for hold in shift. The probe opens the scan path to each root, which the
+# flow's constraints hold closed, and closes it again afterwards.
+set core_tree [expr {$core_mean - [arrival $core_root]}]
+set smp_tree [expr {[mean_arrival smp_clk] - [arrival $smp_root]}]
+set cfg_tree [expr {[mean_arrival cfg_clk] - [arrival $cfg_root]}]
+set scan_paths {u_clk_ctrl.u_core_mux.u_test_select/B u_clk_ctrl.u_smp_mux.u_test_select/B u_clk_ctrl.u_cfg_select/B}
+unset_disable_timing [get_pins $scan_paths]
+set_case_analysis 1 [get_ports test_mode]
 create_clock -name shift_probe -period 40.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks shift_probe]
-set shift_core [expr {[arrival $core_mux/A1] + $core_tree}]
-foreach {mux tree name} [list $smp_mux $smp_tree smp_shift_delay $cfg_mux $cfg_tree cfg_shift_delay] {
-  set added [balance [list -load_pins $mux/A1] [list arrival $mux/A1] [expr {$shift_core - $tree}] $name]
-  puts "clock_taps.tcl: [join $added +] delay cells and buffers ahead of $mux/A1, [format %.3f [expr {[arrival $mux/A1] + $tree - $shift_core}]] ns from the core tree in shift"
+set shift_core [expr {[arrival $core_root] + $core_tree}]
+foreach {root scan_input tree name} [list $smp_root u_clk_ctrl.u_smp_mux.u_scan_gate/A $smp_tree smp_shift_delay \
+    $cfg_root u_clk_ctrl.u_cfg_scan_gate/A $cfg_tree cfg_shift_delay] {
+  set added [balance [list -load_pins $scan_input] [list arrival $root] [expr {$shift_core - $tree}] $name]
+  puts "clock_taps.tcl: [join $added +] delay cells and buffers ahead of $scan_input, [format %.3f [expr {[arrival $root] + $tree - $shift_core}]] ns from the core tree in shift"
 }
 delete_clock [get_clocks shift_probe]
+set_case_analysis 0 [get_ports test_mode]
+set_disable_timing [get_pins $scan_paths]

@@ -2,42 +2,67 @@
 
 `timescale 1ns/1ps
 
-module sg13g2_lgcp_1 (
-  output logic GCLK,
-  input  logic CLK,
-  input  logic GATE
+module sg13g2_dllrq_1 (
+  output logic Q,
+  input  logic D,
+  input  logic GATE_N,
+  input  logic RESET_B
 );
 
-  logic enable;
-
-  // Pass the enable while the clock is low
+  // Pass D while GATE_N is low, clear on RESET_B
   always_latch begin
-    if (!CLK) begin
-      enable = GATE;
+    if (!RESET_B) begin
+      Q = 1'b0;
+    end else if (!GATE_N) begin
+      Q = D;
     end
   end
 
-  assign GCLK = CLK & enable;
-
 endmodule
 
-module sg13g2_or2_2 (
-  output logic X,
+module sg13g2_nand2_1 (
+  output logic Y,
   input  logic A,
   input  logic B
 );
 
-  assign X = A | B;
+  assign Y = !(A & B);
 
 endmodule
 
-module sg13g2_mux2_2 (
-  output logic X,
-  input  logic A0,
-  input  logic A1,
-  input  logic S
+module sg13g2_nand2_2 (
+  output logic Y,
+  input  logic A,
+  input  logic B
 );
 
-  assign X = S ? A1 : A0;
+  assign Y = !(A & B);
+
+endmodule
+
+module sg13g2_inv_1 (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = !A;
+
+endmodule
+
+module sg13g2_inv_2 (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = !A;
+
+endmodule
+
+module sg13g2_inv_4 (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = !A;
 
 endmodule

@@ -269,6 +269,22 @@ module clk_ctrl_tb;
       end
     end
 
+    // Hand all three outputs to scan_clk in test mode
+    checking = 1'b0;
+    test_mode = 1'b1;
+    #100ns;
+    for (int edge_count = 0; edge_count < 40; edge_count++) begin
+      scan_clk = !scan_clk;
+      #1ns;
+      if (core_clk !== scan_clk || smp_clk !== scan_clk || cfg_clk !== scan_clk) begin
+        errors++;
+        $display("ERROR at %0.3f ns: test mode gives core %b smp %b cfg %b for scan_clk %b", $realtime / 1ns,
+                 core_clk, smp_clk, cfg_clk, scan_clk);
+      end
+      #19ns;
+    end
+    $display("test mode: 40 scan_clk edges at every output, %0d errors", errors);
+
     if (errors == 0 && checked > 10000) begin
       $display("PASS clk_ctrl bench: %0d edges checked", checked);
     end else begin
