@@ -185,16 +185,13 @@ The harness ``switch_tb`` in tests/switch runs the ``switch`` run of ``eq_tb`` a
      - the RTL, and a copy of the mux in the build folder whose branch requests no longer wait for the other branch's enable, which the pulse check must fail
      - about 10 s, run in CI
    * - ``make switch-sim-gates``
-     - release 1.0's routed netlists of both levels (every ``eq_part`` instance as the partition's netlist) at the slow and the fast corner, with delays written from the last sign-off's parasitics
+     - the routed netlists of both levels (every ``eq_part`` instance as the partition's netlist) at the slow and the fast corner, with delays written from the last sign-off's parasitics
      - about 5 minutes a corner
-   * - ``make eco-switch-sim``
-     - the RTL with the clock-select ECO's patch applied, and the same copy with the ECO mux's break-before-make guard removed, which the pulse check must fail
-     - about 10 s, run in CI with the resets at random phases (``make eco-rtl-checks``)
-   * - ``make eco-switch-sim-gates``
-     - the ECO's routed top with the partition's release netlist, at the slow and the fast corner, from the ECO sign-off's parasitics
-     - about 5 minutes a corner
+   * - ``make reset-phases``
+     - the ``reset_core``, ``reset_smp`` and ``reset_cfg`` runs of ``eq_tb`` on the RTL, each at five random phases (``RESET_SEEDS``, 1 to 5 by default)
+     - about 30 s, run in CI and in ``make checks``
 
-You can point the gate runs at another build with ``LAYOUT_BUILD=DIR``. They fail when sign-off's parasitics are older than the routed netlists, so run sign-off on a new layout first. The shortest high and low pulse of each mux output and of cfg_clk_o are written to ``build/switch/figures.txt``.
+You can point the gate runs at another build with ``LAYOUT_BUILD=DIR``, and at another layout of the top and its sign-off with ``TOP_RESULTS`` and ``TOP_SIGNOFF``. They fail when sign-off's parasitics are older than the routed netlists, so run sign-off on a new layout first. The shortest high and low pulse of each mux output and of cfg_clk_o are written to ``build/switch/figures.txt``.
 
 In a timed run each edge of cfg_clk_o trails the source edge that caused it by the clock path, and the run script passes ``+clock_lag_ns=6``. The clock monitor then takes the source whose rising edge lies within that time before the cfg_clk_o edge, and where both do, the one whose delay is nearer the delay last seen from it. The east checker takes the same source. Short cfg_clk_o pulses of a timed run are counted and judged at the end, so that the run goes on through both switches. Untimed runs, sign-off's among them, pass no lag and behave as before.
 

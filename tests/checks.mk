@@ -1,13 +1,14 @@
 # Checks beyond sign-off
 
 CHECK_THREADS ?= 4
-CHECK_TARGETS = scan-sim reset-sim equiv clock-report flat-timing utilization route-check
+CHECK_TARGETS = scan-sim reset-sim reset-phases equiv clock-report flat-timing utilization route-check
+RESET_SEEDS ?= 1 2 3 4 5
 
 .PHONY: checks $(CHECK_TARGETS)
 
 # Each check reads the latest database of both levels, so build them first.
 $(CHECK_TARGETS):
-	@BUILD=$(BUILD) RTL="$(RTL)" CHECK_THREADS=$(CHECK_THREADS) bash tests/checks.sh $@
+	@BUILD=$(BUILD) RTL="$(RTL)" CHECK_THREADS=$(CHECK_THREADS) RESET_SEEDS="$(RESET_SEEDS)" bash tests/checks.sh $@
 
 checks:
 	@status=0; for target in $(CHECK_TARGETS); do \
@@ -21,7 +22,6 @@ checks:
 ECO_COPY_TARGET ?= eco-rtl
 ECO_RTL_DIR ?= $(BUILD)/eco/rtl
 ECO_CHECK_TARGETS = eco-scan-sim eco-reset-sim eco-equiv eco-clock-report eco-flat-timing eco-utilization eco-route-check
-RESET_SEEDS ?= 1 2 3 4 5
 
 .PHONY: eco-copy-for-checks eco-rtl-checks eco-switch-sim eco-switch-sim-gates eco-reset-phases eco-checks $(ECO_CHECK_TARGETS)
 

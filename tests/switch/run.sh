@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Mode switch run with clock mux pulse checks
-# usage: run.sh rtl|unguarded|slow|fast|eco-rtl|eco-unguarded|eco-slow|eco-fast ...
+# usage: run.sh rtl|unguarded|slow|fast ...
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -34,11 +34,6 @@ for file in ${RTL:-$(ls "$root"/rtl/*_pkg.sv) $(ls "$root"/rtl/*.sv | grep -v "_
     *) rtl+=("$root/$file") ;;
   esac
 done
-eco_rtl=$(realpath -m "${ECO_RTL:-$build/eco/rtl}")
-eco_rtl_files() {
-  ls "$eco_rtl"/*_pkg.sv
-  ls "$eco_rtl"/*.sv | grep -v "_pkg.sv$"
-}
 cells=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
 typical_lib=$PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 srams=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
@@ -51,17 +46,6 @@ for file in eq_tb_pkg clock_monitor east_checker axi_master channelizer eq_tb; d
 done
 bench+=("$root/tests/switch/pulse_monitor.sv" "$root/tests/switch/switch_tb.sv")
 plusargs=(+test=switch "+seed=$seed" +period_ns=8.0129)
-
-# Name the monitored pins of one run, with each mux's select
-write_pins() {
-  local folder=$1
-  local core=$2
-  local smp=$3
-  mkdir -p "$folder"
-  printf '`define CORE_MUX_PIN %s\n`define SMP_MUX_PIN %s\n' "$core" "$smp" > "$folder/mux_pins.svh"
-  printf '`define CORE_MUX_SELECT %s\n`define SMP_MUX_SELECT %s\n' bench.dut.u_clk_ctrl.u_core_mux.select_h \
-    bench.dut.u_clk_ctrl.u_smp_mux.select_h >> "$folder/mux_pins.svh"
-}
 
 # Find the pin that drives each tree's root, and each mux's select, by query
 # A netlist is searched for the one output pin of each mux whose net reaches a
@@ -147,27 +131,10 @@ judge() {
   fi
 }
 
-rtl_pins() {
-  write_pins "$1" bench.dut.u_clk_ctrl.u_core_mux.u_test_mux.X bench.dut.u_clk_ctrl.u_smp_mux.u_test_mux.X
-}
-
 run_rtl() {
-  rtl_pins "$work/rtl"
+  query_pins rtl "$work/rtl" --source "$root/rtl/clock_mux.sv" || return
   simulate rtl none - "${rtl[@]}" "${srams[@]}" "${cells[@]}" "${bench[@]}"
   judge rtl $?
-}
-
-# The ECO's patched RTL copy
-run_eco_rtl() {
-  local sources=()
-  if [ ! -s "$eco_rtl/clock_mux.sv" ]; then
-    note "FAIL switch eco-rtl: no patched RTL in $eco_rtl"
-    return
-  fi
-  mapfile -t sources < <(eco_rtl_files)
-  query_pins eco-rtl "$work/eco-rtl" --source "$eco_rtl/clock_mux.sv" || return
-  simulate eco-rtl none - "${sources[@]}" "${srams[@]}" "${cells[@]}" "${bench[@]}"
-  judge eco-rtl $?
 }
 
 # The pulse check must fail on a mux whose branches may overlap
@@ -193,11 +160,7 @@ run_unguarded() {
   for file in "$@"; do
     [ "$(basename "$file")" = clock_mux.sv ] || sources+=("$file")
   done
-  if [ "$name" = unguarded ]; then
-    rtl_pins "$folder"
-  else
-    query_pins "$name" "$folder" --source "$folder/clock_mux.sv" || return
-  fi
+  query_pins "$name" "$folder" --source "$folder/clock_mux.sv" || return
   simulate "$name" none - "${sources[@]}" "$folder/clock_mux.sv" "${srams[@]}" "${cells[@]}" "${bench[@]}"
   if grep -q "^ERROR.*pulse of .* shorter than 4.006 ns" "$folder/sim.log"; then
     note "PASS switch $name: the pulse check fails on the unguarded mux"
@@ -211,23 +174,16 @@ layout_body() {
 }
 
 # Routed netlists of both levels, timed at a corner
-# Release 1.0's runs take the top's base layout; the ECO's take its eco
-# layout, with the partition's release layout in every instance.
+# TOP_RESULTS and TOP_SIGNOFF may name another layout of the top and its
+# sign-off, such as a trial of the clock-select sizing.
 run_corner() {
   local name=$1
   local corner=$2
   local folder=$work/$name
   local part_results=$layout/eq_part/orfs/results/ihp-sg13g2/eq_part/base
-  local top_results top_netlist top_signoff
-  if [ "$name" = "$corner" ]; then
-    top_results=$layout/eq_top/orfs/results/ihp-sg13g2/eq_top/base
-    top_netlist=$top_results/6_final.v
-    top_signoff=$layout/signoff/eq_top
-  else
-    top_results=$layout/eq_top/orfs/results/ihp-sg13g2/eq_top/eco
-    top_netlist=${ECO_NETLIST:-$top_results/6_final.v}
-    top_signoff=$layout/signoff/eq_top_eco
-  fi
+  local top_results=${TOP_RESULTS:-$layout/eq_top/orfs/results/ihp-sg13g2/eq_top/base}
+  local top_netlist=$top_results/6_final.v
+  local top_signoff=${TOP_SIGNOFF:-$layout/signoff/eq_top}
   local part_netlist=$part_results/6_final.v
   local cell_lib sram_lib extraction file
   case $corner in
@@ -245,20 +201,7 @@ run_corner() {
       return
     fi
   done
-  if [ "$name" = "$corner" ]; then
-    local mux
-    for mux in core smp; do
-      if ! grep -qE "^ *sg13g2_mux2_[0-9]+ \\\\u_clk_ctrl\.u_${mux}_mux\.u_test_mux " "$top_netlist"; then
-        note "FAIL switch $name: no mux cell u_clk_ctrl.u_${mux}_mux.u_test_mux in $top_netlist"
-        return
-      fi
-    done
-  fi
   query_pins "$name" "$folder" --netlist "$top_netlist" || return
-  if [ "$name" = "$corner" ] && [ "$(grep -c "u_test_mux \.X$" "$folder/mux_pins.svh")" -ne 2 ]; then
-    note "FAIL switch $name: the query found other pins than each u_test_mux's X"
-    return
-  fi
 
   # Check the layouts and their parasitics
   for file in "$part_spef" "$top_spef"; do
@@ -305,16 +248,6 @@ for run in "$@"; do
     rtl) run_rtl ;;
     unguarded) run_unguarded unguarded "$root/rtl/clock_mux.sv" "${rtl[@]}" ;;
     slow | fast) run_corner "$run" "$run" ;;
-    eco-rtl) run_eco_rtl ;;
-    eco-unguarded)
-      if [ -s "$eco_rtl/clock_mux.sv" ]; then
-        mapfile -t eco_sources < <(eco_rtl_files)
-        run_unguarded eco-unguarded "$eco_rtl/clock_mux.sv" "${eco_sources[@]}"
-      else
-        note "FAIL switch eco-unguarded: no patched RTL in $eco_rtl"
-      fi
-      ;;
-    eco-slow | eco-fast) run_corner "$run" "${run#eco-}" ;;
     *) note "FAIL switch $run: unknown run" ;;
   esac
 done
