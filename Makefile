@@ -13,12 +13,12 @@ RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 MODES = func_h func_n shift
 
 .PHONY: all part top check pictures clean FORCE ci area-by-unit test-units signoff-function signoff-early doc-pictures signoff overflow-maps routed-picture \
-        switch-sim switch-sim-gates eco-rtl eco-synth eco-sdc-check top-eco eco-size-search \
+        switch-sim switch-sim-gates \
         part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
         top-synth top-floorplan top-place top-timing top-congestion top-check \
-        layout part-cts part-grt part-route part-gds part-views top-cts top-grt top-route top-gds top-eco
+        layout part-cts part-grt part-route part-gds part-views top-cts top-grt top-route top-gds
 all: part top pictures
-layout: part-gds part-views top-gds top-eco
+layout: part-gds part-views top-gds
 part: part-place part-timing part-congestion part-abstract part-check
 top: top-place top-timing top-congestion top-check
 check: part-check top-check
@@ -306,109 +306,6 @@ top-congestion: $(BUILD)/eq_top/congestion.done
 top-check: $(BUILD)/eq_top/place.done
 	$(call check_stage,eq_top)
 
-# Clock-select ECO
-# The RTL change is a patch that is applied to a copy of rtl/, which is
-# synthesized as the top is, for the ECO's equivalence proof and sign-off.
-# rtl/ and release 1.0's stages stay as they are.
-ECO = $(BUILD)/eco
-ECO_PATCH = eco/clock_select.patch
-ECO_RTL = $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
-
-$(ECO)/rtl.key: FORCE
-	$(call stage_key,$@,$(RTL) $(ECO_PATCH))
-$(ECO)/rtl.done: $(ECO)/rtl.key
-	@echo "patched copy: $(ECO)/rtl"
-	rm -rf $(ECO)/rtl $(ECO)/patch.log
-	cp -r rtl $(ECO)/rtl
-	cd $(ECO) && patch -p0 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ROOT)/$(ECO_PATCH) > patch.log 2>&1 \
-	  || (cat patch.log; false)
-	@cat $(ECO)/patch.log
-	@if grep -qi "fuzz\|reject\|fail" $(ECO)/patch.log; then echo "$(ECO_PATCH) did not apply cleanly"; false; fi
-	@touch $@
-
-# Design file of the patched copy, for the ECO's sign-off
-$(ECO)/design.json: $(ECO)/rtl.done design.json eco/design.py
-	python3 eco/design.py design.json $(ECO)/rtl constraints/eq_top_eco.sdc > $@.new
-	mv $@.new $@
-
-$(ECO)/synth.key: $(ECO)/rtl.key FORCE
-	$(call stage_key,$@,$< constraints/eq_top_eco.sdc tools/synth.tcl tools/tools.mk)
-$(ECO)/synth.done: $(ECO)/synth.key $(ECO)/rtl.done
-	@mkdir -p $(ECO)/synth
-	@echo "synthesis: eq_top, patched"
-	$(call synthesize,eq_top,$(ROOT)/constraints/eq_top_eco.sdc,$(ECO)/synth,$(ECO_RTL),eq_part) \
-	  || (tail -20 $(ECO)/synth/synth.log; false)
-	@grep -h "FLOW-040" $(ECO)/synth/synth.log
-	@touch $@
-
-eco-rtl: $(ECO)/rtl.done $(ECO)/design.json
-eco-synth: $(ECO)/synth.done
-
-# Clock roots of the ECO's constraints in every mode, on the patched netlist
-# ECO_NETLIST may name another netlist of the top, such as the ECO's final one.
-ECO_NETLIST ?= $(ECO)/synth/eq_top.v
-ECO_CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach sram,256x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_slow_1p08V_125C.lib) \
-  $(BUILD)/eq_part/final_views/eq_part_func_h_slow.lib
-eco-sdc-check: $(ECO)/synth.done $(BUILD)/eq_part/final_views.done
-	@for mode in $(MODES) flow; do \
-	  SIGNOFF_MODE=$$mode CHECK_NETLIST=$(ECO_NETLIST) CHECK_SDC=$(ROOT)/constraints/eq_top_eco.sdc CHECK_LIBS="$(ECO_CHECK_LIBS)" \
-	    $(call pnr_script,$(ROOT)/eco/sdc_check.tcl,$(ECO)/sdc_check_$$mode.log) \
-	    || { grep -h "FAIL\|rror" $(ECO)/sdc_check_$$mode.log; exit 1; }; \
-	  grep -h "^PASS\|held at" $(ECO)/sdc_check_$$mode.log; \
-	done
-
-# ECO stage on release 1.0's routed top
-# The stage writes 6_final.odb, .def, .v, .gds, .sdc and .spef into
-# ECO_RESULTS, the "eco" variant of the top's layout flow. Its rule below
-# makes ECO_KEY, the hash of its inputs with the key of release 1.0's GDS,
-# and ECO_DONE. Sign-off and hand-off of the ECO follow these two files.
-ECO_RESULTS = $(BUILD)/eq_top/orfs/results/ihp-sg13g2/eq_top/eco
-ECO_KEY = $(BUILD)/eq_top/eco.key
-ECO_DONE = $(BUILD)/eq_top/eco.done
-
-ECO_SDC ?= constraints/eq_top_eco.sdc
-$(ECO_KEY): $(BUILD)/eq_top/gds.key eco/clock_select.patch flow/eco/clock_select.tcl $(ECO_SDC) FORCE
-	$(call stage_key,$@,$(filter-out FORCE,$^))
-$(ECO_DONE): $(ECO_KEY) $(BUILD)/eq_top/gds.done
-	@echo "eco: eq_top"
-	@rm -rf $(ECO_RESULTS)
-	$(call orfs,eq_top,run FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco/clock_select.tcl RUN_LOG_NAME_STEM=eco_clock_select \
-	  ECO_START_ODB=$(abspath $(call results,eq_top))/6_final.odb ECO_SDC=$(abspath $(ECO_SDC))) \
-	  > $(BUILD)/eq_top/eco.log 2>&1 || (tail -20 $(BUILD)/eq_top/eco.log; false)
-	@grep "^clock_select.tcl: " $(BUILD)/eq_top/eco.log | grep -v " at " 
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(call orfs,eq_top,FLOW_VARIANT=eco SDC_FILE=$(abspath $(ECO_SDC)) do-6_report do-gds) \
-	  > $(BUILD)/eq_top/eco_final.log 2>&1 || (tail -20 $(BUILD)/eq_top/eco_final.log; false)
-	@ls -l $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
-	@touch $@
-
-top-eco: $(ECO_DONE)
-
-# Sizing search of the ECO's stages on the last sign-off's parasitics
-# Each corner's session times every candidate's clock paths edge by edge, in
-# whole picoseconds as the timed switch run applies them.
-SIZE_DIR ?= $(BUILD)/eco/sizes
-SIZE_PART = $(BUILD)/eq_part/orfs/results/ihp-sg13g2/eq_part/base/6_final.v
-SIZE_SRAMS = 512x64 256x64 256x32
-SIZE_ECO ?= $(ECO_RESULTS)
-SIZE_SIGNOFF ?= $(BUILD)/signoff/eq_top_eco
-eco-size-search: $(ECO_DONE)
-	python3 flow/eco/size_search.py prepare $(SIZE_PREPARE) --netlist $(SIZE_ECO)/6_final.v --out $(SIZE_DIR)
-	@pids=; for corner in slow fast; do \
-	  case $$corner in \
-	    slow) cell=slow_1p08V_125C; sram=slow_1p08V_125C; spef=slow_1p08V_125C ;; \
-	    fast) cell=fast_1p32V_m40C; sram=fast_1p32V_m55C; spef=fast_1p32V_m40C ;; \
-	  esac; \
-	  SIZE_CORNER=$$corner SIZE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$cell.lib $(foreach sram,$(SIZE_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_$$sram.lib)" \
-	    SIZE_NETLISTS="$(SIZE_PART) $(SIZE_ECO)/6_final.v" \
-	    SIZE_SPEFS="- $(SIZE_SIGNOFF)/parasitics/$$spef.spef $(foreach part,0 1 2 3,u_part$(part) $(BUILD)/signoff/eq_part/parasitics/$$spef.spef)" \
-	    SIZE_PATHS=$(SIZE_DIR)/paths.txt SIZE_CANDIDATES=$(SIZE_DIR)/candidates.txt SIZE_OUT=$(SIZE_DIR)/timed_$$corner.txt \
-	    $(call pnr_script,$(ROOT)/flow/eco/size_search.tcl,$(SIZE_DIR)/timed_$$corner.log) & pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h "candidates timed at" $(SIZE_DIR)/timed_*.log; exit $$status
-	python3 flow/eco/size_search.py judge --out $(SIZE_DIR) $(SIZE_JUDGE)
-
 # Layout pictures, drawn from the placed DEF
 pictures: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done
 	@for level in eq_part eq_top; do \
@@ -466,16 +363,15 @@ signoff-early: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def --out $(BUILD)/signoff/$$level.early || exit 1; \
 	done
 
-# Sign-off of both levels and of the ECO on their layouts, recorded, then the project's own checks
-# The top and the ECO read the partition's report, so the partition goes
-# first. All three run even when one fails, and the target fails when any does.
-signoff: layout top-eco eco-rtl eco-synth
+# Sign-off of both levels on their layouts, recorded, then the project's own checks
+# The top reads the partition's report, so the partition goes first. Both run
+# even when one fails, and the target fails when either does.
+signoff: layout
 	@status=0; \
-	for level in eq_part eq_top eq_top_eco; do \
+	for level in eq_part eq_top; do \
 	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Global-route overflow maps for the documents, drawn from each level's report
@@ -514,14 +410,14 @@ doc-pictures: pictures
 # ends. The verdicts go to build/ci/steps.txt, where ci counts them. Steps
 # that need nothing of each other run side by side, in four lanes: the small
 # tests, the function checks of each level, and the layout, after which the
-# proofs and route checks of release 1.0 and of the ECO run together.
+# proof and the route check run together.
 CI_LOGS = $(BUILD)/ci
-CI_STEPS = test-units switch-sim eco-rtl-checks eco-synth signoff-function-eq_part signoff-function-eq_top \
-  all check signoff-early layout route-check equiv eco-route-check eco-equiv
+CI_STEPS = test-units switch-sim reset-phases signoff-function-eq_part signoff-function-eq_top \
+  all check signoff-early layout route-check equiv
 
 # Shares of the cores, which on the chip machine's 15 are 6 for the layout, 5
 # and 2 for the top's and the partition's function checks and 2 for the small
-# tests. The four checks after the layout take 2 each, because the proof
+# tests. The two checks after the layout take 2 each, because the proof
 # gives its checker one thread less than it has.
 CI_CORES ?= $(shell nproc)
 ci_share = $(shell cores=$$(( $(1) )); echo $$(( cores > 0 ? cores : 1 )))
@@ -560,16 +456,11 @@ ci:
 	[ $$passed -eq $(words $(CI_STEPS)) ]
 
 # Small tests, one after another
-# The mode switch runs of rtl/ and of the patched copy share one results file,
-# and eco-rtl-checks and eco-synth both make the patched copy, so they must
-# never overlap.
 ci-step-test-units: private CI_TARGETS = test-units
 ci-step-switch-sim: private CI_TARGETS = switch-sim CHECK_THREADS=$(CI_TEST_THREADS)
 ci-step-switch-sim: | ci-step-test-units
-ci-step-eco-rtl-checks: private CI_TARGETS = eco-rtl-checks CHECK_THREADS=$(CI_TEST_THREADS)
-ci-step-eco-rtl-checks: | ci-step-switch-sim
-ci-step-eco-synth: private CI_TARGETS = eco-rtl eco-synth THREADS=$(CI_TEST_THREADS)
-ci-step-eco-synth: | ci-step-eco-rtl-checks
+ci-step-reset-phases: private CI_TARGETS = reset-phases CHECK_THREADS=$(CI_TEST_THREADS)
+ci-step-reset-phases: | ci-step-switch-sim
 
 # Function checks of each level, beside each other
 ci-step-signoff-function-eq_part: private CI_TARGETS = signoff-function-eq_part SIGNOFF_CORES=$(CI_PART_SIGNOFF_CORES)
@@ -589,21 +480,13 @@ ci-step-layout: private CI_TARGETS = layout THREADS=$(CI_LAYOUT_THREADS)
 ci-step-layout: private CI_NEEDS = all
 ci-step-layout: | ci-step-signoff-early
 
-# Proofs and route checks of both tops, side by side
-# The ECO's checks take the patched copy as eco-synth left it, because their
-# own make of it would collide with the other's.
+# Proof and route check of both levels, side by side
 ci-step-route-check: private CI_TARGETS = route-check CHECK_THREADS=$(CI_CHECK_THREADS)
 ci-step-route-check: private CI_NEEDS = layout
 ci-step-route-check: | ci-step-layout
 ci-step-equiv: private CI_TARGETS = equiv CHECK_THREADS=$(CI_CHECK_THREADS)
 ci-step-equiv: private CI_NEEDS = layout
 ci-step-equiv: | ci-step-layout
-ci-step-eco-route-check: private CI_TARGETS = eco-route-check CHECK_THREADS=$(CI_CHECK_THREADS) ECO_COPY_TARGET=
-ci-step-eco-route-check: private CI_NEEDS = layout
-ci-step-eco-route-check: | ci-step-layout
-ci-step-eco-equiv: private CI_TARGETS = eco-equiv CHECK_THREADS=$(CI_CHECK_THREADS) ECO_COPY_TARGET=
-ci-step-eco-equiv: private CI_NEEDS = layout eco-synth
-ci-step-eco-equiv: | ci-step-layout ci-step-eco-synth
 
 # One step, once every step in CI_NEEDS has passed
 # The recipe ends well for make whatever the step gives, so that the steps
@@ -631,7 +514,7 @@ signoff-function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.function
 
 clean:
-	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top $(BUILD)/eco
+	rm -rf $(BUILD)/eq_part $(BUILD)/eq_top
 
 FORCE:
 

@@ -4,18 +4,16 @@ Hand-off views
 Both levels leave the project as a set of views written from their final
 layouts: the GDS, a LEF abstract, a timing view of every mode and corner,
 two netlists, parasitics of each corner, flat constraints of each mode and the
-pin order. The partition's views come from its routed layout, which release
-1.1 does not change. The top's views come from its database after the
-clock-select ECO, the ``eco`` variant of the top's layout flow, and from the
-ECO's constraints. You build them with::
+pin order. The views of each level come from its final database and its own
+constraints. For the top that is the database after the clock-select sizing,
+the last stage of its flow. You build them with::
 
     make layout
-    make top-eco
     make handoff
 
 and find them in ``build/handoff/``, one folder for each level, with
-``manifest.csv`` beside them. ``make handoff`` also runs the first two steps
-when they are out of date. The rules stand in ``flow/handoff.mk``. Each step
+``manifest.csv`` beside them. ``make handoff`` also runs the layout when it
+is out of date. The rules stand in ``flow/handoff.mk``. Each step
 is keyed on the content of its inputs like the layout stages, so a second
 ``make handoff`` without a change does nothing. From an empty
 ``build/handoff/``, the partition's views took about 1 minute, the top's
@@ -105,9 +103,8 @@ Constraints
 
 Each ``LEVEL_MODE.sdc`` is the level's own SDC of that mode, read behind the
 built tree with all three corners loaded and written out again. For the top
-that is ``constraints/eq_top_eco.sdc``, so the written file names the pins
-that its queries found (``u_test_select/Y`` and ``u_cfg_select/Y`` as clock
-roots, for example) and no query is left in it. The port
+that is ``constraints/eq_top.sdc``, which names the clock roots by their
+pins (``u_root_drive_2/Y`` and ``u_cfg_select/Y``). The port
 budgets of the project's SDC count from the mean clock arrival, which a helper
 computes from the layout. In the written file each budget is a plain figure
 with the register that the helper chose as ``-reference_pin``, so the file
@@ -193,8 +190,8 @@ from that edge.
 Results
 -------
 
-With the partition's routed layout and the top after the clock-select ECO,
-every view passed (``make handoff``, 18 views):
+With the partition's routed layout and release 1.2's top after the
+clock-select ECO, every view passed (``make handoff``, 18 views):
 
 .. list-table::
    :header-rows: 1
@@ -218,14 +215,14 @@ pass through ``sg13g2_a22oi_1``. The router's timer takes 0.104 ns for its B2
 to Y arc on the shortest path of ``s_axi_awvalid`` at the slow corner of
 release 1.0, and OpenSTA 0.137 ns.
 
-The ECO's views first failed in ``func_h``, ``func_n`` and ``shift`` at the
-slow and typical corners, with hold arcs up to 0.021 ns optimistic
-(``scan_in[7]``, ``shift``). The clock paths of the ECO pass gates whose
+The views of release 1.2's top first failed in ``func_h``, ``func_n`` and
+``shift`` at the slow and typical corners, with hold arcs up to 0.021 ns
+optimistic (``scan_in[7]``, ``shift``). The clock paths pass gates whose
 other input case analysis holds, such as the scan input of each root NAND.
 OpenSTA still takes the slew of that input into the slew of the gate's
 output, and the router's timer does not, so OpenSTA's clock latency behind
-the roots was up to 20 ps longer. The ECO's SDC now disables the arcs of such
-held inputs (see the constraints document), and both timers agree again. The
+the roots was up to 20 ps longer. The SDC disables the arcs of such held
+inputs (see the constraints document), and both timers agree again. The
 partition's views are the same files as release 1.0's hand-off from the same
 layout, checksum for checksum.
 
@@ -259,12 +256,11 @@ GDS
 ---
 
 The layout flow streams the partition's GDS into the top's, so the top's
-``6_final.gds`` of the ECO variant is delivered as it is. The build checks
+``6_final.gds`` is delivered as it is. The build checks
 that its ``eq_part`` cell holds exactly the shapes and instances of the
 partition's own GDS, and stops if not. Cells that the top shares with the partition (standard cells and
 SRAM parts, 207 in all) carry the shapes of both files, which overlap exactly.
-Release 1.0's sign-off passed DRC and LVS on its file, and the ECO's sign-off
-judges the ECO's file.
+Sign-off judges DRC and LVS on the top's file.
 
 Limits
 ------

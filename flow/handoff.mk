@@ -1,4 +1,4 @@
-# Hand-off views of the partition and of the top after the clock-select ECO
+# Hand-off views of the partition and of the top
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
@@ -49,18 +49,16 @@ $(HANDOFF)/eq_part.done: $(HANDOFF)/eq_part.key $(BUILD)/eq_part/gds.done
 	cp $(call results,eq_part)/6_final.gds $(HANDOFF)/eq_part/eq_part.gds
 	@touch $@
 
-# Top after the ECO, timed on the partition's hand-off views
-# The views come from the ECO's database, in the flow variant that the ECO
-# stage writes, and from the ECO's constraints. The layout flow streams the
-# partition's GDS into the top's, so the top's file is taken as it is once it
-# is seen to hold the partition unchanged.
-HANDOFF_TOP = FLOW_VARIANT=eco SDC_FILE=$(ROOT)/constraints/eq_top_eco.sdc PART_VIEWS=$(abspath $(HANDOFF)/eq_part)
-$(HANDOFF)/eq_top.key: $(ECO_KEY) $(HANDOFF)/eq_part.key FORCE
-	$(call stage_key,$@,$(ECO_KEY) $(HANDOFF)/eq_part.key $(HANDOFF_SCRIPTS) constraints/eq_top_eco.sdc)
-$(HANDOFF)/eq_top.done: $(HANDOFF)/eq_top.key $(ECO_DONE) $(HANDOFF)/eq_part.done
-	$(call handoff_level,eq_top,$(ECO_RESULTS),$(HANDOFF_TOP))
-	python3 flow/scripts/gds_holds_part.py $(ECO_RESULTS)/6_final.gds $(HANDOFF)/eq_part/eq_part.gds eq_part
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/eq_top/eq_top.gds
+# Top, timed on the partition's hand-off views
+# The layout flow streams the partition's GDS into the top's, so the top's
+# file is taken as it is once it is seen to hold the partition unchanged.
+HANDOFF_TOP = PART_VIEWS=$(abspath $(HANDOFF)/eq_part)
+$(HANDOFF)/eq_top.key: $(BUILD)/eq_top/gds.key $(HANDOFF)/eq_part.key FORCE
+	$(call stage_key,$@,$(BUILD)/eq_top/gds.key $(HANDOFF)/eq_part.key $(HANDOFF_SCRIPTS) constraints/eq_top.sdc)
+$(HANDOFF)/eq_top.done: $(HANDOFF)/eq_top.key $(BUILD)/eq_top/gds.done $(HANDOFF)/eq_part.done
+	$(call handoff_level,eq_top,$(call results,eq_top),$(HANDOFF_TOP))
+	python3 flow/scripts/gds_holds_part.py $(call results,eq_top)/6_final.gds $(HANDOFF)/eq_part/eq_part.gds eq_part
+	cp $(call results,eq_top)/6_final.gds $(HANDOFF)/eq_top/eq_top.gds
 	@touch $@
 
 # Arc check, then the manifest

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # Checks beyond sign-off
-# usage: checks.sh [eco-]scan-sim|reset-sim|equiv|clock-report|flat-timing|utilization|route-check
-#        checks.sh [eco-]reset-phases
+# usage: checks.sh scan-sim|reset-sim|reset-phases|equiv|clock-report|flat-timing|utilization|route-check
 
 set -u
 check=$1
@@ -12,18 +11,8 @@ export CHECK_THREADS=${CHECK_THREADS:-4}
 export PLATFORM_DIR=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2
 sram_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Release 1.0's checks take both levels, and an eco- check takes the ECO's top
-# in its place, with the partition's release layout in every instance.
-if [ "${check#eco-}" != "$check" ]; then
-  levels=(eq_top_eco)
-  top_level=eq_top_eco
-  area=eco-
-else
-  levels=(eq_part eq_top)
-  top_level=eq_top
-  area=""
-fi
-eco_rtl=$(realpath -m "${ECO_RTL:-$build/eco/rtl}")
+levels=(eq_part eq_top)
+top_level=eq_top
 modes=(func_h func_n shift)
 corners=(slow fast)
 results=$checks/$check.results
@@ -61,45 +50,26 @@ finish() {
   exit
 }
 
-# ECO_RESULTS may name another folder of the ECO's top, and ECO_NETLIST a netlist
-# to check in place of the one written from its database.
 results_dir() {
-  case $1 in
-    eq_top_eco) echo "${ECO_RESULTS:-$build/eq_top/orfs/results/ihp-sg13g2/eq_top/eco}" ;;
-    *) echo "$build/$1/orfs/results/ihp-sg13g2/$1/base" ;;
-  esac
+  echo "$build/$1/orfs/results/ihp-sg13g2/$1/base"
 }
 
 reports_dir() {
-  case $1 in
-    eq_top_eco) echo "$build/eq_top/orfs/reports/ihp-sg13g2/eq_top/eco" ;;
-    *) echo "$build/$1/orfs/reports/ihp-sg13g2/$1/base" ;;
-  esac
+  echo "$build/$1/orfs/reports/ihp-sg13g2/$1/base"
 }
 
 # Module of a level
 module_of() {
-  echo "${1%_eco}"
+  echo "$1"
 }
 
-# Constraints of a level
-# The ECO's file finds the mux cells by query, and ECO_SDC may name a draft.
 sdc_of() {
-  case $1 in
-    eq_top_eco) echo "${ECO_SDC:-$root/constraints/eq_top_eco.sdc}" ;;
-    *) echo "$root/constraints/$1.sdc" ;;
-  esac
+  echo "$root/constraints/$1.sdc"
 }
 
-# RTL of a level: the project's, or the ECO's patched copy
+# RTL of the design
 rtl_of() {
   local file
-  if [ "$1" = eq_top_eco ]; then
-    [ -s "$eco_rtl/clock_mux.sv" ] || return 1
-    ls "$eco_rtl"/*_pkg.sv
-    ls "$eco_rtl"/*.sv | grep -v "_pkg.sv$"
-    return
-  fi
   for file in ${RTL:-}; do
     case $file in
       /*) echo "$file" ;;
@@ -130,7 +100,7 @@ libs() {
   esac
   case $level in
     eq_part) srams="512x64 256x32" ;;
-    eq_top | eq_top_eco) srams="512x64 256x64 256x32" ;;
+    eq_top) srams="512x64 256x64 256x32" ;;
     eq_top_own | eq_top_views) srams="256x64 256x32" ;;
   esac
   echo -n "$PLATFORM_DIR/lib/sg13g2_stdcell_$cells.lib"
@@ -149,11 +119,6 @@ libs() {
 netlist() {
   local level=$1
   local odb
-  if [ "$level" = eq_top_eco ] && [ -n "${ECO_NETLIST:-}" ]; then
-    [ -s "$ECO_NETLIST" ] || return 1
-    realpath "$ECO_NETLIST"
-    return
-  fi
   odb=$(last_odb "$level")
   [ -n "$odb" ] || return 1
   mkdir -p "$checks/$level"
@@ -168,11 +133,7 @@ netlist() {
 
 # Where a level's netlist comes from, for the progress lines
 netlist_source() {
-  if [ "$1" = eq_top_eco ] && [ -n "${ECO_NETLIST:-}" ]; then
-    echo "$ECO_NETLIST"
-  else
-    basename "$(last_odb "$1")"
-  fi
+  basename "$(last_odb "$1")"
 }
 
 # Parasitics of a level: extracted after routing, else estimated from the latest database
@@ -215,9 +176,8 @@ cell_models() {
 }
 
 # Expected chain lengths come from the stitching report of the placement log
-# The ECO leaves the chains as release 1.0's top stitched them.
 scan_sim() {
-  local work=$checks/${area}scan
+  local work=$checks/scan
   mkdir -p "$work"
 
   cell_models "$work" || return
@@ -229,7 +189,7 @@ scan_sim() {
   echo "scan: netlists from $(netlist_source eq_part) of eq_part and $(netlist_source "$top_level") of $top_level"
 
   # Trace and shift the partition alone
-  if [ "$top_level" = eq_top ] && [ -s "$part_netlist" ]; then
+  if [ -s "$part_netlist" ]; then
     output=$(python3 "$root/tests/scan/trace_chains.py" "$part_netlist" --top eq_part \
       --log "$build/eq_part/place.log" --plusargs "$work/eq_part.args" 2>&1)
     verdicts "scan trace eq_part" $? "$output"
@@ -271,7 +231,7 @@ reset_sim() {
   # Simulate the RTL with the kit's models of the cells that it instantiates
   local cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
   echo "reset: $top_level RTL from $(dirname "${sources[0]}")"
-  output=$("$root/tools/reset_sim.sh" "$checks/${area}reset/rtl" rtl "${sources[@]}" "${srams[@]}" \
+  output=$("$root/tools/reset_sim.sh" "$checks/reset/rtl" rtl "${sources[@]}" "${srams[@]}" \
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$root/tests/reset/reset_tb.sv" 2>&1)
   verdicts "reset simulation of the RTL" $? "$(echo "$output" | sed 's/^\(PASS\|FAIL\) reset /\1 reset RTL: /')"
 
@@ -281,9 +241,9 @@ reset_sim() {
     note "FAIL reset netlist: no netlist"
     return
   fi
-  cell_models "$checks/${area}reset" || return
+  cell_models "$checks/reset" || return
   echo "reset: $top_level netlist from $(netlist_source "$top_level")"
-  output=$("$root/tools/reset_sim.sh" "$checks/${area}reset/netlist" netlist "$checks/${area}reset/cells.v" \
+  output=$("$root/tools/reset_sim.sh" "$checks/reset/netlist" netlist "$checks/reset/cells.v" \
     "$root/tests/scan/clock_gates.v" "${srams[@]}" "$part_netlist" "$top_netlist" \
     "$root/tests/reset/reset_tb.sv" 2>&1)
   verdicts "reset simulation of the netlist" $? "$(echo "$output" | sed 's/^\(PASS\|FAIL\) reset /\1 reset netlist: /')"
@@ -309,7 +269,7 @@ reset_phases() {
   # The bench reads its cases from the project's root.
   for test in reset_core reset_smp reset_cfg; do
     for seed in ${RESET_SEEDS:-1 2 3 4 5}; do
-      folder=$checks/${area}reset-phases/${test}_$seed
+      folder=$checks/reset-phases/${test}_$seed
       output=$(cd "$root" && SEED=$seed SIM_TOP=eq_tb "$root/tools/switch_sim.sh" "$folder" none - \
         "${sources[@]}" "${models[@]}" "${bench[@]}" "+test=$test" "+seed=$seed" 2>&1)
       status=$?
@@ -340,7 +300,6 @@ equiv() {
     libraries=$(libs "$level" slow)
     [ "$level" != eq_part ] && libraries=$(libs eq_top_own slow)
     synthesized=$build/$level/synth/$level.v
-    [ "$level" = eq_top_eco ] && synthesized=$build/eco/synth/eq_top.v
     # shellcheck disable=SC2086
     output=$(FLOW_SYNTH_NETLIST=$synthesized \
       "$root/tools/equiv.sh" "$(module_of "$level")" "$net" "$checks/equiv/$level" $libraries -- "${sources[@]}" 2>&1)
@@ -378,34 +337,26 @@ timing_runs() {
   done
 }
 
-# The ECO's top must also keep release 1.0's insertion and cfg_clk_o latency.
 clock_report() {
   mkdir -p "$checks/timing"
-  local figures=$checks/timing/clock.txt table=$checks/clock-table.rst reference=()
-  if [ "$top_level" = eq_top_eco ]; then
-    figures=$checks/timing/eco-clock.txt
-    table=$checks/eco-clock-table.rst
-    reference=(--reference "$root/tests/clock/release_1_0.txt")
-  fi
+  local figures=$checks/timing/clock.txt table=$checks/clock-table.rst
   timing_runs clock_report.tcl "$figures"
   local output source
   source="the databases $(basename "$(last_odb eq_part)" .odb) of eq_part and $(basename "$(last_odb "$top_level")" .odb) of $top_level"
   output=$(python3 "$root/tests/clock/judge.py" "$figures" --kind clock --levels "${levels[@]}" \
-    --table "$table" --source "$source" "${reference[@]}" 2>&1)
+    --table "$table" --source "$source" 2>&1)
   verdicts "clock report" $? "$(echo "$output" | grep -v " passed, ")"
 }
 
 flat_timing() {
   mkdir -p "$checks/timing"
   local figures=$checks/timing/timing.txt
-  [ "$top_level" = eq_top_eco ] && figures=$checks/timing/eco-timing.txt
   timing_runs flat_timing.tcl "$figures"
   local output
   output=$(python3 "$root/tests/clock/judge.py" "$figures" --kind timing --levels "${levels[@]}" 2>&1)
   verdicts "flat timing" $? "$(echo "$output" | grep -v " passed, ")"
 }
 
-# The ECO's database is the final stage alone.
 utilization() {
   local level stage stages name odb target band output
   for level in "${levels[@]}"; do
@@ -417,13 +368,12 @@ utilization() {
       band="0.05 0.015"
     fi
     stages="2_floorplan:floorplan 3_place:place 4_cts:cts 5_route:route 6_final:final"
-    [ "$level" = eq_top_eco ] && stages=6_final:final
     for stage in $stages; do
       odb=$(results_dir "$level")/${stage%%:*}.odb
       name=${stage##*:}
       if [ ! -f "$odb" ]; then
         case $level:$name in
-          *:floorplan | *:place | eq_top_eco:final) note "FAIL utilization $level $name: no database $odb" ;;
+          *:floorplan | *:place) note "FAIL utilization $level $name: no database $odb" ;;
           *) echo "utilization $level $name: no database yet" ;;
         esac
         continue
@@ -439,10 +389,8 @@ utilization() {
   done
 }
 
-# The scripts name a level by its block, so the ECO's logs are renamed to its
-# level before judging, and only the ECO's rows of the pending list count.
 route_check() {
-  local work=$checks/${area}route
+  local work=$checks/route
   local level odb spef mode corner libraries output status line pending=$root/signoff/pending
   local reports=()
   rm -rf "$work"
@@ -450,11 +398,7 @@ route_check() {
   for level in "${levels[@]}"; do
     odb=$(results_dir "$level")/6_final.odb
     spef=$(results_dir "$level")/6_final.spef
-    if [ "$level" = eq_top_eco ]; then
-      reports+=("$level=${ECO_DRC_REPORT:-$(reports_dir "$level")/5_route_drc.rpt}")
-    else
-      reports+=("$level=$(reports_dir "$level")/5_route_drc.rpt")
-    fi
+    reports+=("$level=$(reports_dir "$level")/5_route_drc.rpt")
     if [ ! -f "$odb" ] || [ ! -f "$spef" ]; then
       echo "route-check $level: no routed database or SPEF in $(results_dir "$level")"
       continue
@@ -478,14 +422,7 @@ route_check() {
           "$root/tools/router.sh" "$root/tests/route/timing.tcl" "$work/${level}_${mode}_$corner.log"
       done
     done
-    if [ "$level" = eq_top_eco ]; then
-      sed -i -E "s/^((PASS|FAIL) )?route-check (timing )?eq_top /\1route-check \3eq_top_eco /" "$work/${level}"_*.log
-    fi
   done
-  if [ "$top_level" = eq_top_eco ]; then
-    pending=$work/pending
-    grep "^route-check:eq_top_eco:" "$root/signoff/pending" > "$pending"
-  fi
 
   # Judge every item, and keep the pending ones out of the count
   output=$(python3 "$root/tests/route/judge.py" --work "$work" --levels "${levels[@]}" --modes "${modes[@]}" \
@@ -505,7 +442,7 @@ route_check() {
   fi
 }
 
-case ${check#eco-} in
+case $check in
   scan-sim) scan_sim ;;
   reset-sim) reset_sim ;;
   reset-phases) reset_phases ;;

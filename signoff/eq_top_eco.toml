@@ -1,145 +1,0 @@
-include = "signoff/eq_top_eco.limits.toml"
-design = "$build/eco/design.json"
-patience = 4
-
-# The build folder is build/ unless "-D build=FOLDER" names another, and the
-# partition's sign-off report lies in its default folder unless
-# "-D part_report=FOLDER" names another.
-[vars]
-build = "build"
-part_report = "build/signoff/eq_part"
-
-# The ECO patches release 1.0's routed top. The design file and synth name
-# the patched RTL and its synthesis, which the Makefile builds in $build/eco.
-[files]
-synth = "$build/eco/synth/eq_top.v"
-def = "$build/eq_top/orfs/results/ihp-sg13g2/eq_top/eco/6_final.def"
-gds = "$build/eq_top/orfs/results/ihp-sg13g2/eq_top/eco/6_final.gds"
-
-[decks]
-extra_rules = true
-
-[[mode]]
-name = "func_h"
-sdc = ["constraints/eq_top_eco.sdc"]
-
-[[mode]]
-name = "func_n"
-sdc = ["constraints/eq_top_eco.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/eq_top_eco.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "eq_part"
-lef = "$build/eq_part/final_views/eq_part.lef"
-gds = "$build/eq_part/final_views/eq_part.gds"
-lib = { slow = "$build/eq_part/final_views/eq_part_func_h_slow.lib", typical = "$build/eq_part/final_views/eq_part_func_h_typ.lib", fast = "$build/eq_part/final_views/eq_part_func_h_fast.lib" }
-report = "$part_report/report.json"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_smp_fifo.write_gray", "u_smp_fifo.read_gray", "u_smp_fifo.drop_gray", "u_mode_ctrl.write_open", "u_clk_ctrl.u_core_mux.u_enable_n.q", "u_clk_ctrl.u_core_mux.u_enable_h.q", "u_clk_ctrl.u_smp_mux.u_enable_n.q", "u_clk_ctrl.u_smp_mux.u_enable_h.q"]
-gated_by = ["u_mode_ctrl.core_select_h", "u_mode_ctrl.smp_select_h"]
-reason = "the sample FIFO's Gray-coded pointers and drop count, the mode window flag and the clock muxes' branch enables each pass two flops of the receiving clock; a mux's select gates its branch requests and stays static through a switch"
-
-[[crossing]]
-scheme = "static"
-from = ["u_mode_ctrl.core_select_h", "u_mode_ctrl.smp_select_h"]
-reason = "a clock mux's select changes once for a mode switch and then holds while the branch enables hand over through their own synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_smp_fifo.store"]
-to = ["u_smp_fifo.out_data"]
-reason = "a FIFO word is read only after its write pointer has passed the synchroniser, so it is held while it crosses"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "smp_rst_n", "cfg_rst_n", "u_clk_ctrl.u_core_reset.held", "u_clk_ctrl.u_smp_reset.held"]
-modes = ["func_h", "func_n"]
-reason = "each reset is asserted at once and released through a two-flop synchronizer of the clock it resets, the FIFO's cross resets too"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "smp_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset static through a shift"
-
-# Lockup latches of the scan chains
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "each chain passes a lockup latch where it leaves the smp_clk or cfg_clk tree, so that shift does not race between trees"
-
-# Guard latches of the clock muxes
-[[allow]]
-what = "latch"
-names = ["u_clk_ctrl.u_core_mux.u_guard_*", "u_clk_ctrl.u_smp_mux.u_guard_*"]
-reason = "a latch holds each branch enable while its source is high, in place of the integrated clock gate, so that the clock path is made of inverting stages"
-
-# Inputs that the top never reads
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "the addresses are byte addresses of 32-bit registers, so their two lowest bits select no register; the bytes of a write are chosen by s_axi_wstrb"
-
-# Scan inputs in the functional modes, against smp_clk: a quarter of the core
-# period, as the SDC gives them, so that each chain's first flop stays timed
-[[timing.port]]
-name = "scan_in*"
-modes = ["func_h"]
-input_ns = [0.0, 2.003]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func_n"]
-input_ns = [0.0, 2.404]
-
-[[inserted]]
-hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched in the layout; the RTL declares the ports and ties scan_out low, and each chain reaches u_part0 from the top's last flop of that chain, so the partitions' scan inputs are compared at 0, as they are read only in shift"
-
-# Release 1.0's routed top, which the ECO keeps but for the clock-select cells
-# The clock roots, the divider and every wire outside the clock-select paths
-# stay as routed. The exceptions, by group:
-# - removed: the OR merges, the test muxes and the cfg_clk mux, which the
-#   inverting gates replace, and the integrated clock gates, whose names the
-#   NAND gates of each branch take over (two of them in new places);
-# - removed: the buffer chains that the tree builder put between core_clk_h
-#   or smp_clk_h and their H enable flops, which now take their gate's own
-#   clock net;
-# - added: the inverting gates and guard latches on the clock paths of each
-#   mux and of cfg_clk;
-# - rewired: the root buffer of each tree and the divider flop, now driven by
-#   the new root cells, and the H enable flops;
-# - moved: the core mux's H enable flop, to make room for the guard latches.
-[frozen]
-start = "$build/eq_top/orfs/results/ihp-sg13g2/eq_top/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "u_clk_ctrl.u_cfg_mux",
-  "u_clk_ctrl.u_core_mux.u_merge", "u_clk_ctrl.u_core_mux.u_test_mux", "u_clk_ctrl.u_core_mux.u_gate_*",
-  "u_clk_ctrl.u_smp_mux.u_merge", "u_clk_ctrl.u_smp_mux.u_test_mux", "u_clk_ctrl.u_smp_mux.u_gate_*",
-  "clkbuf_*_core_clk_h", "clkbuf_*_smp_clk_h",
-  "u_clk_ctrl.u_cfg_scan_gate", "u_clk_ctrl.u_cfg_select",
-  "u_clk_ctrl.u_*_mux.u_scan_gate", "u_clk_ctrl.u_*_mux.u_guard_*",
-  "u_clk_ctrl.u_*_mux.u_branch_merge", "u_clk_ctrl.u_*_mux.u_delay_*", "u_clk_ctrl.u_*_mux.u_test_gate", "u_clk_ctrl.u_*_mux.u_root_drive_*", "u_clk_ctrl.u_*_mux.u_test_select",
-  "clkbuf_0__01031_", "clkbuf_0__01032_", "cfg_delay_*", "u_clk_ctrl.divide_q$_DFF_P_",
-  "u_clk_ctrl.u_*_mux.u_enable_h.*",
-  "output449",
-]
-reason = "the clock-select ECO replaces the gating, merge and test selection of both clock muxes and the cfg_clk select with inverting gates and guard latches, removes the buffers that fed only the H enable flops, gives the five cfg_clk delay cells other masters in their own places to set the fall-rise difference of the cfg_clk path, and drives cfg_clk_o from an inverter pair in place of its port buffer; the root buffers and the divider keep their places and get new drivers, and every other cell and the trees behind the roots stay"
