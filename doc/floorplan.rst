@@ -251,12 +251,16 @@ after the tree is built:
 
 - The cfg_clk divider is clocked from the root of the core tree. Behind a
   leaf it put cfg_clk 1.3 ns after the core registers. cfg_clk then gets
-  delay cells behind its mux until its registers meet the core registers.
-- In shift, scan_clk enters each tree at its test mux. The sample and cfg
+  delay cells behind its select gate until its registers meet the core
+  registers. The first five of them are fixed in slots beside the clock
+  select (see Clock select).
+- In shift, scan_clk enters each tree at its scan gate. The sample and cfg
   trees are shorter than the core tree, so each gets delay cells and buffers
-  ahead of its mux input until it reaches its registers with the core tree.
+  ahead of its scan gate until it reaches its registers with the core tree.
   Their crossings are timed for hold in shift, where all three trees carry
-  the same clock.
+  the same clock. The flow's constraints hold the scan paths closed, so the
+  arrivals are taken at the scan gates' inputs, and the two root drivers
+  that the muxes have beyond the cfg_clk select are added from their arcs.
 
 .. list-table:: Clock arrival at the registers, slow corner, after routing
    :header-rows: 1
@@ -281,6 +285,59 @@ after the tree is built:
      - smp_clk
      - 1.61 to 1.86
      - 0.26
+
+Clock select
+------------
+
+The clock-select cells of ``u_clk_ctrl`` and the two inverters that drive
+cfg_clk_o sit beside the generator ports at the north end of the vertical
+arm, in the arrangement that release 1.2's ECO gave them.
+``flow/eq_top/clock_select.tcl`` runs right after the tap cells, before any
+placement. It inserts the cfg_clk_o inverters (``cfg_out_drive_1`` and
+``cfg_out_drive_2``) between the cfg_clk net and the port, then fixes each
+cell in its slot and keeps it from repair. A slot is a number of sites east of
+the mean x of the four generator ports and a number of rows below the top
+row, and the cell takes its row's orientation, so the slots follow the ports
+and the outline when either moves. The floorplan stops when a slot overlaps a
+tap cell, a macro or another slot. The tree stage fixes the head of the
+cfg_clk delay chain in the same way (``flow/eq_top/slots.tcl`` holds both
+procedures).
+
+.. list-table:: Slots (sites east of the ports' mean x, rows below the top row)
+   :header-rows: 1
+
+   * - Cells
+     - core_clk mux
+     - smp_clk mux
+   * - u_guard_n, u_guard_h
+     - 2, 3 and 8, 4
+     - -66, 4 and -41, 3
+   * - u_gate_n, u_gate_h
+     - -15, 3 and 19, 3
+     - -46, 4 and -53, 2
+   * - u_branch_merge
+     - 19, 2
+     - -39, 4
+   * - u_delay_1, u_delay_2
+     - 4, 4 and 25, 3
+     - -42, 4 and -27, 4
+   * - u_test_gate, u_test_select
+     - 5, 6 and 15, 5
+     - -21, 3 and -47, 2
+   * - u_root_drive_1, u_root_drive_2
+     - 33, 4 and 30, 3
+     - -33, 4 and -37, 5
+   * - u_test_off, u_scan_gate
+     - 4, 5 and 22, 5
+     - -3, 6 and -27, 5
+
+The cfg_clk cells take ``u_cfg_gate`` 46, 6, ``u_cfg_select`` 36, 6,
+``u_cfg_test_off`` 43, 6 and ``u_cfg_scan_gate`` 40, 5, the first five delay
+cells behind the select gate 35, 5, then -3, 7, 24, 4, 7, 5 and 26, 5, and
+the cfg_clk_o inverters -86, 11 and -48, 11. A delay cell whose slot holds a
+fixed cell stays where the tree stage inserted it. At the current outline the
+ports' mean x is 1708.32 um and the top row lies at 2434.32 um, so
+``u_cfg_select`` sits at 1725.60, 2411.64 um, as in release 1.2.
 
 Routing
 -------

@@ -117,32 +117,75 @@ $clock_pin disconnect
 $clock_pin connect [[$root findITerm Y] getNet]
 estimate_parasitics -placement
 
+# Free the cells that the delays attach to
+# The floorplan keeps every clock-select cell from repair, which also bars an
+# insertion at its pins, so the three cells are released until the delays
+# are in.
+set attached [get_cells {u_clk_ctrl.u_cfg_select u_clk_ctrl.u_cfg_scan_gate u_clk_ctrl.u_smp_mux.u_scan_gate}]
+unset_dont_touch $attached
+
 # Delay cfg_clk behind its select gate until its registers meet the core registers
 set core_mean [mean_arrival core_clk]
 set cfg_added [balance [list -net $cfg_root] {mean_arrival cfg_clk} $core_mean cfg_delay]
 puts "clock_taps.tcl: [join $cfg_added +] delay cells and buffers behind $cfg_root, cfg_clk registers\
  [format %.3f [expr {[mean_arrival cfg_clk] - $core_mean}]] ns from the core registers"
 
+# Fix the head of the delay chain in release 1.2's slots
+# A cell whose slot holds another fixed cell stays where it was inserted.
+source $::env(LEVEL_DIR)/slots.tcl
+set chain_slots {{35 5} {-3 7} {24 4} {7 5} {26 5}}
+set net [[[[ord::get_db_block] findInst [file dirname $cfg_root]] findITerm Y] getNet]
+foreach slot $chain_slots {
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1 || ![string match cfg_delay_* [[[lindex $loads 0] getInst] getName]]} break
+  set inst [[lindex $loads 0] getInst]
+  set before [$inst getLocation]
+  place_in_slot $inst {*}$slot FIRM
+  set others [fixed_overlaps $inst]
+  if {[llength $others]} {
+    $inst setLocation {*}$before
+    $inst setPlacementStatus PLACED
+    puts "clock_taps.tcl: [$inst getName] left in place, its slot holds $others"
+  } else {
+    puts "clock_taps.tcl: [$inst getName] ([[$inst getMaster] getName]) fixed in slot $slot"
+  }
+  set net [[$inst findITerm X] getNet]
+}
+estimate_parasitics -placement
+
 # Delay scan_clk into the sample mux and the cfg_clk select
 # In shift scan_clk drives all three trees through their scan gates. Each
 # short tree gets a delay ahead of its scan gate until it reaches its
 # registers with the core tree, because the crossings between them are timed
-# for hold in shift. The probe opens the scan path to each root, which the
-# flow's constraints hold closed, and closes it again afterwards.
+# for hold in shift. The flow's constraints hold the scan paths closed, so
+# arrivals are taken at the scan gates' inputs. Behind them each path has a
+# scan gate and a select gate, and the muxes two root drivers more, whose
+# delay is taken from their arcs. The latches make the arrivals ahead of the
+# roots data arrivals, which are of no use here.
+proc root_drive {mux} {
+  set total 0.0
+  foreach {cell edge} {u_root_drive_1 fall u_root_drive_2 rise} {
+    set arc [get_timing_edges -from [get_pins $mux.$cell/A] -to [get_pins $mux.$cell/Y]]
+    set total [expr {$total + [get_property $arc delay_max_$edge]}]
+  }
+  return $total
+}
+
 set core_tree [expr {$core_mean - [arrival $core_root]}]
 set smp_tree [expr {[mean_arrival smp_clk] - [arrival $smp_root]}]
 set cfg_tree [expr {[mean_arrival cfg_clk] - [arrival $cfg_root]}]
-set scan_paths {u_clk_ctrl.u_core_mux.u_test_select/B u_clk_ctrl.u_smp_mux.u_test_select/B u_clk_ctrl.u_cfg_select/B}
-unset_disable_timing [get_pins $scan_paths]
-set_case_analysis 1 [get_ports test_mode]
+set core_drive [root_drive u_clk_ctrl.u_core_mux]
+set smp_drive [root_drive u_clk_ctrl.u_smp_mux]
 create_clock -name shift_probe -period 40.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks shift_probe]
-set shift_core [expr {[arrival $core_root] + $core_tree}]
-foreach {root scan_input tree name} [list $smp_root u_clk_ctrl.u_smp_mux.u_scan_gate/A $smp_tree smp_shift_delay \
-    $cfg_root u_clk_ctrl.u_cfg_scan_gate/A $cfg_tree cfg_shift_delay] {
-  set added [balance [list -load_pins $scan_input] [list arrival $root] [expr {$shift_core - $tree}] $name]
-  puts "clock_taps.tcl: [join $added +] delay cells and buffers ahead of $scan_input, [format %.3f [expr {[arrival $root] + $tree - $shift_core}]] ns from the core tree in shift"
+set shift_core [expr {[arrival u_clk_ctrl.u_core_mux.u_scan_gate/A] + $core_drive + $core_tree}]
+foreach {scan_input tree name} [list u_clk_ctrl.u_smp_mux.u_scan_gate/A [expr {$smp_tree + $smp_drive}] smp_shift_delay \
+    u_clk_ctrl.u_cfg_scan_gate/A $cfg_tree cfg_shift_delay] {
+  set added [balance [list -load_pins $scan_input] [list arrival $scan_input] [expr {$shift_core - $tree}] $name]
+  puts "clock_taps.tcl: [join $added +] delay cells and buffers ahead of $scan_input, [format %.3f [expr {[arrival $scan_input] + $tree - $shift_core}]] ns from the core tree in shift"
 }
 delete_clock [get_clocks shift_probe]
-set_case_analysis 0 [get_ports test_mode]
-set_disable_timing [get_pins $scan_paths]
+set_dont_touch $attached

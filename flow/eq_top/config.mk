@@ -25,7 +25,7 @@ export CORE_AREA = 0 0 3412.8 2438.1
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
-export POST_TAPCELL_TCL = $(LEVEL_DIR)/regions.tcl
+export POST_TAPCELL_TCL = $(LEVEL_DIR)/tapcell_post.tcl
 export MACRO_ROW_HALO_X = 8
 export MACRO_ROW_HALO_Y = 6
 export MACRO_PLACE_HALO = 8 6
