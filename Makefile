@@ -16,7 +16,7 @@ MODES = func_h func_n shift
         switch-sim switch-sim-gates \
         part-synth part-floorplan part-place part-timing part-congestion part-abstract part-check \
         top-synth top-floorplan top-place top-timing top-congestion top-check \
-        layout part-cts part-grt part-route part-gds part-views top-cts top-grt top-route top-gds
+        layout part-cts part-grt part-route part-gds part-views top-cts top-grt top-route top-size top-gds top-size-search
 all: part top pictures
 layout: part-gds part-views top-gds
 part: part-place part-timing part-congestion part-abstract part-check
@@ -286,9 +286,30 @@ $(BUILD)/eq_top/route.done: $(BUILD)/eq_top/route.key $(BUILD)/eq_top/grt.done
 	@grep -h "DRT-0199\|ANT-0002\|ANT-0001" $(BUILD)/eq_top/route.log | tail -3
 	@touch $@
 
-$(BUILD)/eq_top/gds.key: $(BUILD)/eq_top/route.key FORCE
+# Clock-select sizing, the top's last stage
+# The masters of the clock-select cells and of the cfg_clk delay chain come
+# from SIZE_TABLE. The stage reads the routed and filled database, which it
+# never changes, and writes 5_route.odb in place of the route stage's copy,
+# so that it runs again alike whenever it is asked.
+SIZE_TABLE ?= flow/eq_top/clock_select_sizes.tsv
+$(BUILD)/eq_top/size.key: $(BUILD)/eq_top/route.key FORCE
+	$(call stage_key,$@,$< flow/eq_top/clock_select_size.tcl $(SIZE_TABLE))
+$(BUILD)/eq_top/size.done: $(BUILD)/eq_top/size.key $(BUILD)/eq_top/route.done
+	@echo "clock-select sizing: eq_top from $(SIZE_TABLE)"
+	$(call orfs,eq_top,run RUN_SCRIPT=$(ROOT)/flow/eq_top/clock_select_size.tcl RUN_LOG_NAME_STEM=5_4_size \
+	  SIZE_START_ODB=$(abspath $(call results,eq_top))/5_3_fillcell.odb SIZE_TABLE=$(abspath $(SIZE_TABLE)) \
+	  SIZE_ODB=$(abspath $(call results,eq_top))/5_4_size.odb SIZE_DEF=$(abspath $(BUILD)/eq_top)/sized.def) \
+	  > $(BUILD)/eq_top/size.log 2>&1 || (tail -20 $(BUILD)/eq_top/size.log; false)
+	@grep -h "^clock_select_size.tcl: \|DRT-0199\|ANT-0002" $(BUILD)/eq_top/size.log | grep -v " moved to "
+	cp $(call results,eq_top)/5_4_size.odb $(call results,eq_top)/5_route.odb
+	@sha256sum $(call results,eq_top)/5_4_size.odb $(BUILD)/eq_top/sized.def
+	@touch $@
+
+top-size: $(BUILD)/eq_top/size.done
+
+$(BUILD)/eq_top/gds.key: $(BUILD)/eq_top/size.key FORCE
 	$(call stage_key,$@,$<)
-$(BUILD)/eq_top/gds.done: $(BUILD)/eq_top/gds.key $(BUILD)/eq_top/route.done
+$(BUILD)/eq_top/gds.done: $(BUILD)/eq_top/gds.key $(BUILD)/eq_top/size.done
 	$(call layout_stage,eq_top,gds,do-finish do-gds)
 	$(call stage_timing,eq_top,6_final)
 	@ls -l $(call results,eq_top)/6_final.gds $(call results,eq_top)/6_final.def
@@ -305,6 +326,31 @@ top-timing: $(BUILD)/eq_top/timing.done
 top-congestion: $(BUILD)/eq_top/congestion.done
 top-check: $(BUILD)/eq_top/place.done
 	$(call check_stage,eq_top)
+
+# Sizing search of the clock-select cells on the last sign-off's parasitics
+# Each corner's session times every candidate's clock paths edge by edge, in
+# whole picoseconds as the timed switch run applies them. One round from
+# sign-off's extraction to a new size table is flow/eq_top/clock_select_round.sh.
+SIZE_DIR ?= $(BUILD)/eq_top/sizes
+SIZE_PART = $(call results,eq_part)/6_final.v
+SIZE_SRAMS = 512x64 256x64 256x32
+SIZE_TOP ?= $(call results,eq_top)
+SIZE_SIGNOFF ?= $(BUILD)/signoff/eq_top
+top-size-search: $(BUILD)/eq_top/gds.done
+	python3 flow/eq_top/clock_select_search.py prepare $(SIZE_PREPARE) --netlist $(SIZE_TOP)/6_final.v --out $(SIZE_DIR)
+	@pids=; for corner in slow fast; do \
+	  case $$corner in \
+	    slow) cell=slow_1p08V_125C; sram=slow_1p08V_125C; spef=slow_1p08V_125C ;; \
+	    fast) cell=fast_1p32V_m40C; sram=fast_1p32V_m55C; spef=fast_1p32V_m40C ;; \
+	  esac; \
+	  SIZE_CORNER=$$corner SIZE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$cell.lib $(foreach sram,$(SIZE_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_$$sram.lib)" \
+	    SIZE_NETLISTS="$(SIZE_PART) $(SIZE_TOP)/6_final.v" \
+	    SIZE_SPEFS="- $(SIZE_SIGNOFF)/parasitics/$$spef.spef $(foreach part,0 1 2 3,u_part$(part) $(BUILD)/signoff/eq_part/parasitics/$$spef.spef)" \
+	    SIZE_PATHS=$(SIZE_DIR)/paths.txt SIZE_CANDIDATES=$(SIZE_DIR)/candidates.txt SIZE_OUT=$(SIZE_DIR)/timed_$$corner.txt \
+	    $(call pnr_script,$(ROOT)/flow/eq_top/clock_select_search.tcl,$(SIZE_DIR)/timed_$$corner.log) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "candidates timed at" $(SIZE_DIR)/timed_*.log; exit $$status
+	python3 flow/eq_top/clock_select_search.py judge --out $(SIZE_DIR) $(SIZE_JUDGE)
 
 # Layout pictures, drawn from the placed DEF
 pictures: $(BUILD)/eq_part/place.done $(BUILD)/eq_top/place.done

@@ -339,6 +339,44 @@ fixed cell stays where the tree stage inserted it. At the current outline the
 ports' mean x is 1708.32 um and the top row lies at 2434.32 um, so
 ``u_cfg_select`` sits at 1725.60, 2411.64 um, as in release 1.2.
 
+Clock-select sizing
+-------------------
+
+The pulse widths through the clock muxes and the cfg_clk select depend on the
+routed loads of every stage, which only the routed top shows. The sizes are
+therefore set by the last stage of the top's flow, ``make top-size``, which
+runs after the top's route and before its final database and GDS, so that
+``make layout`` always runs it. The stage reads the routed and filled
+database, gives each cell of ``flow/eq_top/clock_select_sizes.tsv`` the master
+that the table names, and routes only the nets of the changed cells again.
+The cfg_clk delay chain is named by position behind ``u_cfg_select``
+(``cfg_delay.1`` is the first cell), because its instance names change with
+every tree. Every cell keeps its place, unless a wider master overlaps a
+neighbour, in which case legalization moves the fewest cells it can and their
+nets are routed again too. The clock trees behind the roots are left as the
+tree stage built them. The stage writes ``5_4_size.odb``, which replaces the
+route stage's ``5_route.odb``, and ``build/eq_top/sized.def``. It never
+changes its input, so a second run gives the same database.
+
+A table holds one line per instance or chain position, with the master after
+a tab. A name that the layout does not hold, or a chain position beyond the
+chain's length, stops the stage. ``SIZE_TABLE`` names a trial table.
+
+A sizing round runs on the last sign-off of the top:
+
+#. ``signoff run signoff/eq_top.toml --only slack,electrical`` on the layout,
+   which writes sign-off's parasitics.
+#. ``flow/eq_top/clock_select_round.sh NAME BASE`` times the candidate sizes
+   of the core mux and of the cfg_clk path at both corners in whole
+   picoseconds, as the timed switch run applies them
+   (``make top-size-search``), and writes the chosen set as a new table.
+   ``BASE`` is the round's first search, whose built sizes the room of 50 ps
+   on every insertion and on the cfg_clk_o latency counts from.
+#. The new table replaces ``flow/eq_top/clock_select_sizes.tsv``, and
+   ``make layout`` runs the stage with it.
+#. Sign-off runs again on the sized top, and ``make switch-sim-gates`` must
+   pass at both corners.
+
 Routing
 -------
 

@@ -532,7 +532,7 @@ Mode switch
 
 You request a switch by writing MODE with the target mode and the switching frame. The block switches at the timer's boundary into that frame, with traffic running and without draining the engines, which only see a paused clock. Around that boundary the channelizer sends no samples for two symbol periods on each side and changes its launch clock. The block changes smp_clk one symbol period before the boundary and core_clk at the boundary, and its FIFO takes no samples from the start of the window until the smp_clk handover is complete. Each job carries the mode of its slot, so the bursts of the last slot before the switch are equalized after it in their old format. No pulse at either mux output or on cfg_clk_o is shorter than half a 124.8 MHz period.
 
-The clock-select ECO of release 1.2 keeps the width of every pulse along the clock paths at gate level, as the run record "Clock-select ECO" gives. Its stage sizes and the masters of cfg_clk's five balance delay cells were chosen on sign-off's parasitics, and in the timed mode switch runs on those parasitics every mux output pulse is at least 4.006 ns and every cfg_clk_o pulse at least 8.012 ns at both corners (release 1.2 timed runs). The simulator applies each delay in whole picoseconds. By exact delays the mode H pulses at the core_clk mux would be 4.0057 ns (slow) and 4.0059 ns (fast), and cfg_clk_o 8.0114 ns (slow), so the bound is met with no margin below a picosecond, and a generator's own duty-cycle error is not covered by it.
+The clock muxes and the cfg_clk select are inverting gates in pairs, which keep the width of every pulse along the clock paths at gate level (see :doc:`top_units`). Their stage sizes, the masters of cfg_clk's delay chain and the cfg_clk_o drivers are set by the last stage of the top's layout flow on the routed top, from a size table that sizing rounds on sign-off's parasitics choose (see :doc:`floorplan`). The bound holds when the timed mode switch runs on those parasitics give every mux output pulse at least 4.006 ns and every cfg_clk_o pulse at least 8.0115 ns at both corners. Release 1.2 met it with no margin below a picosecond, and a generator's own duty-cycle error is not covered by it.
 
 The rules as seen at the ports, including when a MODE write is rejected and how the first samples after the quiet window are stored, are given in the section Mode switch of :doc:`interface`. The sequence cycle by cycle is given in :doc:`top_units`.
 

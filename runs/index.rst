@@ -244,6 +244,16 @@ Runs
      - 0 (router)
      - as the release
      - not run
+   * - :doc:`clock_select_flow`
+     - eq_top
+     - GDS with the sizing stage
+     - +0.034 (sign-off)
+     - 0
+     - +0.057
+     - 93 (global route)
+     - 0 (router)
+     - not run
+     - not run
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
@@ -255,4 +265,5 @@ The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
 timing against sign-off in :doc:`timing_correlation`, the array-read fix in
 :doc:`array_reads`, the top's endpoints in :doc:`top_endpoints`, the
 releases in :doc:`release_1_0`, :doc:`release_1_1` and :doc:`release_1_2`, and the top's DRC with the extra rules in
-:doc:`top_drc_extra`.
+:doc:`top_drc_extra`. The move of the clock select from the ECO into the RTL and the
+top's flow is recorded in :doc:`clock_select_flow`.

@@ -1,4 +1,4 @@
-# Stage sizes of the clock-select ECO on sign-off's parasitics
+# Stage sizes of the clock-select cells on sign-off's parasitics
 
 # Read one corner's libraries, both levels and their parasitics
 foreach lib $::env(SIZE_LIBS) {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sizing search of the clock-select ECO: candidates, paths and their verdicts."""
+"""Sizing search of the clock-select stage: candidates, paths and their verdicts."""
 
 import argparse
 import itertools
@@ -36,11 +36,6 @@ GROUPS = {
         ('u_clk_ctrl.divide_q$_DFF_P_', DIVIDER),
         ('u_clk_ctrl.u_cfg_gate', NAND),
         ('u_clk_ctrl.u_cfg_select', NAND),
-        ('cfg_delay_fine_18069', DELAY),
-        ('cfg_delay_fine_08068', DELAY),
-        ('cfg_delay_medium_18066', DELAY),
-        ('cfg_delay_medium_08065', DELAY),
-        ('cfg_delay_coarse_08063', DELAY),
         ('cfg_out_drive_1', INV_ANY),
         ('cfg_out_drive_2', INV_ANY),
     ],
@@ -53,8 +48,37 @@ PATHS = [
     ('smp_h', 'smp_clk_h', 'u_clk_ctrl.u_smp_mux.u_root_drive_2/Y'),
     ('smp_n', 'smp_clk_n', 'u_clk_ctrl.u_smp_mux.u_root_drive_2/Y'),
     ('cfg_o', 'u_clk_ctrl.divide_q$_DFF_P_/CLK', 'cfg_clk_o'),
-    ('cfg_tree', 'u_clk_ctrl.divide_q$_DFF_P_/CLK', 'clkbuf_0_net441/X'),
+    ('cfg_tree', 'u_clk_ctrl.divide_q$_DFF_P_/CLK', None),
 ]
+
+
+def instances(netlist):
+    """Cell type and pin nets of every instance of the top."""
+    found = {}
+    text = open(netlist).read()
+    for match in re.finditer(r'^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\((.*?)\);', text, re.M | re.S):
+        pins = dict(re.findall(r'\.(\w+)\(\s*\\?([^\s)]+)\s*\)', match.group(3)))
+        found[match.group(2)] = (match.group(1), pins)
+    return found
+
+
+def chain_of(netlist):
+    """The cfg_clk delay cells behind the select gate in order, and the buffer that heads the tree behind them."""
+    cells = instances(netlist)
+    loads = {}
+    for name, (cell, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in ('A', 'B', 'D', 'CLK', 'GATE_N', 'RESET_B'):
+                loads.setdefault(net, []).append(name)
+    chain = []
+    net = cells['u_clk_ctrl.u_cfg_select'][1]['Y']
+    while len(loads.get(net, [])) == 1 and loads[net][0].startswith('cfg_delay_'):
+        chain.append(loads[net][0])
+        net = cells[chain[-1]][1]['X']
+    heads = [name for name in loads.get(net, []) if cells[name][0].startswith('sg13g2_buf_')]
+    if len(heads) != 1:
+        sys.exit('size_search: %d buffers behind the cfg_clk delay chain, one expected' % len(heads))
+    return chain, heads[0]
 
 
 def cells_of(netlist):
@@ -114,9 +138,17 @@ def prepare(args):
     os.makedirs(args.out, exist_ok=True)
     cells = cells_of(args.netlist)
 
+    # Add the delay chain of this layout to the cfg group
+    chain, head = chain_of(args.netlist)
+    GROUPS['cfg'][3:3] = [(name, DELAY) for name in chain]
+    with open(os.path.join(args.out, 'chain.txt'), 'w') as out:
+        out.write('\n'.join(chain) + '\n')
+    print('size_search: %d delay cells behind the cfg_clk select, tree head %s' % (len(chain), head))
+
     # Write each path's pins
     with open(os.path.join(args.out, 'paths.txt'), 'w') as paths:
         for name, start, end in PATHS:
+            end = end or head + '/X'
             pins = subprocess.run([sys.executable, os.path.join(ROOT, 'tests/switch/stage_delays.py'), '--netlist',
                                    args.netlist, '--start', start, '--end', end, '--pins', '--name', name],
                                   capture_output=True, text=True)
@@ -165,15 +197,11 @@ def prepare(args):
     print('size_search: %d candidates besides the built sizes' % count)
 
 
-# Room in ps that release 1.1's clock figures leave against release 1.0's within
-# 50 ps, per corner: (least, most) shift of each arrival against the built sizes
-# of release 1.1 (clock report of release 1.1 and tests/clock/release_1_0.txt)
-ROOM = {
-    'slow': {'core_h': (-70, 30), 'core_n': (-97, 3), 'cfg_h': (-62, 38), 'cfg_n': (-90, 10),
-             'cfg_o_h': (-52, 48), 'cfg_o_n': (-80, 20), 'cfg_o_shift': (-46, 54)},
-    'fast': {'core_h': (-65, 35), 'core_n': (-74, 26), 'cfg_h': (-66, 34), 'cfg_n': (-76, 24),
-             'cfg_o_h': (-62, 38), 'cfg_o_n': (-72, 28), 'cfg_o_shift': (-53, 47)},
-}
+# Room in ps of each arrival against the built sizes of the round's base, per
+# corner. The route stage closed the top's timing with the built sizes, so a
+# size set may move no insertion and no cfg_clk_o latency by more than 50 ps.
+ARRIVALS = ['core_h', 'core_n', 'cfg_h', 'cfg_n', 'cfg_o_h', 'cfg_o_n', 'cfg_o_shift']
+ROOM = {corner: {key: (-50, 50) for key in ARRIVALS} for corner in ('slow', 'fast')}
 
 
 def read_timed(folder):
@@ -303,10 +331,6 @@ def judge(args):
         print('  cfg ' + describe(cfg, rows[cfg]))
 
 
-CHAIN = ['cfg_delay_fine_18069', 'cfg_delay_fine_08068', 'cfg_delay_medium_18066', 'cfg_delay_medium_08065',
-         'cfg_delay_coarse_08063']
-
-
 def verdict(row_timed, base, margin):
     """Whole-picosecond pulse errors, exact ones, and the room left, of one timed size set."""
     whole = {}
@@ -356,19 +380,16 @@ def choose(args):
     print('size_search: chose %s of %d that pass, %d changes, room %d ps, exact %s' % (
         name, len(ranked), changes, room, ' '.join('%s %+.1f' % ('/'.join(key), exact[key]) for key in sorted(exact))))
 
-    # Settings of the ECO for the chosen sizes
+    # Rows of the size table for the chosen sizes
     sizes = candidates[name]
-    settings = []
-    for inst, size in sorted(sizes.items()):
-        if inst.startswith(CORE):
-            settings.append('core.%s %s' % (inst[len(CORE):][2:], size))
-        elif inst.startswith('u_clk_ctrl.u_cfg_'):
-            settings.append('%s %s' % (inst[len('u_clk_ctrl.u_'):], size))
-        elif inst.startswith('cfg_out_drive'):
-            settings.append('%s %s' % (inst, size))
-    plan = [sizes[inst] if inst in sizes else 'keep' for inst in CHAIN]
-    print('ECO_SIZES=%s' % ' '.join(settings))
-    print('ECO_STRUCTURE=cfg_delays {%s}' % ' '.join(plan))
+    chain = [line.strip() for line in open(os.path.join(args.out, 'chain.txt')) if line.strip()]
+    rows = []
+    for group in GROUPS.values():
+        for inst, _ in group:
+            if inst in sizes:
+                rows.append('%s\t%s' % (inst, sizes[inst]))
+    rows += ['cfg_delay.%d\t%s' % (position, sizes[inst]) for position, inst in enumerate(chain, 1) if inst in sizes]
+    print('\n'.join(rows))
 
 
 def main():
@@ -381,7 +402,7 @@ def main():
     step.add_argument('--singles', action='store_true', help='each stage of the group changed alone')
     step.add_argument('--model', help='folder of a singles search; writes the modelled best size sets of cfg')
     step.add_argument('--pairs', nargs=2, help='folders of a core and a cfg search; writes their best together')
-    step.add_argument('--base', help='folder of the search of release 1.1, whose built sizes the room counts from')
+    step.add_argument('--base', help='folder of the round\'s first search, whose built sizes the room counts from')
     step.add_argument('--margin', type=int, default=5, help='ps kept inside the room by the model')
     step.add_argument('--keep', type=int, default=3000)
     step = sub.add_parser('judge')
