@@ -251,12 +251,16 @@ after the tree is built:
 
 - The cfg_clk divider is clocked from the root of the core tree. Behind a
   leaf it put cfg_clk 1.3 ns after the core registers. cfg_clk then gets
-  delay cells behind its mux until its registers meet the core registers.
-- In shift, scan_clk enters each tree at its test mux. The sample and cfg
+  delay cells behind its select gate until its registers meet the core
+  registers. The first five of them are fixed in slots beside the clock
+  select (see Clock select).
+- In shift, scan_clk enters each tree at its scan gate. The sample and cfg
   trees are shorter than the core tree, so each gets delay cells and buffers
-  ahead of its mux input until it reaches its registers with the core tree.
+  ahead of its scan gate until it reaches its registers with the core tree.
   Their crossings are timed for hold in shift, where all three trees carry
-  the same clock.
+  the same clock. The flow's constraints hold the scan paths closed, so the
+  arrivals are taken at the scan gates' inputs, and the two root drivers
+  that the muxes have beyond the cfg_clk select are added from their arcs.
 
 .. list-table:: Clock arrival at the registers, slow corner, after routing
    :header-rows: 1
@@ -281,6 +285,97 @@ after the tree is built:
      - smp_clk
      - 1.61 to 1.86
      - 0.26
+
+Clock select
+------------
+
+The clock-select cells of ``u_clk_ctrl`` and the two inverters that drive
+cfg_clk_o sit beside the generator ports at the north end of the vertical
+arm, in the arrangement that release 1.2's ECO gave them.
+``flow/eq_top/clock_select.tcl`` runs right after the tap cells, before any
+placement. It inserts the cfg_clk_o inverters (``cfg_out_drive_1`` and
+``cfg_out_drive_2``) between the cfg_clk net and the port, then fixes each
+cell in its slot and keeps it from repair. A slot is a number of sites east of
+the mean x of the four generator ports and a number of rows below the top
+row, and the cell takes its row's orientation, so the slots follow the ports
+and the outline when either moves. The floorplan stops when a slot overlaps a
+tap cell, a macro or another slot. The tree stage fixes the head of the
+cfg_clk delay chain in the same way (``flow/eq_top/slots.tcl`` holds both
+procedures).
+
+.. list-table:: Slots (sites east of the ports' mean x, rows below the top row)
+   :header-rows: 1
+
+   * - Cells
+     - core_clk mux
+     - smp_clk mux
+   * - u_guard_n, u_guard_h
+     - 2, 3 and 8, 4
+     - -66, 4 and -41, 3
+   * - u_gate_n, u_gate_h
+     - -15, 3 and 19, 3
+     - -46, 4 and -53, 2
+   * - u_branch_merge
+     - 19, 2
+     - -39, 4
+   * - u_delay_1, u_delay_2
+     - 4, 4 and 25, 3
+     - -42, 4 and -27, 4
+   * - u_test_gate, u_test_select
+     - 5, 6 and 15, 5
+     - -21, 3 and -47, 2
+   * - u_root_drive_1, u_root_drive_2
+     - 33, 4 and 30, 3
+     - -33, 4 and -37, 5
+   * - u_test_off, u_scan_gate
+     - 4, 5 and 22, 5
+     - -3, 6 and -27, 5
+
+The cfg_clk cells take ``u_cfg_gate`` 46, 6, ``u_cfg_select`` 36, 6,
+``u_cfg_test_off`` 43, 6 and ``u_cfg_scan_gate`` 40, 5, the first five delay
+cells behind the select gate 35, 5, then -3, 7, 24, 4, 7, 5 and 26, 5, and
+the cfg_clk_o inverters -86, 11 and -48, 11. A delay cell whose slot holds a
+fixed cell stays where the tree stage inserted it. At the current outline the
+ports' mean x is 1708.32 um and the top row lies at 2434.32 um, so
+``u_cfg_select`` sits at 1725.60, 2411.64 um, as in release 1.2.
+
+Clock-select sizing
+-------------------
+
+The pulse widths through the clock muxes and the cfg_clk select depend on the
+routed loads of every stage, which only the routed top shows. The sizes are
+therefore set by the last stage of the top's flow, ``make top-size``, which
+runs after the top's route and before its final database and GDS, so that
+``make layout`` always runs it. The stage reads the routed and filled
+database, gives each cell of ``flow/eq_top/clock_select_sizes.tsv`` the master
+that the table names, and routes only the nets of the changed cells again.
+The cfg_clk delay chain is named by position behind ``u_cfg_select``
+(``cfg_delay.1`` is the first cell), because its instance names change with
+every tree. Every cell keeps its place, unless a wider master overlaps a
+neighbour, in which case legalization moves the fewest cells it can and their
+nets are routed again too. The clock trees behind the roots are left as the
+tree stage built them. The stage writes ``5_4_size.odb``, which replaces the
+route stage's ``5_route.odb``, and ``build/eq_top/sized.def``. It never
+changes its input, so a second run gives the same database.
+
+A table holds one line per instance or chain position, with the master after
+a tab. A name that the layout does not hold, or a chain position beyond the
+chain's length, stops the stage. ``SIZE_TABLE`` names a trial table.
+
+A sizing round runs on the last sign-off of the top:
+
+#. ``signoff run signoff/eq_top.toml --only slack,electrical`` on the layout,
+   which writes sign-off's parasitics.
+#. ``flow/eq_top/clock_select_round.sh NAME BASE`` times the candidate sizes
+   of the core mux and of the cfg_clk path at both corners in whole
+   picoseconds, as the timed switch run applies them
+   (``make top-size-search``), and writes the chosen set as a new table.
+   ``BASE`` is the round's first search, whose built sizes the room of 50 ps
+   on every insertion and on the cfg_clk_o latency counts from.
+#. The new table replaces ``flow/eq_top/clock_select_sizes.tsv``, and
+   ``make layout`` runs the stage with it.
+#. Sign-off runs again on the sized top, and ``make switch-sim-gates`` must
+   pass at both corners.
 
 Routing
 -------
