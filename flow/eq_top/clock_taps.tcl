@@ -146,8 +146,8 @@ foreach slot $chain_slots {
   place_in_slot $inst {*}$slot FIRM
   set others [fixed_overlaps $inst]
   if {[llength $others]} {
-    $inst setLocation {*}$before
     $inst setPlacementStatus PLACED
+    $inst setLocation {*}$before
     puts "clock_taps.tcl: [$inst getName] left in place, its slot holds $others"
   } else {
     puts "clock_taps.tcl: [$inst getName] ([[$inst getMaster] getName]) fixed in slot $slot"

@@ -36,3 +36,13 @@ proc unit_region {name box units} {
 # The placer keeps every other cell out of a region, so the region is only as
 # large as the clock control needs.
 unit_region north_control [list $arm_west [expr {$height - 40.0}] $arm_east [expr {$height - 4.0}]] {u_clk_ctrl}
+
+# Keep the placer out of the vertical arm just south of the crossing, and out
+# of the crossing's first 20 um
+# The arm's routes from the crossing down to the south partitions' corners run
+# there, and cells drawn in by the scheduler crowded its vertical tracks.
+set keep_out [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu $arm_west] [ord::microns_to_dbu [expr {$arm_south - 150.0}]] \
+  [ord::microns_to_dbu $arm_east] [ord::microns_to_dbu [expr {$arm_south + 20.0}]]]
+$keep_out setSoft
+puts "regions.tcl: soft blockage over the vertical arm from 150 um south of the crossing to 20 um into it"
