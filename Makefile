@@ -336,8 +336,9 @@ SIZE_PART = $(call results,eq_part)/6_final.v
 SIZE_SRAMS = 512x64 256x64 256x32
 SIZE_TOP ?= $(call results,eq_top)
 SIZE_SIGNOFF ?= $(BUILD)/signoff/eq_top
+SIZE_LAYOUT ?= $(BUILD)/eq_top/sized.def
 top-size-search: $(BUILD)/eq_top/gds.done
-	python3 flow/eq_top/clock_select_search.py prepare $(SIZE_PREPARE) --netlist $(SIZE_TOP)/6_final.v --out $(SIZE_DIR)
+	python3 flow/eq_top/clock_select_search.py prepare $(SIZE_PREPARE) --netlist $(SIZE_TOP)/6_final.v --layout $(SIZE_LAYOUT) --out $(SIZE_DIR)
 	@pids=; for corner in slow fast; do \
 	  case $$corner in \
 	    slow) cell=slow_1p08V_125C; sram=slow_1p08V_125C; spef=slow_1p08V_125C ;; \

@@ -4,42 +4,8 @@ source $::env(LEVEL_DIR)/slots.tcl
 set block [ord::get_db_block]
 
 # Slots as sites east of the generator ports and rows below the top row
-# The arrangement is release 1.2's, laid around the four generator ports.
-# Each cell takes the orientation of its row.
-set slots [dict create \
-  u_clk_ctrl.u_core_mux.u_test_off {4 5} \
-  u_clk_ctrl.u_core_mux.u_scan_gate {22 5} \
-  u_clk_ctrl.u_core_mux.u_guard_n {2 3} \
-  u_clk_ctrl.u_core_mux.u_gate_n {-15 3} \
-  u_clk_ctrl.u_core_mux.u_guard_h {8 4} \
-  u_clk_ctrl.u_core_mux.u_gate_h {19 3} \
-  u_clk_ctrl.u_core_mux.u_branch_merge {19 2} \
-  u_clk_ctrl.u_core_mux.u_delay_1 {4 4} \
-  u_clk_ctrl.u_core_mux.u_delay_2 {25 3} \
-  u_clk_ctrl.u_core_mux.u_test_gate {5 6} \
-  u_clk_ctrl.u_core_mux.u_test_select {15 5} \
-  u_clk_ctrl.u_core_mux.u_root_drive_1 {33 4} \
-  u_clk_ctrl.u_core_mux.u_root_drive_2 {30 3} \
-  u_clk_ctrl.u_smp_mux.u_test_off {-3 6} \
-  u_clk_ctrl.u_smp_mux.u_scan_gate {-27 5} \
-  u_clk_ctrl.u_smp_mux.u_guard_n {-66 4} \
-  u_clk_ctrl.u_smp_mux.u_gate_n {-46 4} \
-  u_clk_ctrl.u_smp_mux.u_guard_h {-41 3} \
-  u_clk_ctrl.u_smp_mux.u_gate_h {-53 2} \
-  u_clk_ctrl.u_smp_mux.u_branch_merge {-39 4} \
-  u_clk_ctrl.u_smp_mux.u_delay_1 {-42 4} \
-  u_clk_ctrl.u_smp_mux.u_delay_2 {-27 4} \
-  u_clk_ctrl.u_smp_mux.u_test_gate {-21 3} \
-  u_clk_ctrl.u_smp_mux.u_test_select {-47 2} \
-  u_clk_ctrl.u_smp_mux.u_root_drive_1 {-33 4} \
-  u_clk_ctrl.u_smp_mux.u_root_drive_2 {-37 5} \
-  u_clk_ctrl.u_cfg_test_off {43 6} \
-  u_clk_ctrl.u_cfg_scan_gate {40 5} \
-  u_clk_ctrl.u_cfg_gate {46 6} \
-  u_clk_ctrl.u_cfg_select {36 6} \
-  cfg_out_drive_1 {-86 11} \
-  cfg_out_drive_2 {-48 11} \
-]
+# The delay chain's slots are filled by the clock tree stage.
+set slots [dict filter [clock_select_slots] key u_* cfg_out_drive_*]
 
 # Drive cfg_clk_o from a pair of inverters
 # They stand apart from the tree that cfg_clk_o shares with the cfg_clk

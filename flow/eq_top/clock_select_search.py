@@ -18,6 +18,7 @@ DELAY = ['sg13g2_buf_1', 'sg13g2_buf_2', 'sg13g2_buf_4', 'sg13g2_buf_8', 'sg13g2
          'sg13g2_dlygate4sd1_1', 'sg13g2_dlygate4sd2_1', 'sg13g2_dlygate4sd3_1']
 DIVIDER = ['sg13g2_dfrbpq_1']
 INV_ANY = ['sg13g2_inv_1', 'sg13g2_inv_2', 'sg13g2_inv_4', 'sg13g2_inv_8', 'sg13g2_inv_16']
+SITE = 0.48
 
 # Sizes tried per stage; each group is searched with the other at its built sizes
 GROUPS = {
@@ -81,6 +82,50 @@ def chain_of(netlist):
     return chain, heads[0]
 
 
+def widths():
+    """Width in sites of every cell of the kit's library."""
+    lef = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef')
+    found = {}
+    for match in re.finditer(r'^MACRO (sg13g2_\w+)\s.*?SIZE ([\d.]+) BY', open(lef).read(), re.M | re.S):
+        found[match.group(1)] = round(float(match.group(2)) / SITE)
+    return found
+
+
+def rooms(layout):
+    """Sites from each fixed cell's origin to the next fixed cell east of it in its row."""
+    text = open(layout).read()
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    rows = {}
+    for match in re.finditer(r'^\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \)', text, re.M):
+        if re.match(r'sg13g2_(fill|decap)', match.group(2)):
+            continue
+        # The delay chain's cells are firm, which a DEF writes as placed
+        if match.group(3) == 'PLACED' and not match.group(1).startswith('cfg_delay_'):
+            continue
+        name = match.group(1).replace('\\', '')
+        rows.setdefault(int(match.group(5)), []).append((int(match.group(4)), name))
+    room = {}
+    for cells in rows.values():
+        cells.sort()
+        for (x, name), (next_x, _) in zip(cells, cells[1:]):
+            room[name] = round((next_x - x) / units / SITE)
+    return room
+
+
+def fitting(layout):
+    """Keep each fixed cell's sizes to those that fit before its eastern neighbour."""
+    width = widths()
+    room = rooms(layout)
+    for group in GROUPS.values():
+        for index, (inst, sizes) in enumerate(group):
+            if inst not in room:
+                continue
+            kept = [size for size in sizes if width[size] <= room[inst]]
+            if len(kept) < len(sizes):
+                print('size_search: %s has room for %d sites, sizes %s' % (inst, room[inst], ' '.join(kept)))
+            group[index] = (inst, kept)
+
+
 def cells_of(netlist):
     """Cell type of every instance of the top."""
     cells = {}
@@ -141,6 +186,7 @@ def prepare(args):
     # Add the delay chain of this layout to the cfg group
     chain, head = chain_of(args.netlist)
     GROUPS['cfg'][3:3] = [(name, DELAY) for name in chain]
+    fitting(args.layout)
     with open(os.path.join(args.out, 'chain.txt'), 'w') as out:
         out.write('\n'.join(chain) + '\n')
     print('size_search: %d delay cells behind the cfg_clk select, tree head %s' % (len(chain), head))
@@ -397,6 +443,7 @@ def main():
     sub = parser.add_subparsers(dest='command', required=True)
     step = sub.add_parser('prepare')
     step.add_argument('--netlist', required=True)
+    step.add_argument('--layout', required=True, help='DEF of the sized top, for the room beside each fixed cell')
     step.add_argument('--out', required=True)
     step.add_argument('--group', choices=sorted(GROUPS), default='core')
     step.add_argument('--singles', action='store_true', help='each stage of the group changed alone')

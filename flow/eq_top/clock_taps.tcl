@@ -133,7 +133,8 @@ puts "clock_taps.tcl: [join $cfg_added +] delay cells and buffers behind $cfg_ro
 # Fix the head of the delay chain in release 1.2's slots
 # A cell whose slot holds another fixed cell stays where it was inserted.
 source $::env(LEVEL_DIR)/slots.tcl
-set chain_slots {{35 5} {-3 7} {24 4} {7 5} {26 5}}
+set spread [clock_select_slots]
+set chain_slots [lmap position {1 2 3 4 5} { dict get $spread chain.$position }]
 set net [[[[ord::get_db_block] findInst [file dirname $cfg_root]] findITerm Y] getNet]
 foreach slot $chain_slots {
   set loads [lmap iterm [$net getITerms] {

@@ -54,7 +54,7 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7 -routability_in
 # crossing. At shares of 0.6 and 0.3 on Metal2 and Metal3 the arm overflowed by
 # 2,252 tracks; at 0.2 and 0.15, with the placer's routing target above, by one.
 export METAL2_ADJUSTMENT = 0.2
-export METAL3_ADJUSTMENT = 0.1
+export METAL3_ADJUSTMENT = 0.05
 
 # Clock tree
 # The tree's nets keep the normal spacing. With the wider rule, two clock nets
