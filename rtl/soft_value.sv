@@ -82,7 +82,14 @@ module soft_value (
   logic [1:0] pending_q;
   logic [1:0] bit_index;
 
+  logic [3:0] decided_padded;
+
   assign bit_index = 2'd3 - pending_q;
+
+  // pad the decided bits to the four codes of their index
+  // Bit index 3 comes only with no bit pending, when the read is not taken,
+  // and reads zero rather than past the end of the bits.
+  assign decided_padded = {decided_bits_q, 1'b0};
 
   assert property (@(posedge clk) disable iff (!rst_n || test_mode) (pending_q != 2'd0 && bit_index == 2'd3) !== 1'b1);
 
@@ -146,7 +153,7 @@ module soft_value (
       emit_q <= 1'b0;
     end else if (capture || pending_q != 2'd0) begin
       difference_q <= first_operand - second_operand;
-      decided_q <= capture ? decided : decided_bits_q[2'd2 - bit_index];
+      decided_q <= capture ? decided : decided_padded[2'd3 - bit_index];
       saturate_q <= ~capture & ~rival_valid;
       emit_q <= capture ? emit : 1'b1;
     end else begin
