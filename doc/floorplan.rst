@@ -24,23 +24,23 @@ cells.
      - Value
      - From
    * - Cells at the floorplan, scan flops included
-     - 0.706 mm2
-     - synthesis, 45,858 cells and 5,298 flops swapped to scan flops
+     - 0.546 mm2
+     - synthesis of release 2.0's first attempt, 36,047 cells and 3,736 flops swapped to scan flops
    * - Own area at 62%
-     - 1.14 mm2
-     - 0.706 / 0.62
+     - 0.88 mm2
+     - 0.546 / 0.62
    * - Macros with their halos
      - 0.71 mm2
      - 4 x 800.48 x 203.34 + 432.64 x 130.78 um
    * - Core
-     - 1.84 mm2
+     - 1.59 mm2
      - own area and macros
    * - Width to height
      - W = 1.4 H + 59.6 um
      - the top's 1.4:1 with arms of 140.16 and 185.22 um (see Top)
    * - Outline
-     - 1636.32 x 1126.44 um
-     - 3,409 sites by 298 rows
+     - 1520.16 x 1043.28 um
+     - 3,167 sites by 276 rows, derived by ``flow/scripts/outline.py``
 
 The die and the core are the same rectangle, since the partition has no ring
 and its grid pins lie on TopMetal1.
@@ -51,8 +51,8 @@ the parity mux behind them and part of the writer: ``u_buf_p0_a0`` (R0) above
 ``u_buf_p1_a0`` (MX), and ``u_buf_p0_a1`` (R0) above ``u_buf_p1_a1`` (MX). The
 two pairs stand back to back, 12 um apart, since abutted SRAMs break the
 kit's Metal2 and N-well spacing rules at the seam (M2.b and NW.b1). Each
-channel is (1126.44 - 4 x 191.34 - 12) / 2 = 174.54 um high. The engine takes
-the 844 um east of the column, with its survivor SRAM in the north-east
+channel is (1043.28 - 4 x 191.34 - 12) / 2 = 132.96 um high. The engine takes
+the 728 um east of the column, with its survivor SRAM in the north-east
 corner (R0) and its pins facing down into the traceback logic. The engine
 fills the channels too, at the density of the rest.
 
@@ -101,7 +101,7 @@ engine side is no plain channel, so no plain channel is wider than 60 um.
    * - south
      - Metal4, 2.4 um
      - rst_n, clk
-     - the inner corner, from x = 1624.32 um
+     - the inner corner, from x = 1508.16 um
 
 Buses run lowest bit first. Every signal pin lies on the south edge, so every
 copy's pins face the horizontal arm of the top. The outputs first stood on
@@ -137,23 +137,23 @@ Top
      - 185.22 um
      - 6 um row halo, 118.78 um context SRAM, 60.44 um pin channel
    * - Width
-     - 3412.80 um
-     - 2 x 1636.32 + 140.16, 7,110 sites
+     - 3180.48 um
+     - 2 x 1520.16 + 140.16, 6,626 sites
    * - Height
-     - 2438.10 um
-     - 2 x 1126.44 + 185.22, 645 rows
+     - 2271.78 um
+     - 2 x 1043.28 + 185.22, 601 rows
    * - Width to height
-     - 1.3998
+     - 1.4000
      - target 1.4
    * - Die area
-     - 8.321e6 um2
-     - goal at most 8.35e6 um2
+     - 7.225e6 um2
+     - goal at most 6.7e6 um2, missed (see the run "Outline of release 2.0")
    * - Own area
-     - 0.654 mm2
+     - 0.598 mm2
      - the core less the partitions and SRAMs with their halos
    * - Utilization at the floorplan
-     - 64.4%
-     - 0.42 mm2 of cells, scan flops included; target 64%
+     - 59.2%
+     - 0.354 mm2 of cells, scan flops included; target 64%, which the top reaches only with a partition at its goal
 
 The SRAMs' north edges carry no pins and face the partition above, so they
 keep only the row halo there. The horizontal arm is therefore the SRAM, its
@@ -381,12 +381,21 @@ Routing
 -------
 
 Both levels route Metal2 to Metal5 on the cells' own track grid. The global
-router keeps back 60% of Metal2, 30% of Metal3, 10% of Metal4 and 5% of
-Metal5 for pin access. Metal3 and Metal5 keep more than the usual share
-because every wire out of a partition channel leaves through the channel's
-mouth on those two layers, and the router takes no way over the SRAMs. Global
+router keeps back a share of each layer for pin access: 30% of Metal2 and 10%
+of Metal3 in the partition, 20% of Metal2 and 5% of Metal3 at the top, and
+10% of Metal4 at both levels, with Metal5 free. The partition's shares are low
+because every wire out of a buffer channel leaves through the channel's mouth
+on Metal3 and Metal5, and the router takes no way over the SRAMs. Global
 placement pads no cell, because one site each side raised the partition's
 placed density from 0.65 to 0.82 and tripled the overflow in its channels.
+
+At the top a soft placement blockage covers the vertical arm from 150 um south
+of the crossing to 20 um into it. Without it the placer drew scheduler cells
+and gated clock nets into that stretch of the arm, and global routing
+overflowed there by 41 tracks. Metal3's share of 5% takes the horizontal
+routes past the context SRAM's east end, where the SRAM's own nets turn
+toward the crossing. Both levels then route globally with no overflow (run
+"Outline of release 2.0").
 
 Before global routing at the top, ``flow/eq_top/part_antennas.tcl`` puts an
 antenna diode (``sg13g2_antennanp``) beside every partition input and beside
@@ -433,8 +442,8 @@ Checks
 ``flow/check_floorplan.tcl`` holds each level to these targets, at the
 floorplan and after placement, and fails on any miss:
 
-- the outline, 1636.32 x 1126.44 um for the partition and 3412.80 x
-  2438.10 um for the top, whose width to height must be 1.4 within 0.005
+- the outline, 1520.16 x 1043.28 um for the partition and 3180.48 x
+  2271.78 um for the top, whose width to height must be 1.4 within 0.005
 - utilization in the level's own area: the partition within 57% to 63.5% of
   its core less macros and halos, the top within 59% to 65.5%, at the
   floorplan
