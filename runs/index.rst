@@ -284,6 +284,16 @@ Runs
      - 0 (router)
      - not run
      - not run
+   * - :doc:`outline_2_0`
+     - both
+     - global route (first attempt)
+     - +0.234 (eq_top), +0.373 (eq_part), routed
+     - 0
+     - +0.042, +0.101
+     - 0, 0
+     - 0 (router)
+     - 546,000 (eq_part), 354,000 (eq_top), at the floorplan
+     - 61.9%, 59.2%
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
@@ -292,7 +302,7 @@ tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 :doc:`ir_feed`.
 
 The cost of each unit before release 2.0's area recovery is in
-:doc:`area_by_unit`.
+:doc:`area_by_unit`, and the first attempt's outline in :doc:`outline_2_0`.
 
 The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
 timing against sign-off in :doc:`timing_correlation`, the array-read fix in
