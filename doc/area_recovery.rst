@@ -182,6 +182,55 @@ top's queues (their widths are visible at the ports), and one launch register
 shared by the four partitions' sample ports (each partition input must be
 launched beside its pin).
 
+First attempt, measured
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The changes were made unit by unit, each with its unit bench, and merged
+(``make area-by-unit``, hierarchical, scan flops counted, um2). The copies
+and shared registers took the engine's flops from 4,851 to 3,289, and the
+top's from 4,707 to 4,387.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - First attempt
+     - Change
+   * - engine_front
+     - 379,129
+     - 288,452
+     - -23.9%
+   * - seq_est
+     - 309,291
+     - 252,757
+     - -18.3%
+   * - eq_part
+     - 727,992
+     - 578,037
+     - -20.6%
+   * - eq_top's own logic
+     - 432,485
+     - 360,103
+     - -16.7%
+
+Flat, as the layout synthesizes, the partition's cells come to 0.548 mm2 and
+the top's to 0.356 mm2. The partition's clock gates took 50,000 um2 of
+it, and the rest came from the units. Several planned changes gave less than
+estimated or nothing: one compare per add-compare-select unit made the units
+larger (+15,000 um2), writing the 8PSK tap outputs straight into the output
+register broke the unit bench, and one adder shared by the estimator's sums
+cost more in its multiplexer than it saved. The cycle counts stay at 6,466
+(mode N) and 7,176 (mode H) in the load runs, and the east port wait run
+gives 6,472 and 7,201 against 6,500 and 7,349. The outline that follows is in
+the run "Outline of release 2.0": a partition of 1.586e6 um2 and a top of
+7.225e6 um2, which miss the goals by 9.4% and 7.8%.
+
+The remaining engine area is mostly logic that every phase uses: the sample
+window's multiplexers, the estimator's arithmetic, the correlator's adders,
+the multipliers and the 16 add-compare-select units. Its flops are now close
+to what the stream phase holds at once, so a further large step needs cycles.
+
 Further attempts
 ^^^^^^^^^^^^^^^^
 

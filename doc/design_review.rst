@@ -198,13 +198,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The top's RTL changes too: the scheduler's registers are read through one 32-bit word, and the arm widths are derived from the nets that remain, with a stated track margin. The top's own logic shrinks by about 16%, or the arms widen and the partitions pay for them (see :doc:`area_recovery`).
      - Net count per arm cut from the placed top, global-route overflow at each level, and the floorplan check's utilization of the top's own area
-     - open
+     - passes for the arms: 219 signal nets cross the vertical arm north of the crossing against 584 tracks (62% free), and both levels route globally with no overflow. The top's own logic is 16.7% smaller, but the top's utilization is 59.2%, because its outline follows from a partition that misses its goal (AP-1; run "Outline of release 2.0").
    * - AR-2
      - The clock-select sizing cannot carry over to a top that is laid out again: the timed runs leave 0 to 1 ps on the rise-fall difference, and a full rebuild re-chooses the cfg_clk delay cells (+60 ps slow, +20 ps fast of the difference in release 1.2) and the head buffers of each tree, so a sizing loop through the whole flow has no fixed point.
      - serious
      - The sizing is the last stage of the top's flow, on the routed top once the partition is final. The clock-select cells, the cfg_clk delay chain and the tree heads keep their places and routes, the sizes stand in a table of the flow, and a rebuild at the pinned thread count gives the same database.
      - Timed mode switch runs at both corners on sign-off's parasitics, and a rebuild compared with the sized database
-     - open
+     - open: the sizing is the top's last stage from a committed table, and a rebuild at a fixed thread count gives the same database (run "Clock select in the top's flow"). Its rounds did not settle on the first attempt's layout: the timed switch runs pass at the fast corner and miss at the slow one by 1 ps (core_clk) and 4 ps (cfg_clk_o), because each round's applied sizes moved the pulses 1 to 4 ps from the search's prediction.
    * - AR-3
      - Dropping eq_top_eco's limits from the lock would leave release 1.2's delivered top without the locked limits that its sign-off included, so release 1.2 would no longer reproduce as released.
      - serious
@@ -222,13 +222,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - moderate
      - The area plan states that the top's die goal and its 64% hold only when the partition meets its own goal, and that otherwise the top's utilization is reported as it comes out, with the arms kept at what their contents need.
      - ``flow/scripts/outline.py`` on the measured areas of each attempt, and the floorplan check's utilization
-     - open
+     - shown: the first attempt's partition of 1.586e6 um2 gives a top of 7.225e6 um2 at 59.2%, as the finding predicted (run "Outline of release 2.0")
    * - AP-2
      - The plan's savings overlap: the clock gates' 50,000 um2 includes enable multiplexers of registers that other rows remove, the top's row gates include FIFO rows that the shallower FIFO removes, and the add-compare-select row counts 16 adders where 32 remain.
      - moderate
      - The first attempt is measured as a whole, by a flat synthesis of the merged RTL, and not as the sum of its rows. The gating threshold is a set of at least 16 bits sharing an enable, which synthesis splits into 589 gates for 4,433 bits in release 1.2's partition.
      - Flat synthesis and make area-by-unit of the merged RTL (run "Release 2.0, first attempt")
-     - open
+     - answered: the first attempt is measured as a whole (partition 727,992 to 578,037 um2, top 432,485 to 360,103 um2, with scan), and the row that overlapped most, one compare per add-compare-select unit, was measured as a loss and dropped
    * - AP-3
      - At an H to N switch the streams mark the slot start on symbol 2, 768 cycles after the slot begins, so a last word 59,616 cycles after the mark leaves 384 cycles after the slot has ended. The bound of 7,445 cycles per burst was derived from the mark.
      - moderate
