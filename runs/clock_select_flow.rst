@@ -218,3 +218,82 @@ Open
 - Of sign-off's layout checks only slack and electrical ran on this layout.
   DRC, LVS, IR drop and the rest were not run, nor the clock report, flat
   timing, scan and reset simulations of ``make checks``.
+
+Rounds on the first attempt's layout
+------------------------------------
+
+The first area attempt gave the top a new outline, so the rounds started
+again on its layout. Release 1.2's stage sizes left the mode H core_clk mux
+pulses at 3.995 ns (slow) and 4.004 ns (fast), and cfg_clk_o at 7.978 ns.
+The first round's best set again needed masters wider than their slots
+(``sg13g2_inv_4`` in a 5-site slot, ``sg13g2_buf_16`` beside a fixed root
+driver), and the stage stopped with DPL-0033. Two changes followed:
+
+- ``flow/eq_top/slots.tcl`` spreads the slots along their rows so that each
+  holds the widest master that the sizing may give it (``sg13g2_nand2_2`` for
+  the NAND stages, ``sg13g2_inv_8`` for the delay inverters,
+  ``sg13g2_inv_16`` for the root and cfg_clk_o drivers, ``sg13g2_buf_16`` for
+  the delay chain), keeping each row's order and moving cells east only.
+- The search keeps each fixed cell to the masters that fit before its
+  eastern fixed neighbour in the sized layout (``--layout``).
+
+.. list-table:: Timed mode switch runs after each round (shortest pulses, ns)
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - core_clk H high / low, slow
+     - cfg_clk_o, slow
+     - core_clk H high / low, fast
+     - cfg_clk_o, fast
+   * - release 1.2's sizes
+     - 0
+     - 3.995 / 4.018
+     - 7.978
+     - 4.004 / 4.009
+     - 7.998
+   * - r3
+     - 7
+     - 4.009 / 4.004
+     - 8.011
+     - 4.008 / 4.005
+     - 8.011
+   * - r4
+     - 8
+     - 4.005 / 4.008
+     - 8.011
+     - 4.006 / 4.007
+     - 8.013
+   * - r5
+     - 8
+     - 4.011 / 4.002
+     - 8.013
+     - 4.009 / 4.004
+     - 8.012
+   * - r7 (after the last rebuild, kept)
+     - 4
+     - 4.005 / 4.008
+     - 8.008
+     - 4.007 / 4.006
+     - 8.012
+
+Each round's search passed its chosen set in whole picoseconds at both
+corners, with its exact sums within 0.5 to 3 ps of the bound, but once the
+stage had applied the set and rerouted its nets the pulses moved 1 to 4 ps
+from the prediction, more than the 0 to 1 ps that the bound leaves. The rounds
+therefore did not settle, and r5 was taken back. Round r7 ran on the layout
+that followed the soft_value fix and chose, of 374 passing sets, the one with
+the fewest changes (4) so that the stage reroutes the fewest nets. The fast
+corner passes, and the slow corner misses by 1 ps on core_clk and 4 ps on
+cfg_clk_o. That stands in ``signoff/pending`` as the project's row
+``switch:eq_top:pulses``.
+
+A clean checkout of commit a7d787f, built with ``make signoff THREADS=8``,
+wrote a sized database and DEF equal to those of the working build, SHA-256
+``df7292cf...`` (``5_4_size.odb``) and ``18a97ae6...`` (``sized.def``).
+
+What stays open: the search predicts from the built routes, and the stage's
+reroute of the changed nets moves the parasitics by more than the bound's
+window. A search that reroutes each candidate, or a stage that keeps the
+routes of the changed nets and only swaps masters of equal footprint, would
+remove that error. Neither was tried.
