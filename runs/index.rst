@@ -294,6 +294,16 @@ Runs
      - 0 (router)
      - 546,000 (eq_part), 354,000 (eq_top), at the floorplan
      - 61.9%, 59.2%
+   * - :doc:`release_2_0_attempt_1`
+     - both
+     - sign-off (first area attempt)
+     - +0.265 (eq_part), +0.168 (eq_top)
+     - 0
+     - +0.089, +0.058
+     - 0, 0
+     - 0
+     - 623,139 (eq_part), 417,198 (eq_top), placed
+     - 80.3%, 95.5% (sign-off's, macros counted as used area)
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
@@ -302,7 +312,8 @@ tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 :doc:`ir_feed`.
 
 The cost of each unit before release 2.0's area recovery is in
-:doc:`area_by_unit`, and the first attempt's outline in :doc:`outline_2_0`.
+:doc:`area_by_unit`, the first attempt's outline in :doc:`outline_2_0` and its sign-off in
+:doc:`release_2_0_attempt_1`.
 
 The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
 timing against sign-off in :doc:`timing_correlation`, the array-read fix in

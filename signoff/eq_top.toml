@@ -81,6 +81,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain passes a lockup latch where it leaves the smp_clk or cfg_clk tree, so that shift does not race between trees"
 
+# Guard latches of the clock muxes
+[[allow]]
+what = "latch"
+names = ["u_clk_ctrl.u_core_mux.u_guard_*", "u_clk_ctrl.u_smp_mux.u_guard_*"]
+reason = "a latch holds each branch enable while its source is high, in place of an integrated clock gate, so that the clock path is made of inverting stages"
+
 # Inputs that the top never reads
 [[allow]]
 what = "unread_input"
