@@ -2,7 +2,46 @@
 
 Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-station baseband chip. It takes symbol-spaced samples of 32 carriers with two receive antennas each, finds and classifies every burst, estimates its channel, equalizes it (16-state GMSK, reduced-state 8PSK with per-survivor feedback, both antennas combined) and sends soft values to the channel decoder. It is built in IHP SG13G2 at 124.8 MHz (mode H) and 104 MHz (mode N), as a top level `eq_top` that places one hardened partition `eq_part` four times, with 26 SRAMs planned and 22 built (one engine per partition).
 
-![The routed top: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm, the top's own wiring in the cross](doc/images/eq_top_routed.png)
+![The routed top of release 2.0's first area attempt: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm, the top's own wiring in the cross](doc/images/eq_top_routed.png)
+
+## Release status
+
+**Release 1.2 (commit 32cfb38) is the signed-off hand-off**, and it stays so until release 2.0 signs off. Its sign-off and figures are given under Release 1.2 below. Its delivered top is the ECO level `eq_top_eco`, which main no longer builds: build release 1.2 from its commit, whose sign-off passes the lock of release 2.0 too (LOCK PASS, design review finding AR-3).
+
+Main holds release 2.0, a derivative that takes the area back to the chip plan's 6.7 mm2 with the function, ports and modes unchanged (the specification, Release 2.0: area recovery). It has reached the end of the first of three area attempts: the RTL cuts, the new outline and a layout of both levels, signed off from a clean checkout of commit a7d787f with `make signoff THREADS=8 SIGNOFF_CORES=11` (58 minutes, run "Release 2.0, first attempt"). That run is **not signed off** (SIGNOFF FAIL at both levels): the die goals are missed, the partition's gate runs fail one test from random starts, and the timed mode switch runs miss at the slow corner. Each of these stands in `signoff/pending` with its reason.
+
+| Target | Specification | Main, first attempt | Met | Run |
+| --- | --- | --- | --- | --- |
+| Partition die | at most 1.45e6 um2 | 1.586e6 um2 (1520.16 x 1043.28 um) | no | Outline of release 2.0 |
+| Top die | at most 6.7e6 um2 | 7.225e6 um2 (3180.48 x 2271.78 um, 1.4000:1) | no | Outline of release 2.0 |
+| Utilization at the floorplan | 62% partition, 64% top | 61.9% and 59.2% (the top's outline follows from the partition's) | partition only | Outline of release 2.0 |
+| Cells | about 112,000 | 4 x 35,957 + 12,779 = 156,607 after synthesis (203,661 in release 1.2) | no | Release 2.0, first attempt |
+| Global-route overflow | none before detailed routing | 0 (eq_part), 0 (eq_top) | yes | Outline of release 2.0 |
+| Setup, every mode and corner | no negative slack | worst +0.265 ns (eq_part), +0.168 ns (eq_top) | yes | Release 2.0, first attempt |
+| Hold, every mode and corner | no negative slack | worst +0.089 ns (eq_part), +0.058 ns (eq_top) | yes | Release 2.0, first attempt |
+| Flat timing | no negative slack | setup +0.233 ns, hold +0.059 ns (shift, fast) | yes | Release 2.0, first attempt |
+| Burst cycles, mode N | at most 6,500 | 6,466 (load run), 6,472 granted the east port last | yes | Release 2.0, first attempt; East port wait |
+| Burst cycles, mode H | at most 7,349 (last mode H slot cleared in a mode N slot) and 7,800 | 7,176 (workload run), 7,201 granted last; long switch run's least margin 3,992 cycles | yes | Mode H to N switch with full-length slots |
+| core_clk insertion | at most 5.1 ns, N and H within 0.2 ns | mean 2.780 (H) and 2.929 ns (N), slow corner, 0.149 ns apart | yes | Release 2.0, first attempt |
+| cfg_clk, smp_clk insertion | 5.1 ns, 2.8 ns | mean 3.019 and 1.858 ns (H, slow) | yes | Release 2.0, first attempt |
+| Skew | core_clk 0.8 ns across the block, 0.5 ns in a partition, others 0.5 ns | core_clk 0.554 ns, partitions 0.363 ns; scan_clk in shift 0.554 ns over the block (slow) | no, scan_clk in shift | Release 2.0, first attempt |
+| Static IR drop | 1.5% per level | 0.125% (eq_part), 0.678% (eq_top) | yes | Release 2.0, first attempt |
+| DRC and LVS | clean, no waiver | clean at both levels, extra rules included | yes | Release 2.0, first attempt |
+| Gate-level runs | every bench run passes | eq_top passes; eq_part fails test=registers from two random starts | no | Release 2.0, first attempt |
+| Mode switch, timed | no pulse under 4.006 ns at either mux, cfg_clk_o 8.012 ns | fast corner passes (4.006 and 8.012 ns); slow corner 4.005 and 8.008 ns; 16 of 16 bursts exact | no, slow corner | Clock select in the top's flow |
+| Power | typical corner, workload activity | 77.37 mW (147.52 mW in release 1.2) | reported | Release 2.0, first attempt |
+
+The timed runs are decided by the simulator's whole picoseconds, as in release 1.2. By the exact sums of the sizing search, fall minus rise is -1.7 ps (slow) and +0.3 ps (fast) on the mode H core_clk path, and -2.8 ps and -0.4 ps on the cfg_clk_o path, against the 0 to 1 ps that the bound leaves.
+
+## Changes on main since release 1.2
+
+- Area (the run "Area by unit" and the specification's area plan, first attempt): the partition's cells went from 727,992 to 578,037 um2 with scan (engine_front -23.9%, seq_est -18.3%) and the top's own logic from 432,485 to 360,103 um2 (-16.7%). The engine shares registers between phases that are never live together and drops copies; synthesis gates the clock of every register set of 16 bits or more that shares an enable in the partition (589 gates), and the scan swap joins their test enables to scan_en; the top gates its written-whole rows, its sample FIFO holds 8 entries, and the scheduler's registers are read through one 32-bit word, so 77 signals pass between the register file and the scheduler instead of 335.
+- The clock-select structure of release 1.2 is in `rtl/`, its constraints in `constraints/eq_top.sdc`, its cells in fixed slots beside the generator ports, and its sizing is the top's last stage from `flow/eq_top/clock_select_sizes.tsv` (`make top-size`, rounds by `flow/eq_top/clock_select_round.sh`). eq_top_eco, its flow and its CI steps are retired on main; its limits file stays in the lock.
+- The outline is derived by `flow/scripts/outline.py`. The top keeps the placer out of the vertical arm just south of the crossing and gives Metal3 a share of 0.05, which took its global-route overflow to none.
+- The mode H bound is derived in the specification (7,349 cycles) and is a goal of the top's sign-off. Two runs were added: an H to N switch with full-length slots and eight 8PSK bursts per partition (`make switch-long-sim`) and one in which every partition finishes together and one waits for the east port (`make port-wait-sim`).
+- The review of the area plan added findings AP-1 to AP-9 to the design review, beside AR-1 to AR-4.
+
+## Release 1.2
 
 Release 1.2 is commit 32cfb38. A clean checkout of it, placed where sign-off finds the specification's lock folder, ran `make signoff THREADS=8 SIGNOFF_CORES=12` (87 minutes), which built both levels of release 1.0 from the RTL to GDS, applied the clock-select ECO to the routed top, and gave **SIGNOFF PASS** on the partition (29 checks passed), on release 1.0's top (30) and on the ECO's top `eq_top_eco` (31, the lock check and the [frozen] comparison with release 1.0's routed top among them), in every mode (func_h, func_n, shift) at the slow and fast corners. The project's own checks passed on both tops. The verdicts and figures are in the run "Release 1.2" and in `runs/signoff.csv`. The delivered top is `eq_top_eco`; `make handoff` writes its views, and its arc check passed.
 
@@ -33,6 +72,8 @@ Release 1.2 meets the targets below but three. Global routing left 1 track of ov
 
 ## Changes from release 1.1
 
+The make targets and scripts named in this section are those of release 1.2's commit; main has retired them.
+
 Release 1.1 was commit 71493a9 (run "Release 1.1"). Release 1.2 changes only the clock-select ECO's stage sizes and the cfg_clk delay cells, and CI. The partition, the RTL in rtl/, release 1.0's layout scripts and constraints and the RTL patch are unchanged, and `make layout` still rebuilds release 1.0's database.
 
 - The ECO's stage sizes and the masters of the five delay cells at the head of the cfg_clk tree are chosen by a sizing search on sign-off's own parasitics (`make eco-size-search`, one round by `flow/eco/size_round.sh`), which sums each path's delays in whole picoseconds as the timed switch run applies them. The delay cells keep their places, and the [frozen] table excepts them. The run record "Clock-select ECO" gives the fourth attempt, its rounds and its per-stage delays.
@@ -56,9 +97,9 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check (`make switch-sim`), the ECO's RTL checks on the patched copy (`make eco-rtl-checks`: the mode switch run, the same run on a copy without the glitch guard, which must fail, and the reset runs at five random phases), the synthesis of the patched copy, sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels through detailed routing to GDS, the top on the partition's finished views, and the ECO on the routed top), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels and of the ECO's top (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode, each unless `signoff/pending` lists it) and the equivalence proof of both levels' routed netlists against the RTL and of the ECO's against the patched copy. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics (see the top-level testbench's document). `make eco-size-search` times the ECO's candidate stage sizes on the last sign-off's parasitics, and `flow/eco/size_round.sh` runs one sizing round from sign-off's extraction to the chosen settings (run record "Clock-select ECO").
+It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check and the copy without the glitch guard that must fail (`make switch-sim`), the reset runs at five random phases (`make reset-phases`), the mode H to N switch with full-length slots (`make switch-long-sim`) and the east port wait run (`make port-wait-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels to GDS, the top on the partition's finished views, with the clock-select sizing as its last stage), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode) and the equivalence proof of both routed netlists against the RTL. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. A clean clone of commit 2d3c3ed with an empty HOME passed 13 of 13 steps with `CI_CORES=4` in 2,408 s, beside a sign-off run. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), `make area-by-unit` gives cells, area and flops per unit, and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics.
 
-Sign-off is `make signoff`: from a clean checkout it builds both levels of release 1.0 to GDS, applies the clock-select ECO to the routed top (`make top-eco`), patches and synthesizes the RTL copy for the ECO's equivalence proof (`make eco-rtl eco-synth`), runs `signoff run signoff/eq_part.toml --record`, `signoff run signoff/eq_top.toml --record` and `signoff run signoff/eq_top_eco.toml --record` in that order, and ends with the project's checks on release 1.0's top (`make checks`) and on the ECO's (`make eco-checks`). For release 1.2 it took 87 minutes with `THREADS=8 SIGNOFF_CORES=12`, most of it in the three sign-off runs and there in the kit's extra DRC rules, which run on one core. `make eco-switch-sim-gates` then runs the timed mode switch runs on the ECO's routed netlist from its sign-off parasitics, and `make handoff` writes the hand-off views, the top's from the ECO's database, into `build/handoff/` and checks their timing arcs (see the specification, Hand-off views). The specification's Integration chapter is the chip team's guide to the block. `signoff/pending` lists what is known to fail, with its reason. It is empty now: its one row, the project's own row for release 1.1's pulse misses, was still in the release commit and was taken out once release 1.2's timed runs passed.
+Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and `signoff run signoff/eq_top.toml --record` in that order, and ends with the project's checks (`make checks`). `make handoff` writes the hand-off views into `build/handoff/` and checks their timing arcs. `signoff/pending` lists what is known to fail, with its reason; its rows for the die goals, the partition's gate runs, the top's levels check, the scan_clk spread in shift and the slow-corner pulses stand for release 2.0's first attempt. The specification's Integration chapter describes release 1.2's delivered top.
 
 | Folder | Contents |
 | --- | --- |
@@ -75,20 +116,19 @@ Sign-off is `make signoff`: from a clean checkout it builds both levels of relea
 
 ## Known weaknesses and open items
 
-- The burst engine is about four times its planned size (41,000 cells), so each partition holds one engine, the block has 22 SRAMs instead of 26, and about 204,000 cells against 112,000.
+- Release 2.0's die goals are missed after the first of three attempts, by 9.4% (partition) and 7.8% (top). The engine's remaining area is mostly logic that every phase uses, and a further large step needs cycles, of which mode N has 28 when granted the east port last. The second attempt (time-sharing paid for by cycles freed elsewhere) and the third (register arrays into the kit's SRAMs) are planned in the specification and not made.
+- The partition's gate runs fail test=registers from two random starts: CTX_WDATA_LO reads a random word after the reset when the partition's netlist runs inside the top's RTL, while the top's own netlist passes the same test. The cause is not found.
+- scan_clk spreads over 0.554 ns across the block in shift at the slow corner, against 0.5 ns: the partitions' SRAMs take their clock early on purpose, and the top's own flops now come 0.2 ns later than the partitions' flops.
+- The clock-select sizing rounds do not settle: each round's chosen sizes, applied with their nets rerouted, move the pulses 1 to 4 ps from the search's prediction, more than the 0 to 1 ps that the bound leaves (run "Clock select in the top's flow"). The slow corner misses by 1 ps (core_clk) and 4 ps (cfg_clk_o).
+- The pulse bound of 4.006 ns is the high phase of the locked testbench's own mode H generator at its 1 ps resolution, 0.4 ps under half a 124.8 MHz period (4.00641 ns); no mux output can be held above its source (finding AP-8).
+- The design's late check (LATE_COUNT) and the testbench's east checker count 59,616 cycles from a burst's marked slot start, which at a switch lies 768 cycles into the slot, so they judge the last mode H slot's bursts 768 cycles late (finding AP-3).
+- Sign-off's rtl check of the gated partition notes that 563 of 17,381 compare points rest on 20,000 random cycles rather than a proof.
+- The equivalence checker gave no answer on the top's register file and scheduler together, or on the whole top against release 1.2 with the shallower FIFO; a random co-simulation of the register path (4 seeds of 200,000 cycles) found no difference.
 - The least-squares check of the best candidates covers only the GMSK, access and dummy hypotheses, because a second fit would take an 8PSK burst past its cycle limit in mode N. An 8PSK burst whose best correlation is of another hypothesis, or the reverse, keeps the wrong class (about one burst in 20 at 15 to 30 dB in the model).
-- Mode N has 33 cycles to spare against its 6,500-cycle burst limit.
-- Global routing still leaves 1 track (eq_part) and 23 tracks (eq_top) over capacity, one or two at each of a few gcell edges: at the top in the vertical arm about 240 um north of the crossing, which the register file's 325-bit interface to the scheduler passes, and at a few edges on the west side of the crossing and at the east end of the context SRAM; in the partition at the mouth of a buffer channel. Which of the top's cuts overflows changes with the placement. The detailed router completes both levels without a violation. Narrowing the register file's read-back path would take an RTL change (see the run "Outline at 64% and routing capacity of the cross").
-- The mode switch pulse bounds pass in the timed runs, which apply each delay in whole picoseconds, by no margin: the core_clk mux gives 4.006 / 4.007 ns at both corners and cfg_clk_o 8.012 ns. By exact delays the core_clk path's fall exceeds its rise by -0.3 ps (slow) and +1.1 ps (fast), against the 0 to 1 ps that the bound leaves, and the cfg_clk_o path's by -1.6 ps (slow) against 1.5 ps, so the pulses would be 4.0057, 4.0059 and 8.0114 ns. No size set that passed in whole picoseconds kept its exact sums inside the bound after its rebuild, because a rebuild moves the exact sums by a few tenths of a picosecond (run record "Clock-select ECO").
-- The sizing depends on the routes of the ECO's nets. The edit session routes all of them again on each rebuild, and between release 1.1 and 1.2 nets whose cells kept their masters moved by up to 0.38 fF. A change to the ECO script or to release 1.0's routed top must repeat the sizing rounds and the timed runs. The ECO stage gave the same layout at 6 and 8 threads.
-- In the ECO each mode H NAND gate keeps the generator port's net, while its guard latch and enable flops take the output of the first buffer behind the port, since sign-off wants a buffer between a port and the registers it clocks. The latch therefore closes a buffer delay after the gate's input rises, which adds to the margin at the gate; it is the one place where a gate and its enable flop are not on the same clock net.
-- The ECO's [frozen] check keeps the clock trees behind the roots but for the five cfg_clk delay cells, which take other masters in their own places; one of them, now wider, moved about 8 um to the nearest free site. Every insertion stays within 0.037 ns of release 1.0's figures, the most being smp_clk, which the ECO of release 1.2 did not change.
-- Sign-off times the top with the partition's func_h views in every mode, so the shift paths through the partitions' scan pins are timed only by the project's flat timing, which reads the partition's netlist flat, and its route check, which reads the shift views (both pass).
-- Sign-off's IR drop feeds each level over all its supply pins. The run "IR drop with a chip feed" feeds the top from a 200 um bump array instead and keeps both levels far below 1.5%; package resistance is not modelled.
+- The 8PSK step of the sequence estimator takes ten cycles and relies on the front end's pace of about 13 cycles a step.
+- Sign-off times the top with the partition's func_h views in every mode, so the shift paths through the partitions' scan pins are timed only by the project's flat timing and its route check (both pass).
+- Sign-off's IR drop feeds each level over all its supply pins; package resistance is not modelled.
 - The equivalence proof does not check glitches on clocks and resets.
-- A second mutant draw (--seed 2) at the top catches 26 of 30, exactly at the bar of 26. Two of its four survivors are equivalent, and two only move the cycle in which an engine finishes, for which the specification gives no exact count.
-- The smp_clk domain sits at the west end of the horizontal arm, not at the crossing; its insertion still meets 2.8 ns.
 - The partition's test_mode input reaches only the partition's assertions, which synthesis drops, so it is listed as an unread input.
 - The engine clocks run during reset so that a simulation from a random start state takes the reset at a clock edge; this costs clock power while a reset is held.
-- The hand-off arc check allows a view 10 ps of optimism; the top's worst arc used 8.5 ps of it (release 1.2).
-- Margins are thin in places: release 1.0's top holds by 33 ps at sign-off and the ECO's by 46 ps, flat hold in shift is 28 ps on release 1.0's top and 43 ps on the ECO's, and scan_clk spreads over 0.488 ns across the block against 0.5 ns (see the run "Flow timing against sign-off").
+- Not made for the first attempt: the hand-off views and their arc check, the per-mode clock table, a review of the first attempt's RTL, CI on 15 cores alone, and two engines per partition.
