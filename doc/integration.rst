@@ -9,6 +9,12 @@ channel decoder on the east and the AXI4-Lite master on the north. This page
 gives what you need for that. The ports and registers themselves are
 described in :doc:`interface`.
 
+This page describes release 1.2, the signed-off hand-off, whose delivered top
+is the ECO level ``eq_top_eco`` built from commit 32cfb38. Release 2.0 on main
+lays the top out again with the clock selection in its RTL, and its figures
+replace these once it signs off (the run "Release 2.0, first attempt" gives
+where it stands).
+
 Each figure names the run that made it. "Release 1.0" is the sign-off of
 the released layouts by ``make signoff`` from a clean checkout. The block
 you receive is release 1.2's ``eq_top_eco``, the clock-select ECO on release

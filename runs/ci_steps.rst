@@ -194,3 +194,14 @@ Not checked
   ``part`` and ``top`` (3 s).
 - The lock check was not applicable in both clones, which have no lock folder
   beside them.
+
+Release 2.0
+-----------
+
+Release 2.0 retires the ECO's four steps (``eco-rtl-checks``, ``eco-synth``,
+``eco-route-check``, ``eco-equiv``) and adds ``reset-phases``,
+``switch-long-sim`` and ``port-wait-sim`` to the lane of the small tests, so
+``make ci`` has thirteen steps. A clean clone of commit 2d3c3ed with an empty
+HOME passed 13 of 13 with ``CI_CORES=4`` in 2,408 s, while a sign-off run used
+the other cores, so that time is no measure of CI alone. The top's function
+checks set it (2,408 s) and the partition's took 1,265 s.
