@@ -205,3 +205,6 @@ Release 2.0 retires the ECO's four steps (``eco-rtl-checks``, ``eco-synth``,
 HOME passed 13 of 13 with ``CI_CORES=4`` in 2,408 s, while a sign-off run used
 the other cores, so that time is no measure of CI alone. The top's function
 checks set it (2,408 s) and the partition's took 1,265 s.
+A clean clone of commit 01554cc with an empty HOME then ran ``.ci/run`` alone
+on the 15 cores: 13 of 13 passed in 635 s, set by the top's function checks
+(635 s) and the partition's (551 s).
