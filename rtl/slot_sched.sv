@@ -124,7 +124,6 @@ module slot_sched (
   logic              ctx_active;
   logic              ctx_start;
   logic              wdata_clk;
-  logic              ctx_result_clk;
 
   // Log writes and AXI access to the log SRAM
   logic              entry_valid;
@@ -142,7 +141,6 @@ module slot_sched (
   logic              log_active;
   logic              entry_clk;
   logic              log_wdata_clk;
-  logic              log_result_clk;
 
   // Results from the partitions
   logic [3:0]        result_valid;
@@ -305,17 +303,13 @@ module slot_sched (
   end
 
   // Keep the word read for CTX_RDATA
-  clock_gate u_ctx_result_gate (
-    .clk_in      (clk),
-    .enable      (ctx_read_back),
-    .test_enable (scan_en),
-    .clk_out     (ctx_result_clk)
-  );
-
-  always_ff @(posedge ctx_result_clk or negedge rst_n) begin
+  // Loaded through an enable, not a clock gate, so that a reset held from
+  // power-up clears it without a clock edge in simulation as well: CTX_RDATA is
+  // read straight after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_result <= '0;
-    end else begin
+    end else if (ctx_read_back) begin
       ctx_result <= ctx_rdata;
     end
   end
@@ -488,17 +482,13 @@ module slot_sched (
   end
 
   // Keep the word read for LOG_RDATA
-  clock_gate u_log_result_gate (
-    .clk_in      (clk),
-    .enable      (log_read_back),
-    .test_enable (scan_en),
-    .clk_out     (log_result_clk)
-  );
-
-  always_ff @(posedge log_result_clk or negedge rst_n) begin
+  // Loaded through an enable, not a clock gate, so that a reset held from
+  // power-up clears it without a clock edge in simulation as well: LOG_RDATA is
+  // read straight after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       log_result <= '0;
-    end else begin
+    end else if (log_read_back) begin
       log_result <= log_rdata;
     end
   end
@@ -625,22 +615,17 @@ module slot_sched (
     end
   end
 
-  // Write CTX_WDATA a half at a time through its own gates
+  // Write CTX_WDATA a half at a time
+  // The halves load through an enable, not a clock gate, so that a reset held
+  // from power-up clears them without a clock edge in simulation as well: the
+  // register test reads them straight after reset.
   for (genvar h = 0; h < 2; h++) begin : g_wdata_half
-    logic        half_clk;
     logic [31:0] half;
 
-    clock_gate u_gate (
-      .clk_in      (clk),
-      .enable      (reg_write && reg_addr == ADDR_CTX_WDATA_LO + 6'(h)),
-      .test_enable (scan_en),
-      .clk_out     (half_clk)
-    );
-
-    always_ff @(posedge half_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         half <= '0;
-      end else begin
+      end else if (reg_write && reg_addr == ADDR_CTX_WDATA_LO + 6'(h)) begin
         half <= merged;
       end
     end
