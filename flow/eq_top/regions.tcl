@@ -46,3 +46,14 @@ set keep_out [odb::dbBlockage_create $block \
   [ord::microns_to_dbu $arm_east] [ord::microns_to_dbu [expr {$arm_south + 20.0}]]]
 $keep_out setSoft
 puts "regions.tcl: soft blockage over the vertical arm from 150 um south of the crossing to 20 um into it"
+
+# Keep the placer out of the far half of the arm south of the crossing
+# Nothing at the top belongs there, since every partition pin lies near the
+# crossing, and a unit that spilled into it (the scheduler in one placement,
+# the sample steering in another) ran its own nets back up the arm.
+set far_south [expr {$arm_south - 150.0 - 400.0}]
+set keep_far [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu $arm_west] 0 \
+  [ord::microns_to_dbu $arm_east] [ord::microns_to_dbu $far_south]]
+$keep_far setSoft
+puts "regions.tcl: soft blockage over the vertical arm from its south end to [format %.1f $far_south] um"
