@@ -27,9 +27,11 @@ check: part-check top-check
 # A key holds the hash of a stage's inputs and of the key before it. Its file
 # is rewritten only when the hash changes, so a stage reruns on a change of
 # content, never of a date, and every later stage follows.
+# A key names build files as under build/, so that a copy of the build folder
+# elsewhere keeps its keys and redoes nothing.
 define stage_key
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) | sha256sum > $(1).new
+	@sha256sum $(2) | sed 's|  $(BUILD)/|  build/|' | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
