@@ -426,16 +426,40 @@ def choose(args):
     print('size_search: chose %s of %d that pass, %d changes, room %d ps, exact %s' % (
         name, len(ranked), changes, room, ' '.join('%s %+.1f' % ('/'.join(key), exact[key]) for key in sorted(exact))))
 
-    # Rows of the size table for the chosen sizes
-    sizes = candidates[name]
-    chain = [line.strip() for line in open(os.path.join(args.out, 'chain.txt')) if line.strip()]
+    print('\n'.join(table_rows(args.out, candidates[name])))
+
+    # Tables of the best sets in rank order, for measuring each on its own layout
+    if args.tables:
+        os.makedirs(args.tables, exist_ok=True)
+        for rank, (score, name, whole, exact, room, changes) in enumerate(ranked[:args.list], 1):
+            with open(os.path.join(args.tables, 'rank%02d.tsv' % rank), 'w') as out:
+                out.write('# %s: %d changes, room %d ps, predicted exact %s\n' % (
+                    name, changes, room, ' '.join('%s %+.1f' % ('/'.join(key), exact[key]) for key in sorted(exact))))
+                out.write('\n'.join(table_rows(args.out, candidates[name])) + '\n')
+        print('size_search: wrote the %d best sets to %s' % (min(args.list, len(ranked)), args.tables))
+
+
+def table_rows(folder, sizes):
+    """Rows of the size table for one size set."""
+    chain = [line.strip() for line in open(os.path.join(folder, 'chain.txt')) if line.strip()]
     rows = []
     for group in GROUPS.values():
         for inst, _ in group:
             if inst in sizes:
                 rows.append('%s\t%s' % (inst, sizes[inst]))
     rows += ['cfg_delay.%d\t%s' % (position, sizes[inst]) for position, inst in enumerate(chain, 1) if inst in sizes]
-    print('\n'.join(rows))
+    return rows
+
+
+def measure(args):
+    """Verdict on the sizes as built, timed on the layout's own extraction."""
+    timed = read_timed(args.out)['built']
+    base = read_timed(args.base)['built']
+    passes, whole, exact, room, spread = verdict(timed, base, 0)
+    print('size_measure: %s: whole %s, exact %s, room %d ps' % (
+        'pass' if passes else 'miss', ' '.join('%s %+d' % ('/'.join(key), whole[key]) for key in sorted(whole)),
+        ' '.join('%s %+.1f' % ('/'.join(key), exact[key]) for key in sorted(exact)), room))
+    sys.exit(0 if passes else 1)
 
 
 def main():
@@ -462,11 +486,18 @@ def main():
     step.add_argument('--base', required=True)
     step.add_argument('--margin', type=int, default=8)
     step.add_argument('--change-weight', type=float, default=0.1)
+    step.add_argument('--list', type=int, default=12, help='how many of the best sets --tables receives')
+    step.add_argument('--tables', help='folder for the size tables of the best sets, in rank order')
+    step = sub.add_parser('measure')
+    step.add_argument('--out', required=True)
+    step.add_argument('--base', required=True)
     args = parser.parse_args()
     if args.command == 'prepare':
         prepare(args)
     elif args.command == 'choose':
         choose(args)
+    elif args.command == 'measure':
+        measure(args)
     else:
         judge(args)
 
