@@ -91,13 +91,17 @@ module smp_steer (
   // stream's count and writing it back leaves the count as it was.
   assign count_next = stored ? symbol + 8'd1 : symbol;
 
+  // Each gate also opens while the block is held in reset, so that the count
+  // takes its reset at a clock edge as well: from power-up the reset may never
+  // change level, and an edge-driven model of an asynchronous reset then keeps
+  // the start state.
   for (genvar s = 0; s < 64; s++) begin : g_stream
     logic       stream_clk;
     logic [8:0] state;
 
     clock_gate u_gate (
       .clk_in      (clk),
-      .enable      (in_valid && stream == 6'(s)),
+      .enable      ((in_valid && stream == 6'(s)) || !rst_n),
       .test_enable (scan_en),
       .clk_out     (stream_clk)
     );

@@ -13,6 +13,7 @@ passed=0
 failed=0
 
 # Build one bench, run it and require its pass line
+# RUN_ARGS, if set, goes to the bench's command line.
 run_bench() {
   local name=$1
   shift
@@ -31,7 +32,7 @@ run_bench() {
   fi
 
   echo "running $name, seed $seed"
-  "$work/${name}_tb" +seed="$seed" | tee "$work/run.log"
+  "$work/${name}_tb" +seed="$seed" ${RUN_ARGS:-} | tee "$work/run.log"
   local status=${PIPESTATUS[0]}
   if [ "$status" -eq 0 ] && grep -q "^PASS $name bench" "$work/run.log"; then
     passed=$((passed + 1))
@@ -48,6 +49,12 @@ run_bench clk_ctrl \
 run_bench smp_fifo \
   "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/smp_fifo.sv" \
   "$here/smp_fifo_tb.sv"
+
+# Run the sample steering from random starts of every register
+for start in 1 2 3 4; do
+  RUN_ARGS="+verilator+rand+reset+2 +verilator+seed+$start" run_bench smp_steer --x-initial unique --x-assign unique \
+    "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "$rtl/smp_steer.sv" "$root/tests/scan/clock_gates.v" "$here/smp_steer_tb.sv"
+done
 
 echo "top units: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
