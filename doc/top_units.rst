@@ -45,7 +45,9 @@ The top level ``eq_top`` holds the clock and reset control, the sample FIFO, the
 
 Every signal into a partition is launched from a top register, and every partition output goes into a top register before any logic uses it.
 
-Registers that are always written whole under one enable load through a ``clock_gate`` of their own instead of an enable multiplexer on each bit: each carrier's queued burst, each partition's job fields and context, the command and result words of the context and log SRAMs, and the scheduler's read word in slot_sched, each stream's symbol count and parity and the sample and queue registers in smp_steer, and the output slots and burst header in out_arb. Each gate's test enable is scan_en, so that the chains shift through every gated register.
+Registers that are always written whole under one enable load through a ``clock_gate`` of their own instead of an enable multiplexer on each bit: each carrier's queued burst, each partition's job fields and context, the SRAM write words of the context and log SRAMs, and the scheduler's read word in slot_sched, each stream's symbol count and parity and the sample and queue registers in smp_steer, and the output slots and burst header in out_arb. Each gate's test enable is scan_en, so that the chains shift through every gated register.
+
+A register that is read back straight after reset (CTX_WDATA, CTX_RDATA and LOG_RDATA) loads through an enable instead, and each stream's gate in smp_steer also opens while the block is held in reset. A reset held low from power-up has no edge, so an edge-driven simulation model of an asynchronous reset clears a gated register only at a clock edge, and these registers are then cleared by one.
 
 Clocks
 ------
