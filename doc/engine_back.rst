@@ -278,7 +278,7 @@ You can expect the counts below. They were measured in the unit testbench with z
      - 
      - 2
 
-A GMSK pass takes one cycle per step and an 8PSK pass ten, and the forward phase adds about eight cycles of setup and pipeline (12 for 8PSK). The traceback reads one word per cycle and stops one cycle for each word of decided symbols that it writes. The output takes about 2.5 cycles per soft word, because four halves are in flight at most against a read latency of two cycles. A gap in the z stream adds one cycle per missing value in a GMSK pass, and output backpressure adds one for one. In the engine the front end sends an 8PSK step about every 13 cycles, which sets the pace of both 8PSK passes, so the tenth cycle of a step costs no cycle there.
+A GMSK pass takes one cycle per step and an 8PSK pass ten, and the forward phase adds about eight cycles of setup and pipeline (12 for 8PSK). The traceback reads one word per cycle and stops one cycle for each word of decided symbols that it writes. The output takes about 2.5 cycles per soft word, because four halves are in flight at most against a read latency of two cycles. A gap in the z stream adds one cycle per missing value in a GMSK pass, and output backpressure adds one for one. In the engine the front end sends an 8PSK step every 12 cycles, which sets the pace of both 8PSK passes, so the tenth cycle of a step costs no cycle there.
 
 Verification
 ------------

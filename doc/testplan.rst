@@ -215,10 +215,10 @@ The plan starts in mode H with a frame of two 72,000-cycle slots: noise on every
      - the partitions 0, 110, 220 and 330 cycles behind the reference, plus the offsets above
      - every deadline met
    * - ``short``
-     - as lockstep, with the bench's deadline set to 54,000 cycles (``+deadline_cycles``)
+     - as lockstep, with the bench's deadline set to 50,000 cycles (``+deadline_cycles``)
      - fails, with negative margins in every partition
    * - ``held``
-     - as lockstep, with sb_ready held low for 6,000 cycles from 20,000 cycles into the mode N slot (``+hold_cycles``)
+     - as lockstep, with sb_ready held low for 8,000 cycles from 20,000 cycles into the mode N slot (``+hold_cycles``)
      - fails in the east checker's deadline check
 
 The bench checks the following beyond the east checker's checks.

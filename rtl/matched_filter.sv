@@ -44,6 +44,7 @@ module matched_filter (
   logic [7:0]        step;
   logic [3:0]        cycle;
   logic              busy_step;
+  logic              step_next;
   logic [3:0]        last_cycle;
   logic [3:0]        first_mac;
   logic              issuing;
@@ -87,11 +88,16 @@ module matched_filter (
   assign reader_count = steps + 8'd4;
 
   // Leave two idle cycles per 8PSK step for the derotator
-  // An 8PSK step needs an empty output register, so that its five results never stall.
+  // An 8PSK step needs an empty output register, so that its five results
+  // never stall. It may start in the cycle in which the sequence estimator
+  // takes the register, and in the last cycle of the step before it once that
+  // step's shift has its sample, so that steps follow every 12 cycles.
   assign first_mac = psk ? 4'd2 : 4'd0;
   assign last_cycle = psk ? 4'd11 : 4'd4;
-  assign step_start = streaming && !busy_step && owed == '0 && step != steps
-                      && (psk ? !z_valid && !(result_valid && result_group)
+  assign step_next = busy_step ? psk && step_end && sample_valid && step + 8'd1 != steps
+                               : owed == '0 && step != steps;
+  assign step_start = streaming && step_next
+                      && (psk ? (!z_valid || z_ready) && !(result_valid && result_group)
                               : !result_valid && (inflight == '0 || !z_valid));
   assign issuing = busy_step && cycle >= first_mac;
   assign step_end = busy_step && cycle == last_cycle;
@@ -115,10 +121,7 @@ module matched_filter (
       if (owed != '0 && sample_valid) begin
         owed <= owed - 3'd1;
       end
-      if (step_start) begin
-        busy_step <= 1'b1;
-        cycle <= '0;
-      end else if (busy_step) begin
+      if (busy_step) begin
         cycle <= cycle + 4'd1;
         if (step_end) begin
           busy_step <= 1'b0;
@@ -129,6 +132,10 @@ module matched_filter (
             owed <= 3'd1;
           end
         end
+      end
+      if (step_start) begin
+        busy_step <= 1'b1;
+        cycle <= '0;
       end
     end
   end

@@ -19,8 +19,8 @@ cd "$root" || exit 2
 
 # The short run's deadline lies below every last-word time seen, and the held
 # run stops the east port for longer than the margin of the lockstep run.
-SHORT_DEADLINE=${SHORT_DEADLINE:-54000}
-HOLD_CYCLES=${HOLD_CYCLES:-6000}
+SHORT_DEADLINE=${SHORT_DEADLINE:-50000}
+HOLD_CYCLES=${HOLD_CYCLES:-8000}
 
 note() {
   echo "$1"

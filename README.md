@@ -125,7 +125,7 @@ Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, 
 - Sign-off's rtl check of the gated partition notes that 563 of 17,381 compare points rest on 20,000 random cycles rather than a proof.
 - The equivalence checker gave no answer on the top's register file and scheduler together, or on the whole top against release 1.2 with the shallower FIFO; a random co-simulation of the register path (4 seeds of 200,000 cycles) found no difference.
 - The least-squares check of the best candidates covers only the GMSK, access and dummy hypotheses, because a second fit would take an 8PSK burst past its cycle limit in mode N. An 8PSK burst whose best correlation is of another hypothesis, or the reverse, keeps the wrong class (about one burst in 20 at 15 to 30 dB in the model).
-- The 8PSK step of the sequence estimator takes ten cycles and relies on the front end's pace of about 13 cycles a step.
+- The 8PSK step of the sequence estimator takes ten cycles and relies on the front end's pace of 12 cycles a step.
 - Sign-off times the top with the partition's func_h views in every mode, so the shift paths through the partitions' scan pins are timed only by the project's flat timing and its route check (both pass).
 - Sign-off's IR drop feeds each level over all its supply pins; package resistance is not modelled.
 - The equivalence proof does not check glitches on clocks and resets.
