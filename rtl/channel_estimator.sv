@@ -48,13 +48,13 @@ module channel_estimator (
   output logic              mul_add_all,
   output logic [3:0][11:0]  mul_a,
   output logic [3:0][9:0]   mul_b,
-  input  logic [3:0][21:0]  mul_product,
   input  logic [23:0]       mul_sum_first,
   input  logic [22:0]       mul_sum_second
 );
 
   // Taps come out in sample units, because bq is b / 8 and the ROM holds G^-1 times 2^GRAM_SHIFT
   localparam int SOLVE_SHIFT = eq_rom_pkg::GRAM_SHIFT - 3;
+  localparam logic [23:0] SOLVE_HALF = 24'd1 << (SOLVE_SHIFT - 1);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -70,6 +70,7 @@ module channel_estimator (
   logic [4:0]        observation;
   logic [2:0]        tap;
   logic [2:0]        group;
+  logic              pair;
   logic              antenna;
   logic              issuing;
   logic              issue_first;
@@ -102,25 +103,25 @@ module channel_estimator (
   logic                  solve_end;
 
   logic signed [9:0]     gram_entry;
-  logic [3:0][23:0]      solve_sum;
-  logic [3:0][23:0]      solve_next;
-  logic [3:0][9:0]       solved;
+  logic [1:0][23:0]      solve_sum;
+  logic [3:2][12:0]      residual_high;
+  logic [1:0][9:0]       solved;
+  logic [1:0][13:0]      rounded;
 
   logic [1:0]            product_valid;
   logic [1:0][2:0]       product_phase;
   logic [1:0]            product_first;
   logic [1:0]            product_last;
   logic [1:0]            product_final;
-  logic                  solved_valid;
-  logic                  solved_first;
-  logic                  solved_last;
+  logic [1:0]            product_pair;
   logic                  solve_ready;
+  logic                  ready_pair;
   logic                  arrived;
   logic                  arrived_first;
   logic                  arrived_last;
   logic                  arrived_final;
   phase_t                arrived_phase;
-  logic [3:0][13:0]      rounded;
+  logic                  arrived_sum;
 
   logic [23:0]           table_real;
   logic [23:0]           table_imag;
@@ -130,6 +131,7 @@ module channel_estimator (
   logic [23:0]           table_imag_next;
   logic                  table_first;
   logic [23:0]           round_half;
+  logic [23:0]           sum_start;
   logic                  psk;
   logic [3:0]            table_slot;
   logic [1:0][3:0]       product_slot;
@@ -258,14 +260,22 @@ module channel_estimator (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      taps_d[s] = {phase == SOLVE ? solved[s] : taps[s][0], taps[s][4:1]};
+      taps_d[s] = {taps[s][0], taps[s][4:1]};
+      if (phase == SOLVE) begin
+        taps_d[s] = ready_pair == 1'(s / 2) ? {solved[s % 2], taps[s][4:1]} : taps[s];
+      end
     end
   end
+
+  // Keep the first two residuals in the table sums
+  assign residual[0] = solve_sum[0][12:0];
+  assign residual[1] = solve_sum[1][12:0];
+  assign residual[2] = residual_high[2];
+  assign residual[3] = residual_high[3];
 
   // Clip each residual for its square, which issues while the next observation starts
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      residual[s] = solve_sum[s][12:0];
       if (signed'(residual[s]) > 13'sd511) begin
         squares[s] = 10'sd511;
       end else if (signed'(residual[s]) < -13'sd511) begin
@@ -291,11 +301,13 @@ module channel_estimator (
       observation <= '0;
       tap <= '0;
       group <= '0;
+      pair <= 1'b0;
       antenna <= 1'b0;
     end else if (start) begin
       phase <= CORRELATE;
       observation <= '0;
       tap <= '0;
+      pair <= 1'b0;
     end else if (table_start) begin
       phase <= TABLES;
       tap <= '0;
@@ -335,7 +347,10 @@ module channel_estimator (
             tap <= tap == 3'd4 ? 3'd0 : tap + 3'd1;
             if (tap == 3'd4) begin
               antenna <= phase == TABLES && !antenna;
-              if (phase != TABLES || antenna) begin
+              if (phase == SOLVE && group == 3'd4 && !pair) begin
+                group <= '0;
+                pair <= 1'b1;
+              end else if (phase != TABLES || antenna) begin
                 group <= group + 3'd1;
               end
             end
@@ -360,7 +375,7 @@ module channel_estimator (
     case (phase)
       SOLVE: begin
         issuing = group <= 3'd4;
-        issue_final = issue_last && group == 3'd4;
+        issue_final = issue_last && group == 3'd4 && pair;
       end
       ENERGY: begin
         issuing = group == 3'd0 && !squares_valid;
@@ -424,10 +439,11 @@ module channel_estimator (
         mul_b[s] = squares[s];
       end
     end else if (phase == SOLVE && issuing) begin
-      for (int s = 0; s < 4; s++) begin
-        mul_a[s] = 12'(signed'(sums[0][s][15:3]));
-        mul_b[s] = gram_entry;
-      end
+      // Form G bq of one pair of parts, summed alone by the bank
+      mul_a[0] = 12'(signed'(sums[0][{pair, 1'b0}][15:3]));
+      mul_b[0] = gram_entry;
+      mul_a[2] = 12'(signed'(sums[0][{pair, 1'b1}][15:3]));
+      mul_b[2] = gram_entry;
     end else if (phase == ENERGY && issuing) begin
       for (int s = 0; s < 4; s++) begin
         mul_a[s] = 12'(signed'(taps[s][0]));
@@ -454,62 +470,65 @@ module channel_estimator (
       product_first <= '0;
       product_last <= '0;
       product_final <= '0;
+      product_pair <= '0;
       product_slot <= '0;
       square_tag <= '0;
       solve_ready <= 1'b0;
+      ready_pair <= 1'b0;
     end else begin
       product_valid <= {product_valid[0], issuing};
       product_phase <= {product_phase[0], phase};
       product_first <= {product_first[0], issue_first};
       product_last <= {product_last[0], issue_last};
       product_final <= {product_final[0], issue_final};
+      product_pair <= {product_pair[0], pair};
       product_slot <= {product_slot[0], table_slot};
       square_tag <= {square_tag[0], squares_valid};
-      solve_ready <= solved_valid && solved_last;
+      solve_ready <= arrived && arrived_phase == SOLVE && arrived_last;
+      ready_pair <= product_pair[1];
     end
   end
 
-  assign solved_valid = product_valid[0] && phase_t'(product_phase[0]) == SOLVE;
-  assign solved_first = product_first[0];
-  assign solved_last = product_last[0];
   assign arrived = product_valid[1];
   assign arrived_phase = phase_t'(product_phase[1]);
   assign arrived_first = product_first[1];
   assign arrived_last = product_last[1];
   assign arrived_final = product_final[1];
 
-  // Accumulate the solve products of each part, then round the finished sum to a 10-bit tap
+  // Round each finished solve sum to a 10-bit tap
+  // The sum starts at half an LSB of the tap, so the shift rounds it.
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      solve_next[s] = (solved_first ? 24'd0 : solve_sum[s]) + 24'(signed'(mul_product[s]));
-      rounded[s] = solve_sum[s][23:SOLVE_SHIFT] + 14'(solve_sum[s][SOLVE_SHIFT - 1]);
-      if (signed'(rounded[s]) > 14'sd511) begin
-        solved[s] = 10'sd511;
-      end else if (signed'(rounded[s]) < -14'sd511) begin
-        solved[s] = -10'sd511;
+    for (int k = 0; k < 2; k++) begin
+      rounded[k] = solve_sum[k][23:SOLVE_SHIFT];
+      if (signed'(rounded[k]) > 14'sd511) begin
+        solved[k] = 10'sd511;
+      end else if (signed'(rounded[k]) < -14'sd511) begin
+        solved[k] = -10'sd511;
       end else begin
-        solved[s] = rounded[s][9:0];
+        solved[k] = rounded[k][9:0];
       end
     end
   end
 
-  // Share the solve sums with the residuals, the table sums and the stream sums
-  // The matched filter's product sums accumulate here while the estimator is
-  // idle. Every sum fits 24 bits: a z value is at most 20 products of 511 by
-  // 512, and a tap output 4 of 511 by 725.
+  // Share the table sums with the solve, the residuals and the stream sums
+  // The solve takes two parts at a time, one in each sum, and the matched
+  // filter's product sums accumulate here while the estimator is idle. Every
+  // sum fits 24 bits: a z value is at most 20 products of 511 by 512, and a
+  // tap output 4 of 511 by 725.
   assign table_real = solve_sum[0];
   assign table_imag = solve_sum[1];
+  assign arrived_sum = arrived && (arrived_phase == TABLES || arrived_phase == SOLVE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       solve_sum <= '0;
-    end else if (solved_valid) begin
-      solve_sum <= solve_next;
+      residual_high <= '0;
     end else if (phase == RESIDUAL && observing) begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 2; s++) begin
         solve_sum[s][12:0] <= residual_next[s];
       end
-    end else if ((arrived && arrived_phase == TABLES) || stream_add) begin
+      residual_high <= residual_next[3:2];
+    end else if (arrived_sum || stream_add) begin
       solve_sum[0] <= table_real_next;
       solve_sum[1] <= stream_add && !psk ? 24'd0 : table_imag_next;
     end
@@ -524,9 +543,10 @@ module channel_estimator (
   // shift and saturate, which keeps the rounding off the path through the
   // scaler and the turn. A sum with the half added still fits 24 bits.
   assign round_half = table_shift == '0 ? 24'd0 : 24'd1 << (table_shift - 4'd1);
+  assign sum_start = !stream_add && arrived_phase == SOLVE ? SOLVE_HALF : round_half;
   assign table_first = stream_add ? stream_first : arrived_first;
-  assign table_real_next = (table_first ? round_half : table_real) + mul_sum_first;
-  assign table_imag_next = (table_first ? round_half : table_imag) + 24'(signed'(mul_sum_second));
+  assign table_real_next = (table_first ? sum_start : table_real) + mul_sum_first;
+  assign table_imag_next = (table_first ? sum_start : table_imag) + 24'(signed'(mul_sum_second));
   assign table_real_raw = 25'(signed'(table_real));
   assign table_imag_raw = 25'(signed'(table_imag));
 

@@ -79,7 +79,6 @@ module engine_front (
   logic [571:0]      window_store;
 
   logic              mul_claim;
-  logic [3:0][21:0]  mul_product;
   logic [23:0]       mul_sum_first;
   logic [22:0]       mul_sum_second;
 
@@ -475,7 +474,6 @@ module engine_front (
     .mul_add_all  (estimator_add_all),
     .mul_a        (estimator_a),
     .mul_b        (estimator_b),
-    .mul_product  (mul_product),
     .mul_sum_first  (mul_sum_first),
     .mul_sum_second (mul_sum_second)
   );
@@ -549,7 +547,6 @@ module engine_front (
     .a          (correlator_a | estimator_a | filter_a | derotator_a),
     .b          (correlator_b | estimator_b | filter_b | derotator_b),
     .add_all    (correlator_add_all || estimator_add_all || filter_add_all),
-    .product    (mul_product),
     .sum_first  (mul_sum_first),
     .sum_second (mul_sum_second)
   );

@@ -6,7 +6,6 @@ module multiplier_bank (
   input  logic [3:0][11:0]   a,
   input  logic [3:0][9:0]    b,
   input  logic               add_all,
-  output logic [3:0][21:0]   product,
   output logic [23:0]        sum_first,
   output logic [22:0]        sum_second
 );
@@ -14,6 +13,7 @@ module multiplier_bank (
   logic [3:0][11:0] a_q;
   logic [3:0][9:0]  b_q;
   logic             add_all_q;
+  logic [3:0][21:0] product;
   logic [22:0]      low_pair;
   logic [22:0]      high_pair;
 
