@@ -26,6 +26,7 @@ module correlator (
   output logic              window_shift,
   output logic              window_descend,
   input  logic [15:0][43:0] window,
+  input  logic [3:0]        window_head,
 
   output logic              mul_claim,
   output logic              mul_add_all,
@@ -97,6 +98,8 @@ module correlator (
   logic              hypothesis_done;
   logic              stepping;
   logic [31:0]       pattern_bits;
+  logic [31:0]       pattern_twice;
+  logic [15:0]       aligned;
   logic [3:0]        signs;
   logic [3:0][43:0]  taken;
 
@@ -243,11 +246,15 @@ module correlator (
   end
 
   // Add four window entries per cycle, signed by the pattern
+  // Position p of the window sits in entry window_head + p, so the pattern's
+  // symbols 5 to 20 turn with the head.
   assign pattern_bits = eq_rom_pkg::TRAINING[entry_pattern];
+  assign pattern_twice = {pattern_bits[20:5], pattern_bits[20:5]};
+  assign aligned = 16'(pattern_twice >> (5'd16 - 5'(window_head)));
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      signs[j] = pattern_bits[5 + 4 * int'(group) + j];
+      signs[j] = aligned[4 * int'(group) + j];
       taken[j] = window[4 * int'(group) + j];
     end
   end

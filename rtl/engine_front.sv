@@ -75,6 +75,8 @@ module engine_front (
   logic              window_descend;
   logic              window_tail_shift;
   logic [15:0][43:0] window;
+  logic [3:0]        window_head;
+  logic [2:0]        tail_head;
   logic [571:0]      window_held;
   logic [571:0]      window_store;
 
@@ -384,7 +386,9 @@ module engine_front (
     .store_taps  (estimator_held_write_taps),
     .store_tail  (estimator_held_write_last),
     .store_value (window_store),
-    .window      (window)
+    .window      (window),
+    .head        (window_head),
+    .tail_head   (tail_head)
   );
 
   correlator u_correlator (
@@ -410,6 +414,7 @@ module engine_front (
     .window_shift    (correlator_shift),
     .window_descend  (correlator_descend),
     .window          (window),
+    .window_head     (window_head),
     .mul_claim       (correlator_claim),
     .mul_add_all     (correlator_add_all),
     .mul_a           (correlator_a),
@@ -515,6 +520,7 @@ module engine_front (
     .sample_valid  (sample_valid),
     .window_shift  (filter_shift),
     .window        (window[15:11]),
+    .window_head   (tail_head),
     .mul_claim     (filter_claim),
     .mul_add_all   (filter_add_all),
     .mul_a         (filter_a),

@@ -19,6 +19,7 @@ module matched_filter (
   input  logic              sample_valid,
   output logic              window_shift,
   input  logic [4:0][43:0]  window,
+  input  logic [2:0]        window_head,
 
   output logic              mul_claim,
   output logic              mul_add_all,
@@ -53,6 +54,8 @@ module matched_filter (
   logic [1:0]        inflight;
   logic              antenna;
   logic [2:0]        lag;
+  logic [3:0]        lag_sum;
+  logic [2:0]        lag_entry;
   logic [43:0]       sample_now;
 
   logic [2:0]        tap;
@@ -154,8 +157,12 @@ module matched_filter (
     end
   end
 
+  // Find lag l of the delay line at entry window_head + l, modulo 5
+  assign lag_sum = 4'(window_head) + 4'(lag);
+  assign lag_entry = lag_sum >= 4'd5 ? 3'(lag_sum - 4'd5) : 3'(lag_sum);
+
   always_comb begin
-    case (lag)
+    case (lag_entry)
       3'd0: sample_now = window[0];
       3'd1: sample_now = window[1];
       3'd2: sample_now = window[2];
