@@ -245,6 +245,61 @@ still missed after the third, it stands in ``signoff/pending`` with the best
 figure and its cause, and the smallest design that signs off everything else
 is released.
 
+Second attempt, measured
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 8PSK stream binds the engine's cycles. A step needs 48 products (40 for
+the five tap outputs of both antennas, 8 for the derotation of the next
+sample), which is 12 cycles of the four multipliers, while the sequence
+estimator needs 10. The step measured 13 cycles, because the matched filter
+started a step only from its idle state and only after the output register
+had emptied. A step now starts in the last cycle of the step before and in
+the cycle in which the sequence estimator takes the register, which frees a
+cycle per step with no hardware. That cycle is paid 296 times in mode N and
+344 times in mode H, so a per-step cost still cannot be afforded, and neither
+can a per-offset cost in correlation (360 offsets). The freed cycles pay for
+costs per fit or per burst.
+
+.. list-table:: Second attempt (area with scan, um2; cycles in the east port wait run)
+   :header-rows: 1
+   :widths: 18 46 14 22
+
+   * - Unit
+     - Change
+     - Saved
+     - Cycles N / H
+   * - matched_filter
+     - 8PSK steps follow every 12 cycles instead of 13
+     - 0
+     - 6,472 to 6,178, 7,201 to 6,859
+   * - channel_estimator
+     - The solve runs two parts at a time through the bank's two sums into the table sums, instead of four accumulators on the raw products
+     - 3,671 (engine_front 4,862)
+     - 6,203, 6,884 (+25 a fit)
+   * - sample_window, correlator, matched_filter
+     - A new sample is written over the leaving one and a head pointer moves, instead of a shift of all 16 entries; the correlator turns the pattern by the head
+     - 9,132 on the window, less 1,737 on the correlator (engine_front 8,018)
+     - 6,203, 6,884
+
+Examined and left out, with the cost that was measured or derived: one
+output register in the derotator instead of its two-entry queue (4,062 um2
+for +279 cycles in both modes, which leaves 18 cycles in mode N, because the
+queue hides the reader's latency at each new buffer word), a reader that
+holds one symbol and reads the buffer again for each (about +360 cycles in
+correlation), three products per complex product (the wider multiplier
+operand costs 715 um2 per multiplier, and the 8PSK step cannot fall below the
+sequence estimator's 10 cycles), the estimator's observation passes at two
+parts per cycle, one x181 turn in the matched filter used twice, one
+logarithm unit used twice, and a correlator with half its adders. Each saves
+500 to 5,600 um2 and either costs more cycles than are free or gives most of
+its saving back in multiplexers.
+
+The second attempt takes eq_part from 578,037 to 563,153 um2 (hierarchical,
+scan flops counted). Flat, as the layout synthesizes, its cells come to 0.537
+mm2 against 0.548 on main, 11,600 um2 of the 86,000 um2 that the partition's
+die goal still needs. In the east port wait run 297 cycles in mode N and 465
+in mode H stay free for the third attempt.
+
 Read-back path and arms
 -----------------------
 
