@@ -34,7 +34,7 @@ if {$level eq "eq_part"} {
     south {sw_* job_* test_mode scan_en scan_in* sb_* res_* scan_out* rst_n clk}
   }
   set corner_pin {clk 40.0}
-  set outline {1520.16 1043.28}
+  set outline {1514.40 1039.50}
 } else {
   set target_utilization 0.64
   set utilization_band {0.05 0.015}
@@ -51,7 +51,7 @@ if {$level eq "eq_part"} {
     south {scan_en test_mode scan_in* scan_out*}
   }
   set corner_pin {}
-  set outline {3180.48 2271.78}
+  set outline {3168.96 2264.22}
 }
 set halo [expr {min($::env(MACRO_ROW_HALO_X), $::env(MACRO_ROW_HALO_Y))}]
 set widest_plain_channel 60.0

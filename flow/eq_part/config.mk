@@ -8,9 +8,9 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/eq_part.sdc
 SRAMS = 512x64 256x32
 
 # Outline, drawn as the north-west copy
-# 3,167 sites by 276 rows.
-export DIE_AREA = 0 0 1520.16 1043.28
-export CORE_AREA = 0 0 1520.16 1043.28
+# 3,155 sites by 275 rows.
+export DIE_AREA = 0 0 1514.40 1039.50
+export CORE_AREA = 0 0 1514.40 1039.50
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

@@ -19,9 +19,9 @@ MACRO_FAST_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_fast.lib
 MACRO_TYP_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_typ.lib
 
 # Outline, 1.4 to 1
-# 6,626 sites by 601 rows.
-export DIE_AREA = 0 0 3180.48 2271.78
-export CORE_AREA = 0 0 3180.48 2271.78
+# 6,602 sites by 599 rows.
+export DIE_AREA = 0 0 3168.96 2264.22
+export CORE_AREA = 0 0 3168.96 2264.22
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
