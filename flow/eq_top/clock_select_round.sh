@@ -14,7 +14,7 @@ mkdir -p "$sizes"
 
 # Extract the sized top as sign-off does
 echo "size_round: $name: extraction"
-signoff run signoff/eq_top.toml --only parasitics -j "${SIGNOFF_CORES:-4}" --out "$build/signoff/eq_top" \
+signoff run signoff/eq_top.toml -D build="$build" --only parasitics -j "${SIGNOFF_CORES:-4}" --out "$build/signoff/eq_top" \
   > "$sizes/parasitics.log" 2>&1 || { tail -5 "$sizes/parasitics.log"; exit 1; }
 
 # Search each group, then both together
