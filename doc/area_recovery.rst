@@ -162,7 +162,7 @@ place of enable multiplexers.
      - 0 / 0
      - the crossing scheme is unchanged
    * - slot_sched, out_arb
-     - Copies taken out, and four cycle-count comparators in place of eight
+     - Copies taken out, and four cycle-count comparators in place of eight (the comparators were not changed, see the review finding RV-6)
      - 6,500
      - 0 / 0
      - low
@@ -299,6 +299,114 @@ scan flops counted). Flat, as the layout synthesizes, its cells come to 0.537
 mm2 against 0.548 on main, 11,600 um2 of the 86,000 um2 that the partition's
 die goal still needs. In the east port wait run 297 cycles in mode N and 465
 in mode H stay free for the third attempt.
+
+Third attempt, costed
+^^^^^^^^^^^^^^^^^^^^^
+
+A macro of area A (with its halo) that replaces cells of area C (scan flops
+counted) shrinks the die by C / 0.62 - A, so it pays only where C is more
+than 0.62 A. Every macro of the kit reads one word a port a cycle, and gives
+its data 4.96 to 5.3 ns after the clock at the slow corner, so a read that
+feeds arithmetic needs a capture register as well.
+
+.. list-table:: Smallest macros, with a 6 um halo
+   :header-rows: 1
+
+   * - Macro
+     - Area with halo (um2)
+     - Pays above (um2)
+     - Scan flops alone
+   * - RM_IHPSG13_1P_256x8
+     - 21,422
+     - 13,281
+     - 209
+   * - RM_IHPSG13_1P_64x64
+     - 60,819
+     - 37,708
+     - 594
+   * - RM_IHPSG13_2P_64x22
+     - 46,739
+     - 28,978
+     - 456
+   * - RM_IHPSG13_2P_64x32
+     - 62,097
+     - 38,500
+     - 606
+
+The partition's register arrays, from its elaborated RTL (3,753 register bits
+in all), and what each would cost as macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Flops
+     - How it is read
+     - Macros needed
+     - Cells freed (um2)
+     - Die change (um2)
+   * - sample window, 16 x 44
+     - 704
+     - four entries summed in every correlation cycle; entries 0 to 12 hold
+       the estimator's sums, taps and tables after it
+     - 8 x 2P_64x22 (four banks, dual port)
+     - about 25,000
+     - +333,000, and at least 18 cycles
+   * - matched filter's stream and collect registers
+     - 462
+     - read whole every cycle
+     - 5 x 1P_64x64
+     - about 40,000
+     - +240,000
+   * - trellis path metrics and histories
+     - 480
+     - all 16 metrics read and written in every GMSK step
+     - 10 x 2P_64x32
+     - about 35,000
+     - +564,000, and breaks one GMSK step per cycle
+   * - branch_psk tables
+     - 442
+     - all ten terms read in every survivor cycle
+     - 5 x 1P_64x64
+     - about 21,500
+     - +269,000
+   * - taps ring, 5 x 40 (in the window's flops)
+     - 200
+     - one tap a cycle in a fixed order
+     - 1 x 1P_64x64
+     - about 2,000, since correlation keeps the flops
+     - +57,600
+   * - buffer read registers, 4 x 64
+     - 256
+     - the sample buffers' capture registers, 0.74 ns left in mode H
+     - none fits
+     - 0
+     - 0
+
+Every other array of the partition holds 151 flops or fewer, under the 209
+that even the smallest macro needs. No array pays for its macro: the large
+ones are read several entries at once in every cycle, which needs a macro per
+22 to 64 bits of read width, and the one array that is read one entry at a
+time lives in flops that correlation needs whole. The rule leaves out the
+room, power straps and clock that each macro needs besides, so the real cost
+is higher. The top's own arrays (2,142 flops in slot_sched, 912 in
+smp_steer) would shrink neither die, since the top's outline follows from
+the partition's. The third attempt therefore changes no RTL, and the 297 and 465 cycles that the second freed find no use here either.
+
+One change of another kind is left open: a survivor SRAM of 512 x 16 words in
+place of 256 x 32 would take about 5,500 um2 off the die, at the cost of a
+second access for every 8PSK step and output half-word, and was not costed
+further.
+
+Result
+^^^^^^
+
+After three attempts the partition's die is 1514.40 x 1039.50 um (1.574e6
+um2, 8.6% over its goal) and the top's 3168.96 x 2264.22 um (7.175e6 um2,
+7.1% over), both from ``flow/scripts/outline.py`` on the second attempt's
+0.537 mm2 of partition cells. Both goals stand in ``signoff/pending``, and
+release 2.0 is the smallest of the three attempts, which signs off the rest
+(see the run "Release 2.0").
 
 Read-back path and arms
 -----------------------

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each reviewer worked concrete cases through the whole design, for ordinary operation (OP), for limits and mode changes (LM) and for the budgets (BU), and reported only faults shown by a failing case. A second set of cases (SR) came from a later reading of the plan, and the EC cases from a review of the plan of the clock-select ECO of release 1.1. The RR cases came from a review of release 1.1 itself, the AR cases from the review of release 2.0's area plan, and the AP cases from a review of the costed plan in :doc:`area_recovery`. Every fix below is now part of the specification, and no requirement was eased. The runs in the column Test or run are described in :doc:`testplan`.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each reviewer worked concrete cases through the whole design, for ordinary operation (OP), for limits and mode changes (LM) and for the budgets (BU), and reported only faults shown by a failing case. A second set of cases (SR) came from a later reading of the plan, and the EC cases from a review of the plan of the clock-select ECO of release 1.1. The RR cases came from a review of release 1.1 itself, the AR cases from the review of release 2.0's area plan, and the AP cases from a review of the costed plan in :doc:`area_recovery`. The RV findings come from a review of release 2.0's RTL changes against release 1.2, by a reviewer who had no part in them. Every fix below is now part of the specification, and no requirement was eased. The runs in the column Test or run are described in :doc:`testplan`.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +273,70 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - fixed in both pages (0.746 mm2, and the engine's own row added)
 
 The same review checked these figures and found them within budget: the 512x64 SRAM read (about 0.5 ns of slack in mode H), the 256-word SRAMs (over 2 ns), the add-compare-select loop (about 4 ns of logic in 7.76 ns), the pin counts on each edge, the port budgets (at least 3.3 ns left inside the block), the core_clk insertion delay (about 4.6 ns), the IR drop (about 0.75% at the top) and the sign-off capacity of each level. The SRAM and insertion figures are derived in :doc:`plan`, the loop in :doc:`engine_back` and the port budgets in :doc:`constraints`.
+
+Review of release 2.0's RTL
+---------------------------
+
+The reviewer read the RTL changes from release 1.2 to the first attempt, worked
+the shared registers, the clock gates and the narrowed widths through concrete
+cases, and ran the unit benches, the whole top-level bench from random starts
+(11 tests, seeds 1 to 6) and side-by-side runs of the register file, the
+scheduler, the output arbiter and the sample steering against release 1.2's
+RTL. About a third of the changed files were read in full, the rest in their
+changed parts. No change alters a port, register, soft value or result word
+in silicon.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 22 24
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - State
+   * - RV-1
+     - Each stream's symbol count and parity in smp_steer sit behind a clock gate and have an asynchronous reset. A simulation whose reset is low from power-up, with no edge, leaves them at random values, and the first mid-slot sample of a stream is then written at a random symbol or counted as a drop (11 to 19 drops and 44 to 53 stray writes over seeds 1 to 6).
+     - risk (simulation only)
+     - Each gate also opens while the block is held in reset, as the partition's engine gates do.
+     - fixed; the unit bench smp_steer (four random starts) passes and fails on the previous RTL with random counts in every stream
+   * - RV-2
+     - The engine's registers shared between phases rely on rules that no assertion states: the estimator's stores into the sample window while it does not move, the correlator's registers lent to the matched filter, the filter's sums held in the estimator's sum register, the traceback's packing register lent to the symbol feed, and the output drain's words held in the 8PSK tables. Each rule holds in every case worked and every run, but a break would show only as a wrong soft value.
+     - risk
+     - Assertions for each rule were written and held on the engine and sequence estimator benches and 14 top-level runs.
+     - open: the assertions are not in the RTL; the second attempt rewrote the window and the filter, so they would need rewriting for it
+   * - RV-3
+     - soft_value reads the third bit of an 8PSK symbol in the same cycle as the next step's first update, with no cycle to spare, which depends on the 10-cycle step of seq_est.
+     - risk
+     - An assertion that no update comes while a read is pending.
+     - open; a return to release 1.2's step length fails the seq_est bench, so the regression is caught by a test
+   * - RV-4
+     - The estimator's filter sum, narrowed to 24 bits, holds at most about 5.26 million for inputs that the interface allows, against 8.39 million; its comment gives the worst product as 511 by 512 where it is 512 by 512.
+     - minor
+     - The comment is corrected.
+     - fixed; the bound holds
+   * - RV-5
+     - The top units document still named CTX_WDATA, CTX_RDATA and LOG_RDATA as clock-gated after they moved to enables.
+     - minor
+     - The document is corrected.
+     - fixed
+   * - RV-6
+     - The area plan lists four cycle-count comparators in place of eight in slot_sched, which the RTL does not do.
+     - minor
+     - The plan is corrected.
+     - fixed
+
+Mutants of the second attempt
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's mutant check of the partition passes its bars after the second
+attempt (90.0% caught over all modules, 95.0% in control logic), with one
+survivor that the first attempt did not have: bit 4 of the matched filter's
+step counter stuck at 0 in the term ``step != steps`` of ``step_next``. The
+filter stops streaming in the cycle in which ``step + 1`` reaches ``steps``,
+and ``step_start`` needs ``streaming``, so that term is true whenever it is
+read and no test can tell the mutant from the design while ``steps`` is held
+for the whole stream, as the engine holds it. It is listed as an equivalent
+mutant, and the design is left as it is. In the top's check, survivor 17 (one
+bit of the window's written sample inverted) escapes the top-level bench and
+is caught by the engine's unit bench.
