@@ -10,10 +10,12 @@ gives what you need for that. The ports and registers themselves are
 described in :doc:`interface`.
 
 This page describes release 1.2, the signed-off hand-off, whose delivered top
-is the ECO level ``eq_top_eco`` built from commit 32cfb38. Release 2.0 on main
-lays the top out again with the clock selection in its RTL, and its figures
-replace these once it signs off (the run "Release 2.0, first attempt" gives
-where it stands).
+is the ECO level ``eq_top_eco`` built from commit 32cfb38. Release 2.0 lays
+the top out again, smaller, with the clock selection in its RTL, and is not
+signed off at the chip plan's die area (the run "Release 2.0" gives its
+figures). The pin tables at the end of this page are generated from release
+2.0's routed layout by ``make handoff``; release 1.2's tables are in its own
+commit.
 
 Each figure names the run that made it. "Release 1.0" is the sign-off of
 the released layouts by ``make signoff`` from a clean checkout. The block

@@ -119,3 +119,48 @@ end. Both levels now route globally with no overflow.
 
 Not checked here: the placement density trial was taken back at once, and the
 overflow figures are the global router's, before detailed routing.
+
+Second attempt
+--------------
+
+The second attempt (the specification's area plan) took the partition's
+cells to 0.537 mm2 with scan, flat as the layout synthesizes, and the outline
+followed from the same arithmetic:
+
+::
+
+   python3 flow/scripts/outline.py --part-cells 536715 --top-cells 356408
+   partition  1514.40 x 1039.50 um (3155 sites by 275 rows), die 1.574e+06 um2, own area 870336 um2, utilization 0.617
+   top        3168.96 x 2264.22 um, 1.3996:1, die 7.175e+06 um2, own area 594963 um2, utilization 0.599
+
+The first attempt's top had overflowed by 781 tracks under the crossing once
+the slot_sched fix moved the placer's solution: the scheduler had spilled down
+the vertical arm south of the crossing and ran its own nets back up through
+it. A soft blockage over the far half of that arm (from its south end to 550
+um below the crossing) keeps every unit near the partition pins, which all
+lie near the crossing, and both outlines route globally with no overflow in
+the final congestion tables. On the second attempt's placed top, 216 signal
+nets cross the vertical arm midway north of the crossing against 584 tracks
+(368 free, 63%)::
+
+   python3 flow/scripts/arm_nets.py --def build/eq_top/placed.def --part-width 1514.40 --part-height 1039.50 --tracks 584
+   arm_nets: 216 signal nets cross the vertical arm at y = 1744.5 um (arm 140.16 um wide), 584 tracks, 368 free (63%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First attempt
+     - Second attempt (release 2.0)
+   * - partition outline
+     - 1520.16 x 1043.28 um, 1.586e6 um2
+     - 1514.40 x 1039.50 um, 1.574e6 um2
+   * - top outline
+     - 3180.48 x 2271.78 um, 7.225e6 um2
+     - 3168.96 x 2264.22 um, 7.175e6 um2
+   * - global-route overflow, final tables
+     - 0 and 0
+     - 0 and 0
+   * - tightest global-route area, partition and top
+     - 108% and 118%
+     - 110% and 120%
