@@ -404,9 +404,10 @@ Result
 After three attempts the partition's die is 1514.40 x 1039.50 um (1.574e6
 um2, 8.6% over its goal) and the top's 3168.96 x 2264.22 um (7.175e6 um2,
 7.1% over), both from ``flow/scripts/outline.py`` on the second attempt's
-0.537 mm2 of partition cells. Both goals stand in ``signoff/pending``, and
-release 2.0 is the smallest of the three attempts, which signs off the rest
-(see the run "Release 2.0").
+0.537 mm2 of partition cells. Both goals stand in ``signoff/pending``.
+Release 2.0 is the smallest of the three attempts, and its sign-off gives
+SIGNOFF OPEN at both levels with only the die goals open (the run "Release
+2.0", which also lists the project's checks that miss).
 
 Read-back path and arms
 -----------------------

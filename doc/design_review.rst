@@ -264,7 +264,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - moderate
      - The bound is the high phase of the locked testbench's own mode H generator, which drives 4.006 ns high and 4.007 ns low at its 1 ps resolution, so no mux output can be held to more than its source. That is stated where the bound is given. The sizing stage is followed by the whole sign-off and the project's clock report on the sized database, so every timing and balance check reads the final sizes.
      - Timed mode switch runs, sign-off and the project's clock report on the sized top
-     - open
+     - shown on release 2.0: the whole sign-off, the project's clock report and the timed switch runs read the sized database (run "Release 2.0"); N - H is 0.134 ns at the slow corner and the switch runs pass at both corners, in whole picoseconds
    * - AP-9
      - Arithmetic slips: the own area of a 1.45e6 um2 partition is 0.746 mm2, not 0.742; the partition rows of the run "Area by unit" leave out the engine's own 157 cells and 17 flops; the north pins are 115 in one place and 116 in another.
      - minor

@@ -304,6 +304,26 @@ Runs
      - 0
      - 623,139 (eq_part), 417,198 (eq_top), placed
      - 80.3%, 95.5% (sign-off's, macros counted as used area)
+   * - :doc:`release_2_0`, first attempt's design again (84ca448)
+     - both
+     - sign-off, SIGNOFF OPEN (die goals)
+     - +0.265 (eq_part), +0.097 (eq_top)
+     - 0
+     - +0.089, +0.047
+     - 0, 0
+     - 0
+     - 623,139 (eq_part), 421,077 (eq_top), placed
+     - 80.3%, 95.6% (sign-off's, macros counted as used area)
+   * - :doc:`release_2_0` (8b97b2f)
+     - both
+     - sign-off, SIGNOFF OPEN (die goals)
+     - +0.214 (eq_part), +0.093 (eq_top)
+     - 0
+     - +0.107, +0.065
+     - 0, 0
+     - 0
+     - 610,108 (eq_part), 420,474 (eq_top), placed
+     - 80.0%, 95.6% (sign-off's, macros counted as used area)
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
@@ -312,8 +332,10 @@ tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 :doc:`ir_feed`.
 
 The cost of each unit before release 2.0's area recovery is in
-:doc:`area_by_unit`, the first attempt's outline in :doc:`outline_2_0` and its sign-off in
-:doc:`release_2_0_attempt_1`.
+:doc:`area_by_unit`, the outlines of the first and second attempts in :doc:`outline_2_0`, the
+first attempt's sign-off in :doc:`release_2_0_attempt_1`, and release 2.0's sign-off, its
+clock-select sizing and its hand-off in :doc:`release_2_0`. The clock table per mode in
+:doc:`clock_insertion` is that of release 2.0's sign-off run (commit 8b97b2f).
 
 The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
 timing against sign-off in :doc:`timing_correlation`, the array-read fix in

@@ -2,50 +2,56 @@
 
 Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-station baseband chip. It takes symbol-spaced samples of 32 carriers with two receive antennas each, finds and classifies every burst, estimates its channel, equalizes it (16-state GMSK, reduced-state 8PSK with per-survivor feedback, both antennas combined) and sends soft values to the channel decoder. It is built in IHP SG13G2 at 124.8 MHz (mode H) and 104 MHz (mode N), as a top level `eq_top` that places one hardened partition `eq_part` four times, with 26 SRAMs planned and 22 built (one engine per partition).
 
-![The routed top of release 2.0's first area attempt: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm, the top's own wiring in the cross](doc/images/eq_top_routed.png)
+![The routed top of release 2.0: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm, the top's own wiring in the cross](doc/images/eq_top_routed.png)
 
 ## Release status
 
-**Release 1.2 (commit 32cfb38) is the signed-off hand-off**, and it stays so until release 2.0 signs off. Its sign-off and figures are given under Release 1.2 below. Its delivered top is the ECO level `eq_top_eco`, which main no longer builds: build release 1.2 from its commit, whose sign-off passes the lock of release 2.0 too (LOCK PASS, design review finding AR-3).
+**Release 2.0 is commit 8b97b2f.** It is the derivative of release 1.2 that takes the area back towards the chip plan's 6.7 mm2 with the function, ports and modes unchanged (the specification, Release 2.0: area recovery). After three area attempts **it is not signed off at the chip plan's die area**: the partition is 1.574e6 um2 against 1.45e6 and the top 7.175e6 um2 against 6.7e6, and both goals stand in `signoff/pending` with their cause. Release 2.0 is the smallest design of the three attempts. Later commits on main change documents only. A clean checkout of it ran `make signoff THREADS=8 SIGNOFF_CORES=11` (62 minutes, run "Release 2.0"), which gave SIGNOFF OPEN at both levels with only the die goals open (and the top's levels check, which follows the partition's verdict). Of the project's own checks, the scan_clk spread in shift misses its 0.5 ns (see the table and Known weaknesses).
 
-Main holds release 2.0, a derivative that takes the area back to the chip plan's 6.7 mm2 with the function, ports and modes unchanged (the specification, Release 2.0: area recovery). It has reached the end of the first of three area attempts: the RTL cuts, the new outline and a layout of both levels, signed off from a clean checkout of commit a7d787f with `make signoff THREADS=8 SIGNOFF_CORES=11` (58 minutes, run "Release 2.0, first attempt"). That run is **not signed off** (SIGNOFF FAIL at both levels): the die goals are missed, the partition's gate runs fail one test from random starts, and the timed mode switch runs miss at the slow corner. Each of these stands in `signoff/pending` with its reason.
+**Release 1.2 (commit 32cfb38) stays the last signed-off hand-off**, with SIGNOFF PASS at every level. Its figures are under Release 1.2 below, and it builds from its commit, whose sign-off passes release 2.0's lock too (LOCK PASS, design review finding AR-3). Its delivered top is the ECO level `eq_top_eco`, which main no longer builds.
 
-| Target | Specification | Main, first attempt | Met | Run |
+| Target | Specification | Release 2.0 (8b97b2f) | Met | Run |
 | --- | --- | --- | --- | --- |
-| Partition die | at most 1.45e6 um2 | 1.586e6 um2 (1520.16 x 1043.28 um) | no | Outline of release 2.0 |
-| Top die | at most 6.7e6 um2 | 7.225e6 um2 (3180.48 x 2271.78 um, 1.4000:1) | no | Outline of release 2.0 |
-| Utilization at the floorplan | 62% partition, 64% top | 61.9% and 59.2% (the top's outline follows from the partition's) | partition only | Outline of release 2.0 |
-| Cells | about 112,000 | 4 x 35,957 + 12,779 = 156,607 after synthesis (203,661 in release 1.2) | no | Release 2.0, first attempt |
-| Global-route overflow | none before detailed routing | 0 (eq_part), 0 (eq_top) | yes | Outline of release 2.0 |
-| Setup, every mode and corner | no negative slack | worst +0.265 ns (eq_part), +0.168 ns (eq_top) | yes | Release 2.0, first attempt |
-| Hold, every mode and corner | no negative slack | worst +0.089 ns (eq_part), +0.058 ns (eq_top) | yes | Release 2.0, first attempt |
-| Flat timing | no negative slack | setup +0.233 ns, hold +0.059 ns (shift, fast) | yes | Release 2.0, first attempt |
-| Burst cycles, mode N | at most 6,500 | 6,466 (load run), 6,472 granted the east port last | yes | Release 2.0, first attempt; East port wait |
-| Burst cycles, mode H | at most 7,349 (last mode H slot cleared in a mode N slot) and 7,800 | 7,176 (workload run), 7,201 granted last; long switch run's least margin 3,992 cycles | yes | Mode H to N switch with full-length slots |
-| core_clk insertion | at most 5.1 ns, N and H within 0.2 ns | mean 2.780 (H) and 2.929 ns (N), slow corner, 0.149 ns apart | yes | Release 2.0, first attempt |
-| cfg_clk, smp_clk insertion | 5.1 ns, 2.8 ns | mean 3.019 and 1.858 ns (H, slow) | yes | Release 2.0, first attempt |
-| Skew | core_clk 0.8 ns across the block, 0.5 ns in a partition, others 0.5 ns | core_clk 0.554 ns, partitions 0.363 ns; scan_clk in shift 0.554 ns over the block (slow) | no, scan_clk in shift | Release 2.0, first attempt |
-| Static IR drop | 1.5% per level | 0.125% (eq_part), 0.678% (eq_top) | yes | Release 2.0, first attempt |
-| DRC and LVS | clean, no waiver | clean at both levels, extra rules included | yes | Release 2.0, first attempt |
-| Gate-level runs | every bench run passes | eq_top passes; eq_part fails test=registers from two random starts | no | Release 2.0, first attempt |
-| Mode switch, timed | no pulse under 4.006 ns at either mux, cfg_clk_o 8.012 ns | fast corner passes (4.006 and 8.012 ns); slow corner 4.005 and 8.008 ns; 16 of 16 bursts exact | no, slow corner | Clock select in the top's flow |
-| Power | typical corner, workload activity | 77.37 mW (147.52 mW in release 1.2) | reported | Release 2.0, first attempt |
+| Partition die | at most 1.45e6 um2 | 1.574e6 um2 (1514.40 x 1039.50 um) | no | Release 2.0; Outline of release 2.0 |
+| Top die | at most 6.7e6 um2 | 7.175e6 um2 (3168.96 x 2264.22 um, 1.3996:1) | no | Release 2.0; Outline of release 2.0 |
+| Utilization at the floorplan | 62% partition, 64% top | 61.6% and 60.0% (the top's outline follows from the partition's) | partition only | Release 2.0 (project's utilization check) |
+| Cells | about 112,000 | 4 x 34,911 + 13,171 = 152,815 after synthesis (203,661 in release 1.2) | no | Release 2.0 |
+| Global-route overflow | none before detailed routing | 0 (eq_part), 0 (eq_top) in the final congestion tables | yes | Outline of release 2.0 |
+| Sign-off, every mode and corner | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels: 28 checks passed each, open only the die goals and the top's levels check, which follows the partition's verdict | no, die goals | Release 2.0 |
+| Setup | no negative slack | worst +0.214 ns (eq_part), +0.093 ns (eq_top) | yes | Release 2.0 |
+| Hold | no negative slack | worst +0.107 ns (eq_part), +0.065 ns (eq_top, shift, fast) | yes | Release 2.0 |
+| Flat timing | no negative slack | setup +0.121 ns, hold +0.071 ns (shift, fast) | yes | Release 2.0 (project's flat timing) |
+| Burst cycles, mode N | at most 6,500 | 6,198 (sign-off's bench), 6,203 granted the east port last | yes | Release 2.0; East port wait |
+| Burst cycles, mode H | at most 7,349 (last mode H slot cleared in a mode N slot) and 7,800 | 6,860 (sign-off's bench), 6,884 granted last | yes | Release 2.0; East port wait; Mode H to N switch with full-length slots |
+| core_clk insertion | at most 5.1 ns, N and H within 0.2 ns | mean 2.836 (H) and 2.970 ns (N), slow corner, 0.134 ns apart | yes | Release 2.0 (project's clock report) |
+| cfg_clk, smp_clk insertion | 5.1 ns, 2.8 ns | mean 2.950 and 1.800 ns (H, slow) | yes | Release 2.0 (project's clock report) |
+| Skew | core_clk 0.8 ns across the block, 0.5 ns in a partition, others 0.5 ns | core_clk 0.583 ns, partitions 0.288 ns; scan_clk in shift 0.583 ns over the block (slow) | no, scan_clk in shift | Release 2.0 (project's clock report) |
+| Static IR drop | 1.5% per level | 0.089% (eq_part), 0.715% (eq_top) | yes | Release 2.0 |
+| DRC and LVS | clean, no waiver | clean at both levels, extra rules included | yes | Release 2.0 |
+| Gate-level runs | every bench run passes | 22 of 22 items at each level, from random starts too | yes | Release 2.0 |
+| Project's checks | scan shift, reset runs, equivalence, flat timing, utilization, route check, clock report | all pass but the clock report's scan_clk spread (60 of 61 items) | no, one item | Release 2.0 |
+| Mode switch, timed | no pulse under 4.006 ns at either mux, cfg_clk_o 8.012 ns, every burst exact | pass at both corners: core_clk 4.007 / 4.006 ns, cfg_clk_o 8.012 (slow) and 8.013 ns (fast), 16 of 16 bursts exact | yes, in whole picoseconds | Release 2.0 (Clock select) |
+| Hand-off | views of both levels, arc check | written; arc check 15 of 18 views, the top's three slow views miss on scan_out[2] by 1 to 4 ps | no | Release 2.0 (Hand-off) |
+| Power | typical corner, workload activity | 74.42 mW (147.52 mW in release 1.2) | reported | Release 2.0 |
 
-The timed runs are decided by the simulator's whole picoseconds, as in release 1.2. By the exact sums of the sizing search, fall minus rise is -1.7 ps (slow) and +0.3 ps (fast) on the mode H core_clk path, and -2.8 ps and -0.4 ps on the cfg_clk_o path, against the 0 to 1 ps that the bound leaves.
+The timed runs are decided by the simulator's whole picoseconds, as in release 1.2. By the exact sums of the sizing search, fall minus rise is +1.4 ps (slow) and +0.7 ps (fast) on the mode H core_clk path against 0 to 1 ps, and +0.9 and +2.0 ps on the cfg_clk_o path against 1 ps either way.
 
-## Changes on main since release 1.2
+## Changes from release 1.2
 
-- Area (the run "Area by unit" and the specification's area plan, first attempt): the partition's cells went from 727,992 to 578,037 um2 with scan (engine_front -23.9%, seq_est -18.3%) and the top's own logic from 432,485 to 360,103 um2 (-16.7%). The engine shares registers between phases that are never live together and drops copies; synthesis gates the clock of every register set of 16 bits or more that shares an enable in the partition (589 gates), and the scan swap joins their test enables to scan_en; the top gates its written-whole rows, its sample FIFO holds 8 entries, and the scheduler's registers are read through one 32-bit word, so 77 signals pass between the register file and the scheduler instead of 335.
-- The clock-select structure of release 1.2 is in `rtl/`, its constraints in `constraints/eq_top.sdc`, its cells in fixed slots beside the generator ports, and its sizing is the top's last stage from `flow/eq_top/clock_select_sizes.tsv` (`make top-size`, rounds by `flow/eq_top/clock_select_round.sh`). eq_top_eco, its flow and its CI steps are retired on main; its limits file stays in the lock.
-- The outline is derived by `flow/scripts/outline.py`. The top keeps the placer out of the vertical arm just south of the crossing and gives Metal3 a share of 0.05, which took its global-route overflow to none.
+- Area, first attempt (changes that cost no cycles, the run "Area by unit" and the specification's area plan): the engine shares registers between phases that are never live together and drops copies, synthesis gates the clock of every register set of 16 bits or more that shares an enable in the partition (the scan swap joins their test enables to scan_en), the top gates its written-whole rows, its sample FIFO holds 8 entries, and the scheduler's registers are read through one 32-bit word, so 77 signals pass between the register file and the scheduler instead of 335.
+- Area, second attempt (hardware shared in time, paid by freed cycles): 8PSK stream steps follow every 12 cycles instead of 13, the estimator's solve runs through the multiplier bank's sums, and the sample window is written at a moving head instead of shifting. The partition's cells went from 727,992 um2 with scan in release 1.2 to 578,037 (first attempt) and 563,153 (second), hierarchical; flat, as the layout synthesizes, to 0.537 mm2. burst_cycles fell to 6,198 (mode N) and 6,860 (mode H).
+- Area, third attempt (register arrays into the kit's SRAMs): costed and not made, since no register array of the partition pays for its macro.
+- The clock-select structure of release 1.2 is in `rtl/`, its constraints in `constraints/eq_top.sdc`, its cells in fixed slots beside the generator ports, and its sizing is the top's last stage from `flow/eq_top/clock_select_sizes.tsv` (`make top-size`). A round (`flow/eq_top/clock_select_round.sh`) ranks the size sets on sign-off's extraction, and `flow/eq_top/clock_select_measure.sh` applies, extracts and times each set again on its own layout and keeps the first that passes there. eq_top_eco, its flow and its CI steps are retired on main; its limits file stays in the lock.
+- The outline is derived by `flow/scripts/outline.py`. The top keeps the placer out of the vertical arm from 150 um south of the crossing to 20 um into it, and out of the arm's far half south of the crossing, and gives Metal3 a share of 0.05, which leaves no global-route overflow.
+- Registers read back straight after reset (CTX_WDATA, CTX_RDATA, LOG_RDATA) load through enables instead of clock gates, and the sample steering's stream gates open during reset, so that a reset held from power-up clears them in simulation too.
 - The mode H bound is derived in the specification (7,349 cycles) and is a goal of the top's sign-off. Two runs were added: an H to N switch with full-length slots and eight 8PSK bursts per partition (`make switch-long-sim`) and one in which every partition finishes together and one waits for the east port (`make port-wait-sim`).
-- The review of the area plan added findings AP-1 to AP-9 to the design review, beside AR-1 to AR-4.
+- The review of the area plan added findings AP-1 to AP-9 to the design review beside AR-1 to AR-4, and the review of release 2.0's RTL added RV-1 to RV-6.
 
 ## Release 1.2
 
 Release 1.2 is commit 32cfb38. A clean checkout of it, placed where sign-off finds the specification's lock folder, ran `make signoff THREADS=8 SIGNOFF_CORES=12` (87 minutes), which built both levels of release 1.0 from the RTL to GDS, applied the clock-select ECO to the routed top, and gave **SIGNOFF PASS** on the partition (29 checks passed), on release 1.0's top (30) and on the ECO's top `eq_top_eco` (31, the lock check and the [frozen] comparison with release 1.0's routed top among them), in every mode (func_h, func_n, shift) at the slow and fast corners. The project's own checks passed on both tops. The verdicts and figures are in the run "Release 1.2" and in `runs/signoff.csv`. The delivered top is `eq_top_eco`; `make handoff` writes its views, and its arc check passed.
 
-Release 1.2 meets the targets below but three. Global routing left 1 track of overflow in the partition and 23 in the top against none (detailed routing was clean), the block holds about 204,000 cells against the estimate of 112,000, and its 8.321e6 um2 meets the outline's goal of 8.35e6 um2 but not the chip plan's 6.7 mm2, which release 2.0 takes back (see Release 2.0 below). The timed mode switch runs on the ECO's routed netlist, with sign-off's parasitics, keep every burst exact and give no pulse under 4.006 ns at either mux output and no cfg_clk_o pulse under 8.0115 ns at either corner. They pass because the simulator applies each delay in whole picoseconds: by exact delays the core_clk mux pulses would be 0.1 to 0.3 ps and cfg_clk_o's 0.1 ps (slow) under their bounds (see Known weaknesses and open items).
+Release 1.2 meets the targets below but three. Global routing left 1 track of overflow in the partition and 23 in the top against none (detailed routing was clean), the block holds about 204,000 cells against the estimate of 112,000, and its 8.321e6 um2 meets the outline's goal of 8.35e6 um2 but not the chip plan's 6.7 mm2, which release 2.0 takes back in part (see Release status). The timed mode switch runs on the ECO's routed netlist, with sign-off's parasitics, keep every burst exact and give no pulse under 4.006 ns at either mux output and no cfg_clk_o pulse under 8.0115 ns at either corner. They pass because the simulator applies each delay in whole picoseconds: by exact delays the core_clk mux pulses would be 0.1 to 0.3 ps and cfg_clk_o's 0.1 ps (slow) under their bounds (see Known weaknesses and open items).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -97,9 +103,9 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check and the copy without the glitch guard that must fail (`make switch-sim`), the reset runs at five random phases (`make reset-phases`), the mode H to N switch with full-length slots (`make switch-long-sim`) and the east port wait run (`make port-wait-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels to GDS, the top on the partition's finished views, with the clock-select sizing as its last stage), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode) and the equivalence proof of both routed netlists against the RTL. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. A clean clone of commit 01554cc with an empty HOME passed 13 of 13 steps in 635 s on the chip machine's 15 cores. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), `make area-by-unit` gives cells, area and flops per unit, and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics.
+It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check and the copy without the glitch guard that must fail (`make switch-sim`), the reset runs at five random phases (`make reset-phases`), the mode H to N switch with full-length slots (`make switch-long-sim`) and the east port wait run (`make port-wait-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels to GDS, the top on the partition's finished views, with the clock-select sizing as its last stage), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode) and the equivalence proof of both routed netlists against the RTL. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. A clean clone of commit ca992ca with an empty HOME passed 13 of 13 steps in 2,591 s with `CI_CORES=4` beside a sign-off run, and a clean clone of commit 01554cc took 635 s on the chip machine's 15 cores alone. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), `make area-by-unit` gives cells, area and flops per unit, and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics.
 
-Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and `signoff run signoff/eq_top.toml --record` in that order, and ends with the project's checks (`make checks`). `make handoff` writes the hand-off views into `build/handoff/` and checks their timing arcs. `signoff/pending` lists what is known to fail, with its reason; its rows for the die goals, the partition's gate runs, the top's levels check, the scan_clk spread in shift and the slow-corner pulses stand for release 2.0's first attempt. The specification's Integration chapter describes release 1.2's delivered top.
+Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and `signoff run signoff/eq_top.toml --record` in that order, and ends with the project's checks (`make checks`). `make handoff` writes the hand-off views into `build/handoff/` and checks their timing arcs. `signoff/pending` lists what is known to fail, with its reason: release 2.0's die goals after three attempts and the scan_clk spread in shift. `make switch-sim-gates` needs sign-off's parasitics of both levels in `build/signoff/`. The specification's Integration chapter describes release 1.2's delivered top, with release 2.0's pin tables.
 
 | Folder | Contents |
 | --- | --- |
@@ -116,19 +122,21 @@ Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, 
 
 ## Known weaknesses and open items
 
-- Release 2.0's die goals are missed after the first of three attempts, by 9.4% (partition) and 7.8% (top). The engine's remaining area is mostly logic that every phase uses, and a further large step needs cycles, of which mode N has 28 when granted the east port last. The second attempt (time-sharing paid for by cycles freed elsewhere) and the third (register arrays into the kit's SRAMs) are planned in the specification and not made.
-- The partition's gate runs fail test=registers from two random starts: CTX_WDATA_LO reads a random word after the reset when the partition's netlist runs inside the top's RTL, while the top's own netlist passes the same test. The cause is not found.
-- scan_clk spreads over 0.554 ns across the block in shift at the slow corner, against 0.5 ns: the partitions' SRAMs take their clock early on purpose, and the top's own flops now come 0.2 ns later than the partitions' flops.
-- The clock-select sizing rounds do not settle: each round's chosen sizes, applied with their nets rerouted, move the pulses 1 to 4 ps from the search's prediction, more than the 0 to 1 ps that the bound leaves (run "Clock select in the top's flow"). The slow corner misses by 1 ps (core_clk) and 4 ps (cfg_clk_o).
+- The die goals are missed after three attempts, by 8.6% (partition, 1.574e6 um2 against 1.45e6) and 7.1% (top, 7.175e6 against 6.7e6). The partition's cells take 0.537 mm2 against the 0.462 mm2 that the goal allows beside its five SRAMs. The engine's remaining area is logic that every phase uses; its four multipliers bind the 8PSK step at 12 cycles, so no per-step or per-offset cost can be paid, and no register array of the partition pays for a macro of the kit (the specification's area plan).
+- scan_clk spreads over 0.583 ns across the block in shift at the slow corner, against the specification's 0.5 ns: the partitions' SRAMs take their clock first, 0.2 ns before the partitions' flops on purpose, and the top's far registers (sample steering at the west end of the horizontal arm) last. core_clk, which runs through the same tree, is within its 0.8 ns. Taking the top's clock gates one level up the tree, and balancing the partitions' clock pins on the placement estimate, did not help (row `clock:eq_top:shift_skew` in `signoff/pending`).
+- The hand-off's arc check fails 3 of its 18 views: in the top's views at the slow corner (func_h, func_n and shift), the earliest clock-to-output of scan_out[2] is 11 to 14 ps later than flat timing gives, against the 10 ps that a view may promise (run "Release 2.0", Hand-off).
+- The timed mode switch runs pass only through the simulator's whole-picosecond rounding: by the sizing search's exact sums on the same extraction, fall minus rise is +1.4 ps (slow) and +0.7 ps (fast) on the mode H core_clk path against 0 to 1 ps, and +0.9 and +2.0 ps on cfg_clk_o against 1 ps either way. The measured choice took 51 sets over two rounds before one passed on its own layout; any change that moves the top's routes needs new rounds.
 - The pulse bound of 4.006 ns is the high phase of the locked testbench's own mode H generator at its 1 ps resolution, 0.4 ps under half a 124.8 MHz period (4.00641 ns); no mux output can be held above its source (finding AP-8).
 - The design's late check (LATE_COUNT) and the testbench's east checker count 59,616 cycles from a burst's marked slot start, which at a switch lies 768 cycles into the slot, so they judge the last mode H slot's bursts 768 cycles late (finding AP-3).
-- Sign-off's rtl check of the gated partition notes that 563 of 17,381 compare points rest on 20,000 random cycles rather than a proof.
-- The equivalence checker gave no answer on the top's register file and scheduler together, or on the whole top against release 1.2 with the shallower FIFO; a random co-simulation of the register path (4 seeds of 200,000 cycles) found no difference.
+- The engine's registers shared between phases rely on rules that no assertion in the RTL states, and soft_value reads the tracking registers with no cycle to spare (findings RV-2 and RV-3); the benches catch a break only as a wrong soft value.
+- One mutant of the partition survives sign-off's mutant check and is listed as equivalent: bit 4 of the matched filter's step counter stuck at 0 in a term that is true whenever it is read (the design review, Mutants of the second attempt).
+- Sign-off's rtl check of the gated partition notes that some compare points rest on random cycles rather than a proof.
+- The equivalence checker gave no answer on the top's register file and scheduler together, or on the whole top against release 1.2 with the shallower FIFO; a random co-simulation of the register path (4 seeds of 200,000 cycles) found no difference. The second attempt's units change their port behaviour on purpose and have no equivalence proof against release 1.2.
 - The least-squares check of the best candidates covers only the GMSK, access and dummy hypotheses, because a second fit would take an 8PSK burst past its cycle limit in mode N. An 8PSK burst whose best correlation is of another hypothesis, or the reverse, keeps the wrong class (about one burst in 20 at 15 to 30 dB in the model).
 - The 8PSK step of the sequence estimator takes ten cycles and relies on the front end's pace of 12 cycles a step.
-- Sign-off times the top with the partition's func_h views in every mode, so the shift paths through the partitions' scan pins are timed only by the project's flat timing and its route check (both pass).
+- Sign-off times the top with the partition's func_h views in every mode, so the shift paths through the partitions' scan pins are timed only by the project's flat timing and its route check.
 - Sign-off's IR drop feeds each level over all its supply pins; package resistance is not modelled.
 - The equivalence proof does not check glitches on clocks and resets.
 - The partition's test_mode input reaches only the partition's assertions, which synthesis drops, so it is listed as an unread input.
-- The engine clocks run during reset so that a simulation from a random start state takes the reset at a clock edge; this costs clock power while a reset is held.
-- Not made for the first attempt: the hand-off views and their arc check, the per-mode clock table, a review of the first attempt's RTL, CI on 15 cores alone, and two engines per partition.
+- The engine clocks and the sample steering's stream gates run during reset so that a simulation from a random start state takes the reset at a clock edge; this costs clock power while a reset is held.
+- Not made: two engines per partition.
