@@ -125,3 +125,15 @@ Not checked
 - The job-to-offer times come from the two load sets, whose offsets cover the wide window. Other windows and the mixed context were not surveyed.
 - Two engines per partition were not run, because the bench takes ``ENGINES`` from the RTL package.
 - The target runs the bench in one simulator only. Built by hand with Verilator 5.046, both modes also passed with the same worst counts (6,472 and 7,201 cycles, two trials each reaching the case), but no target runs it there. No netlist was simulated.
+
+Release 2.0
+-----------
+
+On release 2.0's RTL, with the second attempt's 12-cycle 8PSK step, the same
+run (CI on a clean clone of commit ca992ca) gives the partition under test,
+granted last, 6,203 cycles in mode N (340 of them waiting for the east port,
+margin 297 to 6,500) and 6,884 in mode H (wait 400, margin 465 to 7,349).
+The tight run still fails as it must::
+
+   PASS port_wait n: granted last, 6203 cycles against a limit of 6500, of which 340 waiting for the east port
+   PASS port_wait tight: the limit check fails (+mode=n +limit=6000)

@@ -128,3 +128,21 @@ Not checked
 - sb_ready stayed high, as the bound assumes. Backpressure adds to the time one for one.
 - Two engines per partition were not run, because the bench takes ``ENGINES`` from the RTL package.
 - Only one case set was run. Its longest burst, 7,197 cycles, comes from the wait for the east port, and no case was built to make every burst of a partition that long.
+
+Release 2.0
+-----------
+
+The second area attempt made the 8PSK step 12 cycles instead of 13, so the
+same runs on release 2.0's RTL (CI on a clean clone of commit ca992ca) leave
+more room: the lockstep run's longest mode H burst takes 6,880 cycles, with a
+least margin of 6,528 cycles to the deadline, and the spread run's 6,555, with
+6,864. The two bad inputs met the old limits once the bursts were faster, so
+their limits follow the new margin, as the script's rule asks (a deadline
+below every last word seen, and a hold of the east port longer than the
+lockstep margin): a deadline of 50,000 cycles (least margin -2,320) and
+sb_ready held low for 8,000 cycles. Both still fail as they must::
+
+   PASS switch_long lockstep: every last word within its deadline, least margin 6528 cycles
+   PASS switch_long spread: every last word within its deadline, least margin 6864 cycles
+   PASS switch_long short: the deadline check fails (+arrangement=lockstep +deadline_cycles=50000)
+   PASS switch_long held: the deadline check fails (+arrangement=lockstep +hold_cycles=8000)
