@@ -262,9 +262,10 @@ CI
 
 A clean clone of commit ca992ca (release 2.0 with the documents of its
 layout) with an empty HOME ran ``.ci/run`` with ``CI_CORES=4`` beside the
-sign-off run: 13 of 13 steps passed in 2,591 s. The run on the machine's 15
-cores alone was not repeated for this commit; a clean clone of commit
-01554cc took 635 s there.
+sign-off run: 13 of 13 steps passed in 2,591 s. A clean clone of commit
+f791593 (the same with the run records of this page) then ran ``.ci/run`` on
+the machine's 15 cores alone, with an empty HOME: 13 of 13 steps passed in
+704 s, the longest being the top's function checks.
 
 The first attempt's design, signed off again
 --------------------------------------------
