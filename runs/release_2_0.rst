@@ -253,8 +253,12 @@ both levels. Its arc check passed 15 of 18 views and failed three:
 The top's views promise an earliest clock-to-output at scan_out[2] 11 to 14
 ps later than flat timing gives, against the 10 ps that the check allows,
 and only at the slow corner. The partition's nine views and the top's
-typical and fast views pass. The cause was not looked into, and the views
-are released with this miss listed. On the first attempt's layout (commit
+typical and fast views pass. The level's path shows where the model strays:
+scan_out[2] leaves u_part3 with a slew of 0.38 ns, and one repair buffer on
+the long wire to the north edge (``rebuffer6806``) hands the output buffer a
+slew of 0.67 ns, far out on the view's tables. A stronger driver on that
+wire would likely bring the arc within the bound; it was not tried, and the
+views are released with this miss listed. On the first attempt's layout (commit
 84ca448) all 18 views passed, the worst by 6.5 ps.
 
 CI

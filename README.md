@@ -124,7 +124,7 @@ Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, 
 
 - The die goals are missed after three attempts, by 8.6% (partition, 1.574e6 um2 against 1.45e6) and 7.1% (top, 7.175e6 against 6.7e6). The partition's cells take 0.537 mm2 against the 0.462 mm2 that the goal allows beside its five SRAMs. The engine's remaining area is logic that every phase uses; its four multipliers bind the 8PSK step at 12 cycles, so no per-step or per-offset cost can be paid, and no register array of the partition pays for a macro of the kit (the specification's area plan).
 - scan_clk spreads over 0.583 ns across the block in shift at the slow corner, against the specification's 0.5 ns: the partitions' SRAMs take their clock first, 0.2 ns before the partitions' flops on purpose, and the top's far registers (sample steering at the west end of the horizontal arm) last. core_clk, which runs through the same tree, is within its 0.8 ns. Taking the top's clock gates one level up the tree, and balancing the partitions' clock pins on the placement estimate, did not help (row `clock:eq_top:shift_skew` in `signoff/pending`).
-- The hand-off's arc check fails 3 of its 18 views: in the top's views at the slow corner (func_h, func_n and shift), the earliest clock-to-output of scan_out[2] is 11 to 14 ps later than flat timing gives, against the 10 ps that a view may promise (run "Release 2.0", Hand-off).
+- The hand-off's arc check fails 3 of its 18 views: in the top's views at the slow corner (func_h, func_n and shift), the earliest clock-to-output of scan_out[2] is 11 to 14 ps later than flat timing gives, against the 10 ps that a view may promise. The path reaches the output buffer with a slew of 0.67 ns behind one repair buffer on a long wire, far out on the view's tables (run "Release 2.0", Hand-off).
 - The timed mode switch runs pass only through the simulator's whole-picosecond rounding: by the sizing search's exact sums on the same extraction, fall minus rise is +1.4 ps (slow) and +0.7 ps (fast) on the mode H core_clk path against 0 to 1 ps, and +0.9 and +2.0 ps on cfg_clk_o against 1 ps either way. The measured choice took 51 sets over two rounds before one passed on its own layout; any change that moves the top's routes needs new rounds.
 - The pulse bound of 4.006 ns is the high phase of the locked testbench's own mode H generator at its 1 ps resolution, 0.4 ps under half a 124.8 MHz period (4.00641 ns); no mux output can be held above its source (finding AP-8).
 - The design's late check (LATE_COUNT) and the testbench's east checker count 59,616 cycles from a burst's marked slot start, which at a switch lies 768 cycles into the slot, so they judge the last mode H slot's bursts 768 cycles late (finding AP-3).
