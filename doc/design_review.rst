@@ -234,13 +234,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - moderate
      - The bound counts from the slot's real start: (59,616 - 768 - 56) / 8 = 7,349 cycles, a goal on burst_cycles_h in the top's sign-off configuration, and the long switch run's deadline is 58,848 cycles after the mark.
      - make switch-long-sim (run "Mode H to N switch with full-length slots")
-     - passes on release 1.2's RTL with a least margin of 3,992 cycles. The design's LATE_COUNT and the testbench's east checker still count 59,616 cycles from the mark, which is listed as open.
+     - passes on release 1.2's RTL with a least margin of 3,992 cycles, and on release 2.0's with 6,528. The design's LATE_COUNT and the testbench's east checker still count 59,616 cycles from the mark, which is listed as open.
    * - AP-4
      - burst_cycles is the largest count seen in the load runs, and it includes the wait for the east port. With one engine the wait can reach about 338 cycles in mode N, so a burst measured at 6,467 with a shorter wait can exceed 6,500 when it is granted last behind three 8PSK bursts.
      - serious
      - A directed case in which all four partitions finish together and the partition under test is granted last behind three of the longest 8PSK bursts, in both modes.
      - make port-wait-sim (run "East port wait with every engine finishing at once")
-     - passes on release 1.2's RTL. Granted last with every offer within 4 cycles, the partition under test took 6,472 cycles in mode N (340 of them waiting for the port, margin 28 to 6,500) and 7,201 in mode H (wait 400, margin 148 to 7,349), with its records at the timing offsets that take longest. The mode N margin is 5 cycles less than the load run showed.
+     - passes on release 1.2's RTL. Granted last with every offer within 4 cycles, the partition under test took 6,472 cycles in mode N (340 of them waiting for the port, margin 28 to 6,500) and 7,201 in mode H (wait 400, margin 148 to 7,349), with its records at the timing offsets that take longest. The mode N margin is 5 cycles less than the load run showed. On release 2.0's RTL the same run gives 6,203 (margin 297) and 6,884 cycles (margin 465).
    * - AP-5
      - A sample FIFO of 8 entries drops samples if its reader can be held off by the buffer arbiter: with the writer granted only every second cycle within a slot start's 384 cycles, sixteen back-to-back samples reach 9 or 10 entries.
      - moderate
