@@ -340,3 +340,57 @@ for the whole stream, as the engine holds it. It is listed as an equivalent
 mutant, and the design is left as it is. In the top's check, survivor 17 (one
 bit of the window's written sample inverted) escapes the top-level bench and
 is caught by the engine's unit bench.
+
+Review of release 2.1's outline
+-------------------------------
+
+A reviewer who had no part in the outline was given only the requirements and
+the specification's section Outline of release 2.1, and worked its pins,
+tracks, SRAM fit and arithmetic through against the kit's LEF views. The
+findings below were on the first version of that section, and each is
+answered in the section as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 22 24
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - State
+   * - OR-1
+     - The own area took away each macro with its whole halo, also where the halo lies beyond the core's edge, and counted twice the halos of the top SRAMs that lie in the upper partitions' halo. Measured as geometry, the top of the first version stood at 57.3%, not 64.4%, and the partition at 60.5%.
+     - serious
+     - The own area is the core less the union of the macros' halos clipped to the core, in ``flow/scripts/outline.py``, the floorplan check and the utilization check alike. The outline is derived again on it.
+     - fixed; release 2.0's outline measures 60.4% and 53.7% by it and fails the check; release 2.1's outline measures 62.2% and 64.1% (run "Release 2.1")
+   * - OR-2
+     - The platform's default tracks put Metal2 and Metal4 0.42 um apart and Metal3 0.48 um apart, on which the 0.96, 2.4 and 2.1 um pin pitches are off the grid.
+     - moderate
+     - The section names the flow's own grid (0.48 um across on the vertical layers, 0.42 um up on the horizontal ones), which the floorplan sets in place of the platform's and on which every pin pitch is a whole number of tracks.
+     - answered
+   * - OR-3
+     - Rounding the partition's height to rows moves its utilization by up to 0.8 point, not less than half a point, and the top is not rounded at all, so the band's reason did not hold.
+     - moderate
+     - The horizontal arm is chosen in whole rows, each worth about 2 points at the top, and the section gives both steps and the band's reason from them.
+     - answered
+   * - OR-4
+     - The channel below the context SRAM counted the lower partitions' halo as rows.
+     - moderate
+     - The arm's least height counts that halo, and the channel is given beyond it (15.54 um, four rows).
+     - answered
+   * - OR-5
+     - The section did not show that no plain channel is wider than 60 um.
+     - moderate
+     - Both arms hold rows, and the only plain channels are halos and the 12 um gap between the SRAM pairs. The floorplan check holds the limit on the layout.
+     - answered; the floorplan check passes it on the layout of run "Release 2.1"
+   * - OR-6
+     - The crossing-net margin treated Metal2 as free, although the arm's cells use it.
+     - minor
+     - The section gives the margin with half of Metal2 taken.
+     - answered
+   * - OR-7
+     - The south pins had no layer, and the section cited a document by its file name.
+     - minor
+     - Both are corrected.
+     - fixed

@@ -443,7 +443,55 @@ The slow corner, not the fast one, sets the SRAMs' hold needs. A register of the
 Outline
 -------
 
-The outline was first sized from the requirement's estimates of 23,000 cells and 1.45 mm2 for a partition, 20,000 cells and 0.9 mm2 for the top, and 6.7 mm2 in all (see Partition and Top below). It is now fixed from the frozen netlists (see Outline at RTL freeze), and the layout itself is given in :doc:`floorplan`.
+The outline was first sized from the requirement's estimates of 23,000 cells and 1.45 mm2 for a partition, 20,000 cells and 0.9 mm2 for the top, and 6.7 mm2 in all (see Partition and Top below). It was then fixed from the frozen netlists (see Outline at RTL freeze), and it is now derived from release 2.1's netlists (see Outline of release 2.1). The layout itself is given in :doc:`floorplan`.
+
+Outline of release 2.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+The outline follows from the cell area at the floorplan, scan flops included, and from what the two arms must hold. Utilization is the cell area over the level's own area. The own area is the core less the area that every macro and its 6 um halo cover inside the core, where a halo beyond the core's edge covers nothing and two overlapping halos count once. The targets are 62% in the partition and 64% at the top, in a 1.4:1 top. ``flow/scripts/outline.py`` does the arithmetic below, and the floorplan check measures the own area in the same way on the layout. Pins and tracks lie on the flow's routing grid, 0.48 um across on the vertical layers Metal2 and Metal4 and 0.42 um up on the horizontal layers Metal3 and Metal5.
+
+The vertical arm is as wide as its north pin row needs. The north edge carries 115 pins (AXI, clocks and resets) on Metal4 at 0.96 um, two tracks apart, so the row is 114 x 0.96 = 109.44 um long. The row lies between the partitions' 6 um halos, which needs 121.44 um, and the arm is rounded up to a whole pin pitch, 127 x 0.96 = 121.92 um, so that the row's centre and every pin lie on a Metal4 track. The arm's rows end at the partitions' halos, so the pins cover them across the whole arm, and the arm's top row is left out because no via stack can reach its rail under the pins. The clock trunk runs down the middle of the arm in its rows and takes no width of its own.
+
+The arm must also carry the nets that cross it north of the crossing, which run on the vertical tracks, with at least a fifth of those tracks free. 121.92 um give 2 x 254 = 508 tracks on Metal2 and Metal4, which allows up to 406 crossing nets, against 216 on release 2.0's placed top. With half of Metal2 taken by the cells' own pins and wires the arm still leaves 381 tracks for them. The south end carries only the 18 test pins on Metal4 at 2.4 um (40.8 um).
+
+The horizontal arm holds the context SRAM (784.48 x 118.78 um in its LEF view), 60 um from the west edge, and the log SRAM (416.64 x 118.78 um), 60 um from the east edge. Each has a 6 um row halo on its north edge, which has no pins, and a 20 um placement blockage at its pin edge, and the lower partitions keep their 6 um halo. That is at least 6 + 118.78 + 20 + 6 = 150.78 um, or 40 rows. The channel below the blockage takes what the top's target leaves, in whole rows, so that the arm's edges stay on the rows of the partitions. At 44 rows (166.32 um) the channel is 15.54 um, four rows of cells for the SRAMs' interface, and the SRAMs' nets and the west port's samples run east over the blockage and, on Metal5, over the SRAMs. The 66 east pins and 29 west pins on Metal3 at 2.1 um, five tracks apart, take 136.5 and 58.8 um of the 154.32 um between the partitions' halos.
+
+Both arms hold rows, so neither is a plain channel. The only plain channels are the halos and the 12 um gap between the partition's SRAM pairs, all within the 60 um limit.
+
+The partition's area follows from its own area and its macros. The buffer column stands on the partition's west edge from its south edge to its north edge, so its macros cover (784.48 + 6) x (4 x 191.34 + 4 x 6 + 12) = 633,795 um2, and the survivor SRAM in the north-east corner covers (416.64 + 6) x (118.78 + 6) = 52,737 um2. The partition's shape follows from the top. The top is 2 x partition width + vertical arm wide and 2 x partition height + horizontal arm high, and 1.4 times as wide as high, so the partition's width is 1.4 times its height plus (1.4 x horizontal arm - vertical arm) / 2. Its height is rounded to whole rows and its width to whole sites. At the top, each partition covers its own area and a halo on its two inner edges, and each top SRAM its area with a halo on three sides, since its north halo lies in the upper partitions' halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - cell area at the floorplan
+     - 0.536 mm2
+     - 0.357 mm2
+   * - own area at the target
+     - 0.536 / 0.62 = 0.865 mm2
+     - 0.357 / 0.64 = 0.558 mm2
+   * - covered by macros and halos
+     - 0.686 mm2
+     - 6.406 mm2
+   * - outline
+     - 1500.00 x 1031.94 um (3,125 sites by 273 rows)
+     - 3121.92 x 2230.20 um, 1.3998:1
+   * - die area
+     - 1.548e6 um2 (goal 1.45e6)
+     - 6.963e6 um2 (goal 6.7e6)
+   * - own area of the outline
+     - 0.862 mm2
+     - 0.557 mm2
+   * - utilization at the floorplan
+     - 62.2%
+     - 64.1%
+
+The cell areas are those of release 2.1's synthesis (run "Release 2.1"). Both dies stay above their goals, by 6.8% and 3.9%, because the partition's cells need 0.536 mm2 where 62% of a 1.45 mm2 partition holds 0.471 mm2 beside its macros (see Release 2.0: area recovery).
+
+The floorplan check holds each level's utilization at the floorplan within one point of its target, 61% to 63% in the partition and 63% to 65% at the top. Rounding the partition's height to whole rows moves the partition's utilization by up to 0.8 point, and the horizontal arm, chosen in whole rows, moves the top's by about 2 points a row, so the row nearest the target always lies within one point of it. A level whose cell area changes by more than the point that is left fails the check until the outline is derived again. Release 2.0's outline fails it at both levels, at 60.4% (partition) and 53.7% (top) by this measure, because its own area counted the halos beyond the core's edge, its vertical arm was wider than its pins need and its horizontal arm kept a 34 um channel.
 
 Outline at RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^

@@ -19,11 +19,14 @@ proc microns {dbu} {
 }
 
 # Targets of each level
+# Utilization at the floorplan holds to its target within one point, the band
+# of the specification's outline, because the outline is derived to the target
+# and only its rounding to sites and rows moves it.
 # Partition pins face the horizontal arm on the south edge of the north-west
 # copy. Top ports follow the edges of the interface specification.
 if {$level eq "eq_part"} {
   set target_utilization 0.62
-  set utilization_band {0.05 0.015}
+  set utilization_band {0.01 0.01}
   set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
   set supply_layers {Metal1 Metal5 TopMetal1}
   set orientation {
@@ -34,10 +37,10 @@ if {$level eq "eq_part"} {
     south {sw_* job_* test_mode scan_en scan_in* sb_* res_* scan_out* rst_n clk}
   }
   set corner_pin {clk 40.0}
-  set outline {1514.40 1039.50}
+  set outline {1500.00 1031.94}
 } else {
   set target_utilization 0.64
-  set utilization_band {0.05 0.015}
+  set utilization_band {0.01 0.01}
   set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
   set supply_layers {Metal1 Metal5 TopMetal1 TopMetal2}
   set orientation {
@@ -51,7 +54,7 @@ if {$level eq "eq_part"} {
     south {scan_en test_mode scan_in* scan_out*}
   }
   set corner_pin {}
-  set outline {3168.96 2264.22}
+  set outline {3121.92 2230.20}
 }
 set halo [expr {min($::env(MACRO_ROW_HALO_X), $::env(MACRO_ROW_HALO_Y))}]
 set widest_plain_channel 60.0
@@ -83,12 +86,8 @@ foreach inst [$block getInsts] {
 check {[llength $macros] > 0} "$level has [llength $macros] macros"
 
 # Utilization in the level's own area
-# The area is the core less each macro and its halo.
-set own_area $core_area
-foreach inst $macros {
-  set box [$inst getBBox]
-  set own_area [expr {$own_area - ([microns [$box dx]] + 2 * $halo) * ([microns [$box dy]] + 2 * $halo)}]
-}
+source [file join [file dirname [info script]] scripts own_area.tcl]
+set own_area [own_area $block $halo]
 # At the floorplan it holds to the target. Placement adds buffers and ties,
 # which only a ceiling bounds.
 set utilization [expr {$cell_area / $own_area}]

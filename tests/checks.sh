@@ -362,10 +362,10 @@ utilization() {
   for level in "${levels[@]}"; do
     if [ "$level" = eq_part ]; then
       target=0.62
-      band="0.05 0.015"
+      band="0.01 0.01"
     else
       target=0.64
-      band="0.05 0.015"
+      band="0.01 0.01"
     fi
     stages="2_floorplan:floorplan 3_place:place 4_cts:cts 5_route:route 6_final:final"
     for stage in $stages; do

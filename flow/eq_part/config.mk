@@ -8,9 +8,9 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/eq_part.sdc
 SRAMS = 512x64 256x32
 
 # Outline, drawn as the north-west copy
-# 3,155 sites by 275 rows.
-export DIE_AREA = 0 0 1514.40 1039.50
-export CORE_AREA = 0 0 1514.40 1039.50
+# 3,125 sites by 273 rows.
+export DIE_AREA = 0 0 1500.00 1031.94
+export CORE_AREA = 0 0 1500.00 1031.94
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -39,6 +39,7 @@ export PLACE_DENSITY = 0.68
 # by 44 tracks; at 0.3 and 0.1, with Metal5 free, by one.
 export METAL2_ADJUSTMENT = 0.3
 export METAL3_ADJUSTMENT = 0.1
+export METAL4_ADJUSTMENT = 0.1
 
 # Clock tree
 # Inside the partition the skew limit is 0.5 ns, but in shift scan_clk reaches

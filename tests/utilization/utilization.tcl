@@ -13,14 +13,13 @@ proc microns {dbu} {
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set halo $::env(CHECK_HALO)
-set own_area $core_area
+source [file join [file dirname [info script]] .. .. flow scripts own_area.tcl]
+set own_area [own_area $block $halo]
 array set area {flops 0.0 buffers 0.0 logic 0.0}
 set macros 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    set box [$inst getBBox]
-    set own_area [expr {$own_area - ([microns [$box dx]] + 2 * $halo) * ([microns [$box dy]] + 2 * $halo)}]
     incr macros
     continue
   }
