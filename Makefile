@@ -67,7 +67,7 @@ $(BUILD)/rcx/%.rules: flow/scripts/scale_rcx.py
 
 FLOOR_SCRIPTS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/routing_layers.tcl \
   flow/scripts/rows.tcl flow/scripts/scan_swap.tcl flow/scripts/via_rc.tcl
-PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/write_def.tcl
+PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl flow/scripts/place_repair.tcl flow/scripts/write_def.tcl
 
 # Synthesis of one level: $(call synth_stage,level,black_boxes,macro_libs)
 define synth_stage

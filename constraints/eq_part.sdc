@@ -52,6 +52,12 @@ if {![info exists ::env(NO_PORT_DRIVERS)]} {
 }
 set_load 0.020 [all_outputs]
 
+# Hold every output's slew at its pin
+# Each output leaves through a buffer beside its pin. The limit is the
+# specification's output slew (Constraints, Outputs), within which the views'
+# tables hold every clock-to-output arc.
+set_max_transition 0.33 [all_outputs]
+
 # Port groups
 set data_inputs [get_ports {sw_* job_valid job_carrier* job_parity job_mode job_slot* job_frame* job_context* sb_ready}]
 set data_outputs [get_ports {job_ready sb_valid sb_data* sb_last res_*}]

@@ -47,6 +47,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # placed density from 0.65 to 0.82 and tripled the congestion in its channels.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# Output buffers go to their pins ahead of the repair of placement wires.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Clock tree and repair
