@@ -190,3 +190,15 @@ foreach {scan_input tree name} [list u_clk_ctrl.u_smp_mux.u_scan_gate/A [expr {$
 }
 delete_clock [get_clocks shift_probe]
 set_dont_touch $attached
+
+# Delay each partition's clock pin by the lag that extraction shows
+# On placement wires the tree looks balanced against the partitions, but the
+# extracted top clocks its own registers about 0.18 ns after the partitions'
+# flops and 0.41 ns after their SRAMs (release 2.0's clock report), which took
+# scan_clk's spread over the block to 0.58 ns in shift.
+foreach part [lsort [lmap inst [get_cells -filter "ref_name == eq_part"] { get_full_name $inst }]] {
+  set pin $part/clk
+  set before [arrival $pin]
+  set added [balance [list -load_pins $pin] [list arrival $pin] [expr {$before + $::env(PART_CLOCK_LAG)}] ${part}_clock_delay]
+  puts "clock_taps.tcl: [join $added +] delay cells and buffers ahead of $pin, [format %.3f [expr {[arrival $pin] - $before}]] ns added"
+}

@@ -19,9 +19,9 @@ MACRO_FAST_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_fast.lib
 MACRO_TYP_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_typ.lib
 
 # Outline, 1.4 to 1
-# 6,602 sites by 599 rows.
-export DIE_AREA = 0 0 3168.96 2264.22
-export CORE_AREA = 0 0 3168.96 2264.22
+# 6,504 sites by 590 rows.
+export DIE_AREA = 0 0 3121.92 2230.20
+export CORE_AREA = 0 0 3121.92 2230.20
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -45,6 +45,12 @@ export SCAN_EXCLUDE = u_clk_ctrl.u_core_mux.* u_clk_ctrl.u_smp_mux.* u_clk_ctrl.
 
 # Placement
 export PLACE_DENSITY = 0.70
+# Soft blockages over the vertical arm south of the crossing (regions.tcl)
+# At 64% the far one took a seventh of the top's own area, and the crossing
+# overflowed by 1,254 tracks after repair; without it, by 47.
+export SOUTH_ARM_BLOCKAGES = near
+# Density in percent at the context SRAM's channel mouth (regions.tcl)
+export CONTEXT_MOUTH_DENSITY = 50
 # Swell cells until routing demand is 0.7 of capacity, so that the arms' logic
 # spreads before global routing.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7 -routability_inflation_ratio_coef 3
@@ -54,7 +60,8 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7 -routability_in
 # crossing. At shares of 0.6 and 0.3 on Metal2 and Metal3 the arm overflowed by
 # 2,252 tracks; at 0.2 and 0.15, with the placer's routing target above, by one.
 export METAL2_ADJUSTMENT = 0.2
-export METAL3_ADJUSTMENT = 0.05
+export METAL3_ADJUSTMENT = 0.0
+export METAL4_ADJUSTMENT = 0.1
 
 # Clock tree
 # The tree's nets keep the normal spacing. With the wider rule, two clock nets
@@ -63,6 +70,8 @@ export METAL3_ADJUSTMENT = 0.05
 # every tree within 0.5 ns, so the top holds its sinks and the four clock pins
 # to 0.25 ns. At 0.5 the block's spread was 0.508 ns.
 export CTS_MAX_SKEW = 0.25
+# Added to each partition's clock pin after the tree (see clock_taps.tcl)
+export PART_CLOCK_LAG = 0.2
 export CTS_USEFUL_SKEW = 0.2
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) -useful_skew $(CTS_USEFUL_SKEW) -apply_ndr none
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl

@@ -41,19 +41,34 @@ unit_region north_control [list $arm_west [expr {$height - 40.0}] $arm_east [exp
 # of the crossing's first 20 um
 # The arm's routes from the crossing down to the south partitions' corners run
 # there, and cells drawn in by the scheduler crowded its vertical tracks.
-set keep_out [odb::dbBlockage_create $block \
-  [ord::microns_to_dbu $arm_west] [ord::microns_to_dbu [expr {$arm_south - 150.0}]] \
-  [ord::microns_to_dbu $arm_east] [ord::microns_to_dbu [expr {$arm_south + 20.0}]]]
-$keep_out setSoft
-puts "regions.tcl: soft blockage over the vertical arm from 150 um south of the crossing to 20 um into it"
+if {"near" in $::env(SOUTH_ARM_BLOCKAGES)} {
+  set keep_out [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $arm_west] [ord::microns_to_dbu [expr {$arm_south - 150.0}]] \
+    [ord::microns_to_dbu $arm_east] [ord::microns_to_dbu [expr {$arm_south + 20.0}]]]
+  $keep_out setSoft
+  puts "regions.tcl: soft blockage over the vertical arm from 150 um south of the crossing to 20 um into it"
+}
 
 # Keep the placer out of the far half of the arm south of the crossing
-# Nothing at the top belongs there, since every partition pin lies near the
-# crossing, and a unit that spilled into it (the scheduler in one placement,
-# the sample steering in another) ran its own nets back up the arm.
-set far_south [expr {$arm_south - 150.0 - 400.0}]
-set keep_far [odb::dbBlockage_create $block \
-  [ord::microns_to_dbu $arm_west] 0 \
-  [ord::microns_to_dbu $arm_east] [ord::microns_to_dbu $far_south]]
-$keep_far setSoft
-puts "regions.tcl: soft blockage over the vertical arm from its south end to [format %.1f $far_south] um"
+# Every partition pin lies near the crossing, and a unit that spilled into it
+# (the scheduler in one placement of release 2.0) ran its own nets back up the
+# arm. At 64% the top needs that area, so the blockage is off by default.
+if {"far" in $::env(SOUTH_ARM_BLOCKAGES)} {
+  set far_south [expr {$arm_south - 150.0 - 400.0}]
+  set keep_far [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $arm_west] 0 \
+    [ord::microns_to_dbu $arm_east] [ord::microns_to_dbu $far_south]]
+  $keep_far setSoft
+  puts "regions.tcl: soft blockage over the vertical arm from its south end to [format %.1f $far_south] um"
+}
+
+# Keep the density low where the context SRAM's channel opens into the arm
+# The SRAM's nets and the west samples leave the channel there, and the pins
+# of cells placed in the mouth took the tracks that they need.
+set ctx [$block findInst u_ctx_ram.u_macro]
+set ctx_box [$ctx getBBox]
+set mouth [odb::dbBlockage_create $block \
+  [expr {[$ctx_box xMax] - [ord::microns_to_dbu 120.0]}] [ord::microns_to_dbu $arm_south] \
+  [expr {[$ctx_box xMax] + [ord::microns_to_dbu 60.0]}] [$ctx_box yMin]]
+$mouth setMaxDensity $::env(CONTEXT_MOUTH_DENSITY)
+puts "regions.tcl: density at most $::env(CONTEXT_MOUTH_DENSITY)% at the context SRAM's channel mouth"
