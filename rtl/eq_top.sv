@@ -272,6 +272,7 @@ module eq_top (
     .queue_slot        (queue_slot),
     .queue_frame       (queue_frame),
     .slot_length       (slot_length),
+    .after_switch      (after_switch),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job_carrier       (job_carrier),

@@ -13,6 +13,7 @@ module slot_sched (
   input  logic [2:0]       queue_slot,
   input  logic [15:0]      queue_frame,
   input  logic [16:0]      slot_length,
+  input  logic             after_switch,
 
   output logic [3:0]       job_valid,
   input  logic [3:0]       job_ready,
@@ -148,13 +149,17 @@ module slot_sched (
   logic [3:0][15:0]  result_cycles;
 
   // Count time and derive the deadline of a burst queued now
+  // After a switching boundary the streams mark the slot start on symbol 2,
+  // so the deadline is taken back by two symbol periods to the slot's real
+  // start. The offset is registered from after_switch one cycle before the
+  // queue, the cycle in which smp_steer numbered the mark.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       now <= '0;
       deadline_offset <= '0;
     end else begin
       now <= now + 18'd1;
-      deadline_offset <= 18'(slot_length - SYMBOL);
+      deadline_offset <= 18'(slot_length - SYMBOL) - (after_switch ? 18'(2 * SYMBOL) : 18'd0);
     end
   end
 

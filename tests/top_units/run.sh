@@ -56,5 +56,11 @@ for start in 1 2 3 4; do
     "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "$rtl/smp_steer.sv" "$root/tests/scan/clock_gates.v" "$here/smp_steer_tb.sv"
 done
 
+# Judge burst deadlines at a switching boundary
+# SLOT_SCHED names another slot_sched.sv, such as an earlier release's.
+run_bench slot_sched \
+  "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "${SLOT_SCHED:-$rtl/slot_sched.sv}" "$root/tests/scan/clock_gates.v" \
+  "$here/slot_sched_tb.sv"
+
 echo "top units: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
