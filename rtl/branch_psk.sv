@@ -152,6 +152,12 @@ module branch_psk (
   end
 
   assign drain_halves = cross_flat[127:0];
+
+  // Check that the drain writes only while no burst uses the tables
+  // Setup takes the registers first, so a drain word would be lost, and a
+  // step in flight would read a drain word as a table entry.
+  drain_while_idle: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    ((drain_half_write || drain_word_write) && (setup || active || read_active_q || odd_active)) !== 1'b1);
   assign drain_word = {rotated_im_q[3][15:0], rotated_im_q[2][15:0], rotated_im_q[1][15:0], rotated_im_q[0][15:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin

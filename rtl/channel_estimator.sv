@@ -3,6 +3,7 @@
 module channel_estimator (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              start,
   input  logic [3:0]        pattern,
@@ -518,6 +519,12 @@ module channel_estimator (
   assign table_real = solve_sum[0];
   assign table_imag = solve_sum[1];
   assign arrived_sum = arrived && (arrived_phase == TABLES || arrived_phase == SOLVE);
+
+  // Check that the filter adds into the sums only while the estimator is idle
+  // Its products would mix with a solve, residual or table sum, or with a
+  // coefficient not yet scaled and stored.
+  stream_while_idle: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    (stream_add && (phase != IDLE || product_valid != '0 || store_rho || store_final)) !== 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -378,6 +378,7 @@ module engine_front (
   sample_window u_window (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .shift       (window_shift),
     .descend     (window_descend),
     .tail_shift  (window_tail_shift),
@@ -441,6 +442,7 @@ module engine_front (
   channel_estimator u_estimator (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .start        (estimator_start),
     .pattern      (trial_pattern),
     .first        (training_first + 9'(window_start) + 9'(trial_index) + 9'sd4),
@@ -507,6 +509,7 @@ module engine_front (
   matched_filter u_filter (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .start         (filter_start),
     .restart       (z_restart),
     .psk           (burst_class == eq_pkg::CLASS_8PSK),

@@ -3,6 +3,7 @@
 module matched_filter (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              start,
   input  logic              restart,
@@ -263,6 +264,12 @@ module matched_filter (
   assign {collect_turned_im, collect_turned_re, collect_im, collect_re} = collect;
   assign {stream_turned_im, stream_turned_re, stream_im, stream_re} = stream;
   assign lent = {stream[123:0], collect[176:0]};
+
+  // Check that the correlator writes only while the filter holds nothing
+  // From the stream's start to the last result taken, the collect and output
+  // registers are the filter's, and a lent write would change a result.
+  lent_while_idle: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    (lent_write != '0 && (streaming || product_valid != '0 || result_valid || z_valid)) !== 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

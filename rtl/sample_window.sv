@@ -3,6 +3,7 @@
 module sample_window (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              shift,
   input  logic              descend,
   input  logic              tail_shift,
@@ -27,6 +28,16 @@ module sample_window (
   // estimator's registers in three groups.
   assign insert_entry = descend ? head - 4'd1 : head;
   assign tail_entry = 4'd11 + 4'(tail_head);
+
+  // Check that the estimator stores only while the window stands
+  // A shift writes one entry and moves the head, and the tail shift writes
+  // entries 11 to 15 and moves the tail's head. A store in the same cycle is
+  // lost, so no store may meet a shift and no store into entries 11 and 12 a
+  // tail shift.
+  store_while_standing: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    ((store_sums || store_taps || store_tail) && shift) !== 1'b1);
+  tail_store_while_standing: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    (store_tail && tail_shift) !== 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

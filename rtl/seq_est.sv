@@ -512,6 +512,7 @@ module seq_est (
   traceback u_traceback (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .psk           (psk_q),
     .begin_trace   (trace_begin),
     .end_state     (end_state),

@@ -3,6 +3,7 @@
 module traceback (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        psk,
   input  logic        begin_trace,
   input  logic [3:0]  end_state,
@@ -117,6 +118,11 @@ module traceback (
 
   // lend the packing register to the symbol feed, which runs after the traceback
   assign stored = pack_q;
+
+  // check that the feed stores only while no trace runs or writes
+  // A trace's symbol takes the register first, so the feed's word would be lost.
+  store_while_idle: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    (store_write && (running_q || begin_trace || write_request)) !== 1'b1);
 
   assign write_address = 8'd192 + {3'd0, emit_step_q[7:3]};
   assign write_data = pack_q;

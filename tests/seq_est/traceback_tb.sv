@@ -32,6 +32,7 @@ module traceback_tb;
   traceback dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (1'b0),
     .psk           (psk),
     .begin_trace   (begin_trace),
     .end_state     (end_state),
