@@ -93,6 +93,13 @@ module soft_value (
 
   assert property (@(posedge clk) disable iff (!rst_n || test_mode) (pending_q != 2'd0 && bit_index == 2'd3) !== 1'b1);
 
+  // Check that no update comes while a read is still to come
+  // The third read may share its cycle with the next step's first update,
+  // which lands after it. An update with two or three reads pending would
+  // change the rivals of bits not yet read.
+  update_after_reads: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    (track && pending_q > 2'd1) !== 1'b1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decided_bits_q <= '0;

@@ -36,6 +36,10 @@ MUTANTS = [
      ".drain_word_write (drain_word_write),",
      ".drain_word_write (drain_word_write || state_q == S_SETUP),",
      "seq_est"),
+    ("update_after_reads", "seq_est.sv",
+     "assign step_start = psk_run & (phase_q >= 4'd9)",
+     "assign step_start = psk_run & (phase_q >= 4'd8)",
+     "seq_est"),
 ]
 
 FAILED = re.compile(r"^\[(\d+)\] %Error: (\S+): Assertion failed in (\S+): ")
