@@ -234,7 +234,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - moderate
      - The bound counts from the slot's real start: (59,616 - 768 - 56) / 8 = 7,349 cycles, a goal on burst_cycles_h in the top's sign-off configuration, and the long switch run's deadline is 58,848 cycles after the mark.
      - make switch-long-sim (run "Mode H to N switch with full-length slots")
-     - passes on release 1.2's RTL with a least margin of 3,992 cycles, and on release 2.0's with 6,528. The design's LATE_COUNT and the testbench's east checker still count 59,616 cycles from the mark, which is listed as open.
+     - fixed in release 2.1: slot_sched takes a burst queued by a mark within 1,536 cycles after a switching boundary back to the slot's real start, so LATE_COUNT and the late bit count 58,848 cycles from the mark in mode N. The top-unit bench slot_sched passes and fails on release 2.0's slot_sched. make switch-long-sim passes with a least margin of 6,528 cycles and LATE_COUNT 0, as on release 2.0, and make port-wait-sim gives 6,203 and 6,884 cycles, as before. The locked testbench's east checker still counts 59,616 cycles from the mark, and the long switch run checks 58,848 (run "Release 2.1's RTL").
    * - AP-4
      - burst_cycles is the largest count seen in the load runs, and it includes the wait for the east port. With one engine the wait can reach about 338 cycles in mode N, so a burst measured at 6,467 with a shorter wait can exceed 6,500 when it is granted last behind three 8PSK bursts.
      - serious
@@ -304,12 +304,12 @@ in silicon.
      - The engine's registers shared between phases rely on rules that no assertion states: the estimator's stores into the sample window while it does not move, the correlator's registers lent to the matched filter, the filter's sums held in the estimator's sum register, the traceback's packing register lent to the symbol feed, and the output drain's words held in the 8PSK tables. Each rule holds in every case worked and every run, but a break would show only as a wrong soft value.
      - risk
      - Assertions for each rule were written and held on the engine and sequence estimator benches and 14 top-level runs.
-     - open: the assertions are not in the RTL; the second attempt rewrote the window and the filter, so they would need rewriting for it
+     - fixed in release 2.1 for the RTL as it is: six assertions in the units that own the registers, disabled in reset and test mode. The window's rule is now that no estimator store meets a shift of the head, and no store into entries 11 and 12 a shift of the tail. They hold in make test-units and in sign-off's bench step on eq_part (all eleven tests of the top-level bench pass), and each fires from a mutant in a scratch copy of the RTL (``tests/assertions/fire.py``, run "Release 2.1's RTL")
    * - RV-3
      - soft_value reads the third bit of an 8PSK symbol in the same cycle as the next step's first update, with no cycle to spare, which depends on the 10-cycle step of seq_est.
      - risk
      - An assertion that no update comes while a read is pending.
-     - open; a return to release 1.2's step length fails the seq_est bench, so the regression is caught by a test
+     - fixed in release 2.1: the existing check on bit index 3 holds by construction and did not state the rule, so soft_value now fails when an update comes with two or three reads pending. It holds in make test-units and sign-off's bench runs, and fires in the seq_est bench with a nine-cycle 8PSK step (run "Release 2.1's RTL")
    * - RV-4
      - The estimator's filter sum, narrowed to 24 bits, holds at most about 5.26 million for inputs that the interface allows, against 8.39 million; its comment gives the worst product as 511 by 512 where it is 512 by 512.
      - minor

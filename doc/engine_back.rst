@@ -74,7 +74,26 @@ A burst passes through these phases:
 
 out_valid rises only in the output phase, so the whole burst is stored before it is offered.
 
-The 8PSK tables of the setup (q_l and c_i) and the 8PSK read registers are in use only during an 8PSK burst's two passes. A GMSK burst keeps its pair sums r3 +- r4 and its partial sums in them, and the output phase keeps the drain's four halves and its output word there. Every burst therefore loads its own tables at setup, and out_data holds its word only while out_valid is high.
+The 8PSK tables of the setup (q_l and c_i) and the 8PSK read registers are in use only during an 8PSK burst's two passes. A GMSK burst keeps its pair sums r3 +- r4 and its partial sums in them, and the output phase keeps the drain's four halves and its output word there. Every burst therefore loads its own tables at setup, and out_data holds its word only while out_valid is high. The symbol feed of the soft-output pass keeps its second word in the traceback's packing register.
+
+The unit that owns each shared register checks its rule with a concurrent assertion, disabled in reset and in test mode. ``soft_value`` checks the timing rule of its reads in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Assertion
+     - Unit
+     - Fails when
+   * - ``drain_while_idle``
+     - branch_psk
+     - the output drain writes a half or its output word during setup or while a survivor step reads the tables
+   * - ``store_while_idle``
+     - traceback
+     - the symbol feed stores its word while a trace runs, begins or writes
+   * - ``update_after_reads``
+     - soft_value
+     - a tracking update comes while two or three reads of the last symbol's bits are pending. An update beside the third read is allowed, because it lands after the read.
 
 Burst formats
 -------------
@@ -285,7 +304,7 @@ Verification
 
 ``model/seq_est_cases.py`` makes bursts of every class and mode from random symbols, known symbols at the tails, a random 5-tap complex channel on two antennas and noise at 30, 12, 6 and 0 dB. It forms the stream and the tables from the true taps with the front end's scaling and writes the model's words to ``tests/cases/seq_est``. Seven more cases fill the stream and the tables with random values, within the front end's limits, at the limits or anywhere in the port widths, to exercise the arithmetic. ``tests/seq_est/run.sh`` builds ``tests/seq_est/seq_est_tb.sv`` in Verilator and runs every case twice: once at full rate, and once with 30% gaps in z and 40% stalls at the output. The bench compares every word, checks that a word holds until it is taken, that done comes with the last word and that z_restart comes once, and prints the phases above.
 
-The same script then runs three unit testbenches, which drive a unit at its own ports with inputs that the estimator's sequencing never gives it, and check it against the rules of this page. ``RTL_DIR`` runs all four benches on another copy of the RTL.
+The same script then runs three unit testbenches, which drive a unit at its own ports with inputs that the estimator's sequencing never gives it, and check it against the rules of this page. ``RTL_DIR`` runs all four benches on another copy of the RTL, which ``tests/assertions/fire.py`` uses to fire each assertion above from a mutant.
 
 .. list-table::
    :header-rows: 1

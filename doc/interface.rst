@@ -235,7 +235,7 @@ Soft values are 8-bit two's complement, from -127 to +127. A positive value stan
      - 0 (0)
      - 0 (0)
 
-Every burst's last word leaves within the slot length less 384 cycles of the slot start that queued it. A burst that leaves later is logged with its late bit and counted in LATE_COUNT.
+Every burst's last word leaves within the slot length less 384 cycles of the slot start that queued it. After a switching boundary the streams mark that slot start on symbol 2, and the deadline counts from the slot's real start, two symbol periods (768 cycles) before the mark. A burst that leaves later is logged with its late bit and counted in LATE_COUNT.
 
 Registers
 ---------

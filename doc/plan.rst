@@ -222,7 +222,7 @@ Deadline
 
 A burst's last word must leave within the slot length less 384 cycles of the slot start that queued it, which is 59,616 cycles in mode N and 71,616 in mode H. Jobs are queued within 384 cycles of the timer's boundary. With one engine the eight bursts of a partition therefore end by 384 + 52,000 = 52,384 cycles after the boundary in mode N, and the earliest of their deadlines falls 59,616 - 384 = 59,232 cycles after it. With two engines the margin is large in every case.
 
-At a switch from mode H to mode N, the bursts of the last mode H slot are queued by the streams' first slot starts in mode N and cleared in that slot. With ENGINES = 1, as built, the eighth mode H burst of a partition must therefore leave within 59,616 cycles of the mode N slot's start. The streams of that slot mark their start on symbol 2, two symbol periods (768 cycles) after the slot begins, so the bursts must leave within 59,616 - 768 = 58,848 cycles of the marked slot start, and the bound on burst_cycles_h follows from the RTL as below.
+At a switch from mode H to mode N, the bursts of the last mode H slot are queued by the streams' first slot starts in mode N and cleared in that slot. With ENGINES = 1, as built, the eighth mode H burst of a partition must therefore leave within 59,616 cycles of the mode N slot's start. The streams of that slot mark their start on symbol 2, two symbol periods (768 cycles) after the slot begins, so the bursts must leave within 59,616 - 768 = 58,848 cycles of the marked slot start, and the bound on burst_cycles_h follows from the RTL as below. The scheduler's late check counts from the same real start: a burst queued by a mark within 1,536 cycles after a switching boundary, in either direction, gets a deadline 768 cycles shorter than one queued by an ordinary mark, so LATE_COUNT and the late bit judge it against 58,848 cycles in mode N and 70,848 in mode H.
 
 The engine is idle when the first of these bursts is queued. By the sum below, the bursts of the slot before end within 59,616 cycles of their own slot start, and the first mode N slot start comes at least 72,000 + 768 - 384 = 72,384 cycles after that slot start, because no stream marks a slot start within two symbol periods after a switching boundary. The engine therefore starts on the first carrier queued. The scheduler fetches the next job while a burst runs and dispatches the lowest-numbered carrier queued, so the bursts follow each other with only the job handshake between them. A burst dispatched later was queued no earlier than the first, so its deadline is no earlier either. The spread of the streams' slot starts (up to 384 cycles from the reference, and 768 to 1,152 cycles after the timer's boundary at a switch) therefore never shortens the time, and the worst case is a partition whose eighth burst belongs to a carrier that marked its slot start together with the first. The time from the first slot start to the eighth burst's last word on the east port is then made up as follows.
 

@@ -324,6 +324,16 @@ Runs
      - 0
      - 610,108 (eq_part), 420,474 (eq_top), placed
      - 80.0%, 95.6% (sign-off's, macros counted as used area)
+   * - :doc:`rtl_2_1`
+     - both
+     - RTL: unit benches, sign-off's bench step, long runs, unit equivalence
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
