@@ -68,6 +68,10 @@ reset; the runs took 47 s)::
    PASS  bench        14 of 14 items passed, 32 s
    figures: bench_burst_cycles_h=6860 bench_burst_cycles_n=6198
 
+``make switch-sim`` runs the switch test in the team's simulator, which
+checks assertions too, and passed (``2 passed, 0 failed``: bursts exact and
+no mux pulse under 4.006 ns on the RTL, and the unguarded mux fails).
+
 ``tests/assertions/fire.py`` puts a mutant that breaks one rule into a
 scratch copy of the RTL and requires that assertion to fail first in the
 unit benches. Each fired once:
@@ -128,7 +132,5 @@ Not checked
 -----------
 
 The partition's and the top's netlists were not synthesized or proved
-against this RTL, and no layout or gate-level run was made. The switch
-case was run through sign-off's bench step, not through ``make switch-sim``,
-which adds the clock-mux pulse checks, and sign-off's extra partition bench
-(``eq_part_tb``) was not run.
+against this RTL, and no layout or gate-level run was made. Sign-off's extra
+partition bench (``eq_part_tb``) was not run.
