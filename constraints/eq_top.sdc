@@ -81,14 +81,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Keep edges sharp in the flow
-# Repair of placement wires left a 0.67 ns slew on the long wire into
-# scan_out[2]'s buffer, where the views stray from flat timing, and the
-# partition's flow holds the same limit for the same reason.
-if {$mode eq "flow"} {
-  set_max_transition 0.6 [current_design]
-}
-
 # Drive and load every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each reviewer worked concrete cases through the whole design, for ordinary operation (OP), for limits and mode changes (LM) and for the budgets (BU), and reported only faults shown by a failing case. A second set of cases (SR) came from a later reading of the plan, and the EC cases from a review of the plan of the clock-select ECO of release 1.1. The RR cases came from a review of release 1.1 itself, the AR cases from the review of release 2.0's area plan, and the AP cases from a review of the costed plan in :doc:`area_recovery`. The RV findings come from a review of release 2.0's RTL changes against release 1.2, by a reviewer who had no part in them. Every fix below is now part of the specification, and no requirement was eased. The runs in the column Test or run are described in :doc:`testplan`.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each reviewer worked concrete cases through the whole design, for ordinary operation (OP), for limits and mode changes (LM) and for the budgets (BU), and reported only faults shown by a failing case. A second set of cases (SR) came from a later reading of the plan, and the EC cases from a review of the plan of the clock-select ECO of release 1.1. The RR cases came from a review of release 1.1 itself, the AR cases from the review of release 2.0's area plan, and the AP cases from a review of the costed plan in :doc:`area_recovery`. The RV findings come from a review of release 2.0's RTL changes against release 1.2, by a reviewer who had no part in them. The OR findings come from a review of release 2.1's outline by a reviewer who had no part in it and was given only the requirements and the outline's section of the specification. Every fix below is now part of the specification, and no requirement was eased. The runs in the column Test or run are described in :doc:`testplan`.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,7 @@ if {$level eq "eq_part"} {
     south {sw_* job_* test_mode scan_en scan_in* sb_* res_* scan_out* rst_n clk}
   }
   set corner_pin {clk 40.0}
-  set outline {1500.00 1031.94}
+  set outline {1503.84 1031.94}
 } else {
   set target_utilization 0.64
   set utilization_band {0.01 0.01}
@@ -54,7 +54,7 @@ if {$level eq "eq_part"} {
     south {scan_en test_mode scan_in* scan_out*}
   }
   set corner_pin {}
-  set outline {3121.92 2230.20}
+  set outline {3147.84 2249.10}
 }
 set halo [expr {min($::env(MACRO_ROW_HALO_X), $::env(MACRO_ROW_HALO_Y))}]
 set widest_plain_channel 60.0

@@ -8,9 +8,9 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/eq_part.sdc
 SRAMS = 512x64 256x32
 
 # Outline, drawn as the north-west copy
-# 3,125 sites by 273 rows.
-export DIE_AREA = 0 0 1500.00 1031.94
-export CORE_AREA = 0 0 1500.00 1031.94
+# 3,133 sites by 273 rows.
+export DIE_AREA = 0 0 1503.84 1031.94
+export CORE_AREA = 0 0 1503.84 1031.94
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

@@ -19,9 +19,9 @@ MACRO_FAST_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_fast.lib
 MACRO_TYP_LIBS = $(PART_VIEWS)/eq_part_$(PART_VIEW_MODE)_typ.lib
 
 # Outline, 1.4 to 1
-# 6,504 sites by 590 rows.
-export DIE_AREA = 0 0 3121.92 2230.20
-export CORE_AREA = 0 0 3121.92 2230.20
+# 6,558 sites by 595 rows.
+export DIE_AREA = 0 0 3147.84 2249.10
+export CORE_AREA = 0 0 3147.84 2249.10
 
 # Macros, pins and power
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -45,12 +45,11 @@ export SCAN_EXCLUDE = u_clk_ctrl.u_core_mux.* u_clk_ctrl.u_smp_mux.* u_clk_ctrl.
 
 # Placement
 export PLACE_DENSITY = 0.70
-# Soft blockages over the vertical arm south of the crossing (regions.tcl)
-# At 64% the far one took a seventh of the top's own area, and the crossing
-# overflowed by 1,254 tracks after repair; without it, by 47.
-export SOUTH_ARM_BLOCKAGES = near
-# Density in percent at the context SRAM's channel mouth (regions.tcl)
-export CONTEXT_MOUTH_DENSITY = 50
+# Soft blockages over the vertical arm south of the crossing, near and far
+# (regions.tcl), and a density limit in percent at the context SRAM's channel
+# mouth, which the trials at 64% used (run "Release 2.1", Outline)
+export SOUTH_ARM_BLOCKAGES = near far
+export CONTEXT_MOUTH_DENSITY = 100
 # Swell cells until routing demand is 0.7 of capacity, so that the arms' logic
 # spreads before global routing.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7 -routability_inflation_ratio_coef 3
@@ -60,7 +59,7 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7 -routability_in
 # crossing. At shares of 0.6 and 0.3 on Metal2 and Metal3 the arm overflowed by
 # 2,252 tracks; at 0.2 and 0.15, with the placer's routing target above, by one.
 export METAL2_ADJUSTMENT = 0.2
-export METAL3_ADJUSTMENT = 0.0
+export METAL3_ADJUSTMENT = 0.05
 export METAL4_ADJUSTMENT = 0.1
 
 # Clock tree

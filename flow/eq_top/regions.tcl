@@ -52,7 +52,7 @@ if {"near" in $::env(SOUTH_ARM_BLOCKAGES)} {
 # Keep the placer out of the far half of the arm south of the crossing
 # Every partition pin lies near the crossing, and a unit that spilled into it
 # (the scheduler in one placement of release 2.0) ran its own nets back up the
-# arm. At 64% the top needs that area, so the blockage is off by default.
+# arm.
 if {"far" in $::env(SOUTH_ARM_BLOCKAGES)} {
   set far_south [expr {$arm_south - 150.0 - 400.0}]
   set keep_far [odb::dbBlockage_create $block \
@@ -65,10 +65,12 @@ if {"far" in $::env(SOUTH_ARM_BLOCKAGES)} {
 # Keep the density low where the context SRAM's channel opens into the arm
 # The SRAM's nets and the west samples leave the channel there, and the pins
 # of cells placed in the mouth took the tracks that they need.
-set ctx [$block findInst u_ctx_ram.u_macro]
-set ctx_box [$ctx getBBox]
-set mouth [odb::dbBlockage_create $block \
-  [expr {[$ctx_box xMax] - [ord::microns_to_dbu 120.0]}] [ord::microns_to_dbu $arm_south] \
-  [expr {[$ctx_box xMax] + [ord::microns_to_dbu 60.0]}] [$ctx_box yMin]]
-$mouth setMaxDensity $::env(CONTEXT_MOUTH_DENSITY)
-puts "regions.tcl: density at most $::env(CONTEXT_MOUTH_DENSITY)% at the context SRAM's channel mouth"
+if {$::env(CONTEXT_MOUTH_DENSITY) < 100} {
+  set ctx [$block findInst u_ctx_ram.u_macro]
+  set ctx_box [$ctx getBBox]
+  set mouth [odb::dbBlockage_create $block \
+    [expr {[$ctx_box xMax] - [ord::microns_to_dbu 120.0]}] [ord::microns_to_dbu $arm_south] \
+    [expr {[$ctx_box xMax] + [ord::microns_to_dbu 60.0]}] [$ctx_box yMin]]
+  $mouth setMaxDensity $::env(CONTEXT_MOUTH_DENSITY)
+  puts "regions.tcl: density at most $::env(CONTEXT_MOUTH_DENSITY)% at the context SRAM's channel mouth"
+}
