@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 32cfb38. A clean checkout of it at ``/work/release12``,
+Release 1.2 is commit 32cfb38. A clean checkout of it,
 where sign-off finds the specification's lock folder, with an empty build
 folder, ran ``make signoff THREADS=8 SIGNOFF_CORES=12``. It built both levels
 of release 1.0, applied the clock-select ECO, ran sign-off with ``--record``

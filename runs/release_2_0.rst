@@ -108,7 +108,7 @@ pulse about 1 ps, short of their bounds.
 Run
 ---
 
-A clean clone of commit 8b97b2f at /work/release20b, where sign-off finds the
+A clean clone of commit 8b97b2f, where sign-off finds the
 lock folder, ran ``make signoff THREADS=8 SIGNOFF_CORES=11`` (62 minutes,
 exit 2 from the project's clock report alone). It rebuilt both levels from
 the RTL to GDS, with the clock-select sizing as the top's last stage, ran

@@ -11,7 +11,7 @@ the RTL, eq_top_eco is retired on main, and the outline follows from the new
 areas (run "Outline of release 2.0"). Release 1.2 (commit 32cfb38) stays the
 signed-off hand-off.
 
-Run: a clean clone of commit a7d787f at /work/attempt1, where sign-off finds
+Run: a clean clone of commit a7d787f, where sign-off finds
 the lock folder, ``make signoff THREADS=8 SIGNOFF_CORES=11`` (58 min, exit 2).
 It rebuilt both levels from the RTL, ran ``signoff run`` with ``--record`` on
 eq_part and eq_top, and ended with ``make checks``. The top's structure check
