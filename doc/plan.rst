@@ -489,7 +489,7 @@ The derivation gives a vertical arm of 121.92 um and a horizontal arm of 44 rows
      - 0.658 mm2
    * - utilization at the floorplan
      - 62.0%
-     - 54.3%
+     - 54.2%
 
 The cell areas are those of release 2.1's synthesis (run "Release 2.1"). Both dies stay above their goals, by 7.0% and 5.7%, because the partition's cells need 0.536 mm2 where 62% of a 1.45 mm2 partition holds 0.471 mm2 beside its macros (see Release 2.0: area recovery).
 

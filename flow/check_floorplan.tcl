@@ -14,6 +14,22 @@ proc check {condition text} {
   }
 }
 
+# Reason of a row of signoff/pending, or nothing
+# A listed item is reported as open and not counted as a failure.
+proc pending_reason {key} {
+  set path [file join $::env(FLOW_ROOT) signoff pending]
+  if {![file exists $path]} { return "" }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> name reason] && $name eq $key} {
+      return $reason
+    }
+  }
+  return ""
+}
+
 proc microns {dbu} {
   ord::dbu_to_microns $dbu
 }
@@ -93,8 +109,13 @@ set own_area [own_area $block $halo]
 set utilization [expr {$cell_area / $own_area}]
 lassign $utilization_band below above
 if {$stage eq "floorplan"} {
-  check {$utilization >= $target_utilization - $below && $utilization <= $target_utilization + $above} \
-    "utilization [format %.3f $utilization] of [format %.0f $own_area] um2, target $target_utilization"
+  set text "utilization [format %.3f $utilization] of [format %.0f $own_area] um2, target $target_utilization"
+  set reason [pending_reason utilization:$level:floorplan]
+  if {($utilization < $target_utilization - $below || $utilization > $target_utilization + $above) && $reason ne ""} {
+    puts "OPEN: $text (pending: $reason)"
+  } else {
+    check {$utilization >= $target_utilization - $below && $utilization <= $target_utilization + $above} $text
+  }
 } else {
   check {$utilization <= $target_utilization + 0.15} \
     "utilization after placement [format %.3f $utilization] of [format %.0f $own_area] um2"

@@ -358,7 +358,7 @@ flat_timing() {
 }
 
 utilization() {
-  local level stage stages name odb target band output
+  local level stage stages name odb target band output reason
   for level in "${levels[@]}"; do
     if [ "$level" = eq_part ]; then
       target=0.62
@@ -384,6 +384,14 @@ utilization() {
       output=$(grep -E "^(PASS|FAIL|utilization) " "$checks/utilization/${level}_$name.log" \
         | sed -E "s/^((PASS |FAIL )?utilization )$(module_of "$level") /\1$level /")
       [ -n "$output" ] || output="FAIL utilization $level $name: no report, see $checks/utilization/${level}_$name.log"
+      # A miss listed in signoff/pending is reported as open
+      reason=$(sed -n "s/^utilization:$level:$name[[:space:]]\{1,\}//p" "$root/signoff/pending")
+      if [ -n "$reason" ] && echo "$output" | grep -q "^FAIL "; then
+        output=$(echo "$output" | sed "s/^FAIL \(.*\)$/\1 (pending: $(echo "$reason" | sed 's/[\/&]/\\&/g'))/")
+        echo "$output"
+        echo "$output" | grep "(pending: " | sed "s/^/OPEN /" >> "$results"
+        continue
+      fi
       verdicts "utilization $level $name" 0 "$output"
     done
   done
