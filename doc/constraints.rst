@@ -49,6 +49,29 @@ Every mode sets a setup uncertainty of 0.25 ns, a hold uncertainty of 50 ps and
 derates of 5% early and late on cells and nets. Every input is driven by
 ``sg13g2_buf_4`` and every output is loaded with 20 fF.
 
+Outputs
+-------
+
+Every output pin of both levels holds a slew of at most 0.33 ns
+(``set_max_transition`` in each level's SDC, in every mode). The hand-off
+views give each clock-to-output arc as tables over the kit's slew axis (0.0186,
+0.0966, 0.174, 0.3294, 0.6408, 1.263 and 2.5074 ns), characterized at the
+slews that the level builds. Up to 0.3294 ns the points lie at most 0.16 ns
+apart; beyond it the steps double. In release 2.0 one output (scan_out[2])
+left its buffer's input at 0.67 ns, between the fifth and sixth points, and
+its view promised an earliest clock-to-output 11 to 14 ps later than flat
+timing gave, against the 10 ps that the arc check allows. The limit is
+therefore the fourth point of the axis, 0.3294 ns rounded to 0.33 ns. A
+receiver in the chip that is driven like this block's own inputs (an
+``sg13g2_buf_4``) sees about the same slew through up to 0.2 pF of wire at the
+slow corner.
+
+Each output's port buffer is placed at its pin as an ``sg13g2_buf_4`` before
+the repair of placement wires (``flow/scripts/port_buffers.tcl``), so that it
+drives only the port and the repair buffers the long wire ahead of it. The
+release's arc check and sign-off's electrical check of the output slews are in
+the run record Release 2.1.
+
 Top clocks
 ----------
 

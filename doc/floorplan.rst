@@ -24,23 +24,23 @@ cells.
      - Value
      - From
    * - Cells at the floorplan, scan flops included
-     - 0.546 mm2
-     - synthesis of release 2.0's first attempt, 36,047 cells and 3,736 flops swapped to scan flops
+     - 0.536 mm2
+     - synthesis of release 2.1 (run "Release 2.1")
    * - Own area at 62%
-     - 0.88 mm2
-     - 0.546 / 0.62
-   * - Macros with their halos
-     - 0.71 mm2
-     - 4 x 800.48 x 203.34 + 432.64 x 130.78 um
+     - 0.865 mm2
+     - 0.536 / 0.62
+   * - Macros with their halos, inside the core
+     - 0.686 mm2
+     - (784.48 + 6) x (4 x 191.34 + 4 x 6 + 12) + (416.64 + 6) x (118.78 + 6) um, the halos on the core's edges left out
    * - Core
-     - 1.59 mm2
+     - 1.552 mm2
      - own area and macros
    * - Width to height
      - W = 1.4 H + 59.6 um
      - the top's 1.4:1 with arms of 140.16 and 185.22 um (see Top)
    * - Outline
-     - 1520.16 x 1043.28 um
-     - 3,167 sites by 276 rows, derived by ``flow/scripts/outline.py``
+     - 1503.84 x 1031.94 um
+     - 3,133 sites by 273 rows, derived by ``flow/scripts/outline.py`` (the specification, Outline of release 2.1)
 
 The die and the core are the same rectangle, since the partition has no ring
 and its grid pins lie on TopMetal1.
@@ -51,8 +51,8 @@ the parity mux behind them and part of the writer: ``u_buf_p0_a0`` (R0) above
 ``u_buf_p1_a0`` (MX), and ``u_buf_p0_a1`` (R0) above ``u_buf_p1_a1`` (MX). The
 two pairs stand back to back, 12 um apart, since abutted SRAMs break the
 kit's Metal2 and N-well spacing rules at the seam (M2.b and NW.b1). Each
-channel is (1043.28 - 4 x 191.34 - 12) / 2 = 132.96 um high. The engine takes
-the 728 um east of the column, with its survivor SRAM in the north-east
+channel is (1031.94 - 4 x 191.34 - 12) / 2 = 127.29 um high. The engine takes
+the 713 um east of the column, with its survivor SRAM in the north-east
 corner (R0) and its pins facing down into the traceback logic. The engine
 fills the channels too, at the density of the rest.
 
@@ -132,28 +132,28 @@ Top
      - From
    * - Vertical arm
      - 140.16 um
-     - 116 north pins at 0.96 um, with the clock trunk
+     - release 2.0's arm; the 121.92 um that the 115 north pins need did not route (the specification, Outline of release 2.1)
    * - Horizontal arm
      - 185.22 um
-     - 6 um row halo, 118.78 um context SRAM, 60.44 um pin channel
+     - release 2.0's arm: 6 um row halo, 118.78 um context SRAM, 60.44 um pin channel; the 166.32 um that the top's target gives did not route
    * - Width
-     - 3180.48 um
-     - 2 x 1520.16 + 140.16, 6,626 sites
+     - 3147.84 um
+     - 2 x 1503.84 + 140.16, 6,558 sites
    * - Height
-     - 2271.78 um
-     - 2 x 1043.28 + 185.22, 601 rows
+     - 2249.10 um
+     - 2 x 1031.94 + 185.22, 595 rows
    * - Width to height
-     - 1.4000
+     - 1.3996
      - target 1.4
    * - Die area
-     - 7.225e6 um2
-     - goal at most 6.7e6 um2, missed (see the run "Outline of release 2.0")
+     - 7.080e6 um2
+     - goal at most 6.7e6 um2, missed (``signoff/pending``)
    * - Own area
-     - 0.598 mm2
-     - the core less the partitions and SRAMs with their halos
+     - 0.658 mm2
+     - the core less the partitions and SRAMs with their halos, each halo inside the core and counted once
    * - Utilization at the floorplan
-     - 59.2%
-     - 0.354 mm2 of cells, scan flops included; target 64%, which the top reaches only with a partition at its goal
+     - 54.2%
+     - 0.357 mm2 of cells, scan flops included; target 64% within one point, missed (``signoff/pending``)
 
 The SRAMs' north edges carry no pins and face the partition above, so they
 keep only the row halo there. The horizontal arm is therefore the SRAM, its
@@ -442,11 +442,13 @@ Checks
 ``flow/check_floorplan.tcl`` holds each level to these targets, at the
 floorplan and after placement, and fails on any miss:
 
-- the outline, 1520.16 x 1043.28 um for the partition and 3180.48 x
-  2271.78 um for the top, whose width to height must be 1.4 within 0.005
-- utilization in the level's own area: the partition within 57% to 63.5% of
-  its core less macros and halos, the top within 59% to 65.5%, at the
-  floorplan
+- the outline, 1503.84 x 1031.94 um for the partition and 3147.84 x
+  2249.10 um for the top, whose width to height must be 1.4 within 0.005
+- utilization in the level's own area (the core less the union of the macros'
+  halos inside the core) at the floorplan: the partition within 61% to 63%,
+  the top within 63% to 65%, the band of the specification's Outline of
+  release 2.1; the top's miss at 54.2% is listed in ``signoff/pending`` and
+  reported as open, and any miss that the list does not hold fails
 - every macro in the core, fixed, in its orientation, with no row inside its
   halo and no sliver or empty wide gap to the next macro (a gap of one halo
   only where no signal pin faces it)
