@@ -4,7 +4,8 @@
 # The search predicts each set from the built routes, and the sizing stage
 # then reroutes the changed nets, which moves the pulses by a few picoseconds.
 # Each set is therefore applied, extracted as sign-off does and timed again,
-# best first, and the first set that passes on its own layout is kept. Rows
+# best first, and the first set that passes on its own layout and keeps the
+# route check's slack is kept. Rows
 # of the current table that the search does not size (the sample mux) are
 # kept in every candidate.
 
@@ -54,6 +55,12 @@ for number in $(seq "$first" "$step" "$count"); do
   python3 flow/eq_top/clock_select_search.py measure --out "$measured/$rank" --base "$sizes/core" \
     > "$measured/$rank.verdict" || status=$?
   sed "s/^/size_measure: $rank: /" "$measured/$rank.verdict"
+  # The sizes move the AXI registers' clock in shift, which the search does not
+  # time, so a set must also keep the route check's slack in every mode
+  if [ "$status" -eq 0 ]; then
+    make --no-print-directory route-check BUILD="$build" > "$measured/$rank.route.log" 2>&1 || status=$?
+    grep "slack" "$measured/$rank.route.log" | sed "s/^/size_measure: $rank: /"
+  fi
   if [ "$status" -eq 0 ]; then
     cp "$candidate" "$sizes/clock_select_sizes.tsv"
     echo "size_measure: $rank passes on its own layout; table in $sizes/clock_select_sizes.tsv"
