@@ -10,12 +10,13 @@ gives what you need for that. The ports and registers themselves are
 described in :doc:`interface`.
 
 This page describes release 1.2, the signed-off hand-off, whose delivered top
-is the ECO level ``eq_top_eco`` built from commit 32cfb38. Release 2.0 lays
-the top out again, smaller, with the clock selection in its RTL, and is not
-signed off at the chip plan's die area (the run "Release 2.0" gives its
-figures). The pin tables at the end of this page are generated from release
-2.0's routed layout by ``make handoff``; release 1.2's tables are in its own
-commit.
+is the ECO level ``eq_top_eco`` built from commit 32cfb38. Release 2.0 laid
+the top out again, smaller, with the clock selection in its RTL, and release
+2.1 (commit f436f25) takes that design to hand-off on a new outline; neither
+is signed off at the chip plan's die area (the runs "Release 2.0" and
+"Release 2.1" give their figures). The pin tables at the end of this page are
+generated from release 2.1's routed layout by ``make handoff`` (run "Release
+2.1"); release 1.2's tables are in its own commit.
 
 Each figure names the run that made it. "Release 1.0" is the sign-off of
 the released layouts by ``make signoff`` from a clean checkout. The block

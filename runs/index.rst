@@ -334,6 +334,16 @@ Runs
      - not run
      - not run
      - not run
+   * - :doc:`release_2_1` (f436f25)
+     - both
+     - sign-off, SIGNOFF OPEN (die goals)
+     - +0.184 (eq_part), +0.171 (eq_top)
+     - 0
+     - +0.063, +0.051
+     - 0, 5
+     - 0
+     - 608,250 (eq_part), 422,518 (eq_top), placed
+     - 62.0%, 54.2% at the floorplan; 70.3%, 63.6% at the end (project's utilization check, own area)
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
@@ -344,8 +354,13 @@ tabled in :doc:`clock_insertion`, and the IR drop with a chip's feed in
 The cost of each unit before release 2.0's area recovery is in
 :doc:`area_by_unit`, the outlines of the first and second attempts in :doc:`outline_2_0`, the
 first attempt's sign-off in :doc:`release_2_0_attempt_1`, and release 2.0's sign-off, its
-clock-select sizing and its hand-off in :doc:`release_2_0`. The clock table per mode in
-:doc:`clock_insertion` is that of release 2.0's sign-off run (commit 8b97b2f).
+clock-select sizing and its hand-off in :doc:`release_2_0`. Release 2.1's outline, scan_clk
+balance, output slews, clock-select sizing, sign-off and hand-off are in
+:doc:`release_2_1`, with the excerpts of its sign-off reports in
+``runs/signoff_2_1_eq_part.txt`` and ``runs/signoff_2_1_eq_top.txt``
+(``runs/signoff_eq_part.txt`` and ``runs/signoff_eq_top.txt`` are release
+1.0's). The clock table per mode in :doc:`clock_insertion` is that of
+release 2.1's sign-off run (commit f436f25).
 
 The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
 timing against sign-off in :doc:`timing_correlation`, the array-read fix in

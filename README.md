@@ -2,13 +2,48 @@
 
 Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-station baseband chip. It takes symbol-spaced samples of 32 carriers with two receive antennas each, finds and classifies every burst, estimates its channel, equalizes it (16-state GMSK, reduced-state 8PSK with per-survivor feedback, both antennas combined) and sends soft values to the channel decoder. It is built in IHP SG13G2 at 124.8 MHz (mode H) and 104 MHz (mode N), as a top level `eq_top` that places one hardened partition `eq_part` four times, with 26 SRAMs planned and 22 built (one engine per partition).
 
-![The routed top of release 2.0: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm, the top's own wiring in the cross](doc/images/eq_top_routed.png)
+![The routed top of release 2.1: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm, the top's own wiring in the cross](doc/images/eq_top_routed.png)
 
 ## Release status
 
-**Release 2.0 is commit 8b97b2f.** It is the derivative of release 1.2 that takes the area back towards the chip plan's 6.7 mm2 with the function, ports and modes unchanged (the specification, Release 2.0: area recovery). After three area attempts **it is not signed off at the chip plan's die area**: the partition is 1.574e6 um2 against 1.45e6 and the top 7.175e6 um2 against 6.7e6, and both goals stand in `signoff/pending` with their cause. Release 2.0 is the smallest design of the three attempts. Later commits on main change documents only. A clean checkout of it ran `make signoff THREADS=8 SIGNOFF_CORES=11` (62 minutes, run "Release 2.0"), which gave SIGNOFF OPEN at both levels with only the die goals open (and the top's levels check, which follows the partition's verdict). Of the project's own checks, the scan_clk spread in shift misses its 0.5 ns (see the table and Known weaknesses).
+**Release 2.1 is commit f436f25.** It takes release 2.0's design to hand-off on the items that release 1.2 met and release 2.0 missed (issue "Release 2.1"): the scan_clk spread in shift, the hand-off's arc check, the floorplan check's band and the open review rows RV-2, RV-3 and AP-3, with the function, ports, modes, locked testbench, case sets and die goals unchanged. A clean clone of f436f25, placed where sign-off finds the specification's lock folder, ran `make signoff THREADS=8 SIGNOFF_CORES=12` (run "Release 2.1"): **SIGNOFF OPEN at both levels**, 28 checks passed at each, open only the die goals (and the top's levels check, which follows the partition's verdict). Every project check passed. It is **not signed off**: beside the die goals it misses the top's 64% at the floorplan (54.2%), leaves 5 tracks of global-route overflow at the top (detailed routing clean), and the clock-select sizing passes the timed switch runs in the simulator's whole picoseconds but not by its exact sums at the slow corner. Each stands open below and in `signoff/pending` where sign-off reads it.
 
-**Release 1.2 (commit 32cfb38) stays the last signed-off hand-off**, with SIGNOFF PASS at every level. Its figures are under Release 1.2 below, and it builds from its commit, whose sign-off passes release 2.0's lock too (LOCK PASS, design review finding AR-3). Its delivered top is the ECO level `eq_top_eco`, which main no longer builds.
+**Release 1.2 (commit 32cfb38) stays the last signed-off hand-off**, with SIGNOFF PASS at every level (see Release 1.2). **Release 2.1 replaces release 2.0** as the smallest design (1.552e6 and 7.080e6 um2 against release 2.0's 1.574e6 and 7.175e6), and its views are the hand-off of the area-recovered design, taken with SIGNOFF OPEN on the die goals; release 2.0 is superseded. Main holds release 2.1 with its run records; the later commits change documents and comments only (the comment at the head of `flow/eq_top/clock_select_sizes.tsv`, which reruns the sizing stage to the same database).
+
+| Target (issue "Release 2.1") | Specification | Release 2.1 (f436f25) | Met | Run |
+| --- | --- | --- | --- | --- |
+| scan_clk spread in shift | at most 0.5 ns across the block, slow and fast corner | 0.436 ns (slow) and 0.173 ns (fast) over 19,300 sinks (release 2.0: 0.583 and 0.252 ns) | yes | Release 2.1 (project's clock report) |
+| Other clock figures | core_clk 0.8 ns across the block, 0.5 ns in a partition; N and H within 0.2 ns; insertion 5.1 ns (core_clk, cfg_clk), 2.8 ns (smp_clk); smp_clk and cfg_clk spread 0.5 ns | core_clk 0.436 ns, partitions 0.291 ns; N - H 0.191 ns (slow), 0.077 ns (fast); mean insertion core_clk 3.070 (H) and 3.261 ns (N), cfg_clk 3.146 ns, smp_clk 1.910 ns (H, slow); cfg_clk spread 0.016 ns, smp_clk 0.056 ns | yes (N - H 9 ps inside) | Release 2.1 (project's clock report, 61 of 61) |
+| Hand-off views | arc check 18 of 18 at both levels; every output's slew within its views' tables | 18 of 18, most optimistic 8.2 ps (10 ps allowed); worst output slew 0.26 ns (top) and 0.182 ns (partition) against 0.33 ns in the constraints | yes | Release 2.1 (Output slews and the hand-off arcs) |
+| Top utilization at the floorplan | 64% of its own area within one point, 1.4:1; partition 62% within one point | top 54.2% (1.3996:1); partition 62.0% | partition only | Release 2.1 (Outline); `signoff/pending` |
+| Floorplan check | the specification's band with its reason; seen to fail on release 2.0 | one point either side (the specification, Outline of release 2.1); fails release 2.0 at 60.4% and 53.7% | yes | Release 2.1 (Outline) |
+| RV-2, RV-3 | assertions in the RTL, held in the unit and top-level benches, each seen to fire | seven assertions, held in the unit benches and sign-off's bench step; each fired once on a mutant | yes | Release 2.1's RTL |
+| AP-3 | LATE_COUNT from the slot's real start at a switch, with a unit test that fails on release 2.0 | slot_sched_tb passes; 3 of 8 deadlines judged wrong on release 2.0's slot_sched; the east checker's 768-cycle lag stays listed | yes | Release 2.1's RTL |
+| Sign-off, every mode and corner | open at most on the die goals | SIGNOFF OPEN at both levels, 28 checks passed each, open only the die goals (and the top's levels check) | yes | Release 2.1 |
+| Setup and hold | no negative slack | setup +0.184 ns (eq_part), +0.171 ns (eq_top); hold +0.063 and +0.051 ns (fast) | yes | Release 2.1 |
+| Top-level cases and burst cycles | every case exact; mode N within 6,500, mode H within 7,349 | bench 18 of 18 items, gatesim 22 of 22 at each level; 6,198 and 6,860 | yes | Release 2.1 |
+| Global-route overflow | none at either level | 0 (eq_part), 5 tracks (eq_top, Metal2 2 and Metal4 3); detailed routing clean | no, top | Release 2.1 |
+| IR drop, DRC, LVS | 1.5%; clean with the extra rules | 0.072% and 0.414%; DRC (main and extra rules) and LVS clean at both levels | yes | Release 2.1 |
+| Project checks | scan shift, reset runs, equivalence, flat timing, utilization, route check, clock report | 32/32, 10/10 and 15/15, 2/2, 24/24 (setup +0.321, hold +0.041 ns), 9 passed and the listed top floorplan item open, 14/14, 61/61 | yes, but the listed item | Release 2.1 |
+| Timed switch runs | both corners, 16 of 16 bursts exact, no pulse under 4.006 ns, cfg_clk_o 8.012 ns | pass at both: core_clk 4.006 / 4.007 (slow) and 4.007 / 4.006 ns (fast), cfg_clk_o 8.013 and 8.012 ns, 16 of 16 | yes, in whole picoseconds | Release 2.1 |
+| Clock-select sums | a passing set whose exact sums also meet the bounds, if one is found | none found in 105 sets measured (and 46 in an earlier session); released set +0.2 / +1.0 ps (core_clk H, bound 0 to 1) and -1.1 / +0.5 ps (cfg_clk_o, bound 1) | no, slow cfg_clk_o by 0.1 ps | Release 2.1 (Clock select) |
+| Die | chip plan 1.45e6 and 6.7e6 um2 | 1.552e6 um2 (1503.84 x 1031.94 um) and 7.080e6 um2 (3147.84 x 2249.10 um) | no | Release 2.1; `signoff/pending` |
+| Power | typical corner, workload activity | 74.98 mW at the top (release 2.0: 74.42), 14.89 mW per partition | reported | Release 2.1 |
+| Hand-off and clean checkout | `make signoff` from a clean checkout, `make handoff` with the arc check | both exit 0 (114 and 7 minutes after a 6-minute `make layout`) | yes | Release 2.1 (Run) |
+| CI | about 30 minutes | a clean clone of f436f25 with an empty HOME passed 13 of 13 steps in 2,360 s with `CI_CORES=4` beside the first sign-off run of that commit | yes | Release 2.1 (CI) |
+
+## Changes from release 2.0
+
+- RTL, for the review findings alone (run "Release 2.1's RTL"). AP-3: slot_sched takes 768 cycles off the deadline of a burst queued by the symbol 2 mark after a switching boundary, so LATE_COUNT counts from the slot's real start; the new unit bench `slot_sched_tb` judges eight deadlines and fails 3 of 8 on release 2.0's slot_sched (`tests/top_units/earlier_deadline.sh`). RV-2: six assertions in the units that own the engine's shared registers; RV-3: soft_value's `update_after_reads`. Each holds in the unit benches and in sign-off's bench step, and each fired once on a mutant that breaks its rule (`tests/assertions/fire.py`). `tests/equiv/changed_units.sh` proves the eight other units whose files changed (for the assertions) equivalent to release 2.0; slot_sched and eq_top, which the deadline change touches, are left out.
+- Outline (the specification, Outline of release 2.1; the floorplan chapter): the own area is the core less the union of the macros' halos clipped to the core, so release 2.0 measures 60.4% and 53.7%, and the floorplan and utilization checks hold each level within one point of its target and fail on release 2.0. `flow/scripts/outline.py` derives the arms from what they hold; that top at 64.1% and every outline down to 57.8% overflowed global routing, so the released outline keeps release 2.0's arms with the partition derived at 62.0% (1503.84 x 1031.94 um) and the top at 54.2% (3147.84 x 2249.10 um, 1.3996:1). The far soft blockage of the south arm is off, the context SRAM's channel mouth holds 50% density, Metal3 is given fully to global routing, and the top's flow no longer holds 0.6 ns on every one of its nets.
+- Output slews: every output's port buffer goes to its pin as a `sg13g2_buf_4` before the repair of placement wires (`flow/scripts/port_buffers.tcl`), and both levels' constraints hold 0.33 ns at every output pin (the constraints chapter, Outputs). Release 2.0 had 1.10 ns at sb_data[17] and 0.67 ns ahead of scan_out[2]'s buffer.
+- scan_clk spread: each partition's clock pin takes 0.2 ns more delay after the tree (`PART_CLOCK_LAG`, two buffers), the lag that the extracted clock report showed against the top's registers, and the top's cfg_clk delay cells are sized afterwards within 50 ps of their built insertion.
+- Clock select: round b1 ranked its sets on a layout with the sample mux's sizes alone (`flow/eq_top/clock_select_base.tsv`), 105 sets were measured on their own layouts, and the release takes the 112th. `flow/eq_top/clock_select_measure.sh` now also requires the route check's slack before it keeps a set.
+- Records: run record "Release 2.1" with its before-and-after table against release 2.0; the sign-off excerpts `runs/signoff_2_1_eq_part.txt` and `runs/signoff_2_1_eq_top.txt`, written by `runs/signoff_excerpt.py`; run records Release 1.2, Release 2.0 and its first attempt name a clean clone without the build machine's folders. `signoff/pending` lists the die goals with release 2.1's outline and the top's utilization at the floorplan.
+
+## Release 2.0
+
+Release 2.0 is commit 8b97b2f, the derivative of release 1.2 that takes the area back towards the chip plan's 6.7 mm2 with the function, ports and modes unchanged (the specification, Release 2.0: area recovery). After three area attempts it was not signed off at the chip plan's die area: the partition was 1.574e6 um2 against 1.45e6 and the top 7.175e6 um2 against 6.7e6. A clean checkout of it ran `make signoff THREADS=8 SIGNOFF_CORES=11` (62 minutes, run "Release 2.0"), which gave SIGNOFF OPEN at both levels with only the die goals open (and the top's levels check). Of the project's own checks, the scan_clk spread in shift missed its 0.5 ns, and the hand-off's arc check failed 3 of 18 views. Release 2.1 closes both. Its figures as its run gave them follow; the utilization is by the earlier sum of the own area, which release 2.1's measure puts at 60.4% and 53.7%.
 
 | Target | Specification | Release 2.0 (8b97b2f) | Met | Run |
 | --- | --- | --- | --- | --- |
@@ -103,9 +138,9 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check and the copy without the glitch guard that must fail (`make switch-sim`), the reset runs at five random phases (`make reset-phases`), the mode H to N switch with full-length slots (`make switch-long-sim`) and the east port wait run (`make port-wait-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels to GDS, the top on the partition's finished views, with the clock-select sizing as its last stage), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode) and the equivalence proof of both routed netlists against the RTL. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. A clean clone of commit f791593 with an empty HOME passed 13 of 13 steps in 704 s on the chip machine's 15 cores, and one of commit ca992ca in 2,591 s with `CI_CORES=4` beside a sign-off run. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), `make area-by-unit` gives cells, area and flops per unit, and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics.
+It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check and the copy without the glitch guard that must fail (`make switch-sim`), the reset runs at five random phases (`make reset-phases`), the mode H to N switch with full-length slots (`make switch-long-sim`) and the east port wait run (`make port-wait-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels to GDS, the top on the partition's finished views, with the clock-select sizing as its last stage), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode) and the equivalence proof of both routed netlists against the RTL. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. A clean clone of commit f436f25 (release 2.1) with an empty HOME passed 13 of 13 steps in 2,360 s with `CI_CORES=4` beside a sign-off run, and one of commit f791593 (release 2.0's documents) in 704 s on the chip machine's 15 cores alone. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), `make area-by-unit` gives cells, area and flops per unit, and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics.
 
-Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and `signoff run signoff/eq_top.toml --record` in that order, and ends with the project's checks (`make checks`). `make handoff` writes the hand-off views into `build/handoff/` and checks their timing arcs. `signoff/pending` lists what is known to fail, with its reason: release 2.0's die goals after three attempts and the scan_clk spread in shift. `make switch-sim-gates` needs sign-off's parasitics of both levels in `build/signoff/`. The specification's Integration chapter describes release 1.2's delivered top, with release 2.0's pin tables.
+Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and `signoff run signoff/eq_top.toml --record` in that order, and ends with the project's checks (`make checks`). `make handoff` writes the hand-off views into `build/handoff/` and checks their timing arcs. `signoff/pending` lists what is known to fail, with its reason: the die goals after three attempts, and the top's utilization at the floorplan, which the project's floorplan and utilization checks report as open. `make switch-sim-gates` needs sign-off's parasitics of both levels in `build/signoff/`. Run one make at a time in a build folder: two makes side by side rewrite the same stage keys and stop (run "Release 2.1", Run). The specification's Integration chapter describes release 1.2's delivered top, with release 2.1's pin tables.
 
 | Folder | Contents |
 | --- | --- |
@@ -122,14 +157,15 @@ Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, 
 
 ## Known weaknesses and open items
 
-- The die goals are missed after three attempts, by 8.6% (partition, 1.574e6 um2 against 1.45e6) and 7.1% (top, 7.175e6 against 6.7e6). The partition's cells take 0.537 mm2 against the 0.462 mm2 that the goal allows beside its five SRAMs. The engine's remaining area is logic that every phase uses; its four multipliers bind the 8PSK step at 12 cycles, so no per-step or per-offset cost can be paid, and no register array of the partition pays for a macro of the kit (the specification's area plan).
-- scan_clk spreads over 0.583 ns across the block in shift at the slow corner, against the specification's 0.5 ns: the partitions' SRAMs take their clock first, 0.2 ns before the partitions' flops on purpose, and the top's far registers (sample steering at the west end of the horizontal arm) last. core_clk, which runs through the same tree, is within its 0.8 ns. Taking the top's clock gates one level up the tree, and balancing the partitions' clock pins on the placement estimate, did not help (row `clock:eq_top:shift_skew` in `signoff/pending`).
-- The hand-off's arc check fails 3 of its 18 views: in the top's views at the slow corner (func_h, func_n and shift), the earliest clock-to-output of scan_out[2] is 11 to 14 ps later than flat timing gives, against the 10 ps that a view may promise. The path reaches the output buffer with a slew of 0.67 ns behind one repair buffer on a long wire, far out on the view's tables (run "Release 2.0", Hand-off).
-- The timed mode switch runs pass only through the simulator's whole-picosecond rounding: by the sizing search's exact sums on the same extraction, fall minus rise is +1.4 ps (slow) and +0.7 ps (fast) on the mode H core_clk path against 0 to 1 ps, and +0.9 and +2.0 ps on cfg_clk_o against 1 ps either way. The measured choice took 51 sets over two rounds before one passed on its own layout; any change that moves the top's routes needs new rounds.
+- The die goals are missed after three attempts, by 7.0% (partition, 1.552e6 um2 against 1.45e6) and 5.7% (top, 7.080e6 against 6.7e6). The partition's cells take 0.536 mm2 against the 0.471 mm2 that 62% of a 1.45 mm2 partition holds beside its macros. The engine's remaining area is logic that every phase uses; its four multipliers bind the 8PSK step at 12 cycles, so no per-step or per-offset cost can be paid, and no register array of the partition pays for a macro of the kit (the specification's area plan).
+- The top stands at 54.2% of its own area at the floorplan against 64%: the arms derived from what they must hold (64.1%) and every outline down to 57.8% overflowed global routing, so release 2.1 keeps release 2.0's arms (run "Release 2.1", Outline; row `utilization:eq_top:floorplan` in `signoff/pending`). The results moved by tens to hundreds of tracks with a change of 28 cells, so the cross at 64% sits at the edge of what it can route.
+- Global routing of the released top leaves 5 tracks of overflow (Metal2 2, Metal4 3) at the upper partitions' inner corners, against none; detailed routing is clean.
+- The timed mode switch runs pass only through the simulator's whole-picosecond rounding: by the exact sums of the released size set on its own extraction, fall minus rise is +0.2 ps (slow) and +1.0 ps (fast) on the mode H core_clk path against 0 to 1 ps, and -1.1 and +0.5 ps on cfg_clk_o against 1 ps either way, 0.1 ps outside at the slow corner. No set with every exact sum inside was found in 105 sets measured on their own layouts (ranks 47 to 159 of round b1), and ranks 1 to 46 were measured in a build folder that was lost with its logs. Any change that moves the top's routes needs new rounds, and the search does not time the AXI outputs' hold, which the measuring step now takes from the route check (run "Release 2.1", Clock select).
+- Modes N and H lie 0.191 ns apart in core_clk's mean insertion at the slow corner, 9 ps inside the 0.2 ns limit.
 - The pulse bound of 4.006 ns is the high phase of the locked testbench's own mode H generator at its 1 ps resolution, 0.4 ps under half a 124.8 MHz period (4.00641 ns); no mux output can be held above its source (finding AP-8).
-- The design's late check (LATE_COUNT) and the testbench's east checker count 59,616 cycles from a burst's marked slot start, which at a switch lies 768 cycles into the slot, so they judge the last mode H slot's bursts 768 cycles late (finding AP-3).
-- The engine's registers shared between phases rely on rules that no assertion in the RTL states, and soft_value reads the tracking registers with no cycle to spare (findings RV-2 and RV-3); the benches catch a break only as a wrong soft value.
-- One mutant of the partition survives sign-off's mutant check and is listed as equivalent: bit 4 of the matched filter's step counter stuck at 0 in a term that is true whenever it is read (the design review, Mutants of the second attempt).
+- The locked testbench's east checker counts 59,616 cycles from a burst's marked slot start, which at a switch lies 768 cycles into the slot, so it judges the last mode H slot's bursts 768 cycles late (finding AP-3). The design's own late check (LATE_COUNT) counts from the slot's real start since release 2.1.
+- Release 2.1's sign-off mutant check leaves survivors at both levels (run "Release 2.1", Mutants). In the partition: bit 4 of the matched filter's step counter and bit 2 of stream_scale's saturation compare are equivalent (the second checked over all 2^25 inputs), and the trellis mutant is killed by trellis_tb. In the top: the traceback mutant is killed by traceback_tb and the sample window's by the engine's unit bench, but two mutants of channel_estimator's control logic (taps_write with `phase == SOLVE` stuck at 1, done with `arrived` stuck at 1) pass every bench, unit benches included. They are argued equivalent from the estimator's phase order and engine_front's start, not proven, and no test kills them.
+- The equivalence proofs of the units changed for release 2.1 (`tests/equiv/changed_units.sh`) and the script that fires each new assertion on a mutant (`tests/assertions/fire.py`) were run for release 2.1's RTL and are not part of CI; slot_sched and eq_top, which the deadline change touches, have no equivalence proof against release 2.0.
 - Sign-off's rtl check of the gated partition notes that some compare points rest on random cycles rather than a proof.
 - The equivalence checker gave no answer on the top's register file and scheduler together, or on the whole top against release 1.2 with the shallower FIFO; a random co-simulation of the register path (4 seeds of 200,000 cycles) found no difference. The second attempt's units change their port behaviour on purpose and have no equivalence proof against release 1.2.
 - The least-squares check of the best candidates covers only the GMSK, access and dummy hypotheses, because a second fit would take an 8PSK burst past its cycle limit in mode N. An 8PSK burst whose best correlation is of another hypothesis, or the reverse, keeps the wrong class (about one burst in 20 at 15 to 30 dB in the model).
