@@ -341,6 +341,23 @@ mutant, and the design is left as it is. In the top's check, survivor 17 (one
 bit of the window's written sample inverted) escapes the top-level bench and
 is caught by the engine's unit bench.
 
+Mutants of release 2.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+The assertions of release 2.1 changed the units' netlists and with them the
+mutants that sign-off draws. Its check passes its bars at both levels, and
+the run "Release 2.1" (Mutants) lists each survivor with what the unit
+benches did with it. Two are new and alive in every bench: in the top's
+control logic, channel_estimator's ``taps_write`` with ``phase == SOLVE``
+stuck at 1 (94) and its ``done`` with ``arrived`` stuck at 1 (95). Both are
+argued equivalent: solve_ready rises only in SOLVE, which the estimator
+leaves only at a solve_ready or a new start that engine_front gives only
+after the estimator's done, and in ENERGY a product is marked final only
+while it is issued. Neither argument is proven, and no test kills either
+mutant. The partition's new survivor, bit 2 of stream_scale's saturation
+compare, is equivalent by an exhaustive check over the compare's 2^25
+inputs (``tests/mutants/stream_scale_compare.py``, run "Release 2.1").
+
 Review of release 2.1's outline
 -------------------------------
 

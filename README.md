@@ -164,7 +164,7 @@ Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, 
 - Modes N and H lie 0.191 ns apart in core_clk's mean insertion at the slow corner, 9 ps inside the 0.2 ns limit.
 - The pulse bound of 4.006 ns is the high phase of the locked testbench's own mode H generator at its 1 ps resolution, 0.4 ps under half a 124.8 MHz period (4.00641 ns); no mux output can be held above its source (finding AP-8).
 - The locked testbench's east checker counts 59,616 cycles from a burst's marked slot start, which at a switch lies 768 cycles into the slot, so it judges the last mode H slot's bursts 768 cycles late (finding AP-3). The design's own late check (LATE_COUNT) counts from the slot's real start since release 2.1.
-- Release 2.1's sign-off mutant check leaves survivors at both levels (run "Release 2.1", Mutants). In the partition: bit 4 of the matched filter's step counter and bit 2 of stream_scale's saturation compare are equivalent (the second checked over all 2^25 inputs), and the trellis mutant is killed by trellis_tb. In the top: the traceback mutant is killed by traceback_tb and the sample window's by the engine's unit bench, but two mutants of channel_estimator's control logic (taps_write with `phase == SOLVE` stuck at 1, done with `arrived` stuck at 1) pass every bench, unit benches included. They are argued equivalent from the estimator's phase order and engine_front's start, not proven, and no test kills them.
+- Release 2.1's sign-off mutant check leaves survivors at both levels (run "Release 2.1", Mutants). In the partition: bit 4 of the matched filter's step counter and bit 2 of stream_scale's saturation compare are equivalent (the second checked over all 2^25 inputs by `tests/mutants/stream_scale_compare.py`), and the trellis mutant is killed by trellis_tb. In the top: the traceback mutant is killed by traceback_tb and the sample window's by the engine's unit bench, but two mutants of channel_estimator's control logic (taps_write with `phase == SOLVE` stuck at 1, done with `arrived` stuck at 1) pass every bench, unit benches included. They are argued equivalent from the estimator's phase order and engine_front's start, not proven, and no test kills them.
 - The equivalence proofs of the units changed for release 2.1 (`tests/equiv/changed_units.sh`) and the script that fires each new assertion on a mutant (`tests/assertions/fire.py`) were run for release 2.1's RTL and are not part of CI; slot_sched and eq_top, which the deadline change touches, have no equivalence proof against release 2.0.
 - Sign-off's rtl check of the gated partition notes that some compare points rest on random cycles rather than a proof.
 - The equivalence checker gave no answer on the top's register file and scheduler together, or on the whole top against release 1.2 with the shallower FIFO; a random co-simulation of the register path (4 seeds of 200,000 cycles) found no difference. The second attempt's units change their port behaviour on purpose and have no equivalence proof against release 1.2.
