@@ -377,6 +377,8 @@ test-units:
 	  tail -1 $(BUILD)/tests/$$bench.log; \
 	done
 	python3 tests/model/check_model.py
+	python3 tests/mutants/stream_scale_compare.py
+	@! python3 tests/mutants/stream_scale_compare.py --bit 13 > /dev/null && echo "stream_scale_compare.py fails on bit 13, as it must"
 
 # Cells, area and flops by unit at both levels (run record "Area by unit")
 area-by-unit:

@@ -314,7 +314,7 @@ with ``RTL_DIR`` set to the copy):
      - equivalent, as in release 2.0 (the design review, Mutants of the second attempt)
    * - eq_part 12: stream_scale.sv:16, ``shifted[2]`` inverted in ``shifted > 25'sd8191`` of u_scale_imag
      - not run; a copy that inverts bit 2 of ``shifted`` everywhere fails engine_front_tb and burst_engine_tb (7 passed, 17 failed)
-     - equivalent: 8192 is a multiple of 8, so a value and the value with bit 2 inverted lie on the same side of the bound; ``tests/mutants/stream_scale_compare.py`` finds no difference over all 2^25 inputs, and 16,384 with bit 13 inverted, its bad input
+     - equivalent: 8192 is a multiple of 8, so a value and the value with bit 2 inverted lie on the same side of the bound; ``tests/mutants/stream_scale_compare.py`` finds no difference over all 2^25 inputs, and 16,384 with bit 13 inverted, its bad input; ``make test-units`` runs both
    * - eq_part 105 (control): trellis.sv:134, ``~gmsk_lower_valid`` stuck at 1
      - not run again
      - release 1.0's survivor 107, killed by ``trellis_tb`` (run "Tests for the mutants that survived release 1.0")
