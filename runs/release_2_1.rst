@@ -422,7 +422,11 @@ CI
 
 A clean clone of commit f436f25 with an empty HOME ran ``.ci/run`` with
 ``CI_CORES=4`` beside the first sign-off run of that commit: 13 of 13 steps
-passed in 2,360 s.
+passed in 2,360 s. Clean clones of commits 31f5839 (release 2.1 with this
+record) and d64e0cb (the same with the stream_scale check in ``make
+test-units``) then ran ``.ci/run`` alone on the machine's 15 cores with an
+empty HOME: 13 of 13 steps passed in 1,067 s and 1,035 s, the longest step
+being the partition's function checks (1,067 and 1,035 s).
 
 What stays open
 ---------------

@@ -6,7 +6,7 @@ Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-s
 
 ## Release status
 
-**Release 2.1 is commit f436f25.** It takes release 2.0's design to hand-off on the items that release 1.2 met and release 2.0 missed (issue "Release 2.1"): the scan_clk spread in shift, the hand-off's arc check, the floorplan check's band and the open review rows RV-2, RV-3 and AP-3, with the function, ports, modes, locked testbench, case sets and die goals unchanged. A clean clone of f436f25, placed where sign-off finds the specification's lock folder, ran `make signoff THREADS=8 SIGNOFF_CORES=12` (run "Release 2.1"): **SIGNOFF OPEN at both levels**, 28 checks passed at each, open only the die goals (and the top's levels check, which follows the partition's verdict). Every project check passed. It is **not signed off**: beside the die goals it misses the top's 64% at the floorplan (54.2%), leaves 5 tracks of global-route overflow at the top (detailed routing clean), and the clock-select sizing passes the timed switch runs in the simulator's whole picoseconds but not by its exact sums at the slow corner. Each stands open below and in `signoff/pending` where sign-off reads it.
+**Release 2.1 is commit f436f25.** It takes release 2.0's design to hand-off on the items that release 1.2 met and release 2.0 missed (issue "Release 2.1"): the scan_clk spread in shift, the hand-off's arc check, the floorplan check's band and the open review rows RV-2, RV-3 and AP-3, with the function, ports, modes, locked testbench, case sets and die goals unchanged. A clean clone of f436f25, placed where sign-off finds the specification's lock folder, ran `make signoff THREADS=8 SIGNOFF_CORES=12` (run "Release 2.1"): **SIGNOFF OPEN at both levels**, 28 checks passed at each, open only the die goals (and the top's levels check, which follows the partition's verdict). Every project check passed; the utilization check reports the top's floorplan item open, as `signoff/pending` lists it. It is **not signed off**: beside the die goals it misses the top's 64% at the floorplan (54.2%), leaves 5 tracks of global-route overflow at the top (detailed routing clean), and the clock-select sizing passes the timed switch runs in the simulator's whole picoseconds but not by its exact sums at the slow corner. Each stands open below and in `signoff/pending` where sign-off reads it.
 
 **Release 1.2 (commit 32cfb38) stays the last signed-off hand-off**, with SIGNOFF PASS at every level (see Release 1.2). **Release 2.1 replaces release 2.0** as the smallest design (1.552e6 and 7.080e6 um2 against release 2.0's 1.574e6 and 7.175e6), and its views are the hand-off of the area-recovered design, taken with SIGNOFF OPEN on the die goals; release 2.0 is superseded. Main holds release 2.1 with its run records; the later commits change documents and comments only (the comment at the head of `flow/eq_top/clock_select_sizes.tsv`, which reruns the sizing stage to the same database).
 
@@ -30,7 +30,7 @@ Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-s
 | Die | chip plan 1.45e6 and 6.7e6 um2 | 1.552e6 um2 (1503.84 x 1031.94 um) and 7.080e6 um2 (3147.84 x 2249.10 um) | no | Release 2.1; `signoff/pending` |
 | Power | typical corner, workload activity | 74.98 mW at the top (release 2.0: 74.42), 14.89 mW per partition | reported | Release 2.1 |
 | Hand-off and clean checkout | `make signoff` from a clean checkout, `make handoff` with the arc check | both exit 0 (114 and 7 minutes after a 6-minute `make layout`) | yes | Release 2.1 (Run) |
-| CI | about 30 minutes | a clean clone of f436f25 with an empty HOME passed 13 of 13 steps in 2,360 s with `CI_CORES=4` beside the first sign-off run of that commit | yes | Release 2.1 (CI) |
+| CI | about 30 minutes | a clean clone of d64e0cb (release 2.1 with its records and the stream_scale check in `make test-units`) with an empty HOME passed 13 of 13 steps in 1,035 s on the machine's 15 cores; one of f436f25 in 2,360 s with `CI_CORES=4` beside a sign-off run | yes | Release 2.1 (CI) |
 
 ## Changes from release 2.0
 
@@ -138,7 +138,7 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check and the copy without the glitch guard that must fail (`make switch-sim`), the reset runs at five random phases (`make reset-phases`), the mode H to N switch with full-length slots (`make switch-long-sim`) and the east port wait run (`make port-wait-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels to GDS, the top on the partition's finished views, with the clock-select sizing as its last stage), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode) and the equivalence proof of both routed netlists against the RTL. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. A clean clone of commit f436f25 (release 2.1) with an empty HOME passed 13 of 13 steps in 2,360 s with `CI_CORES=4` beside a sign-off run, and one of commit f791593 (release 2.0's documents) in 704 s on the chip machine's 15 cores alone. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), `make area-by-unit` gives cells, area and flops per unit, and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics.
+It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check and the copy without the glitch guard that must fail (`make switch-sim`), the reset runs at five random phases (`make reset-phases`), the mode H to N switch with full-length slots (`make switch-long-sim`) and the east port wait run (`make port-wait-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels to GDS, the top on the partition's finished views, with the clock-select sizing as its last stage), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode) and the equivalence proof of both routed netlists against the RTL. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. A clean clone of commit d64e0cb (release 2.1 with its records) with an empty HOME passed 13 of 13 steps in 1,035 s on the chip machine's 15 cores alone, and one of commit f436f25 (release 2.1) in 2,360 s with `CI_CORES=4` beside a sign-off run. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), `make area-by-unit` gives cells, area and flops per unit, and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics.
 
 Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and `signoff run signoff/eq_top.toml --record` in that order, and ends with the project's checks (`make checks`). `make handoff` writes the hand-off views into `build/handoff/` and checks their timing arcs. `signoff/pending` lists what is known to fail, with its reason: the die goals after three attempts, and the top's utilization at the floorplan, which the project's floorplan and utilization checks report as open. `make switch-sim-gates` needs sign-off's parasitics of both levels in `build/signoff/`. Run one make at a time in a build folder: two makes side by side rewrite the same stage keys and stop (run "Release 2.1", Run). The specification's Integration chapter describes release 1.2's delivered top, with release 2.1's pin tables.
 
