@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/tests/top_units}
 seed=${SEED:-1}
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
 here=$root/tests/top_units
 
 passed=0
