@@ -313,9 +313,9 @@ Each exception has its reason in a comment right above it in the SDC.
    * - ``set_case_analysis 0`` on scan_en and test_mode
      - func_h, func_n
      - functional operation keeps them low
-   * - ``set_false_path -from scan_in*``, ``-to scan_out*``
+   * - ``set_false_path -to scan_out*``
      - func_h, func_n
-     - the chains carry no functional data, and scan_en is low
+     - the chains carry no functional data, and scan_en is low. scan_in keeps its budget, so that each chain's first flop stays a constrained endpoint
    * - ``set_case_analysis 1`` on test_mode
      - shift
      - test_mode is static through a test
@@ -337,8 +337,7 @@ Each exception has its reason in a comment right above it in the SDC.
    * - ``set_case_analysis 0`` on test_mode
      - func_h, func_n, flow
      - functional operation keeps it low
-   * - ``set_case_analysis 0`` on scan_en, ``set_false_path -from scan_in*``,
-       ``-to scan_out*``
+   * - ``set_case_analysis 0`` on scan_en, ``set_false_path -to scan_out*``
      - func_h, func_n
      - as in the partition
    * - ``set_case_analysis 1`` on test_mode

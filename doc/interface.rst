@@ -127,7 +127,7 @@ Clocks and modes
      - 62.4 MHz
      - scan_clk
 
-A symbol period is 384 core_clk cycles in both modes. A timeslot is 60,000 cycles (156.25 symbols) in mode N and 72,000 cycles (187.5 symbols) in mode H. smp_clk is asynchronous to core_clk. cfg_clk keeps a fixed phase to core_clk. No pulse at either mux output or on cfg_clk_o is shorter than half a 124.8 MHz period (4.006 ns), in a mode switch or at any reset.
+A symbol period is 384 core_clk cycles in both modes. A timeslot is 60,000 cycles (156.25 symbols) in mode N and 72,000 cycles (187.5 symbols) in mode H. smp_clk is asynchronous to core_clk. cfg_clk keeps a fixed phase to core_clk. No pulse at either mux output or on cfg_clk_o is shorter than half a 124.8 MHz period (4.006 ns), in a mode switch or at any reset, once the resets have been held at power-up for the 200 ns with running generators that the integration notes ask for (Integration, Resets).
 
 Sample stream
 -------------
@@ -156,7 +156,7 @@ Samples of one stream arrive in symbol order, at one sample per symbol. Streams 
 
 The block's slot and frame timer is loaded from the frame start of the reference stream (REF_STREAM). Every stream's slot start must fall within 384 core_clk cycles of the timer's slot boundary. A slot start outside that window is counted in SLIP_COUNT, and the stream is still served as marked.
 
-A burst of a carrier is queued for equalization once both of its streams have marked the start of their next timeslot. The job carries the timeslot and frame numbers of the timer boundary nearest that slot start, less one slot, so a stream that starts its slot just ahead of the reference still gets the right timeslot. The first slot start that a stream sees after a reset, or after the timer is loaded, queues no burst. A burst is equalized only when RUN is set and the enable bit of its context is set.
+A burst of a carrier is queued for equalization once both of its streams have marked the start of their next timeslot. The job carries the timeslot and frame numbers of the timer boundary nearest that slot start, less one slot, so a stream that starts its slot just ahead of the reference still gets the right timeslot. The first slot start that a stream sees after a reset, or after the timer is loaded, queues no burst. Slot starts that arrive while the timer is unloaded queue none either. A burst is equalized only when RUN is set and the enable bit of its context is set.
 
 Burst formats
 -------------
@@ -240,7 +240,7 @@ Every burst's last word leaves within the slot length less 384 cycles of the slo
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Writes to a read-only address are ignored with an OKAY response, and an unmapped address gives SLVERR with read data 0. Partial writes (s_axi_wstrb not all ones) are applied byte by byte.
+Addresses are byte addresses of 32-bit registers. Writes to a read-only address are ignored with an OKAY response, and an unmapped address gives SLVERR with read data 0. Bits that a register does not define read as 0, and writes to them are ignored. Partial writes (s_axi_wstrb not all ones) are applied byte by byte.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +283,8 @@ Addresses are byte addresses of 32-bit registers. Writes to a read-only address 
    * - 0x018
      - MODE
      - RW
-     - 0
-     - write: 0 target mode, 31:16 switching frame. Read: 0 target mode, 8 current mode, 9 switch pending, 10 last write rejected, 11 waiting for the first mode write after a core reset, 31:16 switching frame
+     - 0x800
+     - write: 0 target mode, 31:16 switching frame. An accepted write stores bits 0 and 31:16. Read: 0 target mode, 8 current mode, 9 switch pending, 10 last write rejected, 11 waiting for the first mode write after a core reset, 31:16 switching frame
    * - 0x01C
      - STATUS
      - RO
@@ -413,7 +413,7 @@ Requests that meet
 Mode switch
 -----------
 
-A MODE write names the target mode and the switching frame F. The switch takes place at the timer's boundary into frame F (the boundary at which the frame counter's bits 15:0 become F). A write whose target equals the current mode, with no switch pending, is accepted and changes nothing.
+A MODE write names the target mode and the switching frame F. The switch takes place at the timer's boundary into frame F (the boundary at which the frame counter's bits 15:0 become F). A write whose target equals the current mode, with no switch pending, is accepted and changes nothing else.
 
 Around a switching boundary the channelizer sends no sample for 768 cycles (two symbol periods) on each side, and changes its launch clock inside that window. The block changes smp_clk 384 cycles before the boundary and core_clk at the boundary. The sample FIFO ignores smp_valid from the start of the window until the smp_clk handover is complete. Each stream's first sample after the window is symbol 2 of its timeslot and carries both slot start and frame start. The block stores it as symbol 2 and stores symbols 0 and 1 as zero.
 
@@ -432,8 +432,8 @@ Each reset is asserted asynchronously and released synchronously to its own cloc
    * - core_rst_n
      - Every core_clk register returns to its reset value, the registers above among them. Bursts in flight and queued jobs are abandoned, and sb_valid is low. Both clock muxes return to mode N through the normal handover, and cfg_clk_o keeps running. The sample FIFO is emptied on both sides. The context and log SRAMs keep their contents. After release the FIFO ignores smp_valid (MODE bit 11) until software writes MODE. That first write switches both clocks at once to the named mode, and then the FIFO takes samples again.
    * - smp_rst_n
-     - The sample FIFO is emptied on both sides. Samples that arrive before both sides are out of reset are dropped and counted. Everything on core_clk carries on.
+     - The sample FIFO is emptied on both sides. It takes samples from the third smp_clk edge after smp_rst_n rises, and samples captured before that edge are dropped and counted. Everything on core_clk carries on.
    * - cfg_rst_n
      - The AXI front end returns to idle and a transaction in flight gets no response. Every core_clk register keeps its value, and a write is either applied whole or not at all.
 
-While cfg_rst_n or core_rst_n is asserted, s_axi_awready, s_axi_wready and s_axi_arready are low. A transfer offered in the first cycle after a reset is released is accepted.
+While cfg_rst_n or core_rst_n is asserted, s_axi_awready, s_axi_wready and s_axi_arready are low. On the AXI port, a transfer offered in the first cycle after a reset is released is accepted.

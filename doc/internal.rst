@@ -106,7 +106,7 @@ Partition ports
    * - res_cycles
      - out
      - 16
-     - cycles from the job handshake to the last word taken, saturating
+     - cycles from the cycle in which the engine takes the job to the last word taken, saturating
 
 A sample write never waits. Job and soft-bit transfers take place on a rising edge with valid and ready both high.
 
@@ -169,7 +169,7 @@ Engine ports
    * - done_cycles
      - out
      - 16
-     - cycles from the job handshake to the last word taken, saturating
+     - cycles from the cycle in which the engine takes the job to the last word taken, saturating
 
 Buffer SRAMs
 ------------

@@ -213,7 +213,7 @@ An engine must clear a burst, context load included, in at most 6,500 core_clk c
 
 The drain is budgeted at two cycles per 64-bit word because the 32-bit survivor SRAM gives half an output word per read. The worst wait occurs when every engine finishes in the same cycle and a burst is granted last, behind the other engines' 8PSK bursts of up to 53 words (3 x 132 = 396 cycles in mode H with one engine per partition, at the measured 2.5 cycles per word). The budget assumes that sb_ready is high. Backpressure from the channel decoder adds to the count one for one. The measured phases are given in :doc:`engine_front` and :doc:`engine_back`.
 
-You can read the largest count of each engine since the last read in BURST_CYCLES. The count starts at the job handshake and leaves out the few cycles of the scheduler's context read ahead of it, which the first row of the table budgets together with the job transfer. The testbench prints the largest value of its load runs as the figures ``burst_cycles_n`` and ``burst_cycles_h``, which the limits bound at 6,500 and 7,800.
+You can read the largest count of each engine since the last read in BURST_CYCLES. The count starts when the engine takes the job and leaves out the few cycles of the scheduler's context read ahead of it, which the first row of the table budgets together with the job transfer. The testbench prints the largest value of its load runs as the figures ``burst_cycles_n`` and ``burst_cycles_h``, which the limits bound at 6,500 and 7,800.
 
 A partition receives eight bursts per slot. Two engines clear them in 4 x 6,500 = 26,000 of the 60,000 cycles of a mode N slot, and in 4 x 7,800 = 31,200 of the 72,000 cycles of a mode H slot. One engine needs 8 x 6,500 = 52,000 and 8 x 7,800 = 62,400 cycles.
 

@@ -161,7 +161,7 @@ A slot start counts as a slip when the timer is loaded and its position lies mor
 Slot timer and mode control
 ---------------------------
 
-The timer holds a position in the slot, the timeslot, the frame number and a slot parity. It is loaded at the first frame start of REF_STREAM after a reset or a REF_STREAM write. The load sets the position and the timeslot to 0, and the frame to a pending FRAME write or else leaves it unchanged. The timer's boundary therefore lies about 8 core_clk cycles after the reference sample enters the west port. At each boundary the position restarts, the timeslot advances and wraps at FRAME_SLOTS, and the frame counts up at the wrap. The slot length is SLOT_CYCLES_N or SLOT_CYCLES_H of the current mode.
+The timer holds a position in the slot, the timeslot, the frame number and a slot parity. It is loaded at the first frame start of REF_STREAM after a reset or a REF_STREAM write. The load sets the position and the timeslot to 0, and the frame to a pending FRAME write or else leaves it unchanged. The timer's boundary therefore lies about 8 core_clk cycles after the reference sample enters the west port. At each boundary the position restarts, the timeslot advances and wraps at FRAME_SLOTS, and the frame counts up at the wrap. The slot length is SLOT_CYCLES_N or SLOT_CYCLES_H of the current mode. While the timer is unloaded, its position, timeslot and frame hold.
 
 Every later frame start of REF_STREAM moves the position, so that the timer follows the reference through the clock pauses of mode switches. A frame start in the second half of the slot ends the slot at once, and one in the first half restarts the count at 0, or at 768 in the slot after a switching boundary. Only the position moves, and the numbers change only by counting and by FRAME writes.
 
@@ -227,8 +227,10 @@ An AXI write takes three cfg_clk cycles from the AW handshake to BVALID, and a r
      - Behaviour
    * - every address
      - s_axi_awaddr[1:0] and s_axi_araddr[1:0] are ignored
+   * - SLOT_CYCLES_N, SLOT_CYCLES_H
+     - a write to the current mode's length applies to the slot in progress, and a slot that has already run that long ends at once
    * - FRAME_SLOTS
-     - a write of 0 stores 1, and a write above 8 stores 8
+     - a write of 0 stores 1, and a write above 8 stores 8. When the current timeslot is already FRAME_SLOTS - 1 or above, the next boundary starts timeslot 0 of the next frame
    * - REF_STREAM
      - a write unloads the timer (STATUS bit 0), which reloads at the next frame start of the new stream
    * - MODE

@@ -35,7 +35,7 @@ Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-s
 ## Changes from release 2.0
 
 - RTL, for the review findings alone (run "Release 2.1's RTL"). AP-3: slot_sched takes 768 cycles off the deadline of a burst queued by the symbol 2 mark after a switching boundary, so LATE_COUNT counts from the slot's real start; the new unit bench `slot_sched_tb` judges eight deadlines and fails 3 of 8 on release 2.0's slot_sched (`tests/top_units/earlier_deadline.sh`). RV-2: six assertions in the units that own the engine's shared registers; RV-3: soft_value's `update_after_reads`. Each holds in the unit benches and in sign-off's bench step, and each fired once on a mutant that breaks its rule (`tests/assertions/fire.py`). `tests/equiv/changed_units.sh` proves the eight other units whose files changed (for the assertions) equivalent to release 2.0; slot_sched and eq_top, which the deadline change touches, are left out.
-- Outline (the specification, Outline of release 2.1; the floorplan chapter): the own area is the core less the union of the macros' halos clipped to the core, so release 2.0 measures 60.4% and 53.7%, and the floorplan and utilization checks hold each level within one point of its target and fail on release 2.0. `flow/scripts/outline.py` derives the arms from what they hold; that top at 64.1% and every outline down to 57.8% overflowed global routing, so the released outline keeps release 2.0's arms with the partition derived at 62.0% (1503.84 x 1031.94 um) and the top at 54.2% (3147.84 x 2249.10 um, 1.3996:1). The far soft blockage of the south arm is off, the context SRAM's channel mouth holds 50% density, Metal3 is given fully to global routing, and the top's flow no longer holds 0.6 ns on every one of its nets.
+- Outline (the specification, Outline of release 2.1; the floorplan chapter): the own area is the core less the union of the macros' halos clipped to the core, so release 2.0 measures 60.4% and 53.7%, and the floorplan and utilization checks hold each level within one point of its target and fail on release 2.0. `flow/scripts/outline.py` derives the arms from what they hold; that top at 64.1% and every outline down to 57.8% overflowed global routing, so the released outline keeps release 2.0's arms with the partition derived at 62.0% (1503.84 x 1031.94 um) and the top at 54.2% (3147.84 x 2249.10 um, 1.3996:1). The released top keeps release 2.0's flow settings, with both soft blockages over the south arm, no density limit at the context SRAM's channel mouth and a Metal3 share of 0.05, and the top's flow no longer holds 0.6 ns on every one of its nets.
 - Output slews: every output's port buffer goes to its pin as a `sg13g2_buf_4` before the repair of placement wires (`flow/scripts/port_buffers.tcl`), and both levels' constraints hold 0.33 ns at every output pin (the constraints chapter, Outputs). Release 2.0 had 1.10 ns at sb_data[17] and 0.67 ns ahead of scan_out[2]'s buffer.
 - scan_clk spread: each partition's clock pin takes 0.2 ns more delay after the tree (`PART_CLOCK_LAG`, two buffers), the lag that the extracted clock report showed against the top's registers, and the top's cfg_clk delay cells are sized afterwards within 50 ps of their built insertion.
 - Clock select: round b1 ranked its sets on a layout with the sample mux's sizes alone (`flow/eq_top/clock_select_base.tsv`), 105 sets were measured on their own layouts, and the release takes the 112th. `flow/eq_top/clock_select_measure.sh` now also requires the route check's slack before it keeps a set.
