@@ -57,7 +57,8 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7 -routability_in
 # Global routing
 # The scheduler and the register file crowd the vertical arm north of the
 # crossing. At shares of 0.6 and 0.3 on Metal2 and Metal3 the arm overflowed by
-# 2,252 tracks; at 0.2 and 0.15, with the placer's routing target above, by one.
+# 2,252 tracks. At 0.2 and 0.05, with the placer's routing target above, it
+# leaves a few tracks, all of them on Metal2 and Metal4 (run "Release 2.1").
 export METAL2_ADJUSTMENT = 0.2
 export METAL3_ADJUSTMENT = 0.05
 export METAL4_ADJUSTMENT = 0.1
