@@ -161,7 +161,7 @@ A slot start counts as a slip when the timer is loaded and its position lies mor
 Slot timer and mode control
 ---------------------------
 
-The timer holds a position in the slot, the timeslot, the frame number and a slot parity. It is loaded at the first frame start of REF_STREAM after a reset or a REF_STREAM write. The load sets the position and the timeslot to 0, and the frame to a pending FRAME write or else leaves it unchanged. The timer's boundary therefore lies about 8 core_clk cycles after the reference sample enters the west port. At each boundary the position restarts, the timeslot advances and wraps at FRAME_SLOTS, and the frame counts up at the wrap. The slot length is SLOT_CYCLES_N or SLOT_CYCLES_H of the current mode.
+The timer holds a position in the slot, the timeslot, the frame number and a slot parity. It is loaded at the first frame start of REF_STREAM after a reset or a REF_STREAM write. The load sets the position and the timeslot to 0, the parity to the one that the steering gave the loading frame-start sample, and the frame to a pending FRAME write or else leaves it unchanged. The timer's boundary therefore lies about 8 core_clk cycles after the reference sample enters the west port. While the timer is unloaded its position holds, so after a REF_STREAM write in the second half of a slot the loading sample takes the parity of the next boundary, and the loaded slot keeps that parity for the other stream's samples and for the slot's burst. At each boundary the position restarts, the timeslot advances and wraps at FRAME_SLOTS, and the frame counts up at the wrap. The slot length is SLOT_CYCLES_N or SLOT_CYCLES_H of the current mode.
 
 Every later frame start of REF_STREAM moves the position, so that the timer follows the reference through the clock pauses of mode switches. A frame start in the second half of the slot ends the slot at once, and one in the first half restarts the count at 0, or at 768 in the slot after a switching boundary. Only the position moves, and the numbers change only by counting and by FRAME writes.
 
@@ -319,6 +319,8 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
      - Checks
    * - clk_ctrl_tb
      - every pulse at core_clk, smp_clk and cfg_clk is at least 4.006 ns, through N-H-N switches and with each reset asserted at 50 random phases in each mode. After each step the three periods must match the modes, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset.
+   * - mode_ctrl_tb
+     - mode_ctrl with smp_steer. A carrier runs with stream 2c as REF_STREAM, and REF_STREAM is written to 2c + 1 at positions 1,500, 5,000, 7,000 and 9,800 of a 10,000-cycle slot. Stream 2c + 1 reloads the timer 100 cycles before the old boundary, and stream 2c starts its slot 160 cycles after the reload. The loaded timer, both streams' first three samples of the reload slot and the burst that the next slot starts queue must all take the parity of the reloading frame-start sample. The same holds for a reload in the write's own cycle at each position from 4,990 to 5,010.
    * - slot_sched_tb
      - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
    * - smp_fifo_tb

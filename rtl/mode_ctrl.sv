@@ -54,6 +54,7 @@ module mode_ctrl (
   logic [15:0] previous_frame;
   logic        previous_mode;
   logic        switched;
+  logic        start_parity;
 
   // Thresholds of the current slot length
   logic [16:0] slot_end;
@@ -127,8 +128,12 @@ module mode_ctrl (
     end else if (ref_write) begin
       timer_loaded <= 1'b0;
     end else if (ref_frame_start && !timer_loaded) begin
+      // Give the loaded slot the parity that the frame-start sample took
+      // While unloaded the position holds, so a REF_STREAM write in the second
+      // half of a slot gives that sample the next boundary's parity.
       timer_loaded <= 1'b1;
       position <= '0;
+      parity <= start_parity;
       timeslot <= '0;
       if (frame_pending) begin
         frame <= frame_load;
@@ -185,6 +190,7 @@ module mode_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_near <= 1'b0;
+      start_parity <= 1'b0;
       in_window <= 1'b0;
       after_switch <= 1'b0;
       near_slot <= '0;
@@ -195,6 +201,10 @@ module mode_ctrl (
       near_slot <= late_half ? timeslot : previous_slot;
       near_frame <= late_half ? frame : previous_frame;
       near_mode <= late_half ? current_mode : previous_mode;
+
+      // Keep the parity that this cycle's sample takes, for a load by it
+      start_parity <= parity_near;
+
       after_switch <= switched && position < 4 * SYMBOL;
       if (switched && position < 4 * SYMBOL) begin
         in_window <= position >= SYMBOL && position <= 3 * SYMBOL;

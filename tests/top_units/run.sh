@@ -56,6 +56,11 @@ for start in 1 2 3 4; do
     "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "$rtl/smp_steer.sv" "$root/tests/scan/clock_gates.v" "$here/smp_steer_tb.sv"
 done
 
+# Reload the slot timer after a REF_STREAM write
+run_bench mode_ctrl \
+  "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "$rtl/mode_ctrl.sv" "$rtl/smp_steer.sv" "$root/tests/scan/clock_gates.v" \
+  "$here/mode_ctrl_tb.sv"
+
 # Judge burst deadlines at a switching boundary
 # SLOT_SCHED names another slot_sched.sv, such as an earlier release's.
 run_bench slot_sched \
