@@ -119,6 +119,17 @@ foreach from_group $groups {
   }
 }
 
+# Take each core mux enable to its copy on core_clk as a crossing
+# u_core_on_n and u_core_on_h copy both enables for mode_ctrl. The enable of
+# the mode's own branch shares core_clk's group, but it changes only in a
+# handover, when core_clk keeps no phase to either generator. Its copy
+# therefore gets the bound of the other one and no hold check.
+if {$mode ne "shift"} {
+  set enable_copies [get_pins {u_clk_ctrl.u_core_on_n.meta*/D u_clk_ctrl.u_core_on_h.meta*/D}]
+  set_max_delay [dict get $period core_clk] -ignore_clock_latency -from [get_clocks core_clk_$branch] -to $enable_copies
+  set_false_path -hold -from [get_clocks core_clk_$branch] -to $enable_copies
+}
+
 # Port groups
 set west_inputs [get_ports {smp_data* smp_valid}]
 set east_outputs [get_ports {sb_data* sb_valid}]

@@ -353,6 +353,14 @@ Each exception has its reason in a comment right above it in the SDC.
      - the paths cross through synchronizers or Gray-coded pointers; each is
        bounded by the shorter period of the two groups
    * - ``set_max_delay -ignore_clock_latency`` of one core period and
+       ``set_false_path -hold`` from the mode's own generator to the first
+       stages of ``u_clk_ctrl.u_core_on_n`` and ``u_core_on_h``
+     - func_h, func_n, flow
+     - these synchronizers copy the core mux's enables onto core_clk; an
+       enable changes only in a handover, when core_clk keeps no phase to
+       either generator, so the copy of the mode's own branch is bounded like
+       the other one
+   * - ``set_max_delay -ignore_clock_latency`` of one core period and
        ``set_false_path -hold`` from core_rst_n, smp_rst_n and cfg_rst_n
      - func_h, func_n, flow
      - resets are asserted at any time and released through synchronizers

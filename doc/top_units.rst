@@ -58,7 +58,9 @@ Every stage from a generator port to its tree's root is an inverting gate. A NAN
 
 cfg_clk comes from the divider flop ``u_clk_ctrl.divide_q``, which toggles on core_clk, through the NAND gate ``u_cfg_gate`` and the NAND select ``u_cfg_select``, which takes scan_clk in test mode. Define the generated clock on ``u_cfg_select/Y``. The divider is held low only while core_rst_n and cfg_rst_n are both asserted, through a synchronizer on core_clk, so either reset alone leaves cfg_clk_o running, and the hold never shortens a pulse. cfg_clk_o is driven by an inverter pair, which the top's floorplan inserts at the port (see the floorplan's Clock select).
 
-The select registers ``core_select_h`` and ``smp_select_h`` are core_clk registers in mode_ctrl. A core reset clears them, and the muxes then go back to mode N through the same handover as a mode switch. The enable flops have no reset of their own.
+The select registers ``core_select_h`` and ``smp_select_h`` are core_clk registers in mode_ctrl. mode_ctrl keeps the mode that it wants of each mux (``current_mode`` and ``smp_mode``), and a select takes that mode only while two-flop copies of the mux's enables on core_clk (``u_clk_ctrl.u_core_on_n``, ``u_core_on_h``, ``u_smp_on_n`` and ``u_smp_on_h``) show the mux running from the branch that the select names. A select therefore holds until a handover has finished. The interlock needs this, because a branch cannot see the other branch's request while it is still inside that branch's synchronizer. A core reset sets both wanted modes to N, so each mux finishes any handover under way and then returns to mode N through the same handover as a mode switch. The first MODE write after the reset likewise reaches each mux once it has settled.
+
+The selects and the enable copies are reset only by ``select_rst_n``, which is low while core_rst_n and cfg_rst_n are both asserted, as at power-up. There the muxes start from unknown enables and may overlap for a moment before they reach mode N, while the resets are held. The enable flops have no reset of their own.
 
 .. list-table:: Clock cells of each mux (``u_clk_ctrl.u_core_mux``, ``u_clk_ctrl.u_smp_mux``)
    :header-rows: 1
@@ -120,7 +122,7 @@ Each reset port passes through a ``reset_sync`` on its own clock, which asserts 
      - At assertion
      - At release
    * - core_rst_n
-     - Every core_clk register is cleared at once. Both selects return to N and the muxes hand over. The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready flops are cleared, and the front end ends a request in flight with SLVERR once it sees the core down, within two cfg_clk cycles.
+     - Every core_clk register but the selects and the enable copies is cleared at once. Each select returns to N once its mux has finished any handover under way, and the muxes hand over as in a mode switch. The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready flops are cleared, and the front end ends a request in flight with SLVERR once it sees the core down, within two cfg_clk cycles.
      - The core comes up two core_clk edges after the port. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
    * - smp_rst_n
      - The FIFO write side is cleared at once, and the read side is cleared at once through the bridge. The input register and the drop counter keep running, so samples that arrive while the write side is held are counted in DROP_COUNT.
@@ -286,6 +288,10 @@ core_clk and cfg_clk are timed synchronously, so the request and acknowledge bet
      - each mux source
      - the other source
      - same synchronizers, through the other branch's request
+   * - core branch enables
+     - core_clk_n, core_clk_h
+     - core_clk
+     - ``sync_2ff`` (u_core_on_n, u_core_on_h)
    * - sample branch enables
      - smp_clk_n, smp_clk_h
      - core_clk
@@ -318,7 +324,7 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
    * - Testbench
      - Checks
    * - clk_ctrl_tb
-     - every pulse at core_clk, smp_clk and cfg_clk is at least 4.006 ns, through N-H-N switches and with each reset asserted at 50 random phases in each mode. After each step the three periods must match the modes, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset.
+     - clk_ctrl with mode_ctrl, whose timer runs 3,000-cycle slots. Every pulse at core_clk and smp_clk must be at least 4.006 ns, every cfg_clk phase at least 8.0115 ns, and the two enables of a mux must never be high together. This is checked through N-H-N switches, with each reset asserted at 50 random phases in each mode, and in switches from N to H with core_rst_n asserted at 120 offsets from 0 to 59.5 ns after core_select_h rises and at 80 offsets from 0 to 79 ns after smp_select_h rises, held 100 to 200 ns. Half as many offsets are run again with the reset held 20 to 60 ns and the first MODE write naming H straight after the release. After each step the three periods must match the modes, both clocks must end in mode N after every core reset, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset.
    * - mode_ctrl_tb
      - mode_ctrl with smp_steer. A carrier runs with stream 2c as REF_STREAM, and REF_STREAM is written to 2c + 1 at positions 1,500, 5,000, 7,000 and 9,800 of a 10,000-cycle slot. Stream 2c + 1 reloads the timer 100 cycles before the old boundary, and stream 2c starts its slot 160 cycles after the reload. The loaded timer, both streams' first three samples of the reload slot and the burst that the next slot starts queue must all take the parity of the reloading frame-start sample. The same holds for a reload in the write's own cycle at each position from 4,990 to 5,010.
    * - slot_sched_tb

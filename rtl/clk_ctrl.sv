@@ -22,7 +22,10 @@ module clk_ctrl (
   output logic core_rst_sync_n,
   output logic smp_rst_sync_n,
   output logic cfg_rst_sync_n,
+  output logic select_rst_n,
 
+  output logic core_on_n,
+  output logic core_on_h,
   output logic smp_on_n,
   output logic smp_on_h
 );
@@ -36,7 +39,6 @@ module clk_ctrl (
   logic cfg_test_off;
   logic cfg_scan_inverted;
   logic divided_inverted;
-  logic unused_core_enables;
 
   // Core clock mux
   clock_mux u_core_mux (
@@ -49,8 +51,6 @@ module clk_ctrl (
     .enable_n  (core_enable_n),
     .enable_h  (core_enable_h)
   );
-
-  assign unused_core_enables = core_enable_n ^ core_enable_h;
 
   // Sample clock mux
   clock_mux u_smp_mux (
@@ -128,17 +128,38 @@ module clk_ctrl (
     .rst_out_n (cfg_rst_sync_n)
   );
 
-  // Report the sample mux branches to mode_ctrl
+  // Reset the selects only with core and cfg together
+  // A core reset alone leaves the selects and the enable copies running, so
+  // that mode_ctrl can hand each mux back to mode N after any handover under
+  // way. Both resets are released synchronously to core_clk, of which cfg_clk
+  // is a division, so this reset is too.
+  assign select_rst_n = core_rst_sync_n | cfg_rst_sync_n;
+
+  // Report the branches of both muxes to mode_ctrl
+  sync_2ff u_core_on_n (
+    .clk   (core_clk),
+    .rst_n (select_rst_n),
+    .d     (core_enable_n),
+    .q     (core_on_n)
+  );
+
+  sync_2ff u_core_on_h (
+    .clk   (core_clk),
+    .rst_n (select_rst_n),
+    .d     (core_enable_h),
+    .q     (core_on_h)
+  );
+
   sync_2ff u_smp_on_n (
     .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
+    .rst_n (select_rst_n),
     .d     (smp_enable_n),
     .q     (smp_on_n)
   );
 
   sync_2ff u_smp_on_h (
     .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
+    .rst_n (select_rst_n),
     .d     (smp_enable_h),
     .q     (smp_on_h)
   );

@@ -27,6 +27,9 @@ module clock_mux (
   logic drive_inverted;
 
   // Start a branch only once the other one is off
+  // A branch cannot see a request still inside the other branch's
+  // synchronizer, so this holds only while select_h holds through a handover.
+  // mode_ctrl changes select_h only once both enables show the mux settled.
   assign request_n = !select_h && !enable_h;
   assign request_h = select_h && !enable_n;
 

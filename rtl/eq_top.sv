@@ -54,8 +54,11 @@ module eq_top (
   /* verilator lint_off SYNCASYNCNET */
   logic cfg_rst_sync_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic select_rst_n;
   logic core_select_h;
   logic smp_select_h;
+  logic core_on_n;
+  logic core_on_h;
   logic smp_on_n;
   logic smp_on_h;
 
@@ -172,6 +175,9 @@ module eq_top (
     .core_rst_sync_n (core_rst_sync_n),
     .smp_rst_sync_n  (smp_rst_sync_n),
     .cfg_rst_sync_n  (cfg_rst_sync_n),
+    .select_rst_n    (select_rst_n),
+    .core_on_n       (core_on_n),
+    .core_on_h       (core_on_h),
     .smp_on_n        (smp_on_n),
     .smp_on_h        (smp_on_h)
   );
@@ -231,6 +237,7 @@ module eq_top (
   mode_ctrl u_mode_ctrl (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .select_rst_n    (select_rst_n),
     .slot_cycles_n   (slot_cycles_n),
     .slot_cycles_h   (slot_cycles_h),
     .frame_slots     (frame_slots),
@@ -241,6 +248,8 @@ module eq_top (
     .frame_write     (frame_write),
     .frame_value     (frame_value),
     .ref_frame_start (ref_frame_start),
+    .core_on_n       (core_on_n),
+    .core_on_h       (core_on_h),
     .smp_on_n        (smp_on_n),
     .smp_on_h        (smp_on_h),
     .core_select_h   (core_select_h),

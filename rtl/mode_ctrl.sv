@@ -3,6 +3,7 @@
 module mode_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        select_rst_n,
 
   input  logic [16:0] slot_cycles_n,
   input  logic [16:0] slot_cycles_h,
@@ -16,6 +17,8 @@ module mode_ctrl (
   input  logic [15:0] frame_value,
 
   input  logic        ref_frame_start,
+  input  logic        core_on_n,
+  input  logic        core_on_h,
   input  logic        smp_on_n,
   input  logic        smp_on_h,
 
@@ -70,6 +73,7 @@ module mode_ctrl (
   logic        rejected;
   logic        waiting;
   logic        switch_next;
+  logic        smp_mode;
   switch_state_t switch_state;
 
   // Frame register
@@ -83,6 +87,12 @@ module mode_ctrl (
   logic        frame_apply;
   logic [15:0] frame_ahead;
   logic        accept;
+  logic        first_write;
+  logic        smp_turn;
+  logic        core_mode_next;
+  logic        smp_mode_next;
+  logic        core_settled;
+  logic        smp_settled;
   logic        smp_done;
 
   // Derive the thresholds of the current slot
@@ -233,8 +243,14 @@ module mode_ctrl (
     end
   end
 
-  // Switch the clocks and open or close the FIFO write side
-  assign smp_done = smp_select_h ? (smp_on_h && !smp_on_n) : (smp_on_n && !smp_on_h);
+  // Set the modes of the two muxes and open or close the FIFO write side
+  // current_mode and smp_mode are the modes wanted of the core and sample
+  // muxes. Each select follows its mode once its mux has settled.
+  assign first_write = switch_state == SWITCH_IDLE && mode_write && waiting;
+  assign smp_turn = switch_state == SWITCH_CLOSED && position >= window_end;
+  assign core_mode_next = switch_here ? target : (first_write ? mode_target : current_mode);
+  assign smp_mode_next = smp_turn ? target : (first_write ? mode_target : smp_mode);
+  assign smp_done = smp_settled && smp_select_h == smp_mode;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,8 +260,7 @@ module mode_ctrl (
       rejected <= 1'b0;
       waiting <= 1'b1;
       current_mode <= 1'b0;
-      core_select_h <= 1'b0;
-      smp_select_h <= 1'b0;
+      smp_mode <= 1'b0;
       write_open <= 1'b0;
       switch_state <= SWITCH_IDLE;
     end else begin
@@ -258,13 +273,13 @@ module mode_ctrl (
         rejected <= 1'b1;
       end
 
+      current_mode <= core_mode_next;
+      smp_mode <= smp_mode_next;
+
       case (switch_state)
         SWITCH_IDLE: begin
-          if (mode_write && waiting) begin
+          if (first_write) begin
             waiting <= 1'b0;
-            current_mode <= mode_target;
-            core_select_h <= mode_target;
-            smp_select_h <= mode_target;
             switch_state <= SWITCH_SMP;
           end else if (switch_next && position >= close_point) begin
             write_open <= 1'b0;
@@ -272,8 +287,7 @@ module mode_ctrl (
           end
         end
         SWITCH_CLOSED: begin
-          if (position >= window_end) begin
-            smp_select_h <= target;
+          if (smp_turn) begin
             switch_state <= SWITCH_SMP;
           end
         end
@@ -291,9 +305,31 @@ module mode_ctrl (
       endcase
 
       if (switch_here) begin
-        current_mode <= target;
-        core_select_h <= target;
         pending <= 1'b0;
+      end
+    end
+  end
+
+  // Hand each mux over only once it has settled
+  // The interlock in clock_mux needs the select to hold through a handover,
+  // because a branch cannot see the other's request inside the other's
+  // synchronizer. A select therefore takes its mode only while the synchronized
+  // enables show its mux on the branch it names, also under a core reset, which
+  // sets both modes to N without a clock edge. Only a core and cfg reset
+  // together, as at power-up, clear the selects at once.
+  assign core_settled = core_select_h ? (core_on_h && !core_on_n) : (core_on_n && !core_on_h);
+  assign smp_settled = smp_select_h ? (smp_on_h && !smp_on_n) : (smp_on_n && !smp_on_h);
+
+  always_ff @(posedge clk or negedge select_rst_n) begin
+    if (!select_rst_n) begin
+      core_select_h <= 1'b0;
+      smp_select_h <= 1'b0;
+    end else begin
+      if (core_settled) begin
+        core_select_h <= core_mode_next;
+      end
+      if (smp_settled) begin
+        smp_select_h <= smp_mode_next;
       end
     end
   end

@@ -50,12 +50,12 @@ report = "$part_report/report.json"
 scheme = "synchroniser"
 from = ["u_smp_fifo.write_gray", "u_smp_fifo.read_gray", "u_smp_fifo.drop_gray", "u_mode_ctrl.write_open", "u_clk_ctrl.u_core_mux.u_enable_n.q", "u_clk_ctrl.u_core_mux.u_enable_h.q", "u_clk_ctrl.u_smp_mux.u_enable_n.q", "u_clk_ctrl.u_smp_mux.u_enable_h.q"]
 gated_by = ["u_mode_ctrl.core_select_h", "u_mode_ctrl.smp_select_h"]
-reason = "the sample FIFO's Gray-coded pointers and drop count, the mode window flag and the clock muxes' branch enables each pass two flops of the receiving clock; a mux's select gates its branch requests and stays static through a switch"
+reason = "the sample FIFO's Gray-coded pointers and drop count, the mode window flag and the clock muxes' branch enables each pass two flops of the receiving clock; a mux's select gates its branch requests and holds through each handover"
 
 [[crossing]]
 scheme = "static"
 from = ["u_mode_ctrl.core_select_h", "u_mode_ctrl.smp_select_h"]
-reason = "a clock mux's select changes once for a mode switch and then holds while the branch enables hand over through their own synchronizers"
+reason = "a clock mux's select changes once for a mode switch, a first MODE write or a core reset and then holds while the branch enables hand over through their own synchronizers: mode_ctrl changes it only while synchronized copies of both enables show the mux settled, and only core and cfg reset together, as at power-up, clear it at once"
 
 [[crossing]]
 scheme = "qualified"

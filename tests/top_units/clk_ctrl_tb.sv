@@ -5,11 +5,17 @@
 module clk_ctrl_tb;
 
   localparam realtime MIN_PULSE = 4.006ns;
+  localparam realtime MIN_CFG_PHASE = 8.0115ns;
   localparam realtime PERIOD_CORE_N = 9.6154ns;
   localparam realtime PERIOD_CORE_H = 8.0128ns;
   localparam realtime PERIOD_SMP_N = 12.8206ns;
   localparam realtime PERIOD_SMP_H = 10.6838ns;
   localparam int RESET_TRIALS = 50;
+  localparam int SLOT = 3000;
+  localparam int CORE_OFFSETS = 120;
+  localparam realtime CORE_STEP = 0.5ns;
+  localparam int SMP_OFFSETS = 80;
+  localparam realtime SMP_STEP = 1.0ns;
 
   logic core_clk_n = 1'b0;
   logic core_clk_h = 1'b0;
@@ -27,52 +33,52 @@ module clk_ctrl_tb;
   logic core_rst_sync_n;
   logic smp_rst_sync_n;
   logic cfg_rst_sync_n;
+  logic select_rst_n;
+  logic core_on_n;
+  logic core_on_h;
   logic smp_on_n;
   logic smp_on_h;
-
-  // Mode wanted by the bench, taken by the select registers as mode_ctrl does
-  logic want_core_h = 1'b0;
-  logic want_smp_h = 1'b0;
   logic core_select_h;
   logic smp_select_h;
+
+  // Slot timer and mode control, driven as the register file and steering do
+  logic [16:0] slot_cycles_n = 17'(SLOT);
+  logic [16:0] slot_cycles_h = 17'(SLOT);
+  logic [3:0]  frame_slots = 4'd1;
+  logic        ref_write = 1'b0;
+  logic        mode_write = 1'b0;
+  logic        mode_target = 1'b0;
+  logic [15:0] mode_frame = '0;
+  logic        frame_write = 1'b0;
+  logic [15:0] frame_value = '0;
+  logic        ref_frame_start = 1'b0;
+  logic        write_open;
+  logic        timer_loaded;
+  logic        parity_near;
+  logic        in_window;
+  logic        after_switch;
+  logic [2:0]  near_slot;
+  logic [15:0] near_frame;
+  logic        near_mode;
+  logic [16:0] slot_length;
+  logic [31:0] mode_status;
+  logic [2:0]  timeslot;
+  logic [15:0] frame;
 
   int unsigned seed = 1;
   int errors = 0;
   int checked = 0;
   bit checking = 1'b0;
 
-  clk_ctrl u_dut (
-    .core_clk_n      (core_clk_n),
-    .core_clk_h      (core_clk_h),
-    .smp_clk_n       (smp_clk_n),
-    .smp_clk_h       (smp_clk_h),
-    .scan_clk        (scan_clk),
-    .test_mode       (test_mode),
-    .core_rst_n      (core_rst_n),
-    .smp_rst_n       (smp_rst_n),
-    .cfg_rst_n       (cfg_rst_n),
-    .core_select_h   (core_select_h),
-    .smp_select_h    (smp_select_h),
-    .core_clk        (core_clk),
-    .smp_clk         (smp_clk),
-    .cfg_clk         (cfg_clk),
-    .core_rst_sync_n (core_rst_sync_n),
-    .smp_rst_sync_n  (smp_rst_sync_n),
-    .cfg_rst_sync_n  (cfg_rst_sync_n),
-    .smp_on_n        (smp_on_n),
-    .smp_on_h        (smp_on_h)
-  );
+  // Both units are connected by name, so that the bench also builds against
+  // units without the select reset and the core enable copies.
+  clk_ctrl u_dut (.*);
 
-  // Select registers on the core reset, as in mode_ctrl
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      core_select_h <= 1'b0;
-      smp_select_h <= 1'b0;
-    end else begin
-      core_select_h <= want_core_h;
-      smp_select_h <= want_smp_h;
-    end
-  end
+  mode_ctrl u_mode (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .*
+  );
 
   // Run the four sources from random phases
   realtime phase[4];
@@ -124,14 +130,18 @@ module clk_ctrl_tb;
   end
 
   // Check every pulse at the three outputs
+  // A cfg_clk phase is one core_clk period, so it must last two shortest
+  // pulses.
   realtime last_edge[3];
   realtime rises[3][9];
 
   function automatic void check_pulse(int index, logic level);
     string names[3] = '{"core_clk", "smp_clk", "cfg_clk"};
+    realtime bound;
+    bound = index == 2 ? MIN_CFG_PHASE : MIN_PULSE;
     if (checking) begin
       checked++;
-      if ($realtime - last_edge[index] < MIN_PULSE - 0.001ns) begin
+      if ($realtime - last_edge[index] < bound - 0.001ns) begin
         errors++;
         if (errors <= 20) begin
           $display("ERROR at %0.3f ns: %s %s pulse of %0.3f ns", $realtime / 1ns, names[index],
@@ -151,6 +161,24 @@ module clk_ctrl_tb;
   always @(core_clk) check_pulse(0, core_clk);
   always @(smp_clk) check_pulse(1, smp_clk);
   always @(cfg_clk) check_pulse(2, cfg_clk);
+
+  // Check that no mux runs both branches at once
+  function automatic void check_branches(string name, logic enable_n, logic enable_h);
+    if (checking && enable_n === 1'b1 && enable_h === 1'b1) begin
+      errors++;
+      if (errors <= 20) begin
+        $display("ERROR at %0.3f ns: both branches of the %s mux enabled", $realtime / 1ns, name);
+      end
+    end
+  endfunction
+
+  always @(u_dut.core_enable_n or u_dut.core_enable_h) begin
+    check_branches("core_clk", u_dut.core_enable_n, u_dut.core_enable_h);
+  end
+
+  always @(u_dut.smp_enable_n or u_dut.smp_enable_h) begin
+    check_branches("smp_clk", u_dut.smp_enable_n, u_dut.smp_enable_h);
+  end
 
   // Compare the recent periods of the outputs with the wanted modes
   function automatic realtime period_of(int index);
@@ -178,11 +206,54 @@ module clk_ctrl_tb;
     end
   endtask
 
-  // Switch as mode_ctrl does: the sample clock first, the core clock later
-  task automatic switch_to(input bit mode_h);
-    want_smp_h = mode_h;
+  // Pulse a strobe of mode_ctrl for one core_clk cycle
+  task automatic write_mode(input bit mode_h, input logic [15:0] switch_frame);
+    @(posedge core_clk);
+    #0.1ns;
+    mode_target = mode_h;
+    mode_frame = switch_frame;
+    mode_write = 1'b1;
+    @(posedge core_clk);
+    #0.1ns;
+    mode_write = 1'b0;
+  endtask
+
+  task automatic load_timer();
+    @(posedge core_clk);
+    #0.1ns;
+    ref_frame_start = 1'b1;
+    @(posedge core_clk);
+    #0.1ns;
+    ref_frame_start = 1'b0;
+  endtask
+
+  // Start the mode after a core reset with the first MODE write
+  task automatic start_mode(input bit mode_h);
+    write_mode(mode_h, 16'd0);
     #400ns;
-    want_core_h = mode_h;
+    expect_modes(mode_h, mode_h, "first MODE write");
+  endtask
+
+  // Ask for a switch at the next frame, early in a slot
+  task automatic request_switch(input bit mode_h);
+    if (!timer_loaded) begin
+      load_timer();
+    end else begin
+      @(frame);
+    end
+    write_mode(mode_h, frame + 16'd1);
+    @(posedge core_clk);
+    if (mode_status[10:9] != 2'b01) begin
+      errors++;
+      $display("ERROR at %0.3f ns: MODE write for a switch to %s not taken, MODE reads %08h", $realtime / 1ns,
+               mode_h ? "H" : "N", mode_status);
+    end
+  endtask
+
+  // Switch as mode_ctrl does: the sample clock first, the core clock at the boundary
+  task automatic switch_to(input bit mode_h);
+    request_switch(mode_h);
+    @(frame);
     #400ns;
     expect_modes(mode_h, mode_h, mode_h ? "switch to H" : "switch to N");
   endtask
@@ -224,16 +295,76 @@ module clk_ctrl_tb;
 
     // A core reset hands both muxes back to mode N
     if (which == 0) begin
-      want_core_h = 1'b0;
-      want_smp_h = 1'b0;
       expect_modes(1'b0, 1'b0, "after core reset");
-      if (mode_h) begin
-        switch_to(1'b1);
-      end
+      start_mode(mode_h);
     end else begin
       expect_modes(mode_h, mode_h, "after reset");
     end
   endtask
+
+  // Assert core_rst_n at an offset after a select rises in a switch from N to H
+  // The core select rises at the switching boundary and the sample select 384
+  // cycles before it. The reset comes within the handover that follows and is
+  // held 100 to 200 ns, or else 20 to 60 ns with the first MODE write naming H
+  // straight after its release, while the muxes may still be handing back.
+  int faulty_trials = 0;
+
+  task automatic handover_reset(input bit at_smp, input bit quick, input realtime offset);
+    realtime hold;
+    int errors_before;
+    string mux;
+    mux = at_smp ? "smp_clk" : "core_clk";
+    errors_before = errors;
+    request_switch(1'b1);
+    if (at_smp) begin
+      @(posedge smp_select_h);
+    end else begin
+      @(posedge core_select_h);
+    end
+    #offset;
+    core_rst_n = 1'b0;
+    hold = quick ? (20 + $urandom() % 41) * 1ns : (100 + $urandom() % 101) * 1ns;
+    #hold;
+    core_rst_n = 1'b1;
+    if (quick) begin
+      @(posedge core_rst_sync_n);
+      write_mode(1'b1, 16'd0);
+      #400ns;
+      expect_modes(1'b1, 1'b1, $sformatf("after a core reset %0.2f ns into the %s handover and a MODE write",
+                                         offset / 1ns, mux));
+      core_rst_n = 1'b0;
+      #200ns;
+      core_rst_n = 1'b1;
+    end
+    #300ns;
+    expect_modes(1'b0, 1'b0, $sformatf("after a core reset %0.2f ns into the %s handover", offset / 1ns, mux));
+    if (errors != errors_before) begin
+      faulty_trials++;
+      $display("%s handover: core reset %0.2f ns after the select, held %0.0f ns: %0d errors", mux, offset / 1ns,
+               hold / 1ns, errors - errors_before);
+    end
+    start_mode(1'b0);
+  endtask
+
+  task automatic handover_sweep(input bit at_smp, input bit quick, input int count, input realtime step);
+    string mux;
+    string kind;
+    mux = at_smp ? "smp_clk" : "core_clk";
+    kind = quick ? ", short, then MODE H" : "";
+    faulty_trials = 0;
+    for (int k = 0; k < count; k++) begin
+      handover_reset(at_smp, quick, k * step);
+    end
+    $display("%s handover: %0d core resets from 0 to %0.1f ns after the select%s, %0d with a fault", mux, count,
+             (count - 1) * step / 1ns, kind, faulty_trials);
+  endtask
+
+  // Stop a bench that waits for a select or a boundary that never comes
+  initial begin
+    #50ms;
+    $display("FAIL clk_ctrl bench: still running after 50 ms, %0d errors", errors);
+    $finish;
+  end
 
   initial begin
     string names[3] = '{"core_rst_n", "smp_rst_n", "cfg_rst_n"};
@@ -249,6 +380,7 @@ module clk_ctrl_tb;
     $display("power-up: both muxes in mode N");
 
     // Switch N, H, N and back to H
+    start_mode(1'b0);
     switch_to(1'b1);
     switch_to(1'b0);
     switch_to(1'b1);
@@ -268,6 +400,17 @@ module clk_ctrl_tb;
                  mode == 1 ? "H" : "N", RESET_TRIALS, names[which], checked, errors);
       end
     end
+
+    // Core resets in the handovers of a switch from N to H
+    core_rst_n = 1'b0;
+    #200ns;
+    core_rst_n = 1'b1;
+    #300ns;
+    start_mode(1'b0);
+    handover_sweep(1'b0, 1'b0, CORE_OFFSETS, CORE_STEP);
+    handover_sweep(1'b1, 1'b0, SMP_OFFSETS, SMP_STEP);
+    handover_sweep(1'b0, 1'b1, CORE_OFFSETS / 2, 2 * CORE_STEP);
+    handover_sweep(1'b1, 1'b1, SMP_OFFSETS / 2, 2 * SMP_STEP);
 
     // Hand all three outputs to scan_clk in test mode
     checking = 1'b0;

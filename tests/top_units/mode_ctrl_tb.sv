@@ -13,7 +13,9 @@ module mode_ctrl_tb;
   int               errors = 0;
   int               checked = 0;
 
-  // Timer and mode control
+  // Timer and mode control, with both muxes settled in mode N
+  // Both units are connected by name, so that the bench also builds against
+  // a mode_ctrl without the mux handover inputs.
   logic [16:0]      slot_cycles_n = 17'(SLOT);
   logic [16:0]      slot_cycles_h = 17'(SLOT);
   logic [3:0]       frame_slots = 4'd1;
@@ -23,6 +25,9 @@ module mode_ctrl_tb;
   logic [15:0]      mode_frame = '0;
   logic             frame_write = 1'b0;
   logic [15:0]      frame_value = '0;
+  logic             select_rst_n = 1'b1;
+  logic             core_on_n = 1'b1;
+  logic             core_on_h = 1'b0;
   logic             smp_on_n = 1'b1;
   logic             smp_on_h = 1'b0;
   logic             core_select_h;

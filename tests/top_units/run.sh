@@ -43,7 +43,7 @@ run_bench() {
 }
 
 run_bench clk_ctrl \
-  "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/clock_mux.sv" "$rtl/clk_ctrl.sv" \
+  "$rtl/eq_pkg.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/clock_mux.sv" "$rtl/clk_ctrl.sv" "$rtl/mode_ctrl.sv" \
   "$here/cells.sv" "$here/clk_ctrl_tb.sv"
 
 run_bench smp_fifo \
