@@ -43,7 +43,7 @@ run_bench() {
 }
 
 run_bench clk_ctrl \
-  "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/clock_mux.sv" "$rtl/clk_ctrl.sv" \
+  "$rtl/eq_pkg.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/clock_mux.sv" "$rtl/clk_ctrl.sv" "$rtl/mode_ctrl.sv" \
   "$here/cells.sv" "$here/clk_ctrl_tb.sv"
 
 run_bench smp_fifo \
@@ -55,6 +55,11 @@ for start in 1 2 3 4; do
   RUN_ARGS="+verilator+rand+reset+2 +verilator+seed+$start" run_bench smp_steer --x-initial unique --x-assign unique \
     "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "$rtl/smp_steer.sv" "$root/tests/scan/clock_gates.v" "$here/smp_steer_tb.sv"
 done
+
+# Reload the slot timer after a REF_STREAM write
+run_bench mode_ctrl \
+  "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "$rtl/mode_ctrl.sv" "$rtl/smp_steer.sv" "$root/tests/scan/clock_gates.v" \
+  "$here/mode_ctrl_tb.sv"
 
 # Judge burst deadlines at a switching boundary
 # SLOT_SCHED names another slot_sched.sv, such as an earlier release's.
