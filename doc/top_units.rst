@@ -120,7 +120,7 @@ Each reset port passes through a ``reset_sync`` on its own clock, which asserts 
      - At assertion
      - At release
    * - core_rst_n
-     - Every core_clk register is cleared at once. Both selects return to N and the muxes hand over. The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready flops are cleared, and the front end ends a request in flight with SLVERR once it sees the core down, within two cfg_clk cycles.
+     - Every core_clk register is cleared at once. Both selects return to N and the muxes hand over. The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready flops are cleared. Within two cfg_clk cycles of seeing the core down, the front end ends every request that it holds with SLVERR, on both channels at once, whether or not it had passed the request to the register file. A write whose address or data alone it held is ended with SLVERR when the rest arrives.
      - The core comes up two core_clk edges after the port. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
    * - smp_rst_n
      - The FIFO write side is cleared at once, and the read side is cleared at once through the bridge. The input register and the drop counter keep running, so samples that arrive while the write side is held are counted in DROP_COUNT.
@@ -321,5 +321,7 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
      - every pulse at core_clk, smp_clk and cfg_clk is at least 4.006 ns, through N-H-N switches and with each reset asserted at 50 random phases in each mode. After each step the three periods must match the modes, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset.
    * - slot_sched_tb
      - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
+   * - axi_front_tb ``+case=held``
+     - the AXI front end and the register file, with clk_ctrl and mode_ctrl, through core resets asserted 0.1 to 8 ns after the front end takes a pair of transfers and held 1 to 2 us, in both modes: a REF_STREAM write and a FRAME read on one edge, a FRAME read and one cycle later a REF_STREAM or MODE write naming the other mode, the same two cycles later with the read's response held by rready, and a write address taken alone with its data sent after the reset. Every held request must end once with SLVERR within two cfg_clk cycles of u_axi_regs.front_up falling, a read answered before the reset once with OKAY, and after the reset REF_STREAM must read 0 and MODE 0x800 before the port takes ordinary transfers again.
    * - smp_fifo_tb
      - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.

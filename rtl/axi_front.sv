@@ -56,6 +56,8 @@ module axi_front (
   logic [3:0]   w_strb;
   logic         ar_held;
   logic [9:0]   ar_addr;
+  logic         write_cut;
+  logic         read_cut;
   front_state_t state;
 
   logic         aw_take;
@@ -63,9 +65,14 @@ module axi_front (
   logic         ar_take;
   logic         write_done;
   logic         read_done;
+  logic         request_done;
   logic         aw_next;
   logic         w_next;
   logic         ar_next;
+  logic         write_fresh;
+  logic         read_fresh;
+  logic         write_end;
+  logic         read_end;
   logic [3:0]   unused_byte_lanes;
   logic         finish;
   logic         granted;
@@ -102,8 +109,8 @@ module axi_front (
   assign aw_take = s_axi_awvalid && s_axi_awready;
   assign w_take = s_axi_wvalid && s_axi_wready;
   assign ar_take = s_axi_arvalid && s_axi_arready;
-  assign write_done = state == FRONT_RESPOND && req_write && s_axi_bvalid && s_axi_bready;
-  assign read_done = state == FRONT_RESPOND && !req_write && s_axi_rvalid && s_axi_rready;
+  assign write_done = s_axi_bvalid && s_axi_bready;
+  assign read_done = s_axi_rvalid && s_axi_rready;
   assign aw_next = (aw_held || aw_take) && !write_done;
   assign w_next = (w_held || w_take) && !write_done;
   assign ar_next = (ar_held || ar_take) && !read_done;
@@ -147,10 +154,26 @@ module axi_front (
     end
   end
 
+  // Mark what the front end holds while it sees the core down
+  // A marked request is ended with SLVERR and never passed to the core, even
+  // when its write data comes after the reset.
+  always_ff @(posedge clk or negedge front_rst_n) begin
+    if (!front_rst_n) begin
+      write_cut <= 1'b0;
+      read_cut <= 1'b0;
+    end else begin
+      write_cut <= (write_cut || (!front_up && (aw_held || w_held))) && !write_done;
+      read_cut <= (read_cut || (!front_up && ar_held)) && !read_done;
+    end
+  end
+
   // Pass one transaction at a time to the core, writes first
   assign req_addr = req_write ? aw_addr : ar_addr;
   assign req_wdata = w_data;
   assign req_strb = w_strb;
+  assign write_fresh = aw_held && w_held && !write_cut;
+  assign read_fresh = ar_held && !read_cut;
+  assign request_done = req_write ? write_done : read_done;
 
   always_ff @(posedge clk or negedge front_rst_n) begin
     if (!front_rst_n) begin
@@ -160,11 +183,11 @@ module axi_front (
     end else begin
       case (state)
         FRONT_IDLE: begin
-          if (front_up && !ack && aw_held && w_held) begin
+          if (front_up && !ack && write_fresh) begin
             req <= 1'b1;
             req_write <= 1'b1;
             state <= FRONT_REQUEST;
-          end else if (front_up && !ack && ar_held) begin
+          end else if (front_up && !ack && read_fresh) begin
             req <= 1'b1;
             req_write <= 1'b0;
             state <= FRONT_REQUEST;
@@ -180,7 +203,7 @@ module axi_front (
         end
 
         default: begin
-          if (write_done || read_done) begin
+          if (request_done) begin
             state <= FRONT_IDLE;
           end
         end
@@ -189,8 +212,12 @@ module axi_front (
   end
 
   // Respond, and drop the response at once on a cfg reset
+  // Every whole request held while the core is down, passed or not, is ended
+  // in the cycle after the front end sees it, on both channels at once.
   assign finish = state == FRONT_REQUEST && (ack || !front_up);
   assign granted = ack && front_up && !ack_error;
+  assign write_end = aw_held && w_held && (write_cut || !front_up) && !s_axi_bvalid;
+  assign read_end = ar_held && !front_up && !s_axi_rvalid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,13 +227,13 @@ module axi_front (
       s_axi_rresp <= OKAY;
       s_axi_rdata <= '0;
     end else begin
-      if (finish && req_write) begin
+      if ((finish && req_write) || write_end) begin
         s_axi_bvalid <= 1'b1;
-        s_axi_bresp <= granted ? OKAY : SLVERR;
+        s_axi_bresp <= granted && !write_end ? OKAY : SLVERR;
       end else if (write_done) begin
         s_axi_bvalid <= 1'b0;
       end
-      if (finish && !req_write) begin
+      if ((finish && !req_write) || read_end) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp <= granted ? OKAY : SLVERR;
         s_axi_rdata <= ack && front_up ? ack_rdata : '0;

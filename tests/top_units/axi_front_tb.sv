@@ -1,0 +1,662 @@
+// AXI front end and register file through core resets
+
+`timescale 1ns/1ps
+
+module axi_front_tb;
+
+  localparam realtime PERIOD_CORE_N = 9.6154ns;
+  localparam realtime PERIOD_CORE_H = 8.0128ns;
+  localparam realtime PERIOD_SMP_N = 12.8206ns;
+  localparam realtime PERIOD_SMP_H = 10.6838ns;
+  localparam int TIMEOUT_CYCLES = 200;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_REF_STREAM = 12'h008;
+  localparam logic [11:0] REG_MODE = 12'h018;
+  localparam logic [11:0] REG_FRAME = 12'h020;
+  localparam logic [31:0] BLOCK_ID = 32'h5445_5131;
+  localparam logic [31:0] MODE_AFTER_RESET = 32'h0000_0800;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Sources and resets
+  logic core_clk_n = 1'b0;
+  logic core_clk_h = 1'b0;
+  logic smp_clk_n = 1'b0;
+  logic smp_clk_h = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic smp_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  // Clocks and resets as eq_top makes them
+  logic core_clk;
+  logic smp_clk;
+  logic cfg_clk;
+  logic core_rst_sync_n;
+  logic smp_rst_sync_n;
+  logic cfg_rst_sync_n;
+  logic core_select_h;
+  logic smp_select_h;
+  logic smp_on_n;
+  logic smp_on_h;
+
+  // AXI master
+  logic [11:0] s_axi_awaddr = '0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b1;
+  logic [11:0] s_axi_araddr = '0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b1;
+
+  // Registers, timer and scheduler side
+  logic        run;
+  logic [5:0]  ref_stream;
+  logic [16:0] slot_cycles_n;
+  logic [16:0] slot_cycles_h;
+  logic [3:0]  frame_slots;
+  logic        ref_write;
+  logic        mode_write;
+  logic        mode_target;
+  logic [15:0] mode_frame;
+  logic        frame_write;
+  logic [15:0] frame_value;
+  logic [31:0] mode_status;
+  logic        timer_loaded;
+  logic [2:0]  timeslot;
+  logic [15:0] frame;
+  logic        write_open;
+  logic        parity_near;
+  logic        in_window;
+  logic        after_switch;
+  logic [2:0]  near_slot;
+  logic [15:0] near_frame;
+  logic        near_mode;
+  logic [16:0] slot_length;
+  logic        reg_read;
+  logic        reg_write;
+  logic [5:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic [3:0]  reg_strb;
+  logic [31:0] reg_rdata;
+
+  int unsigned seed = 1;
+  string test_case = "held";
+  int errors = 0;
+  int trials = 0;
+
+  clk_ctrl u_clk_ctrl (
+    .core_clk_n      (core_clk_n),
+    .core_clk_h      (core_clk_h),
+    .smp_clk_n       (smp_clk_n),
+    .smp_clk_h       (smp_clk_h),
+    .scan_clk        (1'b0),
+    .test_mode       (1'b0),
+    .core_rst_n      (core_rst_n),
+    .smp_rst_n       (smp_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .core_select_h   (core_select_h),
+    .smp_select_h    (smp_select_h),
+    .core_clk        (core_clk),
+    .smp_clk         (smp_clk),
+    .cfg_clk         (cfg_clk),
+    .core_rst_sync_n (core_rst_sync_n),
+    .smp_rst_sync_n  (smp_rst_sync_n),
+    .cfg_rst_sync_n  (cfg_rst_sync_n),
+    .smp_on_n        (smp_on_n),
+    .smp_on_h        (smp_on_h)
+  );
+
+  mode_ctrl u_mode_ctrl (
+    .clk             (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .slot_cycles_n   (slot_cycles_n),
+    .slot_cycles_h   (slot_cycles_h),
+    .frame_slots     (frame_slots),
+    .ref_write       (ref_write),
+    .mode_write      (mode_write),
+    .mode_target     (mode_target),
+    .mode_frame      (mode_frame),
+    .frame_write     (frame_write),
+    .frame_value     (frame_value),
+    .ref_frame_start (1'b0),
+    .smp_on_n        (smp_on_n),
+    .smp_on_h        (smp_on_h),
+    .core_select_h   (core_select_h),
+    .smp_select_h    (smp_select_h),
+    .write_open      (write_open),
+    .timer_loaded    (timer_loaded),
+    .parity_near     (parity_near),
+    .in_window       (in_window),
+    .after_switch    (after_switch),
+    .near_slot       (near_slot),
+    .near_frame      (near_frame),
+    .near_mode       (near_mode),
+    .slot_length     (slot_length),
+    .mode_status     (mode_status),
+    .timeslot        (timeslot),
+    .frame           (frame)
+  );
+
+  axi_regs u_axi_regs (
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_sync_n),
+    .test_mode     (1'b0),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .run           (run),
+    .ref_stream    (ref_stream),
+    .slot_cycles_n (slot_cycles_n),
+    .slot_cycles_h (slot_cycles_h),
+    .frame_slots   (frame_slots),
+    .ref_write     (ref_write),
+    .mode_write    (mode_write),
+    .mode_target   (mode_target),
+    .mode_frame    (mode_frame),
+    .frame_write   (frame_write),
+    .frame_value   (frame_value),
+    .mode_status   (mode_status),
+    .timer_loaded  (timer_loaded),
+    .timeslot      (timeslot),
+    .frame         (frame),
+    .fifo_drop     (1'b0),
+    .steer_drop    (1'b0),
+    .slip          (1'b0),
+    .reg_read      (reg_read),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_strb      (reg_strb),
+    .reg_rdata     (reg_rdata)
+  );
+
+  // Return a scheduler word as slot_sched does, registered on the read strobe
+  function automatic logic [31:0] scheduler_word(input logic [5:0] address);
+    return {16'h5C4E, 10'd0, address};
+  endfunction
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      reg_rdata <= '0;
+    end else if (reg_read) begin
+      reg_rdata <= scheduler_word(reg_addr);
+    end
+  end
+
+  // Run the four sources from random phases
+  realtime phase[4];
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    phase[0] = ($urandom(seed) % 10000) * PERIOD_CORE_N / 10000.0;
+    phase[1] = ($urandom() % 10000) * PERIOD_CORE_H / 10000.0;
+    phase[2] = ($urandom() % 10000) * PERIOD_SMP_N / 10000.0;
+    phase[3] = ($urandom() % 10000) * PERIOD_SMP_H / 10000.0;
+  end
+
+  initial begin
+    #1ps;
+    #(phase[0]);
+    forever begin
+      core_clk_n = !core_clk_n;
+      #(PERIOD_CORE_N / 2.0);
+    end
+  end
+
+  initial begin
+    #1ps;
+    #(phase[1]);
+    forever begin
+      core_clk_h = !core_clk_h;
+      #(PERIOD_CORE_H / 2.0);
+    end
+  end
+
+  initial begin
+    #1ps;
+    #(phase[2]);
+    forever begin
+      smp_clk_n = !smp_clk_n;
+      #(PERIOD_SMP_N / 2.0);
+    end
+  end
+
+  initial begin
+    #1ps;
+    #(phase[3]);
+    forever begin
+      smp_clk_h = !smp_clk_h;
+      #(PERIOD_SMP_H / 2.0);
+    end
+  end
+
+  // Note the last edge of each clock and the front end seeing the core down
+  realtime cfg_period = 2 * PERIOD_CORE_N;
+  realtime last_cfg_edge = 0;
+  realtime down_time = 0;
+  realtime reset_time = 0;
+  realtime release_time = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_period = $realtime - last_cfg_edge;
+    last_cfg_edge = $realtime;
+  end
+
+  always @(negedge u_axi_regs.front_up) begin
+    down_time = $realtime;
+  end
+
+  // Record every transfer and response as the master sees them
+  int aw_taken = 0;
+  int w_taken = 0;
+  int ar_taken = 0;
+  realtime aw_time[$];
+  realtime w_time[$];
+  realtime ar_time[$];
+  logic [1:0] b_response[$];
+  logic [1:0] r_response[$];
+  logic [31:0] r_data[$];
+  realtime b_rise[$];
+  realtime r_rise[$];
+  bit checking = 1'b0;
+
+  function automatic void error(input string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR at %0.3f ns: %s", $realtime / 1ns, text);
+    end
+  endfunction
+
+  always @(posedge cfg_clk) begin
+    if (checking && !core_rst_n && ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)
+                                    || (s_axi_arvalid && s_axi_arready))) begin
+      error("transfer taken while core_rst_n is asserted");
+    end
+    if (s_axi_awvalid && s_axi_awready) begin
+      aw_taken++;
+      aw_time.push_back($realtime);
+    end
+    if (s_axi_wvalid && s_axi_wready) begin
+      w_taken++;
+      w_time.push_back($realtime);
+    end
+    if (s_axi_arvalid && s_axi_arready) begin
+      ar_taken++;
+      ar_time.push_back($realtime);
+    end
+    if (s_axi_bvalid && s_axi_bready) begin
+      b_response.push_back(s_axi_bresp);
+    end
+    if (s_axi_rvalid && s_axi_rready) begin
+      r_response.push_back(s_axi_rresp);
+      r_data.push_back(s_axi_rdata);
+    end
+  end
+
+  // Allow a response only for a transfer that waits for one
+  always @(posedge s_axi_bvalid) begin
+    b_rise.push_back($realtime);
+    if (checking && b_rise.size() > (aw_taken < w_taken ? aw_taken : w_taken)) begin
+      error("write response with no write waiting for it");
+    end
+  end
+
+  always @(posedge s_axi_rvalid) begin
+    r_rise.push_back($realtime);
+    if (checking && r_rise.size() > ar_taken) begin
+      error("read response with no read waiting for it");
+    end
+  end
+
+  // Step past the next cfg_clk edge
+  task automatic step();
+    @(posedge cfg_clk);
+    #1ns;
+  endtask
+
+  // Offer a write and a read, holding each until it is taken
+  int writes_sent = 0;
+  int reads_sent = 0;
+
+  task automatic send(input bit write, input bit read, input logic [11:0] write_address,
+                      input logic [31:0] value, input logic [11:0] read_address);
+    int aw_goal;
+    int w_goal;
+    int ar_goal;
+    int cycles;
+    aw_goal = aw_taken + int'(write);
+    w_goal = w_taken + int'(write);
+    ar_goal = ar_taken + int'(read);
+    s_axi_awaddr = write_address;
+    s_axi_awvalid = write;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = write;
+    s_axi_araddr = read_address;
+    s_axi_arvalid = read;
+    writes_sent += int'(write);
+    reads_sent += int'(read);
+    cycles = 0;
+    while (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid) begin
+      step();
+      cycles++;
+      s_axi_awvalid = s_axi_awvalid && aw_taken < aw_goal;
+      s_axi_wvalid = s_axi_wvalid && w_taken < w_goal;
+      s_axi_arvalid = s_axi_arvalid && ar_taken < ar_goal;
+      if (cycles > TIMEOUT_CYCLES) begin
+        error($sformatf("no ready for a transfer after %0d cycles", TIMEOUT_CYCLES));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        writes_sent = aw_taken;
+        reads_sent = ar_taken;
+      end
+    end
+  endtask
+
+  // Wait for the responses of every transfer sent
+  task automatic settle();
+    int cycles;
+    cycles = 0;
+    while ((b_response.size() < writes_sent || r_response.size() < reads_sent) && cycles < TIMEOUT_CYCLES) begin
+      step();
+      cycles++;
+    end
+    repeat (4) step();
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] value, output logic [1:0] response);
+    int index;
+    index = writes_sent;
+    send(1'b1, 1'b0, address, value, '0);
+    settle();
+    response = b_response.size() > index ? b_response[index] : 2'bxx;
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] value, output logic [1:0] response);
+    int index;
+    index = reads_sent;
+    send(1'b0, 1'b1, '0, '0, address);
+    settle();
+    response = r_response.size() > index ? r_response[index] : 2'bxx;
+    value = r_data.size() > index ? r_data[index] : 'x;
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    read_reg(address, data, response);
+    if (response !== OKAY || data !== value) begin
+      error($sformatf("%s: response %0d with %08h, OKAY with %08h expected", what, response, data, value));
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [1:0] response;
+    write_reg(address, value, response);
+    if (response !== OKAY) begin
+      error($sformatf("%s: response %0d, OKAY expected", what, response));
+    end
+  endtask
+
+  // Write the first MODE after a core reset, which switches at once
+  task automatic start_mode(input bit mode_h, input string what);
+    expect_write(REG_MODE, 32'(mode_h), what);
+    repeat (8) step();
+    expect_read(REG_MODE, mode_h ? 32'h0000_0101 : 32'h0000_0000, what);
+  endtask
+
+  // Assert core_rst_n at a set time, hold it and release it on core_clk
+  task automatic pulse_core_reset(input realtime hold);
+    #hold;
+    @(posedge core_clk);
+    #1ns;
+    core_rst_n = 1'b1;
+    release_time = $realtime;
+  endtask
+
+  // Check the reset values, then the port with ordinary transfers
+  task automatic check_after_reset(input bit mode_h, input logic [5:0] stream, input string what);
+    int cycles;
+    cycles = 0;
+    while (!(s_axi_awready && s_axi_wready && s_axi_arready) && cycles < TIMEOUT_CYCLES) begin
+      step();
+      cycles++;
+    end
+    expect_read(REG_REF_STREAM, 32'd0, {what, ", REF_STREAM after the reset"});
+    expect_read(REG_MODE, MODE_AFTER_RESET, {what, ", MODE after the reset"});
+    start_mode(mode_h, {what, ", first MODE write after the reset"});
+    expect_write(REG_REF_STREAM, 32'(stream), {what, ", REF_STREAM write after the reset"});
+    expect_read(REG_REF_STREAM, 32'(stream), {what, ", REF_STREAM read after the reset"});
+    expect_read(REG_ID, BLOCK_ID, {what, ", ID read after the reset"});
+  endtask
+
+  // Hold two requests in the front end and reset the core under them
+  // Kind 0 takes a REF_STREAM write and a FRAME read on one edge, kind 1 a
+  // FRAME read and gap cycles later a REF_STREAM write, and kind 2 the same
+  // with a MODE write that names the other mode. Two cycles after its
+  // handshake the read has run and been answered, so rready is held low to
+  // keep it, with the write behind it, in the front end through the reset.
+  task automatic held_trial(input bit mode_h, input int kind, input int gap, input realtime delay);
+    string name;
+    bit read_answered;
+    int b_first;
+    int r_first;
+    int b_rise_first;
+    int r_rise_first;
+    realtime taken_at;
+    realtime spacing;
+    realtime hold;
+    realtime latest;
+    logic [11:0] write_address;
+    logic [31:0] value;
+
+    name = $sformatf("mode %s, %s, reset %0.2f ns after", mode_h ? "H" : "N",
+                     kind == 0 ? "write and read on one edge"
+                     : $sformatf("read, %s write %0d cycles later", kind == 1 ? "REF_STREAM" : "MODE", gap),
+                     delay / 1ns);
+    read_answered = kind != 0 && gap == 2;
+    write_address = kind == 2 ? REG_MODE : REG_REF_STREAM;
+    value = kind == 2 ? {16'h0123, 15'd0, !mode_h} : 32'(1 + $urandom() % 63);
+    b_first = b_response.size();
+    r_first = r_response.size();
+    b_rise_first = b_rise.size();
+    r_rise_first = r_rise.size();
+
+    // Take both transfers, then assert the reset after the second
+    step();
+    s_axi_rready = !read_answered;
+    s_axi_araddr = REG_FRAME;
+    s_axi_arvalid = 1'b1;
+    if (kind != 0) begin
+      step();
+      s_axi_arvalid = 1'b0;
+      repeat (gap - 1) step();
+    end
+    s_axi_awaddr = write_address;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    @(posedge cfg_clk);
+    taken_at = $realtime;
+    hold = (1000 + $urandom() % 1000) * 1ns;
+    fork
+      begin
+        #delay;
+        core_rst_n = 1'b0;
+        reset_time = $realtime;
+      end
+    join_none
+    #1ns;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    writes_sent++;
+    reads_sent++;
+    spacing = kind == 0 ? 0.0 : gap * cfg_period;
+    if (aw_time.size() == 0 || aw_time[$] != taken_at || w_time[$] != taken_at || ar_time.size() == 0
+        || ar_time[$] < taken_at - spacing - 0.1ns || ar_time[$] > taken_at - spacing + 0.1ns) begin
+      error($sformatf("%s: transfers not taken on the edges wanted", name));
+    end
+    pulse_core_reset(hold - delay);
+    repeat (20) step();
+    s_axi_rready = 1'b1;
+    settle();
+
+    // End each held transfer once, with SLVERR, soon after the core is seen down
+    latest = down_time + 2 * cfg_period + 0.01ns;
+    if (b_response.size() != b_first + 1 || r_response.size() != r_first + 1) begin
+      error($sformatf("%s: %0d write and %0d read responses for one of each held", name,
+                      b_response.size() - b_first, r_response.size() - r_first));
+    end else if (b_response[b_first] !== SLVERR || r_response[r_first] !== (read_answered ? OKAY : SLVERR)
+                 || r_data[r_first] !== '0) begin
+      error($sformatf("%s: held write ended %0d, read %0d with %08h, SLVERR and %s with 0 expected", name,
+                      b_response[b_first], r_response[r_first], r_data[r_first],
+                      read_answered ? "OKAY" : "SLVERR"));
+    end else if (b_rise[b_rise_first] < reset_time || b_rise[b_rise_first] > latest
+                 || (read_answered && r_rise[r_rise_first] > reset_time)
+                 || (!read_answered && (r_rise[r_rise_first] < reset_time || r_rise[r_rise_first] > latest))) begin
+      error($sformatf("%s: responses at %0.1f and %0.1f ns, reset at %0.1f ns, core seen down at %0.1f ns", name,
+                      b_rise[b_rise_first] / 1ns, r_rise[r_rise_first] / 1ns, reset_time / 1ns, down_time / 1ns));
+    end
+    check_after_reset(mode_h, 6'(trials), name);
+    trials++;
+    $display("%s: write %s, read %s, %0d errors so far", name, response_name(b_response, b_first),
+             response_name(r_response, r_first), errors);
+  endtask
+
+  function automatic string response_name(input logic [1:0] responses[$], input int index);
+    if (index >= responses.size()) begin
+      return "unanswered";
+    end
+    return responses[index] === OKAY ? "OKAY" : responses[index] === SLVERR ? "SLVERR" : "other";
+  endfunction
+
+  // Take a write address alone, reset the core and send the data after it
+  task automatic split_trial(input bit mode_h, input realtime delay);
+    string name;
+    int b_first;
+    realtime hold;
+
+    name = $sformatf("mode %s, write address alone, reset %0.2f ns after", mode_h ? "H" : "N", delay / 1ns);
+    b_first = b_response.size();
+    step();
+    s_axi_awaddr = REG_REF_STREAM;
+    s_axi_awvalid = 1'b1;
+    @(posedge cfg_clk);
+    hold = (1000 + $urandom() % 1000) * 1ns;
+    fork
+      begin
+        #delay;
+        core_rst_n = 1'b0;
+        reset_time = $realtime;
+      end
+    join_none
+    #1ns;
+    s_axi_awvalid = 1'b0;
+    pulse_core_reset(hold - delay);
+    repeat (20) step();
+    s_axi_wdata = 32'd33;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    writes_sent++;
+    while (s_axi_wvalid && !s_axi_wready) begin
+      step();
+    end
+    step();
+    s_axi_wvalid = 1'b0;
+    settle();
+    if (b_response.size() != b_first + 1 || b_response[b_first] !== SLVERR) begin
+      error($sformatf("%s: %0d responses, the first %s, one SLVERR expected", name, b_response.size() - b_first,
+                      response_name(b_response, b_first)));
+    end
+    check_after_reset(mode_h, 6'(trials), name);
+    trials++;
+    $display("%s: write %s, %0d errors so far", name, response_name(b_response, b_first), errors);
+  endtask
+
+  // Reset the core alone and start it in the mode named
+  task automatic restart(input bit mode_h);
+    step();
+    core_rst_n = 1'b0;
+    reset_time = $realtime;
+    pulse_core_reset(300ns);
+    check_after_reset(mode_h, 6'd1, $sformatf("restart in mode %s", mode_h ? "H" : "N"));
+  endtask
+
+  // Bring the block up from power-up, in mode N
+  task automatic bring_up();
+    #200ns;
+    smp_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    #100ns;
+    @(posedge cfg_clk);
+    #1ns;
+    cfg_rst_n = 1'b1;
+    repeat (10) step();
+    checking = 1'b1;
+    expect_read(REG_MODE, MODE_AFTER_RESET, "MODE after power-up");
+    start_mode(1'b0, "first MODE write after power-up");
+  endtask
+
+  initial begin
+    realtime delays[5] = '{0.1ns, 2.0ns, 4.0ns, 6.0ns, 8.0ns};
+    void'($value$plusargs("case=%s", test_case));
+    bring_up();
+
+    if (test_case == "held") begin
+      for (int mode = 0; mode < 2; mode++) begin
+        if (mode == 1) begin
+          restart(1'b1);
+        end
+        for (int kind = 0; kind < 3; kind++) begin
+          for (int gap = 1; gap <= (kind == 0 ? 1 : 2); gap++) begin
+            foreach (delays[d]) begin
+              held_trial(mode == 1, kind, gap, delays[d]);
+            end
+          end
+        end
+        split_trial(mode == 1, delays[mode * 2 + 1]);
+      end
+      if (errors == 0 && trials == 52) begin
+        $display("PASS axi_front bench: every request held at %0d core resets ended with SLVERR", trials);
+      end else begin
+        $display("FAIL axi_front bench: %0d errors in %0d core resets under held requests", errors, trials);
+      end
+    end else begin
+      $display("FAIL axi_front bench: no case %s", test_case);
+    end
+    $finish;
+  end
+
+endmodule
