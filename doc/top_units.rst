@@ -106,12 +106,12 @@ The select registers ``core_select_h`` and ``smp_select_h`` are core_clk registe
 
 The sizes in the RTL are starting points. The layout gives these cells their final sizes, because the pulse widths depend on the routed loads.
 
-Keep these flops out of the scan chains, because test_mode bypasses them: the enable synchronizers ``u_enable_n`` and ``u_enable_h`` of both muxes, the reset synchronizers ``u_clk_ctrl.u_core_reset``, ``u_smp_reset``, ``u_cfg_reset``, ``u_smp_fifo.u_core_reset_smp`` and ``u_smp_fifo.u_smp_reset_core``, and the reset stages ``u_clk_ctrl.u_divide_release`` and ``u_axi_regs.u_front.u_front_hold``. Every instance of ``sync_2ff`` and ``reset_sync`` has a first stage on which no chain may end.
+Keep these flops out of the scan chains, because test_mode bypasses them: the enable synchronizers ``u_enable_n`` and ``u_enable_h`` of both muxes, the reset synchronizers ``u_clk_ctrl.u_core_reset``, ``u_smp_reset``, ``u_cfg_reset``, ``u_smp_fifo.u_core_reset_smp``, ``u_smp_fifo.u_smp_reset_core`` and ``u_axi_regs.u_front.u_core_on``, and the reset stages ``u_clk_ctrl.u_divide_release``, ``u_axi_regs.u_front.u_front_hold`` and ``u_axi_regs.u_core_hold``. Every instance of ``sync_2ff`` and ``reset_sync`` has a first stage on which no chain may end.
 
 Resets
 ------
 
-Each reset port passes through a ``reset_sync`` on its own clock, which asserts at once and releases two edges after the port. The FIFO carries the core and sample resets into each other's domain through two more ``reset_sync`` instances.
+Each reset port passes through a ``reset_sync`` on its own clock, which asserts at once and releases two edges after the port. The FIFO carries the core and sample resets into each other's domain through two more ``reset_sync`` instances, and the AXI front end carries the core reset to cfg_clk through one more (``u_axi_regs.u_front.u_core_on``), which gates the ready signals after their flops.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ Each reset port passes through a ``reset_sync`` on its own clock, which asserts 
      - At assertion
      - At release
    * - core_rst_n
-     - Every core_clk register is cleared at once. Both selects return to N and the muxes hand over. The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready flops are cleared. Within two cfg_clk cycles of seeing the core down, the front end ends every request that it holds with SLVERR, on both channels at once, whether or not it had passed the request to the register file. A write whose address or data alone it held is ended with SLVERR when the rest arrives.
+     - Every core_clk register is cleared at once, except the register file's acknowledge registers, which are cleared at the second core_clk edge after core_up falls (``u_axi_regs.u_core_hold``). Both selects return to N and the muxes hand over. The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready signals fall at once through their gate, while the ready flops and the rest of the front end keep running. Within two cfg_clk cycles of seeing the core down, the front end ends every request that it holds with SLVERR, on both channels at once, whether or not it had passed the request to the register file. A write whose address or data alone it held is ended with SLVERR when the rest arrives.
      - The core comes up two core_clk edges after the port. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
    * - smp_rst_n
      - The FIFO write side is cleared at once, and the read side is cleared at once through the bridge. The input register and the drop counter keep running, so samples that arrive while the write side is held are counted in DROP_COUNT.
@@ -130,6 +130,8 @@ Each reset port passes through a ``reset_sync`` on its own clock, which asserts 
      - The front end is released two cfg_clk edges after its synchronizer, and the ready signals rise about seven cfg_clk cycles after the port.
 
 A core register write is applied in a single core_clk cycle, so it is applied whole or not at all.
+
+A core reset clears no cfg_clk register of the front end between its edges except the two flops of ``u_core_on``, which drive only the ready gate, and the acknowledge reaches the front end only on timed paths. The ready signals, which fall at once, are sampled only by the held flags. While a channel is empty, its holding register loads the bus on every edge, so a ready that falls inside an edge decides only whether the transfer is held and cannot tear its address or data.
 
 Sample path
 -----------
@@ -216,9 +218,9 @@ Registers and AXI
 
 The front end on cfg_clk takes AW, W and AR independently, with one write and one read held at a time. It passes one request at a time to the register file, writes before reads. The register file executes a request in one core_clk cycle, at the first core_clk edge after the cfg_clk edge that raised the request, and its acknowledge is sampled by the next cfg_clk edge. Both paths are timed as ordinary core_clk paths. A write reads the register, replaces the bytes named by s_axi_wstrb and writes the result.
 
-The scheduler's registers (LATE_COUNT, BURST_CYCLES and the CTX and LOG registers) are kept in slot_sched. For these the register file passes a read or write strobe with address bits 5:0, the write data and the byte strobes, and slot_sched registers the selected word in the cycle that executes the request. The register file acknowledges in the same cycle, so these registers take no more cycles than the others, and a read-clear counter is cleared in the cycle that returns it. Only 77 signals pass between the two units.
+The scheduler's registers (LATE_COUNT, BURST_CYCLES and the CTX and LOG registers) are kept in slot_sched. For these the register file passes a read or write strobe with address bits 5:0, the write data and the byte strobes, and slot_sched registers the selected word in the cycle that executes the request. A write is acknowledged in the same cycle. For a read, the register file copies the word into its own acknowledge register two cycles later and acknowledges then, and only if the core is still up, because a core reset clears slot_sched's word at once and the acknowledge registers only at a core_clk edge. A read-clear counter is cleared in the cycle that executes the read. Only 77 signals pass between the two units.
 
-An AXI write takes three cfg_clk cycles from the AW handshake to BVALID, and a read three from AR to RVALID.
+An AXI write takes three cfg_clk cycles from the AW handshake to BVALID, and a read three from AR to RVALID, or four for a register kept in slot_sched.
 
 .. list-table:: Register behaviour left open by the interface
    :header-rows: 1
@@ -241,7 +243,7 @@ An AXI write takes three cfg_clk cycles from the AW handshake to BVALID, and a r
 Clock-domain crossings
 ----------------------
 
-core_clk and cfg_clk are timed synchronously, so the request and acknowledge between the front end and the register file are not crossings. The table lists every crossing.
+core_clk and cfg_clk are timed synchronously, so the request and acknowledge between the front end and the register file are not crossings. The table lists every crossing and every stage that carries a reset into another domain.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +300,14 @@ core_clk and cfg_clk are timed synchronously, so the request and acknowledge bet
      - core_clk
      - cfg_clk
      - ``sync_2ff`` (u_axi_regs.u_front.u_front_up)
+   * - core_up, cleared at once by the core reset
+     - core reset
+     - core_clk
+     - ``sync_2ff`` (u_axi_regs.u_core_hold), which clears the acknowledge registers
+   * - core reset
+     - core_clk
+     - cfg_clk
+     - ``reset_sync`` (u_axi_regs.u_front.u_core_on), which gates the AXI ready signals
    * - core_rst_n and cfg_rst_n
      - ports
      - core_clk
@@ -323,5 +333,7 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
      - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
    * - axi_front_tb ``+case=held``
      - the AXI front end and the register file, with clk_ctrl and mode_ctrl, through core resets asserted 0.1 to 8 ns after the front end takes a pair of transfers and held 1 to 2 us, in both modes: a REF_STREAM write and a FRAME read on one edge, a FRAME read and one cycle later a REF_STREAM or MODE write naming the other mode, the same two cycles later with the read's response held by rready, and a write address taken alone with its data sent after the reset. Every held request must end once with SLVERR within two cfg_clk cycles of u_axi_regs.front_up falling, a read answered before the reset once with OKAY, and after the reset REF_STREAM must read 0 and MODE 0x800 before the port takes ordinary transfers again.
+   * - axi_front_tb ``+case=crossing``
+     - the same units through 336 core resets, in both modes, with a write and a read taken together, with the read one cycle ahead and of ID or of LATE_COUNT from a model of slot_sched's word, and with the responses held for eight cycles. The resets fall 50 ps before and after each core_clk edge and half way between, from three core_clk cycles before the first handshake to ten after. The front end's cfg_clk registers may change only at cfg_clk edges, the acknowledge registers only at core_clk edges, and the ready signals also at the instant that core_rst_n falls. While a channel is empty its holding register must load the bus, which takes random values while valid is low. Every transfer must be answered once, a read with OKAY and its value or SLVERR and 0, a transfer taken after the reset with OKAY, and the port must work after each reset.
    * - smp_fifo_tb
      - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.

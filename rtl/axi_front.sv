@@ -47,7 +47,11 @@ module axi_front (
 
   logic         front_hold_n;
   logic         front_rst_n;
-  logic         ready_rst_n;
+  logic         core_on;
+
+  logic         aw_open;
+  logic         w_open;
+  logic         ar_open;
 
   logic         aw_held;
   logic [9:0]   aw_addr;
@@ -90,7 +94,17 @@ module axi_front (
   );
 
   assign front_rst_n = test_mode ? rst_n : front_hold_n;
-  assign ready_rst_n = rst_n && core_rst_n;
+
+  // Close the ports at once on a core reset
+  // The reset gates the readys after their flops, so that it clears no
+  // register here between cfg_clk edges. It is released on cfg_clk, so the
+  // gate opens at a cfg_clk edge.
+  reset_sync u_core_on (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_on)
+  );
 
   // Learn whether the core is up
   // A core reset clears core_up at once. The core sets it again only after
@@ -105,6 +119,8 @@ module axi_front (
 
   // Capture the address and data channels
   // Registers are 32 bits wide, so the byte lane of an address is ignored.
+  // An empty channel loads its bus on every edge, so that only its held flag
+  // depends on the ready, which a core reset can drop inside an edge.
   assign unused_byte_lanes = {s_axi_awaddr[1:0], s_axi_araddr[1:0]};
   assign aw_take = s_axi_awvalid && s_axi_awready;
   assign w_take = s_axi_wvalid && s_axi_wready;
@@ -128,31 +144,35 @@ module axi_front (
       aw_held <= aw_next;
       w_held <= w_next;
       ar_held <= ar_next;
-      if (aw_take) begin
+      if (!aw_held) begin
         aw_addr <= s_axi_awaddr[11:2];
       end
-      if (w_take) begin
+      if (!w_held) begin
         w_data <= s_axi_wdata;
         w_strb <= s_axi_wstrb;
       end
-      if (ar_take) begin
+      if (!ar_held) begin
         ar_addr <= s_axi_araddr[11:2];
       end
     end
   end
 
   // Offer ready while a channel is empty and the core is up
-  always_ff @(posedge clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aw_open <= 1'b0;
+      w_open <= 1'b0;
+      ar_open <= 1'b0;
     end else begin
-      s_axi_awready <= front_up && !aw_next;
-      s_axi_wready <= front_up && !w_next;
-      s_axi_arready <= front_up && !ar_next;
+      aw_open <= front_up && !aw_next;
+      w_open <= front_up && !w_next;
+      ar_open <= front_up && !ar_next;
     end
   end
+
+  assign s_axi_awready = aw_open && core_on;
+  assign s_axi_wready = w_open && core_on;
+  assign s_axi_arready = ar_open && core_on;
 
   // Mark what the front end holds while it sees the core down
   // A marked request is ended with SLVERR and never passed to the core, even

@@ -90,8 +90,10 @@ module axi_regs (
   logic        ack_error;
   logic [31:0] ack_rdata;
   logic [31:0] ack_local;
-  logic        ack_scheduler;
+  logic [1:0]  fetch;
   logic        core_up;
+  logic        core_hold_n;
+  logic        ack_rst_n;
   logic        front_up;
   logic        cfg_quiet;
   logic        fire;
@@ -163,30 +165,54 @@ module axi_regs (
     end
   end
 
+  // Clear the acknowledge two core_clk cycles after the core goes down
+  // The front end keeps sampling it on cfg_clk through a core reset, so it
+  // must fall at a core_clk edge. core_up still falls at once and stops any
+  // request from executing meanwhile.
+  sync_2ff u_core_hold (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_up),
+    .q     (core_hold_n)
+  );
+
+  assign ack_rst_n = test_mode ? rst_n : core_hold_n;
+
   // Execute each request in one cycle
   // The request fields are cfg_clk registers held until ack, and they are
   // sampled at the core_clk edge that follows the cfg_clk edge which set req.
-  assign fire = req && !ack && core_up && front_up && cfg_quiet;
+  assign fire = req && !ack && fetch == 2'd0 && core_up && front_up && cfg_quiet;
   assign fire_read = fire && !req_write;
   assign fire_write = fire && req_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Acknowledge, two cycles later for a read of slot_sched's word
+  // A core reset clears that word at once, so it is copied here, and the copy
+  // is acknowledged only if the core is still up. The second cycle keeps the
+  // acknowledge on a core_clk edge between cfg_clk edges, as for every other
+  // request.
+  always_ff @(posedge clk or negedge ack_rst_n) begin
+    if (!ack_rst_n) begin
       ack <= 1'b0;
       ack_error <= 1'b0;
-      ack_scheduler <= 1'b0;
       ack_local <= '0;
+      fetch <= 2'd0;
+    end else if (fetch[1]) begin
+      ack <= core_up;
+      ack_local <= reg_rdata;
+      fetch <= 2'd0;
+    end else if (fetch[0]) begin
+      fetch <= 2'b10;
     end else if (fire) begin
-      ack <= 1'b1;
+      ack <= !(fire_read && scheduled);
       ack_error <= !mapped;
-      ack_scheduler <= scheduled;
       ack_local <= req_write ? '0 : read_value;
+      fetch <= {1'b0, fire_read && scheduled};
     end else if (!req) begin
       ack <= 1'b0;
     end
   end
 
-  assign ack_rdata = ack_scheduler ? reg_rdata : ack_local;
+  assign ack_rdata = ack_local;
 
   // Pass the scheduler's registers to slot_sched
   // The request fields stay put until ack, so only the strobes are decoded

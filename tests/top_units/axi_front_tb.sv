@@ -289,9 +289,12 @@ module axi_front_tb;
   realtime r_rise[$];
   bit checking = 1'b0;
 
+  int printed = 0;
+
   function automatic void error(input string text);
     errors++;
-    if (errors <= 40) begin
+    printed++;
+    if (printed <= 40) begin
       $display("ERROR at %0.3f ns: %s", $realtime / 1ns, text);
     end
   endfunction
@@ -334,6 +337,120 @@ module axi_front_tb;
     r_rise.push_back($realtime);
     if (checking && r_rise.size() > ar_taken) begin
       error("read response with no read waiting for it");
+    end
+  end
+
+  // Watch the front end's cfg_clk registers and the acknowledge they sample
+  // Each may change only at an edge of its own clock. The port readys may
+  // also fall at the instant that core_rst_n falls.
+  localparam int FRONT_BITS = 2 + 1 + 1 + 1 + 10 + 1 + 32 + 4 + 1 + 10 + 1 + 2 + 1 + 2 + 32 + 1;
+
+  wire [FRONT_BITS-1:0] front_registers = {
+    u_axi_regs.u_front.state, u_axi_regs.u_front.req, u_axi_regs.u_front.req_write,
+    u_axi_regs.u_front.aw_held, u_axi_regs.u_front.aw_addr, u_axi_regs.u_front.w_held,
+    u_axi_regs.u_front.w_data, u_axi_regs.u_front.w_strb, u_axi_regs.u_front.ar_held,
+    u_axi_regs.u_front.ar_addr, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rdata,
+    u_axi_regs.front_up
+  };
+  wire [33:0] acknowledge = {u_axi_regs.ack, u_axi_regs.ack_error, u_axi_regs.ack_local};
+  wire [2:0]  readys = {s_axi_awready, s_axi_wready, s_axi_arready};
+  realtime last_core_edge = 0;
+  bit watching = 1'b0;
+  int front_changes = 0;
+  int acknowledge_changes = 0;
+  int off_edge = 0;
+  int not_loaded = 0;
+
+  always @(posedge core_clk) begin
+    last_core_edge = $realtime;
+  end
+
+  always @(front_registers) begin
+    if (watching) begin
+      front_changes++;
+      if ($realtime != last_cfg_edge) begin
+        off_edge++;
+        error($sformatf("front end register changed %0.3f ns after a cfg_clk edge, reset %0.3f ns before",
+                        ($realtime - last_cfg_edge) / 1ns, ($realtime - reset_time) / 1ns));
+      end
+    end
+  end
+
+  always @(acknowledge) begin
+    if (watching) begin
+      acknowledge_changes++;
+      if ($realtime != last_core_edge) begin
+        off_edge++;
+        error($sformatf("acknowledge changed %0.3f ns after a core_clk edge, reset %0.3f ns before",
+                        ($realtime - last_core_edge) / 1ns, ($realtime - reset_time) / 1ns));
+      end
+    end
+  end
+
+  always @(readys) begin
+    if (watching && $realtime != last_cfg_edge && !(readys == '0 && $realtime == reset_time)) begin
+      off_edge++;
+      error($sformatf("ready changed %0.3f ns after a cfg_clk edge", ($realtime - last_cfg_edge) / 1ns));
+    end
+  end
+
+  // Load each empty channel's holding register from its bus at every edge
+  // Then a ready that falls inside an edge can decide only the held flag.
+  bit          aw_was_empty = 1'b0;
+  bit          w_was_empty = 1'b0;
+  bit          ar_was_empty = 1'b0;
+  logic [9:0]  aw_bus;
+  logic [35:0] w_bus;
+  logic [9:0]  ar_bus;
+
+  always @(posedge cfg_clk) begin
+    if (watching && ((aw_was_empty && u_axi_regs.u_front.aw_addr !== aw_bus)
+                     || (w_was_empty && {u_axi_regs.u_front.w_data, u_axi_regs.u_front.w_strb} !== w_bus)
+                     || (ar_was_empty && u_axi_regs.u_front.ar_addr !== ar_bus))) begin
+      not_loaded++;
+      errors++;
+      if (not_loaded <= 4) begin
+        $display("ERROR at %0.3f ns: an empty channel did not load its bus", $realtime / 1ns);
+      end
+    end
+    aw_was_empty = !u_axi_regs.u_front.aw_held;
+    w_was_empty = !u_axi_regs.u_front.w_held;
+    ar_was_empty = !u_axi_regs.u_front.ar_held;
+    aw_bus = s_axi_awaddr[11:2];
+    w_bus = {s_axi_wdata, s_axi_wstrb};
+    ar_bus = s_axi_araddr[11:2];
+  end
+
+  // Count the transfers that the front end takes
+  int aw_held_rises = 0;
+  int w_held_rises = 0;
+  int ar_held_rises = 0;
+
+  always @(posedge u_axi_regs.u_front.aw_held) begin
+    aw_held_rises++;
+  end
+
+  always @(posedge u_axi_regs.u_front.w_held) begin
+    w_held_rises++;
+  end
+
+  always @(posedge u_axi_regs.u_front.ar_held) begin
+    ar_held_rises++;
+  end
+
+  // Drive random values on each bus while its valid is low
+  // This runs half a nanosecond after the edge, ahead of the master's steps.
+  always @(posedge cfg_clk) begin
+    #0.5ns;
+    if (!s_axi_awvalid) begin
+      s_axi_awaddr = 12'($urandom());
+    end
+    if (!s_axi_wvalid) begin
+      s_axi_wdata = $urandom();
+      s_axi_wstrb = 4'($urandom());
+    end
+    if (!s_axi_arvalid) begin
+      s_axi_araddr = 12'($urandom());
     end
   end
 
@@ -445,14 +562,15 @@ module axi_front_tb;
   endtask
 
   // Check the reset values, then the port with ordinary transfers
-  task automatic check_after_reset(input bit mode_h, input logic [5:0] stream, input string what);
+  task automatic check_after_reset(input bit mode_h, input logic [5:0] kept, input logic [5:0] stream,
+                                   input string what);
     int cycles;
     cycles = 0;
     while (!(s_axi_awready && s_axi_wready && s_axi_arready) && cycles < TIMEOUT_CYCLES) begin
       step();
       cycles++;
     end
-    expect_read(REG_REF_STREAM, 32'd0, {what, ", REF_STREAM after the reset"});
+    expect_read(REG_REF_STREAM, 32'(kept), {what, ", REF_STREAM after the reset"});
     expect_read(REG_MODE, MODE_AFTER_RESET, {what, ", MODE after the reset"});
     start_mode(mode_h, {what, ", first MODE write after the reset"});
     expect_write(REG_REF_STREAM, 32'(stream), {what, ", REF_STREAM write after the reset"});
@@ -513,8 +631,8 @@ module axi_front_tb;
     fork
       begin
         #delay;
-        core_rst_n = 1'b0;
         reset_time = $realtime;
+        core_rst_n = 1'b0;
       end
     join_none
     #1ns;
@@ -549,7 +667,7 @@ module axi_front_tb;
       error($sformatf("%s: responses at %0.1f and %0.1f ns, reset at %0.1f ns, core seen down at %0.1f ns", name,
                       b_rise[b_rise_first] / 1ns, r_rise[r_rise_first] / 1ns, reset_time / 1ns, down_time / 1ns));
     end
-    check_after_reset(mode_h, 6'(trials), name);
+    check_after_reset(mode_h, 6'd0, 6'(trials), name);
     trials++;
     $display("%s: write %s, read %s, %0d errors so far", name, response_name(b_response, b_first),
              response_name(r_response, r_first), errors);
@@ -567,6 +685,7 @@ module axi_front_tb;
     string name;
     int b_first;
     realtime hold;
+    realtime taken_at;
 
     name = $sformatf("mode %s, write address alone, reset %0.2f ns after", mode_h ? "H" : "N", delay / 1ns);
     b_first = b_response.size();
@@ -574,16 +693,20 @@ module axi_front_tb;
     s_axi_awaddr = REG_REF_STREAM;
     s_axi_awvalid = 1'b1;
     @(posedge cfg_clk);
+    taken_at = $realtime;
     hold = (1000 + $urandom() % 1000) * 1ns;
     fork
       begin
         #delay;
-        core_rst_n = 1'b0;
         reset_time = $realtime;
+        core_rst_n = 1'b0;
       end
     join_none
     #1ns;
     s_axi_awvalid = 1'b0;
+    if (aw_time.size() == 0 || aw_time[$] != taken_at) begin
+      error($sformatf("%s: write address not taken on the edge wanted", name));
+    end
     pulse_core_reset(hold - delay);
     repeat (20) step();
     s_axi_wdata = 32'd33;
@@ -600,18 +723,115 @@ module axi_front_tb;
       error($sformatf("%s: %0d responses, the first %s, one SLVERR expected", name, b_response.size() - b_first,
                       response_name(b_response, b_first)));
     end
-    check_after_reset(mode_h, 6'(trials), name);
+    check_after_reset(mode_h, 6'd0, 6'(trials), name);
     trials++;
     $display("%s: write %s, %0d errors so far", name, response_name(b_response, b_first), errors);
+  endtask
+
+  // Reset the core at one offset from the edge that takes a write and a read
+  // Patterns 0 and 1 send a REF_STREAM write and an ID read together,
+  // patterns 2 and 3 a read one cycle ahead of the write, of slot_sched's
+  // LATE_COUNT in pattern 2 and of ID in pattern 3. Patterns 1 and 3 hold
+  // both responses for eight cycles. The offsets step through the core_clk
+  // edges around the first handshake, 50 ps either side of each and half way
+  // between.
+  localparam int OFFSETS = 42;
+
+  bit reset_done = 1'b0;
+
+  task automatic crossing_trial(input bit mode_h, input int pattern, input int slot);
+    string name;
+    realtime core_period;
+    realtime offset;
+    realtime edge_time;
+    realtime hold;
+    int b_first;
+    int r_first;
+    logic [11:0] read_address;
+    logic [31:0] read_value;
+    logic [31:0] value;
+    logic [5:0] kept;
+
+    core_period = cfg_period / 2.0;
+    offset = (slot / 3 - 3) * core_period + (slot % 3 == 0 ? -0.05ns : slot % 3 == 1 ? 0.05ns : core_period / 2.0);
+    name = $sformatf("mode %s, pattern %0d, reset %0.2f ns from the first handshake edge", mode_h ? "H" : "N", pattern,
+                     offset / 1ns);
+    read_address = pattern == 2 ? 12'h038 : REG_ID;
+    read_value = pattern == 2 ? scheduler_word(6'h0E) : BLOCK_ID;
+    value = 32'(1 + $urandom() % 63);
+    b_first = b_response.size();
+    r_first = r_response.size();
+    hold = (150 + $urandom() % 250) * 1ns;
+
+    // Assert the reset against the edge that takes the first transfer
+    step();
+    edge_time = last_cfg_edge + 2 * cfg_period;
+    reset_done = 1'b0;
+    fork
+      begin
+        #(edge_time + offset - $realtime);
+        reset_time = $realtime;
+        core_rst_n = 1'b0;
+        pulse_core_reset(hold);
+        reset_done = 1'b1;
+      end
+    join_none
+    step();
+    s_axi_bready = pattern % 2 == 0;
+    s_axi_rready = pattern % 2 == 0;
+    if (pattern % 2 == 1) begin
+      fork
+        begin
+          repeat (8) step();
+          s_axi_bready = 1'b1;
+          s_axi_rready = 1'b1;
+        end
+      join_none
+    end
+    if (pattern >= 2) begin
+      send(1'b0, 1'b1, '0, '0, read_address);
+      send(1'b1, 1'b0, REG_REF_STREAM, value, '0);
+    end else begin
+      send(1'b1, 1'b1, REG_REF_STREAM, value, read_address);
+    end
+    wait (reset_done);
+    settle();
+
+    // Answer each transfer once, and run those taken after the reset
+    if (b_response.size() != b_first + 1 || r_response.size() != r_first + 1) begin
+      error($sformatf("%s: %0d write and %0d read responses for one of each", name, b_response.size() - b_first,
+                      r_response.size() - r_first));
+    end else begin
+      if (r_response[r_first] === OKAY ? r_data[r_first] !== read_value
+          : r_response[r_first] !== SLVERR || r_data[r_first] !== '0) begin
+        error($sformatf("%s: read answered %0d with %08h", name, r_response[r_first], r_data[r_first]));
+      end
+      if (b_response[b_first] !== OKAY && b_response[b_first] !== SLVERR) begin
+        error($sformatf("%s: write answered %0d", name, b_response[b_first]));
+      end
+      if ((aw_time[$] > release_time && b_response[b_first] !== OKAY)
+          || (ar_time[$] > release_time && r_response[r_first] !== OKAY)) begin
+        error($sformatf("%s: a transfer taken after the reset was not answered OKAY", name));
+      end
+    end
+    if (aw_held_rises != aw_taken || w_held_rises != w_taken || ar_held_rises != ar_taken) begin
+      error($sformatf("%s: the front end took %0d, %0d and %0d transfers where the master saw %0d, %0d and %0d", name,
+                      aw_held_rises, w_held_rises, ar_held_rises, aw_taken, w_taken, ar_taken));
+    end
+    kept = aw_time[$] > release_time && b_response.size() > b_first && b_response[b_first] === OKAY ? 6'(value) : '0;
+    check_after_reset(mode_h, kept, 6'(trials), name);
+    trials++;
+    $display("%s: write %s, read %s, %0d errors so far", name, response_name(b_response, b_first),
+             response_name(r_response, r_first), errors);
   endtask
 
   // Reset the core alone and start it in the mode named
   task automatic restart(input bit mode_h);
     step();
-    core_rst_n = 1'b0;
     reset_time = $realtime;
+    core_rst_n = 1'b0;
     pulse_core_reset(300ns);
-    check_after_reset(mode_h, 6'd1, $sformatf("restart in mode %s", mode_h ? "H" : "N"));
+    check_after_reset(mode_h, 6'd0, 6'd1, $sformatf("restart in mode %s", mode_h ? "H" : "N"));
   endtask
 
   // Bring the block up from power-up, in mode N
@@ -652,6 +872,26 @@ module axi_front_tb;
         $display("PASS axi_front bench: every request held at %0d core resets ended with SLVERR", trials);
       end else begin
         $display("FAIL axi_front bench: %0d errors in %0d core resets under held requests", errors, trials);
+      end
+    end else if (test_case == "crossing") begin
+      watching = 1'b1;
+      for (int mode = 0; mode < 2; mode++) begin
+        if (mode == 1) begin
+          restart(1'b1);
+        end
+        for (int pattern = 0; pattern < 4; pattern++) begin
+          for (int slot = 0; slot < OFFSETS; slot++) begin
+            crossing_trial(mode == 1, pattern, slot);
+          end
+        end
+      end
+      watching = 1'b0;
+      if (errors == 0 && trials == 8 * OFFSETS && front_changes > 0 && acknowledge_changes > 0) begin
+        $display("PASS axi_front bench: %0d core resets, %s, every transfer answered once", trials,
+                 "every register on its own clock's edges");
+      end else begin
+        $display("FAIL axi_front bench: %0d errors in %0d core resets, %0d changes between clock edges, %s", errors,
+                 trials, off_edge, $sformatf("%0d empty channels not loaded", not_loaded));
       end
     end else begin
       $display("FAIL axi_front bench: no case %s", test_case);

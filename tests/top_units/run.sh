@@ -62,10 +62,13 @@ run_bench slot_sched \
   "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "${SLOT_SCHED:-$rtl/slot_sched.sv}" "$root/tests/scan/clock_gates.v" \
   "$here/slot_sched_tb.sv"
 
-# Reset the core under requests held in the AXI front end
-RUN_ARGS="+case=held" run_bench axi_front \
-  "$rtl/eq_pkg.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/clock_mux.sv" "$rtl/clk_ctrl.sv" "$here/cells.sv" \
-  "$rtl/mode_ctrl.sv" "$rtl/axi_front.sv" "$rtl/axi_regs.sv" "$here/axi_front_tb.sv"
+# Reset the core under requests held in the AXI front end, and at every
+# phase of a transfer against the core_clk and cfg_clk edges
+for case in held crossing; do
+  RUN_ARGS="+case=$case" run_bench axi_front \
+    "$rtl/eq_pkg.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/clock_mux.sv" "$rtl/clk_ctrl.sv" "$here/cells.sv" \
+    "$rtl/mode_ctrl.sv" "$rtl/axi_front.sv" "$rtl/axi_regs.sv" "$here/axi_front_tb.sv"
+done
 
 echo "top units: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
