@@ -123,8 +123,8 @@ Each reset port passes through a ``reset_sync`` on its own clock, which asserts 
      - Every core_clk register is cleared at once. Both selects return to N and the muxes hand over. The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready flops are cleared, and the front end ends a request in flight with SLVERR once it sees the core down, within two cfg_clk cycles.
      - The core comes up two core_clk edges after the port. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
    * - smp_rst_n
-     - The FIFO write side is cleared at once, and the read side is cleared at once through the bridge. The input register and the drop counter keep running, so samples that arrive while the write side is held are counted in DROP_COUNT.
-     - The write side takes samples from the third smp_clk edge after the port. The read side comes up two core_clk edges after the synchronized sample reset.
+     - The FIFO write side stops at once and its pointer returns to zero. The read pointer that the write side sees is cleared at once. The rest of the read side is held from the third core_clk edge after the port, through ``u_smp_reset_core`` and ``u_read_live``, or from the fourth edge where the port falls inside the setup window of the first. At that edge the output register drops its word and the read pointer returns to zero, so the steering takes a whole word or none. Until then the read side still delivers words written before the reset. The input register, the drop counter, the write address and the entries stay out of the sample reset. Samples that arrive while the write side is held are counted in DROP_COUNT, and the write address returns to zero at the next smp_clk edge.
+     - The write side takes samples from the third smp_clk edge after the port. The read side reads again from the fifth core_clk edge after the synchronized sample reset.
    * - cfg_rst_n
      - The AXI ready and response flops are cleared at once, so a transaction in flight gets no response. A synchronizer on core_clk stops the core from starting a request within two core_clk edges. The rest of the front end is cleared two cfg_clk edges after the port, so a request cut by the clear is never executed. Core registers keep their values.
      - The front end is released two cfg_clk edges after its synchronizer, and the ready signals rise about seven cfg_clk cycles after the port.
@@ -277,7 +277,7 @@ core_clk and cfg_clk are timed synchronously, so the request and acknowledge bet
    * - sample reset
      - smp_clk
      - core_clk
-     - ``reset_sync`` (u_smp_reset_core)
+     - ``reset_sync`` (u_smp_reset_core), then ``sync_2ff`` (u_read_live) for everything but the read pointer that the write side sees
    * - core_select_h, smp_select_h
      - core_clk
      - each mux source
@@ -322,4 +322,4 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
    * - slot_sched_tb
      - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
    * - smp_fifo_tb
-     - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.
+     - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset after the read side is emptied (at once for a core reset, at the third core_clk edge for a sample reset), outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.

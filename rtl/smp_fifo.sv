@@ -47,6 +47,7 @@ module smp_fifo (
   // core_clk side
   logic                smp_rst_core_n;
   logic                read_rst_n;
+  logic                read_live;
   logic [POINTER-1:0]  read_bin;
   logic [POINTER-1:0]  read_gray;
   logic [POINTER-1:0]  write_gray_core;
@@ -57,8 +58,8 @@ module smp_fifo (
   logic [3:0]          drop_seen_gray;
 
   // Carry each reset into the other domain
-  // Each side holds its pointer and its copy of the other pointer at zero
-  // until both resets are released, so neither side sees stale entries.
+  // Each side holds its pointer at zero until both resets are released, so
+  // neither side sees stale entries.
   reset_sync u_core_reset_smp (
     .clk       (smp_clk),
     .rst_in_n  (core_rst_n),
@@ -75,6 +76,17 @@ module smp_fifo (
 
   assign write_rst_n = smp_rst_n && core_rst_smp_n;
   assign read_rst_n = core_rst_n && smp_rst_core_n;
+
+  // Hold the read side from a core_clk edge
+  // The sample reset reaches the read side through a synchronizer, since the
+  // steering samples the output register. The cleared write pointer passes as
+  // many stages in g_write_sync and sets out later, so the hold comes first.
+  sync_2ff u_read_live (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (smp_rst_core_n),
+    .q     (read_live)
+  );
 
   // Register the west port
   // The input register and the drop counter stay out of the sample reset,
@@ -113,16 +125,27 @@ module smp_fifo (
 
   always_ff @(posedge smp_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_bin <= '0;
       write_gray <= '0;
     end else if (write) begin
-      write_bin <= write_bin + 1'b1;
       write_gray <= (write_bin + 1'b1) ^ ((write_bin + 1'b1) >> 1);
     end
   end
 
-  always_ff @(posedge smp_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  // Keep the write address and the entries out of the sample reset
+  // The read side takes words until its hold, so a shown entry must stay whole.
+  // A write cut by the reset touches only the entry not yet shown.
+  always_ff @(posedge smp_clk or negedge core_rst_smp_n) begin
+    if (!core_rst_smp_n) begin
+      write_bin <= '0;
+    end else if (!write_live) begin
+      write_bin <= '0;
+    end else if (write) begin
+      write_bin <= write_bin + 1'b1;
+    end
+  end
+
+  always_ff @(posedge smp_clk or negedge core_rst_smp_n) begin
+    if (!core_rst_smp_n) begin
       store <= '0;
     end else if (write) begin
       store[write_bin[POINTER-2:0]] <= in_data;
@@ -161,35 +184,51 @@ module smp_fifo (
   for (genvar b = 0; b < POINTER; b++) begin : g_write_sync
     sync_2ff u_sync (
       .clk   (core_clk),
-      .rst_n (read_rst_n),
+      .rst_n (core_rst_n),
       .d     (write_gray[b]),
       .q     (write_gray_core[b])
     );
   end
 
   // Read into the output register
-  assign empty = read_gray == write_gray_core;
+  // The read side compares its own pointer, since read_gray is cleared at once.
+  assign empty = (read_bin ^ (read_bin >> 1)) == write_gray_core;
   assign read = !empty && (!out_valid || out_ready);
 
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       read_bin <= '0;
-      read_gray <= '0;
+    end else if (!read_live) begin
+      read_bin <= '0;
     end else if (read) begin
       read_bin <= read_bin + 1'b1;
-      read_gray <= (read_bin + 1'b1) ^ ((read_bin + 1'b1) >> 1);
     end
   end
 
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       out_valid <= 1'b0;
       out_data <= '0;
+    end else if (!read_live) begin
+      out_valid <= 1'b0;
     end else if (read) begin
       out_valid <= 1'b1;
       out_data <= store[read_bin[POINTER-2:0]];
     end else if (out_ready) begin
       out_valid <= 1'b0;
+    end
+  end
+
+  // Show the read pointer to the write side
+  // The sample reset clears it at once, with g_read_sync, so that the write
+  // side finds the FIFO empty however early it comes up.
+  always_ff @(posedge core_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_gray <= '0;
+    end else if (!read_live) begin
+      read_gray <= '0;
+    end else if (read) begin
+      read_gray <= (read_bin + 1'b1) ^ ((read_bin + 1'b1) >> 1);
     end
   end
 

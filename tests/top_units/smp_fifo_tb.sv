@@ -7,6 +7,7 @@ module smp_fifo_tb;
   localparam int MAX_SEQ = 4096;
   localparam int DEPTH = 8;
   localparam int POINTER = $clog2(DEPTH) + 1;
+  localparam int HOLD_EDGE = 3;
 
   realtime smp_period;
   realtime core_period;
@@ -42,6 +43,7 @@ module smp_fifo_tb;
   realtime reset_time;
   realtime release_time;
   realtime open_time;
+  realtime core_edges[$];
 
   reset_sync u_smp_reset (
     .clk       (smp_clk),
@@ -137,6 +139,26 @@ module smp_fifo_tb;
     end
   end
 
+  // Note every core_clk edge
+  always @(posedge core_clk) begin
+    core_edges.push_back($realtime);
+  end
+
+  // Give the nth core_clk edge after a time
+  function automatic realtime core_edge_after(realtime when, int n);
+    int count;
+    count = 0;
+    foreach (core_edges[k]) begin
+      if (core_edges[k] > when) begin
+        count++;
+        if (count == n) begin
+          return core_edges[k];
+        end
+      end
+    end
+    return 1.0e12;
+  endfunction
+
   task automatic smp_cycles(int count);
     repeat (count) @(posedge smp_clk);
   endtask
@@ -165,6 +187,7 @@ module smp_fifo_tb;
     reset_time = 1.0e12;
     release_time = 1.0e12;
     open_time = 0;
+    core_edges.delete();
   endtask
 
   // Run one reset in mid-traffic
@@ -175,6 +198,7 @@ module smp_fifo_tb;
     int stale;
     int sent_after;
     int expected_extra;
+    realtime emptied;
     string name;
 
     name = $sformatf("%s reset, fill %0d, lap %0d", core_kind ? "core" : "smp", fill, lap);
@@ -241,10 +265,13 @@ module smp_fifo_tb;
     streaming = 1'b0;
     #400ns;
 
-    // No output may come from before the reset, and none may repeat
+    // No output may come from before the reset once the read side is emptied,
+    // at once for a core reset and at the third core_clk edge for a sample
+    // reset, and none may repeat
+    emptied = core_kind ? reset_time : core_edge_after(reset_time, HOLD_EDGE);
     stale = 0;
     for (int k = 0; k < outputs.size(); k++) begin
-      if (output_time[k] > reset_time && captured[outputs[k]] < reset_time) begin
+      if (output_time[k] > emptied && captured[outputs[k]] < reset_time) begin
         stale++;
       end
       if (k > 0 && outputs[k] <= outputs[k - 1]) begin
