@@ -8,6 +8,7 @@ module smp_fifo_tb;
   localparam int DEPTH = 8;
   localparam int POINTER = $clog2(DEPTH) + 1;
   localparam int HOLD_EDGE = 3;
+  localparam int PHASES = 32;
 
   realtime smp_period;
   realtime core_period;
@@ -36,6 +37,8 @@ module smp_fifo_tb;
   int      next_seq;
   int      to_send;
   bit      streaming;
+  int      gap = 1;
+  int      gap_count;
   realtime captured[MAX_SEQ];
   int      outputs[$];
   realtime output_time[$];
@@ -43,7 +46,16 @@ module smp_fifo_tb;
   realtime reset_time;
   realtime release_time;
   realtime open_time;
+
+  // Edge records for the checks of the output register
   realtime core_edges[$];
+  realtime last_core_edge;
+  realtime last_smp_edge;
+  bit      watch_output;
+  bit      shown_valid;
+  logic [27:0] shown_data;
+  int      moved;
+  int      torn;
 
   reset_sync u_smp_reset (
     .clk       (smp_clk),
@@ -112,7 +124,8 @@ module smp_fifo_tb;
     if (smp_valid) begin
       captured[int'(smp_data[27:14])] = $realtime;
     end
-    if (streaming || to_send > 0) begin
+    gap_count = streaming ? (gap_count + 1) % gap : 0;
+    if ((streaming && gap_count == 0) || to_send > 0) begin
       smp_valid <= 1'b1;
       smp_data <= pack(next_seq);
       next_seq++;
@@ -139,9 +152,36 @@ module smp_fifo_tb;
     end
   end
 
-  // Note every core_clk edge
+  // Note every core_clk edge and check that it takes the word shown after the
+  // edge before, whole
   always @(posedge core_clk) begin
+    if (watch_output && (out_valid != shown_valid || (shown_valid && out_data != shown_data))) begin
+      torn++;
+      if (torn <= 4) begin
+        $display("ERROR at %0.3f ns: edge takes out_valid %b, out_data %h after showing %b, %h",
+                 $realtime / 1ns, out_valid, out_data, shown_valid, shown_data);
+      end
+    end
+    last_core_edge = $realtime;
     core_edges.push_back($realtime);
+    #1ps;
+    shown_valid = out_valid;
+    shown_data = out_data;
+  end
+
+  // The output register may change only at a core_clk edge
+  always @(out_valid or out_data) begin
+    if (watch_output && $realtime != last_core_edge) begin
+      moved++;
+      if (moved <= 4) begin
+        $display("ERROR at %0.3f ns: out_valid %b, out_data %h changed %0.3f ns after a core_clk edge",
+                 $realtime / 1ns, out_valid, out_data, ($realtime - last_core_edge) / 1ns);
+      end
+    end
+  end
+
+  always @(posedge smp_clk) begin
+    last_smp_edge = $realtime;
   end
 
   // Give the nth core_clk edge after a time
@@ -165,7 +205,9 @@ module smp_fifo_tb;
 
   // Bring the FIFO up from a clean reset, as after the first MODE write
   task automatic start_case();
+    watch_output = 1'b0;
     streaming = 1'b0;
+    gap = 1;
     to_send = 0;
     out_ready = 1'b0;
     open_want = 1'b0;
@@ -188,6 +230,14 @@ module smp_fifo_tb;
     release_time = 1.0e12;
     open_time = 0;
     core_edges.delete();
+    moved = 0;
+    torn = 0;
+  endtask
+
+  // Count the checks of the output register into the errors
+  task automatic end_watch();
+    watch_output = 1'b0;
+    errors += moved + torn;
   endtask
 
   // Run one reset in mid-traffic
@@ -203,6 +253,7 @@ module smp_fifo_tb;
 
     name = $sformatf("%s reset, fill %0d, lap %0d", core_kind ? "core" : "smp", fill, lap);
     start_case();
+    watch_output = !core_kind;
 
     // Move the pointers onto the second lap
     if (lap == 1) begin
@@ -268,6 +319,7 @@ module smp_fifo_tb;
     // No output may come from before the reset once the read side is emptied,
     // at once for a core reset and at the third core_clk edge for a sample
     // reset, and none may repeat
+    end_watch();
     emptied = core_kind ? reset_time : core_edge_after(reset_time, HOLD_EDGE);
     stale = 0;
     for (int k = 0; k < outputs.size(); k++) begin
@@ -337,6 +389,143 @@ module smp_fifo_tb;
              first_after inside {outputs} ? "stored" : (core_kind ? "ignored" : "dropped"), errors);
   endtask
 
+  // Assert the sample reset at one phase of core_clk, with samples flowing and
+  // reads always on, as at the top
+  // The phase is a share of the core_clk period after an edge at which out_valid
+  // rises, and the shift moves the assertion by a few ps, at least 1 ps clear of
+  // either edge. The port is held for 1 ns where no smp_clk edge falls in it,
+  // past one or two smp_clk edges, or past five to nine. Samples come in every
+  // smp_clk cycle, or in every fifth, near the top's rate, which leaves the FIFO
+  // mostly empty.
+  task automatic run_phase(input real phase, input int shift_ps, input int pulse, input int every);
+    int period_ps;
+    int offset_ps;
+    realtime chosen;
+    realtime target;
+    realtime next_smp;
+    realtime held_edge;
+    realtime third;
+    realtime emptied;
+    int late;
+    int early;
+    int in_reset;
+    int missing;
+    int expected_drops;
+    int first_stored;
+    string length;
+    string first;
+    string name;
+
+    start_case();
+    watch_output = 1'b1;
+    out_ready = 1'b1;
+    gap = every;
+    streaming = 1'b1;
+    smp_cycles(20);
+
+    // Take an edge at which out_valid rises, keeping clear of smp_clk edges
+    forever begin
+      @(posedge out_valid);
+      chosen = $realtime;
+      period_ps = int'((core_edges[$] - core_edges[$ - 1]) / 1ps);
+      offset_ps = int'(phase * period_ps) + shift_ps;
+      offset_ps = offset_ps < 1 ? 1 : (offset_ps > period_ps - 1 ? period_ps - 1 : offset_ps);
+      target = chosen + offset_ps * 1ps;
+      next_smp = last_smp_edge + smp_period;
+      if (target - last_smp_edge > 5ps && (target < next_smp - 5ps || target > next_smp + 5ps)) begin
+        break;
+      end
+    end
+    length = pulse == 0 ? "short" : (pulse == 1 ? "medium" : "long");
+    name = $sformatf("smp reset %0d ps after a core_clk edge with out_valid high (%0d ps before the next), %s pulse, samples every %0d cycles",
+                     offset_ps, period_ps - offset_ps, length, every);
+    #(offset_ps * 1ps);
+    reset_time = $realtime;
+    held_edge = last_smp_edge;
+    smp_rst_n = 1'b0;
+
+    // Release the port away from smp_clk edges
+    next_smp = last_smp_edge + smp_period;
+    if (pulse == 0 && next_smp - $realtime > 1.5ns) begin
+      #1ns;
+    end else begin
+      repeat (pulse == 2 ? 5 + $urandom() % 5 : 1 + $urandom() % 2) @(posedge smp_clk);
+      #((10 + $urandom() % 80) * smp_period / 100.0);
+    end
+    smp_rst_n = 1'b1;
+    release_time = $realtime;
+
+    // Note the third smp_clk edge after the port, whose sample is the first kept
+    repeat (3) @(posedge smp_clk);
+    third = $realtime;
+    smp_cycles(40);
+    streaming = 1'b0;
+    #400ns;
+    end_watch();
+
+    // Let words written before the reset leave only until the read side is emptied
+    emptied = core_edge_after(reset_time, HOLD_EDGE);
+    late = 0;
+    early = 0;
+    in_reset = 0;
+    first_stored = 0;
+    for (int k = 0; k < outputs.size(); k++) begin
+      if (output_time[k] > reset_time && captured[outputs[k]] < held_edge) begin
+        early++;
+        if (output_time[k] > emptied) begin
+          late++;
+        end
+      end
+      if (captured[outputs[k]] >= held_edge && captured[outputs[k]] < third) begin
+        in_reset++;
+      end
+      if (first_stored == 0 && captured[outputs[k]] >= held_edge) begin
+        first_stored = outputs[k];
+      end
+      if (k > 0 && outputs[k] <= outputs[k - 1]) begin
+        errors++;
+        $display("ERROR %s: output %0d after %0d", name, outputs[k], outputs[k - 1]);
+      end
+    end
+    if (late > 0) begin
+      errors++;
+      $display("ERROR %s: %0d words from before the reset left after the read side was emptied", name, late);
+    end
+    if (in_reset > 0) begin
+      errors++;
+      $display("ERROR %s: %0d samples captured before the third smp_clk edge after release were stored",
+               name, in_reset);
+    end
+
+    // Require a drop for every sample from the one in the input register to the
+    // third edge
+    expected_drops = 0;
+    missing = 0;
+    for (int seq = 1; seq < next_seq; seq++) begin
+      if (captured[seq] >= held_edge && captured[seq] < third) begin
+        expected_drops++;
+      end
+      if (captured[seq] >= third && !(seq inside {outputs})) begin
+        missing++;
+      end
+    end
+    if (drops_after != expected_drops) begin
+      errors++;
+      $display("ERROR %s: %0d drops counted for %0d samples captured in the reset", name, drops_after,
+               expected_drops);
+    end
+    if (missing > 0 || first_stored == 0) begin
+      errors++;
+      $display("ERROR %s: %0d samples lost after the third smp_clk edge, first stored sample %0d captured at %0.3f ns, third edge at %0.3f ns",
+               name, missing, first_stored, captured[first_stored] / 1ns, third / 1ns);
+    end
+
+    cases++;
+    first = captured[first_stored] == third ? "at" : "after";
+    $display("%s: %0d earlier words taken after it, %0d drops counted, first stored sample captured %s the third smp_clk edge, %0d errors so far",
+             name, early, drops_after, first, errors);
+  endtask
+
   // Stream at full rate with reads always on, as at the top
   // The depth rests on this: an entry waits only for the pointer
   // synchronizer, so the FIFO never holds more than half its depth.
@@ -381,8 +570,16 @@ module smp_fifo_tb;
     $display("steady %s: %0d outputs, at most %0d held, %0d errors so far", name, outputs.size(), most, errors);
   endtask
 
+  // Stop a bench that hangs
+  initial begin
+    #2ms;
+    $display("FAIL smp_fifo bench: no end after 2 ms, %0d errors in %0d cases", errors, cases);
+    $finish;
+  end
+
   initial begin
     int fills[3] = '{0, DEPTH / 2 + 1, DEPTH};
+    int near[6] = '{1, 10, 100, -100, -10, -1};
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -401,6 +598,15 @@ module smp_fifo_tb;
           end
         end
       end
+
+      // Reset the sample side around core_clk edges and across the period
+      foreach (near[n]) begin
+        run_phase(near[n] > 0 ? 0.0 : 1.0, near[n], n % 3, 1);
+        run_phase(near[n] > 0 ? 0.0 : 1.0, near[n], (n + 1) % 3, 5);
+      end
+      for (int p = 0; p < PHASES - 2 * $size(near); p++) begin
+        run_phase((p + ($urandom() % 1000) / 1000.0) / (PHASES - 2 * $size(near)), 0, p % 3, p % 2 == 0 ? 1 : 5);
+      end
     end
 
     // Sample clock of mode H against core_clk of mode N, as before a switch to H
@@ -408,7 +614,7 @@ module smp_fifo_tb;
     run_steady(10.6838ns, 8.0128ns, "mode H");
     run_steady(10.6838ns, 9.6154ns, "sample H, core N");
 
-    if (errors == 0 && cases == 27) begin
+    if (errors == 0 && cases == 27 + 2 * PHASES) begin
       $display("PASS smp_fifo bench: %0d cases", cases);
     end else begin
       $display("FAIL smp_fifo bench: %0d errors in %0d cases", errors, cases);
