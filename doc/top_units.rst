@@ -106,12 +106,12 @@ The select registers ``core_select_h`` and ``smp_select_h`` are core_clk registe
 
 The sizes in the RTL are starting points. The layout gives these cells their final sizes, because the pulse widths depend on the routed loads.
 
-Keep these flops out of the scan chains, because test_mode bypasses them: the enable synchronizers ``u_enable_n`` and ``u_enable_h`` of both muxes, the reset synchronizers ``u_clk_ctrl.u_core_reset``, ``u_smp_reset``, ``u_cfg_reset``, ``u_smp_fifo.u_core_reset_smp`` and ``u_smp_fifo.u_smp_reset_core``, and the reset stages ``u_clk_ctrl.u_divide_release`` and ``u_axi_regs.u_front.u_front_hold``. Every instance of ``sync_2ff`` and ``reset_sync`` has a first stage on which no chain may end.
+Keep these flops out of the scan chains, because test_mode bypasses them: the enable synchronizers ``u_enable_n`` and ``u_enable_h`` of both muxes, the reset synchronizers ``u_clk_ctrl.u_core_reset``, ``u_smp_reset``, ``u_cfg_reset`` and ``u_smp_fifo.u_core_reset_smp``, and the reset stages ``u_clk_ctrl.u_divide_release`` and ``u_axi_regs.u_front.u_front_hold``. Every instance of ``sync_2ff`` and ``reset_sync`` has a first stage on which no chain may end.
 
 Resets
 ------
 
-Each reset port passes through a ``reset_sync`` on its own clock, which asserts at once and releases two edges after the port. The FIFO carries the core and sample resets into each other's domain through two more ``reset_sync`` instances.
+Each reset port passes through a ``reset_sync`` on its own clock, which asserts at once and releases two edges after the port. The FIFO carries the core reset to smp_clk through another ``reset_sync``, and the sample reset to core_clk as data through a ``sync_2ff``, ``u_read_live``, so that the sample reset clears no core_clk register.
 
 .. list-table::
    :header-rows: 1
@@ -123,8 +123,8 @@ Each reset port passes through a ``reset_sync`` on its own clock, which asserts 
      - Every core_clk register is cleared at once. Both selects return to N and the muxes hand over. The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready flops are cleared, and the front end ends a request in flight with SLVERR once it sees the core down, within two cfg_clk cycles.
      - The core comes up two core_clk edges after the port. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
    * - smp_rst_n
-     - The FIFO write side stops at once and its pointer returns to zero. The read pointer that the write side sees is cleared at once. The rest of the read side is held from the third core_clk edge after the port, through ``u_smp_reset_core`` and ``u_read_live``, or from the fourth edge where the port falls inside the setup window of the first. At that edge the output register drops its word and the read pointer returns to zero, so the steering takes a whole word or none. Until then the read side still delivers words written before the reset. The input register, the drop counter, the write address and the entries stay out of the sample reset. Samples that arrive while the write side is held are counted in DROP_COUNT, and the write address returns to zero at the next smp_clk edge.
-     - The write side takes samples from the third smp_clk edge after the port. The read side reads again from the fifth core_clk edge after the synchronized sample reset.
+     - The FIFO write side stops at once, and samples that arrive while it is held are dropped and counted in DROP_COUNT. Its pointer and entries keep their values. ``u_read_live`` shows the reset from the second core_clk edge after the port, or the third where the port falls inside the setup window of the first. At each core_clk edge while it does, the output register drops its word and the read pointer takes the synchronized write pointer, so every word written before the reset is discarded and the steering takes a whole word or none. Until then the read side still delivers words written before the reset.
+     - The write side takes samples from the third smp_clk edge after the port. The read side reads again from the third core_clk edge after the synchronized sample reset rises, or the fourth, before the pointer of the first new word arrives.
    * - cfg_rst_n
      - The AXI ready and response flops are cleared at once, so a transaction in flight gets no response. A synchronizer on core_clk stops the core from starting a request within two core_clk edges. The rest of the front end is cleared two cfg_clk edges after the port, so a request cut by the clear is never executed. Core registers keep their values.
      - The front end is released two cfg_clk edges after its synchronizer, and the ready signals rise about seven cfg_clk cycles after the port.
@@ -257,7 +257,7 @@ core_clk and cfg_clk are timed synchronously, so the request and acknowledge bet
    * - FIFO read pointer (4 bits)
      - core_clk
      - smp_clk
-     - Gray code, ``sync_2ff`` per bit (g_read_sync)
+     - Gray code, ``sync_2ff`` per bit (g_read_sync). Where a sample reset discards words, the pointer moves several steps at one edge, and a torn copy can only show the FIFO full for one smp_clk cycle.
    * - FIFO entries (8 x 28)
      - smp_clk
      - core_clk
@@ -277,7 +277,7 @@ core_clk and cfg_clk are timed synchronously, so the request and acknowledge bet
    * - sample reset
      - smp_clk
      - core_clk
-     - ``reset_sync`` (u_smp_reset_core), then ``sync_2ff`` (u_read_live) for everything but the read pointer that the write side sees
+     - ``sync_2ff`` (u_read_live) on its data input, cleared only by the core reset
    * - core_select_h, smp_select_h
      - core_clk
      - each mux source

@@ -34,9 +34,11 @@ module smp_fifo (
   logic                open_smp;
   logic                write_live;
   logic [POINTER-1:0]  write_bin;
+  logic [POINTER-1:0]  write_next;
   logic [POINTER-1:0]  write_gray;
   logic [POINTER-1:0]  read_gray_smp;
   logic                full;
+  logic                store_write;
   logic                write;
   logic                lost;
   logic [3:0]          drop_gray;
@@ -45,21 +47,20 @@ module smp_fifo (
   logic [DEPTH-1:0][27:0] store;
 
   // core_clk side
-  logic                smp_rst_core_n;
-  logic                read_rst_n;
   logic                read_live;
   logic [POINTER-1:0]  read_bin;
   logic [POINTER-1:0]  read_gray;
   logic [POINTER-1:0]  write_gray_core;
+  logic [POINTER-1:0]  write_bin_core;
   logic                empty;
   logic                read;
   logic [3:0]          drop_gray_core;
   logic [3:0]          drop_seen;
   logic [3:0]          drop_seen_gray;
 
-  // Carry each reset into the other domain
-  // Each side holds its pointer at zero until both resets are released, so
-  // neither side sees stale entries.
+  // Carry the core reset to the write side
+  // It clears the write side together with the read side, pointer
+  // synchronizers included, so neither side sees stale entries.
   reset_sync u_core_reset_smp (
     .clk       (smp_clk),
     .rst_in_n  (core_rst_n),
@@ -67,24 +68,16 @@ module smp_fifo (
     .rst_out_n (core_rst_smp_n)
   );
 
-  reset_sync u_smp_reset_core (
-    .clk       (core_clk),
-    .rst_in_n  (smp_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (smp_rst_core_n)
-  );
-
   assign write_rst_n = smp_rst_n && core_rst_smp_n;
-  assign read_rst_n = core_rst_n && smp_rst_core_n;
 
-  // Hold the read side from a core_clk edge
-  // The sample reset reaches the read side through a synchronizer, since the
-  // steering samples the output register. The cleared write pointer passes as
-  // many stages in g_write_sync and sets out later, so the hold comes first.
+  // Bring the sample reset to the read side
+  // It enters as data, so that the steering sees the output register change
+  // only at core_clk edges. These flops drive no reset pin, so they stay on
+  // the scan chains with no test_mode bypass.
   sync_2ff u_read_live (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (smp_rst_core_n),
+    .d     (smp_rst_n),
     .q     (read_live)
   );
 
@@ -119,35 +112,34 @@ module smp_fifo (
   end
 
   // Write or drop each sample
-  assign full = write_gray == {~read_gray_smp[POINTER-1:POINTER-2], read_gray_smp[POINTER-3:0]};
-  assign write = in_valid && open_smp && write_live && !full;
-  assign lost = in_valid && open_smp && !(write_live && !full);
-
-  always_ff @(posedge smp_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_gray <= '0;
-    end else if (write) begin
-      write_gray <= (write_bin + 1'b1) ^ ((write_bin + 1'b1) >> 1);
+  // The sample reset stops writes at once and can fall inside an smp_clk
+  // edge. Decode write_bin from write_gray, where a write changes one bit, so
+  // a cut write leaves the old or the new pointer. Write the entry whenever
+  // it is free, because it is shown only once write_gray moves.
+  always_comb begin
+    for (int b = 0; b < POINTER; b++) begin
+      write_bin[b] = ^(write_gray >> b);
     end
   end
 
-  // Keep the write address and the entries out of the sample reset
-  // The read side takes words until its hold, so a shown entry must stay whole.
-  // A write cut by the reset touches only the entry not yet shown.
+  assign write_next = write_bin + 1'b1;
+  assign full = write_gray == {~read_gray_smp[POINTER-1:POINTER-2], read_gray_smp[POINTER-3:0]};
+  assign store_write = in_valid && !full;
+  assign write = in_valid && open_smp && write_live && !full;
+  assign lost = in_valid && open_smp && !(write_live && !full);
+
   always_ff @(posedge smp_clk or negedge core_rst_smp_n) begin
     if (!core_rst_smp_n) begin
-      write_bin <= '0;
-    end else if (!write_live) begin
-      write_bin <= '0;
+      write_gray <= '0;
     end else if (write) begin
-      write_bin <= write_bin + 1'b1;
+      write_gray <= write_next ^ (write_next >> 1);
     end
   end
 
   always_ff @(posedge smp_clk or negedge core_rst_smp_n) begin
     if (!core_rst_smp_n) begin
       store <= '0;
-    end else if (write) begin
+    end else if (store_write) begin
       store[write_bin[POINTER-2:0]] <= in_data;
     end
   end
@@ -174,7 +166,7 @@ module smp_fifo (
   for (genvar b = 0; b < POINTER; b++) begin : g_read_sync
     sync_2ff u_sync (
       .clk   (smp_clk),
-      .rst_n (write_rst_n),
+      .rst_n (core_rst_smp_n),
       .d     (read_gray[b]),
       .q     (read_gray_smp[b])
     );
@@ -190,18 +182,38 @@ module smp_fifo (
     );
   end
 
+  // Decode the synchronized write pointer
+  always_comb begin
+    for (int b = 0; b < POINTER; b++) begin
+      write_bin_core[b] = ^(write_gray_core >> b);
+    end
+  end
+
   // Read into the output register
-  // The read side compares its own pointer, since read_gray is cleared at once.
-  assign empty = (read_bin ^ (read_bin >> 1)) == write_gray_core;
+  assign empty = read_gray == write_gray_core;
   assign read = !empty && (!out_valid || out_ready);
 
+  // Empty the FIFO while the sample reset is shown
+  // The last write before the reset lands in write_gray_core within three
+  // core_clk edges. The sample reset rises two smp_clk edges after that write
+  // at the earliest, and the discard ends two or three core_clk edges after
+  // the rise, so its last edge takes that pointer. The first write after the
+  // reset comes two smp_clk edges after the rise and lands two or more
+  // core_clk edges later, after the discard. Both orders rest on smp_clk
+  // being the slower clock in every mode and through a switch.
+  // The jump can change several bits of read_gray at once. A torn copy on the
+  // write side can only show the FIFO full, for one cycle, so at worst a
+  // sample is dropped and counted.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_bin <= '0;
+      read_gray <= '0;
     end else if (!read_live) begin
-      read_bin <= '0;
+      read_bin <= write_bin_core;
+      read_gray <= write_gray_core;
     end else if (read) begin
       read_bin <= read_bin + 1'b1;
+      read_gray <= (read_bin + 1'b1) ^ ((read_bin + 1'b1) >> 1);
     end
   end
 
@@ -216,19 +228,6 @@ module smp_fifo (
       out_data <= store[read_bin[POINTER-2:0]];
     end else if (out_ready) begin
       out_valid <= 1'b0;
-    end
-  end
-
-  // Show the read pointer to the write side
-  // The sample reset clears it at once, with g_read_sync, so that the write
-  // side finds the FIFO empty however early it comes up.
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
-      read_gray <= '0;
-    end else if (!read_live) begin
-      read_gray <= '0;
-    end else if (read) begin
-      read_gray <= (read_bin + 1'b1) ^ ((read_bin + 1'b1) >> 1);
     end
   end
 
