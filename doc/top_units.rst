@@ -322,4 +322,4 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
    * - slot_sched_tb
      - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
    * - smp_fifo_tb
-     - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset after the read side is emptied (at once for a core reset, at the third core_clk edge for a sample reset), outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. In each mode the sample reset is also asserted at 32 offsets from a core_clk edge at which out_valid rises, among them 1, 10 and 100 ps after the edge and before the next, with reads always on, samples in every smp_clk cycle or in every fifth, and the port held for 1 ns or past up to nine smp_clk edges. out_valid and out_data may change only at core_clk edges, and each edge must take the word shown after the edge before, unchanged. Every sample captured from the one in the input register at the assertion up to the third smp_clk edge after the port must be counted as dropped and never read, and every sample from that edge on must be read, in order. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.
+     - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before a core reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. The sample reset is also asserted at 32 offsets from a core_clk edge at which out_valid rises, among them 1, 10 and 100 ps after the edge and before the next, and at six offsets from 1 ps to 6 ns after an smp_clk edge that writes, with reads always on, samples in every smp_clk cycle or in every fifth, and the port held for 1 ns or past up to nine smp_clk edges. These cases run in mode N, in mode H and with the mode H sample clock against the mode N core clock. In every sample reset, out_valid and out_data may change only at core_clk edges, each edge must take the word shown after the edge before, unchanged, write_gray may change only at smp_clk edges and read_gray only at core_clk edges. Words written before the reset may leave only up to the third core_clk edge after the port, in order and with none skipped. Every sample captured from the one in the input register at the assertion up to the third smp_clk edge after the port must be counted as dropped and never read, and in the offset cases every sample from that edge on must be read, in order. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.

@@ -9,6 +9,7 @@ module smp_fifo_tb;
   localparam int POINTER = $clog2(DEPTH) + 1;
   localparam int HOLD_EDGE = 3;
   localparam int PHASES = 32;
+  localparam int WRITE_PHASES = 6;
 
   realtime smp_period;
   realtime core_period;
@@ -47,8 +48,9 @@ module smp_fifo_tb;
   realtime release_time;
   realtime open_time;
 
-  // Edge records for the checks of the output register
+  // Edge records for the checks of the output register and the pointers
   realtime core_edges[$];
+  realtime smp_edges[$];
   realtime last_core_edge;
   realtime last_smp_edge;
   bit      watch_output;
@@ -56,6 +58,7 @@ module smp_fifo_tb;
   logic [27:0] shown_data;
   int      moved;
   int      torn;
+  int      unclocked;
 
   reset_sync u_smp_reset (
     .clk       (smp_clk),
@@ -182,17 +185,40 @@ module smp_fifo_tb;
 
   always @(posedge smp_clk) begin
     last_smp_edge = $realtime;
+    smp_edges.push_back($realtime);
   end
 
-  // Give the nth core_clk edge after a time
-  function automatic realtime core_edge_after(realtime when, int n);
+  // A pointer that the other side samples may change only at its own clock's
+  // edges, so a sample reset must clear neither of them between edges
+  always @(u_dut.write_gray) begin
+    if (watch_output && $realtime != last_smp_edge) begin
+      unclocked++;
+      if (unclocked <= 4) begin
+        $display("ERROR at %0.3f ns: write_gray %b changed %0.3f ns after an smp_clk edge",
+                 $realtime / 1ns, u_dut.write_gray, ($realtime - last_smp_edge) / 1ns);
+      end
+    end
+  end
+
+  always @(u_dut.read_gray) begin
+    if (watch_output && $realtime != last_core_edge) begin
+      unclocked++;
+      if (unclocked <= 4) begin
+        $display("ERROR at %0.3f ns: read_gray %b changed %0.3f ns after a core_clk edge",
+                 $realtime / 1ns, u_dut.read_gray, ($realtime - last_core_edge) / 1ns);
+      end
+    end
+  end
+
+  // Give the nth edge of a record after a time
+  function automatic realtime edge_after(ref realtime edges[$], input realtime when, input int n);
     int count;
     count = 0;
-    foreach (core_edges[k]) begin
-      if (core_edges[k] > when) begin
+    foreach (edges[k]) begin
+      if (edges[k] > when) begin
         count++;
         if (count == n) begin
-          return core_edges[k];
+          return edges[k];
         end
       end
     end
@@ -230,14 +256,69 @@ module smp_fifo_tb;
     release_time = 1.0e12;
     open_time = 0;
     core_edges.delete();
+    smp_edges.delete();
     moved = 0;
     torn = 0;
+    unclocked = 0;
   endtask
 
-  // Count the checks of the output register into the errors
+  // Count the checks of the output register and the pointers into the errors
   task automatic end_watch();
     watch_output = 1'b0;
-    errors += moved + torn;
+    errors += moved + torn + unclocked;
+  endtask
+
+  // Judge the words around a sample reset
+  // Words written before it, whose samples were captured before the last
+  // smp_clk edge at the port, may leave only until the synchronizer shows the
+  // reset: the edge after its second stage takes the last of them. They leave
+  // in order with none skipped. Samples captured from that smp_clk edge up to
+  // the third one after the release are dropped and never leave.
+  task automatic judge_smp_reset(input string name, input realtime held_edge, input realtime third,
+                                 output int early);
+    realtime emptied;
+    int late;
+    int skipped;
+    int in_reset;
+
+    emptied = edge_after(core_edges, reset_time, HOLD_EDGE);
+    early = 0;
+    late = 0;
+    skipped = 0;
+    in_reset = 0;
+    for (int k = 0; k < outputs.size(); k++) begin
+      if (captured[outputs[k]] < held_edge) begin
+        if (output_time[k] > reset_time) begin
+          early++;
+        end
+        if (output_time[k] > emptied) begin
+          late++;
+        end
+        if (k > 0 && outputs[k] != outputs[k - 1] + 1) begin
+          skipped++;
+        end
+      end
+      if (captured[outputs[k]] >= held_edge && captured[outputs[k]] < third) begin
+        in_reset++;
+      end
+      if (k > 0 && outputs[k] <= outputs[k - 1]) begin
+        errors++;
+        $display("ERROR %s: output %0d after %0d", name, outputs[k], outputs[k - 1]);
+      end
+    end
+    if (late > 0) begin
+      errors++;
+      $display("ERROR %s: %0d words from before the reset left after the read side was emptied", name, late);
+    end
+    if (skipped > 0) begin
+      errors++;
+      $display("ERROR %s: %0d words from before the reset left after a skipped one", name, skipped);
+    end
+    if (in_reset > 0) begin
+      errors++;
+      $display("ERROR %s: %0d samples captured before the third smp_clk edge after release were stored",
+               name, in_reset);
+    end
   endtask
 
   // Run one reset in mid-traffic
@@ -248,7 +329,8 @@ module smp_fifo_tb;
     int stale;
     int sent_after;
     int expected_extra;
-    realtime emptied;
+    int early;
+    realtime held_edge;
     string name;
 
     name = $sformatf("%s reset, fill %0d, lap %0d", core_kind ? "core" : "smp", fill, lap);
@@ -287,6 +369,7 @@ module smp_fifo_tb;
                POINTER'(u_dut.write_bin - u_dut.read_bin), u_dut.read_bin[POINTER-1]);
     end
     reset_time = $realtime;
+    held_edge = last_smp_edge;
     if (core_kind) begin
       core_rst_n = 1'b0;
       open_want = 1'b0;
@@ -296,6 +379,11 @@ module smp_fifo_tb;
     streaming = 1'b1;
     hold = (20 + $urandom() % 130) * 1ns;
     #hold;
+
+    // Release the port away from smp_clk edges, so that the third edge after it is known
+    if ($realtime - last_smp_edge < 5ps || last_smp_edge + smp_period - $realtime < 5ps) begin
+      #1ns;
+    end
     smp_rst_n = 1'b1;
     core_rst_n = 1'b1;
     release_time = $realtime;
@@ -316,24 +404,26 @@ module smp_fifo_tb;
     streaming = 1'b0;
     #400ns;
 
-    // No output may come from before the reset once the read side is emptied,
-    // at once for a core reset and at the third core_clk edge for a sample
-    // reset, and none may repeat
+    // No output may come from before a core reset, and none may repeat
     end_watch();
-    emptied = core_kind ? reset_time : core_edge_after(reset_time, HOLD_EDGE);
-    stale = 0;
-    for (int k = 0; k < outputs.size(); k++) begin
-      if (output_time[k] > emptied && captured[outputs[k]] < reset_time) begin
-        stale++;
+    early = 0;
+    if (core_kind) begin
+      stale = 0;
+      for (int k = 0; k < outputs.size(); k++) begin
+        if (output_time[k] > reset_time && captured[outputs[k]] < reset_time) begin
+          stale++;
+        end
+        if (k > 0 && outputs[k] <= outputs[k - 1]) begin
+          errors++;
+          $display("ERROR %s: output %0d after %0d", name, outputs[k], outputs[k - 1]);
+        end
       end
-      if (k > 0 && outputs[k] <= outputs[k - 1]) begin
+      if (stale > 0) begin
         errors++;
-        $display("ERROR %s: output %0d after %0d", name, outputs[k], outputs[k - 1]);
+        $display("ERROR %s: %0d outputs written before the reset", name, stale);
       end
-    end
-    if (stale > 0) begin
-      errors++;
-      $display("ERROR %s: %0d outputs written before the reset", name, stale);
+    end else begin
+      judge_smp_reset(name, held_edge, edge_after(smp_edges, release_time, 3), early);
     end
 
     // Account for every sample captured after the reset
@@ -384,8 +474,8 @@ module smp_fifo_tb;
     end
 
     cases++;
-    $display("%s: %0d outputs, %0d drops counted, first sample after release %s, %0d errors so far",
-             name, outputs.size(), drops_after,
+    $display("%s: %0d outputs, %0d earlier words taken after it, %0d drops counted, first sample after release %s, %0d errors so far",
+             name, outputs.size(), early, drops_after,
              first_after inside {outputs} ? "stored" : (core_kind ? "ignored" : "dropped"), errors);
   endtask
 
@@ -393,22 +483,23 @@ module smp_fifo_tb;
   // reads always on, as at the top
   // The phase is a share of the core_clk period after an edge at which out_valid
   // rises, and the shift moves the assertion by a few ps, at least 1 ps clear of
-  // either edge. The port is held for 1 ns where no smp_clk edge falls in it,
-  // past one or two smp_clk edges, or past five to nine. Samples come in every
-  // smp_clk cycle, or in every fifth, near the top's rate, which leaves the FIFO
-  // mostly empty.
-  task automatic run_phase(input real phase, input int shift_ps, input int pulse, input int every);
+  // either edge. Or the port falls the shift after an smp_clk edge that writes,
+  // at least 5 ps clear of core_clk edges, so that the last word before the
+  // reset lands while the read side learns of it. The port is held for 1 ns
+  // where no smp_clk edge falls in it, past one or two smp_clk edges, or past
+  // five to nine. Samples come in every smp_clk cycle, or in every fifth, near
+  // the top's rate, which leaves the FIFO mostly empty.
+  task automatic run_phase(input bit after_write, input real phase, input int shift_ps, input int pulse,
+                           input int every);
     int period_ps;
     int offset_ps;
     realtime chosen;
     realtime target;
     realtime next_smp;
+    realtime next_core;
     realtime held_edge;
     realtime third;
-    realtime emptied;
-    int late;
     int early;
-    int in_reset;
     int missing;
     int expected_drops;
     int first_stored;
@@ -423,22 +514,43 @@ module smp_fifo_tb;
     streaming = 1'b1;
     smp_cycles(20);
 
-    // Take an edge at which out_valid rises, keeping clear of smp_clk edges
+    // Take an edge at which out_valid rises, keeping clear of smp_clk edges,
+    // or an smp_clk edge, keeping clear of core_clk edges
     forever begin
-      @(posedge out_valid);
-      chosen = $realtime;
-      period_ps = int'((core_edges[$] - core_edges[$ - 1]) / 1ps);
-      offset_ps = int'(phase * period_ps) + shift_ps;
-      offset_ps = offset_ps < 1 ? 1 : (offset_ps > period_ps - 1 ? period_ps - 1 : offset_ps);
-      target = chosen + offset_ps * 1ps;
-      next_smp = last_smp_edge + smp_period;
-      if (target - last_smp_edge > 5ps && (target < next_smp - 5ps || target > next_smp + 5ps)) begin
-        break;
+      if (after_write) begin
+        @(posedge smp_clk);
+        chosen = $realtime;
+        period_ps = int'(smp_period / 1ps);
+        offset_ps = shift_ps;
+        target = chosen + offset_ps * 1ps;
+        next_core = last_core_edge + core_period;
+        while (next_core < target) begin
+          next_core += core_period;
+        end
+        if (target - (next_core - core_period) > 5ps && next_core - target > 5ps) begin
+          break;
+        end
+      end else begin
+        @(posedge out_valid);
+        chosen = $realtime;
+        period_ps = int'((core_edges[$] - core_edges[$ - 1]) / 1ps);
+        offset_ps = int'(phase * period_ps) + shift_ps;
+        offset_ps = offset_ps < 1 ? 1 : (offset_ps > period_ps - 1 ? period_ps - 1 : offset_ps);
+        target = chosen + offset_ps * 1ps;
+        next_smp = last_smp_edge + smp_period;
+        if (target - last_smp_edge > 5ps && (target < next_smp - 5ps || target > next_smp + 5ps)) begin
+          break;
+        end
       end
     end
     length = pulse == 0 ? "short" : (pulse == 1 ? "medium" : "long");
-    name = $sformatf("smp reset %0d ps after a core_clk edge with out_valid high (%0d ps before the next), %s pulse, samples every %0d cycles",
-                     offset_ps, period_ps - offset_ps, length, every);
+    if (after_write) begin
+      name = $sformatf("smp reset %0d ps after an smp_clk edge that writes (%0d ps before the next core_clk edge), %s pulse, samples every %0d cycles",
+                       offset_ps, int'((next_core - target) / 1ps), length, every);
+    end else begin
+      name = $sformatf("smp reset %0d ps after a core_clk edge with out_valid high (%0d ps before the next), %s pulse, samples every %0d cycles",
+                       offset_ps, period_ps - offset_ps, length, every);
+    end
     #(offset_ps * 1ps);
     reset_time = $realtime;
     held_edge = last_smp_edge;
@@ -463,38 +575,13 @@ module smp_fifo_tb;
     #400ns;
     end_watch();
 
-    // Let words written before the reset leave only until the read side is emptied
-    emptied = core_edge_after(reset_time, HOLD_EDGE);
-    late = 0;
-    early = 0;
-    in_reset = 0;
+    // Judge the words around the reset and find the first one after it
+    judge_smp_reset(name, held_edge, third, early);
     first_stored = 0;
-    for (int k = 0; k < outputs.size(); k++) begin
-      if (output_time[k] > reset_time && captured[outputs[k]] < held_edge) begin
-        early++;
-        if (output_time[k] > emptied) begin
-          late++;
-        end
-      end
-      if (captured[outputs[k]] >= held_edge && captured[outputs[k]] < third) begin
-        in_reset++;
-      end
+    foreach (outputs[k]) begin
       if (first_stored == 0 && captured[outputs[k]] >= held_edge) begin
         first_stored = outputs[k];
       end
-      if (k > 0 && outputs[k] <= outputs[k - 1]) begin
-        errors++;
-        $display("ERROR %s: output %0d after %0d", name, outputs[k], outputs[k - 1]);
-      end
-    end
-    if (late > 0) begin
-      errors++;
-      $display("ERROR %s: %0d words from before the reset left after the read side was emptied", name, late);
-    end
-    if (in_reset > 0) begin
-      errors++;
-      $display("ERROR %s: %0d samples captured before the third smp_clk edge after release were stored",
-               name, in_reset);
     end
 
     // Require a drop for every sample from the one in the input register to the
@@ -580,32 +667,46 @@ module smp_fifo_tb;
   initial begin
     int fills[3] = '{0, DEPTH / 2 + 1, DEPTH};
     int near[6] = '{1, 10, 100, -100, -10, -1};
+    int after[WRITE_PHASES] = '{1, 10, 100, 1000, 3000, 6000};
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
 
-    for (int mode = 0; mode < 2; mode++) begin
+    // Modes N and H, then the mode H sample clock against the mode N core
+    // clock, the nearest pair, as before a switch to H
+    for (int mode = 0; mode < 3; mode++) begin
       if (mode == 1) begin
         smp_period = 10.6838ns;
         core_period = 8.0128ns;
+      end else if (mode == 2) begin
+        smp_period = 10.6838ns;
+        core_period = 9.6154ns;
       end
-      $display("mode %s", mode == 1 ? "H" : "N");
-      for (int kind = 0; kind < 2; kind++) begin
-        foreach (fills[f]) begin
-          for (int lap = 0; lap < 2; lap++) begin
-            run_case(kind == 1, fills[f], lap);
+      $display("%s", mode == 0 ? "mode N" : (mode == 1 ? "mode H" : "sample H, core N"));
+      if (mode < 2) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          foreach (fills[f]) begin
+            for (int lap = 0; lap < 2; lap++) begin
+              run_case(kind == 1, fills[f], lap);
+            end
           end
         end
       end
 
       // Reset the sample side around core_clk edges and across the period
       foreach (near[n]) begin
-        run_phase(near[n] > 0 ? 0.0 : 1.0, near[n], n % 3, 1);
-        run_phase(near[n] > 0 ? 0.0 : 1.0, near[n], (n + 1) % 3, 5);
+        run_phase(1'b0, near[n] > 0 ? 0.0 : 1.0, near[n], n % 3, 1);
+        run_phase(1'b0, near[n] > 0 ? 0.0 : 1.0, near[n], (n + 1) % 3, 5);
       end
       for (int p = 0; p < PHASES - 2 * $size(near); p++) begin
-        run_phase((p + ($urandom() % 1000) / 1000.0) / (PHASES - 2 * $size(near)), 0, p % 3, p % 2 == 0 ? 1 : 5);
+        run_phase(1'b0, (p + ($urandom() % 1000) / 1000.0) / (PHASES - 2 * $size(near)), 0, p % 3,
+                  p % 2 == 0 ? 1 : 5);
+      end
+
+      // Reset it just after a write, with the shortest pulses first
+      foreach (after[n]) begin
+        run_phase(1'b1, 0.0, after[n], n < WRITE_PHASES / 2 ? 0 : n % 3, 1);
       end
     end
 
@@ -614,7 +715,7 @@ module smp_fifo_tb;
     run_steady(10.6838ns, 8.0128ns, "mode H");
     run_steady(10.6838ns, 9.6154ns, "sample H, core N");
 
-    if (errors == 0 && cases == 27 + 2 * PHASES) begin
+    if (errors == 0 && cases == 27 + 3 * (PHASES + WRITE_PHASES)) begin
       $display("PASS smp_fifo bench: %0d cases", cases);
     end else begin
       $display("FAIL smp_fifo bench: %0d errors in %0d cases", errors, cases);
