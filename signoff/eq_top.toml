@@ -48,9 +48,9 @@ report = "$part_report/report.json"
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_smp_fifo.write_gray", "u_smp_fifo.read_gray", "u_smp_fifo.drop_gray", "u_mode_ctrl.write_open", "u_clk_ctrl.u_core_mux.u_enable_n.q", "u_clk_ctrl.u_core_mux.u_enable_h.q", "u_clk_ctrl.u_smp_mux.u_enable_n.q", "u_clk_ctrl.u_smp_mux.u_enable_h.q"]
+from = ["u_smp_fifo.write_gray", "u_smp_fifo.read_gray", "u_smp_fifo.drop_gray", "u_clk_ctrl.u_smp_reset.held", "u_mode_ctrl.write_open", "u_clk_ctrl.u_core_mux.u_enable_n.q", "u_clk_ctrl.u_core_mux.u_enable_h.q", "u_clk_ctrl.u_smp_mux.u_enable_n.q", "u_clk_ctrl.u_smp_mux.u_enable_h.q"]
 gated_by = ["u_mode_ctrl.core_select_h", "u_mode_ctrl.smp_select_h"]
-reason = "the sample FIFO's Gray-coded pointers and drop count, the mode window flag and the clock muxes' branch enables each pass two flops of the receiving clock; a mux's select gates its branch requests and stays static through a switch"
+reason = "the sample FIFO's Gray-coded pointers and drop count, the synchronized sample reset that empties its read side, the mode window flag and the clock muxes' branch enables each pass two flops of the receiving clock; a mux's select gates its branch requests and stays static through a switch"
 
 [[crossing]]
 scheme = "static"
@@ -65,9 +65,9 @@ reason = "a FIFO word is read only after its write pointer has passed the synchr
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "smp_rst_n", "cfg_rst_n", "u_clk_ctrl.u_core_reset.held", "u_clk_ctrl.u_smp_reset.held"]
+from = ["core_rst_n", "smp_rst_n", "cfg_rst_n", "u_clk_ctrl.u_core_reset.held"]
 modes = ["func_h", "func_n"]
-reason = "each reset is asserted at once and released through a two-flop synchronizer of the clock it resets, the FIFO's cross resets too"
+reason = "each reset is asserted at once and released through a two-flop synchronizer of the clock it resets, the core reset into the FIFO's write side too"
 
 [[crossing]]
 scheme = "other"
