@@ -108,12 +108,12 @@ The selects and the enable copies are reset only by ``select_rst_n``, which is l
 
 The sizes in the RTL are starting points. The layout gives these cells their final sizes, because the pulse widths depend on the routed loads.
 
-Keep these flops out of the scan chains, because test_mode bypasses them: the enable synchronizers ``u_enable_n`` and ``u_enable_h`` of both muxes, the reset synchronizers ``u_clk_ctrl.u_core_reset``, ``u_smp_reset``, ``u_cfg_reset``, ``u_smp_fifo.u_core_reset_smp``, ``u_smp_fifo.u_smp_reset_core`` and ``u_axi_regs.u_front.u_core_on``, and the reset stages ``u_clk_ctrl.u_divide_release``, ``u_axi_regs.u_front.u_front_hold`` and ``u_axi_regs.u_core_hold``. Every instance of ``sync_2ff`` and ``reset_sync`` has a first stage on which no chain may end.
+Keep these flops out of the scan chains, because test_mode bypasses them: the enable synchronizers ``u_enable_n`` and ``u_enable_h`` of both muxes, the reset synchronizers ``u_clk_ctrl.u_core_reset``, ``u_smp_reset``, ``u_cfg_reset``, ``u_smp_fifo.u_core_reset_smp`` and ``u_axi_regs.u_front.u_core_on``, and the reset stages ``u_clk_ctrl.u_divide_release``, ``u_axi_regs.u_front.u_front_hold`` and ``u_axi_regs.u_core_hold``. Every instance of ``sync_2ff`` and ``reset_sync`` has a first stage on which no chain may end.
 
 Resets
 ------
 
-Each reset port passes through a ``reset_sync`` on its own clock, which asserts at once and releases two edges after the port. The FIFO carries the core and sample resets into each other's domain through two more ``reset_sync`` instances, and the AXI front end carries the core reset to cfg_clk through one more (``u_axi_regs.u_front.u_core_on``), which gates the ready signals after their flops.
+Each reset port passes through a ``reset_sync`` on its own clock, which asserts at once and releases two edges after the port. The FIFO carries the core reset to smp_clk through another ``reset_sync``, and the sample reset to core_clk as data through a ``sync_2ff``, ``u_read_live``, so that the sample reset clears no core_clk register. The AXI front end carries the core reset to cfg_clk through one more ``reset_sync`` (``u_axi_regs.u_front.u_core_on``), which gates the ready signals after their flops.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +125,8 @@ Each reset port passes through a ``reset_sync`` on its own clock, which asserts 
      - Every core_clk register is cleared at once, with these exceptions. The selects and the enable copies keep running, and each select returns to N once its mux has finished any handover under way, so the muxes hand over as in a mode switch. The register file's acknowledge registers are cleared at the second core_clk edge after core_up falls (``u_axi_regs.u_core_hold``). The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready signals fall at once through their gate, while the ready flops and the rest of the front end keep running. Within two cfg_clk cycles of seeing the core down, the front end ends every request that it holds with SLVERR, on both channels at once, whether or not it had passed the request to the register file. A write whose address or data alone it held is ended with SLVERR when the rest arrives.
      - The core comes up two core_clk edges after the port. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
    * - smp_rst_n
-     - The FIFO write side is cleared at once, and the read side is cleared at once through the bridge. The input register and the drop counter keep running, so samples that arrive while the write side is held are counted in DROP_COUNT.
-     - The write side takes samples from the third smp_clk edge after the port. The read side comes up two core_clk edges after the synchronized sample reset.
+     - The FIFO write side stops at once, and samples that arrive while it is held are dropped and counted in DROP_COUNT. Its pointer and entries keep their values. ``u_read_live`` shows the reset from the second core_clk edge after the port, or the third where the port falls inside the setup window of the first. At each core_clk edge while it does, the output register drops its word and the read pointer takes the synchronized write pointer, so every word written before the reset is discarded and the steering takes a whole word or none. Until then the read side still delivers words written before the reset.
+     - The write side takes samples from the third smp_clk edge after the port. The read side reads again from the third core_clk edge after the synchronized sample reset rises, or the fourth, before the pointer of the first new word arrives.
    * - cfg_rst_n
      - The AXI ready and response flops are cleared at once, so a transaction in flight gets no response. A synchronizer on core_clk stops the core from starting a request within two core_clk edges. The rest of the front end is cleared two cfg_clk edges after the port, so a request cut by the clear is never executed. Core registers keep their values.
      - The front end is released two cfg_clk edges after its synchronizer, and the ready signals rise about seven cfg_clk cycles after the port.
@@ -263,7 +263,7 @@ core_clk and cfg_clk are timed synchronously, so the request and acknowledge bet
    * - FIFO read pointer (4 bits)
      - core_clk
      - smp_clk
-     - Gray code, ``sync_2ff`` per bit (g_read_sync)
+     - Gray code, ``sync_2ff`` per bit (g_read_sync). Where a sample reset discards words, the pointer moves several steps at one edge, and a torn copy can only show the FIFO full for one smp_clk cycle.
    * - FIFO entries (8 x 28)
      - smp_clk
      - core_clk
@@ -283,7 +283,7 @@ core_clk and cfg_clk are timed synchronously, so the request and acknowledge bet
    * - sample reset
      - smp_clk
      - core_clk
-     - ``reset_sync`` (u_smp_reset_core)
+     - ``sync_2ff`` (u_read_live) on its data input, cleared only by the core reset
    * - core_select_h, smp_select_h
      - core_clk
      - each mux source
@@ -346,4 +346,4 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
    * - axi_front_tb ``+case=crossing``
      - the same units through 336 core resets, in both modes, with a write and a read taken together, with the read one cycle ahead and of ID or of LATE_COUNT from a model of slot_sched's word, and with the responses held for eight cycles. The resets fall 50 ps before and after each core_clk edge and half way between, from three core_clk cycles before the first handshake to ten after. The front end's cfg_clk registers may change only at cfg_clk edges, the acknowledge registers only at core_clk edges, and the ready signals also at the instant that core_rst_n falls. While a channel is empty its holding register must load the bus, which takes random values while valid is low. Every transfer must be answered once, a read with OKAY and its value or SLVERR and 0, a transfer taken after the reset with OKAY, and the port must work after each reset.
    * - smp_fifo_tb
-     - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.
+     - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before a core reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. The sample reset is also asserted at 32 offsets from a core_clk edge at which out_valid rises, among them 1, 10 and 100 ps after the edge and before the next, and at six offsets from 1 ps to 6 ns after an smp_clk edge that writes, with reads always on, samples in every smp_clk cycle or in every fifth, and the port held for 1 ns or past up to nine smp_clk edges. These cases run in mode N, in mode H and with the mode H sample clock against the mode N core clock. In every sample reset, out_valid and out_data may change only at core_clk edges, each edge must take the word shown after the edge before, unchanged, write_gray may change only at smp_clk edges and read_gray only at core_clk edges. Words written before the reset may leave only up to the third core_clk edge after the port, in order and with none skipped. Every sample captured from the one in the input register at the assertion up to the third smp_clk edge after the port must be counted as dropped and never read, and in the offset cases every sample from that edge on must be read, in order. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.
