@@ -45,7 +45,7 @@ The top level ``eq_top`` holds the clock and reset control, the sample FIFO, the
 
 Every signal into a partition is launched from a top register, and every partition output goes into a top register before any logic uses it.
 
-Registers that are always written whole under one enable load through a ``clock_gate`` of their own instead of an enable multiplexer on each bit: each carrier's queued burst, each partition's job fields and context, the SRAM write words of the context and log SRAMs, and the scheduler's read word in slot_sched, each stream's symbol count and parity and the sample and queue registers in smp_steer, and the output slots and burst header in out_arb. Each gate's test enable is scan_en, so that the chains shift through every gated register.
+Registers that are always written whole under one enable load through a ``clock_gate`` of their own instead of an enable multiplexer on each bit: each carrier's queued burst, each partition's job fields and context, each entry of the partitions' lists of bursts in flight, the SRAM write words of the context and log SRAMs, and the scheduler's read word in slot_sched, each stream's symbol count and parity and the sample and queue registers in smp_steer, and the output slots and burst header in out_arb. Each gate's test enable is scan_en, so that the chains shift through every gated register.
 
 A register that is read back straight after reset (CTX_WDATA, CTX_RDATA and LOG_RDATA) loads through an enable instead, and each stream's gate in smp_steer also opens while the block is held in reset. A reset held low from power-up has no edge, so an edge-driven simulation model of an asynchronous reset clears a gated register only at a clock edge, and these registers are then cleared by one.
 
@@ -204,7 +204,9 @@ job_valid is offered for one cycle at a time, and only when job_ready was high i
 
 Each res_valid updates the BURST_CYCLES register of engine 2p + res_engine with the larger of its value and res_cycles. A read returns the value and clears it in the same cycle, and a result in that cycle is kept.
 
-When a burst's last word leaves the east port, the header fields go to the log. The burst is late when more than SLOT_CYCLES - 384 cycles of the current mode have passed since its slot start. That is the cycle in which it was queued, except after a switching boundary: there the streams mark the slot start on symbol 2, and the deadline counts from 768 cycles before the queue, which slot_sched takes from mode_ctrl's after_switch in the cycle in which smp_steer numbered the mark. The log word is written at {timeslot, carrier} of the header, and LATE_COUNT counts late bursts. Log writes go first on the log SRAM, and a LOG_CMD read waits for a free cycle. Note that a burst which is still in flight when the next burst of its carrier is queued is judged against the new deadline.
+When a burst's last word leaves the east port, the header fields go to the log. The burst is late when more than SLOT_CYCLES - 384 cycles of the current mode have passed since its slot start. That is the cycle in which it was queued, except after a switching boundary: there the streams mark the slot start on symbol 2, and the deadline counts from 768 cycles before the queue, which slot_sched takes from mode_ctrl's after_switch in the cycle in which smp_steer numbered the mark. The log word is written at {timeslot, carrier} of the header, and LATE_COUNT counts late bursts. Log writes go first on the log SRAM, and a LOG_CMD read waits for a free cycle.
+
+Each burst is judged against the deadline of its own slot start, even while later bursts of its carrier are queued or in the partition. The deadline goes with the job, and when the partition takes the job it enters a list of that partition's bursts in flight. The list has room for 2 x ENGINES + 4 bursts, which covers the engines, the partition's job register, part_out, the arbiter's three slots and the burst being logged. A leaving burst takes the oldest entry of its carrier and timeslot.
 
 Output arbiter
 --------------
@@ -320,6 +322,6 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
    * - clk_ctrl_tb
      - every pulse at core_clk, smp_clk and cfg_clk is at least 4.006 ns, through N-H-N switches and with each reset asserted at 50 random phases in each mode. After each step the three periods must match the modes, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset.
    * - slot_sched_tb
-     - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
+     - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. Then bursts of one carrier in flight together, with slots of 10,000 cycles: one on the east port while the next is in the partition and a third is queued, and bursts that leave at their deadline or one cycle after it while the next is queued or taken. Last, six bursts in partition 1, the most that it holds with one engine, leave out of order, two of them of one carrier and timeslot. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
    * - smp_fifo_tb
      - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.

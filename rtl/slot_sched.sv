@@ -109,6 +109,7 @@ module slot_sched (
   logic [3:0]        offered;
   logic [3:0]        ready_seen;
   logic [3:0]        taken;
+  logic [3:0][17:0]  job_deadline;
   logic [1:0]        next_partition;
   logic              fetch_any;
   logic [1:0]        fetch_partition;
@@ -132,6 +133,7 @@ module slot_sched (
   logic [2:0]        entry_slot;
   logic [30:0]       entry_fields;
   logic [17:0]       entry_deadline;
+  logic [3:0][17:0]  found_deadline;
   logic [17:0]       overdue;
   logic              late;
   logic              log_pending;
@@ -330,7 +332,7 @@ module slot_sched (
   for (genvar p = 0; p < 4; p++) begin : g_dispatch
     logic        fields_clk;
     logic        context_clk;
-    logic [23:0] fields;
+    logic [41:0] fields;
     logic [18:1] job_word;
 
     assign taken[p] = offered[p] && ready_seen[p];
@@ -372,11 +374,11 @@ module slot_sched (
         fields <= '0;
       end else begin
         fields <= {first_pending[p], pending_parity[fetch_carrier], pending_mode[fetch_carrier],
-                   pending_slot[fetch_carrier], pending_frame[fetch_carrier]};
+                   pending_slot[fetch_carrier], pending_frame[fetch_carrier], deadline[fetch_carrier]};
       end
     end
 
-    assign {job_carrier[p], job_parity[p], job_mode[p], job_slot[p], job_frame[p]} = fields;
+    assign {job_carrier[p], job_parity[p], job_mode[p], job_slot[p], job_frame[p], job_deadline[p]} = fields;
 
     clock_gate u_context_gate (
       .clk_in      (clk),
@@ -394,6 +396,95 @@ module slot_sched (
     end
 
     assign job_context[p] = job_word;
+  end
+
+  // Keep the deadline of each burst that a partition has taken
+  // The deadline goes with the job, because a carrier can have a burst on the
+  // east port, one in its partition and one queued. Entries stay oldest first.
+  // A partition holds at most one burst per engine, with two engines one more
+  // in its job register, one in part_out, three in out_arb's slots and one
+  // being logged, so HELD entries never run out.
+  localparam int HELD = 2 * eq_pkg::ENGINES + 4;
+
+  for (genvar p = 0; p < 4; p++) begin : g_held
+    logic [HELD-1:0]       held_valid;
+    logic [HELD-1:0][23:0] held_word;
+    logic [HELD-1:0]       above_valid;
+    logic [HELD-1:0][23:0] above_word;
+    logic [HELD-1:0]       match;
+    logic [HELD-1:0]       passed;
+    logic [HELD-1:0]       move;
+    logic [HELD-1:0]       kept;
+    logic [HELD-1:0]       append;
+    logic                  leave;
+    logic [17:0]           oldest_deadline;
+
+    // Find the oldest entry of the leaving burst
+    always_comb begin
+      for (int i = 0; i < HELD; i++) begin
+        match[i] = held_valid[i] && held_word[i][23:18] == log_entry[5:0];
+      end
+      passed[0] = match[0];
+      for (int i = 1; i < HELD; i++) begin
+        passed[i] = passed[i - 1] || match[i];
+      end
+      oldest_deadline = '0;
+      for (int i = HELD - 1; i >= 0; i--) begin
+        if (match[i]) begin
+          oldest_deadline = held_word[i][17:0];
+        end
+      end
+    end
+
+    assign found_deadline[p] = oldest_deadline;
+    assign leave = log_valid && log_entry[7:6] == 2'(p) && passed[HELD - 1];
+
+    // Close the gap that it leaves and append a burst taken
+    always_comb begin
+      above_valid = '0;
+      above_word = '0;
+      for (int i = 0; i + 1 < HELD; i++) begin
+        above_valid[i] = held_valid[i + 1];
+        above_word[i] = held_word[i + 1];
+      end
+      for (int i = 0; i < HELD; i++) begin
+        move[i] = leave && passed[i];
+        kept[i] = move[i] ? above_valid[i] : held_valid[i];
+      end
+      append[0] = taken[p] && !kept[0];
+      for (int i = 1; i < HELD; i++) begin
+        append[i] = taken[p] && !kept[i] && kept[i - 1];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_valid <= '0;
+      end else begin
+        held_valid <= kept | append;
+      end
+    end
+
+    for (genvar i = 0; i < HELD; i++) begin : g_entry
+      logic entry_word_clk;
+
+      clock_gate u_gate (
+        .clk_in      (clk),
+        .enable      (move[i] || append[i]),
+        .test_enable (scan_en),
+        .clk_out     (entry_word_clk)
+      );
+
+      always_ff @(posedge entry_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          held_word[i] <= '0;
+        end else if (append[i]) begin
+          held_word[i] <= {job_carrier[p], job_slot[p], job_deadline[p]};
+        end else begin
+          held_word[i] <= above_word[i];
+        end
+      end
+    end
   end
 
   // Look up the deadline of each burst that leaves
@@ -422,7 +513,7 @@ module slot_sched (
       entry_carrier <= log_entry[7:3];
       entry_slot <= log_entry[2:0];
       entry_fields <= log_entry[38:8];
-      entry_deadline <= deadline[log_entry[7:3]];
+      entry_deadline <= found_deadline[log_entry[7:6]];
     end
   end
 
