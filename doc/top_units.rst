@@ -211,7 +211,7 @@ Each burst is judged against the deadline of its own slot start, even while late
 Output arbiter
 --------------
 
-The arbiter grants the partitions in turn, starting after the last one granted, and holds the grant until it has taken the word with sb_last. While a partition is granted, its sb_ready stays high as long as the three-word output buffer has room for every word in flight, and it falls in the cycle after the last word is captured. A partition that registers sb_ready never offers a word in the cycle after one was taken, so no word of its next burst is taken under the old grant. The arbiter writes the partition number into header bits 23:22. sb_valid and sb_data come from the first buffer word, which moves on when sb_ready is high.
+The arbiter grants the partitions in turn, starting after the last one granted, and holds the grant until it has taken the word with sb_last. A waiting partition offers its word only every second cycle, because part_out withholds it for a cycle while it learns whether it was taken. The arbiter therefore keeps a request flag for each partition from its first offer until it is granted, and picks from these flags. While a partition is granted, its sb_ready stays high as long as the three-word output buffer has room for every word in flight, and it falls in the cycle after the last word is captured. A partition that registers sb_ready never offers a word in the cycle after one was taken, so no word of its next burst is taken under the old grant. The arbiter writes the partition number into header bits 23:22. sb_valid and sb_data come from the first buffer word, which moves on when sb_ready is high.
 
 Registers and AXI
 -----------------
@@ -323,5 +323,7 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
      - every pulse at core_clk, smp_clk and cfg_clk is at least 4.006 ns, through N-H-N switches and with each reset asserted at 50 random phases in each mode. After each step the three periods must match the modes, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset.
    * - slot_sched_tb
      - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. Then bursts of one carrier in flight together, with slots of 10,000 cycles: one on the east port while the next is in the partition and a third is queued, and bursts that leave at their deadline or one cycle after it while the next is queued or taken. Last, six bursts in partition 1, the most that it holds with one engine, leave out of order, two of them of one carrier and timeslot. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
+   * - out_arb_tb
+     - out_arb with four instances of part_out, each fed by an engine model. The east port is stalled until every partition holds two finished bursts, the first partition's burst being granted during the stall and the others finishing at random offsets. Once the port runs, the bursts must follow in turn from the partition after the one granted, and every burst must arrive whole, in order and with its partition in header bits 23:22. The bench runs 24 such rounds with bursts of 1 to 53 words.
    * - smp_fifo_tb
      - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.

@@ -32,6 +32,9 @@ module out_arb (
   logic [1:0]       grant;
   logic [1:0]       next_partition;
   logic             at_header;
+  logic [3:0]       waiting;
+  logic [3:0]       asking;
+  logic [3:0]       owner;
   logic             pick_any;
   logic [1:0]       pick;
 
@@ -93,14 +96,29 @@ module out_arb (
   end
 
   // Pick the next partition in turn
+  // A partition that waits offers its word only every second cycle, so its
+  // request is kept from its first offer until it is granted.
+  assign asking = in_valid | waiting;
+
   always_comb begin
     pick_any = 1'b0;
     pick = '0;
     for (int k = 3; k >= 0; k--) begin
-      if (in_valid[2'(next_partition + 2'(k))]) begin
+      if (asking[2'(next_partition + 2'(k))]) begin
         pick_any = 1'b1;
         pick = 2'(next_partition + 2'(k));
       end
+    end
+    for (int p = 0; p < 4; p++) begin
+      owner[p] = granted ? grant == 2'(p) : pick_any && pick == 2'(p);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= asking & ~owner;
     end
   end
 

@@ -62,5 +62,10 @@ run_bench slot_sched \
   "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "${SLOT_SCHED:-$rtl/slot_sched.sv}" "$root/tests/scan/clock_gates.v" \
   "$here/slot_sched_tb.sv"
 
+# Grant the east port in turn to partitions that wait in either phase
+run_bench out_arb \
+  "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "$rtl/part_out.sv" "$rtl/out_arb.sv" "$root/tests/scan/clock_gates.v" \
+  "$here/out_arb_tb.sv"
+
 echo "top units: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
