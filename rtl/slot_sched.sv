@@ -374,7 +374,7 @@ module slot_sched (
         fields <= '0;
       end else begin
         fields <= {first_pending[p], pending_parity[fetch_carrier], pending_mode[fetch_carrier],
-                   pending_slot[fetch_carrier], pending_frame[fetch_carrier], deadline[fetch_carrier]};
+                   pending_slot[fetch_carrier], pending_frame[fetch_carrier], deadline[{2'(p), first_pending[p]}]};
       end
     end
 
@@ -411,22 +411,23 @@ module slot_sched (
     logic [HELD-1:0][23:0] held_word;
     logic [HELD-1:0]       above_valid;
     logic [HELD-1:0][23:0] above_word;
+    logic [HELD-1:0]       last;
+    logic [HELD-1:0]       first_free;
     logic [HELD-1:0]       match;
     logic [HELD-1:0]       passed;
     logic [HELD-1:0]       move;
-    logic [HELD-1:0]       kept;
     logic [HELD-1:0]       append;
+    logic                  seen;
     logic                  leave;
     logic [17:0]           oldest_deadline;
 
     // Find the oldest entry of the leaving burst
     always_comb begin
+      seen = 1'b0;
       for (int i = 0; i < HELD; i++) begin
         match[i] = held_valid[i] && held_word[i][23:18] == log_entry[5:0];
-      end
-      passed[0] = match[0];
-      for (int i = 1; i < HELD; i++) begin
-        passed[i] = passed[i - 1] || match[i];
+        seen = seen || match[i];
+        passed[i] = seen;
       end
       oldest_deadline = '0;
       for (int i = HELD - 1; i >= 0; i--) begin
@@ -437,9 +438,11 @@ module slot_sched (
     end
 
     assign found_deadline[p] = oldest_deadline;
-    assign leave = log_valid && log_entry[7:6] == 2'(p) && passed[HELD - 1];
+    assign leave = log_valid && log_entry[7:6] == 2'(p) && seen;
 
     // Close the gap that it leaves and append a burst taken
+    // Entries are valid from 0 up, so a burst taken goes to the first free
+    // entry, or to the last valid one while another entry leaves.
     always_comb begin
       above_valid = '0;
       above_word = '0;
@@ -447,26 +450,30 @@ module slot_sched (
         above_valid[i] = held_valid[i + 1];
         above_word[i] = held_word[i + 1];
       end
-      for (int i = 0; i < HELD; i++) begin
-        move[i] = leave && passed[i];
-        kept[i] = move[i] ? above_valid[i] : held_valid[i];
-      end
-      append[0] = taken[p] && !kept[0];
+      first_free[0] = !held_valid[0];
       for (int i = 1; i < HELD; i++) begin
-        append[i] = taken[p] && !kept[i] && kept[i - 1];
+        first_free[i] = !held_valid[i] && held_valid[i - 1];
+      end
+      for (int i = 0; i < HELD; i++) begin
+        last[i] = held_valid[i] && !above_valid[i];
+        move[i] = leave && passed[i];
+        append[i] = taken[p] && (leave ? last[i] : first_free[i]);
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         held_valid <= '0;
+      end else if (leave) begin
+        held_valid <= (held_valid & ~last) | append;
       end else begin
-        held_valid <= kept | append;
+        held_valid <= held_valid | append;
       end
     end
 
     for (genvar i = 0; i < HELD; i++) begin : g_entry
-      logic entry_word_clk;
+      logic        entry_word_clk;
+      logic [23:0] word;
 
       clock_gate u_gate (
         .clk_in      (clk),
@@ -477,13 +484,15 @@ module slot_sched (
 
       always_ff @(posedge entry_word_clk or negedge rst_n) begin
         if (!rst_n) begin
-          held_word[i] <= '0;
+          word <= '0;
         end else if (append[i]) begin
-          held_word[i] <= {job_carrier[p], job_slot[p], job_deadline[p]};
+          word <= {job_carrier[p], job_slot[p], job_deadline[p]};
         end else begin
-          held_word[i] <= above_word[i];
+          word <= above_word[i];
         end
       end
+
+      assign held_word[i] = word;
     end
   end
 
