@@ -120,8 +120,8 @@ Each reset port passes through a ``reset_sync`` on its own clock, which asserts 
      - At assertion
      - At release
    * - core_rst_n
-     - Every core_clk register is cleared at once. Both selects return to N and the muxes hand over. The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready flops are cleared, and the front end ends a request in flight with SLVERR once it sees the core down, within two cfg_clk cycles.
-     - The core comes up two core_clk edges after the port. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
+     - Every core_clk register is cleared at once, except the registers that drive the context and log SRAMs' pins. The macros keep their clock and contents, so those registers change only at core_clk edges. The cleared logic before them turns the enables and write enables off at the first edge after the assertion, and a synchronizer (``u_slot_sched.u_ram_run``) holds them off from the third or fourth. The address and data registers have no reset and load only for an access. Both selects return to N and the muxes hand over. The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready flops are cleared, and the front end ends a request in flight with SLVERR once it sees the core down, within two cfg_clk cycles.
+     - The core comes up two core_clk edges after the port, and the SRAM enables are let go two edges after the core, before any request can reach them. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
    * - smp_rst_n
      - The FIFO write side is cleared at once, and the read side is cleared at once through the bridge. The input register and the drop counter keep running, so samples that arrive while the write side is held are counted in DROP_COUNT.
      - The write side takes samples from the third smp_clk edge after the port. The read side comes up two core_clk edges after the synchronized sample reset.
@@ -304,6 +304,10 @@ core_clk and cfg_clk are timed synchronously, so the request and acknowledge bet
      - ports
      - core_clk
      - ``sync_2ff`` (u_clk_ctrl.u_divide_release)
+   * - core reset, into the SRAM enables
+     - core reset synchronizer, asserted without an edge
+     - core_clk
+     - ``sync_2ff`` (u_slot_sched.u_ram_run)
    * - core, sample and cfg reset ports
      - ports
      - own clock
@@ -321,9 +325,11 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
      - Checks
    * - clk_ctrl_tb
      - every pulse at core_clk, smp_clk and cfg_clk is at least 4.006 ns, through N-H-N switches and with each reset asserted at 50 random phases in each mode. After each step the three periods must match the modes, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset.
-   * - slot_sched_tb
-     - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. Then bursts of one carrier in flight together, with slots of 10,000 cycles: one on the east port while the next is in the partition and a third is queued, and bursts that leave at their deadline or one cycle after it while the next is queued or taken. Last, six bursts in partition 1, the most that it holds with one engine, leave out of order, two of them of one carrier and timeslot. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
    * - out_arb_tb
      - out_arb with four instances of part_out, each fed by an engine model. The east port is stalled until every partition holds two finished bursts, the first partition's burst being granted during the stall and the others finishing at random offsets. Once the port runs, the bursts must follow in turn from the partition after the one granted, and every burst must arrive whole, in order and with its partition in header bits 23:22. The bench runs 24 such rounds with bursts of 1 to 53 words.
+   * - slot_sched_tb
+     - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. Then bursts of one carrier in flight together, with slots of 10,000 cycles: one on the east port while the next is in the partition and a third is queued, and bursts that leave at their deadline or one cycle after it while the next is queued or taken. Last, six bursts in partition 1, the most that it holds with one engine, leave out of order, two of them of one carrier and timeslot. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
    * - smp_fifo_tb
      - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before the reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.
+   * - sram_reset_tb
+     - slot_sched behind the core reset's ``reset_sync``, with models of both macros that take their pins on the rising edge and need them held for 1.0 ns after it. A context write (CTX_CMD) and a log write are put in flight, and core_rst_n is asserted 0.1 to 7.9 ns after each of the five edges from the command to after both writes. Every SRAM pin must change only at a core_clk edge, no write may be torn, each word must keep its value or take the whole word written, and the enables must be off while the reset is held. Afterwards a context word is written and read back and a log word read.

@@ -145,10 +145,27 @@ module slot_sched (
   logic              entry_clk;
   logic              log_wdata_clk;
 
+  // SRAM pins in a core reset
+  logic              ram_run;
+
   // Results from the partitions
   logic [3:0]        result_valid;
   logic [3:0]        result_engine;
   logic [3:0][15:0]  result_cycles;
+
+  // Hold the SRAM enables off through a synchronizer of the core reset
+  // The macros keep their clock and contents through the reset, so their pins
+  // change only at core_clk edges. The address and data registers have no
+  // reset and load only for an access. Until the synchronizer turns the
+  // enables off, the cleared logic before them keeps them low. The hold ends
+  // two edges after the release, and no request reaches these registers
+  // sooner than three.
+  sync_2ff u_ram_run (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (ram_run)
+  );
 
   // Count time and derive the deadline of a burst queued now
   // After a switching boundary the streams mark the slot start on symbol 2,
@@ -248,18 +265,21 @@ module slot_sched (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_partition <= '0;
-      ctx_enable <= 1'b0;
-      ctx_write <= 1'b0;
-      ctx_addr <= '0;
-    end else begin
-      ctx_enable <= fetch_any || ctx_grant;
-      ctx_write <= ctx_grant && ctx_pending_write;
-      if (fetch_any) begin
-        next_partition <= fetch_partition + 2'd1;
-        ctx_addr <= {pending_slot[fetch_carrier], fetch_carrier};
-      end else if (ctx_grant) begin
-        ctx_addr <= ctx_pending_addr;
-      end
+    end else if (fetch_any) begin
+      next_partition <= fetch_partition + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctx_enable <= ram_run && (fetch_any || ctx_grant);
+    ctx_write <= ram_run && ctx_grant && ctx_pending_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_any) begin
+      ctx_addr <= {pending_slot[fetch_carrier], fetch_carrier};
+    end else if (ctx_grant) begin
+      ctx_addr <= ctx_pending_addr;
     end
   end
 
@@ -275,12 +295,8 @@ module slot_sched (
     .clk_out     (wdata_clk)
   );
 
-  always_ff @(posedge wdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ctx_wdata <= '0;
-    end else begin
-      ctx_wdata <= ctx_command_wdata;
-    end
+  always_ff @(posedge wdata_clk) begin
+    ctx_wdata <= ctx_command_wdata;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -536,19 +552,16 @@ module slot_sched (
   // command never waits more than a few cycles.
   assign log_grant = log_pending && !entry_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      log_enable <= 1'b0;
-      log_write <= 1'b0;
-      log_addr <= '0;
-    end else begin
-      log_enable <= entry_valid || log_grant;
-      log_write <= entry_valid;
-      if (log_grant) begin
-        log_addr <= log_pending_addr;
-      end else if (entry_valid) begin
-        log_addr <= {entry_slot, entry_carrier};
-      end
+  always_ff @(posedge clk) begin
+    log_enable <= ram_run && (entry_valid || log_grant);
+    log_write <= ram_run && entry_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (log_grant) begin
+      log_addr <= log_pending_addr;
+    end else if (entry_valid) begin
+      log_addr <= {entry_slot, entry_carrier};
     end
   end
 
@@ -559,12 +572,8 @@ module slot_sched (
     .clk_out     (log_wdata_clk)
   );
 
-  always_ff @(posedge log_wdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      log_wdata <= '0;
-    end else begin
-      log_wdata <= {entry_fields[30:7], late, entry_fields[6:0]};
-    end
+  always_ff @(posedge log_wdata_clk) begin
+    log_wdata <= {entry_fields[30:7], late, entry_fields[6:0]};
   end
 
   // Take AXI commands on the log SRAM

@@ -59,8 +59,13 @@ done
 # Judge burst deadlines at a switching boundary
 # SLOT_SCHED names another slot_sched.sv, such as an earlier release's.
 run_bench slot_sched \
-  "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "${SLOT_SCHED:-$rtl/slot_sched.sv}" "$root/tests/scan/clock_gates.v" \
-  "$here/slot_sched_tb.sv"
+  "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "$rtl/sync_2ff.sv" "${SLOT_SCHED:-$rtl/slot_sched.sv}" \
+  "$root/tests/scan/clock_gates.v" "$here/slot_sched_tb.sv"
+
+# Keep the SRAM pins still between edges through core resets
+run_bench sram_reset \
+  "$rtl/eq_pkg.sv" "$rtl/clock_gate.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "${SLOT_SCHED:-$rtl/slot_sched.sv}" \
+  "$root/tests/scan/clock_gates.v" "$here/sram_reset_tb.sv"
 
 # Grant the east port in turn to partitions that wait in either phase
 run_bench out_arb \
