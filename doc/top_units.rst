@@ -45,7 +45,7 @@ The top level ``eq_top`` holds the clock and reset control, the sample FIFO, the
 
 Every signal into a partition is launched from a top register, and every partition output goes into a top register before any logic uses it.
 
-Registers that are always written whole under one enable load through a ``clock_gate`` of their own instead of an enable multiplexer on each bit: each carrier's queued burst, each partition's job fields and context, the SRAM write words of the context and log SRAMs, and the scheduler's read word in slot_sched, each stream's symbol count and parity and the sample and queue registers in smp_steer, and the output slots and burst header in out_arb. Each gate's test enable is scan_en, so that the chains shift through every gated register.
+Registers that are always written whole under one enable load through a ``clock_gate`` of their own instead of an enable multiplexer on each bit: each carrier's queued burst, each partition's job fields and context, each entry of the partitions' lists of bursts in flight, the SRAM write words of the context and log SRAMs, and the scheduler's read word in slot_sched, each stream's symbol count and parity and the sample and queue registers in smp_steer, and the output slots and burst header in out_arb. Each gate's test enable is scan_en, so that the chains shift through every gated register.
 
 A register that is read back straight after reset (CTX_WDATA, CTX_RDATA and LOG_RDATA) loads through an enable instead, and each stream's gate in smp_steer also opens while the block is held in reset. A reset held low from power-up has no edge, so an edge-driven simulation model of an asynchronous reset clears a gated register only at a clock edge, and these registers are then cleared by one.
 
@@ -122,8 +122,8 @@ Each reset port passes through a ``reset_sync`` on its own clock, which asserts 
      - At assertion
      - At release
    * - core_rst_n
-     - Every core_clk register is cleared at once, with these exceptions. The selects and the enable copies keep running, and each select returns to N once its mux has finished any handover under way, so the muxes hand over as in a mode switch. The register file's acknowledge registers are cleared at the second core_clk edge after core_up falls (``u_axi_regs.u_core_hold``). The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready signals fall at once through their gate, while the ready flops and the rest of the front end keep running. Within two cfg_clk cycles of seeing the core down, the front end ends every request that it holds with SLVERR, on both channels at once, whether or not it had passed the request to the register file. A write whose address or data alone it held is ended with SLVERR when the rest arrives.
-     - The core comes up two core_clk edges after the port. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
+     - Every core_clk register is cleared at once, with these exceptions. The selects and the enable copies keep running, and each select returns to N once its mux has finished any handover under way, so the muxes hand over as in a mode switch. The registers that drive the context and log SRAMs' pins change only at core_clk edges, because the macros keep their clock and contents. The cleared logic before them turns the enables and write enables off at the first edge after the assertion, a synchronizer (``u_slot_sched.u_ram_run``) holds them off from the third or fourth, and the address and data registers have no reset and load only for an access. The register file's acknowledge registers are cleared at the second core_clk edge after core_up falls (``u_axi_regs.u_core_hold``). The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready signals fall at once through their gate, while the ready flops and the rest of the front end keep running. Within two cfg_clk cycles of seeing the core down, the front end ends every request that it holds with SLVERR, on both channels at once, whether or not it had passed the request to the register file. A write whose address or data alone it held is ended with SLVERR when the rest arrives.
+     - The core comes up two core_clk edges after the port, and the SRAM enables are let go two edges after the core, before any request can reach them. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
    * - smp_rst_n
      - The FIFO write side stops at once, and samples that arrive while it is held are dropped and counted in DROP_COUNT. Its pointer and entries keep their values. ``u_read_live`` shows the reset from the second core_clk edge after the port, or the third where the port falls inside the setup window of the first. At each core_clk edge while it does, the output register drops its word and the read pointer takes the synchronized write pointer, so every word written before the reset is discarded and the steering takes a whole word or none. Until then the read side still delivers words written before the reset.
      - The write side takes samples from the third smp_clk edge after the port. The read side reads again from the third core_clk edge after the synchronized sample reset rises, or the fourth, before the pointer of the first new word arrives.
@@ -208,12 +208,14 @@ job_valid is offered for one cycle at a time, and only when job_ready was high i
 
 Each res_valid updates the BURST_CYCLES register of engine 2p + res_engine with the larger of its value and res_cycles. A read returns the value and clears it in the same cycle, and a result in that cycle is kept.
 
-When a burst's last word leaves the east port, the header fields go to the log. The burst is late when more than SLOT_CYCLES - 384 cycles of the current mode have passed since its slot start. That is the cycle in which it was queued, except after a switching boundary: there the streams mark the slot start on symbol 2, and the deadline counts from 768 cycles before the queue, which slot_sched takes from mode_ctrl's after_switch in the cycle in which smp_steer numbered the mark. The log word is written at {timeslot, carrier} of the header, and LATE_COUNT counts late bursts. Log writes go first on the log SRAM, and a LOG_CMD read waits for a free cycle. Note that a burst which is still in flight when the next burst of its carrier is queued is judged against the new deadline.
+When a burst's last word leaves the east port, the header fields go to the log. The burst is late when more than SLOT_CYCLES - 384 cycles of the current mode have passed since its slot start. That is the cycle in which it was queued, except after a switching boundary: there the streams mark the slot start on symbol 2, and the deadline counts from 768 cycles before the queue, which slot_sched takes from mode_ctrl's after_switch in the cycle in which smp_steer numbered the mark. The log word is written at {timeslot, carrier} of the header, and LATE_COUNT counts late bursts. Log writes go first on the log SRAM, and a LOG_CMD read waits for a free cycle.
+
+Each burst is judged against the deadline of its own slot start, even while later bursts of its carrier are queued or in the partition. The deadline goes with the job, and when the partition takes the job it enters a list of that partition's bursts in flight. The list has room for 2 x ENGINES + 4 bursts, which covers the engines, the partition's job register, part_out, the arbiter's three slots and the burst being logged. A leaving burst takes the oldest entry of its carrier and timeslot.
 
 Output arbiter
 --------------
 
-The arbiter grants the partitions in turn, starting after the last one granted, and holds the grant until it has taken the word with sb_last. While a partition is granted, its sb_ready stays high as long as the three-word output buffer has room for every word in flight, and it falls in the cycle after the last word is captured. A partition that registers sb_ready never offers a word in the cycle after one was taken, so no word of its next burst is taken under the old grant. The arbiter writes the partition number into header bits 23:22. sb_valid and sb_data come from the first buffer word, which moves on when sb_ready is high.
+The arbiter grants the partitions in turn, starting after the last one granted, and holds the grant until it has taken the word with sb_last. A waiting partition offers its word only every second cycle, because part_out withholds it for a cycle while it learns whether it was taken. The arbiter therefore keeps a request flag for each partition from its first offer until it is granted, and picks from these flags. While a partition is granted, its sb_ready stays high as long as the three-word output buffer has room for every word in flight, and it falls in the cycle after the last word is captured. A partition that registers sb_ready never offers a word in the cycle after one was taken, so no word of its next burst is taken under the old grant. The arbiter writes the partition number into header bits 23:22. sb_valid and sb_data come from the first buffer word, which moves on when sb_ready is high.
 
 Registers and AXI
 -----------------
@@ -320,6 +322,10 @@ core_clk and cfg_clk are timed synchronously, so the request and acknowledge bet
      - ports
      - core_clk
      - ``sync_2ff`` (u_clk_ctrl.u_divide_release)
+   * - core reset, into the SRAM enables
+     - core reset synchronizer, asserted without an edge
+     - core_clk
+     - ``sync_2ff`` (u_slot_sched.u_ram_run)
    * - core, sample and cfg reset ports
      - ports
      - own clock
@@ -339,11 +345,15 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
      - clk_ctrl with mode_ctrl, whose timer runs 3,000-cycle slots. Every pulse at core_clk and smp_clk must be at least 4.006 ns, every cfg_clk phase at least 8.0115 ns, and the two enables of a mux must never be high together. This is checked through N-H-N switches, with each reset asserted at 50 random phases in each mode, and in switches from N to H with core_rst_n asserted at 120 offsets from 0 to 59.5 ns after core_select_h rises and at 80 offsets from 0 to 79 ns after smp_select_h rises, held 100 to 200 ns. Half as many offsets are run again with the reset held 20 to 60 ns and the first MODE write naming H straight after the release. After each step the three periods must match the modes, both clocks must end in mode N after every core reset, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset.
    * - mode_ctrl_tb
      - mode_ctrl with smp_steer. A carrier runs with stream 2c as REF_STREAM, and REF_STREAM is written to 2c + 1 at positions 1,500, 5,000, 7,000 and 9,800 of a 10,000-cycle slot. Stream 2c + 1 reloads the timer 100 cycles before the old boundary, and stream 2c starts its slot 160 cycles after the reload. The loaded timer, both streams' first three samples of the reload slot and the burst that the next slot starts queue must all take the parity of the reloading frame-start sample. The same holds for a reload in the write's own cycle at each position from 4,990 to 5,010.
+   * - out_arb_tb
+     - out_arb with four instances of part_out, each fed by an engine model. The east port is stalled until every partition holds two finished bursts, the first partition's burst being granted during the stall and the others finishing at random offsets. Once the port runs, the bursts must follow in turn from the partition after the one granted, and every burst must arrive whole, in order and with its partition in header bits 23:22. The bench runs 24 such rounds with bursts of 1 to 53 words.
    * - slot_sched_tb
-     - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
+     - the late bit and LATE_COUNT of one burst whose last word leaves exactly at its deadline and one cycle after it, in an ordinary slot and after a switching boundary of each direction. The deadline lies 59,616 cycles after the mark in mode N and 71,616 in mode H, and 768 cycles less after a switch. Then bursts of one carrier in flight together, with slots of 10,000 cycles: one on the east port while the next is in the partition and a third is queued, and bursts that leave at their deadline or one cycle after it while the next is queued or taken. Last, six bursts in partition 1, the most that it holds with one engine, leave out of order, two of them of one carrier and timeslot. ``tests/top_units/earlier_deadline.sh`` runs the bench on release 2.0's slot_sched and requires it to fail.
    * - axi_front_tb ``+case=held``
      - the AXI front end and the register file, with clk_ctrl and mode_ctrl, through core resets asserted 0.1 to 8 ns after the front end takes a pair of transfers and held 1 to 2 us, in both modes: a REF_STREAM write and a FRAME read on one edge, a FRAME read and one cycle later a REF_STREAM or MODE write naming the other mode, the same two cycles later with the read's response held by rready, and a write address taken alone with its data sent after the reset. Every held request must end once with SLVERR within two cfg_clk cycles of u_axi_regs.front_up falling, a read answered before the reset once with OKAY, and after the reset REF_STREAM must read 0 and MODE 0x800 before the port takes ordinary transfers again.
    * - axi_front_tb ``+case=crossing``
      - the same units through 336 core resets, in both modes, with a write and a read taken together, with the read one cycle ahead and of ID or of LATE_COUNT from a model of slot_sched's word, and with the responses held for eight cycles. The resets fall 50 ps before and after each core_clk edge and half way between, from three core_clk cycles before the first handshake to ten after. The front end's cfg_clk registers may change only at cfg_clk edges, the acknowledge registers only at core_clk edges, and the ready signals also at the instant that core_rst_n falls. While a channel is empty its holding register must load the bus, which takes random values while valid is low. Every transfer must be answered once, a read with OKAY and its value or SLVERR and 0, a transfer taken after the reset with OKAY, and the port must work after each reset.
    * - smp_fifo_tb
      - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before a core reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. The sample reset is also asserted at 32 offsets from a core_clk edge at which out_valid rises, among them 1, 10 and 100 ps after the edge and before the next, and at six offsets from 1 ps to 6 ns after an smp_clk edge that writes, with reads always on, samples in every smp_clk cycle or in every fifth, and the port held for 1 ns or past up to nine smp_clk edges. These cases run in mode N, in mode H and with the mode H sample clock against the mode N core clock. In every sample reset, out_valid and out_data may change only at core_clk edges, each edge must take the word shown after the edge before, unchanged, write_gray may change only at smp_clk edges and read_gray only at core_clk edges. Words written before the reset may leave only up to the third core_clk edge after the port, in order and with none skipped. Every sample captured from the one in the input register at the assertion up to the third smp_clk edge after the port must be counted as dropped and never read, and in the offset cases every sample from that edge on must be read, in order. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.
+   * - sram_reset_tb
+     - slot_sched behind the core reset's ``reset_sync``, with models of both macros that take their pins on the rising edge and need them held for 1.0 ns after it. A context write (CTX_CMD) and a log write are put in flight, and core_rst_n is asserted 0.1 to 7.9 ns after each of the five edges from the command to after both writes. Every SRAM pin must change only at a core_clk edge, no write may be torn, each word must keep its value or take the whole word written, and the enables must be off while the reset is held. Afterwards a context word is written and read back and a log word read.

@@ -109,6 +109,7 @@ module slot_sched (
   logic [3:0]        offered;
   logic [3:0]        ready_seen;
   logic [3:0]        taken;
+  logic [3:0][17:0]  job_deadline;
   logic [1:0]        next_partition;
   logic              fetch_any;
   logic [1:0]        fetch_partition;
@@ -132,6 +133,7 @@ module slot_sched (
   logic [2:0]        entry_slot;
   logic [30:0]       entry_fields;
   logic [17:0]       entry_deadline;
+  logic [3:0][17:0]  found_deadline;
   logic [17:0]       overdue;
   logic              late;
   logic              log_pending;
@@ -143,10 +145,27 @@ module slot_sched (
   logic              entry_clk;
   logic              log_wdata_clk;
 
+  // SRAM pins in a core reset
+  logic              ram_run;
+
   // Results from the partitions
   logic [3:0]        result_valid;
   logic [3:0]        result_engine;
   logic [3:0][15:0]  result_cycles;
+
+  // Hold the SRAM enables off through a synchronizer of the core reset
+  // The macros keep their clock and contents through the reset, so their pins
+  // change only at core_clk edges. The address and data registers have no
+  // reset and load only for an access. Until the synchronizer turns the
+  // enables off, the cleared logic before them keeps them low. The hold ends
+  // two edges after the release, and no request reaches these registers
+  // sooner than three.
+  sync_2ff u_ram_run (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (ram_run)
+  );
 
   // Count time and derive the deadline of a burst queued now
   // After a switching boundary the streams mark the slot start on symbol 2,
@@ -246,18 +265,21 @@ module slot_sched (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_partition <= '0;
-      ctx_enable <= 1'b0;
-      ctx_write <= 1'b0;
-      ctx_addr <= '0;
-    end else begin
-      ctx_enable <= fetch_any || ctx_grant;
-      ctx_write <= ctx_grant && ctx_pending_write;
-      if (fetch_any) begin
-        next_partition <= fetch_partition + 2'd1;
-        ctx_addr <= {pending_slot[fetch_carrier], fetch_carrier};
-      end else if (ctx_grant) begin
-        ctx_addr <= ctx_pending_addr;
-      end
+    end else if (fetch_any) begin
+      next_partition <= fetch_partition + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctx_enable <= ram_run && (fetch_any || ctx_grant);
+    ctx_write <= ram_run && ctx_grant && ctx_pending_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_any) begin
+      ctx_addr <= {pending_slot[fetch_carrier], fetch_carrier};
+    end else if (ctx_grant) begin
+      ctx_addr <= ctx_pending_addr;
     end
   end
 
@@ -273,12 +295,8 @@ module slot_sched (
     .clk_out     (wdata_clk)
   );
 
-  always_ff @(posedge wdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ctx_wdata <= '0;
-    end else begin
-      ctx_wdata <= ctx_command_wdata;
-    end
+  always_ff @(posedge wdata_clk) begin
+    ctx_wdata <= ctx_command_wdata;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -330,7 +348,7 @@ module slot_sched (
   for (genvar p = 0; p < 4; p++) begin : g_dispatch
     logic        fields_clk;
     logic        context_clk;
-    logic [23:0] fields;
+    logic [41:0] fields;
     logic [18:1] job_word;
 
     assign taken[p] = offered[p] && ready_seen[p];
@@ -372,11 +390,11 @@ module slot_sched (
         fields <= '0;
       end else begin
         fields <= {first_pending[p], pending_parity[fetch_carrier], pending_mode[fetch_carrier],
-                   pending_slot[fetch_carrier], pending_frame[fetch_carrier]};
+                   pending_slot[fetch_carrier], pending_frame[fetch_carrier], deadline[{2'(p), first_pending[p]}]};
       end
     end
 
-    assign {job_carrier[p], job_parity[p], job_mode[p], job_slot[p], job_frame[p]} = fields;
+    assign {job_carrier[p], job_parity[p], job_mode[p], job_slot[p], job_frame[p], job_deadline[p]} = fields;
 
     clock_gate u_context_gate (
       .clk_in      (clk),
@@ -394,6 +412,104 @@ module slot_sched (
     end
 
     assign job_context[p] = job_word;
+  end
+
+  // Keep the deadline of each burst that a partition has taken
+  // The deadline goes with the job, because a carrier can have a burst on the
+  // east port, one in its partition and one queued. Entries stay oldest first.
+  // A partition holds at most one burst per engine, with two engines one more
+  // in its job register, one in part_out, three in out_arb's slots and one
+  // being logged, so HELD entries never run out.
+  localparam int HELD = 2 * eq_pkg::ENGINES + 4;
+
+  for (genvar p = 0; p < 4; p++) begin : g_held
+    logic [HELD-1:0]       held_valid;
+    logic [HELD-1:0][23:0] held_word;
+    logic [HELD-1:0]       above_valid;
+    logic [HELD-1:0][23:0] above_word;
+    logic [HELD-1:0]       last;
+    logic [HELD-1:0]       first_free;
+    logic [HELD-1:0]       match;
+    logic [HELD-1:0]       passed;
+    logic [HELD-1:0]       move;
+    logic [HELD-1:0]       append;
+    logic                  seen;
+    logic                  leave;
+    logic [17:0]           oldest_deadline;
+
+    // Find the oldest entry of the leaving burst
+    always_comb begin
+      seen = 1'b0;
+      for (int i = 0; i < HELD; i++) begin
+        match[i] = held_valid[i] && held_word[i][23:18] == log_entry[5:0];
+        seen = seen || match[i];
+        passed[i] = seen;
+      end
+      oldest_deadline = '0;
+      for (int i = HELD - 1; i >= 0; i--) begin
+        if (match[i]) begin
+          oldest_deadline = held_word[i][17:0];
+        end
+      end
+    end
+
+    assign found_deadline[p] = oldest_deadline;
+    assign leave = log_valid && log_entry[7:6] == 2'(p) && seen;
+
+    // Close the gap that it leaves and append a burst taken
+    // Entries are valid from 0 up, so a burst taken goes to the first free
+    // entry, or to the last valid one while another entry leaves.
+    always_comb begin
+      above_valid = '0;
+      above_word = '0;
+      for (int i = 0; i + 1 < HELD; i++) begin
+        above_valid[i] = held_valid[i + 1];
+        above_word[i] = held_word[i + 1];
+      end
+      first_free[0] = !held_valid[0];
+      for (int i = 1; i < HELD; i++) begin
+        first_free[i] = !held_valid[i] && held_valid[i - 1];
+      end
+      for (int i = 0; i < HELD; i++) begin
+        last[i] = held_valid[i] && !above_valid[i];
+        move[i] = leave && passed[i];
+        append[i] = taken[p] && (leave ? last[i] : first_free[i]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_valid <= '0;
+      end else if (leave) begin
+        held_valid <= (held_valid & ~last) | append;
+      end else begin
+        held_valid <= held_valid | append;
+      end
+    end
+
+    for (genvar i = 0; i < HELD; i++) begin : g_entry
+      logic        entry_word_clk;
+      logic [23:0] word;
+
+      clock_gate u_gate (
+        .clk_in      (clk),
+        .enable      (move[i] || append[i]),
+        .test_enable (scan_en),
+        .clk_out     (entry_word_clk)
+      );
+
+      always_ff @(posedge entry_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word <= '0;
+        end else if (append[i]) begin
+          word <= {job_carrier[p], job_slot[p], job_deadline[p]};
+        end else begin
+          word <= above_word[i];
+        end
+      end
+
+      assign held_word[i] = word;
+    end
   end
 
   // Look up the deadline of each burst that leaves
@@ -422,7 +538,7 @@ module slot_sched (
       entry_carrier <= log_entry[7:3];
       entry_slot <= log_entry[2:0];
       entry_fields <= log_entry[38:8];
-      entry_deadline <= deadline[log_entry[7:3]];
+      entry_deadline <= found_deadline[log_entry[7:6]];
     end
   end
 
@@ -436,19 +552,16 @@ module slot_sched (
   // command never waits more than a few cycles.
   assign log_grant = log_pending && !entry_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      log_enable <= 1'b0;
-      log_write <= 1'b0;
-      log_addr <= '0;
-    end else begin
-      log_enable <= entry_valid || log_grant;
-      log_write <= entry_valid;
-      if (log_grant) begin
-        log_addr <= log_pending_addr;
-      end else if (entry_valid) begin
-        log_addr <= {entry_slot, entry_carrier};
-      end
+  always_ff @(posedge clk) begin
+    log_enable <= ram_run && (entry_valid || log_grant);
+    log_write <= ram_run && entry_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (log_grant) begin
+      log_addr <= log_pending_addr;
+    end else if (entry_valid) begin
+      log_addr <= {entry_slot, entry_carrier};
     end
   end
 
@@ -459,12 +572,8 @@ module slot_sched (
     .clk_out     (log_wdata_clk)
   );
 
-  always_ff @(posedge log_wdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      log_wdata <= '0;
-    end else begin
-      log_wdata <= {entry_fields[30:7], late, entry_fields[6:0]};
-    end
+  always_ff @(posedge log_wdata_clk) begin
+    log_wdata <= {entry_fields[30:7], late, entry_fields[6:0]};
   end
 
   // Take AXI commands on the log SRAM
