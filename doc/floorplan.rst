@@ -252,8 +252,12 @@ after the tree is built:
 - The cfg_clk divider is clocked from the root of the core tree. Behind a
   leaf it put cfg_clk 1.3 ns after the core registers. cfg_clk then gets
   delay cells behind its select gate until its registers meet the core
-  registers. The first five of them are fixed in slots beside the clock
-  select (see Clock select).
+  registers, the shorter ``sg13g2_dlygate4sd1_1`` for the bulk and buffers
+  for the rest. Behind two of the longest delay cells, the clock-select
+  sizing found no set that kept cfg_clk_o within 1 ps of even at both
+  corners, because every size of a long cell that moves the fast corner
+  moves the insertion by 300 ps. The first five cells are fixed in slots
+  beside the clock select (see Clock select).
 - In shift, scan_clk enters each tree at its scan gate. The sample and cfg
   trees are shorter than the core tree, so each gets delay cells and buffers
   ahead of its scan gate until it reaches its registers with the core tree.

@@ -68,11 +68,10 @@ proc take_out {name} {
 # Long delay cells for the bulk, then shorter ones, then buffers
 # The cells are kept from repair only once all are in, since a kept cell on the
 # net stops the next insertion.
-proc balance {where measure target name} {
+proc balance {where measure target name {kinds {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}}} {
   set counts {}
   set cells {}
-  set kinds {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
-  foreach kind $kinds step {coarse medium fine} {
+  foreach kind $kinds step [lrange {coarse medium fine} end-[expr {[llength $kinds] - 1}] end] {
     set kept [add_delays $kind $where $measure $target ${name}_$step [expr {$kind eq [lindex $kinds end]}]]
     lappend counts [llength $kept]
     lappend cells {*}$kept
@@ -125,8 +124,13 @@ set attached [get_cells {u_clk_ctrl.u_cfg_select u_clk_ctrl.u_cfg_scan_gate u_cl
 unset_dont_touch $attached
 
 # Delay cfg_clk behind its select gate until its registers meet the core registers
+# The chain takes the shorter delay cells only. Behind two of the longest the
+# cfg_clk_o pulse was 34 ps (slow) and 20 ps (fast) short of even, and the
+# clock-select sizing found no set within 1 ps at both corners, because every
+# size of a long cell that moves the fast corner's sum moves the insertion by
+# 300 ps.
 set core_mean [mean_arrival core_clk]
-set cfg_added [balance [list -net $cfg_root] {mean_arrival cfg_clk} $core_mean cfg_delay]
+set cfg_added [balance [list -net $cfg_root] {mean_arrival cfg_clk} $core_mean cfg_delay {sg13g2_dlygate4sd1_1 sg13g2_buf_1}]
 puts "clock_taps.tcl: [join $cfg_added +] delay cells and buffers behind $cfg_root, cfg_clk registers\
  [format %.3f [expr {[mean_arrival cfg_clk] - $core_mean}]] ns from the core registers"
 
