@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+import numpy
+
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CORE = 'u_clk_ctrl.u_core_mux.'
 NAND = ['sg13g2_nand2_1', 'sg13g2_nand2_2']
@@ -155,28 +157,46 @@ def modelled(args, built):
                                         value[2] - figures['built'][key][2], value[3] - figures['built'][key][3])
                                   for key, value in figures[name].items()}
     base = figures['built']
-    ranked = []
-    for choice in itertools.product(*[sizes for _, sizes in stages]):
-        change = [(inst, size) for (inst, _), size in zip(stages, choice) if size != built[inst]]
-        if any(item not in effect for item in change):
-            continue
-        score = 0
-        fits = True
-        for corner in ('slow', 'fast'):
-            rise = base[(corner, 'cfg_o')][2] + sum(effect[item][(corner, 'cfg_o')][2] for item in change)
-            fall = base[(corner, 'cfg_o')][3] + sum(effect[item][(corner, 'cfg_o')][3] for item in change)
-            score += abs(1000 * (fall - rise))
-            for path_name, key in (('cfg_tree', 'cfg_n'), ('cfg_o', 'cfg_o_n'), ('cfg_tree', 'cfg_h')):
-                shift = base[(corner, path_name)][0] - args.reference[(corner, path_name)][0] + sum(
-                    effect[item][(corner, path_name)][0] for item in change)
-                least, most = ROOM[corner][key]
-                fits = fits and least + args.margin <= shift <= most - args.margin
-        if fits:
-            ranked.append((score, choice))
-    ranked.sort()
+
+    # Keep each stage's built size and the sizes that were timed alone
+    options = []
+    for inst, sizes in stages:
+        options.append([size for size in sizes if size == built[inst] or (inst, size) in effect])
+
+    # Sum each figure over the stages as arrays, one axis a stage
+    # A set is a point of the grid, so a chain of seven cells is searched in
+    # seconds where a loop over the sets took hours.
+    def summed(figure):
+        total = numpy.zeros([len(sizes) for sizes in options])
+        for index, ((inst, _), sizes) in enumerate(zip(stages, options)):
+            values = [0.0 if size == built[inst] else figure(effect[(inst, size)]) for size in sizes]
+            shape = [1] * len(options)
+            shape[index] = len(sizes)
+            total = total + numpy.array(values).reshape(shape)
+        return total
+
+    score = numpy.zeros([len(sizes) for sizes in options])
+    fits = numpy.ones(score.shape, dtype=bool)
+    for corner in ('slow', 'fast'):
+        rise = base[(corner, 'cfg_o')][2] + summed(lambda item: item[(corner, 'cfg_o')][2])
+        fall = base[(corner, 'cfg_o')][3] + summed(lambda item: item[(corner, 'cfg_o')][3])
+        score = score + numpy.abs(1000 * (fall - rise))
+        for path_name, key in (('cfg_tree', 'cfg_n'), ('cfg_o', 'cfg_o_n'), ('cfg_tree', 'cfg_h')):
+            shift = base[(corner, path_name)][0] - args.reference[(corner, path_name)][0] + summed(
+                lambda item: item[(corner, path_name)][0])
+            least, most = ROOM[corner][key]
+            fits &= (least + args.margin <= shift) & (shift <= most - args.margin)
+
+    # Rank the sets that fit the room
+    points = numpy.flatnonzero(fits.ravel())
+    order = points[numpy.argsort(score.ravel()[points], kind='stable')]
     print('size_search: %d modelled size sets within the room, best predicted fall-rise sum %.1f ps' % (
-        len(ranked), ranked[0][0] if ranked else float('nan')))
-    return [dict(zip([inst for inst, _ in stages], choice)) for _, choice in ranked[:args.keep]]
+        len(order), score.ravel()[order[0]] if len(order) else float('nan')))
+    chosen = []
+    for point in order[:args.keep]:
+        index = numpy.unravel_index(point, score.shape)
+        chosen.append({inst: sizes[position] for (inst, _), sizes, position in zip(stages, options, index)})
+    return chosen
 
 
 def prepare(args):
