@@ -64,6 +64,21 @@ export METAL2_ADJUSTMENT = 0.2
 export METAL3_ADJUSTMENT = 0.05
 export METAL4_ADJUSTMENT = 0.1
 
+# Repair after routing
+# On release 2.2's top the repair stopped at -0.25 ns on the sample FIFO's
+# word into the steering's stream states, because each further step gained
+# less slack than it cost in area at the default weight, and sign-off read the
+# path at -0.40 ns. The top has a quarter of its area free, so the repair may
+# spend more area on slack, and it keeps 0.3 ns in hand for that difference.
+export ROUTED_AREA_PER_PERIOD = 20
+export ROUTED_SETUP_MARGIN = 0.3
+
+# Repair after the tree with 0.5 ns in hand
+# The same path lost 0.9 ns from the tree's estimate to sign-off's extraction,
+# where a weak gate drove 350 um along the horizontal arm, so the repair after
+# the tree sizes and buffers every path that is within 0.5 ns of the clock.
+export SETUP_SLACK_MARGIN = 0.5
+
 # Clock tree
 # The tree's nets keep the normal spacing. With the wider rule, two clock nets
 # left Metal4 spacing faults at the clock pins of the mirrored partitions.
