@@ -5,7 +5,8 @@
 # then reroutes the changed nets, which moves the pulses by a few picoseconds.
 # Each set is therefore applied, extracted as sign-off does and timed again,
 # best first, and the first set that passes on its own layout and keeps the
-# route check's slack is kept. Rows
+# route check's slack is kept. CHOOSE_MARGIN (ps, 8 unless set) is the room
+# that the ranking keeps inside each insertion's bound. Rows
 # of the current table that the search does not size (the sample mux) are
 # kept in every candidate.
 
@@ -21,7 +22,7 @@ measured=$sizes/measured
 mkdir -p "$measured"
 
 # Rank the passing sets of the round's last search
-python3 flow/eq_top/clock_select_search.py choose --out "$sizes/pairs" --base "$sizes/core" \
+python3 flow/eq_top/clock_select_search.py choose --out "$sizes/pairs" --base "$sizes/core" --margin "${CHOOSE_MARGIN:-8}" \
   --tables "$measured/ranked" --list "$count" > "$measured/choose.log"
 grep "^size_search: wrote" "$measured/choose.log"
 
