@@ -349,6 +349,7 @@ module slot_sched (
     logic        fields_clk;
     logic        context_clk;
     logic [41:0] fields;
+    logic [7:0][17:0] partition_deadline;
     logic [18:1] job_word;
 
     assign taken[p] = offered[p] && ready_seen[p];
@@ -385,12 +386,15 @@ module slot_sched (
       .clk_out     (fields_clk)
     );
 
+    // Take the deadline from this partition's own eight carriers
+    assign partition_deadline = deadline[8 * p +: 8];
+
     always_ff @(posedge fields_clk or negedge rst_n) begin
       if (!rst_n) begin
         fields <= '0;
       end else begin
         fields <= {first_pending[p], pending_parity[fetch_carrier], pending_mode[fetch_carrier],
-                   pending_slot[fetch_carrier], pending_frame[fetch_carrier], deadline[{2'(p), first_pending[p]}]};
+                   pending_slot[fetch_carrier], pending_frame[fetch_carrier], partition_deadline[first_pending[p]]};
       end
     end
 
