@@ -152,8 +152,8 @@ Top
      - 0.658 mm2
      - the core less the partitions and SRAMs with their halos, each halo inside the core and counted once
    * - Utilization at the floorplan
-     - 54.2%
-     - 0.357 mm2 of cells, scan flops included; target 64% within one point, missed (``signoff/pending``)
+     - 63.7%
+     - 0.419 mm2 of cells, scan flops included; target 64% within one point (release 2.1: 54.2%)
 
 The SRAMs' north edges carry no pins and face the partition above, so they
 keep only the row halo there. The horizontal arm is therefore the SRAM, its
@@ -451,8 +451,8 @@ floorplan and after placement, and fails on any miss:
 - utilization in the level's own area (the core less the union of the macros'
   halos inside the core) at the floorplan: the partition within 61% to 63%,
   the top within 63% to 65%, the band of the specification's Outline of
-  release 2.1; the top's miss at 54.2% is listed in ``signoff/pending`` and
-  reported as open, and any miss that the list does not hold fails
+  release 2.1; a miss that ``signoff/pending`` lists is reported as open,
+  and any other miss fails
 - every macro in the core, fixed, in its orientation, with no row inside its
   halo and no sliver or empty wide gap to the next macro (a gap of one halo
   only where no signal pin faces it)
