@@ -2,13 +2,41 @@
 
 Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-station baseband chip. It takes symbol-spaced samples of 32 carriers with two receive antennas each, finds and classifies every burst, estimates its channel, equalizes it (16-state GMSK, reduced-state 8PSK with per-survivor feedback, both antennas combined) and sends soft values to the channel decoder. It is built in IHP SG13G2 at 124.8 MHz (mode H) and 104 MHz (mode N), as a top level `eq_top` that places one hardened partition `eq_part` four times, with 26 SRAMs planned and 22 built (one engine per partition).
 
-![The routed top of release 2.1: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm, the top's own wiring in the cross](doc/images/eq_top_routed.png)
+![The routed top of release 2.2: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm, the top's own wiring in the cross](doc/images/eq_top_routed.png)
 
 ## Release status
 
-**Release 2.1 is commit f436f25.** It takes release 2.0's design to hand-off on the items that release 1.2 met and release 2.0 missed (issue "Release 2.1"): the scan_clk spread in shift, the hand-off's arc check, the floorplan check's band and the open review rows RV-2, RV-3 and AP-3, with the function, ports, modes, locked testbench, case sets and die goals unchanged. A clean clone of f436f25, placed where sign-off finds the specification's lock folder, ran `make signoff THREADS=8 SIGNOFF_CORES=12` (run "Release 2.1"): **SIGNOFF OPEN at both levels**, 28 checks passed at each, open only the die goals (and the top's levels check, which follows the partition's verdict). Every project check passed; the utilization check reports the top's floorplan item open, as `signoff/pending` lists it. It is **not signed off**: beside the die goals it misses the top's 64% at the floorplan (54.2%), leaves 5 tracks of global-route overflow at the top (detailed routing clean), and the clock-select sizing passes the timed switch runs in the simulator's whole picoseconds but not by its exact sums at the slow corner. Each stands open below and in `signoff/pending` where sign-off reads it.
+**Release 2.2 is commit 7be9621.** It mends five function faults and three reset crossings of the top that release 2.1 showed (run "Release 2.2's RTL"), with the partition, ports, modes, locked testbench, outline and die goals unchanged, and closes the documents' gaps that a reader of release 2.1 met. A clean clone, placed where sign-off finds the specification's lock folder, ran `make layout THREADS=8`, sign-off of both levels with `--record` and `make checks` (run "Release 2.2"): **SIGNOFF OPEN at both levels, 28 checks passed at each, open only the die goals (and the top's levels check, which follows the partition's verdict)**. It is **not signed off**: beside the die goals, the timed mode switch run misses its pulse bound by 1 ps at the fast corner, the scan_clk spread in shift is 0.557 ns against 0.5 ns, and global routing leaves 5 tracks of overflow at the top (detailed routing clean). Each stands open below.
 
-**Release 1.2 (commit 32cfb38) stays the last signed-off hand-off**, with SIGNOFF PASS at every level (see Release 1.2). **Release 2.1 replaces release 2.0** as the smallest design (1.552e6 and 7.080e6 um2 against release 2.0's 1.574e6 and 7.175e6), and its views are the hand-off of the area-recovered design, taken with SIGNOFF OPEN on the die goals; release 2.0 is superseded. Main holds release 2.1 with its run records; the later commits change documents and comments only (the comment at the head of `flow/eq_top/clock_select_sizes.tsv`, which reruns the sizing stage to the same database).
+**Release 1.2 (commit 32cfb38) stays the last signed-off hand-off**, with SIGNOFF PASS at every level (see Release 1.2). Release 2.2 replaces release 2.1 as the area-recovered design; its function is release 2.1's with the faults mended.
+
+| Target (issue "Release 2.2") | Specification | Release 2.2 (7be9621) | Met | Run |
+| --- | --- | --- | --- | --- |
+| Five function faults mended, each with a test that fails on release 2.1 | every burst judged against its own slot's deadline; a reloaded timer's first slot in the right buffer half; round-robin grants of waiting partitions; no short pulse at a core reset in a handover; no held AXI request run after a core reset | mended in the RTL; `tests/top_units/release_2_1_faults.sh`: slot_sched 5 of 21 deadlines wrong, mode_ctrl 70 of 200 parities, out_arb 17 errors in 24 rounds, clk_ctrl 28 errors, axi_front 114 errors on release 2.1; all 12 top-unit runs pass on release 2.2 | yes | Release 2.2's RTL |
+| Three reset crossings mended | no register cleared without a clock edge under registers of a running domain that sample it (AXI front end, FIFO read side, SRAM pins) | mended; axi_front 29,718 errors, smp_fifo 468 errors and sram_reset 32 of 40 resets failed on release 2.1; sign-off's crossing check with the narrowed reset entry fails on release 2.1's layout and passes on release 2.2's | yes, with the residual hazards listed below | Release 2.2's RTL; Release 2.2 |
+| Sign-off, every mode and corner | open at most on the die goals | SIGNOFF OPEN at both levels, 28 checks passed each, open only the die goals (and the top's levels check) | yes | Release 2.2 |
+| Setup and hold | no negative slack | setup +0.184 ns (eq_part), +0.214 ns (eq_top); hold +0.063 and +0.053 ns (fast) | yes | Release 2.2 |
+| Top-level cases and burst cycles | every case exact; mode N within 6,500, mode H within 7,349 | bench 18 of 18 items at the top and 14 of 14 in the partition, gatesim 22 of 22 at each level; 6,187 and 6,874 | yes | Release 2.2 |
+| Timed switch runs | both corners, 16 of 16 bursts exact, no pulse under 4.006 ns, cfg_clk_o 8.0115 ns | slow: pass (core_clk 4.007 / 4.006, cfg_clk_o 8.013 ns); fast: core_clk low 4.005 ns and cfg_clk_o 8.011 ns, 1 ps short, 16 bursts exact | no, fast corner by 1 ps | Release 2.2 (Clock select) |
+| Project checks | scan shift, reset runs, equivalence, flat timing, utilization, route check, clock report | scan 32/32, reset 10/10 and 15/15, equivalence 2/2, flat timing 24/24, utilization 10/10, route check 14/14, clock report 60/61 (scan_clk in shift 0.557 ns against 0.5 ns, listed in `signoff/pending`); hand-off arc check 13 of 18 | no, scan_clk spread and the top's arc check | Release 2.2 |
+| Top utilization at the floorplan | 64% of its own area within one point | 63.7% (release 2.1: 54.2%); partition 62.0% | yes | Release 2.2 |
+| Global-route overflow | none at either level | 0 (eq_part), 5 tracks on Metal3 (eq_top); detailed routing clean | no, top | Release 2.2 |
+| IR drop, DRC, LVS | 1.5%; clean with the extra rules | 0.072% and 0.413%; DRC (main and extra rules) and LVS clean at both levels | yes | Release 2.2 |
+| Documents | the gaps and wrong statements of the specification, the README and the constraints chapter closed | interface, internal interfaces, plan, top units, constraints chapter and README corrected | yes | Release 2.2 |
+| Die | chip plan 1.45e6 and 6.7e6 um2 | 1.552e6 and 7.080e6 um2, unchanged | no | Release 2.2; `signoff/pending` |
+| Power | typical corner, workload activity | 74.77 mW at the top (release 2.1: 74.98), 14.85 mW per partition | reported | Release 2.2 |
+| CI | about 30 minutes | a clean clone of 7be9621 with an empty HOME passed 13 of 13 steps in 1,762 s with `CI_CORES=6` beside a sign-off run | yes | Release 2.2 (Run) |
+
+## Changes from release 2.1
+
+- RTL, for five function faults and three reset crossings of the top (run "Release 2.2's RTL"); the partition's RTL is unchanged. Each burst is judged against the deadline of its own slot start, which travels with the burst through its partition. A timer reload takes the parity that the reloading frame-start sample was given. The output arbiter keeps a request per waiting partition, so partitions are granted in turn. A clock mux's select changes only once synchronized copies of both enables show the mux settled, under a core reset too. The AXI front end ends every request that it holds with SLVERR when it sees the core down, the core reset reaches its cfg_clk registers only at clock edges, and a falling ready can no longer tear a held address or data word. The sample reset reaches core_clk as data and empties the FIFO's read side at core_clk edges. The context and log SRAMs' pin registers change only at core_clk edges. `tests/top_units/release_2_1_faults.sh` runs the top-unit benches on release 2.1's RTL and requires each of the eight fault benches to fail there.
+- The top's sign-off crossing entry of scheme "reset" no longer lists the synchronized sample reset, which is now a synchroniser crossing into `u_smp_fifo.u_read_live`; with it, the crossing check fails on release 2.1's layout and passes on release 2.2's. The reasons of the select and synchroniser entries say that a select holds through each handover.
+- Layout: the top's repair after the clock tree keeps 0.5 ns in hand and the routed repair 0.3 ns, with more area to spend, because the first layouts of the new RTL left the FIFO's word into the steering's stream states at -0.40 ns at sign-off. The cfg_clk delay chain takes the shorter delay cells, because no clock-select set came within 1 ps on a chain of two of the longest. The sizing search models the cfg group's sets on a numpy grid, so that a chain of seven cells is searched in seconds.
+- Documents: the interface, the internal interfaces, the plan, the top units chapter, the constraints chapter and this README close the gaps and wrong statements that a reader of release 2.1 met (MODE's reset value and stored bits, the FIFO's first sample after smp_rst_n, where BURST_CYCLES starts, undefined bits, the pulse bound after power-up, the unloaded timer, slot length and FRAME_SLOTS writes in a running slot, the outline settings, scan_in's budget), and the comment above the top's Metal3 share names the setting that the flow uses.
+
+## Release 2.1
+
+Release 2.1 is commit f436f25. It takes release 2.0's design to hand-off on the items that release 1.2 met and release 2.0 missed (issue "Release 2.1"): the scan_clk spread in shift, the hand-off's arc check, the floorplan check's band and the open review rows RV-2, RV-3 and AP-3, with the function, ports, modes, locked testbench, case sets and die goals unchanged. A clean clone of f436f25, placed where sign-off finds the specification's lock folder, ran `make signoff THREADS=8 SIGNOFF_CORES=12` (run "Release 2.1"): **SIGNOFF OPEN at both levels**, 28 checks passed at each, open only the die goals (and the top's levels check, which follows the partition's verdict). Every project check passed; the utilization check reports the top's floorplan item open, as `signoff/pending` lists it. It is **not signed off**: beside the die goals it misses the top's 64% at the floorplan (54.2%), leaves 5 tracks of global-route overflow at the top (detailed routing clean), and the clock-select sizing passes the timed switch runs in the simulator's whole picoseconds but not by its exact sums at the slow corner.
 
 | Target (issue "Release 2.1") | Specification | Release 2.1 (f436f25) | Met | Run |
 | --- | --- | --- | --- | --- |
@@ -138,9 +166,9 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check and the copy without the glitch guard that must fail (`make switch-sim`), the reset runs at five random phases (`make reset-phases`), the mode H to N switch with full-length slots (`make switch-long-sim`) and the east port wait run (`make port-wait-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels to GDS, the top on the partition's finished views, with the clock-select sizing as its last stage), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode) and the equivalence proof of both routed netlists against the RTL. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. A clean clone of commit d64e0cb (release 2.1 with its records) with an empty HOME passed 13 of 13 steps in 1,035 s on the chip machine's 15 cores alone, and one of commit f436f25 (release 2.1) in 2,360 s with `CI_CORES=4` beside a sign-off run. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), `make area-by-unit` gives cells, area and flops per unit, and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics.
+It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check and the copy without the glitch guard that must fail (`make switch-sim`), the reset runs at five random phases (`make reset-phases`), the mode H to N switch with full-length slots (`make switch-long-sim`) and the east port wait run (`make port-wait-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels to GDS, the top on the partition's finished views, with the clock-select sizing as its last stage), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode) and the equivalence proof of both routed netlists against the RTL. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. A clean clone of commit 7be9621 (release 2.2) with an empty HOME passed 13 of 13 steps in 1,762 s with `CI_CORES=6` beside a sign-off run; one of release 2.1's records passed in 1,035 s on the chip machine's 15 cores alone. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), `make area-by-unit` gives cells, area and flops per unit, and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics.
 
-Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and `signoff run signoff/eq_top.toml --record` in that order, and ends with the project's checks (`make checks`). `make handoff` writes the hand-off views into `build/handoff/` and checks their timing arcs. `signoff/pending` lists what is known to fail, with its reason: the die goals after three attempts, and the top's utilization at the floorplan, which the project's floorplan and utilization checks report as open. `make switch-sim-gates` needs sign-off's parasitics of both levels in `build/signoff/`. Run one make at a time in a build folder: two makes side by side rewrite the same stage keys and stop (run "Release 2.1", Run). The specification's Integration chapter describes release 1.2's delivered top, with release 2.1's pin tables.
+Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and `signoff run signoff/eq_top.toml --record` in that order, and ends with the project's checks (`make checks`). `make handoff` writes the hand-off views into `build/handoff/` and checks their timing arcs. `signoff/pending` lists what is known to fail, with its reason: the die goals after three attempts, and the scan_clk spread in shift that the project's clock report gives. `make switch-sim-gates` needs sign-off's parasitics of both levels in `build/signoff/`. Run one make at a time in a build folder: two makes side by side rewrite the same stage keys and stop (run "Release 2.1", Run). The specification's Integration chapter describes release 1.2's delivered top, with release 2.1's pin tables.
 
 | Folder | Contents |
 | --- | --- |
@@ -158,14 +186,15 @@ Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, 
 ## Known weaknesses and open items
 
 - The die goals are missed after three attempts, by 7.0% (partition, 1.552e6 um2 against 1.45e6) and 5.7% (top, 7.080e6 against 6.7e6). The partition's cells take 0.536 mm2 against the 0.471 mm2 that 62% of a 1.45 mm2 partition holds beside its macros. The engine's remaining area is logic that every phase uses; its four multipliers bind the 8PSK step at 12 cycles, so no per-step or per-offset cost can be paid, and no register array of the partition pays for a macro of the kit (the specification's area plan).
-- The top stands at 54.2% of its own area at the floorplan against 64%: the arms derived from what they must hold (64.1%) and every outline down to 57.8% overflowed global routing, so release 2.1 keeps release 2.0's arms (run "Release 2.1", Outline; row `utilization:eq_top:floorplan` in `signoff/pending`). The results moved by tens to hundreds of tracks with a change of 28 cells, so the cross at 64% sits at the edge of what it can route.
-- Global routing of the released top leaves 5 tracks of overflow (Metal2 2, Metal4 3) at the upper partitions' inner corners, against none; detailed routing is clean.
-- The timed mode switch runs pass only through the simulator's whole-picosecond rounding: by the exact sums of the released size set on its own extraction, fall minus rise is +0.2 ps (slow) and +1.0 ps (fast) on the mode H core_clk path against 0 to 1 ps, and -1.1 and +0.5 ps on cfg_clk_o against 1 ps either way, 0.1 ps outside at the slow corner. No set with every exact sum inside was found in 105 sets measured on their own layouts (ranks 47 to 159 of round b1), and ranks 1 to 46 were measured in a build folder that was lost with its logs. Any change that moves the top's routes needs new rounds, and the search does not time the AXI outputs' hold, which the measuring step now takes from the route check (run "Release 2.1", Clock select).
-- Modes N and H lie 0.191 ns apart in core_clk's mean insertion at the slow corner, 9 ps inside the 0.2 ns limit.
+- The RTL mends of release 2.2 leave residual hazards that the zero-delay unit benches cannot show, each argued rather than simulated (run "Release 2.2's RTL", What stays open): the SRAM pin registers still sample logic that the core reset clears without an edge at the one edge where the clear arrives; a core and cfg reset together during a handover clear the selects at once; the AXI readys fall at once, as the interface requires, so the master and the front end can disagree within a metastability window; a short sample reset that discards three or more unread words can drop and count one new sample; the list of bursts in flight is sized by argument, not by an assertion.
+- Global routing of release 2.2's top leaves 5 tracks of overflow on Metal3 against none; detailed routing is clean.
+- The timed mode switch run fails at the fast corner by 1 ps: a mode H core_clk low phase of 4.005 ns against 4.006 ns, and a cfg_clk_o phase of 8.011 ns against 8.0115 ns (run "Release 2.2", Clock select). The slow corner passes, and every burst is exact. None of 62 size sets measured on their own layouts passed, because the sizing stage reroutes the changed nets and moves the whole-picosecond sums by 1 to 3 ps, and no core set of this layout reaches the bound by its exact sums at the fast corner (the nearest is -0.3 ps slow and +1.0 ps fast). The released set is the one whose exact sums lie nearest their bounds (+0.6 / +1.4 ps on core_clk, -0.9 / +0.5 ps on cfg_clk_o).
+- Modes N and H lie 0.179 ns apart in core_clk's mean insertion at the slow corner, 21 ps inside the 0.2 ns limit.
+- scan_clk spreads 0.557 ns over the block in shift at the slow corner against 0.5 ns (0.232 ns at the fast corner), as core_clk does in the functional modes against its 0.8 ns; release 2.1 had brought it to 0.436 ns, and the layout of release 2.2 spreads it again; its cause was not analysed. The project's clock report lists it as its one failed item.
 - The pulse bound of 4.006 ns is the high phase of the locked testbench's own mode H generator at its 1 ps resolution, 0.4 ps under half a 124.8 MHz period (4.00641 ns); no mux output can be held above its source (finding AP-8).
 - The locked testbench's east checker counts 59,616 cycles from a burst's marked slot start, which at a switch lies 768 cycles into the slot, so it judges the last mode H slot's bursts 768 cycles late (finding AP-3). The design's own late check (LATE_COUNT) counts from the slot's real start since release 2.1.
-- Release 2.1's sign-off mutant check leaves survivors at both levels (run "Release 2.1", Mutants). In the partition: bit 4 of the matched filter's step counter and bit 2 of stream_scale's saturation compare are equivalent (the second checked over all 2^25 inputs by `tests/mutants/stream_scale_compare.py`), and the trellis mutant is killed by trellis_tb. In the top: the traceback mutant is killed by traceback_tb and the sample window's by the engine's unit bench, but two mutants of channel_estimator's control logic (taps_write with `phase == SOLVE` stuck at 1, done with `arrived` stuck at 1) pass every bench, unit benches included. They are argued equivalent from the estimator's phase order and engine_front's start, not proven, and no test kills them.
-- The equivalence proofs of the units changed for release 2.1 (`tests/equiv/changed_units.sh`) and the script that fires each new assertion on a mutant (`tests/assertions/fire.py`) were run for release 2.1's RTL and are not part of CI; slot_sched and eq_top, which the deadline change touches, have no equivalence proof against release 2.0.
+- Sign-off's mutant check of release 2.2 leaves survivors at both levels (run "Release 2.2", Mutants). The partition's are release 2.1's (bit 4 of the matched filter's step counter and bit 2 of stream_scale's saturation compare, both equivalent, the second checked over all 2^25 inputs by `tests/mutants/stream_scale_compare.py`; the trellis mutant, killed by trellis_tb). At the top: the traceback mutant, killed by traceback_tb; the sample window's, killed by the engine's unit bench; the branch_psk setup mutant, killed by branch_psk_tb; a new one, the sample FIFO's store taking no reset, which is equivalent because no entry is read before the write pointer has passed it after a reset; and two mutants of channel_estimator's control logic (taps_write with `phase == SOLVE` stuck at 1, done with `arrived` stuck at 1), which pass every bench, unit benches included, and are argued equivalent from the estimator's phase order and engine_front's start, not proven.
+- The equivalence proofs of the units changed for release 2.1 (`tests/equiv/changed_units.sh`) and the script that fires each new assertion on a mutant (`tests/assertions/fire.py`) were run for release 2.1's RTL and are not part of CI; slot_sched and eq_top, which the deadline change touches, have no equivalence proof against release 2.0. The units that release 2.2 changes (slot_sched, out_arb, mode_ctrl, clk_ctrl, axi_front, axi_regs, smp_fifo) change their behaviour on purpose and have no proof against release 2.1; the project's equivalence check proves the routed netlist equal to release 2.2's RTL.
 - Sign-off's rtl check of the gated partition notes that some compare points rest on random cycles rather than a proof.
 - The equivalence checker gave no answer on the top's register file and scheduler together, or on the whole top against release 1.2 with the shallower FIFO; a random co-simulation of the register path (4 seeds of 200,000 cycles) found no difference. The second attempt's units change their port behaviour on purpose and have no equivalence proof against release 1.2.
 - The least-squares check of the best candidates covers only the GMSK, access and dummy hypotheses, because a second fit would take an 8PSK burst past its cycle limit in mode N. An 8PSK burst whose best correlation is of another hypothesis, or the reverse, keeps the wrong class (about one burst in 20 at 15 to 30 dB in the model).
