@@ -130,6 +130,20 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks core_clk_$branch] -to $enable_copies
 }
 
+# Take the selects' clear from core_clk_n as a crossing
+# u_clk_ctrl.select_clear runs on core_clk_n and clears the selects and the
+# enable copies, on core_clk, without an edge. It rises only after both
+# synchronized resets have been low for ten core_clk_n cycles, and the clear
+# is always released by the synchronized reset that rises first, on core_clk,
+# while select_clear is still high (asserted in the clk_ctrl unit bench), so
+# its own fall releases nothing. In mode N core_clk_n shares core_clk's
+# group, so the path gets the core period as a bound and no removal check.
+if {$mode ne "shift"} {
+  set select_clear [get_cells {u_clk_ctrl.select_clear*}]
+  set_max_delay [dict get $period core_clk] -ignore_clock_latency -from $select_clear
+  set_false_path -hold -from $select_clear
+}
+
 # Port groups
 set west_inputs [get_ports {smp_data* smp_valid}]
 set east_outputs [get_ports {sb_data* sb_valid}]

@@ -505,8 +505,8 @@ chain i of ``u_part0`` to ``u_part3`` in turn.
      - 663
 
 The lengths are from the project's scan shift check on the layouts of
-Release 1.0. The clock muxes' flops, the divider and the
-reset synchronizers are not on any chain (23 flops at the top). To leave test
+Release 1.0. The clock muxes' flops, the divider, the
+reset synchronizers and the select clear are not on any chain (35 flops at the top). To leave test
 mode, assert every reset first and then lower test_mode, because the chains
 leave no functional state behind.
 

@@ -436,4 +436,4 @@ Each reset is asserted asynchronously and released synchronously to its own cloc
    * - cfg_rst_n
      - The AXI front end returns to idle and a transaction in flight gets no response. Every core_clk register keeps its value, and a write is either applied whole or not at all.
 
-While cfg_rst_n or core_rst_n is asserted, s_axi_awready, s_axi_wready and s_axi_arready are low. On the AXI port, a transfer offered in the first cycle after a reset is released is accepted.
+While cfg_rst_n is asserted, s_axi_awready, s_axi_wready and s_axi_arready are low. After core_rst_n is asserted they fall at one of the next three cfg_clk edges and stay low until it is released; a transfer taken before they fall is ended with SLVERR. On the AXI port, a transfer offered in the first cycle after a reset is released is accepted.

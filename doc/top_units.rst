@@ -60,7 +60,7 @@ cfg_clk comes from the divider flop ``u_clk_ctrl.divide_q``, which toggles on co
 
 The select registers ``core_select_h`` and ``smp_select_h`` are core_clk registers in mode_ctrl. mode_ctrl keeps the mode that it wants of each mux (``current_mode`` and ``smp_mode``), and a select takes that mode only while two-flop copies of the mux's enables on core_clk (``u_clk_ctrl.u_core_on_n``, ``u_core_on_h``, ``u_smp_on_n`` and ``u_smp_on_h``) show the mux running from the branch that the select names. A select therefore holds until a handover has finished. The interlock needs this, because a branch cannot see the other branch's request while it is still inside that branch's synchronizer. A core reset sets both wanted modes to N, so each mux finishes any handover under way and then returns to mode N through the same handover as a mode switch. The first MODE write after the reset likewise reaches each mux once it has settled.
 
-The selects and the enable copies are reset only by ``select_rst_n``, which is low while core_rst_n and cfg_rst_n are both asserted, as at power-up. There the muxes start from unknown enables and may overlap for a moment before they reach mode N, while the resets are held. The enable flops have no reset of their own.
+The selects and the enable copies are reset only by ``select_rst_n``. It falls once the synchronized core and cfg resets have both been seen low at ten consecutive core_clk_n edges (``u_clk_ctrl.select_clear``, 96 ns at least), and rises with the first of them to be released, on core_clk. The rest of a handover takes at most three edges of each source of a mux, 71 ns for the sample mux, so under a joint reset each mux first hands back to mode N as under a core reset alone, and the clear then finds the selects at N. The chain runs on the core_clk_n port, so at power-up it clears the selects whatever state the muxes start in, and they settle in mode N within the 200 ns that the resets are held. The enable flops have no reset of their own.
 
 .. list-table:: Clock cells of each mux (``u_clk_ctrl.u_core_mux``, ``u_clk_ctrl.u_smp_mux``)
    :header-rows: 1
@@ -108,12 +108,12 @@ The selects and the enable copies are reset only by ``select_rst_n``, which is l
 
 The sizes in the RTL are starting points. The layout gives these cells their final sizes, because the pulse widths depend on the routed loads.
 
-Keep these flops out of the scan chains, because test_mode bypasses them: the enable synchronizers ``u_enable_n`` and ``u_enable_h`` of both muxes, the reset synchronizers ``u_clk_ctrl.u_core_reset``, ``u_smp_reset``, ``u_cfg_reset``, ``u_smp_fifo.u_core_reset_smp`` and ``u_axi_regs.u_front.u_core_on``, and the reset stages ``u_clk_ctrl.u_divide_release``, ``u_axi_regs.u_front.u_front_hold`` and ``u_axi_regs.u_core_hold``. Every instance of ``sync_2ff`` and ``reset_sync`` has a first stage on which no chain may end.
+Keep these flops out of the scan chains, because test_mode bypasses them: the enable synchronizers ``u_enable_n`` and ``u_enable_h`` of both muxes, the reset synchronizers ``u_clk_ctrl.u_core_reset``, ``u_smp_reset``, ``u_cfg_reset`` and ``u_smp_fifo.u_core_reset_smp``, the reset stages ``u_clk_ctrl.u_divide_release``, ``u_axi_regs.u_front.u_front_hold`` and ``u_axi_regs.u_core_hold``, and the select clear's stages ``u_clk_ctrl.resets_apart``, ``u_select_clear_sync``, ``select_wait`` and ``select_clear``. Every instance of ``sync_2ff`` and ``reset_sync`` has a first stage on which no chain may end.
 
 Resets
 ------
 
-Each reset port passes through a ``reset_sync`` on its own clock, which asserts at once and releases two edges after the port. The FIFO carries the core reset to smp_clk through another ``reset_sync``, and the sample reset to core_clk as data through a ``sync_2ff``, ``u_read_live``, so that the sample reset clears no core_clk register. The AXI front end carries the core reset to cfg_clk through one more ``reset_sync`` (``u_axi_regs.u_front.u_core_on``), which gates the ready signals after their flops.
+Each reset port passes through a ``reset_sync`` on its own clock, which asserts at once and releases two edges after the port. The FIFO carries the core reset to smp_clk through another ``reset_sync``, and the sample reset to core_clk as data through a ``sync_2ff``, ``u_read_live``, so that the sample reset clears no core_clk register. The core reset reaches the AXI front end on cfg_clk only as data, through ``core_up`` and its synchronizer ``u_axi_regs.u_front.u_front_up``.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ Each reset port passes through a ``reset_sync`` on its own clock, which asserts 
      - At assertion
      - At release
    * - core_rst_n
-     - Every core_clk register is cleared at once, with these exceptions. The selects and the enable copies keep running, and each select returns to N once its mux has finished any handover under way, so the muxes hand over as in a mode switch. The registers that drive the context and log SRAMs' pins change only at core_clk edges, because the macros keep their clock and contents. The cleared logic before them turns the enables and write enables off at the first edge after the assertion, a synchronizer (``u_slot_sched.u_ram_run``) holds them off from the third or fourth, and the address and data registers have no reset and load only for an access. The register file's acknowledge registers are cleared at the second core_clk edge after core_up falls (``u_axi_regs.u_core_hold``). The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The AXI ready signals fall at once through their gate, while the ready flops and the rest of the front end keep running. Within two cfg_clk cycles of seeing the core down, the front end ends every request that it holds with SLVERR, on both channels at once, whether or not it had passed the request to the register file. A write whose address or data alone it held is ended with SLVERR when the rest arrives.
+     - Every core_clk register is cleared at once, with these exceptions. The selects and the enable copies keep running, and each select returns to N once its mux has finished any handover under way, so the muxes hand over as in a mode switch. The registers that drive the context and log SRAMs' pins change only at core_clk edges, because the macros keep their clock and contents. The cleared logic before them turns the enables and write enables off at the first edge after the assertion, a synchronizer (``u_slot_sched.u_ram_run``) holds them off from the third or fourth, and the address and data registers have no reset and load only for an access. The register file's acknowledge registers are cleared at the second core_clk edge after core_up falls (``u_axi_regs.u_core_hold``). The FIFO read side, the write side, the smp_clk input register and the drop counter are cleared. The front end keeps running on cfg_clk. Its ready signals fall at the second or third cfg_clk edge after the port, when ``front_up`` falls, and within two cfg_clk cycles of seeing the core down, the front end ends every request that it holds with SLVERR, on both channels at once, whether or not it had passed the request to the register file, and so also every transfer taken before the readys fell. A write whose address or data alone it held is ended with SLVERR when the rest arrives.
      - The core comes up two core_clk edges after the port, and the SRAM enables are let go two edges after the core, before any request can reach them. It executes requests again only after the front end has seen it down, so no request from before the reset runs after it. The ready signals rise about three cfg_clk cycles after release. The FIFO stays closed (MODE bit 11) until the first MODE write.
    * - smp_rst_n
      - The FIFO write side stops at once, and samples that arrive while it is held are dropped and counted in DROP_COUNT. Its pointer and entries keep their values. ``u_read_live`` shows the reset from the second core_clk edge after the port, or the third where the port falls inside the setup window of the first. At each core_clk edge while it does, the output register drops its word and the read pointer takes the synchronized write pointer, so every word written before the reset is discarded and the steering takes a whole word or none. Until then the read side still delivers words written before the reset.
@@ -133,7 +133,7 @@ Each reset port passes through a ``reset_sync`` on its own clock, which asserts 
 
 A core register write is applied in a single core_clk cycle, so it is applied whole or not at all.
 
-A core reset clears no cfg_clk register of the front end between its edges except the two flops of ``u_core_on``, which drive only the ready gate, and the acknowledge reaches the front end only on timed paths. The ready signals, which fall at once, are sampled only by the held flags. While a channel is empty, its holding register loads the bus on every edge, so a ready that falls inside an edge decides only whether the transfer is held and cannot tear its address or data.
+A core reset clears no cfg_clk register of the front end, and every AXI output is driven by cfg_clk registers, so while cfg_rst_n is high the outputs change only at cfg_clk edges. The acknowledge and the read word reach the front end only on timed paths.
 
 Sample path
 -----------
@@ -222,9 +222,9 @@ Registers and AXI
 
 The front end on cfg_clk takes AW, W and AR independently, with one write and one read held at a time. It passes one request at a time to the register file, writes before reads. The register file executes a request in one core_clk cycle, at the first core_clk edge after the cfg_clk edge that raised the request, and its acknowledge is sampled by the next cfg_clk edge. Both paths are timed as ordinary core_clk paths. A write reads the register, replaces the bytes named by s_axi_wstrb and writes the result.
 
-The scheduler's registers (LATE_COUNT, BURST_CYCLES and the CTX and LOG registers) are kept in slot_sched. For these the register file passes a read or write strobe with address bits 5:0, the write data and the byte strobes, and slot_sched registers the selected word in the cycle that executes the request. A write is acknowledged in the same cycle. For a read, the register file copies the word into its own acknowledge register two cycles later and acknowledges then, and only if the core is still up, because a core reset clears slot_sched's word at once and the acknowledge registers only at a core_clk edge. A read-clear counter is cleared in the cycle that executes the read. Only 77 signals pass between the two units.
+The scheduler's registers (LATE_COUNT, BURST_CYCLES and the CTX and LOG registers) are kept in slot_sched. For these the register file passes a read or write strobe with address bits 5:0, the write data and the byte strobes, and slot_sched registers the selected word in the cycle that executes the request. Both are acknowledged in that cycle, and the register file passes slot_sched's word to the front end while the acknowledge is high. The word has no reset and loads only for a read, so a core reset cannot change it between core_clk edges. A read-clear counter is cleared in the cycle that executes the read. Only 77 signals pass between the two units.
 
-An AXI write takes three cfg_clk cycles from the AW handshake to BVALID, and a read three from AR to RVALID, or four for a register kept in slot_sched.
+The register file acknowledges in the same cycle, so these registers take no more cycles than the others. An AXI write takes three cfg_clk cycles from the AW handshake to BVALID, and a read three from AR to RVALID.
 
 .. list-table:: Register behaviour left open by the interface
    :header-rows: 1
@@ -314,10 +314,14 @@ core_clk and cfg_clk are timed synchronously, so the request and acknowledge bet
      - core reset
      - core_clk
      - ``sync_2ff`` (u_axi_regs.u_core_hold), which clears the acknowledge registers
-   * - core reset
+   * - joint core and cfg reset
      - core_clk
-     - cfg_clk
-     - ``reset_sync`` (u_axi_regs.u_front.u_core_on), which gates the AXI ready signals
+     - core_clk_n
+     - ``sync_2ff`` (u_clk_ctrl.u_select_clear_sync) of ``resets_apart``, then eight stages (``select_wait``) before ``select_clear``
+   * - select clear
+     - core_clk_n
+     - core_clk
+     - asserted without an edge, into the selects and the enable copies, only after ten core_clk_n edges of the joint reset; released by the synchronized core or cfg reset, on core_clk
    * - core_rst_n and cfg_rst_n
      - ports
      - core_clk
@@ -342,7 +346,7 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
    * - Testbench
      - Checks
    * - clk_ctrl_tb
-     - clk_ctrl with mode_ctrl, whose timer runs 3,000-cycle slots. Every pulse at core_clk and smp_clk must be at least 4.006 ns, every cfg_clk phase at least 8.0115 ns, and the two enables of a mux must never be high together. This is checked through N-H-N switches, with each reset asserted at 50 random phases in each mode, and in switches from N to H with core_rst_n asserted at 120 offsets from 0 to 59.5 ns after core_select_h rises and at 80 offsets from 0 to 79 ns after smp_select_h rises, held 100 to 200 ns. Half as many offsets are run again with the reset held 20 to 60 ns and the first MODE write naming H straight after the release. After each step the three periods must match the modes, both clocks must end in mode N after every core reset, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset.
+     - clk_ctrl with mode_ctrl, whose timer runs 3,000-cycle slots. Every pulse at core_clk and smp_clk must be at least 4.006 ns, every cfg_clk phase at least 8.0115 ns, and the two enables of a mux must never be high together. This is checked through N-H-N switches, with each reset asserted at 50 random phases in each mode, and in switches from N to H with core_rst_n asserted at 120 offsets from 0 to 59.5 ns after core_select_h rises and at 80 offsets from 0 to 79 ns after smp_select_h rises, held 100 to 200 ns. Half as many offsets are run again with the reset held 20 to 60 ns and the first MODE write naming H straight after the release. After each step the three periods must match the modes, both clocks must end in mode N after every core reset, core_clk must be back in mode N before a long core reset ends, and cfg_clk must keep running through every reset. A third part writes MODE for a switch and asserts core_rst_n and cfg_rst_n together, 0 to 1 ns apart in either order, at offsets after a select changes: 4.5 to 9.5 ns and 0 to 60 ns in 0.5 ns steps after core_select_h rises, 0 to 80 ns after smp_select_h rises, and every 2 ns after each select falls, 405 resets held 200 to 300 ns, with core_rst_n released first and cfg_rst_n 300 ns later. The same pulse and enable checks hold throughout, the selects must be clear and core_clk in mode N before the end of each hold, both muxes must be in mode N after the release, and select_rst_n may rise only while the synchronized core or cfg reset is high, so that the select clear is never released by its own fall. On release 2.2's RTL the first fails with 20 errors, among them a core_clk low pulse of 1.158 ns and a cfg_clk high pulse of 5.164 ns.
    * - mode_ctrl_tb
      - mode_ctrl with smp_steer. A carrier runs with stream 2c as REF_STREAM, and REF_STREAM is written to 2c + 1 at positions 1,500, 5,000, 7,000 and 9,800 of a 10,000-cycle slot. Stream 2c + 1 reloads the timer 100 cycles before the old boundary, and stream 2c starts its slot 160 cycles after the reload. The loaded timer, both streams' first three samples of the reload slot and the burst that the next slot starts queue must all take the parity of the reloading frame-start sample. The same holds for a reload in the write's own cycle at each position from 4,990 to 5,010.
    * - out_arb_tb
@@ -352,7 +356,9 @@ Run ``tests/top_units/run.sh`` to build and run the unit testbenches in Verilato
    * - axi_front_tb ``+case=held``
      - the AXI front end and the register file, with clk_ctrl and mode_ctrl, through core resets asserted 0.1 to 8 ns after the front end takes a pair of transfers and held 1 to 2 us, in both modes: a REF_STREAM write and a FRAME read on one edge, a FRAME read and one cycle later a REF_STREAM or MODE write naming the other mode, the same two cycles later with the read's response held by rready, and a write address taken alone with its data sent after the reset. Every held request must end once with SLVERR within two cfg_clk cycles of u_axi_regs.front_up falling, a read answered before the reset once with OKAY, and after the reset REF_STREAM must read 0 and MODE 0x800 before the port takes ordinary transfers again.
    * - axi_front_tb ``+case=crossing``
-     - the same units through 336 core resets, in both modes, with a write and a read taken together, with the read one cycle ahead and of ID or of LATE_COUNT from a model of slot_sched's word, and with the responses held for eight cycles. The resets fall 50 ps before and after each core_clk edge and half way between, from three core_clk cycles before the first handshake to ten after. The front end's cfg_clk registers may change only at cfg_clk edges, the acknowledge registers only at core_clk edges, and the ready signals also at the instant that core_rst_n falls. While a channel is empty its holding register must load the bus, which takes random values while valid is low. Every transfer must be answered once, a read with OKAY and its value or SLVERR and 0, a transfer taken after the reset with OKAY, and the port must work after each reset.
+     - the same units through 336 core resets, in both modes, with a write and a read taken together, with the read one cycle ahead and of ID or of LATE_COUNT from a model of slot_sched's word, which has no reset and loads only on a read strobe, and with the responses held for eight cycles. The resets fall 50 ps before and after each core_clk edge and half way between, from three core_clk cycles before the first handshake to ten after. While cfg_rst_n is high, every AXI output and the front end's cfg_clk registers may change only at cfg_clk edges, and the acknowledge registers only at core_clk edges. The readys must be low from the third cfg_clk edge after core_rst_n falls until the first edge that sees it released, and every transfer taken while core_rst_n is low must end with SLVERR, a read with 0. While a channel is empty its holding register must load the bus, which takes random values while valid is low. Every transfer must be answered once, a read with OKAY and its value or SLVERR and 0, and the port must work after each reset.
+   * - axi_front_tb ``+case=latency``
+     - the same units in mode N and mode H, with each of the 29 registers that the register file decodes and six unmapped addresses written with AW and W together, AW first and W first, and read. BVALID and RVALID must first be high at the third cfg_clk edge after the handshake (the later one of a split write), the response must be SLVERR only for the unmapped addresses, settings must read back, and a register kept in slot_sched must return the word that its own read strobe loaded, with one strobe for each access.
    * - smp_fifo_tb
      - each of the core and sample resets alone, with traffic running, at fill levels 0, 5 and 8 and with the read pointer on laps 0 and 1, in both modes. No output may come from before a core reset, outputs must be intact and in order, and after a sample reset every sample is either read or counted as dropped, the one in the first cycle after release included. The sample reset is also asserted at 32 offsets from a core_clk edge at which out_valid rises, among them 1, 10 and 100 ps after the edge and before the next, and at six offsets from 1 ps to 6 ns after an smp_clk edge that writes, with reads always on, samples in every smp_clk cycle or in every fifth, and the port held for 1 ns or past up to nine smp_clk edges. These cases run in mode N, in mode H and with the mode H sample clock against the mode N core clock. In every sample reset, out_valid and out_data may change only at core_clk edges, each edge must take the word shown after the edge before, unchanged, write_gray may change only at smp_clk edges and read_gray only at core_clk edges. Words written before the reset may leave only up to the third core_clk edge after the port, in order and with none skipped. Every sample captured from the one in the input register at the assertion up to the third smp_clk edge after the port must be counted as dropped and never read, and in the offset cases every sample from that edge on must be read, in order. After a core reset the write side takes nothing until it is opened, and then loses nothing. At full rate with reads always on, in mode N, mode H and with the mode H sample clock against the mode N core clock, the FIFO and its output register must never hold more than 4 samples, with no drop and every sample in order.
    * - sram_reset_tb

@@ -3,7 +3,6 @@
 module axi_front (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,
   input  logic        test_mode,
 
   input  logic [11:0] s_axi_awaddr,
@@ -47,7 +46,6 @@ module axi_front (
 
   logic         front_hold_n;
   logic         front_rst_n;
-  logic         core_on;
 
   logic         aw_open;
   logic         w_open;
@@ -95,21 +93,11 @@ module axi_front (
 
   assign front_rst_n = test_mode ? rst_n : front_hold_n;
 
-  // Close the ports at once on a core reset
-  // The reset gates the readys after their flops, so that it clears no
-  // register here between cfg_clk edges. It is released on cfg_clk, so the
-  // gate opens at a cfg_clk edge.
-  reset_sync u_core_on (
-    .clk       (clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_on)
-  );
-
   // Learn whether the core is up
   // A core reset clears core_up at once. The core sets it again only after
   // front_up has been seen low, so no request from before the reset is
-  // executed after it.
+  // executed after it. front_up falls at the second or third cfg_clk edge
+  // after the core reset is asserted, and it also closes the ports.
   sync_2ff u_front_up (
     .clk   (clk),
     .rst_n (front_rst_n),
@@ -119,8 +107,7 @@ module axi_front (
 
   // Capture the address and data channels
   // Registers are 32 bits wide, so the byte lane of an address is ignored.
-  // An empty channel loads its bus on every edge, so that only its held flag
-  // depends on the ready, which a core reset can drop inside an edge.
+  // An empty channel loads its bus on every edge.
   assign unused_byte_lanes = {s_axi_awaddr[1:0], s_axi_araddr[1:0]};
   assign aw_take = s_axi_awvalid && s_axi_awready;
   assign w_take = s_axi_wvalid && s_axi_wready;
@@ -158,6 +145,10 @@ module axi_front (
   end
 
   // Offer ready while a channel is empty and the core is up
+  // The ready flops follow front_up a cycle late, so front_up also gates
+  // them: after a core reset the readys fall at the edge where front_up falls.
+  // Both are cfg_clk registers, so the readys change only at cfg_clk edges,
+  // and only a cfg reset clears them between edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_open <= 1'b0;
@@ -170,9 +161,9 @@ module axi_front (
     end
   end
 
-  assign s_axi_awready = aw_open && core_on;
-  assign s_axi_wready = w_open && core_on;
-  assign s_axi_arready = ar_open && core_on;
+  assign s_axi_awready = aw_open && front_up;
+  assign s_axi_wready = w_open && front_up;
+  assign s_axi_arready = ar_open && front_up;
 
   // Mark what the front end holds while it sees the core down
   // A marked request is ended with SLVERR and never passed to the core, even

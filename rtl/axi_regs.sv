@@ -90,7 +90,7 @@ module axi_regs (
   logic        ack_error;
   logic [31:0] ack_rdata;
   logic [31:0] ack_local;
-  logic [1:0]  fetch;
+  logic        ack_scheduled;
   logic        core_up;
   logic        core_hold_n;
   logic        ack_rst_n;
@@ -117,7 +117,6 @@ module axi_regs (
   axi_front u_front (
     .clk           (cfg_clk),
     .rst_n         (cfg_rst_n),
-    .core_rst_n    (rst_n),
     .test_mode     (test_mode),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
@@ -181,38 +180,32 @@ module axi_regs (
   // Execute each request in one cycle
   // The request fields are cfg_clk registers held until ack, and they are
   // sampled at the core_clk edge that follows the cfg_clk edge which set req.
-  assign fire = req && !ack && fetch == 2'd0 && core_up && front_up && cfg_quiet;
+  assign fire = req && !ack && core_up && front_up && cfg_quiet;
   assign fire_read = fire && !req_write;
   assign fire_write = fire && req_write;
 
-  // Acknowledge, two cycles later for a read of slot_sched's word
-  // A core reset clears that word at once, so it is copied here, and the copy
-  // is acknowledged only if the core is still up. The second cycle keeps the
-  // acknowledge on a core_clk edge between cfg_clk edges, as for every other
-  // request.
+  // Acknowledge in the same cycle, with slot_sched's word for its registers
+  // slot_sched loads that word at the edge that executes the read, and only
+  // then, and no reset clears it, so it holds until the next read, which
+  // cannot come before this acknowledge has fallen. The word that the front
+  // end takes therefore changes only at core_clk edges, like the acknowledge.
   always_ff @(posedge clk or negedge ack_rst_n) begin
     if (!ack_rst_n) begin
       ack <= 1'b0;
       ack_error <= 1'b0;
       ack_local <= '0;
-      fetch <= 2'd0;
-    end else if (fetch[1]) begin
-      ack <= core_up;
-      ack_local <= reg_rdata;
-      fetch <= 2'd0;
-    end else if (fetch[0]) begin
-      fetch <= 2'b10;
+      ack_scheduled <= 1'b0;
     end else if (fire) begin
-      ack <= !(fire_read && scheduled);
+      ack <= 1'b1;
       ack_error <= !mapped;
       ack_local <= req_write ? '0 : read_value;
-      fetch <= {1'b0, fire_read && scheduled};
+      ack_scheduled <= fire_read && scheduled;
     end else if (!req) begin
       ack <= 1'b0;
     end
   end
 
-  assign ack_rdata = ack_local;
+  assign ack_rdata = ack_scheduled ? reg_rdata : ack_local;
 
   // Pass the scheduler's registers to slot_sched
   // The request fields stay put until ack, so only the strobes are decoded

@@ -39,6 +39,11 @@ module clk_ctrl (
   logic cfg_test_off;
   logic cfg_scan_inverted;
   logic divided_inverted;
+  logic resets_clear_n;
+  logic resets_apart;
+  logic apart_seen;
+  logic [7:0] select_wait;
+  logic select_clear;
 
   // Core clock mux
   clock_mux u_core_mux (
@@ -128,12 +133,39 @@ module clk_ctrl (
     .rst_out_n (cfg_rst_sync_n)
   );
 
-  // Reset the selects only with core and cfg together
-  // A core reset alone leaves the selects and the enable copies running, so
-  // that mode_ctrl can hand each mux back to mode N after any handover under
-  // way. Both resets are released synchronously to core_clk, of which cfg_clk
-  // is a division, so this reset is too.
-  assign select_rst_n = core_rst_sync_n | cfg_rst_sync_n;
+  // Clear the selects only once core and cfg resets have been held together
+  // Under a core reset the selects keep running, so that mode_ctrl hands each
+  // mux back to mode N once any handover under way has finished. A clear at
+  // once could reverse a select while its request is still inside the other
+  // branch's synchronizer. The clear therefore waits until both resets have
+  // been seen at ten core_clk_n edges in a row (96 ns at least), longer than
+  // the rest of any handover (71 ns at most), and is released by the first
+  // synchronized reset that rises, on core_clk, before the chain empties. The
+  // chain runs on the core_clk_n port, so that at power-up it sets the selects
+  // whatever state the muxes start in.
+  assign resets_clear_n = core_rst_sync_n | cfg_rst_sync_n;
+
+  always_ff @(posedge core_clk or negedge resets_clear_n) begin
+    if (!resets_clear_n) begin
+      resets_apart <= 1'b0;
+    end else begin
+      resets_apart <= 1'b1;
+    end
+  end
+
+  sync_2ff u_select_clear_sync (
+    .clk   (core_clk_n),
+    .rst_n (1'b1),
+    .d     (resets_apart),
+    .q     (apart_seen)
+  );
+
+  always_ff @(posedge core_clk_n) begin
+    select_wait <= {select_wait[6:0], !apart_seen};
+    select_clear <= !apart_seen && &select_wait;
+  end
+
+  assign select_rst_n = resets_clear_n | !select_clear;
 
   // Report the branches of both muxes to mode_ctrl
   sync_2ff u_core_on_n (

@@ -681,7 +681,9 @@ module slot_sched (
 
   // Return the word in the cycle that executes the read
   // axi_regs holds the request until it has taken this word, so nothing else
-  // loads the register meanwhile.
+  // loads the register meanwhile. The register has no reset, so that a core
+  // reset cannot change the word between core_clk edges while the AXI front
+  // end on cfg_clk takes it; it is read only after a read has loaded it.
   clock_gate u_read_gate (
     .clk_in      (clk),
     .enable      (reg_read),
@@ -689,12 +691,8 @@ module slot_sched (
     .clk_out     (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_rdata <= '0;
-    end else begin
-      reg_rdata <= read_value;
-    end
+  always_ff @(posedge read_clk) begin
+    reg_rdata <= read_value;
   end
 
   // Clear the read-clear counters in the same cycle

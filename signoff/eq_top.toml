@@ -48,14 +48,19 @@ report = "$part_report/report.json"
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_smp_fifo.write_gray", "u_smp_fifo.read_gray", "u_smp_fifo.drop_gray", "u_clk_ctrl.u_smp_reset.held", "u_mode_ctrl.write_open", "u_clk_ctrl.u_core_mux.u_enable_n.q", "u_clk_ctrl.u_core_mux.u_enable_h.q", "u_clk_ctrl.u_smp_mux.u_enable_n.q", "u_clk_ctrl.u_smp_mux.u_enable_h.q"]
+from = ["u_smp_fifo.write_gray", "u_smp_fifo.read_gray", "u_smp_fifo.drop_gray", "u_clk_ctrl.u_smp_reset.held", "u_mode_ctrl.write_open", "u_clk_ctrl.u_core_mux.u_enable_n.q", "u_clk_ctrl.u_core_mux.u_enable_h.q", "u_clk_ctrl.u_smp_mux.u_enable_n.q", "u_clk_ctrl.u_smp_mux.u_enable_h.q", "u_clk_ctrl.resets_apart"]
 gated_by = ["u_mode_ctrl.core_select_h", "u_mode_ctrl.smp_select_h"]
-reason = "the sample FIFO's Gray-coded pointers and drop count, the synchronized sample reset that empties its read side, the mode window flag and the clock muxes' branch enables each pass two flops of the receiving clock; a mux's select gates its branch requests and holds through each handover"
+reason = "the sample FIFO's Gray-coded pointers and drop count, the synchronized sample reset that empties its read side, the mode window flag, the clock muxes' branch enables and the flag of a joint core and cfg reset each pass two flops of the receiving clock; a mux's select gates its branch requests and holds through each handover"
 
 [[crossing]]
 scheme = "static"
 from = ["u_mode_ctrl.core_select_h", "u_mode_ctrl.smp_select_h"]
-reason = "a clock mux's select changes once for a mode switch, a first MODE write or a core reset and then holds while the branch enables hand over through their own synchronizers: mode_ctrl changes it only while synchronized copies of both enables show the mux settled, and only core and cfg reset together, as at power-up, clear it at once"
+reason = "a clock mux's select changes once for a mode switch, a first MODE write or a core reset and then holds while the branch enables hand over through their own synchronizers: mode_ctrl changes it only while synchronized copies of both enables show the mux settled, and the clear of a joint core and cfg reset comes only after ten core_clk_n cycles of it, longer than any handover"
+
+[[crossing]]
+scheme = "static"
+from = ["u_clk_ctrl.select_clear"]
+reason = "the clear of the selects and of the enable copies rises only after the joint core and cfg reset has been seen at ten core_clk_n edges, when no handover is left in flight, and it is released by the synchronized reset on core_clk before it falls (asserted in the clk_ctrl unit bench)"
 
 [[crossing]]
 scheme = "qualified"
@@ -65,9 +70,24 @@ reason = "a FIFO word is read only after its write pointer has passed the synchr
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "smp_rst_n", "cfg_rst_n", "u_clk_ctrl.u_core_reset.held"]
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_clk_ctrl.u_core_reset.*", "u_clk_ctrl.u_cfg_reset.*", "u_clk_ctrl.u_divide_release.meta"]
 modes = ["func_h", "func_n"]
-reason = "each reset is asserted at once and released through a two-flop synchronizer of the clock it resets, the core reset into the FIFO's write side too"
+reason = "the core and cfg resets are asserted at once and released through two-flop synchronizers on core_clk and cfg_clk, the clocks they reset, and either holds the cfg_clk divider through a synchronizer on core_clk; they reach the AXI front end's registers only through these synchronizers and as data"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_clk_ctrl.u_smp_reset.*"]
+modes = ["func_h", "func_n"]
+reason = "the sample reset is asserted at once and released through a two-flop synchronizer on smp_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_ctrl.u_core_reset.held"]
+to = ["u_smp_fifo.u_core_reset_smp.*"]
+modes = ["func_h", "func_n"]
+reason = "the synchronized core reset empties the FIFO's write side through a two-flop reset synchronizer on smp_clk"
 
 [[crossing]]
 scheme = "other"

@@ -41,8 +41,9 @@ export SCAN_PARTITIONS = u_part0 u_part1 u_part2 u_part3
 export SCAN_SYNC_FIRST = *.meta*
 export SCAN_EXCLUDE = u_clk_ctrl.u_core_mux.* u_clk_ctrl.u_smp_mux.* u_clk_ctrl.divide_q* \
   u_clk_ctrl.u_divide_release.* u_clk_ctrl.u_core_reset.* u_clk_ctrl.u_smp_reset.* u_clk_ctrl.u_cfg_reset.* \
-  u_smp_fifo.u_core_reset_smp.* u_axi_regs.u_front.u_front_hold.* \
-  u_axi_regs.u_front.u_core_on.* u_axi_regs.u_core_hold.*
+  u_clk_ctrl.resets_apart* u_clk_ctrl.u_select_clear_sync.* u_clk_ctrl.select_wait* \
+  u_clk_ctrl.select_clear* \
+  u_smp_fifo.u_core_reset_smp.* u_axi_regs.u_front.u_front_hold.* u_axi_regs.u_core_hold.*
 
 # Placement
 export PLACE_DENSITY = 0.70

@@ -14,6 +14,7 @@ module axi_front_tb;
   localparam logic [11:0] REG_REF_STREAM = 12'h008;
   localparam logic [11:0] REG_MODE = 12'h018;
   localparam logic [11:0] REG_FRAME = 12'h020;
+  localparam logic [11:0] REG_LATE_COUNT = 12'h038;
   localparam logic [31:0] BLOCK_ID = 32'h5445_5131;
   localparam logic [31:0] MODE_AFTER_RESET = 32'h0000_0800;
   localparam logic [1:0] OKAY = 2'b00;
@@ -197,17 +198,31 @@ module axi_front_tb;
     .reg_rdata     (reg_rdata)
   );
 
-  // Return a scheduler word as slot_sched does, registered on the read strobe
-  function automatic logic [31:0] scheduler_word(input logic [5:0] address);
-    return {16'h5C4E, 10'd0, address};
+  // Load slot_sched's word on the read strobe only, as slot_sched does
+  // Like slot_sched's, the word has no reset. Its source changes in every
+  // core_clk cycle, as a live counter does, so a word taken from any edge but
+  // the strobe's own shows in the data read.
+  logic [7:0]  scheduler_cycle = '0;
+  int          scheduler_reads = 0;
+  int          scheduler_writes = 0;
+  logic [31:0] scheduler_read_word = '0;
+  logic [41:0] scheduler_write = '0;
+
+  function automatic logic [31:0] scheduler_word(input logic [5:0] address, input logic [7:0] cycle);
+    return {8'h5C, cycle, 10'd0, address};
   endfunction
 
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      reg_rdata <= '0;
-    end else if (reg_read) begin
-      reg_rdata <= scheduler_word(reg_addr);
+  always @(posedge core_clk) begin
+    if (reg_read) begin
+      reg_rdata <= scheduler_word(reg_addr, scheduler_cycle);
+      scheduler_read_word = scheduler_word(reg_addr, scheduler_cycle);
+      scheduler_reads++;
     end
+    if (reg_write) begin
+      scheduler_write = {reg_addr, reg_wdata, reg_strb};
+      scheduler_writes++;
+    end
+    scheduler_cycle <= scheduler_cycle + 8'd1;
   end
 
   // Run the four sources from random phases
@@ -276,18 +291,32 @@ module axi_front_tb;
   end
 
   // Record every transfer and response as the master sees them
+  // The cfg_clk edges are numbered, and each response is noted at the first
+  // edge that samples its valid high.
+  int cfg_edges = 0;
   int aw_taken = 0;
   int w_taken = 0;
   int ar_taken = 0;
   realtime aw_time[$];
   realtime w_time[$];
   realtime ar_time[$];
+  int aw_edge[$];
+  int w_edge[$];
+  int ar_edge[$];
+  bit aw_in_reset[$];
+  bit w_in_reset[$];
+  bit ar_in_reset[$];
   logic [1:0] b_response[$];
   logic [1:0] r_response[$];
   logic [31:0] r_data[$];
   realtime b_rise[$];
   realtime r_rise[$];
+  int b_edge[$];
+  int r_edge[$];
+  bit b_seen = 1'b0;
+  bit r_seen = 1'b0;
   bit checking = 1'b0;
+  int taken_in_reset = 0;
 
   int printed = 0;
 
@@ -300,30 +329,63 @@ module axi_front_tb;
   endfunction
 
   always @(posedge cfg_clk) begin
-    if (checking && !core_rst_n && ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)
-                                    || (s_axi_arvalid && s_axi_arready))) begin
-      error("transfer taken while core_rst_n is asserted");
+    cfg_edges++;
+    if (checking && !core_rst_n) begin
+      taken_in_reset += int'(s_axi_awvalid && s_axi_awready) + int'(s_axi_wvalid && s_axi_wready)
+                        + int'(s_axi_arvalid && s_axi_arready);
     end
     if (s_axi_awvalid && s_axi_awready) begin
       aw_taken++;
       aw_time.push_back($realtime);
+      aw_edge.push_back(cfg_edges);
+      aw_in_reset.push_back(!core_rst_n);
     end
     if (s_axi_wvalid && s_axi_wready) begin
       w_taken++;
       w_time.push_back($realtime);
+      w_edge.push_back(cfg_edges);
+      w_in_reset.push_back(!core_rst_n);
     end
     if (s_axi_arvalid && s_axi_arready) begin
       ar_taken++;
       ar_time.push_back($realtime);
+      ar_edge.push_back(cfg_edges);
+      ar_in_reset.push_back(!core_rst_n);
     end
+    if (s_axi_bvalid && !b_seen) begin
+      b_edge.push_back(cfg_edges);
+    end
+    if (s_axi_rvalid && !r_seen) begin
+      r_edge.push_back(cfg_edges);
+    end
+    b_seen = s_axi_bvalid;
+    r_seen = s_axi_rvalid;
     if (s_axi_bvalid && s_axi_bready) begin
+      check_write_end(b_response.size(), s_axi_bresp);
       b_response.push_back(s_axi_bresp);
     end
     if (s_axi_rvalid && s_axi_rready) begin
+      check_read_end(r_response.size(), s_axi_rresp, s_axi_rdata);
       r_response.push_back(s_axi_rresp);
       r_data.push_back(s_axi_rdata);
     end
   end
+
+  // End with SLVERR every transfer taken while core_rst_n is asserted
+  // Responses come in order, so the nth response belongs to the nth transfer.
+  function automatic void check_write_end(input int index, input logic [1:0] response);
+    if (checking && index < aw_in_reset.size() && index < w_in_reset.size()
+        && (aw_in_reset[index] || w_in_reset[index]) && response !== SLVERR) begin
+      error($sformatf("write taken while core_rst_n was asserted answered %0d, SLVERR expected", response));
+    end
+  endfunction
+
+  function automatic void check_read_end(input int index, input logic [1:0] response, input logic [31:0] data);
+    if (checking && index < ar_in_reset.size() && ar_in_reset[index] && (response !== SLVERR || data !== '0)) begin
+      error($sformatf("read taken while core_rst_n was asserted answered %0d with %08h, SLVERR with 0 expected",
+                      response, data));
+    end
+  endfunction
 
   // Allow a response only for a transfer that waits for one
   always @(posedge s_axi_bvalid) begin
@@ -340,23 +402,24 @@ module axi_front_tb;
     end
   end
 
-  // Watch the front end's cfg_clk registers and the acknowledge they sample
-  // Each may change only at an edge of its own clock. The port readys may
-  // also fall at the instant that core_rst_n falls.
-  localparam int FRONT_BITS = 2 + 1 + 1 + 1 + 10 + 1 + 32 + 4 + 1 + 10 + 1 + 2 + 1 + 2 + 32 + 1;
+  // Watch the front end's cfg_clk registers, the port and the acknowledge
+  // While cfg_rst_n is high each may change only at an edge of its own clock.
+  localparam int FRONT_BITS = 2 + 1 + 1 + 1 + 10 + 1 + 32 + 4 + 1 + 10 + 1;
+  localparam int OUTPUT_BITS = 3 + 1 + 2 + 1 + 2 + 32;
 
   wire [FRONT_BITS-1:0] front_registers = {
     u_axi_regs.u_front.state, u_axi_regs.u_front.req, u_axi_regs.u_front.req_write,
     u_axi_regs.u_front.aw_held, u_axi_regs.u_front.aw_addr, u_axi_regs.u_front.w_held,
     u_axi_regs.u_front.w_data, u_axi_regs.u_front.w_strb, u_axi_regs.u_front.ar_held,
-    u_axi_regs.u_front.ar_addr, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rdata,
-    u_axi_regs.front_up
+    u_axi_regs.u_front.ar_addr, u_axi_regs.front_up
   };
-  wire [33:0] acknowledge = {u_axi_regs.ack, u_axi_regs.ack_error, u_axi_regs.ack_local};
   wire [2:0]  readys = {s_axi_awready, s_axi_wready, s_axi_arready};
+  wire [OUTPUT_BITS-1:0] axi_outputs = {readys, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rdata};
+  wire [33:0] acknowledge = {u_axi_regs.ack, u_axi_regs.ack_error, u_axi_regs.ack_rdata};
   realtime last_core_edge = 0;
   bit watching = 1'b0;
   int front_changes = 0;
+  int output_changes = 0;
   int acknowledge_changes = 0;
   int off_edge = 0;
   int not_loaded = 0;
@@ -376,6 +439,17 @@ module axi_front_tb;
     end
   end
 
+  always @(axi_outputs) begin
+    if (watching && cfg_rst_n) begin
+      output_changes++;
+      if ($realtime != last_cfg_edge) begin
+        off_edge++;
+        error($sformatf("AXI output changed %0.3f ns after a cfg_clk edge, reset %0.3f ns before, readys %03b",
+                        ($realtime - last_cfg_edge) / 1ns, ($realtime - reset_time) / 1ns, readys));
+      end
+    end
+  end
+
   always @(acknowledge) begin
     if (watching) begin
       acknowledge_changes++;
@@ -387,15 +461,32 @@ module axi_front_tb;
     end
   end
 
-  always @(readys) begin
-    if (watching && $realtime != last_cfg_edge && !(readys == '0 && $realtime == reset_time)) begin
-      off_edge++;
-      error($sformatf("ready changed %0.3f ns after a cfg_clk edge", ($realtime - last_cfg_edge) / 1ns));
+  // Close the readys by the third cfg_clk edge of a core reset
+  // The edges are counted while core_rst_n is asserted, and the readys left
+  // by each edge from the third are checked at the falling edge after it,
+  // until the first edge that sees the reset released.
+  int reset_edges = 0;
+  bit must_close = 1'b0;
+  int closed_checks = 0;
+  int open_in_reset = 0;
+
+  always @(posedge cfg_clk) begin
+    reset_edges = core_rst_n ? 0 : reset_edges + 1;
+    must_close = !core_rst_n && reset_edges >= 3;
+  end
+
+  always @(negedge cfg_clk) begin
+    if (watching && must_close) begin
+      closed_checks++;
+      if (readys !== '0) begin
+        open_in_reset++;
+        error($sformatf("readys %03b after cfg_clk edge %0d of a core reset asserted at %0.3f ns", readys,
+                        reset_edges, reset_time / 1ns));
+      end
     end
   end
 
   // Load each empty channel's holding register from its bus at every edge
-  // Then a ready that falls inside an edge can decide only the held flag.
   bit          aw_was_empty = 1'b0;
   bit          w_was_empty = 1'b0;
   bit          ar_was_empty = 1'b0;
@@ -466,21 +557,27 @@ module axi_front_tb;
 
   task automatic send(input bit write, input bit read, input logic [11:0] write_address,
                       input logic [31:0] value, input logic [11:0] read_address);
+    offer(write, write, read, write_address, value, read_address);
+  endtask
+
+  // Offer any of the three channels, holding each until it is taken
+  task automatic offer(input bit address, input bit data, input bit read, input logic [11:0] write_address,
+                       input logic [31:0] value, input logic [11:0] read_address);
     int aw_goal;
     int w_goal;
     int ar_goal;
     int cycles;
-    aw_goal = aw_taken + int'(write);
-    w_goal = w_taken + int'(write);
+    aw_goal = aw_taken + int'(address);
+    w_goal = w_taken + int'(data);
     ar_goal = ar_taken + int'(read);
     s_axi_awaddr = write_address;
-    s_axi_awvalid = write;
+    s_axi_awvalid = address;
     s_axi_wdata = value;
     s_axi_wstrb = 4'hF;
-    s_axi_wvalid = write;
+    s_axi_wvalid = data;
     s_axi_araddr = read_address;
     s_axi_arvalid = read;
-    writes_sent += int'(write);
+    writes_sent += int'(address);
     reads_sent += int'(read);
     cycles = 0;
     while (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid) begin
@@ -747,6 +844,7 @@ module axi_front_tb;
     realtime hold;
     int b_first;
     int r_first;
+    int strobes;
     logic [11:0] read_address;
     logic [31:0] read_value;
     logic [31:0] value;
@@ -756,11 +854,11 @@ module axi_front_tb;
     offset = (slot / 3 - 3) * core_period + (slot % 3 == 0 ? -0.05ns : slot % 3 == 1 ? 0.05ns : core_period / 2.0);
     name = $sformatf("mode %s, pattern %0d, reset %0.2f ns from the first handshake edge", mode_h ? "H" : "N", pattern,
                      offset / 1ns);
-    read_address = pattern == 2 ? 12'h038 : REG_ID;
-    read_value = pattern == 2 ? scheduler_word(6'h0E) : BLOCK_ID;
+    read_address = pattern == 2 ? REG_LATE_COUNT : REG_ID;
     value = 32'(1 + $urandom() % 63);
     b_first = b_response.size();
     r_first = r_response.size();
+    strobes = scheduler_reads;
     hold = (150 + $urandom() % 250) * 1ns;
 
     // Assert the reset against the edge that takes the first transfer
@@ -798,10 +896,18 @@ module axi_front_tb;
     settle();
 
     // Answer each transfer once, and run those taken after the reset
+    // An OKAY read of LATE_COUNT must return the word that its own strobe
+    // loaded into the model.
+    read_value = pattern == 2 ? scheduler_read_word : BLOCK_ID;
     if (b_response.size() != b_first + 1 || r_response.size() != r_first + 1) begin
       error($sformatf("%s: %0d write and %0d read responses for one of each", name, b_response.size() - b_first,
                       r_response.size() - r_first));
     end else begin
+      if (pattern == 2 && r_response[r_first] === OKAY
+          && (scheduler_reads != strobes + 1 || scheduler_read_word[5:0] !== REG_LATE_COUNT[7:2])) begin
+        error($sformatf("%s: LATE_COUNT answered OKAY after %0d read strobes, the last of word %02h", name,
+                        scheduler_reads - strobes, scheduler_read_word[5:0]));
+      end
       if (r_response[r_first] === OKAY ? r_data[r_first] !== read_value
           : r_response[r_first] !== SLVERR || r_data[r_first] !== '0) begin
         error($sformatf("%s: read answered %0d with %08h", name, r_response[r_first], r_data[r_first]));
@@ -823,6 +929,177 @@ module axi_front_tb;
     trials++;
     $display("%s: write %s, read %s, %0d errors so far", name, response_name(b_response, b_first),
              response_name(r_response, r_first), errors);
+  endtask
+
+  // Time the transfers to every address at an idle port
+  // Each address is written with AW and W on one edge, with AW an edge ahead
+  // and with W an edge ahead, and then read. The third cfg_clk edge after the
+  // edge that completes a handshake must be the first to sample its response
+  // valid. The addresses after the register map are unmapped, 0x438 among
+  // them, whose bits 7:2 name LATE_COUNT.
+  localparam int RESPONSE_EDGES = 3;
+  localparam int ADDRESSES = 35;
+  localparam logic [11:0] ADDRESS_MAP[ADDRESSES] = '{
+    12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h030, 12'h034,
+    12'h038, 12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054, 12'h058, 12'h05C,
+    12'h080, 12'h084, 12'h088, 12'h08C, 12'h090, 12'h094, 12'h0A0, 12'h0A4, 12'h0A8,
+    12'h024, 12'h03C, 12'h060, 12'h0AC, 12'h438, 12'hFFC
+  };
+
+  typedef enum {KIND_ID, KIND_SETTING, KIND_LIVE, KIND_COUNTER, KIND_SCHEDULER, KIND_UNMAPPED} register_kind_t;
+
+  int timed_transfers = 0;
+  int mistimed = 0;
+
+  // Sort the addresses by what holds their value
+  function automatic register_kind_t register_kind(input logic [11:0] address);
+    case (address) inside
+      12'h000: return KIND_ID;
+      12'h004, 12'h008, 12'h00C, 12'h010, 12'h014: return KIND_SETTING;
+      12'h018, 12'h01C, 12'h020: return KIND_LIVE;
+      12'h030, 12'h034: return KIND_COUNTER;
+      12'h038, [12'h040:12'h05C], [12'h080:12'h094], [12'h0A0:12'h0A8]: return KIND_SCHEDULER;
+      default: return KIND_UNMAPPED;
+    endcase
+  endfunction
+
+  // Pick a value to write that leaves the timer and the mode running
+  // MODE is written with the mode that runs, which is accepted and switches
+  // nothing.
+  function automatic logic [31:0] write_value(input logic [11:0] address, input bit mode_h);
+    case (address)
+      12'h00C: return 32'(60000 + $urandom() % 10000);
+      12'h010: return 32'(72000 + $urandom() % 10000);
+      12'h018: return {16'($urandom()), 15'd0, mode_h};
+      default: return $urandom();
+    endcase
+  endfunction
+
+  // Return what a setting reads after a write of value
+  function automatic logic [31:0] setting_value(input logic [11:0] address, input logic [31:0] value);
+    case (address)
+      12'h004: return 32'(value[0]);
+      12'h008: return 32'(value[5:0]);
+      12'h00C, 12'h010: return 32'(value[16:0]);
+      default: return value[3:0] == 4'd0 ? 32'd1 : value[3:0] > 4'd8 ? 32'd8 : 32'(value[3:0]);
+    endcase
+  endfunction
+
+  // Return the source of a live register
+  function automatic logic [31:0] live_value(input logic [11:0] address);
+    case (address)
+      12'h018: return mode_status;
+      12'h01C: return {21'd0, timeslot, 7'd0, timer_loaded};
+      default: return 32'(frame);
+    endcase
+  endfunction
+
+  // Count a timed response and require the third edge
+  function automatic void check_edges(input string what, input int edges);
+    timed_transfers++;
+    if (edges != RESPONSE_EDGES) begin
+      mistimed++;
+      error(edges < 0 ? $sformatf("%s: no single response", what)
+            : $sformatf("%s: response at cfg_clk edge %0d after the handshake, %0d expected", what, edges,
+                        RESPONSE_EDGES));
+    end
+  endfunction
+
+  // Write one address, taking AW and W in the order given
+  task automatic timed_write(input logic [11:0] address, input logic [31:0] value, input int order,
+                             input string what, output int edges);
+    int first;
+    int index;
+    int strobes;
+    int taken;
+    bit scheduled;
+    logic [1:0] response;
+
+    first = b_edge.size();
+    index = writes_sent;
+    strobes = scheduler_writes;
+    scheduled = register_kind(address) == KIND_SCHEDULER;
+    if (order == 0) begin
+      offer(1'b1, 1'b1, 1'b0, address, value, '0);
+    end else begin
+      offer(order == 1, order == 2, 1'b0, address, value, '0);
+      offer(order == 2, order == 1, 1'b0, address, value, '0);
+    end
+    settle();
+
+    // Time the response from the later handshake
+    taken = aw_edge[$] > w_edge[$] ? aw_edge[$] : w_edge[$];
+    if (aw_edge[$] - w_edge[$] != (order == 0 ? 0 : order == 1 ? -1 : 1)) begin
+      error($sformatf("%s: AW taken at edge %0d and W at %0d", what, aw_edge[$], w_edge[$]));
+    end
+    edges = b_edge.size() == first + 1 ? b_edge[first] - taken : -1;
+    check_edges(what, edges);
+    response = b_response.size() > index ? b_response[index] : 2'bxx;
+    if (response !== (register_kind(address) == KIND_UNMAPPED ? SLVERR : OKAY)) begin
+      error($sformatf("%s: answered %s", what, response_name(b_response, index)));
+    end
+    if (scheduler_writes != strobes + int'(scheduled)
+        || (scheduled && scheduler_write !== {address[7:2], value, 4'hF})) begin
+      error($sformatf("%s: %0d write strobes to slot_sched, the last %011h", what, scheduler_writes - strobes,
+                      scheduler_write));
+    end
+  endtask
+
+  // Read one address and check the word against its source
+  task automatic timed_read(input logic [11:0] address, input logic [31:0] written, input string what,
+                            output int edges);
+    int first;
+    int strobes;
+    bit fits;
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [1:0] response;
+    register_kind_t kind;
+
+    kind = register_kind(address);
+    first = r_edge.size();
+    strobes = scheduler_reads;
+    previous = live_value(address);
+    read_reg(address, data, response);
+    edges = r_edge.size() == first + 1 ? r_edge[first] - ar_edge[$] : -1;
+    check_edges(what, edges);
+
+    // Accept a live value from before the read or after it
+    case (kind)
+      KIND_ID: fits = data === BLOCK_ID;
+      KIND_SETTING: fits = data === setting_value(address, written);
+      KIND_LIVE: fits = data === previous || data === live_value(address);
+      KIND_SCHEDULER: fits = data === scheduler_read_word && scheduler_read_word[5:0] === address[7:2];
+      default: fits = data === '0;
+    endcase
+    if (response !== (kind == KIND_UNMAPPED ? SLVERR : OKAY) || !fits) begin
+      error($sformatf("%s: answered %0d with %08h", what, response, data));
+    end
+    if (scheduler_reads != strobes + int'(kind == KIND_SCHEDULER)) begin
+      error($sformatf("%s: %0d read strobes to slot_sched", what, scheduler_reads - strobes));
+    end
+  endtask
+
+  // Write every address three ways, then read it
+  task automatic latency_round(input bit mode_h);
+    string mode_name;
+    string order_name[3] = '{"AW and W on one edge", "AW an edge ahead", "W an edge ahead"};
+    int write_edges[3];
+    int read_edges;
+    logic [31:0] value;
+
+    mode_name = mode_h ? "H" : "N";
+    foreach (ADDRESS_MAP[a]) begin
+      for (int order = 0; order < 3; order++) begin
+        value = write_value(ADDRESS_MAP[a], mode_h);
+        timed_write(ADDRESS_MAP[a], value, order,
+                    $sformatf("mode %s, write of %03h, %s", mode_name, ADDRESS_MAP[a], order_name[order]),
+                    write_edges[order]);
+      end
+      timed_read(ADDRESS_MAP[a], value, $sformatf("mode %s, read of %03h", mode_name, ADDRESS_MAP[a]), read_edges);
+      $display("mode %s, address %03h: writes answered at edges %0d, %0d and %0d, the read at edge %0d", mode_name,
+               ADDRESS_MAP[a], write_edges[0], write_edges[1], write_edges[2], read_edges);
+    end
   endtask
 
   // Reset the core alone and start it in the mode named
@@ -886,12 +1163,32 @@ module axi_front_tb;
         end
       end
       watching = 1'b0;
-      if (errors == 0 && trials == 8 * OFFSETS && front_changes > 0 && acknowledge_changes > 0) begin
-        $display("PASS axi_front bench: %0d core resets, %s, every transfer answered once", trials,
-                 "every register on its own clock's edges");
+      if (errors == 0 && trials == 8 * OFFSETS && front_changes > 0 && output_changes > 0 && acknowledge_changes > 0
+          && closed_checks > 0 && taken_in_reset > 0) begin
+        $display("PASS axi_front bench: %0d core resets, %s, %0d transfers taken in a reset ended with SLVERR", trials,
+                 "every register and output on its own clock's edges, readys closed by the third edge",
+                 taken_in_reset);
       end else begin
         $display("FAIL axi_front bench: %0d errors in %0d core resets, %0d changes between clock edges, %s", errors,
-                 trials, off_edge, $sformatf("%0d empty channels not loaded", not_loaded));
+                 trials, off_edge, $sformatf("%0d readys open in a reset, %0d transfers taken in a reset, %0d %s",
+                                             open_in_reset, taken_in_reset, not_loaded,
+                                             "empty channels not loaded"));
+      end
+    end else if (test_case == "latency") begin
+      watching = 1'b1;
+      for (int mode = 0; mode < 2; mode++) begin
+        if (mode == 1) begin
+          restart(1'b1);
+        end
+        latency_round(mode == 1);
+      end
+      watching = 1'b0;
+      if (errors == 0 && timed_transfers == 2 * 4 * ADDRESSES && front_changes > 0 && output_changes > 0) begin
+        $display("PASS axi_front bench: %0d transfers to %0d addresses in both modes, %s", timed_transfers, ADDRESSES,
+                 "each answered at the third cfg_clk edge after its handshake");
+      end else begin
+        $display("FAIL axi_front bench: %0d errors in %0d timed transfers, %0d answered at another edge than the third",
+                 errors, timed_transfers, mistimed);
       end
     end else begin
       $display("FAIL axi_front bench: no case %s", test_case);

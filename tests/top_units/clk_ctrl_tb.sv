@@ -16,6 +16,9 @@ module clk_ctrl_tb;
   localparam realtime CORE_STEP = 0.5ns;
   localparam int SMP_OFFSETS = 80;
   localparam realtime SMP_STEP = 1.0ns;
+  localparam int NEAR_OFFSETS = 51;
+  localparam realtime NEAR_FIRST = 4.5ns;
+  localparam realtime NEAR_STEP = 0.1ns;
 
   logic core_clk_n = 1'b0;
   logic core_clk_h = 1'b0;
@@ -134,6 +137,7 @@ module clk_ctrl_tb;
   // pulses.
   realtime last_edge[3];
   realtime rises[3][9];
+  realtime shortest[3];
 
   function automatic void check_pulse(int index, logic level);
     string names[3] = '{"core_clk", "smp_clk", "cfg_clk"};
@@ -141,6 +145,9 @@ module clk_ctrl_tb;
     bound = index == 2 ? MIN_CFG_PHASE : MIN_PULSE;
     if (checking) begin
       checked++;
+      if ($realtime - last_edge[index] < shortest[index]) begin
+        shortest[index] = $realtime - last_edge[index];
+      end
       if ($realtime - last_edge[index] < bound - 0.001ns) begin
         errors++;
         if (errors <= 20) begin
@@ -178,6 +185,29 @@ module clk_ctrl_tb;
 
   always @(u_dut.smp_enable_n or u_dut.smp_enable_h) begin
     check_branches("smp_clk", u_dut.smp_enable_n, u_dut.smp_enable_h);
+  end
+
+  // Release the selects only with a synchronized reset
+  // While core_rst_sync_n and cfg_rst_sync_n are both low, select_rst_n is the
+  // inverted select_clear alone, so a rise of select_rst_n there is a fall of
+  // select_clear, which the constraints take to release nothing. The check is
+  // made at the port because units from before select_clear lack the
+  // register, and the bench must build against them too. The first value at
+  // time 0 is no release.
+  int select_releases = 0;
+
+  always @(posedge select_rst_n) begin
+    if ($realtime > 0) begin
+      if (core_rst_sync_n === 1'b0 && cfg_rst_sync_n === 1'b0) begin
+        errors++;
+        if (errors <= 20) begin
+          $display("ERROR at %0.3f ns: select_rst_n released while core_rst_sync_n and cfg_rst_sync_n are both low",
+                   $realtime / 1ns);
+        end
+      end else begin
+        select_releases++;
+      end
+    end
   end
 
   // Compare the recent periods of the outputs with the wanted modes
@@ -359,6 +389,81 @@ module clk_ctrl_tb;
              (count - 1) * step / 1ns, kind, faulty_trials);
   endtask
 
+  // Assert core_rst_n and cfg_rst_n together at an offset after a select changes
+  // The two resets come within 1 ns of each other, in either order, and are
+  // held 200 to 300 ns. core_rst_n is released first and cfg_rst_n 300 ns
+  // later. The selects are cleared during the hold, and the muxes must hand
+  // back to mode N without a short pulse, as under a core reset alone.
+  task automatic joint_reset(input bit mode_h, input bit at_smp, input realtime offset);
+    realtime skew;
+    realtime hold;
+    int errors_before;
+    string step;
+    step = $sformatf("core and cfg reset %0.2f ns into the %s handover to %s", offset / 1ns,
+                     at_smp ? "smp_clk" : "core_clk", mode_h ? "H" : "N");
+    errors_before = errors;
+    request_switch(mode_h);
+    if (at_smp) begin
+      wait (smp_select_h == mode_h);
+    end else begin
+      wait (core_select_h == mode_h);
+    end
+    #offset;
+
+    // Assert both resets, either one first
+    skew = ($urandom() % 1001) * 1ps;
+    if ($urandom() % 2 == 0) begin
+      core_rst_n = 1'b0;
+      #skew;
+      cfg_rst_n = 1'b0;
+    end else begin
+      cfg_rst_n = 1'b0;
+      #skew;
+      core_rst_n = 1'b0;
+    end
+    hold = (200 + $urandom() % 101) * 1ns;
+    #(hold - skew);
+
+    // Require the selects cleared and the core mux in mode N by the release
+    if (select_rst_n !== 1'b0) begin
+      errors++;
+      $display("ERROR at %0.3f ns: %s: selects not cleared after %0.0f ns", $realtime / 1ns, step, hold / 1ns);
+    end
+    if (period_of(0) < PERIOD_CORE_N - 0.01ns || period_of(0) > PERIOD_CORE_N + 0.01ns) begin
+      errors++;
+      $display("ERROR at %0.3f ns: %s: core_clk period %0.3f ns at the end of the reset", $realtime / 1ns, step,
+               period_of(0) / 1ns);
+    end
+
+    // Release core_rst_n, then cfg_rst_n
+    core_rst_n = 1'b1;
+    #300ns;
+    cfg_rst_n = 1'b1;
+    #300ns;
+    expect_modes(1'b0, 1'b0, $sformatf("after a %s", step));
+    if (errors != errors_before) begin
+      faulty_trials++;
+      $display("%s, held %0.0f ns: %0d errors", step, hold / 1ns, errors - errors_before);
+    end
+
+    // Write MODE again for the next switch
+    start_mode(!mode_h);
+  endtask
+
+  task automatic joint_sweep(input bit mode_h, input bit at_smp, input int count, input realtime first,
+                             input realtime step);
+    faulty_trials = 0;
+    shortest = '{1us, 1us, 1us};
+    for (int k = 0; k < count; k++) begin
+      joint_reset(mode_h, at_smp, first + k * step);
+    end
+    $display("%s handover to %s: %0d core and cfg resets from %0.1f to %0.1f ns after the select, %0d with a fault",
+             at_smp ? "smp_clk" : "core_clk", mode_h ? "H" : "N", count, first / 1ns, (first + (count - 1) * step) / 1ns,
+             faulty_trials);
+    $display("  shortest pulses: core_clk %0.3f ns, smp_clk %0.3f ns, cfg_clk %0.3f ns", shortest[0] / 1ns,
+             shortest[1] / 1ns, shortest[2] / 1ns);
+  endtask
+
   // Stop a bench that waits for a select or a boundary that never comes
   initial begin
     #50ms;
@@ -370,7 +475,12 @@ module clk_ctrl_tb;
     string names[3] = '{"core_rst_n", "smp_rst_n", "cfg_rst_n"};
 
     // Start from power-up with every reset asserted
+    // The selects must be cleared before the resets end.
     #200ns;
+    if (select_rst_n !== 1'b0) begin
+      errors++;
+      $display("ERROR at %0.3f ns: selects not cleared by the power-up reset", $realtime / 1ns);
+    end
     core_rst_n = 1'b1;
     smp_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -411,6 +521,21 @@ module clk_ctrl_tb;
     handover_sweep(1'b1, 1'b0, SMP_OFFSETS, SMP_STEP);
     handover_sweep(1'b0, 1'b1, CORE_OFFSETS / 2, 2 * CORE_STEP);
     handover_sweep(1'b1, 1'b1, SMP_OFFSETS / 2, 2 * SMP_STEP);
+
+    // Core and cfg resets together in the handovers of both switches
+    joint_sweep(1'b1, 1'b0, NEAR_OFFSETS, NEAR_FIRST, NEAR_STEP);
+    joint_sweep(1'b1, 1'b0, 121, 0ns, 0.5ns);
+    joint_sweep(1'b1, 1'b1, 161, 0ns, 0.5ns);
+    switch_to(1'b1);
+    joint_sweep(1'b0, 1'b0, 31, 0ns, 2ns);
+    joint_sweep(1'b0, 1'b1, 41, 0ns, 2ns);
+
+    // Require releases of the selects, or the release check did not run
+    if (select_releases == 0) begin
+      errors++;
+      $display("ERROR: select_rst_n never released, so its release was not checked");
+    end
+    $display("select_rst_n: %0d releases, %0d errors", select_releases, errors);
 
     // Hand all three outputs to scan_clk in test mode
     checking = 1'b0;
