@@ -10,6 +10,13 @@ include tests/checks.mk
 
 ROOT := $(abspath .)
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The partition's own sources, so that a change in the top's units leaves
+# the partition's stages, and its signed-off GDS, as they are
+PART_UNITS = acs_unit branch_gmsk branch_psk buf_arb burst_engine channel_estimator classifier clock_gate \
+  correlator derotator engine_front eq_part log_scale matched_filter multiplier_bank output_drain part_out \
+  rotate_eighth sample_reader sample_window sample_wr seq_est soft_pack soft_value sram_256x32 sram_512x64 \
+  stream_scale symbol_feed traceback trellis
+PART_RTL ?= $(filter $(sort $(wildcard rtl/*_pkg.sv)) $(addprefix rtl/,$(addsuffix .sv,$(PART_UNITS))),$(RTL))
 MODES = func_h func_n shift
 
 .PHONY: all part top check pictures clean FORCE ci area-by-unit test-units signoff-function signoff-early doc-pictures signoff overflow-maps routed-picture \
@@ -69,11 +76,11 @@ FLOOR_SCRIPTS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/routing_laye
   flow/scripts/rows.tcl flow/scripts/scan_swap.tcl flow/scripts/via_rc.tcl
 PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl flow/scripts/place_repair.tcl flow/scripts/write_def.tcl
 
-# Synthesis of one level: $(call synth_stage,level,black_boxes,macro_libs)
+# Synthesis of one level: $(call synth_stage,level,sources,black_boxes,macro_libs)
 define synth_stage
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "synthesis: $(1)"
-	$(call synthesize,$(1),$(ROOT)/constraints/$(1).sdc,$(BUILD)/$(1)/synth,$(RTL),$(2),$(3)) \
+	$(call synthesize,$(1),$(ROOT)/constraints/$(1).sdc,$(BUILD)/$(1)/synth,$(2),$(3),$(4)) \
 	  || (tail -20 $(BUILD)/$(1)/synth/synth.log; false)
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log
 	@touch $(BUILD)/$(1)/synth.done
@@ -146,9 +153,9 @@ endef
 
 # Partition
 $(BUILD)/eq_part/synth.key: FORCE
-	$(call stage_key,$@,$(RTL) constraints/eq_part.sdc tools/synth.tcl tools/tools.mk)
+	$(call stage_key,$@,$(PART_RTL) constraints/eq_part.sdc tools/synth.tcl tools/tools.mk)
 $(BUILD)/eq_part/synth.done: $(BUILD)/eq_part/synth.key
-	$(call synth_stage,eq_part)
+	$(call synth_stage,eq_part,$(PART_RTL))
 
 $(BUILD)/eq_part/floorplan.key: $(BUILD)/eq_part/synth.key FORCE
 	$(call stage_key,$@,$< $(FLOOR_SCRIPTS) flow/eq_part/config.mk flow/eq_part/macros.tcl flow/eq_part/pins.tcl flow/eq_part/pdn.tcl flow/eq_part/read_registers.tcl)
@@ -245,7 +252,7 @@ part-check: $(BUILD)/eq_part/place.done
 $(BUILD)/eq_top/synth.key: FORCE
 	$(call stage_key,$@,$(RTL) constraints/eq_top.sdc tools/synth.tcl tools/tools.mk)
 $(BUILD)/eq_top/synth.done: $(BUILD)/eq_top/synth.key
-	$(call synth_stage,eq_top,eq_part)
+	$(call synth_stage,eq_top,$(RTL),eq_part)
 
 $(BUILD)/eq_top/floorplan.key: $(BUILD)/eq_top/synth.key $(BUILD)/eq_part/final_views.key FORCE
 	$(call stage_key,$@,$(BUILD)/eq_top/synth.key $(BUILD)/eq_part/final_views.key $(FLOOR_SCRIPTS) flow/eq_top/config.mk flow/eq_top/macros.tcl flow/eq_top/regions.tcl flow/eq_top/tapcell_post.tcl flow/eq_top/clock_select.tcl flow/eq_top/slots.tcl flow/eq_top/pins.tcl flow/eq_top/pdn.tcl)
