@@ -143,8 +143,11 @@ Arc check
 ---------
 
 The arc check compares every port-to-register arc of each view with the level's
-own timing in OpenSTA, on the hand-off netlist without physical cells, the SPEF
-of the same corner and the flat SDC of the same mode without drivers. It runs
+own timing in OpenSTA, on the hand-off netlist with its physical cells, the SPEF
+of the same corner and the flat SDC of the same mode without drivers. The
+views are written from the layout's database, so the netlist must hold the
+antenna diodes too, whose input capacitance loads the nets that they sit on. A
+SPEF node that the netlist lacks fails the check. It runs
 as part of ``make handoff``, and ``make handoff-check`` runs it again on its
 own. The level's figures are taken from the worst paths from each input and to
 each output, for either edge at the port:
@@ -170,8 +173,15 @@ each output, for either edge at the port:
 
 Exceptions to outputs are dropped for the outputs, because a clock-to-output
 arc does not depend on them and the views keep the ``scan_out`` arcs in the
-functional modes. Port delays are referred to the ideal clock edge, which
-changes no arc. An arc that only one side gives fails.
+functional modes. Port delays are referred to the ideal clock edge and the
+input delays are set to zero, which changes no arc. The reports give four
+significant digits, so an input delay of 10 ns would leave only 10 ps of
+resolution. Paths from inputs to outputs are set false while the ports are
+reported, because they could otherwise take the place of a port's register
+paths among the worst paths of a group. Inputs that the mode holds constant are
+disabled before anything is timed: OpenSTA 3.1.0 merges their slew into the
+output of their cell, where the views' writer does not. An arc that only one
+side gives fails.
 
 A view passes when no arc is more than 0.010 ns optimistic and none is more
 than 0.050 ns pessimistic. An arc is optimistic where it asks for less setup or
@@ -267,9 +277,6 @@ Limits
 
 - The SPEF of each corner scales one extraction. No corner has its own
   extraction rules.
-- The arc check times the netlist without physical cells, so the SPEF's
-  antenna diodes are not found (OpenSTA warnings 1648 and 1650), and their
-  input capacitance is missing from the level's figures.
 - The check compares the views at zero slew and at the SDC's load only. Other
   points of the tables are not checked.
 - The partition's views in ``build/eq_part/final_views``, which the top's

@@ -28,12 +28,13 @@ fi
 # Time one level in one mode and corner, then compare its view
 check_one() {
   local item=$1
-  local level mode corner name view sdc status
+  local level mode corner name view sdc netlist status missing
   IFS=/ read -r level mode corner <<< "$item"
   name=${level}_${mode}_$corner
   view=${ARC_VIEW:-$handoff/$level/$name.lib}
   sdc=${ARC_SDC:-$handoff/work/$level/${level}_${mode}_views.sdc}
-  for file in "$view" "$handoff/$level/$level.v" "$handoff/$level/${level}_$corner.spef" \
+  netlist=$handoff/$level/${level}_physical.v
+  for file in "$view" "$netlist" "$handoff/$level/${level}_$corner.spef" \
     "$sdc" "$handoff/work/$level/libs_${mode}_$corner.txt"; do
     if [ ! -s "$file" ]; then
       echo "FAIL $item: $file is missing"
@@ -48,18 +49,29 @@ check_one() {
   fi
 
   # Refer the port delays to the ideal clock edge
-  # Arcs are measured from the port, so the reference pin changes none of them,
-  # and report_checks -from never ends at a top reset that gates a clock ahead
-  # of its reference pin.
-  sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' "$sdc" > "$out/$name.sdc"
+  # Arcs are measured from the port, so neither the reference pin nor the input
+  # delay changes any of them. report_checks -from never ends at a top reset
+  # that gates a clock ahead of its reference pin, and the reports give four
+  # digits, which at an input delay of 10 ns leave only 10 ps of resolution.
+  sed -E -e 's/ -reference_pin \[get_pins \{[^}]*\}\]//' \
+    -e 's/^(set_input_delay) [-+0-9.eE]+ /\1 0 /' "$sdc" > "$out/$name.sdc"
 
   CHECK_LIBS=$(cat "$handoff/work/$level/libs_${mode}_$corner.txt") CHECK_LEVEL=$level \
-    CHECK_NETLIST=$handoff/$level/$level.v CHECK_SPEF=$handoff/$level/${level}_$corner.spef \
+    CHECK_NETLIST=$netlist CHECK_SPEF=$handoff/$level/${level}_$corner.spef \
     CHECK_SDC=$out/$name.sdc CHECK_PATHS=$out/$name.paths \
     timeout "${ARC_TIMEOUT_S:-1200}" sta -no_init -exit "$root/tests/handoff/port_timing.tcl" > "$out/$name.log" 2>&1
   status=$?
   if [ $status -ne 0 ] || ! grep -q "^port_timing.tcl: paths of" "$out/$name.log"; then
     echo "FAIL $item: the timing run ended with $status, see $out/$name.log"
+    return
+  fi
+
+  # Refuse a netlist that lacks cells of the extraction
+  # The view is written from the layout's database, so a cell left out here
+  # (an antenna diode) takes its load off the level's timing alone.
+  missing=$(grep -cE "\.spef line [0-9]+, (instance|net) .* not found" "$out/$name.log")
+  if [ "$missing" -gt 0 ]; then
+    echo "FAIL $item: $missing parasitics of the extraction are not in $netlist, see $out/$name.log"
     return
   fi
   python3 "$root/tests/handoff/compare_arcs.py" --view "$view" --paths "$out/$name.paths" \

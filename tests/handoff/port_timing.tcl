@@ -9,6 +9,22 @@ read_spef $::env(CHECK_SPEF)
 read_sdc $::env(CHECK_SDC)
 puts "port_timing.tcl: $::env(CHECK_LEVEL) loaded"
 
+# Disable the inputs that the mode holds constant
+# This timer merges the slew of a pin held by set_case_analysis into the
+# output of its cell (a mux select behind a weak driver added 20 ps to a reset
+# path), where the view's writer does not. Disable them before anything is
+# timed, since the delays are not recalculated afterwards.
+set constant {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] eq "input" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+    lappend constant $pin
+  }
+}
+if {[llength $constant]} {
+  set_disable_timing $constant
+}
+puts "port_timing.tcl: [llength $constant] constant inputs disabled"
+
 # Leave out the clock sources
 # The comparison reads clock paths from an edge at time 0, so refuse any
 # clock whose first edge lies elsewhere.
@@ -22,6 +38,22 @@ foreach clock [all_clocks] {
     error "port_timing.tcl: [get_name $clock] has its first edge at [lindex $edges 0] s"
   }
 }
+
+# Leave out the paths from inputs to outputs
+# The view gives them as combinational arcs, which are not compared, and in a
+# path group they crowd out the register paths of the same port.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $sources} {
+    lappend data_inputs $port
+  }
+}
+proc cut_feedthroughs {} {
+  if {[llength $::data_inputs]} {
+    set_false_path -from $::data_inputs -to [all_outputs]
+  }
+}
+cut_feedthroughs
 
 # Write the worst paths from each input and to each output, by edge
 set out $::env(CHECK_PATHS)
@@ -45,6 +77,7 @@ foreach port [all_inputs] {
 # A clock-to-output arc does not depend on them, and the view keeps the arcs
 # of outputs that a mode sets false (scan_out in the functional modes).
 unset_path_exceptions -to [all_outputs]
+cut_feedthroughs
 foreach port [all_outputs] {
   set name [get_full_name $port]
   foreach edge {rise fall} {
