@@ -95,6 +95,24 @@ module mode_ctrl (
   logic        smp_settled;
   logic        smp_done;
 
+  // Subtract frame numbers through a prefix tree of borrows
+  // A rippled borrow through 16 bits left the MODE write's judgement 0.53 ns
+  // short of the mode H period at sign-off, in the crowded north arm.
+  function automatic logic [15:0] frame_distance(input logic [15:0] later, input logic [15:0] earlier);
+    logic [15:0] borrow_generate;
+    logic [15:0] borrow_propagate;
+    borrow_generate = ~later & earlier;
+    borrow_propagate = ~(later ^ earlier);
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int bit_index = 15; bit_index >= span; bit_index--) begin
+        borrow_generate[bit_index] = borrow_generate[bit_index]
+            | (borrow_propagate[bit_index] & borrow_generate[bit_index - span]);
+        borrow_propagate[bit_index] = borrow_propagate[bit_index] & borrow_propagate[bit_index - span];
+      end
+    end
+    return later ^ earlier ^ {borrow_generate[14:0], 1'b0};
+  endfunction
+
   // Derive the thresholds of the current slot
   assign slot_length = current_mode ? slot_cycles_h : slot_cycles_n;
 
@@ -229,7 +247,7 @@ module mode_ctrl (
   // write that names the next frame must come before close_point of the
   // frame's last slot. A frame more than half the counter ahead is taken as
   // one already passed.
-  assign frame_ahead = mode_frame - frame;
+  assign frame_ahead = frame_distance(mode_frame, frame);
   assign accept = waiting
                || (!pending && mode_target == current_mode)
                || (!pending && timer_loaded && frame_ahead != 16'd0 && !frame_ahead[15]
@@ -239,7 +257,7 @@ module mode_ctrl (
     if (!rst_n) begin
       switch_next <= 1'b0;
     end else begin
-      switch_next <= pending && frame_wraps && frame + 16'd1 == switch_frame;
+      switch_next <= pending && frame_wraps && frame_distance(switch_frame, frame) == 16'd1;
     end
   end
 
