@@ -59,8 +59,10 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7 -routability_in
 # Global routing
 # The scheduler and the register file crowd the vertical arm north of the
 # crossing. At shares of 0.6 and 0.3 on Metal2 and Metal3 the arm overflowed by
-# 2,252 tracks. At 0.2 and 0.05, with the placer's routing target above, it
-# leaves a few tracks, all of them on Metal2 and Metal4 (run "Release 2.1").
+# 2,252 tracks. At 0.2 and 0.05, with the placer's routing target above,
+# release 2.3's layout leaves 202 tracks of overflow, most of it on Metal3
+# where the west arm meets the crossing, and detailed routing is clean (run
+# "Release 2.3").
 export METAL2_ADJUSTMENT = 0.2
 export METAL3_ADJUSTMENT = 0.05
 export METAL4_ADJUSTMENT = 0.1
