@@ -360,6 +360,16 @@ Each exception has its reason in a comment right above it in the SDC.
        either generator, so the copy of the mode's own branch is bounded like
        the other one
    * - ``set_max_delay -ignore_clock_latency`` of one core period and
+       ``set_false_path -hold`` from ``u_clk_ctrl.select_clear``
+     - func_h, func_n, flow
+     - the clear of the selects runs on core_clk_n and reaches core_clk
+       registers without an edge; it rises only after both synchronized
+       resets have been low for ten core_clk_n cycles and is always released
+       by the first synchronized reset to rise, on core_clk, so its own fall
+       releases nothing (asserted in the clk_ctrl unit bench). In mode N
+       core_clk_n shares core_clk's group, where the path would otherwise
+       get a removal check
+   * - ``set_max_delay -ignore_clock_latency`` of one core period and
        ``set_false_path -hold`` from core_rst_n, smp_rst_n and cfg_rst_n
      - func_h, func_n, flow
      - resets are asserted at any time and released through synchronizers

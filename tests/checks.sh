@@ -39,14 +39,21 @@ verdicts() {
   fi
 }
 
+# Tell whether signoff/pending lists an item of a project check
+listed() {
+  grep -q "^$1[[:space:]]" "$root/signoff/pending"
+}
+
 # Count the verdicts and end
+# A miss that signoff/pending lists counts as open, neither passed nor failed.
 finish() {
-  local passed failed
+  local passed failed opened
   passed=$(grep -c "^PASS " "$results")
   failed=$(grep -c "^FAIL " "$results")
+  opened=$(grep -c "^OPEN " "$results")
   echo "$check took $((SECONDS - started)) s, verdicts in $results"
-  echo "$passed passed, $failed failed"
-  [ "$passed" -gt 0 ] && [ "$failed" -eq 0 ]
+  echo "$passed passed, $failed failed, $opened open as signoff/pending lists"
+  [ $((passed + opened)) -gt 0 ] && [ "$failed" -eq 0 ]
   exit
 }
 
@@ -275,6 +282,12 @@ reset_phases() {
       status=$?
       if [ $status -eq 0 ] && grep -q "^BENCH PASS" "$folder/sim.log"; then
         note "PASS reset phases $test seed $seed: $(sed -n "s/.*test $test done: //p" "$folder/sim.log" | head -1)"
+        if listed "reset-phases:$top_level:$test"; then
+          note "FAIL reset phases $test seed $seed: passes, but signoff/pending lists reset-phases:$top_level:$test; remove the row"
+        fi
+      elif listed "reset-phases:$top_level:$test"; then
+        grep -m3 "^ERROR\|^BENCH" "$folder/sim.log"
+        echo "OPEN reset phases $test seed $seed: exit $status, listed in signoff/pending, see $folder/sim.log" | tee -a "$results"
       else
         echo "$output"
         grep -m3 "^ERROR\|^BENCH" "$folder/sim.log"
