@@ -152,8 +152,8 @@ Top
      - 0.658 mm2
      - the core less the partitions and SRAMs with their halos, each halo inside the core and counted once
    * - Utilization at the floorplan
-     - 63.7%
-     - 0.419 mm2 of cells, scan flops included; target 64% within one point (release 2.1: 54.2%)
+     - 64.0%
+     - 0.421 mm2 of cells, scan flops included; target 64% within one point
 
 The SRAMs' north edges carry no pins and face the partition above, so they
 keep only the row halo there. The horizontal arm is therefore the SRAM, its
@@ -436,9 +436,9 @@ followed by its second, so no chain ends on a first stage.
        core_clk flops, u_part0 to u_part3 chain i in turn, scan_out[i]
 
 A lockup latch is an ``sg13g2_dllrq_1`` clocked by the tree that the chain
-leaves, with its reset tied high. The clock muxes' own flops, the divider and
-the reset synchronizers stay plain, since test_mode bypasses them (23 flops at
-the top). scan_en reaches the scan flops through a buffer tree from its port.
+leaves, with its reset tied high. The clock muxes' own flops, the divider,
+the reset synchronizers and the select clear stay plain, since test_mode
+bypasses them or a generator port clocks them (35 flops at the top). scan_en reaches the scan flops through a buffer tree from its port.
 
 Checks
 ------

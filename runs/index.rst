@@ -364,6 +364,26 @@ Runs
      - 0
      - 608,250 (eq_part), 493,764 (eq_top), placed
      - 62.0%, 63.7% at the floorplan (project's utilization check, own area)
+   * - :doc:`rtl_2_3`
+     - eq_top
+     - RTL: top-unit benches, release 2.2 fault runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`release_2_3` (e3d625b)
+     - both
+     - sign-off, SIGNOFF OPEN (die goals, locked testbench runs)
+     - +0.184 (eq_part), +0.143 (eq_top)
+     - 0
+     - +0.063, +0.038
+     - 0, 202
+     - 0
+     - 608,250 (eq_part), 491,514 (eq_top), placed
+     - 62.0%, 64.0% at the floorplan (project's utilization check, own area)
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
@@ -380,7 +400,7 @@ balance, output slews, clock-select sizing, sign-off and hand-off are in
 ``runs/signoff_2_1_eq_part.txt`` and ``runs/signoff_2_1_eq_top.txt``
 (``runs/signoff_eq_part.txt`` and ``runs/signoff_eq_top.txt`` are release
 1.0's). The clock table per mode in :doc:`clock_insertion` is that of
-release 2.2's sign-off run (commit 7be9621). Release 2.2's RTL mends and layout are in :doc:`rtl_2_2` and :doc:`release_2_2`, with the excerpts ``runs/signoff_2_2_eq_part.txt`` and ``runs/signoff_2_2_eq_top.txt``.
+release 2.3's sign-off run (commit e3d625b). Release 2.2's RTL mends and layout are in :doc:`rtl_2_2` and :doc:`release_2_2`, with the excerpts ``runs/signoff_2_2_eq_part.txt`` and ``runs/signoff_2_2_eq_top.txt``, and release 2.3's in :doc:`rtl_2_3` and :doc:`release_2_3`, with ``runs/signoff_2_3_eq_part.txt`` and ``runs/signoff_2_3_eq_top.txt``.
 
 The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
 timing against sign-off in :doc:`timing_correlation`, the array-read fix in

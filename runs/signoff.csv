@@ -1,6 +1,6 @@
 name,figure,value
-eq_part,bench_burst_cycles_h,6874
-eq_part,bench_burst_cycles_n,6187
+eq_part,bench_burst_cycles_h,6856
+eq_part,bench_burst_cycles_n,6196
 eq_part,cell_area_um2,608250
 eq_part,core_area_um2,1.55187e+06
 eq_part,die_area_um2,1.55187e+06
@@ -8,26 +8,26 @@ eq_part,excepted_endpoints,16
 eq_part,exceptions,4
 eq_part,hold_slack_ns,0.062736
 eq_part,period_ns,8.0129
-eq_part,power_mw,14.8523
+eq_part,power_mw,14.8917
 eq_part,setup_slack_ns,0.18449
 eq_part,synth_cells,34911
 eq_part,timed_endpoints,40579
 eq_part,wire_length_um,2.28712e+06
-eq_top,bench_burst_cycles_h,6874
-eq_top,bench_burst_cycles_n,6187
-eq_top,cell_area_um2,493764
+eq_top,bench_burst_cycles_h,6856
+eq_top,bench_burst_cycles_n,6196
+eq_top,cell_area_um2,491514
 eq_top,core_area_um2,7.06791e+06
 eq_top,die_area_um2,7.07981e+06
-eq_top,excepted_endpoints,344
-eq_top,exceptions,13
-eq_top,hold_slack_ns,0.052781
+eq_top,excepted_endpoints,424
+eq_top,exceptions,15
+eq_top,hold_slack_ns,0.03804
 eq_top,max_delays_ns,41.1327
 eq_top,period_ns,8.0129
-eq_top,power_mw,74.7725
-eq_top,setup_slack_ns,0.214397
-eq_top,synth_cells,16062
-eq_top,timed_endpoints,52610
-eq_top,wire_length_um,2.36008e+06
+eq_top,power_mw,75.4919
+eq_top,setup_slack_ns,0.143372
+eq_top,synth_cells,16274
+eq_top,timed_endpoints,52529
+eq_top,wire_length_um,2.37925e+06
 eq_top_eco,bench_burst_cycles_h,7177
 eq_top_eco,bench_burst_cycles_n,6467
 eq_top_eco,cell_area_um2,511387

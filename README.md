@@ -2,13 +2,43 @@
 
 Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-station baseband chip. It takes symbol-spaced samples of 32 carriers with two receive antennas each, finds and classifies every burst, estimates its channel, equalizes it (16-state GMSK, reduced-state 8PSK with per-survivor feedback, both antennas combined) and sends soft values to the channel decoder. It is built in IHP SG13G2 at 124.8 MHz (mode H) and 104 MHz (mode N), as a top level `eq_top` that places one hardened partition `eq_part` four times, with 26 SRAMs planned and 22 built (one engine per partition).
 
-![The routed top of release 2.2: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm, the top's own wiring in the cross](doc/images/eq_top_routed.png)
+![The routed top of release 2.3: four partition copies around the cross, the context and log SRAMs at the ends of the horizontal arm, the top's own wiring in the cross](doc/images/eq_top_routed.png)
 
 ## Release status
 
-**Release 2.2 is commit 7be9621.** It mends five function faults and three reset crossings of the top that release 2.1 showed (run "Release 2.2's RTL"), with the partition, ports, modes, locked testbench, outline and die goals unchanged, and closes the documents' gaps that a reader of release 2.1 met. A clean clone, placed where sign-off finds the specification's lock folder, ran `make layout THREADS=8`, sign-off of both levels with `--record` and `make checks` (run "Release 2.2"): **SIGNOFF OPEN at both levels, 28 checks passed at each, open only the die goals (and the top's levels check, which follows the partition's verdict)**. It is **not signed off**: beside the die goals, the timed mode switch run misses its pulse bound by 1 ps at the fast corner, the scan_clk spread in shift is 0.557 ns against 0.5 ns, and global routing leaves 5 tracks of overflow at the top (detailed routing clean). Each stands open below.
+**Release 2.3 is commit e3d625b.** It mends three faults of the top that release 2.2 showed at its ports, a read of slot_sched's registers one cycle late, a joint core and cfg reset that cut core_clk and cfg_clk_o pulses short, and AXI readys that fell between cfg_clk edges (run "Release 2.3's RTL"), lays the top out once with them, and corrects the hand-off's arc check. The partition, ports, modes, locked testbench, outline and die goals are unchanged. Sign-off of both levels with `--record`, `make checks`, `make handoff` and `make switch-sim-gates` ran on that commit (run "Release 2.3"): **SIGNOFF OPEN at both levels**, 24 checks passed at each, open the die goals, the four locked-testbench runs in bench and gatesim with the coverage and mutant checks that need them, and the top's levels check, which follows the partition's verdict. The hand-off's arc check passes 18 of 18, and the timed switch run passes its fast corner. It is **not signed off**. Beside the die goals, the locked top-level testbench's AXI master requires the readys low at the first cfg_clk_o edge after core_rst_n, which release 2.3's synchronous readys cannot meet, so four of its runs fail and sign-off's bench, gatesim, coverage and mutant checks stand open at both levels. The timed mode switch run now passes the fast corner and misses the slow one by 3 ps (core_clk high 4.003 ns), the clock report gives scan_clk 0.653 ns of spread in shift and modes H and N 0.293 ns apart, and global routing leaves 202 tracks of overflow at the top (detailed routing clean). Release 2.3 takes these up.
 
-**Release 1.2 (commit 32cfb38) stays the last signed-off hand-off**, with SIGNOFF PASS at every level (see Release 1.2). Release 2.2 replaces release 2.1 as the area-recovered design; its function is release 2.1's with the faults mended.
+**Release 1.2 (commit 32cfb38) stays the last signed-off hand-off**, with SIGNOFF PASS at every level (see Release 1.2). Release 2.3 replaces release 2.2 as the area-recovered design; its function is release 2.2's with the faults mended.
+
+| Target (issue "Release 2.3") | Specification | Release 2.3 (e3d625b) | Met | Run |
+| --- | --- | --- | --- | --- |
+| Read of slot_sched's registers | RVALID at the third cfg_clk edge after AR, as for every register | 280 transfers to 35 addresses in both modes, each at the third edge; 36 reads at the fourth on release 2.2 | yes | Release 2.3's RTL |
+| Joint core and cfg reset in a handover | no core_clk or smp_clk pulse under 4.006 ns, no cfg_clk_o phase under 8.0115 ns, enables never both high | 405 joint resets, none; release 2.2: 20 errors (core_clk low 1.158 ns, cfg_clk high 5.164 ns) | yes | Release 2.3's RTL |
+| AXI outputs under core_rst_n | change only at cfg_clk edges; readys low from one of the next three edges; transfers taken before then ended with SLVERR | 336 core resets, no change between edges, readys closed by the third edge, 256 transfers ended with SLVERR; release 2.2: 149 changes between edges. The locked testbench's AXI master wants the readys low at the first edge, so its reset_core, reset_smp, reset_cfg and scan runs fail | yes in the unit bench; the locked testbench's check stays open (`signoff/pending`) | Release 2.3's RTL |
+| Timed switch runs | both corners, 16 of 16 bursts exact, no pulse under 4.006 ns, cfg_clk_o 8.0115 ns | fast: pass (core_clk 4.007 / 4.006, cfg_clk_o 8.013 ns); slow: core_clk high 4.003 ns, 3 ps short (cfg_clk_o 8.013 ns) | no, slow corner by 3 ps | Release 2.3 (Clock select) |
+| scan_clk spread in shift | 0.5 ns, slow and fast | 0.653 ns slow, 0.306 ns fast; cause analysed, not mended | no | Release 2.3 (scan_clk in shift) |
+| Hand-off arc check | 18 of 18 | 18 of 18 (worst optimism 2.2 ps) | yes | Release 2.3 (Hand-off) |
+| Sign-off, every mode and corner | open at most on the die goals | SIGNOFF OPEN at both levels, 24 checks passed each; open the die goals, bench (14 of 18 items at the top, 10 of 14 in the partition) and gatesim (14 of 22 at each) on the locked testbench's reset and scan runs, coverage and mutants, which cannot run, and the top's levels check | no | Release 2.3 |
+| Setup and hold | no negative slack | setup +0.184 ns (eq_part), +0.143 ns (eq_top); hold +0.063 and +0.038 ns (fast) | yes | Release 2.3 |
+| Project checks | scan shift, reset runs, equivalence, flat timing, utilization, route check, clock report | scan 32/32, reset 10/10, reset phases 15 open (`signoff/pending`), equivalence 2/2, flat timing 24/24, utilization 10/10, route check 14/14, clock report 59/61 (scan_clk in shift 0.653 ns; modes H and N 0.293 ns apart against 0.2 ns) | no, the clock report and the listed reset phases | Release 2.3 |
+| Top utilization at the floorplan | 64% of its own area within one point | 64.0%; partition 62.0% | yes | Release 2.3 |
+| Global-route overflow | none at either level | 0 (eq_part), 202 tracks (eq_top, mostly Metal3 where the west arm meets the crossing); detailed routing clean | no, top | Release 2.3 |
+| IR drop, DRC, LVS | 1.5%; clean with the extra rules | 0.072% and 0.426%; DRC (main and extra rules) and LVS clean at both levels | yes | Release 2.3 |
+| Die | chip plan 1.45e6 and 6.7e6 um2 | 1.552e6 and 7.080e6 um2, unchanged | no | Release 2.3; `signoff/pending` |
+| Power | typical corner, workload activity | 75.49 mW at the top (release 2.2: 74.77), 14.89 mW per partition; burst cycles 6,196 (N) and 6,856 (H) against 6,500 and 7,349 | reported | Release 2.3 |
+| CI | about 30 minutes | a clean clone of e3d625b with an empty HOME passed 13 of 13 steps in 1,080 s with `CI_CORES=4` beside a sign-off run | yes | Release 2.3 (Run) |
+
+## Changes from release 2.2
+
+- RTL, for three faults of the top that release 2.2 showed at its ports (run "Release 2.3's RTL"); the partition's RTL is unchanged. A read of a register kept in slot_sched answers at the third cfg_clk edge after AR again, like every other register, because slot_sched's read word has no reset and the register file acknowledges in the executing cycle. Core and cfg resets asserted together no longer clear the selects at once: the clear waits for ten core_clk_n edges of the joint reset, longer than any handover, so each mux first hands back to mode N as under a core reset alone. The AXI readys are gated with a cfg_clk register (`front_up`) in place of the reset synchronizer `u_core_on`, so every AXI output changes only at cfg_clk edges while cfg_rst_n is high, and the readys fall at the second or third edge after core_rst_n. mode_ctrl subtracts frame numbers through a prefix tree, because the first layout of the new RTL missed setup by 0.527 ns on that path. `tests/top_units/release_2_2_faults.sh` runs the top-unit benches on release 2.2's RTL and requires each fault bench to fail there; `release_2_1_faults.sh` still passes on release 2.1's.
+- The interface's Resets section says when the readys fall after core_rst_n, as the AXI4-Lite protocol allows, and top units gives the three-cycle read for every register again, the select clear and the new crossings.
+- The top's sign-off crossing entries name, for each reset, the synchronizers that it may reach, and the select clear has entries of its own. The constraints bound the select clear as a crossing without a removal check, which the clk_ctrl unit bench's assertion supports.
+- The partition's synthesis key holds only the partition's own sources, so a change in the top's units leaves the partition's layout and its sign-off as they are.
+- The hand-off arc check times the netlist with its antenna diodes, from zero input delay, with the inputs that a mode holds constant disabled and the paths from inputs to outputs cut, because on release 2.2's views each of its five misses was the check's own (run "Release 2.3", Hand-off).
+
+## Release 2.2
+
+Release 2.2 is commit 7be9621. It mends five function faults and three reset crossings of the top that release 2.1 showed (run "Release 2.2's RTL"), with the partition, ports, modes, locked testbench, outline and die goals unchanged, and closes the documents' gaps that a reader of release 2.1 met. A clean clone, placed where sign-off finds the specification's lock folder, ran `make layout THREADS=8`, sign-off of both levels with `--record` and `make checks` (run "Release 2.2"): **SIGNOFF OPEN at both levels, 28 checks passed at each, open only the die goals (and the top's levels check, which follows the partition's verdict)**. It is **not signed off**: beside the die goals, the timed mode switch run misses its pulse bound by 1 ps at the fast corner, the scan_clk spread in shift is 0.557 ns against 0.5 ns, and global routing leaves 5 tracks of overflow at the top (detailed routing clean). Release 2.3 takes these up.
 
 | Target (issue "Release 2.2") | Specification | Release 2.2 (7be9621) | Met | Run |
 | --- | --- | --- | --- | --- |
@@ -166,9 +196,9 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check and the copy without the glitch guard that must fail (`make switch-sim`), the reset runs at five random phases (`make reset-phases`), the mode H to N switch with full-length slots (`make switch-long-sim`) and the east port wait run (`make port-wait-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels to GDS, the top on the partition's finished views, with the clock-select sizing as its last stage), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode) and the equivalence proof of both routed netlists against the RTL. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. A clean clone of commit 7be9621 (release 2.2) with an empty HOME passed 13 of 13 steps in 1,762 s with `CI_CORES=6` beside a sign-off run; one of release 2.1's records passed in 1,035 s on the chip machine's 15 cores alone. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), `make area-by-unit` gives cells, area and flops per unit, and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics.
+It runs the unit testbenches and the model's self-test, the mode switch run on the RTL with its clock mux pulse check and the copy without the glitch guard that must fail (`make switch-sim`), the reset runs at five random phases (`make reset-phases`), the mode H to N switch with full-length slots (`make switch-long-sim`) and the east port wait run (`make port-wait-sim`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the layout flow at full size (both levels to GDS, the top on the partition's finished views, with the clock-select sizing as its last stage), the floorplan and scan checks, sign-off's early checks on both placed levels, the route check of both routed levels (unconstrained endpoints, constraints that match nothing, macros, supplies, unrouted nets, router DRC and slack in every mode) and the equivalence proof of both routed netlists against the RTL. The steps run in lanes side by side, on shares of the cores that `nproc` gives (`CI_CORES`), each with its own log in `build/ci/` and its time printed at the end. A clean clone of commit e3d625b (release 2.3) with an empty HOME passed 13 of 13 steps in 1,080 s with `CI_CORES=4` beside a sign-off run; one of release 2.1's records passed in 1,035 s on the chip machine's 15 cores alone. `make all` builds the levels to placement into `build/`, `make layout` takes both levels to GDS, `make checks` runs the project's own checks (scan shift through every chain, a four-state reset simulation, equivalence, insertion delay and skew per mode, flat timing across the hierarchy, utilization, the route check), `make area-by-unit` gives cells, area and flops per unit, and `make pictures` draws the layouts. `make switch-sim-gates` repeats the mode switch run on the routed netlists of both levels at the slow and fast corners, timed from the last sign-off's parasitics.
 
-Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and `signoff run signoff/eq_top.toml --record` in that order, and ends with the project's checks (`make checks`). `make handoff` writes the hand-off views into `build/handoff/` and checks their timing arcs. `signoff/pending` lists what is known to fail, with its reason: the die goals after three attempts, and the scan_clk spread in shift that the project's clock report gives. `make switch-sim-gates` needs sign-off's parasitics of both levels in `build/signoff/`. Run one make at a time in a build folder: two makes side by side rewrite the same stage keys and stop (run "Release 2.1", Run). The specification's Integration chapter describes release 1.2's delivered top, with release 2.1's pin tables.
+Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, runs `signoff run signoff/eq_part.toml --record` and `signoff run signoff/eq_top.toml --record` in that order, and ends with the project's checks (`make checks`). `make handoff` writes the hand-off views into `build/handoff/` and checks their timing arcs. `signoff/pending` lists what is known to fail, with its reason: the die goals after three attempts, the locked testbench's runs that assert core_rst_n after the AXI port has opened (in sign-off's bench, gatesim, coverage and mutant checks and in `make reset-phases`), and the scan_clk spread in shift and the modes' insertion spread that the project's clock report gives. The project's checks count a miss that `signoff/pending` lists as open, and fail a listed item that passes. `make switch-sim-gates` needs sign-off's parasitics of both levels in `build/signoff/`. Run one make at a time in a build folder: two makes side by side rewrite the same stage keys and stop (run "Release 2.1", Run). The specification's Integration chapter describes release 1.2's delivered top, with release 2.1's pin tables.
 
 | Folder | Contents |
 | --- | --- |
@@ -186,14 +216,17 @@ Sign-off is `make signoff`: from a clean checkout it builds both levels to GDS, 
 ## Known weaknesses and open items
 
 - The die goals are missed after three attempts, by 7.0% (partition, 1.552e6 um2 against 1.45e6) and 5.7% (top, 7.080e6 against 6.7e6). The partition's cells take 0.536 mm2 against the 0.471 mm2 that 62% of a 1.45 mm2 partition holds beside its macros. The engine's remaining area is logic that every phase uses; its four multipliers bind the 8PSK step at 12 cycles, so no per-step or per-offset cost can be paid, and no register array of the partition pays for a macro of the kit (the specification's area plan).
-- The RTL mends of release 2.2 leave residual hazards that the zero-delay unit benches cannot show, each argued rather than simulated (run "Release 2.2's RTL", What stays open): the SRAM pin registers still sample logic that the core reset clears without an edge at the one edge where the clear arrives; a core and cfg reset together during a handover clear the selects at once; the AXI readys fall at once, as the interface requires, so the master and the front end can disagree within a metastability window; a short sample reset that discards three or more unread words can drop and count one new sample; the list of bursts in flight is sized by argument, not by an assertion.
-- Global routing of release 2.2's top leaves 5 tracks of overflow on Metal3 against none; detailed routing is clean.
-- The timed mode switch run fails at the fast corner by 1 ps: a mode H core_clk low phase of 4.005 ns against 4.006 ns, and a cfg_clk_o phase of 8.011 ns against 8.0115 ns (run "Release 2.2", Clock select). The slow corner passes, and every burst is exact. None of 62 size sets measured on their own layouts passed, because the sizing stage reroutes the changed nets and moves the whole-picosecond sums by 1 to 3 ps, and no core set of this layout reaches the bound by its exact sums at the fast corner (the nearest is -0.3 ps slow and +1.0 ps fast). The released set is the one whose exact sums lie nearest their bounds (+0.6 / +1.4 ps on core_clk, -0.9 / +0.5 ps on cfg_clk_o).
-- Modes N and H lie 0.179 ns apart in core_clk's mean insertion at the slow corner, 21 ps inside the 0.2 ns limit.
-- scan_clk spreads 0.557 ns over the block in shift at the slow corner against 0.5 ns (0.232 ns at the fast corner), as core_clk does in the functional modes against its 0.8 ns; release 2.1 had brought it to 0.436 ns, and the layout of release 2.2 spreads it again; its cause was not analysed. The project's clock report lists it as its one failed item.
+- The locked top-level testbench's AXI master requires s_axi_awready, s_axi_wready and s_axi_arready low at every cfg_clk_o edge while core_rst_n is low, which only a ready that falls without a clock edge can meet. Release 2.3's readys fall at the second or third cfg_clk edge after core_rst_n, as the AXI4-Lite protocol and the interface now state, so the testbench's reset_core, reset_smp, reset_cfg and scan runs stop at their first core reset ("AXI ready high during reset"), in sign-off's bench and gatesim checks at both levels, and the coverage and mutant checks, which need every run to pass, cannot run. `signoff/pending` lists them while the testbench is held fixed; the top-unit benches test the readys instead (run "Release 2.3's RTL").
+- The RTL mends of release 2.2 leave residual hazards that the zero-delay unit benches cannot show, each argued rather than simulated (run "Release 2.2's RTL", What stays open): the SRAM pin registers still sample logic that the core reset clears without an edge at the one edge where the clear arrives; a short sample reset that discards three or more unread words can drop and count one new sample; the list of bursts in flight is sized by argument, not by an assertion.
+- The select clear of a joint core and cfg reset waits 96 ns at least against at most 71 ns of handover, a margin of two smp_clk_n periods that shrinks if core_clk_n runs faster or the sample clocks slower. A joint reset shorter than 96 ns acts as a core reset alone. At power-up the clear may fall once before its chain first fills, and the muxes then settle by about 177 ns, inside the 200 ns reset. The unit bench closes the readys at the second cfg_clk edge, so a variant without the `front_up` gate, which closes them at the third, would pass it too (run "Release 2.3's RTL", What stays open).
+- Global routing of release 2.3's top leaves 202 tracks of overflow against none, most of it on Metal3 where the west arm meets the crossing; detailed routing is clean. The layout before mode_ctrl's prefix subtraction had 9 tracks with the same settings, and no layout was tried against the congestion (run "Release 2.3", Layout).
+- The timed mode switch run fails at the slow corner by 3 ps: a mode H core_clk high phase of 4.003 ns against 4.006 ns (run "Release 2.3", Clock select). The fast corner passes (core_clk 4.007 / 4.006 ns, cfg_clk_o 8.013 ns at both corners), and every burst is exact. None of 20 size sets measured on their own layouts passed, because the sizing stage reroutes the changed nets and moves the whole-picosecond sums by 2 to 4 ps, and the released set then needed delay cells on thirteen AXI port buffers for hold in shift, whose legalization moved the pulses again. The next round should start from a base table that holds those buffers.
+- Modes N and H lie 0.293 ns apart in core_clk's mean insertion at the slow corner against 0.2 ns (0.124 ns fast). The layout with the sample mux's sizes alone had 0.307 ns, so it comes from the two generators' paths to the merge gate, beyond the room that the clock-select search allows on each insertion; `signoff/pending` records it.
+- scan_clk spreads 0.653 ns over the block in shift at the slow corner against 0.5 ns (0.306 ns fast). It is core_clk's own spread, whose latest sinks are the sample steering's stream flops behind their clock gates, spread along the west arm (run "Release 2.3", scan_clk in shift). Sizing the buffers behind the gates brought release 2.2's layout only from 0.557 to 0.514 ns; placing each stream's gate and flops together is the mend, and it is not made.
 - The pulse bound of 4.006 ns is the high phase of the locked testbench's own mode H generator at its 1 ps resolution, 0.4 ps under half a 124.8 MHz period (4.00641 ns); no mux output can be held above its source (finding AP-8).
 - The locked testbench's east checker counts 59,616 cycles from a burst's marked slot start, which at a switch lies 768 cycles into the slot, so it judges the last mode H slot's bursts 768 cycles late (finding AP-3). The design's own late check (LATE_COUNT) counts from the slot's real start since release 2.1.
-- Sign-off's mutant check of release 2.2 leaves survivors at both levels (run "Release 2.2", Mutants). The partition's are release 2.1's (bit 4 of the matched filter's step counter and bit 2 of stream_scale's saturation compare, both equivalent, the second checked over all 2^25 inputs by `tests/mutants/stream_scale_compare.py`; the trellis mutant, killed by trellis_tb). At the top: the traceback mutant, killed by traceback_tb; the sample window's, killed by the engine's unit bench; the branch_psk setup mutant, killed by branch_psk_tb; a new one, the sample FIFO's store taking no reset, which is equivalent because no entry is read before the write pointer has passed it after a reset; and two mutants of channel_estimator's control logic (taps_write with `phase == SOLVE` stuck at 1, done with `arrived` stuck at 1), which pass every bench, unit benches included, and are argued equivalent from the estimator's phase order and engine_front's start, not proven.
+- Sign-off's mutant and coverage checks cannot run on release 2.3, because four runs of the locked testbench fail (see the first item). The survivors of release 2.2's mutant check (run "Release 2.2", Mutants) were: at the partition, bit 4 of the matched filter's step counter and bit 2 of stream_scale's saturation compare, both equivalent, the second checked over all 2^25 inputs by `tests/mutants/stream_scale_compare.py`, and the trellis mutant, killed by trellis_tb; at the top, the traceback mutant, killed by traceback_tb, the sample window's, killed by the engine's unit bench, the branch_psk setup mutant, killed by branch_psk_tb, the sample FIFO's store taking no reset, equivalent because no entry is read before the write pointer has passed it after a reset, and two mutants of channel_estimator's control logic (taps_write with `phase == SOLVE` stuck at 1, done with `arrived` stuck at 1), which pass every bench and are argued equivalent from the estimator's phase order and engine_front's start, not proven.
+- The units that release 2.3 changes (clk_ctrl, axi_front, axi_regs, slot_sched, mode_ctrl) have no equivalence proof against release 2.2; they change their behaviour on purpose, except mode_ctrl's subtraction, which was checked against a - b over 4.4 million pairs. The project's equivalence check proves the routed netlist equal to release 2.3's RTL.
 - The equivalence proofs of the units changed for release 2.1 (`tests/equiv/changed_units.sh`) and the script that fires each new assertion on a mutant (`tests/assertions/fire.py`) were run for release 2.1's RTL and are not part of CI; slot_sched and eq_top, which the deadline change touches, have no equivalence proof against release 2.0. The units that release 2.2 changes (slot_sched, out_arb, mode_ctrl, clk_ctrl, axi_front, axi_regs, smp_fifo) change their behaviour on purpose and have no proof against release 2.1; the project's equivalence check proves the routed netlist equal to release 2.2's RTL.
 - Sign-off's rtl check of the gated partition notes that some compare points rest on random cycles rather than a proof.
 - The equivalence checker gave no answer on the top's register file and scheduler together, or on the whole top against release 1.2 with the shallower FIFO; a random co-simulation of the register path (4 seeds of 200,000 cycles) found no difference. The second attempt's units change their port behaviour on purpose and have no equivalence proof against release 1.2.
