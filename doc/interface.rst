@@ -422,7 +422,7 @@ The bursts of the last timeslot before the switch are equalized after it, in the
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously to its own clock. No port takes a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously and released synchronously to its own clock. No port takes a transfer while the logic behind it is in reset, except that the AXI port ends one taken before its readys fall with SLVERR (below).
 
 .. list-table::
    :header-rows: 1
