@@ -89,6 +89,7 @@ module axi_master
     bit aw_done = 1'b0;
     bit w_done = 1'b0;
     bit b_done = 1'b0;
+    bit in_core_reset = 1'b0;
     int cycles = 0;
 
     if ($realtime != ready_at) sync();
@@ -105,6 +106,7 @@ module axi_master
       @(posedge clk);
       if (awvalid && awready) aw_done = 1'b1;
       if (wvalid && wready) w_done = 1'b1;
+      if ((awvalid && awready || wvalid && wready) && !core_rst_n) in_core_reset = 1'b1;
       #1;
       cycles++;
       if (!cfg_rst_n) begin
@@ -140,6 +142,9 @@ module axi_master
       bready = !b_done && cycles >= b_delay;
     end
     writes_open--;
+    if (in_core_reset && response !== 2'b10)
+      fail($sformatf("AXI write to 0x%03h taken while core_rst_n was asserted: response %0d, expected SLVERR", address,
+                     response));
     transfers++;
     ready_at = $realtime;
   endtask
@@ -148,6 +153,7 @@ module axi_master
     int r_delay = pick_delay();
     bit ar_done = 1'b0;
     bit r_done = 1'b0;
+    bit in_core_reset = 1'b0;
     int cycles = 0;
 
     if ($realtime != ready_at) sync();
@@ -159,6 +165,7 @@ module axi_master
     while (!ar_done) begin
       @(posedge clk);
       if (arvalid && arready) ar_done = 1'b1;
+      if (arvalid && arready && !core_rst_n) in_core_reset = 1'b1;
       #1;
       cycles++;
       if (!cfg_rst_n) begin
@@ -192,6 +199,9 @@ module axi_master
       rready = !r_done && cycles >= r_delay;
     end
     reads_open--;
+    if (in_core_reset && response !== 2'b10)
+      fail($sformatf("AXI read of 0x%03h taken while core_rst_n was asserted: response %0d, expected SLVERR", address,
+                     response));
     transfers++;
     ready_at = $realtime;
   endtask
@@ -233,8 +243,16 @@ module axi_master
   logic last_bready = 1'b0;
   logic last_rready = 1'b0;
 
+  // The readys are low while cfg_rst_n is asserted. core_rst_n is asynchronous
+  // to clk, so after its assertion they fall at one of the next three clk
+  // edges: from the fourth edge on they must be low until it is released, and
+  // a transfer taken before they fall must end with SLVERR (the tasks above).
+  int core_reset_edges = 0;
+
   always @(posedge clk) begin
-    if (armed && (!cfg_rst_n || !core_rst_n)) begin
+    if (core_rst_n) core_reset_edges = 0;
+    else if (core_reset_edges < 4) core_reset_edges++;
+    if (armed && (!cfg_rst_n || core_reset_edges > 3)) begin
       if (awready || wready || arready)
         fail($sformatf("AXI ready high during reset (awready %0b wready %0b arready %0b, cfg_rst_n %0b core_rst_n %0b)",
                        awready, wready, arready, cfg_rst_n, core_rst_n));
