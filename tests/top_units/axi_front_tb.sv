@@ -529,6 +529,18 @@ module axi_front_tb;
     ar_held_rises++;
   end
 
+  // Count the requests passed to the core and those it executes
+  int req_rises = 0;
+  int ack_rises = 0;
+
+  always @(posedge u_axi_regs.u_front.req) begin
+    req_rises++;
+  end
+
+  always @(posedge u_axi_regs.ack) begin
+    ack_rises++;
+  end
+
   // Drive random values on each bus while its valid is low
   // This runs half a nanosecond after the edge, ahead of the master's steps.
   always @(posedge cfg_clk) begin
@@ -823,6 +835,144 @@ module axi_front_tb;
     check_after_reset(mode_h, 6'd0, 6'(trials), name);
     trials++;
     $display("%s: write %s, %0d errors so far", name, response_name(b_response, b_first), errors);
+  endtask
+
+  // Take a write and a read under a core reset and answer them after it
+  // The read, AW and W are each taken at the first or second cfg_clk edge
+  // after core_rst_n falls, before the readys close. BREADY and RREADY stay
+  // low until front_up has been high again for eight cycles, then rise
+  // together or one eight cycles ahead of the other, so the front end may
+  // be idle with a transfer still held after the core is back. Each transfer
+  // must end once with SLVERR, and none may be passed to the core after the
+  // front end has seen it down, nor executed at all.
+  localparam int CUT_WAIT_CYCLES = 8;
+
+  int cut_waits = 0;
+
+  task automatic cut_trial(input bit mode_h, input int read_edge, input int write_pattern, input int order,
+                           input realtime delay);
+    string name;
+    string pattern_name[4] = '{"AW and W at edge 1", "AW and W at edge 2", "AW at edge 1, W at edge 2",
+                               "W at edge 1, AW at edge 2"};
+    string order_name[3] = '{"readys together", "BREADY first", "RREADY first"};
+    int aw_wanted;
+    int w_wanted;
+    int first_edge;
+    int down_edge;
+    int b_first;
+    int r_first;
+    int b_rise_first;
+    int r_rise_first;
+    int requests;
+    int acknowledges;
+    realtime hold;
+    logic [31:0] value;
+
+    aw_wanted = write_pattern == 0 || write_pattern == 2 ? 1 : 2;
+    w_wanted = write_pattern == 0 || write_pattern == 3 ? 1 : 2;
+    name = $sformatf("mode %s, read at edge %0d, %s, %s, reset %0.2f ns after an edge", mode_h ? "H" : "N",
+                     read_edge, pattern_name[write_pattern], order_name[order], delay / 1ns);
+    value = 32'(1 + $urandom() % 63);
+    hold = (150 + $urandom() % 250) * 1ns;
+    b_first = b_response.size();
+    r_first = r_response.size();
+    b_rise_first = b_rise.size();
+    r_rise_first = r_rise.size();
+    acknowledges = ack_rises;
+
+    // Close the response channels and assert the reset after an edge
+    step();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    @(posedge cfg_clk);
+    #delay;
+    reset_time = $realtime;
+    core_rst_n = 1'b0;
+    first_edge = cfg_edges + 1;
+
+    // Offer each channel ahead of the edge that is to take it
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      if (read_edge == edge_number) begin
+        s_axi_araddr = REG_ID;
+        s_axi_arvalid = 1'b1;
+      end
+      if (aw_wanted == edge_number) begin
+        s_axi_awaddr = REG_REF_STREAM;
+        s_axi_awvalid = 1'b1;
+      end
+      if (w_wanted == edge_number) begin
+        s_axi_wdata = value;
+        s_axi_wstrb = 4'hF;
+        s_axi_wvalid = 1'b1;
+      end
+      step();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+    end
+    writes_sent++;
+    reads_sent++;
+    if (aw_edge.size() == 0 || w_edge.size() == 0 || ar_edge.size() == 0
+        || aw_edge[$] != first_edge + aw_wanted - 1 || w_edge[$] != first_edge + w_wanted - 1
+        || ar_edge[$] != first_edge + read_edge - 1 || !aw_in_reset[$] || !w_in_reset[$] || !ar_in_reset[$]) begin
+      error($sformatf("%s: transfers not taken under the reset on the edges wanted", name));
+    end
+
+    // Note the requests raised before the front end saw the core down
+    // A transfer taken at the first edge is still passed at the edge where
+    // front_up falls, and the core, already in reset, never executes it.
+    wait (!u_axi_regs.front_up);
+    #1ns;
+    down_edge = cfg_edges - first_edge + 1;
+    requests = req_rises;
+
+    // Release the core and hold the responses past front_up rising
+    pulse_core_reset(hold);
+    wait (u_axi_regs.front_up);
+    repeat (CUT_WAIT_CYCLES) step();
+    if (s_axi_bvalid && s_axi_rvalid) begin
+      cut_waits++;
+    end else begin
+      error($sformatf("%s: responses not waiting after the core came up, bvalid %b, rvalid %b", name,
+                      s_axi_bvalid, s_axi_rvalid));
+    end
+
+    // Accept the responses in the order named
+    s_axi_bready = order != 2;
+    s_axi_rready = order != 1;
+    if (order != 0) begin
+      repeat (CUT_WAIT_CYCLES) step();
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+    end
+    settle();
+    repeat (CUT_WAIT_CYCLES) step();
+
+    // End each transfer once with SLVERR while the core is down
+    if (b_response.size() != b_first + 1 || r_response.size() != r_first + 1 || b_rise.size() != b_rise_first + 1
+        || r_rise.size() != r_rise_first + 1) begin
+      error($sformatf("%s: %0d write and %0d read responses, %0d and %0d valid rises, one of each expected", name,
+                      b_response.size() - b_first, r_response.size() - r_first, b_rise.size() - b_rise_first,
+                      r_rise.size() - r_rise_first));
+    end else if (b_response[b_first] !== SLVERR || r_response[r_first] !== SLVERR || r_data[r_first] !== '0) begin
+      error($sformatf("%s: write ended %0d, read %0d with %08h, SLVERR and SLVERR with 0 expected", name,
+                      b_response[b_first], r_response[r_first], r_data[r_first]));
+    end else if (b_rise[b_rise_first] < reset_time || b_rise[b_rise_first] > release_time
+                 || r_rise[r_rise_first] < reset_time || r_rise[r_rise_first] > release_time) begin
+      error($sformatf("%s: responses at %0.1f and %0.1f ns, core reset from %0.1f to %0.1f ns", name,
+                      b_rise[b_rise_first] / 1ns, r_rise[r_rise_first] / 1ns, reset_time / 1ns,
+                      release_time / 1ns));
+    end
+
+    // Pass nothing to the core once it is seen down
+    if (req_rises != requests || ack_rises != acknowledges) begin
+      error($sformatf("%s: %0d requests raised after front_up fell, %0d executed by the core", name,
+                      req_rises - requests, ack_rises - acknowledges));
+    end
+    check_after_reset(mode_h, 6'd0, 6'(trials), name);
+    trials++;
+    $display("%s: front_up down at edge %0d, write %s, read %s, %0d errors so far", name, down_edge,
+             response_name(b_response, b_first), response_name(r_response, r_first), errors);
   endtask
 
   // Reset the core at one offset from the edge that takes a write and a read
@@ -1189,6 +1339,29 @@ module axi_front_tb;
       end else begin
         $display("FAIL axi_front bench: %0d errors in %0d timed transfers, %0d answered at another edge than the third",
                  errors, timed_transfers, mistimed);
+      end
+    end else if (test_case == "cut") begin
+      watching = 1'b1;
+      for (int mode = 0; mode < 2; mode++) begin
+        if (mode == 1) begin
+          restart(1'b1);
+        end
+        for (int read_edge = 1; read_edge <= 2; read_edge++) begin
+          for (int pattern = 0; pattern < 4; pattern++) begin
+            for (int order = 0; order < 3; order++) begin
+              foreach (delays[d]) begin
+                cut_trial(mode == 1, read_edge, pattern, order, delays[d]);
+              end
+            end
+          end
+        end
+      end
+      watching = 1'b0;
+      if (errors == 0 && trials == 240 && cut_waits == trials) begin
+        $display("PASS axi_front bench: %0d core resets under a write and a read taken in them, %s", trials,
+                 "each answered once with SLVERR after the core was back and none passed to the core");
+      end else begin
+        $display("FAIL axi_front bench: %0d errors in %0d core resets under transfers taken in them", errors, trials);
       end
     end else begin
       $display("FAIL axi_front bench: no case %s", test_case);

@@ -18,10 +18,10 @@ git -C "$root" archive "$commit" rtl | tar -x -C "$build" || exit 2
 RTL_DIR=$build/rtl BUILD_DIR=$build/run bash "$root/tests/top_units/run.sh" > "$build/run.log" 2>&1
 
 # Require a failing pass line, not a build failure, from each fault bench
-# axi_front runs three times: held requests, the reset crossing and the
-# response latency.
+# axi_front runs four times: held requests, the reset crossing, the
+# response latency and the responses held across a core reset.
 status=0
-for expected in clk_ctrl:1 mode_ctrl:1 smp_fifo:1 slot_sched:1 sram_reset:1 out_arb:1 axi_front:3; do
+for expected in clk_ctrl:1 mode_ctrl:1 smp_fifo:1 slot_sched:1 sram_reset:1 out_arb:1 axi_front:4; do
   name=${expected%:*}
   count=${expected#*:}
   failed=$(grep -c "^FAIL $name bench" "$build/run.log")

@@ -19,9 +19,10 @@ RTL_DIR=$build/rtl BUILD_DIR=$build/run bash "$root/tests/top_units/run.sh" > "$
 
 # Require a failing pass line, not a build failure, from each fault bench
 # clk_ctrl fails on a core and cfg reset in a handover. axi_front fails its
-# reset crossing and response latency runs, and passes its held requests.
+# reset crossing, response latency and held response runs, and passes its
+# held requests.
 status=0
-for expected in clk_ctrl:1 axi_front:2; do
+for expected in clk_ctrl:1 axi_front:3; do
   name=${expected%:*}
   count=${expected#*:}
   failed=$(grep -c "^FAIL $name bench" "$build/run.log")

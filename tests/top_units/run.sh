@@ -78,9 +78,10 @@ run_bench out_arb \
   "$here/out_arb_tb.sv"
 
 # Reset the core under requests held in the AXI front end, and at every
-# phase of a transfer against the core_clk and cfg_clk edges, then time a
-# transfer to every register
-for case in held crossing latency; do
+# phase of a transfer against the core_clk and cfg_clk edges, time a
+# transfer to every register, then hold the responses of transfers taken in
+# a core reset until the core is back up
+for case in held crossing latency cut; do
   RUN_ARGS="+case=$case" run_bench axi_front \
     "$rtl/eq_pkg.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/clock_mux.sv" "$rtl/clk_ctrl.sv" "$here/cells.sv" \
     "$rtl/mode_ctrl.sv" "$rtl/axi_front.sv" "$rtl/axi_regs.sv" "$here/axi_front_tb.sv"
