@@ -260,7 +260,7 @@ $(BUILD)/eq_top/floorplan.done: $(BUILD)/eq_top/floorplan.key $(BUILD)/eq_top/sy
 	$(call floorplan_stage,eq_top)
 
 $(BUILD)/eq_top/place.key: $(BUILD)/eq_top/floorplan.key FORCE
-	$(call stage_key,$@,$< $(PLACE_SCRIPTS))
+	$(call stage_key,$@,$< $(PLACE_SCRIPTS) flow/eq_top/stream_groups.tcl)
 $(BUILD)/eq_top/place.done: $(BUILD)/eq_top/place.key $(BUILD)/eq_top/floorplan.done
 	$(call place_stage,eq_top)
 

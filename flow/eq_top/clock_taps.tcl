@@ -82,6 +82,31 @@ proc balance {where measure target name {kinds {sg13g2_dlygate4sd3_1 sg13g2_dlyg
   return $counts
 }
 
+# Drive each core mux branch gate straight from its generator's port
+# Once the select clear's ten flops joined core_clk_n (release 2.3), the tree
+# builder took the mode N gate in under a leaf of core_clk_n's own tree, two
+# buffers that put mode N's insertion 0.29 ns after mode H's at the slow
+# corner, while the mode H gate stayed on its port's net. Both gates take
+# their port's net, ahead of the generator's own tree.
+foreach {port gate} {core_clk_n u_clk_ctrl.u_core_mux.u_gate_n core_clk_h u_clk_ctrl.u_core_mux.u_gate_h} {
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+  set inst [[ord::get_db_block] findInst $gate]
+  if {$inst eq "NULL"} {
+    error "clock_taps.tcl: no branch gate $gate"
+  }
+  set pin [$inst findITerm A]
+  if {[[$pin getNet] getName] ne [$port_net getName]} {
+    set before [[$pin getNet] getName]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $pin disconnect
+    $pin connect $port_net
+    $inst setDoNotTouch $kept
+    puts "clock_taps.tcl: $gate/A moved from $before to the port net of $port"
+  }
+}
+estimate_parasitics -placement
+
 # Buffer every generator port whose few sinks got no tree
 # The tree builder leaves a clock of three sinks without a buffer, and a port
 # must drive a buffer before it meets logic.

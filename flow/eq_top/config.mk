@@ -29,7 +29,12 @@ export POST_TAPCELL_TCL = $(LEVEL_DIR)/tapcell_post.tcl
 export MACRO_ROW_HALO_X = 8
 export MACRO_ROW_HALO_Y = 6
 export MACRO_PLACE_HALO = 8 6
-export SRAM_PIN_HALO = 20
+# The SRAMs' pins face a channel of 65 um under them, which every net between
+# the context SRAM and the rest of the top runs along. The SRAMs sit 1 um
+# under the partitions above, which keeps the two layouts' edge shapes apart,
+# and cells keep 30 um off their pins (run "Release 2.4", Layout).
+export SRAM_PIN_HALO = 30
+export SRAM_NORTH_GAP = 1
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PORT_BUFFER_SKIP = scan_en test_mode scan_in*
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
@@ -46,7 +51,9 @@ export SCAN_EXCLUDE = u_clk_ctrl.u_core_mux.* u_clk_ctrl.u_smp_mux.* u_clk_ctrl.
   u_smp_fifo.u_core_reset_smp.* u_axi_regs.u_front.u_front_hold.* u_axi_regs.u_core_hold.*
 
 # Placement
-export PLACE_DENSITY = 0.70
+# At 0.8 the west arm's logic packs near the crossing rather than spilling
+# into the channel under the context SRAM (run "Release 2.4", Layout).
+export PLACE_DENSITY = 0.80
 # Soft blockages over the vertical arm south of the crossing, near and far
 # (regions.tcl), and a density limit in percent at the context SRAM's channel
 # mouth, which the trials at 64% used (run "Release 2.1", Outline)
@@ -55,14 +62,17 @@ export CONTEXT_MOUTH_DENSITY = 100
 # Swell cells until routing demand is 0.7 of capacity, so that the arms' logic
 # spreads before global routing.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7 -routability_inflation_ratio_coef 3
+# Each sample-steering stream's clock gate and flops go together after global
+# placement (stream_groups.tcl).
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stream_groups.tcl
 
 # Global routing
 # The scheduler and the register file crowd the vertical arm north of the
 # crossing. At shares of 0.6 and 0.3 on Metal2 and Metal3 the arm overflowed by
-# 2,252 tracks. At 0.2 and 0.05, with the placer's routing target above,
-# release 2.3's layout leaves 202 tracks of overflow, most of it on Metal3
-# where the west arm meets the crossing, and detailed routing is clean (run
-# "Release 2.3").
+# 2,252 tracks. At 0.2 and 0.05, with the SRAM channel, the density and the
+# placer's routing target above, release 2.4's layout leaves 5 tracks of
+# overflow at the context SRAM's channel mouth, and detailed routing is clean
+# (run "Release 2.4").
 export METAL2_ADJUSTMENT = 0.2
 export METAL3_ADJUSTMENT = 0.05
 export METAL4_ADJUSTMENT = 0.1
@@ -92,7 +102,12 @@ export CTS_MAX_SKEW = 0.25
 # Added to each partition's clock pin after the tree (see clock_taps.tcl)
 export PART_CLOCK_LAG = 0.2
 export CTS_USEFUL_SKEW = 0.2
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) -useful_skew $(CTS_USEFUL_SKEW) -apply_ndr none
+# Leaf clusters span at most 150 um. Unbounded, one leaf net of release 2.3's
+# top ran 1.4 mm along the west arm to five of the sample steering's stream
+# clock gates, and the flops behind them came up to 0.4 ns after the core
+# tree's mean on the extracted wires (run "Release 2.4", scan_clk in shift).
+export CTS_CLUSTER_DIAMETER = 150
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(CTS_MAX_SKEW) -useful_skew $(CTS_USEFUL_SKEW) -apply_ndr none
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export LEVEL_DIR
 

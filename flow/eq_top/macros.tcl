@@ -33,10 +33,10 @@ foreach {name orient side end} $corners {
 
 # Put the context SRAM at the west end of the horizontal arm and the log SRAM at
 # its east end, pins down into a channel of their own
-# The edges without pins keep the row halos from the partition above and the
-# rows beside them. The pin edge keeps a wider blockage, so that the pins are
-# reached through free tracks rather than between cells.
-set north_halo $::env(MACRO_ROW_HALO_Y)
+# The edges without pins keep the row halo from the rows beside them and a
+# gap from the partition above. The pin edge keeps a wider blockage, so that
+# the pins are reached through free tracks rather than between cells.
+set north_halo $::env(SRAM_NORTH_GAP)
 set side_halo $::env(MACRO_ROW_HALO_X)
 set pin_halo $::env(SRAM_PIN_HALO)
 set port_room 60.0
