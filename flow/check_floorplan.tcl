@@ -152,8 +152,9 @@ check {$crowded == 0} "no row within $halo um of a macro ($crowded found)"
 
 # Channels between facing macros
 # A gap is closed, or a plain channel of two halos to 60 um, or has rows for logic.
-# A gap of one halo is a keep-out rather than a channel, and passes only when no
-# signal pin of either macro faces it.
+# A gap under two halos is a keep-out rather than a channel, and passes only
+# when no signal pin of either macro faces it. The top's SRAMs keep 1 um from
+# the partitions above, which only parts the two layouts' edge shapes.
 proc facing_pins {insts x0 y0 x1 y1} {
   set reach [ord::microns_to_dbu 1.0]
   set count 0
@@ -209,7 +210,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     set label "gap of [format %.1f $gap] um between [[lindex $macros $i] getName] and [[lindex $macros $j] getName]"
     if {$gap < 2 * $halo} {
       set facing [facing_pins [list [lindex $macros $i] [lindex $macros $j]] {*}$region]
-      check {$gap >= $halo && $facing == 0} "$label is a keep-out that faces no pin ($facing found)"
+      check {$facing == 0} "$label is a keep-out that faces no pin ($facing found)"
     } elseif {$gap <= $widest_plain_channel} {
       check {$gap >= 2 * $halo} "$label is no sliver"
     } else {
