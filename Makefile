@@ -485,15 +485,17 @@ CI_LOGS = $(BUILD)/ci
 CI_STEPS = test-units switch-sim reset-phases switch-long-sim port-wait-sim signoff-function-eq_part signoff-function-eq_top \
   all check signoff-early layout route-check equiv
 
-# Shares of the cores, which on the chip machine's 15 are 6 for the layout, 5
-# and 2 for the top's and the partition's function checks and 2 for the small
-# tests. The two checks after the layout take 2 each, because the proof
-# gives its checker one thread less than it has.
+# Shares of the cores, which on the chip machine's 15 are 3 for the layout, 6
+# and 5 for the top's and the partition's function checks and 1 for the small
+# tests. The mutant checks, which run every bench run for each of 50 mutants,
+# are the longest steps, so the function checks take the most. The two checks
+# after the layout take 2 each, because the proof gives its checker one thread
+# less than it has.
 CI_CORES ?= $(shell nproc)
 ci_share = $(shell cores=$$(( $(1) )); echo $$(( cores > 0 ? cores : 1 )))
-CI_LAYOUT_THREADS ?= $(call ci_share,$(CI_CORES) * 2 / 5)
-CI_TOP_SIGNOFF_CORES ?= $(call ci_share,$(CI_CORES) / 3)
-CI_TEST_THREADS ?= $(call ci_share,$(CI_CORES) / 7)
+CI_LAYOUT_THREADS ?= $(call ci_share,$(CI_CORES) / 4)
+CI_TOP_SIGNOFF_CORES ?= $(call ci_share,$(CI_CORES) * 2 / 5)
+CI_TEST_THREADS ?= $(call ci_share,$(CI_CORES) / 8)
 CI_PART_SIGNOFF_CORES ?= $(call ci_share,$(CI_CORES) - $(CI_LAYOUT_THREADS) - $(CI_TOP_SIGNOFF_CORES) - $(CI_TEST_THREADS))
 CI_CHECK_THREADS ?= 2
 
