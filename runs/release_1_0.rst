@@ -13,6 +13,13 @@ then the project's own checks (``make checks``). It took 58 minutes 31 seconds i
 all on this machine (15 cores), of which 4 minutes went to synthesis and
 layout, 26 minutes to the partition's sign-off and 24 minutes to the top's.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit da9e8c4, and the outline with it. The outline was redrawn once, to the specification's die area goals: a partition of 1636.32 x 1126.44 um and a top of 3412.80 x 2438.10 um (1.4:1), at 62.0% and 64.4% of their own areas (see the design specification, Outline at RTL freeze). From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the floorplan check holds the outline.
+
+One RTL change followed the freeze. Seven reads in engine_front.sv, branch_psk.sv and soft_value.sv could pass the end of their arrays, which left the equivalence proof of the partition to accept any value there. Those arrays are now padded to every code of their index, an assertion holds each index within the used entries, and the proof keeps every unknown strict at both levels. In-range behaviour is unchanged (see the run "Array reads past the end").
+
 Verdicts
 --------
 

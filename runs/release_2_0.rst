@@ -10,6 +10,139 @@ stand in ``signoff/pending``, and release 2.0 is the smallest of the three
 attempts. Release 1.2 (commit 32cfb38) stays the last release with SIGNOFF
 PASS.
 
+Release summary
+---------------
+
+Release 2.0 is commit 8b97b2f, the derivative of release 1.2 that takes the area back towards the chip plan's 6.7 mm2 with the function, ports and modes unchanged (the specification, Release 2.0: area recovery). After three area attempts it was not signed off at the chip plan's die area: the partition was 1.574e6 um2 against 1.45e6 and the top 7.175e6 um2 against 6.7e6. A clean checkout of it ran ``make signoff THREADS=8 SIGNOFF_CORES=11`` (62 minutes, see Run), which gave SIGNOFF OPEN at both levels with only the die goals open (and the top's levels check). Of the project's own checks, the scan_clk spread in shift missed its 0.5 ns, and the hand-off's arc check failed 3 of 18 views. Release 2.1 closes both. Its figures as its run gave them follow; the utilization is by the earlier sum of the own area, which release 2.1's measure puts at 60.4% and 53.7%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 2.0 (8b97b2f)
+     - Met
+     - Run
+   * - Partition die
+     - at most 1.45e6 um2
+     - 1.574e6 um2 (1514.40 x 1039.50 um)
+     - no
+     - Release 2.0; Outline of release 2.0
+   * - Top die
+     - at most 6.7e6 um2
+     - 7.175e6 um2 (3168.96 x 2264.22 um, 1.3996:1)
+     - no
+     - Release 2.0; Outline of release 2.0
+   * - Utilization at the floorplan
+     - 62% partition, 64% top
+     - 61.6% and 60.0% (the top's outline follows from the partition's)
+     - partition only
+     - Release 2.0 (project's utilization check)
+   * - Cells
+     - about 112,000
+     - 4 x 34,911 + 13,171 = 152,815 after synthesis (203,661 in release 1.2)
+     - no
+     - Release 2.0
+   * - Global-route overflow
+     - none before detailed routing
+     - 0 (eq_part), 0 (eq_top) in the final congestion tables
+     - yes
+     - Outline of release 2.0
+   * - Sign-off, every mode and corner
+     - SIGNOFF PASS at both levels
+     - SIGNOFF OPEN at both levels: 28 checks passed each, open only the die goals and the top's levels check, which follows the partition's verdict
+     - no, die goals
+     - Release 2.0
+   * - Setup
+     - no negative slack
+     - worst +0.214 ns (eq_part), +0.093 ns (eq_top)
+     - yes
+     - Release 2.0
+   * - Hold
+     - no negative slack
+     - worst +0.107 ns (eq_part), +0.065 ns (eq_top, shift, fast)
+     - yes
+     - Release 2.0
+   * - Flat timing
+     - no negative slack
+     - setup +0.121 ns, hold +0.071 ns (shift, fast)
+     - yes
+     - Release 2.0 (project's flat timing)
+   * - Burst cycles, mode N
+     - at most 6,500
+     - 6,198 (sign-off's bench), 6,203 granted the east port last
+     - yes
+     - Release 2.0; East port wait
+   * - Burst cycles, mode H
+     - at most 7,349 (last mode H slot cleared in a mode N slot) and 7,800
+     - 6,860 (sign-off's bench), 6,884 granted last
+     - yes
+     - Release 2.0; East port wait; Mode H to N switch with full-length slots
+   * - core_clk insertion
+     - at most 5.1 ns, N and H within 0.2 ns
+     - mean 2.836 (H) and 2.970 ns (N), slow corner, 0.134 ns apart
+     - yes
+     - Release 2.0 (project's clock report)
+   * - cfg_clk, smp_clk insertion
+     - 5.1 ns, 2.8 ns
+     - mean 2.950 and 1.800 ns (H, slow)
+     - yes
+     - Release 2.0 (project's clock report)
+   * - Skew
+     - core_clk 0.8 ns across the block, 0.5 ns in a partition, others 0.5 ns
+     - core_clk 0.583 ns, partitions 0.288 ns; scan_clk in shift 0.583 ns over the block (slow)
+     - no, scan_clk in shift
+     - Release 2.0 (project's clock report)
+   * - Static IR drop
+     - 1.5% per level
+     - 0.089% (eq_part), 0.715% (eq_top)
+     - yes
+     - Release 2.0
+   * - DRC and LVS
+     - clean, no waiver
+     - clean at both levels, extra rules included
+     - yes
+     - Release 2.0
+   * - Gate-level runs
+     - every bench run passes
+     - 22 of 22 items at each level, from random starts too
+     - yes
+     - Release 2.0
+   * - Project's checks
+     - scan shift, reset runs, equivalence, flat timing, utilization, route check, clock report
+     - all pass but the clock report's scan_clk spread (60 of 61 items)
+     - no, one item
+     - Release 2.0
+   * - Mode switch, timed
+     - no pulse under 4.006 ns at either mux, cfg_clk_o 8.012 ns, every burst exact
+     - pass at both corners: core_clk 4.007 / 4.006 ns, cfg_clk_o 8.012 (slow) and 8.013 ns (fast), 16 of 16 bursts exact
+     - yes, in whole picoseconds
+     - Release 2.0 (Clock select)
+   * - Hand-off
+     - views of both levels, arc check
+     - written; arc check 15 of 18 views, the top's three slow views miss on scan_out[2] by 1 to 4 ps
+     - no
+     - Release 2.0 (Hand-off)
+   * - Power
+     - typical corner, workload activity
+     - 74.42 mW (147.52 mW in release 1.2)
+     - reported
+     - Release 2.0
+
+The timed runs are decided by the simulator's whole picoseconds, as in release 1.2. By the exact sums of the sizing search, fall minus rise is +1.4 ps (slow) and +0.7 ps (fast) on the mode H core_clk path against 0 to 1 ps, and +0.9 and +2.0 ps on the cfg_clk_o path against 1 ps either way.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Area, first attempt (changes that cost no cycles, the run "Area by unit" and the specification's area plan): the engine shares registers between phases that are never live together and drops copies, synthesis gates the clock of every register set of 16 bits or more that shares an enable in the partition (the scan swap joins their test enables to scan_en), the top gates its written-whole rows, its sample FIFO holds 8 entries, and the scheduler's registers are read through one 32-bit word, so 77 signals pass between the register file and the scheduler instead of 335.
+- Area, second attempt (hardware shared in time, paid by freed cycles): 8PSK stream steps follow every 12 cycles instead of 13, the estimator's solve runs through the multiplier bank's sums, and the sample window is written at a moving head instead of shifting. The partition's cells went from 727,992 um2 with scan in release 1.2 to 578,037 (first attempt) and 563,153 (second), hierarchical; flat, as the layout synthesizes, to 0.537 mm2. burst_cycles fell to 6,198 (mode N) and 6,860 (mode H).
+- Area, third attempt (register arrays into the kit's SRAMs): costed and not made, since no register array of the partition pays for its macro.
+- The clock-select structure of release 1.2 is in ``rtl/``, its constraints in ``constraints/eq_top.sdc``, its cells in fixed slots beside the generator ports, and its sizing is the top's last stage from ``flow/eq_top/clock_select_sizes.tsv`` (``make top-size``). A round (``flow/eq_top/clock_select_round.sh``) ranks the size sets on sign-off's extraction, and ``flow/eq_top/clock_select_measure.sh`` applies, extracts and times each set again on its own layout and keeps the first that passes there. eq_top_eco, its flow and its CI steps are retired on main; its limits file stays in the lock.
+- The outline is derived by ``flow/scripts/outline.py``. The top keeps the placer out of the vertical arm from 150 um south of the crossing to 20 um into it, and out of the arm's far half south of the crossing, and gives Metal3 a share of 0.05, which leaves no global-route overflow.
+- Registers read back straight after reset (CTX_WDATA, CTX_RDATA, LOG_RDATA) load through enables instead of clock gates, and the sample steering's stream gates open during reset, so that a reset held from power-up clears them in simulation too.
+- The mode H bound is derived in the specification (7,349 cycles) and is a goal of the top's sign-off. Two runs were added: an H to N switch with full-length slots and eight 8PSK bursts per partition (``make switch-long-sim``) and one in which every partition finishes together and one waits for the east port (``make port-wait-sim``).
+- The review of the area plan added findings AP-1 to AP-9 to the design review beside AR-1 to AR-4, and the review of release 2.0's RTL added RV-1 to RV-6.
+
 What changed after the first attempt's run
 ------------------------------------------
 

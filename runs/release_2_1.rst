@@ -12,6 +12,125 @@ both corners (see Run). The top's 64% at the floorplan, global routing
 without overflow at the top, and exact clock-select sums within their
 bounds were not reached (What stays open).
 
+Release summary
+---------------
+
+Release 2.1 is commit f436f25. It takes release 2.0's design to hand-off on the items that release 1.2 met and release 2.0 missed: the scan_clk spread in shift, the hand-off's arc check, the floorplan check's band and the open review rows RV-2, RV-3 and AP-3, with the function, ports, modes, locked testbench, case sets and die goals unchanged. A clean clone of f436f25, placed where sign-off finds the specification's lock folder, ran ``make signoff THREADS=8 SIGNOFF_CORES=12`` (see Run): **SIGNOFF OPEN at both levels**, 28 checks passed at each, open only the die goals (and the top's levels check, which follows the partition's verdict). Every project check passed; the utilization check reports the top's floorplan item open, as ``signoff/pending`` lists it. It is **not signed off**: beside the die goals it misses the top's 64% at the floorplan (54.2%), leaves 5 tracks of global-route overflow at the top (detailed routing clean), and the clock-select sizing passes the timed switch runs in the simulator's whole picoseconds but not by its exact sums at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 2.1 (f436f25)
+     - Met
+     - Run
+   * - scan_clk spread in shift
+     - at most 0.5 ns across the block, slow and fast corner
+     - 0.436 ns (slow) and 0.173 ns (fast) over 19,300 sinks (release 2.0: 0.583 and 0.252 ns)
+     - yes
+     - Release 2.1 (project's clock report)
+   * - Other clock figures
+     - core_clk 0.8 ns across the block, 0.5 ns in a partition; N and H within 0.2 ns; insertion 5.1 ns (core_clk, cfg_clk), 2.8 ns (smp_clk); smp_clk and cfg_clk spread 0.5 ns
+     - core_clk 0.436 ns, partitions 0.291 ns; N - H 0.191 ns (slow), 0.077 ns (fast); mean insertion core_clk 3.070 (H) and 3.261 ns (N), cfg_clk 3.146 ns, smp_clk 1.910 ns (H, slow); cfg_clk spread 0.016 ns, smp_clk 0.056 ns
+     - yes (N - H 9 ps inside)
+     - Release 2.1 (project's clock report, 61 of 61)
+   * - Hand-off views
+     - arc check 18 of 18 at both levels; every output's slew within its views' tables
+     - 18 of 18, most optimistic 8.2 ps (10 ps allowed); worst output slew 0.26 ns (top) and 0.182 ns (partition) against 0.33 ns in the constraints
+     - yes
+     - Release 2.1 (Output slews and the hand-off arcs)
+   * - Top utilization at the floorplan
+     - 64% of its own area within one point, 1.4:1; partition 62% within one point
+     - top 54.2% (1.3996:1); partition 62.0%
+     - partition only
+     - Release 2.1 (Outline); ``signoff/pending``
+   * - Floorplan check
+     - the specification's band with its reason; seen to fail on release 2.0
+     - one point either side (the specification, Outline of release 2.1); fails release 2.0 at 60.4% and 53.7%
+     - yes
+     - Release 2.1 (Outline)
+   * - RV-2, RV-3
+     - assertions in the RTL, held in the unit and top-level benches, each seen to fire
+     - seven assertions, held in the unit benches and sign-off's bench step; each fired once on a mutant
+     - yes
+     - Release 2.1's RTL
+   * - AP-3
+     - LATE_COUNT from the slot's real start at a switch, with a unit test that fails on release 2.0
+     - slot_sched_tb passes; 3 of 8 deadlines judged wrong on release 2.0's slot_sched; the east checker's 768-cycle lag stays listed
+     - yes
+     - Release 2.1's RTL
+   * - Sign-off, every mode and corner
+     - open at most on the die goals
+     - SIGNOFF OPEN at both levels, 28 checks passed each, open only the die goals (and the top's levels check)
+     - yes
+     - Release 2.1
+   * - Setup and hold
+     - no negative slack
+     - setup +0.184 ns (eq_part), +0.171 ns (eq_top); hold +0.063 and +0.051 ns (fast)
+     - yes
+     - Release 2.1
+   * - Top-level cases and burst cycles
+     - every case exact; mode N within 6,500, mode H within 7,349
+     - bench 18 of 18 items, gatesim 22 of 22 at each level; 6,198 and 6,860
+     - yes
+     - Release 2.1
+   * - Global-route overflow
+     - none at either level
+     - 0 (eq_part), 5 tracks (eq_top, Metal2 2 and Metal4 3); detailed routing clean
+     - no, top
+     - Release 2.1
+   * - IR drop, DRC, LVS
+     - 1.5%; clean with the extra rules
+     - 0.072% and 0.414%; DRC (main and extra rules) and LVS clean at both levels
+     - yes
+     - Release 2.1
+   * - Project checks
+     - scan shift, reset runs, equivalence, flat timing, utilization, route check, clock report
+     - 32/32, 10/10 and 15/15, 2/2, 24/24 (setup +0.321, hold +0.041 ns), 9 passed and the listed top floorplan item open, 14/14, 61/61
+     - yes, but the listed item
+     - Release 2.1
+   * - Timed switch runs
+     - both corners, 16 of 16 bursts exact, no pulse under 4.006 ns, cfg_clk_o 8.012 ns
+     - pass at both: core_clk 4.006 / 4.007 (slow) and 4.007 / 4.006 ns (fast), cfg_clk_o 8.013 and 8.012 ns, 16 of 16
+     - yes, in whole picoseconds
+     - Release 2.1
+   * - Clock-select sums
+     - a passing set whose exact sums also meet the bounds, if one is found
+     - none found in 105 sets measured (and 46 in an earlier session); released set +0.2 / +1.0 ps (core_clk H, bound 0 to 1) and -1.1 / +0.5 ps (cfg_clk_o, bound 1)
+     - no, slow cfg_clk_o by 0.1 ps
+     - Release 2.1 (Clock select)
+   * - Die
+     - chip plan 1.45e6 and 6.7e6 um2
+     - 1.552e6 um2 (1503.84 x 1031.94 um) and 7.080e6 um2 (3147.84 x 2249.10 um)
+     - no
+     - Release 2.1; ``signoff/pending``
+   * - Power
+     - typical corner, workload activity
+     - 74.98 mW at the top (release 2.0: 74.42), 14.89 mW per partition
+     - reported
+     - Release 2.1
+   * - Hand-off and clean checkout
+     - ``make signoff`` from a clean checkout, ``make handoff`` with the arc check
+     - both exit 0 (114 and 7 minutes after a 6-minute ``make layout``)
+     - yes
+     - Release 2.1 (Run)
+   * - CI
+     - about 30 minutes
+     - a clean clone of d64e0cb (release 2.1 with its records and the stream_scale check in ``make test-units``) with an empty HOME passed 13 of 13 steps in 1,035 s on the machine's 15 cores; one of f436f25 in 2,360 s with ``CI_CORES=4`` beside a sign-off run
+     - yes
+     - Release 2.1 (CI)
+
+Changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL, for the review findings alone (run "Release 2.1's RTL"). AP-3: slot_sched takes 768 cycles off the deadline of a burst queued by the symbol 2 mark after a switching boundary, so LATE_COUNT counts from the slot's real start; the new unit bench ``slot_sched_tb`` judges eight deadlines and fails 3 of 8 on release 2.0's slot_sched (``tests/top_units/earlier_deadline.sh``). RV-2: six assertions in the units that own the engine's shared registers; RV-3: soft_value's ``update_after_reads``. Each holds in the unit benches and in sign-off's bench step, and each fired once on a mutant that breaks its rule (``tests/assertions/fire.py``). ``tests/equiv/changed_units.sh`` proves the eight other units whose files changed (for the assertions) equivalent to release 2.0; slot_sched and eq_top, which the deadline change touches, are left out.
+- Outline (the specification, Outline of release 2.1; the floorplan chapter): the own area is the core less the union of the macros' halos clipped to the core, so release 2.0 measures 60.4% and 53.7%, and the floorplan and utilization checks hold each level within one point of its target and fail on release 2.0. ``flow/scripts/outline.py`` derives the arms from what they hold; that top at 64.1% and every outline down to 57.8% overflowed global routing, so the released outline keeps release 2.0's arms with the partition derived at 62.0% (1503.84 x 1031.94 um) and the top at 54.2% (3147.84 x 2249.10 um, 1.3996:1). The released top keeps release 2.0's flow settings, with both soft blockages over the south arm, no density limit at the context SRAM's channel mouth and a Metal3 share of 0.05, and the top's flow no longer holds 0.6 ns on every one of its nets.
+- Output slews: every output's port buffer goes to its pin as a ``sg13g2_buf_4`` before the repair of placement wires (``flow/scripts/port_buffers.tcl``), and both levels' constraints hold 0.33 ns at every output pin (the constraints chapter, Outputs). Release 2.0 had 1.10 ns at sb_data[17] and 0.67 ns ahead of scan_out[2]'s buffer.
+- scan_clk spread: each partition's clock pin takes 0.2 ns more delay after the tree (``PART_CLOCK_LAG``, two buffers), the lag that the extracted clock report showed against the top's registers, and the top's cfg_clk delay cells are sized afterwards within 50 ps of their built insertion.
+- Clock select: round b1 ranked its sets on a layout with the sample mux's sizes alone (``flow/eq_top/clock_select_base.tsv``), 105 sets were measured on their own layouts, and the release takes the 112th. ``flow/eq_top/clock_select_measure.sh`` now also requires the route check's slack before it keeps a set.
+- Records: run record "Release 2.1" with its before-and-after table against release 2.0; the sign-off excerpts ``runs/signoff_2_1_eq_part.txt`` and ``runs/signoff_2_1_eq_top.txt``, written by ``runs/signoff_excerpt.py``; run records Release 1.2, Release 2.0 and its first attempt name a clean clone without the build machine's folders. ``signoff/pending`` lists the die goals with release 2.1's outline and the top's utilization at the floorplan.
+
 Outline
 -------
 

@@ -8,6 +8,98 @@ byte-identical to that of the earlier commits of this release. The top
 needed two layout changes to close timing and the clock-select sizing on the
 new RTL. A clean clone gave SIGNOFF OPEN at both levels, open only on the die goals, and every project check passed but the clock report's scan_clk spread in shift; the timed switch run misses the fast corner by 1 ps and the hand-off arc check passes 13 of 18 views (see Run and What stays open).
 
+Release summary
+---------------
+
+Release 2.2 is commit 7be9621. It mends five function faults and three reset crossings of the top that release 2.1 showed (run "Release 2.2's RTL"), with the partition, ports, modes, locked testbench, outline and die goals unchanged, and closes the documents' gaps that a reader of release 2.1 met. A clean clone, placed where sign-off finds the specification's lock folder, ran ``make layout THREADS=8``, sign-off of both levels with ``--record`` and ``make checks`` (see Run): **SIGNOFF OPEN at both levels, 28 checks passed at each, open only the die goals (and the top's levels check, which follows the partition's verdict)**. It is **not signed off**: beside the die goals, the timed mode switch run misses its pulse bound by 1 ps at the fast corner, the scan_clk spread in shift is 0.557 ns against 0.5 ns, and global routing leaves 5 tracks of overflow at the top (detailed routing clean). Release 2.3 takes these up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 2.2 (7be9621)
+     - Met
+     - Run
+   * - Five function faults mended, each with a test that fails on release 2.1
+     - every burst judged against its own slot's deadline; a reloaded timer's first slot in the right buffer half; round-robin grants of waiting partitions; no short pulse at a core reset in a handover; no held AXI request run after a core reset
+     - mended in the RTL; ``tests/top_units/release_2_1_faults.sh``: slot_sched 5 of 21 deadlines wrong, mode_ctrl 70 of 200 parities, out_arb 17 errors in 24 rounds, clk_ctrl 28 errors, axi_front 114 errors on release 2.1; all 12 top-unit runs pass on release 2.2
+     - yes
+     - Release 2.2's RTL
+   * - Three reset crossings mended
+     - no register cleared without a clock edge under registers of a running domain that sample it (AXI front end, FIFO read side, SRAM pins)
+     - mended; axi_front 29,718 errors, smp_fifo 468 errors and sram_reset 32 of 40 resets failed on release 2.1; sign-off's crossing check with the narrowed reset entry fails on release 2.1's layout and passes on release 2.2's
+     - yes, with the residual hazards listed below
+     - Release 2.2's RTL; Release 2.2
+   * - Sign-off, every mode and corner
+     - open at most on the die goals
+     - SIGNOFF OPEN at both levels, 28 checks passed each, open only the die goals (and the top's levels check)
+     - yes
+     - Release 2.2
+   * - Setup and hold
+     - no negative slack
+     - setup +0.184 ns (eq_part), +0.214 ns (eq_top); hold +0.063 and +0.053 ns (fast)
+     - yes
+     - Release 2.2
+   * - Top-level cases and burst cycles
+     - every case exact; mode N within 6,500, mode H within 7,349
+     - bench 18 of 18 items at the top and 14 of 14 in the partition, gatesim 22 of 22 at each level; 6,187 and 6,874
+     - yes
+     - Release 2.2
+   * - Timed switch runs
+     - both corners, 16 of 16 bursts exact, no pulse under 4.006 ns, cfg_clk_o 8.0115 ns
+     - slow: pass (core_clk 4.007 / 4.006, cfg_clk_o 8.013 ns); fast: core_clk low 4.005 ns and cfg_clk_o 8.011 ns, 1 ps short, 16 bursts exact
+     - no, fast corner by 1 ps
+     - Release 2.2 (Clock select)
+   * - Project checks
+     - scan shift, reset runs, equivalence, flat timing, utilization, route check, clock report
+     - scan 32/32, reset 10/10 and 15/15, equivalence 2/2, flat timing 24/24, utilization 10/10, route check 14/14, clock report 60/61 (scan_clk in shift 0.557 ns against 0.5 ns, listed in ``signoff/pending``); hand-off arc check 13 of 18
+     - no, scan_clk spread and the top's arc check
+     - Release 2.2
+   * - Top utilization at the floorplan
+     - 64% of its own area within one point
+     - 63.7% (release 2.1: 54.2%); partition 62.0%
+     - yes
+     - Release 2.2
+   * - Global-route overflow
+     - none at either level
+     - 0 (eq_part), 5 tracks on Metal3 (eq_top); detailed routing clean
+     - no, top
+     - Release 2.2
+   * - IR drop, DRC, LVS
+     - 1.5%; clean with the extra rules
+     - 0.072% and 0.413%; DRC (main and extra rules) and LVS clean at both levels
+     - yes
+     - Release 2.2
+   * - Documents
+     - the gaps and wrong statements of the specification, the README and the constraints chapter closed
+     - interface, internal interfaces, plan, top units, constraints chapter and README corrected
+     - yes
+     - Release 2.2
+   * - Die
+     - chip plan 1.45e6 and 6.7e6 um2
+     - 1.552e6 and 7.080e6 um2, unchanged
+     - no
+     - Release 2.2; ``signoff/pending``
+   * - Power
+     - typical corner, workload activity
+     - 74.77 mW at the top (release 2.1: 74.98), 14.85 mW per partition
+     - reported
+     - Release 2.2
+   * - CI
+     - about 30 minutes
+     - a clean clone of 7be9621 with an empty HOME passed 13 of 13 steps in 1,762 s with ``CI_CORES=6`` beside a sign-off run
+     - yes
+     - Release 2.2 (Run)
+
+Changes from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL, for five function faults and three reset crossings of the top (run "Release 2.2's RTL"); the partition's RTL is unchanged. Each burst is judged against the deadline of its own slot start, which travels with the burst through its partition. A timer reload takes the parity that the reloading frame-start sample was given. The output arbiter keeps a request per waiting partition, so partitions are granted in turn. A clock mux's select changes only once synchronized copies of both enables show the mux settled, under a core reset too. The AXI front end ends every request that it holds with SLVERR when it sees the core down, the core reset reaches its cfg_clk registers only at clock edges, and a falling ready can no longer tear a held address or data word. The sample reset reaches core_clk as data and empties the FIFO's read side at core_clk edges. The context and log SRAMs' pin registers change only at core_clk edges. ``tests/top_units/release_2_1_faults.sh`` runs the top-unit benches on release 2.1's RTL and requires each of the eight fault benches to fail there.
+- The top's sign-off crossing entry of scheme "reset" no longer lists the synchronized sample reset, which is now a synchroniser crossing into ``u_smp_fifo.u_read_live``; with it, the crossing check fails on release 2.1's layout and passes on release 2.2's. The reasons of the select and synchroniser entries say that a select holds through each handover.
+- Layout: the top's repair after the clock tree keeps 0.5 ns in hand and the routed repair 0.3 ns, with more area to spend, because the first layouts of the new RTL left the FIFO's word into the steering's stream states at -0.40 ns at sign-off. The cfg_clk delay chain takes the shorter delay cells, because no clock-select set came within 1 ps on a chain of two of the longest. The sizing search models the cfg group's sets on a numpy grid, so that a chain of seven cells is searched in seconds.
+- Documents: the interface, the internal interfaces, the plan, the top units chapter, the constraints chapter and the README close the gaps and wrong statements that a reader of release 2.1 met (MODE's reset value and stored bits, the FIFO's first sample after smp_rst_n, where BURST_CYCLES starts, undefined bits, the pulse bound after power-up, the unloaded timer, slot length and FRAME_SLOTS writes in a running slot, the outline settings, scan_in's budget), and the comment above the top's Metal3 share names the setting that the flow uses.
+
 Layout
 ------
 

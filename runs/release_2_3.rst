@@ -13,6 +13,106 @@ passes its fast corner and misses the slow one by 3 ps, and the clock report
 misses the scan_clk spread in shift and the modes' insertion spread (see Run
 and What stays open).
 
+Release summary
+---------------
+
+**Release 2.3 is commit e3d625b.** It mends three faults of the top that release 2.2 showed at its ports, a read of slot_sched's registers one cycle late, a joint core and cfg reset that cut core_clk and cfg_clk_o pulses short, and AXI readys that fell between cfg_clk edges (run "Release 2.3's RTL"), lays the top out once with them, and corrects the hand-off's arc check. The partition, ports, modes, locked testbench, outline and die goals are unchanged. Sign-off of both levels with ``--record``, ``make checks``, ``make handoff`` and ``make switch-sim-gates`` ran on that commit (see Run): **SIGNOFF OPEN at both levels**, 24 checks passed at each, open the die goals, the four locked-testbench runs in bench and gatesim with the coverage and mutant checks that need them, and the top's levels check, which follows the partition's verdict. The hand-off's arc check passes 18 of 18, and the timed switch run passes its fast corner. It is **not signed off**. Beside the die goals, the locked top-level testbench's AXI master requires the readys low at the first cfg_clk_o edge after core_rst_n, which release 2.3's synchronous readys cannot meet, so four of its runs fail and sign-off's bench, gatesim, coverage and mutant checks stand open at both levels. The timed mode switch run now passes the fast corner and misses the slow one by 3 ps (core_clk high 4.003 ns), the clock report gives scan_clk 0.653 ns of spread in shift and modes H and N 0.293 ns apart, and global routing leaves 202 tracks of overflow at the top (detailed routing clean). Release 2.4 takes these up.
+
+**Release 1.2 (commit 32cfb38) stays the last signed-off hand-off**, with SIGNOFF PASS at every level (run "Release 1.2"). Release 2.3 replaces release 2.2 as the area-recovered design; its function is release 2.2's with the faults mended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 2.3 (e3d625b)
+     - Met
+     - Run
+   * - Read of slot_sched's registers
+     - RVALID at the third cfg_clk edge after AR, as for every register
+     - 280 transfers to 35 addresses in both modes, each at the third edge; 36 reads at the fourth on release 2.2
+     - yes
+     - Release 2.3's RTL
+   * - Joint core and cfg reset in a handover
+     - no core_clk or smp_clk pulse under 4.006 ns, no cfg_clk_o phase under 8.0115 ns, enables never both high
+     - 405 joint resets, none; release 2.2: 20 errors (core_clk low 1.158 ns, cfg_clk high 5.164 ns)
+     - yes
+     - Release 2.3's RTL
+   * - AXI outputs under core_rst_n
+     - change only at cfg_clk edges; readys low from one of the next three edges; transfers taken before then ended with SLVERR
+     - 336 core resets, no change between edges, readys closed by the third edge, 256 transfers ended with SLVERR; release 2.2: 149 changes between edges. The locked testbench's AXI master wants the readys low at the first edge, so its reset_core, reset_smp, reset_cfg and scan runs fail
+     - yes in the unit bench; the locked testbench's check stays open (``signoff/pending``)
+     - Release 2.3's RTL
+   * - Timed switch runs
+     - both corners, 16 of 16 bursts exact, no pulse under 4.006 ns, cfg_clk_o 8.0115 ns
+     - fast: pass (core_clk 4.007 / 4.006, cfg_clk_o 8.013 ns); slow: core_clk high 4.003 ns, 3 ps short (cfg_clk_o 8.013 ns)
+     - no, slow corner by 3 ps
+     - Release 2.3 (Clock select)
+   * - scan_clk spread in shift
+     - 0.5 ns, slow and fast
+     - 0.653 ns slow, 0.306 ns fast; cause analysed, not mended
+     - no
+     - Release 2.3 (scan_clk in shift)
+   * - Hand-off arc check
+     - 18 of 18
+     - 18 of 18 (worst optimism 2.2 ps)
+     - yes
+     - Release 2.3 (Hand-off)
+   * - Sign-off, every mode and corner
+     - open at most on the die goals
+     - SIGNOFF OPEN at both levels, 24 checks passed each; open the die goals, bench (14 of 18 items at the top, 10 of 14 in the partition) and gatesim (14 of 22 at each) on the locked testbench's reset and scan runs, coverage and mutants, which cannot run, and the top's levels check
+     - no
+     - Release 2.3
+   * - Setup and hold
+     - no negative slack
+     - setup +0.184 ns (eq_part), +0.143 ns (eq_top); hold +0.063 and +0.038 ns (fast)
+     - yes
+     - Release 2.3
+   * - Project checks
+     - scan shift, reset runs, equivalence, flat timing, utilization, route check, clock report
+     - scan 32/32, reset 10/10, reset phases 15 open (``signoff/pending``), equivalence 2/2, flat timing 24/24, utilization 10/10, route check 14/14, clock report 59/61 (scan_clk in shift 0.653 ns; modes H and N 0.293 ns apart against 0.2 ns)
+     - no, the clock report and the listed reset phases
+     - Release 2.3
+   * - Top utilization at the floorplan
+     - 64% of its own area within one point
+     - 64.0%; partition 62.0%
+     - yes
+     - Release 2.3
+   * - Global-route overflow
+     - none at either level
+     - 0 (eq_part), 202 tracks (eq_top, mostly Metal3 where the west arm meets the crossing); detailed routing clean
+     - no, top
+     - Release 2.3
+   * - IR drop, DRC, LVS
+     - 1.5%; clean with the extra rules
+     - 0.072% and 0.426%; DRC (main and extra rules) and LVS clean at both levels
+     - yes
+     - Release 2.3
+   * - Die
+     - chip plan 1.45e6 and 6.7e6 um2
+     - 1.552e6 and 7.080e6 um2, unchanged
+     - no
+     - Release 2.3; ``signoff/pending``
+   * - Power
+     - typical corner, workload activity
+     - 75.49 mW at the top (release 2.2: 74.77), 14.89 mW per partition; burst cycles 6,196 (N) and 6,856 (H) against 6,500 and 7,349
+     - reported
+     - Release 2.3
+   * - CI
+     - about 30 minutes
+     - a clean clone of e3d625b with an empty HOME passed 13 of 13 steps in 1,080 s with ``CI_CORES=4`` beside a sign-off run
+     - yes
+     - Release 2.3 (Run)
+
+Changes from release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL, for three faults of the top that release 2.2 showed at its ports (run "Release 2.3's RTL"); the partition's RTL is unchanged. A read of a register kept in slot_sched answers at the third cfg_clk edge after AR again, like every other register, because slot_sched's read word has no reset and the register file acknowledges in the executing cycle. Core and cfg resets asserted together no longer clear the selects at once: the clear waits for ten core_clk_n edges of the joint reset, longer than any handover, so each mux first hands back to mode N as under a core reset alone. The AXI readys are gated with a cfg_clk register (``front_up``) in place of the reset synchronizer ``u_core_on``, so every AXI output changes only at cfg_clk edges while cfg_rst_n is high, and the readys fall at the second or third edge after core_rst_n. mode_ctrl subtracts frame numbers through a prefix tree, because the first layout of the new RTL missed setup by 0.527 ns on that path. ``tests/top_units/release_2_2_faults.sh`` runs the top-unit benches on release 2.2's RTL and requires each fault bench to fail there; ``release_2_1_faults.sh`` still passes on release 2.1's.
+- The interface's Resets section says when the readys fall after core_rst_n, as the AXI4-Lite protocol allows, and top units gives the three-cycle read for every register again, the select clear and the new crossings.
+- The top's sign-off crossing entries name, for each reset, the synchronizers that it may reach, and the select clear has entries of its own. The constraints bound the select clear as a crossing without a removal check, which the clk_ctrl unit bench's assertion supports.
+- The partition's synthesis key holds only the partition's own sources, so a change in the top's units leaves the partition's layout and its sign-off as they are.
+- The hand-off arc check times the netlist with its antenna diodes, from zero input delay, with the inputs that a mode holds constant disabled and the paths from inputs to outputs cut, because on release 2.2's views each of its five misses was the check's own (see Hand-off).
+
 Layout
 ------
 

@@ -31,8 +31,9 @@ export MACRO_ROW_HALO_Y = 6
 export MACRO_PLACE_HALO = 8 6
 # The SRAMs' pins face a channel of 65 um under them, which every net between
 # the context SRAM and the rest of the top runs along. The SRAMs sit 1 um
-# under the partitions above, which keeps the two layouts' edge shapes apart,
-# and cells keep 30 um off their pins (run "Release 2.4", Layout).
+# under the partitions above, which keeps the two layouts' Metal1 and Metal2
+# edge shapes apart but not their NWells, and the top's DRC fails rule NW.b1
+# there, and cells keep 30 um off their pins (run "Release 2.4").
 export SRAM_PIN_HALO = 30
 export SRAM_NORTH_GAP = 1
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
