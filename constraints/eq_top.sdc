@@ -218,9 +218,13 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0.0 $test_inputs
   set_output_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports scan_out*]
   set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+  # In flow the scan inputs' minimum is -0.25 ns, as the west inputs' is,
+  # so that hold repair pads them for shift: there they count from the mean
+  # of all registers, which the sample registers behind them follow.
   set outside [at_mean_arrival smp_clk]
+  set scan_in_min [expr {$mode eq "flow" ? -0.25 : 0.0}]
   set_input_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports scan_in*]
-  set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+  set_input_delay {*}$outside -min $scan_in_min [get_ports scan_in*]
   # Hold test_mode low, because functional operation keeps it low.
   set_case_analysis 0 [get_ports test_mode]
   if {$mode ne "flow"} {

@@ -29,13 +29,14 @@ export POST_TAPCELL_TCL = $(LEVEL_DIR)/tapcell_post.tcl
 export MACRO_ROW_HALO_X = 8
 export MACRO_ROW_HALO_Y = 6
 export MACRO_PLACE_HALO = 8 6
-# The SRAMs' pins face a channel of 65 um under them, which every net between
-# the context SRAM and the rest of the top runs along. The SRAMs sit 1 um
-# under the partitions above, which keeps the two layouts' Metal1 and Metal2
-# edge shapes apart but not their NWells, and the top's DRC fails rule NW.b1
-# there, and cells keep 30 um off their pins (run "Release 2.4").
+# The SRAMs' pins face a channel under them, which every net between the
+# context SRAM and the rest of the top runs along, and cells keep 30 um off
+# their pins (run "Release 2.4"). The SRAMs sit 2.4 um under the partitions
+# above. The SRAM's NWell reaches its top edge and the partition's NWell its
+# bottom edge, so the whole gap is PWell between two NWells of different nets,
+# which rule NW.b1 wants 1.8 um wide at least.
 export SRAM_PIN_HALO = 30
-export SRAM_NORTH_GAP = 1
+export SRAM_NORTH_GAP = 2.4
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PORT_BUFFER_SKIP = scan_en test_mode scan_in*
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
@@ -87,6 +88,13 @@ export METAL4_ADJUSTMENT = 0.1
 export ROUTED_AREA_PER_PERIOD = 20
 export ROUTED_SETUP_MARGIN = 0.3
 
+# Port buffers keep their size in the hold pass after routing
+# (tools/route_repair.tcl), whose fast-corner wires read capacitance 21% under
+# the slow corner's. The west port's sample inputs drive 1.2 mm to the sample
+# FIFO's input register, where a buffer made weaker for hold breaks the slow
+# corner's capacitance limit.
+export ROUTED_HOLD_KEEP_PORT_BUFFERS = 1
+
 # Repair after the tree with 0.5 ns in hand
 # The same path lost 0.9 ns from the tree's estimate to sign-off's extraction,
 # where a weak gate drove 350 um along the horizontal arm, so the repair after
@@ -100,8 +108,11 @@ export SETUP_SLACK_MARGIN = 0.5
 # every tree within 0.5 ns, so the top holds its sinks and the four clock pins
 # to 0.25 ns. At 0.5 the block's spread was 0.508 ns.
 export CTS_MAX_SKEW = 0.25
-# Added to each partition's clock pin after the tree (see clock_taps.tcl)
-export PART_CLOCK_LAG = 0.2
+# Added to each partition's clock pin after the tree (see clock_taps.tcl).
+# One sg13g2_buf_1 adds 0.15 to 0.16 ns there. At 0.2 one partition took two
+# and reached its flops 0.17 ns after the other three on the extracted wires
+# (run "Release 2.5").
+export PART_CLOCK_LAG = 0.15
 export CTS_USEFUL_SKEW = 0.2
 # Leaf clusters span at most 150 um. Unbounded, one leaf net of release 2.3's
 # top ran 1.4 mm along the west arm to five of the sample steering's stream
@@ -109,6 +120,8 @@ export CTS_USEFUL_SKEW = 0.2
 # tree's mean on the extracted wires (run "Release 2.4", scan_clk in shift).
 export CTS_CLUSTER_DIAMETER = 150
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(CTS_MAX_SKEW) -useful_skew $(CTS_USEFUL_SKEW) -apply_ndr none
+# The tree is built on estimates that foretell the extraction (cts_pre.tcl).
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export LEVEL_DIR
 
