@@ -135,7 +135,7 @@ Top
      - release 2.0's arm; the 121.92 um that the 115 north pins need did not route (the specification, Outline of release 2.1)
    * - Horizontal arm
      - 185.22 um
-     - release 2.0's arm, 118.78 um context SRAM and 66.44 um beside it, now a 1 um gap to the partition above and a 65.44 um pin channel; the 166.32 um that the top's target gives did not route
+     - release 2.0's arm, 118.78 um context SRAM and 66.44 um beside it, now a 2.4 um gap to the partition above and a 64.04 um pin channel; the 166.32 um that the top's target gives did not route
    * - Width
      - 3147.84 um
      - 2 x 1503.84 + 140.16, 6,558 sites
@@ -156,7 +156,7 @@ Top
      - 0.422 mm2 of cells, scan flops included; target 64% within one point
 
 The SRAMs' north edges carry no pins and face the partition above, so they
-keep only a 1 um gap there. The horizontal arm is therefore the SRAM, its
+keep only a 2.4 um gap there. The horizontal arm is therefore the SRAM, its
 pin channel and that gap high, and the partition is as tall as the 1.4:1
 rectangle then allows (see the run "Outline at 64% and routing capacity of
 the cross").
@@ -187,19 +187,19 @@ the cross").
      - east end of the horizontal arm, 60 um from the edge
 
 The mirrored copies put every partition's pins on the edges that face the
-cross. Each top SRAM sits 1 um below the arm's upper partition edge, pins
-down into its own channel of 65.44 um. The gap parts the two layouts'
+cross. Each top SRAM sits 2.4 um below the arm's upper partition edge, pins
+down into its own channel of 64.04 um. The gap parts the two layouts'
 Metal1 and Metal2 shapes (the SRAM's Metal2 comes within 0.025 um of its
-edge and the partition's Metal2 rail reaches 0.145 um past its own), but not
-their NWells, which leave 0.65 um of PWell against the 1.8 um of rule NW.b1,
-so the top's DRC fails there until the gap is at least 2.2 um (run
-"Release 2.4", What stays open). Its placement
-blockage reaches 1 um past the north edge, 8 um past the sides and 30 um past
+edge and the partition's Metal2 rail reaches 0.145 um past its own) and
+their NWells: the SRAM's NWell reaches its north edge and the partition's
+its south edge, so the gap is 2.4 um of PWell against the 1.8 um of rule
+NW.b1. Its placement
+blockage reaches 2.4 um past the north edge, 8 um past the sides and 30 um past
 the pin edge, where the pins must be reached through free tracks. Every net
 between the context SRAM, the cells beside it and the rest of the top runs
 along that channel, which leaves global routing its least room; the
 placement density of 0.8 keeps the west arm's logic near the crossing rather
-than in the channel. The floorplan check accepts the 1 um gap to the
+than in the channel. The floorplan check accepts the 2.4 um gap to the
 partition because no pin faces it. The
 SRAMs sit at the arm's ends rather than at the crossing: the partitions'
 south pins fill the arm between x = 880 um and the crossing on both sides,

@@ -491,7 +491,7 @@ The derivation gives a vertical arm of 121.92 um and a horizontal arm of 44 rows
      - 62.0%
      - 63.4%
 
-The utilization at the floorplan is that of release 2.4's layout (run "Release 2.4"), whose top holds the logic added since release 2.1 and the buffers of its timing repair, and whose SRAMs keep a 1 um gap to the partitions above in place of a 6 um row halo, so the top lies inside its band. Both dies stay above their goals, by 7.0% and 5.7%, because the partition's cells need 0.536 mm2 where 62% of a 1.45 mm2 partition holds 0.471 mm2 beside its macros (see Release 2.0: area recovery).
+The utilization at the floorplan is that of release 2.4's layout (run "Release 2.4"), whose top holds the logic added since release 2.1 and the buffers of its timing repair, and whose SRAMs keep a gap of 2.4 um (1 um in release 2.4) to the partitions above in place of a 6 um row halo, so the top lies inside its band. Both dies stay above their goals, by 7.0% and 5.7%, because the partition's cells need 0.536 mm2 where 62% of a 1.45 mm2 partition holds 0.471 mm2 beside its macros (see Release 2.0: area recovery).
 
 The floorplan check holds each level's utilization at the floorplan within one point of its target, 61% to 63% in the partition and 63% to 65% at the top. Rounding the partition's height to whole rows moves the partition's utilization by up to 0.8 point, and the horizontal arm, chosen in whole rows, moves the top's by about 2 points a row, so the row nearest the target always lies within one point of it. A level whose cell area changes by more than the point that is left fails the check until the outline is derived again. Release 2.0's outline fails it at both levels, at 60.4% (partition) and 53.7% (top) by this measure, because its own area counted the halos beyond the core's edge, its vertical arm was wider than its pins need and its horizontal arm kept a 34 um channel.
 
