@@ -248,6 +248,11 @@ The excerpts of both sign-off reports are ``runs/signoff_2_5_eq_part.txt``
 and ``runs/signoff_2_5_eq_top.txt``, written by ``runs/signoff_excerpt.py``,
 and the clock table of this layout is :doc:`clock_insertion`.
 
+A clean clone of commit 67ed7a9 (this record's commit, whose layout and
+settings are those of c432263) with an empty HOME passed ``.ci/run``, 13 of
+13 steps in 936 s on the machine's 15 cores, beside the hand-off and slack
+runs of the port-wire trial (see What stays open).
+
 What stays open
 ---------------
 
@@ -266,16 +271,17 @@ What stays open
   setup arc of cfg_rst_n's rise against core_clk_h is 0.0875, 0.0661, 0.0879
   and 0.0659 ns more pessimistic than the flat timing, against a bound of
   0.05 ns; every other arc is within 1.9 ps optimistic and 0.05 ns
-  pessimistic. The hold repair after global routing put a delay cell
+  pessimistic. The repair after the clock tree put a hold delay cell
   (``hold7930``, ``sg13g2_dlygate4sd3_1``, 0.38 ns at the typical corner)
-  on the wire between cfg_rst_n and its port buffer. At those corners the
-  flat timing takes the port's input edge as ideal (its SDC drops the slow
-  library's driving cell; the path shows a 0.6 ps edge at the pin), and the
-  view's arc comes out 0.07 to 0.09 ns longer through that cell; how the
-  view's model reaches that figure was not traced. A trial that keeps the wires between the ports
-  and their buffers free of new cells from global routing on (214 wires)
-  moved the hold cells behind the buffers, and its flow report gave shift
-  hold at the fast corner +0.017 ns (smp_rst_n's removal check); it was not
-  taken further, since it needs a new clock-select round and sign-off.
+  on the wire between cfg_rst_n and its port buffer, and the failing arc
+  runs through it. At those corners the flat timing takes the port's input
+  edge as ideal (its SDC drops the slow library's driving cell; the path
+  shows a 0.6 ps edge at the pin); how the view's model comes to read the
+  arc 0.07 to 0.09 ns longer was not traced, so the cause is not known. A
+  trial that kept the wires between the ports and their buffers free of new
+  cells from global routing on (214 wires) left ``hold7930`` in place, since
+  it comes before global routing, read the same arc 0.143 ns pessimistic at
+  the slow corner as well, and failed shift removal at the fast corner by
+  0.008 ns (smp_rst_n) in sign-off's slack check; it was dropped.
 - The top's mutant check, at 25 of 30 against 26 (run "Release 2.4", Locked
   testbench), and the die goals, as before.
