@@ -306,11 +306,11 @@ What stays open
 
 - The top's DRC fails rule NW.b1 386 times along the top edges of both
   SRAMs. The SRAM's NWell reaches its north edge and the partition's NWell
-  0.35 um past its south edge, so the 1 um gap leaves 0.65 um of PWell
-  against 1.8 um. The gap was chosen for the Metal1 and Metal2 shapes of
-  the two layouts, and the NWells were not checked before sign-off. The
-  mend is a gap of at least 2.2 um (``SRAM_NORTH_GAP``), which costs the
-  channel 1.2 um, and a new clock-select round on that layout. A run with
+  its south edge (both GDS files, read in run "Release 2.5"), so the 1 um
+  gap is 1 um of PWell against 1.8 um. The gap was chosen for the Metal1 and
+  Metal2 shapes of the two layouts, and the NWells were not checked before
+  sign-off. The mend is a gap of at least 1.8 um (``SRAM_NORTH_GAP``) and a
+  new clock-select round on that layout (run "Release 2.5"). A run with
   the gap changed on the make command line was started and did not rebuild
   the floorplan, because the stage keys hash the settings files and not the
   command line, so no layout with the wider gap was measured.
