@@ -529,3 +529,6 @@ Known limits
   (Release 1.0, testbench ``load_n`` run).
 - About one 8PSK burst in 20 at 15 to 30 dB keeps the wrong class when its
   best correlation is of another hypothesis (reference model).
+- At 25 to 39 dB, with the burst's delay inside the timing window, 2 to 3% of
+  the bursts of each class are taken for another class or training sequence,
+  with a quality near the noise level (reference model).

@@ -238,7 +238,7 @@ The engine is idle when the first of these bursts is queued. By the sum below, t
      - sample FIFO (input register and write on smp_clk, two-flop synchronizer and read on core_clk), the queue register of smp_steer, the pending flag, context read and job register of slot_sched, job_valid, and the job register of eq_part. The four cycles above 14 cover context reads of other partitions and a register command that can take the context SRAM first.
    * - eight bursts
      - 8 x burst_cycles_h
-     - BURST_CYCLES, from the job handshake to the handshake of the last word with part_out. It includes the wait for the east port behind the other partitions' bursts and the drain.
+     - BURST_CYCLES, from the job handshake to the handshake of the last word with part_out. It includes the wait for the east port behind the other partitions' bursts, except for a burst of one word (dummy or none), which part_out takes at once, and the drain.
    * - between two bursts, seven times
      - 5 each, 35
      - busy of the engine, job_ready of eq_part, ready_seen and job_valid of slot_sched, the job register of eq_part
