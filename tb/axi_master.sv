@@ -33,8 +33,15 @@ module axi_master
   // random channel delays
   bit shuffle = 1'b0;
 
+  // cycles from the address to bready or rready, in place of the random
+  // delay, while not 0
+  int hold_response = 0;
+
   // transfer cut by a reset
   bit aborted = 1'b0;
+
+  // the last transfer was taken while core_rst_n was asserted
+  bit taken_in_core_reset = 1'b0;
 
   // One request from the test at a time, so that each transfer task is
   // built once. Unless raw is set, the response must be OKAY and read data
@@ -94,6 +101,7 @@ module axi_master
 
     if ($realtime != ready_at) sync();
     aborted = 1'b0;
+    taken_in_core_reset = 1'b0;
     response = 2'b11;
     awvalid = (aw_delay == 0);
     wvalid = (w_delay == 0);
@@ -123,6 +131,7 @@ module axi_master
     writes_open++;
 
     // take the response
+    if (hold_response > 0) b_delay = hold_response;
     cycles = 0;
     bready = (b_delay == 0);
     while (!b_done) begin
@@ -142,6 +151,7 @@ module axi_master
       bready = !b_done && cycles >= b_delay;
     end
     writes_open--;
+    taken_in_core_reset = in_core_reset;
     if (in_core_reset && response !== 2'b10)
       fail($sformatf("AXI write to 0x%03h taken while core_rst_n was asserted: response %0d, expected SLVERR", address,
                      response));
@@ -158,6 +168,7 @@ module axi_master
 
     if ($realtime != ready_at) sync();
     aborted = 1'b0;
+    taken_in_core_reset = 1'b0;
     data = '0;
     response = 2'b11;
     araddr = address;
@@ -179,6 +190,7 @@ module axi_master
     araddr = 12'($urandom);
     reads_open++;
 
+    if (hold_response > 0) r_delay = hold_response;
     cycles = 0;
     rready = (r_delay == 0);
     while (!r_done) begin
@@ -199,6 +211,7 @@ module axi_master
       rready = !r_done && cycles >= r_delay;
     end
     reads_open--;
+    taken_in_core_reset = in_core_reset;
     if (in_core_reset && response !== 2'b10)
       fail($sformatf("AXI read of 0x%03h taken while core_rst_n was asserted: response %0d, expected SLVERR", address,
                      response));
@@ -242,6 +255,9 @@ module axi_master
   logic last_rvalid = 1'b0;
   logic last_bready = 1'b0;
   logic last_rready = 1'b0;
+  logic [1:0] last_bresp = '0;
+  logic [1:0] last_rresp = '0;
+  logic [31:0] last_rdata = '0;
 
   // The readys are low while cfg_rst_n is asserted. core_rst_n is asynchronous
   // to clk, so after its assertion they fall at one of the next three clk
@@ -262,11 +278,20 @@ module axi_master
       if (rvalid && reads_open == 0) fail("rvalid with no read waiting for data");
       if (last_bvalid && !last_bready && !bvalid) fail("bvalid fell before bready");
       if (last_rvalid && !last_rready && !rvalid) fail("rvalid fell before rready");
+      // a response holds until it is taken
+      if (last_bvalid && !last_bready && bvalid && bresp !== last_bresp)
+        fail($sformatf("bresp changed from %0d to %0d before bready", last_bresp, bresp));
+      if (last_rvalid && !last_rready && rvalid && (rresp !== last_rresp || rdata !== last_rdata))
+        fail($sformatf("read response changed from %0d %08h to %0d %08h before rready", last_rresp, last_rdata, rresp,
+                       rdata));
     end
     last_bvalid = bvalid;
     last_rvalid = rvalid;
     last_bready = bready;
     last_rready = rready;
+    last_bresp = bresp;
+    last_rresp = rresp;
+    last_rdata = rdata;
   end
 
 endmodule

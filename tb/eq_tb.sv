@@ -608,7 +608,82 @@ module eq_tb;
 
   // Resets at random phases, with an access straight after each. The two
   // core resets of a round are asserted in opposite modes, and the round
-  // ends in the test's own mode.
+  // ends in the test's own mode. The second core reset of each round comes
+  // with a read (even rounds) or a write (odd rounds), offered just before
+  // the assertion in rounds 2 and 3 and just after it in the others, and its
+  // response is held off until the core is back. A transfer that the port
+  // takes while core_rst_n is asserted must end with SLVERR (interface,
+  // Resets), and such a write is never applied; one taken after the release
+  // is an ordinary transfer.
+
+  task automatic reset_under_transfer(bit is_write, bit offered_after);
+    logic [31:0] data = $urandom;
+    bit taken;
+    logic [1:0] response;
+    if (offered_after) core_rst_n = 1'b0;
+    fork
+      begin
+        u_axi.hold_response = 60;
+        access(is_write, is_write ? REG_CTX_WDATA_LO : REG_ID, data, 4'hF, 1'b1, '0, '0, "");
+        u_axi.hold_response = 0;
+      end
+      begin
+        if (!offered_after) begin
+          wait (u_axi.arvalid || u_axi.awvalid || u_axi.wvalid);
+          #(0.5 + 10.0 * $urandom_range(1000) / 1000.0);
+          core_rst_n = 1'b0;
+        end
+        wait_cycles(4 + $urandom_range(40));
+        release_core();
+      end
+    join
+    taken = u_axi.taken_in_core_reset;
+    response = u_axi.reply_response;
+    if (u_axi.aborted || response !== (taken ? 2'b10 : 2'b00))
+      fail($sformatf("%s offered as core_rst_n was asserted (taken in the reset: %0b), response held off: response %0d",
+                     is_write ? "write" : "read", taken, response));
+    if (is_write)
+      check_reg(REG_CTX_WDATA_LO, '1, taken ? '0 : data, "CTX_WDATA_LO after a write offered as core_rst_n was asserted");
+    note($sformatf("%s offered %s core_rst_n was asserted: taken in the reset %0b, response %0d after 60 held cycles",
+                   is_write ? "write" : "read", offered_after ? "after" : "before", taken, response));
+  endtask
+
+  // Core and cfg resets together while the core_clk mux hands over to mode H
+  // after the first MODE write that follows a core reset, asserted at offsets
+  // swept across the handover from the write's handshake: no pulse at either
+  // mux output or on cfg_clk_o may be shorter than the bound (interface,
+  // Clocks and modes), which the clock monitor checks. The write may be cut
+  // by the cfg reset. cfg_clk_o stops while both resets are asserted, so the
+  // core is released first and cfg eight cfg_clk_o cycles later, as at
+  // power-up.
+
+  task automatic joint_resets_at_handover(int count, real first_ns, real step_ns);
+    real handshake;
+    for (int k = 0; k < count; k++) begin
+      core_rst_n = 1'b0;
+      wait_cycles(8);
+      release_core();
+      check_core_reset_values();
+      fork
+        access(1'b1, REG_MODE, mode_word(0, 1'b1), 4'hF, 1'b1, '0, '0, "");
+        begin
+          wait (u_axi.writes_open > 0);
+          handshake = $realtime - 1.0;
+          wait_until(handshake + first_ns + step_ns * (k + $urandom_range(1000) / 1000.0));
+          core_rst_n = 1'b0;
+          #(1.0 * $urandom_range(1000) / 1000.0);
+          cfg_rst_n = 1'b0;
+          #(150.0 + $urandom_range(100));
+          core_rst_n = 1'b1;
+          repeat (8) @(posedge cfg_clk_o);
+          release_cfg();
+        end
+      join
+      check_core_reset_values();
+    end
+    note($sformatf("%0d core and cfg resets together in the handover after a first MODE write, shortest cfg_clk_o pulse %0.3f ns",
+                   count, u_clocks.shortest));
+  endtask
 
   task automatic random_resets(int rounds);
     for (int i = 0; i < 4 * rounds; i++) begin
@@ -616,9 +691,13 @@ module eq_tb;
       #(0.2 + 7.0 * $urandom_range(1000) / 1000.0);
       case (i % 4)
         0, 1: begin
-          core_rst_n = 1'b0;
-          wait_cycles(4 + $urandom_range(40));
-          release_core();
+          if (i % 8 == 1 || i % 8 == 5) begin
+            reset_under_transfer(i % 8 == 5, i / 8 != 1);
+          end else begin
+            core_rst_n = 1'b0;
+            wait_cycles(4 + $urandom_range(40));
+            release_core();
+          end
           check_core_reset_values();
           start_mode((i % 4 == 0) ? !start_h : start_h);
         end
@@ -636,6 +715,8 @@ module eq_tb;
       endcase
     end
     note($sformatf("%0d resets at random phases, shortest cfg_clk_o pulse %0.3f ns", 4 * rounds, u_clocks.shortest));
+    joint_resets_at_handover(60, 50.0, 0.5);
+    start_mode(start_h);
   endtask
 
   
