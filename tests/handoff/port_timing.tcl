@@ -55,10 +55,17 @@ proc cut_feedthroughs {} {
 }
 cut_feedthroughs
 
-# Write the worst paths from each input and to each output, by edge
+# Write the paths from each input to every endpoint, and the worst paths to
+# each output, by edge
+# An input's arc is its worst endpoint by data arrival less the capturing
+# clock's latency, which is not the order of slack where a set_max_delay
+# -ignore_clock_latency constrains the port: the resets' three paths of least
+# slack left out the one that sets their arc. So every endpoint of an input is
+# reported (at most a few hundred in any mode).
 set out $::env(CHECK_PATHS)
 file delete $out
 set count 0
+set all_endpoints 1000000
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name in $sources} continue
@@ -67,7 +74,7 @@ foreach port [all_inputs] {
       set file [open $out a]
       puts $file "#from $name $edge $delay"
       close $file
-      report_checks -${edge}_from $port -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
+      report_checks -${edge}_from $port -path_delay $delay -group_path_count $all_endpoints -endpoint_path_count 1 \
         -format json >> $out
     }
   }
