@@ -30,16 +30,27 @@ export MACRO_ROW_HALO_X = 8
 export MACRO_ROW_HALO_Y = 6
 export MACRO_PLACE_HALO = 8 6
 # The SRAMs' pins face a channel under them, which every net between the
-# context SRAM and the rest of the top runs along, and cells keep 30 um off
-# their pins (run "Release 2.4"). The SRAMs sit 2.4 um under the partitions
+# context SRAM and the rest of the top runs along. Cells keep 50 um off the
+# pins, which leaves three rows of cells in the channel. With four rows or
+# more, the channel's own cells sent more nets along it than its tracks hold
+# (run "Release 2.6"). The SRAMs sit at least 2.4 um under the partitions
 # above. The SRAM's NWell reaches its top edge and the partition's NWell its
 # bottom edge, so the whole gap is PWell between two NWells of different nets,
-# which rule NW.b1 wants 1.8 um wide at least.
-export SRAM_PIN_HALO = 30
+# which rule NW.b1 wants 1.8 um wide at least. Each SRAM is then aligned to
+# global routing's gcells of 7.2 um (macros.tcl), which gives a gap of 4.38 um.
+export SRAM_PIN_HALO = 50
 export SRAM_NORTH_GAP = 2.4
+export SRAM_PIN_GCELL = 7.2
+export SRAM_PORT_ROOM = 60
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PORT_BUFFER_SKIP = scan_en test_mode scan_in*
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+# The rails keep the stack of one strap in eight of their net, one every
+# 302 um, and none under the context SRAM (pdn_post.tcl). A rail carries only
+# its own cells' current, and the drop stays far inside the limit (run
+# "Release 2.6", IR drop).
+export POST_PDN_TCL = $(LEVEL_DIR)/pdn_post.tcl
+export RAIL_STACK_STRIDE = 8
 
 # Scan
 export SCAN_CHAINS = 8

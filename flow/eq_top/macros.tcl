@@ -39,17 +39,30 @@ foreach {name orient side end} $corners {
 set north_halo $::env(SRAM_NORTH_GAP)
 set side_halo $::env(MACRO_ROW_HALO_X)
 set pin_halo $::env(SRAM_PIN_HALO)
-set port_room 60.0
+set port_room $::env(SRAM_PORT_ROOM)
 set arm_top [expr {$top - $part_height}]
+
+# Align each SRAM to the gcells of global routing
+# Its Metal2 pins reach 0.26 um up from its edge, so the SRAM is lowered until
+# they lie just under a gcell edge, and its edge toward the crossing is put on
+# one. In gcells that the SRAM mostly covers, the pins and the nets leaving
+# its channel shared a few free tracks, and release 2.5's pin row overflowed
+# along the whole SRAM (run "Release 2.6").
+set gcell $::env(SRAM_PIN_GCELL)
+set pin_drop 0.4
+proc on_grid {value} {
+  expr {round($value * 200) / 200.0}
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match RM_IHPSG13_* $master]} continue
   lassign [macro_size $inst] width height
   set y [expr {$arm_top - $north_halo - $height}]
+  set y [on_grid [expr {floor(($y + $pin_drop) / $gcell + 1e-6) * $gcell - $pin_drop}]]
   if {[string match *256x64* $master]} {
-    set x [expr {$left + $port_room}]
+    set x [on_grid [expr {floor(($left + $port_room + $width) / $gcell + 1e-6) * $gcell - $width}]]
   } else {
-    set x [expr {$right - $port_room - $width}]
+    set x [on_grid [expr {ceil(($right - $port_room - $width) / $gcell - 1e-6) * $gcell}]]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 
@@ -57,7 +70,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - [ord::microns_to_dbu $side_halo]}] [expr {[$box yMin] - [ord::microns_to_dbu $pin_halo]}] \
-    [expr {[$box xMax] + [ord::microns_to_dbu $side_halo]}] [expr {[$box yMax] + [ord::microns_to_dbu $north_halo]}]
+    [expr {[$box xMax] + [ord::microns_to_dbu $side_halo]}] [ord::microns_to_dbu $arm_top]
 }
 
 # Fix every macro
