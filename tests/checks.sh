@@ -65,6 +65,10 @@ reports_dir() {
   echo "$build/$1/orfs/reports/ihp-sg13g2/$1/base"
 }
 
+logs_dir() {
+  echo "$build/$1/orfs/logs/ihp-sg13g2/$1/base"
+}
+
 # Module of a level
 module_of() {
   echo "$1"
@@ -413,13 +417,14 @@ utilization() {
 route_check() {
   local work=$checks/route
   local level odb spef mode corner libraries output status line pending=$root/signoff/pending
-  local reports=()
+  local reports=() routes=()
   rm -rf "$work"
   mkdir -p "$work"
   for level in "${levels[@]}"; do
     odb=$(results_dir "$level")/6_final.odb
     spef=$(results_dir "$level")/6_final.spef
     reports+=("$level=$(reports_dir "$level")/5_route_drc.rpt")
+    routes+=("$level=$(logs_dir "$level")/5_1_grt.log")
     if [ ! -f "$odb" ] || [ ! -f "$spef" ]; then
       echo "route-check $level: no routed database or SPEF in $(results_dir "$level")"
       continue
@@ -446,8 +451,11 @@ route_check() {
   done
 
   # Judge every item, and keep the pending ones out of the count
+  # Global routing may leave no overflow in the partition, and at most the 5
+  # tracks of the top's listed miss (run "Release 2.2").
   output=$(python3 "$root/tests/route/judge.py" --work "$work" --levels "${levels[@]}" --modes "${modes[@]}" \
-    --corners "${corners[@]}" --drc "${reports[@]}" --pending "$pending" 2>&1)
+    --corners "${corners[@]}" --drc "${reports[@]}" --global-route "${routes[@]}" \
+    --overflow eq_part=0 eq_top=5 --pending "$pending" 2>&1)
   status=$?
   while IFS= read -r line; do
     case $line in

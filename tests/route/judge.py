@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-ITEMS = ["unconstrained", "sdc", "macros", "supply", "unrouted", "drc", "slack"]
+ITEMS = ["unconstrained", "sdc", "macros", "supply", "unrouted", "overflow", "drc", "slack"]
 LAYOUT_ITEMS = ["macros", "supply", "unrouted"]
 
 # Endpoints that check_setup lists and the timing script accepts, by the start of its reason
@@ -121,6 +121,20 @@ def timing_verdicts(level, work, modes, corners):
     return verdicts
 
 
+def overflow_verdict(log, bound):
+    # Read the total of the final congestion report of global routing
+    if not log.is_file():
+        return False, f"no global routing log {log}"
+    text = log.read_text(errors="replace")
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", text, re.M)
+    if not totals:
+        return False, f"no congestion total in {log}"
+    tracks = int(totals[-1][2])
+    if tracks > bound:
+        return False, f"global routing leaves {tracks} tracks of overflow, more than {bound} ({log.name})"
+    return True, f"global routing leaves {tracks} tracks of overflow, at most {bound} ({log.name})"
+
+
 def drc_verdict(report):
     if not report.is_file():
         return False, f"no report {report}"
@@ -145,10 +159,14 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--drc", nargs="+", required=True, help="LEVEL=REPORT")
+    parser.add_argument("--global-route", nargs="+", required=True, help="LEVEL=LOG")
+    parser.add_argument("--overflow", nargs="+", required=True, help="LEVEL=TRACKS, the most overflow allowed")
     parser.add_argument("--pending", type=Path, required=True)
     args = parser.parse_args()
 
     reports = dict(entry.split("=", 1) for entry in args.drc)
+    routes = dict(entry.split("=", 1) for entry in args.global_route)
+    bounds = {level: int(tracks) for level, tracks in (entry.split("=", 1) for entry in args.overflow)}
     pending = read_pending(args.pending)
     failed = False
 
@@ -156,6 +174,10 @@ def main():
         verdicts = layout_verdicts(level, args.work / f"{level}_layout.log")
         verdicts.update(timing_verdicts(level, args.work, args.modes, args.corners))
         verdicts["drc"] = drc_verdict(Path(reports.get(level, "")))
+        if level in bounds:
+            verdicts["overflow"] = overflow_verdict(Path(routes.get(level, "")), bounds[level])
+        else:
+            verdicts["overflow"] = (False, f"no overflow bound for {level}")
         for item in ITEMS:
             good, figure = verdicts[item]
             key = f"route-check:{level}:{item}"
