@@ -69,8 +69,12 @@ export SCAN_EXCLUDE = u_clk_ctrl.u_core_mux.* u_clk_ctrl.u_smp_mux.* u_clk_ctrl.
 export PLACE_DENSITY = 0.80
 # Soft blockages over the vertical arm south of the crossing, near and far
 # (regions.tcl), and a density limit in percent at the context SRAM's channel
-# mouth, which the trials at 64% used (run "Release 2.1", Outline)
-export SOUTH_ARM_BLOCKAGES = near far
+# mouth, which the trials at 64% used (run "Release 2.1", Outline). With both
+# blockages and the SRAM pin halo of 50 um, the cells filled 90% of the free
+# rows in global placement, and its routing target could spread nothing; the
+# arm is open again (77%), and global routing then found room at the cuts
+# beside the crossing (run "Release 2.6").
+export SOUTH_ARM_BLOCKAGES = none
 export CONTEXT_MOUTH_DENSITY = 100
 # Swell cells until routing demand is 0.7 of capacity, so that the arms' logic
 # spreads before global routing.

@@ -44,10 +44,10 @@ set arm_top [expr {$top - $part_height}]
 
 # Align each SRAM to the gcells of global routing
 # Its Metal2 pins reach 0.26 um up from its edge, so the SRAM is lowered until
-# they lie just under a gcell edge, and its edge toward the crossing is put on
-# one. In gcells that the SRAM mostly covers, the pins and the nets leaving
-# its channel shared a few free tracks, and release 2.5's pin row overflowed
-# along the whole SRAM (run "Release 2.6").
+# they lie just under a gcell edge. In a gcell that the SRAM mostly covered,
+# the pins shared a few free tracks, and release 2.5's pin row overflowed
+# along the whole SRAM (run "Release 2.6"). Its width is centred on the
+# gcells for the same reason, so that neither end leaves a sliver.
 set gcell $::env(SRAM_PIN_GCELL)
 set pin_drop 0.4
 proc on_grid {value} {
@@ -60,10 +60,13 @@ foreach inst [$block getInsts] {
   set y [expr {$arm_top - $north_halo - $height}]
   set y [on_grid [expr {floor(($y + $pin_drop) / $gcell + 1e-6) * $gcell - $pin_drop}]]
   if {[string match *256x64* $master]} {
-    set x [on_grid [expr {floor(($left + $port_room + $width) / $gcell + 1e-6) * $gcell - $width}]]
+    set x [expr {$left + $port_room}]
   } else {
-    set x [on_grid [expr {ceil(($right - $port_room - $width) / $gcell - 1e-6) * $gcell}]]
+    set x [expr {$right - $port_room - $width}]
   }
+  set columns [expr {$width / $gcell}]
+  set overhang [expr {($columns - floor($columns)) / 2.0}]
+  set x [on_grid [expr {(floor($x / $gcell + 1e-6) + 1.0 - $overhang) * $gcell}]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 
   # Keep cells off the halos

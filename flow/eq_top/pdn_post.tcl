@@ -23,16 +23,22 @@ proc in_channel {x y} {
 }
 
 set removed 0
+set pads_removed 0
 set kept 0
+set pad_size [ord::microns_to_dbu 2.0]
 foreach net_name {VDD VSS} {
   # Gather the stacks by their place, and the rails of the arm
   set stacks [dict create]
   set rails {}
+  set pads {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach shape [$swire getWires] {
       if {![$shape isVia]} {
-        if {[[$shape getTechLayer] getName] eq "Metal1"} {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer eq "Metal1"} {
           lappend rails [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+        } elseif {$layer in $stack_layers && [$shape getDX] < $pad_size && [$shape getDY] < $pad_size} {
+          lappend pads $shape
         }
         continue
       }
@@ -92,5 +98,18 @@ foreach net_name {VDD VSS} {
       incr removed
     }
   }
+
+  # Remove the metal pads that the stacks left behind
+  set doomed_places [dict create]
+  foreach place $doomed {
+    dict set doomed_places $place 1
+  }
+  foreach shape $pads {
+    set place "[expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]"
+    if {[dict exists $doomed_places $place]} {
+      odb::dbSBox_destroy $shape
+      incr pads_removed
+    }
+  }
 }
-puts "pdn_post.tcl: removed $removed rail vias, kept $kept stacks"
+puts "pdn_post.tcl: removed $removed rail vias and $pads_removed pads, kept $kept stacks"
