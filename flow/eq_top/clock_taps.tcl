@@ -68,11 +68,11 @@ proc take_out {name} {
 # Long delay cells for the bulk, then shorter ones, then buffers
 # The cells are kept from repair only once all are in, since a kept cell on the
 # net stops the next insertion.
-proc balance {where measure target name {kinds {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}}} {
+proc balance {where measure target name {kinds {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}} {pass 1}} {
   set counts {}
   set cells {}
   foreach kind $kinds step [lrange {coarse medium fine} end-[expr {[llength $kinds] - 1}] end] {
-    set kept [add_delays $kind $where $measure $target ${name}_$step [expr {$kind eq [lindex $kinds end]}]]
+    set kept [add_delays $kind $where $measure $target ${name}_$step [expr {$pass && $kind eq [lindex $kinds end]}]]
     lappend counts [llength $kept]
     lappend cells {*}$kept
   }
@@ -190,7 +190,9 @@ estimate_parasitics -placement
 # In shift scan_clk drives all three trees through their scan gates. Each
 # short tree gets a delay ahead of its scan gate until it reaches its
 # registers with the core tree, because the crossings between them are timed
-# for hold in shift. The flow's constraints hold the scan paths closed, so
+# for hold in shift. The sample tree stops short of the core tree rather than
+# pass it, since the sample FIFO's synchronizers of core_clk signals hold its
+# tightest hold paths in shift (run "Release 2.6"). The flow's constraints hold the scan paths closed, so
 # arrivals are taken at the scan gates' inputs. Behind them each path has a
 # scan gate and a select gate, and the muxes two root drivers more, whose
 # delay is taken from their arcs. The latches make the arrivals ahead of the
@@ -214,7 +216,8 @@ set_propagated_clock [get_clocks shift_probe]
 set shift_core [expr {[arrival u_clk_ctrl.u_core_mux.u_scan_gate/A] + $core_drive + $core_tree}]
 foreach {scan_input tree name} [list u_clk_ctrl.u_smp_mux.u_scan_gate/A [expr {$smp_tree + $smp_drive}] smp_shift_delay \
     u_clk_ctrl.u_cfg_scan_gate/A $cfg_tree cfg_shift_delay] {
-  set added [balance [list -load_pins $scan_input] [list arrival $scan_input] [expr {$shift_core - $tree}] $name]
+  set added [balance [list -load_pins $scan_input] [list arrival $scan_input] [expr {$shift_core - $tree}] $name \
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} [expr {$name ne "smp_shift_delay"}]]
   puts "clock_taps.tcl: [join $added +] delay cells and buffers ahead of $scan_input, [format %.3f [expr {[arrival $scan_input] + $tree - $shift_core}]] ns from the core tree in shift"
 }
 delete_clock [get_clocks shift_probe]
