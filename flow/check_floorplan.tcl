@@ -153,7 +153,7 @@ check {$crowded == 0} "no row within $halo um of a macro ($crowded found)"
 # Channels between facing macros
 # A gap is closed, or a plain channel of two halos to 60 um, or has rows for logic.
 # A gap under two halos is a keep-out rather than a channel, and passes only
-# when no signal pin of either macro faces it. The top's SRAMs keep 2.4 um
+# when no signal pin of either macro faces it. The top's SRAMs keep 4.38 um
 # from the partitions above, which parts the two layouts' edge shapes and
 # NWells and holds no row.
 proc facing_pins {insts x0 y0 x1 y1} {
