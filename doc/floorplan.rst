@@ -135,7 +135,7 @@ Top
      - release 2.0's arm; the 121.92 um that the 115 north pins need did not route (the specification, Outline of release 2.1)
    * - Horizontal arm
      - 185.22 um
-     - release 2.0's arm, 118.78 um context SRAM and 66.44 um beside it, now a 2.4 um gap to the partition above and a 64.04 um pin channel; the 166.32 um that the top's target gives did not route
+     - release 2.0's arm, 118.78 um context SRAM and 66.44 um beside it, now a 4.38 um gap to the partition above and a 62.06 um pin channel; the 166.32 um that the top's target gives did not route
    * - Width
      - 3147.84 um
      - 2 x 1503.84 + 140.16, 6,558 sites
@@ -156,7 +156,7 @@ Top
      - 0.422 mm2 of cells, scan flops included; target 64% within one point
 
 The SRAMs' north edges carry no pins and face the partition above, so they
-keep only a 2.4 um gap there. The horizontal arm is therefore the SRAM, its
+keep only a narrow gap there. The horizontal arm is therefore the SRAM, its
 pin channel and that gap high, and the partition is as tall as the 1.4:1
 rectangle then allows (see the run "Outline at 64% and routing capacity of
 the cross").
@@ -181,25 +181,30 @@ the cross").
      - south-east corner
    * - u_ctx_ram (256x64)
      - R0
-     - west end of the horizontal arm, 60 um from the edge
+     - west end of the horizontal arm, 61.36 um from the edge
    * - u_log_ram (256x32)
      - R0
-     - east end of the horizontal arm, 60 um from the edge
+     - east end of the horizontal arm, 55.92 um from the edge
 
 The mirrored copies put every partition's pins on the edges that face the
-cross. Each top SRAM sits 2.4 um below the arm's upper partition edge, pins
-down into its own channel of 64.04 um. The gap parts the two layouts'
+cross. Each top SRAM sits 4.38 um below the arm's upper partition edge, pins
+down into its own channel of 62.06 um. The gap parts the two layouts'
 Metal1 and Metal2 shapes (the SRAM's Metal2 comes within 0.025 um of its
 edge and the partition's Metal2 rail reaches 0.145 um past its own) and
 their NWells: the SRAM's NWell reaches its north edge and the partition's
-its south edge, so the gap is 2.4 um of PWell against the 1.8 um of rule
-NW.b1. Its placement
-blockage reaches 2.4 um past the north edge, 8 um past the sides and 30 um past
-the pin edge, where the pins must be reached through free tracks. Every net
-between the context SRAM, the cells beside it and the rest of the top runs
-along that channel, which leaves global routing its least room; the
-placement density of 0.8 keeps the west arm's logic near the crossing rather
-than in the channel. The floorplan check accepts the 2.4 um gap to the
+its south edge, so the gap is PWell, against the 1.8 um of rule NW.b1. The
+gap follows from the global router's gcells of 7.2 um: each SRAM is lowered
+from 2.4 um under the partition until its Metal2 pins, which reach 0.26 um
+up from its edge, lie just under a gcell edge, and its width is centred on
+the gcells, so that no gcell along its edges is a sliver. In a gcell that
+the SRAM mostly covered, the pins shared a few free tracks (run "Release
+2.6"). The placement blockage reaches the partition above, 8 um past the
+sides and 50 um past the pin edge, which leaves three rows of cells in the
+channel. Every net between the context SRAM, the cells beside it and the
+rest of the top runs along that channel, which leaves global routing its
+least room, and with four rows of cells or more the channel's own cells sent
+more nets along it than its tracks hold. The rails in the channel have no
+stacks to TopMetal1 (see Power). The floorplan check accepts the gap to the
 partition because no pin faces it. The
 SRAMs sit at the arm's ends rather than at the crossing: the partitions'
 south pins fill the arm between x = 880 um and the crossing on both sides,
@@ -241,8 +246,17 @@ the cross, and TopMetal2 straps 4.0 um wide at 40 um over everything.
 TopMetal2 reaches each partition's TopMetal1 pins through a macro grid of
 vias alone. The two top SRAMs get Metal5 straps of their own, joined to
 TopMetal1, which is the top's only Metal5 power. As in the partition, the
-rails join TopMetal1 through stacks two cuts wide. Signals route on Metal1 to
-Metal5.
+rails join TopMetal1 through stacks two cuts wide, but at the top each rail
+keeps the stack of one strap in eight of its net, one every 302 um, and
+staggered from rail to rail, and the rails in the context SRAM's channel
+keep none; they are fed from beyond the SRAM's halo at both ends. Where a
+strap crosses a rail of its net, the stack takes four of a gcell's 33
+horizontal tracks on Metal3 and Metal5 and some vertical ones, and the
+cross's nets meet such a column every 18.9 um. With a stack on every rail
+those columns were the narrowest places of global routing along the
+channel and beside the crossing. The top's cells draw little current per
+rail, and the grid's drop stays far inside its limit (run "Release 2.6").
+Signals route on Metal1 to Metal5.
 
 Clock trees
 -----------
@@ -402,13 +416,16 @@ on Metal3 and Metal5, and the router takes no way over the SRAMs. Global
 placement pads no cell, because one site each side raised the partition's
 placed density from 0.65 to 0.82 and tripled the overflow in its channels.
 
-At the top a soft placement blockage covers the vertical arm from 150 um south
-of the crossing to 20 um into it. Without it the placer drew scheduler cells
-and gated clock nets into that stretch of the arm, and global routing
-overflowed there by 41 tracks. Metal3's share of 5% takes the horizontal
-routes past the context SRAM's east end, where the SRAM's own nets turn
-toward the crossing. Both levels then route globally with no overflow (run
-"Outline of release 2.0").
+At the top the vertical arm south of the crossing is open to the placer.
+Release 2.0 kept soft blockages over most of it, since the placer drew
+scheduler cells and gated clock nets into the stretch just south of the
+crossing. With those blockages and the 50 um pin halo, the top's cells
+filled 90% of the free rows in global placement, and its routing target
+could spread nothing; without them they fill 77%. Metal3's share of 5%
+takes the horizontal routes past the context SRAM's east end, where the
+SRAM's own nets turn toward the crossing. The partition routes globally with
+no overflow, and the top leaves 4 tracks at single gcell edges (run "Release
+2.6").
 
 Before global routing at the top, ``flow/eq_top/part_antennas.tcl`` puts an
 antenna diode (``sg13g2_antennanp``) beside every partition input and beside

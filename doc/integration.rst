@@ -515,8 +515,9 @@ Known limits
 
 - The hand-off views of both levels, eq_top's LEF and Liberty among them,
   are built by ``make handoff`` (see :doc:`handoff`); they are not committed.
-- Global routing leaves a few tracks of overflow at single gcell edges of
-  both levels before detailed routing, which completes without a violation.
+- Global routing of the top leaves 4 tracks of overflow at single gcell
+  edges beside the crossing, and the partition's none. Detailed routing
+  completes without a violation at both levels (run "Release 2.6").
 - The mode switch pulse bounds are met in the timed runs, which apply each
   delay in whole picoseconds. By exact delays the mode H pulses at the
   core_clk mux fall 0.1 to 0.3 ps short of 4.006 ns, and cfg_clk_o 0.1 ps
