@@ -149,8 +149,9 @@ views are written from the layout's database, so the netlist must hold the
 antenna diodes too, whose input capacitance loads the nets that they sit on. A
 SPEF node that the netlist lacks fails the check. It runs
 as part of ``make handoff``, and ``make handoff-check`` runs it again on its
-own. The level's figures are taken from the worst paths from each input and to
-each output, for either edge at the port:
+own. The level's figures are taken from the paths from each input to every
+register that it reaches, and from the worst paths to each output, for either
+edge at the port:
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +177,14 @@ arc does not depend on them and the views keep the ``scan_out`` arcs in the
 functional modes. Port delays are referred to the ideal clock edge and the
 input delays are set to zero, which changes no arc. The reports give four
 significant digits, so an input delay of 10 ns would leave only 10 ps of
-resolution. Paths from inputs to outputs are set false while the ports are
-reported, because they could otherwise take the place of a port's register
-paths among the worst paths of a group. Inputs that the mode holds constant are
+resolution. Every register of an input is reported, because the order of
+slack is not the order of the arc where the SDC bounds a port by
+``set_max_delay -ignore_clock_latency``: the resets' paths of least slack
+leave out the capture clock's latency, and with the three worst paths only,
+cfg_rst_n's arc at the typical and fast corners missed its worst register
+(run "Release 2.6"). Paths from inputs to outputs are set false while the
+ports are reported, because they could otherwise take the place of a port's
+paths to the worst outputs of a group. Inputs that the mode holds constant are
 disabled before anything is timed: OpenSTA 3.1.0 merges their slew into the
 output of their cell, where the views' writer does not. An arc that only one
 side gives fails.
@@ -200,8 +206,8 @@ from that edge.
 Results
 -------
 
-With the partition's routed layout and release 1.2's top after the
-clock-select ECO, every view passed (``make handoff``, 18 views):
+On release 2.6's layouts every view passes (``make handoff``, 18 views, run
+"Release 2.6"):
 
 .. list-table::
    :header-rows: 1
@@ -212,29 +218,17 @@ clock-select ECO, every view passed (``make handoff``, 18 views):
      - Most pessimistic
    * - ``eq_part``
      - 724 (728 in ``shift``)
-     - 0.0056 ns (``sw_parity`` setup, ``shift``, slow corner)
-     - 0.0052 ns (``job_frame[1]`` setup, ``shift``, typical corner)
+     - 0.0018 ns (``sb_data[18]`` earliest output, ``func_n``, slow corner)
+     - 0.0041 ns (``sb_data[18]`` latest output, ``shift``, slow corner)
    * - ``eq_top``
-     - 857 (866 in ``shift``)
-     - 0.0086 ns (``scan_out[6]`` earliest output, ``func_h``, slow corner)
-     - 0.0403 ns (``s_axi_awvalid`` hold, ``func_n``, slow corner)
+     - 857 (868 in ``shift``)
+     - 0.0023 ns (``scan_out[2]`` earliest output, ``func_h``, slow corner)
+     - 0.0124 ns (``s_axi_wdata[16]`` hold, ``func_n``, slow corner)
 
-The top's largest pessimism lies on the paths from ``s_axi_awvalid``,
-``s_axi_arvalid``, ``s_axi_wvalid``, ``s_axi_wdata`` and ``sb_ready``, which
-pass through ``sg13g2_a22oi_1``. The router's timer takes 0.104 ns for its B2
-to Y arc on the shortest path of ``s_axi_awvalid`` at the slow corner of
-release 1.0, and OpenSTA 0.137 ns.
-
-The views of release 1.2's top first failed in ``func_h``, ``func_n`` and
-``shift`` at the slow and typical corners, with hold arcs up to 0.021 ns
-optimistic (``scan_in[7]``, ``shift``). The clock paths pass gates whose
-other input case analysis holds, such as the scan input of each root NAND.
-OpenSTA still takes the slew of that input into the slew of the gate's
-output, and the router's timer does not, so OpenSTA's clock latency behind
-the roots was up to 20 ps longer. The SDC disables the arcs of such held
-inputs (see the constraints document), and both timers agree again. The
-partition's views are the same files as release 1.0's hand-off from the same
-layout, checksum for checksum.
+OpenSTA takes the slew of a gate input that case analysis holds into the
+slew of the gate's output, where the router's timer does not, so the SDC
+disables the arcs of such held inputs (see the constraints document) and the
+check disables every constant input.
 
 To see the check fail, point it at another view or at constraints with
 drivers::
