@@ -84,6 +84,28 @@ foreach net_name {VDD VSS} {
     if {![llength $keep] && [llength $outside]} {
       set keep [list [lindex $outside [expr {[llength $outside] / 2}]]]
     }
+
+    # Feed a rail through the channel from its nearest stacks on both sides
+    # Fed from the east alone, the channel's rails dropped 18.2 mV (1.52%) at
+    # the port room's edge, against 1.5% (run "Release 2.6").
+    lassign $::channel channel_x0 channel_x1
+    set west {}
+    set east {}
+    foreach place $outside {
+      set x [lindex $place 0]
+      if {$x < $channel_x0} {
+        set west $place
+      } elseif {$x > $channel_x1 && $east eq {}} {
+        set east $place
+      }
+    }
+    if {[llength $places] > [llength $outside]} {
+      foreach place [list $west $east] {
+        if {$place ne {} && $place ni $keep} {
+          lappend keep $place
+        }
+      }
+    }
     foreach place $outside {
       if {$place ni $keep} {
         lappend doomed $place
