@@ -255,7 +255,7 @@ $(BUILD)/eq_top/synth.done: $(BUILD)/eq_top/synth.key
 	$(call synth_stage,eq_top,$(RTL),eq_part)
 
 $(BUILD)/eq_top/floorplan.key: $(BUILD)/eq_top/synth.key $(BUILD)/eq_part/final_views.key FORCE
-	$(call stage_key,$@,$(BUILD)/eq_top/synth.key $(BUILD)/eq_part/final_views.key $(FLOOR_SCRIPTS) flow/eq_top/config.mk flow/eq_top/macros.tcl flow/eq_top/regions.tcl flow/eq_top/tapcell_post.tcl flow/eq_top/clock_select.tcl flow/eq_top/slots.tcl flow/eq_top/pins.tcl flow/eq_top/pdn.tcl)
+	$(call stage_key,$@,$(BUILD)/eq_top/synth.key $(BUILD)/eq_part/final_views.key $(FLOOR_SCRIPTS) flow/eq_top/config.mk flow/eq_top/macros.tcl flow/eq_top/regions.tcl flow/eq_top/tapcell_post.tcl flow/eq_top/clock_select.tcl flow/eq_top/slots.tcl flow/eq_top/pins.tcl flow/eq_top/pdn.tcl flow/eq_top/pdn_post.tcl)
 $(BUILD)/eq_top/floorplan.done: $(BUILD)/eq_top/floorplan.key $(BUILD)/eq_top/synth.done $(BUILD)/eq_part/final_views.done
 	$(call floorplan_stage,eq_top)
 
@@ -275,7 +275,7 @@ $(BUILD)/eq_top/congestion.done: $(BUILD)/eq_top/congestion.key $(BUILD)/eq_top/
 	$(call congestion_stage,eq_top)
 
 $(BUILD)/eq_top/cts.key: $(BUILD)/eq_top/place.key FORCE
-	$(call stage_key,$@,$< flow/scripts/cts_post.tcl flow/eq_top/cts_post.tcl flow/eq_top/clock_taps.tcl flow/eq_top/slots.tcl flow/scripts/report_stage.tcl)
+	$(call stage_key,$@,$< flow/scripts/cts_post.tcl flow/eq_top/cts_pre.tcl flow/eq_top/cts_post.tcl flow/eq_top/clock_taps.tcl flow/eq_top/slots.tcl flow/scripts/report_stage.tcl)
 $(BUILD)/eq_top/cts.done: $(BUILD)/eq_top/cts.key $(BUILD)/eq_top/place.done
 	$(call layout_stage,eq_top,cts,do-cts)
 	$(call stage_timing,eq_top,4_cts)
