@@ -222,8 +222,8 @@ On release 2.6's layouts every view passes (``make handoff``, 18 views, run
      - 0.0041 ns (``sb_data[18]`` latest output, ``shift``, slow corner)
    * - ``eq_top``
      - 857 (868 in ``shift``)
-     - 0.0023 ns (``scan_out[2]`` earliest output, ``func_h``, slow corner)
-     - 0.0124 ns (``s_axi_wdata[16]`` hold, ``func_n``, slow corner)
+     - 0.0024 ns (``scan_out[2]`` earliest output, ``func_n``, slow corner)
+     - 0.0100 ns (``s_axi_wdata[4]`` hold, ``func_h``, slow corner)
 
 OpenSTA takes the slew of a gate input that case analysis holds into the
 slew of the gate's output, where the router's timer does not, so the SDC
