@@ -149,10 +149,10 @@ Top
      - 7.080e6 um2
      - goal at most 6.7e6 um2, missed (``signoff/pending``)
    * - Own area
-     - 0.663 mm2
+     - 0.660 mm2
      - the core less the partitions and SRAMs with their halos, each halo inside the core and counted once
    * - Utilization at the floorplan
-     - 63.6%
+     - 63.8%
      - 0.422 mm2 of cells, scan flops included; target 64% within one point
 
 The SRAMs' north edges carry no pins and face the partition above, so they

@@ -460,7 +460,7 @@ Both arms hold rows, so neither is a plain channel. The only plain channels are 
 
 The partition's area follows from its own area and its macros. The buffer column stands on the partition's west edge from its south edge to its north edge, so its macros cover (784.48 + 6) x (4 x 191.34 + 4 x 6 + 12) = 633,795 um2, and the survivor SRAM in the north-east corner covers (416.64 + 6) x (118.78 + 6) = 52,737 um2. The partition's shape follows from the top. The top is 2 x partition width + vertical arm wide and 2 x partition height + horizontal arm high, and 1.4 times as wide as high, so the partition's width is 1.4 times its height plus (1.4 x horizontal arm - vertical arm) / 2. Its height is rounded to whole rows and its width to whole sites. At the top, each partition covers its own area and a halo on its two inner edges, and each top SRAM its area with a halo on three sides, since its north halo lies in the upper partitions' halo.
 
-The derivation gives a vertical arm of 121.92 um and a horizontal arm of 44 rows (166.32 um), with the partition at 1500.00 x 1031.94 um (62.2%) and the top at 3121.92 x 2230.20 um (64.1%, 6.963e6 um2). That top does not route. Global routing overflowed at the crossing and along the context SRAM's channel by 4 to 2,009 tracks in every placement tried, and by 88 to 287 tracks with one to three rows more (62.7% to 60.0%), because the top's logic all draws to the crossing and to the partitions' pins beside it, and the SRAMs' nets and the west samples leave through a channel of four rows (run "Release 2.1", Outline). The released outline therefore keeps release 2.0's arms, 140.16 um and 185.22 um, and derives the partition at its target from them. The top fills 63.6% of it, within the band.
+The derivation gives a vertical arm of 121.92 um and a horizontal arm of 44 rows (166.32 um), with the partition at 1500.00 x 1031.94 um (62.2%) and the top at 3121.92 x 2230.20 um (64.1%, 6.963e6 um2). That top does not route. Global routing overflowed at the crossing and along the context SRAM's channel by 4 to 2,009 tracks in every placement tried, and by 88 to 287 tracks with one to three rows more (62.7% to 60.0%), because the top's logic all draws to the crossing and to the partitions' pins beside it, and the SRAMs' nets and the west samples leave through a channel of four rows (run "Release 2.1", Outline). The released outline therefore keeps release 2.0's arms, 140.16 um and 185.22 um, and derives the partition at its target from them. The top fills 63.8% of it, within the band.
 
 .. list-table::
    :header-rows: 1
@@ -486,12 +486,12 @@ The derivation gives a vertical arm of 121.92 um and a horizontal arm of 44 rows
      - 7.080e6 um2 (goal 6.7e6)
    * - own area of the outline
      - 0.866 mm2
-     - 0.663 mm2
+     - 0.660 mm2
    * - utilization at the floorplan
      - 62.0%
-     - 63.6%
+     - 63.8%
 
-The utilization at the floorplan is that of release 2.5's layout (run "Release 2.5"), whose top holds the logic added since release 2.1 and the buffers of its timing repair, and whose SRAMs keep a 2.4 um gap to the partitions above in place of a 6 um row halo, so the top lies inside its band. Both dies stay above their goals, by 7.0% and 5.7%, because the partition's cells need 0.536 mm2 where 62% of a 1.45 mm2 partition holds 0.471 mm2 beside its macros (see Release 2.0: area recovery).
+The utilization at the floorplan is that of release 2.6's layout (run "Release 2.6"), whose top holds the logic added since release 2.1 and the buffers of its timing repair, and whose SRAMs keep a 4.38 um gap to the partitions above in place of a 6 um row halo, so the top lies inside its band. Both dies stay above their goals, by 7.0% and 5.7%, because the partition's cells need 0.536 mm2 where 62% of a 1.45 mm2 partition holds 0.471 mm2 beside its macros (see Release 2.0: area recovery).
 
 The floorplan check holds each level's utilization at the floorplan within one point of its target, 61% to 63% in the partition and 63% to 65% at the top. Rounding the partition's height to whole rows moves the partition's utilization by up to 0.8 point, and the horizontal arm, chosen in whole rows, moves the top's by about 2 points a row, so the row nearest the target always lies within one point of it. A level whose cell area changes by more than the point that is left fails the check until the outline is derived again. Release 2.0's outline fails it at both levels, at 60.4% (partition) and 53.7% (top) by this measure, because its own area counted the halos beyond the core's edge, its vertical arm was wider than its pins need and its horizontal arm kept a 34 um channel.
 

@@ -404,6 +404,16 @@ Runs
      - 0
      - 608,234 (eq_part), 484,857 (eq_top), final
      - 62.0%, 63.6% at the floorplan (project's utilization check, own area)
+   * - :doc:`release_2_6` (dc92f7c)
+     - both
+     - sign-off, SIGNOFF OPEN (eq_part, die goal; eq_top, levels, die goal)
+     - +0.184 (eq_part), +0.005 (eq_top)
+     - 0
+     - +0.063, +0.064
+     - 0, 3
+     - 0
+     - 608,234 (eq_part), 498,323 (eq_top), final
+     - 62.0%, 63.8% at the floorplan (project's utilization check, own area)
 
 Function runs are recorded in :doc:`bench-1` and the tests for the mutants
 that survived release 1.0 in :doc:`mutant_tests`, the gate-level fixes in
@@ -420,7 +430,7 @@ balance, output slews, clock-select sizing, sign-off and hand-off are in
 ``runs/signoff_2_1_eq_part.txt`` and ``runs/signoff_2_1_eq_top.txt``
 (``runs/signoff_eq_part.txt`` and ``runs/signoff_eq_top.txt`` are release
 1.0's). The clock table per mode in :doc:`clock_insertion` is that of
-release 2.5's sign-off run (commit c432263). Release 2.2's RTL mends and layout are in :doc:`rtl_2_2` and :doc:`release_2_2`, with the excerpts ``runs/signoff_2_2_eq_part.txt`` and ``runs/signoff_2_2_eq_top.txt``, release 2.3's in :doc:`rtl_2_3` and :doc:`release_2_3`, with ``runs/signoff_2_3_eq_part.txt`` and ``runs/signoff_2_3_eq_top.txt``, release 2.4's in :doc:`release_2_4`, with ``runs/signoff_2_4_eq_part.txt`` and ``runs/signoff_2_4_eq_top.txt``, and release 2.5's in :doc:`release_2_5`, with ``runs/signoff_2_5_eq_part.txt`` and ``runs/signoff_2_5_eq_top.txt``.
+release 2.6's sign-off run (commit dc92f7c). Release 2.2's RTL mends and layout are in :doc:`rtl_2_2` and :doc:`release_2_2`, with the excerpts ``runs/signoff_2_2_eq_part.txt`` and ``runs/signoff_2_2_eq_top.txt``, release 2.3's in :doc:`rtl_2_3` and :doc:`release_2_3`, with ``runs/signoff_2_3_eq_part.txt`` and ``runs/signoff_2_3_eq_top.txt``, release 2.4's in :doc:`release_2_4`, with ``runs/signoff_2_4_eq_part.txt`` and ``runs/signoff_2_4_eq_top.txt``, release 2.5's in :doc:`release_2_5`, with ``runs/signoff_2_5_eq_part.txt`` and ``runs/signoff_2_5_eq_top.txt``, and release 2.6's in :doc:`release_2_6`, with ``runs/signoff_2_6_eq_part.txt`` and ``runs/signoff_2_6_eq_top.txt``.
 
 The closure of the 64% outline is recorded in :doc:`outline_64`, the flow's
 timing against sign-off in :doc:`timing_correlation`, the array-read fix in

@@ -15,19 +15,19 @@ eq_part,timed_endpoints,40579
 eq_part,wire_length_um,2.28712e+06
 eq_top,bench_burst_cycles_h,6856
 eq_top,bench_burst_cycles_n,6196
-eq_top,cell_area_um2,488945
+eq_top,cell_area_um2,498323
 eq_top,core_area_um2,7.06791e+06
 eq_top,die_area_um2,7.07981e+06
 eq_top,excepted_endpoints,424
 eq_top,exceptions,15
-eq_top,hold_slack_ns,0.023511
+eq_top,hold_slack_ns,0.06419
 eq_top,max_delays_ns,41.1327
 eq_top,period_ns,8.0129
-eq_top,power_mw,75.4746
-eq_top,setup_slack_ns,0.328656
+eq_top,power_mw,75.592
+eq_top,setup_slack_ns,0.004587
 eq_top,synth_cells,16274
 eq_top,timed_endpoints,52529
-eq_top,wire_length_um,2.33616e+06
+eq_top,wire_length_um,2.53077e+06
 eq_top_eco,bench_burst_cycles_h,7177
 eq_top_eco,bench_burst_cycles_n,6467
 eq_top_eco,cell_area_um2,511387
