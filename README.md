@@ -34,7 +34,7 @@ Tugtupite-EQ is the uplink burst synchronizer and equalizer of a GSM/EDGE base-s
 - Cells keep 50 um off the SRAM pins (three rows of cells in the context SRAM's channel), each SRAM is aligned to the global router's gcells (pins just under a gcell edge, width centred; 4.38 um under the partitions, a 62.06 um channel), and the vertical arm south of the crossing is open to the placer.
 - Each synchronizer's first stage takes its data through a delay cell, and the sample tree's shift delay stops short of the core tree, for hold in shift.
 - The route check fails a level whose global routing leaves more tracks of overflow than its bound, 0 for the partition and 5 for the top.
-- The clock-select sizes are those of round r27, measured on their own layout.
+- The clock-select sizes are those of round r29, measured on their own layout.
 - The plan's Deadline table and the integration notes' known limits are corrected (BURST_CYCLES of a one-word burst, the share of bursts taken for another class or training sequence).
 
 ## Earlier releases
